@@ -1,0 +1,574 @@
+#!/usr/bin/env python3
+"""Reference model of the Muscatel-RRF ring finder, one event at a time.
+
+The circumcircle bins are computed exactly and the centroid and radius
+refinement in floating point. The RTL works in fixed point with a RECIP_BITS
+reciprocal, so a triplet whose center or radius lies within a reciprocal step
+of a bin edge can vote one bin over, and comparisons against the RTL allow a
+small tolerance on counts, centers and radii. Like the core, the model recounts
+a ring only over its partition's own quadrant and one-cell halo, so a ring that
+reaches more than 8 pixels past a center line is undercounted.
+"""
+
+import argparse
+import math
+import random
+import sys
+from dataclasses import dataclass, field
+from itertools import combinations
+
+import numpy as np
+
+# plane and local grid
+PLANE_SIZE = 128
+HALF_PLANE = 64
+HALO_LOW = 56
+HALO_HIGH = 71
+CELL_SIZE = 8
+CELL_COLS = 9
+CELLS = 81
+CELL_HITS = 4
+
+# vote space
+CENTER_BINS = 16
+CENTER_ORIGIN = 7.5
+CENTER_BIN_WIDTH = 4
+RADIUS_BINS = 16
+RADIUS_MIN = 4
+RADIUS_BIN_WIDTH = 2
+COUNT_MAX = 255
+MAX_CANDIDATES = 8
+THRESHOLD_RESET = 8
+
+QUADRANT_NAMES = ("sw", "se", "nw", "ne")
+
+# forward cells of an anchor as (column step, row step)
+FORWARD_CELLS = {"E": (1, 0), "SW": (-1, 1), "S": (0, 1), "SE": (1, 1)}
+CELL_TRIPLES = (("E", "S"), ("E", "SE"), ("S", "SE"), ("SW", "S"))
+
+
+@dataclass(frozen=True)
+class Hit:
+    x: int
+    y: int
+    present: bool = True
+    masked: bool = False
+
+    def pack(self):
+        return (self.x & 0x7F) | (self.y & 0x7F) << 7 | int(self.present) << 14 | int(self.masked) << 15
+
+    @staticmethod
+    def unpack(word):
+        return Hit(word & 0x7F, word >> 7 & 0x7F, bool(word >> 14 & 1), bool(word >> 15 & 1))
+
+
+@dataclass(frozen=True)
+class Record:
+    x: int = 0
+    y: int = 0
+    radius: int = 0
+    count: int = 0
+    empty: bool = False
+    dropped: bool = False
+    last: bool = False
+
+    def pack(self):
+        return (self.x | self.y << 7 | self.radius << 14 | self.count << 20
+                | int(self.empty) << 29 | int(self.dropped) << 30 | int(self.last) << 31)
+
+    @staticmethod
+    def unpack(word):
+        return Record(word & 0x7F, word >> 7 & 0x7F, word >> 14 & 0x3F, word >> 20 & 0xFF,
+                      bool(word >> 29 & 1), bool(word >> 30 & 1), bool(word >> 31 & 1))
+
+
+EMPTY_RECORD = Record(empty=True, last=True)
+DROPPED_RECORD = Record(dropped=True, last=True)
+
+
+@dataclass(frozen=True)
+class Vote:
+    center_x_bin: int
+    center_y_bin: int
+    radius_bin: int
+
+
+@dataclass(frozen=True)
+class Candidate:
+    center_u: int
+    center_v: int
+    radius: int
+    center_x_bin: int
+    center_y_bin: int
+    radius_bin: int
+    votes: int
+    count: int = 0
+
+
+@dataclass
+class PartitionResult:
+    hits: list = field(default_factory=list)
+    dropped: int = 0
+    triplets: int = 0
+    votes: int = 0
+    candidates: list = field(default_factory=list)
+
+
+@dataclass
+class EventResult:
+    records: list
+    partitions: list
+    hits_present: int
+    hits_masked: int
+
+    @property
+    def hits_dropped(self):
+        return sum(partition.dropped for partition in self.partitions)
+
+
+# distributor
+
+def is_east(quadrant):
+    return bool(quadrant & 1)
+
+
+def is_north(quadrant):
+    return bool(quadrant & 2)
+
+
+def to_local(quadrant, x, y):
+    u = x - HALO_LOW if is_east(quadrant) else HALO_HIGH - x
+    v = y - HALO_LOW if is_north(quadrant) else HALO_HIGH - y
+    return u, v
+
+
+def to_plane(quadrant, u, v):
+    x = u + HALO_LOW if is_east(quadrant) else HALO_HIGH - u
+    y = v + HALO_LOW if is_north(quadrant) else HALO_HIGH - v
+    return x, y
+
+
+def quadrants_of(x, y):
+    """Own quadrant first, then the neighbours whose halo holds the pixel."""
+    own = int(x >= HALF_PLANE) | int(y >= HALF_PLANE) << 1
+    in_column_halo = HALO_LOW <= x <= HALO_HIGH
+    in_row_halo = HALO_LOW <= y <= HALO_HIGH
+    targets = [own]
+    if in_column_halo:
+        targets.append(own ^ 1)
+    if in_row_halo:
+        targets.append(own ^ 2)
+    if in_column_halo and in_row_halo:
+        targets.append(own ^ 3)
+    return targets
+
+
+def distribute(hits):
+    """Local hits of every partition in arrival order, and the masked count."""
+    streams = [[] for _ in QUADRANT_NAMES]
+    masked = 0
+    for hit in hits:
+        if not hit.present:
+            continue
+        if hit.masked:
+            masked += 1
+            continue
+        for quadrant in quadrants_of(hit.x, hit.y):
+            streams[quadrant].append(to_local(quadrant, hit.x, hit.y))
+    return streams, masked
+
+
+def event_words(hits):
+    """Input words of one event as (hit_data, hit_sop, hit_eop), slot 0 first."""
+    slots = [hit.pack() for hit in hits]
+    if len(slots) % 2:
+        slots.append(0)
+    if not slots:
+        slots = [0, 0]
+    words = []
+    for index in range(0, len(slots), 2):
+        words.append((slots[index] | slots[index + 1] << 16, index == 0, index == len(slots) - 2))
+    return words
+
+
+# hit store
+
+def cell_of(u, v):
+    return (v // CELL_SIZE) * CELL_COLS + u // CELL_SIZE
+
+
+def store_hits(local_hits):
+    """Cells of one event buffer, four hits each at most, and the dropped count."""
+    cells = [[] for _ in range(CELLS)]
+    dropped = 0
+    for u, v in local_hits:
+        cell = cells[cell_of(u, v)]
+        if len(cell) < CELL_HITS:
+            cell.append((u, v))
+        else:
+            dropped += 1
+    return cells, dropped
+
+
+# triplet generator
+
+def forward_cell(cells, anchor, name):
+    column_step, row_step = FORWARD_CELLS[name]
+    column = anchor % CELL_COLS + column_step
+    row = anchor // CELL_COLS + row_step
+    if 0 <= column < CELL_COLS and 0 <= row < CELL_COLS:
+        return cells[row * CELL_COLS + column]
+    return []
+
+
+def anchor_triplets(cells, anchor):
+    """Every triplet whose first cell in raster order is the anchor."""
+    own = cells[anchor]
+    yield from combinations(own, 3)
+
+    for name in FORWARD_CELLS:
+        other = forward_cell(cells, anchor, name)
+        for pair in combinations(own, 2):
+            for hit in other:
+                yield pair + (hit,)
+        for hit in own:
+            for pair in combinations(other, 2):
+                yield (hit,) + pair
+
+    for first, second in CELL_TRIPLES:
+        first_hits = forward_cell(cells, anchor, first)
+        second_hits = forward_cell(cells, anchor, second)
+        for hit0 in own:
+            for hit1 in first_hits:
+                for hit2 in second_hits:
+                    yield hit0, hit1, hit2
+
+
+def triplets(cells):
+    for anchor in range(CELLS):
+        yield from anchor_triplets(cells, anchor)
+
+
+# circle solver
+
+def circumcircle(hit0, hit1, hit2):
+    """Center and radius in local pixels, or None for collinear hits."""
+    ax, ay = hit1[0] - hit0[0], hit1[1] - hit0[1]
+    bx, by = hit2[0] - hit0[0], hit2[1] - hit0[1]
+    determinant = 2 * (ax * by - ay * bx)
+    if determinant == 0:
+        return None
+    a_square = ax * ax + ay * ay
+    b_square = bx * bx + by * by
+    offset_u = (by * a_square - ay * b_square) / determinant
+    offset_v = (ax * b_square - bx * a_square) / determinant
+    return hit0[0] + offset_u, hit0[1] + offset_v, math.hypot(offset_u, offset_v)
+
+
+def solve(hit0, hit1, hit2):
+    """Vote bins of one triplet, or None when it is dropped.
+
+    The bins come from integer arithmetic on the relative coordinates, so a
+    center or radius exactly on a bin edge goes to the upper bin.
+    """
+    ax, ay = hit1[0] - hit0[0], hit1[1] - hit0[1]
+    bx, by = hit2[0] - hit0[0], hit2[1] - hit0[1]
+    determinant = 2 * (ax * by - ay * bx)
+    if determinant == 0:
+        return None
+    a_square = ax * ax + ay * ay
+    b_square = bx * bx + by * by
+    numerator_u = by * a_square - ay * b_square
+    numerator_v = ax * b_square - bx * a_square
+    if determinant < 0:
+        determinant, numerator_u, numerator_v = -determinant, -numerator_u, -numerator_v
+
+    # floor((u0 + n/D - 7.5) / 4) without rounding
+    center_x_bin = (2 * hit0[0] * determinant + 2 * numerator_u - 15 * determinant) // (8 * determinant)
+    center_y_bin = (2 * hit0[1] * determinant + 2 * numerator_v - 15 * determinant) // (8 * determinant)
+    if not (0 <= center_x_bin < CENTER_BINS and 0 <= center_y_bin < CENTER_BINS):
+        return None
+
+    # radius bin k for 4 + 2k <= r < 6 + 2k, with r^2 = s / D^2
+    radius_square = numerator_u * numerator_u + numerator_v * numerator_v
+    whole_radius = math.isqrt(radius_square // (determinant * determinant))
+    radius_bin = (whole_radius - RADIUS_MIN) // RADIUS_BIN_WIDTH
+    if not 0 <= radius_bin < RADIUS_BINS:
+        return None
+    return Vote(center_x_bin, center_y_bin, radius_bin)
+
+
+# vote accumulator
+
+def count_votes(votes):
+    """Saturating vote counts indexed [cy, cx, k]."""
+    counts = np.zeros((CENTER_BINS, CENTER_BINS, RADIUS_BINS), dtype=np.int32)
+    for vote in votes:
+        index = (vote.center_y_bin, vote.center_x_bin, vote.radius_bin)
+        if counts[index] < COUNT_MAX:
+            counts[index] += 1
+    return counts
+
+
+def accumulate(cells):
+    """Vote counts of one event buffer, with the triplet and vote totals."""
+    all_triplets = list(triplets(cells))
+    votes = [vote for vote in (solve(*triplet) for triplet in all_triplets) if vote is not None]
+    return count_votes(votes), len(all_triplets), len(votes)
+
+
+# cluster
+
+def center_bin_middle(bin_index):
+    return CENTER_ORIGIN + CENTER_BIN_WIDTH * bin_index + CENTER_BIN_WIDTH / 2
+
+
+def radius_bin_middle(bin_index):
+    return RADIUS_MIN + RADIUS_BIN_WIDTH * bin_index + RADIUS_BIN_WIDTH / 2
+
+
+def round_half_up(value):
+    return math.floor(value + 0.5)
+
+
+def best_radius(counts):
+    """Best radius bin and its count per center, the smaller bin on a tie."""
+    return counts.argmax(axis=2), counts.max(axis=2)
+
+
+def is_local_maximum(best_counts, center_x_bin, center_y_bin):
+    """Strictly above the earlier neighbours in scan order, at least the later ones."""
+    count = best_counts[center_y_bin, center_x_bin]
+    for row_step in (-1, 0, 1):
+        for column_step in (-1, 0, 1):
+            if row_step == 0 and column_step == 0:
+                continue
+            row = center_y_bin + row_step
+            column = center_x_bin + column_step
+            if not (0 <= row < CENTER_BINS and 0 <= column < CENTER_BINS):
+                continue
+            other = best_counts[row, column]
+            earlier = row_step < 0 or (row_step == 0 and column_step < 0)
+            if earlier and other >= count:
+                return False
+            if not earlier and other > count:
+                return False
+    return True
+
+
+def center_threshold(threshold, center_x_bin, center_y_bin):
+    # bins on a center line see about half of a ring split across it
+    if center_x_bin == 0 or center_y_bin == 0:
+        return (threshold + 1) // 2
+    return threshold
+
+
+def refine(counts, best_bins, best_counts, center_x_bin, center_y_bin):
+    """Centroid of the 3 x 3 window and weighted radius, in whole local pixels."""
+    weight_total = 0
+    u_total = 0.0
+    v_total = 0.0
+    for row in range(center_y_bin - 1, center_y_bin + 2):
+        for column in range(center_x_bin - 1, center_x_bin + 2):
+            if 0 <= row < CENTER_BINS and 0 <= column < CENTER_BINS:
+                weight = int(best_counts[row, column])
+                weight_total += weight
+                u_total += weight * center_bin_middle(column)
+                v_total += weight * center_bin_middle(row)
+    center_u = round_half_up(u_total / weight_total)
+    center_v = round_half_up(v_total / weight_total)
+
+    radius_bin = int(best_bins[center_y_bin, center_x_bin])
+    weight_total = 0
+    radius_total = 0.0
+    for bin_index in range(radius_bin - 1, radius_bin + 2):
+        if 0 <= bin_index < RADIUS_BINS:
+            weight = int(counts[center_y_bin, center_x_bin, bin_index])
+            weight_total += weight
+            radius_total += weight * radius_bin_middle(bin_index)
+    radius = round_half_up(radius_total / weight_total)
+    return center_u, center_v, radius
+
+
+def find_candidates(counts, threshold):
+    """Up to eight refined candidates, strongest vote count first.
+
+    A center without votes is never a candidate, whatever the threshold.
+    """
+    best_bins, best_counts = best_radius(counts)
+    maxima = []
+    for center_y_bin in range(CENTER_BINS):
+        for center_x_bin in range(CENTER_BINS):
+            count = int(best_counts[center_y_bin, center_x_bin])
+            if count == 0:
+                continue
+            if count < center_threshold(threshold, center_x_bin, center_y_bin):
+                continue
+            if is_local_maximum(best_counts, center_x_bin, center_y_bin):
+                maxima.append((center_x_bin, center_y_bin, count))
+
+    # stable sort keeps scan order among equal counts
+    maxima.sort(key=lambda entry: -entry[2])
+    candidates = []
+    for center_x_bin, center_y_bin, count in maxima[:MAX_CANDIDATES]:
+        center_u, center_v, radius = refine(counts, best_bins, best_counts, center_x_bin, center_y_bin)
+        candidates.append(Candidate(center_u, center_v, radius, center_x_bin, center_y_bin,
+                                    int(best_bins[center_y_bin, center_x_bin]), count))
+    return candidates
+
+
+# recount
+
+def recount(hits, center_u, center_v, radius):
+    inner = (radius - 1) ** 2
+    outer = (radius + 1) ** 2
+    total = 0
+    for u, v in hits:
+        distance_square = (u - center_u) ** 2 + (v - center_v) ** 2
+        if inner <= distance_square <= outer:
+            total += 1
+    return min(total, COUNT_MAX)
+
+
+def run_partition(local_hits, threshold):
+    cells, dropped = store_hits(local_hits)
+    kept = [hit for cell in cells for hit in cell]
+    counts, triplet_total, vote_total = accumulate(cells)
+    candidates = []
+    for candidate in find_candidates(counts, threshold):
+        count = recount(kept, candidate.center_u, candidate.center_v, candidate.radius)
+        candidates.append(Candidate(candidate.center_u, candidate.center_v, candidate.radius,
+                                    candidate.center_x_bin, candidate.center_y_bin,
+                                    candidate.radius_bin, candidate.votes, count))
+    candidates.sort(key=lambda candidate: -candidate.count)
+    return PartitionResult(kept, dropped, triplet_total, vote_total, candidates)
+
+
+# sorter
+
+def plane_center_bins(quadrant, candidate):
+    column = 16 + candidate.center_x_bin if is_east(quadrant) else 15 - candidate.center_x_bin
+    row = 16 + candidate.center_y_bin if is_north(quadrant) else 15 - candidate.center_y_bin
+    return column, row
+
+
+def merge(partition_candidates):
+    """One entry per ring across partitions, then the eight with the highest count.
+
+    Candidates of different partitions within one plane center bin in x and y
+    and one radius bin are the same ring, and the larger count is kept. On
+    equal counts the model keeps the lower partition index, which the
+    interface leaves free.
+    """
+    entries = []
+    for quadrant, candidates in enumerate(partition_candidates):
+        for order, candidate in enumerate(candidates):
+            entries.append((quadrant, order, candidate))
+    entries.sort(key=lambda entry: (-entry[2].count, entry[0], entry[1]))
+
+    kept = []
+    for quadrant, order, candidate in entries:
+        column, row = plane_center_bins(quadrant, candidate)
+        duplicate = False
+        for kept_quadrant, kept_candidate in kept:
+            if kept_quadrant == quadrant:
+                continue
+            kept_column, kept_row = plane_center_bins(kept_quadrant, kept_candidate)
+            if (abs(kept_column - column) <= 1 and abs(kept_row - row) <= 1
+                    and abs(kept_candidate.radius_bin - candidate.radius_bin) <= 1):
+                duplicate = True
+                break
+        if not duplicate:
+            kept.append((quadrant, candidate))
+    return kept[:MAX_CANDIDATES]
+
+
+def make_records(kept):
+    if not kept:
+        return [EMPTY_RECORD]
+    records = []
+    for index, (quadrant, candidate) in enumerate(kept):
+        x, y = to_plane(quadrant, candidate.center_u, candidate.center_v)
+        records.append(Record(x, y, candidate.radius, candidate.count, last=index == len(kept) - 1))
+    return records
+
+
+# whole core
+
+def process_event(hits, threshold=THRESHOLD_RESET):
+    present = [hit for hit in hits if hit.present]
+    streams, masked = distribute(present)
+    partitions = [run_partition(stream, threshold) for stream in streams]
+    kept = merge([partition.candidates for partition in partitions])
+    return EventResult(make_records(kept), partitions, len(present), masked)
+
+
+def process_events(events, threshold=THRESHOLD_RESET):
+    return [process_event(hits, threshold).records for hits in events]
+
+
+# event generation
+
+def ring_hits(center_x, center_y, radius, hit_count, rng, jitter=0.0):
+    """Hits on a ring at whole pixels, one per pixel, inside the plane."""
+    phase = rng.uniform(0.0, 2.0 * math.pi)
+    pixels = []
+    for index in range(hit_count):
+        angle = phase + 2.0 * math.pi * index / hit_count
+        distance = radius + rng.uniform(-jitter, jitter)
+        x = round_half_up(center_x + distance * math.cos(angle))
+        y = round_half_up(center_y + distance * math.sin(angle))
+        if 0 <= x < PLANE_SIZE and 0 <= y < PLANE_SIZE and (x, y) not in pixels:
+            pixels.append((x, y))
+    return [Hit(x, y) for x, y in pixels]
+
+
+def noise_hits(hit_count, rng):
+    return [Hit(rng.randrange(PLANE_SIZE), rng.randrange(PLANE_SIZE)) for _ in range(hit_count)]
+
+
+def parse_ring(text):
+    fields = text.split(",")
+    if len(fields) != 4:
+        raise argparse.ArgumentTypeError("a ring is X,Y,RADIUS,HITS")
+    x, y, radius = (float(value) for value in fields[:3])
+    return x, y, radius, int(fields[3])
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Generate a ring event and print the ring records.")
+    parser.add_argument("--ring", type=parse_ring, action="append", default=[],
+                        help="ring center, radius and hit count in plane pixels, as X,Y,RADIUS,HITS")
+    parser.add_argument("--noise", type=int, default=0, help="random hits added to the event")
+    parser.add_argument("--jitter", type=float, default=0.0, help="radial spread of ring hits in pixels")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--threshold", type=int, default=THRESHOLD_RESET)
+    parser.add_argument("--shuffle", action="store_true", help="send the hits in random order")
+    parser.add_argument("--words", action="store_true", help="also print the input words")
+    arguments = parser.parse_args(argv)
+
+    rng = random.Random(arguments.seed)
+    rings = arguments.ring or [(100.0, 90.0, 14.0, 40)]
+    hits = []
+    for center_x, center_y, radius, hit_count in rings:
+        hits += ring_hits(center_x, center_y, radius, hit_count, rng, arguments.jitter)
+    hits += noise_hits(arguments.noise, rng)
+    if arguments.shuffle:
+        rng.shuffle(hits)
+
+    if arguments.words:
+        for data, sop, eop in event_words(hits):
+            print(f"word {data:08x} sop {int(sop)} eop {int(eop)}")
+
+    result = process_event(hits, arguments.threshold)
+    triplet_total = sum(partition.triplets for partition in result.partitions)
+    print(f"hits {result.hits_present} masked {result.hits_masked} dropped {result.hits_dropped} "
+          f"triplets {triplet_total}")
+    for record in result.records:
+        print(f"record {record.pack():08x} x {record.x} y {record.y} radius {record.radius} "
+              f"count {record.count} empty {int(record.empty)} last {int(record.last)}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
