@@ -1,0 +1,605 @@
+Muscatel-RRF specification
+==========================
+
+Muscatel-RRF finds Cherenkov rings on one 128 x 128-pixel photodetector plane
+of the RICH trigger. Hits come in on the west edge, two per clock, framed into
+events. A distributor in the central spine sends each hit to the quadrant
+partition that owns it, and a copy to every neighbour whose halo it lies in.
+Each of the four partitions forms triplets of nearby hits, solves their
+circumcircles, votes for a center and radius, picks its best rings from the
+votes and recounts their hits. A sorter in the spine merges the four lists and
+sends up to eight ring records per event out of the east edge. The core runs
+on one 116 MHz clock (8.62 ns) in IHP SG13G2, with memory BIST and full scan.
+
+The ports, the record and hit formats, the register map and the behaviour seen
+at the ports are specified in *Muscatel-RRF interface* and are not repeated
+here.
+
+Structure
+---------
+
+The top level ``rrf_top`` holds the spine logic and four identical instances of
+the partition ``rrf_quad``. The partitions are hardened once and placed four
+times (``u_quad_sw``, ``u_quad_se``, ``u_quad_nw``, ``u_quad_ne``, index q from
+0 to 3, with bit 0 for east and bit 1 for north). They take no parameter
+override, and no partition knows which quadrant it serves.
+
+=====================  ================================================================
+Top unit               Job
+=====================  ================================================================
+``rrf_distributor``    input register, quadrant and cell mapping with halo copies and
+                       reflection, four queues of 32 hits, end-of-event beat to every
+                       partition
+``rrf_sorter``         collects the candidates of all four partitions for one event,
+                       reflects them back, merges copies of one ring, sends the eight
+                       strongest as records
+``rrf_regs``           register port, threshold, counters and status
+``rrf_bist_ctrl``      drains the core, starts the four BIST engines, collects the
+                       twelve pass/fail bits
+=====================  ================================================================
+
+=====================  ================================================  ====================
+Partition unit         Job                                               Memory
+=====================  ================================================  ====================
+``rrf_hit_store``      writes each hit into its cell, keeps per-cell      hit store, port A
+                       counts of both event buffers in flops, drops a
+                       fifth hit in a cell
+``rrf_triplet_gen``    walks the anchor cells of a full buffer and        hit store, port B
+                       issues one triplet per cycle
+``rrf_circle_solver``  pipelined circumcircle, center and radius bins     none
+``rrf_vote_accum``     saturating read-increment-write of the votes,      both vote banks
+                       clearing pass
+``rrf_cluster``        sweeps and clears the banks, finds and refines     vote banks through
+                       up to eight candidates                             the accumulator
+``rrf_recount``        counts the hits on each candidate ring, sorts      hit store, port B
+                       and sends the candidates
+``rrf_quad_bist``      March C- engine for the three macros               BIST pins
+=====================  ================================================  ====================
+
+Library cells that need care stand behind one wrapper each. ``rrf_sram_2p512x32``
+wraps the two-port macro RM_IHPSG13_2P_512x32_c2_bm_bist (A_DLY and B_DLY tied
+to 1), ``rrf_clock_gate`` wraps the latch-based gate sg13g2_slgcp_1 with its test
+enable on ``scan_en``, and ``rrf_reset_sync`` is the two-flop reset synchronizer.
+Inside ``rrf_quad`` the macros are ``u_hit_ram``, ``u_vote_even_ram`` and
+``u_vote_odd_ram``, and the floorplan finds them by these names.
+
+Coordinates
+-----------
+
+The plane has x from 0 (west) to 127 (east) and y from 0 (south) to 127
+(north). A quadrant is east when x >= 64 and north when y >= 64. Every
+partition works on a local 9 x 9 grid of 8 x 8-pixel cells with u and v from 0
+to 71. The distributor reflects the west and south quadrants, so that in every
+partition the halo is local column 0 and row 0 and the quadrant's own 64 x 64
+pixels are local cells 1 to 8.
+
+==========  ==============
+Quadrant    Local
+==========  ==============
+east        u = x - 56
+west        u = 71 - x
+north       v = y - 56
+south       v = 71 - y
+==========  ==============
+
+A hit goes to its own quadrant. When x is 56 to 71 it also goes to the east or
+west neighbour, when y is 56 to 71 to the north or south neighbour, and when
+both hold to the diagonal one as well. So a hit has one, two or four copies,
+never two in one partition, and only u and v in 0 to 71 ever reach a partition.
+For example, the hit at plane (60, 70) has four copies:
+
+==========  ======  ======  ===============
+Partition   u       v       Cell (row, col)
+==========  ======  ======  ===============
+nw (own)    11      14      (1, 1)
+ne          4       14      (1, 0)
+sw          11      1       (0, 1)
+se          4       1       (0, 0)
+==========  ======  ======  ===============
+
+The center line between pixels 63 and 64 lies at u = 7.5 in both reflections.
+A partition votes only for centers with u and v of at least 7.5, so every
+center in the plane belongs to exactly one partition and no strip is lost.
+The sorter reflects back with x = u + 56 (east) or 71 - u (west), and y the
+same way.
+
+Partition interface
+-------------------
+
+Every partition input is captured in a flop at the port and every output is
+driven from a flop, and the top registers its side of each of these
+connections too, so a partition boundary is crossed by flop-to-flop paths
+only.
+
+===============  =====  =====  ===============================================================
+Port             Dir    Width  Use
+===============  =====  =====  ===============================================================
+``clk``          in     1      clock
+``rst_n``        in     1      reset pin, synchronized inside the partition
+``scan_en``      in     1      scan shift enable
+``test_mode``    in     1      bypasses the reset synchronizer
+``scan_in``      in     10     one bit per chain of the partition
+``scan_out``     out    10     one bit per chain of the partition
+``in_valid``     in     1      a beat from the distributor
+``in_ready``     out    1      registered, 1 means the beat offered at this edge is taken
+``in_data``      in     15     {last, v[6:0], u[6:0]}, a beat with last = 1 carries no hit
+``cand_valid``   out    1      a beat to the sorter
+``cand_ready``   in     1      the sorter takes the beat
+``cand_data``    out    41     {last, center_x_bin, center_y_bin, radius_bin, count[7:0],
+                               radius[5:0], center_v[6:0], center_u[6:0]}
+``threshold``    in     8      vote threshold, a static register value
+``bist_start``   in     1      one-cycle pulse, flush and run BIST
+``bist_done``    out    1      BIST and the clearing pass after it are over
+``bist_fail``    out    3      per macro, 0 hit store, 1 even bank, 2 odd bank
+``cleared``      out    1      the clearing pass after reset or BIST is over
+``hit_dropped``  out    1      one pulse per hit dropped as fifth in its cell
+===============  =====  =====  ===============================================================
+
+For every event the distributor sends the partition's hits and then one beat
+with ``last`` at 1. The partition answers with 0 to 8 candidate beats in
+descending ``count`` and then exactly one beat with ``last`` at 1 and all other
+fields 0. Events leave a partition in the order they came in.
+
+Memories
+--------
+
+Each partition has three RM_IHPSG13_2P_512x32_c2_bm_bist macros of
+685.49 x 219.77 um with every signal pin on one long edge, twelve in the core.
+
+The hit store holds two event buffers. A word holds two 16-bit hit slots
+{2'b00, v, u}, and a cell takes two words, so four hits.
+
+=============  ======  ==========================================
+Address bits   Field   Content
+=============  ======  ==========================================
+[8]            buffer  event buffer, 0 or 1
+[7:1]          cell    (v >> 3) * 9 + (u >> 3), 81 of 128 used
+[0]            half    0 holds hits 0 and 1, 1 holds hits 2 and 3
+=============  ======  ==========================================
+
+Hit 0 of a half is in bits [15:0] and hit 1 in [31:16]. The store writes one
+16-bit half per hit through the half mask. Port A writes the buffer being
+filled while port B reads the buffer being processed. The per-cell counts (3
+bits for each of 81 cells and two buffers) sit in flops, so the generator can
+skip empty cells without reading the macro.
+
+The vote banks hold 16 x 16 centers by 16 radius bins of 8-bit counts, which
+is 4,096 bytes, split by the parity of the center column.
+
+=============  ==========  ======================================
+Field          Bits        Content
+=============  ==========  ======================================
+bank           cx[0]       0 even bank, 1 odd bank
+address [8:5]  cy[3:0]     center row bin
+address [4:2]  cx[3:1]     center column pair
+address [1:0]  r[3:2]      radius bin group
+byte lane      r[1:0]      one count per byte
+=============  ==========  ======================================
+
+A vote reads its word on port B at one edge, the wrapper's capture flop takes
+the data at the next edge, and in the following cycle the increment goes from
+that register to the port A write. A read-increment-write therefore spans
+three edges, and the two votes after it can hit the same word. The accumulator
+keeps the words written at the two preceding edges, each with a valid bit that
+expires after those two cycles, and forwards from them. Because the valid bits
+expire, nothing is forwarded across a gap in the votes, a cluster sweep or a
+clearing pass. A vote whose read would meet a write of the same word at the
+same edge does not read at all, because the macro has no collision handling
+and the forwarded word is used anyway. Writes are whole words with both mask
+bits set. Counts saturate at 255.
+
+After reset and after every BIST run the macros hold garbage. The accumulator
+therefore clears all 512 words of both banks before it takes the first vote,
+and ``cleared`` and ``in_ready`` stay low until it is done.
+
+The macros' clock-to-output is 6.62 ns at the slow corner, 6.95 ns with the 5%
+late derate. Every DOUT pin drives exactly one capture flop placed at the pin,
+and the BIST engine compares the captured word a cycle later instead of
+loading DOUT. The macro inputs need up to 1.03 ns of hold at the slow corner
+and 0.4 ns at the fast one, which a flop next to the pin cannot give. We
+therefore clock the macro pins about 0.5 ns ahead of the flops around them, on
+a shorter branch of the tree with at most 0.2 ns of slew. The read capture
+gains that 0.5 ns, and the input setup paths, which have over 6 ns to spare,
+lose it.
+
+Algorithm
+---------
+
+Hit store
+~~~~~~~~~
+
+The hit store takes one beat per cycle and writes the hit into its cell's next
+free slot. A cell keeps its first four hits in arrival order. A fifth or later
+hit is dropped and pulses ``hit_dropped``. The ``last`` beat marks the buffer
+full and hands it to the generator. A buffer is freed when the recount of its
+event ends, and while both buffers are taken ``in_ready`` is low and the
+distributor's queue fills.
+
+Triplets
+~~~~~~~~
+
+A triplet is three distinct hits whose cells are equal or pairwise adjacent,
+so that they fit in a 2 x 2 block of cells. It is generated exactly once, at
+the first of its cells in raster order (cell index order). The anchor's
+forward cells are then east (E), south-west (SW), south (S) and south-east
+(SE), where "south" is the next row of the local grid. With the anchor A, the
+cell sets are {A}, {A, X} for each X in E, SW, S and SE with at least one hit
+from each cell, and {A, E, S}, {A, E, SE}, {A, S, SE} and {A, SW, S} with one
+hit from each. With four hits in every cell an anchor gives at most::
+
+  C(4,3) + 4 (C(8,3) - 2 C(4,3)) + 4 x 4^3 = 4 + 192 + 256 = 452
+
+triplets. The generator visits anchors in raster order, skips the cells that
+give no triplet by the count flops, and prefetches cell words into a register
+window so that it issues one triplet per cycle with as few bubbles as possible.
+It has no backpressure from the solver and pulses ``done`` after the event's
+last triplet.
+
+Circle solver
+~~~~~~~~~~~~~
+
+The solver takes one triplet per cycle and needs at most 16 cycles from its
+input register to ``vote_valid``, because the trigger's latency budget is sized
+to that. It works on coordinates relative to the first hit, a = p1 - p0 and
+b = p2 - p0. All three hits lie in a 16 x 16-pixel block, so every delta is at
+most 15 in magnitude and::
+
+  D = 2 (a_u b_v - a_v b_u),                       |D| <= 900
+  N_u = b_v |a|^2 - a_v |b|^2,  N_v = a_u |b|^2 - b_u |a|^2,   |N| <= 13,500
+
+The center is ``p0 + (N_u, N_v) / D`` and the radius is ``|N| / |D|``. The division
+uses a reciprocal of D from a table refined by one Newton step to
+``RECIP_BITS`` bits (planned 12, accepted 10 to 14). A triplet is dropped when
+D = 0 (collinear), when its center falls outside the bins, or when its radius
+is out of range.
+
+===========  =====================================  ========
+Bin          Rule                                   Range
+===========  =====================================  ========
+center x     cx = floor((u_c - 7.5) / 4)            0 to 15
+center y     cy = floor((v_c - 7.5) / 4)            0 to 15
+radius       k for 4 + 2k <= r < 6 + 2k             0 to 15
+===========  =====================================  ========
+
+So the centers cover u and v from 7.5 to 71.5 and the radii 4 to 36 pixels. The
+bin middles are u = 9.5 + 4 cx and r = 5 + 2k.
+
+Voting
+~~~~~~
+
+Each vote adds one to the count of (cx, cy, k) in the vote banks, saturating at
+255. The voting phase of an event runs from its first triplet to the point at
+which the generator is done and the solver and accumulator are idle.
+
+Cluster
+~~~~~~~
+
+After the voting phase the cluster unit samples the threshold and sweeps both
+banks in address order through the accumulator, reading and clearing every
+word. It never reads and writes one word at one edge. The sweep visits the
+centers row by row (cy outer, cx inner), and the four words of a center pair
+arrive in consecutive reads.
+
+1. For each center it keeps the best radius bin, the one with the highest
+   count, and the smaller bin on a tie. It also keeps the counts of the radius
+   bins on either side. A ring whose radius lies on a bin edge splits its votes
+   between two bins at one center, and this step makes it one candidate.
+2. Two rows of 16 centers of best count and best radius (384 flops) serve as
+   line buffers for the 3 x 3 window.
+3. A center is a local maximum when its best count exceeds those of its
+   neighbours that come earlier in scan order and is at least those of the
+   neighbours that come later. So a plateau of equal counts, saturated ones
+   included, gives one maximum, at its first center in scan order. Only a
+   plateau whose separate parts join later in scan order, such as a U with its
+   arms toward row 0, gives one maximum for each part. Neighbours outside the 16 x 16 grid do not count, and a center without votes
+   is never a maximum.
+4. The maximum must reach the threshold. A bin on a center line (cx = 0 or
+   cy = 0) only needs ceil(threshold / 2), because a ring split evenly across
+   the line leaves about half its votes on each side.
+5. Of the maxima the eight with the highest counts are kept.
+6. Each candidate's center is refined to the count-weighted centroid of the
+   best counts in its 3 x 3 window, taken at the bin middles, and rounded to a
+   whole local pixel. Its radius is the count-weighted mean of the bin middles
+   of the best radius bin and the two beside it, at that center, rounded to a
+   whole pixel.
+
+For example, four equal counts in the bins (6, 6), (7, 6), (6, 7) and (7, 7)
+give one maximum at (6, 6) and a refined center at u = v = 35.5, which rounds
+to 36. The candidate carries the refined center and radius and its three bins,
+which the sorter needs for merging.
+
+Recount
+~~~~~~~
+
+For each candidate the recount reads the kept hits of the event's buffer,
+own area and halo, and counts those with::
+
+  (r - 1)^2 <= (u - u_c)^2 + (v - v_c)^2 <= (r + 1)^2
+
+in whole local pixels, saturating at 255. It reads one word, two hits, per
+cycle for each candidate. It then sorts the candidates by recount, in
+descending order (ties free), sends them and the end beat, and frees the
+buffer.
+
+Sorter
+~~~~~~
+
+The sorter captures the candidate beats of all four partitions and waits until
+each has sent the end beat of the current event. It reflects the centers back
+to the plane and forms plane center bins, 16 + cx (east) or 15 - cx (west), and
+16 + cy (north) or 15 - cy (south). Candidates of different partitions whose
+plane center bins are within one in x and in y and whose radius bins differ by
+at most one are taken as one ring, and the one with the larger recount is
+kept. Which copy is kept on equal recounts is free. The eight rings with the
+highest counts are then sent in descending order, with ``last`` on the final
+record, or one empty record when the event has no ring.
+
+Fixed-point formats
+~~~~~~~~~~~~~~~~~~~
+
+.. note::
+
+   This section is filled in from the committed solver and cluster RTL. Until
+   then the formats below are open.
+
+The solver's integer ranges are fixed above (deltas of 5 bits with sign, D of
+11 bits with sign, numerators of 15 bits with sign). Still open are the width
+and the index bits of the reciprocal table, the format after the Newton step,
+the fractional bits carried in the center and radius before binning, the
+squared-radius comparison or square root used for the radius bin, and the
+pipeline stage at which each is registered. In the cluster unit the width of
+the centroid sums and the rounding of the refined center and radius are open
+as well. The reference model rounds half up.
+
+Event flow
+----------
+
+Events move through a partition in three stages. The hit store fills one
+buffer while the other is processed, and processing runs the voting phase,
+the cluster sweep and the recount one after the other, because the generator
+and the recount share port B of the hit store and the sweep must clear the
+banks before the next event votes. So a partition holds at most two events,
+and a third one waits in the distributor's queue. The sorter closes events in
+arrival order, one at a time, once all four partitions have sent the event's
+end beat.
+
+Clocking and reset
+------------------
+
+There is one clock, ``clk``, used on its rising edge. The ``func`` and ``bist``
+modes run it at 8.62 ns and ``shift`` at 40 ns (25 MHz). Three clock gates in
+each partition stop the units that idle between events: one for the generator
+and the solver (enabled while the voting phase is active or the solver is
+busy), one for the cluster and the recount (enabled in the back-end phase) and
+one for the BIST engine (enabled while BIST runs). Their enables come from
+ungated flops, and every gate is enabled in the flush cycle, so that a flush
+reaches every unit.
+
+The insertion delay limit of 5.1 ns holds on late-derated arrivals at the slow
+corner. We split it into at most 2.2 ns from the ``clk`` pin to each
+partition's clock pin and at most 2.4 ns inside a partition, which with the 5%
+derate is 4.83 ns and leaves 0.27 ns. The top's own registers are balanced to
+the partitions' registers, not to the partitions' clock pins, so that the spine
+and the partitions see each other with little skew. Each macro has four clock
+pins (A_CLK, B_CLK and the two BIST clocks), 48 in the core, led ahead of the
+flops as described under Memories.
+
+``rst_n`` is asserted asynchronously and released through ``rrf_reset_sync``,
+once at the top and once in each partition. ``test_mode`` bypasses the
+synchronizers. The top and the partitions release two edges after ``rst_n``
+rises, and the levels can differ by one edge. That is harmless because every
+interface between them is a valid/ready handshake and every ready is low in
+reset and during the clearing pass. There is one clock domain, so a reset of a
+part of the core alone does not occur.
+
+Test
+----
+
+Memory BIST
+~~~~~~~~~~~
+
+A write of 1 to ``CONTROL`` [0] starts a BIST run, which is also a core-wide
+flush. The BIST controller raises ``drain`` to the distributor and ``hold`` to
+the sorter. The distributor accepts words up to the end of the open event, if
+any, and then holds ``hit_ready`` low. The sorter finishes an event whose
+records are half sent and starts no new one. Once the distributor reports
+``drained`` and the sorter ``at_boundary``, the controller pulses ``flush`` to
+both and ``bist_start`` to the four partitions in the same cycle. Every unit
+then drops its event state, and the sorter sends one record flagged dropped for
+each event that was accepted but not closed, so that every accepted event
+closes exactly once.
+
+Each partition's engine runs March C- on its three macros at once, first
+writing on port A and reading on port B, then with the ports swapped. It works
+at one address per cycle, so the two passes of six elements take
+2 x 6 x 512 = 6,144 cycles. A write lags its read of the same word by one
+cycle, so an element that reverses the address direction starts after one
+idle cycle, or its first read would meet the last write of the element before
+it. The macros forbid any access in the cycle before and after a change of
+BIST_EN, so MEN and BIST_MEN are low on both ports around each change, and the
+wrapper asserts both rules. The data background comes from two pattern nets
+per port, and the BIST byte masks are tied high at the pins, so the test wiring
+at the crowded pin edge stays small. After the March test the accumulator
+clears the vote banks (512 cycles). Without events in flight the run takes
+about 6,700 cycles, which is 6,144 for the March test, 512 for the clearing
+pass and a few dozen for the start and the idle and guard cycles, well under
+the 25,000-cycle limit. Events in flight add the time to finish the open input
+event and a half-sent record event. The controller collects the twelve fail
+bits as bit 3q + m and raises done.
+
+Scan
+~~~~
+
+Scan flops are swapped in after the floorplan and stitched by location after
+global placement. Every chain stays inside one partition or the top and holds
+at most 450 flops, against the limit of 500. The chain counts follow from the
+flop counts, about 4,500 in a partition and 3,000 at the top, which gives 10
+chains per partition and 7 at the top, 47 in all. The top's ``scan_in`` and
+``scan_out`` carry the top's chains in bits [6:0] and then ten bits for each
+partition in the order sw, se, nw, ne. In the RTL the scan outputs are tied to
+0, and the chains are made in layout. The clock gates take their test enable
+from ``scan_en``.
+
+Floorplan
+---------
+
+The outline is about 3:2, with the partitions in a 2 x 2 array and the
+distributor and sorter in a vertical spine between the columns. The reference
+partition is the north-east one, in R0, with its port edge facing west toward
+the spine. Its two vote banks sit side by side along its north edge in R0 with
+their pins facing south, and the hit store sits in the south-west corner in MX
+with its pins facing north, so all three pin edges face the logic. The logic
+fills the band between them. It runs from the hit store and the ingress near
+the port edge, through the generator and the solver eastward, to the
+accumulator and the cluster under the banks, and back west through the recount
+to the ports. The other partitions are mirror images (north-west MY,
+south-east MX, south-west R180), so that every port edge faces the spine and
+every vote bank lies on the die's outer edge.
+
+The hit pins sit at the west mouth of the horizontal channel and the ring pins
+at its east mouth, and both buses run in the channel to the distributor and
+sorter at mid-height in the spine. The register port, clock, reset and test
+pins sit on the south edge of the spine, with the registers and the BIST
+controller at the spine's south end. The channels hold only routing and
+repeaters.
+
+The sizes follow from the cell estimate. A partition's 17,000 cells take about
+0.40 mm2 and its three macros 3 x 0.1507 = 0.452 mm2. At 52% utilization
+(standard-cell and macro area over core area, with scan flops in) that needs
+0.852 / 0.52 = 1.64 mm2, which we lay out as 1520 x 1080 um. Two vote banks
+side by side need 2 x 685.5 = 1371 um of the 1520 um edge.
+
+=====================================  ======================================
+Figure (estimate until first layout)   Value
+=====================================  ======================================
+partition core                         1520 x 1080 um, 1.64 mm2
+spine                                  300 um wide, full height, 12,000 cells
+horizontal channel                     40 um, each side of the spine
+die                                    2 x 1520 + 300 = 3340 um wide,
+                                       2 x 1080 + 40 = 2200 um high (1.52 : 1)
+=====================================  ======================================
+
+The spine's 12,000 cells take about 0.28 mm2 of its 0.66 mm2. The channels are
+under the 50 um allowed for plain channels.
+
+Power
+-----
+
+The partitions use Metal1 rails, Metal5 straps across the SRAMs' Metal4 supply
+pins (VDD!, VDDARRAY!, VSS!), and TopMetal1 straps that are also the
+partition's supply pins. The top adds TopMetal2 straps over everything, joined
+to the partitions' TopMetal1 pins and to the spine's own grid. Static IR drop
+in a partition adds to the drop in the top, so we share the 3% limit as 2%
+inside a partition and 1% in the top.
+
+Budgets
+-------
+
+====================================  ===================================================
+Budget                                Value
+====================================  ===================================================
+period, ``func`` and ``bist``         8.62 ns
+period, ``shift``                     40 ns
+clock uncertainty                     0.26 ns setup, 0.05 ns hold
+top port delays                       ``hit_*`` 3.9 ns, ``ring_*`` 3.4 ns, ``reg_*`` 4.3 ns,
+                                      from the mean clock arrival at the registers, in both
+                                      directions of each handshake
+partition ports                       4.3 ns outside in each direction for setup, 0 ns
+                                      minimum for hold
+functional SRAM paths                 0.6 ns setup slack in all four partitions, BIST and
+                                      scan in
+insertion delay                       2.2 ns top + 2.4 ns partition, late-derated, slow
+                                      corner, limit 5.1 ns
+SRAM clock pins                       about 0.5 ns ahead of the flops at their pins, slew
+                                      at most 0.2 ns
+static IR drop                        2% partition, 1% top
+solver latency                        16 cycles at most
+BIST                                  under 25,000 cycles
+scan chains                           450 flops planned, 500 limit
+cells                                 17,000 a partition, 12,000 at the top
+====================================  ===================================================
+
+The SRAM read path sets the tightest margin. From the 8.62 ns period we take
+the derated clock-to-output of 6.95 ns, a scan flop's 0.3 ns setup and the
+0.26 ns uncertainty, which leaves 1.11 ns, or 0.51 ns over the required 0.6 ns
+before any skew. The 0.5 ns lead of the macro clock adds to that. Inside a
+partition a port path has 8.62 - 4.3 - 0.26 = 4.06 ns, far more than the flop
+at the port needs, and the 4.3 ns outside covers the top's flop and the
+channel wire. The cell count is set mostly by ``RECIP_BITS``,
+which moves the solver's table and multiplier widths, and the throughput does
+not depend on it.
+
+Throughput
+----------
+
+The input takes two hits per cycle, 232 Mhits/s, and each of the four solvers
+takes one triplet per cycle, 464 M triplets/s. These are capacities. A
+partition writes one hit per cycle into its hit store. Evenly spread hits load
+each quadrant with 2 x (1 + 1/8 + 1/8 + 1/64) / 4 = 0.63 hits per cycle, halo
+copies included. A quadrant queue of 32 hits fills at a net one hit per cycle
+when every hit goes to one quadrant, so it absorbs a burst of 64 hits into one
+quadrant at the full rate, which covers any single ring. A larger burst into
+one quadrant, or an event that arrives while both buffers of a partition are
+taken, meets backpressure.
+
+Per event a partition needs one cycle per triplet, about 530 cycles for the
+cluster sweep, one cycle per two kept hits for each candidate in the recount,
+and a few dozen cycles of pipeline. The busiest partition sets the event rate.
+For example, an event of four 35-hit rings at random places gives about 1,400
+triplets in its busiest partition in the reference model, so about 2,200
+cycles, 53,000 events per second and 7.5 Mhits/s sustained. The sweep
+alone caps the rate at about 220,000 events per second.
+
+The testbench reports the rates at its clock as follows.
+
+==============================  ==================================================================
+Figure                          Definition
+==============================  ==================================================================
+``hit_rate_mhz``                present hits accepted, over the cycles from each event's first
+                                accepted word to its last, summed over events (goal 232)
+``triplet_rate_mhz``            four times the triplets entering the solvers, over the cycles of
+                                the partitions' voting phases, summed over partitions (goal 464)
+``event_rate_khz``              events closed over the whole run, no goal
+``sustained_hit_rate_mhz``      present hits accepted over the whole run, no goal
+``bist_cycles``                 cycles from the register write that starts BIST to the done flag
+==============================  ==================================================================
+
+The workload includes events whose hits all fall in one quadrant and paces the
+events at the sustained rate above.
+
+Known limits
+------------
+
+The recount of a ring sees only its partition's own quadrant and the 8-pixel
+halo. A ring that reaches more than 8 pixels past a center line is
+undercounted by the hits beyond the halo.
+
+The refined center of a candidate is never closer to the center line than the
+middle of the first bin (local 9.5), so it is reported at x = 66 or more, or
+61 or less, and likewise in y. A ring centered on a center line is therefore
+reported 2.5 pixels off. In the same way the refined radius lies between the
+middles of the first and the last radius bin, 5 and 35 pixels.
+
+A triplet needs three hits in one 2 x 2 block of cells, so a ring is found only
+where its hits lie a few pixels apart along the arc. The reference model, with
+the reset threshold of 8 and evenly spaced hits on rings inside one quadrant,
+finds each ring once within 2 pixels as follows (40 rings per entry).
+
+==========  =======  =======  =======  =======  =======
+Radius      16 hits  24 hits  32 hits  48 hits  64 hits
+==========  =======  =======  =======  =======  =======
+8           40       40       40       40       39
+12          29       40       40       39       37
+16          0        15       39       38       31
+20          0        5        27       33       29
+25          0        0        0        20       24
+30          0        0        0        6        24
+==========  =======  =======  =======  =======  =======
+
+The missing entries are rings without a record, rings reported off by more
+than 2 pixels, and rings with extra weak records. Near a center line, bins at
+half the threshold add weak records (counts of 3 to 6 with a wrong radius) for
+rings on, beside or across the line. A ring centered at a bin corner splits
+its votes over four center bins and spreads them over several radius bins, so
+its best radius can lie one or two bins low and its recount falls short. The
+reference model's tests list these cases as expected misses.
