@@ -1,0 +1,179 @@
+Muscatel-RRF design review
+==========================
+
+The plan was reviewed before any design work, by readers who had only the
+requirements and the plan. They worked concrete cases through it (normal
+operation, limits, errors and mode changes, and the budgets) and reported only
+faults they could show, each with its failing case. The plan was fixed for
+every finding, and the specification follows the fixed plan. Bench runs are
+named by their test name in the testbench, flow runs by the report they give.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 33 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A ring centered at plane (64, 96) with radius 15 puts about half its
+       votes in the first bin column of the north-east partition and half in
+       the north-west's. Both edge bins are maxima, so the ring is reported
+       twice (four times near (64, 64)), or is lost when each half is under
+       the threshold.
+     - serious
+     - The sorter merges candidates of different partitions within one plane
+       center bin in x and y and one radius bin, and keeps the larger
+       recount. Bins on a center line are held to half the threshold.
+     - bench center lines, model tests of rings on, beside and across both
+       lines and at the plane center
+   * - R2
+     - A ring whose radius lies on a bin edge votes into bins k and k + 1 at
+       one center. With maxima taken per radius both are rings, and three
+       such rings take six of the eight candidate slots.
+     - serious
+     - The cluster keeps the best radius of each center first (the smaller
+       bin on a tie) and takes 3 x 3 maxima over those counts.
+     - bench center lines (radius on a bin edge), model test
+   * - R3
+     - A 40-hit ring centered at a bin corner lies 2.83 pixels from the bin
+       middle, so a recount against the bin keeps about 23% of its hits
+       (about 9) and sorts it below a 20-hit ring at a bin middle, which
+       keeps about 20.
+     - serious
+     - Each candidate's center is refined to the count-weighted centroid of
+       its 3 x 3 window and its radius to the weighted mean of the best
+       radius bin and the two beside it. The recount uses and reports the
+       refined values.
+     - bench center lines (bin corner and bin middle together), model test
+   * - R4
+     - The last vote of event N writes 37 to word w, the sweep clears w, and
+       the first vote of event N + 1 to w reads 0, matches the stale
+       forwarding entry and writes 38. A stream of identical one-triplet
+       events grows the count until it passes the threshold.
+     - serious
+     - Forwarding only from the writes at the two preceding edges, each with
+       a valid bit that expires.
+     - bench identical events (thresholds 8 and 1), model test
+   * - R5
+     - With events paced far apart, a hit rate taken over the cycles with
+       ``hit_valid`` high reads 232 whatever the design does. A 140-hit event
+       needs about 1,000 cycles in its busiest partition, so the sustained
+       rate is about 7% of 232, and the 512-cycle sweep alone caps it near
+       27 Mhits/s.
+     - serious
+     - 232 Mhits/s and 464 M triplets/s are defined as capacities. The hit
+       rate counts present hits within events, from the first accepted word
+       to the last, and the triplet rate counts over the voting phases. The
+       sustained event and hit rates are reported without a goal.
+     - bench workload (four figures, events confined to one quadrant among
+       them)
+   * - R6
+     - A 40-hit ring centered at plane (100, 100) sends every hit to the
+       north-east partition at two per cycle, while its hit store takes one.
+       With an 8-entry queue ``hit_rate_mhz`` reads about 145.
+     - serious
+     - Quadrant queues of 32 hits absorb a burst of 64 hits into one
+       quadrant at the full rate. A larger concentration meets
+       backpressure, as the specification states.
+     - bench workload (rings inside one quadrant at 232), bench backpressure
+       (full-quadrant burst)
+   * - R7
+     - BIST starts while the north-east partition still votes on event 1 and
+       the other three have closed it. After BIST the sorter pairs the
+       north-east's event 3 with the others' event 1, and every later event
+       mixes two.
+     - serious
+     - A BIST start waits for an input event boundary, lowers ``hit_ready``,
+       lets a half-sent record event finish, and clears the queues, the
+       partition port registers, the partitions and the sorter together.
+       Every accepted event not yet closed gets one record flagged dropped.
+     - bench bist (events in every stage, each accepted event closes once,
+       output in step afterwards)
+   * - R8
+     - At one address per cycle with writes a cycle behind reads, the turn
+       from an ascending to a descending March element puts the write of
+       word 511 on the same edge as the next read of word 511, and the macro
+       has no collision handling. Accesses next to a BIST_EN change were
+       also allowed.
+     - serious
+     - One idle cycle before each element that reverses direction. MEN and
+       BIST_MEN low on both ports in the cycle before, at and after every
+       BIST_EN change.
+     - assertions in the SRAM wrapper, active in every bench run, bench bist
+   * - R9
+     - The SRAM read capture was given more margin than it has. Clock to
+       DOUT is 6.62 ns at the slow corner and 6.95 ns derated, and a scan
+       flop needs 0.3 ns setup, which leaves 1.1 ns, about 0.5 ns over the
+       required 0.6 ns and about 0.4 ns after derate on the unshared clock
+       path.
+     - minor
+     - Figures corrected, and the macro clock pins lead the flops (R10).
+     - SRAM path slack report of all four partitions
+   * - R10
+     - DIN needs 1.03 ns of hold at the slow corner and 0.4 ns at the fast
+       one, against about 0.5 ns and 0.2 ns from a flop at the pin. About
+       1,000 delay cells would land on the crowded pin edge.
+     - minor
+     - The macro clock pins are clocked about 0.5 ns ahead of the flops at
+       their pins, with at most 0.2 ns of slew.
+     - partition timing at both corners after routing, with the hold buffer
+       count at each pin edge in the run record
+   * - R11
+     - With top registers at 2.3 ns and partition registers at 4.8 ns of
+       insertion delay, every partition input, scan inputs included, misses
+       hold by about 1.9 ns. A partition timed alone against its input delay
+       never shows it.
+     - minor
+     - The top's registers are balanced to the partitions' registers, and
+       partition inputs have a 0 ns minimum input delay.
+     - flat timing across both levels at the fast corner
+   * - R12
+     - 2.3 + 2.5 ns of insertion delay with the 5% late derate is 5.04 ns
+       against the 5.1 ns limit, which leaves no reserve.
+     - minor
+     - 2.2 ns at the top and 2.4 ns in a partition, checked on derated
+       arrivals.
+     - insertion delay report on the routed design
+   * - R13
+     - A 3 x 3 window per radius in address order needs 4,096 flops of line
+       buffers, which the estimates left out.
+     - minor
+     - The fix of R2 cuts them to 384 flops.
+     - cell and flop count at the first synthesis
+   * - R14
+     - ``hit_ready`` and ``ring_ready`` had no port delay.
+     - minor
+     - Each interface's budget applies to both directions of its handshake.
+     - early sign-off of the top's constraints, top timing at both corners
+   * - R15
+     - Both reflections put the center line at u = 7.5, and with the own
+       area starting at u = 8 a center at 7.5 belonged to neither partition.
+     - minor
+     - The own vote area starts at u = 7.5, and the bins count from there.
+     - bench center lines, model test of a ring centered on a line
+   * - R16
+     - Equal or saturated counts in neighbouring bins gave no maximum or
+       several.
+     - minor
+     - A maximum must exceed its earlier neighbours in scan order and be at
+       least its later ones.
+     - model test of plateaus of equal and saturated counts
+
+The same reading found these parts sound: the address maps and capacities of
+the vote banks and the hit store, forwarding for back-to-back votes to one
+word, the other byte and the other bank with the same-edge read suppressed,
+the triplet rule (at most 452 per anchor), the halo mapping with its four-way
+copies, the solver's ranges, the hand-over between the two hit store buffers,
+the outline, utilization and pin counts, the top port delays against the
+channel wires, the BIST cycle count, the IR-drop split and a one-cycle
+difference in reset release between the levels.
+
+The reference model shows that the fixes of R1 and R3 are not complete. Rings
+beside or across a center line still get weak extra records from the bins
+held to half the threshold, and a ring at a bin corner can get a best radius
+one or two bins low, so that its recount falls below a smaller ring's. The
+model's tests list these cases as expected misses, and the specification
+gives them under its known limits. They are open.
