@@ -69,8 +69,8 @@ Coordinates
 The plane has x from 0 (west) to 127 (east) and y from 0 (south) to 127
 (north). A quadrant is east when x >= 64 and north when y >= 64. Every
 partition works on a local 9 x 9 grid of 8 x 8-pixel cells with u and v from 0
-to 71. The distributor reflects the west and south quadrants, so that in every
-partition the halo is local column 0 and row 0 and the quadrant's own 64 x 64
+to 71. The distributor reflects the west and south quadrants. In each
+partition the halo is then local column 0 and row 0 and the quadrant's own 64 x 64
 pixels are local cells 1 to 8.
 
 ==========  ==============
@@ -98,18 +98,18 @@ se          4       1       (0, 0)
 ==========  ======  ======  ===============
 
 The center line between pixels 63 and 64 lies at u = 7.5 in both reflections.
-A partition votes only for centers with u and v of at least 7.5, so every
-center in the plane belongs to exactly one partition and no strip is lost.
+A partition votes only for centers with u and v of at least 7.5. Each center
+in the plane thus belongs to one partition, and no strip between quadrants is
+lost.
 The sorter reflects back with x = u + 56 (east) or 71 - u (west), and y the
 same way.
 
 Partition interface
 -------------------
 
-Every partition input is captured in a flop at the port and every output is
-driven from a flop, and the top registers its side of each of these
-connections too, so a partition boundary is crossed by flop-to-flop paths
-only.
+Each partition input is captured in a flop at the port and each output is
+driven from a flop. The top registers its side of these connections too, and
+only flop-to-flop paths cross a partition boundary.
 
 ===============  =====  =====  ===============================================================
 Port             Dir    Width  Use
@@ -147,7 +147,7 @@ Each partition has three RM_IHPSG13_2P_512x32_c2_bm_bist macros of
 685.49 x 219.77 um with every signal pin on one long edge, twelve in the core.
 
 The hit store holds two event buffers. A word holds two 16-bit hit slots
-{2'b00, v, u}, and a cell takes two words, so four hits.
+{2'b00, v, u}, and a cell takes two words for its four hits.
 
 =============  ======  ==========================================
 Address bits   Field   Content
@@ -160,8 +160,8 @@ Address bits   Field   Content
 Hit 0 of a half is in bits [15:0] and hit 1 in [31:16]. The store writes one
 16-bit half per hit through the half mask. Port A writes the buffer being
 filled while port B reads the buffer being processed. The per-cell counts (3
-bits for each of 81 cells and two buffers) sit in flops, so the generator can
-skip empty cells without reading the macro.
+bits for each of 81 cells and two buffers) sit in flops, which lets the
+generator skip empty cells without reading the macro.
 
 The vote banks hold 16 x 16 centers by 16 radius bins of 8-bit counts, which
 is 4,096 bytes, split by the parity of the center column.
@@ -188,7 +188,7 @@ same edge does not read at all, because the macro has no collision handling
 and the forwarded word is used anyway. Writes are whole words with both mask
 bits set. Counts saturate at 255.
 
-After reset and after every BIST run the macros hold garbage. The accumulator
+After reset and after every BIST run the macros hold undefined data. The accumulator
 therefore clears all 512 words of both banks before it takes the first vote,
 and ``cleared`` and ``in_ready`` stay low until it is done.
 
@@ -241,8 +241,8 @@ Circle solver
 The solver takes one triplet per cycle and needs at most 16 cycles from its
 input register to ``vote_valid``, because the trigger's latency budget is sized
 to that. It works on coordinates relative to the first hit, a = p1 - p0 and
-b = p2 - p0. All three hits lie in a 16 x 16-pixel block, so every delta is at
-most 15 in magnitude and::
+b = p2 - p0. All three hits lie in a 16 x 16-pixel block, which bounds each
+delta to 15 in magnitude and gives::
 
   D = 2 (a_u b_v - a_v b_u),                       |D| <= 900
   N_u = b_v |a|^2 - a_v |b|^2,  N_v = a_u |b|^2 - b_u |a|^2,   |N| <= 13,500
@@ -372,8 +372,8 @@ each partition stop the units that idle between events: one for the generator
 and the solver (enabled while the voting phase is active or the solver is
 busy), one for the cluster and the recount (enabled in the back-end phase) and
 one for the BIST engine (enabled while BIST runs). Their enables come from
-ungated flops, and every gate is enabled in the flush cycle, so that a flush
-reaches every unit.
+ungated flops, and all gates are enabled in the flush cycle, because the flush
+must reach each unit.
 
 The insertion delay limit of 5.1 ns holds on late-derated arrivals at the slow
 corner. We split it into at most 2.2 ns from the ``clk`` pin to each
@@ -389,8 +389,8 @@ once at the top and once in each partition. ``test_mode`` bypasses the
 synchronizers. The top and the partitions release two edges after ``rst_n``
 rises, and the levels can differ by one edge. That is harmless because every
 interface between them is a valid/ready handshake and every ready is low in
-reset and during the clearing pass. There is one clock domain, so a reset of a
-part of the core alone does not occur.
+reset and during the clearing pass. With one clock domain there is no reset of
+a part of the core alone.
 
 Test
 ----
@@ -404,10 +404,10 @@ the sorter. The distributor accepts words up to the end of the open event, if
 any, and then holds ``hit_ready`` low. The sorter finishes an event whose
 records are half sent and starts no new one. Once the distributor reports
 ``drained`` and the sorter ``at_boundary``, the controller pulses ``flush`` to
-both and ``bist_start`` to the four partitions in the same cycle. Every unit
+both and ``bist_start`` to the four partitions in the same cycle. All units
 then drops its event state, and the sorter sends one record flagged dropped for
-each event that was accepted but not closed, so that every accepted event
-closes exactly once.
+each event that was accepted but not closed. Each accepted event thus closes
+once at the output.
 
 Each partition's engine runs March C- on its three macros at once, first
 writing on port A and reading on port B, then with the ports swapped. It works
@@ -416,7 +416,7 @@ at one address per cycle, so the two passes of six elements take
 cycle, so an element that reverses the address direction starts after one
 idle cycle, or its first read would meet the last write of the element before
 it. The macros forbid any access in the cycle before and after a change of
-BIST_EN, so MEN and BIST_MEN are low on both ports around each change, and the
+BIST_EN, and MEN and BIST_MEN are low on both ports around each change. The
 wrapper asserts both rules. The data background comes from two pattern nets
 per port, and the BIST byte masks are tied high at the pins, so the test wiring
 at the crowded pin edge stays small. After the March test the accumulator
@@ -431,7 +431,7 @@ Scan
 ~~~~
 
 Scan flops are swapped in after the floorplan and stitched by location after
-global placement. Every chain stays inside one partition or the top and holds
+global placement. A chain stays inside one partition or the top and holds
 at most 450 flops, against the limit of 500. The chain counts follow from the
 flop counts, about 4,500 in a partition and 3,000 at the top, which gives 10
 chains per partition and 7 at the top, 47 in all. The top's ``scan_in`` and
@@ -448,13 +448,13 @@ distributor and sorter in a vertical spine between the columns. The reference
 partition is the north-east one, in R0, with its port edge facing west toward
 the spine. Its two vote banks sit side by side along its north edge in R0 with
 their pins facing south, and the hit store sits in the south-west corner in MX
-with its pins facing north, so all three pin edges face the logic. The logic
+with its pins facing north. All three pin edges face the logic. The logic
 fills the band between them. It runs from the hit store and the ingress near
 the port edge, through the generator and the solver eastward, to the
 accumulator and the cluster under the banks, and back west through the recount
 to the ports. The other partitions are mirror images (north-west MY,
-south-east MX, south-west R180), so that every port edge faces the spine and
-every vote bank lies on the die's outer edge.
+south-east MX, south-west R180). All port edges then face the spine, and all
+vote banks lie on the die's outer edge.
 
 The hit pins sit at the west mouth of the horizontal channel and the ring pins
 at its east mouth, and both buses run in the channel to the distributor and
