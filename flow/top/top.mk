@@ -1,0 +1,49 @@
+# Top level stages, from the project root: make -f flow/top/top.mk STAGE
+# The partition's views must be built first (build/quad/views).
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_DIR := $(PROJECT_DIR)/flow/top
+include $(PROJECT_DIR)/tools/tools.mk
+include $(PROJECT_DIR)/tools/top.mk
+
+TOP_WORK = $(PROJECT_DIR)/build/top
+TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/top/base
+QUAD_VIEWS ?= $(PROJECT_DIR)/build/quad/views
+SCRIPT_RUNNER ?= openroad -no_init -exit
+
+# The flow takes the netlist as its synthesis result, and -o keeps it from
+# running synthesis again.
+TOP_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_DIR)/config.mk \
+  WORK_HOME=$(TOP_WORK) QUAD_VIEWS=$(QUAD_VIEWS) \
+  -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-finish top-def
+.PHONY: top-flat-timing top-insertion top-sram-slack top-floorplan-check
+
+$(eval $(call top_synth_rules,$(PROJECT_DIR)/design.json,$(PROJECT_DIR)/constraints/rrf_top.sdc,$(QUAD_VIEWS)/rrf_quad_slow.lib,$(QUAD_VIEWS)/rrf_quad.lef))
+
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_SYNTH_DIR)/rrf_top.v $(PROJECT_DIR)/constraints/rrf_top.sdc
+	mkdir -p $(TOP_RESULTS)
+	cp $(TOP_SYNTH_DIR)/rrf_top.v $(TOP_RESULTS)/1_2_yosys.v
+	cp $(PROJECT_DIR)/constraints/rrf_top.sdc $(TOP_RESULTS)/1_2_yosys.sdc
+
+top-synth: $(TOP_RESULTS)/1_2_yosys.v
+	$(TOP_FLOW) synth
+
+top-floorplan: top-synth
+	$(TOP_FLOW) floorplan
+
+top-place: top-floorplan
+	$(TOP_FLOW) place
+
+top-cts: top-place
+	$(TOP_FLOW) cts
+
+top-route: top-cts
+	$(TOP_FLOW) route
+
+top-finish: top-route
+	$(TOP_FLOW) finish
+
+top-def: top-finish
+	$(TOP_FLOW) $(TOP_RESULTS)/6_final.def
