@@ -36,12 +36,14 @@ module rrf_distributor (
   localparam int POINTER_BITS = $clog2(QUEUE_DEPTH);
 
   // A queue entry is a hit, a hit followed by the end beat, or a bare end beat,
-  // so an eop word never needs more than two entries in one queue.
+  // so an eop word never needs more than two entries in one queue. A bare end
+  // beat is marked by u = 127, which no hit can have.
   typedef struct packed {
     logic       end_after;
-    logic       last;
     local_hit_t hit;
   } entry_t;
+
+  localparam logic [6:0] END_MARK = 7'h7f;
 
   // input register
   logic        word_valid;
@@ -134,31 +136,26 @@ module rrf_distributor (
       hit1.v = q[1] ? north_v[1] : south_v[1];
 
       second_entry[q].end_after = word_eop;
-      second_entry[q].last = 1'b0;
       second_entry[q].hit = hit1;
 
       unique case ({copy[1][q], copy[0][q]})
         2'b00: begin
           first_entry[q].end_after = 1'b0;
-          first_entry[q].last = 1'b1;
-          first_entry[q].hit = '0;
+          first_entry[q].hit = {7'd0, END_MARK};
           push_count[q] = {1'b0, word_valid & word_eop};
         end
         2'b01: begin
           first_entry[q].end_after = word_eop;
-          first_entry[q].last = 1'b0;
           first_entry[q].hit = hit0;
           push_count[q] = 2'd1;
         end
         2'b10: begin
           first_entry[q].end_after = word_eop;
-          first_entry[q].last = 1'b0;
           first_entry[q].hit = hit1;
           push_count[q] = 2'd1;
         end
         default: begin
           first_entry[q].end_after = 1'b0;
-          first_entry[q].last = 1'b0;
           first_entry[q].hit = hit0;
           push_count[q] = 2'd2;
         end
@@ -170,28 +167,61 @@ module rrf_distributor (
   logic [3:0] room;
 
   for (genvar q = 0; q < 4; q++) begin : g_queue
-    entry_t                  storage [QUEUE_DEPTH];
     logic [POINTER_BITS-1:0] write_pointer;
     logic [POINTER_BITS-1:0] read_pointer;
     logic [POINTER_BITS:0]   fill;
     logic                    pending_end;
     entry_t                  head;
+    logic                    head_end;
     logic                    load;
     logic                    pop;
-    logic [6:0]              demand;
 
-    assign head = storage[read_pointer];
-    assign load = !quad_valid[q] | quad_ready[q];
-    assign pop = load & !pending_end & (fill != '0);
+    // Even and odd entries sit in two banks. The two entries of one cycle
+    // always land in different banks, so every bank row has a single data
+    // source and only needs a write enable.
+    localparam int ROWS = QUEUE_DEPTH / 2;
 
-    always_ff @(posedge clk) begin
-      if (push_count[q] != 2'd0) begin
-        storage[write_pointer] <= first_entry[q];
-      end
-      if (push_count[q] == 2'd2) begin
-        storage[write_pointer + 1'b1] <= second_entry[q];
+    entry_t [1:0]    bank_data;
+    logic   [1:0]    bank_write;
+    logic [ROWS-1:0] row_select;
+    logic [ROWS-1:0] next_row_select;
+
+    entry_t even_bank [ROWS];
+    entry_t odd_bank [ROWS];
+
+    assign row_select = ROWS'(1) << write_pointer[POINTER_BITS-1:1];
+    assign next_row_select = {row_select[ROWS-2:0], row_select[ROWS-1]};
+
+    always_comb begin
+      if (write_pointer[0]) begin
+        bank_data[0] = second_entry[q];
+        bank_data[1] = first_entry[q];
+        bank_write[0] = push_count[q] == 2'd2;
+        bank_write[1] = push_count[q] != 2'd0;
+      end else begin
+        bank_data[0] = first_entry[q];
+        bank_data[1] = second_entry[q];
+        bank_write[0] = push_count[q] != 2'd0;
+        bank_write[1] = push_count[q] == 2'd2;
       end
     end
+
+    // an even write after an odd first entry goes to the next row
+    always_ff @(posedge clk) begin
+      for (int i = 0; i < ROWS; i++) begin
+        if (bank_write[0] && (write_pointer[0] ? next_row_select[i] : row_select[i])) begin
+          even_bank[i] <= bank_data[0];
+        end
+        if (bank_write[1] && row_select[i]) begin
+          odd_bank[i] <= bank_data[1];
+        end
+      end
+    end
+
+    assign head = read_pointer[0] ? odd_bank[read_pointer[POINTER_BITS-1:1]] : even_bank[read_pointer[POINTER_BITS-1:1]];
+    assign head_end = head.hit.u == END_MARK;
+    assign load = !quad_valid[q] | quad_ready[q];
+    assign pop = load & !pending_end & (fill != '0);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -232,7 +262,7 @@ module rrf_distributor (
         if (pending_end) begin
           quad_data[q] <= {1'b1, 14'd0};
         end else begin
-          quad_data[q] <= {head.last, head.hit};
+          quad_data[q] <= head_end ? {1'b1, 14'd0} : {1'b0, head.hit};
         end
       end
     end
@@ -240,8 +270,17 @@ module rrf_distributor (
     // Entries that can still arrive before a lowered hit_ready takes effect:
     // this cycle's push, the word taken at the next edge and the one after it.
     // Only the pop at the next edge is certain, so later pops are not counted.
-    assign demand = 7'(fill) + 7'(push_count[q]) + (hit_ready ? 7'd2 : 7'd0) + 7'd2;
-    assign room[q] = demand <= 7'(QUEUE_DEPTH) + 7'(pop);
+    // The fill is compared against every possible limit ahead of the late
+    // push and pop terms, which then only select the result.
+    logic [5:0] fill_at_most;
+    logic [2:0] limit_index;
+
+    for (genvar k = 0; k < 6; k++) begin : g_limit
+      assign fill_at_most[k] = fill <= (POINTER_BITS+1)'(QUEUE_DEPTH - 6 + k);
+    end
+
+    assign limit_index = 3'd4 - (hit_ready ? 3'd2 : 3'd0) - 3'(push_count[q]) + 3'(pop);
+    assign room[q] = fill_at_most[limit_index];
   end
 
   // partition status, captured at the boundary
