@@ -1,0 +1,40 @@
+# Tool commands of the flow, and the rules that call synthesis and the
+# equivalence checker. The place-and-route tool runs under the stock flow as
+# OPENROAD_EXE.
+
+SYNTH ?= gatesyn
+PNR ?= /usr/local/bin/laypnr
+EQUIV ?= eqcheck
+SYNTH_THREADS ?= 4
+
+TOOLS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+# $(call synth_rules,DESIGN_JSON,SDC,OUT_DIR,TOP)
+# Netlist OUT_DIR/TOP.v from the RTL that DESIGN_JSON lists.
+define synth_rules
+$(3)/$(4).v: $(1) $(2) $$(shell sed -n '/"files"/,/]/{p;/]/q}' $(1) | grep -o 'rtl/[^"]*') $(TOOLS_DIR)/synth.tcl
+	mkdir -p $(3)
+	$(SYNTH) $(TOOLS_DIR)/synth.tcl $(1) $(2) $(3) > $(3)/synth.log 2>&1 || (tail -20 $(3)/synth.log; false)
+	grep -E 'FLOW-04[0-2]' $(3)/synth.log
+endef
+
+# $(call equiv_rules,DESIGN_JSON,NETLIST,OUT_DIR,TOP,SRAM_LIB)
+# Proves NETLIST equal to the RTL with scan held off. The checker refuses
+# paths through links, so it runs in the resolved folder with its inputs one
+# folder below.
+define equiv_rules
+$(3)/equiv.pass: $(2) $(1)
+	rm -rf $(3) && mkdir -p $(3)/in
+	$(SYNTH) ref --top $(4) --lib $(5) --remove-port 'scan_out' -o $(3)/in/ref.v \
+	  $$(shell sed -n '/"files"/,/]/{p;/]/q}' $(1) | grep -o 'rtl/[^"]*') > $(3)/ref.log 2>&1
+	cp $(2) $(3)/in/net.v
+	printf '%s\n' \
+	  "input_paths: [['in/ref.v', 'in/ref.v.boxes'], ['in/net.v', 'in/ref.v.boxes']]" \
+	  "verilog_design1_top: '$(4)'" "verilog_design2_top: '$(4)'" \
+	  "liberty_files: ['$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib', '$(5)']" \
+	  "mode: replace" "golden_x: free" "coarse_cells: true" "clock: ['clk']" \
+	  "constants: {scan_en: 0, test_mode: 0}" "budget_wall_s: 3600" \
+	  "report_json: 'equiv.json'" > $(3)/job.yaml
+	cd $$(realpath $(3)) && $(EQUIV) --config job.yaml > equiv.log 2>&1
+	touch $$@
+endef
