@@ -1,0 +1,8 @@
+# Global routing layers and capacity
+# Metal2 carries the pin access of the cells and of the memories, so the
+# global router leaves more of it free than of the upper layers.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15

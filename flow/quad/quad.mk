@@ -1,0 +1,94 @@
+# Quadrant partition build: synthesis, then the stock flow stage by stage.
+# Run from the project root:  make -f flow/quad/quad.mk quad-views
+# Each stage reruns only when the content of its inputs changes: its key file
+# holds a hash of its scripts, its settings and the result of the stage before.
+
+QUAD_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+QUAD_ROOT := $(abspath $(QUAD_FLOW)/../..)
+include $(QUAD_ROOT)/tools/tools.mk
+
+QUAD_WORK ?= $(QUAD_ROOT)/build/quad
+QUAD_SYNTH = $(QUAD_WORK)/synth
+QUAD_RESULTS = $(QUAD_WORK)/results/ihp-sg13g2/quad/base
+QUAD_OUT = $(QUAD_WORK)/out
+QUAD_KEYS = $(QUAD_WORK)/keys
+QUAD_CONFIG = $(QUAD_FLOW)/config.mk
+QUAD_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(QUAD_CONFIG) WORK_HOME=$(QUAD_WORK)
+
+QUAD_JSON = $(QUAD_ROOT)/designs/rrf_quad.json
+QUAD_RTL = $(addprefix $(QUAD_ROOT)/,$(shell sed -n '/"files"/,/]/{p;/]/q}' $(QUAD_JSON) | grep -o 'rtl/[^"]*'))
+QUAD_SDC = $(wildcard $(QUAD_ROOT)/constraints/rrf_quad*.sdc)
+
+# settings of one stage: its part of config.mk, from its heading to the next
+QUAD_SECTIONS = tools|netlist and constraints|memories|corners|floorplan|placement|clock tree|timing repair|routing|finishing
+quad_settings = awk -v want='$(subst _, ,$(1))' '/^\# ($(QUAD_SECTIONS))$$$$/ {on = ($$$$0 == "\# " want)} on' $(QUAD_CONFIG)
+
+# $(call quad_stage,NAME,PREVIOUS,FILES,SECTIONS,RESULT,COMMANDS)
+# NAME.key hashes the inputs and NAME.hash the result; each is rewritten only
+# when its content changes, so a stage whose result comes out the same does
+# not rerun the stages after it.
+define quad_stage
+$(QUAD_KEYS)/$(1).key: FORCE | $(if $(2),$(QUAD_KEYS)/$(2).done)
+	@mkdir -p $$(@D)
+	@{ cat $(3) $(if $(2),$(QUAD_KEYS)/$(2).hash) /dev/null; $(foreach section,$(4),$(call quad_settings,$(section));) } \
+	  | sha256sum > $$@.new
+	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+
+$(QUAD_KEYS)/$(1).done: $(QUAD_KEYS)/$(1).key
+	$(6)
+	@sha256sum $(5) | cut -c1-64 > $(QUAD_KEYS)/$(1).hash.new
+	@cmp -s $(QUAD_KEYS)/$(1).hash.new $(QUAD_KEYS)/$(1).hash && rm $(QUAD_KEYS)/$(1).hash.new \
+	  || mv $(QUAD_KEYS)/$(1).hash.new $(QUAD_KEYS)/$(1).hash
+	@touch $$@
+
+.PHONY: quad-$(1)
+quad-$(1): $(QUAD_KEYS)/$(1).done
+endef
+
+.PHONY: FORCE
+FORCE:
+
+$(eval $(call quad_stage,synth,,$(QUAD_JSON) $(QUAD_RTL) $(QUAD_SDC) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk,, \
+  $(QUAD_SYNTH)/rrf_quad.v, \
+  mkdir -p $(QUAD_SYNTH) && cd $(QUAD_ROOT) && \
+  $(SYNTH) $(TOOLS_DIR)/synth.tcl designs/rrf_quad.json constraints/rrf_quad.sdc $(QUAD_SYNTH) > $(QUAD_SYNTH)/synth.log 2>&1 && \
+  grep -E 'FLOW-04[0-2]' $(QUAD_SYNTH)/synth.log))
+
+$(eval $(call quad_stage,floorplan,synth, \
+  $(addprefix $(QUAD_FLOW)/,floorplan_size.tcl floorplan.tcl scan_cells.tcl scan_swap.tcl tracks.tcl fastroute.tcl pdn.tcl), \
+  tools netlist_and_constraints memories corners floorplan, \
+  $(QUAD_RESULTS)/2_floorplan.odb, \
+  cd $(QUAD_ROOT) && $(QUAD_ORFS) do-yosys do-1_synth do-floorplan))
+
+$(eval $(call quad_stage,place,floorplan,$(addprefix $(QUAD_FLOW)/,pins.tcl scan_stitch.tcl), \
+  placement timing_repair, \
+  $(QUAD_RESULTS)/3_place.odb, \
+  cd $(QUAD_ROOT) && $(QUAD_ORFS) do-place && \
+  mkdir -p $(QUAD_OUT) && QUAD_ODB=$(QUAD_RESULTS)/3_place.odb QUAD_DEF=$(QUAD_OUT)/rrf_quad_placed.def $(PNR) -exit $(QUAD_FLOW)/write_def.tcl > $(QUAD_OUT)/placed_def.log 2>&1))
+
+$(eval $(call quad_stage,cts,place,$(addprefix $(QUAD_FLOW)/,cts_pre.tcl cts_post.tcl), \
+  clock_tree, \
+  $(QUAD_RESULTS)/4_cts.odb, \
+  cd $(QUAD_ROOT) && $(QUAD_ORFS) do-cts))
+
+$(eval $(call quad_stage,grt,cts,,routing, \
+  $(QUAD_RESULTS)/5_1_grt.odb, \
+  cd $(QUAD_ROOT) && $(QUAD_ORFS) do-5_1_grt))
+
+$(eval $(call quad_stage,route,grt,,, \
+  $(QUAD_RESULTS)/5_route.odb, \
+  cd $(QUAD_ROOT) && $(QUAD_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
+
+$(eval $(call quad_stage,final,route,,finishing, \
+  $(QUAD_RESULTS)/6_final.odb, \
+  cd $(QUAD_ROOT) && $(QUAD_ORFS) do-finish do-gds && \
+  mkdir -p $(QUAD_OUT) && cp $(QUAD_RESULTS)/6_final.def $(QUAD_OUT)/rrf_quad.def && \
+  cp $(QUAD_RESULTS)/6_final.gds $(QUAD_OUT)/rrf_quad.gds && cp $(QUAD_RESULTS)/6_final.v $(QUAD_OUT)/rrf_quad.v))
+
+# One session for each corner, so that every view holds its own corner's
+# delays only.
+$(eval $(call quad_stage,views,final,$(QUAD_FLOW)/views.tcl,, \
+  $(QUAD_OUT)/rrf_quad.lef $(QUAD_OUT)/rrf_quad_slow.lib $(QUAD_OUT)/rrf_quad_typ.lib $(QUAD_OUT)/rrf_quad_fast.lib, \
+  cd $(QUAD_ROOT) && for corner in slow typ fast; do \
+    QUAD_RESULTS=$(QUAD_RESULTS) QUAD_OUT=$(QUAD_OUT) QUAD_CORNER=$$$$corner $(PNR) -exit $(QUAD_FLOW)/views.tcl > $(QUAD_OUT)/views_$$$$corner.log 2>&1 || exit 1; \
+  done))
