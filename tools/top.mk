@@ -12,4 +12,4 @@ endef
 
 # The project's own timing scripts run in the place-and-route tool, which
 # reads OpenSTA's commands and takes flat timing much faster than sta.
-SCRIPT_RUNNER ?= $(PNR) -exit
+TIMING_RUNNER ?= $(PNR) -exit
