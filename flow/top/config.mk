@@ -51,7 +51,7 @@ export MAX_ROUTING_LAYER = TopMetal1
 
 # placement
 export PLACE_DENSITY = 0.55
-export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_DIR)/scan_stitch.tcl
 
 # clock tree
 # Leaves stay within the kit's fanout limit of 8. The partitions' views carry

@@ -9,7 +9,8 @@ include $(PROJECT_DIR)/tools/top.mk
 TOP_WORK = $(PROJECT_DIR)/build/top
 TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/top/base
 QUAD_VIEWS ?= $(PROJECT_DIR)/build/quad/views
-SCRIPT_RUNNER ?= openroad -no_init -exit
+TIMING_RUNNER ?= sta -no_init -exit
+LAYOUT_RUNNER ?= openroad -no_init -exit
 
 # The flow takes the netlist as its synthesis result, and -o keeps it from
 # running synthesis again.
@@ -47,3 +48,24 @@ top-finish: top-route
 
 top-def: top-finish
 	$(TOP_FLOW) $(TOP_RESULTS)/6_final.def
+
+# project scripts on the sign-off runs of both levels
+top-flat-timing:
+	status=0; for mode in func bist shift; do for corner in slow fast; do \
+	  MODE=$$mode CORNER=$$corner $(TIMING_RUNNER) scripts/flat_timing.tcl > $(TOP_WORK)/flat_$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep '^flat ' $(TOP_WORK)/flat_$${mode}_$$corner.log || echo "flat $$mode $$corner did not run"; \
+	done; done; exit $$status
+
+top-insertion:
+	$(TIMING_RUNNER) scripts/insertion_delay.tcl > $(TOP_WORK)/insertion.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL|     )' $(TOP_WORK)/insertion.log; exit $$status
+
+top-sram-slack:
+	$(TIMING_RUNNER) scripts/sram_slack.tcl > $(TOP_WORK)/sram_slack.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL)' $(TOP_WORK)/sram_slack.log; exit $$status
+
+# the floorplan and scan targets of the placed top
+top-floorplan-check:
+	$(TOP_FLOW) 3_place.odb.def
+	LEVEL=top DEF=$(TOP_RESULTS)/3_place.odb.def QUAD_LEF=$(QUAD_VIEWS)/rrf_quad.lef \
+	  $(LAYOUT_RUNNER) scripts/floorplan_check.tcl
