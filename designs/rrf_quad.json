@@ -31,7 +31,8 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=smoke"]
+    "plusargs": ["+test=smoke", "+test=workload", "+test=center_lines", "+test=identical",
+                 "+test=bist", "+test=resets", "+test=backpressure", "+test=promise"]
   },
   "spec": "doc/specification.rst",
   "model": "model/rrf_model.py",

@@ -1,0 +1,36 @@
+# Testbench runs in Verilator, from the project root:
+#   make -f tb/bench.mk            build and run every test
+#   make -f tb/bench.mk smoke      one test (also workload, bist, ...)
+#   make -f tb/bench.mk build      build only
+
+VERILATOR ?= verilator
+PERIOD_NS ?= 8.62
+BENCH_DIR ?= build/bench
+BUILD_JOBS ?= 4
+
+SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+CELL_MODELS := tb/models/sg13g2_slgcp_1.v
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+BENCH_FILES := tb/rrf_tb.sv
+TESTS := smoke workload center_lines identical bist resets backpressure promise
+
+BINARY := $(BENCH_DIR)/obj/Vrrf_tb
+
+.PHONY: all build $(TESTS)
+
+all: $(TESTS)
+
+build: $(BINARY)
+
+$(BINARY): $(RTL_FILES) $(BENCH_FILES) $(CELL_MODELS) design.json
+	$(VERILATOR) --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  -DFUNCTIONAL --top-module rrf_tb -Mdir $(BENCH_DIR)/obj -j $(BUILD_JOBS) \
+	  $(SRAM_MODELS) $(CELL_MODELS) $(RTL_FILES) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
+	  || (tail -40 $(BENCH_DIR)/build.log; exit 1)
+
+$(TESTS): $(BINARY)
+	@start=$$(date +%s.%N); \
+	$(BINARY) +test=$@ +period_ns=$(PERIOD_NS) > $(BENCH_DIR)/$@.log 2>&1; \
+	end=$$(date +%s.%N); \
+	printf '%-14s %6.1f s  %s\n' $@ $$(echo "$$end - $$start" | bc) "$$(tail -1 $(BENCH_DIR)/$@.log)"
