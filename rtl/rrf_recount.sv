@@ -30,8 +30,6 @@ module rrf_recount (
 
   import rrf_pkg::*;
 
-  localparam int WORDS = 2 * CELLS;
-
   typedef enum logic [2:0] {
     COLLECT,
     COUNT,
@@ -60,44 +58,50 @@ module rrf_recount (
   assign inner_radius = (cand_radius == 6'd0) ? 7'd1 : 7'(cand_radius) - 7'd1;
   assign outer_radius = 7'(cand_radius) + 7'd1;
 
-  // occupied words of the buffer, and those holding two hits
-  logic [WORDS-1:0] occupied;
-  logic [WORDS-1:0] paired;
+  // Cell walk. The lowest occupied cell is taken into a one-hot register, then
+  // decoded into its index and count, and its one or two words are read.
+  logic [CELLS-1:0] occupied;
+  logic [CELLS-1:0] remaining;
+  logic [CELLS-1:0] remaining_seen;
+  logic [CELLS-1:0] remaining_lowest;
+  logic [2:0]       walk_candidate;
+  logic             walk_done;
+
+  logic             scan_valid;
+  logic [CELLS-1:0] scan_cell;
+  logic [2:0]       scan_candidate;
+  logic             scan_load;
+  logic [6:0]       scan_index;
+  logic [2:0]       scan_count;
+
+  logic             word_valid;
+  logic [6:0]       word_cell;
+  logic [2:0]       word_count;
+  logic             word_half;
+  logic [2:0]       word_candidate;
+  logic             word_last;
+  logic             word_load;
 
   always_comb begin
     for (int c = 0; c < CELLS; c++) begin
-      occupied[2 * c] = (counts[c] != 3'd0);
-      occupied[2 * c + 1] = (counts[c] > 3'd2);
-      paired[2 * c] = (counts[c] >= 3'd2);
-      paired[2 * c + 1] = (counts[c] == 3'd4);
+      occupied[c] = (counts[c] != 3'd0);
+    end
+    remaining_seen = remaining;
+    for (int s = 1; s < CELLS; s = s * 2) begin
+      remaining_seen = remaining_seen | (remaining_seen << s);
+    end
+    remaining_lowest = remaining & ~(remaining_seen << 1);
+    scan_index = 7'd0;
+    scan_count = 3'd0;
+    for (int c = 0; c < CELLS; c++) begin
+      scan_index = scan_index | ({7{scan_cell[c]}} & 7'(c));
+      scan_count = scan_count | ({3{scan_cell[c]}} & counts[c]);
     end
   end
 
-  // word walk
-  logic [WORDS-1:0] words;
-  logic [WORDS-1:0] words_seen;
-  logic [WORDS-1:0] word_lowest;
-  logic [7:0]       word_index;
-  logic             word_two;
-  logic             word_final;
-  logic [2:0]       walk_candidate;
-  logic             walk_last;
-
-  always_comb begin
-    words_seen = words;
-    for (int s = 1; s < WORDS; s = s * 2) begin
-      words_seen = words_seen | (words_seen << s);
-    end
-    word_lowest = words & ~(words_seen << 1);
-    word_final = ~|(words & ~word_lowest);
-    word_two = |(word_lowest & paired);
-    word_index = 8'd0;
-    for (int w = 0; w < WORDS; w++) begin
-      word_index = word_index | ({8{word_lowest[w]}} & 8'(w));
-    end
-  end
-
-  assign walk_last = word_final & (4'(walk_candidate) == stored - 4'd1);
+  assign word_last = word_half | (word_count <= 3'd2);
+  assign word_load = scan_valid & (~word_valid | word_last);
+  assign scan_load = (state == COUNT) & (|remaining) & (~scan_valid | word_load);
 
   // distance pipeline valids
   logic       tag0_valid;
@@ -120,15 +124,21 @@ module rrf_recount (
     if (!rst_n) begin
       state <= COLLECT;
       stored <= 4'd0;
-      words <= '0;
+      remaining <= '0;
       walk_candidate <= 3'd0;
+      walk_done <= 1'b0;
+      scan_valid <= 1'b0;
+      word_valid <= 1'b0;
       send_index <= 4'd0;
       done <= 1'b0;
     end else if (flush) begin
       state <= COLLECT;
       stored <= 4'd0;
-      words <= '0;
+      remaining <= '0;
       walk_candidate <= 3'd0;
+      walk_done <= 1'b0;
+      scan_valid <= 1'b0;
+      word_valid <= 1'b0;
       send_index <= 4'd0;
       done <= 1'b0;
     end else begin
@@ -140,7 +150,8 @@ module rrf_recount (
           end
           if (cluster_done) begin
             walk_candidate <= 3'd0;
-            words <= occupied;
+            walk_done <= 1'b0;
+            remaining <= occupied;
             if (stored == 4'd0 && !cand_valid) begin
               state <= RANK;
             end else if (~|occupied) begin
@@ -151,15 +162,33 @@ module rrf_recount (
           end
         end
 
+        // the walk of the next candidate starts one cycle after the last
+        // cell of the one before has been scanned
         COUNT: begin
-          if (word_final) begin
-            walk_candidate <= walk_candidate + 3'd1;
-            words <= occupied;
-          end else begin
-            words <= words & ~word_lowest;
+          if (scan_load) begin
+            remaining <= remaining & ~remaining_lowest;
+          end else if (!(|remaining) && !walk_done) begin
+            if (4'(walk_candidate) == stored - 4'd1) begin
+              walk_done <= 1'b1;
+            end else begin
+              walk_candidate <= walk_candidate + 3'd1;
+              remaining <= occupied;
+            end
           end
-          if (walk_last) begin
-            words <= '0;
+
+          if (scan_load) begin
+            scan_valid <= 1'b1;
+          end else if (word_load) begin
+            scan_valid <= 1'b0;
+          end
+
+          if (word_load) begin
+            word_valid <= 1'b1;
+          end else if (word_valid && word_last) begin
+            word_valid <= 1'b0;
+          end
+
+          if (walk_done && !scan_valid && !word_valid) begin
             state <= DRAIN;
           end
         end
@@ -199,6 +228,21 @@ module rrf_recount (
   end
 
   always_ff @(posedge clk) begin
+    if (scan_load) begin
+      scan_cell <= remaining_lowest;
+      scan_candidate <= walk_candidate;
+    end
+    if (word_load) begin
+      word_cell <= scan_index;
+      word_count <= scan_count;
+      word_half <= 1'b0;
+      word_candidate <= scan_candidate;
+    end else if (word_valid) begin
+      word_half <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (state == COLLECT && cand_valid && stored != 4'(MAX_CANDIDATES)) begin
       center_u[stored[2:0]] <= cand_center_u;
       center_v[stored[2:0]] <= cand_center_v;
@@ -225,21 +269,21 @@ module rrf_recount (
       tag1_valid <= 1'b0;
       tag2_valid <= 1'b0;
     end else begin
-      ram_b.men <= (state == COUNT) & ~flush;
-      ram_b.ren <= (state == COUNT) & ~flush;
+      ram_b.men <= word_valid & ~flush;
+      ram_b.ren <= word_valid & ~flush;
       ram_b.wen <= 1'b0;
-      ram_b.addr <= {buffer, word_index};
+      ram_b.addr <= {buffer, word_cell, word_half};
       ram_b.din <= '0;
       ram_b.half_mask <= 2'b00;
-      tag0_valid <= (state == COUNT) & ~flush;
+      tag0_valid <= word_valid & ~flush;
       tag1_valid <= tag0_valid & ~flush;
       tag2_valid <= tag1_valid & ~flush;
     end
   end
 
   always_ff @(posedge clk) begin
-    tag0_candidate <= walk_candidate;
-    tag0_two <= word_two;
+    tag0_candidate <= word_candidate;
+    tag0_two <= word_half ? (word_count == 3'd4) : (word_count >= 3'd2);
     tag1_candidate <= tag0_candidate;
     tag1_two <= tag0_two;
     tag2_candidate <= tag1_candidate;

@@ -104,6 +104,11 @@ module rrf_triplet_gen (
     anchor_lowest = remaining & ~(remaining_seen << 1);
   end
 
+  // scanned anchor, one-hot
+  logic                  scan_valid;
+  logic [CELLS-1:0]      scan_cell;
+  logic                  scan_load;
+
   // picked anchor
   logic                                pick_valid;
   logic [3:0]                          pick_row;
@@ -112,21 +117,21 @@ module rrf_triplet_gen (
   logic [WINDOW_CELLS-1:0][2:0]        pick_counts;
   logic                                pick_load;
 
-  logic [3:0]                          lowest_row;
-  logic [3:0]                          lowest_column;
-  logic [6:0]                          lowest_cell;
-  logic [WINDOW_CELLS-1:0][2:0]        lowest_counts;
+  logic [3:0]                          scan_row;
+  logic [3:0]                          scan_column;
+  logic [6:0]                          scan_index;
+  logic [WINDOW_CELLS-1:0][2:0]        scan_counts;
 
   always_comb begin
-    lowest_row = 4'd0;
-    lowest_column = 4'd0;
-    lowest_cell = 7'd0;
-    lowest_counts = '0;
+    scan_row = 4'd0;
+    scan_column = 4'd0;
+    scan_index = 7'd0;
+    scan_counts = '0;
     for (int a = 0; a < CELLS; a++) begin
-      lowest_row = lowest_row | ({4{anchor_lowest[a]}} & 4'(a / CELL_COLS));
-      lowest_column = lowest_column | ({4{anchor_lowest[a]}} & 4'(a % CELL_COLS));
-      lowest_cell = lowest_cell | ({7{anchor_lowest[a]}} & 7'(a));
-      lowest_counts = lowest_counts | ({(3 * WINDOW_CELLS){anchor_lowest[a]}} & window_counts[a]);
+      scan_row = scan_row | ({4{scan_cell[a]}} & 4'(a / CELL_COLS));
+      scan_column = scan_column | ({4{scan_cell[a]}} & 4'(a % CELL_COLS));
+      scan_index = scan_index | ({7{scan_cell[a]}} & 7'(a));
+      scan_counts = scan_counts | ({(3 * WINDOW_CELLS){scan_cell[a]}} & window_counts[a]);
     end
   end
 
@@ -194,12 +199,16 @@ module rrf_triplet_gen (
   logic [3:0]                          index_i;
   position_mask_t                      index_j;
   position_mask_t                      index_k;
-  position_mask_t                      k_limit;
+  logic                                j_in_sw;
 
   logic                                swap;
   logic                                current_final;
 
-  assign pick_load = running & (|remaining) & (~pick_valid | fetch_load);
+  // Every anchor with a triplet takes at least two words, so a fetch lasts two
+  // cycles or more, and the scan and pick registers may each refill one cycle
+  // after they empty.
+  assign scan_load = running & (|remaining) & ~scan_valid;
+  assign pick_load = scan_valid & ~pick_valid;
   assign fetch_load = pick_valid & (~fetch_active | fetch_final) & (slots_used < SLOT_BITS'(SLOTS));
 
   // bases of the packed cells
@@ -239,6 +248,7 @@ module rrf_triplet_gen (
     if (!rst_n) begin
       running <= 1'b0;
       remaining <= '0;
+      scan_valid <= 1'b0;
       pick_valid <= 1'b0;
       fetch_active <= 1'b0;
       fetch_words <= '0;
@@ -247,6 +257,7 @@ module rrf_triplet_gen (
     end else if (flush) begin
       running <= 1'b0;
       remaining <= '0;
+      scan_valid <= 1'b0;
       pick_valid <= 1'b0;
       fetch_active <= 1'b0;
       fetch_words <= '0;
@@ -258,14 +269,20 @@ module rrf_triplet_gen (
         running <= 1'b1;
         remaining <= anchor_cells;
       end else begin
-        if (pick_load) begin
+        if (scan_load) begin
           remaining <= remaining & ~anchor_lowest;
         end
-        if (running && !(|remaining) && !pick_valid && !fetch_active && slots_used == '0
+        if (running && !(|remaining) && !scan_valid && !pick_valid && !fetch_active && slots_used == '0
             && !current_active) begin
           running <= 1'b0;
           done <= 1'b1;
         end
+      end
+
+      if (scan_load) begin
+        scan_valid <= 1'b1;
+      end else if (pick_load) begin
+        scan_valid <= 1'b0;
       end
 
       if (pick_load) begin
@@ -291,11 +308,14 @@ module rrf_triplet_gen (
   end
 
   always_ff @(posedge clk) begin
+    if (scan_load) begin
+      scan_cell <= anchor_lowest;
+    end
     if (pick_load) begin
-      pick_row <= lowest_row;
-      pick_column <= lowest_column;
-      pick_cell <= lowest_cell;
-      pick_counts <= lowest_counts;
+      pick_row <= scan_row;
+      pick_column <= scan_column;
+      pick_cell <= scan_index;
+      pick_counts <= scan_counts;
     end
     if (fetch_load) begin
       fetch_slot <= alloc_slot;
@@ -361,26 +381,32 @@ module rrf_triplet_gen (
       slot_ready <= '0;
     end else begin
       slots_used <= slots_used + SLOT_BITS'(fetch_load) - SLOT_BITS'(swap);
-      if (tag2_valid && tag2_last) begin
-        slot_ready[tag2_slot] <= 1'b1;
+      for (int s = 0; s < SLOTS; s++) begin
+        if (tag2_valid && tag2_last && tag2_slot == SLOT_BITS'(s)) begin
+          slot_ready[s] <= 1'b1;
+        end
       end
       if (swap) begin
         head_slot <= next_slot(head_slot);
-        slot_ready[head_slot] <= 1'b0;
+        for (int s = 0; s < SLOTS; s++) begin
+          if (head_slot == SLOT_BITS'(s)) begin
+            slot_ready[s] <= 1'b0;
+          end
+        end
       end
     end
   end
 
   // slot contents; the captured word goes straight into the slot registers
   always_ff @(posedge clk) begin
-    if (fetch_load) begin
-      slot_row[alloc_slot] <= pick_row;
-      slot_column[alloc_slot] <= pick_column;
-      for (int x = 1; x <= WINDOW_CELLS; x++) begin
-        slot_base[alloc_slot][x] <= pick_base[x];
-      end
-    end
     for (int s = 0; s < SLOTS; s++) begin
+      if (fetch_load && alloc_slot == SLOT_BITS'(s)) begin
+        slot_row[s] <= pick_row;
+        slot_column[s] <= pick_column;
+        for (int x = 1; x <= WINDOW_CELLS; x++) begin
+          slot_base[s][x] <= pick_base[x];
+        end
+      end
       for (int p = 0; p < POSITIONS; p++) begin
         if (tag2_valid && tag2_slot == SLOT_BITS'(s) && tag2_first[p]) begin
           slot_hits[s][p] <= {ram_b_rdata[9:7], ram_b_rdata[2:0]};
@@ -401,18 +427,42 @@ module rrf_triplet_gen (
   position_mask_t head_sw_mask;
   position_mask_t head_skip;
   position_mask_t head_j;
-  position_mask_t head_k_limit;
+  logic           head_j_in_sw;
+
+  // head slot, selected by compare because the slot count is not a power of two
+  logic                            head_slot_ready;
+  logic [3:0]                      head_row;
+  logic [3:0]                      head_column;
+  logic [WINDOW_CELLS:1][4:0]      head_base;
+  logic [POSITIONS-1:0][5:0]       head_slot_hits;
 
   always_comb begin
-    head_below_a = below(slot_base[head_slot][CELL_A + 1]);
-    head_below_sw = below(slot_base[head_slot][CELL_SW + 1]);
-    head_below_s = below(slot_base[head_slot][CELL_S + 1]);
-    head_below_e = below(slot_base[head_slot][CELL_E + 1]);
-    head_full = below(slot_base[head_slot][CELL_SE + 1]);
+    head_slot_ready = 1'b0;
+    head_row = '0;
+    head_column = '0;
+    head_base = '0;
+    head_slot_hits = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (head_slot == SLOT_BITS'(s)) begin
+        head_slot_ready = slot_ready[s];
+        head_row = slot_row[s];
+        head_column = slot_column[s];
+        head_base = slot_base[s];
+        head_slot_hits = slot_hits[s];
+      end
+    end
+  end
+
+  always_comb begin
+    head_below_a = below(head_base[CELL_A + 1]);
+    head_below_sw = below(head_base[CELL_SW + 1]);
+    head_below_s = below(head_base[CELL_S + 1]);
+    head_below_e = below(head_base[CELL_E + 1]);
+    head_full = below(head_base[CELL_SE + 1]);
     head_sw_mask = head_below_sw & ~head_below_a;
     head_skip = head_sw_mask & ~(head_sw_mask >> 1) & {POSITIONS{head_below_s == head_below_sw}};
     head_j = head_skip[1] ? position_mask_t'(4) : position_mask_t'(2);
-    head_k_limit = (|(head_j & head_sw_mask)) ? head_below_s : head_full;
+    head_j_in_sw = |(head_j & head_sw_mask);
   end
 
   // enumeration step
@@ -420,24 +470,34 @@ module rrf_triplet_gen (
   logic           k_more;
   position_mask_t j_step;
   position_mask_t j_next;
+  logic           j_skip;
   logic           j_more;
+  logic           j_next_in_sw;
   logic [3:0]     i_step;
   position_mask_t i_j;
   position_mask_t i_j_next;
+  logic           i_skip;
   logic           i_more;
+  logic           i_j_next_in_sw;
 
   always_comb begin
     k_step = index_k << 1;
-    k_more = |(k_step & k_limit);
+    k_more = j_in_sw ? |(k_step & sw_limit) : |(k_step & full_mask);
 
+    // both choices of j are decoded side by side, then picked by the skip
     j_step = index_j << 1;
-    j_next = (|(j_step & skip_mask)) ? (index_j << 2) : j_step;
-    j_more = |((j_next << 1) & full_mask);
+    j_skip = |(j_step & skip_mask);
+    j_next = j_skip ? (index_j << 2) : j_step;
+    j_more = j_skip ? |((index_j << 3) & full_mask) : |((index_j << 2) & full_mask);
+    j_next_in_sw = j_skip ? |((index_j << 2) & sw_mask) : |(j_step & sw_mask);
 
     i_step = index_i << 1;
     i_j = position_mask_t'(index_i) << 2;
-    i_j_next = (|(i_j & skip_mask)) ? (i_j << 1) : i_j;
-    i_more = (|(i_step & anchor_mask)) & (|((i_j_next << 1) & full_mask));
+    i_skip = |(i_j & skip_mask);
+    i_j_next = i_skip ? (i_j << 1) : i_j;
+    i_more = (|(i_step & anchor_mask))
+           & (i_skip ? |((i_j << 2) & full_mask) : |((i_j << 1) & full_mask));
+    i_j_next_in_sw = i_skip ? |((i_j << 1) & sw_mask) : |(i_j & sw_mask);
 
     current_final = current_active & ~k_more & ~j_more & ~i_more;
   end
@@ -449,11 +509,11 @@ module rrf_triplet_gen (
   logic [POSITIONS-1:0][5:0] head_hits;
 
   assign head_landing = tag2_valid & (tag2_slot == head_slot);
-  assign head_ready = slot_ready[head_slot] | (head_landing & tag2_last);
+  assign head_ready = head_slot_ready | (head_landing & tag2_last);
   assign swap = head_ready & (~current_active | current_final);
 
   always_comb begin
-    head_hits = slot_hits[head_slot];
+    head_hits = head_slot_hits;
     for (int p = 0; p < POSITIONS; p++) begin
       if (head_landing && tag2_first[p]) begin
         head_hits[p] = {ram_b_rdata[9:7], ram_b_rdata[2:0]};
@@ -478,11 +538,11 @@ module rrf_triplet_gen (
 
   always_ff @(posedge clk) begin
     if (swap) begin
-      current_row <= slot_row[head_slot];
-      current_row_below <= slot_row[head_slot] + 4'd1;
-      current_column <= slot_column[head_slot];
-      current_column_left <= slot_column[head_slot] - 4'd1;
-      current_column_right <= slot_column[head_slot] + 4'd1;
+      current_row <= head_row;
+      current_row_below <= head_row + 4'd1;
+      current_column <= head_column;
+      current_column_left <= head_column - 4'd1;
+      current_column_right <= head_column + 4'd1;
       current_hits <= head_hits;
       anchor_mask <= head_below_a[3:0];
       full_mask <= head_full;
@@ -494,19 +554,19 @@ module rrf_triplet_gen (
       index_i <= 4'b0001;
       index_j <= head_j;
       index_k <= head_j << 1;
-      k_limit <= head_k_limit;
+      j_in_sw <= head_j_in_sw;
     end else if (current_active) begin
       if (k_more) begin
         index_k <= k_step;
       end else if (j_more) begin
         index_j <= j_next;
         index_k <= j_next << 1;
-        k_limit <= (|(j_next & sw_mask)) ? sw_limit : full_mask;
+        j_in_sw <= j_next_in_sw;
       end else if (i_more) begin
         index_i <= i_step;
         index_j <= i_j_next;
         index_k <= i_j_next << 1;
-        k_limit <= (|(i_j_next & sw_mask)) ? sw_limit : full_mask;
+        j_in_sw <= i_j_next_in_sw;
       end
     end
   end
