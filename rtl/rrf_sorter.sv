@@ -1,10 +1,10 @@
-// Ring sorter. Each partition's candidate list is captured into a table until
-// all four have sent the event's end beat. We then merge the four lists, which
-// already come in descending count, by picking the strongest head each round
-// and dropping it when it kept_match a ring already kept from another partition
-// (centers within one plane bin in x and y, radius bins within one). The first
-// eight kept rings go out reflected to plane pixels, or one empty record. A
-// flush drops everything and closes every open event with a dropped record.
+// Ring sorter. The candidate beats of the four partitions are captured into
+// one table per partition until all four have closed the event. We then merge
+// the lists, which already come in descending count, by taking the strongest
+// head each round and dropping it when it matches a ring already kept from
+// another partition (centers within one plane bin in x and y, radius bins
+// within one). Up to eight kept rings leave as records in plane pixels, or one
+// empty record, and a flush closes every open event with a dropped record.
 module rrf_sorter (
   input  logic             clk,
   input  logic             rst_n,
