@@ -121,51 +121,675 @@ module rrf_tb;
     int stimulus;
   } word_t;
 
-  // bench state
+  // Scoreboard and stimulus generator. Kept in a class so that Verilator
+  // builds its methods once instead of inlining them at every call.
+  class tb_board;
+    longint now = 0;
+    int errors = 0;
+    bit verbose = 1'b0;
+
+    int unsigned stimulus_seed = 32'h1d2c_3b4a;
+    int unsigned gap_seed = 32'h5e6f_7081;
+    int unsigned ready_seed = 32'h9a8b_7c6d;
+
+    tb_stimulus stimuli[$];
+    word_t input_words[$];
+    tb_event pending_events[$];
+    tb_event closed_events[$];
+    tb_event input_event;
+    bit input_open = 1'b0;
+    int next_event_id = 0;
+    logic [31:0] output_records[$];
+    longint last_close_cycle = 0;
+    longint first_measured_cycle = -1;
+    bit measuring = 1'b0;
+
+    // expected counter values
+    longint expect_events_in = 0;
+    longint expect_events_out = 0;
+    longint expect_rings_out = 0;
+    longint expect_hits_in = 0;
+    longint expect_hits_masked = 0;
+    longint expect_hits_dropped = 0;
+    longint expect_events_flushed = 0;
+    longint expect_protocol_errors = 0;
+    int threshold_now = THRESHOLD_DEFAULT;
+    int promised_rings = 0;
+    int promised_found = 0;
+
+    // BIST bookkeeping
+    bit bist_window = 1'b0;
+    longint bist_write_cycle = 0;
+    longint bist_event_starts[$];
+
+    // identical-event references
+    logic [31:0] same_reference[8][$];
+    bit same_reference_set[8];
+
+    //--------------------------------------------------------------------------
+    // reporting
+
+    function void fail(string message);
+      errors++;
+      if (errors <= 60) begin
+        $display("BENCH FAIL: [%0t cycle %0d] %s", $realtime, now, message);
+      end
+    endfunction
+
+    function void note(string message);
+      if (verbose) begin
+        $display("[cycle %0d] %s", now, message);
+      end
+    endfunction
+
+    //--------------------------------------------------------------------------
+    // random numbers, independent of the simulator's own generator
+
+    function int unsigned next_random(ref int unsigned state);
+      state ^= state << 13;
+      state ^= state >> 17;
+      state ^= state << 5;
+      return state;
+    endfunction
+
+    function int random_range(int low, int high);
+      return low + int'(next_random(stimulus_seed) % (high - low + 1));
+    endfunction
+
+    function real random_real();
+      return real'(next_random(stimulus_seed) % 1000000) / 1000000.0;
+    endfunction
+
+    //--------------------------------------------------------------------------
+    // plane geometry
+
+    function bit in_area(int partition, int x, int y);
+      bit east;
+      bit north;
+      east = partition[0];
+      north = partition[1];
+      if (east && x < 56) return 1'b0;
+      if (!east && x > 71) return 1'b0;
+      if (north && y < 56) return 1'b0;
+      if (!north && y > 71) return 1'b0;
+      return 1'b1;
+    endfunction
+
+    function int cell_of(int x, int y);
+      return (y / 8) * 16 + (x / 8);
+    endfunction
+
+    function longint choose3(longint n);
+      return n * (n - 1) * (n - 2) / 6;
+    endfunction
+
+    // Triplets fit in a 2 x 2 block of cells, so they are counted over blocks,
+    // less those counted twice over dominoes, plus those in a single cell.
+    function longint count_triplets(int cells[256]);
+      longint total;
+      int sum;
+      total = 0;
+      for (int cy = -1; cy < 16; cy++) begin
+        for (int cx = -1; cx < 16; cx++) begin
+          sum = 0;
+          for (int dy = 0; dy < 2; dy++) begin
+            for (int dx = 0; dx < 2; dx++) begin
+              if (cx + dx >= 0 && cx + dx < 16 && cy + dy >= 0 && cy + dy < 16) begin
+                sum += cells[(cy + dy) * 16 + cx + dx];
+              end
+            end
+          end
+          total += choose3(sum);
+        end
+      end
+      for (int cy = 0; cy < 16; cy++) begin
+        for (int cx = -1; cx < 16; cx++) begin
+          sum = 0;
+          if (cx >= 0) sum += cells[cy * 16 + cx];
+          if (cx + 1 < 16) sum += cells[cy * 16 + cx + 1];
+          total -= choose3(sum);
+        end
+      end
+      for (int cy = -1; cy < 16; cy++) begin
+        for (int cx = 0; cx < 16; cx++) begin
+          sum = 0;
+          if (cy >= 0) sum += cells[cy * 16 + cx];
+          if (cy + 1 < 16) sum += cells[(cy + 1) * 16 + cx];
+          total -= choose3(sum);
+        end
+      end
+      for (int c = 0; c < 256; c++) begin
+        total += choose3(cells[c]);
+      end
+      return total;
+    endfunction
+
+    // kept hits of each partition, fifth hits in a cell and triplets
+    function void finalize_event(tb_event ev);
+      int cells[256];
+      int x;
+      int y;
+      int c;
+      for (int p = 0; p < 4; p++) begin
+        for (int i = 0; i < 256; i++) cells[i] = 0;
+        foreach (ev.hits[i]) begin
+          x = int'(ev.hits[i][6:0]);
+          y = int'(ev.hits[i][13:7]);
+          if (in_area(p, x, y)) begin
+            c = cell_of(x, y);
+            if (cells[c] < 4) begin
+              cells[c]++;
+              ev.kept[p].push_back(ev.hits[i][13:0]);
+            end else begin
+              ev.dropped_hits++;
+            end
+          end
+        end
+        ev.triplets[p] = count_triplets(cells);
+      end
+      expect_hits_dropped += ev.dropped_hits;
+      ev.complete = 1'b1;
+    endfunction
+
+    function int recount(tb_event ev, int x, int y, int r);
+      int p;
+      int count;
+      int dx;
+      int dy;
+      int d2;
+      p = (x >= 64 ? 1 : 0) + (y >= 64 ? 2 : 0);
+      count = 0;
+      for (int i = 0; i < ev.kept[p].size(); i++) begin
+        dx = int'(ev.kept[p][i][6:0]) - x;
+        dy = int'(ev.kept[p][i][13:7]) - y;
+        d2 = dx * dx + dy * dy;
+        if (d2 >= (r - 1) * (r - 1) && d2 <= (r + 1) * (r + 1)) count++;
+      end
+      return count > 255 ? 255 : count;
+    endfunction
+
+    //--------------------------------------------------------------------------
+    // stimulus generation
+
+    function tb_stimulus new_stimulus();
+      tb_stimulus s;
+      s = new;
+      for (int i = 0; i < 256; i++) s.cell_hits[i] = 0;
+      s.exact_records = 1'b0;
+      s.order_check = 1'b0;
+      s.same_key = -1;
+      return s;
+    endfunction
+
+    function bit hit_taken(tb_stimulus s, int x, int y);
+      foreach (s.hits[i]) begin
+        if (int'(s.hits[i][6:0]) == x && int'(s.hits[i][13:7]) == y) return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
+    // any hit, with no limit per cell
+    function void add_hit(tb_stimulus s, int x, int y, bit masked, int owner);
+      logic [15:0] slot;
+      slot = {masked, 1'b1, 7'(y), 7'(x)};
+      s.hits.push_back(slot);
+      s.owner.push_back(owner);
+      if (!masked) s.cell_hits[cell_of(x, y)]++;
+    endfunction
+
+    function void update_promise(tb_ring ring);
+      ring.promised = ring.hits >= 16 && ring.r >= 8.0 && ring.r <= 30.0 &&
+                      ring.x - ring.r >= 0.0 && ring.x + ring.r <= 127.0 &&
+                      ring.y - ring.r >= 0.0 && ring.y + ring.r <= 127.0;
+    endfunction
+
+    // Hits are spread evenly around the ring with some jitter and rounded to
+    // pixels. A hit that would be a fifth in its cell is left out, so every
+    // hit of a generated ring is kept, and is placed again at a random angle.
+    function tb_ring add_ring(tb_stimulus s, real x, real y, real r, int n);
+      tb_ring ring;
+      real step;
+      real phase;
+      real angle;
+      int hx;
+      int hy;
+      ring = new;
+      ring.x = x;
+      ring.y = y;
+      ring.r = r;
+      ring.hits = 0;
+      step = 2.0 * PI / n;
+      phase = random_real() * 2.0 * PI;
+      for (int i = 0; i < 3 * n && ring.hits < n; i++) begin
+        if (i < n) angle = phase + i * step + (random_real() - 0.5) * 0.5 * step;
+        else angle = random_real() * 2.0 * PI;
+        hx = int'(x + r * $cos(angle));
+        hy = int'(y + r * $sin(angle));
+        if (hx < 0 || hx > 127 || hy < 0 || hy > 127) continue;
+        if (hit_taken(s, hx, hy)) continue;
+        if (s.cell_hits[cell_of(hx, hy)] >= 4) continue;
+        add_hit(s, hx, hy, 1'b0, s.rings.size());
+        ring.hits++;
+      end
+      update_promise(ring);
+      s.rings.push_back(ring);
+      return ring;
+    endfunction
+
+    // drop the last hit so that the event fills whole words
+    function void make_even(tb_stimulus s);
+      int owner;
+      if (s.hits.size() % 2 == 1) begin
+        owner = s.owner[$];
+        void'(s.hits.pop_back());
+        void'(s.owner.pop_back());
+        if (owner >= 0 && owner < s.rings.size()) begin
+          s.rings[owner].hits--;
+          update_promise(s.rings[owner]);
+        end
+      end
+    endfunction
+
+    function void shuffle_hits(tb_stimulus s);
+      int j;
+      logic [15:0] hit;
+      int owner;
+      for (int i = s.hits.size() - 1; i > 0; i--) begin
+        j = random_range(0, i);
+        hit = s.hits[i];
+        s.hits[i] = s.hits[j];
+        s.hits[j] = hit;
+        owner = s.owner[i];
+        s.owner[i] = s.owner[j];
+        s.owner[j] = owner;
+      end
+    endfunction
+
+    // Words two hits each, slot 0 first. padding_percent leaves slots empty,
+    // sop_word puts a second sop inside the event, and no_sop drops the first.
+    function void emit(tb_stimulus s, int padding_percent = 0, int sop_word = -1, bit no_sop = 1'b0);
+      int index;
+      int taken;
+      int total;
+      word_t w;
+      logic [15:0] slots[$];
+      index = stimuli.size();
+      stimuli.push_back(s);
+      taken = 0;
+      total = s.hits.size();
+      while (taken < total) begin
+        if (padding_percent > 0 && random_range(0, 99) < padding_percent) begin
+          slots.push_back(16'h0000);
+        end else begin
+          slots.push_back(s.hits[taken]);
+          taken++;
+        end
+      end
+      if (slots.size() == 0) slots.push_back(16'h0000);
+      if (slots.size() % 2 == 1) slots.push_back(16'h0000);
+      for (int i = 0; i < slots.size(); i += 2) begin
+        w.data = {slots[i + 1], slots[i]};
+        w.sop = (i == 0 && !no_sop) || (i / 2 == sop_word);
+        w.eop = (i + 2 >= slots.size());
+        w.stimulus = index;
+        input_words.push_back(w);
+      end
+    endfunction
+
+    function word_t padding_word(logic sop, logic eop, int stimulus);
+      word_t w;
+      w.data = 32'h0;
+      w.sop = sop;
+      w.eop = eop;
+      w.stimulus = stimulus;
+      return w;
+    endfunction
+
+    // a single ring, emitted as its own event
+    function void single_ring_event(real x, real y, real r, int n, bit exact);
+      tb_stimulus s;
+      tb_ring ring;
+      s = new_stimulus();
+      ring = add_ring(s, x, y, r, n > 0 ? n : dense_hits(r));
+      if (!ring.promised) fail($sformatf("bench: ring at (%0.1f, %0.1f) r %0.1f has only %0d hits", x, y, r, ring.hits));
+      shuffle_hits(s);
+      s.exact_records = exact;
+      emit(s);
+    endfunction
+
+    // centers far enough apart that one ring's records are never near another's
+    function bit center_free(tb_stimulus s, real x, real y);
+      foreach (s.rings[i]) begin
+        if ((s.rings[i].x - x) * (s.rings[i].x - x) + (s.rings[i].y - y) * (s.rings[i].y - y) < 400.0) return 1'b0;
+      end
+      return 1'b1;
+    endfunction
+
+    // Hits about three pixels apart along the arc, so that neighbouring hits
+    // share 2 x 2 blocks of cells and form triplets.
+    function int dense_hits(real r);
+      int n;
+      n = int'($ceil(2.0 * PI * r / 3.0));
+      return n < 16 ? 16 : n;
+    endfunction
+
+    // A ring in one quadrant, clear of the center lines and their halo strips,
+    // so that all its hits go to that partition alone.
+    function bit clear_ring(tb_stimulus s, int quadrant, real radius_low, real radius_high, int hits);
+      real r;
+      real x;
+      real y;
+      real low;
+      real high;
+      int tries;
+      tries = 0;
+      do begin
+        r = radius_low + random_real() * (radius_high - radius_low);
+        low = quadrant[0] ? 72.5 + r : r;
+        high = quadrant[0] ? 127.0 - r : 54.5 - r;
+        x = low + random_real() * (high - low);
+        low = quadrant[1] ? 72.5 + r : r;
+        high = quadrant[1] ? 127.0 - r : 54.5 - r;
+        y = low + random_real() * (high - low);
+        tries++;
+      end while (!center_free(s, x, y) && tries < 50);
+      if (tries >= 50) return 1'b0;
+      void'(add_ring(s, x, y, r, hits > 0 ? hits : dense_hits(r)));
+      return 1'b1;
+    endfunction
+
+    // rings in random quadrants
+    function void clear_rings(tb_stimulus s, int rings);
+      int placed;
+      int tries;
+      placed = 0;
+      tries = 0;
+      while (placed < rings && tries < 20) begin
+        if (clear_ring(s, random_range(0, 3), 8.0, 14.0, 0)) placed++;
+        tries++;
+      end
+    endfunction
+
+    //--------------------------------------------------------------------------
+    // input monitor
+
+    function void accept_word(logic [31:0] data, logic sop, logic eop, int stimulus);
+      logic [15:0] slot;
+      if (!input_open) begin
+        input_event = new;
+        input_event.id = next_event_id++;
+        input_event.first_cycle = now;
+        input_event.threshold_low = threshold_now;
+        input_event.may_drop = bist_window && (now <= bist_write_cycle + 2);
+        input_event.measured = measuring;
+        input_event.outcome = OUTCOME_OPEN;
+        input_event.dropped_hits = 0;
+        input_event.present = 0;
+        input_event.words = 0;
+        input_event.complete = 1'b0;
+        pending_events.push_back(input_event);
+        input_open = 1'b1;
+        expect_events_in++;
+        if (bist_window) bist_event_starts.push_back(now);
+        if (measuring && first_measured_cycle < 0) first_measured_cycle = now;
+      end else if (sop) begin
+        expect_protocol_errors++;
+      end
+      if (input_event.stimulus_index.size() == 0 || input_event.stimulus_index[$] != stimulus) begin
+        input_event.stimulus_index.push_back(stimulus);
+      end
+      for (int k = 0; k < 2; k++) begin
+        slot = data[16 * k +: 16];
+        if (slot[14]) begin
+          input_event.present++;
+          expect_hits_in++;
+          if (slot[15]) begin
+            expect_hits_masked++;
+          end else begin
+            input_event.hits.push_back(slot);
+          end
+        end
+      end
+      input_event.words++;
+      input_event.last_cycle = now;
+      if (eop) begin
+        input_open = 1'b0;
+        finalize_event(input_event);
+      end
+    endfunction
+
+    //--------------------------------------------------------------------------
+    // event checks
+
+    function string record_text(logic [31:0] rec);
+      return $sformatf("(%0d, %0d) r %0d count %0d%s%s%s", rec[6:0], rec[13:7], rec[19:14], rec[27:20],
+                       rec[29] ? " empty" : "", rec[30] ? " dropped" : "", rec[31] ? " last" : "");
+    endfunction
+
+    function void sort_records(ref logic [31:0] records[$]);
+      logic [31:0] swap;
+      for (int i = 0; i < records.size(); i++) begin
+        for (int j = i + 1; j < records.size(); j++) begin
+          if (records[j] < records[i]) begin
+            swap = records[i];
+            records[i] = records[j];
+            records[j] = swap;
+          end
+        end
+      end
+    endfunction
+
+    function void check_same(tb_event ev, int key, logic [31:0] records[$]);
+      logic [31:0] sorted[$];
+      bit differ;
+      sorted = records;
+      sort_records(sorted);
+      if (!same_reference_set[key]) begin
+        same_reference[key] = sorted;
+        same_reference_set[key] = 1'b1;
+        return;
+      end
+      differ = sorted.size() != same_reference[key].size();
+      if (!differ) begin
+        foreach (sorted[i]) begin
+          if (sorted[i] !== same_reference[key][i]) differ = 1'b1;
+        end
+      end
+      if (differ) begin
+        fail($sformatf("event %0d: identical input gave %0d records, first %s, where the first such event gave %0d, first %s",
+                       ev.id, sorted.size(), record_text(sorted[0]), same_reference[key].size(),
+                       record_text(same_reference[key][0])));
+      end
+    endfunction
+
+    function void check_event(tb_event ev, logic [31:0] records[$]);
+      int count;
+      bit has_empty;
+      bit has_dropped;
+      bit exact;
+      bit order_check;
+      int same_key;
+      int expected_rings;
+      int x;
+      int y;
+      int r;
+      int c;
+      int want;
+      int match_count;
+      int near_count;
+      int match_index;
+      real dx;
+      real dy;
+      real dr;
+      real d2;
+      bit no_votes;
+      tb_ring rings[$];
+      int ring_match[$];
+      string name;
+
+      name = $sformatf("event %0d", ev.id);
+      count = records.size();
+      has_empty = 1'b0;
+      has_dropped = 1'b0;
+      exact = 1'b0;
+      order_check = 1'b0;
+      same_key = -1;
+      expected_rings = 0;
+      foreach (ev.stimulus_index[i]) begin
+        tb_stimulus s;
+        s = stimuli[ev.stimulus_index[i]];
+        foreach (s.rings[k]) rings.push_back(s.rings[k]);
+        expected_rings += s.rings.size();
+        if (s.exact_records) exact = 1'b1;
+        if (s.order_check) order_check = 1'b1;
+        if (s.same_key >= 0) same_key = s.same_key;
+      end
+
+      if (verbose) begin
+        $display("[cycle %0d] %s closed: %0d hits, triplets %0d %0d %0d %0d", now, name, ev.hits.size(),
+                 ev.triplets[0], ev.triplets[1], ev.triplets[2], ev.triplets[3]);
+        foreach (rings[k]) $display("    ring (%0.1f, %0.1f) r %0.1f hits %0d%s", rings[k].x, rings[k].y,
+                                    rings[k].r, rings[k].hits, rings[k].promised ? " promised" : "");
+        foreach (records[i]) $display("    record %s", record_text(records[i]));
+      end
+
+      // framing
+      if (count > 8) fail($sformatf("%s: %0d records, more than eight", name, count));
+      foreach (records[i]) begin
+        if (records[i][31] !== (i == count - 1)) fail($sformatf("%s: record %0d has last %0d", name, i, records[i][31]));
+        if (records[i][28] !== 1'b0) fail($sformatf("%s: reserved bit set in %s", name, record_text(records[i])));
+        if (records[i][30]) has_dropped = 1'b1;
+        if (records[i][29]) has_empty = 1'b1;
+      end
+
+      if (has_dropped) begin
+        ev.outcome = OUTCOME_DROPPED;
+        if (count != 1 || records[0][29:0] !== '0) fail($sformatf("%s: dropped record not alone or with fields set", name));
+        if (!ev.may_drop) fail($sformatf("%s: dropped with no BIST start while it was open", name));
+        return;
+      end
+
+      if (has_empty) begin
+        ev.outcome = OUTCOME_EMPTY;
+        if (count != 1 || records[0][28:0] !== '0) fail($sformatf("%s: empty record not alone or with fields set", name));
+        foreach (rings[k]) begin
+          if (rings[k].promised) begin
+            promised_rings++;
+            fail($sformatf("%s: MISSED RING (%0.1f, %0.1f) r %0.1f with %0d hits, the event gave an empty record",
+                           name, rings[k].x, rings[k].y, rings[k].r, rings[k].hits));
+          end
+        end
+        if (exact && expected_rings > 0) fail($sformatf("%s: expected %0d records, got an empty one", name, expected_rings));
+        if (same_key >= 0) check_same(ev, same_key, records);
+        return;
+      end
+
+      ev.outcome = OUTCOME_RINGS;
+
+      // every ring record
+      no_votes = 1'b1;
+      for (int p = 0; p < 4; p++) begin
+        if (ev.triplets[p] > 0 && ev.triplets[p] >= (ev.threshold_low + 1) / 2) no_votes = 1'b0;
+      end
+      if (no_votes) begin
+        fail($sformatf("%s: ring record where no partition has the %0d triplets that half the threshold %0d needs",
+                       name, (ev.threshold_low + 1) / 2, ev.threshold_low));
+      end
+      foreach (records[i]) begin
+        x = int'(records[i][6:0]);
+        y = int'(records[i][13:7]);
+        r = int'(records[i][19:14]);
+        c = int'(records[i][27:20]);
+        if (r < 4 || r > 35) fail($sformatf("%s: radius out of range in %s", name, record_text(records[i])));
+        if ((x >= 62 && x <= 65) || (y >= 62 && y <= 65)) begin
+          fail($sformatf("%s: center closer to a center line than the first bin middle in %s", name, record_text(records[i])));
+        end
+        want = recount(ev, x, y, r);
+        if (c != want) fail($sformatf("%s: count %0d in %s, the kept hits give %0d", name, c, record_text(records[i]), want));
+        if (i > 0 && c > int'(records[i - 1][27:20])) fail($sformatf("%s: record %0d has a higher count than the one before", name, i));
+      end
+
+      // promised rings, each as one record
+      foreach (rings[k]) begin
+        match_count = 0;
+        near_count = 0;
+        match_index = -1;
+        foreach (records[i]) begin
+          dx = real'(records[i][6:0]) - rings[k].x;
+          dy = real'(records[i][13:7]) - rings[k].y;
+          dr = real'(records[i][19:14]) - rings[k].r;
+          d2 = dx * dx + dy * dy;
+          if (d2 <= 4.0 && dr <= 2.0 && dr >= -2.0) begin
+            match_count++;
+            match_index = i;
+          end else if (d2 <= 36.0 && dr <= 4.0 && dr >= -4.0) begin
+            near_count++;
+          end
+        end
+        ring_match.push_back(match_index);
+        if (!rings[k].promised) continue;
+        promised_rings++;
+        if (match_count == 1 && near_count == 0) promised_found++;
+        if (match_count == 0) begin
+          fail($sformatf("%s: MISSED RING (%0.1f, %0.1f) r %0.1f with %0d hits, no record within 2 pixels",
+                         name, rings[k].x, rings[k].y, rings[k].r, rings[k].hits));
+        end else if (match_count + near_count > 1) begin
+          fail($sformatf("%s: ring (%0.1f, %0.1f) r %0.1f reported in %0d records", name, rings[k].x, rings[k].y,
+                         rings[k].r, match_count + near_count));
+        end
+      end
+      if (exact && count != expected_rings) begin
+        fail($sformatf("%s: %0d records, expected exactly %0d", name, count, expected_rings));
+      end
+
+      // the ring with clearly more hits comes first
+      if (order_check) begin
+        foreach (rings[a]) begin
+          foreach (rings[b]) begin
+            if (rings[a].hits >= rings[b].hits + 8 && ring_match[a] >= 0 && ring_match[b] >= 0 && ring_match[a] > ring_match[b]) begin
+              fail($sformatf("%s: ring of %0d hits sorted after one of %0d", name, rings[a].hits, rings[b].hits));
+            end
+          end
+        end
+      end
+
+      if (same_key >= 0) check_same(ev, same_key, records);
+    endfunction
+
+    //--------------------------------------------------------------------------
+    // output monitor
+
+    function void take_record(logic [31:0] rec);
+      tb_event ev;
+      note($sformatf("record %s", record_text(rec)));
+      output_records.push_back(rec);
+      if (rec[31]) begin
+        expect_events_out++;
+        if (rec[30]) expect_events_flushed++;
+        if (!rec[29] && !rec[30]) expect_rings_out += output_records.size();
+        if (pending_events.size() == 0) begin
+          fail($sformatf("event closed at the output that was never accepted: %s", record_text(rec)));
+        end else begin
+          ev = pending_events.pop_front();
+          if (!ev.complete) fail($sformatf("event %0d closed before its eop word was accepted", ev.id));
+          ev.close_cycle = now;
+          last_close_cycle = now;
+          check_event(ev, output_records);
+          closed_events.push_back(ev);
+        end
+        output_records.delete();
+      end else if (output_records.size() == 8) begin
+        fail("eight records without last");
+      end
+    endfunction
+
+  endclass
+
   real period_ns = 8.62;
   real half_period = 4.31;
   longint cycle = 0;
-  int errors = 0;
-  bit verbose = 1'b0;
   string test_name = "smoke";
-
-  int unsigned stimulus_seed = 32'h1d2c_3b4a;
-  int unsigned gap_seed = 32'h5e6f_7081;
-  int unsigned ready_seed = 32'h9a8b_7c6d;
-
-  tb_stimulus stimuli[$];
-  word_t input_words[$];
-  tb_event pending_events[$];
-  tb_event closed_events[$];
-  tb_event input_event;
-  bit input_open = 1'b0;
-  int next_event_id = 0;
-  logic [31:0] output_records[$];
-  longint last_close_cycle = 0;
-  longint first_measured_cycle = -1;
-  bit measuring = 1'b0;
-
-  // expected counter values
-  longint expect_events_in = 0;
-  longint expect_events_out = 0;
-  longint expect_rings_out = 0;
-  longint expect_hits_in = 0;
-  longint expect_hits_masked = 0;
-  longint expect_hits_dropped = 0;
-  longint expect_events_flushed = 0;
-  longint expect_protocol_errors = 0;
-  int threshold_now = THRESHOLD_DEFAULT;
-  int promised_rings = 0;
-  int promised_found = 0;
-
-  // BIST bookkeeping
-  bit bist_window = 1'b0;
-  longint bist_write_cycle = 0;
-  longint bist_event_starts[$];
-
-  // identical-event references
-  logic [31:0] same_reference[8][$];
-  bit same_reference_set[8];
+  tb_board board = new;
 
   // input driver settings
   bit driving = 1'b0;
@@ -185,623 +809,6 @@ module rrf_tb;
   bit unknown_reported = 1'b0;
 
   //--------------------------------------------------------------------------
-  // reporting
-
-  function automatic void fail(string message);
-    errors++;
-    if (errors <= 60) begin
-      $display("BENCH FAIL: [%0t cycle %0d] %s", $realtime, cycle, message);
-    end
-  endfunction
-
-  function automatic void note(string message);
-    if (verbose) begin
-      $display("[cycle %0d] %s", cycle, message);
-    end
-  endfunction
-
-  //--------------------------------------------------------------------------
-  // random numbers, independent of the simulator's own generator
-
-  function automatic int unsigned next_random(ref int unsigned state);
-    state ^= state << 13;
-    state ^= state >> 17;
-    state ^= state << 5;
-    return state;
-  endfunction
-
-  function automatic int random_range(int low, int high);
-    return low + int'(next_random(stimulus_seed) % (high - low + 1));
-  endfunction
-
-  function automatic real random_real();
-    return real'(next_random(stimulus_seed) % 1000000) / 1000000.0;
-  endfunction
-
-  //--------------------------------------------------------------------------
-  // plane geometry
-
-  function automatic bit in_area(int partition, int x, int y);
-    bit east;
-    bit north;
-    east = partition[0];
-    north = partition[1];
-    if (east && x < 56) return 1'b0;
-    if (!east && x > 71) return 1'b0;
-    if (north && y < 56) return 1'b0;
-    if (!north && y > 71) return 1'b0;
-    return 1'b1;
-  endfunction
-
-  function automatic int cell_of(int x, int y);
-    return (y / 8) * 16 + (x / 8);
-  endfunction
-
-  function automatic longint choose3(longint n);
-    return n * (n - 1) * (n - 2) / 6;
-  endfunction
-
-  // Triplets fit in a 2 x 2 block of cells, so they are counted over blocks,
-  // less those counted twice over dominoes, plus those in a single cell.
-  function automatic longint count_triplets(int cells[256]);
-    longint total;
-    int sum;
-    total = 0;
-    for (int cy = -1; cy < 16; cy++) begin
-      for (int cx = -1; cx < 16; cx++) begin
-        sum = 0;
-        for (int dy = 0; dy < 2; dy++) begin
-          for (int dx = 0; dx < 2; dx++) begin
-            if (cx + dx >= 0 && cx + dx < 16 && cy + dy >= 0 && cy + dy < 16) begin
-              sum += cells[(cy + dy) * 16 + cx + dx];
-            end
-          end
-        end
-        total += choose3(sum);
-      end
-    end
-    for (int cy = 0; cy < 16; cy++) begin
-      for (int cx = -1; cx < 16; cx++) begin
-        sum = 0;
-        if (cx >= 0) sum += cells[cy * 16 + cx];
-        if (cx + 1 < 16) sum += cells[cy * 16 + cx + 1];
-        total -= choose3(sum);
-      end
-    end
-    for (int cy = -1; cy < 16; cy++) begin
-      for (int cx = 0; cx < 16; cx++) begin
-        sum = 0;
-        if (cy >= 0) sum += cells[cy * 16 + cx];
-        if (cy + 1 < 16) sum += cells[(cy + 1) * 16 + cx];
-        total -= choose3(sum);
-      end
-    end
-    for (int c = 0; c < 256; c++) begin
-      total += choose3(cells[c]);
-    end
-    return total;
-  endfunction
-
-  // kept hits of each partition, fifth hits in a cell and triplets
-  function automatic void finalize_event(tb_event ev);
-    int cells[256];
-    int x;
-    int y;
-    int c;
-    for (int p = 0; p < 4; p++) begin
-      for (int i = 0; i < 256; i++) cells[i] = 0;
-      foreach (ev.hits[i]) begin
-        x = int'(ev.hits[i][6:0]);
-        y = int'(ev.hits[i][13:7]);
-        if (in_area(p, x, y)) begin
-          c = cell_of(x, y);
-          if (cells[c] < 4) begin
-            cells[c]++;
-            ev.kept[p].push_back(ev.hits[i][13:0]);
-          end else begin
-            ev.dropped_hits++;
-          end
-        end
-      end
-      ev.triplets[p] = count_triplets(cells);
-    end
-    expect_hits_dropped += ev.dropped_hits;
-    ev.complete = 1'b1;
-  endfunction
-
-  function automatic int recount(tb_event ev, int x, int y, int r);
-    int p;
-    int count;
-    int dx;
-    int dy;
-    int d2;
-    p = (x >= 64 ? 1 : 0) + (y >= 64 ? 2 : 0);
-    count = 0;
-    for (int i = 0; i < ev.kept[p].size(); i++) begin
-      dx = int'(ev.kept[p][i][6:0]) - x;
-      dy = int'(ev.kept[p][i][13:7]) - y;
-      d2 = dx * dx + dy * dy;
-      if (d2 >= (r - 1) * (r - 1) && d2 <= (r + 1) * (r + 1)) count++;
-    end
-    return count > 255 ? 255 : count;
-  endfunction
-
-  //--------------------------------------------------------------------------
-  // stimulus generation
-
-  function automatic tb_stimulus new_stimulus();
-    tb_stimulus s;
-    s = new;
-    for (int i = 0; i < 256; i++) s.cell_hits[i] = 0;
-    s.exact_records = 1'b0;
-    s.order_check = 1'b0;
-    s.same_key = -1;
-    return s;
-  endfunction
-
-  function automatic bit hit_taken(tb_stimulus s, int x, int y);
-    foreach (s.hits[i]) begin
-      if (int'(s.hits[i][6:0]) == x && int'(s.hits[i][13:7]) == y) return 1'b1;
-    end
-    return 1'b0;
-  endfunction
-
-  // any hit, with no limit per cell
-  function automatic void add_hit(tb_stimulus s, int x, int y, bit masked, int owner);
-    logic [15:0] slot;
-    slot = {masked, 1'b1, 7'(y), 7'(x)};
-    s.hits.push_back(slot);
-    s.owner.push_back(owner);
-    if (!masked) s.cell_hits[cell_of(x, y)]++;
-  endfunction
-
-  function automatic void update_promise(tb_ring ring);
-    ring.promised = ring.hits >= 16 && ring.r >= 8.0 && ring.r <= 30.0 &&
-                    ring.x - ring.r >= 0.0 && ring.x + ring.r <= 127.0 &&
-                    ring.y - ring.r >= 0.0 && ring.y + ring.r <= 127.0;
-  endfunction
-
-  // Hits are spread evenly around the ring with some jitter and rounded to
-  // pixels. A hit that would be a fifth in its cell is left out, so every
-  // hit of a generated ring is kept, and is placed again at a random angle.
-  function automatic tb_ring add_ring(tb_stimulus s, real x, real y, real r, int n);
-    tb_ring ring;
-    real step;
-    real phase;
-    real angle;
-    int hx;
-    int hy;
-    ring = new;
-    ring.x = x;
-    ring.y = y;
-    ring.r = r;
-    ring.hits = 0;
-    step = 2.0 * PI / n;
-    phase = random_real() * 2.0 * PI;
-    for (int i = 0; i < 3 * n && ring.hits < n; i++) begin
-      if (i < n) angle = phase + i * step + (random_real() - 0.5) * 0.5 * step;
-      else angle = random_real() * 2.0 * PI;
-      hx = int'(x + r * $cos(angle));
-      hy = int'(y + r * $sin(angle));
-      if (hx < 0 || hx > 127 || hy < 0 || hy > 127) continue;
-      if (hit_taken(s, hx, hy)) continue;
-      if (s.cell_hits[cell_of(hx, hy)] >= 4) continue;
-      add_hit(s, hx, hy, 1'b0, s.rings.size());
-      ring.hits++;
-    end
-    update_promise(ring);
-    s.rings.push_back(ring);
-    return ring;
-  endfunction
-
-  // drop the last hit so that the event fills whole words
-  function automatic void make_even(tb_stimulus s);
-    int owner;
-    if (s.hits.size() % 2 == 1) begin
-      owner = s.owner[$];
-      void'(s.hits.pop_back());
-      void'(s.owner.pop_back());
-      if (owner >= 0 && owner < s.rings.size()) begin
-        s.rings[owner].hits--;
-        update_promise(s.rings[owner]);
-      end
-    end
-  endfunction
-
-  function automatic void shuffle_hits(tb_stimulus s);
-    int j;
-    logic [15:0] hit;
-    int owner;
-    for (int i = s.hits.size() - 1; i > 0; i--) begin
-      j = random_range(0, i);
-      hit = s.hits[i];
-      s.hits[i] = s.hits[j];
-      s.hits[j] = hit;
-      owner = s.owner[i];
-      s.owner[i] = s.owner[j];
-      s.owner[j] = owner;
-    end
-  endfunction
-
-  // Words two hits each, slot 0 first. padding_percent leaves slots empty,
-  // sop_word puts a second sop inside the event, and no_sop drops the first.
-  function automatic void emit(tb_stimulus s, int padding_percent = 0, int sop_word = -1, bit no_sop = 1'b0);
-    int index;
-    int taken;
-    int total;
-    word_t w;
-    logic [15:0] slots[$];
-    index = stimuli.size();
-    stimuli.push_back(s);
-    taken = 0;
-    total = s.hits.size();
-    while (taken < total) begin
-      if (padding_percent > 0 && random_range(0, 99) < padding_percent) begin
-        slots.push_back(16'h0000);
-      end else begin
-        slots.push_back(s.hits[taken]);
-        taken++;
-      end
-    end
-    if (slots.size() == 0) slots.push_back(16'h0000);
-    if (slots.size() % 2 == 1) slots.push_back(16'h0000);
-    for (int i = 0; i < slots.size(); i += 2) begin
-      w.data = {slots[i + 1], slots[i]};
-      w.sop = (i == 0 && !no_sop) || (i / 2 == sop_word);
-      w.eop = (i + 2 >= slots.size());
-      w.stimulus = index;
-      input_words.push_back(w);
-    end
-  endfunction
-
-  function automatic word_t padding_word(logic sop, logic eop, int stimulus);
-    word_t w;
-    w.data = 32'h0;
-    w.sop = sop;
-    w.eop = eop;
-    w.stimulus = stimulus;
-    return w;
-  endfunction
-
-  // a single ring, emitted as its own event
-  function automatic void single_ring_event(real x, real y, real r, int n, bit exact);
-    tb_stimulus s;
-    tb_ring ring;
-    s = new_stimulus();
-    ring = add_ring(s, x, y, r, n > 0 ? n : dense_hits(r));
-    if (!ring.promised) fail($sformatf("bench: ring at (%0.1f, %0.1f) r %0.1f has only %0d hits", x, y, r, ring.hits));
-    shuffle_hits(s);
-    s.exact_records = exact;
-    emit(s);
-  endfunction
-
-  // centers far enough apart that one ring's records are never near_count another's
-  function automatic bit center_free(tb_stimulus s, real x, real y);
-    foreach (s.rings[i]) begin
-      if ((s.rings[i].x - x) * (s.rings[i].x - x) + (s.rings[i].y - y) * (s.rings[i].y - y) < 400.0) return 1'b0;
-    end
-    return 1'b1;
-  endfunction
-
-  // Hits about three pixels apart along the arc, so that neighbouring hits
-  // share 2 x 2 blocks of cells and form triplets.
-  function automatic int dense_hits(real r);
-    int n;
-    n = int'($ceil(2.0 * PI * r / 3.0));
-    return n < 16 ? 16 : n;
-  endfunction
-
-  // A ring in one quadrant, clear of the center lines and their halo strips,
-  // so that all its hits go to that partition alone.
-  function automatic bit clear_ring(tb_stimulus s, int quadrant, real radius_low, real radius_high, int hits);
-    real r;
-    real x;
-    real y;
-    real low;
-    real high;
-    int tries;
-    tries = 0;
-    do begin
-      r = radius_low + random_real() * (radius_high - radius_low);
-      low = quadrant[0] ? 72.5 + r : r;
-      high = quadrant[0] ? 127.0 - r : 54.5 - r;
-      x = low + random_real() * (high - low);
-      low = quadrant[1] ? 72.5 + r : r;
-      high = quadrant[1] ? 127.0 - r : 54.5 - r;
-      y = low + random_real() * (high - low);
-      tries++;
-    end while (!center_free(s, x, y) && tries < 50);
-    if (tries >= 50) return 1'b0;
-    void'(add_ring(s, x, y, r, hits > 0 ? hits : dense_hits(r)));
-    return 1'b1;
-  endfunction
-
-  // rings in random quadrants
-  function automatic void clear_rings(tb_stimulus s, int rings);
-    int placed;
-    int tries;
-    placed = 0;
-    tries = 0;
-    while (placed < rings && tries < 20) begin
-      if (clear_ring(s, random_range(0, 3), 8.0, 14.0, 0)) placed++;
-      tries++;
-    end
-  endfunction
-
-  //--------------------------------------------------------------------------
-  // input monitor
-
-  function automatic void accept_word(logic [31:0] data, logic sop, logic eop, int stimulus);
-    logic [15:0] slot;
-    if (!input_open) begin
-      input_event = new;
-      input_event.id = next_event_id++;
-      input_event.first_cycle = cycle;
-      input_event.threshold_low = threshold_now;
-      input_event.may_drop = bist_window && (cycle <= bist_write_cycle + 2);
-      input_event.measured = measuring;
-      input_event.outcome = OUTCOME_OPEN;
-      input_event.dropped_hits = 0;
-      input_event.present = 0;
-      input_event.words = 0;
-      input_event.complete = 1'b0;
-      pending_events.push_back(input_event);
-      input_open = 1'b1;
-      expect_events_in++;
-      if (bist_window) bist_event_starts.push_back(cycle);
-      if (measuring && first_measured_cycle < 0) first_measured_cycle = cycle;
-    end else if (sop) begin
-      expect_protocol_errors++;
-    end
-    if (input_event.stimulus_index.size() == 0 || input_event.stimulus_index[$] != stimulus) begin
-      input_event.stimulus_index.push_back(stimulus);
-    end
-    for (int k = 0; k < 2; k++) begin
-      slot = data[16 * k +: 16];
-      if (slot[14]) begin
-        input_event.present++;
-        expect_hits_in++;
-        if (slot[15]) begin
-          expect_hits_masked++;
-        end else begin
-          input_event.hits.push_back(slot);
-        end
-      end
-    end
-    input_event.words++;
-    input_event.last_cycle = cycle;
-    if (eop) begin
-      input_open = 1'b0;
-      finalize_event(input_event);
-    end
-  endfunction
-
-  //--------------------------------------------------------------------------
-  // event checks
-
-  function automatic string record_text(logic [31:0] rec);
-    return $sformatf("(%0d, %0d) r %0d count %0d%s%s%s", rec[6:0], rec[13:7], rec[19:14], rec[27:20],
-                     rec[29] ? " empty" : "", rec[30] ? " dropped" : "", rec[31] ? " last" : "");
-  endfunction
-
-  function automatic void sort_records(ref logic [31:0] records[$]);
-    logic [31:0] swap;
-    for (int i = 0; i < records.size(); i++) begin
-      for (int j = i + 1; j < records.size(); j++) begin
-        if (records[j] < records[i]) begin
-          swap = records[i];
-          records[i] = records[j];
-          records[j] = swap;
-        end
-      end
-    end
-  endfunction
-
-  function automatic void check_same(tb_event ev, int key, logic [31:0] records[$]);
-    logic [31:0] sorted[$];
-    bit differ;
-    sorted = records;
-    sort_records(sorted);
-    if (!same_reference_set[key]) begin
-      same_reference[key] = sorted;
-      same_reference_set[key] = 1'b1;
-      return;
-    end
-    differ = sorted.size() != same_reference[key].size();
-    if (!differ) begin
-      foreach (sorted[i]) begin
-        if (sorted[i] !== same_reference[key][i]) differ = 1'b1;
-      end
-    end
-    if (differ) begin
-      fail($sformatf("event %0d: identical input gave %0d records, first %s, where the first such event gave %0d, first %s",
-                     ev.id, sorted.size(), record_text(sorted[0]), same_reference[key].size(),
-                     record_text(same_reference[key][0])));
-    end
-  endfunction
-
-  function automatic void check_event(tb_event ev, logic [31:0] records[$]);
-    int count;
-    bit has_empty;
-    bit has_dropped;
-    bit exact;
-    bit order_check;
-    int same_key;
-    int expected_rings;
-    int x;
-    int y;
-    int r;
-    int c;
-    int want;
-    int match_count;
-    int near_count;
-    int match_index;
-    real dx;
-    real dy;
-    real dr;
-    real d2;
-    bit no_votes;
-    tb_ring rings[$];
-    int ring_match[$];
-    string name;
-
-    name = $sformatf("event %0d", ev.id);
-    count = records.size();
-    has_empty = 1'b0;
-    has_dropped = 1'b0;
-    exact = 1'b0;
-    order_check = 1'b0;
-    same_key = -1;
-    expected_rings = 0;
-    foreach (ev.stimulus_index[i]) begin
-      tb_stimulus s;
-      s = stimuli[ev.stimulus_index[i]];
-      foreach (s.rings[k]) rings.push_back(s.rings[k]);
-      expected_rings += s.rings.size();
-      if (s.exact_records) exact = 1'b1;
-      if (s.order_check) order_check = 1'b1;
-      if (s.same_key >= 0) same_key = s.same_key;
-    end
-
-    if (verbose) begin
-      $display("[cycle %0d] %s closed: %0d hits, triplets %0d %0d %0d %0d", cycle, name, ev.hits.size(),
-               ev.triplets[0], ev.triplets[1], ev.triplets[2], ev.triplets[3]);
-      foreach (rings[k]) $display("    ring (%0.1f, %0.1f) r %0.1f hits %0d%s", rings[k].x, rings[k].y,
-                                  rings[k].r, rings[k].hits, rings[k].promised ? " promised" : "");
-      foreach (records[i]) $display("    record %s", record_text(records[i]));
-    end
-
-    // framing
-    if (count > 8) fail($sformatf("%s: %0d records, more than eight", name, count));
-    foreach (records[i]) begin
-      if (records[i][31] !== (i == count - 1)) fail($sformatf("%s: record %0d has last %0d", name, i, records[i][31]));
-      if (records[i][28] !== 1'b0) fail($sformatf("%s: reserved bit set in %s", name, record_text(records[i])));
-      if (records[i][30]) has_dropped = 1'b1;
-      if (records[i][29]) has_empty = 1'b1;
-    end
-
-    if (has_dropped) begin
-      ev.outcome = OUTCOME_DROPPED;
-      if (count != 1 || records[0][29:0] !== '0) fail($sformatf("%s: dropped record not alone or with fields set", name));
-      if (!ev.may_drop) fail($sformatf("%s: dropped with no BIST start while it was open", name));
-      return;
-    end
-
-    if (has_empty) begin
-      ev.outcome = OUTCOME_EMPTY;
-      if (count != 1 || records[0][28:0] !== '0) fail($sformatf("%s: empty record not alone or with fields set", name));
-      foreach (rings[k]) begin
-        if (rings[k].promised) begin
-          promised_rings++;
-          fail($sformatf("%s: MISSED RING (%0.1f, %0.1f) r %0.1f with %0d hits, the event gave an empty record",
-                         name, rings[k].x, rings[k].y, rings[k].r, rings[k].hits));
-        end
-      end
-      if (exact && expected_rings > 0) fail($sformatf("%s: expected %0d records, got an empty one", name, expected_rings));
-      if (same_key >= 0) check_same(ev, same_key, records);
-      return;
-    end
-
-    ev.outcome = OUTCOME_RINGS;
-
-    // every ring record
-    no_votes = 1'b1;
-    for (int p = 0; p < 4; p++) begin
-      if (ev.triplets[p] > 0 && ev.triplets[p] >= (ev.threshold_low + 1) / 2) no_votes = 1'b0;
-    end
-    if (no_votes) begin
-      fail($sformatf("%s: ring record where no partition has the %0d triplets that half the threshold %0d needs",
-                     name, (ev.threshold_low + 1) / 2, ev.threshold_low));
-    end
-    foreach (records[i]) begin
-      x = int'(records[i][6:0]);
-      y = int'(records[i][13:7]);
-      r = int'(records[i][19:14]);
-      c = int'(records[i][27:20]);
-      if (r < 4 || r > 35) fail($sformatf("%s: radius out of range in %s", name, record_text(records[i])));
-      if ((x >= 62 && x <= 65) || (y >= 62 && y <= 65)) begin
-        fail($sformatf("%s: center closer to a center line than the first bin middle in %s", name, record_text(records[i])));
-      end
-      want = recount(ev, x, y, r);
-      if (c != want) fail($sformatf("%s: count %0d in %s, the kept hits give %0d", name, c, record_text(records[i]), want));
-      if (i > 0 && c > int'(records[i - 1][27:20])) fail($sformatf("%s: record %0d has a higher count than the one before", name, i));
-    end
-
-    // promised rings, each as one record
-    foreach (rings[k]) begin
-      match_count = 0;
-      near_count = 0;
-      match_index = -1;
-      foreach (records[i]) begin
-        dx = real'(records[i][6:0]) - rings[k].x;
-        dy = real'(records[i][13:7]) - rings[k].y;
-        dr = real'(records[i][19:14]) - rings[k].r;
-        d2 = dx * dx + dy * dy;
-        if (d2 <= 4.0 && dr <= 2.0 && dr >= -2.0) begin
-          match_count++;
-          match_index = i;
-        end else if (d2 <= 36.0 && dr <= 4.0 && dr >= -4.0) begin
-          near_count++;
-        end
-      end
-      ring_match.push_back(match_index);
-      if (!rings[k].promised) continue;
-      promised_rings++;
-      if (match_count == 1 && near_count == 0) promised_found++;
-      if (match_count == 0) begin
-        fail($sformatf("%s: MISSED RING (%0.1f, %0.1f) r %0.1f with %0d hits, no record within 2 pixels",
-                       name, rings[k].x, rings[k].y, rings[k].r, rings[k].hits));
-      end else if (match_count + near_count > 1) begin
-        fail($sformatf("%s: ring (%0.1f, %0.1f) r %0.1f reported in %0d records", name, rings[k].x, rings[k].y,
-                       rings[k].r, match_count + near_count));
-      end
-    end
-    if (exact && count != expected_rings) begin
-      fail($sformatf("%s: %0d records, expected exactly %0d", name, count, expected_rings));
-    end
-
-    // the ring with clearly more hits comes first
-    if (order_check) begin
-      foreach (rings[a]) begin
-        foreach (rings[b]) begin
-          if (rings[a].hits >= rings[b].hits + 8 && ring_match[a] >= 0 && ring_match[b] >= 0 && ring_match[a] > ring_match[b]) begin
-            fail($sformatf("%s: ring of %0d hits sorted after one of %0d", name, rings[a].hits, rings[b].hits));
-          end
-        end
-      end
-    end
-
-    if (same_key >= 0) check_same(ev, same_key, records);
-  endfunction
-
-  //--------------------------------------------------------------------------
-  // output monitor
-
-  function automatic void take_record(logic [31:0] rec);
-    tb_event ev;
-    note($sformatf("record %s", record_text(rec)));
-    output_records.push_back(rec);
-    if (rec[31]) begin
-      expect_events_out++;
-      if (rec[30]) expect_events_flushed++;
-      if (!rec[29] && !rec[30]) expect_rings_out += output_records.size();
-      if (pending_events.size() == 0) begin
-        fail($sformatf("event closed at the output that was never accepted: %s", record_text(rec)));
-      end else begin
-        ev = pending_events.pop_front();
-        if (!ev.complete) fail($sformatf("event %0d closed before its eop word was accepted", ev.id));
-        ev.close_cycle = cycle;
-        last_close_cycle = cycle;
-        check_event(ev, output_records);
-        closed_events.push_back(ev);
-      end
-      output_records.delete();
-    end else if (output_records.size() == 8) begin
-      fail("eight records without last");
-    end
-  endfunction
-
-  //--------------------------------------------------------------------------
   // clocked processes
 
   always @(posedge clk) begin
@@ -810,11 +817,12 @@ module rrf_tb;
 
   // input driver
   always @(posedge clk) begin
+    board.now = cycle;
     if (rst_n === 1'b1 && hit_valid === 1'b1 && hit_ready === 1'b1) begin
-      accept_word(hit_data, hit_sop, hit_eop, current_word.stimulus);
-      void'(input_words.pop_front());
+      board.accept_word(hit_data, hit_sop, hit_eop, current_word.stimulus);
+      void'(board.input_words.pop_front());
       driving = 1'b0;
-      if (random_gaps && next_random(gap_seed) % 100 < 30) gap_left = 1 + int'(next_random(gap_seed) % 4);
+      if (random_gaps && board.next_random(board.gap_seed) % 100 < 30) gap_left = 1 + int'(board.next_random(board.gap_seed) % 4);
     end
     if (rst_n !== 1'b1 && !offer_in_reset) begin
       driving = 1'b0;
@@ -823,8 +831,8 @@ module rrf_tb;
     if (!driving) begin
       if (gap_left > 0) begin
         gap_left--;
-      end else if (input_words.size() > 0 && !hold_input && (rst_n === 1'b1 || offer_in_reset)) begin
-        current_word = input_words[0];
+      end else if (board.input_words.size() > 0 && !hold_input && (rst_n === 1'b1 || offer_in_reset)) begin
+        current_word = board.input_words[0];
         driving = 1'b1;
       end
     end
@@ -836,21 +844,22 @@ module rrf_tb;
 
   // output sink and port rules
   always @(posedge clk) begin
+    board.now = cycle;
     if (rst_n !== 1'b1) begin
       held_valid = 1'b0;
       ack_seen = 1'b0;
       request_seen = 1'b0;
     end else begin
       if ($isunknown({hit_ready, ring_valid, reg_ack}) && !unknown_reported) begin
-        fail("hit_ready, ring_valid or reg_ack unknown after reset");
+        board.fail("hit_ready, ring_valid or reg_ack unknown after reset");
         unknown_reported = 1'b1;
       end
       if (held_valid) begin
-        if (ring_valid !== 1'b1) fail("ring_valid fell before its record was taken");
-        else if (ring_data !== held_data) fail("ring_data changed while ring_ready was low");
+        if (ring_valid !== 1'b1) board.fail("ring_valid fell before its record was taken");
+        else if (ring_data !== held_data) board.fail("ring_data changed while ring_ready was low");
       end
       if (ring_valid === 1'b1 && ring_ready === 1'b1) begin
-        take_record(ring_data);
+        board.take_record(ring_data);
         if (sink_mode == 3 && ring_data[31] === 1'b0) sink_mode = 2;
       end
       held_valid = ring_valid === 1'b1 && ring_ready !== 1'b1;
@@ -858,15 +867,15 @@ module rrf_tb;
 
       // one acknowledge for one request
       if (reg_ack === 1'b1) begin
-        if (ack_seen) fail("reg_ack high for two cycles");
-        if (!request_seen) fail("reg_ack with no request");
+        if (ack_seen) board.fail("reg_ack high for two cycles");
+        if (!request_seen) board.fail("reg_ack with no request");
       end
       ack_seen = reg_ack === 1'b1;
       request_seen = reg_req === 1'b1 && reg_ack !== 1'b1;
     end
     case (sink_mode)
       0: ring_ready <= 1'b1;
-      1: ring_ready <= next_random(ready_seed) % 2 == 0;
+      1: ring_ready <= board.next_random(board.ready_seed) % 2 == 0;
       default: ring_ready <= 1'b0;
     endcase
   end
@@ -875,7 +884,7 @@ module rrf_tb;
   always @(posedge clk) begin
     if (rst_n === 1'b0) begin
       if (hit_ready !== 1'b0 || ring_valid !== 1'b0 || reg_ack !== 1'b0) begin
-        fail($sformatf("in reset: hit_ready %b ring_valid %b reg_ack %b", hit_ready, ring_valid, reg_ack));
+        board.fail($sformatf("in reset: hit_ready %b ring_valid %b reg_ack %b", hit_ready, ring_valid, reg_ack));
       end
     end
   end
@@ -901,13 +910,13 @@ module rrf_tb;
     end while (reg_ack !== 1'b1 && waited < 2000);
     rdata = reg_rdata;
     accepted = cycle - 1;
-    if (waited >= 2000) fail($sformatf("register request to 0x%02h not acknowledged", address));
-    if (write && rdata !== 32'h0) fail($sformatf("write to 0x%02h acknowledged with read data 0x%08h", address, rdata));
+    if (waited >= 2000) board.fail($sformatf("register request to 0x%02h not acknowledged", address));
+    if (write && rdata !== 32'h0) board.fail($sformatf("write to 0x%02h acknowledged with read data 0x%08h", address, rdata));
     if (write && address == ADDR_THRESHOLD) begin
-      foreach (pending_events[i]) begin
-        if (pending_events[i].threshold_low > int'(data[7:0])) pending_events[i].threshold_low = int'(data[7:0]);
+      foreach (board.pending_events[i]) begin
+        if (board.pending_events[i].threshold_low > int'(data[7:0])) board.pending_events[i].threshold_low = int'(data[7:0]);
       end
-      threshold_now = int'(data[7:0]);
+      board.threshold_now = int'(data[7:0]);
     end
     reg_req <= 1'b0;
     reg_we <= 1'b0;
@@ -927,35 +936,38 @@ module rrf_tb;
   task automatic expect_reg(input logic [7:0] address, input logic [31:0] value, input string what);
     logic [31:0] rdata;
     reg_read(address, rdata);
-    if (rdata !== value) fail($sformatf("%s: register 0x%02h reads 0x%08h, expected 0x%08h", what, address, rdata, value));
+    if (rdata !== value) board.fail($sformatf("%s: register 0x%02h reads 0x%08h, expected 0x%08h", what, address, rdata, value));
   endtask
 
   task automatic check_counters(input string what);
-    expect_reg(ADDR_EVENTS_IN, 32'(expect_events_in), {what, " EVENTS_IN"});
-    expect_reg(ADDR_EVENTS_OUT, 32'(expect_events_out), {what, " EVENTS_OUT"});
-    expect_reg(ADDR_RINGS_OUT, 32'(expect_rings_out), {what, " RINGS_OUT"});
-    expect_reg(ADDR_HITS_IN, 32'(expect_hits_in), {what, " HITS_IN"});
-    expect_reg(ADDR_HITS_MASKED, 32'(expect_hits_masked), {what, " HITS_MASKED"});
-    expect_reg(ADDR_HITS_DROPPED, 32'(expect_hits_dropped), {what, " HITS_DROPPED"});
-    expect_reg(ADDR_EVENTS_FLUSHED, 32'(expect_events_flushed), {what, " EVENTS_FLUSHED"});
-    expect_reg(ADDR_PROTOCOL_ERRORS, 32'(expect_protocol_errors), {what, " PROTOCOL_ERRORS"});
+    logic [7:0] addresses[$];
+    longint values[$];
+    string names[$];
+    addresses = '{ADDR_EVENTS_IN, ADDR_EVENTS_OUT, ADDR_RINGS_OUT, ADDR_HITS_IN, ADDR_HITS_MASKED,
+                   ADDR_HITS_DROPPED, ADDR_EVENTS_FLUSHED, ADDR_PROTOCOL_ERRORS};
+    values = '{board.expect_events_in, board.expect_events_out, board.expect_rings_out, board.expect_hits_in,
+               board.expect_hits_masked, board.expect_hits_dropped, board.expect_events_flushed,
+               board.expect_protocol_errors};
+    names = '{"EVENTS_IN", "EVENTS_OUT", "RINGS_OUT", "HITS_IN", "HITS_MASKED", "HITS_DROPPED",
+              "EVENTS_FLUSHED", "PROTOCOL_ERRORS"};
+    foreach (addresses[i]) expect_reg(addresses[i], 32'(values[i]), {what, " ", names[i]});
   endtask
 
   function automatic void clear_scoreboard();
-    input_words.delete();
-    pending_events.delete();
-    output_records.delete();
-    input_open = 1'b0;
-    expect_events_in = 0;
-    expect_events_out = 0;
-    expect_rings_out = 0;
-    expect_hits_in = 0;
-    expect_hits_masked = 0;
-    expect_hits_dropped = 0;
-    expect_events_flushed = 0;
-    expect_protocol_errors = 0;
-    threshold_now = THRESHOLD_DEFAULT;
-    bist_window = 1'b0;
+    board.input_words.delete();
+    board.pending_events.delete();
+    board.output_records.delete();
+    board.input_open = 1'b0;
+    board.expect_events_in = 0;
+    board.expect_events_out = 0;
+    board.expect_rings_out = 0;
+    board.expect_hits_in = 0;
+    board.expect_hits_masked = 0;
+    board.expect_hits_dropped = 0;
+    board.expect_events_flushed = 0;
+    board.expect_protocol_errors = 0;
+    board.threshold_now = THRESHOLD_DEFAULT;
+    board.bist_window = 1'b0;
   endfunction
 
   // Reset is asserted and released between edges. The bench returns just
@@ -966,7 +978,7 @@ module rrf_tb;
     rst_n = 1'b0;
     #(0.1);
     if (hit_ready !== 1'b0 || ring_valid !== 1'b0 || reg_ack !== 1'b0) begin
-      fail($sformatf("reset asserted: hit_ready %b ring_valid %b reg_ack %b", hit_ready, ring_valid, reg_ack));
+      board.fail($sformatf("reset asserted: hit_ready %b ring_valid %b reg_ack %b", hit_ready, ring_valid, reg_ack));
     end
     clear_scoreboard();
     repeat (cycles) @(posedge clk);
@@ -984,7 +996,7 @@ module rrf_tb;
       @(posedge clk);
       waited++;
     end
-    if (waited >= limit) fail($sformatf("hit_ready still low %0d cycles after reset", limit));
+    if (waited >= limit) board.fail($sformatf("hit_ready still low %0d cycles after reset", limit));
   endtask
 
   task automatic reset_core();
@@ -998,21 +1010,21 @@ module rrf_tb;
   task automatic wait_idle(int limit, input string what);
     int waited;
     waited = 0;
-    while ((input_words.size() > 0 || driving || input_open || pending_events.size() > 0) && waited < limit) begin
+    while ((board.input_words.size() > 0 || driving || board.input_open || board.pending_events.size() > 0) && waited < limit) begin
       @(posedge clk);
       waited++;
     end
     if (waited >= limit) begin
-      fail($sformatf("%s: %0d words unsent and %0d events not closed after %0d cycles", what, input_words.size(),
-                     pending_events.size(), limit));
+      board.fail($sformatf("%s: %0d words unsent and %0d events not closed after %0d cycles", what, board.input_words.size(),
+                     board.pending_events.size(), limit));
     end
   endtask
 
   task automatic bench_done();
-    if (errors == 0) begin
+    if (board.errors == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("BENCH FAIL: %0d errors", errors);
+      $display("BENCH FAIL: %0d errors", board.errors);
     end
     $finish(0);
   endtask
@@ -1053,31 +1065,31 @@ module rrf_tb;
     expect_reg(ADDR_THRESHOLD, 32'(THRESHOLD_DEFAULT), "THRESHOLD");
 
     // one ring in each quadrant
-    single_ring_event(96.0, 96.0, 10.0, 0, 1'b0);
-    single_ring_event(30.0, 30.0, 12.0, 0, 1'b0);
-    single_ring_event(100.0, 28.0, 9.0, 0, 1'b0);
-    single_ring_event(28.0, 100.0, 13.0, 0, 1'b0);
+    board.single_ring_event(96.0, 96.0, 10.0, 0, 1'b0);
+    board.single_ring_event(30.0, 30.0, 12.0, 0, 1'b0);
+    board.single_ring_event(100.0, 28.0, 9.0, 0, 1'b0);
+    board.single_ring_event(28.0, 100.0, 13.0, 0, 1'b0);
 
     // no hit at all, then too few for a triplet
-    s = new_stimulus();
-    emit(s);
-    s = new_stimulus();
-    add_hit(s, 20, 20, 1'b0, -1);
-    add_hit(s, 100, 100, 1'b0, -1);
-    emit(s);
+    s = board.new_stimulus();
+    board.emit(s);
+    s = board.new_stimulus();
+    board.add_hit(s, 20, 20, 1'b0, -1);
+    board.add_hit(s, 100, 100, 1'b0, -1);
+    board.emit(s);
 
     // two rings in one event
-    s = new_stimulus();
-    void'(add_ring(s, 30.0, 96.0, 11.0, dense_hits(11.0)));
-    void'(add_ring(s, 96.0, 30.0, 12.0, dense_hits(12.0)));
-    shuffle_hits(s);
-    emit(s);
+    s = board.new_stimulus();
+    void'(board.add_ring(s, 30.0, 96.0, 11.0, board.dense_hits(11.0)));
+    void'(board.add_ring(s, 96.0, 30.0, 12.0, board.dense_hits(12.0)));
+    board.shuffle_hits(s);
+    board.emit(s);
 
     wait_idle(60000, "smoke");
-    if (closed_events.size() != 7) fail($sformatf("smoke: %0d events closed, expected 7", closed_events.size()));
-    if (closed_events.size() >= 6) begin
-      if (closed_events[4].outcome != OUTCOME_EMPTY) fail("smoke: event with no hit did not give an empty record");
-      if (closed_events[5].outcome != OUTCOME_EMPTY) fail("smoke: event with two hits did not give an empty record");
+    if (board.closed_events.size() != 7) board.fail($sformatf("smoke: %0d events closed, expected 7", board.closed_events.size()));
+    if (board.closed_events.size() >= 6) begin
+      if (board.closed_events[4].outcome != OUTCOME_EMPTY) board.fail("smoke: event with no hit did not give an empty record");
+      if (board.closed_events[5].outcome != OUTCOME_EMPTY) board.fail("smoke: event with two hits did not give an empty record");
     end
     wait_cycles(10);
     check_counters("smoke");
@@ -1097,36 +1109,36 @@ module rrf_tb;
     real frequency_mhz;
     reset_core();
     for (int e = 0; e < 36; e++) begin
-      s = new_stimulus();
+      s = board.new_stimulus();
       case (e % 3)
-        0: clear_rings(s, random_range(2, 4));
+        0: board.clear_rings(s, board.random_range(2, 4));
         1: begin
-          void'(clear_ring(s, e % 4, 8.0, 14.0, 0));
-          if (random_range(0, 1) == 1) void'(clear_ring(s, e % 4, 8.0, 12.0, 0));
+          void'(board.clear_ring(s, e % 4, 8.0, 14.0, 0));
+          if (board.random_range(0, 1) == 1) void'(board.clear_ring(s, e % 4, 8.0, 12.0, 0));
         end
-        default: void'(clear_ring(s, (e / 3) % 4, 16.0, 17.0, 40));
+        default: void'(board.clear_ring(s, (e / 3) % 4, 16.0, 17.0, 40));
       endcase
-      make_even(s);
-      shuffle_hits(s);
-      emit(s);
+      board.make_even(s);
+      board.shuffle_hits(s);
+      board.emit(s);
     end
-    measuring = 1'b1;
+    board.measuring = 1'b1;
     wait_idle(400000, "workload");
-    measuring = 1'b0;
+    board.measuring = 1'b0;
 
     hits = 0;
     window = 0;
     triplets = 0;
     events = 0;
-    foreach (closed_events[i]) begin
-      if (closed_events[i].measured) begin
-        hits += closed_events[i].present;
-        window += closed_events[i].last_cycle - closed_events[i].first_cycle + 1;
-        for (int p = 0; p < 4; p++) triplets += closed_events[i].triplets[p];
+    foreach (board.closed_events[i]) begin
+      if (board.closed_events[i].measured) begin
+        hits += board.closed_events[i].present;
+        window += board.closed_events[i].last_cycle - board.closed_events[i].first_cycle + 1;
+        for (int p = 0; p < 4; p++) triplets += board.closed_events[i].triplets[p];
         events++;
       end
     end
-    span = last_close_cycle - first_measured_cycle + 1;
+    span = board.last_close_cycle - board.first_measured_cycle + 1;
     frequency_mhz = 1000.0 / period_ns;
     $display("workload: %0d events, %0d hits, %0d triplets, %0d input cycles within events, %0d cycles in all",
              events, hits, triplets, window, span);
@@ -1149,41 +1161,41 @@ module rrf_tb;
     reset_core();
 
     // vertical center line at x = 63.5: on, beside and across
-    single_ring_event(63.5, 96.0, 12.0, 0, 1'b1);
-    single_ring_event(63.0, 30.0, 10.0, 0, 1'b1);
-    single_ring_event(64.0, 100.0, 13.0, 0, 1'b1);
-    single_ring_event(61.0, 90.0, 11.0, 0, 1'b1);
-    single_ring_event(66.0, 36.0, 12.0, 0, 1'b1);
-    single_ring_event(56.0, 96.0, 20.0, 0, 1'b1);
-    single_ring_event(72.0, 30.0, 22.0, 0, 1'b1);
+    board.single_ring_event(63.5, 96.0, 12.0, 0, 1'b1);
+    board.single_ring_event(63.0, 30.0, 10.0, 0, 1'b1);
+    board.single_ring_event(64.0, 100.0, 13.0, 0, 1'b1);
+    board.single_ring_event(61.0, 90.0, 11.0, 0, 1'b1);
+    board.single_ring_event(66.0, 36.0, 12.0, 0, 1'b1);
+    board.single_ring_event(56.0, 96.0, 20.0, 0, 1'b1);
+    board.single_ring_event(72.0, 30.0, 22.0, 0, 1'b1);
 
     // horizontal center line at y = 63.5
-    single_ring_event(96.0, 63.5, 12.0, 0, 1'b1);
-    single_ring_event(30.0, 64.0, 10.0, 0, 1'b1);
-    single_ring_event(100.0, 61.0, 11.0, 0, 1'b1);
-    single_ring_event(34.0, 66.0, 12.0, 0, 1'b1);
-    single_ring_event(96.0, 56.0, 20.0, 0, 1'b1);
+    board.single_ring_event(96.0, 63.5, 12.0, 0, 1'b1);
+    board.single_ring_event(30.0, 64.0, 10.0, 0, 1'b1);
+    board.single_ring_event(100.0, 61.0, 11.0, 0, 1'b1);
+    board.single_ring_event(34.0, 66.0, 12.0, 0, 1'b1);
+    board.single_ring_event(96.0, 56.0, 20.0, 0, 1'b1);
 
     // the plane center
-    single_ring_event(63.5, 63.5, 10.0, 0, 1'b1);
-    single_ring_event(63.5, 63.5, 24.0, 0, 1'b1);
-    single_ring_event(62.0, 65.0, 14.0, 0, 1'b1);
-    single_ring_event(66.0, 60.0, 9.0, 0, 1'b1);
+    board.single_ring_event(63.5, 63.5, 10.0, 0, 1'b1);
+    board.single_ring_event(63.5, 63.5, 24.0, 0, 1'b1);
+    board.single_ring_event(62.0, 65.0, 14.0, 0, 1'b1);
+    board.single_ring_event(66.0, 60.0, 9.0, 0, 1'b1);
 
     // radius on a bin edge, 4 + 2k
-    single_ring_event(96.0, 96.0, 12.0, 0, 1'b1);
-    single_ring_event(32.0, 32.0, 10.0, 0, 1'b1);
+    board.single_ring_event(96.0, 96.0, 12.0, 0, 1'b1);
+    board.single_ring_event(32.0, 32.0, 10.0, 0, 1'b1);
 
     // bin corner and bin middle, alone and together
-    single_ring_event(95.5, 95.5, 19.0, 40, 1'b1);
-    single_ring_event(29.5, 29.5, 9.0, 20, 1'b1);
-    s = new_stimulus();
-    void'(add_ring(s, 95.5, 95.5, 19.0, 40));
-    void'(add_ring(s, 29.5, 29.5, 9.0, 20));
-    shuffle_hits(s);
+    board.single_ring_event(95.5, 95.5, 19.0, 40, 1'b1);
+    board.single_ring_event(29.5, 29.5, 9.0, 20, 1'b1);
+    s = board.new_stimulus();
+    void'(board.add_ring(s, 95.5, 95.5, 19.0, 40));
+    void'(board.add_ring(s, 29.5, 29.5, 9.0, 20));
+    board.shuffle_hits(s);
     s.exact_records = 1'b1;
     s.order_check = 1'b1;
-    emit(s);
+    board.emit(s);
 
     wait_idle(60000, "center lines");
     wait_cycles(10);
@@ -1196,12 +1208,12 @@ module rrf_tb;
   task automatic identical_events(int key, int count);
     tb_stimulus s;
     for (int e = 0; e < count; e++) begin
-      s = new_stimulus();
-      add_hit(s, 110, 100, 1'b0, -1);
-      add_hit(s, 100, 110, 1'b0, -1);
-      add_hit(s, 107, 107, 1'b0, -1);
+      s = board.new_stimulus();
+      board.add_hit(s, 110, 100, 1'b0, -1);
+      board.add_hit(s, 100, 110, 1'b0, -1);
+      board.add_hit(s, 107, 107, 1'b0, -1);
       s.same_key = key;
-      emit(s);
+      board.emit(s);
     end
   endtask
 
@@ -1212,8 +1224,8 @@ module rrf_tb;
     // at the reset threshold a single vote gives no ring
     identical_events(0, 12);
     wait_idle(40000, "identical events, threshold 8");
-    foreach (closed_events[i]) begin
-      if (closed_events[i].outcome != OUTCOME_EMPTY) fail($sformatf("event %0d: one triplet gave a ring at threshold 8", closed_events[i].id));
+    foreach (board.closed_events[i]) begin
+      if (board.closed_events[i].outcome != OUTCOME_EMPTY) board.fail($sformatf("event %0d: one triplet gave a ring at threshold 8", board.closed_events[i].id));
     end
 
     // at threshold 1 the same vote every time
@@ -1239,10 +1251,10 @@ module rrf_tb;
     int polls;
     reg_access(1'b1, ADDR_CONTROL, 32'h1, rdata, write_edge);
     hold_input = 1'b0;
-    bist_write_cycle = write_edge;
-    bist_window = 1'b1;
-    bist_event_starts.delete();
-    foreach (pending_events[i]) pending_events[i].may_drop = 1'b1;
+    board.bist_write_cycle = write_edge;
+    board.bist_window = 1'b1;
+    board.bist_event_starts.delete();
+    foreach (board.pending_events[i]) board.pending_events[i].may_drop = 1'b1;
     last_running = write_edge;
     polls = 0;
     cycles = -1;
@@ -1255,26 +1267,26 @@ module rrf_tb;
         cycles = read_edge - write_edge;
         break;
       end
-      if (polls == 1 && status[3:0] !== 4'b0001) fail($sformatf("BIST: first STATUS read 0x%h, expected running only", status));
-      if (status[0] !== 1'b1) fail($sformatf("BIST: STATUS 0x%h neither running nor done", status));
-      if (status[3] !== 1'b0) fail($sformatf("BIST: STATUS 0x%h shows ready while running", status));
+      if (polls == 1 && status[3:0] !== 4'b0001) board.fail($sformatf("BIST: first STATUS read 0x%h, expected running only", status));
+      if (status[0] !== 1'b1) board.fail($sformatf("BIST: STATUS 0x%h neither running nor done", status));
+      if (status[3] !== 1'b0) board.fail($sformatf("BIST: STATUS 0x%h shows ready while running", status));
       last_running = read_edge;
       if (read_edge - write_edge > 40000) begin
-        fail("BIST: not done 40000 cycles after the start");
+        board.fail("BIST: not done 40000 cycles after the start");
         break;
       end
     end
-    if (status[0] !== 1'b0 || status[2] !== 1'b0) fail($sformatf("BIST: STATUS 0x%h at done", status));
+    if (status[0] !== 1'b0 || status[2] !== 1'b0) board.fail($sformatf("BIST: STATUS 0x%h at done", status));
     expect_reg(ADDR_STATUS, 32'hA, "STATUS after BIST");
     expect_reg(ADDR_BIST_FAIL, 32'h0, "BIST_FAIL");
 
     // no event starts from the drain to the end of the run
-    foreach (bist_event_starts[i]) begin
-      if (bist_event_starts[i] > write_edge + 2 && bist_event_starts[i] <= last_running) begin
-        fail($sformatf("BIST: event started at cycle %0d while the run was on", bist_event_starts[i]));
+    foreach (board.bist_event_starts[i]) begin
+      if (board.bist_event_starts[i] > write_edge + 2 && board.bist_event_starts[i] <= last_running) begin
+        board.fail($sformatf("BIST: event started at cycle %0d while the run was on", board.bist_event_starts[i]));
       end
     end
-    bist_window = 1'b0;
+    board.bist_window = 1'b0;
   endtask
 
   task automatic test_bist();
@@ -1291,67 +1303,67 @@ module rrf_tb;
     // idle run, which gives the figure
     run_bist(cycles, 0, 0);
     $display("FIGURE bist_cycles %0d", cycles);
-    if (cycles > 25000) fail($sformatf("BIST took %0d cycles", cycles));
+    if (cycles > 25000) board.fail($sformatf("BIST took %0d cycles", cycles));
     check_counters("after an idle BIST");
-    single_ring_event(90.0, 90.0, 12.0, 0, 1'b0);
+    board.single_ring_event(90.0, 90.0, 12.0, 0, 1'b0);
     wait_idle(20000, "event after an idle BIST");
 
     // A with two rings, at the output with its first record taken
-    a_index = next_event_id;
-    s = new_stimulus();
-    void'(add_ring(s, 96.0, 96.0, 12.0, dense_hits(12.0)));
-    void'(add_ring(s, 30.0, 30.0, 10.0, dense_hits(10.0)));
-    shuffle_hits(s);
-    emit(s);
+    a_index = board.next_event_id;
+    s = board.new_stimulus();
+    void'(board.add_ring(s, 96.0, 96.0, 12.0, board.dense_hits(12.0)));
+    void'(board.add_ring(s, 30.0, 30.0, 10.0, board.dense_hits(10.0)));
+    board.shuffle_hits(s);
+    board.emit(s);
     sink_mode = 3;
     while (sink_mode != 2) begin
       @(posedge clk);
-      if (closed_events.size() > 0 && closed_events[$].id == a_index) begin
-        fail("BIST: event A closed with one record, no record left to hold");
+      if (board.closed_events.size() > 0 && board.closed_events[$].id == a_index) begin
+        board.fail("BIST: event A closed with one record, no record left to hold");
         break;
       end
     end
     sink_mode = 2;
 
     // B inside the partitions, C half sent
-    single_ring_event(36.0, 92.0, 11.0, 0, 1'b0);
-    s = new_stimulus();
-    void'(add_ring(s, 92.0, 36.0, 12.0, dense_hits(12.0)));
-    shuffle_hits(s);
-    emit(s);
-    half = input_words.size() / 2;
-    for (int i = 0; i < half; i++) rest.push_front(input_words.pop_back());
-    while (input_words.size() > 0 || driving) @(posedge clk);
+    board.single_ring_event(36.0, 92.0, 11.0, 0, 1'b0);
+    s = board.new_stimulus();
+    void'(board.add_ring(s, 92.0, 36.0, 12.0, board.dense_hits(12.0)));
+    board.shuffle_hits(s);
+    board.emit(s);
+    half = board.input_words.size() / 2;
+    for (int i = 0; i < half; i++) rest.push_front(board.input_words.pop_back());
+    while (board.input_words.size() > 0 || driving) @(posedge clk);
     wait_cycles(30);
-    if (ring_valid !== 1'b1) fail("BIST: no record held at the output");
+    if (ring_valid !== 1'b1) board.fail("BIST: no record held at the output");
 
     // the rest of C follows the write, and D waits behind it for the end of the run
     hold_input = 1'b1;
-    foreach (rest[i]) input_words.push_back(rest[i]);
-    single_ring_event(100.0, 100.0, 9.0, 0, 1'b0);
-    closed_before = closed_events.size();
+    foreach (rest[i]) board.input_words.push_back(rest[i]);
+    board.single_ring_event(100.0, 100.0, 9.0, 0, 1'b0);
+    closed_before = board.closed_events.size();
     run_bist(loaded_cycles, 4, 40);
     $display("BIST with events in every stage: %0d cycles", loaded_cycles);
 
     // STATUS[1] stays up, so the write during the run was ignored
     for (int i = 0; i < 20; i++) expect_reg(ADDR_STATUS, 32'hA, "STATUS after an ignored write");
     wait_idle(40000, "events after the loaded BIST");
-    if (closed_events.size() != closed_before + 4) begin
-      fail($sformatf("BIST: %0d events closed after the start, expected 4", closed_events.size() - closed_before));
+    if (board.closed_events.size() != closed_before + 4) begin
+      board.fail($sformatf("BIST: %0d events closed after the start, expected 4", board.closed_events.size() - closed_before));
     end else begin
-      if (closed_events[closed_before].outcome != OUTCOME_RINGS) fail("BIST: event A at the output did not finish");
-      if (closed_events[closed_before + 1].outcome != OUTCOME_DROPPED) fail("BIST: event B in the partitions was not dropped");
-      if (closed_events[closed_before + 2].outcome != OUTCOME_DROPPED) fail("BIST: half-sent event C was not dropped");
-      if (closed_events[closed_before + 3].outcome != OUTCOME_RINGS) fail("BIST: event D after the run was not processed");
+      if (board.closed_events[closed_before].outcome != OUTCOME_RINGS) board.fail("BIST: event A at the output did not finish");
+      if (board.closed_events[closed_before + 1].outcome != OUTCOME_DROPPED) board.fail("BIST: event B in the partitions was not dropped");
+      if (board.closed_events[closed_before + 2].outcome != OUTCOME_DROPPED) board.fail("BIST: half-sent event C was not dropped");
+      if (board.closed_events[closed_before + 3].outcome != OUTCOME_RINGS) board.fail("BIST: event D after the run was not processed");
     end
 
     // the core is in step afterwards
-    single_ring_event(36.0, 96.0, 12.0, 0, 1'b0);
-    single_ring_event(96.0, 36.0, 10.0, 0, 1'b0);
-    s = new_stimulus();
-    clear_rings(s, 3);
-    shuffle_hits(s);
-    emit(s);
+    board.single_ring_event(36.0, 96.0, 12.0, 0, 1'b0);
+    board.single_ring_event(96.0, 36.0, 10.0, 0, 1'b0);
+    s = board.new_stimulus();
+    board.clear_rings(s, 3);
+    board.shuffle_hits(s);
+    board.emit(s);
     wait_idle(40000, "events after BIST");
     wait_cycles(10);
     check_counters("after BIST");
@@ -1368,14 +1380,14 @@ module rrf_tb;
     bit accepted;
     longint start;
     offer_in_reset = 1'b1;
-    single_ring_event(92.0, 36.0, 12.0, 0, 1'b0);
+    board.single_ring_event(92.0, 36.0, 12.0, 0, 1'b0);
     @(posedge clk);
     reg_req <= 1'b1;
     reg_we <= 1'b0;
     reg_addr <= ADDR_EVENTS_IN;
     reg_wdata <= 32'h0;
     release_reset();
-    start = expect_events_in;
+    start = board.expect_events_in;
     edges = 0;
     acked = 1'b0;
     accepted = 1'b0;
@@ -1384,22 +1396,22 @@ module rrf_tb;
       edges++;
       if (reg_ack === 1'b1 && !acked) begin
         acked = 1'b1;
-        if (edges != 4) fail($sformatf("%s: request accepted at edge %0d after reset, expected the third", what, edges - 1));
-        if (reg_rdata !== 32'h0) fail($sformatf("%s: EVENTS_IN reads %0d after reset", what, reg_rdata));
+        if (edges != 4) board.fail($sformatf("%s: request accepted at edge %0d after reset, expected the third", what, edges - 1));
+        if (reg_rdata !== 32'h0) board.fail($sformatf("%s: EVENTS_IN reads %0d after reset", what, reg_rdata));
         reg_req <= 1'b0;
       end
       if (!acked && edges > 6) begin
-        fail($sformatf("%s: register request not served after reset", what));
+        board.fail($sformatf("%s: register request not served after reset", what));
         acked = 1'b1;
         reg_req <= 1'b0;
       end
       if (hit_ready === 1'b1) begin
-        if (edges <= 514) fail($sformatf("%s: hit_ready high at edge %0d, during the clearing pass", what, edges));
+        if (edges <= 514) board.fail($sformatf("%s: hit_ready high at edge %0d, during the clearing pass", what, edges));
         accepted = 1'b1;
       end
     end
     offer_in_reset = 1'b0;
-    if (!accepted) fail($sformatf("%s: word offered after reset never accepted", what));
+    if (!accepted) board.fail($sformatf("%s: word offered after reset never accepted", what));
   endtask
 
   task automatic test_resets();
@@ -1409,14 +1421,14 @@ module rrf_tb;
     // traffic in every stage, then reset
     reg_write(ADDR_THRESHOLD, 32'h6);
     for (int e = 0; e < 6; e++) begin
-      s = new_stimulus();
-      clear_rings(s, 2);
-      shuffle_hits(s);
-      emit(s);
+      s = board.new_stimulus();
+      board.clear_rings(s, 2);
+      board.shuffle_hits(s);
+      board.emit(s);
     end
     sink_mode = 1;
-    while (closed_events.size() < 2) @(posedge clk);
-    while (!(hit_valid === 1'b1 && input_open)) @(posedge clk);
+    while (board.closed_events.size() < 2) @(posedge clk);
+    while (!(hit_valid === 1'b1 && board.input_open)) @(posedge clk);
     assert_reset(5);
     sink_mode = 0;
     reset_with_access("reset in mid-traffic");
@@ -1443,7 +1455,7 @@ module rrf_tb;
     @(posedge clk);
     wait_ready(2000);
     check_counters("after a short reset");
-    single_ring_event(30.0, 30.0, 10.0, 0, 1'b0);
+    board.single_ring_event(30.0, 30.0, 10.0, 0, 1'b0);
     wait_idle(20000, "event after a short reset");
   endtask
 
@@ -1457,67 +1469,67 @@ module rrf_tb;
     random_gaps = 1'b1;
 
     // rings with masked hits and empty slots
-    s = new_stimulus();
-    void'(add_ring(s, 96.0, 92.0, 12.0, dense_hits(12.0)));
-    for (int i = 0; i < 6; i++) add_hit(s, random_range(0, 127), random_range(0, 127), 1'b1, -1);
-    shuffle_hits(s);
-    emit(s, 20);
-    s = new_stimulus();
-    clear_rings(s, 3);
-    shuffle_hits(s);
-    emit(s, 10);
+    s = board.new_stimulus();
+    void'(board.add_ring(s, 96.0, 92.0, 12.0, board.dense_hits(12.0)));
+    for (int i = 0; i < 6; i++) board.add_hit(s, board.random_range(0, 127), board.random_range(0, 127), 1'b1, -1);
+    board.shuffle_hits(s);
+    board.emit(s, 20);
+    s = board.new_stimulus();
+    board.clear_rings(s, 3);
+    board.shuffle_hits(s);
+    board.emit(s, 10);
 
     // fifth and sixth hits in a cell of one quadrant, and a fifth in the
     // cell at the plane center that all four partitions keep
-    s = new_stimulus();
-    void'(add_ring(s, 30.0, 30.0, 12.0, dense_hits(12.0)));
-    for (int i = 0; i < 6; i++) add_hit(s, 96 + i, 97 + (i % 3), 1'b0, -1);
-    for (int i = 0; i < 5; i++) add_hit(s, 57 + i, 58 + (i % 2), 1'b0, -1);
-    emit(s);
+    s = board.new_stimulus();
+    void'(board.add_ring(s, 30.0, 30.0, 12.0, board.dense_hits(12.0)));
+    for (int i = 0; i < 6; i++) board.add_hit(s, 96 + i, 97 + (i % 3), 1'b0, -1);
+    for (int i = 0; i < 5; i++) board.add_hit(s, 57 + i, 58 + (i % 2), 1'b0, -1);
+    board.emit(s);
 
     // sop inside an event, an event with no sop, and a one-word event
-    s = new_stimulus();
-    void'(add_ring(s, 36.0, 92.0, 11.0, dense_hits(11.0)));
-    shuffle_hits(s);
-    emit(s, 0, 5);
-    s = new_stimulus();
-    void'(add_ring(s, 92.0, 30.0, 12.0, dense_hits(12.0)));
-    shuffle_hits(s);
-    emit(s, 0, -1, 1'b1);
-    s = new_stimulus();
-    add_hit(s, 10, 10, 1'b0, -1);
-    add_hit(s, 12, 11, 1'b0, -1);
-    emit(s);
+    s = board.new_stimulus();
+    void'(board.add_ring(s, 36.0, 92.0, 11.0, board.dense_hits(11.0)));
+    board.shuffle_hits(s);
+    board.emit(s, 0, 5);
+    s = board.new_stimulus();
+    void'(board.add_ring(s, 92.0, 30.0, 12.0, board.dense_hits(12.0)));
+    board.shuffle_hits(s);
+    board.emit(s, 0, -1, 1'b1);
+    s = board.new_stimulus();
+    board.add_hit(s, 10, 10, 1'b0, -1);
+    board.add_hit(s, 12, 11, 1'b0, -1);
+    board.emit(s);
 
     // an event of padding only, two words long
-    s = new_stimulus();
-    emit(s);
-    emit(s);
-    input_words[input_words.size() - 2] = padding_word(1'b1, 1'b0, stimuli.size() - 1);
-    input_words[input_words.size() - 1] = padding_word(1'b0, 1'b1, stimuli.size() - 1);
+    s = board.new_stimulus();
+    board.emit(s);
+    board.emit(s);
+    board.input_words[board.input_words.size() - 2] = board.padding_word(1'b1, 1'b0, board.stimuli.size() - 1);
+    board.input_words[board.input_words.size() - 1] = board.padding_word(1'b0, 1'b1, board.stimuli.size() - 1);
 
     // more rings under random backpressure
     for (int e = 0; e < 5; e++) begin
-      s = new_stimulus();
-      clear_rings(s, random_range(1, 3));
-      shuffle_hits(s);
-      emit(s, 5);
+      s = board.new_stimulus();
+      board.clear_rings(s, board.random_range(1, 3));
+      board.shuffle_hits(s);
+      board.emit(s, 5);
     end
     wait_idle(100000, "backpressure");
 
     // the highest threshold leaves a small ring unfound
     reg_write(ADDR_THRESHOLD, 32'hFF);
-    s = new_stimulus();
-    void'(add_ring(s, 96.0, 96.0, 10.0, 16));
-    emit(s);
+    s = board.new_stimulus();
+    void'(board.add_ring(s, 96.0, 96.0, 10.0, 16));
+    board.emit(s);
     wait_idle(20000, "threshold 255");
     reg_write(ADDR_THRESHOLD, 32'(THRESHOLD_DEFAULT));
     sink_mode = 0;
     random_gaps = 1'b0;
     wait_cycles(10);
     check_counters("backpressure");
-    if (expect_hits_dropped != 6) fail($sformatf("bench: %0d fifth hits expected, planned 6", expect_hits_dropped));
-    if (expect_protocol_errors != 1) fail($sformatf("bench: %0d protocol errors expected, planned 1", expect_protocol_errors));
+    if (board.expect_hits_dropped != 6) board.fail($sformatf("bench: %0d fifth hits expected, planned 6", board.expect_hits_dropped));
+    if (board.expect_protocol_errors != 1) board.fail($sformatf("bench: %0d protocol errors expected, planned 1", board.expect_protocol_errors));
   endtask
 
   //--------------------------------------------------------------------------
@@ -1538,18 +1550,18 @@ module rrf_tb;
       foreach (counts[j]) begin
         r = radii[i];
         if (r <= 20.0) begin
-          x = (quadrant[0] ? 96.0 : 31.0) + random_real() * 2.0 - 1.0;
-          y = (quadrant[1] ? 96.0 : 31.0) + random_real() * 2.0 - 1.0;
+          x = (quadrant[0] ? 96.0 : 31.0) + board.random_real() * 2.0 - 1.0;
+          y = (quadrant[1] ? 96.0 : 31.0) + board.random_real() * 2.0 - 1.0;
         end else begin
-          x = r + random_real() * (127.0 - 2.0 * r);
-          y = r + random_real() * (127.0 - 2.0 * r);
+          x = r + board.random_real() * (127.0 - 2.0 * r);
+          y = r + board.random_real() * (127.0 - 2.0 * r);
         end
-        single_ring_event(x, y, r, counts[j], 1'b0);
+        board.single_ring_event(x, y, r, counts[j], 1'b0);
         quadrant = (quadrant + 1) % 4;
       end
     end
     wait_idle(150000, "promise");
-    $display("promise: %0d of %0d promised rings reported once within 2 pixels", promised_found, promised_rings);
+    $display("promise: %0d of %0d promised rings reported once within 2 pixels", board.promised_found, board.promised_rings);
     wait_cycles(10);
     check_counters("promise");
   endtask
@@ -1559,10 +1571,10 @@ module rrf_tb;
 
   initial begin
     longint limit;
-    for (int k = 0; k < 8; k++) same_reference_set[k] = 1'b0;
+    for (int k = 0; k < 8; k++) board.same_reference_set[k] = 1'b0;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("period_ns=%f", period_ns));
-    verbose = $test$plusargs("verbose");
+    board.verbose = $test$plusargs("verbose");
     half_period = period_ns / 2.0;
     fork
       forever #(half_period) clk = ~clk;
@@ -1576,7 +1588,7 @@ module rrf_tb;
     fork
       begin
         #(real'(limit) * period_ns);
-        fail($sformatf("watchdog: %s still running after %0d cycles", test_name, limit));
+        board.fail($sformatf("watchdog: %s still running after %0d cycles", test_name, limit));
         bench_done();
       end
     join_none
@@ -1591,9 +1603,9 @@ module rrf_tb;
       "resets": test_resets();
       "backpressure": test_backpressure();
       "promise": test_promise();
-      default: fail($sformatf("unknown test %s", test_name));
+      default: board.fail($sformatf("unknown test %s", test_name));
     endcase
-    if (pending_events.size() != 0) fail($sformatf("%0d events never closed", pending_events.size()));
+    if (board.pending_events.size() != 0) board.fail($sformatf("%0d events never closed", board.pending_events.size()));
     bench_done();
   end
 
