@@ -3,8 +3,8 @@ design = "designs/rrf_quad.json"
 
 [files]
 synth = "build/quad/synth/rrf_quad.v"
-def = "build/quad/out/rrf_quad.def"
-gds = "build/quad/out/rrf_quad.gds"
+def = "build/quad/views/rrf_quad.def"
+gds = "build/quad/views/rrf_quad.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
@@ -20,6 +20,15 @@ sdc = ["constraints/rrf_quad_bist.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/rrf_quad_shift.sdc"]
+
+# Partition budgets: the top registers every port, which leaves 4.3 ns on each
+# side of the boundary, and hold counts from a 0 ns minimum.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 4.3]
+output_ns = [0.0, 4.3]
+driver = "sg13g2_buf_4"
+load_ff = 10
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -7,41 +7,42 @@ set dbu [$block getDbUnitsPerMicron]
 # clock arrival of a pin at a corner, midway between early and late
 proc clock_arrival {pin corner} {
   with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
-  set at [string first "(clk ^) r " $text]
-  if {$at < 0 || [scan [string range $text [expr {$at + 10}] end] %f:%f early late] != 2} {
+  if {![regexp {\(clk \^\) [rf] ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
     error "no clock arrival at $pin"
   }
   return [expr {($early + $late) / 2.0}]
 }
 
-# Nets of the register tree with their driver and its arrival, following
-# buffers only, so that no tap lies behind a clock gate or an inverter.
-proc tree_nets {block root corner} {
+# The tree above a pin, leaf first: each net with the output pin that drives
+# it, that pin's arrival and place, and whether the clock is inverted there.
+proc tree_path {block pin corner} {
   set found {}
-  set queue [list $root]
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
+  set inverted 0
+  set iterm $pin
+  while {1} {
+    set net [$iterm getNet]
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
       }
-      set inst [$iterm getInst]
-      if {![string match "sg13g2_buf_*" [[$inst getMaster] getName]]} {
-        continue
-      }
-      set output [$inst findITerm X]
-      set next [$output getNet]
-      if {$next eq "NULL"} {
-        continue
-      }
-      lassign [$output getAvgXY] ok x y
-      set pin "[$inst getName]/X"
-      lappend found [list $next $pin [clock_arrival $pin $corner] $x $y]
-      lappend queue $next
     }
+    if {$driver eq ""} {
+      lappend found [list $net clk 0.0 0 0 $inverted]
+      return $found
+    }
+    set inst [$driver getInst]
+    set cell [[$inst getMaster] getName]
+    lassign [$driver getAvgXY] ok x y
+    set name "[$inst getName]/[[$driver getMTerm] getName]"
+    lappend found [list $net $name [clock_arrival $name $corner] $x $y $inverted]
+    if {[string match "sg13g2_inv_*" $cell]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![string match "sg13g2_buf_*" $cell]} {
+      return $found
+    }
+    set iterm [$inst findITerm A]
   }
-  return $found
 }
 
 # constraints behind the tree
@@ -53,47 +54,55 @@ set register_arrival [mean_clock_arrival clk slow]
 puts [format "cts: mean register clock arrival %.3f ns at the slow corner" $register_arrival]
 
 # Memory branch. The memories' inputs need up to 1.03 ns of hold at the slow
-# corner, so their clock pins lead the registers by about 0.5 ns. Each macro
-# gets one buffer at its clock pins, fed from the tree net whose arrival leaves
-# that lead; the branch's own delay is measured and the tap chosen again.
+# corner, so their clock pins lead the registers by about 0.5 ns. The tree
+# was built with the macros as ordinary sinks; each macro's four clock pins
+# now move to a buffer of their own, fed from a net up the macro's own
+# branch. The tree's levels lie some 0.3 ns apart, so the tap is set one level
+# early where needed and small buffers ahead of the branch buffer take up the
+# rest of the lead.
 set lead 0.5
-set clock_root [[$block findBTerm clk] getNet]
-set taps [tree_nets $block $clock_root slow]
-# the clock port itself comes last, for a branch that cannot start later
-lappend taps [list $clock_root clk 0.0 0 0]
 set buffer_master [$db findMaster sg13g2_buf_8]
+set stage_master [$db findMaster sg13g2_buf_1]
+set clock_pins {A_CLK B_CLK A_BIST_CLK B_BIST_CLK}
 
-proc pick_tap {taps wanted x0 y0 dbu} {
-  set best [lindex $taps end]
-  set best_cost 1e9
-  foreach tap $taps {
-    lassign $tap net driver arrival x y
-    if {$arrival > $wanted} {
-      continue
-    }
-    set distance [expr {(abs($x - $x0) + abs($y - $y0)) / double($dbu)}]
-    set cost [expr {($wanted - $arrival) + 0.0005 * $distance}]
-    if {$cost < $best_cost} {
-      set best $tap
-      set best_cost $cost
+# first tap at or before the wanted arrival, same polarity as the clock
+proc pick_tap {path wanted} {
+  for {set index 0} {$index < [llength $path]} {incr index} {
+    lassign [lindex $path $index] net driver arrival x y inverted
+    if {!$inverted && $arrival <= $wanted} {
+      return $index
     }
   }
-  return $best
+  return [expr {[llength $path] - 1}]
 }
 
-foreach {name pins} $::quad_sram_clocks {
-  set macro [$block findInst $name]
-  set box [$macro getBBox]
+# the net that feeds the first stage of a branch
+proc branch_input {buffer stages} {
+  if {[llength $stages]} {
+    return [[lindex $stages 0] findITerm A]
+  }
+  return [$buffer findITerm A]
+}
+
+set branches {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(QUAD_SRAM)} {
+    continue
+  }
+  set name [$inst getName]
+  set path [tree_path $block [$inst findITerm A_CLK] slow]
+  set box [$inst getBBox]
   set sum_x 0
   set sum_y 0
-  foreach entry $pins {
-    lassign [[$macro findITerm [lindex $entry 0]] getAvgXY] ok x y
+  foreach pin $clock_pins {
+    lassign [[$inst findITerm $pin] getAvgXY] ok x y
     incr sum_x $x
     incr sum_y $y
   }
-  set pin_x [expr {$sum_x / [llength $pins]}]
-  set pin_y [expr {$sum_y / [llength $pins]}]
+  set pin_x [expr {$sum_x / [llength $clock_pins]}]
+  set pin_y [expr {$sum_y / [llength $clock_pins]}]
   set outward [expr {$pin_y - [$box yMin] < [$box yMax] - $pin_y ? -1 : 1}]
+  set buffer_x [expr {$pin_x - [$buffer_master getWidth] / 2}]
   set buffer_y [expr {$pin_y + $outward * round(14.0 * $dbu)}]
 
   set suffix [string map {. _} $name]
@@ -101,34 +110,78 @@ foreach {name pins} $::quad_sram_clocks {
   set branch [odb::dbNet_create $block "sram_clk_$suffix"]
   $branch setSigType CLOCK
   [$buffer findITerm X] connect $branch
-  foreach entry $pins {
-    [$macro findITerm [lindex $entry 0]] connect $branch
+  foreach pin $clock_pins {
+    set iterm [$inst findITerm $pin]
+    $iterm disconnect
+    $iterm connect $branch
   }
-  $buffer setLocation [expr {$pin_x - [$buffer_master getWidth] / 2}] $buffer_y
+  $buffer setLocation $buffer_x $buffer_y
   $buffer setPlacementStatus PLACED
-
-  set branch_delay 0.2
-  for {set round 0} {$round < 3} {incr round} {
-    lassign [pick_tap $taps [expr {$register_arrival - $lead - $branch_delay}] $pin_x $buffer_y $dbu] tap_net tap_driver tap_arrival
-    set input [$buffer findITerm A]
-    $input disconnect
-    $input connect $tap_net
-    estimate_parasitics -placement
-    set arrival [clock_arrival "$name/A_CLK" slow]
-    set branch_delay [expr {$arrival - $tap_arrival}]
-    if {abs($register_arrival - $arrival - $lead) < 0.1} {
-      break
-    }
-  }
-  puts [format "cts: %s clocked from %s at %.3f ns, branch %.3f ns" $name $tap_driver $tap_arrival $branch_delay]
+  set tap [pick_tap $path [expr {$register_arrival - $lead - 0.3}]]
+  [$buffer findITerm A] connect [lindex $path $tap 0]
+  dict set branches $name [list $path $tap $buffer {} $buffer_x $buffer_y $outward $suffix]
 }
-global_connect
 detailed_placement
 estimate_parasitics -placement
 
-foreach {name pins} $::quad_sram_clocks {
+for {set round 0} {$round < 6} {incr round} {
+  set register_arrival [mean_clock_arrival clk slow]
+  set changed 0
+  dict for {name branch} $branches {
+    lassign $branch path tap buffer stages buffer_x buffer_y outward suffix
+    set early [expr {$register_arrival - [clock_arrival "$name/A_CLK" slow]}]
+    set input [branch_input $buffer $stages]
+    set feed [$input getNet]
+    if {$early > $lead + 0.08} {
+      set stage [odb::dbInst_create $block $stage_master "sram_clkdly_${suffix}_[llength $stages]"]
+      set net [odb::dbNet_create $block "sram_clk_${suffix}_[llength $stages]"]
+      $net setSigType CLOCK
+      $input disconnect
+      [$stage findITerm A] connect $feed
+      [$stage findITerm X] connect $net
+      $input connect $net
+      $stage setLocation $buffer_x [expr {$buffer_y + $outward * round(4.0 * ([llength $stages] + 1) * $dbu)}]
+      $stage setPlacementStatus PLACED
+      set stages [linsert $stages 0 $stage]
+      set changed 1
+    } elseif {$early < $lead - 0.12} {
+      if {[llength $stages]} {
+        set stage [lindex $stages 0]
+        set net [[$stage findITerm X] getNet]
+        set stages [lrange $stages 1 end]
+        set next [branch_input $buffer $stages]
+        $next disconnect
+        odb::dbInst_destroy $stage
+        odb::dbNet_destroy $net
+        $next connect $feed
+        set changed 1
+      } elseif {$tap < [llength $path] - 1} {
+        incr tap
+        while {$tap < [llength $path] - 1 && [lindex $path $tap 5]} {
+          incr tap
+        }
+        $input disconnect
+        $input connect [lindex $path $tap 0]
+        set changed 1
+      }
+    }
+    dict set branches $name [list $path $tap $buffer $stages $buffer_x $buffer_y $outward $suffix]
+  }
+  if {!$changed} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+global_connect
+
+set register_arrival [mean_clock_arrival clk slow]
+puts [format "cts: mean register clock arrival %.3f ns at the slow corner" $register_arrival]
+dict for {name branch} $branches {
+  lassign $branch path tap buffer stages
   set arrival [clock_arrival "$name/A_CLK" slow]
-  puts [format "cts: %s clock pins at %.3f ns, %.3f ns ahead of the registers" $name $arrival [expr {$register_arrival - $arrival}]]
+  puts [format "cts: %s clocked from %s through %d stages, %.3f ns, %.3f ns ahead of the registers" \
+    $name [lindex $path $tap 1] [llength $stages] $arrival [expr {$register_arrival - $arrival}]]
 }
 report_clock_skew
 report_clock_latency
@@ -137,3 +190,8 @@ report_clock_latency
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+# after repair
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_worst_slack -max
+report_worst_slack -min

@@ -24,6 +24,22 @@ foreach inst [scan_candidates $block] {
   set scan [$db findMaster [dict get $::scan_twin [$plain getName]]]
   set cell_area [expr {$cell_area + double([$scan getWidth] - [$plain getWidth]) * [$plain getHeight] / $dbu / $dbu}]
 }
+# The flow gives every tied pin a tie cell of its own before this outline
+# takes effect (every flop without a reset ties RESET_B high), so count them.
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match "sg13g2_tie*" [$master getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL"} {
+      set loads [expr {[llength [$net getITerms]] - 1}]
+      set cell_area [expr {$cell_area + max($loads - 1, 0) * double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+  }
+}
+
 set ::quad_utilization 0.52
 set core_area [expr {($cell_area + $macro_area) / $::quad_utilization}]
 

@@ -10,7 +10,7 @@ include $(QUAD_ROOT)/tools/tools.mk
 QUAD_WORK ?= $(QUAD_ROOT)/build/quad
 QUAD_SYNTH = $(QUAD_WORK)/synth
 QUAD_RESULTS = $(QUAD_WORK)/results/ihp-sg13g2/quad/base
-QUAD_OUT = $(QUAD_WORK)/out
+QUAD_OUT = $(QUAD_WORK)/views
 QUAD_KEYS = $(QUAD_WORK)/keys
 QUAD_CONFIG = $(QUAD_FLOW)/config.mk
 QUAD_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(QUAD_CONFIG) WORK_HOME=$(QUAD_WORK)
@@ -58,15 +58,16 @@ $(eval $(call quad_stage,floorplan,synth, \
   $(addprefix $(QUAD_FLOW)/,floorplan_size.tcl floorplan.tcl scan_cells.tcl scan_swap.tcl tracks.tcl fastroute.tcl pdn.tcl), \
   tools netlist_and_constraints memories corners floorplan, \
   $(QUAD_RESULTS)/2_floorplan.odb, \
-  cd $(QUAD_ROOT) && $(QUAD_ORFS) do-yosys do-1_synth do-floorplan))
+  cd $(QUAD_ROOT) && $(QUAD_ORFS) do-yosys do-1_synth do-floorplan && \
+  mkdir -p $(QUAD_OUT) && QUAD_ODB=$(QUAD_RESULTS)/2_floorplan.odb QUAD_DEF=$(QUAD_OUT)/rrf_quad_floorplan.def $(PNR) -exit $(QUAD_FLOW)/write_def.tcl > $(QUAD_OUT)/floorplan_def.log 2>&1))
 
 $(eval $(call quad_stage,place,floorplan,$(addprefix $(QUAD_FLOW)/,pins.tcl scan_stitch.tcl), \
   placement timing_repair, \
   $(QUAD_RESULTS)/3_place.odb, \
   cd $(QUAD_ROOT) && $(QUAD_ORFS) do-place && \
-  mkdir -p $(QUAD_OUT) && QUAD_ODB=$(QUAD_RESULTS)/3_place.odb QUAD_DEF=$(QUAD_OUT)/rrf_quad_placed.def $(PNR) -exit $(QUAD_FLOW)/write_def.tcl > $(QUAD_OUT)/placed_def.log 2>&1))
+  mkdir -p $(QUAD_OUT) && cp $(QUAD_RESULTS)/rrf_quad_scan_map.txt $(QUAD_OUT)/ && QUAD_ODB=$(QUAD_RESULTS)/3_place.odb QUAD_DEF=$(QUAD_OUT)/rrf_quad_placed.def $(PNR) -exit $(QUAD_FLOW)/write_def.tcl > $(QUAD_OUT)/placed_def.log 2>&1))
 
-$(eval $(call quad_stage,cts,place,$(addprefix $(QUAD_FLOW)/,cts_pre.tcl cts_post.tcl), \
+$(eval $(call quad_stage,cts,place,$(QUAD_FLOW)/cts_post.tcl, \
   clock_tree, \
   $(QUAD_RESULTS)/4_cts.odb, \
   cd $(QUAD_ROOT) && $(QUAD_ORFS) do-cts))
@@ -92,3 +93,17 @@ $(eval $(call quad_stage,views,final,$(QUAD_FLOW)/views.tcl,, \
   cd $(QUAD_ROOT) && for corner in slow typ fast; do \
     QUAD_RESULTS=$(QUAD_RESULTS) QUAD_OUT=$(QUAD_OUT) QUAD_CORNER=$$$$corner $(PNR) -exit $(QUAD_FLOW)/views.tcl > $(QUAD_OUT)/views_$$$$corner.log 2>&1 || exit 1; \
   done))
+
+# picture of the routed partition
+$(QUAD_OUT)/rrf_quad.png: $(QUAD_KEYS)/final.done $(QUAD_FLOW)/picture.tcl
+	QUAD_DEF=$(QUAD_OUT)/rrf_quad.def QUAD_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init $(QUAD_FLOW)/picture.tcl > $(QUAD_OUT)/picture.log 2>&1
+
+.PHONY: quad-picture
+quad-picture: $(QUAD_OUT)/rrf_quad.png
+
+# equivalence of the synthesized netlist with the RTL
+$(eval $(call equiv_rules,$(QUAD_JSON),$(QUAD_SYNTH),$(QUAD_WORK)/equiv,rrf_quad,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib))
+
+.PHONY: quad-equiv
+quad-equiv: $(QUAD_WORK)/equiv/equiv.pass

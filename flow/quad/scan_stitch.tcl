@@ -32,6 +32,10 @@ proc scan_output {block flop} {
   return [$q getNet]
 }
 
+# scan map: chain, position from scan_in, flop
+set map [open $::env(RESULTS_DIR)/rrf_quad_scan_map.txt w]
+puts $map "# chain position flop"
+
 set by_height [lsort -integer -index 2 $flops]
 set start 0
 for {set chain 0} {$chain < $chains} {incr chain} {
@@ -47,6 +51,12 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set first [lindex $order 0 0]
   set port_in [[$block findBTerm "scan_in\[$chain\]"] getNet]
   [$first findITerm SCD] connect $port_in
+
+  set position 0
+  foreach entry $order {
+    puts $map "$chain $position [[lindex $entry 0] getName]"
+    incr position
+  }
 
   set previous $first
   foreach entry [lrange $order 1 end] {
@@ -81,4 +91,5 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 
   puts "scan: chain $chain has [llength $order] flops"
 }
+close $map
 global_connect
