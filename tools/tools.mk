@@ -18,23 +18,24 @@ $(3)/$(4).v: $(1) $(2) $$(shell sed -n '/"files"/,/]/{p;/]/q}' $(1) | grep -o 'r
 	grep -E 'FLOW-04[0-2]' $(3)/synth.log
 endef
 
-# $(call equiv_rules,DESIGN_JSON,NETLIST,OUT_DIR,TOP,SRAM_LIB)
-# Proves NETLIST equal to the RTL with scan held off. The checker refuses
-# paths through links, so it runs in the resolved folder with its inputs one
+# $(call equiv_rules,DESIGN_JSON,SYNTH_DIR,OUT_DIR,TOP,SRAM_LIB)
+# Proves the netlist in SYNTH_DIR equal to the RTL, guided by the stages that
+# synthesis wrote. The checker refuses paths through links and inputs in its
+# working folder, so it runs in the resolved OUT_DIR with its inputs one
 # folder below.
 define equiv_rules
-$(3)/equiv.pass: $(2) $(1)
+$(3)/equiv.pass: $(2)/$(4).v $(1)
 	rm -rf $(3) && mkdir -p $(3)/in
-	$(SYNTH) ref --top $(4) --lib $(5) --remove-port 'scan_out' -o $(3)/in/ref.v \
+	$(SYNTH) ref --top $(4) --lib $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib --lib $(5) -o $(3)/in/ref.v \
 	  $$(shell sed -n '/"files"/,/]/{p;/]/q}' $(1) | grep -o 'rtl/[^"]*') > $(3)/ref.log 2>&1
-	cp $(2) $(3)/in/net.v
+	cp $(2)/$(4).v $(3)/in/net.v
+	cp -r $(2)/stages $(3)/in/stages
 	printf '%s\n' \
 	  "input_paths: [['in/ref.v', 'in/ref.v.boxes'], ['in/net.v', 'in/ref.v.boxes']]" \
 	  "verilog_design1_top: '$(4)'" "verilog_design2_top: '$(4)'" \
 	  "liberty_files: ['$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib', '$(5)']" \
 	  "mode: replace" "golden_x: free" "coarse_cells: true" "clock: ['clk']" \
-	  "constants: {scan_en: 0, test_mode: 0}" "budget_wall_s: 3600" \
-	  "report_json: 'equiv.json'" > $(3)/job.yaml
-	cd $$(realpath $(3)) && $(EQUIV) --config job.yaml > equiv.log 2>&1
+	  "hints: ['in/stages']" "budget_wall_s: 3600" "report_json: 'equiv.json'" > $(3)/job.yaml
+	cd $$$$(realpath $(3)) && $(EQUIV) --config job.yaml > equiv.log 2>&1
 	touch $$@
 endef
