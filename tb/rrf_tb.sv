@@ -29,6 +29,10 @@ module rrf_tb;
 
   localparam real PI = 3.14159265358979;
 
+  // With no event open, an event may still start this many cycles after the
+  // edge that accepts the BIST write, for the register and input pipeline.
+  localparam int BIST_STOP_CYCLES = 4;
+
   // ports
   logic clk = 1'b0;
   logic rst_n = 1'b1;
@@ -520,7 +524,7 @@ module rrf_tb;
         input_event.id = next_event_id++;
         input_event.first_cycle = now;
         input_event.threshold_low = threshold_now;
-        input_event.may_drop = bist_window && (now <= bist_write_cycle + 2);
+        input_event.may_drop = bist_window && (now <= bist_write_cycle + BIST_STOP_CYCLES);
         input_event.measured = measuring;
         input_event.outcome = OUTCOME_OPEN;
         input_event.dropped_hits = 0;
@@ -1218,7 +1222,7 @@ module rrf_tb;
   endtask
 
   task automatic test_identical();
-    int outcomes[4];
+    int first;
     reset_core();
 
     // at the reset threshold a single vote gives no ring
@@ -1230,8 +1234,12 @@ module rrf_tb;
 
     // at threshold 1 the same vote every time
     reg_write(ADDR_THRESHOLD, 32'h1);
+    first = board.closed_events.size();
     identical_events(1, 12);
     wait_idle(40000, "identical events, threshold 1");
+    for (int i = first; i < board.closed_events.size(); i++) begin
+      if (board.closed_events[i].outcome != OUTCOME_RINGS) board.fail($sformatf("event %0d: one triplet at threshold 1 gave no ring", board.closed_events[i].id));
+    end
     reg_write(ADDR_THRESHOLD, 32'(THRESHOLD_DEFAULT));
     identical_events(2, 4);
     wait_idle(20000, "identical events, threshold 8 again");
@@ -1282,7 +1290,7 @@ module rrf_tb;
 
     // no event starts from the drain to the end of the run
     foreach (board.bist_event_starts[i]) begin
-      if (board.bist_event_starts[i] > write_edge + 2 && board.bist_event_starts[i] <= last_running) begin
+      if (board.bist_event_starts[i] > write_edge + BIST_STOP_CYCLES && board.bist_event_starts[i] <= last_running) begin
         board.fail($sformatf("BIST: event started at cycle %0d while the run was on", board.bist_event_starts[i]));
       end
     end
@@ -1300,13 +1308,15 @@ module rrf_tb;
     word_t rest[$];
     reset_core();
 
-    // idle run, which gives the figure
+    // idle run, which gives the figure, with an event offered from the write on
+    hold_input = 1'b1;
+    board.single_ring_event(90.0, 90.0, 12.0, 0, 1'b0);
     run_bist(cycles, 0, 0);
     $display("FIGURE bist_cycles %0d", cycles);
     if (cycles > 25000) board.fail($sformatf("BIST took %0d cycles", cycles));
-    check_counters("after an idle BIST");
-    board.single_ring_event(90.0, 90.0, 12.0, 0, 1'b0);
     wait_idle(20000, "event after an idle BIST");
+    wait_cycles(10);
+    check_counters("after an idle BIST");
 
     // A with two rings, at the output with its first record taken
     a_index = board.next_event_id;
