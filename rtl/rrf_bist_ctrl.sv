@@ -1,4 +1,8 @@
-// Core-wide BIST sequence.
+// Core-wide BIST sequence. A start first stops the input at an event boundary
+// and lets the output finish a half-sent event, then flushes the distributor and
+// sorter and starts the four partition engines in the same cycle. We then wait
+// for every partition to report done after its clearing pass and collect the
+// twelve fail bits.
 module rrf_bist_ctrl (
   input  logic        clk,
   input  logic        rst_n,
@@ -24,13 +28,90 @@ module rrf_bist_ctrl (
   input  logic [3:0]  quad_cleared
 );
 
-  assign busy = 1'b0;
-  assign done = 1'b0;
-  assign fail = '0;
-  assign core_ready = 1'b0;
-  assign drain = 1'b0;
-  assign hold = 1'b0;
-  assign flush = 1'b0;
-  assign quad_bist_start = 1'b0;
+  typedef enum logic [1:0] {
+    IDLE,
+    DRAIN,
+    WAIT_LOW,
+    WAIT_DONE
+  } state_t;
+
+  state_t      state;
+  logic [3:0]  bist_done_q;
+  logic [11:0] bist_fail_q;
+  logic [3:0]  cleared_q;
+  logic        quiet;
+
+  // partition outputs cross the partition boundary, so they are registered first
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_done_q <= 4'd0;
+      bist_fail_q <= 12'd0;
+      cleared_q <= 4'd0;
+    end else begin
+      bist_done_q <= quad_bist_done;
+      bist_fail_q <= quad_bist_fail;
+      cleared_q <= quad_cleared;
+    end
+  end
+
+  // The flush also waits for the clearing pass after reset, so a start that
+  // comes early never cuts into it.
+  assign quiet = drained & at_boundary & (&cleared_q);
+
+  // sequence
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      busy <= 1'b0;
+      done <= 1'b0;
+      fail <= 12'd0;
+      flush <= 1'b0;
+    end else begin
+      flush <= 1'b0;
+      case (state)
+        IDLE: begin
+          if (start) begin
+            state <= DRAIN;
+            busy <= 1'b1;
+            done <= 1'b0;
+            fail <= 12'd0;
+          end
+        end
+
+        DRAIN: begin
+          if (quiet) begin
+            state <= WAIT_LOW;
+            flush <= 1'b1;
+          end
+        end
+
+        // done of the previous run is still seen for a few cycles
+        WAIT_LOW: begin
+          if (bist_done_q == 4'd0) begin
+            state <= WAIT_DONE;
+          end
+        end
+
+        WAIT_DONE: begin
+          if (&bist_done_q) begin
+            state <= IDLE;
+            busy <= 1'b0;
+            done <= 1'b1;
+            fail <= bist_fail_q;
+          end
+        end
+
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // drain and hold span the whole run, as busy does
+  assign drain = busy;
+  assign hold = busy;
+  assign quad_bist_start = flush;
+  assign core_ready = (&cleared_q) & ~busy;
 
 endmodule

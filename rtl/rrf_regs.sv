@@ -7,7 +7,9 @@ module rrf_regs (
   input  logic        reg_req,
   input  logic        reg_we,
   input  logic [7:0]  reg_addr,
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [31:0] reg_wdata,
+  // verilator lint_on UNUSEDSIGNAL
   output logic [31:0] reg_rdata,
   output logic        reg_ack,
 
@@ -36,9 +38,115 @@ module rrf_regs (
   input  logic [3:0]  quad_hit_dropped
 );
 
-  assign reg_rdata = '0;
-  assign reg_ack = 1'b0;
-  assign threshold = rrf_pkg::THRESHOLD_RESET;
-  assign bist_start = 1'b0;
+  import rrf_pkg::*;
+
+  logic        accept;
+  logic        write;
+  logic        read;
+  logic [31:0] status;
+  logic [31:0] read_word;
+
+  logic [31:0] events_in;
+  logic [31:0] events_out;
+  logic [31:0] rings_out;
+  logic [31:0] hits_in;
+  logic [31:0] hits_masked_count;
+  logic [31:0] hits_dropped_count;
+  logic [31:0] events_flushed;
+  logic [31:0] protocol_errors;
+
+  logic [3:0]  hit_dropped_q;
+  logic [2:0]  hit_dropped_sum;
+
+  // request handshake
+  assign accept = reg_req & ~reg_ack;
+  assign write = accept & reg_we;
+  assign read = accept & ~reg_we;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reg_ack <= 1'b0;
+    end else begin
+      reg_ack <= accept;
+    end
+  end
+
+  // read data
+  assign status = {28'd0, core_ready, |bist_fail, bist_done, bist_busy};
+
+  always_comb begin
+    case (reg_addr)
+      REG_ID: read_word = CORE_ID;
+      REG_THRESHOLD: read_word = {24'd0, threshold};
+      REG_STATUS: read_word = status;
+      REG_BIST_FAIL: read_word = {20'd0, bist_fail};
+      REG_EVENTS_IN: read_word = events_in;
+      REG_EVENTS_OUT: read_word = events_out;
+      REG_RINGS_OUT: read_word = rings_out;
+      REG_HITS_IN: read_word = hits_in;
+      REG_HITS_MASKED: read_word = hits_masked_count;
+      REG_HITS_DROPPED: read_word = hits_dropped_count;
+      REG_EVENTS_FLUSHED: read_word = events_flushed;
+      REG_PROTOCOL_ERRORS: read_word = protocol_errors;
+      default: read_word = 32'd0;
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reg_rdata <= 32'd0;
+    end else if (read) begin
+      reg_rdata <= read_word;
+    end else begin
+      reg_rdata <= 32'd0;
+    end
+  end
+
+  // control and threshold
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      threshold <= THRESHOLD_RESET;
+      bist_start <= 1'b0;
+    end else begin
+      if (write && reg_addr == REG_THRESHOLD) begin
+        threshold <= reg_wdata[7:0];
+      end
+      bist_start <= write & (reg_addr == REG_CONTROL) & reg_wdata[0] & ~bist_busy;
+    end
+  end
+
+  // partition pulses cross the partition boundary, so they are registered first
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hit_dropped_q <= 4'd0;
+    end else begin
+      hit_dropped_q <= quad_hit_dropped;
+    end
+  end
+
+  assign hit_dropped_sum = 3'(hit_dropped_q[0]) + 3'(hit_dropped_q[1]) + 3'(hit_dropped_q[2]) + 3'(hit_dropped_q[3]);
+
+  // counters
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      events_in <= 32'd0;
+      events_out <= 32'd0;
+      rings_out <= 32'd0;
+      hits_in <= 32'd0;
+      hits_masked_count <= 32'd0;
+      hits_dropped_count <= 32'd0;
+      events_flushed <= 32'd0;
+      protocol_errors <= 32'd0;
+    end else begin
+      events_in <= events_in + 32'(event_accepted);
+      events_out <= events_out + 32'(event_closed);
+      rings_out <= rings_out + 32'(ring_record_sent);
+      hits_in <= hits_in + 32'(hits_accepted);
+      hits_masked_count <= hits_masked_count + 32'(hits_masked);
+      hits_dropped_count <= hits_dropped_count + 32'(hit_dropped_sum);
+      events_flushed <= events_flushed + 32'(dropped_record_sent);
+      protocol_errors <= protocol_errors + 32'(protocol_error);
+    end
+  end
 
 endmodule
