@@ -138,7 +138,7 @@ module rrf_quad (
   // hit store
   sram_port_t                    hit_a;
   logic                          store_dropped;
-  logic [1:0]                    buffer_full;
+  logic                          process_full;
   logic                          process_buffer;
   logic                          free;
   logic [CELLS-1:0][2:0]         process_counts;
@@ -152,7 +152,7 @@ module rrf_quad (
     .beat_ready(store_ready),
     .ram_a(hit_a),
     .hit_dropped(store_dropped),
-    .buffer_full(buffer_full),
+    .read_full(process_full),
     .read_buffer(process_buffer),
     .free(free),
     .read_counts(process_counts)
@@ -471,7 +471,7 @@ module rrf_quad (
     back_next = back_state;
     case (back_state)
       BACK_IDLE: begin
-        if (buffer_full[process_buffer] && accum_cleared && bist_state == BIST_IDLE && !bist_start_port) begin
+        if (process_full && accum_cleared && bist_state == BIST_IDLE && !bist_start_port) begin
           back_next = VOTE;
         end
       end
@@ -499,7 +499,6 @@ module rrf_quad (
   always_ff @(posedge clk or negedge rst_sync_n) begin
     if (!rst_sync_n) begin
       back_state <= BACK_IDLE;
-      process_buffer <= 1'b0;
       drain_count <= 3'd0;
       vote_start <= 1'b0;
       cluster_start <= 1'b0;
@@ -507,7 +506,6 @@ module rrf_quad (
       back_clock_on <= 1'b1;
     end else if (flush) begin
       back_state <= BACK_IDLE;
-      process_buffer <= 1'b0;
       drain_count <= 3'd0;
       vote_start <= 1'b0;
       cluster_start <= 1'b0;
@@ -521,9 +519,6 @@ module rrf_quad (
         drain_count <= drain_count + 3'd1;
       end else begin
         drain_count <= 3'd0;
-      end
-      if (free) begin
-        process_buffer <= ~process_buffer;
       end
       // the gates open for the flush cycle too
       vote_clock_on <= (back_next == VOTE) | (back_next == DRAIN) | bist_start_port;
