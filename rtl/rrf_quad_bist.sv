@@ -1,9 +1,8 @@
 // March C- engine for the three macros of a partition, driven through their BIST
-// pins. The algorithm runs twice, first writing on port A and reading on port B,
-// then with the ports swapped, on all three macros at once with a solid data
-// background. One address is stepped per cycle. The read of a word goes to the
-// pins one cycle ahead of its write, and the word captured by the wrapper is
-// compared two cycles after the read edge.
+// pins. The algorithm runs on all three macros at once with a solid background,
+// first writing on port A and reading on port B, then with the ports swapped.
+// One address is stepped per cycle, each write follows its read a cycle later,
+// and the compare takes the word the wrapper captures one edge after the read.
 module rrf_quad_bist (
   input  logic                        clk,
   input  logic                        rst_n,
