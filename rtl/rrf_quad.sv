@@ -531,7 +531,9 @@ module rrf_quad (
   logic       clear_busy_seen;
   logic       bist_finish;
 
-  assign bist_finish = (bist_state == BIST_CLEAR) & clear_busy_seen & accum_cleared;
+  // The clearing pass counts as started once cleared has been seen low, and at
+  // the latest three cycles after clear_start.
+  assign bist_finish = (bist_state == BIST_CLEAR) & (clear_busy_seen | (bist_wait == 3'd0)) & accum_cleared;
 
   always_ff @(posedge clk or negedge rst_sync_n) begin
     if (!rst_sync_n) begin
@@ -591,12 +593,16 @@ module rrf_quad (
             bist_clock_on <= 1'b0;
             clear_start <= 1'b1;
             clear_busy_seen <= 1'b0;
+            bist_wait <= 3'd3;
           end
         end
 
         BIST_CLEAR: begin
           if (!accum_cleared) begin
             clear_busy_seen <= 1'b1;
+          end
+          if (bist_wait != 3'd0) begin
+            bist_wait <= bist_wait - 3'd1;
           end
           if (bist_finish) begin
             bist_state <= BIST_IDLE;
