@@ -25,7 +25,7 @@ build: $(BINARY)
 
 $(BINARY): $(RTL_FILES) $(BENCH_FILES) $(CELL_MODELS) design.json
 	$(VERILATOR) --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	  -DFUNCTIONAL --top-module rrf_tb -Mdir $(BENCH_DIR)/obj -j $(BUILD_JOBS) \
+	  -DFUNCTIONAL --top-module rrf_tb -Mdir $(BENCH_DIR)/obj -j $(BUILD_JOBS) -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
 	  $(SRAM_MODELS) $(CELL_MODELS) $(RTL_FILES) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
 	  || (tail -40 $(BENCH_DIR)/build.log; exit 1)
 
@@ -33,4 +33,4 @@ $(TESTS): $(BINARY)
 	@start=$$(date +%s.%N); \
 	$(BINARY) +test=$@ +period_ns=$(PERIOD_NS) > $(BENCH_DIR)/$@.log 2>&1; \
 	end=$$(date +%s.%N); \
-	printf '%-14s %6.1f s  %s\n' $@ $$(echo "$$end - $$start" | bc) "$$(tail -1 $(BENCH_DIR)/$@.log)"
+	printf '%-14s %6.1f s  %s\n' $@ $$(echo "$$end - $$start" | bc) "$$(grep "^BENCH" $(BENCH_DIR)/$@.log | tail -1)"

@@ -33,6 +33,10 @@ module rrf_tb;
   // edge that accepts the BIST write, for the register and input pipeline.
   localparam int BIST_STOP_CYCLES = 4;
 
+  // The sequences drive the register port this long after an edge, so that
+  // no simulator can order the drive against the flops sampling that edge.
+  localparam real DRIVE_DELAY = 0.1;
+
   // ports
   logic clk = 1'b0;
   logic rst_n = 1'b1;
@@ -810,6 +814,7 @@ module rrf_tb;
   logic [31:0] held_data = '0;
   bit ack_seen = 1'b0;
   bit request_seen = 1'b0;
+  int edges_after_reset = 0;
   bit unknown_reported = 1'b0;
 
   //--------------------------------------------------------------------------
@@ -853,7 +858,9 @@ module rrf_tb;
       held_valid = 1'b0;
       ack_seen = 1'b0;
       request_seen = 1'b0;
+      edges_after_reset = 0;
     end else begin
+      if (edges_after_reset < 1000) edges_after_reset++;
       if ($isunknown({hit_ready, ring_valid, reg_ack}) && !unknown_reported) begin
         board.fail("hit_ready, ring_valid or reg_ack unknown after reset");
         unknown_reported = 1'b1;
@@ -869,10 +876,16 @@ module rrf_tb;
       held_valid = ring_valid === 1'b1 && ring_ready !== 1'b1;
       held_data = ring_data;
 
-      // one acknowledge for one request
+      if (reg_req === 1'b1 || reg_ack === 1'b1) begin
+        board.note($sformatf("register port: req %b we %b addr 0x%02h ack %b rdata 0x%08h, edge %0d after reset", reg_req, reg_we, reg_addr, reg_ack, reg_rdata, edges_after_reset));
+      end
+
+      // one acknowledge for one request, in the cycle after it is accepted
       if (reg_ack === 1'b1) begin
         if (ack_seen) board.fail("reg_ack high for two cycles");
         if (!request_seen) board.fail("reg_ack with no request");
+      end else if (request_seen && edges_after_reset > 3) begin
+        board.fail("register request not acknowledged in the cycle after it was offered");
       end
       ack_seen = reg_ack === 1'b1;
       request_seen = reg_req === 1'b1 && reg_ack !== 1'b1;
@@ -903,10 +916,11 @@ module rrf_tb;
   task automatic reg_access(input bit write, input logic [7:0] address, input logic [31:0] data,
                             output logic [31:0] rdata, output longint accepted);
     int waited;
-    reg_req <= 1'b1;
-    reg_we <= write;
-    reg_addr <= address;
-    reg_wdata <= write ? data : 32'h0;
+    #(DRIVE_DELAY);
+    reg_req = 1'b1;
+    reg_we = write;
+    reg_addr = address;
+    reg_wdata = write ? data : 32'h0;
     waited = 0;
     do begin
       @(posedge clk);
@@ -922,8 +936,9 @@ module rrf_tb;
       end
       board.threshold_now = int'(data[7:0]);
     end
-    reg_req <= 1'b0;
-    reg_we <= 1'b0;
+    #(DRIVE_DELAY);
+    reg_req = 1'b0;
+    reg_we = 1'b0;
   endtask
 
   task automatic reg_write(input logic [7:0] address, input logic [31:0] data);
@@ -1388,16 +1403,15 @@ module rrf_tb;
     int edges;
     bit acked;
     bit accepted;
-    longint start;
     offer_in_reset = 1'b1;
     board.single_ring_event(92.0, 36.0, 12.0, 0, 1'b0);
     @(posedge clk);
-    reg_req <= 1'b1;
-    reg_we <= 1'b0;
-    reg_addr <= ADDR_EVENTS_IN;
-    reg_wdata <= 32'h0;
+    #(DRIVE_DELAY);
+    reg_req = 1'b1;
+    reg_we = 1'b0;
+    reg_addr = ADDR_EVENTS_IN;
+    reg_wdata = 32'h0;
     release_reset();
-    start = board.expect_events_in;
     edges = 0;
     acked = 1'b0;
     accepted = 1'b0;
@@ -1408,12 +1422,12 @@ module rrf_tb;
         acked = 1'b1;
         if (edges != 4) board.fail($sformatf("%s: request accepted at edge %0d after reset, expected the third", what, edges - 1));
         if (reg_rdata !== 32'h0) board.fail($sformatf("%s: EVENTS_IN reads %0d after reset", what, reg_rdata));
-        reg_req <= 1'b0;
+        reg_req = 1'b0;
       end
       if (!acked && edges > 6) begin
         board.fail($sformatf("%s: register request not served after reset", what));
         acked = 1'b1;
-        reg_req <= 1'b0;
+        reg_req = 1'b0;
       end
       if (hit_ready === 1'b1) begin
         if (edges <= 514) board.fail($sformatf("%s: hit_ready high at edge %0d, during the clearing pass", what, edges));
