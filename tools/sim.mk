@@ -23,4 +23,4 @@ $(addprefix sim-,$(SIM_TESTS)):
 	@$(POPPY) sim -DFUNCTIONAL --top rrf_tb --seed $(SIM_SEED) \
 	  $(SRAM_MODELS) $(CELL_MODELS) $(RTL_FILES) $(BENCH_FILES) \
 	  +test=$(patsubst sim-%,%,$@) +period_ns=$(PERIOD_NS) > $(SIM_DIR)/$(patsubst sim-%,%,$@).log 2>&1; \
-	printf '%-18s exit %d  %s\n' $@ $$? "$$(tail -1 $(SIM_DIR)/$(patsubst sim-%,%,$@).log)"
+	printf '%-18s exit %d  %s\n' $@ $$? "$$(grep "^BENCH" $(SIM_DIR)/$(patsubst sim-%,%,$@).log | tail -1)"
