@@ -2,6 +2,8 @@
 #   make -f tb/bench.mk            build and run every test
 #   make -f tb/bench.mk smoke      one test (also workload, bist, ...)
 #   make -f tb/bench.mk build      build only
+# RTL_ROOT points the build at another copy of the sources, for example a
+# snapshot of the last commit made with git archive.
 
 VERILATOR ?= verilator
 PERIOD_NS ?= 8.62
@@ -11,7 +13,8 @@ BUILD_JOBS ?= 4
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 CELL_MODELS := tb/models/sg13g2_slgcp_1.v
-RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+RTL_ROOT ?= .
+RTL_FILES := $(addprefix $(RTL_ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
 BENCH_FILES := tb/rrf_tb.sv
 TESTS := smoke workload center_lines identical bist resets backpressure promise
 
