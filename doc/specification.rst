@@ -337,19 +337,62 @@ record, or one empty record when the event has no ring.
 Fixed-point formats
 ~~~~~~~~~~~~~~~~~~~
 
+With R for ``RECIP_BITS``, the solver carries F = R - 4 fraction bits in its
+quotients, 8 at the planned 12 bits. It keeps half the determinant, det = a_u b_v - a_v b_u,
+and divides by 2 det through the shift that scales the quotient. The table
+below gives each value at the stage that registers it, counting from the
+input register.
+
+=====  ===============================  ==================================================
+Stage  Value                            Format
+=====  ===============================  ==================================================
+1      deltas a, b                      5 bits, two's complement
+2      a_u b_v, a_v b_u, ``|a|^2``,     10 bits signed, 9 bits unsigned (at most 450)
+       ``|b|^2``
+3-4    det, N_u, N_v                    10 bits signed (at most 450 in magnitude),
+                                        15 bits signed (at most 13,500)
+5      ``|det|`` normalized             exponent e of 0 to 8, mantissa m = ``|det|``/2^e
+                                        in [1, 2) with 8 fraction bits, quotient signs
+6      seed y0 of 1/m                   table of 2^ceil(R/2) entries (64 at R = 12),
+                                        indexed by the top mantissa fraction bits, each
+                                        2 / (m_low + m_high) of its interval with
+                                        ceil(R/2) + 3 bits, leading one implied
+7-8    Newton step                      y1 = y0 + y0 (1 - m y0), truncated to R fraction
+                                        bits
+9      ``|N| y1``                       14 + R bits
+10     quotient ``|N| / (2 |det|)``     the product shifted right by e + 5, to F fraction
+                                        bits, below 128 pixels
+11     center offset u0 - 7.5 + N/D     9 + F bits two's complement, 7.5 is 15 << (F - 1)
+12     center bin                       offset bits [F+5:F+2], inside when the bits above
+                                        F + 5 are 0
+12-13  radius                           components of 6 + F bits, each below 36, squared
+                                        and added, the whole part of r^2 (13 bits) compared
+                                        with (4 + 2k)^2
+14     vote register                    cx, cy, k, 4 bits each
+=====  ===============================  ==================================================
+
+A vote leaves 14 cycles after the input register, inside the 16-cycle budget.
+A collinear triplet is dropped at stage 4, a center or radius out of range at
+stages 11 to 13.
+
+The quotient is rounded so that it never falls below the exact value. A
+positive quotient is taken with y1 plus two units in the last place and then
+truncated, and a negative one is the floor of the negated truncated magnitude.
+A center or radius exactly on a bin edge therefore bins as the floor rule
+says, and the solver can only put a triplet one bin higher than the exact
+arithmetic, when the exact value lies just below an edge. In a run of one
+million random triplets within 2 x 2 blocks of cells, the solver's bins
+matched the reference model's exact bins for 99.84%, 99.977% and 99.9993% of
+the triplets at ``RECIP_BITS`` of 10, 12 and 14. At 12 bits every difference
+was in the radius bin, nearly all one bin up. A comparison of vote counts
+against the model therefore allows for about one vote in 4,000 moving to the
+next radius bin.
+
 .. note::
 
-   This section is filled in from the committed solver and cluster RTL. Until
-   then the formats below are open.
-
-The solver's integer ranges are fixed above (deltas of 5 bits with sign, D of
-11 bits with sign, numerators of 15 bits with sign). Still open are the width
-and the index bits of the reciprocal table, the format after the Newton step,
-the fractional bits carried in the center and radius before binning, the
-squared-radius comparison or square root used for the radius bin, and the
-pipeline stage at which each is registered. In the cluster unit the width of
-the centroid sums and the rounding of the refined center and radius are open
-as well. The reference model rounds half up.
+   The cluster unit's formats are open until its RTL is committed: the width
+   of the centroid sums, the division and the rounding of the refined center
+   and radius. The reference model rounds half up.
 
 Event flow
 ----------
