@@ -20,9 +20,10 @@ endef
 
 # $(call equiv_rules,DESIGN_JSON,SYNTH_DIR,OUT_DIR,TOP,SRAM_LIB)
 # Proves the netlist in SYNTH_DIR equal to the RTL, guided by the stages that
-# synthesis wrote. The rule against new pulses on clocks and resets is off,
-# because it stops at registers that feed the clock gates' enables without a
-# partner of their own; glitches there go unchecked. The checker refuses paths through links and inputs in its
+# synthesis wrote. The checker's rule against new pulses on clocks and resets
+# is off, because it stops at kept registers that the reference drops (an
+# unread port register with an asynchronous set, for one); glitches on clocks
+# and resets then go unchecked here. The checker refuses paths through links and inputs in its
 # working folder, so it runs in the resolved OUT_DIR with its inputs one
 # folder below.
 define equiv_rules
