@@ -891,7 +891,7 @@ module rrf_tb;
       request_seen = reg_req === 1'b1 && reg_ack !== 1'b1;
     end
     case (sink_mode)
-      0: ring_ready <= 1'b1;
+      0, 3: ring_ready <= 1'b1;
       1: ring_ready <= board.next_random(board.ready_seed) % 2 == 0;
       default: ring_ready <= 1'b0;
     endcase
@@ -1612,7 +1612,8 @@ module rrf_tb;
     fork
       begin
         #(real'(limit) * period_ns);
-        board.fail($sformatf("watchdog: %s still running after %0d cycles", test_name, limit));
+        board.fail($sformatf("watchdog: %s still running after %0d cycles, %0d words unsent, %0d events open, hit_ready %b ring_valid %b",
+                             test_name, limit, board.input_words.size(), board.pending_events.size(), hit_ready, ring_valid));
         bench_done();
       end
     join_none
