@@ -634,6 +634,7 @@ module rrf_tb;
       tb_ring rings[$];
       int ring_match[$];
       string name;
+      string text;
 
       name = $sformatf("event %0d", ev.id);
       count = records.size();
@@ -659,6 +660,9 @@ module rrf_tb;
         foreach (rings[k]) $display("    ring (%0.1f, %0.1f) r %0.1f hits %0d%s", rings[k].x, rings[k].y,
                                     rings[k].r, rings[k].hits, rings[k].promised ? " promised" : "");
         foreach (records[i]) $display("    record %s", record_text(records[i]));
+        text = "";
+        foreach (ev.hits[i]) text = {text, $sformatf(" %0d,%0d", ev.hits[i][6:0], ev.hits[i][13:7])};
+        $display("    threshold %0d hits%s", ev.threshold_low, text);
       end
 
       // framing
