@@ -3,7 +3,7 @@
 // small, and divide by the determinant through a seed table and one Newton step. The
 // quotient is formed with the reciprocal plus two LSBs when it is positive and with the
 // plain reciprocal when it is negative, so a center or radius exactly on a bin edge is
-// never pushed below it. One triplet enters per cycle and its vote leaves 14 cycles later.
+// never pushed below it. One triplet enters per cycle and its vote leaves 11 cycles later.
 module rrf_circle_solver #(
   parameter int RECIP_BITS = 12
 ) (
@@ -35,7 +35,7 @@ module rrf_circle_solver #(
   localparam int OFFSET_WIDTH = 9 + FRACTION;
   localparam int RADIUS_WIDTH = 6 + FRACTION;
   localparam int SQUARE_WIDTH = 2 * RADIUS_WIDTH;
-  localparam int STAGES = 14;
+  localparam int STAGES = 11;
 
   localparam logic [OFFSET_WIDTH-1:0] EDGE_OFFSET = OFFSET_WIDTH'(15 << (FRACTION - 1));
   localparam logic [MAGNITUDE_WIDTH-1:0] RADIUS_LIMIT = MAGNITUDE_WIDTH'(36 << FRACTION);
@@ -61,31 +61,18 @@ module rrf_circle_solver #(
   localparam seed_table_t SEEDS = seed_table();
 
   // stage valid bits, drops folded in
-  logic [STAGES-1:0] stage_valid;
-  logic [STAGES-1:0] stage_next;
+  logic [STAGES:1] stage_valid;
+  logic [STAGES:1] stage_next;
 
-  // input register
-  rrf_pkg::local_hit_t hit0;
-  rrf_pkg::local_hit_t hit1;
-  rrf_pkg::local_hit_t hit2;
-
-  always_ff @(posedge clk) begin
-    if (triplet_valid) begin
-      hit0 <= triplet_hit0;
-      hit1 <= triplet_hit1;
-      hit2 <= triplet_hit2;
-    end
-  end
-
-  // stage 1: deltas to the first hit
+  // stage 1: deltas to the first hit, the input register
   logic [7:0] diff_ax;
   logic [7:0] diff_ay;
   logic [7:0] diff_bx;
   logic [7:0] diff_by;
-  assign diff_ax = {1'b0, hit1.u} - {1'b0, hit0.u};
-  assign diff_ay = {1'b0, hit1.v} - {1'b0, hit0.v};
-  assign diff_bx = {1'b0, hit2.u} - {1'b0, hit0.u};
-  assign diff_by = {1'b0, hit2.v} - {1'b0, hit0.v};
+  assign diff_ax = {1'b0, triplet_hit1.u} - {1'b0, triplet_hit0.u};
+  assign diff_ay = {1'b0, triplet_hit1.v} - {1'b0, triplet_hit0.v};
+  assign diff_bx = {1'b0, triplet_hit2.u} - {1'b0, triplet_hit0.u};
+  assign diff_by = {1'b0, triplet_hit2.v} - {1'b0, triplet_hit0.v};
 
   logic signed [4:0] ax;
   logic signed [4:0] ay;
@@ -99,8 +86,8 @@ module rrf_circle_solver #(
     ay <= diff_ay[4:0];
     bx <= diff_bx[4:0];
     by <= diff_by[4:0];
-    origin_u1 <= hit0.u;
-    origin_v1 <= hit0.v;
+    origin_u1 <= triplet_hit0.u;
+    origin_v1 <= triplet_hit0.v;
   end
 
   // stage 2: cross products and squared lengths
@@ -206,7 +193,7 @@ module rrf_circle_solver #(
     origin_v4 <= origin_v3;
   end
 
-  // stage 5: normalize the determinant, quotient signs and magnitudes
+  // stage 5: normalize the determinant and look up its seed, quotient signs and magnitudes
   logic [3:0] exponent;
   always_comb begin
     exponent = 4'd0;
@@ -225,6 +212,10 @@ module rrf_circle_solver #(
   assign numerator_x_negated = -numerator_x4;
   assign numerator_y_negated = -numerator_y4;
 
+  logic [SEED_INDEX-1:0] seed_index;
+  assign seed_index = mantissa[7 -: SEED_INDEX];
+
+  logic [SEED_WIDTH-1:0] seed5;
   logic [7:0] mantissa5;
   logic [3:0] exponent5;
   logic [13:0] magnitude_x5;
@@ -235,6 +226,7 @@ module rrf_circle_solver #(
   logic [6:0] origin_v5;
 
   always_ff @(posedge clk) begin
+    seed5 <= {1'b1, SEEDS[seed_index]};
     mantissa5 <= mantissa[7:0];
     exponent5 <= exponent;
     magnitude_x5 <= numerator_x4[14] ? numerator_x_negated[13:0] : numerator_x4[13:0];
@@ -245,12 +237,17 @@ module rrf_circle_solver #(
     origin_v5 <= origin_v4;
   end
 
-  // stage 6: seed lookup
-  logic [SEED_INDEX-1:0] seed_index;
-  assign seed_index = mantissa5[7 -: SEED_INDEX];
+  // stage 6: Newton residual, 1 - m * y0 scaled
+  logic [SEED_WIDTH+8:0] seed_product;
+  logic [SEED_WIDTH+9:0] residual_full;
+  assign seed_product = {1'b1, mantissa5} * seed5;
+  assign residual_full = (SEED_WIDTH + 10)'(1) << (SEED_WIDTH + 8);
 
+  logic [SEED_WIDTH+9:0] residual_difference;
+  assign residual_difference = residual_full - {1'b0, seed_product};
+
+  logic signed [ERROR_WIDTH-1:0] residual6;
   logic [SEED_WIDTH-1:0] seed6;
-  logic [7:0] mantissa6;
   logic [3:0] exponent6;
   logic [13:0] magnitude_x6;
   logic [13:0] magnitude_y6;
@@ -260,8 +257,8 @@ module rrf_circle_solver #(
   logic [6:0] origin_v6;
 
   always_ff @(posedge clk) begin
-    seed6 <= {1'b1, SEEDS[seed_index]};
-    mantissa6 <= mantissa5;
+    residual6 <= residual_difference[ERROR_WIDTH-1:0];
+    seed6 <= seed5;
     exponent6 <= exponent5;
     magnitude_x6 <= magnitude_x5;
     magnitude_y6 <= magnitude_y5;
@@ -271,17 +268,17 @@ module rrf_circle_solver #(
     origin_v6 <= origin_v5;
   end
 
-  // stage 7: Newton residual, 1 - m * y0 scaled
-  logic [SEED_WIDTH+8:0] seed_product;
-  logic [SEED_WIDTH+9:0] residual_full;
-  assign seed_product = {1'b1, mantissa6} * seed6;
-  assign residual_full = (SEED_WIDTH + 10)'(1) << (SEED_WIDTH + 8);
+  // stage 7: reciprocal y0 + y0 * residual, truncated to RECIP_BITS fraction bits
+  logic signed [SEED_WIDTH:0] seed_signed;
+  logic signed [SEED_WIDTH+ERROR_WIDTH:0] correction;
+  logic signed [SEED_WIDTH+ERROR_WIDTH:0] correction_shifted;
+  logic [RECIP_BITS-1:0] reciprocal;
+  assign seed_signed = signed'({1'b0, seed6});
+  assign correction = seed_signed * residual6;
+  assign correction_shifted = correction >>> NEWTON_SHIFT;
+  assign reciprocal = (RECIP_BITS'(seed6) << (RECIP_BITS - SEED_WIDTH)) + correction_shifted[RECIP_BITS-1:0];
 
-  logic [SEED_WIDTH+9:0] residual_difference;
-  assign residual_difference = residual_full - {1'b0, seed_product};
-
-  logic signed [ERROR_WIDTH-1:0] residual7;
-  logic [SEED_WIDTH-1:0] seed7;
+  logic [RECIP_BITS-1:0] reciprocal7;
   logic [3:0] exponent7;
   logic [13:0] magnitude_x7;
   logic [13:0] magnitude_y7;
@@ -291,8 +288,7 @@ module rrf_circle_solver #(
   logic [6:0] origin_v7;
 
   always_ff @(posedge clk) begin
-    residual7 <= residual_difference[ERROR_WIDTH-1:0];
-    seed7 <= seed6;
+    reciprocal7 <= reciprocal;
     exponent7 <= exponent6;
     magnitude_x7 <= magnitude_x6;
     magnitude_y7 <= magnitude_y6;
@@ -302,17 +298,9 @@ module rrf_circle_solver #(
     origin_v7 <= origin_v6;
   end
 
-  // stage 8: reciprocal y0 + y0 * residual, truncated to RECIP_BITS fraction bits
-  logic signed [SEED_WIDTH:0] seed_signed;
-  logic signed [SEED_WIDTH+ERROR_WIDTH:0] correction;
-  logic signed [SEED_WIDTH+ERROR_WIDTH:0] correction_shifted;
-  logic [RECIP_BITS-1:0] reciprocal;
-  assign seed_signed = signed'({1'b0, seed7});
-  assign correction = seed_signed * residual7;
-  assign correction_shifted = correction >>> NEWTON_SHIFT;
-  assign reciprocal = (RECIP_BITS'(seed7) << (RECIP_BITS - SEED_WIDTH)) + correction_shifted[RECIP_BITS-1:0];
-
-  logic [RECIP_BITS-1:0] reciprocal8;
+  // stage 8: quotient products
+  logic [PRODUCT_WIDTH-1:0] product_x8;
+  logic [PRODUCT_WIDTH-1:0] product_y8;
   logic [3:0] exponent8;
   logic [13:0] magnitude_x8;
   logic [13:0] magnitude_y8;
@@ -322,7 +310,8 @@ module rrf_circle_solver #(
   logic [6:0] origin_v8;
 
   always_ff @(posedge clk) begin
-    reciprocal8 <= reciprocal;
+    product_x8 <= magnitude_x7 * reciprocal7;
+    product_y8 <= magnitude_y7 * reciprocal7;
     exponent8 <= exponent7;
     magnitude_x8 <= magnitude_x7;
     magnitude_y8 <= magnitude_y7;
@@ -332,143 +321,120 @@ module rrf_circle_solver #(
     origin_v8 <= origin_v7;
   end
 
-  // stage 9: quotient products
-  logic [PRODUCT_WIDTH-1:0] product_x9;
-  logic [PRODUCT_WIDTH-1:0] product_y9;
-  logic [3:0] exponent9;
-  logic [13:0] magnitude_x9;
-  logic [13:0] magnitude_y9;
-  logic negative_x9;
-  logic negative_y9;
-  logic [6:0] origin_u9;
-  logic [6:0] origin_v9;
-
-  always_ff @(posedge clk) begin
-    product_x9 <= magnitude_x8 * reciprocal8;
-    product_y9 <= magnitude_y8 * reciprocal8;
-    exponent9 <= exponent8;
-    magnitude_x9 <= magnitude_x8;
-    magnitude_y9 <= magnitude_y8;
-    negative_x9 <= negative_x8;
-    negative_y9 <= negative_y8;
-    origin_u9 <= origin_u8;
-    origin_v9 <= origin_v8;
-  end
-
-  // stage 10: rounded-up product, scaling by the exponent
+  // stage 9: rounded-up product, scaling by the exponent
   logic [PRODUCT_WIDTH-1:0] raised_x;
   logic [PRODUCT_WIDTH-1:0] raised_y;
-  assign raised_x = product_x9 + PRODUCT_WIDTH'({magnitude_x9, 1'b0});
-  assign raised_y = product_y9 + PRODUCT_WIDTH'({magnitude_y9, 1'b0});
+  assign raised_x = product_x8 + PRODUCT_WIDTH'({magnitude_x8, 1'b0});
+  assign raised_y = product_y8 + PRODUCT_WIDTH'({magnitude_y8, 1'b0});
 
   logic [4:0] scale;
   logic [PRODUCT_WIDTH-1:0] lost_mask;
-  assign scale = {1'b0, exponent9} + 5'd5;
+  assign scale = {1'b0, exponent8} + 5'd5;
   assign lost_mask = ~({PRODUCT_WIDTH{1'b1}} << scale);
 
   logic [PRODUCT_WIDTH-1:0] low_x;
   logic [PRODUCT_WIDTH-1:0] low_y;
   logic [PRODUCT_WIDTH-1:0] high_x;
   logic [PRODUCT_WIDTH-1:0] high_y;
-  assign low_x = product_x9 >> scale;
-  assign low_y = product_y9 >> scale;
+  assign low_x = product_x8 >> scale;
+  assign low_y = product_y8 >> scale;
   assign high_x = raised_x >> scale;
   assign high_y = raised_y >> scale;
 
-  logic [MAGNITUDE_WIDTH-1:0] low_x10;
-  logic [MAGNITUDE_WIDTH-1:0] low_y10;
-  logic [MAGNITUDE_WIDTH-1:0] high_x10;
-  logic [MAGNITUDE_WIDTH-1:0] high_y10;
-  logic low_big_x10;
-  logic low_big_y10;
-  logic high_big_x10;
-  logic high_big_y10;
-  logic sticky_x10;
-  logic sticky_y10;
-  logic negative_x10;
-  logic negative_y10;
-  logic [6:0] origin_u10;
-  logic [6:0] origin_v10;
+  logic [MAGNITUDE_WIDTH-1:0] low_x9;
+  logic [MAGNITUDE_WIDTH-1:0] low_y9;
+  logic [MAGNITUDE_WIDTH-1:0] high_x9;
+  logic [MAGNITUDE_WIDTH-1:0] high_y9;
+  logic low_big_x9;
+  logic low_big_y9;
+  logic high_big_x9;
+  logic high_big_y9;
+  logic sticky_x9;
+  logic sticky_y9;
+  logic negative_x9;
+  logic negative_y9;
+  logic [6:0] origin_u9;
+  logic [6:0] origin_v9;
 
   always_ff @(posedge clk) begin
-    low_x10 <= low_x[MAGNITUDE_WIDTH-1:0];
-    low_y10 <= low_y[MAGNITUDE_WIDTH-1:0];
-    high_x10 <= high_x[MAGNITUDE_WIDTH-1:0];
-    high_y10 <= high_y[MAGNITUDE_WIDTH-1:0];
-    low_big_x10 <= (low_x >> MAGNITUDE_WIDTH) != '0;
-    low_big_y10 <= (low_y >> MAGNITUDE_WIDTH) != '0;
-    high_big_x10 <= (high_x >> MAGNITUDE_WIDTH) != '0;
-    high_big_y10 <= (high_y >> MAGNITUDE_WIDTH) != '0;
-    sticky_x10 <= (product_x9 & lost_mask) != '0;
-    sticky_y10 <= (product_y9 & lost_mask) != '0;
-    negative_x10 <= negative_x9;
-    negative_y10 <= negative_y9;
-    origin_u10 <= origin_u9;
-    origin_v10 <= origin_v9;
+    low_x9 <= low_x[MAGNITUDE_WIDTH-1:0];
+    low_y9 <= low_y[MAGNITUDE_WIDTH-1:0];
+    high_x9 <= high_x[MAGNITUDE_WIDTH-1:0];
+    high_y9 <= high_y[MAGNITUDE_WIDTH-1:0];
+    low_big_x9 <= (low_x >> MAGNITUDE_WIDTH) != '0;
+    low_big_y9 <= (low_y >> MAGNITUDE_WIDTH) != '0;
+    high_big_x9 <= (high_x >> MAGNITUDE_WIDTH) != '0;
+    high_big_y9 <= (high_y >> MAGNITUDE_WIDTH) != '0;
+    sticky_x9 <= (product_x8 & lost_mask) != '0;
+    sticky_y9 <= (product_y8 & lost_mask) != '0;
+    negative_x9 <= negative_x8;
+    negative_y9 <= negative_y8;
+    origin_u9 <= origin_u8;
+    origin_v9 <= origin_v8;
   end
 
-  // stage 11: center offsets from the first bin edge, radius range
+  // stage 10: center offsets from the first bin edge, radius range
   // A negative quotient is the floor of -low, that is ~low plus one unless bits were lost.
   logic [OFFSET_WIDTH-1:0] base_x;
   logic [OFFSET_WIDTH-1:0] base_y;
-  assign base_x = (OFFSET_WIDTH'(origin_u10) << FRACTION) - EDGE_OFFSET;
-  assign base_y = (OFFSET_WIDTH'(origin_v10) << FRACTION) - EDGE_OFFSET;
+  assign base_x = (OFFSET_WIDTH'(origin_u9) << FRACTION) - EDGE_OFFSET;
+  assign base_y = (OFFSET_WIDTH'(origin_v9) << FRACTION) - EDGE_OFFSET;
 
   logic [OFFSET_WIDTH-1:0] term_x;
   logic [OFFSET_WIDTH-1:0] term_y;
   logic [OFFSET_WIDTH-1:0] carry_x;
   logic [OFFSET_WIDTH-1:0] carry_y;
-  assign term_x = negative_x10 ? ~OFFSET_WIDTH'(low_x10) : OFFSET_WIDTH'(high_x10);
-  assign term_y = negative_y10 ? ~OFFSET_WIDTH'(low_y10) : OFFSET_WIDTH'(high_y10);
+  assign term_x = negative_x9 ? ~OFFSET_WIDTH'(low_x9) : OFFSET_WIDTH'(high_x9);
+  assign term_y = negative_y9 ? ~OFFSET_WIDTH'(low_y9) : OFFSET_WIDTH'(high_y9);
   logic exact_x;
   logic exact_y;
-  assign exact_x = negative_x10 & ~sticky_x10;
-  assign exact_y = negative_y10 & ~sticky_y10;
+  assign exact_x = negative_x9 & ~sticky_x9;
+  assign exact_y = negative_y9 & ~sticky_y9;
   assign carry_x = OFFSET_WIDTH'(exact_x);
   assign carry_y = OFFSET_WIDTH'(exact_y);
 
   logic center_fits;
   logic radius_fits;
-  assign center_fits = (negative_x10 ? ~low_big_x10 : ~high_big_x10) & (negative_y10 ? ~low_big_y10 : ~high_big_y10);
-  assign radius_fits = ~high_big_x10 & ~high_big_y10 & (high_x10 < RADIUS_LIMIT) & (high_y10 < RADIUS_LIMIT);
+  assign center_fits = (negative_x9 ? ~low_big_x9 : ~high_big_x9) & (negative_y9 ? ~low_big_y9 : ~high_big_y9);
+  assign radius_fits = ~high_big_x9 & ~high_big_y9 & (high_x9 < RADIUS_LIMIT) & (high_y9 < RADIUS_LIMIT);
 
   logic [OFFSET_WIDTH-1:0] offset_x;
   logic [OFFSET_WIDTH-1:0] offset_y;
   assign offset_x = base_x + term_x + carry_x;
   assign offset_y = base_y + term_y + carry_y;
 
-  logic [OFFSET_WIDTH-1:FRACTION+2] offset_x11;
-  logic [OFFSET_WIDTH-1:FRACTION+2] offset_y11;
-  logic [RADIUS_WIDTH-1:0] radius_x11;
-  logic [RADIUS_WIDTH-1:0] radius_y11;
+  logic [OFFSET_WIDTH-1:FRACTION+2] offset_x10;
+  logic [OFFSET_WIDTH-1:FRACTION+2] offset_y10;
+  logic [RADIUS_WIDTH-1:0] radius_x10;
+  logic [RADIUS_WIDTH-1:0] radius_y10;
 
   always_ff @(posedge clk) begin
-    offset_x11 <= offset_x[OFFSET_WIDTH-1:FRACTION+2];
-    offset_y11 <= offset_y[OFFSET_WIDTH-1:FRACTION+2];
-    radius_x11 <= high_x10[RADIUS_WIDTH-1:0];
-    radius_y11 <= high_y10[RADIUS_WIDTH-1:0];
+    offset_x10 <= offset_x[OFFSET_WIDTH-1:FRACTION+2];
+    offset_y10 <= offset_y[OFFSET_WIDTH-1:FRACTION+2];
+    radius_x10 <= high_x9[RADIUS_WIDTH-1:0];
+    radius_y10 <= high_y9[RADIUS_WIDTH-1:0];
   end
 
-  // stage 12: center bins, squared radius terms
+  // stage 11: center bins, squared radius terms
   logic center_inside;
-  assign center_inside = (offset_x11[OFFSET_WIDTH-1:FRACTION+6] == '0) & (offset_y11[OFFSET_WIDTH-1:FRACTION+6] == '0);
+  assign center_inside = (offset_x10[OFFSET_WIDTH-1:FRACTION+6] == '0) & (offset_y10[OFFSET_WIDTH-1:FRACTION+6] == '0);
 
-  logic [SQUARE_WIDTH-1:0] square_x12;
-  logic [SQUARE_WIDTH-1:0] square_y12;
-  logic [3:0] center_x12;
-  logic [3:0] center_y12;
+  logic [SQUARE_WIDTH-1:0] square_x11;
+  logic [SQUARE_WIDTH-1:0] square_y11;
+  logic [3:0] center_x11;
+  logic [3:0] center_y11;
 
   always_ff @(posedge clk) begin
-    square_x12 <= radius_x11 * radius_x11;
-    square_y12 <= radius_y11 * radius_y11;
-    center_x12 <= offset_x11[FRACTION+5:FRACTION+2];
-    center_y12 <= offset_y11[FRACTION+5:FRACTION+2];
+    square_x11 <= radius_x10 * radius_x10;
+    square_y11 <= radius_y10 * radius_y10;
+    center_x11 <= offset_x10[FRACTION+5:FRACTION+2];
+    center_y11 <= offset_y10[FRACTION+5:FRACTION+2];
   end
 
-  // stage 13: squared radius against the bin edges (4 + 2k)^2
+  // stage 12: squared radius against the bin edges (4 + 2k)^2, the vote register
   logic [SQUARE_WIDTH:0] radius_square;
   logic [12:0] radius_square_whole;
-  assign radius_square = {1'b0, square_x12} + {1'b0, square_y12};
+  assign radius_square = {1'b0, square_x11} + {1'b0, square_y11};
   assign radius_square_whole = radius_square[SQUARE_WIDTH -: 13];
 
   logic [16:0] above_edge;
@@ -481,41 +447,31 @@ module rrf_circle_solver #(
   logic radius_inside;
   assign radius_inside = above_edge[0] & ~above_edge[16];
 
-  logic [15:1] radius_level13;
-  logic [3:0] center_x13;
-  logic [3:0] center_y13;
-
-  always_ff @(posedge clk) begin
-    radius_level13 <= above_edge[15:1];
-    center_x13 <= center_x12;
-    center_y13 <= center_y12;
-  end
-
-  // stage 14: radius bin
   logic [3:0] radius_bin;
   always_comb begin
     radius_bin = 4'd0;
     for (int level = 1; level < 16; level++) begin
-      if (radius_level13[level]) begin
+      if (above_edge[level]) begin
         radius_bin = 4'(level);
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    vote_center_x <= center_x13;
-    vote_center_y <= center_y13;
+    vote_center_x <= center_x11;
+    vote_center_y <= center_y11;
     vote_radius <= radius_bin;
   end
 
   // valid pipeline with drops
+  logic vote_next;
   always_comb begin
-    stage_next = {stage_valid[STAGES-2:0], triplet_valid};
+    stage_next = {stage_valid[STAGES-1:1], triplet_valid};
     stage_next[4] = stage_valid[3] & ~collinear;
-    stage_next[11] = stage_valid[10] & center_fits & radius_fits;
-    stage_next[12] = stage_valid[11] & center_inside;
-    stage_next[13] = stage_valid[12] & radius_inside;
+    stage_next[10] = stage_valid[9] & center_fits & radius_fits;
+    stage_next[11] = stage_valid[10] & center_inside;
   end
+  assign vote_next = stage_valid[11] & radius_inside;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -528,8 +484,8 @@ module rrf_circle_solver #(
       busy <= 1'b0;
     end else begin
       stage_valid <= stage_next;
-      vote_valid <= stage_valid[STAGES-1];
-      busy <= (stage_next != '0) | stage_valid[STAGES-1];
+      vote_valid <= vote_next;
+      busy <= (stage_next != '0) | vote_next;
     end
   end
 
@@ -539,6 +495,6 @@ module rrf_circle_solver #(
                        diff_bx[7:4] == {4{diff_bx[4]}}, diff_by[7:4] == {4{diff_by[4]}}};
 
   delta_range : assert property (@(posedge clk) disable iff (!rst_n)
-    stage_valid[0] |-> (delta_high == 4'hF));
+    triplet_valid |-> (delta_high == 4'hF));
 
 endmodule
