@@ -338,61 +338,81 @@ Fixed-point formats
 ~~~~~~~~~~~~~~~~~~~
 
 With R for ``RECIP_BITS``, the solver carries F = R - 4 fraction bits in its
-quotients, 8 at the planned 12 bits. It keeps half the determinant, det = a_u b_v - a_v b_u,
-and divides by 2 det through the shift that scales the quotient. The table
+quotients, 8 at the planned 12 bits. It keeps half the determinant,
+det = a_u b_v - a_v b_u, and divides by 2 det through the shift that scales the
+quotient. The table
 below gives each value at the stage that registers it, counting from the
 input register.
 
 =====  ===============================  ==================================================
 Stage  Value                            Format
 =====  ===============================  ==================================================
-1      deltas a, b                      5 bits, two's complement
+1      deltas a, b, in the input        5 bits, two's complement
+       register
 2      a_u b_v, a_v b_u, ``|a|^2``,     10 bits signed, 9 bits unsigned (at most 450)
        ``|b|^2``
-3-4    det, N_u, N_v                    10 bits signed (at most 450 in magnitude),
-                                        15 bits signed (at most 13,500)
-5      ``|det|`` normalized             exponent e of 0 to 8, mantissa m = ``|det|``/2^e
-                                        in [1, 2) with 8 fraction bits, quotient signs
-6      seed y0 of 1/m                   table of 2^ceil(R/2) entries (64 at R = 12),
-                                        indexed by the top mantissa fraction bits, each
+3      det and the numerator terms      10 bits signed (at most 450 in magnitude),
+                                        14 bits signed
+4      N_u, N_v, ``|det|``              15 bits signed (at most 13,500), 9 bits
+5      ``|det|`` normalized, seed y0    exponent e of 0 to 8, mantissa m = ``|det|``/2^e
+       of 1/m                           in [1, 2) with 8 fraction bits. The seed table
+                                        has 2^ceil(R/2) entries (64 at R = 12), indexed
+                                        by the top mantissa fraction bits, each
                                         2 / (m_low + m_high) of its interval with
                                         ceil(R/2) + 3 bits, leading one implied
-7-8    Newton step                      y1 = y0 + y0 (1 - m y0), truncated to R fraction
-                                        bits
-9      ``|N| y1``                       14 + R bits
-10     quotient ``|N| / (2 |det|)``     the product shifted right by e + 5, to F fraction
+6      Newton residual 1 - m y0         12 bits signed
+7      y1 = y0 + y0 (1 - m y0)          truncated to R fraction bits
+8      ``|N| y1``                       14 + R bits
+9      quotient ``|N| / (2 |det|)``     the product shifted right by e + 5, to F fraction
                                         bits, below 128 pixels
-11     center offset u0 - 7.5 + N/D     9 + F bits two's complement, 7.5 is 15 << (F - 1)
-12     center bin                       offset bits [F+5:F+2], inside when the bits above
-                                        F + 5 are 0
-12-13  radius                           components of 6 + F bits, each below 36, squared
-                                        and added, the whole part of r^2 (13 bits) compared
-                                        with (4 + 2k)^2
-14     vote register                    cx, cy, k, 4 bits each
+10     center offset u0 - 7.5 + N/D,    9 + F bits two's complement (7.5 is 15 << (F - 1)),
+       radius components                6 + F bits, each below 36
+11     center bin, squared radius       offset bits [F+5:F+2], inside when the bits
+       components                       above F + 5 are 0, squares of 12 + 2F bits
+12     radius bin, vote register        the whole part of r^2 (13 bits) compared with
+                                        (4 + 2k)^2, then cx, cy and k of 4 bits each
 =====  ===============================  ==================================================
 
-A vote leaves 14 cycles after the input register, inside the 16-cycle budget.
+A vote leaves 11 cycles after the input register, inside the 16-cycle budget.
 A collinear triplet is dropped at stage 4, a center or radius out of range at
-stages 11 to 13.
+stages 10 to 12.
 
-The quotient is rounded so that it never falls below the exact value. A
-positive quotient is taken with y1 plus two units in the last place and then
+The center quotient is rounded so that it never falls below the exact value.
+A positive quotient is taken with y1 plus two units in the last place and then
 truncated, and a negative one is the floor of the negated truncated magnitude.
-A center or radius exactly on a bin edge therefore bins as the floor rule
-says, and the solver can only put a triplet one bin higher than the exact
-arithmetic, when the exact value lies just below an edge. In a run of one
-million random triplets within 2 x 2 blocks of cells, the solver's bins
+A center exactly on a bin edge therefore bins as the floor rule says, and a
+center bin can only come out one higher than in exact arithmetic. The radius
+is squared from components truncated to F fraction bits, so its bin can also
+come out one lower when the exact radius lies just above an edge. In a run of
+one million random triplets within 2 x 2 blocks of cells, the solver's bins
 matched the reference model's exact bins for 99.84%, 99.977% and 99.9993% of
 the triplets at ``RECIP_BITS`` of 10, 12 and 14. At 12 bits every difference
-was in the radius bin, nearly all one bin up. A comparison of vote counts
-against the model therefore allows for about one vote in 4,000 moving to the
-next radius bin.
+was in the radius bin, 207 one bin up and 22 one bin down. A comparison of
+vote counts against the model therefore allows for about one vote in 4,000
+moving to a neighbouring radius bin.
 
-.. note::
+The cluster unit needs no divider. It keeps for each center an 8-bit best
+count, a 4-bit best bin and the 8-bit counts of the bins below and above it,
+and works out both refinements with compares. The results equal the weighted
+means of the Cluster section rounded half up, and the reference model computes
+them the same way.
 
-   The cluster unit's formats are open until its RTL is committed: the width
-   of the centroid sums, the division and the rounding of the refined center
-   and radius. The reference model rounds half up.
+=====================  ======================================================================
+Value                  Format
+=====================  ======================================================================
+radius profile sum     S = below + best + above, 10 bits
+refined radius         5 + 2k, plus 1 when 4 above >= S + 4 below, minus 1 when
+                       4 below > S + 4 above. The mean never moves by more than a
+                       pixel, so the radius lies from 5 to 35
+window weight          W, the sum of the nine best counts with zeros outside the grid, 12 bits
+first moments          M, right column minus left column and bottom row minus top row,
+                       10 bits with a sign
+refined center         10 + 4 cx + floor(4 M / W), and likewise in v, the quotient from
+                       -4 to 4 found by comparing 4 M with W, 2W, 3W and 4W
+=====================  ======================================================================
+
+The sweep of one event takes 541 cycles from ``start`` to ``done``, plus one
+cycle per candidate and up to four more when a maximum lies in the last rows.
 
 Event flow
 ----------
@@ -585,13 +605,13 @@ quadrant at the full rate, which covers any single ring. A larger burst into
 one quadrant, or an event that arrives while both buffers of a partition are
 taken, meets backpressure.
 
-Per event a partition needs one cycle per triplet, about 530 cycles for the
+Per event a partition needs one cycle per triplet, about 545 cycles for the
 cluster sweep, one cycle per two kept hits for each candidate in the recount,
 and a few dozen cycles of pipeline. The busiest partition sets the event rate.
 For example, an event of four 35-hit rings at random places gives about 1,400
 triplets in its busiest partition in the reference model, so about 2,200
 cycles, 53,000 events per second and 7.5 Mhits/s sustained. The sweep
-alone caps the rate at about 220,000 events per second.
+alone caps the rate at about 210,000 events per second.
 
 The testbench reports the rates at its clock as follows.
 

@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
 """Reference model of the Muscatel-RRF ring finder, one event at a time.
 
-The circumcircle bins are computed exactly and the centroid and radius
-refinement in floating point. The RTL works in fixed point with a RECIP_BITS
-reciprocal, so a triplet whose center or radius lies within a reciprocal step
-of a bin edge can vote one bin over, and comparisons against the RTL allow a
-small tolerance on counts, centers and radii. Like the core, the model recounts
+The circumcircle is solved in exact rational arithmetic, where the RTL works in
+fixed point with a RECIP_BITS reciprocal, so a triplet whose radius lies within
+a reciprocal step of a bin edge can vote one bin over in the RTL. Comparisons
+against the RTL therefore allow a small tolerance on counts, centers and radii.
+The refinement of center and radius is exact and rounds half up, as the RTL
+does. Like the core, the model recounts
 a ring only over its partition's own quadrant and one-cell halo, so a ring that
 reaches more than 8 pixels past a center line is undercounted.
 """
@@ -319,14 +320,6 @@ def accumulate(cells):
 
 # cluster
 
-def center_bin_middle(bin_index):
-    return CENTER_ORIGIN + CENTER_BIN_WIDTH * bin_index + CENTER_BIN_WIDTH / 2
-
-
-def radius_bin_middle(bin_index):
-    return RADIUS_MIN + RADIUS_BIN_WIDTH * bin_index + RADIUS_BIN_WIDTH / 2
-
-
 def round_half_up(value):
     return math.floor(value + 0.5)
 
@@ -364,29 +357,33 @@ def center_threshold(threshold, center_x_bin, center_y_bin):
 
 
 def refine(counts, best_bins, best_counts, center_x_bin, center_y_bin):
-    """Centroid of the 3 x 3 window and weighted radius, in whole local pixels."""
-    weight_total = 0
-    u_total = 0.0
-    v_total = 0.0
-    for row in range(center_y_bin - 1, center_y_bin + 2):
-        for column in range(center_x_bin - 1, center_x_bin + 2):
+    """Centroid of the 3 x 3 window and weighted radius, rounded half up to whole local pixels.
+
+    The centroid 9.5 + 4 cx + 4 M / W rounds to 10 + 4 cx + floor(4 M / W), with W
+    the window weight and M the difference of the outer columns (rows). The radius
+    mean 5 + 2k + 2 (above - below) / S rounds the same way.
+    """
+    weight = 0
+    moment_u = 0
+    moment_v = 0
+    for row_step in (-1, 0, 1):
+        for column_step in (-1, 0, 1):
+            row = center_y_bin + row_step
+            column = center_x_bin + column_step
             if 0 <= row < CENTER_BINS and 0 <= column < CENTER_BINS:
-                weight = int(best_counts[row, column])
-                weight_total += weight
-                u_total += weight * center_bin_middle(column)
-                v_total += weight * center_bin_middle(row)
-    center_u = round_half_up(u_total / weight_total)
-    center_v = round_half_up(v_total / weight_total)
+                count = int(best_counts[row, column])
+                weight += count
+                moment_u += column_step * count
+                moment_v += row_step * count
+    center_u = 10 + CENTER_BIN_WIDTH * center_x_bin + (4 * moment_u) // weight
+    center_v = 10 + CENTER_BIN_WIDTH * center_y_bin + (4 * moment_v) // weight
 
     radius_bin = int(best_bins[center_y_bin, center_x_bin])
-    weight_total = 0
-    radius_total = 0.0
-    for bin_index in range(radius_bin - 1, radius_bin + 2):
-        if 0 <= bin_index < RADIUS_BINS:
-            weight = int(counts[center_y_bin, center_x_bin, bin_index])
-            weight_total += weight
-            radius_total += weight * radius_bin_middle(bin_index)
-    radius = round_half_up(radius_total / weight_total)
+    best = int(counts[center_y_bin, center_x_bin, radius_bin])
+    below = int(counts[center_y_bin, center_x_bin, radius_bin - 1]) if radius_bin > 0 else 0
+    above = int(counts[center_y_bin, center_x_bin, radius_bin + 1]) if radius_bin < RADIUS_BINS - 1 else 0
+    total = below + best + above
+    radius = 5 + RADIUS_BIN_WIDTH * radius_bin + (4 * (above - below) + total) // (2 * total)
     return center_u, center_v, radius
 
 
