@@ -1,14 +1,14 @@
 #!/usr/bin/env python3
 """Reference model of the Muscatel-RRF ring finder, one event at a time.
 
-The circumcircle is solved in exact rational arithmetic, where the RTL works in
-fixed point with a RECIP_BITS reciprocal, so a triplet whose radius lies within
-a reciprocal step of a bin edge can vote one bin over in the RTL. Comparisons
-against the RTL therefore allow a small tolerance on counts, centers and radii.
-The refinement of center and radius is exact and rounds half up, as the RTL
-does. Like the core, the model recounts
-a ring only over its partition's own quadrant and one-cell halo, so a ring that
-reaches more than 8 pixels past a center line is undercounted.
+The model solves each circumcircle in exact arithmetic, while the RTL works in
+fixed point with a RECIP_BITS reciprocal and can put a triplet whose radius
+lies within a reciprocal step of a bin edge one bin over. Comparisons against
+the RTL therefore allow a small tolerance on counts, centers and radii. The
+refinement of center and radius rounds half up in integer arithmetic, as the
+RTL does. Like the core, the model recounts a ring only over its partition's
+own quadrant and one-cell halo, so a ring that reaches more than 8 pixels past
+a center line is undercounted.
 """
 
 import argparse
