@@ -291,17 +291,17 @@ arrive in consecutive reads.
    neighbours that come later. So a plateau of equal counts, saturated ones
    included, gives one maximum, at its first center in scan order. Only a
    plateau whose separate parts join later in scan order, such as a U with its
-   arms toward row 0, gives one maximum for each part. Neighbours outside the 16 x 16 grid do not count, and a center without votes
-   is never a maximum.
+   arms toward row 0, gives one maximum for each part. Neighbours outside the
+   16 x 16 grid count as 0, and a center without votes is never a maximum.
 4. The maximum must reach the threshold. A bin on a center line (cx = 0 or
    cy = 0) only needs ceil(threshold / 2), because a ring split evenly across
    the line leaves about half its votes on each side.
 5. Of the maxima the eight with the highest counts are kept.
 6. Each candidate's center is refined to the count-weighted centroid of the
    best counts in its 3 x 3 window, taken at the bin middles, and rounded to a
-   whole local pixel. Its radius is the count-weighted mean of the bin middles
-   of the best radius bin and the two beside it, at that center, rounded to a
-   whole pixel.
+   whole local pixel, half up. Its radius is the count-weighted mean of the
+   bin middles of the best radius bin and the two beside it, at that center,
+   rounded to a whole pixel in the same way.
 
 For example, four equal counts in the bins (6, 6), (7, 6), (6, 7) and (7, 7)
 give one maximum at (6, 6) and a refined center at u = v = 35.5, which rounds
