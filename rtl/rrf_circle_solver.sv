@@ -1,9 +1,9 @@
 // Circle solver: circumcircle of three hits, binned into a center and radius vote.
-// We solve on the second and third hits relative to the first, so every product stays
-// small, and divide by the determinant through a seed table and one Newton step. The
-// quotient is formed with the reciprocal plus two LSBs when it is positive and with the
-// plain reciprocal when it is negative, so a center or radius exactly on a bin edge is
-// never pushed below it. One triplet enters per cycle and its vote leaves 11 cycles later.
+// We solve relative to the first hit, so every product stays small, and divide by the
+// determinant through a seed table and one Newton step. A positive quotient uses the
+// reciprocal plus two LSBs and a negative one the plain reciprocal, so a center or radius
+// exactly on a bin edge lands in the upper bin as the floor rule says. One triplet enters
+// per cycle and its vote leaves 11 cycles later.
 module rrf_circle_solver #(
   parameter int RECIP_BITS = 12
 ) (

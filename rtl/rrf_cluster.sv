@@ -1,9 +1,8 @@
 // Cluster finder: sweeps the vote banks after the voting phase and picks up to eight rings.
-// Each read returns the sixteen radius counts of two centers in four words, from which we
-// keep the best radius of every center with the counts beside it. The centers then pass
-// in raster order through two rows of line buffer, where a 3 x 3 window finds the local
-// maxima. The eight strongest are kept sorted, each with its center refined by the
-// count-weighted centroid of its window and its radius by the counts beside the best bin.
+// Every four reads return the sixteen radius counts of two centers, and we keep each
+// center's best radius with the counts beside it. The centers then pass in raster order
+// through two rows of line buffer, where a 3 x 3 window finds the local maxima. The eight
+// strongest are kept sorted, with center and radius refined to a whole pixel.
 module rrf_cluster (
   input  logic        clk,
   input  logic        rst_n,

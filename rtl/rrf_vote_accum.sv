@@ -37,7 +37,6 @@ module rrf_vote_accum (
 
   // a vote on its way to the write port
   typedef struct packed {
-    logic       valid;
     logic       bank;
     logic [8:0] address;
     logic [1:0] lane;
@@ -45,14 +44,12 @@ module rrf_vote_accum (
 
   // a word written at one edge
   typedef struct packed {
-    logic        valid;
     logic        bank;
     logic [8:0]  address;
     logic [31:0] data;
   } write_t;
 
   vote_t incoming;
-  assign incoming.valid = vote_valid;
   assign incoming.bank = vote_center_x[0];
   assign incoming.address = {vote_center_y, vote_center_x[3:1], vote_radius[3:2]};
   assign incoming.lane = vote_radius[1:0];
@@ -62,6 +59,11 @@ module rrf_vote_accum (
   vote_t write_stage;
   write_t last_write;
   write_t older_write;
+  logic read_stage_valid;
+  logic wait_stage_valid;
+  logic write_stage_valid;
+  logic last_write_valid;
+  logic older_write_valid;
 
   logic sweep_request;
   logic [8:0] sweep_request_address;
@@ -79,35 +81,29 @@ module rrf_vote_accum (
   // Skip the read when the vote two ahead writes the same word at the read edge. The
   // macro has no collision handling, and the word is forwarded from that write anyway.
   logic read_collides;
-  assign read_collides = wait_stage.valid & (wait_stage.bank == incoming.bank) & (wait_stage.address == incoming.address);
+  assign read_collides = wait_stage_valid & (wait_stage.bank == incoming.bank) & (wait_stage.address == incoming.address);
 
   // vote pipeline
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_stage.valid <= 1'b0;
-      wait_stage.valid <= 1'b0;
-      write_stage.valid <= 1'b0;
+      read_stage_valid <= 1'b0;
+      wait_stage_valid <= 1'b0;
+      write_stage_valid <= 1'b0;
     end else if (flush) begin
-      read_stage.valid <= 1'b0;
-      wait_stage.valid <= 1'b0;
-      write_stage.valid <= 1'b0;
+      read_stage_valid <= 1'b0;
+      wait_stage_valid <= 1'b0;
+      write_stage_valid <= 1'b0;
     end else begin
-      read_stage.valid <= incoming.valid;
-      wait_stage.valid <= read_stage.valid;
-      write_stage.valid <= wait_stage.valid;
+      read_stage_valid <= vote_valid;
+      wait_stage_valid <= read_stage_valid;
+      write_stage_valid <= wait_stage_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    read_stage.bank <= incoming.bank;
-    read_stage.address <= incoming.address;
-    read_stage.lane <= incoming.lane;
-    wait_stage.bank <= read_stage.bank;
-    wait_stage.address <= read_stage.address;
-    wait_stage.lane <= read_stage.lane;
-    write_stage.bank <= wait_stage.bank;
-    write_stage.address <= wait_stage.address;
-    write_stage.lane <= wait_stage.lane;
+    read_stage <= incoming;
+    wait_stage <= read_stage;
+    write_stage <= wait_stage;
   end
 
   // sweep pipeline
@@ -145,8 +141,8 @@ module rrf_vote_accum (
       port_b_even <= 1'b0;
       port_b_odd <= 1'b0;
     end else begin
-      port_b_even <= sweep_read | (incoming.valid & ~incoming.bank & ~read_collides);
-      port_b_odd <= sweep_read | (incoming.valid & incoming.bank & ~read_collides);
+      port_b_even <= sweep_read | (vote_valid & ~incoming.bank & ~read_collides);
+      port_b_odd <= sweep_read | (vote_valid & incoming.bank & ~read_collides);
     end
   end
 
@@ -157,8 +153,8 @@ module rrf_vote_accum (
   // increment from the captured word or a forwarded one
   logic forward_last;
   logic forward_older;
-  assign forward_last = last_write.valid & (last_write.bank == write_stage.bank) & (last_write.address == write_stage.address);
-  assign forward_older = older_write.valid & (older_write.bank == write_stage.bank) & (older_write.address == write_stage.address);
+  assign forward_last = last_write_valid & (last_write.bank == write_stage.bank) & (last_write.address == write_stage.address);
+  assign forward_older = older_write_valid & (older_write.bank == write_stage.bank) & (older_write.address == write_stage.address);
 
   logic [31:0] stored_word;
   logic [31:0] current_word;
@@ -178,14 +174,14 @@ module rrf_vote_accum (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      last_write.valid <= 1'b0;
-      older_write.valid <= 1'b0;
+      last_write_valid <= 1'b0;
+      older_write_valid <= 1'b0;
     end else if (flush) begin
-      last_write.valid <= 1'b0;
-      older_write.valid <= 1'b0;
+      last_write_valid <= 1'b0;
+      older_write_valid <= 1'b0;
     end else begin
-      last_write.valid <= write_stage.valid;
-      older_write.valid <= last_write.valid;
+      last_write_valid <= write_stage_valid;
+      older_write_valid <= last_write_valid;
     end
   end
 
@@ -193,9 +189,7 @@ module rrf_vote_accum (
     last_write.bank <= write_stage.bank;
     last_write.address <= write_stage.address;
     last_write.data <= next_word;
-    older_write.bank <= last_write.bank;
-    older_write.address <= last_write.address;
-    older_write.data <= last_write.data;
+    older_write <= last_write;
   end
 
   // clearing pass
@@ -221,7 +215,7 @@ module rrf_vote_accum (
     end
   end
 
-  assign idle = ~(read_stage.valid | wait_stage.valid | write_stage.valid | sweep_request | sweep_clear | sweep_return);
+  assign idle = ~(read_stage_valid | wait_stage_valid | write_stage_valid | sweep_request | sweep_clear | sweep_return);
 
   // write port: clearing pass, sweep clear, or vote
   logic zero_write;
@@ -230,13 +224,13 @@ module rrf_vote_accum (
   assign zero_address = clear_active ? clear_address : sweep_clear_address;
 
   always_comb begin
-    even_a.men = zero_write | (write_stage.valid & ~write_stage.bank);
+    even_a.men = zero_write | (write_stage_valid & ~write_stage.bank);
     even_a.wen = even_a.men;
     even_a.ren = 1'b0;
     even_a.addr = zero_write ? zero_address : write_stage.address;
     even_a.din = zero_write ? 32'd0 : next_word;
     even_a.half_mask = 2'b11;
-    odd_a.men = zero_write | (write_stage.valid & write_stage.bank);
+    odd_a.men = zero_write | (write_stage_valid & write_stage.bank);
     odd_a.wen = odd_a.men;
     odd_a.ren = 1'b0;
     odd_a.addr = even_a.addr;
@@ -263,8 +257,8 @@ module rrf_vote_accum (
   vote_outside_clear : assert property (@(posedge clk) disable iff (!rst_n)
     vote_valid |-> !clear_active && !sweep_read && !sweep_request && !sweep_clear);
   sweep_outside_clear : assert property (@(posedge clk) disable iff (!rst_n)
-    sweep_read |-> !clear_active && !read_stage.valid && !wait_stage.valid && !write_stage.valid);
+    sweep_read |-> !clear_active && !read_stage_valid && !wait_stage_valid && !write_stage_valid);
   forwarded_collision : assert property (@(posedge clk) disable iff (!rst_n)
-    ($past(incoming.valid && read_collides, 3) && write_stage.valid) |-> (forward_last || forward_older));
+    ($past(vote_valid && read_collides, 3) && write_stage_valid) |-> (forward_last || forward_older));
 
 endmodule
