@@ -83,7 +83,8 @@ has room. A partition writes one hit per cycle, so a burst of more than 64 hits
 into one quadrant, or an event that arrives while a partition still holds two
 unfinished events, lowers ``hit_ready``. ``hit_ready`` is also 0 during reset,
 during the clearing pass that follows reset and every BIST run (about 520
-cycles), and from a BIST start to the end of that BIST run.
+cycles), and during a BIST run from the end of the open event to the end of
+the run.
 
 Ring output
 -----------
@@ -120,10 +121,17 @@ that reaches more than 8 pixels beyond a center line therefore counts only the
 hits up to the halo's edge.
 
 A ring is found when enough of its triplets vote for one center bin and
-radius bin. The core reports a ring of at least 16 hits with radius 8 to 30
-pixels, lying wholly inside the plane, with its center within 2 pixels and its
-radius within 2 pixels of the true ones, as one record, also where it lies on
-or across a center line. Radii from 4 to 35 pixels can be reported.
+radius bin. A triplet takes its three hits from one 16 x 16-pixel block, so
+detection depends on how densely the ring's hits lie along it, and large
+sparse rings give few votes. The core is held to this: a single ring per event
+with radius 8 to 12 pixels and 24 to 40 hits spread evenly along it, lying
+wholly inside one quadrant and at least 12 pixels from both center lines, is
+reported as exactly one record with its center and radius within 2 pixels of
+the true ones. Other rings are reported as the algorithm finds them. The
+specification gives the detection rates of the reference model over radius and
+hit count, and the known effects near the center lines. Reported radii lie
+between 5 and 35 pixels. A center bin without votes is never reported, so a
+threshold of 0 acts as 1.
 
 Register port
 -------------
@@ -211,6 +219,6 @@ Throughput
 The input takes 232 Mhits/s (two hits per cycle) within an event while the
 queues have room, and each partition's solver takes one triplet per cycle,
 464 M triplets/s for the four. A partition needs, per event, one cycle per
-triplet, about 530 cycles for the cluster scan, and for the recount one cycle
+triplet, about 545 cycles for the cluster scan and one more per candidate, and for the recount one cycle
 per two kept hits for each candidate. The sustained event rate is set by that
 per-event work, not by the input.
