@@ -75,6 +75,7 @@ module rrf_sorter (
   logic [3:0]       end_seen;
   logic [3:0]       consume;
   logic [3:0]       end_next;
+  logic             flushed;
 
   for (genvar q = 0; q < 4; q++) begin : g_capture
     assign consume[q] = capture_valid[q] & !end_seen[q];
@@ -104,8 +105,20 @@ module rrf_sorter (
       if (!rst_n) begin
         cand_ready[q] <= 1'b0;
       end else begin
-        cand_ready[q] <= !hold & !flush & !(capture_valid[q] & end_seen[q]) & !(cand_ready[q] & end_next[q]);
+        cand_ready[q] <= !flush & !flushed & !(capture_valid[q] & end_seen[q]) & !(cand_ready[q] & end_next[q]);
       end
+    end
+  end
+
+  // A partition sees the flush a few cycles late and can still show a beat of
+  // a dropped event, so no beat is taken from the flush until hold falls.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flushed <= 1'b0;
+    end else if (flush) begin
+      flushed <= 1'b1;
+    end else if (!hold) begin
+      flushed <= 1'b0;
     end
   end
 

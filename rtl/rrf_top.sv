@@ -104,6 +104,13 @@ module rrf_top (
     .protocol_error(protocol_error)
   );
 
+  // The sorter keeps closing events until the input has stopped. Holding it
+  // earlier could leave a partition with candidates that nobody takes, and so
+  // with no free hit buffer for the words that end the open event.
+  logic sorter_hold;
+
+  assign sorter_hold = hold & drained;
+
   rrf_sorter u_sorter (
     .clk(clk),
     .rst_n(rst_sync_n),
@@ -111,7 +118,7 @@ module rrf_top (
     .cand_ready(quad_cand_ready),
     .cand_data(quad_cand_data),
     .event_accepted(event_accepted),
-    .hold(hold),
+    .hold(sorter_hold),
     .at_boundary(at_boundary),
     .flush(flush),
     .ring_valid(ring_valid),
