@@ -72,7 +72,7 @@ module rrf_quad (
     in_beat_port <= in_data;
   end
 
-  // sequencing state, declared ahead of its use
+  // sequencing state
   typedef enum logic [1:0] {
     BACK_IDLE,
     VOTE,
@@ -457,10 +457,10 @@ module rrf_quad (
     .b_bist_pattern(ram_bist[2].b_pattern)
   );
 
-  // Event sequence. The gates stay open while reset is asserted, so that the
-  // gated units also see clock edges with their reset low. The drain waits for the solver and the accumulator to be
-  // quiet for a few cycles in a row, so that a vote between the two is never
-  // missed before the sweep starts.
+  // Event sequence. The drain waits for the solver and the accumulator to be
+  // quiet for a few cycles in a row, so that no vote between the two is still
+  // on its way when the sweep starts. The gates stay open while reset is
+  // asserted, so that the gated units also see clock edges with their reset low.
   logic [2:0] drain_count;
   logic       drain_quiet;
 
