@@ -7,7 +7,7 @@ TOP_SYNTH_DIR ?= $(PROJECT_DIR)/build/top/synth
 define top_synth_rules
 $(TOP_SYNTH_DIR)/rrf_top.v: $(1) $(2) $(3) $(4) $$(shell sed -n '/"files"/,/]/p' $(1) | grep -o 'rtl/[^"]*') $(TOOLS_DIR)/synth_top.tcl
 	mkdir -p $(TOP_SYNTH_DIR)
-	$(SYNTH) $(TOOLS_DIR)/synth_top.tcl $(1) $(2) $(TOP_SYNTH_DIR) $(3) $(4) > $(TOP_SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(TOP_SYNTH_DIR)/synth.log; false)
+	cd $(PROJECT_DIR) && $(SYNTH) $(TOOLS_DIR)/synth_top.tcl $(1) $(2) $(TOP_SYNTH_DIR) $(3) $(4) > $(TOP_SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(TOP_SYNTH_DIR)/synth.log; false)
 endef
 
 # The project's own timing scripts run in the place-and-route tool, which
