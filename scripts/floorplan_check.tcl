@@ -303,29 +303,36 @@ set lowest [setting $config MIN_ROUTING_LAYER]
 set highest [setting $config MAX_ROUTING_LAYER]
 set limit_level [[$tech findLayer $top_layer] getRoutingLevel]
 set highest_level [[$tech findLayer $highest] getRoutingLevel]
-# layers of the routed signal wires, read from the DEF's NETS section
-set wire_levels {}
+
+# layers of the signal wires, read from the DEF's NETS section, and of the pins
+set used {}
 set text [read [open $::env(DEF)]]
-if {[regexp {\nNETS\s+\d+\s*;(.*?)\nEND NETS} $text -> nets]} {
-  foreach {-> layer} [regexp -all -inline {(?:ROUTED|NEW)\s+(\S+)} $nets] {
-    set found [$tech findLayer $layer]
-    if {$found ne "NULL"} {
-      dict set wire_levels [$found getRoutingLevel] 1
-    }
+set start [string first "\nNETS " $text]
+set end [string first "\nEND NETS" $text]
+if {$start >= 0 && $end > $start} {
+  foreach {-> layer} [regexp -all -inline {(?:ROUTED|NEW) (\S+)} [string range $text $start $end]] {
+    dict set used $layer 1
   }
 }
-set pin_levels {}
 foreach bterm [$block getBTerms] {
   if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
-      dict set pin_levels [[$box getTechLayer] getRoutingLevel] 1
+      dict set used [[$box getTechLayer] getName] 1
     }
   }
 }
-set used [tcl::mathfunc::max 0 {*}[dict keys $wire_levels] {*}[dict keys $pin_levels]]
-result routing-layers [expr {$highest_level <= $limit_level && $used <= $highest_level && $lowest eq "Metal2"}] \
-  "flow routes signals on $lowest to $highest, limit $top_layer; highest layer used by signal wires and pins: [expr {$used ? [[$tech findRoutingLayer $used] getName] : "none"}]"
+set highest_used ""
+foreach layer [dict keys $used] {
+  set found [$tech findLayer $layer]
+  if {$found eq "NULL"} continue
+  if {$highest_used eq "" || [$found getRoutingLevel] > [[$tech findLayer $highest_used] getRoutingLevel]} {
+    set highest_used $layer
+  }
+}
+set used_level [expr {$highest_used eq "" ? 0 : [[$tech findLayer $highest_used] getRoutingLevel]}]
+result routing-layers [expr {$highest_level <= $limit_level && $used_level <= $highest_level && $lowest eq "Metal2"}] \
+  "flow routes signals on $lowest to $highest, limit $top_layer; highest layer used by signal wires and pins: [expr {$highest_used eq "" ? "none" : $highest_used}]"
 
 if {$failures} {
   puts "floorplan_check: $failures targets missed on $level"

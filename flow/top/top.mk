@@ -6,7 +6,7 @@ TOP_DIR := $(PROJECT_DIR)/flow/top
 include $(PROJECT_DIR)/tools/tools.mk
 include $(PROJECT_DIR)/tools/top.mk
 
-TOP_WORK = $(PROJECT_DIR)/build/top
+TOP_WORK ?= $(PROJECT_DIR)/build/top
 TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/top/base
 QUAD_VIEWS ?= $(PROJECT_DIR)/build/quad/views
 TIMING_RUNNER ?= sta -no_init -exit
