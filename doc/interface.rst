@@ -79,7 +79,7 @@ partition across the horizontal one, so a hit in the 16 x 16 pixels around the
 plane center reaches all four.
 
 The input takes two hits per cycle as long as each quadrant's queue (32 hits)
-has room. A partition writes one hit per cycle, so a burst of more than 64 hits
+has room. A partition writes one hit per cycle, so a burst of more than 58 hits
 into one quadrant, or an event that arrives while a partition still holds two
 unfinished events, lowers ``hit_ready``. ``hit_ready`` is also 0 during reset,
 during the clearing pass that follows reset and every BIST run (about 520

@@ -600,8 +600,11 @@ takes one triplet per cycle, 464 M triplets/s. These are capacities. A
 partition writes one hit per cycle into its hit store. Evenly spread hits load
 each quadrant with 2 x (1 + 1/8 + 1/8 + 1/64) / 4 = 0.63 hits per cycle, halo
 copies included. A quadrant queue of 32 hits fills at a net one hit per cycle
-when every hit goes to one quadrant, so it absorbs a burst of 64 hits into one
-quadrant at the full rate, which covers any single ring. A larger burst into
+when every hit goes to one quadrant, so it could absorb a burst of 64 hits into
+one quadrant at the full rate. Because ``hit_ready`` is a register, the
+distributor lowers it while the hits still in flight could fill a queue, which
+brings the burst taken at the full rate down to 58 hits. That still covers any
+single ring. A larger burst into
 one quadrant, or an event that arrives while both buffers of a partition are
 taken, meets backpressure.
 
