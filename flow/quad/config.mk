@@ -59,7 +59,7 @@ export GLOBAL_PLACEMENT_ARGS = -random_seed 1
 # clock tree
 # Leaves stay within the kit's fanout limit of 8 and skew is bounded, so that
 # port registers sit near the mean arrival that the port budgets count from.
-export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_slew 0.16 -max_skew 0.25
+export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_slew 0.15 -max_skew 0.25
 export POST_CTS_TCL = $(QUAD_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 

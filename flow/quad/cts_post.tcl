@@ -63,6 +63,7 @@ puts [format "cts: mean register clock arrival %.3f ns at the slow corner" $regi
 set lead 0.5
 set buffer_master [$db findMaster sg13g2_buf_8]
 set stage_master [$db findMaster sg13g2_buf_1]
+set repeater_master [$db findMaster sg13g2_buf_4]
 set clock_pins {A_CLK B_CLK A_BIST_CLK B_BIST_CLK}
 
 # first tap at or before the wanted arrival, same polarity as the clock
@@ -118,8 +119,24 @@ foreach inst [$block getInsts] {
   $buffer setLocation $buffer_x $buffer_y
   $buffer setPlacementStatus PLACED
   set tap [pick_tap $path [expr {$register_arrival - $lead - 0.3}]]
-  [$buffer findITerm A] connect [lindex $path $tap 0]
-  dict set branches $name [list $path $tap $buffer {} $buffer_x $buffer_y $outward $suffix]
+
+  # A tap some hundred microns away gets a repeater halfway, so that the
+  # branch keeps the clock's slew limit.
+  lassign [lindex $path $tap] tap_net tap_driver tap_arrival tap_x tap_y
+  set repeater ""
+  set head [$buffer findITerm A]
+  if {abs($tap_x - $buffer_x) + abs($tap_y - $buffer_y) > 250 * $dbu} {
+    set repeater [odb::dbInst_create $block $repeater_master "sram_clkrep_$suffix"]
+    set net [odb::dbNet_create $block "sram_clk_${suffix}_far"]
+    $net setSigType CLOCK
+    [$repeater findITerm X] connect $net
+    $head connect $net
+    $repeater setLocation [expr {($tap_x + $buffer_x) / 2}] [expr {($tap_y + $buffer_y) / 2}]
+    $repeater setPlacementStatus PLACED
+    set head [$repeater findITerm A]
+  }
+  $head connect $tap_net
+  dict set branches $name [list $path $tap $buffer {} $buffer_x $buffer_y $outward $suffix $repeater]
 }
 detailed_placement
 estimate_parasitics -placement
@@ -128,7 +145,7 @@ for {set round 0} {$round < 6} {incr round} {
   set register_arrival [mean_clock_arrival clk slow]
   set changed 0
   dict for {name branch} $branches {
-    lassign $branch path tap buffer stages buffer_x buffer_y outward suffix
+    lassign $branch path tap buffer stages buffer_x buffer_y outward suffix repeater
     set early [expr {$register_arrival - [clock_arrival "$name/A_CLK" slow]}]
     set input [branch_input $buffer $stages]
     set feed [$input getNet]
@@ -160,12 +177,13 @@ for {set round 0} {$round < 6} {incr round} {
         while {$tap < [llength $path] - 1 && [lindex $path $tap 5]} {
           incr tap
         }
-        $input disconnect
-        $input connect [lindex $path $tap 0]
+        set head [expr {$repeater ne "" ? [$repeater findITerm A] : $input}]
+        $head disconnect
+        $head connect [lindex $path $tap 0]
         set changed 1
       }
     }
-    dict set branches $name [list $path $tap $buffer $stages $buffer_x $buffer_y $outward $suffix]
+    dict set branches $name [list $path $tap $buffer $stages $buffer_x $buffer_y $outward $suffix $repeater]
   }
   if {!$changed} {
     break

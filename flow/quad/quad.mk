@@ -107,3 +107,4 @@ $(eval $(call equiv_rules,$(QUAD_JSON),$(QUAD_SYNTH),$(QUAD_WORK)/equiv,rrf_quad
 
 .PHONY: quad-equiv
 quad-equiv: $(QUAD_WORK)/equiv/equiv.pass
+$(QUAD_WORK)/equiv/equiv.pass: $(QUAD_KEYS)/synth.done

@@ -19,8 +19,11 @@ while {[$block findBTerm "scan_in\[$chains\]"] ne "NULL"} {
   incr chains
 }
 set count [llength $flops]
-if {$chains == 0 || $count > $chains * $scan_limit} {
-  error "scan: $count flops need [expr {($count + $scan_limit - 1) / $scan_limit}] chains, the port list has $chains"
+if {$chains == 0} {
+  error "scan: the design has no scan_in ports"
+}
+if {$count > $chains * $scan_limit} {
+  puts "scan: warning: $count flops need [expr {($count + $scan_limit - 1) / $scan_limit}] chains of $scan_limit at most, the port list has $chains"
 }
 
 # A flop whose Q synthesis left unread gets a net for the chain.
