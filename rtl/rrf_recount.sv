@@ -47,16 +47,8 @@ module rrf_recount (
   logic [MAX_CANDIDATES-1:0][6:0]         center_v;
   logic [MAX_CANDIDATES-1:0][5:0]         radius;
   logic [MAX_CANDIDATES-1:0][11:0]        bin_fields;
-  logic [MAX_CANDIDATES-1:0][12:0]        inner_square;
-  logic [MAX_CANDIDATES-1:0][12:0]        outer_square;
   logic [MAX_CANDIDATES-1:0][7:0]         recount;
   logic [MAX_CANDIDATES-1:0][2:0]         rank;
-
-  logic [6:0]                             inner_radius;
-  logic [6:0]                             outer_radius;
-
-  assign inner_radius = (cand_radius == 6'd0) ? 7'd1 : 7'(cand_radius) - 7'd1;
-  assign outer_radius = 7'(cand_radius) + 7'd1;
 
   // Cell walk. The lowest occupied cell is taken into a one-hot register, then
   // decoded into its index and count, and its one or two words are read.
@@ -248,8 +240,6 @@ module rrf_recount (
       center_v[stored[2:0]] <= cand_center_v;
       radius[stored[2:0]] <= cand_radius;
       bin_fields[stored[2:0]] <= {cand_center_x_bin, cand_center_y_bin, cand_radius_bin};
-      inner_square[stored[2:0]] <= 13'(inner_radius * inner_radius);
-      outer_square[stored[2:0]] <= 13'(outer_radius * outer_radius);
     end
   end
 
@@ -296,14 +286,14 @@ module rrf_recount (
   logic            near_two;
   logic [6:0]      near_u;
   logic [6:0]      near_v;
-  logic [12:0]     near_inner;
-  logic [12:0]     near_outer;
+  logic [5:0]      near_radius;
   logic [2:0]      near_candidate;
 
   logic [3:0][6:0] delta;
   logic            delta_two;
-  logic [12:0]     delta_inner;
-  logic [12:0]     delta_outer;
+  logic [5:0]      delta_radius;
+  logic [6:0]      inner_radius;
+  logic [6:0]      outer_radius;
   logic [2:0]      delta_candidate;
 
   logic [3:0][13:0] square;
@@ -314,6 +304,10 @@ module rrf_recount (
 
   logic [1:0]       hit_count;
   logic [2:0]       hit_candidate;
+
+  // ring limits, squared next to the distances
+  assign inner_radius = (delta_radius == 6'd0) ? 7'd1 : 7'(delta_radius) - 7'd1;
+  assign outer_radius = 7'(delta_radius) + 7'd1;
 
   function automatic logic [6:0] distance(input logic [6:0] a, input logic [6:0] b);
     return (a >= b) ? a - b : b - a;
@@ -349,8 +343,7 @@ module rrf_recount (
     near_two <= tag2_two;
     near_u <= center_u[tag2_candidate];
     near_v <= center_v[tag2_candidate];
-    near_inner <= inner_square[tag2_candidate];
-    near_outer <= outer_square[tag2_candidate];
+    near_radius <= radius[tag2_candidate];
     near_candidate <= tag2_candidate;
 
     delta[0] <= distance(near_hit0.u, near_u);
@@ -358,16 +351,15 @@ module rrf_recount (
     delta[2] <= distance(near_hit1.u, near_u);
     delta[3] <= distance(near_hit1.v, near_v);
     delta_two <= near_two;
-    delta_inner <= near_inner;
-    delta_outer <= near_outer;
+    delta_radius <= near_radius;
     delta_candidate <= near_candidate;
 
     for (int d = 0; d < 4; d++) begin
       square[d] <= delta[d] * delta[d];
     end
     square_two <= delta_two;
-    square_inner <= delta_inner;
-    square_outer <= delta_outer;
+    square_inner <= 13'(inner_radius * inner_radius);
+    square_outer <= 13'(outer_radius * outer_radius);
     square_candidate <= delta_candidate;
 
     hit_count <= 2'(ring0) + 2'(ring1 & square_two);
