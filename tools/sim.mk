@@ -10,7 +10,8 @@ SIM_SEED ?= 1
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 CELL_MODELS := tb/models/sg13g2_slgcp_1.v
-RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+RTL_ROOT ?= .
+RTL_FILES := $(addprefix $(RTL_ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
 BENCH_FILES := tb/rrf_tb.sv
 SIM_TESTS := smoke workload center_lines identical bist resets backpressure promise
 
