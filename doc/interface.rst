@@ -160,9 +160,18 @@ Address  Name                Access  Reset         Content
 0x0A     ``HITS_DROPPED``    R       0             hits over four in a cell
 0x0B     ``EVENTS_FLUSHED``  R       0             records flagged dropped
 0x0C     ``PROTOCOL_ERRORS`` R       0             ``hit_sop`` inside an event
+0x0D     ``TRIPLETS``        R       0             triplets taken by the solvers
+0x0E     ``VOTE_CYCLES``     R       0             cycles of voting phases
 =======  ==================  ======  ============  ===============================
 
-The counters are 32 bits, wrap, and are cleared only by reset. ``CONTROL``
+The counters are 32 bits, wrap, and are cleared only by reset.
+``TRIPLETS`` counts the triplets entering the four solvers. ``VOTE_CYCLES`` adds
+up, over the four partitions, the cycles of each voting phase, counted from a
+partition's first triplet of an event to its last, both included. So
+4 x ``TRIPLETS`` / ``VOTE_CYCLES`` is the solvers' triplet rate in triplets per
+cycle, 4.0 at full rate. Both are exact for events that end normally; an event
+cut short by a BIST start can add the gap up to the next event's first
+triplet. ``CONTROL``
 reads 0. ``THRESHOLD`` is read by a partition when it starts the cluster scan
 of an event, so a write during an event takes effect in that event or the next
 one, and which of the two is free.

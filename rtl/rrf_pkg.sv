@@ -1,7 +1,7 @@
 package rrf_pkg;
 
   // scan chains per level, fixed from the first synthesis
-  localparam int QUAD_SCAN_CHAINS = 10;
+  localparam int QUAD_SCAN_CHAINS = 11;
   localparam int TOP_SCAN_CHAINS = 7;
   localparam int SCAN_CHAINS = TOP_SCAN_CHAINS + 4 * QUAD_SCAN_CHAINS;
 
@@ -94,6 +94,8 @@ package rrf_pkg;
   localparam logic [7:0] REG_HITS_DROPPED = 8'h0A;
   localparam logic [7:0] REG_EVENTS_FLUSHED = 8'h0B;
   localparam logic [7:0] REG_PROTOCOL_ERRORS = 8'h0C;
+  localparam logic [7:0] REG_TRIPLETS = 8'h0D;
+  localparam logic [7:0] REG_VOTE_CYCLES = 8'h0E;
 
   localparam logic [31:0] CORE_ID = 32'h5252_4601;
 

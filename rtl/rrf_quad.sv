@@ -21,7 +21,9 @@ module rrf_quad (
   output logic                                  bist_done,
   output logic [2:0]                            bist_fail,
   output logic                                  cleared,
-  output logic                                  hit_dropped
+  output logic                                  hit_dropped,
+  output logic                                  triplet_issued,
+  output logic                                  vote_done
 );
 
   import rrf_pkg::*;
@@ -655,9 +657,13 @@ module rrf_quad (
     if (!rst_sync_n) begin
       cleared <= 1'b0;
       hit_dropped <= 1'b0;
+      triplet_issued <= 1'b0;
+      vote_done <= 1'b0;
     end else begin
       cleared <= accum_cleared & (((bist_state == BIST_IDLE) & ~bist_start_port) | bist_finish);
       hit_dropped <= store_dropped;
+      triplet_issued <= triplet_valid;
+      vote_done <= generator_done;
     end
   end
 

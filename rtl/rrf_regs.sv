@@ -35,7 +35,9 @@ module rrf_regs (
   input  logic        dropped_record_sent,
 
   // hit_dropped of each partition, index q
-  input  logic [3:0]  quad_hit_dropped
+  input  logic [3:0]  quad_hit_dropped,
+  input  logic [3:0]  quad_triplet_issued,
+  input  logic [3:0]  quad_vote_done
 );
 
   import rrf_pkg::*;
@@ -54,6 +56,15 @@ module rrf_regs (
   logic [31:0] hits_dropped_count;
   logic [31:0] events_flushed;
   logic [31:0] protocol_errors;
+  logic [31:0] triplets;
+  logic [31:0] vote_cycles;
+  logic [3:0]  triplet_q;
+  logic [3:0]  vote_done_q;
+  logic [3:0]  first_triplet;
+  logic [3:0][15:0] since_triplet;
+  logic [3:0][15:0] phase_step;
+  logic [2:0]  triplet_count_q;
+  logic [17:0] phase_sum;
 
   logic [3:0]  hit_dropped_q;
   logic [2:0]  hit_dropped_sum;
@@ -88,6 +99,8 @@ module rrf_regs (
       REG_HITS_DROPPED: read_word = hits_dropped_count;
       REG_EVENTS_FLUSHED: read_word = events_flushed;
       REG_PROTOCOL_ERRORS: read_word = protocol_errors;
+      REG_TRIPLETS: read_word = triplets;
+      REG_VOTE_CYCLES: read_word = vote_cycles;
       default: read_word = 32'd0;
     endcase
   end
@@ -124,6 +137,58 @@ module rrf_regs (
     end
   end
 
+  // voting-phase meter
+  // Each partition's phase runs from its first triplet of an event to its
+  // last. At every triplet we add the cycles since the one before, or 1 for
+  // the first of an event, so the sum is last minus first plus one.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      triplet_q <= 4'd0;
+      vote_done_q <= 4'd0;
+    end else begin
+      triplet_q <= quad_triplet_issued;
+      vote_done_q <= quad_vote_done;
+    end
+  end
+
+  for (genvar quad = 0; quad < 4; quad++) begin : g_meter
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        first_triplet[quad] <= 1'b1;
+        since_triplet[quad] <= 16'd1;
+        phase_step[quad] <= 16'd0;
+      end else begin
+        if (vote_done_q[quad]) begin
+          first_triplet[quad] <= 1'b1;
+        end else if (triplet_q[quad]) begin
+          first_triplet[quad] <= 1'b0;
+        end
+        if (triplet_q[quad]) begin
+          since_triplet[quad] <= 16'd1;
+        end else if (since_triplet[quad] != 16'hffff) begin
+          since_triplet[quad] <= since_triplet[quad] + 16'd1;
+        end
+        if (!triplet_q[quad]) begin
+          phase_step[quad] <= 16'd0;
+        end else if (first_triplet[quad]) begin
+          phase_step[quad] <= 16'd1;
+        end else begin
+          phase_step[quad] <= since_triplet[quad];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      triplet_count_q <= 3'd0;
+      phase_sum <= 18'd0;
+    end else begin
+      triplet_count_q <= 3'(triplet_q[0]) + 3'(triplet_q[1]) + 3'(triplet_q[2]) + 3'(triplet_q[3]);
+      phase_sum <= 18'(phase_step[0]) + 18'(phase_step[1]) + 18'(phase_step[2]) + 18'(phase_step[3]);
+    end
+  end
+
   assign hit_dropped_sum = 3'(hit_dropped_q[0]) + 3'(hit_dropped_q[1]) + 3'(hit_dropped_q[2]) + 3'(hit_dropped_q[3]);
 
   // counters
@@ -137,6 +202,8 @@ module rrf_regs (
       hits_dropped_count <= 32'd0;
       events_flushed <= 32'd0;
       protocol_errors <= 32'd0;
+      triplets <= 32'd0;
+      vote_cycles <= 32'd0;
     end else begin
       events_in <= events_in + 32'(event_accepted);
       events_out <= events_out + 32'(event_closed);
@@ -146,6 +213,8 @@ module rrf_regs (
       hits_dropped_count <= hits_dropped_count + 32'(hit_dropped_sum);
       events_flushed <= events_flushed + 32'(dropped_record_sent);
       protocol_errors <= protocol_errors + 32'(protocol_error);
+      triplets <= triplets + 32'(triplet_count_q);
+      vote_cycles <= vote_cycles + 32'(phase_sum);
     end
   end
 

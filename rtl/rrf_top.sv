@@ -53,6 +53,8 @@ module rrf_top (
   logic [3:0][2:0]  quad_bist_fail;
   logic [3:0]       quad_cleared;
   logic [3:0]       quad_hit_dropped;
+  logic [3:0]       quad_triplet_issued;
+  logic [3:0]       quad_vote_done;
   logic [3:0][QUAD_SCAN_CHAINS-1:0] quad_scan_in;
   logic [3:0][QUAD_SCAN_CHAINS-1:0] quad_scan_out;
 
@@ -151,7 +153,9 @@ module rrf_top (
     .event_closed(event_closed),
     .ring_record_sent(ring_record_sent),
     .dropped_record_sent(dropped_record_sent),
-    .quad_hit_dropped(quad_hit_dropped)
+    .quad_hit_dropped(quad_hit_dropped),
+    .quad_triplet_issued(quad_triplet_issued),
+    .quad_vote_done(quad_vote_done)
   );
 
   rrf_bist_ctrl u_bist_ctrl (
@@ -192,7 +196,9 @@ module rrf_top (
     .bist_done(quad_bist_done[0]),
     .bist_fail(quad_bist_fail[0]),
     .cleared(quad_cleared[0]),
-    .hit_dropped(quad_hit_dropped[0])
+    .hit_dropped(quad_hit_dropped[0]),
+    .triplet_issued(quad_triplet_issued[0]),
+    .vote_done(quad_vote_done[0])
   );
 
   rrf_quad u_quad_se (
@@ -213,7 +219,9 @@ module rrf_top (
     .bist_done(quad_bist_done[1]),
     .bist_fail(quad_bist_fail[1]),
     .cleared(quad_cleared[1]),
-    .hit_dropped(quad_hit_dropped[1])
+    .hit_dropped(quad_hit_dropped[1]),
+    .triplet_issued(quad_triplet_issued[1]),
+    .vote_done(quad_vote_done[1])
   );
 
   rrf_quad u_quad_nw (
@@ -234,7 +242,9 @@ module rrf_top (
     .bist_done(quad_bist_done[2]),
     .bist_fail(quad_bist_fail[2]),
     .cleared(quad_cleared[2]),
-    .hit_dropped(quad_hit_dropped[2])
+    .hit_dropped(quad_hit_dropped[2]),
+    .triplet_issued(quad_triplet_issued[2]),
+    .vote_done(quad_vote_done[2])
   );
 
   rrf_quad u_quad_ne (
@@ -255,7 +265,9 @@ module rrf_top (
     .bist_done(quad_bist_done[3]),
     .bist_fail(quad_bist_fail[3]),
     .cleared(quad_cleared[3]),
-    .hit_dropped(quad_hit_dropped[3])
+    .hit_dropped(quad_hit_dropped[3]),
+    .triplet_issued(quad_triplet_issued[3]),
+    .vote_done(quad_vote_done[3])
   );
 
 endmodule
