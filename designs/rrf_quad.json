@@ -29,10 +29,11 @@
     ],
     "instance": "dut.u_quad_ne",
     "inc": [],
-    "data": [],
+    "data": ["tests/cases/model_events.hex"],
     "seconds": 40,
     "plusargs": ["+test=smoke", "+test=workload", "+test=center_lines", "+test=identical",
-                 "+test=bist", "+test=resets", "+test=backpressure", "+test=promise"]
+                 "+test=bist", "+test=resets", "+test=backpressure", "+test=promise",
+                 "+test=model"]
   },
   "spec": "doc/specification.rst",
   "model": "model/rrf_model.py",

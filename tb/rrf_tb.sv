@@ -37,6 +37,10 @@ module rrf_tb;
   // no simulator can order the drive against the flops sampling that edge.
   localparam real DRIVE_DELAY = 0.1;
 
+  // events and records of the reference model, made by tests/cases/gen_model_events.py
+  localparam string MODEL_IMAGE = "tests/cases/model_events.hex";
+  localparam int MODEL_IMAGE_WORDS = 16384;
+
   // ports
   logic clk = 1'b0;
   logic rst_n = 1'b1;
@@ -100,6 +104,8 @@ module rrf_tb;
     bit line_check;
     bit order_check;
     int same_key;
+    bit has_expected;
+    logic [31:0] expected[$];
   endclass
 
   // event as accepted at the port
@@ -324,6 +330,7 @@ module rrf_tb;
       s = new;
       for (int i = 0; i < 256; i++) s.cell_hits[i] = 0;
       s.line_check = 1'b0;
+      s.has_expected = 1'b0;
       s.order_check = 1'b0;
       s.same_key = -1;
       return s;
@@ -638,6 +645,9 @@ module rrf_tb;
       bit has_dropped;
       bit line_check;
       bit single;
+      bit has_expected;
+      logic [31:0] expected[$];
+      logic [31:0] got[$];
       bit order_check;
       int same_key;
       int x;
@@ -662,6 +672,7 @@ module rrf_tb;
       has_empty = 1'b0;
       has_dropped = 1'b0;
       line_check = 1'b0;
+      has_expected = 1'b0;
       order_check = 1'b0;
       same_key = -1;
       foreach (ev.stimulus_index[i]) begin
@@ -669,6 +680,10 @@ module rrf_tb;
         s = stimuli[ev.stimulus_index[i]];
         foreach (s.rings[k]) rings.push_back(s.rings[k]);
         if (s.line_check) line_check = 1'b1;
+        if (s.has_expected) begin
+          has_expected = 1'b1;
+          foreach (s.expected[k]) expected.push_back(s.expected[k] & 32'h7fff_ffff);
+        end
         if (s.order_check) order_check = 1'b1;
         if (s.same_key >= 0) same_key = s.same_key;
       end
@@ -693,6 +708,18 @@ module rrf_tb;
         if (records[i][28] !== 1'b0) fail($sformatf("%s: reserved bit set in %s", name, record_text(records[i])));
         if (records[i][30]) has_dropped = 1'b1;
         if (records[i][29]) has_empty = 1'b1;
+      end
+
+      // the reference model's records, in any order among equal counts
+      if (has_expected) begin
+        foreach (records[i]) got.push_back(records[i] & 32'h7fff_ffff);
+        sort_records(got);
+        sort_records(expected);
+        if (got != expected) begin
+          fail($sformatf("%s: %0d records differ from the reference model's %0d, first %s where the model gives %s",
+                         name, got.size(), expected.size(), record_text(records[0]),
+                         expected.size() > 0 ? record_text(expected[0]) : "none"));
+        end
       end
 
       if (has_dropped) begin
@@ -1624,6 +1651,50 @@ module rrf_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // events with the records of the reference model
+
+  task automatic test_model();
+    logic [31:0] image[MODEL_IMAGE_WORDS];
+    logic [31:0] data;
+    int events;
+    int index;
+    int words;
+    int records;
+    tb_stimulus s;
+    for (int i = 0; i < MODEL_IMAGE_WORDS; i++) image[i] = '0;
+    $readmemh(MODEL_IMAGE, image);
+    events = int'(image[0]);
+    if (events == 0) board.fail($sformatf("bench: no events in %s", MODEL_IMAGE));
+    reset_core();
+    index = 1;
+    for (int e = 0; e < events; e++) begin
+      words = int'(image[index][31:16]);
+      records = int'(image[index][15:0]);
+      index++;
+      s = board.new_stimulus();
+      for (int w = 0; w < words; w++) begin
+        data = image[index];
+        index++;
+        for (int k = 0; k < 2; k++) begin
+          if (data[16 * k + 14]) begin
+            s.hits.push_back(data[16 * k +: 16]);
+            s.owner.push_back(-1);
+          end
+        end
+      end
+      for (int r = 0; r < records; r++) begin
+        s.expected.push_back(image[index]);
+        index++;
+      end
+      s.has_expected = 1'b1;
+      board.emit(s);
+    end
+    wait_idle(150000, "model");
+    wait_cycles(10);
+    check_counters("model");
+  endtask
+
+  //--------------------------------------------------------------------------
   // run control
 
   initial begin
@@ -1661,6 +1732,7 @@ module rrf_tb;
       "resets": test_resets();
       "backpressure": test_backpressure();
       "promise": test_promise();
+      "model": test_model();
       default: board.fail($sformatf("unknown test %s", test_name));
     endcase
     if (board.pending_events.size() != 0) board.fail($sformatf("%0d events never closed", board.pending_events.size()));
