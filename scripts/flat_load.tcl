@@ -1,7 +1,8 @@
 # Both levels flat, on extracted parasitics, for one mode and one corner
 # MODE (func, bist or shift) and CORNER (slow or fast) come from the
-# environment, with the final netlists and parasitics of each level's
-# sign-off run unless TOP_OUT and QUAD_OUT name other folders.
+# environment. The final netlists and parasitics are those of each level's
+# sign-off run, unless TOP_OUT and QUAD_OUT name other such folders, or
+# TOP_NETLIST, QUAD_NETLIST, TOP_SPEF and QUAD_SPEF name the files.
 set root [pwd]
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
@@ -24,9 +25,16 @@ switch $corner {
   }
 }
 
-set inputs [list $quad_out/layout/final.v $top_out/layout/final.v \
-  $quad_out/parasitics/$corner_name.spef $top_out/parasitics/$corner_name.spef]
-foreach file [concat $libraries $inputs] {
+set files [dict create \
+  TOP_NETLIST $top_out/layout/final.v QUAD_NETLIST $quad_out/layout/final.v \
+  TOP_SPEF $top_out/parasitics/$corner_name.spef QUAD_SPEF $quad_out/parasitics/$corner_name.spef]
+foreach name [dict keys $files] {
+  if {[info exists ::env($name)]} {
+    dict set files $name $::env($name)
+  }
+}
+dict with files {}
+foreach file [concat $libraries [dict values $files]] {
   if {![file readable $file]} {
     puts "flat_load: cannot read $file"
     exit 2
@@ -36,8 +44,8 @@ foreach file [concat $libraries $inputs] {
 foreach library $libraries {
   read_liberty $library
 }
-read_verilog $quad_out/layout/final.v
-read_verilog $top_out/layout/final.v
+read_verilog $QUAD_NETLIST
+read_verilog $TOP_NETLIST
 link_design rrf_top
 
 # The port delays count from the register nearest the mean clock arrival.
@@ -48,7 +56,7 @@ set ::clock_tree_built 1
 read_sdc $root/constraints/rrf_top_$mode.sdc
 
 set partitions {u_quad_sw u_quad_se u_quad_nw u_quad_ne}
-read_spef $top_out/parasitics/$corner_name.spef
+read_spef $TOP_SPEF
 foreach partition $partitions {
-  read_spef -path $partition $quad_out/parasitics/$corner_name.spef
+  read_spef -path $partition $QUAD_SPEF
 }

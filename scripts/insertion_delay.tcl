@@ -21,8 +21,13 @@ proc limit {name value bound} {
 # clock arrival at each partition's input: its first cells on the clk net,
 # since the partition's own pin is no timing node in the flat netlist
 foreach partition $partitions {
-  set first [get_pins -of_objects [get_nets $partition/clk] -filter "direction == input"]
-  set entry($partition) [tcl::mathfunc::max {*}[lmap pin $first { get_property $pin arrival_max_rise }]]
+  set first {}
+  foreach pin [get_pins -of_objects [get_nets $partition/clk] -filter "direction == input"] {
+    if {![get_property $pin is_hierarchical]} {
+      lappend first [get_property $pin arrival_max_rise]
+    }
+  }
+  set entry($partition) [tcl::mathfunc::max {*}$first]
 }
 
 # every register and macro clock pin, by level
@@ -30,8 +35,11 @@ set top_worst 0.0
 foreach partition $partitions {
   set inner($partition) 0.0
 }
-set sram_pins {}
+set total 0.0
+set sums {}
 foreach pin [all_registers -clock_pins] {
+  set cell [get_property [get_cells -of_objects $pin] ref_name]
+  if {![regexp {^sg13g2_s?df|^RM_IHPSG13} $cell]} continue
   set arrival [get_property $pin arrival_max_rise]
   set name [get_full_name $pin]
   set level [lindex [split $name /] 0]
@@ -39,11 +47,10 @@ foreach pin [all_registers -clock_pins] {
     set inner($level) [expr {max($inner($level), $arrival - $entry($level))}]
   } else {
     set top_worst [expr {max($top_worst, $arrival)}]
+    set level top
   }
-  if {[get_property [get_cells -of_objects $pin] ref_name] eq $sram} {
-    lappend sram_pins $pin
-  }
-  set total [expr {max([info exists total] ? $total : 0.0, $arrival)}]
+  dict lappend sums $level $arrival
+  set total [expr {max($total, $arrival)}]
 }
 
 limit "clk to any flop or SRAM clock pin" $total 5.1
@@ -51,6 +58,12 @@ limit "clk to the top's own registers" $top_worst 5.1
 foreach partition $partitions {
   limit "clk to the clock input of $partition" $entry($partition) 2.2
   limit "inside $partition" $inner($partition) 2.4
+}
+
+# the top's registers are balanced to the partitions' registers
+dict for {level arrivals} $sums {
+  puts [format "     mean arrival at the registers of %-10s %.3f ns over %d pins" $level \
+    [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [llength $arrivals]]
 }
 
 # SRAM clock pins lead the capture flops at their outputs

@@ -19,7 +19,7 @@ TOP_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_DIR)/config.mk \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-finish top-def
-.PHONY: top-flat-timing top-insertion top-sram-slack top-floorplan-check
+.PHONY: top-flat-timing top-insertion top-sram-slack check-floorplan-quad check-floorplan-top
 
 $(eval $(call top_synth_rules,$(PROJECT_DIR)/design.json,$(PROJECT_DIR)/constraints/rrf_top.sdc,$(QUAD_VIEWS)/rrf_quad_slow.lib,$(QUAD_VIEWS)/rrf_quad.lef))
 
@@ -64,8 +64,12 @@ top-sram-slack:
 	$(TIMING_RUNNER) scripts/sram_slack.tcl > $(TOP_WORK)/sram_slack.log 2>&1; status=$$?; \
 	grep -E '^(PASS|FAIL)' $(TOP_WORK)/sram_slack.log; exit $$status
 
-# the floorplan and scan targets of the placed top
-top-floorplan-check:
+# floorplan and scan targets of each placed level
+check-floorplan-quad:
+	LEVEL=quad DEF=$(PROJECT_DIR)/build/quad/views/rrf_quad_placed.def \
+	  $(LAYOUT_RUNNER) scripts/floorplan_check.tcl
+
+check-floorplan-top:
 	$(TOP_FLOW) 3_place.odb.def
 	LEVEL=top DEF=$(TOP_RESULTS)/3_place.odb.def QUAD_LEF=$(QUAD_VIEWS)/rrf_quad.lef \
 	  $(LAYOUT_RUNNER) scripts/floorplan_check.tcl
