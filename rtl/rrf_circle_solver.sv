@@ -497,4 +497,11 @@ module rrf_circle_solver #(
   delta_range : assert property (@(posedge clk) disable iff (!rst_n)
     triplet_valid |-> (delta_high == 4'hF));
 
+  // The trigger's latency budget is sized to 16 cycles from the triplet
+  // register to the vote. The triplet register loads at the edge that samples
+  // triplet_valid and the vote register STAGES edges later, so a vote seen at
+  // an edge traces back to a triplet STAGES + 1 edges before it.
+  latency_budget : assert property (@(posedge clk) disable iff (!rst_n)
+    vote_valid |-> (STAGES <= 16) && $past(triplet_valid, STAGES + 1));
+
 endmodule
