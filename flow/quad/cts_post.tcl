@@ -4,11 +4,14 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-# clock arrival of a pin at a corner, midway between early and late
-proc clock_arrival {pin corner} {
+# clock arrival of a pin at a corner, midway between early and late, or late
+proc clock_arrival {pin corner {side mean}} {
   with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
   if {![regexp {\(clk \^\) [rf] ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
     error "no clock arrival at $pin"
+  }
+  if {$side eq "late"} {
+    return $late
   }
   return [expr {($early + $late) / 2.0}]
 }
@@ -161,7 +164,7 @@ for {set round 0} {$round < 6} {incr round} {
       $stage setPlacementStatus PLACED
       set stages [linsert $stages 0 $stage]
       set changed 1
-    } elseif {$early < $lead - 0.12} {
+    } elseif {$early < $lead - 0.08} {
       if {[llength $stages]} {
         set stage [lindex $stages 0]
         set net [[$stage findITerm X] getNet]
@@ -195,6 +198,11 @@ global_connect
 
 set register_arrival [mean_clock_arrival clk slow]
 puts [format "cts: mean register clock arrival %.3f ns at the slow corner" $register_arrival]
+set latest 0.0
+foreach pin [all_registers -clock_pins] {
+  set latest [expr {max($latest, [clock_arrival [get_full_name $pin] slow late])}]
+}
+puts [format "cts: latest register clock arrival %.3f ns, late-derated at the slow corner (limit 2.4)" $latest]
 dict for {name branch} $branches {
   lassign $branch path tap buffer stages
   set arrival [clock_arrival "$name/A_CLK" slow]
