@@ -2,6 +2,7 @@
 #   make -f tb/bench.mk            build and run every test
 #   make -f tb/bench.mk smoke      one test (also workload, bist, ...)
 #   make -f tb/bench.mk build      build only
+#   make -f tb/bench.mk cases      write the model run's events again
 # RTL_ROOT points the build at another copy of the sources, for example a
 # snapshot of the last commit made with git archive.
 
@@ -20,7 +21,7 @@ TESTS := smoke workload center_lines identical bist resets backpressure promise 
 
 BINARY := $(BENCH_DIR)/obj/Vrrf_tb
 
-.PHONY: all build $(TESTS)
+.PHONY: all build cases $(TESTS)
 
 all: $(TESTS)
 
@@ -37,3 +38,6 @@ $(TESTS): $(BINARY)
 	$(BINARY) +test=$@ +period_ns=$(PERIOD_NS) > $(BENCH_DIR)/$@.log 2>&1; \
 	end=$$(date +%s.%N); \
 	printf '%-14s %6.1f s  %s\n' $@ $$(echo "$$end - $$start" | bc) "$$(grep "^BENCH" $(BENCH_DIR)/$@.log | tail -1)"
+
+cases:
+	python3 tests/cases/gen_model_events.py
