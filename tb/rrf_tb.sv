@@ -100,7 +100,6 @@ module rrf_tb;
     logic [15:0] hits[$];
     int owner[$];
     tb_ring rings[$];
-    int cell_hits[256];
     bit line_check;
     bit order_check;
     int same_key;
@@ -328,7 +327,6 @@ module rrf_tb;
     function tb_stimulus new_stimulus();
       tb_stimulus s;
       s = new;
-      for (int i = 0; i < 256; i++) s.cell_hits[i] = 0;
       s.line_check = 1'b0;
       s.has_expected = 1'b0;
       s.order_check = 1'b0;
@@ -343,13 +341,12 @@ module rrf_tb;
       return 1'b0;
     endfunction
 
-    // any hit, with no limit per cell
+    // one hit, masked or not
     function void add_hit(tb_stimulus s, int x, int y, bit masked, int owner);
       logic [15:0] slot;
       slot = {masked, 1'b1, 7'(y), 7'(x)};
       s.hits.push_back(slot);
       s.owner.push_back(owner);
-      if (!masked) s.cell_hits[cell_of(x, y)]++;
     endfunction
 
     // The ring the specification holds the core to, when it is alone in its
