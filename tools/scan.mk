@@ -1,0 +1,77 @@
+# Scan shift on the layout netlists and the unknown-value check of the RTL, in
+# the simulator (poppy), from the project root:
+#   make -f tools/scan.mk scan-shift-quad          routed partition
+#   make -f tools/scan.mk scan-shift-quad-placed   partition after placement
+#   make -f tools/scan.mk scan-shift-top           routed top with its partitions
+#   make -f tools/scan.mk xcheck                   RTL from an unknown state
+# QUAD_NETLIST, TOP_NETLIST and the other inputs below can point at another
+# layout, and RTL_ROOT at another copy of the sources.
+
+POPPY ?= poppy
+PNR ?= /usr/local/bin/laypnr
+SCAN_DIR ?= build/scancheck
+SCAN_SEED ?= 1
+
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_CELLS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v
+KIT_SRAMS := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+             $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+# layout inputs
+QUAD_RESULTS ?= build/quad/results/ihp-sg13g2/quad/base
+QUAD_NETLIST ?= build/quad/views/rrf_quad.v
+QUAD_SCAN_MAP ?= build/quad/views/rrf_quad_scan_map.txt
+TOP_RESULTS ?= build/top/results/ihp-sg13g2/top/base
+TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+TOP_QUAD_NETLIST ?= build/top/quad_views/6_final.v
+TOP_QUAD_SCAN_MAP ?= $(firstword $(wildcard build/top/quad_views/rrf_quad_scan_map.txt) $(QUAD_SCAN_MAP))
+TOP_STITCH_LOG ?= build/top/logs/ihp-sg13g2/top/base/3_1_place_gp_skip_io.log
+
+RTL_ROOT ?= .
+RTL_FILES := $(addprefix $(RTL_ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
+
+.PHONY: scan-shift-quad scan-shift-quad-placed scan-shift-top xcheck
+
+# $(call scan_shift,TARGET,FOLDER,BENCH,NETLISTS,LENGTH_OPTIONS)
+# A missing input stops the run as a failure, and so does any failed chain.
+define scan_shift
+	@for input in $(4) $(filter-out --%,$(5)); do \
+	  test -f $$input || { echo "$(1): missing $$input"; exit 1; }; \
+	done
+	@mkdir -p $(2)
+	@python3 tools/scan_lengths.py $(5) -o $(2)/scan_lengths.svh
+	@start=$$(date +%s.%N); \
+	$(POPPY) sim -DFUNCTIONAL -nospecify --top $(3) --seed $(SCAN_SEED) -I$(2) \
+	  $(KIT_CELLS) $(KIT_SRAMS) rtl/rrf_pkg.sv $(4) tb/$(3).sv > $(2)/scan_shift.log 2>&1; \
+	status=$$?; end=$$(date +%s.%N); \
+	grep -E 'FAIL|expected|ERROR|FATAL|error' $(2)/scan_shift.log | head -20; \
+	printf '%-24s exit %d  %5.1f s  %s\n' $(1) $$status $$(echo "$$end - $$start" | bc) \
+	  "$$(grep -E '^[0-9]+ passed, [0-9]+ failed' $(2)/scan_shift.log | tail -1)"; \
+	exit $$status
+endef
+
+scan-shift-quad:
+	$(call scan_shift,$@,$(SCAN_DIR)/quad,scan_shift_quad_tb,$(QUAD_NETLIST),--quad-map $(QUAD_SCAN_MAP))
+
+# netlist of the placed partition, before the clock tree and repair
+$(SCAN_DIR)/quad_placed/rrf_quad.v: $(QUAD_RESULTS)/3_place.odb tools/write_netlist.tcl
+	@mkdir -p $(@D)
+	NETLIST_ODB=$< NETLIST_V=$@ $(PNR) -exit -no_init tools/write_netlist.tcl > $(@D)/write_netlist.log 2>&1
+
+scan-shift-quad-placed: $(SCAN_DIR)/quad_placed/rrf_quad.v
+	$(call scan_shift,$@,$(SCAN_DIR)/quad_placed,scan_shift_quad_tb,$<,--quad-map $(QUAD_SCAN_MAP))
+
+scan-shift-top:
+	$(call scan_shift,$@,$(SCAN_DIR)/top,scan_shift_top_tb,$(TOP_QUAD_NETLIST) $(TOP_NETLIST), \
+	  --quad-map $(TOP_QUAD_SCAN_MAP) --top-log $(TOP_STITCH_LOG))
+
+xcheck:
+	@mkdir -p $(SCAN_DIR)/xcheck
+	@start=$$(date +%s.%N); \
+	$(POPPY) sim -DFUNCTIONAL --top xcheck_tb --seed $(SCAN_SEED) \
+	  $(KIT_SRAMS) tb/models/sg13g2_slgcp_1.v $(RTL_FILES) tb/xcheck_tb.sv > $(SCAN_DIR)/xcheck/xcheck.log 2>&1; \
+	status=$$?; end=$$(date +%s.%N); \
+	grep -E 'unknown|FAIL|ERROR|FATAL|error' $(SCAN_DIR)/xcheck/xcheck.log | head -20; \
+	printf '%-24s exit %d  %5.1f s  %s\n' $@ $$status $$(echo "$$end - $$start" | bc) \
+	  "$$(grep -E '^[0-9]+ passed, [0-9]+ failed' $(SCAN_DIR)/xcheck/xcheck.log | tail -1)"; \
+	exit $$status
