@@ -1,5 +1,5 @@
 scan_shift: chain flush on the layout netlists and the RTL unknown-value check
-=============================================================================
+==============================================================================
 
 Sign-off does not trace the scan chains, so we flush them in the simulator on
 the layout netlists. The bench holds ``test_mode`` and ``scan_en`` at 1 and
