@@ -33,8 +33,8 @@ Port               Dir    Width  Edge  Use
 ``reg_ack``        out    1      S     request done
 ``scan_en``        in     1      S     scan shift enable, 0 in function and BIST
 ``test_mode``      in     1      S     scan test, bypasses the reset synchronizers
-``scan_in``        in     51     S     one bit per scan chain
-``scan_out``       out    51     S     one bit per scan chain
+``scan_in``        in     54     S     one bit per scan chain
+``scan_out``       out    54     S     one bit per scan chain
 =================  =====  =====  ====  ==============================================
 
 In functional use ``scan_en`` and ``test_mode`` are held at 0 and

@@ -2,7 +2,7 @@ package rrf_pkg;
 
   // scan chains per level, fixed from the first synthesis
   localparam int QUAD_SCAN_CHAINS = 11;
-  localparam int TOP_SCAN_CHAINS = 7;
+  localparam int TOP_SCAN_CHAINS = 10;
   localparam int SCAN_CHAINS = TOP_SCAN_CHAINS + 4 * QUAD_SCAN_CHAINS;
 
   // local grid of one partition
