@@ -4,7 +4,7 @@
 source [file join [file dirname [info script]] flat_load.tcl]
 
 proc figure {command} {
-  set text [with_output_to_variable text {*}$command]
+  with_output_to_variable text $command
   if {![regexp {(-?[0-9.]+|INF)\s*$} [string trim $text] -> value]} {
     error "flat_timing: no figure in '$text'"
   }

@@ -32,7 +32,8 @@ foreach macro $macros {
 
   foreach {path slack} [list read $read_slack write $write_slack] {
     set ok [expr {$slack ne "INF" && $slack >= $margin}]
-    puts [format "%-4s %-34s %-5s %7s ns (limit %.1f)" [expr {$ok ? "PASS" : "FAIL"}] $name $path $slack $margin]
+    set shown [expr {$slack eq "INF" ? "none" : [format %.3f $slack]}]
+    puts [format "%-4s %-34s %-5s %7s ns (limit %.1f)" [expr {$ok ? "PASS" : "FAIL"}] $name $path $shown $margin]
     if {!$ok} {
       set missed 1
     }
