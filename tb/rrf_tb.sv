@@ -1657,6 +1657,7 @@ module rrf_tb;
     int index;
     int words;
     int records;
+    int threshold;
     tb_stimulus s;
     for (int i = 0; i < MODEL_IMAGE_WORDS; i++) image[i] = '0;
     $readmemh(MODEL_IMAGE, image);
@@ -1666,8 +1667,16 @@ module rrf_tb;
     index = 1;
     for (int e = 0; e < events; e++) begin
       words = int'(image[index][31:16]);
-      records = int'(image[index][15:0]);
+      threshold = int'(image[index][15:8]);
+      records = int'(image[index][7:0]);
       index++;
+
+      // a new threshold only once the events before it have closed
+      if (threshold != board.threshold_now) begin
+        wait_idle(150000, "model");
+        reg_write(ADDR_THRESHOLD, 32'(threshold));
+      end
+
       s = board.new_stimulus();
       for (int w = 0; w < words; w++) begin
         data = image[index];
@@ -1687,6 +1696,7 @@ module rrf_tb;
       board.emit(s);
     end
     wait_idle(150000, "model");
+    reg_write(ADDR_THRESHOLD, 32'(THRESHOLD_DEFAULT));
     wait_cycles(10);
     check_counters("model");
   endtask
