@@ -45,7 +45,11 @@ switch $rrf_mode {
 }
 
 # drivers, loads and design rules
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The hand-off timing views (rrf_views set) are written without drivers,
+# because the timing model would count a driving cell into every arc.
+if {![info exists rrf_views]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 set_max_fanout 8 [current_design]
 set_max_transition 1.0 [current_design]

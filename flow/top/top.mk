@@ -18,8 +18,8 @@ TOP_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_DIR)/config.mk \
   WORK_HOME=$(TOP_WORK) QUAD_VIEWS=$(QUAD_VIEWS) \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-finish top-def
-.PHONY: top-flat-timing top-insertion top-sram-slack check-floorplan-quad check-floorplan-top
+.PHONY: top-synth-netlist top-synth top-floorplan top-place top-cts top-route top-finish top-def
+.PHONY: top-handoff top-flat-timing top-insertion top-sram-slack top-floorplan-check
 
 $(eval $(call top_synth_rules,$(PROJECT_DIR)/design.json,$(PROJECT_DIR)/constraints/rrf_top.sdc,$(QUAD_VIEWS)/rrf_quad_slow.lib,$(QUAD_VIEWS)/rrf_quad.lef))
 
@@ -27,6 +27,8 @@ $(TOP_RESULTS)/1_2_yosys.v: $(TOP_SYNTH_DIR)/rrf_top.v $(PROJECT_DIR)/constraint
 	mkdir -p $(TOP_RESULTS)
 	cp $(TOP_SYNTH_DIR)/rrf_top.v $(TOP_RESULTS)/1_2_yosys.v
 	cp $(PROJECT_DIR)/constraints/rrf_top.sdc $(TOP_RESULTS)/1_2_yosys.sdc
+
+top-synth-netlist: $(TOP_SYNTH_DIR)/rrf_top.v
 
 top-synth: $(TOP_RESULTS)/1_2_yosys.v
 	$(TOP_FLOW) synth
@@ -49,6 +51,21 @@ top-finish: top-route
 top-def: top-finish
 	$(TOP_FLOW) $(TOP_RESULTS)/6_final.def
 
+# GDS with the partitions merged, abstract, timing views, netlist, parasitics
+# and constraints of both levels
+HANDOFF = $(PROJECT_DIR)/build/handoff
+top-handoff: top-def
+	mkdir -p $(HANDOFF)
+	for corner in slow typ fast; do \
+	  TOP_RESULTS=$(TOP_RESULTS) TOP_OUT=$(HANDOFF) QUAD_VIEWS=$(QUAD_VIEWS) TOP_CORNER=$$corner \
+	    $(PNR) -exit $(TOP_DIR)/views.tcl > $(HANDOFF)/views_$$corner.log 2>&1 || exit 1; \
+	done
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/rrf_top.gds
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/rrf_top.v
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/rrf_top.spef
+	cp $(QUAD_VIEWS)/rrf_quad.gds $(QUAD_VIEWS)/rrf_quad.lef $(QUAD_VIEWS)/rrf_quad_*.lib $(HANDOFF)/
+	cp $(PROJECT_DIR)/constraints/rrf_top*.sdc $(PROJECT_DIR)/constraints/rrf_quad*.sdc $(HANDOFF)/
+
 # project scripts on the sign-off runs of both levels
 top-flat-timing:
 	status=0; for mode in func bist shift; do for corner in slow fast; do \
@@ -64,12 +81,8 @@ top-sram-slack:
 	$(TIMING_RUNNER) scripts/sram_slack.tcl > $(TOP_WORK)/sram_slack.log 2>&1; status=$$?; \
 	grep -E '^(PASS|FAIL)' $(TOP_WORK)/sram_slack.log; exit $$status
 
-# floorplan and scan targets of each placed level
-check-floorplan-quad:
-	LEVEL=quad DEF=$(PROJECT_DIR)/build/quad/views/rrf_quad_placed.def \
-	  $(LAYOUT_RUNNER) scripts/floorplan_check.tcl
-
-check-floorplan-top:
+# floorplan and scan targets of the placed top
+top-floorplan-check:
 	$(TOP_FLOW) 3_place.odb.def
 	LEVEL=top DEF=$(TOP_RESULTS)/3_place.odb.def QUAD_LEF=$(QUAD_VIEWS)/rrf_quad.lef \
 	  $(LAYOUT_RUNNER) scripts/floorplan_check.tcl
