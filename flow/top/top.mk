@@ -51,6 +51,14 @@ top-finish: top-route
 top-def: top-finish
 	$(TOP_FLOW) $(TOP_RESULTS)/6_final.def
 
+# picture of the routed top
+$(TOP_WORK)/rrf_top.png: $(TOP_RESULTS)/6_final.def $(TOP_DIR)/picture.tcl
+	QUAD_LEF=$(QUAD_VIEWS)/rrf_quad.lef TOP_DEF=$(TOP_RESULTS)/6_final.def TOP_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  $(LAYOUT_RUNNER) $(TOP_DIR)/picture.tcl > $(TOP_WORK)/picture.log 2>&1
+
+.PHONY: top-picture
+top-picture: $(TOP_WORK)/rrf_top.png
+
 # GDS with the partitions merged, abstract, timing views, netlist, parasitics
 # and constraints of both levels
 HANDOFF = $(PROJECT_DIR)/build/handoff
