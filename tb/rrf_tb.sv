@@ -172,6 +172,10 @@ module rrf_tb;
 
     // BIST bookkeeping
     bit bist_window = 1'b0;
+    bit drain_seen = 1'b0;
+    longint drain_cycle = 0;
+    bit output_head_at_drain = 1'b0;
+    int output_head_id = -1;
     longint bist_write_cycle = 0;
     longint bist_event_starts[$];
 
@@ -526,7 +530,7 @@ module rrf_tb;
     //--------------------------------------------------------------------------
     // input monitor
 
-    function void accept_word(logic [31:0] data, logic sop, logic eop, int stimulus);
+    function void accept_word(logic [31:0] data, logic sop, logic eop, int stimulus, bit output_valid);
       logic [15:0] slot;
       if (!input_open) begin
         input_event = new;
@@ -568,6 +572,7 @@ module rrf_tb;
       if (eop) begin
         input_open = 1'b0;
         finalize_event(input_event);
+        if (bist_window && !drain_seen) mark_drain(output_valid);
       end
     endfunction
 
@@ -575,8 +580,12 @@ module rrf_tb;
     // event checks
 
     function string record_text(logic [31:0] rec);
-      return $sformatf("(%0d, %0d) r %0d count %0d%s%s%s", rec[6:0], rec[13:7], rec[19:14], rec[27:20],
-                       rec[29] ? " empty" : "", rec[30] ? " dropped" : "", rec[31] ? " last" : "");
+      string flags;
+      flags = "";
+      if (rec[29]) flags = {flags, " empty"};
+      if (rec[30]) flags = {flags, " dropped"};
+      if (rec[31]) flags = {flags, " last"};
+      return $sformatf("(%0d, %0d) r %0d count %0d%s", rec[6:0], rec[13:7], rec[19:14], rec[27:20], flags);
     endfunction
 
     function void sort_records(ref logic [31:0] records[$]);
@@ -690,8 +699,10 @@ module rrf_tb;
         $display("[cycle %0d] %s closed: %0d hits, %0d words taken in cycles %0d to %0d, triplets %0d %0d %0d %0d", now,
                  name, ev.hits.size(), ev.words, ev.first_cycle, ev.last_cycle, ev.triplets[0], ev.triplets[1],
                  ev.triplets[2], ev.triplets[3]);
-        foreach (rings[k]) $display("    ring (%0.1f, %0.1f) r %0.1f hits %0d%s", rings[k].x, rings[k].y,
-                                    rings[k].r, rings[k].hits, rings[k].promised ? " promised" : "");
+        foreach (rings[k]) begin
+          if (rings[k].promised && single) $display("    ring (%0.1f, %0.1f) r %0.1f hits %0d, promised", rings[k].x, rings[k].y, rings[k].r, rings[k].hits);
+          else $display("    ring (%0.1f, %0.1f) r %0.1f hits %0d", rings[k].x, rings[k].y, rings[k].r, rings[k].hits);
+        end
         foreach (records[i]) $display("    record %s", record_text(records[i]));
         text = "";
         foreach (ev.hits[i]) text = {text, $sformatf(" %0d,%0d", ev.hits[i][6:0], ev.hits[i][13:7])};
@@ -821,6 +832,14 @@ module rrf_tb;
       if (same_key >= 0) check_same(ev, same_key, records);
     endfunction
 
+    // the input has stopped for BIST; the output may finish the event it has begun
+    function void mark_drain(bit output_valid);
+      drain_seen = 1'b1;
+      drain_cycle = now;
+      output_head_at_drain = pending_events.size() > 0 && (output_records.size() > 0 || output_valid);
+      output_head_id = pending_events.size() > 0 ? pending_events[0].id : -1;
+    endfunction
+
     //--------------------------------------------------------------------------
     // output monitor
 
@@ -828,6 +847,13 @@ module rrf_tb;
       tb_event ev;
       note($sformatf("record %s", record_text(rec)));
       output_records.push_back(rec);
+
+      // once the input has stopped for BIST, the output finishes the event it has begun and starts no other
+      if (bist_window && drain_seen && output_records.size() == 1 && !rec[30] && now > drain_cycle + BIST_STOP_CYCLES &&
+          !(output_head_at_drain && pending_events.size() > 0 && pending_events[0].id == output_head_id)) begin
+        fail($sformatf("the output started event %0d after the input stopped for BIST",
+                       pending_events.size() > 0 ? pending_events[0].id : -1));
+      end
       if (rec[31]) begin
         expect_events_out++;
         if (rec[30]) expect_events_flushed++;
@@ -885,7 +911,7 @@ module rrf_tb;
   always @(posedge clk) begin
     board.now = cycle;
     if (rst_n === 1'b1 && hit_valid === 1'b1 && hit_ready === 1'b1) begin
-      board.accept_word(hit_data, hit_sop, hit_eop, current_word.stimulus);
+      board.accept_word(hit_data, hit_sop, hit_eop, current_word.stimulus, ring_valid === 1'b1);
       void'(board.input_words.pop_front());
       driving = 1'b0;
       if (random_gaps && board.next_random(board.gap_seed) % 100 < 30) gap_left = 1 + int'(board.next_random(board.gap_seed) % 4);
@@ -1322,7 +1348,11 @@ module rrf_tb;
   //--------------------------------------------------------------------------
   // BIST with events in every stage
 
-  task automatic run_bist(output longint cycles, input int ignored_write_poll, input int release_poll);
+  // The polls are STATUS reads about two cycles apart. At ignored_write_poll
+  // a second start is written, at release_poll the output sink takes records
+  // again, and at input_poll the held input words go on.
+  task automatic run_bist(output longint cycles, input int ignored_write_poll, input int release_poll,
+                          input int input_poll);
     logic [31:0] status;
     logic [31:0] rdata;
     longint write_edge;
@@ -1330,9 +1360,11 @@ module rrf_tb;
     longint last_running;
     int polls;
     reg_access(1'b1, ADDR_CONTROL, 32'h1, rdata, write_edge);
-    hold_input = 1'b0;
+    if (input_poll == 0) hold_input = 1'b0;
     board.bist_write_cycle = write_edge;
     board.bist_window = 1'b1;
+    board.drain_seen = 1'b0;
+    if (!board.input_open) board.mark_drain(ring_valid === 1'b1);
     board.bist_event_starts.delete();
     foreach (board.pending_events[i]) board.pending_events[i].may_drop = 1'b1;
     last_running = write_edge;
@@ -1343,6 +1375,7 @@ module rrf_tb;
       polls++;
       if (polls == ignored_write_poll) reg_write(ADDR_CONTROL, 32'h1);
       if (polls == release_poll) sink_mode = 0;
+      if (polls == input_poll) hold_input = 1'b0;
       if (status[1]) begin
         cycles = read_edge - write_edge;
         break;
@@ -1369,28 +1402,20 @@ module rrf_tb;
     board.bist_window = 1'b0;
   endtask
 
-  task automatic test_bist();
+  // A with two rings at the output, its first record taken and ring_ready
+  // low, B inside the partitions, and C half sent when the BIST write is
+  // accepted. The output takes records again shortly after the write. The
+  // rest of C follows at once, or after 1,500 cycles, when A has finished and
+  // the output may have closed B. The output then finishes the event it is
+  // in, if any, and every event not yet begun is dropped. D waits behind C
+  // for the end of the run.
+  task automatic loaded_bist(input bit pause);
     tb_stimulus s;
     longint cycles;
-    longint loaded_cycles;
-    logic [31:0] value;
     int a_index;
     int closed_before;
     int half;
     word_t rest[$];
-    reset_core();
-
-    // idle run, which gives the figure, with an event offered from the write on
-    hold_input = 1'b1;
-    board.single_ring_event(90.0, 90.0, 12.0, 0, 1'b0);
-    run_bist(cycles, 0, 0);
-    $display("FIGURE bist_cycles %0d", cycles);
-    if (cycles > 25000) board.fail($sformatf("BIST took %0d cycles", cycles));
-    wait_idle(20000, "event after an idle BIST");
-    wait_cycles(10);
-    check_counters("after an idle BIST");
-
-    // A with two rings, at the output with its first record taken
     a_index = board.next_event_id;
     s = board.new_stimulus();
     void'(board.add_ring(s, 96.0, 96.0, 12.0, board.dense_hits(12.0)));
@@ -1407,7 +1432,6 @@ module rrf_tb;
     end
     sink_mode = 2;
 
-    // B inside the partitions, C half sent
     board.single_ring_event(36.0, 92.0, 11.0, 0, 1'b0);
     s = board.new_stimulus();
     void'(board.add_ring(s, 92.0, 36.0, 12.0, board.dense_hits(12.0)));
@@ -1419,13 +1443,13 @@ module rrf_tb;
     wait_cycles(30);
     if (ring_valid !== 1'b1) board.fail("BIST: no record held at the output");
 
-    // the rest of C follows the write, and D waits behind it for the end of the run
     hold_input = 1'b1;
     foreach (rest[i]) board.input_words.push_back(rest[i]);
     board.single_ring_event(100.0, 100.0, 9.0, 0, 1'b0);
     closed_before = board.closed_events.size();
-    run_bist(loaded_cycles, 4, 40);
-    $display("BIST with events in every stage: %0d cycles", loaded_cycles);
+    run_bist(cycles, 4, 40, pause ? 750 : 0);
+    if (pause) $display("BIST with events in every stage and a pause at the input: %0d cycles", cycles);
+    else $display("BIST with events in every stage: %0d cycles", cycles);
 
     // STATUS[1] stays up, so the write during the run was ignored
     for (int i = 0; i < 20; i++) expect_reg(ADDR_STATUS, 32'hA, "STATUS after an ignored write");
@@ -1434,10 +1458,30 @@ module rrf_tb;
       board.fail($sformatf("BIST: %0d events closed after the start, expected 4", board.closed_events.size() - closed_before));
     end else begin
       if (board.closed_events[closed_before].outcome != OUTCOME_RINGS) board.fail("BIST: event A at the output did not finish");
-      if (board.closed_events[closed_before + 1].outcome != OUTCOME_DROPPED) board.fail("BIST: event B in the partitions was not dropped");
+      if (!pause && board.closed_events[closed_before + 1].outcome != OUTCOME_DROPPED) board.fail("BIST: event B in the partitions was not dropped");
       if (board.closed_events[closed_before + 2].outcome != OUTCOME_DROPPED) board.fail("BIST: half-sent event C was not dropped");
       if (board.closed_events[closed_before + 3].outcome != OUTCOME_RINGS) board.fail("BIST: event D after the run was not processed");
     end
+  endtask
+
+  task automatic test_bist();
+    tb_stimulus s;
+    longint cycles;
+    reset_core();
+
+    // idle run, which gives the figure, with an event offered from the write on
+    hold_input = 1'b1;
+    board.single_ring_event(90.0, 90.0, 12.0, 0, 1'b0);
+    run_bist(cycles, 0, 0, 0);
+    $display("FIGURE bist_cycles %0d", cycles);
+    if (cycles > 25000) board.fail($sformatf("BIST took %0d cycles", cycles));
+    wait_idle(20000, "event after an idle BIST");
+    wait_cycles(10);
+    check_counters("after an idle BIST");
+
+    // events in every stage, the open event ending at once and then after a pause
+    loaded_bist(1'b0);
+    loaded_bist(1'b1);
 
     // the core is in step afterwards
     board.single_ring_event(36.0, 96.0, 12.0, 0, 1'b0);
