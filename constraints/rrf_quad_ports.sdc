@@ -35,8 +35,8 @@ set_input_delay {*}$outside -min 0.0 [get_ports cand_ready]
 # control and status
 set_input_delay {*}$outside -max 4.3 [get_ports {threshold[*] bist_start}]
 set_input_delay {*}$outside -min 0.0 [get_ports {threshold[*] bist_start}]
-set_output_delay {*}$outside -max 4.3 [get_ports {bist_done bist_fail[*] cleared hit_dropped}]
-set_output_delay {*}$outside -min 0.0 [get_ports {bist_done bist_fail[*] cleared hit_dropped}]
+set_output_delay {*}$outside -max 4.3 [get_ports {bist_done bist_fail[*] cleared hit_dropped triplet_issued vote_done}]
+set_output_delay {*}$outside -min 0.0 [get_ports {bist_done bist_fail[*] cleared hit_dropped triplet_issued vote_done}]
 
 # test
 set_input_delay {*}$outside -max 4.3 [get_ports {scan_en test_mode scan_in[*]}]

@@ -67,9 +67,14 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.1
 export TNS_END_PERCENT = 100
+# Sign-off extracts slow nets with 11% more capacitance than the flow's
+# estimate, which left a memory output 8% over its pin limit.
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 10
 
 # routing
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export POST_GLOBAL_ROUTE_TCL = $(QUAD_DIR)/antennas.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export OR_SEED = 7
 

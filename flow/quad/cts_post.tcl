@@ -16,36 +16,35 @@ proc clock_arrival {pin corner {side mean}} {
   return [expr {($early + $late) / 2.0}]
 }
 
-# The tree above a pin, leaf first: each net with the output pin that drives
-# it, that pin's arrival and place, and whether the clock is inverted there.
-proc tree_path {block pin corner} {
-  set found {}
-  set inverted 0
-  set iterm $pin
-  while {1} {
-    set net [$iterm getNet]
-    set driver ""
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal]} {
-        set driver $other
+# Nets of the register tree with the buffer output that drives each, its
+# arrival and place, following buffers only, so that no tap lies behind a
+# clock gate or an inverter.
+proc tree_nets {block corner} {
+  set root [[$block findBTerm clk] getNet]
+  set found [list [list $root clk 0.0 0 0]]
+  set queue [list $root]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
       }
+      set inst [$iterm getInst]
+      if {![string match "sg13g2_buf_*" [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [$inst findITerm X]
+      set next [$output getNet]
+      if {$next eq "NULL"} {
+        continue
+      }
+      lassign [$output getAvgXY] ok x y
+      set pin "[$inst getName]/X"
+      lappend found [list $next $pin [clock_arrival $pin $corner] $x $y]
+      lappend queue $next
     }
-    if {$driver eq ""} {
-      lappend found [list $net clk 0.0 0 0 $inverted]
-      return $found
-    }
-    set inst [$driver getInst]
-    set cell [[$inst getMaster] getName]
-    lassign [$driver getAvgXY] ok x y
-    set name "[$inst getName]/[[$driver getMTerm] getName]"
-    lappend found [list $net $name [clock_arrival $name $corner] $x $y $inverted]
-    if {[string match "sg13g2_inv_*" $cell]} {
-      set inverted [expr {!$inverted}]
-    } elseif {![string match "sg13g2_buf_*" $cell]} {
-      return $found
-    }
-    set iterm [$inst findITerm A]
   }
+  return $found
 }
 
 # constraints behind the tree
@@ -59,42 +58,101 @@ puts [format "cts: mean register clock arrival %.3f ns at the slow corner" $regi
 # Memory branch. The memories' inputs need up to 1.03 ns of hold at the slow
 # corner, so their clock pins lead the registers by about 0.5 ns. The tree
 # was built with the macros as ordinary sinks; each macro's four clock pins
-# now move to a buffer of their own, fed from a net up the macro's own
-# branch. The tree's levels lie some 0.3 ns apart, so the tap is set one level
-# early where needed and small buffers ahead of the branch buffer take up the
-# rest of the lead.
+# now move to a buffer of their own, fed from the tree net whose arrival,
+# with the repeaters that its distance needs, leaves that lead. Small buffers
+# ahead of the branch buffer take up the rest, since the tree's levels lie
+# some 0.3 ns apart.
 set lead 0.5
 set buffer_master [$db findMaster sg13g2_buf_8]
 set stage_master [$db findMaster sg13g2_buf_1]
-set repeater_master [$db findMaster sg13g2_buf_4]
+# shared with the procedures below, since the flow sources this file inside one
+set ::repeater_master [$db findMaster sg13g2_buf_8]
 set clock_pins {A_CLK B_CLK A_BIST_CLK B_BIST_CLK}
+set ::repeater_pitch 500.0
+set ::repeater_delay 0.2
+set ::branch_delay 0.15
+set ::stage_delay 0.1
+set ::dbu $dbu
 
-# first tap at or before the wanted arrival, same polarity as the clock
-proc pick_tap {path wanted} {
-  for {set index 0} {$index < [llength $path]} {incr index} {
-    lassign [lindex $path $index] net driver arrival x y inverted
-    if {!$inverted && $arrival <= $wanted} {
-      return $index
+proc repeater_count {distance dbu pitch} {
+  if {$distance <= 150 * $dbu} {
+    return 0
+  }
+  return [expr {int(ceil($distance / ($pitch * $dbu)))}]
+}
+
+# The tap whose arrival, with its repeaters, the branch buffer and the
+# macro's measured correction, comes closest to the wanted arrival without
+# passing it; else the earliest.
+proc pick_tap {taps wanted end_x end_y correction} {
+  set best ""
+  set best_gap 1e9
+  set earliest ""
+  set earliest_time 1e9
+  foreach tap $taps {
+    lassign $tap net driver arrival x y
+    set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
+    set expected [expr {$arrival + $::branch_delay + $correction + $::repeater_delay * [repeater_count $distance $::dbu $::repeater_pitch]}]
+    set gap [expr {$wanted - $expected + 0.0001 * $distance / $::dbu}]
+    if {$expected <= $wanted + 0.05 && $gap < $best_gap} {
+      set best $tap
+      set best_gap $gap
+    }
+    if {$expected < $earliest_time} {
+      set earliest $tap
+      set earliest_time $expected
     }
   }
-  return [expr {[llength $path] - 1}]
+  return [expr {$best ne "" ? $best : $earliest}]
 }
 
-# the net that feeds the first stage of a branch
-proc branch_input {buffer stages} {
-  if {[llength $stages]} {
-    return [[lindex $stages 0] findITerm A]
+# what pick_tap expects of a tap for a branch ending at end_x, end_y
+proc expected_arrival {tap end_x end_y} {
+  lassign $tap net driver arrival x y
+  set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
+  expr {$arrival + $::branch_delay + $::repeater_delay * [repeater_count $distance $::dbu $::repeater_pitch]}
+}
+
+# Repeaters from the tap to the branch, one beside the tap's driver and one
+# every 500 um after it, so that the tap net keeps a short wire and the
+# branch keeps the clock's slew limit.
+proc build_feed {block tap head end_x end_y suffix} {
+  lassign $tap tap_net driver arrival tap_x tap_y
+  set count [repeater_count [expr {abs($tap_x - $end_x) + abs($tap_y - $end_y)}] $::dbu $::repeater_pitch]
+  set repeaters {}
+  set sink $head
+  for {set index $count} {$index >= 1} {incr index -1} {
+    set share [expr {($index - 1) / double($count)}]
+    set repeater [odb::dbInst_create $block $::repeater_master "sram_clkrep_${suffix}_$index"]
+    set net [odb::dbNet_create $block "sram_clk_${suffix}_far$index"]
+    $net setSigType CLOCK
+    [$repeater findITerm X] connect $net
+    $sink connect $net
+    $repeater setLocation [expr {round($tap_x + $share * ($end_x - $tap_x))}] [expr {round($tap_y + $share * ($end_y - $tap_y))}]
+    $repeater setPlacementStatus PLACED
+    set sink [$repeater findITerm A]
+    lappend repeaters $repeater
   }
-  return [$buffer findITerm A]
+  $sink connect $tap_net
+  return $repeaters
 }
 
+proc drop_feed {repeaters head} {
+  $head disconnect
+  foreach repeater $repeaters {
+    set net [[$repeater findITerm X] getNet]
+    odb::dbInst_destroy $repeater
+    odb::dbNet_destroy $net
+  }
+}
+
+set taps [tree_nets $block slow]
 set branches {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $::env(QUAD_SRAM)} {
     continue
   }
   set name [$inst getName]
-  set path [tree_path $block [$inst findITerm A_CLK] slow]
   set box [$inst getBBox]
   set sum_x 0
   set sum_y 0
@@ -121,25 +179,10 @@ foreach inst [$block getInsts] {
   }
   $buffer setLocation $buffer_x $buffer_y
   $buffer setPlacementStatus PLACED
-  set tap [pick_tap $path [expr {$register_arrival - $lead - 0.3}]]
 
-  # A tap some hundred microns away gets a repeater halfway, so that the
-  # branch keeps the clock's slew limit.
-  lassign [lindex $path $tap] tap_net tap_driver tap_arrival tap_x tap_y
-  set repeater ""
-  set head [$buffer findITerm A]
-  if {abs($tap_x - $buffer_x) + abs($tap_y - $buffer_y) > 250 * $dbu} {
-    set repeater [odb::dbInst_create $block $repeater_master "sram_clkrep_$suffix"]
-    set net [odb::dbNet_create $block "sram_clk_${suffix}_far"]
-    $net setSigType CLOCK
-    [$repeater findITerm X] connect $net
-    $head connect $net
-    $repeater setLocation [expr {($tap_x + $buffer_x) / 2}] [expr {($tap_y + $buffer_y) / 2}]
-    $repeater setPlacementStatus PLACED
-    set head [$repeater findITerm A]
-  }
-  $head connect $tap_net
-  dict set branches $name [list $path $tap $buffer {} $buffer_x $buffer_y $outward $suffix $repeater]
+  set tap [pick_tap $taps [expr {$register_arrival - $lead}] $buffer_x $buffer_y 0.0]
+  set repeaters [build_feed $block $tap [$buffer findITerm A] $buffer_x $buffer_y $suffix]
+  dict set branches $name [list $tap $buffer {} $buffer_x $buffer_y $outward $suffix $repeaters]
 }
 detailed_placement
 estimate_parasitics -placement
@@ -148,45 +191,58 @@ for {set round 0} {$round < 6} {incr round} {
   set register_arrival [mean_clock_arrival clk slow]
   set changed 0
   dict for {name branch} $branches {
-    lassign $branch path tap buffer stages buffer_x buffer_y outward suffix repeater
-    set early [expr {$register_arrival - [clock_arrival "$name/A_CLK" slow]}]
-    set input [branch_input $buffer $stages]
+    lassign $branch tap buffer stages buffer_x buffer_y outward suffix repeaters
+    set arrival [clock_arrival "$name/A_CLK" slow]
+    set early [expr {$register_arrival - $arrival}]
+    set input [$buffer findITerm A]
+    if {[llength $stages]} {
+      set input [[lindex $stages 0] findITerm A]
+    }
     set feed [$input getNet]
     if {$early > $lead + 0.08} {
-      set stage [odb::dbInst_create $block $stage_master "sram_clkdly_${suffix}_[llength $stages]"]
-      set net [odb::dbNet_create $block "sram_clk_${suffix}_[llength $stages]"]
-      $net setSigType CLOCK
-      $input disconnect
-      [$stage findITerm A] connect $feed
-      [$stage findITerm X] connect $net
-      $input connect $net
-      $stage setLocation $buffer_x [expr {$buffer_y + $outward * round(4.0 * ([llength $stages] + 1) * $dbu)}]
-      $stage setPlacementStatus PLACED
-      set stages [linsert $stages 0 $stage]
+      set count [expr {max(1, round(($early - $lead) / $::stage_delay))}]
+      for {set index 0} {$index < $count} {incr index} {
+        set stage [odb::dbInst_create $block $stage_master "sram_clkdly_${suffix}_[llength $stages]"]
+        set net [odb::dbNet_create $block "sram_clk_${suffix}_[llength $stages]"]
+        $net setSigType CLOCK
+        $input disconnect
+        [$stage findITerm A] connect $feed
+        [$stage findITerm X] connect $net
+        $input connect $net
+        $stage setLocation $buffer_x [expr {$buffer_y + $outward * round(4.0 * ([llength $stages] + 1) * $dbu)}]
+        $stage setPlacementStatus PLACED
+        set stages [linsert $stages 0 $stage]
+        set input [$stage findITerm A]
+      }
       set changed 1
     } elseif {$early < $lead - 0.08} {
       if {[llength $stages]} {
         set stage [lindex $stages 0]
         set net [[$stage findITerm X] getNet]
         set stages [lrange $stages 1 end]
-        set next [branch_input $buffer $stages]
+        set next [$buffer findITerm A]
+        if {[llength $stages]} {
+          set next [[lindex $stages 0] findITerm A]
+        }
         $next disconnect
         odb::dbInst_destroy $stage
         odb::dbNet_destroy $net
         $next connect $feed
         set changed 1
-      } elseif {$tap < [llength $path] - 1} {
-        incr tap
-        while {$tap < [llength $path] - 1 && [lindex $path $tap 5]} {
-          incr tap
+      } else {
+        # No stage is left to take out, so the branch moves to an earlier
+        # tap, picked with the error that this one showed.
+        set correction [expr {$arrival - [expected_arrival $tap $buffer_x $buffer_y]}]
+        set earlier [pick_tap $taps [expr {$register_arrival - $lead}] $buffer_x $buffer_y $correction]
+        if {[lindex $earlier 1] ne [lindex $tap 1]} {
+          drop_feed $repeaters $input
+          set tap $earlier
+          set repeaters [build_feed $block $tap $input $buffer_x $buffer_y $suffix]
+          set changed 1
         }
-        set head [expr {$repeater ne "" ? [$repeater findITerm A] : $input}]
-        $head disconnect
-        $head connect [lindex $path $tap 0]
-        set changed 1
       }
     }
-    dict set branches $name [list $path $tap $buffer $stages $buffer_x $buffer_y $outward $suffix $repeater]
+    dict set branches $name [list $tap $buffer $stages $buffer_x $buffer_y $outward $suffix $repeaters]
   }
   if {!$changed} {
     break
@@ -204,10 +260,10 @@ foreach pin [all_registers -clock_pins] {
 }
 puts [format "cts: latest register clock arrival %.3f ns, late-derated at the slow corner (limit 2.4)" $latest]
 dict for {name branch} $branches {
-  lassign $branch path tap buffer stages
+  lassign $branch tap buffer stages buffer_x buffer_y outward suffix repeaters
   set arrival [clock_arrival "$name/A_CLK" slow]
-  puts [format "cts: %s clocked from %s through %d stages, %.3f ns, %.3f ns ahead of the registers" \
-    $name [lindex $path $tap 1] [llength $stages] $arrival [expr {$register_arrival - $arrival}]]
+  puts [format "cts: %s clocked from %s through %d repeaters and %d stages, %.3f ns, %.3f ns ahead of the registers" \
+    $name [lindex $tap 1] [llength $repeaters] [llength $stages] $arrival [expr {$register_arrival - $arrival}]]
 }
 report_clock_skew
 report_clock_latency

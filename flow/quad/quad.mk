@@ -72,7 +72,7 @@ $(eval $(call quad_stage,cts,place,$(QUAD_FLOW)/cts_post.tcl, \
   $(QUAD_RESULTS)/4_cts.odb, \
   cd $(QUAD_ROOT) && $(QUAD_ORFS) do-cts))
 
-$(eval $(call quad_stage,grt,cts,,routing, \
+$(eval $(call quad_stage,grt,cts,$(QUAD_FLOW)/antennas.tcl,routing, \
   $(QUAD_RESULTS)/5_1_grt.odb, \
   cd $(QUAD_ROOT) && $(QUAD_ORFS) do-5_1_grt))
 
