@@ -2,6 +2,10 @@
 include = "signoff/rrf_top.limits.toml"
 design = "design.json"
 
+# the partition's views that the layout was built with
+[vars]
+quad_views = "build/quad/views"
+
 [files]
 synth = "build/top/synth/rrf_top.v"
 def = "build/top/results/ihp-sg13g2/top/base/6_final.def"
@@ -13,9 +17,9 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 # the hardened partition, from its own run
 [[macro]]
 name = "rrf_quad"
-lef = "build/quad/views/rrf_quad.lef"
-gds = "build/quad/views/rrf_quad.gds"
-lib = { slow = "build/quad/views/rrf_quad_slow.lib", typical = "build/quad/views/rrf_quad_typ.lib", fast = "build/quad/views/rrf_quad_fast.lib" }
+lef = "$quad_views/rrf_quad.lef"
+gds = "$quad_views/rrf_quad.gds"
+lib = { slow = "$quad_views/rrf_quad_slow.lib", typical = "$quad_views/rrf_quad_typ.lib", fast = "$quad_views/rrf_quad_fast.lib" }
 
 [[mode]]
 name = "func"
@@ -81,3 +85,137 @@ scheme = "other"
 modes = ["shift"]
 from = ["rst_n"]
 reason = "test_mode bypasses the synchronizers in scan, and the tester changes rst_n only while the clock is stopped"
+
+# The chip's ring meets the west and east ends of every TopMetal2 strap. The
+# points follow the outline that the partition's size gives (3689.76 x 2445.66 um).
+[power]
+sources.VDD = [
+  ["TopMetal2", 3.0, 80.83],
+  ["TopMetal2", -3.00, 80.83],
+  ["TopMetal2", 3.0, 156.43],
+  ["TopMetal2", -3.00, 156.43],
+  ["TopMetal2", 3.0, 232.03],
+  ["TopMetal2", -3.00, 232.03],
+  ["TopMetal2", 3.0, 307.63],
+  ["TopMetal2", -3.00, 307.63],
+  ["TopMetal2", 3.0, 383.23],
+  ["TopMetal2", -3.00, 383.23],
+  ["TopMetal2", 3.0, 458.83],
+  ["TopMetal2", -3.00, 458.83],
+  ["TopMetal2", 3.0, 534.43],
+  ["TopMetal2", -3.00, 534.43],
+  ["TopMetal2", 3.0, 610.03],
+  ["TopMetal2", -3.00, 610.03],
+  ["TopMetal2", 3.0, 685.63],
+  ["TopMetal2", -3.00, 685.63],
+  ["TopMetal2", 3.0, 761.23],
+  ["TopMetal2", -3.00, 761.23],
+  ["TopMetal2", 3.0, 836.83],
+  ["TopMetal2", -3.00, 836.83],
+  ["TopMetal2", 3.0, 912.43],
+  ["TopMetal2", -3.00, 912.43],
+  ["TopMetal2", 3.0, 988.03],
+  ["TopMetal2", -3.00, 988.03],
+  ["TopMetal2", 3.0, 1063.63],
+  ["TopMetal2", -3.00, 1063.63],
+  ["TopMetal2", 3.0, 1139.23],
+  ["TopMetal2", -3.00, 1139.23],
+  ["TopMetal2", 3.0, 1214.83],
+  ["TopMetal2", -3.00, 1214.83],
+  ["TopMetal2", 3.0, 1290.43],
+  ["TopMetal2", -3.00, 1290.43],
+  ["TopMetal2", 3.0, 1366.03],
+  ["TopMetal2", -3.00, 1366.03],
+  ["TopMetal2", 3.0, 1441.63],
+  ["TopMetal2", -3.00, 1441.63],
+  ["TopMetal2", 3.0, 1517.23],
+  ["TopMetal2", -3.00, 1517.23],
+  ["TopMetal2", 3.0, 1592.83],
+  ["TopMetal2", -3.00, 1592.83],
+  ["TopMetal2", 3.0, 1668.43],
+  ["TopMetal2", -3.00, 1668.43],
+  ["TopMetal2", 3.0, 1744.03],
+  ["TopMetal2", -3.00, 1744.03],
+  ["TopMetal2", 3.0, 1819.63],
+  ["TopMetal2", -3.00, 1819.63],
+  ["TopMetal2", 3.0, 1895.23],
+  ["TopMetal2", -3.00, 1895.23],
+  ["TopMetal2", 3.0, 1970.83],
+  ["TopMetal2", -3.00, 1970.83],
+  ["TopMetal2", 3.0, 2046.43],
+  ["TopMetal2", -3.00, 2046.43],
+  ["TopMetal2", 3.0, 2122.03],
+  ["TopMetal2", -3.00, 2122.03],
+  ["TopMetal2", 3.0, 2197.63],
+  ["TopMetal2", -3.00, 2197.63],
+  ["TopMetal2", 3.0, 2273.23],
+  ["TopMetal2", -3.00, 2273.23],
+  ["TopMetal2", 3.0, 2348.83],
+  ["TopMetal2", -3.00, 2348.83],
+  ["TopMetal2", 3.0, 2424.43],
+  ["TopMetal2", -3.00, 2424.43],
+]
+sources.VSS = [
+  ["TopMetal2", 3.0, 90.83],
+  ["TopMetal2", -3.00, 90.83],
+  ["TopMetal2", 3.0, 166.43],
+  ["TopMetal2", -3.00, 166.43],
+  ["TopMetal2", 3.0, 242.03],
+  ["TopMetal2", -3.00, 242.03],
+  ["TopMetal2", 3.0, 317.63],
+  ["TopMetal2", -3.00, 317.63],
+  ["TopMetal2", 3.0, 393.23],
+  ["TopMetal2", -3.00, 393.23],
+  ["TopMetal2", 3.0, 468.83],
+  ["TopMetal2", -3.00, 468.83],
+  ["TopMetal2", 3.0, 544.43],
+  ["TopMetal2", -3.00, 544.43],
+  ["TopMetal2", 3.0, 620.03],
+  ["TopMetal2", -3.00, 620.03],
+  ["TopMetal2", 3.0, 695.63],
+  ["TopMetal2", -3.00, 695.63],
+  ["TopMetal2", 3.0, 771.23],
+  ["TopMetal2", -3.00, 771.23],
+  ["TopMetal2", 3.0, 846.83],
+  ["TopMetal2", -3.00, 846.83],
+  ["TopMetal2", 3.0, 922.43],
+  ["TopMetal2", -3.00, 922.43],
+  ["TopMetal2", 3.0, 998.03],
+  ["TopMetal2", -3.00, 998.03],
+  ["TopMetal2", 3.0, 1073.63],
+  ["TopMetal2", -3.00, 1073.63],
+  ["TopMetal2", 3.0, 1149.23],
+  ["TopMetal2", -3.00, 1149.23],
+  ["TopMetal2", 3.0, 1224.83],
+  ["TopMetal2", -3.00, 1224.83],
+  ["TopMetal2", 3.0, 1300.43],
+  ["TopMetal2", -3.00, 1300.43],
+  ["TopMetal2", 3.0, 1376.03],
+  ["TopMetal2", -3.00, 1376.03],
+  ["TopMetal2", 3.0, 1451.63],
+  ["TopMetal2", -3.00, 1451.63],
+  ["TopMetal2", 3.0, 1527.23],
+  ["TopMetal2", -3.00, 1527.23],
+  ["TopMetal2", 3.0, 1602.83],
+  ["TopMetal2", -3.00, 1602.83],
+  ["TopMetal2", 3.0, 1678.43],
+  ["TopMetal2", -3.00, 1678.43],
+  ["TopMetal2", 3.0, 1754.03],
+  ["TopMetal2", -3.00, 1754.03],
+  ["TopMetal2", 3.0, 1829.63],
+  ["TopMetal2", -3.00, 1829.63],
+  ["TopMetal2", 3.0, 1905.23],
+  ["TopMetal2", -3.00, 1905.23],
+  ["TopMetal2", 3.0, 1980.83],
+  ["TopMetal2", -3.00, 1980.83],
+  ["TopMetal2", 3.0, 2056.43],
+  ["TopMetal2", -3.00, 2056.43],
+  ["TopMetal2", 3.0, 2132.03],
+  ["TopMetal2", -3.00, 2132.03],
+  ["TopMetal2", 3.0, 2207.63],
+  ["TopMetal2", -3.00, 2207.63],
+  ["TopMetal2", 3.0, 2283.23],
+  ["TopMetal2", -3.00, 2283.23],
+  ["TopMetal2", 3.0, 2358.83],
+  ["TopMetal2", -3.00, 2358.83],
+]
