@@ -73,6 +73,20 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location in layout"
 
+# The writable fields of the register map are THRESHOLD [7:0] and CONTROL [0].
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register takes write data above bit 7, so the port's upper bits are ignored"
+
+# Each partition synchronizes the raw rst_n itself, and its own run judges
+# that synchronizer.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_quad_sw.rst_n", "u_quad_se.rst_n", "u_quad_nw.rst_n", "u_quad_ne.rst_n"]
+reason = "the partitions' rst_n pins lead to their own rrf_reset_sync, judged at the partition level"
+
 # rst_n is synchronized once at the top and once in each partition.
 [[crossing]]
 scheme = "reset"
