@@ -1,6 +1,8 @@
 # Synthesis of the top level with gatesyn, the partition as a black box.
-#   gatesyn tools/synth_top.tcl DESIGN_JSON SDC OUT_DIR QUAD_LIB QUAD_LEF
+#   gatesyn tools/synth_top.tcl DESIGN_JSON SDC OUT_DIR [QUAD_LIB QUAD_LEF]
 # Run from the project root; RTL paths in the design JSON count from there.
+# Before the partition's first layout (as in CI) its views are left out, and
+# gatesyn guesses the timing at its pins.
 
 lassign $argv design_json sdc_file out_dir quad_lib quad_lef
 file mkdir $out_dir
@@ -16,10 +18,14 @@ set rtl_files [regexp -all -inline {[^\s",]+} $file_list]
 # libraries, the partition's slow view among them
 set platform $env(FLOW_HOME)/platforms/ihp-sg13g2
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $quad_lib
+if {$quad_lib ne ""} {
+  read_liberty $quad_lib
+}
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-read_lef $quad_lef
+if {$quad_lef ne ""} {
+  read_lef $quad_lef
+}
 
 # Scan flops go in at layout, and the kit's scan and probe cells, latches and
 # fill stay out of the netlist.
