@@ -21,7 +21,9 @@ TOP_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_DIR)/config.mk \
 .PHONY: top-synth-netlist top-synth top-floorplan top-place top-cts top-route top-finish top-def
 .PHONY: top-handoff top-flat-timing top-insertion top-sram-slack top-floorplan-check
 
-$(eval $(call top_synth_rules,$(PROJECT_DIR)/design.json,$(PROJECT_DIR)/constraints/rrf_top.sdc,$(QUAD_VIEWS)/rrf_quad_slow.lib,$(QUAD_VIEWS)/rrf_quad.lef))
+# The partition's views join once they exist; the early sign-off run in CI
+# takes the netlist without them.
+$(eval $(call top_synth_rules,$(PROJECT_DIR)/design.json,$(PROJECT_DIR)/constraints/rrf_top.sdc,$(wildcard $(QUAD_VIEWS)/rrf_quad_slow.lib),$(wildcard $(QUAD_VIEWS)/rrf_quad.lef)))
 
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_SYNTH_DIR)/rrf_top.v $(PROJECT_DIR)/constraints/rrf_top.sdc
 	mkdir -p $(TOP_RESULTS)
