@@ -1,5 +1,5 @@
 # Testbench runs in Verilator, from the project root:
-#   make -f tb/bench.mk            build and run every test
+#   make -k -f tb/bench.mk         build and run every test; a run that does not pass fails its target
 #   make -f tb/bench.mk smoke      one test (also workload, bist, ...)
 #   make -f tb/bench.mk build      build only
 #   make -f tb/bench.mk cases      write the model run's events again
@@ -37,7 +37,8 @@ $(TESTS): $(BINARY)
 	@start=$$(date +%s.%N); \
 	$(BINARY) +test=$@ +period_ns=$(PERIOD_NS) > $(BENCH_DIR)/$@.log 2>&1; \
 	end=$$(date +%s.%N); \
-	printf '%-14s %6.1f s  %s\n' $@ $$(echo "$$end - $$start" | bc) "$$(grep "^BENCH" $(BENCH_DIR)/$@.log | tail -1)"
+	printf '%-14s %6.1f s  %s\n' $@ $$(echo "$$end - $$start" | bc) "$$(grep "^BENCH" $(BENCH_DIR)/$@.log | tail -1)"; \
+	grep "^BENCH" $(BENCH_DIR)/$@.log | tail -1 | grep -q "^BENCH PASS$$"
 
 cases:
 	python3 tests/cases/gen_model_events.py
