@@ -1,5 +1,5 @@
 # Four-state testbench runs in the simulator (poppy), from the project root:
-#   make -f tools/sim.mk            every test
+#   make -k -f tools/sim.mk         every test; a run that does not pass fails its target
 #   make -f tools/sim.mk sim-bist   one test
 
 POPPY ?= poppy
@@ -24,4 +24,5 @@ $(addprefix sim-,$(SIM_TESTS)):
 	@$(POPPY) sim -DFUNCTIONAL --top rrf_tb --seed $(SIM_SEED) \
 	  $(SRAM_MODELS) $(CELL_MODELS) $(RTL_FILES) $(BENCH_FILES) \
 	  +test=$(patsubst sim-%,%,$@) +period_ns=$(PERIOD_NS) > $(SIM_DIR)/$(patsubst sim-%,%,$@).log 2>&1; \
-	printf '%-18s exit %d  %s\n' $@ $$? "$$(grep "^BENCH" $(SIM_DIR)/$(patsubst sim-%,%,$@).log | tail -1)"
+	printf '%-18s exit %d  %s\n' $@ $$? "$$(grep "^BENCH" $(SIM_DIR)/$(patsubst sim-%,%,$@).log | tail -1)"; \
+	grep "^BENCH" $(SIM_DIR)/$(patsubst sim-%,%,$@).log | tail -1 | grep -q "^BENCH PASS$$"
