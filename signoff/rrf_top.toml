@@ -105,131 +105,131 @@ reason = "test_mode bypasses the synchronizers in scan, and the tester changes r
 [power]
 sources.VDD = [
   ["TopMetal2", 3.0, 80.83],
-  ["TopMetal2", -3.00, 80.83],
+  ["TopMetal2", 3686.76, 80.83],
   ["TopMetal2", 3.0, 156.43],
-  ["TopMetal2", -3.00, 156.43],
+  ["TopMetal2", 3686.76, 156.43],
   ["TopMetal2", 3.0, 232.03],
-  ["TopMetal2", -3.00, 232.03],
+  ["TopMetal2", 3686.76, 232.03],
   ["TopMetal2", 3.0, 307.63],
-  ["TopMetal2", -3.00, 307.63],
+  ["TopMetal2", 3686.76, 307.63],
   ["TopMetal2", 3.0, 383.23],
-  ["TopMetal2", -3.00, 383.23],
+  ["TopMetal2", 3686.76, 383.23],
   ["TopMetal2", 3.0, 458.83],
-  ["TopMetal2", -3.00, 458.83],
+  ["TopMetal2", 3686.76, 458.83],
   ["TopMetal2", 3.0, 534.43],
-  ["TopMetal2", -3.00, 534.43],
+  ["TopMetal2", 3686.76, 534.43],
   ["TopMetal2", 3.0, 610.03],
-  ["TopMetal2", -3.00, 610.03],
+  ["TopMetal2", 3686.76, 610.03],
   ["TopMetal2", 3.0, 685.63],
-  ["TopMetal2", -3.00, 685.63],
+  ["TopMetal2", 3686.76, 685.63],
   ["TopMetal2", 3.0, 761.23],
-  ["TopMetal2", -3.00, 761.23],
+  ["TopMetal2", 3686.76, 761.23],
   ["TopMetal2", 3.0, 836.83],
-  ["TopMetal2", -3.00, 836.83],
+  ["TopMetal2", 3686.76, 836.83],
   ["TopMetal2", 3.0, 912.43],
-  ["TopMetal2", -3.00, 912.43],
+  ["TopMetal2", 3686.76, 912.43],
   ["TopMetal2", 3.0, 988.03],
-  ["TopMetal2", -3.00, 988.03],
+  ["TopMetal2", 3686.76, 988.03],
   ["TopMetal2", 3.0, 1063.63],
-  ["TopMetal2", -3.00, 1063.63],
+  ["TopMetal2", 3686.76, 1063.63],
   ["TopMetal2", 3.0, 1139.23],
-  ["TopMetal2", -3.00, 1139.23],
+  ["TopMetal2", 3686.76, 1139.23],
   ["TopMetal2", 3.0, 1214.83],
-  ["TopMetal2", -3.00, 1214.83],
+  ["TopMetal2", 3686.76, 1214.83],
   ["TopMetal2", 3.0, 1290.43],
-  ["TopMetal2", -3.00, 1290.43],
+  ["TopMetal2", 3686.76, 1290.43],
   ["TopMetal2", 3.0, 1366.03],
-  ["TopMetal2", -3.00, 1366.03],
+  ["TopMetal2", 3686.76, 1366.03],
   ["TopMetal2", 3.0, 1441.63],
-  ["TopMetal2", -3.00, 1441.63],
+  ["TopMetal2", 3686.76, 1441.63],
   ["TopMetal2", 3.0, 1517.23],
-  ["TopMetal2", -3.00, 1517.23],
+  ["TopMetal2", 3686.76, 1517.23],
   ["TopMetal2", 3.0, 1592.83],
-  ["TopMetal2", -3.00, 1592.83],
+  ["TopMetal2", 3686.76, 1592.83],
   ["TopMetal2", 3.0, 1668.43],
-  ["TopMetal2", -3.00, 1668.43],
+  ["TopMetal2", 3686.76, 1668.43],
   ["TopMetal2", 3.0, 1744.03],
-  ["TopMetal2", -3.00, 1744.03],
+  ["TopMetal2", 3686.76, 1744.03],
   ["TopMetal2", 3.0, 1819.63],
-  ["TopMetal2", -3.00, 1819.63],
+  ["TopMetal2", 3686.76, 1819.63],
   ["TopMetal2", 3.0, 1895.23],
-  ["TopMetal2", -3.00, 1895.23],
+  ["TopMetal2", 3686.76, 1895.23],
   ["TopMetal2", 3.0, 1970.83],
-  ["TopMetal2", -3.00, 1970.83],
+  ["TopMetal2", 3686.76, 1970.83],
   ["TopMetal2", 3.0, 2046.43],
-  ["TopMetal2", -3.00, 2046.43],
+  ["TopMetal2", 3686.76, 2046.43],
   ["TopMetal2", 3.0, 2122.03],
-  ["TopMetal2", -3.00, 2122.03],
+  ["TopMetal2", 3686.76, 2122.03],
   ["TopMetal2", 3.0, 2197.63],
-  ["TopMetal2", -3.00, 2197.63],
+  ["TopMetal2", 3686.76, 2197.63],
   ["TopMetal2", 3.0, 2273.23],
-  ["TopMetal2", -3.00, 2273.23],
+  ["TopMetal2", 3686.76, 2273.23],
   ["TopMetal2", 3.0, 2348.83],
-  ["TopMetal2", -3.00, 2348.83],
+  ["TopMetal2", 3686.76, 2348.83],
   ["TopMetal2", 3.0, 2424.43],
-  ["TopMetal2", -3.00, 2424.43],
+  ["TopMetal2", 3686.76, 2424.43],
 ]
 sources.VSS = [
   ["TopMetal2", 3.0, 90.83],
-  ["TopMetal2", -3.00, 90.83],
+  ["TopMetal2", 3686.76, 90.83],
   ["TopMetal2", 3.0, 166.43],
-  ["TopMetal2", -3.00, 166.43],
+  ["TopMetal2", 3686.76, 166.43],
   ["TopMetal2", 3.0, 242.03],
-  ["TopMetal2", -3.00, 242.03],
+  ["TopMetal2", 3686.76, 242.03],
   ["TopMetal2", 3.0, 317.63],
-  ["TopMetal2", -3.00, 317.63],
+  ["TopMetal2", 3686.76, 317.63],
   ["TopMetal2", 3.0, 393.23],
-  ["TopMetal2", -3.00, 393.23],
+  ["TopMetal2", 3686.76, 393.23],
   ["TopMetal2", 3.0, 468.83],
-  ["TopMetal2", -3.00, 468.83],
+  ["TopMetal2", 3686.76, 468.83],
   ["TopMetal2", 3.0, 544.43],
-  ["TopMetal2", -3.00, 544.43],
+  ["TopMetal2", 3686.76, 544.43],
   ["TopMetal2", 3.0, 620.03],
-  ["TopMetal2", -3.00, 620.03],
+  ["TopMetal2", 3686.76, 620.03],
   ["TopMetal2", 3.0, 695.63],
-  ["TopMetal2", -3.00, 695.63],
+  ["TopMetal2", 3686.76, 695.63],
   ["TopMetal2", 3.0, 771.23],
-  ["TopMetal2", -3.00, 771.23],
+  ["TopMetal2", 3686.76, 771.23],
   ["TopMetal2", 3.0, 846.83],
-  ["TopMetal2", -3.00, 846.83],
+  ["TopMetal2", 3686.76, 846.83],
   ["TopMetal2", 3.0, 922.43],
-  ["TopMetal2", -3.00, 922.43],
+  ["TopMetal2", 3686.76, 922.43],
   ["TopMetal2", 3.0, 998.03],
-  ["TopMetal2", -3.00, 998.03],
+  ["TopMetal2", 3686.76, 998.03],
   ["TopMetal2", 3.0, 1073.63],
-  ["TopMetal2", -3.00, 1073.63],
+  ["TopMetal2", 3686.76, 1073.63],
   ["TopMetal2", 3.0, 1149.23],
-  ["TopMetal2", -3.00, 1149.23],
+  ["TopMetal2", 3686.76, 1149.23],
   ["TopMetal2", 3.0, 1224.83],
-  ["TopMetal2", -3.00, 1224.83],
+  ["TopMetal2", 3686.76, 1224.83],
   ["TopMetal2", 3.0, 1300.43],
-  ["TopMetal2", -3.00, 1300.43],
+  ["TopMetal2", 3686.76, 1300.43],
   ["TopMetal2", 3.0, 1376.03],
-  ["TopMetal2", -3.00, 1376.03],
+  ["TopMetal2", 3686.76, 1376.03],
   ["TopMetal2", 3.0, 1451.63],
-  ["TopMetal2", -3.00, 1451.63],
+  ["TopMetal2", 3686.76, 1451.63],
   ["TopMetal2", 3.0, 1527.23],
-  ["TopMetal2", -3.00, 1527.23],
+  ["TopMetal2", 3686.76, 1527.23],
   ["TopMetal2", 3.0, 1602.83],
-  ["TopMetal2", -3.00, 1602.83],
+  ["TopMetal2", 3686.76, 1602.83],
   ["TopMetal2", 3.0, 1678.43],
-  ["TopMetal2", -3.00, 1678.43],
+  ["TopMetal2", 3686.76, 1678.43],
   ["TopMetal2", 3.0, 1754.03],
-  ["TopMetal2", -3.00, 1754.03],
+  ["TopMetal2", 3686.76, 1754.03],
   ["TopMetal2", 3.0, 1829.63],
-  ["TopMetal2", -3.00, 1829.63],
+  ["TopMetal2", 3686.76, 1829.63],
   ["TopMetal2", 3.0, 1905.23],
-  ["TopMetal2", -3.00, 1905.23],
+  ["TopMetal2", 3686.76, 1905.23],
   ["TopMetal2", 3.0, 1980.83],
-  ["TopMetal2", -3.00, 1980.83],
+  ["TopMetal2", 3686.76, 1980.83],
   ["TopMetal2", 3.0, 2056.43],
-  ["TopMetal2", -3.00, 2056.43],
+  ["TopMetal2", 3686.76, 2056.43],
   ["TopMetal2", 3.0, 2132.03],
-  ["TopMetal2", -3.00, 2132.03],
+  ["TopMetal2", 3686.76, 2132.03],
   ["TopMetal2", 3.0, 2207.63],
-  ["TopMetal2", -3.00, 2207.63],
+  ["TopMetal2", 3686.76, 2207.63],
   ["TopMetal2", 3.0, 2283.23],
-  ["TopMetal2", -3.00, 2283.23],
+  ["TopMetal2", 3686.76, 2283.23],
   ["TopMetal2", 3.0, 2358.83],
-  ["TopMetal2", -3.00, 2358.83],
+  ["TopMetal2", 3686.76, 2358.83],
 ]
