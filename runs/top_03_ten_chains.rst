@@ -70,5 +70,20 @@ flat hold slack, slow / fast                0.168 / 0.062 ns
 flat setup slack, shift slow                2.023 ns
 ==========================================  ===================  ==========
 
-Not run on this layout: the function and logic groups, power and IR drop,
-DRC, LVS and the stricter antenna deck.
+Power and IR drop
+-----------------
+
+Sign-off's power check ran the bench's workload on the final netlist and gave
+139.4 mW, of which 111.5 mW are the four partitions at 27.86 mW each from
+their own run, and 8.1 mW the top's clock. The static drop, fed at the west
+and east ends of every TopMetal2 strap, was 2.69 mV (0.224%) against the
+top's 1% share of the budget::
+
+    PASS  ir           2 of 2 items passed, 439 s
+            note: static, with ideal supplies: VDD at the 64 points of power.sources; VSS at the 62 points of power.sources
+
+The first IR run stopped with an error, because the east feed points had been
+written at x = -3 um, off every strap.
+
+Not run on this layout: the function and logic groups, DRC, LVS and the
+stricter antenna deck.
