@@ -1,0 +1,55 @@
+# Muscatel-RRF build. Every level rebuilds from this checkout and the
+# installed tools; results go to build/.
+#
+#   make test        the landing checks (what CI runs)
+#   make bench       every testbench run in Verilator
+#   make model       the reference model's tests
+#   make quad        the partition to GDS and its views
+#   make top         the top level to GDS
+#   make signoff     both levels from a clean build, sign-off and own checks
+#   make handoff     GDS, LEF, Liberty, netlists, SPEF and SDC in build/handoff
+
+SHELL := /bin/bash
+SIGNOFF ?= signoff
+JOBS ?= 8
+
+QUAD_MAKE = $(MAKE) --no-print-directory -f flow/quad/quad.mk
+TOP_MAKE = $(MAKE) --no-print-directory -f flow/top/top.mk
+BENCH_MAKE = $(MAKE) --no-print-directory -f tb/bench.mk
+
+.PHONY: test bench model quad quad-place quad-equiv top signoff handoff
+
+bench:
+	$(BENCH_MAKE) all
+
+model:
+	python3 -m pytest -q model
+
+quad:
+	$(QUAD_MAKE) quad-views quad-picture
+
+quad-place:
+	$(QUAD_MAKE) quad-place
+
+quad-equiv:
+	$(QUAD_MAKE) quad-equiv
+
+top: quad
+	$(TOP_MAKE) top-def
+
+# landing checks
+test:
+	bash scripts/landing_checks.sh
+
+# full rebuild and sign-off
+signoff:
+	rm -rf build/quad build/top build/signoff
+	$(QUAD_MAKE) quad-views quad-picture
+	$(SIGNOFF) run signoff/rrf_quad.toml -j $(JOBS)
+	$(TOP_MAKE) top-def
+	$(SIGNOFF) run signoff/rrf_top.toml -j $(JOBS)
+	$(MAKE) --no-print-directory -f tools/scan.mk scan-shift-quad scan-shift-top xcheck
+	$(TOP_MAKE) top-flat-timing top-insertion top-sram-slack top-floorplan-check
+
+handoff:
+	$(TOP_MAKE) top-handoff
