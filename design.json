@@ -30,7 +30,7 @@
     "seconds": 40,
     "plusargs": ["+test=smoke", "+test=workload", "+test=center_lines", "+test=identical",
                  "+test=bist", "+test=resets", "+test=backpressure", "+test=promise",
-                 "+test=model"]
+                 "+test=model", "+test=bursts"]
   },
   "spec": "doc/specification.rst",
   "model": "model/rrf_model.py",

@@ -1651,10 +1651,51 @@ module rrf_tb;
     reg_write(ADDR_THRESHOLD, 32'(THRESHOLD_DEFAULT));
     sink_mode = 0;
     random_gaps = 1'b0;
+
     wait_cycles(10);
     check_counters("backpressure");
     if (board.expect_hits_dropped < 6) board.fail($sformatf("bench: %0d fifth hits expected, planned at least 6", board.expect_hits_dropped));
     if (board.expect_protocol_errors != 1) board.fail($sformatf("bench: %0d protocol errors expected, planned 1", board.expect_protocol_errors));
+  endtask
+
+  //--------------------------------------------------------------------------
+  // bursts into one quadrant of an idle core
+
+  // A 40-hit ring and a burst of 64 hits for one quadrant go in at two hits a
+  // cycle, while a burst of 120 hits meets backpressure.
+  task automatic test_bursts();
+    tb_stimulus s;
+    int sizes[3];
+    int first;
+    int stalls;
+    int x;
+    int y;
+    sizes = '{40, 64, 120};
+    reset_core();
+    foreach (sizes[k]) begin
+      first = board.next_event_id;
+      s = board.new_stimulus();
+      if (k == 0) void'(board.clear_ring(s, 3, 16.0, 16.5, 40));
+      while (s.hits.size() < sizes[k]) begin
+        x = board.random_range(73, 127);
+        y = board.random_range(73, 127);
+        if (!board.hit_taken(s, x, y)) board.add_hit(s, x, y, 1'b0, -1);
+      end
+      board.make_even(s);
+      board.emit(s);
+      wait_idle(20000, "burst into one quadrant");
+      foreach (board.closed_events[i]) begin
+        if (board.closed_events[i].id == first) begin
+          stalls = int'(board.closed_events[i].last_cycle - board.closed_events[i].first_cycle + 1) - board.closed_events[i].words;
+          if (sizes[k] <= 64 && stalls != 0) begin
+            board.fail($sformatf("a burst of %0d hits into one quadrant stalled %0d cycles", board.closed_events[i].present, stalls));
+          end
+          if (sizes[k] > 64 && stalls == 0) board.fail($sformatf("a burst of %0d hits into one quadrant met no backpressure", sizes[k]));
+        end
+      end
+    end
+    wait_cycles(10);
+    check_counters("bursts");
   endtask
 
   //--------------------------------------------------------------------------
@@ -1784,6 +1825,7 @@ module rrf_tb;
       "backpressure": test_backpressure();
       "promise": test_promise();
       "model": test_model();
+      "bursts": test_bursts();
       default: board.fail($sformatf("unknown test %s", test_name));
     endcase
     if (board.pending_events.size() != 0) board.fail($sformatf("%0d events never closed", board.pending_events.size()));
