@@ -980,12 +980,21 @@ module rrf_tb;
     endcase
   end
 
-  // during reset every handshake output is low
+  // During reset every handshake output is low. The check starts at the
+  // second edge in reset, because a flop whose synchronized reset is already
+  // low at power-up sees no falling edge and keeps its start value until the
+  // first edge. A reset asserted in operation is checked at once by
+  // assert_reset.
+  bit reset_acted = 1'b0;
+
   always @(posedge clk) begin
     if (rst_n === 1'b0) begin
-      if (hit_ready !== 1'b0 || ring_valid !== 1'b0 || reg_ack !== 1'b0) begin
+      if (reset_acted && (hit_ready !== 1'b0 || ring_valid !== 1'b0 || reg_ack !== 1'b0)) begin
         board.fail($sformatf("in reset: hit_ready %b ring_valid %b reg_ack %b", hit_ready, ring_valid, reg_ack));
       end
+      reset_acted = 1'b1;
+    end else begin
+      reset_acted = 1'b0;
     end
   end
 
