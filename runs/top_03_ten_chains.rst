@@ -85,5 +85,19 @@ top's 1% share of the budget::
 The first IR run stopped with an error, because the east feed points had been
 written at x = -3 um, off every strap.
 
-Not run on this layout: the function and logic groups, DRC, LVS and the
-stricter antenna deck.
+Logic and gate simulation
+-------------------------
+
+The size, equiv and rtl checks passed, equivalence with scan_en held at 0 and
+the scan outputs left out as the configuration's [[inserted]] entry says.
+Gate simulation passed 18 of its 20 runs. The bench's center_lines run fails
+alike on the synthesized and on the final netlist, from every start::
+
+    fail final/test=center_lines: ... event 14: ring (62.0, 65.0) r 14.0 near a center line reported in 2 records
+
+That is the open center-line finding of the RTL, not a fault of the layout.
+The levels check fails until the partition's own run has judged its GDS.
+
+Not run on this layout: DRC and LVS, which need the partition's own deck
+results first, and the bench, coverage and mutants, which CI runs on the
+RTL.
