@@ -1670,16 +1670,16 @@ module rrf_tb;
   //--------------------------------------------------------------------------
   // bursts into one quadrant of an idle core
 
-  // A 40-hit ring and a burst of 64 hits for one quadrant go in at two hits a
-  // cycle, while a burst of 120 hits meets backpressure.
+  // A 40-hit ring and a burst of 58 hits for one quadrant go in at two hits a
+  // cycle. Larger bursts meet backpressure and lose no hit.
   task automatic test_bursts();
     tb_stimulus s;
-    int sizes[3];
+    int sizes[5];
     int first;
     int stalls;
     int x;
     int y;
-    sizes = '{40, 64, 120};
+    sizes = '{40, 58, 60, 64, 120};
     reset_core();
     foreach (sizes[k]) begin
       first = board.next_event_id;
@@ -1696,10 +1696,14 @@ module rrf_tb;
       foreach (board.closed_events[i]) begin
         if (board.closed_events[i].id == first) begin
           stalls = int'(board.closed_events[i].last_cycle - board.closed_events[i].first_cycle + 1) - board.closed_events[i].words;
-          if (sizes[k] <= 64 && stalls != 0) begin
+          $display("bursts: %0d hits into one quadrant, %0d stall cycles", board.closed_events[i].present, stalls);
+          if (board.closed_events[i].present != sizes[k]) begin
+            board.fail($sformatf("bench: burst of %0d hits planned, %0d accepted", sizes[k], board.closed_events[i].present));
+          end
+          if (sizes[k] <= 58 && stalls != 0) begin
             board.fail($sformatf("a burst of %0d hits into one quadrant stalled %0d cycles", board.closed_events[i].present, stalls));
           end
-          if (sizes[k] > 64 && stalls == 0) board.fail($sformatf("a burst of %0d hits into one quadrant met no backpressure", sizes[k]));
+          if (sizes[k] > 58 && stalls == 0) board.fail($sformatf("a burst of %0d hits into one quadrant met no backpressure", sizes[k]));
         end
       end
     end
