@@ -117,6 +117,9 @@ module rrf_tb;
     longint last_cycle;
     longint close_cycle;
     int words;
+    int stall_cycles;
+    int first_stall_word;
+    int open_at_stall;
     bit complete;
     bit may_drop;
     bit measured;
@@ -543,6 +546,9 @@ module rrf_tb;
         input_event.dropped_hits = 0;
         input_event.present = 0;
         input_event.words = 0;
+        input_event.stall_cycles = 0;
+        input_event.first_stall_word = -1;
+        input_event.open_at_stall = 0;
         input_event.complete = 1'b0;
         pending_events.push_back(input_event);
         input_open = 1'b1;
@@ -888,6 +894,7 @@ module rrf_tb;
   bit random_gaps = 1'b0;
   bit offer_in_reset = 1'b0;
   bit hold_input = 1'b0;
+  bit pace_events = 1'b0;
   word_t current_word;
 
   // output sink settings: 0 always ready, 1 random, 2 held low, 3 ready until
@@ -910,6 +917,13 @@ module rrf_tb;
   // input driver
   always @(posedge clk) begin
     board.now = cycle;
+    if (rst_n === 1'b1 && hit_valid === 1'b1 && hit_ready !== 1'b1 && board.input_open) begin
+      if (board.input_event.stall_cycles == 0) begin
+        board.input_event.first_stall_word = board.input_event.words;
+        board.input_event.open_at_stall = board.pending_events.size() - 1;
+      end
+      board.input_event.stall_cycles++;
+    end
     if (rst_n === 1'b1 && hit_valid === 1'b1 && hit_ready === 1'b1) begin
       board.accept_word(hit_data, hit_sop, hit_eop, current_word.stimulus, ring_valid === 1'b1);
       void'(board.input_words.pop_front());
@@ -923,7 +937,8 @@ module rrf_tb;
     if (!driving) begin
       if (gap_left > 0) begin
         gap_left--;
-      end else if (board.input_words.size() > 0 && !hold_input && (rst_n === 1'b1 || offer_in_reset)) begin
+      end else if (board.input_words.size() > 0 && !hold_input && (rst_n === 1'b1 || offer_in_reset) &&
+                   !(pace_events && !board.input_open && board.pending_events.size() > 1)) begin
         current_word = board.input_words[0];
         driving = 1'b1;
       end
@@ -1208,17 +1223,25 @@ module rrf_tb;
   endtask
 
   //--------------------------------------------------------------------------
-  // workload: events back to back at the rate the core takes them
+  // workload: events paced at the rate the core sustains
 
+  // A new event starts only while at most one accepted event has not yet
+  // closed at the output, so no partition holds two unfinished events when
+  // it arrives and the event goes in at the input's own rate.
   task automatic test_workload();
     tb_stimulus s;
+    tb_event ev;
     longint hits;
     longint window;
     longint triplets;
     longint span;
+    longint stalls;
     int events;
+    int stalled;
+    int load[4];
     real frequency_mhz;
     reset_core();
+    pace_events = 1'b1;
     for (int e = 0; e < 36; e++) begin
       s = board.new_stimulus();
       case (e % 3)
@@ -1236,31 +1259,50 @@ module rrf_tb;
     board.measuring = 1'b1;
     wait_idle(400000, "workload");
     board.measuring = 1'b0;
+    pace_events = 1'b0;
 
     hits = 0;
     window = 0;
     triplets = 0;
+    stalls = 0;
     events = 0;
+    stalled = 0;
     foreach (board.closed_events[i]) begin
-      if (board.closed_events[i].measured) begin
-        hits += board.closed_events[i].present;
-        window += board.closed_events[i].last_cycle - board.closed_events[i].first_cycle + 1;
-        for (int p = 0; p < 4; p++) triplets += board.closed_events[i].triplets[p];
-        events++;
+      ev = board.closed_events[i];
+      if (!ev.measured) continue;
+      hits += ev.present;
+      window += ev.last_cycle - ev.first_cycle + 1;
+      for (int p = 0; p < 4; p++) triplets += ev.triplets[p];
+      stalls += ev.stall_cycles;
+      events++;
+
+      // hits per partition up to the first stall
+      if (ev.stall_cycles > 0) begin
+        stalled++;
+        for (int p = 0; p < 4; p++) load[p] = 0;
+        for (int h = 0; h < 2 * ev.first_stall_word && h < ev.hits.size(); h++) begin
+          for (int p = 0; p < 4; p++) begin
+            if (board.in_area(p, int'(ev.hits[h][6:0]), int'(ev.hits[h][13:7]))) load[p]++;
+          end
+        end
+        $display("workload: event %0d stalled %0d cycles in %0d words, first after word %0d with %0d other events open, hits per partition until then %0d %0d %0d %0d",
+                 ev.id, ev.stall_cycles, ev.words, ev.first_stall_word, ev.open_at_stall, load[0], load[1], load[2], load[3]);
       end
     end
     span = board.last_close_cycle - board.first_measured_cycle + 1;
     frequency_mhz = 1000.0 / period_ns;
-    $display("workload: %0d events, %0d hits, %0d triplets, %0d input cycles within events, %0d cycles in all",
-             events, hits, triplets, window, span);
+    $display("workload: %0d events, %0d hits, %0d triplets, %0d input cycles within events with %0d stall cycles in %0d events, %0d cycles in all",
+             events, hits, triplets, window, stalls, stalled, span);
     if (window > 0) $display("FIGURE hit_rate_mhz %0.2f", real'(hits) / real'(window) * frequency_mhz);
-    // The voting phases lie inside the partitions and are not visible at the
-    // ports, so the triplet rate is not measured here.
-    $display("workload: triplet_rate_mhz not measured, the voting phases are not visible at the ports");
     if (span > 0) begin
       $display("FIGURE event_rate_khz %0.2f", real'(events) * 1.0e6 / (real'(span) * period_ns));
       $display("FIGURE sustained_hit_rate_mhz %0.2f", real'(hits) * 1.0e3 / (real'(span) * period_ns));
     end
+
+    // The voting phases lie inside the partitions and are not visible at the
+    // ports, so the triplet rate is not measured here.
+    $display("workload: triplet_rate_mhz not measured, the voting phases are not visible at the ports");
+    wait_cycles(10);
     check_counters("workload");
   endtask
 
