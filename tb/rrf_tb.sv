@@ -17,6 +17,8 @@ module rrf_tb;
   localparam logic [7:0] ADDR_HITS_DROPPED = 8'h0A;
   localparam logic [7:0] ADDR_EVENTS_FLUSHED = 8'h0B;
   localparam logic [7:0] ADDR_PROTOCOL_ERRORS = 8'h0C;
+  localparam logic [7:0] ADDR_TRIPLETS = 8'h0D;
+  localparam logic [7:0] ADDR_VOTE_CYCLES = 8'h0E;
   localparam logic [31:0] ID_VALUE = 32'h5252_4601;
   localparam int THRESHOLD_DEFAULT = 8;
   localparam int SCAN_WIDTH = rrf_pkg::SCAN_CHAINS;
@@ -155,6 +157,7 @@ module rrf_tb;
     tb_event input_event;
     bit input_open = 1'b0;
     int next_event_id = 0;
+    int reset_event_id = 0;
     logic [31:0] output_records[$];
     longint last_close_cycle = 0;
     longint first_measured_cycle = -1;
@@ -1094,6 +1097,7 @@ module rrf_tb;
     board.expect_protocol_errors = 0;
     board.threshold_now = THRESHOLD_DEFAULT;
     board.bist_window = 1'b0;
+    board.reset_event_id = board.next_event_id;
   endfunction
 
   // Reset is asserted and released between edges. The bench returns just
@@ -1172,7 +1176,9 @@ module rrf_tb;
     expect_reg(ADDR_STATUS, 32'h0, "STATUS during the clearing pass");
     expect_reg(ADDR_BIST_FAIL, 32'h0, "BIST_FAIL");
     check_counters("after reset");
-    expect_reg(8'h0D, 32'h0, "unmapped 0x0D");
+    expect_reg(ADDR_TRIPLETS, 32'h0, "TRIPLETS");
+    expect_reg(ADDR_VOTE_CYCLES, 32'h0, "VOTE_CYCLES");
+    expect_reg(8'h0F, 32'h0, "unmapped 0x0F");
     expect_reg(8'hFF, 32'h0, "unmapped 0xFF");
     wait_ready(2000);
     expect_reg(ADDR_STATUS, 32'h8, "STATUS when ready");
@@ -1219,11 +1225,28 @@ module rrf_tb;
     end
     wait_cycles(10);
     check_counters("smoke");
+    check_triplets("smoke");
     expect_reg(ADDR_STATUS, 32'h8, "STATUS after smoke");
   endtask
 
   //--------------------------------------------------------------------------
   // workload: events paced at the rate the core sustains
+
+  // triplets of the kept hits since reset
+  function automatic longint bench_triplets();
+    longint total;
+    total = 0;
+    foreach (board.closed_events[i]) begin
+      if (board.closed_events[i].id >= board.reset_event_id) begin
+        for (int p = 0; p < 4; p++) total += board.closed_events[i].triplets[p];
+      end
+    end
+    return total;
+  endfunction
+
+  task automatic check_triplets(input string what);
+    expect_reg(ADDR_TRIPLETS, 32'(bench_triplets()), {what, " TRIPLETS"});
+  endtask
 
   // A new event starts only while at most one accepted event has not yet
   // closed at the output, so no partition holds two unfinished events when
@@ -1231,6 +1254,8 @@ module rrf_tb;
   task automatic test_workload();
     tb_stimulus s;
     tb_event ev;
+    logic [31:0] triplets_read;
+    logic [31:0] vote_cycles;
     longint hits;
     longint window;
     longint triplets;
@@ -1299,11 +1324,25 @@ module rrf_tb;
       $display("FIGURE sustained_hit_rate_mhz %0.2f", real'(hits) * 1.0e3 / (real'(span) * period_ns));
     end
 
-    // The voting phases lie inside the partitions and are not visible at the
-    // ports, so the triplet rate is not measured here.
-    $display("workload: triplet_rate_mhz not measured, the voting phases are not visible at the ports");
     wait_cycles(10);
     check_counters("workload");
+
+    // solver rate from the partitions' own counters
+    reg_read(ADDR_TRIPLETS, triplets_read);
+    reg_read(ADDR_VOTE_CYCLES, vote_cycles);
+    $display("workload: TRIPLETS %0d, VOTE_CYCLES %0d", triplets_read, vote_cycles);
+    if (longint'(triplets_read) != triplets) begin
+      board.fail($sformatf("workload: TRIPLETS reads %0d, the kept hits give %0d", triplets_read, triplets));
+    end
+    if (vote_cycles < triplets_read) begin
+      board.fail($sformatf("workload: VOTE_CYCLES %0d below TRIPLETS %0d, more than one triplet a cycle in a partition",
+                           vote_cycles, triplets_read));
+    end
+    if (vote_cycles > 0) begin
+      $display("FIGURE triplet_rate_mhz %0.2f", 4.0 * real'(triplets_read) / real'(vote_cycles) * frequency_mhz);
+    end else begin
+      board.fail("workload: VOTE_CYCLES reads 0");
+    end
   endtask
 
   //--------------------------------------------------------------------------
@@ -1353,6 +1392,7 @@ module rrf_tb;
     wait_idle(60000, "center lines");
     wait_cycles(10);
     check_counters("center lines");
+    check_triplets("center lines");
   endtask
 
   //--------------------------------------------------------------------------
@@ -1394,6 +1434,11 @@ module rrf_tb;
     wait_idle(20000, "identical events, threshold 8 again");
     wait_cycles(10);
     check_counters("identical events");
+
+    // one triplet an event, so every voting phase is one cycle long
+    if (bench_triplets() != 28) board.fail($sformatf("bench: %0d triplets, planned one in each of 28 events", bench_triplets()));
+    check_triplets("identical events");
+    expect_reg(ADDR_VOTE_CYCLES, 32'(bench_triplets()), "identical events VOTE_CYCLES");
   endtask
 
   //--------------------------------------------------------------------------
@@ -1705,6 +1750,7 @@ module rrf_tb;
 
     wait_cycles(10);
     check_counters("backpressure");
+    check_triplets("backpressure");
     if (board.expect_hits_dropped < 6) board.fail($sformatf("bench: %0d fifth hits expected, planned at least 6", board.expect_hits_dropped));
     if (board.expect_protocol_errors != 1) board.fail($sformatf("bench: %0d protocol errors expected, planned 1", board.expect_protocol_errors));
   endtask
@@ -1713,7 +1759,8 @@ module rrf_tb;
   // bursts into one quadrant of an idle core
 
   // A 40-hit ring and a burst of 58 hits for one quadrant go in at two hits a
-  // cycle. Larger bursts meet backpressure and lose no hit.
+  // cycle. Larger bursts meet backpressure and lose no hit, which the
+  // counters and the triplet count show.
   task automatic test_bursts();
     tb_stimulus s;
     int sizes[5];
@@ -1751,6 +1798,7 @@ module rrf_tb;
     end
     wait_cycles(10);
     check_counters("bursts");
+    check_triplets("bursts");
   endtask
 
   //--------------------------------------------------------------------------
@@ -1785,6 +1833,7 @@ module rrf_tb;
     if (board.promised_rings != 36) board.fail($sformatf("bench: %0d rings within the promise, planned 36", board.promised_rings));
     wait_cycles(10);
     check_counters("promise");
+    check_triplets("promise");
   endtask
 
   //--------------------------------------------------------------------------
@@ -1839,6 +1888,7 @@ module rrf_tb;
     reg_write(ADDR_THRESHOLD, 32'(THRESHOLD_DEFAULT));
     wait_cycles(10);
     check_counters("model");
+    check_triplets("model");
   endtask
 
   //--------------------------------------------------------------------------
