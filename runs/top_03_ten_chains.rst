@@ -70,6 +70,11 @@ flat hold slack, slow / fast                0.168 / 0.062 ns
 flat setup slack, shift slow                2.023 ns
 ==========================================  ===================  ==========
 
+With sign-off's own slow and fast extraction of the top in place of the
+flow's, and the partition's flow extraction, every check passed again. The
+worst setup and hold paths lie inside the partitions and did not move, and
+the insertion delay came to 2.13 ns.
+
 Power and IR drop
 -----------------
 
