@@ -295,6 +295,39 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 result chains [expr {$on_chains == $scan_flops && $scan_flops > 0}] \
   "$on_chains of $scan_flops scan flops on $chains chains, longest $longest"
 
+# every clock gate takes its test enable from scan_en, so that all flops shift
+proc driven_by_port {net port} {
+  for {set hops 0} {$net ne "NULL" && $hops < 64} {incr hops} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port} {
+        return 1
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^sg13g2_(buf|dlygate)} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+set gates 0
+set stuck {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} continue
+  incr gates
+  if {![driven_by_port [[$inst findITerm SCE] getNet] scan_en]} {
+    lappend stuck [$inst getName]
+  }
+}
+result clock-gates [expr {[llength $stuck] == 0}] \
+  [expr {[llength $stuck] == 0 ? "all $gates take SCE from scan_en" : "[llength $stuck] of $gates not on scan_en: [lrange $stuck 0 9]"}]
+
 # routing layers, from the flow's settings and the limits
 set config [expr {$level eq "quad" ? "$root/flow/quad/config.mk" : "$root/flow/top/config.mk"}]
 set limits [expr {$level eq "quad" ? "$root/signoff/rrf_quad.limits.toml" : "$root/signoff/rrf_top.limits.toml"}]

@@ -23,6 +23,10 @@ if {$count == 0} {
   error "scan_stitch.tcl: no scan flops"
 }
 
+# scan map for the test team: chain, position from scan_in, flop
+set map [open $::env(RESULTS_DIR)/rrf_top_scan_map.txt w]
+puts $map "# chain position flop"
+
 set columns [expr {2 * $chains}]
 set by_x [lsort -integer -index 1 $flops]
 for {set chain 0} {$chain < $chains} {incr chain} {
@@ -44,6 +48,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   foreach entry $order {
     set inst [lindex $entry 0]
     [$inst findITerm SCD] connect $previous
+    puts $map "$chain $position [$inst getName]"
     set output [$inst findITerm Q]
     set previous [$output getNet]
     if {$previous eq "NULL"} {
@@ -67,3 +72,4 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
   puts "scan_stitch.tcl: chain $chain has [llength $order] flops"
 }
+close $map

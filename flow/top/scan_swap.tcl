@@ -38,5 +38,25 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
+# Clock gates that synthesis inferred come with their test enable tied low,
+# which would stop the flops behind them in shift.
+set gates 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  set test_enable [$inst findITerm SCE]
+  set tie [$test_enable getNet]
+  if {$tie eq $scan_enable} continue
+  $test_enable disconnect
+  if {$tie ne "NULL" && [llength [$tie getITerms]] == 1 && [llength [$tie getBTerms]] == 0} {
+    set driver [[lindex [$tie getITerms] 0] getInst]
+    if {[string match sg13g2_tie* [[$driver getMaster] getName]]} {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $tie
+    }
+  }
+  $test_enable connect $scan_enable
+  incr gates
+}
+
 set plain [llength [lsearch -all -regexp [lmap inst [$block getInsts] { [$inst getMaster] getName }] {^sg13g2_d(fr|ll|lh)}]]
-puts "scan_swap.tcl: $swapped flops swapped, $plain plain flops or latches left"
+puts "scan_swap.tcl: $swapped flops swapped, $gates clock gates put on scan_en, $plain plain flops or latches left"

@@ -73,7 +73,9 @@ top-handoff: top-def
 	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/rrf_top.gds
 	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/rrf_top.v
 	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/rrf_top.spef
-	cp $(QUAD_VIEWS)/rrf_quad.gds $(QUAD_VIEWS)/rrf_quad.lef $(QUAD_VIEWS)/rrf_quad_*.lib $(HANDOFF)/
+	cp $(TOP_RESULTS)/rrf_top_scan_map.txt $(HANDOFF)/
+	cp $(QUAD_VIEWS)/rrf_quad.gds $(QUAD_VIEWS)/rrf_quad.lef $(QUAD_VIEWS)/rrf_quad_*.lib \
+	  $(QUAD_VIEWS)/rrf_quad_scan_map.txt $(HANDOFF)/
 	cp $(PROJECT_DIR)/constraints/rrf_top*.sdc $(PROJECT_DIR)/constraints/rrf_quad*.sdc $(HANDOFF)/
 
 # project scripts on the sign-off runs of both levels
