@@ -166,10 +166,14 @@ module rrf_vote_accum (
   assign current_count = current_word[8 * write_stage.lane +: 8];
   assign next_count = (current_count == 8'hFF) ? current_count : current_count + 8'd1;
 
+  // The lane is picked by compare, not by a variable part-select write. Yosys writes
+  // that back as a part-select with a negative base, which Verilator gets wrong, so
+  // the mutant runs on the Yosys view would lose votes in lanes 1 to 3.
   logic [31:0] next_word;
   always_comb begin
-    next_word = current_word;
-    next_word[8 * write_stage.lane +: 8] = next_count;
+    for (int n = 0; n < 4; n++) begin
+      next_word[8 * n +: 8] = (write_stage.lane == 2'(n)) ? next_count : current_word[8 * n +: 8];
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
