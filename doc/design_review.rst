@@ -75,11 +75,12 @@ named by their test name in the testbench, flow runs by the report they give.
        north-east partition at two per cycle, while its hit store takes one.
        With an 8-entry queue ``hit_rate_mhz`` reads about 145.
      - serious
-     - Quadrant queues of 32 hits absorb a burst of 64 hits into one
-       quadrant at the full rate. A larger concentration meets
-       backpressure, as the specification states.
-     - bench workload (rings inside one quadrant at 232), bench backpressure
-       (full-quadrant burst)
+     - Quadrant queues of 32 hits absorb a burst into one quadrant at the
+       full rate, 58 hits with the registered ``hit_ready`` (the plan gave
+       64). A larger concentration meets backpressure, as the specification
+       states.
+     - bench workload (rings inside one quadrant), bench bursts (58-hit and
+       larger bursts into one quadrant)
    * - R7
      - BIST starts while the north-east partition still votes on event 1 and
        the other three have closed it. After BIST the sorter pairs the
@@ -176,4 +177,6 @@ beside or across a center line still get weak extra records from the bins
 held to half the threshold, and a ring at a bin corner can get a best radius
 one or two bins low, so that its recount falls below a smaller ring's. The
 model's tests list these cases as expected misses, and the specification
-gives them under its known limits. They are open.
+gives them under its known limits. The RTL gives exactly the model's records
+in those cases, and the bench's center-lines run fails on them. They are open,
+and a fix changes the algorithm, so it needs a review of its own.

@@ -81,6 +81,9 @@ Address  Name             Access  Use
 0x03     ``STATUS``       R       [0] BIST running, [1] BIST done, [2] BIST failed,
                                   [3] block ready
 0x04     ``BIST_FAIL``    R       one fail bit per macro
+0x05     ``EVENTS_IN``    R       counters from here to 0x0E, see the interface
+0x0D     ``TRIPLETS``     R       triplets taken by the four solvers
+0x0E     ``VOTE_CYCLES``  R       cycles of the partitions' voting phases
 =======  ===============  ======  ===================================================
 
 Memory BIST
@@ -117,7 +120,7 @@ them.
 Scan
 ----
 
-The block has full scan with 47 chains, each inside one partition or the top
+The block has full scan with 54 chains, each inside one partition or the top
 and at most 500 flops long. The scan ports are on the south edge, and bit i of
 ``scan_in`` feeds the chain that bit i of ``scan_out`` ends. The clock
 gates take their test enable from ``scan_en``, so every flop shifts.
@@ -125,11 +128,11 @@ gates take their test enable from ``scan_en``, so every flop shifts.
 ==========  ==============
 Bits        Chains of
 ==========  ==============
-[6:0]       top
-[16:7]      ``u_quad_sw``
-[26:17]     ``u_quad_se``
-[36:27]     ``u_quad_nw``
-[46:37]     ``u_quad_ne``
+[9:0]       top
+[20:10]     ``u_quad_sw``
+[31:21]     ``u_quad_se``
+[42:32]     ``u_quad_nw``
+[53:43]     ``u_quad_ne``
 ==========  ==============
 
 Shift and capture run at 25 MHz with ``test_mode`` at 1. The SRAMs are not in

@@ -465,7 +465,10 @@ A write of 1 to ``CONTROL`` [0] starts a BIST run, which is also a core-wide
 flush. The BIST controller raises ``drain`` to the distributor and ``hold`` to
 the sorter. The distributor accepts words up to the end of the open event, if
 any, and then holds ``hit_ready`` low. The sorter finishes an event whose
-records are half sent and starts no new one. Once the distributor reports
+records are half sent, and it keeps closing events until the distributor has
+drained, because a partition that cannot hand its list to the sorter keeps
+both hit buffers busy and its queue would then stop the open event's last
+words. Once the distributor reports
 ``drained`` and the sorter ``at_boundary``, the controller pulses ``flush`` to
 both and ``bist_start`` to the four partitions in the same cycle. All units
 then drops its event state, and the sorter sends one record flagged dropped for
@@ -496,10 +499,10 @@ Scan
 Scan flops are swapped in after the floorplan and stitched by location after
 global placement. A chain stays inside one partition or the top and holds
 at most 450 flops, against the limit of 500. The chain counts follow from the
-flop counts, about 4,500 in a partition and 3,000 at the top, which gives 10
-chains per partition and 7 at the top, 47 in all. The top's ``scan_in`` and
-``scan_out`` carry the top's chains in bits [6:0] and then ten bits for each
-partition in the order sw, se, nw, ne. In the RTL the scan outputs are tied to
+flop counts of the first full synthesis, 4,925 in a partition and about 4,490
+at the top, which gives 11 chains per partition and 10 at the top, 54 in all.
+The top's ``scan_in`` and ``scan_out`` carry the top's chains in bits [9:0] and
+then eleven bits for each partition in the order sw, se, nw, ne. In the RTL the scan outputs are tied to
 0, and the chains are made in layout. The clock gates take their test enable
 from ``scan_en``.
 
