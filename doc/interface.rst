@@ -144,35 +144,34 @@ valid for a read (0 for a write). The requester holds ``reg_req``,
 accepted during reset and are first accepted at the third rising edge after
 ``rst_n`` rises. An address not in the map reads 0 and ignores writes.
 
-=======  ==================  ======  ============  ===============================
-Address  Name                Access  Reset         Content
-=======  ==================  ======  ============  ===============================
-0x00     ``ID``              R       0x52524601    core identity
-0x01     ``CONTROL``         W       0             [0] write 1 to start BIST
-0x02     ``THRESHOLD``       RW      8             [7:0] vote threshold
-0x03     ``STATUS``          R       0             see below
-0x04     ``BIST_FAIL``       R       0             [11:0] one bit per macro
-0x05     ``EVENTS_IN``       R       0             events accepted
-0x06     ``EVENTS_OUT``      R       0             events closed at the output
-0x07     ``RINGS_OUT``       R       0             records with a ring
-0x08     ``HITS_IN``         R       0             present hits accepted
-0x09     ``HITS_MASKED``     R       0             present hits with ``masked``
-0x0A     ``HITS_DROPPED``    R       0             hits over four in a cell
-0x0B     ``EVENTS_FLUSHED``  R       0             records flagged dropped
-0x0C     ``PROTOCOL_ERRORS`` R       0             ``hit_sop`` inside an event
-0x0D     ``TRIPLETS``        R       0             triplets taken by the solvers
-0x0E     ``VOTE_CYCLES``     R       0             cycles of voting phases
-=======  ==================  ======  ============  ===============================
+=======  ====================  ======  ============  ===============================
+Address  Name                  Access  Reset         Content
+=======  ====================  ======  ============  ===============================
+0x00     ``ID``                R       0x52524601    core identity
+0x01     ``CONTROL``           W       0             [0] write 1 to start BIST
+0x02     ``THRESHOLD``         RW      8             [7:0] vote threshold
+0x03     ``STATUS``            R       0             see below
+0x04     ``BIST_FAIL``         R       0             [11:0] one bit per macro
+0x05     ``EVENTS_IN``         R       0             events accepted
+0x06     ``EVENTS_OUT``        R       0             events closed at the output
+0x07     ``RINGS_OUT``         R       0             records with a ring
+0x08     ``HITS_IN``           R       0             present hits accepted
+0x09     ``HITS_MASKED``       R       0             present hits with ``masked``
+0x0A     ``HITS_DROPPED``      R       0             hits over four in a cell
+0x0B     ``EVENTS_FLUSHED``    R       0             records flagged dropped
+0x0C     ``PROTOCOL_ERRORS``   R       0             ``hit_sop`` inside an event
+0x0D     ``TRIPLETS``          R       0             triplets taken by the solvers
+0x0E     ``VOTE_CYCLES``       R       0             cycles of voting phases
+=======  ====================  ======  ============  ===============================
 
 The counters are 32 bits, wrap, and are cleared only by reset.
 ``TRIPLETS`` counts the triplets entering the four solvers. ``VOTE_CYCLES`` adds
 up, over the four partitions, the cycles of each voting phase, counted from a
 partition's first triplet of an event to its last, both included. So
 4 x ``TRIPLETS`` / ``VOTE_CYCLES`` is the solvers' triplet rate in triplets per
-cycle, 4.0 at full rate. Both are exact for events that end normally; an event
-cut short by a BIST start can add the gap up to the next event's first
-triplet. ``CONTROL``
-reads 0. ``THRESHOLD`` is read by a partition when it starts the cluster scan
+cycle, 4.0 at full rate. Both are exact for events that end normally. An
+event cut short by a BIST start can add the gap up to the next event's first
+triplet. ``CONTROL`` reads 0. ``THRESHOLD`` is read by a partition when it starts the cluster scan
 of an event, so a write during an event takes effect in that event or the next
 one, and which of the two is free.
 
