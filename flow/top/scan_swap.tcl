@@ -40,9 +40,13 @@ foreach inst [$block getInsts] {
 
 # Clock gates that synthesis inferred come with their test enable tied low,
 # which would stop the flops behind them in shift.
-set gates 0
+set gates {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+    lappend gates $inst
+  }
+}
+foreach inst $gates {
   set test_enable [$inst findITerm SCE]
   set tie [$test_enable getNet]
   if {$tie eq $scan_enable} continue
@@ -55,8 +59,7 @@ foreach inst [$block getInsts] {
     }
   }
   $test_enable connect $scan_enable
-  incr gates
 }
 
 set plain [llength [lsearch -all -regexp [lmap inst [$block getInsts] { [$inst getMaster] getName }] {^sg13g2_d(fr|ll|lh)}]]
-puts "scan_swap.tcl: $swapped flops swapped, $gates clock gates put on scan_en, $plain plain flops or latches left"
+puts "scan_swap.tcl: $swapped flops swapped, [llength $gates] clock gates on scan_en, $plain plain flops or latches left"
