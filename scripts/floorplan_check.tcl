@@ -297,10 +297,12 @@ result chains [expr {$on_chains == $scan_flops && $scan_flops > 0}] \
 
 # every clock gate takes its test enable from scan_en, so that all flops shift
 proc driven_by_port {net port} {
+  # through buffers and an even number of inverters
+  set inverted 0
   for {set hops 0} {$net ne "NULL" && $hops < 64} {incr hops} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getName] eq $port} {
-        return 1
+        return [expr {!$inverted}]
       }
     }
     set driver ""
@@ -309,8 +311,11 @@ proc driven_by_port {net port} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || ![regexp {^sg13g2_(buf|dlygate)} [[$driver getMaster] getName]]} {
+    if {$driver eq "" || ![regexp {^sg13g2_(buf|dlygate|inv)} [[$driver getMaster] getName] -> kind]} {
       return 0
+    }
+    if {$kind eq "inv"} {
+      set inverted [expr {!$inverted}]
     }
     set net [[$driver findITerm A] getNet]
   }
