@@ -4,3 +4,4 @@ quad_02,rrf_quad,complete RTL with ten scan ports,GDS and views,0.00,0.00,0.10,1
 top_01,rrf_top,RTL at a83d572 with seven top chains,GDS,0.00,0.00,0.068,0,0,23755,440161,51,top_01_bringup.rst
 top_03,rrf_top,RTL at f3d6816 with ten top chains,GDS,0.00,0.00,0.067,0,0,24830,464800,54,top_03_ten_chains.rst
 quad_03,rrf_quad,complete RTL with eleven scan chains,sign-off (21 checks pass),0.00,0.00,0.056,10,0,35595,591257,52.6,quad_03_first_signoff.rst
+quad_04,rrf_quad,complete RTL with eleven scan chains,sign-off (24 checks pass),0.00,0.00,0.070,10,0,35132,586033,52.4,quad_04_signoff.rst

@@ -1,0 +1,18 @@
+name,figure,value
+rrf_quad,bench_bist_cycles,6690
+rrf_quad,bench_event_rate_khz,133.76
+rrf_quad,bench_hit_rate_mhz,7.42
+rrf_quad,bench_sustained_hit_rate_mhz,6.9
+rrf_quad,cell_area_um2,586033
+rrf_quad,core_area_um2,1.982e+06
+rrf_quad,die_area_um2,2.00609e+06
+rrf_quad,excepted_endpoints,2452
+rrf_quad,exceptions,8
+rrf_quad,hold_slack_ns,0.07002
+rrf_quad,max_delays_ns,4.3
+rrf_quad,period_ns,8.62
+rrf_quad,power_mw,27.8455
+rrf_quad,setup_slack_ns,0.732768
+rrf_quad,synth_cells,30428
+rrf_quad,timed_endpoints,34715
+rrf_quad,wire_length_um,1.5673e+06
