@@ -33,6 +33,11 @@ sdc = ["constraints/rrf_top_bist.sdc"]
 name = "shift"
 sdc = ["constraints/rrf_top_shift.sdc"]
 
+# The top holds over 10,000 cells, so the kit's extra rules stay out, as a
+# release run leaves them.
+[decks]
+extra_rules = false
+
 # The chip's drivers and loads at every port, as the SDC sets them.
 [[timing.port]]
 name = "*"
