@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
-# The landing checks, in order. Mutants join once every bench run passes. Each step's log is under build/ci; a step that
-# fails is counted and the rest still run, except where a later step needs
-# its result.
+# The landing checks, in order. Each step's log is under build/ci, and a step
+# that fails is counted while the rest still run. Mutants join once every
+# bench run passes.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
