@@ -42,6 +42,11 @@ hold slack, worst             +0.056 ns   +0.070 ns
 checks passed                 21          24
 ============================  ==========  ==========
 
+The project's floorplan check met every target on the placed layout (52.0%
+at the floorplan, eleven chains of 447 to 448 flops, all three clock gates on
+``scan_en``), and the scan shift simulation passed all eleven chains on the
+routed netlist.
+
 The read capture figure comes from a timing session on the routed database
 with the function mode constraints; the hold buffer count follows each hold
 buffer's output to the macro pins it drives.
