@@ -7,6 +7,9 @@ if {$effort eq ""} {
   set effort high
 }
 file mkdir $out_dir
+if {[info exists env(SYNTH_THREADS)]} {
+  set_thread_count $env(SYNTH_THREADS)
+}
 
 # design list
 set channel [open $design_json]

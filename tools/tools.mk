@@ -5,7 +5,7 @@
 SYNTH ?= gatesyn
 PNR ?= /usr/local/bin/laypnr
 EQUIV ?= eqcheck
-SYNTH_THREADS ?= 4
+export SYNTH_THREADS ?= 4
 
 TOOLS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
