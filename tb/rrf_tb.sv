@@ -1410,6 +1410,24 @@ module rrf_tb;
     end
   endtask
 
+  // four hits in each of six cells of the north-east quadrant, half of them
+  // in the lower half of their cell's rows
+  task automatic dense_events(int key, int count);
+    tb_stimulus s;
+    int offsets[4][2];
+    offsets = '{'{1, 1}, '{5, 2}, '{2, 5}, '{6, 6}};
+    for (int e = 0; e < count; e++) begin
+      s = board.new_stimulus();
+      for (int cy = 10; cy < 12; cy++) begin
+        for (int cx = 10; cx < 13; cx++) begin
+          foreach (offsets[h]) board.add_hit(s, 8 * cx + offsets[h][0], 8 * cy + offsets[h][1], 1'b0, -1);
+        end
+      end
+      s.same_key = key;
+      board.emit(s);
+    end
+  endtask
+
   task automatic test_identical();
     int first;
     reset_core();
@@ -1439,6 +1457,21 @@ module rrf_tb;
     if (bench_triplets() != 28) board.fail($sformatf("bench: %0d triplets, planned one in each of 28 events", bench_triplets()));
     check_triplets("identical events");
     expect_reg(ADDR_VOTE_CYCLES, 32'(bench_triplets()), "identical events VOTE_CYCLES");
+
+    // Full windows of 20 hits, repeated between one-triplet events so that
+    // each window is fetched into different prefetch slots. At threshold 1
+    // every voted bin is a candidate, so a slot that holds a wrong hit shows.
+    reg_write(ADDR_THRESHOLD, 32'h1);
+    dense_events(3, 2);
+    identical_events(1, 1);
+    dense_events(3, 1);
+    identical_events(1, 2);
+    dense_events(3, 1);
+    wait_idle(60000, "full windows, threshold 1");
+    reg_write(ADDR_THRESHOLD, 32'(THRESHOLD_DEFAULT));
+    wait_cycles(10);
+    check_counters("full windows");
+    check_triplets("full windows");
   endtask
 
   //--------------------------------------------------------------------------
