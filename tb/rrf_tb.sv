@@ -1593,6 +1593,37 @@ module rrf_tb;
     end
   endtask
 
+  // A and B fill both hit buffers of the north-east partition, so C waits at
+  // the input with its first words in the queue when the BIST write is
+  // accepted. C can only end once A's candidates have left the partition, so
+  // the output side must keep taking them until the input has stopped.
+  task automatic stalled_bist();
+    tb_stimulus s;
+    longint cycles;
+    int closed_before;
+    int c_id;
+    int x;
+    int y;
+    closed_before = board.closed_events.size();
+    board.single_ring_event(96.0, 96.0, 12.0, 0, 1'b0);
+    board.single_ring_event(100.0, 92.0, 10.0, 0, 1'b0);
+    c_id = board.next_event_id + 2;
+    s = board.new_stimulus();
+    while (s.hits.size() < 50) begin
+      x = board.random_range(73, 127);
+      y = board.random_range(73, 127);
+      if (!board.hit_taken(s, x, y)) board.add_hit(s, x, y, 1'b0, -1);
+    end
+    board.emit(s);
+    while (!(board.input_open && board.input_event.id == c_id && hit_valid === 1'b1 && hit_ready !== 1'b1)) @(posedge clk);
+    run_bist(cycles, 0, 0, 0);
+    $display("BIST with the open event waiting for a hit buffer: %0d cycles", cycles);
+    wait_idle(40000, "events after the stalled BIST");
+    if (board.closed_events.size() != closed_before + 3) begin
+      board.fail($sformatf("BIST: %0d events closed after the stalled start, expected 3", board.closed_events.size() - closed_before));
+    end
+  endtask
+
   task automatic test_bist();
     tb_stimulus s;
     longint cycles;
@@ -1611,6 +1642,9 @@ module rrf_tb;
     // events in every stage, the open event ending at once and then after a pause
     loaded_bist(1'b0);
     loaded_bist(1'b1);
+
+    // the open event held up by full hit buffers
+    stalled_bist();
 
     // the core is in step afterwards
     board.single_ring_event(36.0, 96.0, 12.0, 0, 1'b0);
