@@ -62,6 +62,17 @@ flat hold slack, slow / fast                0.166 / 0.063 ns
 flat setup slack, shift slow                1.256 ns
 ==========================================  ===================  ==========
 
-The stricter antenna deck ran on top_03's GDS, partitions included, for about
-an hour and found no marker. Not run: DRC and LVS of the top, which need the
-partition's own deck results on the same GDS first, and the levels check.
+DRC (without the kit's extra rules, as a release run of this size) and LVS
+then passed too, with the partitions as black boxes that the partition's own
+run had passed on the same GDS::
+
+    PASS  lvs          10 of 10 items passed, 897 s
+    PASS  drc          3 of 3 items passed, 930 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail rrf_quad: build/signoff/rrf_quad/report.json says FAIL
+
+The levels check stays open while the partition's own verdict is FAIL on its
+bench items. The stricter antenna deck ran on top_03's GDS, partitions
+included, for about an hour and found no marker. Not run on the top: the
+bench, coverage and mutants (CI runs them on the RTL), and gate simulation on
+this layout.
