@@ -19,8 +19,8 @@ export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/rrf_top.v
 export SDC_FILE = $(PROJECT_DIR)/constraints/rrf_top.sdc
 export TOP_SDC = $(SDC_FILE)
 
-# partition views from the partition's own run
-QUAD_VIEWS ?= $(PROJECT_DIR)/build/quad/views
+# the partition's views, as copied by top.mk from its own run
+QUAD_VIEWS ?= $(WORK_HOME)/quad_views
 export QUAD_LEF = $(QUAD_VIEWS)/rrf_quad.lef
 export ADDITIONAL_LEFS = $(QUAD_LEF)
 export ADDITIONAL_GDS = $(QUAD_VIEWS)/rrf_quad.gds

@@ -1,5 +1,5 @@
 # Top level stages, from the project root: make -f flow/top/top.mk STAGE
-# The partition's views must be built first (build/quad/views).
+# The partition must be built first; its views are copied to build/top/quad_views.
 
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 TOP_DIR := $(PROJECT_DIR)/flow/top
@@ -8,7 +8,6 @@ include $(PROJECT_DIR)/tools/top.mk
 
 TOP_WORK ?= $(PROJECT_DIR)/build/top
 TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/top/base
-QUAD_VIEWS ?= $(PROJECT_DIR)/build/quad/views
 TIMING_RUNNER ?= sta -no_init -exit
 LAYOUT_RUNNER ?= openroad -no_init -exit
 
@@ -21,9 +20,28 @@ TOP_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_DIR)/config.mk \
 .PHONY: top-synth-netlist top-synth top-floorplan top-place top-cts top-route top-finish top-def
 .PHONY: top-handoff top-flat-timing top-insertion top-sram-slack top-floorplan-check
 
-# The partition's views join once they exist; the early sign-off run in CI
+# The top builds on its own copy of the partition's views, netlist,
+# parasitics and scan map, so that a later partition run cannot change them
+# under a top layout or its sign-off.
+QUAD_SOURCE ?= $(PROJECT_DIR)/build/quad
+QUAD_VIEWS ?= $(TOP_WORK)/quad_views
+QUAD_FILES = $(addprefix $(QUAD_SOURCE)/views/,rrf_quad.lef rrf_quad.gds rrf_quad_slow.lib rrf_quad_typ.lib \
+  rrf_quad_fast.lib rrf_quad_placed.def rrf_quad_scan_map.txt) \
+  $(QUAD_SOURCE)/results/ihp-sg13g2/quad/base/6_final.v $(QUAD_SOURCE)/results/ihp-sg13g2/quad/base/6_final.spef
+
+$(QUAD_VIEWS)/rrf_quad.lef: $(QUAD_FILES)
+	mkdir -p $(QUAD_VIEWS)
+	cp $(QUAD_FILES) $(QUAD_VIEWS)/
+
+$(QUAD_VIEWS)/rrf_quad_slow.lib: $(QUAD_VIEWS)/rrf_quad.lef
+
+# The partition's views join once it has them; the early sign-off run in CI
 # takes the netlist without them.
-$(eval $(call top_synth_rules,$(PROJECT_DIR)/design.json,$(PROJECT_DIR)/constraints/rrf_top.sdc,$(wildcard $(QUAD_VIEWS)/rrf_quad_slow.lib),$(wildcard $(QUAD_VIEWS)/rrf_quad.lef)))
+ifneq ($(wildcard $(QUAD_SOURCE)/views/rrf_quad.lef),)
+TOP_QUAD_LIB = $(QUAD_VIEWS)/rrf_quad_slow.lib
+TOP_QUAD_LEF = $(QUAD_VIEWS)/rrf_quad.lef
+endif
+$(eval $(call top_synth_rules,$(PROJECT_DIR)/design.json,$(PROJECT_DIR)/constraints/rrf_top.sdc,$(TOP_QUAD_LIB),$(TOP_QUAD_LEF)))
 
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_SYNTH_DIR)/rrf_top.v $(PROJECT_DIR)/constraints/rrf_top.sdc
 	mkdir -p $(TOP_RESULTS)
