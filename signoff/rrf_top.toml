@@ -4,7 +4,7 @@ design = "design.json"
 
 # the partition's views that the layout was built with
 [vars]
-quad_views = "build/quad/views"
+quad_views = "build/top/quad_views"
 
 [files]
 synth = "build/top/synth/rrf_top.v"
