@@ -106,7 +106,8 @@ from = ["rst_n"]
 reason = "test_mode bypasses the synchronizers in scan, and the tester changes rst_n only while the clock is stopped"
 
 # The chip's ring meets the west and east ends of every TopMetal2 strap. The
-# points follow the outline that the partition's size gives (3689.76 x 2445.66 um).
+# points follow the outline that the partition's size gives (3689.76 x 2445.66
+# um); make -f flow/top/top.mk top-power-sources writes them for a new one.
 [power]
 sources.VDD = [
   ["TopMetal2", 3.0, 80.83],

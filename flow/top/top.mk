@@ -71,6 +71,12 @@ top-finish: top-route
 top-def: top-finish
 	$(TOP_FLOW) $(TOP_RESULTS)/6_final.def
 
+# feed points of the grid for sign-off's [power] table
+.PHONY: top-power-sources
+top-power-sources: $(TOP_RESULTS)/6_final.def
+	DEF=$(TOP_RESULTS)/6_final.def QUAD_LEF=$(QUAD_VIEWS)/rrf_quad.lef \
+	  $(LAYOUT_RUNNER) scripts/power_sources.tcl | grep -E '^(sources|  \[|\])'
+
 # picture of the routed top
 $(TOP_WORK)/rrf_top.png: $(TOP_RESULTS)/6_final.def $(TOP_DIR)/picture.tcl
 	QUAD_LEF=$(QUAD_VIEWS)/rrf_quad.lef TOP_DEF=$(TOP_RESULTS)/6_final.def TOP_PNG=$@ QT_QPA_PLATFORM=offscreen \
