@@ -16,3 +16,16 @@ rrf_quad,setup_slack_ns,0.732768
 rrf_quad,synth_cells,30428
 rrf_quad,timed_endpoints,34715
 rrf_quad,wire_length_um,1.5673e+06
+rrf_top,cell_area_um2,464359
+rrf_top,core_area_um2,8.89137e+06
+rrf_top,die_area_um2,9.0239e+06
+rrf_top,excepted_endpoints,1512
+rrf_top,exceptions,5
+rrf_top,hold_slack_ns,0.069039
+rrf_top,max_delays_ns,6
+rrf_top,period_ns,8.62
+rrf_top,power_mw,139.159
+rrf_top,setup_slack_ns,1.01115
+rrf_top,synth_cells,20713
+rrf_top,timed_endpoints,34454
+rrf_top,wire_length_um,1.45235e+06
