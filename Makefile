@@ -17,7 +17,7 @@ QUAD_MAKE = $(MAKE) --no-print-directory -f flow/quad/quad.mk
 TOP_MAKE = $(MAKE) --no-print-directory -f flow/top/top.mk
 BENCH_MAKE = $(MAKE) --no-print-directory -f tb/bench.mk
 
-.PHONY: test bench model quad quad-place quad-equiv top signoff handoff
+.PHONY: test bench model quad quad-place quad-equiv top signoff handoff picture
 
 bench:
 	$(BENCH_MAKE) all
@@ -53,3 +53,9 @@ signoff:
 
 handoff:
 	$(TOP_MAKE) top-handoff
+
+# the README's picture, a generated file that is committed
+picture:
+	QT_QPA_PLATFORM=offscreen QUAD_LEF=build/top/quad_views/rrf_quad.lef \
+	  TOP_DEF=build/top/results/ihp-sg13g2/top/base/6_final.def PICTURE=doc/images/rrf_top.png \
+	  openroad -no_init -exit scripts/readme_picture.tcl > build/picture.log 2>&1
