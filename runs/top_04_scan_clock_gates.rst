@@ -62,6 +62,26 @@ flat hold slack, slow / fast                0.166 / 0.063 ns
 flat setup slack, shift slow                1.256 ns
 ==========================================  ===================  ==========
 
+The same checks ran again from the make targets on sign-off's own
+extraction of both levels (max RC at the slow corner, min RC at the fast
+one), with the partition's parasitics from its sign-off run of the same
+layout. Everything passed, with less margin at the fast corner:
+
+==========================================  ===================  ==========
+Figure                                      Value                Limit
+==========================================  ===================  ==========
+clk to any flop or SRAM clock pin           2.15 ns              5.1 ns
+mean register arrival, top / partitions     1.963 / 2.076-2.089
+functional SRAM read slack, worst           0.733 ns             0.6 ns
+flat setup slack, func slow / fast          0.733 / 2.789 ns
+flat hold slack, slow / fast                0.197 / 0.012 ns
+==========================================  ===================  ==========
+
+The 12 ps of flat hold are on the top's own ``scan_out[7]``, whose last
+flop (``u_regs.reg_rdata[19]``) is clocked 0.14 ns ahead of the register
+that the port budget counts from, now that the partitions' registers join
+the mean.
+
 DRC (without the kit's extra rules, as a release run of this size) and LVS
 then passed too, with the partitions as black boxes that the partition's own
 run had passed on the same GDS::
