@@ -100,6 +100,8 @@ top-handoff: top-def
 	cp $(TOP_RESULTS)/rrf_top_scan_map.txt $(HANDOFF)/
 	cp $(QUAD_VIEWS)/rrf_quad.gds $(QUAD_VIEWS)/rrf_quad.lef $(QUAD_VIEWS)/rrf_quad_*.lib \
 	  $(QUAD_VIEWS)/rrf_quad_scan_map.txt $(HANDOFF)/
+	cp $(QUAD_VIEWS)/6_final.v $(HANDOFF)/rrf_quad.v
+	cp $(QUAD_VIEWS)/6_final.spef $(HANDOFF)/rrf_quad.spef
 	cp $(PROJECT_DIR)/constraints/rrf_top*.sdc $(PROJECT_DIR)/constraints/rrf_quad*.sdc $(HANDOFF)/
 
 # project scripts on the sign-off runs of both levels
