@@ -171,15 +171,29 @@ of the 1.2 V supply) is split as 2% inside a partition and 1% in the top,
 counted from the TopMetal2 pins. The chip's drop up to those pins is outside
 this budget.
 
-Figures to fill from the signed-off layout
-------------------------------------------
+Measured figures
+----------------
 
-- die outline and pin positions of ``rrf_top``, outline of ``rrf_quad``
-- insertion delay at the slow corner, largest and smallest, per level
-- worst setup and hold slack at each port group
-- setup slack of the functional SRAM paths
-- BIST cycles as measured by the testbench
-- static IR drop per level and rail
-- chain count and the longest chain per level
-- cell counts per level
-- power at the workload run's activity
+The block is not signed off yet (see the README), so these figures come from
+the latest layouts: the partition's sign-off run on the layout of run
+quad_04 and the top's run top_04, with the bench figures from the workload
+and BIST runs. The run records in ``runs/`` give the report lines.
+
+======================================  ========================================
+Figure                                  Value
+======================================  ========================================
+``rrf_top`` die                         3689.8 x 2445.7 um
+``rrf_quad`` die                        1684.8 x 1190.7 um
+insertion delay, slow, late-derated     2.15 ns at most (0.58 ns to a
+                                        partition's clock pin, 1.56 ns inside)
+setup / hold slack, partition           +0.733 ns / +0.070 ns
+setup / hold slack, top                 +1.011 ns / +0.069 ns
+flat setup / hold slack                 +0.733 ns / +0.012 ns
+functional SRAM setup slack             +0.733 ns at worst
+BIST                                    6,690 cycles
+static IR drop                          0.020% partition, 0.217% top
+scan chains                             11 a partition (448 flops at most),
+                                        10 at the top (449 at most)
+cells                                   35,132 a partition, 24,869 at the top
+power at the workload                   27.8 mW a partition, 139.2 mW in all
+======================================  ========================================
