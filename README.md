@@ -68,7 +68,7 @@ Open:
   does not join, and a ring centered at a bin corner can recount low and sort
   below a smaller ring. The RTL gives exactly the reference model's records
   in those cases, so this is a limit of the planned algorithm. The bench's
-  center-lines run fails on it and is listed in `tb/pending`. A fix changes
+  center-lines run fails on it and is listed in `signoff/pending`. A fix changes
   the algorithm and needs its own review.
 - **Gate-level, coverage and mutant checks.** The sign-off command runs them
   only when every bench run passes, so the center-line miss holds them up at
@@ -126,13 +126,13 @@ both levels. It closes with a line of passed and failed steps.
 | folder | content |
 |---|---|
 | `rtl/` | the RTL, one module per file |
-| `tb/` | the top-level testbench, the scan shift and unknown-value testbenches, and the bench's open items (`tb/pending`) |
+| `tb/` | the top-level testbench and the scan shift and unknown-value testbenches |
 | `model/` | the reference model and its tests |
 | `tests/cases/` | generated test inputs with their generator |
 | `constraints/` | SDC by level and mode |
 | `flow/quad/`, `flow/top/` | the layout scripts and settings of each level |
 | `scripts/` | the project's own checks (flat timing, insertion delay, SRAM slack, floorplan and scan) and the landing checks |
-| `signoff/` | the sign-off configurations, the specification's limits and the open items (`signoff/pending`) |
+| `signoff/` | the sign-off configurations, the specification's limits and the list of open items (`signoff/pending`) |
 | `tools/` | everything that names a particular tool |
 | `doc/` | the specification, the interface, the design review and the integration notes |
 | `runs/` | the run table, the records of the runs that decided something, and the sign-off figures |
