@@ -23,12 +23,12 @@ The accumulator now picks the lane by comparing with each of the four lanes,
 with fixed part-selects (commit c9620d8). Synthesis gives the same netlist as
 before, byte for byte, so the layout did not change.
 
-===================================  ===========  ===========
-Run on the Yosys view                Before       After
-===================================  ===========  ===========
-smoke                                fail         pass
-other bench runs, center lines aside not run      pass
-===================================  ===========  ===========
+=========================================  ===========  ===========
+Run on the Yosys view                      Before       After
+=========================================  ===========  ===========
+smoke                                      fail         pass
+other bench runs, center lines aside       not run      pass
+=========================================  ===========  ===========
 
 The mutant check still does not start, now because of the listed center-line
 run (plan review findings R1 and R3). ``runs/mutant_probe.rst`` has the probe
