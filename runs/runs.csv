@@ -6,3 +6,4 @@ top_03,rrf_top,RTL at f3d6816 with ten top chains,GDS,0.00,0.00,0.067,0,0,24830,
 quad_03,rrf_quad,complete RTL with eleven scan chains,sign-off (21 checks pass),0.00,0.00,0.056,10,0,35595,591257,52.6,quad_03_first_signoff.rst
 quad_04,rrf_quad,complete RTL with eleven scan chains,sign-off (24 checks pass),0.00,0.00,0.070,10,0,35132,586033,52.4,quad_04_signoff.rst
 top_04,rrf_top,RTL at 4e227f6 with clock gates on scan_en,GDS,0.00,0.00,0.069,0,0,24869,464359,54,top_04_scan_clock_gates.rst
+quad_05,rrf_quad,RTL at 1c31c9a (same netlist as quad_04),sign-off (23 checks pass; 4 open on the center-line run),0.00,0.00,0.070,10,0,35132,586033,52.4,quad_05_final_signoff.rst
