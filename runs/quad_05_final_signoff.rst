@@ -25,7 +25,7 @@ Figure                          quad_04          quad_05
 ==============================  ===============  ===============
 checks passed                   24               23, 4 open
 setup / hold slack              +0.733 / +0.070  +0.733 / +0.070
-gate-level runs passing         0 of 18          18 of 20
+gate-level runs passing         none             18 of 20
 bench hit rate                  7.42 Mhits/s     232.02 Mhits/s
 bench triplet rate              not printed      464.04 M/s
 power at the workload           27.8 mW          27.2 mW
