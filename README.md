@@ -13,32 +13,35 @@ edge. The core has memory BIST, started from its register port, and full scan.
 The routed top of run top_04, a generated picture that `make picture` writes
 from the last top build.
 
-**Status: not signed off.** Every layout, timing and deck check that has run
-on both levels passes, and so do the project's own checks, but the testbench
-has one listed miss (rings near the center lines, plan review findings R1 and
-R3), which also holds up the gate-level, coverage and mutant checks. See
-*Open* below.
+**Status: not signed off.** The partition's sign-off run ends SIGNOFF OPEN
+with 23 checks passed. Every layout, timing, logic and deck check passes at
+both levels, and so do the project's own checks. What stays open is one
+listed testbench miss (rings near the center lines, plan review findings R1
+and R3), which also holds up the gate-level, coverage and mutant checks at
+both levels and with them the top's levels check. See *Closed and open*
+below.
 
 ## Targets and results
 
-Figures come from the runs named in the last column; [runs/](runs/) has
-their records and [runs/runs.csv](runs/runs.csv) the run table. The partition's
-figures are from its sign-off run on commit 1c31c9a (the layout of run
-quad_04, whose netlist synthesis still gives at that commit), the top's from
-run top_04 (layout at 4e227f6, sign-off run in groups), and the bench figures
-from the workload and bist runs of the top's bench and goals checks at
-commit 14cc8c7.
+Figures come from the runs named in the last column. [runs/](runs/) has
+their records, [runs/runs.csv](runs/runs.csv) the run table and
+[runs/signoff.csv](runs/signoff.csv) the sign-off figures. The partition's
+figures are from its whole sign-off run quad_05 at commit 1c31c9a, on the
+layout of quad_04. The top's are from its layout top_04 (RTL at 4e227f6),
+whose sign-off ran in groups that together cover every check but coverage
+and mutants, which cannot start. The bench
+figures are from the top's bench and goals checks at commit 14cc8c7.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, setup slack in func, bist and shift at slow and fast | 116 MHz (8.62 ns), 0.26 ns uncertainty | partition +0.733 ns, top +1.011 ns | quad sign-off, top_04 |
-| hold slack at slow and fast | 0.05 ns uncertainty | partition +0.070 ns, top +0.069 ns | quad sign-off, top_04 |
+| clock, setup slack in func, bist and shift at slow and fast | 116 MHz (8.62 ns), 0.26 ns uncertainty | partition +0.733 ns, top +1.011 ns | quad_05, top_04 |
+| hold slack at slow and fast | 0.05 ns uncertainty | partition +0.070 ns, top +0.069 ns | quad_05, top_04 |
 | flat timing across both levels on sign-off's extraction | no negative slack | setup +0.733 ns (func, slow), hold +0.012 ns (fast, on `scan_out[7]`) | top_04, `scripts/flat_timing.tcl` |
 | port budgets | hit 3.9 ns, ring 3.4 ns, reg 4.3 ns | met, both directions of each handshake | top_04 (sign-off sdc, slack) |
 | insertion delay, late-derated, slow | 5.1 ns (2.2 top + 2.4 partition) | 2.15 ns on sign-off's extraction (0.58 ns to a partition, 1.56 ns inside) | top_04, `scripts/insertion_delay.tcl` |
 | functional SRAM setup slack, all four partitions | at least 0.6 ns | 0.733 ns | top_04, `scripts/sram_slack.tcl` |
 | SRAM clock lead and pin slew | about 0.5 ns, at most 0.2 ns | 0.45 to 0.55 ns, 0.05 ns | quad_04 |
-| static IR drop | 2% partition, 1% top | 0.020%, 0.217% | quad sign-off, top_04 |
+| static IR drop | 2% partition, 1% top | 0.020%, 0.217% | quad_04, top_04 |
 | BIST of all twelve macros | 25,000 cycles | 6,690 cycles | bench bist |
 | scan chain length | 500 flops | 448 partition (11 chains), 449 top (10 chains) | quad_04, top_04, `runs/scan_shift.rst` |
 | hit rate within events | 232 Mhits/s | 232.02 Mhits/s | bench workload |
@@ -47,7 +50,7 @@ commit 14cc8c7.
 | partition utilization at the floorplan | 52% | 52.0% | quad_04 |
 | outline, channels | about 3:2, at most 50 um | 3689.8 x 2445.7 um (1.51 : 1), 41.6 um | top_03 |
 | cells | about 17,000 a partition and 12,000 at the top (ceilings 34,000 and 24,000) | 30,428 and 20,713 synthesized, 35,132 and 24,869 placed | quad_04, top_04 |
-| DRC, LVS, router, antennas | none | none at either level (top DRC without the kit's extra rules, as sign-off runs a die of this size at release) | quad sign-off, top_04 |
+| DRC, LVS, router, antennas | none | none at either level (partition DRC with the kit's extra rules, top DRC without them, as sign-off runs a die of this size at release) | quad_05, top_04 |
 
 
 ## Closed and open
