@@ -180,3 +180,60 @@ model's tests list these cases as expected misses, and the specification
 gives them under its known limits. The RTL gives exactly the model's records
 in those cases, and the bench's center-lines run fails on them. They are open,
 and a fix changes the algorithm, so it needs a review of its own.
+
+Second reading
+--------------
+
+A second reading of the plan, also from the plan and the requirements alone,
+gave five more cases. None has a fix in the design yet. The table says what
+shows each case today.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - State
+     - Shown by
+   * - S1
+     - Twelve hits on a radius-5 circle put every vote in one center bin, so
+       the centroid refinement lands on the bin's middle, 2.1 pixels off,
+       and the recount finds 4 of the 12 hits.
+     - serious
+     - Open. It is the cause behind R3's open part. A fix refines from the
+       solver's unrounded centers instead of bin counts.
+     - bench center lines (bin-corner case), no test of this exact case yet
+   * - S2
+     - With threshold 20 and votes 2, 14, 30, 40, 20 along x across the
+       vertical line, the west partition reports its edge bin at half the
+       threshold, two bins from the east maximum, so the sorter keeps both.
+     - serious
+     - Open. It is R1's open part, seen in the bench as a weak second record
+       beside a ring near the line.
+     - bench center lines (event 14)
+   * - S3
+     - The pipelined March C- writes word i at the same edge at which it
+       reads word i+1, so a coupling fault from word i to word i+1 is
+       overwritten before it is read, in both port directions.
+     - serious
+     - Open. A fix gives each word a read and a write cycle before the next
+       word's read, about 10,240 cycles in all, still within the limit.
+     - no test yet
+   * - S4
+     - The BIST ties every write mask high, while the hit store writes half
+       words, so a stuck mask bit passes BIST and corrupts hits in use.
+     - serious
+     - Open. A fix drives the hit store's BIST masks from one net per half
+       word and adds masked writes with readback.
+     - no test yet
+   * - S5
+     - A ring centered where the two center lines cross splits its votes four
+       ways, so each corner bin holds a quarter and misses the halved
+       threshold, and the event closes empty.
+     - serious
+     - Open. A fix compares the corner bin against a quarter of the
+       threshold.
+     - the bench's plane-center ring passes, but no test sets the votes of
+       this case

@@ -672,3 +672,13 @@ rings on, beside or across the line. A ring centered at a bin corner splits
 its votes over four center bins and spreads them over several radius bins, so
 its best radius can lie one or two bins low and its recount falls short. The
 reference model's tests list these cases as expected misses.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit c9620d8, the RTL of the partition's sign-off run
+quad_05 and of the top's layout top_04 (whose only later RTL change, the vote
+lane select, gives the same netlist). From here an RTL change needs a reason
+from a report, a review or a failing test, named in its commit. The open cases
+of the design review (R1 and R3, and S1 to S5 of the second reading) change
+the algorithm or the BIST and need such a review first.

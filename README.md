@@ -19,7 +19,7 @@ both levels, and so do the project's own checks. What stays open is one
 listed testbench miss (rings near the center lines, plan review findings R1
 and R3), which also holds up the gate-level, coverage and mutant checks at
 both levels and with them the top's levels check. See *Closed and open*
-below.
+below. The RTL is frozen at commit c9620d8 (specification, *RTL freeze*).
 
 ## Targets and results
 
@@ -92,6 +92,13 @@ Open:
   model's detection rates for the rest.
 - **Thin margins.** Flat hold at the fast corner has 12 ps on the top's
   `scan_out[7]`, and both throughput goals are met exactly at their bars.
+- **Second reading of the plan.** Five more cases (S1 to S5 in
+  `doc/design_review.rst`) are open without a fix: refinement from bin
+  counts, a second record beside a center line, BIST coupling faults between
+  consecutive words, untested half-word write masks, and a ring split four
+  ways at the plane center. They stand in `signoff/pending`, with the BIST
+  fail reporting that only a unit testbench has shown and `RECIP_BITS`, left
+  at 12.
 - **Smaller points.** A burst into one quadrant runs at the full rate up to
   58 hits (the plan gave 64), because `hit_ready` is registered. The top's
   sign-off ran in groups on one layout rather than as one whole run. The scan
