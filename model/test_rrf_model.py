@@ -356,3 +356,58 @@ def test_halo_limit_undercounts():
     assert len(records) >= 1
     reachable = sum(1 for hit in hits if hit.x >= 56)
     assert records[0].count <= reachable < len(hits)
+
+
+# second reading cases
+
+def planted_records(partition_counts, threshold):
+    """Records from vote counts set per partition, in the order sw, se, nw, ne.
+
+    Planted votes have no hits behind them, so each candidate's vote count
+    stands in for its recount.
+    """
+    partition_candidates = []
+    for counts in partition_counts:
+        candidates = []
+        for candidate in model.find_candidates(counts, threshold):
+            candidates.append(model.Candidate(candidate.center_u, candidate.center_v, candidate.radius,
+                                              candidate.center_x_bin, candidate.center_y_bin,
+                                              candidate.radius_bin, candidate.votes, candidate.votes))
+        partition_candidates.append(candidates)
+    return model.make_records(model.merge(partition_candidates))
+
+
+@pytest.mark.xfail(strict=True, reason="second reading S1: every vote lands in center bin (5, 5), so the "
+                                       "refined center sits at local (30, 30) and the recount finds 2 of 12")
+def test_radius_five_ring_in_one_center_bin():
+    # local u = v = 28 in the north-east partition is plane (84, 84)
+    offsets = [(5, 0), (-5, 0), (0, 5), (0, -5)]
+    offsets += [(3 * sign_x, 4 * sign_y) for sign_x in (1, -1) for sign_y in (1, -1)]
+    offsets += [(4 * sign_x, 3 * sign_y) for sign_x in (1, -1) for sign_y in (1, -1)]
+    hits = [model.Hit(84 + offset_x, 84 + offset_y) for offset_x, offset_y in offsets]
+    records = ring_records(hits)
+    assert len(records) == 1
+    assert abs(records[0].x - 84) <= 1 and abs(records[0].y - 84) <= 1
+    assert records[0].count == 12
+
+
+@pytest.mark.xfail(strict=True, reason="second reading S2: the west edge bin passes at half the threshold "
+                                       "two plane bins from the east maximum, so both are kept")
+def test_votes_across_vertical_line_give_one_record():
+    # plane center bins 14 to 18 hold 2, 14, 30, 40, 20 votes at one row and radius
+    west = counts_with({(0, 8, 5): 14, (1, 8, 5): 2})
+    east = counts_with({(0, 8, 5): 30, (1, 8, 5): 40, (2, 8, 5): 20})
+    empty = counts_with({})
+    records = planted_records([empty, empty, west, east], 20)
+    assert len(records) == 1
+    assert records[0].count == 40
+
+
+@pytest.mark.xfail(strict=True, reason="second reading S5: each corner bin holds 9 votes, below the halved "
+                                       "threshold of 10, so the event closes empty")
+def test_ring_at_plane_center_split_four_ways():
+    # a ring about plane (63.5, 63.5) puts a quarter of its 36 votes in every corner bin
+    corner = counts_with({(0, 0, 5): 9})
+    records = planted_records([corner] * 4, 20)
+    assert len(records) == 1
+    assert not records[0].empty
