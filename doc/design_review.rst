@@ -204,7 +204,9 @@ shows each case today.
      - serious
      - Open. It is the cause behind R3's open part. A fix refines from the
        solver's unrounded centers instead of bin counts.
-     - bench center lines (bin-corner case), no test of this exact case yet
+     - bench center lines (bin-corner case). The model test
+       test_radius_five_ring_in_one_center_bin is an expected miss, with
+       one record at plane (86, 86) that counts 2 of the 12 hits.
    * - S2
      - With threshold 20 and votes 2, 14, 30, 40, 20 along x across the
        vertical line, the west partition reports its edge bin at half the
@@ -212,7 +214,9 @@ shows each case today.
      - serious
      - Open. It is R1's open part, seen in the bench as a weak second record
        beside a ring near the line.
-     - bench center lines (event 14)
+     - bench center lines (event 14). The model test
+       test_votes_across_vertical_line_give_one_record plants these votes and
+       is an expected miss, with records of count 40 and 14.
    * - S3
      - The pipelined March C- writes word i at the same edge at which it
        reads word i+1, so a coupling fault from word i to word i+1 is
@@ -235,5 +239,6 @@ shows each case today.
      - serious
      - Open. A fix compares the corner bin against a quarter of the
        threshold.
-     - the bench's plane-center ring passes, but no test sets the votes of
-       this case
+     - the bench's plane-center ring passes. The model test
+       test_ring_at_plane_center_split_four_ways plants 9 votes per corner
+       bin and is an expected miss, with only the empty record.
