@@ -70,7 +70,8 @@ before the next word's read.
 
 The stuck mask bit escapes too (case S4). The engine ties every BIST mask bit
 high, so a mask bit stuck at 1 never acts (0 fault events), while the hit store
-writes half words in use and would overwrite bit 0 of the other half.
+writes half words in use, and every write of the upper half would then also
+write bit 0 of the lower half.
 
 Both failing runs stay in the target as listed misses until the BIST is changed.
 The RTL is frozen, so neither fix is tried here. Not checked: faults in the
