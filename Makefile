@@ -50,6 +50,7 @@ signoff:
 	$(SIGNOFF) run signoff/rrf_top.toml -j $(JOBS)
 	$(MAKE) --no-print-directory -f tools/scan.mk scan-shift-quad scan-shift-top xcheck
 	$(TOP_MAKE) top-flat-timing top-insertion top-sram-slack top-floorplan-check
+	$(MAKE) --no-print-directory -f tools/bist.mk bist-fault
 
 handoff:
 	$(TOP_MAKE) top-handoff

@@ -200,7 +200,8 @@ shows each case today.
    * - S1
      - Twelve hits on a radius-5 circle put every vote in one center bin, so
        the centroid refinement lands on the bin's middle, 2.1 pixels off,
-       and the recount finds 4 of the 12 hits.
+       and the recount finds 4 of the 12 hits (the reference model, which
+       rounds the center to local (30, 30), finds 2).
      - serious
      - Open. It is the cause behind R3's open part. A fix refines from the
        solver's unrounded centers instead of bin counts.
@@ -224,14 +225,16 @@ shows each case today.
      - serious
      - Open. A fix gives each word a read and a write cycle before the next
        word's read, about 10,240 cycles in all, still within the limit.
-     - no test yet
+     - ``make -f tools/bist.mk bist-fault`` (case coupling fails, fail
+       bits 000)
    * - S4
      - The BIST ties every write mask high, while the hit store writes half
        words, so a stuck mask bit passes BIST and corrupts hits in use.
      - serious
      - Open. A fix drives the hit store's BIST masks from one net per half
        word and adds masked writes with readback.
-     - no test yet
+     - ``make -f tools/bist.mk bist-fault`` (case mask fails, fail bits
+       000)
    * - S5
      - A ring centered where the two center lines cross splits its votes four
        ways, so each corner bin holds a quarter and misses the halved

@@ -96,9 +96,12 @@ Open:
   `doc/design_review.rst`) are open without a fix: refinement from bin
   counts, a second record beside a center line, BIST coupling faults between
   consecutive words, untested half-word write masks, and a ring split four
-  ways at the plane center. They stand in `signoff/pending`, with the BIST
-  fail reporting that only a unit testbench has shown and `RECIP_BITS`, left
-  at 12.
+  ways at the plane center. They stand in `signoff/pending`. The model's tests
+  show S1, S2 and S5 as expected misses, and the BIST fault-injection runs
+  (`make -f tools/bist.mk bist-fault`, `runs/bist_fault.rst`) catch a stuck
+  bit in each of the three macros but let the coupling fault of S3 and the
+  stuck mask bit of S4 pass. `RECIP_BITS` stays at 12, because at 10 the
+  solver is only about 300 cells smaller.
 - **Smaller points.** A burst into one quadrant runs at the full rate up to
   58 hits (the plan gave 64), because `hit_ready` is registered. The top's
   sign-off ran in groups on one layout rather than as one whole run. The scan
