@@ -73,9 +73,10 @@ Open:
   in those cases, so this is a limit of the planned algorithm. The bench's
   center-lines run fails on it and is listed in `signoff/pending`. A fix changes
   the algorithm and needs its own review.
-- **Gate-level, coverage and mutant checks.** The sign-off command runs them
-  only when every bench run passes, so the center-line miss holds them up at
-  both levels. On the netlists every other run passes. A probe on the nine
+- **Gate-level, coverage and mutant checks.** On both netlists of each level
+  every bench run passes but the center-line run. Coverage and mutants start
+  only when every bench run passes, so the miss holds them up at both levels.
+  A probe on the nine
   passing runs, which is not the sign-off check, reached 99.5% of lines,
   98.5% of branches, and 26 of 30 and 14 of 20 mutants caught
   (`runs/mutant_probe.rst`), with two survivors still without a test.
