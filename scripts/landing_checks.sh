@@ -29,6 +29,7 @@ step model python3 -m pytest -q model
 step signoff-top-function signoff run signoff/rrf_top.toml --only lock,design,bench --out build/signoff/ci-top
 step signoff-quad-function signoff run signoff/rrf_quad.toml --only lock,design --out build/signoff/ci-quad
 step quad-placement make --no-print-directory -f flow/quad/quad.mk quad-place
+step quad-legality env DEF=build/quad/views/rrf_quad_placed.def openroad -no_init -exit scripts/placed_check.tcl
 step quad-equivalence make --no-print-directory -f flow/quad/quad.mk quad-equiv
 step quad-floorplan env LEVEL=quad DEF=build/quad/views/rrf_quad_placed.def openroad -no_init -exit scripts/floorplan_check.tcl
 step signoff-quad-early signoff run signoff/rrf_quad.toml --early build/quad/views/rrf_quad_placed.def --out build/signoff/ci-quad-early
