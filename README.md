@@ -131,8 +131,10 @@ result and is never committed.
 | `make picture` | the picture above, from the last top build |
 
 `make test` runs the reference model's tests, the sign-off command's lock,
-design and bench checks, the partition flow through global placement with its
-equivalence proof and floorplan check, and the early constraint checks of
+design and bench checks, the partition flow through global placement with a
+legality and supply check of the placed DEF, the equivalence proof of the
+synthesized partition netlist (not yet of the placed one, which the open list
+names) and the floorplan and scan check, and the early constraint checks of
 both levels. It closes with a line of passed and failed steps.
 
 ## Repository
