@@ -7,3 +7,4 @@ quad_03,rrf_quad,complete RTL with eleven scan chains,sign-off (21 checks pass),
 quad_04,rrf_quad,complete RTL with eleven scan chains,sign-off (24 checks pass),0.00,0.00,0.070,10,0,35132,586033,52.4,quad_04_signoff.rst
 top_04,rrf_top,RTL at 4e227f6 with clock gates on scan_en,GDS,0.00,0.00,0.069,0,0,24869,464359,54,top_04_scan_clock_gates.rst
 quad_05,rrf_quad,RTL at 1c31c9a (same netlist as quad_04),sign-off (23 checks pass; 4 open on the center-line run),0.00,0.00,0.070,10,0,35132,586033,52.4,quad_05_final_signoff.rst
+top_05,rrf_top,RTL at 4e227f6 (layout of top_04),sign-off (24 checks pass; 5 open on the center-line run),0.00,0.00,0.069,0,0,24869,464359,54,top_05_whole_signoff.rst
