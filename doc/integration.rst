@@ -175,9 +175,10 @@ Measured figures
 ----------------
 
 The block is not signed off yet (see the README), so these figures come from
-the latest layouts: the partition's sign-off run on the layout of run
-quad_04 and the top's run top_04, with the bench figures from the workload
-and BIST runs. The run records in ``runs/`` give the report lines.
+the latest layouts: the partition's sign-off run quad_05 on the layout of
+run quad_04 and the top's sign-off run top_05 on the layout of top_04, with
+the flat checks of top_04 and the bench figures from the workload and BIST
+runs. The run records in ``runs/`` give the report lines.
 
 ======================================  ========================================
 Figure                                  Value
@@ -191,9 +192,9 @@ setup / hold slack, top                 +1.011 ns / +0.069 ns
 flat setup / hold slack                 +0.733 ns / +0.012 ns
 functional SRAM setup slack             +0.733 ns at worst
 BIST                                    6,690 cycles
-static IR drop                          0.020% partition, 0.217% top
+static IR drop                          0.020% partition, 0.216% top
 scan chains                             11 a partition (448 flops at most),
                                         10 at the top (449 at most)
 cells                                   35,132 a partition, 24,869 at the top
-power at the workload                   27.8 mW a partition, 139.2 mW in all
+power at the workload                   27.2 mW a partition, 136.4 mW in all
 ======================================  ========================================

@@ -13,9 +13,9 @@ edge. The core has memory BIST, started from its register port, and full scan.
 The routed top of run top_04, a generated picture that `make picture` writes
 from the last top build.
 
-**Status: not signed off.** The partition's sign-off run ends SIGNOFF OPEN
-with 23 checks passed. Every layout, timing, logic and deck check passes at
-both levels, and so do the project's own checks. What stays open is one
+**Status: not signed off.** The whole sign-off runs end SIGNOFF OPEN, with
+23 checks passed on the partition and 24 on the top. Every layout, timing,
+logic and deck check passes at both levels, and so do the project's own checks. What stays open is one
 listed testbench miss (rings near the center lines, plan review findings R1
 and R3), which also holds up the gate-level, coverage and mutant checks at
 both levels and with them the top's levels check. See *Closed and open*
@@ -27,21 +27,21 @@ Figures come from the runs named in the last column. [runs/](runs/) has
 their records, [runs/runs.csv](runs/runs.csv) the run table and
 [runs/signoff.csv](runs/signoff.csv) the sign-off figures. The partition's
 figures are from its whole sign-off run quad_05 at commit 1c31c9a, on the
-layout of quad_04. The top's are from its layout top_04 (RTL at 4e227f6),
-whose sign-off ran in groups that together cover every check but coverage
-and mutants, which cannot start. The bench
-figures are from the top's bench and goals checks at commit 14cc8c7.
+layout of quad_04. The top's are from its whole sign-off run top_05 at commit
+d5b0ba7, on the layout of top_04 (RTL at 4e227f6), and the flat checks from
+both levels' sign-off extraction in top_04. The bench figures are from the
+top's bench and goals checks at commit 14cc8c7, and top_05 gave the same.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, setup slack in func, bist and shift at slow and fast | 116 MHz (8.62 ns), 0.26 ns uncertainty | partition +0.733 ns, top +1.011 ns | quad_05, top_04 |
-| hold slack at slow and fast | 0.05 ns uncertainty | partition +0.070 ns, top +0.069 ns | quad_05, top_04 |
+| clock, setup slack in func, bist and shift at slow and fast | 116 MHz (8.62 ns), 0.26 ns uncertainty | partition +0.733 ns, top +1.011 ns | quad_05, top_05 |
+| hold slack at slow and fast | 0.05 ns uncertainty | partition +0.070 ns, top +0.069 ns | quad_05, top_05 |
 | flat timing across both levels on sign-off's extraction | no negative slack | setup +0.733 ns (func, slow), hold +0.012 ns (fast, on `scan_out[7]`) | top_04, `scripts/flat_timing.tcl` |
-| port budgets | hit 3.9 ns, ring 3.4 ns, reg 4.3 ns | met, both directions of each handshake | top_04 (sign-off sdc, slack) |
+| port budgets | hit 3.9 ns, ring 3.4 ns, reg 4.3 ns | met, both directions of each handshake | top_05 (sign-off sdc, slack) |
 | insertion delay, late-derated, slow | 5.1 ns (2.2 top + 2.4 partition) | 2.15 ns on sign-off's extraction (0.58 ns to a partition, 1.56 ns inside) | top_04, `scripts/insertion_delay.tcl` |
 | functional SRAM setup slack, all four partitions | at least 0.6 ns | 0.733 ns | top_04, `scripts/sram_slack.tcl` |
 | SRAM clock lead and pin slew | about 0.5 ns, at most 0.2 ns | 0.45 to 0.55 ns, 0.05 ns | quad_04 |
-| static IR drop | 2% partition, 1% top | 0.020%, 0.217% | quad_04, top_04 |
+| static IR drop | 2% partition, 1% top | 0.020%, 0.216% | quad_05, top_05 |
 | BIST of all twelve macros | 25,000 cycles | 6,690 cycles | bench bist |
 | scan chain length | 500 flops | 448 partition (11 chains), 449 top (10 chains) | quad_04, top_04, `runs/scan_shift.rst` |
 | hit rate within events | 232 Mhits/s | 232.02 Mhits/s | bench workload |
@@ -50,7 +50,7 @@ figures are from the top's bench and goals checks at commit 14cc8c7.
 | partition utilization at the floorplan | 52% | 52.0% | quad_04 |
 | outline, channels | about 3:2, at most 50 um | 3689.8 x 2445.7 um (1.51 : 1), 41.6 um | top_03 |
 | cells | about 17,000 a partition and 12,000 at the top (ceilings 34,000 and 24,000) | 30,428 and 20,713 synthesized, 35,132 and 24,869 placed | quad_04, top_04 |
-| DRC, LVS, router, antennas | none | none at either level (partition DRC with the kit's extra rules, top DRC without them, as sign-off runs a die of this size at release) | quad_05, top_04 |
+| DRC, LVS, router, antennas | none | none at either level (partition DRC with the kit's extra rules, top DRC without them, as sign-off runs a die of this size at release) | quad_05, top_05 |
 
 
 ## Closed and open
@@ -104,8 +104,7 @@ Open:
   stuck mask bit of S4 pass. `RECIP_BITS` stays at 12, because at 10 the
   solver is only about 300 cells smaller.
 - **Smaller points.** A burst into one quadrant runs at the full rate up to
-  58 hits (the plan gave 64), because `hit_ready` is registered. The top's
-  sign-off ran in groups on one layout rather than as one whole run. The scan
+  58 hits (the plan gave 64), because `hit_ready` is registered. The scan
   tests simulate shift only, not capture, and no test patterns are
   generated.
 
