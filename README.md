@@ -15,11 +15,13 @@ from the last top build.
 
 **Status: not signed off.** The whole sign-off runs end SIGNOFF OPEN, with
 23 checks passed on the partition and 24 on the top. Every layout, timing,
-logic and deck check passes at both levels, and so do the project's own checks. What stays open is one
-listed testbench miss (rings near the center lines, plan review findings R1
-and R3), which also holds up the gate-level, coverage and mutant checks at
-both levels and with them the top's levels check. See *Closed and open*
-below. The RTL is frozen at commit c9620d8 (specification, *RTL freeze*).
+logic and deck check passes at both levels. One listed testbench miss (rings
+near the center lines, plan review findings R1 and R3) holds up the
+gate-level, coverage and mutant checks at both levels and with them the top's
+levels check. The project's own checks pass, apart from two BIST
+fault-injection cases that show open cases of a second reading of the plan.
+See *Closed and open* below. The RTL is frozen at commit c9620d8
+(specification, *RTL freeze*).
 
 ## Targets and results
 
