@@ -41,6 +41,13 @@ COUNT_MAX = 255
 MAX_CANDIDATES = 8
 THRESHOLD_RESET = 8
 
+# ring fit and merge
+FIT_WALKS = 4
+FIT_RADIUS_LOW = 5
+FIT_RADIUS_HIGH = 35
+MERGE_CENTER_PIXELS = 4
+MERGE_RADIUS_PIXELS = 2
+
 QUADRANT_NAMES = ("sw", "se", "nw", "ne")
 
 # forward cells of an anchor as (column step, row step)
@@ -350,7 +357,10 @@ def is_local_maximum(best_counts, center_x_bin, center_y_bin):
 
 
 def center_threshold(threshold, center_x_bin, center_y_bin):
-    # bins on a center line see about half of a ring split across it
+    # a ring split across one center line leaves about half its votes on each
+    # side, and one at the crossing of both lines about a quarter in each corner
+    if center_x_bin == 0 and center_y_bin == 0:
+        return (threshold + 3) // 4
     if center_x_bin == 0 or center_y_bin == 0:
         return (threshold + 1) // 2
     return threshold
@@ -427,14 +437,43 @@ def recount(hits, center_u, center_v, radius):
     return min(total, COUNT_MAX)
 
 
+def fit_count(hits, center_u, center_v, radius):
+    if not FIT_RADIUS_LOW <= radius <= FIT_RADIUS_HIGH:
+        return 0
+    return recount(hits, center_u, center_v, radius)
+
+
+def fit(hits, center_u, center_v, radius):
+    """Hill climb of the recount from the refined center and radius.
+
+    Each walk over the hits counts the 27 rings one pixel or less away in u, v
+    and radius, and moves to the one with the highest count. The current ring
+    wins a tie, and otherwise the first in the order (du, dv, dr) from -1 to 1.
+    The climb stops when the current ring wins or after FIT_WALKS walks.
+    """
+    count = fit_count(hits, center_u, center_v, radius)
+    for _ in range(FIT_WALKS):
+        best = (count, center_u, center_v, radius)
+        for step_u in (-1, 0, 1):
+            for step_v in (-1, 0, 1):
+                for step_radius in (-1, 0, 1):
+                    trial = fit_count(hits, center_u + step_u, center_v + step_v, radius + step_radius)
+                    if trial > best[0]:
+                        best = (trial, center_u + step_u, center_v + step_v, radius + step_radius)
+        if best[1:] == (center_u, center_v, radius):
+            break
+        count, center_u, center_v, radius = best
+    return center_u, center_v, radius, count
+
+
 def run_partition(local_hits, threshold):
     cells, dropped = store_hits(local_hits)
     kept = [hit for cell in cells for hit in cell]
     counts, triplet_total, vote_total = accumulate(cells)
     candidates = []
     for candidate in find_candidates(counts, threshold):
-        count = recount(kept, candidate.center_u, candidate.center_v, candidate.radius)
-        candidates.append(Candidate(candidate.center_u, candidate.center_v, candidate.radius,
+        center_u, center_v, radius, count = fit(kept, candidate.center_u, candidate.center_v, candidate.radius)
+        candidates.append(Candidate(center_u, center_v, radius,
                                     candidate.center_x_bin, candidate.center_y_bin,
                                     candidate.radius_bin, candidate.votes, count))
     candidates.sort(key=lambda candidate: -candidate.count)
@@ -449,12 +488,38 @@ def plane_center_bins(quadrant, candidate):
     return column, row
 
 
-def merge(partition_candidates):
-    """One entry per ring across partitions, then the eight with the highest count.
+def plane_center(quadrant, candidate):
+    x, y = to_plane(quadrant, candidate.center_u, candidate.center_v)
+    return x & 0x7F, y & 0x7F
 
-    Candidates of different partitions within one plane center bin in x and y
-    and one radius bin are the same ring, and the larger count is kept. On
-    equal counts the model keeps the lower partition index, which the
+
+def same_ring(quadrant_a, candidate_a, quadrant_b, candidate_b):
+    """Radii within 2 pixels, and centers within 4 pixels in x and y, or from
+    different partitions within one plane center bin, or two bins across a
+    center line when either of them lies in a bin on that line."""
+    if abs(candidate_a.radius - candidate_b.radius) > MERGE_RADIUS_PIXELS:
+        return False
+    x_a, y_a = plane_center(quadrant_a, candidate_a)
+    x_b, y_b = plane_center(quadrant_b, candidate_b)
+    if abs(x_a - x_b) <= MERGE_CENTER_PIXELS and abs(y_a - y_b) <= MERGE_CENTER_PIXELS:
+        return True
+    if quadrant_a == quadrant_b:
+        return False
+    column_a, row_a = plane_center_bins(quadrant_a, candidate_a)
+    column_b, row_b = plane_center_bins(quadrant_b, candidate_b)
+    line_x = candidate_a.center_x_bin == 0 or candidate_b.center_x_bin == 0
+    line_y = candidate_a.center_y_bin == 0 or candidate_b.center_y_bin == 0
+    column_reach = 2 if line_x and is_east(quadrant_a) != is_east(quadrant_b) else 1
+    row_reach = 2 if line_y and is_north(quadrant_a) != is_north(quadrant_b) else 1
+    return abs(column_a - column_b) <= column_reach and abs(row_a - row_b) <= row_reach
+
+
+def merge(partition_candidates):
+    """One entry per ring, then the eight with the highest count.
+
+    Candidates are taken in descending count, and one that is the same ring as
+    a candidate already kept is dropped. On equal counts the model takes the
+    lower partition index first, then the partition's own order, which the
     interface leaves free.
     """
     entries = []
@@ -465,17 +530,8 @@ def merge(partition_candidates):
 
     kept = []
     for quadrant, order, candidate in entries:
-        column, row = plane_center_bins(quadrant, candidate)
-        duplicate = False
-        for kept_quadrant, kept_candidate in kept:
-            if kept_quadrant == quadrant:
-                continue
-            kept_column, kept_row = plane_center_bins(kept_quadrant, kept_candidate)
-            if (abs(kept_column - column) <= 1 and abs(kept_row - row) <= 1
-                    and abs(kept_candidate.radius_bin - candidate.radius_bin) <= 1):
-                duplicate = True
-                break
-        if not duplicate:
+        if not any(same_ring(kept_quadrant, kept_candidate, quadrant, candidate)
+                   for kept_quadrant, kept_candidate in kept):
             kept.append((quadrant, candidate))
     return kept[:MAX_CANDIDATES]
 

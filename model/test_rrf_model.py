@@ -293,6 +293,8 @@ CENTER_LINE_CASES = {
     "beside the horizontal line": (96, 66),
 }
 
+
+
 CENTER_LINE_MISSES = {
     "on the horizontal line", "at the plane center",
     "across the vertical line", "across the horizontal line",
@@ -302,8 +304,8 @@ CENTER_LINE_MISSES = {
 
 @pytest.mark.parametrize("name", [
     pytest.param(name, marks=pytest.mark.xfail(
-        strict=True, reason="a center-line bin at half the threshold adds a weak record "
-                               "(count 3 to 6, wrong radius) beside the ring"))
+        strict=True, reason="a bin on the line at half the threshold can add a weak record of a "
+                            "smaller ring (radius 8 to 10, count 6 to 9) a few pixels beside the ring"))
     if name in CENTER_LINE_MISSES else name
     for name in CENTER_LINE_CASES])
 def test_center_line_ring_reported_once(name):
@@ -324,8 +326,6 @@ def test_radius_on_bin_edge_reported_once():
         assert abs(records[0].radius - 14) <= 1
 
 
-@pytest.mark.xfail(strict=True, reason="the best radius of a bin-corner ring lies one or two bins low, "
-                                       "so its recount falls below the smaller ring's")
 def test_bin_corner_and_bin_center_rings_in_true_order():
     # 40 hits around the corner of bins 5 and 6 in the north-east partition,
     # 20 hits around the middle of bin 5 in the south-west one
@@ -377,8 +377,6 @@ def planted_records(partition_counts, threshold):
     return model.make_records(model.merge(partition_candidates))
 
 
-@pytest.mark.xfail(strict=True, reason="second reading S1: every vote lands in center bin (5, 5), so the "
-                                       "refined center sits at local (30, 30) and the recount finds 2 of 12")
 def test_radius_five_ring_in_one_center_bin():
     # local u = v = 28 in the north-east partition is plane (84, 84)
     offsets = [(5, 0), (-5, 0), (0, 5), (0, -5)]
@@ -391,8 +389,6 @@ def test_radius_five_ring_in_one_center_bin():
     assert records[0].count == 12
 
 
-@pytest.mark.xfail(strict=True, reason="second reading S2: the west edge bin passes at half the threshold "
-                                       "two plane bins from the east maximum, so both are kept")
 def test_votes_across_vertical_line_give_one_record():
     # plane center bins 14 to 18 hold 2, 14, 30, 40, 20 votes at one row and radius
     west = counts_with({(0, 8, 5): 14, (1, 8, 5): 2})
@@ -403,8 +399,6 @@ def test_votes_across_vertical_line_give_one_record():
     assert records[0].count == 40
 
 
-@pytest.mark.xfail(strict=True, reason="second reading S5: each corner bin holds 9 votes, below the halved "
-                                       "threshold of 10, so the event closes empty")
 def test_ring_at_plane_center_split_four_ways():
     # a ring about plane (63.5, 63.5) puts a quarter of its 36 votes in every corner bin
     corner = counts_with({(0, 0, 5): 9})
