@@ -1,8 +1,9 @@
 // March C- engine for the three macros of a partition, driven through their BIST
-// pins. The algorithm runs on all three macros at once with a solid background,
-// first writing on port A and reading on port B, then with the ports swapped.
-// One address is stepped per cycle, each write follows its read a cycle later,
-// and the compare takes the word the wrapper captures one edge after the read.
+// pins. All three macros run at once on a solid background, first writing on
+// port A and reading on port B, then with the ports swapped. In a read-write
+// element a word gets its read and then its write before the next word is read,
+// so a write that disturbs a neighbour is seen by that neighbour's read. The
+// compare takes the word the wrapper captures one edge after the read.
 module rrf_quad_bist (
   input  logic                        clk,
   input  logic                        rst_n,
@@ -27,7 +28,7 @@ module rrf_quad_bist (
     FINISH
   } state_t;
 
-  // March elements in order
+  // elements of one pass, in order
   localparam logic [2:0] UP_W0 = 3'd0;
   localparam logic [2:0] UP_R0_W1 = 3'd1;
   localparam logic [2:0] UP_R1_W0 = 3'd2;
@@ -46,9 +47,13 @@ module rrf_quad_bist (
   logic       swapped;
   logic [2:0] element;
   logic [8:0] index;
-  logic       bubble;
+  logic       write_phase;
 
   logic       step;
+  logic       has_read;
+  logic       has_write;
+  logic       read_write;
+  logic       word_done;
   logic       last_index;
   logic       last_element;
   logic       down;
@@ -59,24 +64,15 @@ module rrf_quad_bist (
   logic       step_value;
   logic [2:0] next_element;
 
-  // write held back one cycle behind its read
-  logic       pending_write;
-  logic [8:0] pending_addr;
-  logic       pending_value;
-  logic       pending_swapped;
-  logic       write_value;
-
   // BIST pins, shared by the three macros
   logic       a_men;
   logic       a_wen;
   logic       a_ren;
-  logic [8:0] a_addr;
-  logic [1:0] a_pattern;
   logic       b_men;
   logic       b_wen;
   logic       b_ren;
-  logic [8:0] b_addr;
-  logic [1:0] b_pattern;
+  logic [8:0] address;
+  logic       write_value;
 
   logic       a_read_next;
   logic       a_write_next;
@@ -90,13 +86,17 @@ module rrf_quad_bist (
   logic [2:0] mismatch;
 
   // step decode
-  assign step = (state == RUN) & ~bubble;
+  assign step = (state == RUN);
+  assign has_read = (element != UP_W0);
+  assign has_write = (element != UP_R0);
+  assign read_write = has_read & has_write;
+  assign word_done = write_phase | ~read_write;
   assign last_index = (index == 9'd511);
   assign last_element = (element == UP_R0);
   assign down = (element == DOWN_R0_W1) | (element == DOWN_R1_W0);
   assign step_addr = index ^ {9{down}};
-  assign step_read = step & (element != UP_W0);
-  assign step_write = step & (element != UP_R0);
+  assign step_read = step & has_read & ~write_phase;
+  assign step_write = step & has_write & (write_phase | ~has_read);
   assign step_expect = (element == UP_R1_W0) | (element == DOWN_R1_W0);
   assign step_value = (element == UP_R0_W1) | (element == DOWN_R0_W1);
   assign next_element = last_element ? UP_W0 : element + 3'd1;
@@ -112,7 +112,7 @@ module rrf_quad_bist (
       swapped <= 1'b0;
       element <= UP_W0;
       index <= 9'd0;
-      bubble <= 1'b0;
+      write_phase <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
@@ -123,7 +123,7 @@ module rrf_quad_bist (
             swapped <= 1'b0;
             element <= UP_W0;
             index <= 9'd0;
-            bubble <= 1'b0;
+            write_phase <= 1'b0;
           end
         end
 
@@ -139,16 +139,12 @@ module rrf_quad_bist (
           state <= RUN;
         end
 
-        // An element that turns the address direction starts one cycle late,
-        // because its first read would meet the last write of the element before.
         RUN: begin
-          if (bubble) begin
-            bubble <= 1'b0;
-          end else begin
+          write_phase <= read_write & ~write_phase;
+          if (word_done) begin
             index <= index + 9'd1;
             if (last_index) begin
               element <= next_element;
-              bubble <= (next_element == DOWN_R0_W1) | (next_element == UP_R0);
               if (last_element) begin
                 swapped <= 1'b1;
                 if (swapped) begin
@@ -187,69 +183,49 @@ module rrf_quad_bist (
     end
   end
 
-  // write pipeline
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pending_write <= 1'b0;
-      pending_addr <= 9'd0;
-      pending_value <= 1'b0;
-      pending_swapped <= 1'b0;
-    end else begin
-      pending_write <= step_write;
-      pending_addr <= step_addr;
-      pending_value <= step_value;
-      pending_swapped <= swapped;
-    end
-  end
-
-  // Pin registers. A port never gets a read and a write in one cycle, because
-  // the ports swap roles only between the read-only and the write-only element.
+  // Pin registers. There is one access per cycle, so no edge carries a read
+  // and a write, and a word is written an edge after its own read.
   assign a_read_next = step_read & swapped;
   assign b_read_next = step_read & ~swapped;
-  assign a_write_next = pending_write & ~pending_swapped;
-  assign b_write_next = pending_write & pending_swapped;
+  assign a_write_next = step_write & ~swapped;
+  assign b_write_next = step_write & swapped;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       a_men <= 1'b0;
       a_wen <= 1'b0;
       a_ren <= 1'b0;
-      a_addr <= 9'd0;
       b_men <= 1'b0;
       b_wen <= 1'b0;
       b_ren <= 1'b0;
-      b_addr <= 9'd0;
+      address <= 9'd0;
       write_value <= 1'b0;
     end else begin
       a_men <= a_read_next | a_write_next;
       a_wen <= a_write_next;
       a_ren <= a_read_next;
-      a_addr <= a_read_next ? step_addr : pending_addr;
       b_men <= b_read_next | b_write_next;
       b_wen <= b_write_next;
       b_ren <= b_read_next;
-      b_addr <= b_read_next ? step_addr : pending_addr;
-      write_value <= pending_value;
+      address <= step_addr;
+      write_value <= step_value;
     end
   end
 
   // solid background, one data bit for both ports
-  assign a_pattern = {2{write_value}};
-  assign b_pattern = {2{write_value}};
-
   always_comb begin
     for (int m = 0; m < 3; m++) begin
       ram_bist[m].en = bist_en;
       ram_bist[m].a_men = a_men;
       ram_bist[m].a_wen = a_wen;
       ram_bist[m].a_ren = a_ren;
-      ram_bist[m].a_addr = a_addr;
-      ram_bist[m].a_pattern = a_pattern;
+      ram_bist[m].a_addr = address;
+      ram_bist[m].a_pattern = {2{write_value}};
       ram_bist[m].b_men = b_men;
       ram_bist[m].b_wen = b_wen;
       ram_bist[m].b_ren = b_ren;
-      ram_bist[m].b_addr = b_addr;
-      ram_bist[m].b_pattern = b_pattern;
+      ram_bist[m].b_addr = address;
+      ram_bist[m].b_pattern = {2{write_value}};
     end
   end
 
@@ -262,7 +238,7 @@ module rrf_quad_bist (
     end else begin
       check_valid <= {check_valid[2:1], step_read};
       check_expect <= {check_expect[2:1], step_expect};
-      check_on_a <= {check_on_a[2], pending_swapped};
+      check_on_a <= {check_on_a[2], a_ren};
     end
   end
 
