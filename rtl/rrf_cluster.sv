@@ -322,20 +322,26 @@ module rrf_cluster (
   end
 
   // A maximum beats its neighbours earlier in scan order and at least equals the later
-  // ones, so a plateau gives exactly one. Bins on a center line need half the threshold.
+  // ones, so a plateau gives exactly one. Bins on a center line need half the threshold,
+  // and the corner bin on both lines a quarter, since a ring centered there splits four ways.
   logic [7:0] threshold_full;
   logic [7:0] threshold_half;
+  logic [7:0] threshold_quarter;
   logic [7:0] peak;
   logic beats_earlier;
   logic holds_later;
   logic on_center_line;
+  logic on_center_corner;
+  logic [7:0] threshold_here;
   logic above_threshold;
   logic maximum;
   assign peak = window[1][1];
   assign beats_earlier = (peak > window[0][0]) & (peak > window[0][1]) & (peak > window[0][2]) & (peak > window[1][0]);
   assign holds_later = (peak >= window[1][2]) & (peak >= window[2][0]) & (peak >= window[2][1]) & (peak >= window[2][2]);
   assign on_center_line = (test_x == 4'd0) | (test_y == 4'd0);
-  assign above_threshold = (peak != 8'd0) & (peak >= (on_center_line ? threshold_half : threshold_full));
+  assign on_center_corner = (test_x == 4'd0) & (test_y == 4'd0);
+  assign threshold_here = on_center_corner ? threshold_quarter : (on_center_line ? threshold_half : threshold_full);
+  assign above_threshold = (peak != 8'd0) & (peak >= threshold_here);
   assign maximum = test & beats_earlier & holds_later & above_threshold;
 
   // window weight and first moments
@@ -496,6 +502,7 @@ module rrf_cluster (
       state <= IDLE;
       threshold_full <= '0;
       threshold_half <= '0;
+      threshold_quarter <= '0;
       emit_index <= '0;
       cand_valid <= 1'b0;
       done <= 1'b0;
@@ -513,6 +520,7 @@ module rrf_cluster (
             state <= SWEEP;
             threshold_full <= threshold;
             threshold_half <= 8'((9'(threshold) + 9'd1) >> 1);
+            threshold_quarter <= 8'((9'(threshold) + 9'd3) >> 2);
           end
         end
         SWEEP: begin
