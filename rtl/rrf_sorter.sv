@@ -1,10 +1,9 @@
 // Ring sorter. The candidate beats of the four partitions are captured into
 // one table per partition until all four have closed the event. We then merge
 // the lists, which already come in descending count, by taking the strongest
-// head each round and dropping it when it matches a ring already kept from
-// another partition (centers within one plane bin in x and y, radius bins
-// within one). Up to eight kept rings leave as records in plane pixels, or one
-// empty record, and a flush closes every open event with a dropped record.
+// head each round and dropping it when it is the same ring as one already
+// kept. Up to eight kept rings leave as records in plane pixels, or one empty
+// record, and a flush closes every open event with a dropped record.
 module rrf_sorter (
   input  logic             clk,
   input  logic             rst_n,
@@ -46,7 +45,9 @@ module rrf_sorter (
     logic [1:0] quad;
     logic [3:0] center_x_bin;
     logic [3:0] center_y_bin;
-    logic [3:0] radius_bin;
+    logic [6:0] center_x;
+    logic [6:0] center_y;
+    logic [5:0] radius;
   } footprint_t;
 
   typedef enum logic [2:0] {
@@ -212,44 +213,35 @@ module rrf_sorter (
   logic [6:0]       kept_match;
   logic             duplicate;
 
-  function automatic logic near(input logic [3:0] a, input logic [3:0] b);
-    return (a == b) || ({1'b0, a} + 5'd1 == {1'b0, b}) || ({1'b0, b} + 5'd1 == {1'b0, a});
+  function automatic logic close_by(input logic [6:0] a, input logic [6:0] b, input logic [2:0] reach);
+    logic [7:0] difference;
+    difference = {1'b0, a} - {1'b0, b};
+    return ($signed(difference) <= $signed({5'd0, reach})) && ($signed(difference) >= -$signed({5'd0, reach}));
   endfunction
 
-  // Bins of the same half compare directly. Across a center line the plane
-  // bins are 15 - a and 16 + b, which are within one only when both are 0.
+  // Bins of the same half are within one. Across a center line the plane bins
+  // are 15 - a and 16 + b, and a bin on the line reaches two across it, so the
+  // pair is near when a + b is at most one.
+  function automatic logic bins_near(input logic same_half, input logic [3:0] a, input logic [3:0] b);
+    if (same_half) begin
+      return close_by({3'd0, a}, {3'd0, b}, 3'd1);
+    end
+    return ({1'b0, a} + {1'b0, b}) <= 5'd1;
+  endfunction
+
+  // The same ring: radii within 2 pixels, and centers within 4 pixels, or
+  // from different partitions with near plane bins.
   function automatic logic merges(input footprint_t a, input footprint_t b);
-    logic x_near;
-    logic y_near;
-    if (a.quad[0] == b.quad[0]) begin
-      x_near = near(a.center_x_bin, b.center_x_bin);
-    end else begin
-      x_near = (a.center_x_bin == 4'd0) && (b.center_x_bin == 4'd0);
-    end
-    if (a.quad[1] == b.quad[1]) begin
-      y_near = near(a.center_y_bin, b.center_y_bin);
-    end else begin
-      y_near = (a.center_y_bin == 4'd0) && (b.center_y_bin == 4'd0);
-    end
-    return (a.quad != b.quad) && x_near && y_near && near(a.radius_bin, b.radius_bin);
+    logic radius_near;
+    logic center_near;
+    logic bin_near;
+    radius_near = close_by({1'b0, a.radius}, {1'b0, b.radius}, 3'd2);
+    center_near = close_by(a.center_x, b.center_x, 3'd4) && close_by(a.center_y, b.center_y, 3'd4);
+    bin_near = (a.quad != b.quad)
+             && bins_near(a.quad[0] == b.quad[0], a.center_x_bin, b.center_x_bin)
+             && bins_near(a.quad[1] == b.quad[1], a.center_y_bin, b.center_y_bin);
+    return radius_near && (center_near || bin_near);
   endfunction
-
-  assign challenger.quad = winner_quad;
-  assign challenger.center_x_bin = winner.center_x_bin;
-  assign challenger.center_y_bin = winner.center_y_bin;
-  assign challenger.radius_bin = winner.radius_bin;
-
-  always_comb begin
-    for (int i = 0; i < 7; i++) begin
-      kept_match[i] = (kept_count > 4'(i)) && merges(challenger, kept[i]);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (state == S_CHECK) begin
-      duplicate <= |kept_match;
-    end
-  end
 
   // winner in plane pixels
   ring_record_t ring;
@@ -268,6 +260,25 @@ module rrf_sorter (
     end
     ring.radius = winner.radius;
     ring.count = winner.count;
+  end
+
+  assign challenger.quad = winner_quad;
+  assign challenger.center_x_bin = winner.center_x_bin;
+  assign challenger.center_y_bin = winner.center_y_bin;
+  assign challenger.center_x = ring.center_x;
+  assign challenger.center_y = ring.center_y;
+  assign challenger.radius = winner.radius;
+
+  always_comb begin
+    for (int i = 0; i < 7; i++) begin
+      kept_match[i] = (kept_count > 4'(i)) && merges(challenger, kept[i]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == S_CHECK) begin
+      duplicate <= |kept_match;
+    end
   end
 
   // Each kept ring waits in the pending register until the next one is found
