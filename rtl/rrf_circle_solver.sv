@@ -5,7 +5,7 @@
 // exactly on a bin edge lands in the upper bin as the floor rule says. One triplet enters
 // per cycle and its vote leaves 11 cycles later.
 module rrf_circle_solver #(
-  parameter int RECIP_BITS = 12
+  parameter int RECIP_BITS = 10
 ) (
   input  logic                clk,
   input  logic                rst_n,
