@@ -113,12 +113,14 @@ in which they were accepted. The records of an event are in descending
 
 ``count`` is the number of hits of the event, as kept by the partition that
 found the ring, whose distance d from the reported center satisfies
-(radius - 1)^2 <= d^2 <= (radius + 1)^2 in whole pixels. The partition is the
-one whose own quadrant holds the reported center (a reported center always
-lies at least one pixel inside its own quadrant). The hits it keeps are those
-of its quadrant and its 8-pixel halo, after the four-per-cell limit. A ring
-that reaches more than 8 pixels beyond a center line therefore counts only the
-hits up to the halo's edge.
+(radius - 1)^2 <= d^2 <= (radius + 1)^2 in whole pixels. The reported center
+and radius are the ring that the partition's fit found with the most such
+hits. The partition is normally the one whose own quadrant holds the reported
+center, but the fit can carry a center up to 4 pixels into a neighbouring
+quadrant, and the count is then still the finding partition's. The hits it
+keeps are those of its quadrant and its 8-pixel halo, after the four-per-cell
+limit. A ring that reaches more than 8 pixels beyond a center line therefore
+counts only the hits up to the halo's edge.
 
 A ring is found when enough of its triplets vote for one center bin and
 radius bin. A triplet takes its three hits from one 16 x 16-pixel block, so

@@ -295,7 +295,9 @@ arrive in consecutive reads.
    16 x 16 grid count as 0, and a center without votes is never a maximum.
 4. The maximum must reach the threshold. A bin on a center line (cx = 0 or
    cy = 0) only needs ceil(threshold / 2), because a ring split evenly across
-   the line leaves about half its votes on each side.
+   the line leaves about half its votes on each side. The corner bin on both
+   lines (cx = cy = 0) needs ceil(threshold / 4), because a ring centered where
+   the lines cross leaves about a quarter of its votes in each partition.
 5. Of the maxima the eight with the highest counts are kept.
 6. Each candidate's center is refined to the count-weighted centroid of the
    best counts in its 3 x 3 window, taken at the bin middles, and rounded to a
@@ -305,20 +307,37 @@ arrive in consecutive reads.
 
 For example, four equal counts in the bins (6, 6), (7, 6), (6, 7) and (7, 7)
 give one maximum at (6, 6) and a refined center at u = v = 35.5, which rounds
-to 36. The candidate carries the refined center and radius and its three bins,
-which the sorter needs for merging.
+to 36. The candidate carries the refined center and radius and its three bins.
+The recount fits the center and radius, and the sorter merges by the center
+bins. The radius bin is carried along but not used at the top.
 
-Recount
-~~~~~~~
+Recount and ring fit
+~~~~~~~~~~~~~~~~~~~~
 
-For each candidate the recount reads the kept hits of the event's buffer,
-own area and halo, and counts those with::
+The refined center comes from 4-pixel bins and can be 2 pixels off. Twelve
+hits on a radius-5 ring, for example, put every vote in one bin, whose middle
+is the refined center, and only 2 of the 12 hits then lie within a pixel of
+the ring. The recount therefore fits each candidate to its hits before it
+counts them. A hit counts for the ring (u_c, v_c, r) when::
 
   (r - 1)^2 <= (u - u_c)^2 + (v - v_c)^2 <= (r + 1)^2
 
-in whole local pixels, saturating at 255. It reads one word, two hits, per
-cycle for each candidate. It then sorts the candidates by recount, in
-descending order (ties free), sends them and the end beat, and frees the
+in whole local pixels, saturating at 255. A ring whose radius lies outside 5
+to 35 counts 0.
+
+The fit is a hill climb that starts from the refined center and radius. One
+walk reads the kept hits of the event's buffer, own area and halo, and counts
+them for the 27 rings that lie one pixel or less away in u, v and r at once.
+The current ring stays when no other ring counts more. Otherwise the candidate
+moves to the ring with the highest count, taking the first in the order du,
+dv, dr (each from -1 to 1, du outermost) on a tie, and the next walk starts
+from there. The fit ends when the ring stays or after four walks, and the
+candidate carries the last ring and its count. A candidate can so move up to 4
+pixels in u, v and r, which reaches a ring centered on a center line (local
+7.5) from the first bin middle.
+
+The recount then sorts the candidates by count, in descending order (ties in
+the order the cluster sent them), sends them and the end beat, and frees the
 buffer.
 
 Sorter
@@ -327,12 +346,20 @@ Sorter
 The sorter captures the candidate beats of all four partitions and waits until
 each has sent the end beat of the current event. It reflects the centers back
 to the plane and forms plane center bins, 16 + cx (east) or 15 - cx (west), and
-16 + cy (north) or 15 - cy (south). Candidates of different partitions whose
-plane center bins are within one in x and in y and whose radius bins differ by
-at most one are taken as one ring, and the one with the larger recount is
-kept. Which copy is kept on equal recounts is free. The eight rings with the
-highest counts are then sent in descending order, with ``last`` on the final
-record, or one empty record when the event has no ring.
+16 + cy (north) or 15 - cy (south). It takes the candidates in descending count
+and keeps one unless it is the same ring as one already kept. Two candidates
+are the same ring when their radii differ by at most 2 pixels and either
+
+- their reported centers lie within 4 pixels of each other in x and in y, or
+- they come from different partitions, and their plane center bins are within
+  one in x and y, where a bin on a center line reaches two bins across it.
+
+The first rule catches two candidates that the fit has brought onto one ring,
+from one partition or two. The second catches the halves of a ring that the
+fit cannot join, such as a weak bin on a center line two plane bins from the
+maximum across it. Which copy is kept on equal counts is free. The eight rings
+with the highest counts are then sent in descending order, with ``last`` on
+the final record, or one empty record when the event has no ring.
 
 Fixed-point formats
 ~~~~~~~~~~~~~~~~~~~
@@ -643,34 +670,32 @@ The recount of a ring sees only its partition's own quadrant and the 8-pixel
 halo. A ring that reaches more than 8 pixels past a center line is
 undercounted by the hits beyond the halo.
 
-The refined center of a candidate is never closer to the center line than the
-middle of the first bin (local 9.5), so it is reported at x = 66 or more, or
-61 or less, and likewise in y. A ring centered on a center line is therefore
-reported 2.5 pixels off. In the same way the refined radius lies between the
-middles of the first and the last radius bin, 5 and 35 pixels.
+The fit moves a candidate at most 4 pixels from its refined center and radius.
+A ring whose votes point further off, such as a sparse large ring, keeps a
+record that can be off by more than 2 pixels with a low count.
 
 A triplet needs three hits in one 2 x 2 block of cells, so a ring is found only
 where its hits lie a few pixels apart along the arc. The reference model, with
 the reset threshold of 8 and evenly spaced hits on rings inside one quadrant,
-finds each ring once within 2 pixels as follows (40 rings per entry).
+finds each ring once within 2 pixels as follows (40 rings per entry, printed by
+``model/detection_table.py``).
 
 ==========  =======  =======  =======  =======  =======
 Radius      16 hits  24 hits  32 hits  48 hits  64 hits
 ==========  =======  =======  =======  =======  =======
-8           40       40       40       40       39
-12          29       40       40       39       37
-16          0        15       39       38       31
-20          0        5        27       33       29
-25          0        0        0        20       24
-30          0        0        0        6        24
+8           40       40       40       40       40
+12          31       40       40       40       40
+16          0        18       40       40       30
+20          0        3        29       29       30
+25          0        0        0        21       32
+30          0        0        0        3        19
 ==========  =======  =======  =======  =======  =======
 
 The missing entries are rings without a record, rings reported off by more
-than 2 pixels, and rings with extra weak records. Near a center line, bins at
-half the threshold add weak records (counts of 3 to 6 with a wrong radius) for
-rings on, beside or across the line. A ring centered at a bin corner splits
-its votes over four center bins and spreads them over several radius bins, so
-its best radius can lie one or two bins low and its recount falls short. The
+than 2 pixels, and rings with extra weak records. Near a center line a bin at
+half the threshold can still add a weak record of a smaller ring (radius 8 to
+10, count 6 to 9) a few pixels beside a large ring. That record lies more than
+4 pixels or 2 radius pixels from the ring, so the sorter keeps it. The
 reference model's tests list these cases as expected misses.
 
 RTL freeze
