@@ -61,11 +61,13 @@ package rrf_pkg;
     logic       a_ren;
     logic [8:0] a_addr;
     logic [1:0] a_pattern;
+    logic [1:0] a_half_mask;
     logic       b_men;
     logic       b_wen;
     logic       b_ren;
     logic [8:0] b_addr;
     logic [1:0] b_pattern;
+    logic [1:0] b_half_mask;
   } bist_port_t;
 
   // ring record at the output

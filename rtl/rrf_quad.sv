@@ -392,11 +392,13 @@ module rrf_quad (
     .a_bist_ren(ram_bist[0].a_ren),
     .a_bist_addr(ram_bist[0].a_addr),
     .a_bist_pattern(ram_bist[0].a_pattern),
+    .a_bist_half_mask(ram_bist[0].a_half_mask),
     .b_bist_men(ram_bist[0].b_men),
     .b_bist_wen(ram_bist[0].b_wen),
     .b_bist_ren(ram_bist[0].b_ren),
     .b_bist_addr(ram_bist[0].b_addr),
-    .b_bist_pattern(ram_bist[0].b_pattern)
+    .b_bist_pattern(ram_bist[0].b_pattern),
+    .b_bist_half_mask(ram_bist[0].b_half_mask)
   );
 
   rrf_sram_2p512x32 u_vote_even_ram (
@@ -422,11 +424,13 @@ module rrf_quad (
     .a_bist_ren(ram_bist[1].a_ren),
     .a_bist_addr(ram_bist[1].a_addr),
     .a_bist_pattern(ram_bist[1].a_pattern),
+    .a_bist_half_mask(ram_bist[1].a_half_mask),
     .b_bist_men(ram_bist[1].b_men),
     .b_bist_wen(ram_bist[1].b_wen),
     .b_bist_ren(ram_bist[1].b_ren),
     .b_bist_addr(ram_bist[1].b_addr),
-    .b_bist_pattern(ram_bist[1].b_pattern)
+    .b_bist_pattern(ram_bist[1].b_pattern),
+    .b_bist_half_mask(ram_bist[1].b_half_mask)
   );
 
   rrf_sram_2p512x32 u_vote_odd_ram (
@@ -452,11 +456,13 @@ module rrf_quad (
     .a_bist_ren(ram_bist[2].a_ren),
     .a_bist_addr(ram_bist[2].a_addr),
     .a_bist_pattern(ram_bist[2].a_pattern),
+    .a_bist_half_mask(ram_bist[2].a_half_mask),
     .b_bist_men(ram_bist[2].b_men),
     .b_bist_wen(ram_bist[2].b_wen),
     .b_bist_ren(ram_bist[2].b_ren),
     .b_bist_addr(ram_bist[2].b_addr),
-    .b_bist_pattern(ram_bist[2].b_pattern)
+    .b_bist_pattern(ram_bist[2].b_pattern),
+    .b_bist_half_mask(ram_bist[2].b_half_mask)
   );
 
   // Event sequence. The drain waits for the solver and the accumulator to be

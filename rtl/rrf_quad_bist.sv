@@ -1,9 +1,10 @@
 // March C- engine for the three macros of a partition, driven through their BIST
-// pins. All three macros run at once on a solid background, first writing on
-// port A and reading on port B, then with the ports swapped. In a read-write
-// element a word gets its read and then its write before the next word is read,
-// so a write that disturbs a neighbour is seen by that neighbour's read. The
-// compare takes the word the wrapper captures one edge after the read.
+// pins, with two masked-write elements after it that test the half-word masks.
+// All three macros run at once on a solid background, first writing on port A
+// and reading on port B, then with the ports swapped. In a read-write element a
+// word gets its read and then its write before the next word is read, so a write
+// that disturbs a neighbour is seen by that neighbour's read. The compare takes
+// the word the wrapper captures one edge after the read.
 module rrf_quad_bist (
   input  logic                        clk,
   input  logic                        rst_n,
@@ -28,13 +29,17 @@ module rrf_quad_bist (
     FINISH
   } state_t;
 
-  // elements of one pass, in order
+  // Elements of one pass, in order. The last three write ones through the low
+  // half mask alone and zeros through the high one alone, so a mask bit stuck
+  // at write-enabled changes a half that must keep its value.
   localparam logic [2:0] UP_W0 = 3'd0;
   localparam logic [2:0] UP_R0_W1 = 3'd1;
   localparam logic [2:0] UP_R1_W0 = 3'd2;
   localparam logic [2:0] DOWN_R0_W1 = 3'd3;
   localparam logic [2:0] DOWN_R1_W0 = 3'd4;
-  localparam logic [2:0] UP_R0 = 3'd5;
+  localparam logic [2:0] UP_R0_W1_LOW = 3'd5;
+  localparam logic [2:0] UP_RLOW_W0_HIGH = 3'd6;
+  localparam logic [2:0] UP_RLOW = 3'd7;
 
   // cycles from active to BIST_EN, so the functional ports are idle by then
   localparam logic [1:0] PREPARE_CYCLES = 2'd3;
@@ -60,9 +65,9 @@ module rrf_quad_bist (
   logic [8:0] step_addr;
   logic       step_read;
   logic       step_write;
-  logic       step_expect;
+  logic [1:0] step_expect;
   logic       step_value;
-  logic [2:0] next_element;
+  logic [1:0] step_mask;
 
   // BIST pins, shared by the three macros
   logic       a_men;
@@ -73,6 +78,7 @@ module rrf_quad_bist (
   logic       b_ren;
   logic [8:0] address;
   logic       write_value;
+  logic [1:0] write_mask;
 
   logic       a_read_next;
   logic       a_write_next;
@@ -80,26 +86,30 @@ module rrf_quad_bist (
   logic       b_write_next;
 
   // compare pipeline, stage 1 at the pins, stage 3 with the captured word
-  logic [3:1] check_valid;
-  logic [3:1] check_expect;
-  logic [3:2] check_on_a;
-  logic [2:0] mismatch;
+  logic [3:1]      check_valid;
+  logic [3:1][1:0] check_expect;
+  logic [3:2]      check_on_a;
+  logic [2:0]      mismatch;
 
   // step decode
   assign step = (state == RUN);
   assign has_read = (element != UP_W0);
-  assign has_write = (element != UP_R0);
+  assign has_write = (element != UP_RLOW);
   assign read_write = has_read & has_write;
   assign word_done = write_phase | ~read_write;
   assign last_index = (index == 9'd511);
-  assign last_element = (element == UP_R0);
+  assign last_element = (element == UP_RLOW);
   assign down = (element == DOWN_R0_W1) | (element == DOWN_R1_W0);
   assign step_addr = index ^ {9{down}};
   assign step_read = step & has_read & ~write_phase;
   assign step_write = step & has_write & (write_phase | ~has_read);
-  assign step_expect = (element == UP_R1_W0) | (element == DOWN_R1_W0);
-  assign step_value = (element == UP_R0_W1) | (element == DOWN_R0_W1);
-  assign next_element = last_element ? UP_W0 : element + 3'd1;
+  assign step_value = (element == UP_R0_W1) | (element == DOWN_R0_W1) | (element == UP_R0_W1_LOW);
+
+  // expected word and write mask, high half in bit 1
+  assign step_expect[1] = (element == UP_R1_W0) | (element == DOWN_R1_W0);
+  assign step_expect[0] = step_expect[1] | (element == UP_RLOW_W0_HIGH) | (element == UP_RLOW);
+  assign step_mask[1] = (element != UP_R0_W1_LOW);
+  assign step_mask[0] = (element != UP_RLOW_W0_HIGH);
 
   // sequence
   always_ff @(posedge clk or negedge rst_n) begin
@@ -139,12 +149,14 @@ module rrf_quad_bist (
           state <= RUN;
         end
 
+        // The element counter wraps from the last element to the first, which
+        // starts the pass with the ports swapped.
         RUN: begin
           write_phase <= read_write & ~write_phase;
           if (word_done) begin
             index <= index + 9'd1;
             if (last_index) begin
-              element <= next_element;
+              element <= element + 3'd1;
               if (last_element) begin
                 swapped <= 1'b1;
                 if (swapped) begin
@@ -200,6 +212,7 @@ module rrf_quad_bist (
       b_ren <= 1'b0;
       address <= 9'd0;
       write_value <= 1'b0;
+      write_mask <= 2'b11;
     end else begin
       a_men <= a_read_next | a_write_next;
       a_wen <= a_write_next;
@@ -209,10 +222,11 @@ module rrf_quad_bist (
       b_ren <= b_read_next;
       address <= step_addr;
       write_value <= step_value;
+      write_mask <= step_mask;
     end
   end
 
-  // solid background, one data bit for both ports
+  // solid background, one data bit and one mask pair for both ports
   always_comb begin
     for (int m = 0; m < 3; m++) begin
       ram_bist[m].en = bist_en;
@@ -221,11 +235,13 @@ module rrf_quad_bist (
       ram_bist[m].a_ren = a_ren;
       ram_bist[m].a_addr = address;
       ram_bist[m].a_pattern = {2{write_value}};
+      ram_bist[m].a_half_mask = write_mask;
       ram_bist[m].b_men = b_men;
       ram_bist[m].b_wen = b_wen;
       ram_bist[m].b_ren = b_ren;
       ram_bist[m].b_addr = address;
       ram_bist[m].b_pattern = {2{write_value}};
+      ram_bist[m].b_half_mask = write_mask;
     end
   end
 
@@ -233,7 +249,7 @@ module rrf_quad_bist (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       check_valid <= 3'd0;
-      check_expect <= 3'd0;
+      check_expect <= 6'd0;
       check_on_a <= 2'd0;
     end else begin
       check_valid <= {check_valid[2:1], step_read};
@@ -246,7 +262,7 @@ module rrf_quad_bist (
     for (int m = 0; m < 3; m++) begin
       logic [31:0] word;
       word = check_on_a[3] ? ram_a_rdata[m] : ram_b_rdata[m];
-      mismatch[m] = check_valid[3] & (word != {32{check_expect[3]}});
+      mismatch[m] = check_valid[3] & (word != {{16{check_expect[3][1]}}, {16{check_expect[3][0]}}});
     end
   end
 

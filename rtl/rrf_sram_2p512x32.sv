@@ -27,11 +27,13 @@ module rrf_sram_2p512x32 (
   input  logic        a_bist_ren,
   input  logic [8:0]  a_bist_addr,
   input  logic [1:0]  a_bist_pattern,
+  input  logic [1:0]  a_bist_half_mask,
   input  logic        b_bist_men,
   input  logic        b_bist_wen,
   input  logic        b_bist_ren,
   input  logic [8:0]  b_bist_addr,
-  input  logic [1:0]  b_bist_pattern
+  input  logic [1:0]  b_bist_pattern,
+  input  logic [1:0]  b_bist_half_mask
 );
 
   logic [31:0] a_dout;
@@ -60,7 +62,7 @@ module rrf_sram_2p512x32 (
     .A_BIST_REN(a_bist_ren),
     .A_BIST_ADDR(a_bist_addr),
     .A_BIST_DIN(a_bist_din),
-    .A_BIST_BM({32{1'b1}}),
+    .A_BIST_BM({{16{a_bist_half_mask[1]}}, {16{a_bist_half_mask[0]}}}),
     .B_CLK(clk),
     .B_MEN(b_men),
     .B_WEN(b_wen),
@@ -77,7 +79,7 @@ module rrf_sram_2p512x32 (
     .B_BIST_REN(b_bist_ren),
     .B_BIST_ADDR(b_bist_addr),
     .B_BIST_DIN(b_bist_din),
-    .B_BIST_BM({32{1'b1}})
+    .B_BIST_BM({{16{b_bist_half_mask[1]}}, {16{b_bist_half_mask[0]}}})
   );
 
   // read capture
