@@ -1,6 +1,6 @@
 `timescale 1ns/1ps
 
-// One March C- run of a partition, with at most one macro fault from the model's plusargs
+// One BIST run of a partition, with at most one macro fault from the model's plusargs
 module bist_fault_tb;
 
   localparam real PERIOD_NS = 8.62;

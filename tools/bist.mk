@@ -13,13 +13,16 @@ MODEL_FILES := tb/models/faulty_sram_2p512x32.v tb/models/sg13g2_slgcp_1.v
 QUAD := bist_fault_tb.u_quad
 
 # cases and their plusargs
-BIST_CASES := none stuck_hit stuck_even stuck_odd coupling mask
+BIST_CASES := none stuck_hit stuck_even stuck_odd coupling coupling_down mask mask_high mask_b
 args_none := +fault=none
 args_stuck_hit := +fault=stuck +fault_macro=$(QUAD).u_hit_ram.u_macro +fault_word=100 +fault_bit=5 +fault_value=1
 args_stuck_even := +fault=stuck +fault_macro=$(QUAD).u_vote_even_ram.u_macro +fault_word=311 +fault_bit=17 +fault_value=0
 args_stuck_odd := +fault=stuck +fault_macro=$(QUAD).u_vote_odd_ram.u_macro +fault_word=0 +fault_bit=31 +fault_value=1
 args_coupling := +fault=coupling +fault_macro=$(QUAD).u_hit_ram.u_macro +fault_word=100 +fault_bit=5
-args_mask := +fault=mask +fault_macro=$(QUAD).u_hit_ram.u_macro
+args_coupling_down := +fault=coupling +fault_macro=$(QUAD).u_hit_ram.u_macro +fault_word=101 +fault_victim=100 +fault_bit=5
+args_mask := +fault=mask +fault_macro=$(QUAD).u_hit_ram.u_macro +fault_bit=0 +fault_port=ab
+args_mask_high := +fault=mask +fault_macro=$(QUAD).u_hit_ram.u_macro +fault_bit=21 +fault_port=a
+args_mask_b := +fault=mask +fault_macro=$(QUAD).u_vote_even_ram.u_macro +fault_bit=8 +fault_port=b
 
 .PHONY: bist-fault $(addprefix bist-fault-,$(BIST_CASES))
 

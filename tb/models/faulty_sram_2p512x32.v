@@ -38,12 +38,17 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
 );
 
   // Defaults of the fault, each overridden by its plusarg (+fault, +fault_macro,
-  // +fault_word, +fault_bit, +fault_value). FAULT is none, stuck, coupling or mask.
+  // +fault_word, +fault_victim, +fault_bit, +fault_value, +fault_port). FAULT is
+  // none, stuck, coupling or mask. The coupled word defaults to the one above
+  // the aggressor. A mask fault holds bit fault_bit of the write mask at 1 on
+  // port a, b or ab, and ignores fault_value.
   parameter FAULT = "none";
   parameter FAULT_MACRO = "";
   parameter FAULT_WORD = 100;
+  parameter FAULT_VICTIM = -1;
   parameter FAULT_BIT = 5;
   parameter FAULT_VALUE = 1;
+  parameter FAULT_PORT = "ab";
 
   reg [31:0] memory [0:511];
 
@@ -52,11 +57,16 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
   reg [8*256-1:0] target;
   reg [8*256-1:0] name;
   integer         fault_word;
+  integer         fault_victim;
   integer         fault_bit;
   integer         fault_value;
   reg             stuck;
   reg             coupling;
   reg             mask_stuck;
+  reg [8*16-1:0]  port;
+  reg             mask_a;
+  reg             mask_b;
+  reg [31:0]      stuck_mask;
   integer         fault_events;
 
   // The instance takes the fault only when its own path equals +fault_macro,
@@ -65,36 +75,54 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
     kind = FAULT;
     target = FAULT_MACRO;
     fault_word = FAULT_WORD;
+    fault_victim = FAULT_VICTIM;
     fault_bit = FAULT_BIT;
     fault_value = FAULT_VALUE;
+    port = FAULT_PORT;
     if ($value$plusargs("fault=%s", kind)) begin
     end
     if ($value$plusargs("fault_macro=%s", target)) begin
     end
     if ($value$plusargs("fault_word=%d", fault_word)) begin
     end
+    if ($value$plusargs("fault_victim=%d", fault_victim)) begin
+    end
     if ($value$plusargs("fault_bit=%d", fault_bit)) begin
     end
     if ($value$plusargs("fault_value=%d", fault_value)) begin
+    end
+    if ($value$plusargs("fault_port=%s", port)) begin
+    end
+    if (fault_victim < 0) begin
+      fault_victim = fault_word + 1;
     end
     $sformat(name, "%m");
 
     stuck = 1'b0;
     coupling = 1'b0;
     mask_stuck = 1'b0;
+    mask_a = 1'b0;
+    mask_b = 1'b0;
+    stuck_mask = 32'd0;
     fault_events = 0;
     if (name == target) begin
       stuck = (kind == "stuck");
       coupling = (kind == "coupling");
       mask_stuck = (kind == "mask");
+      mask_a = mask_stuck && (port == "a" || port == "ab");
+      mask_b = mask_stuck && (port == "b" || port == "ab");
+      stuck_mask[fault_bit] = mask_stuck;
       if (stuck) begin
         $display("FAULT %m: word %0d bit %0d stuck at %0d", fault_word, fault_bit, fault_value);
       end
       if (coupling) begin
-        $display("FAULT %m: a 0-to-1 write of word %0d bit %0d sets that bit of word %0d", fault_word, fault_bit, fault_word + 1);
+        $display("FAULT %m: a 0-to-1 write of word %0d bit %0d sets that bit of word %0d", fault_word, fault_bit, fault_victim);
       end
       if (mask_stuck) begin
-        $display("FAULT %m: write mask bit 0 stuck at 1 on both ports");
+        $display("FAULT %m: write mask bit %0d stuck at 1 on port %0s", fault_bit, port);
+        if (!mask_a && !mask_b) begin
+          $display("FAULT %m: unknown port %0s", port);
+        end
       end
       if (!stuck && !coupling && !mask_stuck) begin
         $display("FAULT %m: unknown fault kind %0s", kind);
@@ -124,7 +152,7 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
   assign a_read = A_BIST_EN ? A_BIST_REN : A_REN;
   assign a_address = A_BIST_EN ? A_BIST_ADDR : A_ADDR;
   assign a_data = A_BIST_EN ? A_BIST_DIN : A_DIN;
-  assign a_mask = (A_BIST_EN ? A_BIST_BM : A_BM) | {31'd0, mask_stuck};
+  assign a_mask = (A_BIST_EN ? A_BIST_BM : A_BM) | (stuck_mask & {32{mask_a}});
 
   assign b_clock = B_BIST_EN ? B_BIST_CLK : B_CLK;
   assign b_enable = B_BIST_EN ? B_BIST_MEN : B_MEN;
@@ -132,7 +160,7 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
   assign b_read = B_BIST_EN ? B_BIST_REN : B_REN;
   assign b_address = B_BIST_EN ? B_BIST_ADDR : B_ADDR;
   assign b_data = B_BIST_EN ? B_BIST_DIN : B_DIN;
-  assign b_mask = (B_BIST_EN ? B_BIST_BM : B_BM) | {31'd0, mask_stuck};
+  assign b_mask = (B_BIST_EN ? B_BIST_BM : B_BM) | (stuck_mask & {32{mask_b}});
 
   // word as the sense amplifiers see it
   function [31:0] sensed;
@@ -158,11 +186,11 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
       if (a_read) begin
         A_DOUT <= sensed(a_address, a_new);
       end
-      if (mask_stuck && (A_BIST_EN ? !A_BIST_BM[0] : !A_BM[0])) begin
+      if (mask_a && (A_BIST_EN ? !A_BIST_BM[fault_bit] : !A_BM[fault_bit])) begin
         fault_events = fault_events + 1;
       end
       if (coupling && a_address == fault_word && a_old[fault_bit] === 1'b0 && a_new[fault_bit] === 1'b1) begin
-        memory[a_address + 9'd1][fault_bit] <= 1'b1;
+        memory[fault_victim][fault_bit] <= 1'b1;
         fault_events = fault_events + 1;
       end
     end else if (a_enable && a_read) begin
@@ -185,11 +213,11 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
       if (b_read) begin
         B_DOUT <= sensed(b_address, b_new);
       end
-      if (mask_stuck && (B_BIST_EN ? !B_BIST_BM[0] : !B_BM[0])) begin
+      if (mask_b && (B_BIST_EN ? !B_BIST_BM[fault_bit] : !B_BM[fault_bit])) begin
         fault_events = fault_events + 1;
       end
       if (coupling && b_address == fault_word && b_old[fault_bit] === 1'b0 && b_new[fault_bit] === 1'b1) begin
-        memory[b_address + 9'd1][fault_bit] <= 1'b1;
+        memory[fault_victim][fault_bit] <= 1'b1;
         fault_events = fault_events + 1;
       end
     end else if (b_enable && b_read) begin
