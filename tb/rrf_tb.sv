@@ -104,6 +104,7 @@ module rrf_tb;
     tb_ring rings[$];
     bit line_check;
     bit order_check;
+    bit exact_ring;
     int same_key;
     bit has_expected;
     logic [31:0] expected[$];
@@ -314,13 +315,11 @@ module rrf_tb;
       ev.complete = 1'b1;
     endfunction
 
-    function int recount(tb_event ev, int x, int y, int r);
-      int p;
+    function int recount(tb_event ev, int p, int x, int y, int r);
       int count;
       int dx;
       int dy;
       int d2;
-      p = (x >= 64 ? 1 : 0) + (y >= 64 ? 2 : 0);
       count = 0;
       for (int i = 0; i < ev.kept[p].size(); i++) begin
         dx = int'(ev.kept[p][i][6:0]) - x;
@@ -340,6 +339,7 @@ module rrf_tb;
       s.line_check = 1'b0;
       s.has_expected = 1'b0;
       s.order_check = 1'b0;
+      s.exact_ring = 1'b0;
       s.same_key = -1;
       return s;
     endfunction
@@ -633,25 +633,21 @@ module rrf_tb;
       end
     endfunction
 
-    // A refined center is never closer to a center line than pixel 61 or 66,
-    // so a true center between them is compared with the nearer of the two.
-    function real reported_offset(real reported, real truth);
-      real low;
-      real high;
-      if (truth > 61.0 && truth < 66.0) begin
-        low = reported - 61.0;
-        high = reported - 66.0;
-        return (low * low < high * high) ? low : high;
-      end
-      return reported - truth;
-    endfunction
-
     function real reported_distance2(logic [31:0] rec, tb_ring ring);
       real dx;
       real dy;
-      dx = reported_offset(real'(rec[6:0]), ring.x);
-      dy = reported_offset(real'(rec[13:7]), ring.y);
+      dx = real'(rec[6:0]) - ring.x;
+      dy = real'(rec[13:7]) - ring.y;
       return dx * dx + dy * dy;
+    endfunction
+
+    // A partition may report a center up to 4 pixels into its neighbour's
+    // quadrant, so the count of a record near a center line can come from
+    // either side.
+    function bit may_report(int partition, int x, int y);
+      if (partition[0] ? x < 60 : x > 67) return 1'b0;
+      if (partition[1] ? y < 60 : y > 67) return 1'b0;
+      return 1'b1;
     endfunction
 
     function void check_event(tb_event ev, logic [31:0] records[$]);
@@ -659,6 +655,7 @@ module rrf_tb;
       bit has_empty;
       bit has_dropped;
       bit line_check;
+      bit exact_ring;
       bit single;
       bit has_expected;
       logic [31:0] expected[$];
@@ -676,6 +673,7 @@ module rrf_tb;
       real dr;
       real d2;
       bit no_votes;
+      bit counted;
       tb_ring rings[$];
       int ring_match[$];
       string name;
@@ -687,6 +685,7 @@ module rrf_tb;
       has_empty = 1'b0;
       has_dropped = 1'b0;
       line_check = 1'b0;
+      exact_ring = 1'b0;
       has_expected = 1'b0;
       order_check = 1'b0;
       same_key = -1;
@@ -695,6 +694,7 @@ module rrf_tb;
         s = stimuli[ev.stimulus_index[i]];
         foreach (s.rings[k]) rings.push_back(s.rings[k]);
         if (s.line_check) line_check = 1'b1;
+        if (s.exact_ring) exact_ring = 1'b1;
         if (s.has_expected) begin
           has_expected = 1'b1;
           foreach (s.expected[k]) expected.push_back(s.expected[k] & 32'h7fff_ffff);
@@ -757,6 +757,9 @@ module rrf_tb;
           end else if (line_check) begin
             fail($sformatf("%s: ring (%0.1f, %0.1f) r %0.1f near a center line lost, the event gave an empty record",
                            name, rings[k].x, rings[k].y, rings[k].r));
+          end else if (exact_ring) begin
+            fail($sformatf("%s: ring (%0.1f, %0.1f) r %0.1f with all %0d hits on it lost, the event gave an empty record",
+                           name, rings[k].x, rings[k].y, rings[k].r, rings[k].hits));
           end
         end
         if (same_key >= 0) check_same(ev, same_key, records);
@@ -768,11 +771,11 @@ module rrf_tb;
       // every ring record
       no_votes = 1'b1;
       for (int p = 0; p < 4; p++) begin
-        if (ev.triplets[p] > 0 && ev.triplets[p] >= (ev.threshold_low + 1) / 2) no_votes = 1'b0;
+        if (ev.triplets[p] > 0 && ev.triplets[p] >= (ev.threshold_low + 3) / 4) no_votes = 1'b0;
       end
       if (no_votes) begin
-        fail($sformatf("%s: ring record where no partition has the %0d triplets that half the threshold %0d needs",
-                       name, (ev.threshold_low + 1) / 2, ev.threshold_low));
+        fail($sformatf("%s: ring record where no partition has the %0d triplets that a quarter of the threshold %0d needs",
+                       name, (ev.threshold_low + 3) / 4, ev.threshold_low));
       end
       foreach (records[i]) begin
         x = int'(records[i][6:0]);
@@ -780,17 +783,21 @@ module rrf_tb;
         r = int'(records[i][19:14]);
         c = int'(records[i][27:20]);
         if (r < 5 || r > 35) fail($sformatf("%s: radius out of range in %s", name, record_text(records[i])));
-        if ((x >= 62 && x <= 65) || (y >= 62 && y <= 65)) begin
-          fail($sformatf("%s: center closer to a center line than the first bin middle in %s", name, record_text(records[i])));
+        counted = 1'b0;
+        text = "";
+        for (int p = 0; p < 4; p++) begin
+          if (!may_report(p, x, y)) continue;
+          want = recount(ev, p, x, y, r);
+          if (c == want) counted = 1'b1;
+          text = {text, text == "" ? "" : " or ", $sformatf("%0d", want)};
         end
-        want = recount(ev, x, y, r);
-        if (c != want) fail($sformatf("%s: count %0d in %s, the kept hits give %0d", name, c, record_text(records[i]), want));
+        if (!counted) fail($sformatf("%s: count %0d in %s, the kept hits give %s", name, c, record_text(records[i]), text));
         if (i > 0 && c > int'(records[i - 1][27:20])) fail($sformatf("%s: record %0d has a higher count than the one before", name, i));
       end
 
-      // The promised ring gives exactly one record, within 2 pixels. A ring
-      // near a center line must be reported once, within 2 pixels of the
-      // nearest pixel at which a center can be reported.
+      // The promised ring gives exactly one record, within 2 pixels, and a
+      // ring near a center line one record within 2 pixels and no other
+      // within 4.
       foreach (rings[k]) begin
         match_count = 0;
         near_count = 0;
@@ -824,6 +831,15 @@ module rrf_tb;
             fail($sformatf("%s: ring (%0.1f, %0.1f) r %0.1f near a center line reported in %0d records", name,
                            rings[k].x, rings[k].y, rings[k].r, match_count + near_count));
           end
+        end
+      end
+
+      // every hit exactly on the ring, so one record within a pixel that counts them all
+      if (exact_ring) begin
+        d2 = reported_distance2(records[0], rings[0]);
+        if (count != 1 || d2 > 1.0 || real'(records[0][19:14]) != rings[0].r || int'(records[0][27:20]) != rings[0].hits) begin
+          fail($sformatf("%s: ring (%0.1f, %0.1f) r %0.1f with all %0d hits on it gave %0d records, first %s",
+                         name, rings[0].x, rings[0].y, rings[0].r, rings[0].hits, count, record_text(records[0])));
         end
       end
 
@@ -1350,6 +1366,8 @@ module rrf_tb;
 
   task automatic test_center_lines();
     tb_stimulus s;
+    tb_ring ring;
+    int circle[12][2];
     reset_core();
 
     // vertical center line at x = 63.5: on, beside and across
@@ -1387,6 +1405,23 @@ module rrf_tb;
     void'(board.add_ring(s, 29.5, 29.5, 10.0, 24));
     board.shuffle_hits(s);
     s.order_check = 1'b1;
+    board.emit(s);
+
+    // Twelve hits exactly on a radius-5 circle put every vote into one center
+    // bin, so the refined center is the bin middle and only the ring fit can
+    // bring the record onto the ring.
+    circle = '{'{5, 0}, '{-5, 0}, '{0, 5}, '{0, -5}, '{3, 4}, '{3, -4}, '{-3, 4}, '{-3, -4},
+               '{4, 3}, '{4, -3}, '{-4, 3}, '{-4, -3}};
+    s = board.new_stimulus();
+    foreach (circle[i]) board.add_hit(s, 84 + circle[i][0], 84 + circle[i][1], 1'b0, 0);
+    ring = new;
+    ring.x = 84.0;
+    ring.y = 84.0;
+    ring.r = 5.0;
+    ring.hits = $size(circle);
+    board.update_promise(ring);
+    s.rings.push_back(ring);
+    s.exact_ring = 1'b1;
     board.emit(s);
 
     wait_idle(60000, "center lines");
