@@ -101,7 +101,7 @@ The hit input does not have to be stopped first. The block stops taking hits
 at the next event boundary, finishes an event whose records are half sent, and
 closes every event still inside it with one record flagged dropped. It takes
 hits again once BIST and the clearing pass after it are over. A run without
-events in flight takes about 6,700 cycles (58 us) and never more than 25,000.
+events in flight takes about 14,900 cycles (128 us) and never more than 25,000.
 The memory contents are undefined afterwards, which the block handles itself.
 
 =================  =====================  ====================  ====================

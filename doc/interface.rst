@@ -201,8 +201,9 @@ ignored. The run first brings the core to a clean state:
 3. All events still inside the core are discarded. Each gives one record with
    ``dropped`` and ``last`` at 1, in acceptance order, and is counted in
    ``EVENTS_FLUSHED`` and ``EVENTS_OUT``.
-4. All twelve macros are tested at once with March C-, first writing on port
-   A and reading on port B, then the other way round.
+4. All twelve macros are tested at once with March C- and masked half-word
+   writes, first writing on port A and reading on port B, then the other way
+   round.
 5. The vote banks are cleared, ``STATUS`` [1] rises with the results in
    ``BIST_FAIL``, and ``hit_ready`` rises again.
 

@@ -503,19 +503,30 @@ each event that was accepted but not closed. Each accepted event thus closes
 once at the output.
 
 Each partition's engine runs March C- on its three macros at once, first
-writing on port A and reading on port B, then with the ports swapped. It works
-at one address per cycle, so the two passes of six elements take
-2 x 6 x 512 = 6,144 cycles. A write lags its read of the same word by one
-cycle, so an element that reverses the address direction starts after one
-idle cycle, or its first read would meet the last write of the element before
-it. The macros forbid any access in the cycle before and after a change of
-BIST_EN, and MEN and BIST_MEN are low on both ports around each change. The
-wrapper asserts both rules. The data background comes from two pattern nets
-per port, and the BIST byte masks are tied high at the pins, so the test wiring
-at the crowded pin edge stays small. After the March test the accumulator
-clears the vote banks (512 cycles). Without events in flight the run takes
-about 6,700 cycles, which is 6,144 for the March test, 512 for the clearing
-pass and a few dozen for the start and the idle and guard cycles, well under
+writing on port A and reading on port B, then with the ports swapped. Each pass
+runs the elements up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0)
+and up(r0) with both half-word masks on. In a read-write element each word
+gets its read and then its write, one cycle each, before the next word is
+read. A coupling fault from word i into word i + 1, or back, is then read
+before the next write covers it, which a pipelined schedule that writes one
+word at the edge where it reads the next would miss. Every cycle holds at most
+one access, so a change of address direction needs no idle cycle.
+
+Three masked elements follow in each pass, because the hit store writes half
+words and a stuck mask bit would corrupt hits that a full-word test never
+shows. The BIST write mask of each port comes from two nets, one per half
+word. The engine writes 1 with only the low half enabled, then 0 with only the
+high half enabled, and reads back after each that the other half kept its
+value. A mask bit stuck at enabled changes a half that must hold, and one stuck
+at disabled blocks the full-word writes of the March elements.
+
+A pass takes 7,168 cycles, so the two take 14,336. The macros forbid any
+access in the cycle before and after a change of BIST_EN, and MEN and BIST_MEN
+are low on both ports around each change. The wrapper asserts both rules and
+the ban on a read and a write of one word at one edge. The data background
+comes from two pattern nets per port. After the test the accumulator clears
+the vote banks (512 cycles). Without events in flight the run takes 14,878
+cycles from the register write to the done flag (bench run bist), well under
 the 25,000-cycle limit. Events in flight add the time to finish the open input
 event and a half-sent record event. The controller collects the twelve fail
 bits as bit 3q + m and raises done.
