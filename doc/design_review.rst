@@ -223,18 +223,20 @@ shows each case today.
        reads word i+1, so a coupling fault from word i to word i+1 is
        overwritten before it is read, in both port directions.
      - serious
-     - Open. A fix gives each word a read and a write cycle before the next
-       word's read, about 10,240 cycles in all, still within the limit.
-     - ``make -f tools/bist.mk bist-fault`` (case coupling fails, fail
-       bits 000)
+     - Fixed. Each word of a read-write element gets its read and then its
+       write before the next word's read.
+     - ``make -f tools/bist.mk bist-fault``, cases coupling and
+       coupling_down (fail bit of the hit store set; the old engine gave
+       000)
    * - S4
      - The BIST ties every write mask high, while the hit store writes half
        words, so a stuck mask bit passes BIST and corrupts hits in use.
      - serious
-     - Open. A fix drives the hit store's BIST masks from one net per half
-       word and adds masked writes with readback.
-     - ``make -f tools/bist.mk bist-fault`` (case mask fails, fail bits
-       000)
+     - Fixed. Each port's BIST mask comes from one net per half word, and
+       three masked elements with readback follow the March test. The run
+       takes 14,878 cycles.
+     - ``make -f tools/bist.mk bist-fault``, cases mask, mask_high and
+       mask_b (the old engine gave 000)
    * - S5
      - A ring centered where the two center lines cross splits its votes four
        ways, so each corner bin holds a quarter and misses the halved
