@@ -30,7 +30,7 @@ step signoff-top-function signoff run signoff/rrf_top.toml --only lock,design,be
 step signoff-quad-function signoff run signoff/rrf_quad.toml --only lock,design --out build/signoff/ci-quad
 step quad-placement make --no-print-directory -f flow/quad/quad.mk quad-place
 step quad-legality env DEF=build/quad/views/rrf_quad_placed.def openroad -no_init -exit scripts/placed_check.tcl
-step quad-equivalence make --no-print-directory -f flow/quad/quad.mk quad-equiv
+step quad-equivalence make --no-print-directory -f flow/quad/quad.mk quad-equiv-placed
 step quad-floorplan env LEVEL=quad DEF=build/quad/views/rrf_quad_placed.def openroad -no_init -exit scripts/floorplan_check.tcl
 step signoff-quad-early signoff run signoff/rrf_quad.toml --early build/quad/views/rrf_quad_placed.def --out build/signoff/ci-quad-early
 step top-synthesis make --no-print-directory -f flow/top/top.mk top-synth-netlist

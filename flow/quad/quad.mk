@@ -108,3 +108,10 @@ $(eval $(call equiv_rules,$(QUAD_JSON),$(QUAD_SYNTH),$(QUAD_WORK)/equiv,rrf_quad
 .PHONY: quad-equiv
 quad-equiv: $(QUAD_WORK)/equiv/equiv.pass
 $(QUAD_WORK)/equiv/equiv.pass: $(QUAD_KEYS)/synth.done
+
+# equivalence of the placed netlist, with scan, with the RTL
+$(eval $(call equiv_placed_rules,$(QUAD_JSON),$(QUAD_RESULTS)/3_place.odb,$(QUAD_WORK)/equiv_placed,rrf_quad,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib))
+
+.PHONY: quad-equiv-placed
+quad-equiv-placed: $(QUAD_WORK)/equiv_placed/equiv.pass
+$(QUAD_RESULTS)/3_place.odb: $(QUAD_KEYS)/place.done
