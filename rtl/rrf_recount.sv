@@ -1,7 +1,9 @@
-// Recount. We keep the candidates of the event, then read every occupied word
-// of its buffer once per candidate, two hits a cycle, and count the hits whose
-// squared distance from the refined center lies between (r - 1)^2 and (r + 1)^2.
-// The candidates then leave in descending recount, followed by the end beat.
+// Recount and ring fit. We keep the candidates of the event and fit each one by
+// a hill climb: a walk reads every kept hit of the buffer once, one hit a cycle,
+// and counts the hits on each of the 27 rings that lie within one pixel of the
+// current center and radius. The candidate then moves to the ring with the
+// highest count and walks again, for at most four walks, and the candidates
+// leave in descending count, followed by the end beat.
 module rrf_recount (
   input  logic                             clk,
   input  logic                             rst_n,
@@ -30,10 +32,23 @@ module rrf_recount (
 
   import rrf_pkg::*;
 
-  typedef enum logic [2:0] {
+  localparam int RINGS = 27;
+  localparam int FIT_WALKS = 4;
+  localparam int FIT_RADIUS_LOW = 5;
+  localparam int FIT_RADIUS_HIGH = 35;
+
+  // A hit further than this from the current center in u or v is off every
+  // ring, because (FAR_DISTANCE - 1)^2 exceeds (FIT_RADIUS_HIGH + 1)^2.
+  localparam int FAR_DISTANCE = 38;
+
+  typedef enum logic [3:0] {
     COLLECT,
-    COUNT,
+    CLEAR,
+    SETUP,
+    WALK,
     DRAIN,
+    SELECT,
+    DECIDE,
     RANK,
     LOAD,
     SEND
@@ -50,18 +65,43 @@ module rrf_recount (
   logic [MAX_CANDIDATES-1:0][7:0]         recount;
   logic [MAX_CANDIDATES-1:0][2:0]         rank;
 
+  // fit sequence
+  logic [2:0]       fit_candidate;
+  logic [1:0]       walk_index;
+  logic [3:0]       step;
+  logic [6:0]       walk_u;
+  logic [6:0]       walk_v;
+  logic [5:0]       walk_r;
+  logic [2:0]       radius_ok;
+  logic [4:0][10:0] threshold;
+
+  // Step codes 0, 1 and 2 stand for -1, 0 and +1. A ring counter's index is
+  // 9 du + 3 dv + dr in codes, so the current ring is counter 13.
+  logic [RINGS-1:0][7:0] ring_count;
+  logic [1:0]            select_du;
+  logic [1:0]            select_dv;
+  logic [7:0]            best_count;
+  logic [1:0]            best_du;
+  logic [1:0]            best_dv;
+  logic [1:0]            best_dr;
+  logic                  moved;
+  logic                  fit_end;
+  logic                  last_candidate;
+
+  assign moved = (best_du != 2'd1) | (best_dv != 2'd1) | (best_dr != 2'd1);
+  assign fit_end = ~moved | (walk_index == 2'(FIT_WALKS - 1));
+  assign last_candidate = (4'(fit_candidate) == stored - 4'd1);
+
   // Cell walk. The lowest occupied cell is taken into a one-hot register, then
-  // decoded into its index and count, and its one or two words are read.
+  // decoded into its index and count, and its one or two words are read. A
+  // word with two hits stays a second cycle, so the hits leave one a cycle.
   logic [CELLS-1:0] occupied;
   logic [CELLS-1:0] remaining;
   logic [CELLS-1:0] remaining_seen;
   logic [CELLS-1:0] remaining_lowest;
-  logic [2:0]       walk_candidate;
-  logic             walk_done;
 
   logic             scan_valid;
   logic [CELLS-1:0] scan_cell;
-  logic [2:0]       scan_candidate;
   logic             scan_load;
   logic [6:0]       scan_index;
   logic [2:0]       scan_count;
@@ -70,9 +110,12 @@ module rrf_recount (
   logic [6:0]       word_cell;
   logic [2:0]       word_count;
   logic             word_half;
-  logic [2:0]       word_candidate;
+  logic             word_second;
+  logic             word_two;
+  logic             word_stay;
   logic             word_last;
   logic             word_load;
+  logic             walk_issued;
 
   always_comb begin
     for (int c = 0; c < CELLS; c++) begin
@@ -91,22 +134,27 @@ module rrf_recount (
     end
   end
 
-  assign word_last = word_half | (word_count <= 3'd2);
+  assign word_two = word_half ? (word_count == 3'd4) : (word_count >= 3'd2);
+  assign word_stay = word_two & ~word_second;
+  assign word_last = ~word_stay & (word_half | (word_count <= 3'd2));
   assign word_load = scan_valid & (~word_valid | word_last);
-  assign scan_load = (state == COUNT) & (|remaining) & (~scan_valid | word_load);
+  assign scan_load = (state == WALK) & (|remaining) & (~scan_valid | word_load);
+  assign walk_issued = ~(|remaining) & ~scan_valid & ~word_valid;
 
-  // distance pipeline valids
-  logic       tag0_valid;
-  logic       tag1_valid;
-  logic       tag2_valid;
-  logic       near_valid;
-  logic       delta_valid;
-  logic       square_valid;
-  logic       hit_valid;
-  logic       pipe_busy;
+  // hit pipeline valids
+  logic tag0_valid;
+  logic tag1_valid;
+  logic tag2_valid;
+  logic near_valid;
+  logic second_valid;
+  logic offset_valid;
+  logic square_valid;
+  logic gap_valid;
+  logic ring_valid;
+  logic pipe_busy;
 
-  assign pipe_busy = tag0_valid | tag1_valid | tag2_valid | near_valid | delta_valid | square_valid
-                   | hit_valid;
+  assign pipe_busy = tag0_valid | tag1_valid | tag2_valid | near_valid | second_valid | offset_valid
+                   | square_valid | gap_valid | ring_valid;
 
   // sequence
   logic [3:0] send_index;
@@ -117,8 +165,9 @@ module rrf_recount (
       state <= COLLECT;
       stored <= 4'd0;
       remaining <= '0;
-      walk_candidate <= 3'd0;
-      walk_done <= 1'b0;
+      fit_candidate <= 3'd0;
+      walk_index <= 2'd0;
+      step <= 4'd0;
       scan_valid <= 1'b0;
       word_valid <= 1'b0;
       send_index <= 4'd0;
@@ -127,8 +176,9 @@ module rrf_recount (
       state <= COLLECT;
       stored <= 4'd0;
       remaining <= '0;
-      walk_candidate <= 3'd0;
-      walk_done <= 1'b0;
+      fit_candidate <= 3'd0;
+      walk_index <= 2'd0;
+      step <= 4'd0;
       scan_valid <= 1'b0;
       word_valid <= 1'b0;
       send_index <= 4'd0;
@@ -141,31 +191,40 @@ module rrf_recount (
             stored <= stored + 4'd1;
           end
           if (cluster_done) begin
-            walk_candidate <= 3'd0;
-            walk_done <= 1'b0;
-            remaining <= occupied;
+            fit_candidate <= 3'd0;
+            walk_index <= 2'd0;
+            step <= 4'd0;
             if (stored == 4'd0 && !cand_valid) begin
               state <= RANK;
             end else if (~|occupied) begin
               state <= RANK;
             end else begin
-              state <= COUNT;
+              state <= CLEAR;
             end
           end
         end
 
-        // the walk of the next candidate starts one cycle after the last
-        // cell of the one before has been scanned
-        COUNT: begin
+        // the counters may hold a walk cut short by a flush
+        CLEAR: begin
+          step <= step + 4'd1;
+          if (step == 4'd8) begin
+            step <= 4'd0;
+            state <= SETUP;
+          end
+        end
+
+        SETUP: begin
+          step <= step + 4'd1;
+          if (step == 4'd5) begin
+            step <= 4'd0;
+            remaining <= occupied;
+            state <= WALK;
+          end
+        end
+
+        WALK: begin
           if (scan_load) begin
             remaining <= remaining & ~remaining_lowest;
-          end else if (!(|remaining) && !walk_done) begin
-            if (4'(walk_candidate) == stored - 4'd1) begin
-              walk_done <= 1'b1;
-            end else begin
-              walk_candidate <= walk_candidate + 3'd1;
-              remaining <= occupied;
-            end
           end
 
           if (scan_load) begin
@@ -176,18 +235,40 @@ module rrf_recount (
 
           if (word_load) begin
             word_valid <= 1'b1;
-          end else if (word_valid && word_last) begin
+          end else if (word_last) begin
             word_valid <= 1'b0;
           end
 
-          if (walk_done && !scan_valid && !word_valid) begin
+          if (walk_issued) begin
             state <= DRAIN;
           end
         end
 
         DRAIN: begin
           if (!pipe_busy) begin
+            step <= 4'd0;
+            state <= SELECT;
+          end
+        end
+
+        SELECT: begin
+          step <= step + 4'd1;
+          if (step == 4'd8) begin
+            step <= 4'd0;
+            state <= DECIDE;
+          end
+        end
+
+        DECIDE: begin
+          if (!fit_end) begin
+            walk_index <= walk_index + 2'd1;
+            state <= SETUP;
+          end else if (last_candidate) begin
             state <= RANK;
+          end else begin
+            fit_candidate <= fit_candidate + 3'd1;
+            walk_index <= 2'd0;
+            state <= SETUP;
           end
         end
 
@@ -222,35 +303,66 @@ module rrf_recount (
   always_ff @(posedge clk) begin
     if (scan_load) begin
       scan_cell <= remaining_lowest;
-      scan_candidate <= walk_candidate;
     end
     if (word_load) begin
       word_cell <= scan_index;
       word_count <= scan_count;
       word_half <= 1'b0;
-      word_candidate <= scan_candidate;
-    end else if (word_valid) begin
+      word_second <= 1'b0;
+    end else if (word_stay) begin
+      word_second <= 1'b1;
+    end else begin
       word_half <= 1'b1;
+      word_second <= 1'b0;
     end
   end
 
+  // Candidate store. The entry of the candidate being fitted moves to the best
+  // ring after every walk, so it holds the fitted ring once the fit ends.
   always_ff @(posedge clk) begin
     if (state == COLLECT && cand_valid && stored != 4'(MAX_CANDIDATES)) begin
       center_u[stored[2:0]] <= cand_center_u;
       center_v[stored[2:0]] <= cand_center_v;
       radius[stored[2:0]] <= cand_radius;
       bin_fields[stored[2:0]] <= {cand_center_x_bin, cand_center_y_bin, cand_radius_bin};
+    end else if (state == DECIDE) begin
+      center_u[fit_candidate] <= walk_u + 7'(best_du) - 7'd1;
+      center_v[fit_candidate] <= walk_v + 7'(best_dv) - 7'd1;
+      radius[fit_candidate] <= walk_r + 6'(best_dr) - 6'd1;
+    end
+  end
+
+  // Walk setup. The current ring is taken from the store, then the ring
+  // limits (r - 2)^2 to (r + 2)^2 are squared one a cycle and shifted in from
+  // the top.
+  logic [5:0]  square_root;
+  logic [10:0] square_next;
+
+  assign square_root = walk_r + 6'(step) - 6'd3;
+  assign square_next = 11'(square_root) * 11'(square_root);
+
+  always_ff @(posedge clk) begin
+    if (state == SETUP && step == 4'd0) begin
+      walk_u <= center_u[fit_candidate];
+      walk_v <= center_v[fit_candidate];
+      walk_r <= radius[fit_candidate];
+    end
+    if (state == SETUP && step != 4'd0) begin
+      threshold <= {square_next, threshold[4:1]};
+    end
+    if (state == SETUP && step == 4'd1) begin
+      for (int d = 0; d < 3; d++) begin
+        radius_ok[d] <= (7'(walk_r) + 7'(d) >= 7'(FIT_RADIUS_LOW + 1))
+                      & (7'(walk_r) + 7'(d) <= 7'(FIT_RADIUS_HIGH + 1));
+      end
     end
   end
 
   // Port B read of the next occupied word, then its tag follows the word
   // through the macro and the wrapper capture register.
-  logic [2:0] tag0_candidate;
-  logic       tag0_two;
-  logic [2:0] tag1_candidate;
-  logic       tag1_two;
-  logic [2:0] tag2_candidate;
-  logic       tag2_two;
+  logic tag0_two;
+  logic tag1_two;
+  logic tag2_two;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -259,119 +371,232 @@ module rrf_recount (
       tag1_valid <= 1'b0;
       tag2_valid <= 1'b0;
     end else begin
-      ram_b.men <= word_valid & ~flush;
-      ram_b.ren <= word_valid & ~flush;
+      ram_b.men <= word_valid & ~word_second & ~flush;
+      ram_b.ren <= word_valid & ~word_second & ~flush;
       ram_b.wen <= 1'b0;
       ram_b.addr <= {buffer, word_cell, word_half};
       ram_b.din <= '0;
       ram_b.half_mask <= 2'b00;
-      tag0_valid <= word_valid & ~flush;
+      tag0_valid <= word_valid & ~word_second & ~flush;
       tag1_valid <= tag0_valid & ~flush;
       tag2_valid <= tag1_valid & ~flush;
     end
   end
 
   always_ff @(posedge clk) begin
-    tag0_candidate <= word_candidate;
-    tag0_two <= word_half ? (word_count == 3'd4) : (word_count >= 3'd2);
-    tag1_candidate <= tag0_candidate;
+    tag0_two <= word_two;
     tag1_two <= tag0_two;
-    tag2_candidate <= tag1_candidate;
     tag2_two <= tag1_two;
   end
 
-  // distance pipeline
-  local_hit_t      near_hit0;
-  local_hit_t      near_hit1;
-  logic            near_two;
-  logic [6:0]      near_u;
-  logic [6:0]      near_v;
-  logic [5:0]      near_radius;
-  logic [2:0]      near_candidate;
+  // Hit pipeline. The second hit of a word is taken from the held word in
+  // the cycle after the first, which the walk leaves free.
+  local_hit_t near_hit0;
+  local_hit_t near_hit1;
+  logic       near_two;
+  local_hit_t hit;
 
-  logic [3:0][6:0] delta;
-  logic            delta_two;
-  logic [5:0]      delta_radius;
-  logic [6:0]      inner_radius;
-  logic [6:0]      outer_radius;
-  logic [2:0]      delta_candidate;
+  always_ff @(posedge clk) begin
+    if (tag2_valid) begin
+      near_hit0 <= ram_b_rdata[13:0];
+      near_hit1 <= ram_b_rdata[29:16];
+      near_two <= tag2_two;
+    end
+  end
 
-  logic [3:0][13:0] square;
-  logic             square_two;
-  logic [12:0]      square_inner;
-  logic [12:0]      square_outer;
-  logic [2:0]       square_candidate;
+  assign hit = second_valid ? near_hit1 : near_hit0;
 
-  logic [1:0]       hit_count;
-  logic [2:0]       hit_candidate;
+  // offsets from the current center, as sign and size
+  logic [7:0] offset_u;
+  logic [7:0] offset_v;
+  logic [6:0] size_u;
+  logic [6:0] size_v;
+  logic       offset_negative_u;
+  logic       offset_negative_v;
+  logic [5:0] offset_size_u;
+  logic [5:0] offset_size_v;
+  logic       offset_far;
 
-  // ring limits, squared next to the distances
-  assign inner_radius = (delta_radius == 6'd0) ? 7'd1 : 7'(delta_radius) - 7'd1;
-  assign outer_radius = 7'(delta_radius) + 7'd1;
+  assign offset_u = 8'(hit.u) - 8'(walk_u);
+  assign offset_v = 8'(hit.v) - 8'(walk_v);
+  assign size_u = offset_u[7] ? 7'(walk_u - hit.u) : offset_u[6:0];
+  assign size_v = offset_v[7] ? 7'(walk_v - hit.v) : offset_v[6:0];
 
-  function automatic logic [6:0] distance(input logic [6:0] a, input logic [6:0] b);
-    return (a >= b) ? a - b : b - a;
-  endfunction
+  // squared distance from the current center
+  logic [11:0] square_sum;
+  logic        square_negative_u;
+  logic        square_negative_v;
+  logic [5:0]  square_size_u;
+  logic [5:0]  square_size_v;
 
-  logic [14:0] radius_square0;
-  logic [14:0] radius_square1;
-  logic        ring0;
-  logic        ring1;
+  // Gaps from each ring limit to the squared distance, saturated to nine bits.
+  // A step of the center by one pixel in u adds 1 - 2 du (hu - u) to the
+  // squared distance, which always fits in nine bits, so the ring test
+  // compares that sum of steps against the gaps.
+  logic [4:0][12:0] gap_full;
+  logic [4:0][8:0]  gap;
+  logic [1:0][7:0]  step_u;
+  logic [1:0][7:0]  step_v;
+  logic [2:0][7:0]  step_table_u;
+  logic [2:0][7:0]  step_table_v;
 
-  assign radius_square0 = 15'(square[0]) + 15'(square[1]);
-  assign radius_square1 = 15'(square[2]) + 15'(square[3]);
-  assign ring0 = (radius_square0 >= 15'(square_inner)) & (radius_square0 <= 15'(square_outer));
-  assign ring1 = (radius_square1 >= 15'(square_inner)) & (radius_square1 <= 15'(square_outer));
+  assign step_table_u = {step_u[1], 8'd0, step_u[0]};
+  assign step_table_v = {step_v[1], 8'd0, step_v[0]};
+
+  always_comb begin
+    for (int k = 0; k < 5; k++) begin
+      gap_full[k] = 13'(threshold[k]) - 13'(square_sum);
+    end
+  end
+
+  // ring test of every step and radius
+  logic [2:0][2:0][8:0] step_sum;
+  logic [RINGS-1:0]     ring_hit;
+
+  always_comb begin
+    for (int a = 0; a < 3; a++) begin
+      for (int b = 0; b < 3; b++) begin
+        step_sum[a][b] = {step_table_u[a][7], step_table_u[a]} + {step_table_v[b][7], step_table_v[b]};
+        for (int d = 0; d < 3; d++) begin
+          ring_hit[9 * a + 3 * b + d] = radius_ok[d]
+                                      & ($signed(step_sum[a][b]) >= $signed(gap[d]))
+                                      & ($signed(step_sum[a][b]) <= $signed(gap[d + 2]));
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      second_valid <= 1'b0;
       near_valid <= 1'b0;
-      delta_valid <= 1'b0;
+      offset_valid <= 1'b0;
       square_valid <= 1'b0;
-      hit_valid <= 1'b0;
+      gap_valid <= 1'b0;
+      ring_valid <= 1'b0;
     end else begin
       near_valid <= tag2_valid & ~flush;
-      delta_valid <= near_valid & ~flush;
-      square_valid <= delta_valid & ~flush;
-      hit_valid <= square_valid & ~flush;
+      second_valid <= near_valid & near_two & ~flush;
+      offset_valid <= (near_valid | second_valid) & ~flush;
+      square_valid <= offset_valid & ~offset_far & ~flush;
+      gap_valid <= square_valid & ~flush;
+      ring_valid <= gap_valid & ~flush;
+    end
+  end
+
+  logic [RINGS-1:0] ring_flags;
+
+  always_ff @(posedge clk) begin
+    offset_negative_u <= offset_u[7];
+    offset_negative_v <= offset_v[7];
+    offset_size_u <= size_u[5:0];
+    offset_size_v <= size_v[5:0];
+    offset_far <= (size_u >= 7'(FAR_DISTANCE)) | (size_v >= 7'(FAR_DISTANCE));
+
+    square_sum <= 12'(offset_size_u) * 12'(offset_size_u) + 12'(offset_size_v) * 12'(offset_size_v);
+    square_negative_u <= offset_negative_u;
+    square_negative_v <= offset_negative_v;
+    square_size_u <= offset_size_u;
+    square_size_v <= offset_size_v;
+
+    for (int k = 0; k < 5; k++) begin
+      if ($signed(gap_full[k]) > 13'sd255) begin
+        gap[k] <= 9'd255;
+      end else if ($signed(gap_full[k]) < -13'sd256) begin
+        gap[k] <= 9'h100;
+      end else begin
+        gap[k] <= gap_full[k][8:0];
+      end
+    end
+    step_u[0] <= square_negative_u ? 8'd1 - 8'({square_size_u, 1'b0}) : 8'({square_size_u, 1'b1});
+    step_u[1] <= square_negative_u ? 8'({square_size_u, 1'b1}) : 8'd1 - 8'({square_size_u, 1'b0});
+    step_v[0] <= square_negative_v ? 8'd1 - 8'({square_size_v, 1'b0}) : 8'({square_size_v, 1'b1});
+    step_v[1] <= square_negative_v ? 8'({square_size_v, 1'b1}) : 8'd1 - 8'({square_size_v, 1'b0});
+
+    ring_flags <= ring_hit;
+  end
+
+  // Ring counters. In the select phase they shift down by one row of three
+  // radii a cycle, so they end the phase cleared. They need no saturation at
+  // 255, because four hits a cell allow at most 130 kept hits on any ring of
+  // radius 5 to 35 in the 72 x 72 grid.
+  logic select_shift;
+
+  assign select_shift = (state == SELECT) | (state == CLEAR);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ring_count <= '0;
+    end else if (select_shift) begin
+      ring_count <= {24'd0, ring_count[RINGS-1:3]};
+    end else if (ring_valid) begin
+      for (int i = 0; i < RINGS; i++) begin
+        if (ring_flags[i]) begin
+          ring_count[i] <= ring_count[i] + 8'd1;
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    near_hit0 <= ram_b_rdata[13:0];
-    near_hit1 <= ram_b_rdata[29:16];
-    near_two <= tag2_two;
-    near_u <= center_u[tag2_candidate];
-    near_v <= center_v[tag2_candidate];
-    near_radius <= radius[tag2_candidate];
-    near_candidate <= tag2_candidate;
-
-    delta[0] <= distance(near_hit0.u, near_u);
-    delta[1] <= distance(near_hit0.v, near_v);
-    delta[2] <= distance(near_hit1.u, near_u);
-    delta[3] <= distance(near_hit1.v, near_v);
-    delta_two <= near_two;
-    delta_radius <= near_radius;
-    delta_candidate <= near_candidate;
-
-    for (int d = 0; d < 4; d++) begin
-      square[d] <= delta[d] * delta[d];
+    if (ring_valid && !select_shift) begin
+      for (int i = 0; i < RINGS; i++) begin
+        assert (!(ring_flags[i] && ring_count[i] == 8'd255));
+      end
     end
-    square_two <= delta_two;
-    square_inner <= 13'(inner_radius * inner_radius);
-    square_outer <= 13'(outer_radius * outer_radius);
-    square_candidate <= delta_candidate;
-
-    hit_count <= 2'(ring0) + 2'(ring1 & square_two);
-    hit_candidate <= square_candidate;
   end
 
-  // saturating counts
-  logic [MAX_CANDIDATES-1:0][8:0] sum;
+  // Best ring. The current ring starts as the best, and a ring replaces it
+  // only with a higher count, so the earlier ring wins a tie. The three rings
+  // of a row are compared in parallel against the best and each other.
+  logic [2:0] above_best;
+  logic       second_over_first;
+  logic       third_over_first;
+  logic       third_over_second;
+  logic       take_first;
+  logic       take_second;
+  logic       take_third;
+  logic       row_better;
+  logic [7:0] row_count;
+  logic [1:0] row_dr;
 
   always_comb begin
-    for (int c = 0; c < MAX_CANDIDATES; c++) begin
-      sum[c] = 9'(recount[c]) + 9'(hit_count);
+    for (int d = 0; d < 3; d++) begin
+      above_best[d] = ring_count[d] > best_count;
+    end
+  end
+
+  assign second_over_first = ring_count[1] > ring_count[0];
+  assign third_over_first = ring_count[2] > ring_count[0];
+  assign third_over_second = ring_count[2] > ring_count[1];
+  assign take_first = above_best[0];
+  assign take_second = take_first ? second_over_first : above_best[1];
+  assign take_third = take_second ? third_over_second : (take_first ? third_over_first : above_best[2]);
+  assign row_better = take_first | take_second | take_third;
+  assign row_count = take_third ? ring_count[2] : (take_second ? ring_count[1] : ring_count[0]);
+  assign row_dr = take_third ? 2'd2 : (take_second ? 2'd1 : 2'd0);
+
+  always_ff @(posedge clk) begin
+    if (state == DRAIN) begin
+      best_count <= ring_count[13];
+      best_du <= 2'd1;
+      best_dv <= 2'd1;
+      best_dr <= 2'd1;
+      select_du <= 2'd0;
+      select_dv <= 2'd0;
+    end else if (state == SELECT) begin
+      if (row_better) begin
+        best_count <= row_count;
+        best_du <= select_du;
+        best_dv <= select_dv;
+        best_dr <= row_dr;
+      end
+      if (select_dv == 2'd2) begin
+        select_dv <= 2'd0;
+        select_du <= select_du + 2'd1;
+      end else begin
+        select_dv <= select_dv + 2'd1;
+      end
     end
   end
 
@@ -380,12 +605,8 @@ module rrf_recount (
       recount <= '0;
     end else if (flush || (state == COLLECT && cluster_done)) begin
       recount <= '0;
-    end else if (hit_valid) begin
-      for (int c = 0; c < MAX_CANDIDATES; c++) begin
-        if (hit_candidate == 3'(c)) begin
-          recount[c] <= sum[c][8] ? 8'd255 : sum[c][7:0];
-        end
-      end
+    end else if (state == DECIDE && fit_end) begin
+      recount[fit_candidate] <= best_count;
     end
   end
 
