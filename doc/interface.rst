@@ -230,6 +230,7 @@ Throughput
 The input takes 232 Mhits/s (two hits per cycle) within an event while the
 queues have room, and each partition's solver takes one triplet per cycle,
 464 M triplets/s for the four. A partition needs, per event, one cycle per
-triplet, about 545 cycles for the cluster scan and one more per candidate, and for the recount one cycle
-per two kept hits for each candidate. The sustained event rate is set by that
-per-event work, not by the input.
+triplet, about 545 cycles for the cluster scan and one more per candidate, and
+for the fit of each candidate one to four walks of one cycle per kept hit and
+about 25 cycles each. The sustained event rate is set by that per-event work,
+not by the input.

@@ -650,12 +650,14 @@ one quadrant, or an event that arrives while both buffers of a partition are
 taken, meets backpressure.
 
 Per event a partition needs one cycle per triplet, about 545 cycles for the
-cluster sweep, one cycle per two kept hits for each candidate in the recount,
-and a few dozen cycles of pipeline. The busiest partition sets the event rate.
-For example, an event of four 35-hit rings at random places gives about 1,400
-triplets in its busiest partition in the reference model, so about 2,200
-cycles, 53,000 events per second and 7.5 Mhits/s sustained. The sweep
-alone caps the rate at about 210,000 events per second.
+cluster sweep, and for each candidate one to four walks of the fit, each one
+cycle per kept hit and about 25 cycles of setup, pipeline and selection, plus
+a few dozen cycles of pipeline. The busiest partition sets the event rate. For
+example, an event of four 35-hit rings at random places gives about 1,400
+triplets in its busiest partition in the reference model. With three
+candidates of about 45 kept hits and two walks each, that is about 2,500
+cycles, 46,000 events per second and 6.5 Mhits/s sustained. The sweep alone
+caps the rate at about 210,000 events per second.
 
 The testbench reports the rates at its clock as follows.
 
