@@ -24,11 +24,14 @@ named by their test name in the testbench, flow runs by the report they give.
        twice (four times near (64, 64)), or is lost when each half is under
        the threshold.
      - serious
-     - The sorter merges candidates of different partitions within one plane
-       center bin in x and y and one radius bin, and keeps the larger
-       recount. Bins on a center line are held to half the threshold.
+     - The sorter merges two candidates whose radii differ by at most 2
+       pixels and whose reported centers lie within 4 pixels, or whose plane
+       bins are within one (two across a center line), and keeps the larger
+       count. Bins on a center line are held to half the threshold and the
+       corner bin on both lines to a quarter (S2, S5).
      - bench center lines, model tests of rings on, beside and across both
-       lines and at the plane center
+       lines and at the plane center (six of them expected misses for a weak
+       record of a smaller ring beside the ring)
    * - R2
      - A ring whose radius lies on a bin edge votes into bins k and k + 1 at
        one center. With maxima taken per radius both are rings, and three
@@ -45,8 +48,9 @@ named by their test name in the testbench, flow runs by the report they give.
      - serious
      - Each candidate's center is refined to the count-weighted centroid of
        its 3 x 3 window and its radius to the weighted mean of the best
-       radius bin and the two beside it. The recount uses and reports the
-       refined values.
+       radius bin and the two beside it. The recount then fits the ring to
+       its hits by a hill climb from those values (S1) and reports the fitted
+       ring and its count.
      - bench center lines (bin corner and bin middle together), model test
    * - R4
      - The last vote of event N writes 37 to word w, the sweep clears w, and
@@ -172,21 +176,22 @@ the outline, utilization and pin counts, the top port delays against the
 channel wires, the BIST cycle count, the IR-drop split and a one-cycle
 difference in reset release between the levels.
 
-The reference model shows that the fixes of R1 and R3 are not complete. Rings
-beside or across a center line still get weak extra records from the bins
-held to half the threshold, and a ring at a bin corner can get a best radius
-one or two bins low, so that its recount falls below a smaller ring's. The
-model's tests list these cases as expected misses, and the specification
-gives them under its known limits. The RTL gives exactly the model's records
-in those cases, and the bench's center-lines run fails on them. They are open,
-and a fix changes the algorithm, so it needs a review of its own.
+The reference model showed that the first fixes of R1 and R3 were not
+complete. Rings beside or across a center line got second records from the
+bins held to half the threshold, and a ring at a bin corner could recount low
+and sort below a smaller ring. The second reading below found the causes (S1,
+S2 and S5). With the ring fit, the merge by reported center and the quarter
+threshold at the corner bin, the bench's center-lines run passes. A ring near
+a center line can still get a weak record of a smaller ring a few pixels
+beside it, which the model's tests list as expected misses and the
+specification gives under its known limits.
 
 Second reading
 --------------
 
 A second reading of the plan, also from the plan and the requirements alone,
-gave five more cases. None has a fix in the design yet. The table says what
-shows each case today.
+gave five more cases. Each was first shown failing by the test in the last
+column and then fixed.
 
 .. list-table::
    :header-rows: 1
@@ -203,21 +208,22 @@ shows each case today.
        and the recount finds 4 of the 12 hits (the reference model, which
        rounds the center to local (30, 30), finds 2).
      - serious
-     - Open. It is the cause behind R3's open part. A fix refines from the
-       solver's unrounded centers instead of bin counts.
-     - bench center lines (bin-corner case). The model test
-       test_radius_five_ring_in_one_center_bin is an expected miss, with
-       one record at plane (86, 86) that counts 2 of the 12 hits.
+     - Fixed. The recount fits each candidate by a hill climb over the 27
+       rings one pixel or less away, up to four walks over the hits.
+     - bench center lines (the radius-5 ring and the bin-corner order), model
+       test test_radius_five_ring_in_one_center_bin (before the fix one
+       record at plane (86, 86) counting 2 of the 12 hits)
    * - S2
      - With threshold 20 and votes 2, 14, 30, 40, 20 along x across the
        vertical line, the west partition reports its edge bin at half the
        threshold, two bins from the east maximum, so the sorter keeps both.
      - serious
-     - Open. It is R1's open part, seen in the bench as a weak second record
-       beside a ring near the line.
-     - bench center lines (event 14). The model test
-       test_votes_across_vertical_line_give_one_record plants these votes and
-       is an expected miss, with records of count 40 and 14.
+     - Fixed. A bin on a center line reaches two plane bins across the line
+       in the sorter's merge, which also merges reported centers within 4
+       pixels.
+     - bench center lines (event 14), model test
+       test_votes_across_vertical_line_give_one_record (before the fix
+       records of count 40 and 14)
    * - S3
      - The pipelined March C- writes word i at the same edge at which it
        reads word i+1, so a coupling fault from word i to word i+1 is
@@ -242,8 +248,7 @@ shows each case today.
        ways, so each corner bin holds a quarter and misses the halved
        threshold, and the event closes empty.
      - serious
-     - Open. A fix compares the corner bin against a quarter of the
-       threshold.
-     - the bench's plane-center ring passes. The model test
-       test_ring_at_plane_center_split_four_ways plants 9 votes per corner
-       bin and is an expected miss, with only the empty record.
+     - Fixed. The corner bin needs ceil(threshold / 4).
+     - model test test_ring_at_plane_center_split_four_ways (9 votes in each
+       corner bin; before the fix only the empty record), bench center lines
+       (plane-center rings)
