@@ -1463,6 +1463,26 @@ module rrf_tb;
     end
   endtask
 
+  // One hit in an anchor cell and one in each of two of the other cells of
+  // its 2 x 2 block, with no cell holding two. Every L of the block is sent
+  // once, in two north-east blocks two cells apart, one of them against the
+  // vertical halo, so each event has exactly two north-east triplets.
+  task automatic forward_pair_events();
+    tb_stimulus s;
+    int corners[2][4][2];
+    corners = '{'{'{98, 98}, '{106, 99}, '{99, 106}, '{106, 106}},
+                '{'{66, 106}, '{74, 107}, '{67, 114}, '{74, 114}}};
+    for (int skip = 0; skip < 4; skip++) begin
+      s = board.new_stimulus();
+      foreach (corners[b]) begin
+        foreach (corners[b][h]) begin
+          if (h != skip) board.add_hit(s, corners[b][h][0], corners[b][h][1], 1'b0, -1);
+        end
+      end
+      board.emit(s);
+    end
+  endtask
+
   task automatic test_identical();
     int first;
     reset_core();
@@ -1507,6 +1527,18 @@ module rrf_tb;
     wait_cycles(10);
     check_counters("full windows");
     check_triplets("full windows");
+
+    // single hits in three cells of a block
+    first = board.closed_events.size();
+    forward_pair_events();
+    wait_idle(20000, "single hits in three cells");
+    wait_cycles(10);
+    check_counters("single hits in three cells");
+    check_triplets("single hits in three cells");
+    for (int i = first; i < board.closed_events.size(); i++) begin
+      if (board.closed_events[i].triplets[3] != 2) board.fail($sformatf("bench: event %0d has %0d north-east triplets, planned two",
+                                                                        board.closed_events[i].id, board.closed_events[i].triplets[3]));
+    end
   endtask
 
   //--------------------------------------------------------------------------
@@ -1659,6 +1691,51 @@ module rrf_tb;
     end
   endtask
 
+  // With ring_ready low, A waits at the output, B in the sorter, and B2 and
+  // B3 in both hit buffers of the north-east partition, so C stalls with the
+  // rest of its hits bound for that partition, at most four a cell, when the
+  // BIST write is accepted. Once the output takes records again, C ends only
+  // if the sorter goes on closing B and B2 while the input is still open.
+  task automatic held_output_bist();
+    tb_stimulus s;
+    longint cycles;
+    int cell_hits[256];
+    int closed_before;
+    int c_id;
+    int x;
+    int y;
+    closed_before = board.closed_events.size();
+    sink_mode = 2;
+    board.single_ring_event(96.0, 96.0, 12.0, 0, 1'b0);
+    board.single_ring_event(100.0, 92.0, 10.0, 0, 1'b0);
+    board.single_ring_event(92.0, 100.0, 11.0, 0, 1'b0);
+    board.single_ring_event(98.0, 98.0, 9.0, 0, 1'b0);
+    c_id = board.next_event_id + 4;
+    s = board.new_stimulus();
+    for (int c = 0; c < 256; c++) cell_hits[c] = 0;
+    while (s.hits.size() < 120) begin
+      x = board.random_range(73, 127);
+      y = board.random_range(73, 127);
+      if (!board.hit_taken(s, x, y) && cell_hits[board.cell_of(x, y)] < 4) begin
+        board.add_hit(s, x, y, 1'b0, -1);
+        cell_hits[board.cell_of(x, y)]++;
+      end
+    end
+    board.emit(s);
+    while (!(board.input_open && board.input_event.id == c_id && hit_valid === 1'b1 && hit_ready !== 1'b1)) @(posedge clk);
+    wait_cycles(400);
+    if (ring_valid !== 1'b1) board.fail("BIST: no record held at the output");
+    run_bist(cycles, 0, 20, 0);
+    $display("BIST with the output held and the open event waiting for a hit buffer: %0d cycles", cycles);
+    wait_idle(40000, "events after the BIST with the output held");
+    if (board.closed_events.size() != closed_before + 5) begin
+      board.fail($sformatf("BIST: %0d events closed after the start with the output held, expected 5",
+                           board.closed_events.size() - closed_before));
+    end else if (board.closed_events[closed_before].outcome != OUTCOME_RINGS) begin
+      board.fail("BIST: event A held at the output did not finish");
+    end
+  endtask
+
   task automatic test_bist();
     tb_stimulus s;
     longint cycles;
@@ -1680,6 +1757,9 @@ module rrf_tb;
 
     // the open event held up by full hit buffers
     stalled_bist();
+
+    // the open event held up again, with the output stalled from before the start
+    held_output_bist();
 
     // the core is in step afterwards
     board.single_ring_event(36.0, 96.0, 12.0, 0, 1'b0);
