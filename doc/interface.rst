@@ -72,7 +72,8 @@ no present hit at all.
 
 Each partition keeps at most four hits per 8 x 8-pixel cell of its local grid
 (own area and halo). Further hits in that cell are dropped in arrival order
-and counted in ``HITS_DROPPED``. The 128 x 128 plane is split at x = 64 and
+and counted in ``HITS_DROPPED`` when they reach the partition's hit store.
+Hits that a BIST start discards in the queues are not counted. The 128 x 128 plane is split at x = 64 and
 y = 64 into four quadrants. A hit whose column is 56 to 71 also goes to the
 partition across the vertical center line, and one whose row is 56 to 71 to the
 partition across the horizontal one, so a hit in the 16 x 16 pixels around the

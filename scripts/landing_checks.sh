@@ -1,7 +1,6 @@
 #!/usr/bin/env bash
 # The landing checks, in order. Each step's log is under build/ci, and a step
-# that fails is counted while the rest still run. Mutants join once every
-# bench run passes.
+# that fails is counted while the rest still run.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -26,7 +25,8 @@ step() {
 }
 
 step model python3 -m pytest -q model
-step signoff-top-function signoff run signoff/rrf_top.toml --only lock,design,bench --out build/signoff/ci-top
+jobs=$(nproc)
+step signoff-top-function signoff run signoff/rrf_top.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/signoff/ci-top
 step signoff-quad-function signoff run signoff/rrf_quad.toml --only lock,design --out build/signoff/ci-quad
 step quad-placement make --no-print-directory -f flow/quad/quad.mk quad-place
 step quad-legality env DEF=build/quad/views/rrf_quad_placed.def openroad -no_init -exit scripts/placed_check.tcl
