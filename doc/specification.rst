@@ -714,9 +714,22 @@ reference model's tests list these cases as expected misses.
 RTL freeze
 ----------
 
-The RTL is frozen at commit c9620d8, the RTL of the partition's sign-off run
-quad_05 and of the top's layout top_04 (whose only later RTL change, the vote
-lane select, gives the same netlist). From here an RTL change needs a reason
-from a report, a review or a failing test, named in its commit. The open cases
-of the design review (R1 and R3, and S1 to S5 of the second reading) change
-the algorithm or the BIST and need such a review first.
+The RTL was frozen at commit c9620d8, the RTL of the partition's sign-off run
+quad_05 and of the top's layout top_04. From there an RTL change needs a
+reason from a report, a review or a failing test, named in its commit. These
+changes followed, each for the review case that its commit names:
+
+==========  ==============================================================
+Commit      Change and reason
+==========  ==============================================================
+41fdf97     BIST read-then-write per word (second reading S3)
+b9eab76     BIST half-word masks with masked elements (second reading S4)
+e709b73     quarter threshold at the corner bin (second reading S5)
+54b25d6     sorter merge by reported center, two bins across a line
+            (R1, second reading S2)
+425c208     ``RECIP_BITS`` 10, nearest the planned cell count
+d48b2d4     ring fit in the recount (R3, second reading S1)
+==========  ==============================================================
+
+The RTL at d48b2d4 is the one that both levels' layouts and sign-off runs
+were built from.
