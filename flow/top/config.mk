@@ -61,9 +61,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_DIR)/cts_post.tcl
 
 # timing repair
+# Repair keeps the buffers it finds. Removing them once took the input buffers
+# off hit_valid and two hit_data bits, which then drove logic straight from
+# the port.
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.05
 export TNS_END_PERCENT = 100
+export SKIP_BUFFER_REMOVAL = 1
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/antennas.tcl
