@@ -17,21 +17,21 @@ rrf_quad,setup_slack_ns,0.819149
 rrf_quad,synth_cells,32761
 rrf_quad,timed_endpoints,37526
 rrf_quad,wire_length_um,1.707e+06
-rrf_top,bench_bist_cycles,6690
-rrf_top,bench_event_rate_khz,129.5
+rrf_top,bench_bist_cycles,14878
+rrf_top,bench_event_rate_khz,111.08
 rrf_top,bench_hit_rate_mhz,232.02
-rrf_top,bench_sustained_hit_rate_mhz,6.68
+rrf_top,bench_sustained_hit_rate_mhz,5.73
 rrf_top,bench_triplet_rate_mhz,464.04
-rrf_top,cell_area_um2,464359
-rrf_top,core_area_um2,8.89137e+06
-rrf_top,die_area_um2,9.0239e+06
+rrf_top,cell_area_um2,470770
+rrf_top,core_area_um2,9.22132e+06
+rrf_top,die_area_um2,9.35627e+06
 rrf_top,excepted_endpoints,1512
 rrf_top,exceptions,5
-rrf_top,hold_slack_ns,0.069039
+rrf_top,hold_slack_ns,0.065701
 rrf_top,max_delays_ns,6
 rrf_top,period_ns,8.62
-rrf_top,power_mw,136.413
-rrf_top,setup_slack_ns,1.01115
-rrf_top,synth_cells,20713
-rrf_top,timed_endpoints,34454
-rrf_top,wire_length_um,1.45235e+06
+rrf_top,power_mw,132.375
+rrf_top,setup_slack_ns,0.224152
+rrf_top,synth_cells,21267
+rrf_top,timed_endpoints,34186
+rrf_top,wire_length_um,1.4633e+06

@@ -106,136 +106,142 @@ from = ["rst_n"]
 reason = "test_mode bypasses the synchronizers in scan, and the tester changes rst_n only while the clock is stopped"
 
 # The chip's ring meets the west and east ends of every TopMetal2 strap. The
-# points follow the outline that the partition's size gives (3689.76 x 2445.66
+# points follow the outline that the partition's size gives (3756.00 x 2491.02
 # um); make -f flow/top/top.mk top-power-sources writes them for a new one.
 [power]
 sources.VDD = [
-  ["TopMetal2", 3.0, 80.83],
-  ["TopMetal2", 3686.76, 80.83],
-  ["TopMetal2", 3.0, 156.43],
-  ["TopMetal2", 3686.76, 156.43],
-  ["TopMetal2", 3.0, 232.03],
-  ["TopMetal2", 3686.76, 232.03],
-  ["TopMetal2", 3.0, 307.63],
-  ["TopMetal2", 3686.76, 307.63],
-  ["TopMetal2", 3.0, 383.23],
-  ["TopMetal2", 3686.76, 383.23],
-  ["TopMetal2", 3.0, 458.83],
-  ["TopMetal2", 3686.76, 458.83],
-  ["TopMetal2", 3.0, 534.43],
-  ["TopMetal2", 3686.76, 534.43],
-  ["TopMetal2", 3.0, 610.03],
-  ["TopMetal2", 3686.76, 610.03],
-  ["TopMetal2", 3.0, 685.63],
-  ["TopMetal2", 3686.76, 685.63],
-  ["TopMetal2", 3.0, 761.23],
-  ["TopMetal2", 3686.76, 761.23],
-  ["TopMetal2", 3.0, 836.83],
-  ["TopMetal2", 3686.76, 836.83],
-  ["TopMetal2", 3.0, 912.43],
-  ["TopMetal2", 3686.76, 912.43],
-  ["TopMetal2", 3.0, 988.03],
-  ["TopMetal2", 3686.76, 988.03],
-  ["TopMetal2", 3.0, 1063.63],
-  ["TopMetal2", 3686.76, 1063.63],
-  ["TopMetal2", 3.0, 1139.23],
-  ["TopMetal2", 3686.76, 1139.23],
-  ["TopMetal2", 3.0, 1214.83],
-  ["TopMetal2", 3686.76, 1214.83],
-  ["TopMetal2", 3.0, 1290.43],
-  ["TopMetal2", 3686.76, 1290.43],
-  ["TopMetal2", 3.0, 1366.03],
-  ["TopMetal2", 3686.76, 1366.03],
-  ["TopMetal2", 3.0, 1441.63],
-  ["TopMetal2", 3686.76, 1441.63],
-  ["TopMetal2", 3.0, 1517.23],
-  ["TopMetal2", 3686.76, 1517.23],
-  ["TopMetal2", 3.0, 1592.83],
-  ["TopMetal2", 3686.76, 1592.83],
-  ["TopMetal2", 3.0, 1668.43],
-  ["TopMetal2", 3686.76, 1668.43],
-  ["TopMetal2", 3.0, 1744.03],
-  ["TopMetal2", 3686.76, 1744.03],
-  ["TopMetal2", 3.0, 1819.63],
-  ["TopMetal2", 3686.76, 1819.63],
-  ["TopMetal2", 3.0, 1895.23],
-  ["TopMetal2", 3686.76, 1895.23],
-  ["TopMetal2", 3.0, 1970.83],
-  ["TopMetal2", 3686.76, 1970.83],
-  ["TopMetal2", 3.0, 2046.43],
-  ["TopMetal2", 3686.76, 2046.43],
-  ["TopMetal2", 3.0, 2122.03],
-  ["TopMetal2", 3686.76, 2122.03],
-  ["TopMetal2", 3.0, 2197.63],
-  ["TopMetal2", 3686.76, 2197.63],
-  ["TopMetal2", 3.0, 2273.23],
-  ["TopMetal2", 3686.76, 2273.23],
-  ["TopMetal2", 3.0, 2348.83],
-  ["TopMetal2", 3686.76, 2348.83],
-  ["TopMetal2", 3.0, 2424.43],
-  ["TopMetal2", 3686.76, 2424.43],
+  ["TopMetal2", 3.00, 27.91],
+  ["TopMetal2", 3753.00, 27.91],
+  ["TopMetal2", 3.00, 103.51],
+  ["TopMetal2", 3753.00, 103.51],
+  ["TopMetal2", 3.00, 179.11],
+  ["TopMetal2", 3753.00, 179.11],
+  ["TopMetal2", 3.00, 254.71],
+  ["TopMetal2", 3753.00, 254.71],
+  ["TopMetal2", 3.00, 330.31],
+  ["TopMetal2", 3753.00, 330.31],
+  ["TopMetal2", 3.00, 405.91],
+  ["TopMetal2", 3753.00, 405.91],
+  ["TopMetal2", 3.00, 481.51],
+  ["TopMetal2", 3753.00, 481.51],
+  ["TopMetal2", 3.00, 557.11],
+  ["TopMetal2", 3753.00, 557.11],
+  ["TopMetal2", 3.00, 632.71],
+  ["TopMetal2", 3753.00, 632.71],
+  ["TopMetal2", 3.00, 708.31],
+  ["TopMetal2", 3753.00, 708.31],
+  ["TopMetal2", 3.00, 783.91],
+  ["TopMetal2", 3753.00, 783.91],
+  ["TopMetal2", 3.00, 859.51],
+  ["TopMetal2", 3753.00, 859.51],
+  ["TopMetal2", 3.00, 935.11],
+  ["TopMetal2", 3753.00, 935.11],
+  ["TopMetal2", 3.00, 1010.71],
+  ["TopMetal2", 3753.00, 1010.71],
+  ["TopMetal2", 3.00, 1086.31],
+  ["TopMetal2", 3753.00, 1086.31],
+  ["TopMetal2", 3.00, 1161.91],
+  ["TopMetal2", 3753.00, 1161.91],
+  ["TopMetal2", 3.00, 1237.51],
+  ["TopMetal2", 3753.00, 1237.51],
+  ["TopMetal2", 3.00, 1313.11],
+  ["TopMetal2", 3753.00, 1313.11],
+  ["TopMetal2", 3.00, 1388.71],
+  ["TopMetal2", 3753.00, 1388.71],
+  ["TopMetal2", 3.00, 1464.31],
+  ["TopMetal2", 3753.00, 1464.31],
+  ["TopMetal2", 3.00, 1539.91],
+  ["TopMetal2", 3753.00, 1539.91],
+  ["TopMetal2", 3.00, 1615.51],
+  ["TopMetal2", 3753.00, 1615.51],
+  ["TopMetal2", 3.00, 1691.11],
+  ["TopMetal2", 3753.00, 1691.11],
+  ["TopMetal2", 3.00, 1766.71],
+  ["TopMetal2", 3753.00, 1766.71],
+  ["TopMetal2", 3.00, 1842.31],
+  ["TopMetal2", 3753.00, 1842.31],
+  ["TopMetal2", 3.00, 1917.91],
+  ["TopMetal2", 3753.00, 1917.91],
+  ["TopMetal2", 3.00, 1993.51],
+  ["TopMetal2", 3753.00, 1993.51],
+  ["TopMetal2", 3.00, 2069.11],
+  ["TopMetal2", 3753.00, 2069.11],
+  ["TopMetal2", 3.00, 2144.71],
+  ["TopMetal2", 3753.00, 2144.71],
+  ["TopMetal2", 3.00, 2220.31],
+  ["TopMetal2", 3753.00, 2220.31],
+  ["TopMetal2", 3.00, 2295.91],
+  ["TopMetal2", 3753.00, 2295.91],
+  ["TopMetal2", 3.00, 2371.51],
+  ["TopMetal2", 3753.00, 2371.51],
+  ["TopMetal2", 3.00, 2447.11],
+  ["TopMetal2", 3753.00, 2447.11],
 ]
 sources.VSS = [
-  ["TopMetal2", 3.0, 90.83],
-  ["TopMetal2", 3686.76, 90.83],
-  ["TopMetal2", 3.0, 166.43],
-  ["TopMetal2", 3686.76, 166.43],
-  ["TopMetal2", 3.0, 242.03],
-  ["TopMetal2", 3686.76, 242.03],
-  ["TopMetal2", 3.0, 317.63],
-  ["TopMetal2", 3686.76, 317.63],
-  ["TopMetal2", 3.0, 393.23],
-  ["TopMetal2", 3686.76, 393.23],
-  ["TopMetal2", 3.0, 468.83],
-  ["TopMetal2", 3686.76, 468.83],
-  ["TopMetal2", 3.0, 544.43],
-  ["TopMetal2", 3686.76, 544.43],
-  ["TopMetal2", 3.0, 620.03],
-  ["TopMetal2", 3686.76, 620.03],
-  ["TopMetal2", 3.0, 695.63],
-  ["TopMetal2", 3686.76, 695.63],
-  ["TopMetal2", 3.0, 771.23],
-  ["TopMetal2", 3686.76, 771.23],
-  ["TopMetal2", 3.0, 846.83],
-  ["TopMetal2", 3686.76, 846.83],
-  ["TopMetal2", 3.0, 922.43],
-  ["TopMetal2", 3686.76, 922.43],
-  ["TopMetal2", 3.0, 998.03],
-  ["TopMetal2", 3686.76, 998.03],
-  ["TopMetal2", 3.0, 1073.63],
-  ["TopMetal2", 3686.76, 1073.63],
-  ["TopMetal2", 3.0, 1149.23],
-  ["TopMetal2", 3686.76, 1149.23],
-  ["TopMetal2", 3.0, 1224.83],
-  ["TopMetal2", 3686.76, 1224.83],
-  ["TopMetal2", 3.0, 1300.43],
-  ["TopMetal2", 3686.76, 1300.43],
-  ["TopMetal2", 3.0, 1376.03],
-  ["TopMetal2", 3686.76, 1376.03],
-  ["TopMetal2", 3.0, 1451.63],
-  ["TopMetal2", 3686.76, 1451.63],
-  ["TopMetal2", 3.0, 1527.23],
-  ["TopMetal2", 3686.76, 1527.23],
-  ["TopMetal2", 3.0, 1602.83],
-  ["TopMetal2", 3686.76, 1602.83],
-  ["TopMetal2", 3.0, 1678.43],
-  ["TopMetal2", 3686.76, 1678.43],
-  ["TopMetal2", 3.0, 1754.03],
-  ["TopMetal2", 3686.76, 1754.03],
-  ["TopMetal2", 3.0, 1829.63],
-  ["TopMetal2", 3686.76, 1829.63],
-  ["TopMetal2", 3.0, 1905.23],
-  ["TopMetal2", 3686.76, 1905.23],
-  ["TopMetal2", 3.0, 1980.83],
-  ["TopMetal2", 3686.76, 1980.83],
-  ["TopMetal2", 3.0, 2056.43],
-  ["TopMetal2", 3686.76, 2056.43],
-  ["TopMetal2", 3.0, 2132.03],
-  ["TopMetal2", 3686.76, 2132.03],
-  ["TopMetal2", 3.0, 2207.63],
-  ["TopMetal2", 3686.76, 2207.63],
-  ["TopMetal2", 3.0, 2283.23],
-  ["TopMetal2", 3686.76, 2283.23],
-  ["TopMetal2", 3.0, 2358.83],
-  ["TopMetal2", 3686.76, 2358.83],
+  ["TopMetal2", 3.00, 37.91],
+  ["TopMetal2", 3753.00, 37.91],
+  ["TopMetal2", 3.00, 113.51],
+  ["TopMetal2", 3753.00, 113.51],
+  ["TopMetal2", 3.00, 189.11],
+  ["TopMetal2", 3753.00, 189.11],
+  ["TopMetal2", 3.00, 264.71],
+  ["TopMetal2", 3753.00, 264.71],
+  ["TopMetal2", 3.00, 340.31],
+  ["TopMetal2", 3753.00, 340.31],
+  ["TopMetal2", 3.00, 415.91],
+  ["TopMetal2", 3753.00, 415.91],
+  ["TopMetal2", 3.00, 491.51],
+  ["TopMetal2", 3753.00, 491.51],
+  ["TopMetal2", 3.00, 567.11],
+  ["TopMetal2", 3753.00, 567.11],
+  ["TopMetal2", 3.00, 642.71],
+  ["TopMetal2", 3753.00, 642.71],
+  ["TopMetal2", 3.00, 718.31],
+  ["TopMetal2", 3753.00, 718.31],
+  ["TopMetal2", 3.00, 793.91],
+  ["TopMetal2", 3753.00, 793.91],
+  ["TopMetal2", 3.00, 869.51],
+  ["TopMetal2", 3753.00, 869.51],
+  ["TopMetal2", 3.00, 945.11],
+  ["TopMetal2", 3753.00, 945.11],
+  ["TopMetal2", 3.00, 1020.71],
+  ["TopMetal2", 3753.00, 1020.71],
+  ["TopMetal2", 3.00, 1096.31],
+  ["TopMetal2", 3753.00, 1096.31],
+  ["TopMetal2", 3.00, 1171.91],
+  ["TopMetal2", 3753.00, 1171.91],
+  ["TopMetal2", 3.00, 1247.51],
+  ["TopMetal2", 3753.00, 1247.51],
+  ["TopMetal2", 3.00, 1323.11],
+  ["TopMetal2", 3753.00, 1323.11],
+  ["TopMetal2", 3.00, 1398.71],
+  ["TopMetal2", 3753.00, 1398.71],
+  ["TopMetal2", 3.00, 1474.31],
+  ["TopMetal2", 3753.00, 1474.31],
+  ["TopMetal2", 3.00, 1549.91],
+  ["TopMetal2", 3753.00, 1549.91],
+  ["TopMetal2", 3.00, 1625.51],
+  ["TopMetal2", 3753.00, 1625.51],
+  ["TopMetal2", 3.00, 1701.11],
+  ["TopMetal2", 3753.00, 1701.11],
+  ["TopMetal2", 3.00, 1776.71],
+  ["TopMetal2", 3753.00, 1776.71],
+  ["TopMetal2", 3.00, 1852.31],
+  ["TopMetal2", 3753.00, 1852.31],
+  ["TopMetal2", 3.00, 1927.91],
+  ["TopMetal2", 3753.00, 1927.91],
+  ["TopMetal2", 3.00, 2003.51],
+  ["TopMetal2", 3753.00, 2003.51],
+  ["TopMetal2", 3.00, 2079.11],
+  ["TopMetal2", 3753.00, 2079.11],
+  ["TopMetal2", 3.00, 2154.71],
+  ["TopMetal2", 3753.00, 2154.71],
+  ["TopMetal2", 3.00, 2230.31],
+  ["TopMetal2", 3753.00, 2230.31],
+  ["TopMetal2", 3.00, 2305.91],
+  ["TopMetal2", 3753.00, 2305.91],
+  ["TopMetal2", 3.00, 2381.51],
+  ["TopMetal2", 3753.00, 2381.51],
+  ["TopMetal2", 3.00, 2457.11],
+  ["TopMetal2", 3753.00, 2457.11],
 ]
