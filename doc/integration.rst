@@ -174,27 +174,26 @@ this budget.
 Measured figures
 ----------------
 
-The block is not signed off yet (see the README), so these figures come from
-the latest layouts: the partition's sign-off run quad_05 on the layout of
-run quad_04 and the top's sign-off run top_05 on the layout of top_04, with
-the flat checks of top_04 and the bench figures from the workload and BIST
-runs. The run records in ``runs/`` give the report lines.
+These figures come from the whole sign-off runs quad_06 and top_06 on the
+layouts built from the RTL at d48b2d4, with the flat checks on both levels'
+sign-off extraction and the bench figures from the workload and BIST runs.
+The run records in ``runs/`` give the report lines.
 
 ======================================  ========================================
 Figure                                  Value
 ======================================  ========================================
-``rrf_top`` die                         3689.8 x 2445.7 um
-``rrf_quad`` die                        1684.8 x 1190.7 um
-insertion delay, slow, late-derated     2.15 ns at most (0.58 ns to a
-                                        partition's clock pin, 1.56 ns inside)
-setup / hold slack, partition           +0.733 ns / +0.070 ns
-setup / hold slack, top                 +1.011 ns / +0.069 ns
-flat setup / hold slack                 +0.733 ns / +0.012 ns
-functional SRAM setup slack             +0.733 ns at worst
-BIST                                    6,690 cycles
-static IR drop                          0.020% partition, 0.216% top
-scan chains                             11 a partition (448 flops at most),
-                                        10 at the top (449 at most)
-cells                                   35,132 a partition, 24,869 at the top
-power at the workload                   27.2 mW a partition, 136.4 mW in all
+``rrf_top`` die                         3756.0 x 2491.0 um
+``rrf_quad`` die                        1717.9 x 1213.4 um
+insertion delay, slow, late-derated     2.21 ns at most (0.91 ns to a
+                                        partition's clock pin, 1.30 ns inside)
+setup / hold slack, partition           +0.819 ns / +0.059 ns
+setup / hold slack, top                 +0.224 ns / +0.066 ns
+flat setup / hold slack                 +0.226 ns / +0.040 ns
+functional SRAM setup slack             +0.941 ns at worst
+BIST                                    14,878 cycles
+static IR drop                          0.024% partition, 0.225% top
+scan chains                             11 a partition (472 flops at most),
+                                        10 at the top (446 at most)
+cells                                   37,686 a partition, 25,844 at the top
+power at the workload                   26.0 mW a partition, 132.4 mW in all
 ======================================  ========================================
