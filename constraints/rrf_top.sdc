@@ -90,6 +90,11 @@ set_input_delay {*}$outside -min 0.0 $scan_inputs
 set_output_delay {*}$outside -max 4.3 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 
+# test_mode is static through a test, and gets the register port's budget, so
+# that every clear behind the reset synchronizers' bypass is timed
+set_input_delay {*}$outside -max 4.3 [get_ports test_mode]
+set_input_delay {*}$outside -min 0.0 [get_ports test_mode]
+
 # reset
 # rst_n is asynchronous and only has to reach the synchronizers of the top
 # and the partitions (in shift, every reset pin) within a bound. The clock

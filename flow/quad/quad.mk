@@ -51,7 +51,7 @@ FORCE:
 $(eval $(call quad_stage,synth,,$(QUAD_JSON) $(QUAD_RTL) $(QUAD_SDC) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk,, \
   $(QUAD_SYNTH)/rrf_quad.v, \
   mkdir -p $(QUAD_SYNTH) && cd $(QUAD_ROOT) && \
-  $(SYNTH) $(TOOLS_DIR)/synth.tcl designs/rrf_quad.json constraints/rrf_quad.sdc $(QUAD_SYNTH) > $(QUAD_SYNTH)/synth.log 2>&1 && \
+  $(SYNTH) $(TOOLS_DIR)/synth.tcl designs/rrf_quad.json constraints/rrf_quad_synth.sdc $(QUAD_SYNTH) > $(QUAD_SYNTH)/synth.log 2>&1 && \
   grep -E 'FLOW-04[0-2]' $(QUAD_SYNTH)/synth.log))
 
 $(eval $(call quad_stage,floorplan,synth, \

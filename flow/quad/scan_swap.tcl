@@ -30,23 +30,35 @@ foreach inst [scan_candidates $block] {
   incr swapped
 }
 
-# Clock gates inferred by synthesis come with their test enable tied low.
+# Clock gates inferred by synthesis come with their test enable tied low, and
+# several may share one tie cell, so the ties go once all gates are moved.
+set gates {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
-    continue
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+    lappend gates $inst
   }
+}
+set ties {}
+foreach inst $gates {
   set test_enable [$inst findITerm SCE]
   set tie [$test_enable getNet]
   if {$tie eq $scan_enable} {
     continue
   }
   $test_enable disconnect
-  if {$tie ne "NULL" && [llength [$tie getITerms]] == 1} {
-    set driver [[lindex [$tie getITerms] 0] getInst]
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $tie
+  if {$tie ne "NULL" && [lsearch -exact $ties $tie] < 0} {
+    lappend ties $tie
   }
   $test_enable connect $scan_enable
+}
+foreach tie $ties {
+  if {[llength [$tie getITerms]] == 1 && [llength [$tie getBTerms]] == 0} {
+    set driver [[lindex [$tie getITerms] 0] getInst]
+    if {[string match sg13g2_tie* [[$driver getMaster] getName]]} {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $tie
+    }
+  }
 }
 
 puts "scan: $swapped flops swapped to scan flops"

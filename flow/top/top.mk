@@ -41,7 +41,7 @@ ifneq ($(wildcard $(QUAD_SOURCE)/views/rrf_quad.lef),)
 TOP_QUAD_LIB = $(QUAD_VIEWS)/rrf_quad_slow.lib
 TOP_QUAD_LEF = $(QUAD_VIEWS)/rrf_quad.lef
 endif
-$(eval $(call top_synth_rules,$(PROJECT_DIR)/design.json,$(PROJECT_DIR)/constraints/rrf_top.sdc,$(TOP_QUAD_LIB),$(TOP_QUAD_LEF)))
+$(eval $(call top_synth_rules,$(PROJECT_DIR)/design.json,$(PROJECT_DIR)/constraints/rrf_top_synth.sdc,$(TOP_QUAD_LIB),$(TOP_QUAD_LEF)))
 
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_SYNTH_DIR)/rrf_top.v $(PROJECT_DIR)/constraints/rrf_top.sdc
 	mkdir -p $(TOP_RESULTS)
