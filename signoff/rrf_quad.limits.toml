@@ -24,3 +24,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.26]
+
+# The outline at the specification's 52% starting utilization, held from the
+# RTL freeze on (1717.9 x 1213.4 um at the freeze, 2,084,500 um2).
+[[goal]]
+figure = "die_area_um2"
+max = 2100000

@@ -58,6 +58,13 @@ min = 232
 figure = "bench_triplet_rate_mhz"
 min = 464
 
+# The outline that the partitions' 52% starting utilization gives, with the
+# spine and channels, held from the RTL freeze on (3756.0 x 2491.0 um,
+# 9,356,300 um2 at the freeze).
+[[goal]]
+figure = "die_area_um2"
+max = 9400000
+
 # BIST of all twelve macros, from the BIST run's FIGURE line.
 [[goal]]
 figure = "bench_bist_cycles"
