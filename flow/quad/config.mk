@@ -51,7 +51,7 @@ export MAX_ROUTING_LAYER = Metal5
 
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(QUAD_DIR)/scan_stitch.tcl
-export PLACE_DENSITY = 0.60
+export PLACE_DENSITY = 0.56
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export GLOBAL_PLACEMENT_ARGS = -random_seed 1

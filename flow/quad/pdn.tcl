@@ -16,8 +16,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # core grid
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 50.0 -offset 10.0 -spacing 21.0 -extend_to_boundary
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 100.0 -offset 10.0 -spacing 46.0 -extend_to_boundary
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 
 # memory grid
 define_pdn_grid -name memory -macro -cells $::env(QUAD_SRAM) -halo 2.0 -voltage_domains CORE

@@ -10,6 +10,8 @@ include $(QUAD_ROOT)/tools/tools.mk
 QUAD_WORK ?= $(QUAD_ROOT)/build/quad
 QUAD_SYNTH = $(QUAD_WORK)/synth
 QUAD_RESULTS = $(QUAD_WORK)/results/ihp-sg13g2/quad/base
+QUAD_REPORTS = $(QUAD_WORK)/reports/ihp-sg13g2/quad/base
+QUAD_LOGS = $(QUAD_WORK)/logs/ihp-sg13g2/quad/base
 QUAD_OUT = $(QUAD_WORK)/views
 QUAD_KEYS = $(QUAD_WORK)/keys
 QUAD_CONFIG = $(QUAD_FLOW)/config.mk
@@ -74,7 +76,9 @@ $(eval $(call quad_stage,cts,place,$(QUAD_FLOW)/cts_post.tcl, \
 
 $(eval $(call quad_stage,grt,cts,$(QUAD_FLOW)/antennas.tcl,routing, \
   $(QUAD_RESULTS)/5_1_grt.odb, \
-  cd $(QUAD_ROOT) && $(QUAD_ORFS) do-5_1_grt))
+  rm -f $(QUAD_REPORTS)/congestion*.rpt && \
+  cd $(QUAD_ROOT) && $(QUAD_ORFS) do-5_1_grt && \
+  python3 $(TOOLS_DIR)/route_overflow.py $(QUAD_LOGS)/5_1_grt.log))
 
 $(eval $(call quad_stage,route,grt,,, \
   $(QUAD_RESULTS)/5_route.odb, \
