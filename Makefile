@@ -8,6 +8,8 @@
 #   make top         the top level to GDS
 #   make signoff     both levels from a clean build, sign-off and own checks
 #   make handoff     GDS, LEF, Liberty, netlists, SPEF and SDC in build/handoff
+#   make picture     the README's pictures, from the last builds
+#   make congestion  maps of the global route's overflow at both levels
 
 SHELL := /bin/bash
 SIGNOFF ?= signoff
@@ -17,7 +19,7 @@ QUAD_MAKE = $(MAKE) --no-print-directory -f flow/quad/quad.mk
 TOP_MAKE = $(MAKE) --no-print-directory -f flow/top/top.mk
 BENCH_MAKE = $(MAKE) --no-print-directory -f tb/bench.mk
 
-.PHONY: test bench model quad quad-place quad-equiv top signoff handoff picture
+.PHONY: test bench model quad quad-place quad-equiv top signoff handoff picture congestion
 
 bench:
 	$(BENCH_MAKE) all
@@ -55,8 +57,13 @@ signoff:
 handoff:
 	$(TOP_MAKE) top-handoff
 
-# the README's picture, a generated file that is committed
+# the README's pictures, generated files that are committed
 picture:
-	QT_QPA_PLATFORM=offscreen QUAD_LEF=build/top/quad_views/rrf_quad.lef \
-	  TOP_DEF=build/top/results/ihp-sg13g2/top/base/6_final.def PICTURE=doc/images/rrf_top.png \
-	  openroad -no_init -exit scripts/readme_picture.tcl > build/picture.log 2>&1
+	$(TOP_MAKE) top-picture
+	cp build/top/rrf_top.png doc/images/rrf_top.png
+	cp build/quad/views/rrf_quad.png doc/images/rrf_quad.png
+
+# maps of the global route's overflow at both levels
+congestion:
+	$(QUAD_MAKE) quad-congestion
+	$(TOP_MAKE) top-congestion

@@ -10,6 +10,7 @@ include $(QUAD_ROOT)/tools/tools.mk
 QUAD_WORK ?= $(QUAD_ROOT)/build/quad
 QUAD_SYNTH = $(QUAD_WORK)/synth
 QUAD_RESULTS = $(QUAD_WORK)/results/ihp-sg13g2/quad/base
+QUAD_REPORTS = $(QUAD_WORK)/reports/ihp-sg13g2/quad/base
 QUAD_OUT = $(QUAD_WORK)/views
 QUAD_KEYS = $(QUAD_WORK)/keys
 QUAD_CONFIG = $(QUAD_FLOW)/config.mk
@@ -72,9 +73,11 @@ $(eval $(call quad_stage,cts,place,$(QUAD_FLOW)/cts_post.tcl, \
   $(QUAD_RESULTS)/4_cts.odb, \
   cd $(QUAD_ROOT) && $(QUAD_ORFS) do-cts))
 
+# The router writes its congestion reports only when overflow is left, so
+# the old ones go first: a report never outlives its own run.
 $(eval $(call quad_stage,grt,cts,$(QUAD_FLOW)/antennas.tcl,routing, \
   $(QUAD_RESULTS)/5_1_grt.odb, \
-  cd $(QUAD_ROOT) && $(QUAD_ORFS) do-5_1_grt))
+  rm -f $(QUAD_REPORTS)/congestion*.rpt && cd $(QUAD_ROOT) && $(QUAD_ORFS) do-5_1_grt))
 
 $(eval $(call quad_stage,route,grt,,, \
   $(QUAD_RESULTS)/5_route.odb, \
@@ -94,13 +97,31 @@ $(eval $(call quad_stage,views,final,$(QUAD_FLOW)/views.tcl,, \
     QUAD_RESULTS=$(QUAD_RESULTS) QUAD_OUT=$(QUAD_OUT) QUAD_CORNER=$$$$corner $(PNR) -exit $(QUAD_FLOW)/views.tcl > $(QUAD_OUT)/views_$$$$corner.log 2>&1 || exit 1; \
   done))
 
-# picture of the routed partition
-$(QUAD_OUT)/rrf_quad.png: $(QUAD_KEYS)/final.done $(QUAD_FLOW)/picture.tcl
-	QUAD_DEF=$(QUAD_OUT)/rrf_quad.def QUAD_PNG=$@ QT_QPA_PLATFORM=offscreen \
-	  openroad -exit -no_init $(QUAD_FLOW)/picture.tcl > $(QUAD_OUT)/picture.log 2>&1
+# pictures, drawn from a DEF with KLayout's Python module
+PICTURE = $(if $(PYTHON_EXE),$(PYTHON_EXE),python3) $(QUAD_ROOT)/scripts/layout_picture.py
+PICTURE_LEF = --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+
+# routed partition: macros, registers by unit and pins by port group
+$(QUAD_OUT)/rrf_quad.png: $(QUAD_KEYS)/final.done $(QUAD_ROOT)/scripts/layout_picture.py
+	$(PICTURE) cells $(QUAD_OUT)/rrf_quad.def $@ $(PICTURE_LEF) --title "rrf_quad, routed: registers colored by unit" \
+	  > $(QUAD_OUT)/picture.log 2>&1 || { cat $(QUAD_OUT)/picture.log; exit 1; }
 
 .PHONY: quad-picture
 quad-picture: $(QUAD_OUT)/rrf_quad.png
+
+# Overflow of the global route on its own report. A route without overflow
+# leaves no report, and then this rule fails rather than draw an empty map.
+$(QUAD_OUT)/rrf_quad_congestion.png: $(QUAD_KEYS)/grt.done $(QUAD_ROOT)/scripts/layout_picture.py
+	mkdir -p $(QUAD_OUT)
+	QUAD_ODB=$(QUAD_RESULTS)/5_1_grt.odb QUAD_DEF=$(QUAD_OUT)/rrf_quad_grt.def $(PNR) -exit $(QUAD_FLOW)/write_def.tcl \
+	  > $(QUAD_OUT)/grt_def.log 2>&1
+	$(PICTURE) congestion $(QUAD_REPORTS)/congestion.rpt $(QUAD_OUT)/rrf_quad_grt.def $@ $(PICTURE_LEF) \
+	  --title "rrf_quad, global route" > $(QUAD_OUT)/congestion.log 2>&1; \
+	  status=$$?; cat $(QUAD_OUT)/congestion.log; exit $$status
+
+.PHONY: quad-congestion
+quad-congestion: $(QUAD_OUT)/rrf_quad_congestion.png
 
 # equivalence of the synthesized netlist with the RTL
 $(eval $(call equiv_rules,$(QUAD_JSON),$(QUAD_SYNTH),$(QUAD_WORK)/equiv,rrf_quad,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib))

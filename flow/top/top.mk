@@ -26,14 +26,14 @@ TOP_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_DIR)/config.mk \
 QUAD_SOURCE ?= $(PROJECT_DIR)/build/quad
 QUAD_VIEWS ?= $(TOP_WORK)/quad_views
 QUAD_FILES = $(addprefix $(QUAD_SOURCE)/views/,rrf_quad.lef rrf_quad.gds rrf_quad_slow.lib rrf_quad_typ.lib \
-  rrf_quad_fast.lib rrf_quad_placed.def rrf_quad_scan_map.txt) \
+  rrf_quad_fast.lib rrf_quad.def rrf_quad_placed.def rrf_quad_scan_map.txt) \
   $(QUAD_SOURCE)/results/ihp-sg13g2/quad/base/6_final.v $(QUAD_SOURCE)/results/ihp-sg13g2/quad/base/6_final.spef
 
 $(QUAD_VIEWS)/rrf_quad.lef: $(QUAD_FILES)
 	mkdir -p $(QUAD_VIEWS)
 	cp $(QUAD_FILES) $(QUAD_VIEWS)/
 
-$(QUAD_VIEWS)/rrf_quad_slow.lib: $(QUAD_VIEWS)/rrf_quad.lef
+$(QUAD_VIEWS)/rrf_quad_slow.lib $(QUAD_VIEWS)/rrf_quad.def: $(QUAD_VIEWS)/rrf_quad.lef
 
 # The partition's views join once it has them; the early sign-off run in CI
 # takes the netlist without them.
@@ -77,13 +77,33 @@ top-power-sources: $(TOP_RESULTS)/6_final.def
 	DEF=$(TOP_RESULTS)/6_final.def QUAD_LEF=$(QUAD_VIEWS)/rrf_quad.lef \
 	  $(LAYOUT_RUNNER) scripts/power_sources.tcl | grep -E '^(sources|  \[|\])'
 
-# picture of the routed top
-$(TOP_WORK)/rrf_top.png: $(TOP_RESULTS)/6_final.def $(TOP_DIR)/picture.tcl
-	QUAD_LEF=$(QUAD_VIEWS)/rrf_quad.lef TOP_DEF=$(TOP_RESULTS)/6_final.def TOP_PNG=$@ QT_QPA_PLATFORM=offscreen \
-	  $(LAYOUT_RUNNER) $(TOP_DIR)/picture.tcl > $(TOP_WORK)/picture.log 2>&1
+# pictures, drawn from a DEF with KLayout's Python module
+PICTURE = $(if $(PYTHON_EXE),$(PYTHON_EXE),python3) $(PROJECT_DIR)/scripts/layout_picture.py
+PICTURE_LEF = --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
+  --lef $(QUAD_VIEWS)/rrf_quad.lef
+
+# routed top, each partition drawn from its own routed DEF in its placement
+$(TOP_WORK)/rrf_top.png: $(TOP_RESULTS)/6_final.def $(QUAD_VIEWS)/rrf_quad.def $(PROJECT_DIR)/scripts/layout_picture.py
+	$(PICTURE) cells $(TOP_RESULTS)/6_final.def $@ $(PICTURE_LEF) --macro-def rrf_quad=$(QUAD_VIEWS)/rrf_quad.def \
+	  --title "rrf_top, routed: registers colored by unit" > $(TOP_WORK)/picture.log 2>&1 || { cat $(TOP_WORK)/picture.log; exit 1; }
 
 .PHONY: top-picture
 top-picture: $(TOP_WORK)/rrf_top.png
+
+# Overflow of the top's global route. The flow keeps an old report when a
+# later route leaves no overflow, so a report older than the clock tree's
+# database is refused.
+TOP_REPORTS = $(TOP_WORK)/reports/ihp-sg13g2/top/base
+.PHONY: top-congestion
+top-congestion:
+	test $(TOP_REPORTS)/congestion.rpt -nt $(TOP_RESULTS)/4_cts.odb \
+	  || { echo "no congestion report of the last global route in $(TOP_REPORTS)"; exit 1; }
+	rm -f $(TOP_RESULTS)/5_1_grt.odb.def
+	$(TOP_FLOW) 5_1_grt.odb.def
+	$(PICTURE) congestion $(TOP_REPORTS)/congestion.rpt $(TOP_RESULTS)/5_1_grt.odb.def $(TOP_WORK)/rrf_top_congestion.png \
+	  $(PICTURE_LEF) --title "rrf_top, global route" > $(TOP_WORK)/congestion.log 2>&1; \
+	  status=$$?; cat $(TOP_WORK)/congestion.log; exit $$status
 
 # GDS with the partitions merged, abstract, timing views, netlist, parasitics
 # and constraints of both levels
