@@ -9,10 +9,14 @@ nearby hits and fits each candidate ring to its hits, and a sorter sends up to
 eight rings per event out of the east edge. The core has memory BIST, started
 from its register port, and full scan.
 
-![The routed top: four partitions around the central spine](doc/images/rrf_top.png)
+![The routed top: four partitions around the central spine, with their macros and registers](doc/images/rrf_top.png)
 
-The routed top of run top_06, a generated picture that `make picture` writes
-from the last top build.
+The routed top of run top_06, with each partition drawn from its own routed
+layout in its placement. Registers are colored by unit and the other cells
+are gray. The SRAMs are blue-gray with a dark line along their pin edge, and
+the pins outside the outline are colored by port group. `make picture` writes
+this picture and the partition's own
+([doc/images/rrf_quad.png](doc/images/rrf_quad.png)) from the last builds.
 
 **Status: signed off.** Both levels end their whole sign-off runs with
 SIGNOFF PASS, the partition with 28 checks passed and the top with 30, and
@@ -121,7 +125,8 @@ result and is never committed.
 | `make top` | the top from RTL to GDS on the partition's views |
 | `make signoff` | both levels from a clean build, the sign-off command at each level and the project's own checks |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in `build/handoff` |
-| `make picture` | the picture above, from the last top build |
+| `make picture` | the picture above and the partition's, from the last builds |
+| `make congestion` | maps of each level's global-route overflow, from the router's report (a route that ends without overflow writes none, and the map then fails) |
 
 `make test` runs the reference model's tests, the sign-off command's lock,
 design, bench, coverage and mutants checks of the top, the partition flow
@@ -142,7 +147,7 @@ failed steps. `scripts/record_figures.py` writes a level's rows of
 | `tests/cases/` | generated test inputs with their generator |
 | `constraints/` | SDC by level and mode |
 | `flow/quad/`, `flow/top/` | the layout scripts and settings of each level |
-| `scripts/` | the project's own checks (flat timing, insertion delay, SRAM slack, floorplan and scan, placed legality), the landing checks and the figure record |
+| `scripts/` | the project's own checks (flat timing, insertion delay, SRAM slack, floorplan and scan, placed legality), the landing checks, the figure record and the layout pictures |
 | `signoff/` | the sign-off configurations, the specification's limits and the list of open items (`signoff/pending`) |
 | `tools/` | everything that names a particular tool |
 | `doc/` | the specification, the interface, the design review and the integration notes |
