@@ -123,8 +123,7 @@ def statements(lines):
 
 def read_def(path):
     """Die, placed components and signal pins of a DEF, in um."""
-    units = die = None
-    components, pins = [], []
+    units = die = components = pins = None
     with open(path) as handle:
         lines = iter(handle)
         for line in lines:
@@ -140,9 +139,11 @@ def read_def(path):
                 components = [item for item in map(parse_component, statements(lines)) if item]
             elif words[0] == "PINS":
                 pins = [item for item in map(parse_pin, statements(lines)) if item]
+            if components is not None and pins is not None:
                 break
-    if units is None or die is None:
-        raise PictureError(f"{path}: no UNITS or DIEAREA")
+    if units is None or die is None or components is None:
+        raise PictureError(f"{path}: no UNITS, DIEAREA or COMPONENTS")
+    pins = pins or []
     scale = 1.0 / units
     for item in components + pins:
         item["x"] *= scale
