@@ -106,142 +106,136 @@ from = ["rst_n"]
 reason = "test_mode bypasses the synchronizers in scan, and the tester changes rst_n only while the clock is stopped"
 
 # The chip's ring meets the west and east ends of every TopMetal2 strap. The
-# points follow the outline that the partition's size gives (3756.00 x 2491.02
+# points follow the outline that the partition's size gives (3691.68 x 2445.66
 # um); make -f flow/top/top.mk top-power-sources writes them for a new one.
 [power]
 sources.VDD = [
-  ["TopMetal2", 3.00, 27.91],
-  ["TopMetal2", 3753.00, 27.91],
-  ["TopMetal2", 3.00, 103.51],
-  ["TopMetal2", 3753.00, 103.51],
-  ["TopMetal2", 3.00, 179.11],
-  ["TopMetal2", 3753.00, 179.11],
-  ["TopMetal2", 3.00, 254.71],
-  ["TopMetal2", 3753.00, 254.71],
-  ["TopMetal2", 3.00, 330.31],
-  ["TopMetal2", 3753.00, 330.31],
-  ["TopMetal2", 3.00, 405.91],
-  ["TopMetal2", 3753.00, 405.91],
-  ["TopMetal2", 3.00, 481.51],
-  ["TopMetal2", 3753.00, 481.51],
-  ["TopMetal2", 3.00, 557.11],
-  ["TopMetal2", 3753.00, 557.11],
-  ["TopMetal2", 3.00, 632.71],
-  ["TopMetal2", 3753.00, 632.71],
-  ["TopMetal2", 3.00, 708.31],
-  ["TopMetal2", 3753.00, 708.31],
-  ["TopMetal2", 3.00, 783.91],
-  ["TopMetal2", 3753.00, 783.91],
-  ["TopMetal2", 3.00, 859.51],
-  ["TopMetal2", 3753.00, 859.51],
-  ["TopMetal2", 3.00, 935.11],
-  ["TopMetal2", 3753.00, 935.11],
-  ["TopMetal2", 3.00, 1010.71],
-  ["TopMetal2", 3753.00, 1010.71],
-  ["TopMetal2", 3.00, 1086.31],
-  ["TopMetal2", 3753.00, 1086.31],
-  ["TopMetal2", 3.00, 1161.91],
-  ["TopMetal2", 3753.00, 1161.91],
-  ["TopMetal2", 3.00, 1237.51],
-  ["TopMetal2", 3753.00, 1237.51],
-  ["TopMetal2", 3.00, 1313.11],
-  ["TopMetal2", 3753.00, 1313.11],
-  ["TopMetal2", 3.00, 1388.71],
-  ["TopMetal2", 3753.00, 1388.71],
-  ["TopMetal2", 3.00, 1464.31],
-  ["TopMetal2", 3753.00, 1464.31],
-  ["TopMetal2", 3.00, 1539.91],
-  ["TopMetal2", 3753.00, 1539.91],
-  ["TopMetal2", 3.00, 1615.51],
-  ["TopMetal2", 3753.00, 1615.51],
-  ["TopMetal2", 3.00, 1691.11],
-  ["TopMetal2", 3753.00, 1691.11],
-  ["TopMetal2", 3.00, 1766.71],
-  ["TopMetal2", 3753.00, 1766.71],
-  ["TopMetal2", 3.00, 1842.31],
-  ["TopMetal2", 3753.00, 1842.31],
-  ["TopMetal2", 3.00, 1917.91],
-  ["TopMetal2", 3753.00, 1917.91],
-  ["TopMetal2", 3.00, 1993.51],
-  ["TopMetal2", 3753.00, 1993.51],
-  ["TopMetal2", 3.00, 2069.11],
-  ["TopMetal2", 3753.00, 2069.11],
-  ["TopMetal2", 3.00, 2144.71],
-  ["TopMetal2", 3753.00, 2144.71],
-  ["TopMetal2", 3.00, 2220.31],
-  ["TopMetal2", 3753.00, 2220.31],
-  ["TopMetal2", 3.00, 2295.91],
-  ["TopMetal2", 3753.00, 2295.91],
-  ["TopMetal2", 3.00, 2371.51],
-  ["TopMetal2", 3753.00, 2371.51],
-  ["TopMetal2", 3.00, 2447.11],
-  ["TopMetal2", 3753.00, 2447.11],
+  ["TopMetal2", 3.00, 80.83],
+  ["TopMetal2", 3688.68, 80.83],
+  ["TopMetal2", 3.00, 156.43],
+  ["TopMetal2", 3688.68, 156.43],
+  ["TopMetal2", 3.00, 232.03],
+  ["TopMetal2", 3688.68, 232.03],
+  ["TopMetal2", 3.00, 307.63],
+  ["TopMetal2", 3688.68, 307.63],
+  ["TopMetal2", 3.00, 383.23],
+  ["TopMetal2", 3688.68, 383.23],
+  ["TopMetal2", 3.00, 458.83],
+  ["TopMetal2", 3688.68, 458.83],
+  ["TopMetal2", 3.00, 534.43],
+  ["TopMetal2", 3688.68, 534.43],
+  ["TopMetal2", 3.00, 610.03],
+  ["TopMetal2", 3688.68, 610.03],
+  ["TopMetal2", 3.00, 685.63],
+  ["TopMetal2", 3688.68, 685.63],
+  ["TopMetal2", 3.00, 761.23],
+  ["TopMetal2", 3688.68, 761.23],
+  ["TopMetal2", 3.00, 836.83],
+  ["TopMetal2", 3688.68, 836.83],
+  ["TopMetal2", 3.00, 912.43],
+  ["TopMetal2", 3688.68, 912.43],
+  ["TopMetal2", 3.00, 988.03],
+  ["TopMetal2", 3688.68, 988.03],
+  ["TopMetal2", 3.00, 1063.63],
+  ["TopMetal2", 3688.68, 1063.63],
+  ["TopMetal2", 3.00, 1139.23],
+  ["TopMetal2", 3688.68, 1139.23],
+  ["TopMetal2", 3.00, 1214.83],
+  ["TopMetal2", 3688.68, 1214.83],
+  ["TopMetal2", 3.00, 1290.43],
+  ["TopMetal2", 3688.68, 1290.43],
+  ["TopMetal2", 3.00, 1366.03],
+  ["TopMetal2", 3688.68, 1366.03],
+  ["TopMetal2", 3.00, 1441.63],
+  ["TopMetal2", 3688.68, 1441.63],
+  ["TopMetal2", 3.00, 1517.23],
+  ["TopMetal2", 3688.68, 1517.23],
+  ["TopMetal2", 3.00, 1592.83],
+  ["TopMetal2", 3688.68, 1592.83],
+  ["TopMetal2", 3.00, 1668.43],
+  ["TopMetal2", 3688.68, 1668.43],
+  ["TopMetal2", 3.00, 1744.03],
+  ["TopMetal2", 3688.68, 1744.03],
+  ["TopMetal2", 3.00, 1819.63],
+  ["TopMetal2", 3688.68, 1819.63],
+  ["TopMetal2", 3.00, 1895.23],
+  ["TopMetal2", 3688.68, 1895.23],
+  ["TopMetal2", 3.00, 1970.83],
+  ["TopMetal2", 3688.68, 1970.83],
+  ["TopMetal2", 3.00, 2046.43],
+  ["TopMetal2", 3688.68, 2046.43],
+  ["TopMetal2", 3.00, 2122.03],
+  ["TopMetal2", 3688.68, 2122.03],
+  ["TopMetal2", 3.00, 2197.63],
+  ["TopMetal2", 3688.68, 2197.63],
+  ["TopMetal2", 3.00, 2273.23],
+  ["TopMetal2", 3688.68, 2273.23],
+  ["TopMetal2", 3.00, 2348.83],
+  ["TopMetal2", 3688.68, 2348.83],
+  ["TopMetal2", 3.00, 2424.43],
+  ["TopMetal2", 3688.68, 2424.43],
 ]
 sources.VSS = [
-  ["TopMetal2", 3.00, 37.91],
-  ["TopMetal2", 3753.00, 37.91],
-  ["TopMetal2", 3.00, 113.51],
-  ["TopMetal2", 3753.00, 113.51],
-  ["TopMetal2", 3.00, 189.11],
-  ["TopMetal2", 3753.00, 189.11],
-  ["TopMetal2", 3.00, 264.71],
-  ["TopMetal2", 3753.00, 264.71],
-  ["TopMetal2", 3.00, 340.31],
-  ["TopMetal2", 3753.00, 340.31],
-  ["TopMetal2", 3.00, 415.91],
-  ["TopMetal2", 3753.00, 415.91],
-  ["TopMetal2", 3.00, 491.51],
-  ["TopMetal2", 3753.00, 491.51],
-  ["TopMetal2", 3.00, 567.11],
-  ["TopMetal2", 3753.00, 567.11],
-  ["TopMetal2", 3.00, 642.71],
-  ["TopMetal2", 3753.00, 642.71],
-  ["TopMetal2", 3.00, 718.31],
-  ["TopMetal2", 3753.00, 718.31],
-  ["TopMetal2", 3.00, 793.91],
-  ["TopMetal2", 3753.00, 793.91],
-  ["TopMetal2", 3.00, 869.51],
-  ["TopMetal2", 3753.00, 869.51],
-  ["TopMetal2", 3.00, 945.11],
-  ["TopMetal2", 3753.00, 945.11],
-  ["TopMetal2", 3.00, 1020.71],
-  ["TopMetal2", 3753.00, 1020.71],
-  ["TopMetal2", 3.00, 1096.31],
-  ["TopMetal2", 3753.00, 1096.31],
-  ["TopMetal2", 3.00, 1171.91],
-  ["TopMetal2", 3753.00, 1171.91],
-  ["TopMetal2", 3.00, 1247.51],
-  ["TopMetal2", 3753.00, 1247.51],
-  ["TopMetal2", 3.00, 1323.11],
-  ["TopMetal2", 3753.00, 1323.11],
-  ["TopMetal2", 3.00, 1398.71],
-  ["TopMetal2", 3753.00, 1398.71],
-  ["TopMetal2", 3.00, 1474.31],
-  ["TopMetal2", 3753.00, 1474.31],
-  ["TopMetal2", 3.00, 1549.91],
-  ["TopMetal2", 3753.00, 1549.91],
-  ["TopMetal2", 3.00, 1625.51],
-  ["TopMetal2", 3753.00, 1625.51],
-  ["TopMetal2", 3.00, 1701.11],
-  ["TopMetal2", 3753.00, 1701.11],
-  ["TopMetal2", 3.00, 1776.71],
-  ["TopMetal2", 3753.00, 1776.71],
-  ["TopMetal2", 3.00, 1852.31],
-  ["TopMetal2", 3753.00, 1852.31],
-  ["TopMetal2", 3.00, 1927.91],
-  ["TopMetal2", 3753.00, 1927.91],
-  ["TopMetal2", 3.00, 2003.51],
-  ["TopMetal2", 3753.00, 2003.51],
-  ["TopMetal2", 3.00, 2079.11],
-  ["TopMetal2", 3753.00, 2079.11],
-  ["TopMetal2", 3.00, 2154.71],
-  ["TopMetal2", 3753.00, 2154.71],
-  ["TopMetal2", 3.00, 2230.31],
-  ["TopMetal2", 3753.00, 2230.31],
-  ["TopMetal2", 3.00, 2305.91],
-  ["TopMetal2", 3753.00, 2305.91],
-  ["TopMetal2", 3.00, 2381.51],
-  ["TopMetal2", 3753.00, 2381.51],
-  ["TopMetal2", 3.00, 2457.11],
-  ["TopMetal2", 3753.00, 2457.11],
+  ["TopMetal2", 3.00, 90.83],
+  ["TopMetal2", 3688.68, 90.83],
+  ["TopMetal2", 3.00, 166.43],
+  ["TopMetal2", 3688.68, 166.43],
+  ["TopMetal2", 3.00, 242.03],
+  ["TopMetal2", 3688.68, 242.03],
+  ["TopMetal2", 3.00, 317.63],
+  ["TopMetal2", 3688.68, 317.63],
+  ["TopMetal2", 3.00, 393.23],
+  ["TopMetal2", 3688.68, 393.23],
+  ["TopMetal2", 3.00, 468.83],
+  ["TopMetal2", 3688.68, 468.83],
+  ["TopMetal2", 3.00, 544.43],
+  ["TopMetal2", 3688.68, 544.43],
+  ["TopMetal2", 3.00, 620.03],
+  ["TopMetal2", 3688.68, 620.03],
+  ["TopMetal2", 3.00, 695.63],
+  ["TopMetal2", 3688.68, 695.63],
+  ["TopMetal2", 3.00, 771.23],
+  ["TopMetal2", 3688.68, 771.23],
+  ["TopMetal2", 3.00, 846.83],
+  ["TopMetal2", 3688.68, 846.83],
+  ["TopMetal2", 3.00, 922.43],
+  ["TopMetal2", 3688.68, 922.43],
+  ["TopMetal2", 3.00, 998.03],
+  ["TopMetal2", 3688.68, 998.03],
+  ["TopMetal2", 3.00, 1073.63],
+  ["TopMetal2", 3688.68, 1073.63],
+  ["TopMetal2", 3.00, 1149.23],
+  ["TopMetal2", 3688.68, 1149.23],
+  ["TopMetal2", 3.00, 1224.83],
+  ["TopMetal2", 3688.68, 1224.83],
+  ["TopMetal2", 3.00, 1300.43],
+  ["TopMetal2", 3688.68, 1300.43],
+  ["TopMetal2", 3.00, 1376.03],
+  ["TopMetal2", 3688.68, 1376.03],
+  ["TopMetal2", 3.00, 1451.63],
+  ["TopMetal2", 3688.68, 1451.63],
+  ["TopMetal2", 3.00, 1527.23],
+  ["TopMetal2", 3688.68, 1527.23],
+  ["TopMetal2", 3.00, 1602.83],
+  ["TopMetal2", 3688.68, 1602.83],
+  ["TopMetal2", 3.00, 1678.43],
+  ["TopMetal2", 3688.68, 1678.43],
+  ["TopMetal2", 3.00, 1754.03],
+  ["TopMetal2", 3688.68, 1754.03],
+  ["TopMetal2", 3.00, 1829.63],
+  ["TopMetal2", 3688.68, 1829.63],
+  ["TopMetal2", 3.00, 1905.23],
+  ["TopMetal2", 3688.68, 1905.23],
+  ["TopMetal2", 3.00, 1980.83],
+  ["TopMetal2", 3688.68, 1980.83],
+  ["TopMetal2", 3.00, 2056.43],
+  ["TopMetal2", 3688.68, 2056.43],
+  ["TopMetal2", 3.00, 2132.03],
+  ["TopMetal2", 3688.68, 2132.03],
+  ["TopMetal2", 3.00, 2207.63],
+  ["TopMetal2", 3688.68, 2207.63],
+  ["TopMetal2", 3.00, 2283.23],
+  ["TopMetal2", 3688.68, 2283.23],
+  ["TopMetal2", 3.00, 2358.83],
+  ["TopMetal2", 3688.68, 2358.83],
 ]
