@@ -2,6 +2,12 @@
 
 TOP_SYNTH_DIR ?= $(PROJECT_DIR)/build/top/synth
 
+# $(call top_synth,DESIGN_JSON,SDC,OUT_DIR,QUAD_LIB,QUAD_LEF)
+# Commands of the synthesis stage: OUT_DIR/rrf_top.v with every rrf_quad kept
+# as an instance of its view.
+top_synth = mkdir -p $(3) && cd $(PROJECT_DIR) && \
+  $(SYNTH) $(TOOLS_DIR)/synth_top.tcl $(1) $(2) $(3) $(4) $(5) > $(3)/synth.log 2>&1 || (tail -20 $(3)/synth.log; false)
+
 # $(call top_synth_rules,DESIGN_JSON,SDC,QUAD_LIB,QUAD_LEF)
 # Netlist of the top with every rrf_quad kept as an instance of its view.
 define top_synth_rules
