@@ -6,6 +6,7 @@
 QUAD_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 QUAD_ROOT := $(abspath $(QUAD_FLOW)/../..)
 include $(QUAD_ROOT)/tools/tools.mk
+include $(QUAD_ROOT)/flow/stage.mk
 
 QUAD_WORK ?= $(QUAD_ROOT)/build/quad
 QUAD_SYNTH = $(QUAD_WORK)/synth
@@ -19,34 +20,10 @@ QUAD_JSON = $(QUAD_ROOT)/designs/rrf_quad.json
 QUAD_RTL = $(addprefix $(QUAD_ROOT)/,$(shell sed -n '/"files"/,/]/{p;/]/q}' $(QUAD_JSON) | grep -o 'rtl/[^"]*'))
 QUAD_SDC = $(wildcard $(QUAD_ROOT)/constraints/rrf_quad*.sdc)
 
-# settings of one stage: its part of config.mk, from its heading to the next
 QUAD_SECTIONS = tools|netlist and constraints|memories|corners|floorplan|placement|clock tree|timing repair|routing|finishing
-quad_settings = awk -v want='$(subst _, ,$(1))' '/^\# ($(QUAD_SECTIONS))$$$$/ {on = ($$$$0 == "\# " want)} on' $(QUAD_CONFIG)
 
 # $(call quad_stage,NAME,PREVIOUS,FILES,SECTIONS,RESULT,COMMANDS)
-# NAME.key hashes the inputs and NAME.hash the result; each is rewritten only
-# when its content changes, so a stage whose result comes out the same does
-# not rerun the stages after it.
-define quad_stage
-$(QUAD_KEYS)/$(1).key: FORCE | $(if $(2),$(QUAD_KEYS)/$(2).done)
-	@mkdir -p $$(@D)
-	@{ cat $(3) $(if $(2),$(QUAD_KEYS)/$(2).hash) /dev/null; $(foreach section,$(4),$(call quad_settings,$(section));) } \
-	  | sha256sum > $$@.new
-	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
-
-$(QUAD_KEYS)/$(1).done: $(QUAD_KEYS)/$(1).key
-	$(6)
-	@sha256sum $(5) | cut -c1-64 > $(QUAD_KEYS)/$(1).hash.new
-	@cmp -s $(QUAD_KEYS)/$(1).hash.new $(QUAD_KEYS)/$(1).hash && rm $(QUAD_KEYS)/$(1).hash.new \
-	  || mv $(QUAD_KEYS)/$(1).hash.new $(QUAD_KEYS)/$(1).hash
-	@touch $$@
-
-.PHONY: quad-$(1)
-quad-$(1): $(QUAD_KEYS)/$(1).done
-endef
-
-.PHONY: FORCE
-FORCE:
+quad_stage = $(call flow_stage,$(QUAD_KEYS),$(QUAD_CONFIG),$(QUAD_SECTIONS),quad-$(1),$(1),$(2),$(3),$(4),$(5),$(6))
 
 $(eval $(call quad_stage,synth,,$(QUAD_JSON) $(QUAD_RTL) $(QUAD_SDC) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk,, \
   $(QUAD_SYNTH)/rrf_quad.v, \

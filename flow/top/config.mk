@@ -1,5 +1,6 @@
 # Top level rrf_top on ihp-sg13g2
 
+# design
 export DESIGN_NAME = rrf_top
 export DESIGN_NICKNAME = top
 export PLATFORM = ihp-sg13g2
@@ -19,19 +20,30 @@ export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/rrf_top.v
 export SDC_FILE = $(PROJECT_DIR)/constraints/rrf_top.sdc
 export TOP_SDC = $(SDC_FILE)
 
-# the partition's views, as copied by top.mk from its own run
+# partition views
+# top.mk copies them from the partition's own run.
 QUAD_VIEWS ?= $(WORK_HOME)/quad_views
 export QUAD_LEF = $(QUAD_VIEWS)/rrf_quad.lef
 export ADDITIONAL_LEFS = $(QUAD_LEF)
 export ADDITIONAL_GDS = $(QUAD_VIEWS)/rrf_quad.gds
 
-# corners, each with the partition's view
+# corners
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                         $(QUAD_VIEWS)/rrf_quad_slow.lib
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $(QUAD_VIEWS)/rrf_quad_fast.lib
 export LIB_FILES = $(SLOW_LIB_FILES)
+
+# timing repair
+# The floorplan repairs timing too, so these settings stand ahead of it and
+# key every stage. Repair keeps the buffers it finds, because removing them
+# once took the input buffers off hit_valid and two hit_data bits, which then
+# drove logic straight from the port.
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.05
+export TNS_END_PERCENT = 100
+export SKIP_BUFFER_REMOVAL = 1
 
 # floorplan
 # The outline follows from the partition's size, the 300 um spine and the
@@ -59,15 +71,6 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_DIR)/scan_stitch.tcl
 export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.3
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_DIR)/cts_post.tcl
-
-# timing repair
-# Repair keeps the buffers it finds. Removing them once took the input buffers
-# off hit_valid and two hit_data bits, which then drove logic straight from
-# the port.
-export SETUP_SLACK_MARGIN = 0.05
-export HOLD_SLACK_MARGIN = 0.05
-export TNS_END_PERCENT = 100
-export SKIP_BUFFER_REMOVAL = 1
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/antennas.tcl

@@ -1,108 +1,153 @@
 # Top level stages, from the project root: make -f flow/top/top.mk STAGE
 # The partition must be built first; its views are copied to build/top/quad_views.
+# Each stage reruns only when the content of its inputs changes (flow/stage.mk).
 
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 TOP_DIR := $(PROJECT_DIR)/flow/top
 include $(PROJECT_DIR)/tools/tools.mk
 include $(PROJECT_DIR)/tools/top.mk
+include $(PROJECT_DIR)/flow/stage.mk
 
 TOP_WORK ?= $(PROJECT_DIR)/build/top
 TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/top/base
+TOP_KEYS = $(TOP_WORK)/keys
+TOP_SYNTH_DIR = $(TOP_WORK)/synth
+TOP_CONFIG = $(TOP_DIR)/config.mk
 TIMING_RUNNER ?= sta -no_init -exit
 LAYOUT_RUNNER ?= openroad -no_init -exit
 
-# The flow takes the netlist as its synthesis result, and -o keeps it from
-# running synthesis again.
-TOP_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_DIR)/config.mk \
-  WORK_HOME=$(TOP_WORK) QUAD_VIEWS=$(QUAD_VIEWS) \
-  -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+TOP_JSON = $(PROJECT_DIR)/design.json
+TOP_RTL = $(addprefix $(PROJECT_DIR)/,$(shell sed -n '/"files"/,/]/{p;/]/q}' $(TOP_JSON) | grep -o 'rtl/[^"]*'))
+TOP_SDC = $(PROJECT_DIR)/constraints/rrf_top.sdc
+TOP_SDC_FILES = $(wildcard $(PROJECT_DIR)/constraints/rrf_top*.sdc)
 
-.PHONY: top-synth-netlist top-synth top-floorplan top-place top-cts top-route top-finish top-def
+TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) \
+  WORK_HOME=$(TOP_WORK) QUAD_VIEWS=$(QUAD_VIEWS)
+
+.PHONY: top-synth-netlist top-synth top-floorplan top-place top-cts top-grt top-route top-finish top-def
 .PHONY: top-handoff top-flat-timing top-insertion top-sram-slack top-floorplan-check
 
+# settings keys
+# A stage keys its own section of config.mk and every section above it,
+# because the stock flow reads settings again in later stages (the routing
+# layers of the floorplan up to the final report, the pin layers at
+# placement).
+TOP_SECTIONS = design|tools|netlist and constraints|partition views|corners|timing repair|floorplan|placement|clock tree|routing|finishing
+TOP_COMMON = design tools netlist_and_constraints partition_views corners timing_repair
+TOP_FLOORPLAN_KEY = $(TOP_COMMON) floorplan
+TOP_PLACE_KEY = $(TOP_FLOORPLAN_KEY) placement
+TOP_CTS_KEY = $(TOP_PLACE_KEY) clock_tree
+TOP_ROUTE_KEY = $(TOP_CTS_KEY) routing
+TOP_FINISH_KEY = $(TOP_ROUTE_KEY) finishing
+
+# $(call top_stage,NAME,PREVIOUS,FILES,SECTIONS,RESULT,COMMANDS)
+top_stage = $(call flow_stage,$(TOP_KEYS),$(TOP_CONFIG),$(TOP_SECTIONS),top-$(1),$(1),$(2),$(3),$(4),$(5),$(6))
+
+# partition views
 # The top builds on its own copy of the partition's views, netlist,
 # parasitics and scan map, so that a later partition run cannot change them
-# under a top layout or its sign-off.
+# under a top layout or its sign-off. The copy counts as one input of every
+# stage that reads it.
 QUAD_SOURCE ?= $(PROJECT_DIR)/build/quad
 QUAD_VIEWS ?= $(TOP_WORK)/quad_views
 QUAD_FILES = $(addprefix $(QUAD_SOURCE)/views/,rrf_quad.lef rrf_quad.gds rrf_quad_slow.lib rrf_quad_typ.lib \
   rrf_quad_fast.lib rrf_quad_placed.def rrf_quad_scan_map.txt) \
   $(QUAD_SOURCE)/results/ihp-sg13g2/quad/base/6_final.v $(QUAD_SOURCE)/results/ihp-sg13g2/quad/base/6_final.spef
 
-$(QUAD_VIEWS)/rrf_quad.lef: $(QUAD_FILES)
-	mkdir -p $(QUAD_VIEWS)
-	cp $(QUAD_FILES) $(QUAD_VIEWS)/
+$(eval $(call top_stage,quad-views,,$(QUAD_FILES),, \
+  $(addprefix $(QUAD_VIEWS)/,$(notdir $(QUAD_FILES))), \
+  mkdir -p $(QUAD_VIEWS) && cp $(QUAD_FILES) $(QUAD_VIEWS)/))
 
-$(QUAD_VIEWS)/rrf_quad_slow.lib: $(QUAD_VIEWS)/rrf_quad.lef
-
-# The partition's views join once it has them; the early sign-off run in CI
+# synthesis
+# The partition's views join once it has them. The early sign-off run in CI
 # takes the netlist without them.
 ifneq ($(wildcard $(QUAD_SOURCE)/views/rrf_quad.lef),)
+TOP_SYNTH_VIEWS = quad-views
 TOP_QUAD_LIB = $(QUAD_VIEWS)/rrf_quad_slow.lib
 TOP_QUAD_LEF = $(QUAD_VIEWS)/rrf_quad.lef
 endif
-$(eval $(call top_synth_rules,$(PROJECT_DIR)/design.json,$(PROJECT_DIR)/constraints/rrf_top.sdc,$(TOP_QUAD_LIB),$(TOP_QUAD_LEF)))
 
-$(TOP_RESULTS)/1_2_yosys.v: $(TOP_SYNTH_DIR)/rrf_top.v $(PROJECT_DIR)/constraints/rrf_top.sdc
-	mkdir -p $(TOP_RESULTS)
-	cp $(TOP_SYNTH_DIR)/rrf_top.v $(TOP_RESULTS)/1_2_yosys.v
-	cp $(PROJECT_DIR)/constraints/rrf_top.sdc $(TOP_RESULTS)/1_2_yosys.sdc
+$(eval $(call top_stage,synth,$(TOP_SYNTH_VIEWS), \
+  $(TOP_JSON) $(TOP_RTL) $(TOP_SDC_FILES) $(addprefix $(TOOLS_DIR)/,synth_top.tcl top.mk tools.mk),, \
+  $(TOP_SYNTH_DIR)/rrf_top.v, \
+  $(call top_synth,$(TOP_JSON),$(TOP_SDC),$(TOP_SYNTH_DIR),$(TOP_QUAD_LIB),$(TOP_QUAD_LEF))))
 
-top-synth-netlist: $(TOP_SYNTH_DIR)/rrf_top.v
+top-synth-netlist: top-synth
 
-top-synth: $(TOP_RESULTS)/1_2_yosys.v
-	$(TOP_FLOW) synth
+# layout
+# The flow takes the netlist and the SDC as its synthesis result.
+$(eval $(call top_stage,floorplan,synth quad-views, \
+  $(addprefix $(TOP_DIR)/,floorplan.tcl partitions.tcl scan_swap.tcl outline.tcl pins.tcl rows.tcl pdn.tcl pdn_post.tcl) \
+  $(TOP_SDC) $(TOOLS_DIR)/tools.mk, \
+  $(TOP_FLOORPLAN_KEY), \
+  $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc, \
+  mkdir -p $(TOP_RESULTS) && cp $(TOP_SYNTH_DIR)/rrf_top.v $(TOP_RESULTS)/1_2_yosys.v && \
+  cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc && $(TOP_FLOW) do-1_synth do-floorplan))
 
-top-floorplan: top-synth
-	$(TOP_FLOW) floorplan
+$(eval $(call top_stage,place,floorplan quad-views,$(TOP_DIR)/scan_stitch.tcl $(TOOLS_DIR)/tools.mk, \
+  $(TOP_PLACE_KEY), \
+  $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc, \
+  $(TOP_FLOW) do-place))
 
-top-place: top-floorplan
-	$(TOP_FLOW) place
+# The hook after the tree reads the SDC again.
+$(eval $(call top_stage,cts,place quad-views,$(TOP_DIR)/cts_post.tcl $(TOP_SDC) $(TOOLS_DIR)/tools.mk, \
+  $(TOP_CTS_KEY), \
+  $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc, \
+  $(TOP_FLOW) do-cts))
 
-top-cts: top-place
-	$(TOP_FLOW) cts
+$(eval $(call top_stage,grt,cts quad-views,$(TOP_DIR)/antennas.tcl $(TOOLS_DIR)/tools.mk, \
+  $(TOP_ROUTE_KEY), \
+  $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc, \
+  $(TOP_FLOW) do-5_1_grt))
 
-top-route: top-cts
-	$(TOP_FLOW) route
+$(eval $(call top_stage,route,grt quad-views,$(TOOLS_DIR)/tools.mk, \
+  $(TOP_ROUTE_KEY), \
+  $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc, \
+  $(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
 
-top-finish: top-route
-	$(TOP_FLOW) finish
+$(eval $(call top_stage,finish,route quad-views,$(TOOLS_DIR)/tools.mk, \
+  $(TOP_FINISH_KEY), \
+  $(addprefix $(TOP_RESULTS)/6_final.,odb def v sdc spef gds), \
+  $(TOP_FLOW) do-finish do-gds))
 
 top-def: top-finish
-	$(TOP_FLOW) $(TOP_RESULTS)/6_final.def
 
 # feed points of the grid for sign-off's [power] table
 .PHONY: top-power-sources
-top-power-sources: $(TOP_RESULTS)/6_final.def
+top-power-sources: top-finish
 	DEF=$(TOP_RESULTS)/6_final.def QUAD_LEF=$(QUAD_VIEWS)/rrf_quad.lef \
 	  $(LAYOUT_RUNNER) scripts/power_sources.tcl | grep -E '^(sources|  \[|\])'
 
 # picture of the routed top
-$(TOP_WORK)/rrf_top.png: $(TOP_RESULTS)/6_final.def $(TOP_DIR)/picture.tcl
-	QUAD_LEF=$(QUAD_VIEWS)/rrf_quad.lef TOP_DEF=$(TOP_RESULTS)/6_final.def TOP_PNG=$@ QT_QPA_PLATFORM=offscreen \
-	  $(LAYOUT_RUNNER) $(TOP_DIR)/picture.tcl > $(TOP_WORK)/picture.log 2>&1
-
-.PHONY: top-picture
-top-picture: $(TOP_WORK)/rrf_top.png
+$(eval $(call top_stage,picture,finish quad-views,$(TOP_DIR)/picture.tcl,, \
+  $(TOP_WORK)/rrf_top.png, \
+  QUAD_LEF=$(QUAD_VIEWS)/rrf_quad.lef TOP_DEF=$(TOP_RESULTS)/6_final.def TOP_PNG=$(TOP_WORK)/rrf_top.png QT_QPA_PLATFORM=offscreen \
+    $(LAYOUT_RUNNER) $(TOP_DIR)/picture.tcl > $(TOP_WORK)/picture.log 2>&1))
 
 # GDS with the partitions merged, abstract, timing views, netlist, parasitics
 # and constraints of both levels
 HANDOFF = $(PROJECT_DIR)/build/handoff
-top-handoff: top-def
-	mkdir -p $(HANDOFF)
-	for corner in slow typ fast; do \
-	  TOP_RESULTS=$(TOP_RESULTS) TOP_OUT=$(HANDOFF) QUAD_VIEWS=$(QUAD_VIEWS) TOP_CORNER=$$corner \
-	    $(PNR) -exit $(TOP_DIR)/views.tcl > $(HANDOFF)/views_$$corner.log 2>&1 || exit 1; \
-	done
-	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/rrf_top.gds
-	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/rrf_top.v
-	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/rrf_top.spef
-	cp $(TOP_RESULTS)/rrf_top_scan_map.txt $(HANDOFF)/
-	cp $(QUAD_VIEWS)/rrf_quad.gds $(QUAD_VIEWS)/rrf_quad.lef $(QUAD_VIEWS)/rrf_quad_*.lib \
-	  $(QUAD_VIEWS)/rrf_quad_scan_map.txt $(HANDOFF)/
-	cp $(QUAD_VIEWS)/6_final.v $(HANDOFF)/rrf_quad.v
-	cp $(QUAD_VIEWS)/6_final.spef $(HANDOFF)/rrf_quad.spef
-	cp $(PROJECT_DIR)/constraints/rrf_top*.sdc $(PROJECT_DIR)/constraints/rrf_quad*.sdc $(HANDOFF)/
+HANDOFF_SDC = $(wildcard $(PROJECT_DIR)/constraints/rrf_top*.sdc $(PROJECT_DIR)/constraints/rrf_quad*.sdc)
+HANDOFF_FILES = $(addprefix $(HANDOFF)/,rrf_top_slow.lib rrf_top_typ.lib rrf_top_fast.lib rrf_top.lef rrf_top.gds \
+  rrf_top.v rrf_top.spef rrf_top_scan_map.txt rrf_quad.gds rrf_quad.lef rrf_quad_slow.lib rrf_quad_typ.lib \
+  rrf_quad_fast.lib rrf_quad_scan_map.txt rrf_quad.v rrf_quad.spef $(notdir $(HANDOFF_SDC)))
+
+$(eval $(call top_stage,handoff,finish quad-views,$(TOP_DIR)/views.tcl $(HANDOFF_SDC) $(TOOLS_DIR)/tools.mk,, \
+  $(HANDOFF_FILES), \
+  mkdir -p $(HANDOFF) && cd $(PROJECT_DIR) && \
+  for corner in slow typ fast; do \
+    TOP_RESULTS=$(TOP_RESULTS) TOP_OUT=$(HANDOFF) QUAD_VIEWS=$(QUAD_VIEWS) TOP_CORNER=$$$$corner \
+      $(PNR) -exit $(TOP_DIR)/views.tcl > $(HANDOFF)/views_$$$$corner.log 2>&1 || exit 1; \
+  done && \
+  cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/rrf_top.gds && \
+  cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/rrf_top.v && \
+  cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/rrf_top.spef && \
+  cp $(TOP_RESULTS)/rrf_top_scan_map.txt $(HANDOFF)/ && \
+  cp $(QUAD_VIEWS)/rrf_quad.gds $(QUAD_VIEWS)/rrf_quad.lef $(QUAD_VIEWS)/rrf_quad_*.lib \
+    $(QUAD_VIEWS)/rrf_quad_scan_map.txt $(HANDOFF)/ && \
+  cp $(QUAD_VIEWS)/6_final.v $(HANDOFF)/rrf_quad.v && \
+  cp $(QUAD_VIEWS)/6_final.spef $(HANDOFF)/rrf_quad.spef && \
+  cp $(HANDOFF_SDC) $(HANDOFF)/))
 
 # project scripts on the sign-off runs of both levels
 top-flat-timing:
@@ -120,7 +165,9 @@ top-sram-slack:
 	grep -E '^(PASS|FAIL)' $(TOP_WORK)/sram_slack.log; exit $$status
 
 # floorplan and scan targets of the placed top
-top-floorplan-check:
+# The flow writes this DEF only where none exists, so an old one goes first.
+top-floorplan-check: top-place
+	rm -f $(TOP_RESULTS)/3_place.odb.def
 	$(TOP_FLOW) 3_place.odb.def
 	LEVEL=top DEF=$(TOP_RESULTS)/3_place.odb.def QUAD_LEF=$(QUAD_VIEWS)/rrf_quad.lef \
 	  $(LAYOUT_RUNNER) scripts/floorplan_check.tcl
