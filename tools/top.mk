@@ -8,14 +8,6 @@ TOP_SYNTH_DIR ?= $(PROJECT_DIR)/build/top/synth
 top_synth = mkdir -p $(3) && cd $(PROJECT_DIR) && \
   $(SYNTH) $(TOOLS_DIR)/synth_top.tcl $(1) $(2) $(3) $(4) $(5) > $(3)/synth.log 2>&1 || (tail -20 $(3)/synth.log; false)
 
-# $(call top_synth_rules,DESIGN_JSON,SDC,QUAD_LIB,QUAD_LEF)
-# Netlist of the top with every rrf_quad kept as an instance of its view.
-define top_synth_rules
-$(TOP_SYNTH_DIR)/rrf_top.v: $(1) $(2) $(3) $(4) $$(shell sed -n '/"files"/,/]/p' $(1) | grep -o 'rtl/[^"]*') $(TOOLS_DIR)/synth_top.tcl
-	mkdir -p $(TOP_SYNTH_DIR)
-	cd $(PROJECT_DIR) && $(SYNTH) $(TOOLS_DIR)/synth_top.tcl $(1) $(2) $(TOP_SYNTH_DIR) $(3) $(4) > $(TOP_SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(TOP_SYNTH_DIR)/synth.log; false)
-endef
-
 # The project's own timing scripts run in the place-and-route tool, which
 # reads OpenSTA's commands and takes flat timing much faster than sta.
 TIMING_RUNNER ?= $(PNR) -exit
