@@ -87,10 +87,6 @@ Open:
   sparse rings give few votes. The interface holds the core to single rings
   of radius 8 to 12 with 24 to 40 hits, and the specification gives the
   model's detection rates for the rest.
-- **Top flow reruns by date.** The partition's stages rerun when their
-  inputs' content changes, but the top's follow the stock flow's file dates,
-  so a change to the top's settings needs its stages removed by hand (or a
-  clean build) before `make top`.
 - **Thin margins.** Both throughput goals are met exactly at their bars, and
   hold at the fast corner has 59 ps in the partition, 66 ps in the top and
   40 ps across both levels.
@@ -132,6 +128,15 @@ early constraint checks of both levels. It closes with a line of passed and
 failed steps. `scripts/record_figures.py` writes a level's rows of
 `runs/signoff.csv` from a sign-off run's report, for the record check.
 
+Both levels build stage by stage (`flow/stage.mk`), and a stage reruns only
+when the content of its inputs changes. These are its scripts and
+constraints, its settings, the tools' make files and the results of the
+stages before it, and at the top the copy of the partition's views as well.
+A changed setting reruns its own stage and every later stage that reads it
+or gets a new result, while a file that was only touched reruns nothing
+(`runs/top_content_keys.rst`). An edit to the stage rules themselves is not
+seen, so the stage's key file in `build/<level>/keys` must then be removed.
+
 ## Repository
 
 | folder | content |
@@ -141,7 +146,7 @@ failed steps. `scripts/record_figures.py` writes a level's rows of
 | `model/` | the reference model, its tests and the detection table |
 | `tests/cases/` | generated test inputs with their generator |
 | `constraints/` | SDC by level and mode |
-| `flow/quad/`, `flow/top/` | the layout scripts and settings of each level |
+| `flow/quad/`, `flow/top/` | the layout scripts and settings of each level, and in `flow/stage.mk` the content keys of their stages |
 | `scripts/` | the project's own checks (flat timing, insertion delay, SRAM slack, floorplan and scan, placed legality), the landing checks and the figure record |
 | `signoff/` | the sign-off configurations, the specification's limits and the list of open items (`signoff/pending`) |
 | `tools/` | everything that names a particular tool |
