@@ -135,7 +135,7 @@ def main():
 
     rows = defaultdict(lambda: Counter())
     for index, (name, master, connections) in enumerate(instances):
-        unit = owner[index] or unit_of(name) or top
+        unit = owner[index] or unit_of(name) or (name if kind[master] == 'macro' else top)
         row = rows[unit]
         row['cells'] += 1
         row['area'] += area[master]
