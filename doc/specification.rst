@@ -347,8 +347,9 @@ The sorter captures the candidate beats of all four partitions and waits until
 each has sent the end beat of the current event. It reflects the centers back
 to the plane and forms plane center bins, 16 + cx (east) or 15 - cx (west), and
 16 + cy (north) or 15 - cy (south). It takes the candidates in descending count
-and keeps one unless it is the same ring as one already kept. Two candidates
-are the same ring when their radii differ by at most 2 pixels and either
+and keeps one unless it is the same ring as one already kept, or a weak record
+inside one. Two candidates are the same ring when their radii differ by at most
+2 pixels and either
 
 - their reported centers lie within 4 pixels of each other in x and in y, or
 - they come from different partitions, and their plane center bins are within
@@ -357,9 +358,34 @@ are the same ring when their radii differ by at most 2 pixels and either
 The first rule catches two candidates that the fit has brought onto one ring,
 from one partition or two. The second catches the halves of a ring that the
 fit cannot join, such as a weak bin on a center line two plane bins from the
-maximum across it. Which copy is kept on equal counts is free. The eight rings
-with the highest counts are then sent in descending order, with ``last`` on
-the final record, or one empty record when the event has no ring.
+maximum across it. Which copy is kept on equal counts is free.
+
+A bin on a center line passes at half the threshold, and there the triplets on
+an arc of a large ring can vote for a smaller circle inside it. Because the
+hits lie on whole pixels, three neighbouring hits of a radius-15 ring often
+have a circumcircle of radius 8 to 10 that touches the ring from inside. Such a
+bin reaches the halved threshold with 4 or 5 votes, and the fit gives it a
+count of 6 to 9 from the arc it shares with the ring. A candidate from a bin on
+a center line (cx = 0 or cy = 0 in its partition) is therefore also dropped
+when it runs along the inside of a kept ring. That is the case when
+
+- its count is at most two thirds of the kept ring's, and
+- its square, the center plus and minus the radius in x and in y, lies inside
+  the kept ring's square widened by 3 pixels on every side, with at least one
+  of its edges within 3 pixels of the kept ring's.
+
+Put another way, the larger of the two center offsets lies within 3 pixels of
+the radius difference. For example, a kept ring at (96, 64) with radius 15 and
+count 28 drops a candidate at (101, 65) with radius 10 and count 8, whose
+offsets are 5 and 1 against a radius difference of 5. A ring of radius 7 at
+the center of the same ring stays, because its square lies 8 pixels inside,
+and so does a candidate with more than two thirds of the count.
+
+A candidate takes four cycles. One from a bin on a center line that no kept
+ring merges is then tested against the kept rings, one per cycle, so it takes
+up to seven cycles more. The eight rings with the highest counts are then sent
+in descending order, with ``last`` on the final record, or one empty record
+when the event has no ring.
 
 Fixed-point formats
 ~~~~~~~~~~~~~~~~~~~
