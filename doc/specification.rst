@@ -731,11 +731,16 @@ Radius      16 hits  24 hits  32 hits  48 hits  64 hits
 ==========  =======  =======  =======  =======  =======
 
 The missing entries are rings without a record, rings reported off by more
-than 2 pixels, and rings with extra weak records. Near a center line a bin at
-half the threshold can still add a weak record of a smaller ring (radius 8 to
-10, count 6 to 9) a few pixels beside a large ring. That record lies more than
-4 pixels or 2 radius pixels from the ring, so the sorter keeps it. The
-reference model's tests list these cases as expected misses.
+than 2 pixels, and rings with extra records.
+
+Near a center line the sorter drops most weak records inside a ring, but not
+all, and it can drop a true smaller ring that runs along the inside of a ring
+with at least one and a half times its count. ``model/center_line_table.py``
+prints the reference model's figures. Of 3,000 single rings of radius 8 to 20
+with 24 to 56 hits, centered within 8 pixels of a center line, 1,339 gave
+extra records without the sorter's rule and 125 with it. Of 2,340 smaller
+rings found beside a larger ring near a center line, 103 were lost to the
+rule.
 
 RTL freeze
 ----------

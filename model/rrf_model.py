@@ -47,6 +47,7 @@ FIT_RADIUS_LOW = 5
 FIT_RADIUS_HIGH = 35
 MERGE_CENTER_PIXELS = 4
 MERGE_RADIUS_PIXELS = 2
+INSIDE_BAND_PIXELS = 3
 
 QUADRANT_NAMES = ("sw", "se", "nw", "ne")
 
@@ -514,13 +515,42 @@ def same_ring(quadrant_a, candidate_a, quadrant_b, candidate_b):
     return abs(column_a - column_b) <= column_reach and abs(row_a - row_b) <= row_reach
 
 
+def square(quadrant, candidate):
+    """Edges of the square around a ring in plane pixels, as (east, west, north, south)."""
+    x, y = plane_center(quadrant, candidate)
+    return x + candidate.radius, x - candidate.radius, y + candidate.radius, y - candidate.radius
+
+
+def runs_inside(quadrant_a, candidate_a, quadrant_b, candidate_b):
+    """A weak candidate b from a bin on a center line that runs along the inside of ring a.
+
+    Such a record comes from triplets on an arc of ring a and passes only the
+    halved threshold. Its count is at most two thirds of a's, its square lies
+    inside a's square widened by 3 pixels, and one of its edges lies within 3
+    pixels of a's. That holds exactly when the larger of the center offsets in
+    x and y is within 3 pixels of the radius difference.
+    """
+    if candidate_b.center_x_bin != 0 and candidate_b.center_y_bin != 0:
+        return False
+    if 3 * candidate_b.count > 2 * candidate_a.count:
+        return False
+    east_a, west_a, north_a, south_a = square(quadrant_a, candidate_a)
+    east_b, west_b, north_b, south_b = square(quadrant_b, candidate_b)
+    band = INSIDE_BAND_PIXELS
+    bounded = (east_b - east_a <= band and west_a - west_b <= band
+               and north_b - north_a <= band and south_a - south_b <= band)
+    touching = (east_a - east_b <= band or west_b - west_a <= band
+                or north_a - north_b <= band or south_b - south_a <= band)
+    return bounded and touching
+
+
 def merge(partition_candidates):
     """One entry per ring, then the eight with the highest count.
 
     Candidates are taken in descending count, and one that is the same ring as
-    a candidate already kept is dropped. On equal counts the model takes the
-    lower partition index first, then the partition's own order, which the
-    interface leaves free.
+    a candidate already kept, or a weak record inside one, is dropped. On equal
+    counts the model takes the lower partition index first, then the
+    partition's own order, which the interface leaves free.
     """
     entries = []
     for quadrant, candidates in enumerate(partition_candidates):
@@ -531,6 +561,7 @@ def merge(partition_candidates):
     kept = []
     for quadrant, order, candidate in entries:
         if not any(same_ring(kept_quadrant, kept_candidate, quadrant, candidate)
+                   or runs_inside(kept_quadrant, kept_candidate, quadrant, candidate)
                    for kept_quadrant, kept_candidate in kept):
             kept.append((quadrant, candidate))
     return kept[:MAX_CANDIDATES]

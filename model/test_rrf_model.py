@@ -294,24 +294,14 @@ CENTER_LINE_CASES = {
 }
 
 
-
-CENTER_LINE_MISSES = {
-    "on the horizontal line", "at the plane center",
-    "across the vertical line", "across the horizontal line",
-    "beside the vertical line", "beside the horizontal line",
-}
-
-
-@pytest.mark.parametrize("name", [
-    pytest.param(name, marks=pytest.mark.xfail(
-        strict=True, reason="a bin on the line at half the threshold can add a weak record of a "
-                            "smaller ring (radius 8 to 10, count 6 to 9) a few pixels beside the ring"))
-    if name in CENTER_LINE_MISSES else name
-    for name in CENTER_LINE_CASES])
+@pytest.mark.parametrize("name", CENTER_LINE_CASES)
 def test_center_line_ring_reported_once(name):
     center_x, center_y = CENTER_LINE_CASES[name]
     for seed in SEEDS:
-        assert len(ring_records(ring_event(center_x, center_y, 15, 40, seed))) == 1
+        records = ring_records(ring_event(center_x, center_y, 15, 40, seed))
+        assert len(records) == 1
+        assert abs(records[0].x - center_x) <= 2 and abs(records[0].y - center_y) <= 2
+        assert abs(records[0].radius - 15) <= 2
 
 
 def test_radius_on_bin_edge_reported_once():
@@ -405,3 +395,23 @@ def test_ring_at_plane_center_split_four_ways():
     records = planted_records([corner] * 4, 20)
     assert len(records) == 1
     assert not records[0].empty
+
+
+def test_weak_record_inside_a_ring_dropped():
+    # local (18, 42) r 15 and a line bin at (10, 38) r 7, 8 and 4 pixels off
+    ring = counts_with({(2, 8, 5): 30, (0, 7, 1): 6})
+    empty = counts_with({})
+    records = planted_records([empty, empty, empty, ring], 8)
+    assert len(records) == 1
+    assert records[0].count == 30
+
+
+@pytest.mark.parametrize("entries", [
+    {(2, 8, 5): 30, (0, 7, 1): 21},
+    {(2, 8, 7): 30, (0, 8, 1): 6},
+    {(4, 8, 5): 30, (2, 7, 1): 8},
+], ids=["more than two thirds of the count", "deep inside the ring", "off the center line"])
+def test_ring_inside_a_ring_kept(entries):
+    empty = counts_with({})
+    records = planted_records([empty, empty, empty, counts_with(entries)], 8)
+    assert len(records) == 2
