@@ -2,8 +2,9 @@
 // one table per partition until all four have closed the event. We then merge
 // the lists, which already come in descending count, by taking the strongest
 // head each round and dropping it when it is the same ring as one already
-// kept. Up to eight kept rings leave as records in plane pixels, or one empty
-// record, and a flush closes every open event with a dropped record.
+// kept, or a weak record inside one. Up to eight kept rings leave as records
+// in plane pixels, or one empty record, and a flush closes every open event
+// with a dropped record.
 module rrf_sorter (
   input  logic             clk,
   input  logic             rst_n,
@@ -48,6 +49,7 @@ module rrf_sorter (
     logic [6:0] center_x;
     logic [6:0] center_y;
     logic [5:0] radius;
+    logic [7:0] count;
   } footprint_t;
 
   typedef enum logic [2:0] {
@@ -55,6 +57,7 @@ module rrf_sorter (
     S_HEADS,
     S_PICK,
     S_CHECK,
+    S_INSIDE,
     S_ACT,
     S_EMIT,
     S_DROP
@@ -243,6 +246,38 @@ module rrf_sorter (
     return radius_near && (center_near || bin_near);
   endfunction
 
+  // A weak candidate from a bin on a center line also goes when it runs along
+  // the inside of a kept ring. Its count is at most two thirds of the ring's,
+  // its square (center plus and minus radius) lies inside the ring's square
+  // widened by 3 pixels, and one of its edges lies within 3 pixels of the
+  // ring's. The edge offsets are the center offset plus or minus the radius
+  // difference.
+  function automatic logic runs_inside(input footprint_t outer, input footprint_t inner);
+    logic       count_low;
+    logic [7:0] step_x;
+    logic [7:0] step_y;
+    logic [7:0] growth;
+    logic [8:0] east;
+    logic [8:0] west;
+    logic [8:0] north;
+    logic [8:0] south;
+    logic       bounded;
+    logic       touching;
+    count_low = ({2'b00, inner.count} + {1'b0, inner.count, 1'b0}) <= {1'b0, outer.count, 1'b0};
+    step_x = {1'b0, inner.center_x} - {1'b0, outer.center_x};
+    step_y = {1'b0, inner.center_y} - {1'b0, outer.center_y};
+    growth = {2'b00, inner.radius} - {2'b00, outer.radius};
+    east = {step_x[7], step_x} + {growth[7], growth};
+    west = {step_x[7], step_x} - {growth[7], growth};
+    north = {step_y[7], step_y} + {growth[7], growth};
+    south = {step_y[7], step_y} - {growth[7], growth};
+    bounded = ($signed(east) <= 9'sd3) && ($signed(west) >= -9'sd3)
+           && ($signed(north) <= 9'sd3) && ($signed(south) >= -9'sd3);
+    touching = ($signed(east) >= -9'sd3) || ($signed(west) <= 9'sd3)
+            || ($signed(north) >= -9'sd3) || ($signed(south) <= 9'sd3);
+    return count_low && bounded && touching;
+  endfunction
+
   // winner in plane pixels
   ring_record_t ring;
 
@@ -268,6 +303,7 @@ module rrf_sorter (
   assign challenger.center_x = ring.center_x;
   assign challenger.center_y = ring.center_y;
   assign challenger.radius = winner.radius;
+  assign challenger.count = winner.count;
 
   always_comb begin
     for (int i = 0; i < 7; i++) begin
@@ -275,9 +311,51 @@ module rrf_sorter (
     end
   end
 
+  // Inside test, one kept ring a cycle. Only a candidate from a bin on a
+  // center line that no kept ring merges takes it, so the other candidates
+  // keep their four cycles and the test needs one comparator, not seven. The
+  // kept ring is selected one-hot to keep a decoder off the compare path.
+  logic       on_line;
+  logic       inside_start;
+  logic [6:0] inside_select;
+  footprint_t inside_ring;
+  logic [6:0] held_x;
+  logic [6:0] held_y;
+  footprint_t held_challenger;
+
+  assign on_line = (winner.center_x_bin == 4'd0) || (winner.center_y_bin == 4'd0);
+  assign inside_start = winner_valid && on_line && !(|kept_match) && (kept_count != 4'd0);
+
+  always_ff @(posedge clk) begin
+    if (state == S_CHECK) begin
+      inside_select <= 7'd1;
+      held_x <= ring.center_x;
+      held_y <= ring.center_y;
+    end else if (state == S_INSIDE) begin
+      inside_select <= {inside_select[5:0], 1'b0};
+    end
+  end
+
+  always_comb begin
+    inside_ring = '0;
+    for (int i = 0; i < 7; i++) begin
+      if (inside_select[i]) begin
+        inside_ring = inside_ring | kept[i];
+      end
+    end
+  end
+
+  always_comb begin
+    held_challenger = challenger;
+    held_challenger.center_x = held_x;
+    held_challenger.center_y = held_y;
+  end
+
   always_ff @(posedge clk) begin
     if (state == S_CHECK) begin
       duplicate <= |kept_match;
+    end else if (state == S_INSIDE && runs_inside(inside_ring, held_challenger)) begin
+      duplicate <= 1'b1;
     end
   end
 
@@ -316,7 +394,16 @@ module rrf_sorter (
           state <= S_CHECK;
         end
         S_CHECK: begin
-          state <= S_ACT;
+          if (inside_start) begin
+            state <= S_INSIDE;
+          end else begin
+            state <= S_ACT;
+          end
+        end
+        S_INSIDE: begin
+          if (inside_select[kept_count[2:0] - 3'd1]) begin
+            state <= S_ACT;
+          end
         end
         S_ACT: begin
           if (!winner_valid) begin
