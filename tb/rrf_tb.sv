@@ -105,6 +105,7 @@ module rrf_tb;
     bit line_check;
     bit order_check;
     bit exact_ring;
+    bit alone_check;
     int same_key;
     bit has_expected;
     logic [31:0] expected[$];
@@ -340,6 +341,7 @@ module rrf_tb;
       s.has_expected = 1'b0;
       s.order_check = 1'b0;
       s.exact_ring = 1'b0;
+      s.alone_check = 1'b0;
       s.same_key = -1;
       return s;
     endfunction
@@ -656,6 +658,7 @@ module rrf_tb;
       bit has_dropped;
       bit line_check;
       bit exact_ring;
+      bit alone_check;
       bit single;
       bit has_expected;
       logic [31:0] expected[$];
@@ -686,6 +689,7 @@ module rrf_tb;
       has_dropped = 1'b0;
       line_check = 1'b0;
       exact_ring = 1'b0;
+      alone_check = 1'b0;
       has_expected = 1'b0;
       order_check = 1'b0;
       same_key = -1;
@@ -695,6 +699,7 @@ module rrf_tb;
         foreach (s.rings[k]) rings.push_back(s.rings[k]);
         if (s.line_check) line_check = 1'b1;
         if (s.exact_ring) exact_ring = 1'b1;
+        if (s.alone_check) alone_check = 1'b1;
         if (s.has_expected) begin
           has_expected = 1'b1;
           foreach (s.expected[k]) expected.push_back(s.expected[k] & 32'h7fff_ffff);
@@ -832,6 +837,13 @@ module rrf_tb;
                            rings[k].x, rings[k].y, rings[k].r, match_count + near_count));
           end
         end
+      end
+
+      // a single ring near a center line and nothing else in the event
+      if (alone_check && single && count != 1) begin
+        fail($sformatf("%s: ring (%0.1f, %0.1f) r %0.1f near a center line gave %0d records, first %s, second %s",
+                       name, rings[0].x, rings[0].y, rings[0].r, count, record_text(records[0]),
+                       record_text(records[1])));
       end
 
       // every hit exactly on the ring, so one record within a pixel that counts them all
@@ -1424,10 +1436,33 @@ module rrf_tb;
     s.exact_ring = 1'b1;
     board.emit(s);
 
+    weak_record_events();
+
     wait_idle(60000, "center lines");
     wait_cycles(10);
     check_counters("center lines");
     check_triplets("center lines");
+  endtask
+
+  // Rings of radius 15 with 40 hits on, across and beside the center lines.
+  // A bin on a line passes at half the threshold, and triplets on the ring's
+  // arc there vote for a smaller circle inside it, which must not come out as
+  // a second record.
+  task automatic weak_record_events();
+    tb_stimulus s;
+    real centers[7][2];
+    centers = '{'{64.0, 96.0}, '{96.0, 64.0}, '{64.0, 64.0}, '{60.0, 96.0}, '{96.0, 60.0}, '{66.0, 96.0},
+                '{96.0, 66.0}};
+    for (int round = 0; round < 4; round++) begin
+      foreach (centers[i]) begin
+        s = board.new_stimulus();
+        void'(board.add_ring(s, centers[i][0], centers[i][1], 15.0, 40));
+        board.shuffle_hits(s);
+        s.line_check = 1'b1;
+        s.alone_check = 1'b1;
+        board.emit(s);
+      end
+    end
   endtask
 
   //--------------------------------------------------------------------------
