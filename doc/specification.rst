@@ -748,7 +748,8 @@ RTL freeze
 The RTL was frozen at commit c9620d8, the RTL of the partition's sign-off run
 quad_05 and of the top's layout top_04. From there an RTL change needs a
 reason from a report, a review or a failing test, named in its commit. These
-changes followed, each for the review case that its commit names:
+changes followed, each for the review case or the failing test that its
+commit names:
 
 ==========  ==============================================================
 Commit      Change and reason
@@ -760,7 +761,12 @@ e709b73     quarter threshold at the corner bin (second reading S5)
             (R1, second reading S2)
 425c208     ``RECIP_BITS`` 10, nearest the planned cell count
 d48b2d4     ring fit in the recount (R3, second reading S1)
+bcfb49d     sorter drops a weak record that runs along the inside of a
+            kept ring (spurious weak records beside rings near a center
+            line, six center-line model tests and the bench's center-lines
+            run)
 ==========  ==============================================================
 
 The RTL at d48b2d4 is the one that both levels' layouts and sign-off runs
-were built from.
+were built from. The change at bcfb49d is in the sorter alone, so the
+partition's layout stands and the top's must be built again.
