@@ -30,8 +30,7 @@ named by their test name in the testbench, flow runs by the report they give.
        count. Bins on a center line are held to half the threshold and the
        corner bin on both lines to a quarter (S2, S5).
      - bench center lines, model tests of rings on, beside and across both
-       lines and at the plane center (six of them expected misses for a weak
-       record of a smaller ring beside the ring)
+       lines and at the plane center
    * - R2
      - A ring whose radius lies on a bin edge votes into bins k and k + 1 at
        one center. With maxima taken per radius both are rings, and three
@@ -182,9 +181,10 @@ bins held to half the threshold, and a ring at a bin corner could recount low
 and sort below a smaller ring. The second reading below found the causes (S1,
 S2 and S5). With the ring fit, the merge by reported center and the quarter
 threshold at the corner bin, the bench's center-lines run passes. A ring near
-a center line can still get a weak record of a smaller ring a few pixels
-beside it, which the model's tests list as expected misses and the
-specification gives under its known limits.
+a center line could still get a weak record of a smaller ring inside it, from
+a bin on the line at half the threshold. The sorter drops such a record when
+it runs along the inside of a kept ring, and the six model tests that showed
+it pass.
 
 Second reading
 --------------

@@ -70,12 +70,13 @@ specification (*RTL freeze*).
 
 Open:
 
-- **Weak records beside rings near a center line.** A bin on a center line
-  at half the threshold can add a weak record of a smaller ring (radius 8 to
-  10, count 6 to 9) a few pixels beside a large ring. Six of the reference
-  model's center-line tests are expected misses for it, and it stands in
-  `signoff/pending`. The bench's center-line checks, which look for a second
-  record of the same ring, pass.
+- **Top layout behind the RTL.** The sorter now drops a weak record that a
+  bin on a center line adds inside a ring (specification, *Sorter*), a change
+  made after the top's layout top_06. The partition is unchanged, but the top
+  must be synthesized, laid out and signed off again. Synthesis gives it 767
+  more cells and 77 more flops, so its ten scan chains grow to about 453
+  flops, over the planned 450 and under the limit of 500
+  (`runs/weak_records.rst`).
 - **Size.** A partition holds 32,761 cells against the planned 17,000
   (within its 34,000 ceiling), so the core is about 180,000 placed cells
   rather than 80,000 and the die is 3.8 x 2.5 mm. `RECIP_BITS` is 10, the
