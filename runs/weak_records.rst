@@ -83,6 +83,7 @@ bench model run, new image                 FAIL, 8 events        PASS
 all ten bench runs, Verilator, simulator   not run               PASS, PASS
 sign-off design and bench                  not run               PASS (14, 13 items)
 sign-off coverage                          not run               PASS, lines 99.6%
+sign-off mutants, all and control          not run               PASS, 27/30, 15/20
 four-state reset check                     not run               6 passed
 detection table                            as specified          unchanged
 top synthesis, cells                       21,388                22,155 (+767)
@@ -102,6 +103,11 @@ The five bench failures on the RTL before the change were::
             first (66, 96) r 15 count 30, second (61, 93) r 10 count 8
   event 49: ring (96.0, 66.0) r 15.0 near a center line gave 2 records,
             first (96, 66) r 15 count 29, second (90, 62) r 9 count 7
+
+Two of the drawn mutants fell in the new logic, the line-bin condition and
+the count compare, and the model run and the center-lines run caught them.
+The eight survivors lie in the partition's generator, accumulator, cluster
+and recount and in the distributor, none in the sorter.
 
 Each of the model's three guard cases (more than two thirds of the count,
 deep inside the ring, off the center lines) failed when its own condition was
