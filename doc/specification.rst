@@ -347,8 +347,9 @@ The sorter captures the candidate beats of all four partitions and waits until
 each has sent the end beat of the current event. It reflects the centers back
 to the plane and forms plane center bins, 16 + cx (east) or 15 - cx (west), and
 16 + cy (north) or 15 - cy (south). It takes the candidates in descending count
-and keeps one unless it is the same ring as one already kept. Two candidates
-are the same ring when their radii differ by at most 2 pixels and either
+and keeps one unless it is the same ring as one already kept, or a weak record
+inside one. Two candidates are the same ring when their radii differ by at most
+2 pixels and either
 
 - their reported centers lie within 4 pixels of each other in x and in y, or
 - they come from different partitions, and their plane center bins are within
@@ -357,9 +358,34 @@ are the same ring when their radii differ by at most 2 pixels and either
 The first rule catches two candidates that the fit has brought onto one ring,
 from one partition or two. The second catches the halves of a ring that the
 fit cannot join, such as a weak bin on a center line two plane bins from the
-maximum across it. Which copy is kept on equal counts is free. The eight rings
-with the highest counts are then sent in descending order, with ``last`` on
-the final record, or one empty record when the event has no ring.
+maximum across it. Which copy is kept on equal counts is free.
+
+A bin on a center line passes at half the threshold, and there the triplets on
+an arc of a large ring can vote for a smaller circle inside it. Because the
+hits lie on whole pixels, three neighbouring hits of a radius-15 ring often
+have a circumcircle of radius 8 to 10 that touches the ring from inside. Such a
+bin reaches the halved threshold with 4 or 5 votes, and the fit gives it a
+count of 6 to 9 from the arc it shares with the ring. A candidate from a bin on
+a center line (cx = 0 or cy = 0 in its partition) is therefore also dropped
+when it runs along the inside of a kept ring. That is the case when
+
+- its count is at most two thirds of the kept ring's, and
+- its square, the center plus and minus the radius in x and in y, lies inside
+  the kept ring's square widened by 3 pixels on every side, with at least one
+  of its edges within 3 pixels of the kept ring's.
+
+Put another way, the larger of the two center offsets lies within 3 pixels of
+the radius difference. For example, a kept ring at (96, 64) with radius 15 and
+count 28 drops a candidate at (101, 65) with radius 10 and count 8, whose
+offsets are 5 and 1 against a radius difference of 5. A ring of radius 7 at
+the center of the same ring stays, because its square lies 8 pixels inside,
+and so does a candidate with more than two thirds of the count.
+
+A candidate takes four cycles. One from a bin on a center line that no kept
+ring merges is then tested against the kept rings, one per cycle, so it takes
+up to seven cycles more. The eight rings with the highest counts are then sent
+in descending order, with ``last`` on the final record, or one empty record
+when the event has no ring.
 
 Fixed-point formats
 ~~~~~~~~~~~~~~~~~~~
@@ -705,11 +731,16 @@ Radius      16 hits  24 hits  32 hits  48 hits  64 hits
 ==========  =======  =======  =======  =======  =======
 
 The missing entries are rings without a record, rings reported off by more
-than 2 pixels, and rings with extra weak records. Near a center line a bin at
-half the threshold can still add a weak record of a smaller ring (radius 8 to
-10, count 6 to 9) a few pixels beside a large ring. That record lies more than
-4 pixels or 2 radius pixels from the ring, so the sorter keeps it. The
-reference model's tests list these cases as expected misses.
+than 2 pixels, and rings with extra records.
+
+Near a center line the sorter drops most weak records inside a ring, but not
+all, and it can drop a true smaller ring that runs along the inside of a ring
+with at least one and a half times its count. ``model/center_line_table.py``
+prints the reference model's figures. Of 3,000 single rings of radius 8 to 20
+with 24 to 56 hits, centered within 8 pixels of a center line, 1,339 gave
+extra records without the sorter's rule and 125 with it. Of 2,340 smaller
+rings found beside a larger ring near a center line, 103 were lost to the
+rule.
 
 RTL freeze
 ----------
@@ -717,7 +748,8 @@ RTL freeze
 The RTL was frozen at commit c9620d8, the RTL of the partition's sign-off run
 quad_05 and of the top's layout top_04. From there an RTL change needs a
 reason from a report, a review or a failing test, named in its commit. These
-changes followed, each for the review case that its commit names:
+changes followed, each for the review case or the failing test that its
+commit names:
 
 ==========  ==============================================================
 Commit      Change and reason
@@ -729,7 +761,12 @@ e709b73     quarter threshold at the corner bin (second reading S5)
             (R1, second reading S2)
 425c208     ``RECIP_BITS`` 10, nearest the planned cell count
 d48b2d4     ring fit in the recount (R3, second reading S1)
+bcfb49d     sorter drops a weak record that runs along the inside of a
+            kept ring (spurious weak records beside rings near a center
+            line, six center-line model tests and the bench's center-lines
+            run)
 ==========  ==============================================================
 
 The RTL at d48b2d4 is the one that both levels' layouts and sign-off runs
-were built from.
+were built from. The change at bcfb49d is in the sorter alone, so the
+partition's layout stands and the top's must be built again.
