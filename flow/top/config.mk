@@ -41,7 +41,7 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 # once took the input buffers off hit_valid and two hit_data bits, which then
 # drove logic straight from the port.
 export SETUP_SLACK_MARGIN = 0.05
-export HOLD_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.1
 export TNS_END_PERCENT = 100
 export SKIP_BUFFER_REMOVAL = 1
 
