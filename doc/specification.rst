@@ -491,6 +491,16 @@ one for the BIST engine (enabled while BIST runs). Their enables come from
 ungated flops, and all gates are enabled in the flush cycle, because the flush
 must reach each unit.
 
+Below and beside these unit gates, every register bank of eight bits or more
+that holds its value under an enable gets a clock gate of its own, built by
+synthesis from that enable. All gates are the kit's latch-based
+sg13g2_slgcp_1, with the test enable on ``scan_en``, so the shift clock reaches
+every flop. Registers without such a gate either load in every cycle (the
+solver's pipeline, counters and state registers) or share their enable with
+fewer than eight bits, where the gate and the clock tree behind it cost more
+than the multiplexers they replace. The table under *Clock gating by unit*
+gives the counts.
+
 The insertion delay limit of 5.1 ns holds on late-derated arrivals at the slow
 corner. We split it into at most 2.2 ns from the ``clk`` pin to each
 partition's clock pin and at most 2.4 ns inside a partition, which with the 5%
@@ -507,6 +517,64 @@ rises, and the levels can differ by one edge. That is harmless because every
 interface between them is a valid/ready handshake and every ready is low in
 reset and during the clearing pass. With one clock domain there is no reset of
 a part of the core alone.
+
+Clock gating by unit
+--------------------
+
+The table counts each unit's flops, the flops behind any clock gate (a unit
+gate of the RTL or a gate of their own enable), the flops behind a gate of
+their own enable, and the unit's cells and cell area, before and after the
+enable gates. Both columns come from synthesis, the first at the RTL freeze's
+netlist (runs quad_06 and top_06) and the second with the enable gates (runs
+quad_07 and top_07). ``scripts/gating_table.py`` counts them, and puts each
+logic cell in the unit of the nearest register or macro that it drives. The
+macro wrappers' cells include their macro, and the top's row for its own level
+leaves out the four partitions.
+
+=================  =====  ===========  ==========  =============  =====================
+Unit               Flops  Gated        Own enable  Cells          Area (um2)
+=================  =====  ===========  ==========  =============  =====================
+``rrf_quad``
+u_hit_store          586  0 / 49       49          2,724 / 2,822  47,110 / 47,806
+u_triplet_gen      1,197  1,197        673         8,027 / 6,940  120,978 / 112,232
+u_solver             719  719          0           7,122 / 5,706  96,924 / 82,806
+u_vote_accum         168  0 / 9        9           523 / 539      11,649 / 11,757
+u_cluster            995  995          836         5,509 / 4,135  90,853 / 79,868
+u_recount          1,128  1,128        886         7,483 / 6,352  115,399 / 107,590
+u_bist                54  54           9           479 / 452      6,668 / 6,738
+u_hit_ram             64  0            0           80 / 79        153,931 / 153,914
+u_vote_even_ram       64  0            0           72 / 74        153,845 / 153,856
+u_vote_odd_ram        64  0            0           70 / 70        153,831 / 153,834
+u_reset_sync           2  0            0           2              98
+partition's own      147  0 / 86       86          673 / 594      12,043 / 11,355
+partition          5,188  4,093 /      2,548       32,764 /       963,328 / 921,855
+                          4,237                    27,765
+``rrf_top``
+u_distributor      2,100  0 / 2,014    2,014       9,966 / 5,042  171,485 / 136,679
+u_sorter           1,865  0 / 1,784    1,784       8,998 / 5,383  152,138 / 131,159
+u_regs               527  8 / 136      136         2,203 / 2,154  42,153 / 42,434
+u_bist_ctrl           37  0 / 14       14          86 / 71        2,239 / 2,170
+u_reset_sync           2  0            0           2              98
+top's own              0  0            0           12 / 264       93 / 2,148
+top level          4,531  8 / 3,948    3,948       21,271 /       368,206 / 314,688
+                                                   12,920
+=================  =====  ===========  ==========  =============  =====================
+
+Where one figure stands, it did not change. The sorter's 77 new flops (1,788
+before) hold the kept rings' counts and the inside test of weak records near
+a center line, which came in with the enable gates. The partition's gates number 352
+(three unit gates and 349 enable gates) and the top's 532. Flops without a
+gate of their own enable load in every cycle (the solver's pipeline, the
+counters and state registers, the wrappers' registers and the
+synchronizers) or share their enable with fewer than eight bits (975 bits in
+a partition and 177 at the top). In the top's register block, which was
+already gated for one 8-bit set, that set's multiplexer is gone too. The
+solver has no enables. Its count still falls by 1,416 cells, because logic
+that several units share counts in the unit of the nearest register, which
+moves with the gates, so the unit rows are approximate and the level totals
+exact. At the workload, power
+falls from 26.0 to 20.0 mW in a partition and from 132.4 to 88.1 mW for the
+core (sign-off's power check, runs quad_06, quad_07, top_06 and top_07).
 
 Test
 ----
@@ -561,10 +629,13 @@ Scan
 ~~~~
 
 Scan flops are swapped in after the floorplan and stitched by location after
-global placement. A chain stays inside one partition or the top and holds
-at most 450 flops, against the limit of 500. The chain counts follow from the
-flop counts of the first full synthesis, 4,925 in a partition and about 4,490
-at the top, which gives 11 chains per partition and 10 at the top, 54 in all.
+global placement. A chain stays inside one partition or the top and holds at
+most 500 flops. The chain counts were set from the flop counts of the first
+full synthesis, 4,925 in a partition and about 4,490 at the top, at about 450
+flops a chain, which gives 11 chains per partition and 10 at the top, 54 in
+all. The built partition has 5,186 scan flops in chains of 471 or 472, and the
+top 4,529 in chains of 452 or 453. The two flops of each reset synchronizer
+stay out of the chains.
 The top's ``scan_in`` and ``scan_out`` carry the top's chains in bits [9:0] and
 then eleven bits for each partition in the order sw, se, nw, ne. In the RTL the scan outputs are tied to
 0, and the chains are made in layout. The clock gates take their test enable
@@ -645,8 +716,10 @@ SRAM clock pins                       about 0.5 ns ahead of the flops at their p
 static IR drop                        2% partition, 1% top
 solver latency                        16 cycles at most
 BIST                                  under 25,000 cycles
-scan chains                           450 flops planned, 500 limit
-cells                                 17,000 a partition, 12,000 at the top
+scan chains                           450 flops planned, 500 limit (built: 472 in a
+                                      partition, 453 at the top)
+cells                                 17,000 a partition, 12,000 at the top, planned
+                                      (synthesized: 27,765 and 12,920)
 ====================================  ===================================================
 
 The SRAM read path sets the tightest margin. From the 8.62 ns period we take
