@@ -328,6 +328,7 @@ to 35 counts 0.
 The fit is a hill climb that starts from the refined center and radius. One
 walk reads the kept hits of the event's buffer, own area and halo, and counts
 them for the 27 rings that lie one pixel or less away in u, v and r at once.
+It reads one kept hit a cycle, so every kept hit adds one cycle to each walk.
 The current ring stays when no other ring counts more. Otherwise the candidate
 moves to the ring with the highest count, taking the first in the order du,
 dv, dr (each from -1 to 1, du outermost) on a tie, and the next walk starts
@@ -476,7 +477,9 @@ flops as described under Memories.
 
 ``rst_n`` is asserted asynchronously and released through ``rrf_reset_sync``,
 once at the top and once in each partition. ``test_mode`` bypasses the
-synchronizers. The top and the partitions release two edges after ``rst_n``
+synchronizers, and the flops then see ``rst_n`` itself as their reset, so a pulse
+that begins and ends between two edges resets the core as a longer one does.
+The top and the partitions release two edges after ``rst_n``
 rises, and the levels can differ by one edge. That is harmless because every
 interface between them is a valid/ready handshake and every ready is low in
 reset and during the clearing pass. With one clock domain there is no reset of
@@ -645,7 +648,10 @@ when every hit goes to one quadrant, so it could absorb a burst of 64 hits into
 one quadrant at the full rate. Because ``hit_ready`` is a register, the
 distributor lowers it while the hits still in flight could fill a queue, which
 brings the burst taken at the full rate down to 58 hits. That still covers any
-single ring. A larger burst into
+single ring. For the same reason a quadrant whose partition takes no beat
+takes 31 words of one hit each into an empty queue before ``hit_ready`` falls,
+because the queue and the partition's port register hold 33 hits and two words
+can still be on their way. A larger burst into
 one quadrant, or an event that arrives while both buffers of a partition are
 taken, meets backpressure.
 

@@ -1243,6 +1243,61 @@ module rrf_tb;
     check_counters("smoke");
     check_triplets("smoke");
     expect_reg(ADDR_STATUS, 32'h8, "STATUS after smoke");
+
+    // run time of a fit that stays
+    fit_timing();
+  endtask
+
+  // one hit a word, the other slot empty
+  function automatic void emit_one_a_word(tb_stimulus s);
+    word_t w;
+    board.stimuli.push_back(s);
+    foreach (s.hits[i]) begin
+      w.data = {16'h0000, s.hits[i]};
+      w.sop = i == 0;
+      w.eop = i == s.hits.size() - 1;
+      w.stimulus = board.stimuli.size() - 1;
+      board.input_words.push_back(w);
+    end
+  endfunction
+
+  // Twelve hits exactly on a radius-5 circle around local (30, 30), the
+  // rounded middle of the center bin that takes all their votes, so the only
+  // candidate is already its best ring and its fit ends after one walk. The
+  // event goes again with six more hits, each alone in a cell far from the
+  // ring, which add no triplet and no count. A walk reads one kept hit a
+  // cycle, so the second event must take exactly six cycles more from its last
+  // word to its record. The words carry one hit each, so that the hit store
+  // keeps pace with the input.
+  task automatic fit_timing();
+    int circle[12][2];
+    int lone[6][2];
+    longint latency[2];
+    tb_stimulus s;
+    tb_event ev;
+    circle = '{'{5, 0}, '{-5, 0}, '{0, 5}, '{0, -5}, '{3, 4}, '{3, -4}, '{-3, 4}, '{-3, -4},
+               '{4, 3}, '{4, -3}, '{-4, 3}, '{-4, -3}};
+    lone = '{'{75, 116}, '{91, 116}, '{107, 116}, '{123, 116}, '{115, 76}, '{115, 92}};
+    for (int pass = 0; pass < 2; pass++) begin
+      wait_idle(20000, "before the fit timing");
+      wait_cycles(20);
+      s = board.new_stimulus();
+      foreach (circle[i]) board.add_hit(s, 86 + circle[i][0], 86 + circle[i][1], 1'b0, -1);
+      if (pass == 1) begin
+        foreach (lone[i]) board.add_hit(s, lone[i][0], lone[i][1], 1'b0, -1);
+      end
+      emit_one_a_word(s);
+      wait_idle(20000, "fit timing");
+      ev = board.closed_events[$];
+      latency[pass] = ev.close_cycle - ev.last_cycle;
+      if (ev.outcome != OUTCOME_RINGS) board.fail($sformatf("fit timing: event %0d gave no ring", ev.id));
+    end
+    $display("fit timing: the ring alone closed %0d cycles after its last word, with six lone hits %0d",
+             latency[0], latency[1]);
+    if (latency[1] - latency[0] != 6) begin
+      board.fail($sformatf("fit timing: six more kept hits delayed the event by %0d cycles, one walk takes 6",
+                           latency[1] - latency[0]));
+    end
   endtask
 
   //--------------------------------------------------------------------------
@@ -1483,6 +1538,32 @@ module rrf_tb;
     end
   endtask
 
+  // One triplet an event, each voting for a center in an odd column with a
+  // radius of 28 to 35 pixels, the bins of the last of the four words that the
+  // sweep reads for a center pair. At threshold 1 each vote is a ring.
+  task automatic large_radius_events();
+    int triplets[3][3][2];
+    int first;
+    tb_stimulus s;
+    triplets = '{'{'{73, 102}, '{77, 95}, '{83, 89}},
+                 '{'{81, 93}, '{81, 103}, '{82, 89}},
+                 '{'{89, 116}, '{94, 115}, '{101, 112}}};
+    reg_write(ADDR_THRESHOLD, 32'h1);
+    first = board.closed_events.size();
+    foreach (triplets[e]) begin
+      s = board.new_stimulus();
+      foreach (triplets[e][h]) board.add_hit(s, triplets[e][h][0], triplets[e][h][1], 1'b0, -1);
+      board.emit(s);
+    end
+    wait_idle(20000, "large radius triplets");
+    for (int i = first; i < board.closed_events.size(); i++) begin
+      if (board.closed_events[i].outcome != OUTCOME_RINGS) begin
+        board.fail($sformatf("event %0d: one triplet of radius 28 to 35 at threshold 1 gave no ring", board.closed_events[i].id));
+      end
+    end
+    reg_write(ADDR_THRESHOLD, 32'(THRESHOLD_DEFAULT));
+  endtask
+
   task automatic test_identical();
     int first;
     reset_core();
@@ -1539,6 +1620,12 @@ module rrf_tb;
       if (board.closed_events[i].triplets[3] != 2) board.fail($sformatf("bench: event %0d has %0d north-east triplets, planned two",
                                                                         board.closed_events[i].id, board.closed_events[i].triplets[3]));
     end
+
+    // single votes at large radii
+    large_radius_events();
+    wait_cycles(10);
+    check_counters("large radius triplets");
+    check_triplets("large radius triplets");
   endtask
 
   //--------------------------------------------------------------------------
@@ -1817,6 +1904,55 @@ module rrf_tb;
     if (!accepted) board.fail($sformatf("%s: word offered after reset never accepted", what));
   endtask
 
+  // In test mode every flop takes rst_n directly, so a pulse that ends before
+  // the next edge still clears the core. The pulse comes while a large ring
+  // votes in the north-east partition, and no triplet may count after it.
+  task automatic test_mode_reset();
+    tb_stimulus s;
+    logic [31:0] baseline;
+    logic [31:0] triplets;
+    int polls;
+    test_mode = 1'b1;
+    reg_read(ADDR_TRIPLETS, baseline);
+    s = board.new_stimulus();
+    void'(board.clear_ring(s, 3, 16.0, 17.0, 40));
+    board.make_even(s);
+    board.shuffle_hits(s);
+    board.emit(s);
+    while (board.input_words.size() > 0 || driving) @(posedge clk);
+    polls = 0;
+    do begin
+      reg_read(ADDR_TRIPLETS, triplets);
+      polls++;
+    end while (triplets == baseline && polls < 1000);
+    if (triplets == baseline) board.fail("test mode: no triplet before the reset pulse");
+
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    #(0.1);
+    if (hit_ready !== 1'b0 || ring_valid !== 1'b0 || reg_ack !== 1'b0) begin
+      board.fail($sformatf("test mode reset: hit_ready %b ring_valid %b reg_ack %b", hit_ready, ring_valid, reg_ack));
+    end
+    #(period_ns * 0.2);
+    rst_n = 1'b1;
+    clear_scoreboard();
+
+    // a triplet counts three edges after it is issued
+    wait_cycles(4);
+    expect_reg(ADDR_TRIPLETS, 32'h0, "TRIPLETS after a reset pulse in test mode");
+    expect_reg(ADDR_VOTE_CYCLES, 32'h0, "VOTE_CYCLES after a reset pulse in test mode");
+    check_counters("after a reset pulse in test mode");
+    wait_ready(2000);
+    test_mode = 1'b0;
+
+    board.single_ring_event(96.0, 96.0, 10.0, 0, 1'b0);
+    wait_idle(20000, "event after a reset pulse in test mode");
+    wait_cycles(10);
+    check_counters("event after a reset pulse in test mode");
+    check_triplets("event after a reset pulse in test mode");
+  endtask
+
   task automatic test_resets();
     tb_stimulus s;
     reset_core();
@@ -1860,6 +1996,9 @@ module rrf_tb;
     check_counters("after a short reset");
     board.single_ring_event(30.0, 30.0, 10.0, 0, 1'b0);
     wait_idle(20000, "event after a short reset");
+
+    // a pulse between two edges in test mode
+    test_mode_reset();
   endtask
 
   //--------------------------------------------------------------------------
@@ -1943,6 +2082,57 @@ module rrf_tb;
   // A 40-hit ring and a burst of 58 hits for one quadrant go in at two hits a
   // cycle. Larger bursts meet backpressure and lose no hit, which the
   // counters and the triplet count show.
+  // With the output held, the south-west partition keeps two events in its
+  // hit buffers, and a three-hit event fills its input queue and leaves its
+  // port register empty. The next event brings one south-west hit a word, and
+  // the port register and the quadrant queue take 31 of them before hit_ready
+  // falls.
+  task automatic blocked_quadrant();
+    tb_stimulus s;
+    tb_event ev;
+    int cell_hits[256];
+    int x;
+    int y;
+    int d_id;
+    sink_mode = 2;
+    board.single_ring_event(31.0, 31.0, 12.0, 0, 1'b0);
+    board.single_ring_event(27.0, 35.0, 10.0, 0, 1'b0);
+    while (board.input_words.size() > 0 || driving) @(posedge clk);
+    wait_cycles(400);
+    s = board.new_stimulus();
+    board.add_hit(s, 47, 7, 1'b0, -1);
+    board.add_hit(s, 7, 47, 1'b0, -1);
+    board.add_hit(s, 27, 27, 1'b0, -1);
+    board.emit(s);
+    while (board.input_words.size() > 0 || driving) @(posedge clk);
+    wait_cycles(50);
+
+    d_id = board.next_event_id;
+    s = board.new_stimulus();
+    for (int c = 0; c < 256; c++) cell_hits[c] = 0;
+    while (s.hits.size() < 40) begin
+      x = board.random_range(0, 54);
+      y = board.random_range(0, 54);
+      if (!board.hit_taken(s, x, y) && cell_hits[board.cell_of(x, y)] < 4) begin
+        board.add_hit(s, x, y, 1'b0, -1);
+        cell_hits[board.cell_of(x, y)]++;
+      end
+    end
+    emit_one_a_word(s);
+    wait_cycles(200);
+    sink_mode = 0;
+    wait_idle(40000, "blocked quadrant");
+    foreach (board.closed_events[i]) begin
+      if (board.closed_events[i].id == d_id) begin
+        ev = board.closed_events[i];
+        $display("bursts: %0d words of one hit into a stalled quadrant before the first stall", ev.first_stall_word);
+        if (ev.first_stall_word != 31) begin
+          board.fail($sformatf("a stalled quadrant took %0d words of one hit before hit_ready fell, not 31", ev.first_stall_word));
+        end
+      end
+    end
+  endtask
+
   task automatic test_bursts();
     tb_stimulus s;
     int sizes[5];
@@ -1978,6 +2168,9 @@ module rrf_tb;
         end
       end
     end
+
+    // one quadrant blocked
+    blocked_quadrant();
     wait_cycles(10);
     check_counters("bursts");
     check_triplets("bursts");
