@@ -15,10 +15,16 @@ Fault      Behavior
 stuck      one bit of one word reads as a fixed value
 coupling   a 0-to-1 write of a bit in one word sets the same bit in another
            word (``+fault_victim``, the word above by default)
-mask       one write mask bit is stuck at 1 (write-enabled) on port A, port B
-           or both (``+fault_bit``, ``+fault_port``), on the mask the array
-           sees, whether it comes from BM or BIST_BM
+mask       one write mask bit is stuck at 1 (write-enabled) or, with
+           ``+fault_value=0``, at 0 (write-disabled) on port A, port B or both
+           (``+fault_bit``, ``+fault_port``), on the mask the array sees,
+           whether it comes from BM or BIST_BM
 =========  =====================================================================
+
+The array starts unknown. With ``+memory_start=random`` every word of every
+macro starts with a random value from the run's seed instead. A mask bit stuck
+at 0 needs that start, because the bit it guards is never written and an
+unknown bit stays unknown in a four-state run.
 
 The fault goes into the one instance whose hierarchical name equals the
 ``+fault_macro`` plusarg, so the same model stands for all three macros. The
@@ -128,15 +134,40 @@ writes with the stuck mask bit low on the faulty port. The first engine's
 coupling fault acted four times and was never read. Its mask fault never acted
 at all.
 
+Mask bits stuck at disabled
+---------------------------
+
+Four more cases start the arrays with random words: a fault-free run, and a
+mask bit stuck at 0 in bit 3 on port A and bit 27 on port B of the hit store
+and in bit 9 on port B of the odd bank. Such a bit keeps its start value
+through every write of its port, so the first read of the March element that
+expects the other value fails the macro. All four give the expected result
+with seeds 1 and 2 (``BIST_SEED``)::
+
+    CASE none_random  fault none  expected 000 got 000  14870 cycles  0 fault events  PASS
+    CASE mask_off  fault mask  expected 001 got 001  14870 cycles  3072 fault events  PASS
+    CASE mask_off_high  fault mask  expected 001 got 001  14870 cycles  3072 fault events  PASS
+    CASE mask_off_odd  fault mask  expected 100 got 100  14870 cycles  3072 fault events  PASS
+
+Here a fault event is a write whose mask would have enabled the faulty bit.
+The case fails without the random start, which shows that it reads the
+result and does not pass on an unknown one::
+
+    CASE mask_off  fault mask  expected 001 got 00x  14870 cycles  3072 fault events  FAIL
+
+=================  ======================================  ========  =====
+Case               Fault                                   Expected  Got
+=================  ======================================  ========  =====
+``none_random``    none, random start                      000       000
+``mask_off``       hit store, mask bit 3 at 0, port A      001       001
+``mask_off_high``  hit store, mask bit 27 at 0, port B     001       001
+``mask_off_odd``   odd bank, mask bit 9 at 0, port B       100       100
+(no random start)  hit store, mask bit 3 at 0, port A      001       00x
+=================  ======================================  ========  =====
+
 Not checked
 -----------
 
-A mask bit stuck at 0 is not a fault the model can carry, because the model's
-memory starts unknown and a bit that is never written stays unknown in a
-four-state run. We tried it once with a copy of the model that fills the
-memory with random words at time zero and clears the mask bit. Bit 3 on port
-A and bit 27 on port B of the hit store and bit 9 on port B of the odd bank
-were each caught with two seeds, and the fault-free run still gave 000. That
-copy is not part of the target. Also not checked: faults in the address
-decoder, read-port faults that differ by port, coupling faults between words
-that are not neighbours, and faults in more than one macro at a time.
+Faults in the address decoder, read-port faults that differ by port, coupling
+faults between words that are not neighbours, and faults in more than one
+macro at a time.

@@ -40,8 +40,13 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
   // Defaults of the fault, each overridden by its plusarg (+fault, +fault_macro,
   // +fault_word, +fault_victim, +fault_bit, +fault_value, +fault_port). FAULT is
   // none, stuck, coupling or mask. The coupled word defaults to the one above
-  // the aggressor. A mask fault holds bit fault_bit of the write mask at 1 on
-  // port a, b or ab, and ignores fault_value.
+  // the aggressor. A mask fault holds bit fault_bit of the write mask at
+  // fault_value on port a, b or ab, 1 for stuck at enabled and 0 for stuck at
+  // disabled.
+  //
+  // The array starts unknown, or with random words with +memory_start=random.
+  // A bit that a stuck-at-disabled mask never lets the BIST write keeps its
+  // start value, which only a known start lets a compare see.
   parameter FAULT = "none";
   parameter FAULT_MACRO = "";
   parameter FAULT_WORD = 100;
@@ -67,7 +72,9 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
   reg             mask_a;
   reg             mask_b;
   reg [31:0]      stuck_mask;
+  reg             mask_value;
   integer         fault_events;
+  reg [8*16-1:0]  start;
 
   // The instance takes the fault only when its own path equals +fault_macro,
   // so one model serves every macro of the design.
@@ -98,12 +105,24 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
     end
     $sformat(name, "%m");
 
+    start = "unknown";
+    if ($value$plusargs("memory_start=%s", start)) begin
+    end
+    if (start == "random") begin
+      for (integer w = 0; w < 512; w = w + 1) begin
+        memory[w] = $urandom;
+      end
+    end else if (start != "unknown") begin
+      $display("FAULT %m: unknown memory start %0s", start);
+    end
+
     stuck = 1'b0;
     coupling = 1'b0;
     mask_stuck = 1'b0;
     mask_a = 1'b0;
     mask_b = 1'b0;
     stuck_mask = 32'd0;
+    mask_value = 1'b1;
     fault_events = 0;
     if (name == target) begin
       stuck = (kind == "stuck");
@@ -112,6 +131,7 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
       mask_a = mask_stuck && (port == "a" || port == "ab");
       mask_b = mask_stuck && (port == "b" || port == "ab");
       stuck_mask[fault_bit] = mask_stuck;
+      mask_value = fault_value[0];
       if (stuck) begin
         $display("FAULT %m: word %0d bit %0d stuck at %0d", fault_word, fault_bit, fault_value);
       end
@@ -119,7 +139,7 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
         $display("FAULT %m: a 0-to-1 write of word %0d bit %0d sets that bit of word %0d", fault_word, fault_bit, fault_victim);
       end
       if (mask_stuck) begin
-        $display("FAULT %m: write mask bit %0d stuck at 1 on port %0s", fault_bit, port);
+        $display("FAULT %m: write mask bit %0d stuck at %0d on port %0s", fault_bit, mask_value, port);
         if (!mask_a && !mask_b) begin
           $display("FAULT %m: unknown port %0s", port);
         end
@@ -137,6 +157,7 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
   wire        a_read;
   wire [8:0]  a_address;
   wire [31:0] a_data;
+  wire [31:0] a_port_mask;
   wire [31:0] a_mask;
   wire        b_clock;
   wire        b_enable;
@@ -144,6 +165,7 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
   wire        b_read;
   wire [8:0]  b_address;
   wire [31:0] b_data;
+  wire [31:0] b_port_mask;
   wire [31:0] b_mask;
 
   assign a_clock = A_BIST_EN ? A_BIST_CLK : A_CLK;
@@ -152,7 +174,8 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
   assign a_read = A_BIST_EN ? A_BIST_REN : A_REN;
   assign a_address = A_BIST_EN ? A_BIST_ADDR : A_ADDR;
   assign a_data = A_BIST_EN ? A_BIST_DIN : A_DIN;
-  assign a_mask = (A_BIST_EN ? A_BIST_BM : A_BM) | (stuck_mask & {32{mask_a}});
+  assign a_port_mask = A_BIST_EN ? A_BIST_BM : A_BM;
+  assign a_mask = mask_a ? (mask_value ? (a_port_mask | stuck_mask) : (a_port_mask & ~stuck_mask)) : a_port_mask;
 
   assign b_clock = B_BIST_EN ? B_BIST_CLK : B_CLK;
   assign b_enable = B_BIST_EN ? B_BIST_MEN : B_MEN;
@@ -160,7 +183,8 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
   assign b_read = B_BIST_EN ? B_BIST_REN : B_REN;
   assign b_address = B_BIST_EN ? B_BIST_ADDR : B_ADDR;
   assign b_data = B_BIST_EN ? B_BIST_DIN : B_DIN;
-  assign b_mask = (B_BIST_EN ? B_BIST_BM : B_BM) | (stuck_mask & {32{mask_b}});
+  assign b_port_mask = B_BIST_EN ? B_BIST_BM : B_BM;
+  assign b_mask = mask_b ? (mask_value ? (b_port_mask | stuck_mask) : (b_port_mask & ~stuck_mask)) : b_port_mask;
 
   // word as the sense amplifiers see it
   function [31:0] sensed;
@@ -186,7 +210,7 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
       if (a_read) begin
         A_DOUT <= sensed(a_address, a_new);
       end
-      if (mask_a && (A_BIST_EN ? !A_BIST_BM[fault_bit] : !A_BM[fault_bit])) begin
+      if (mask_a && a_port_mask[fault_bit] !== mask_value) begin
         fault_events = fault_events + 1;
       end
       if (coupling && a_address == fault_word && a_old[fault_bit] === 1'b0 && a_new[fault_bit] === 1'b1) begin
@@ -213,7 +237,7 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
       if (b_read) begin
         B_DOUT <= sensed(b_address, b_new);
       end
-      if (mask_b && (B_BIST_EN ? !B_BIST_BM[fault_bit] : !B_BM[fault_bit])) begin
+      if (mask_b && b_port_mask[fault_bit] !== mask_value) begin
         fault_events = fault_events + 1;
       end
       if (coupling && b_address == fault_word && b_old[fault_bit] === 1'b0 && b_new[fault_bit] === 1'b1) begin
