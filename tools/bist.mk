@@ -13,7 +13,8 @@ MODEL_FILES := tb/models/faulty_sram_2p512x32.v tb/models/sg13g2_slgcp_1.v
 QUAD := bist_fault_tb.u_quad
 
 # cases and their plusargs
-BIST_CASES := none stuck_hit stuck_even stuck_odd coupling coupling_down mask mask_high mask_b
+BIST_CASES := none stuck_hit stuck_even stuck_odd coupling coupling_down mask mask_high mask_b \
+              none_random mask_off mask_off_high mask_off_odd
 args_none := +fault=none
 args_stuck_hit := +fault=stuck +fault_macro=$(QUAD).u_hit_ram.u_macro +fault_word=100 +fault_bit=5 +fault_value=1
 args_stuck_even := +fault=stuck +fault_macro=$(QUAD).u_vote_even_ram.u_macro +fault_word=311 +fault_bit=17 +fault_value=0
@@ -23,6 +24,13 @@ args_coupling_down := +fault=coupling +fault_macro=$(QUAD).u_hit_ram.u_macro +fa
 args_mask := +fault=mask +fault_macro=$(QUAD).u_hit_ram.u_macro +fault_bit=0 +fault_port=ab
 args_mask_high := +fault=mask +fault_macro=$(QUAD).u_hit_ram.u_macro +fault_bit=21 +fault_port=a
 args_mask_b := +fault=mask +fault_macro=$(QUAD).u_vote_even_ram.u_macro +fault_bit=8 +fault_port=b
+
+# A mask bit stuck at disabled leaves its bit at the start value, so these
+# cases start the arrays with random words.
+args_none_random := +fault=none +memory_start=random
+args_mask_off := +fault=mask +fault_value=0 +fault_macro=$(QUAD).u_hit_ram.u_macro +fault_bit=3 +fault_port=a +memory_start=random
+args_mask_off_high := +fault=mask +fault_value=0 +fault_macro=$(QUAD).u_hit_ram.u_macro +fault_bit=27 +fault_port=b +memory_start=random
+args_mask_off_odd := +fault=mask +fault_value=0 +fault_macro=$(QUAD).u_vote_odd_ram.u_macro +fault_bit=9 +fault_port=b +memory_start=random
 
 .PHONY: bist-fault $(addprefix bist-fault-,$(BIST_CASES))
 
