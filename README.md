@@ -97,11 +97,9 @@ Open:
 - **Smaller points.** A burst into one quadrant runs at the full rate up to
   58 hits (the plan gave 64), because `hit_ready` is registered. The scan
   tests simulate shift only, not capture, and no test patterns are
-  generated. Three mutants of the top's draw "all" and five of its control draw
-  survive without a test (`runs/top_06_ring_fit.rst`), one of them changing
-  only the recount's run time. The BIST's mask
-  stuck at disabled is shown only with an uncommitted random-start memory
-  model (`runs/bist_fault.rst`).
+  generated. Two mutants of the top's draw "all" and three of its control
+  draw survive, and one and three of the partition's, none of them seen at
+  the ports (`runs/mutant_tests.rst`).
 
 ## Building
 
