@@ -171,12 +171,21 @@ the draw of quad_06 (19 and 24 proved equivalent in "all", 94 and 95 in
     PASS  mutants      2 of 2 items passed, 755 s
     SIGNOFF PARTIAL rrf_quad (not signed off): 4 passed; not run: lock, gatesim, ...
 
+Gate-level runs
+---------------
+
+Sign-off's gatesim check ran the new bench on the synthesized and the final
+netlists of top_06 and quad_06, whose RTL is unchanged, from three random
+starts and from all ones (``--only gatesim -j 4``)::
+
+    rrf_top    PASS  gatesim      20 of 20 items passed, 264 s
+    rrf_quad   PASS  gatesim      20 of 20 items passed, 305 s
+
 Not checked
 -----------
 
-The gate-level runs of the new cases (sign-off's gatesim) were not run, so
-the test-mode reset pulse, the stalled quadrant and the fit timing on the
-netlists wait for the next whole sign-off runs. The nine survivors left are
-judged from the RTL and the port traces of our own runs, not proved. Mutants
-10 and 91 of the partition could only be caught by a check at the partition's
-own ports or its clock gate, which the top's bench may not reach.
+The nine survivors left are judged from the RTL and the port traces of our
+own runs, not proved. Mutants 10 and 91 of the partition could only be caught
+by a check at the partition's own ports or its clock gate, which the top's
+bench may not reach. The other checks of a whole sign-off run were not
+repeated, since no design file changed.
