@@ -28,6 +28,7 @@ all: $(TESTS)
 build: $(BINARY)
 
 $(BINARY): $(RTL_FILES) $(BENCH_FILES) $(CELL_MODELS) design.json
+	mkdir -p $(BENCH_DIR)
 	$(VERILATOR) --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  -DFUNCTIONAL --top-module rrf_tb -Mdir $(BENCH_DIR)/obj -j $(BUILD_JOBS) -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
 	  $(SRAM_MODELS) $(CELL_MODELS) $(RTL_FILES) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
