@@ -696,10 +696,11 @@ to the partitions' TopMetal1 pins and to the spine's own grid. Static IR drop
 in a partition adds to the drop in the top, so we share the 3% limit as 2%
 inside a partition and 1% in the top.
 
-In a partition the TopMetal1 straps stand in VDD and VSS pairs every 100 um,
-and their via stacks down to the Metal1 rails are at most two cuts wide. The
-stacks take Metal2 to Metal5 tracks under every strap, and at a 50 um pitch
-with full-width stacks the global route overflowed along the strap columns.
+In a partition a TopMetal1 strap stands every 50 um, VDD and VSS in turn,
+and its via stacks down to the Metal1 rails are at most two cuts wide. The
+stacks take Metal2 to Metal5 tracks under every strap, and with a strap every
+25 um and full-width stacks the global route overflowed along the strap
+columns.
 The drop inside a partition stays near 0.1% of the 2% allowed.
 
 Budgets
