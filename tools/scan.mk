@@ -4,6 +4,8 @@
 #   make -f tools/scan.mk scan-shift-quad-placed   partition after placement
 #   make -f tools/scan.mk scan-shift-top           routed top with its partitions
 #   make -f tools/scan.mk xcheck                   RTL from an unknown state
+#   make -f tools/scan.mk scan-capture-quad        capture on the routed partition
+#   make -f tools/scan.mk scan-capture-top         capture on the routed top
 # QUAD_NETLIST, TOP_NETLIST and the other inputs below can point at another
 # layout, and RTL_ROOT at another copy of the sources.
 
@@ -26,11 +28,12 @@ TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
 TOP_QUAD_NETLIST ?= build/top/quad_views/6_final.v
 TOP_QUAD_SCAN_MAP ?= $(firstword $(wildcard build/top/quad_views/rrf_quad_scan_map.txt) $(QUAD_SCAN_MAP))
 TOP_STITCH_LOG ?= build/top/logs/ihp-sg13g2/top/base/3_1_place_gp_skip_io.log
+TOP_SCAN_MAP ?= $(TOP_RESULTS)/rrf_top_scan_map.txt
 
 RTL_ROOT ?= .
 RTL_FILES := $(addprefix $(RTL_ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
 
-.PHONY: scan-shift-quad scan-shift-quad-placed scan-shift-top xcheck
+.PHONY: scan-shift-quad scan-shift-quad-placed scan-shift-top xcheck scan-capture-quad scan-capture-top
 
 # $(call scan_shift,TARGET,FOLDER,BENCH,NETLISTS,LENGTH_OPTIONS)
 # A missing input stops the run as a failure, and so does any failed chain.
@@ -75,3 +78,49 @@ xcheck:
 	printf '%-24s exit %d  %5.1f s  %s\n' $@ $$status $$(echo "$$end - $$start" | bc) \
 	  "$$(grep -E '^[0-9]+ passed, [0-9]+ failed' $(SCAN_DIR)/xcheck/xcheck.log | tail -1)"; \
 	exit $$status
+
+# capture patterns
+CAPTURE_DIR ?= $(SCAN_DIR)
+CAPTURE_PATTERNS ?= 32
+CAPTURE_SEED ?= $(SCAN_SEED)
+CAPTURE_THREADS ?= 3
+CAPTURE_EXPECTED ?=
+CAPTURE_RUN := $(POPPY) sim -DFUNCTIONAL --threads $(CAPTURE_THREADS) --build-threads $(CAPTURE_THREADS) -Itb
+
+# $(call scan_capture,TARGET,FOLDER,BENCH,NETLISTS,MAP_OPTIONS)
+# The RTL run writes the expected responses, unless CAPTURE_EXPECTED names a
+# stored file. Its assertions are off, because a random state breaks the
+# protocol rules they check. A missing input, a failed RTL run or any wrong
+# flop fails the target.
+define scan_capture
+	@for input in $(4) $(filter-out --%,$(5)) $(RTL_FILES) $(CAPTURE_EXPECTED); do \
+	  test -f $$input || { echo "$(1): missing $$input"; exit 1; }; \
+	done
+	@mkdir -p $(2)
+	@rm -f $(2)/expected.hex $(2)/unloaded.hex
+	@python3 scripts/scan_capture_patterns.py $(5) --rtl $(RTL_FILES) --patterns $(CAPTURE_PATTERNS) \
+	  --seed $(CAPTURE_SEED) -o $(2)
+	@start=$$(date +%s.%N); \
+	if [ -n "$(CAPTURE_EXPECTED)" ]; then \
+	  cp $(CAPTURE_EXPECTED) $(2)/expected.hex; \
+	else \
+	  $(CAPTURE_RUN) -DREFERENCE --no-assert --top $(3) -I$(2) +patterns=$(2) $(KIT_SRAMS) \
+	    tb/models/sg13g2_slgcp_1.v $(RTL_FILES) tb/$(3).sv > $(2)/reference.log 2>&1 || { \
+	    grep -E 'FATAL|ERROR|error|reads' $(2)/reference.log | head -20; \
+	    echo "$(1): the RTL reference failed, see $(2)/reference.log"; exit 1; }; \
+	fi; \
+	$(CAPTURE_RUN) -nospecify --top $(3) -I$(2) +patterns=$(2) $(KIT_CELLS) $(KIT_SRAMS) rtl/rrf_pkg.sv \
+	  $(4) tb/$(3).sv > $(2)/scan_capture.log 2>&1; \
+	status=$$?; end=$$(date +%s.%N); \
+	grep -E 'FAIL|expected|ERROR|FATAL|error' $(2)/scan_capture.log | head -20; \
+	printf '%-24s exit %d  %5.1f s  %s\n' $(1) $$status $$(echo "$$end - $$start" | bc) \
+	  "$$(grep -E '^[0-9]+ passed, [0-9]+ failed' $(2)/scan_capture.log | tail -1)"; \
+	exit $$status
+endef
+
+scan-capture-quad:
+	$(call scan_capture,$@,$(CAPTURE_DIR)/capture_quad,scan_capture_quad_tb,$(QUAD_NETLIST),--quad-map $(QUAD_SCAN_MAP))
+
+scan-capture-top:
+	$(call scan_capture,$@,$(CAPTURE_DIR)/capture_top,scan_capture_top_tb,$(TOP_QUAD_NETLIST) $(TOP_NETLIST), \
+	  --quad-map $(TOP_QUAD_SCAN_MAP) --top-map $(TOP_SCAN_MAP))
