@@ -139,6 +139,16 @@ Shift and capture run at 25 MHz with ``test_mode`` at 1. The SRAMs are not in
 the chains and are tested by BIST. The flop order of every chain is delivered
 as the scan map with the netlist.
 
+The map names each flop after its RTL register bit. A register that resets
+to 1 is held inverted, because the scan flop of the kit only resets to 0, so
+a pattern must load the complement into every flop whose name ends in
+``$_DFF_PP1_`` or ``$_DFFE_PP1P_`` (7 in each partition, 9 in the top).
+
+Random capture patterns with their expected responses are generated for both
+levels, 32 a level by default, and the routed netlists pass them against the
+RTL. No ATPG has been run, and the fault coverage of the patterns has not
+been measured.
+
 Deliverables
 ------------
 
