@@ -77,7 +77,8 @@ Run                    Chains  Flops    Inverted  Changed by capture      Result
 =====================  ======  =======  ========  ======================  ===================  ======
 
 The changed flops are those whose unloaded value differs from the loaded one,
-over the 32 patterns, with the mean in parentheses.
+over the 32 patterns, with the mean in parentheses. With ``CAPTURE_SEED`` at
+2, 3 and 4 the partition passed 32 patterns each, and with 2 the top did too.
 
 ::
 

@@ -101,6 +101,6 @@ target reads ``build/top/results/ihp-sg13g2/top/base/6_final.v`` with the
 partition netlist the top was built with, and takes the partition's scan map
 from ``build/quad/views`` unless the top's copy of the views holds one. Only
 shift is simulated, not capture, and the map's flop order is not compared with
-the netlist, only its lengths. The RTL check follows the language's handling of
+the netlist, only its lengths. The scan_capture run covers both. The RTL check follows the language's handling of
 unknown conditions, which takes the else branch, so it can miss an unknown
 that a gate-level run would show.
