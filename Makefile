@@ -50,7 +50,7 @@ signoff:
 	$(SIGNOFF) run signoff/rrf_quad.toml -j $(JOBS)
 	$(TOP_MAKE) top-def
 	$(SIGNOFF) run signoff/rrf_top.toml -j $(JOBS)
-	$(MAKE) --no-print-directory -f tools/scan.mk scan-shift-quad scan-shift-top xcheck
+	$(MAKE) --no-print-directory -f tools/scan.mk scan-shift-quad scan-shift-top scan-capture-quad scan-capture-top xcheck
 	$(TOP_MAKE) top-flat-timing top-insertion top-sram-slack top-floorplan-check
 	$(MAKE) --no-print-directory -f tools/bist.mk bist-fault
 
