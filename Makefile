@@ -10,6 +10,7 @@
 #   make handoff     GDS, LEF, Liberty, netlists, SPEF and SDC in build/handoff
 #   make picture     the README's pictures, from the last builds
 #   make congestion  maps of the global route's overflow at both levels
+#   make maps        BIST map check and scan maps of the last build, in build/maps
 
 SHELL := /bin/bash
 SIGNOFF ?= signoff
@@ -19,7 +20,7 @@ QUAD_MAKE = $(MAKE) --no-print-directory -f flow/quad/quad.mk
 TOP_MAKE = $(MAKE) --no-print-directory -f flow/top/top.mk
 BENCH_MAKE = $(MAKE) --no-print-directory -f tb/bench.mk
 
-.PHONY: test bench model quad quad-place quad-equiv top signoff handoff picture congestion
+.PHONY: test bench model quad quad-place quad-equiv top signoff handoff picture congestion maps
 
 bench:
 	$(BENCH_MAKE) all
@@ -67,3 +68,11 @@ picture:
 congestion:
 	$(QUAD_MAKE) quad-congestion
 	$(TOP_MAKE) top-congestion
+
+# BIST map and scan maps, checked against the routed netlists
+MAP_QUAD_NETLIST = build/quad/views/rrf_quad.v
+MAP_TOP_NETLIST = build/top/results/ihp-sg13g2/top/base/6_final.v
+maps:
+	python3 scripts/bist_map.py --doc doc/bist_map.rst --quad-netlist $(MAP_QUAD_NETLIST) --top-netlist $(MAP_TOP_NETLIST)
+	python3 scripts/scan_maps.py --quad-netlist $(MAP_QUAD_NETLIST) --quad-map build/quad/views/rrf_quad_scan_map.txt \
+	  --top-netlist $(MAP_TOP_NETLIST) --top-map build/top/results/ihp-sg13g2/top/base/rrf_top_scan_map.txt -o build/maps

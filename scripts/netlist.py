@@ -202,3 +202,30 @@ def source(module, net):
         passed.append(driver[0])
         net = pins.get("A")
     return (None if inverted else driver), passed
+
+
+def is_sequential(cell, pins):
+    return "CLK" in pins or cell.startswith("RM_")
+
+
+def cone(module, net):
+    """Flops and macros whose outputs reach net through logic alone."""
+    found = set()
+    seen = set()
+    stack = [net]
+    while stack:
+        net = stack.pop()
+        if net in seen or net not in module.drivers:
+            continue
+        seen.add(net)
+        instance, _ = module.drivers[net]
+        if instance == "":
+            continue
+        cell, pins = module.instances[instance]
+        if is_sequential(cell, pins):
+            found.add(instance)
+            continue
+        for pin, input_net in pins.items():
+            if not OUTPUT_PINS.match(pin):
+                stack.append(input_net)
+    return found
