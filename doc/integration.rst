@@ -154,8 +154,10 @@ Liberty            timing views of both levels at the slow (1.08 V, 125 C) and f
 netlist            Verilog of both levels with the scan chains stitched
 SPEF               extracted parasitics of both levels
 SDC                constraints of both levels for the function, BIST and scan modes
-partition budgets  port budgets and insertion delay of ``rrf_quad``
-BIST and scan map  macro to fail bit, and the flop order of every chain
+partition budgets  port budgets and insertion delay of ``rrf_quad`` (*Muscatel-RRF
+                   partition budgets*)
+BIST and scan map  macro to fail bit (*Muscatel-RRF BIST map*), and the ports and flop
+                   order of every chain, written and checked by ``make maps``
 =================  ====================================================================
 
 The repository's Makefile builds these views from its own checkout.

@@ -151,8 +151,8 @@ seen, so the stage's key file in `build/<level>/keys` must then be removed.
 | `tests/cases/` | generated test inputs with their generator |
 | `constraints/` | SDC by level and mode |
 | `flow/quad/`, `flow/top/` | the layout scripts and settings of each level, and in `flow/stage.mk` the content keys of their stages |
-| `scripts/` | the project's own checks (flat timing, insertion delay, SRAM slack, floorplan and scan, placed legality), the landing checks, the figure record and the layout pictures |
+| `scripts/` | the project's own checks (flat timing, boundary slack by port group, insertion delay, SRAM slack, floorplan and scan, placed legality, the BIST and scan maps), the landing checks, the figure record and the layout pictures |
 | `signoff/` | the sign-off configurations, the specification's limits and the list of open items (`signoff/pending`) |
 | `tools/` | everything that names a particular tool |
-| `doc/` | the specification, the interface, the design review and the integration notes |
+| `doc/` | the specification, the interface, the design review, the integration notes, the partition budgets and the BIST map |
 | `runs/` | the run table, the records of the runs that decided something, and the sign-off figures |
