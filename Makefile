@@ -54,6 +54,7 @@ signoff:
 	$(MAKE) --no-print-directory -f tools/scan.mk scan-shift-quad scan-shift-top scan-capture-quad scan-capture-top xcheck
 	$(TOP_MAKE) top-flat-timing top-insertion top-sram-slack top-floorplan-check
 	$(MAKE) --no-print-directory -f tools/bist.mk bist-fault
+	$(MAKE) --no-print-directory maps
 
 handoff:
 	$(TOP_MAKE) top-handoff
