@@ -45,9 +45,14 @@ quad 104    ``model``       Directed event ``FIT_OUTER_RADIUS``: the weaker     
                             candidate's first walk meets a row where the
                             inner radius counts more than the best so far and
                             the outer one more than the inner.
+quad 0      ``model``       Directed event ``MOMENT_Y_NEGATIVE``: a ring in     reference model records
+                            the north-east partition whose best center has 77
+                            votes in the window row above and 33 in the row
+                            below, so the y moment is negative and the lower
+                            row's sum has bit 5 set.
 ==========  ==============  ==================================================  ========================
 
-The two directed events are fixed hits in ``tests/cases/gen_model_events.py``,
+The three directed events are fixed hits in ``tests/cases/gen_model_events.py``,
 found by running the reference model with the mutant's change written into a
 copy of it, and appended after the random events, so the earlier events of
 the image did not change. The generator keeps them only if their records do
@@ -65,6 +70,8 @@ mutant on, the first failing run printed::
                          r 9 count 31 last where the model gives (119, 95) r 9 count 31
     quad 104  model      event 81: 2 records differ from the reference model's 2, first (110, 96)
                          r 8 count 20 where the model gives (120, 88) r 7 count 7
+    quad 0    model      event 82: 1 records differ from the reference model's 1, first (82, 80)
+                         r 13 count 40 last where the model gives (82, 81) r 13 count 40
 
 Mutant 27 fits the stale entries 1 and 2 after the only candidate, three walks
 instead of one, which shows as 18 cycles for six hits. The unmutated event
@@ -76,8 +83,22 @@ never solved. That first failure came from the check after the next event,
 because the read right after the pulse came before the count. The read now
 waits four cycles.
 
+Mutant 0 of the partition was caught by the model run until the image was
+written again after the sorter's inside test for weak records changed. None
+of the events of the new image reached it. The mutant drops bit 5 of the lower
+row's sum where the y moment is negative. In the new event the moment is
+33 - 77 = -44 with a window weight of 270, so the centroid's offset is
+floor(-176 / 270) = -1, and the mutant makes it floor(-304 / 270) = -2. The
+fit finds no ring nearby with more than the 40 hits of that center, so the
+record stays one pixel lower in y. This mutant was checked with its change
+written into a copy of the RTL, in the north-east partition's cluster only, on
+the regular testbench rather than the mutant bench. Its model run passed with
+the old image and failed with the new one as above, and the same run passed
+on the RTL.
+
 The ten runs on the RTL pass and take 14.7 s together, one after the other,
-against the 40 s budget (BIST 3.8 s, model 2.5 s).
+against the 40 s budget (BIST 3.8 s, model 2.5 s). With the third directed
+event they took 11.2 s (BIST 2.1 s, model 2.4 s).
 
 Survivors left
 --------------
@@ -185,7 +206,8 @@ Not checked
 -----------
 
 The nine survivors left are judged from the RTL and the port traces of our
-own runs, not proved. Mutants 10 and 91 of the partition could only be caught
-by a check at the partition's own ports or its clock gate, which the top's
-bench may not reach. The other checks of a whole sign-off run were not
+own runs, not proved. The sign-off mutant check was not run again with the
+image that holds the third directed event. Mutants 10 and 91 of the partition
+could only be caught by a check at the partition's own ports or its clock
+gate, which the top's bench may not reach. The other checks of a whole sign-off run were not
 repeated, since no design file changed.

@@ -68,7 +68,19 @@ FIT_OUTER_RADIUS = [
     (89, 114), (125, 102),
 ]
 
-DIRECTED_EVENTS = (WINDOW_TOP_HEAVY, FIT_OUTER_RADIUS)
+# A ring of 42 hits in the north-east partition whose best center has 77
+# votes in the window's row above and 33 in the row below. The y moment is
+# negative, and the sum of the row below has its bit 5 set.
+MOMENT_Y_NEGATIVE = [
+    (72, 89), (71, 88), (70, 86), (69, 84), (69, 82), (69, 80), (69, 78), (69, 77),
+    (70, 75), (71, 73), (72, 72), (74, 70), (75, 69), (77, 68), (79, 68), (81, 68),
+    (83, 68), (85, 68), (86, 68), (88, 69), (90, 70), (91, 72), (92, 73), (93, 75),
+    (94, 77), (94, 79), (95, 81), (94, 83), (94, 85), (93, 86), (92, 88), (91, 89),
+    (90, 91), (88, 92), (86, 93), (84, 93), (82, 93), (80, 93), (79, 93), (77, 93),
+    (75, 92), (73, 91),
+]
+
+DIRECTED_EVENTS = (WINDOW_TOP_HEAVY, FIT_OUTER_RADIUS, MOMENT_Y_NEGATIVE)
 
 
 def bin_below_edge(value, origin, width, margin):
