@@ -128,9 +128,11 @@ mode and 1.96 ns in the shift mode.
 Runs
 ----
 
-The figures come from the partial sign-off runs of the layouts quad_07 and
-top_07. They ran 18 of the sign-off checks, timing among them, and left out
-others such as DRC, LVS and equivalence. The partition's side is that run's
+The figures come from partial sign-off runs of the layouts quad_07 and
+top_07, which ran 18 of the sign-off checks, timing among them. The whole
+sign-off runs quad_07 and top_07 worked on the same layouts, and their
+extracted parasitics equal those of the partial runs but for the header's
+date, so the figures hold for them. The partition's side is that run's
 own timing report. The top's side and the flat figures come from
 ``scripts/boundary_timing.tcl`` on the same netlists and parasitics, which
 finds the worst path through each group of partition pins:
@@ -144,5 +146,4 @@ Its top figures equal the top's sign-off report wherever that report shows
 the same path. It is needed for the outputs, because the sign-off report
 keeps only the worst path of each endpoint, and the path from ``in_ready``
 ends at registers whose worst path starts elsewhere. The insertion figures
-are the flat insertion check of the same runs. The figures are to be taken
-again from the whole sign-off runs of both levels.
+are the flat insertion check of the same runs.

@@ -186,26 +186,27 @@ this budget.
 Measured figures
 ----------------
 
-These figures come from the whole sign-off runs quad_06 and top_06 on the
-layouts built from the RTL at d48b2d4, with the flat checks on both levels'
-sign-off extraction and the bench figures from the workload and BIST runs.
-The run records in ``runs/`` give the report lines.
+These figures come from the whole sign-off runs quad_07 and top_07, built
+from a clean clone, with the flat checks on both levels' sign-off extraction
+and the bench figures from the workload and BIST runs. The run records in
+``runs/`` give the report lines.
 
 ======================================  ========================================
 Figure                                  Value
 ======================================  ========================================
-``rrf_top`` die                         3756.0 x 2491.0 um
-``rrf_quad`` die                        1717.9 x 1213.4 um
-insertion delay, slow, late-derated     2.21 ns at most (0.91 ns to a
-                                        partition's clock pin, 1.30 ns inside)
-setup / hold slack, partition           +0.819 ns / +0.059 ns
-setup / hold slack, top                 +0.224 ns / +0.066 ns
-flat setup / hold slack                 +0.226 ns / +0.040 ns
-functional SRAM setup slack             +0.941 ns at worst
+``rrf_top`` die                         3691.7 x 2445.7 um
+``rrf_quad`` die                        1685.8 x 1190.7 um
+insertion delay, slow, late-derated     2.73 ns at most (0.69 ns to a
+                                        partition's clock pin, 2.05 ns inside)
+setup / hold slack, partition           +0.395 ns / +0.063 ns
+setup / hold slack, top                 +0.710 ns / +0.079 ns
+flat setup / hold slack                 +0.717 ns / +0.021 ns
+functional SRAM setup slack             +0.993 ns at worst
 BIST                                    14,878 cycles
-static IR drop                          0.024% partition, 0.225% top
+static IR drop                          0.128% partition, 0.154% top
 scan chains                             11 a partition (472 flops at most),
-                                        10 at the top (446 at most)
-cells                                   37,686 a partition, 25,844 at the top
-power at the workload                   26.0 mW a partition, 132.4 mW in all
+                                        10 at the top (453 at most)
+clock gates                             352 a partition, 532 at the top
+cells                                   33,578 a partition, 19,586 at the top
+power at the workload                   20.0 mW a partition, 88.1 mW in all
 ======================================  ========================================

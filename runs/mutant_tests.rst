@@ -206,8 +206,16 @@ Not checked
 -----------
 
 The nine survivors left are judged from the RTL and the port traces of our
-own runs, not proved. The sign-off mutant check was not run again with the
-image that holds the third directed event. Mutants 10 and 91 of the partition
+own runs, not proved. Mutants 10 and 91 of the partition
 could only be caught by a check at the partition's own ports or its clock
-gate, which the top's bench may not reach. The other checks of a whole sign-off run were not
-repeated, since no design file changed.
+gate, which the top's bench may not reach. 
+
+Whole runs with the final bench
+-------------------------------
+
+The whole sign-off runs quad_07 and top_07 (clean clone at ee7531e, with the
+sorter's inside test and the third directed event) drew and ran the mutants
+again. The partition caught 29 of 30 and 17 of 20, with survivors 10, 91, 98
+and 100. The top caught 28 of 30 and 16 of 20, with survivors 17, 32, 91, 92,
+94 and 106. The sorter's new logic moved the top's draw: 32 is the former
+31, and 94 is new (``top_07_clock_gating.rst``).

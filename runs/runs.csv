@@ -10,3 +10,5 @@ quad_05,rrf_quad,RTL at 1c31c9a (same netlist as quad_04),sign-off (23 checks pa
 top_05,rrf_top,RTL at 4e227f6 (layout of top_04),sign-off (24 checks pass; 5 open on the center-line run),0.00,0.00,0.069,0,0,24869,464359,54,top_05_whole_signoff.rst
 quad_06,rrf_quad,RTL at d48b2d4 (ring fit; BIST S3 and S4; RECIP_BITS 10),sign-off PASS (28 checks),0.00,0.00,0.059,87,0,37686,626962,52.4,quad_06_ring_fit.rst
 top_06,rrf_top,RTL at d48b2d4 (sorter merge by reported center) on quad_06,sign-off PASS (30 checks),0.00,0.00,0.066,0,0,25844,470770,52.9,top_06_ring_fit.rst
+quad_07,rrf_quad,RTL at d48b2d4 with enable clock gates from synthesis; straps every 50 um,sign-off PASS (29 checks),0.00,0.00,0.063,0,0,33578,598649,51.9,quad_07_clock_gating.rst
+top_07,rrf_top,RTL with the sorter's inside test and enable clock gates on quad_07,sign-off PASS (30 checks),0.00,0.00,0.079,0,0,19586,439767,95.2,top_07_clock_gating.rst

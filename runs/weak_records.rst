@@ -116,11 +116,11 @@ taken out of the rule.
 Open
 ----
 
-The top's layout and sign-off run top_06 predate the change, so the top must
-be synthesized, laid out and signed off again. The 77 new flops take the top's
-ten scan chains to about 453 flops each, over the planned 450 and under the
-limit of 500. The partition is unchanged. The slack above is the synthesis
-estimate with ideal clocks and was not checked after layout.
+The top's layout and sign-off run top_06 predate the change. The top was
+synthesized, laid out and signed off again in top_07, with the enable gates
+(``top_07_clock_gating.rst``). The 77 new flops take the top's ten scan chains
+to 452 or 453 flops each, over the planned 450 and under the limit of 500. The
+partition is unchanged.
 
 The rule leaves 125 of the 3,000 single rings with an extra record, mostly
 where the ring itself is reported more than 2 pixels off, and it loses a true

@@ -7,24 +7,21 @@ four identical quadrant partitions (`rrf_quad`, three two-port 512x32 SRAMs
 each), each partition votes for circle centers and radii from triplets of
 nearby hits and fits each candidate ring to its hits, and a sorter sends up to
 eight rings per event out of the east edge. The core has memory BIST, started
-from its register port, and full scan.
+from its register port, full scan and clock gating throughout.
 
 ![The routed top: four partitions around the central spine, with their macros and registers](doc/images/rrf_top.png)
 
-The routed top of run top_06, with each partition drawn from its own routed
-layout in its placement. Registers are colored by unit and the other cells
-are gray. The SRAMs are blue-gray with a dark line along their pin edge, and
-the pins outside the outline are colored by port group. `make picture` writes
-this picture and the partition's own
+The routed top of run top_07, with each partition drawn from its own routed
+layout (quad_07) in its placement. Registers are colored by unit and the
+other cells are gray. The SRAMs are blue-gray with a dark line along their
+pin edge, and the pins outside the outline are colored by port group.
+`make picture` writes this picture and the partition's own
 ([doc/images/rrf_quad.png](doc/images/rrf_quad.png)) from the last builds.
 
-**Status: signed off.** Both levels end their whole sign-off runs with
-SIGNOFF PASS, the partition with 28 checks passed and the top with 30, and
-the landing checks pass (a fresh clone at afef10b with an empty HOME, 10
-of 10 steps in 26 minutes on 6 cores). See *Closed and open* below. The figures on this page
-come from the whole sign-off runs quad_06 (commit f8576f8) and top_06
-(commit afef10b), both on the layouts built from the RTL at d48b2d4 and
-the flow at 73ff249.
+**Status: signed off.** Both levels end their whole sign-off runs with SIGNOFF PASS on the rebuilt, clock-gated layouts, the partition with 29 checks passed and the top with 30, and the project's own checks pass on the same runs. See *Closed and open* below. The figures on this page
+come from the whole sign-off runs quad_07 and top_07 at commit ee7531e,
+built from a clean clone, and the project's own checks on those runs'
+extraction (`runs/quad_07_clock_gating.rst`, `runs/top_07_clock_gating.rst`).
 
 ## Targets and results
 
@@ -36,24 +33,28 @@ checks from both levels' sign-off extraction in the same runs.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, setup slack in func, bist and shift at slow, typical and fast | 116 MHz (8.62 ns), 0.26 ns uncertainty | partition +0.819 ns, top +0.224 ns | quad_06, top_06 |
-| hold slack at every corner | 0.05 ns uncertainty | partition +0.059 ns, top +0.066 ns | quad_06, top_06 |
-| flat timing across both levels on sign-off's extraction | no negative slack | setup +0.226 ns (shift, slow; +0.940 ns in func), hold +0.040 ns (fast) | top_06, `scripts/flat_timing.tcl` |
-| port budgets | hit 3.9 ns, ring 3.4 ns, reg 4.3 ns | met, both directions of each handshake | top_06 (sign-off sdc, slack) |
-| insertion delay, late-derated, slow | 5.1 ns (2.2 top + 2.4 partition) | 2.21 ns at most (0.91 ns to a partition's clock pin, 1.30 ns inside); SRAM clock pins lead their capture flops by 0.46 to 0.52 ns with 0.05 ns of slew | top_06, `scripts/insertion_delay.tcl` |
-| functional SRAM setup slack, all four partitions | at least 0.6 ns | 0.941 ns (hit RAM read) | top_06, `scripts/sram_slack.tcl` |
-| static IR drop | 2% partition, 1% top | 0.024%, 0.225% | quad_06, top_06 |
-| BIST of all twelve macros | 25,000 cycles | 14,878 cycles | bench bist, quad_06 and top_06 |
-| scan chain length | 500 flops | 472 partition (11 chains), 446 top (10 chains) | quad_06, top_06, `scripts/floorplan_check.tcl` |
+| clock, setup slack in func, bist and shift at slow, typical and fast | 116 MHz (8.62 ns), 0.26 ns uncertainty | partition +0.395 ns (shift recovery; +0.957 ns in func), top +0.710 ns | quad_07, top_07 |
+| hold slack at every corner | 0.05 ns uncertainty | partition +0.063 ns, top +0.079 ns | quad_07, top_07 |
+| flat timing across both levels on sign-off's extraction | no negative slack | setup +0.717 ns (shift, slow; +0.957 ns in func), hold +0.021 ns (fast, at the top's output ports) | top_07, `scripts/flat_timing.tcl` |
+| port budgets | hit 3.9 ns, ring 3.4 ns, reg 4.3 ns | met, both directions of each handshake | top_07 (sign-off sdc, slack) |
+| insertion delay, late-derated, slow | 5.1 ns (2.2 top + 2.4 partition) | 2.73 ns at most (0.69 ns to a partition's clock pin, 2.05 ns inside); SRAM clock pins lead their capture flops by 0.51 to 0.63 ns with 0.06 ns of slew | top_07, `scripts/insertion_delay.tcl` |
+| functional SRAM setup slack, all four partitions | at least 0.6 ns | 0.993 ns (hit RAM read) | top_07, `scripts/sram_slack.tcl` |
+| static IR drop | 2% partition, 1% top | 0.128%, 0.154% | quad_07, top_07 |
+| BIST of all twelve macros | 25,000 cycles | 14,878 cycles | bench bist, quad_07 and top_07 |
+| scan chain length | 500 flops | 472 partition (11 chains), 453 top (10 chains) | quad_07, top_07, `scripts/floorplan_check.tcl` |
+| clock gating | every bank of 8 bits or more that holds under an enable | 352 gates a partition (3 unit gates and 349 enable gates for 2,549 bits), 532 at the top (3,948 bits); no enable left late or untimed | synthesis of quad_07 and top_07, specification *Clock gating by unit* |
+| global route before detailed routing | no overflow | 0 at both levels (quad_06: 87 tracks) | quad_07, top_07, `tools/route_overflow.py` |
 | hit rate within events | 232 Mhits/s | 232.02 Mhits/s | bench workload |
 | triplet rate over voting phases | 464 M/s | 464.04 M/s | bench workload |
 | solver latency | 16 cycles | 11 cycles, asserted on every vote | every bench run |
-| line and branch coverage | 90% | 99.4% and 98.9% | quad_06 coverage |
-| mutants caught | 26 of 30, 14 of 20 in control logic | partition 28 of 30 and 15 of 20, top 27 of 30 and 15 of 20 | quad_06, top_06 |
-| partition utilization at the floorplan | 52% | 52.1% | quad_06, `scripts/floorplan_check.tcl` |
-| outline, channels | about 3:2, at most 50 um | 3756.0 x 2491.0 um (1.51 : 1), 41.6 um | top_06 |
-| cells | about 17,000 a partition and 12,000 at the top (ceilings 34,000 and 24,000) | 32,761 and 21,267 synthesized, 37,686 and 25,844 placed | quad_06, top_06 |
-| DRC, LVS, router, antennas | none | none at either level (partition DRC with the kit's extra rules, top DRC without them, as sign-off runs a die of this size at release) | quad_06, top_06 |
+| line and branch coverage | 90% | partition 99.4% and 99.0%, top 99.6% and 99.2% | quad_07 and top_07 coverage |
+| mutants caught | 26 of 30, 14 of 20 in control logic | partition 29 of 30 and 17 of 20, top 28 of 30 and 16 of 20 | quad_07, top_07 |
+| partition utilization at the floorplan | 52% | 51.9% | quad_07, `scripts/floorplan_check.tcl` |
+| die area | at most 2,100,000 um2 a partition, 9,400,000 um2 the top | 1685.8 x 1190.7 um (2,007,200 um2), 3691.7 x 2445.7 um (9,028,600 um2) | quad_07, top_07 (sign-off goals) |
+| outline, channels | about 3:2, at most 50 um | 1.51 : 1, channel 41.6 um | top_07 |
+| cells | about 17,000 a partition and 12,000 at the top (ceilings 34,000 and 24,000) | 27,762 and 12,916 synthesized, 33,578 and 19,586 placed | quad_07, top_07 |
+| power at the workload | none | 20.0 mW a partition, 88.1 mW for the core (quad_06 and top_06: 26.0 and 132.4 mW) | quad_07, top_07 |
+| DRC, LVS, router, antennas | none | none at either level (partition DRC with the kit's extra rules, top DRC without them, as sign-off runs a die of this size at release) | quad_07, top_07 |
 
 ## Closed and open
 
@@ -62,10 +63,36 @@ bench (ten runs), gate-level runs, coverage and mutants; setup, hold, clocks,
 constraints, exceptions and port budgets in all three modes at every corner;
 the electrical limits; placement, grid, routing, antennas, power and IR drop;
 DRC and LVS; equivalence of the final netlists with the synthesized ones and
-with the RTL; crossings and structure; both throughput goals and the BIST
-cycle count; the project's flat timing, insertion delay, SRAM slack,
-floorplan and scan, scan shift (all 54 chains on the routed netlists),
-four-state unknown-value and BIST fault-injection checks (nine cases).
+with the RTL; crossings and structure; both throughput goals, the BIST cycle
+count and the die area goals; the project's flat timing, insertion delay,
+SRAM slack, floorplan and scan, global-route overflow, scan shift (all 54
+chains on the routed netlists), scan capture (32 random patterns at each
+level on the routed netlists against the RTL's next state), four-state
+unknown-value and BIST fault-injection checks (thirteen cases).
+
+Closed in this round (`runs/quad_07_clock_gating.rst`,
+`runs/top_07_clock_gating.rst`, `runs/weak_records.rst`,
+`runs/mutant_tests.rst`, `runs/top_content_keys.rst`):
+
+- Clock gating throughout. Synthesis took the clears behind the reset
+  synchronizers' test bypass for untimed, because of the reset pin's path
+  exception and the top's `test_mode` without an input delay, and kept every
+  enable multiplexer. With both timed for synthesis it puts in 349 gates in a
+  partition and 532 at the top, which takes a partition from 32,764 to
+  27,765 cells and the top from 21,271 to 12,920, and the core's power at
+  the workload from 132.4 to 88.1 mW (`tools/README.rst`).
+- The partition's global route ends without overflow. Its TopMetal1 straps
+  stand every 50 um with via stacks at most two cuts wide, and the placement
+  density target is 0.56. The global-route stage of both levels now stops on
+  overflow.
+- The sorter drops a weak record that a bin on a center line adds along the
+  inside of a ring, and the model's six center-line expected misses pass.
+- Six of the fifteen surviving mutants of top_06 and quad_06 have a bench
+  case that catches them, and a seventh case catches partition mutant 0,
+  which the new event image had let through. The BIST mask stuck at disabled is shown by a
+  committed random-start case of `make -f tools/bist.mk bist-fault`.
+- The top's stages rerun on the content of their inputs, as the partition's
+  do.
 
 The design review's findings R1 to R16 and the five cases of its second
 reading (S1 to S5) are fixed and covered by tests (`doc/design_review.rst`).
@@ -74,33 +101,42 @@ specification (*RTL freeze*).
 
 Open:
 
-- **Top layout behind the RTL.** The sorter now drops a weak record that a
-  bin on a center line adds inside a ring (specification, *Sorter*), a change
-  made after the top's layout top_06. The partition is unchanged, but the top
-  must be synthesized, laid out and signed off again. Synthesis gives it 767
-  more cells and 77 more flops, so its ten scan chains grow to about 453
-  flops, over the planned 450 and under the limit of 500
+- **Surviving mutants.** Nine survivors change nothing that the ports show,
+  reasoned from the RTL and compared edge by edge on the ports in all ten
+  runs, but not proved: top 17, 32 (31 in top_06), 91, 92 and 106, partition
+  10, 91, 98 and 100 (`runs/mutant_tests.rst`). The partition's always-on
+  gate (10) costs power only, and sign-off's bench may not look inside the
+  design. The top's draw moved with the sorter's new logic and drew mutant
+  94, which lets the recount walk past its four walks; no bench event has a
+  fit that moves more than four times, so it survives until a directed event
+  is added (`runs/top_07_clock_gating.rst`).
+- **Weak records, what is left.** With the sorter's inside test, 125 of 3,000
+  single rings near a center line still give an extra record, mostly where
+  the ring itself is reported more than 2 pixels off, and 103 of 2,340 true
+  smaller rings found beside a larger one near a line are dropped
   (`runs/weak_records.rst`).
-- **Size.** A partition holds 32,761 cells against the planned 17,000
-  (within its 34,000 ceiling), so the core is about 180,000 placed cells
-  rather than 80,000 and the die is 3.8 x 2.5 mm. `RECIP_BITS` is 10, the
+- **Size.** A partition holds 27,762 cells against the planned 17,000
+  (within its 34,000 ceiling), so the core is about 154,000 placed cells
+  rather than 80,000 and the die is 3.7 x 2.4 mm. `RECIP_BITS` is 10, the
   width that comes nearest the plan, but it moves only a few hundred cells
-  (`runs/recip_bits.rst`). Synthesis infers no clock gates behind the reset
-  synchronizer's test bypass, so a partition is gated only by its three RTL
-  clock gates (`tools/README.rst`).
+  (`runs/recip_bits.rst`).
 - **Ring detection.** A triplet draws from one 16 x 16-pixel block, so large
   sparse rings give few votes. The interface holds the core to single rings
   of radius 8 to 12 with 24 to 40 hits, and the specification gives the
   model's detection rates for the rest.
-- **Thin margins.** Both throughput goals are met exactly at their bars, and
-  hold at the fast corner has 59 ps in the partition, 66 ps in the top and
-  40 ps across both levels.
+- **Thin margins.** Both throughput goals are met exactly at their bars.
+  Hold at the fast corner has 63 ps in the partition and 79 ps in the top;
+  flat timing reads 21 ps at the top's output ports, whose budget counts
+  from the mean clock arrival over both levels' registers.
+- **Scan patterns.** The scan capture test runs random patterns only; no
+  ATPG was run and the fault coverage is not measured. Registers that reset
+  to 1 are held inverted in their scan flops, which the scan map does not
+  mark (`runs/scan_capture.rst`).
 - **Smaller points.** A burst into one quadrant runs at the full rate up to
-  58 hits (the plan gave 64), because `hit_ready` is registered. The scan
-  tests simulate shift only, not capture, and no test patterns are
-  generated. Two mutants of the top's draw "all" and three of its control
-  draw survive, and one and three of the partition's, none of them seen at
-  the ports (`runs/mutant_tests.rst`).
+  58 hits (the plan gave 64), because `hit_ready` is registered. The flow's
+  own final report of the top shows -0.20 ns on `scan_en` into the
+  partitions, because the flow times shift and capture together at 8.62 ns;
+  sign-off times it in shift, at 40 ns, where it meets.
 
 ## Building
 
@@ -122,6 +158,7 @@ result and is never committed.
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in `build/handoff` |
 | `make picture` | the picture above and the partition's, from the last builds |
 | `make congestion` | maps of each level's global-route overflow, from the router's report (a route that ends without overflow writes none, and the map then fails) |
+| `make maps` | the BIST map's check and the scan maps of all 54 chains, checked against the routed netlists, in `build/maps` |
 
 `make test` runs the reference model's tests, the sign-off command's lock,
 design, bench, coverage and mutants checks of the top, the partition flow
@@ -146,7 +183,7 @@ seen, so the stage's key file in `build/<level>/keys` must then be removed.
 | folder | content |
 |---|---|
 | `rtl/` | the RTL, one module per file |
-| `tb/` | the top-level testbench, the scan shift, unknown-value and BIST fault testbenches and the faulty memory model |
+| `tb/` | the top-level testbench, the scan shift, scan capture, unknown-value and BIST fault testbenches and the faulty memory model |
 | `model/` | the reference model, its tests and the detection table |
 | `tests/cases/` | generated test inputs with their generator |
 | `constraints/` | SDC by level and mode |
