@@ -74,6 +74,11 @@ overflow (``tools/route_overflow.py``, seen to fail on quad_06's log and on
 the trial with one edge). This run's route wrote no congestion report, so it
 has no map.
 
+The routed partition, with registers colored by unit, the three SRAMs and
+their pin edges, and the pins by port group (``make quad-picture`` draws it):
+
+.. image:: images/quad_07_routed.png
+
 Sign-off
 --------
 
