@@ -18,7 +18,7 @@ pin edge, and the pins outside the outline are colored by port group.
 `make picture` writes this picture and the partition's own
 ([doc/images/rrf_quad.png](doc/images/rrf_quad.png)) from the last builds.
 
-**Status: signed off.** Both levels end their whole sign-off runs with SIGNOFF PASS on the rebuilt, clock-gated layouts, the partition with 29 checks passed and the top with 30, and the project's own checks pass on the same runs. See *Closed and open* below. The figures on this page
+**Status: signed off.** Both levels end their whole sign-off runs with SIGNOFF PASS on the rebuilt, clock-gated layouts, the partition with 29 checks passed and the top with 30, and the project's own checks pass on the same runs. The landing checks pass in a fresh clone at a59497a with an empty HOME (10 of 10 steps in 18 minutes on 15 cores). See *Closed and open* below. The figures on this page
 come from the whole sign-off runs quad_07 and top_07 at commit ee7531e,
 built from a clean clone, and the project's own checks on those runs'
 extraction (`runs/quad_07_clock_gating.rst`, `runs/top_07_clock_gating.rst`).
