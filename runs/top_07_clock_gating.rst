@@ -96,3 +96,17 @@ IR drop                         0.225%               0.154%
 power at the workload, core     132.4 mW             88.1 mW
 mutants, all / control          27 of 30 / 15 of 20  28 of 30 / 16 of 20
 ==============================  ===================  ===================
+
+Hand-off views
+--------------
+
+``make handoff`` ran in the same clone after the sign-off runs and wrote
+``build/handoff``: the GDS of both levels (the top's with the partitions
+merged, 70.8 MB), both LEFs, Liberty of both levels at the slow, typical and
+fast corners (each written in a session of its own), the final netlists,
+the flow's SPEF of both levels (one extraction, not one for each corner), the
+scan maps and every SDC. The views were not yet read back against the flat
+figures, and no manifest is made.
+
+The stricter antenna deck ran on the merged top GDS and found nothing
+(``antenna_strict_07.rst``).

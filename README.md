@@ -68,7 +68,8 @@ count and the die area goals; the project's flat timing, insertion delay,
 SRAM slack, floorplan and scan, global-route overflow, scan shift (all 54
 chains on the routed netlists), scan capture (32 random patterns at each
 level on the routed netlists against the RTL's next state), four-state
-unknown-value and BIST fault-injection checks (thirteen cases).
+unknown-value and BIST fault-injection checks (thirteen cases), and the
+stricter antenna deck on the merged top GDS (`runs/antenna_strict_07.rst`).
 
 Closed in this round (`runs/quad_07_clock_gating.rst`,
 `runs/top_07_clock_gating.rst`, `runs/weak_records.rst`,
