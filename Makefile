@@ -7,7 +7,8 @@
 #   make quad        the partition to GDS and its views
 #   make top         the top level to GDS
 #   make signoff     both levels from a clean build, sign-off and own checks
-#   make handoff     GDS, LEF, Liberty, netlists, SPEF and SDC in build/handoff
+#   make handoff     GDS, LEF, Liberty, netlists, SPEF, SDC, maps and budgets in build/handoff
+#   make update-views  the committed text views from the last hand-off
 #   make picture     the README's pictures, from the last builds
 #   make congestion  maps of the global route's overflow at both levels
 #   make maps        BIST map check and scan maps of the last build, in build/maps
@@ -15,12 +16,13 @@
 SHELL := /bin/bash
 SIGNOFF ?= signoff
 JOBS ?= 8
+SIGNOFF_ARGS ?=
 
 QUAD_MAKE = $(MAKE) --no-print-directory -f flow/quad/quad.mk
 TOP_MAKE = $(MAKE) --no-print-directory -f flow/top/top.mk
 BENCH_MAKE = $(MAKE) --no-print-directory -f tb/bench.mk
 
-.PHONY: test bench model quad quad-place quad-equiv top signoff handoff picture congestion maps
+.PHONY: test bench model quad quad-place quad-equiv top signoff handoff update-views picture congestion maps
 
 bench:
 	$(BENCH_MAKE) all
@@ -48,16 +50,32 @@ test:
 signoff:
 	rm -rf build/quad build/top build/signoff
 	$(QUAD_MAKE) quad-views quad-picture
-	$(SIGNOFF) run signoff/rrf_quad.toml -j $(JOBS)
 	$(TOP_MAKE) top-def
-	$(SIGNOFF) run signoff/rrf_top.toml -j $(JOBS)
+	$(MAKE) --no-print-directory handoff
+	$(SIGNOFF) run signoff/rrf_quad.toml -j $(JOBS) $(SIGNOFF_ARGS)
+	$(SIGNOFF) run signoff/rrf_top.toml -j $(JOBS) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory -f tools/scan.mk scan-shift-quad scan-shift-top scan-capture-quad scan-capture-top xcheck
 	$(TOP_MAKE) top-flat-timing top-insertion top-sram-slack top-floorplan-check
 	$(MAKE) --no-print-directory -f tools/bist.mk bist-fault
 	$(MAKE) --no-print-directory maps
 
+# Hand-off: the top stage writes the layouts, abstracts, timing views,
+# netlists, parasitics and constraints; the maps, the partition budgets and the
+# manifest are added here.
+HANDOFF = build/handoff
 handoff:
 	$(TOP_MAKE) top-handoff
+	$(MAKE) --no-print-directory maps
+	python3 scripts/budgets_view.py --sdc $(addprefix constraints/,rrf_quad.sdc rrf_quad_drive.sdc rrf_quad_ports.sdc) \
+	  --clock $(addprefix build/top/quad_views/rrf_quad_clock_,slow.txt typ.txt fast.txt) -o $(HANDOFF)/rrf_quad_budgets.txt
+	cp $(addprefix build/maps/,rrf_quad_scan_chains.txt rrf_top_scan_chains.txt rrf_top_bist_map.txt) $(HANDOFF)/
+	python3 scripts/handoff.py views $(HANDOFF) build/views
+	python3 scripts/handoff.py manifest $(HANDOFF) $(HANDOFF)/MANIFEST.txt
+
+# The committed text views, views/, from the last hand-off
+update-views:
+	test -d build/views || { echo "no views in build/views: run make handoff"; exit 1; }
+	cp build/views/* views/
 
 # the README's pictures, generated files that are committed
 picture:
@@ -74,6 +92,8 @@ congestion:
 MAP_QUAD_NETLIST = build/quad/views/rrf_quad.v
 MAP_TOP_NETLIST = build/top/results/ihp-sg13g2/top/base/6_final.v
 maps:
-	python3 scripts/bist_map.py --doc doc/bist_map.rst --quad-netlist $(MAP_QUAD_NETLIST) --top-netlist $(MAP_TOP_NETLIST)
+	mkdir -p build/maps
+	python3 scripts/bist_map.py --doc doc/bist_map.rst --quad-netlist $(MAP_QUAD_NETLIST) --top-netlist $(MAP_TOP_NETLIST) \
+	  --text build/maps/rrf_top_bist_map.txt
 	python3 scripts/scan_maps.py --quad-netlist $(MAP_QUAD_NETLIST) --quad-map build/quad/views/rrf_quad_scan_map.txt \
 	  --top-netlist $(MAP_TOP_NETLIST) --top-map build/top/results/ihp-sg13g2/top/base/rrf_top_scan_map.txt -o build/maps

@@ -47,3 +47,9 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "test_mode hands the reset to the pin, which the tester drives in step with the shift clock"
+
+# The hand-off's text views, committed in views/ (make handoff, then make
+# update-views), equal the ones that this build writes.
+[[rebuilt]]
+committed = "views/rrf_quad*"
+built = "build/views/rrf_quad*"

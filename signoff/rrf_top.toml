@@ -239,3 +239,9 @@ sources.VSS = [
   ["TopMetal2", 3.00, 2358.83],
   ["TopMetal2", 3688.68, 2358.83],
 ]
+
+# The hand-off's text views, committed in views/ (make handoff, then make
+# update-views), equal the ones that this build writes.
+[[rebuilt]]
+committed = "views/rrf_top*"
+built = "build/views/rrf_top*"

@@ -71,9 +71,12 @@ $(eval $(call quad_stage,final,route,,finishing, \
 
 # One session for each corner, so that every view holds its own corner's
 # delays only.
-$(eval $(call quad_stage,views,final,$(QUAD_FLOW)/views.tcl,, \
-  $(QUAD_OUT)/rrf_quad.lef $(QUAD_OUT)/rrf_quad_slow.lib $(QUAD_OUT)/rrf_quad_typ.lib $(QUAD_OUT)/rrf_quad_fast.lib, \
-  cd $(QUAD_ROOT) && for corner in slow typ fast; do \
+$(eval $(call quad_stage,views,final,$(QUAD_FLOW)/views.tcl $(QUAD_ROOT)/scripts/spef_corners.py \
+  $(addprefix $(QUAD_ROOT)/constraints/,rrf_quad_views.sdc rrf_quad_ports.sdc),, \
+  $(QUAD_OUT)/rrf_quad.lef $(QUAD_OUT)/rrf_quad_slow.lib $(QUAD_OUT)/rrf_quad_typ.lib $(QUAD_OUT)/rrf_quad_fast.lib \
+  $(addprefix $(QUAD_OUT)/rrf_quad_clock_,slow.txt typ.txt fast.txt), \
+  cd $(QUAD_ROOT) && python3 scripts/spef_corners.py $(QUAD_RESULTS)/6_final.spef $(QUAD_OUT)/rrf_quad && \
+  for corner in slow typ fast; do \
     QUAD_RESULTS=$(QUAD_RESULTS) QUAD_OUT=$(QUAD_OUT) QUAD_CORNER=$$$$corner $(PNR) -exit $(QUAD_FLOW)/views.tcl > $(QUAD_OUT)/views_$$$$corner.log 2>&1 || exit 1; \
   done))
 

@@ -23,11 +23,22 @@ read_db $results/6_final.odb
 set ::clock_tree_built 1
 read_sdc constraints/rrf_quad_views.sdc
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-read_spef $results/6_final.spef
+read_spef $out/rrf_quad_$corner.spef
 set_propagated_clock [all_clocks]
 
 # The top's tree reaches the clock pin; the model counts from there.
 set_clock_latency -source 0 [all_clocks]
+# clock arrival at the registers, which the port budgets count from
+set arrivals {}
+foreach pin [all_registers -clock_pins] {
+  lappend arrivals [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
+}
+set clock_file [open $out/rrf_quad_clock_$corner.txt w]
+puts $clock_file [format "%s %d %.3f %.3f %.3f" $corner [llength $arrivals] \
+  [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
+  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+close $clock_file
+
 write_timing_model -library_name rrf_quad_$corner -cell_name rrf_quad $out/rrf_quad_$corner.lib
 
 if {$corner eq "slow"} {

@@ -55,7 +55,8 @@ top_stage = $(call flow_stage,$(TOP_KEYS),$(TOP_CONFIG),$(TOP_SECTIONS),top-$(1)
 QUAD_SOURCE ?= $(PROJECT_DIR)/build/quad
 QUAD_VIEWS ?= $(TOP_WORK)/quad_views
 QUAD_FILES = $(addprefix $(QUAD_SOURCE)/views/,rrf_quad.lef rrf_quad.gds rrf_quad_slow.lib rrf_quad_typ.lib \
-  rrf_quad_fast.lib rrf_quad.def rrf_quad_placed.def rrf_quad_scan_map.txt) \
+  rrf_quad_fast.lib rrf_quad.def rrf_quad_placed.def rrf_quad_scan_map.txt rrf_quad_slow.spef rrf_quad_typ.spef \
+  rrf_quad_fast.spef rrf_quad_clock_slow.txt rrf_quad_clock_typ.txt rrf_quad_clock_fast.txt) \
   $(QUAD_SOURCE)/results/ihp-sg13g2/quad/base/6_final.v $(QUAD_SOURCE)/results/ihp-sg13g2/quad/base/6_final.spef
 
 $(eval $(call top_stage,quad-views,,$(QUAD_FILES),, \
@@ -154,25 +155,26 @@ top-congestion:
 # and constraints of both levels
 HANDOFF = $(PROJECT_DIR)/build/handoff
 HANDOFF_SDC = $(wildcard $(PROJECT_DIR)/constraints/rrf_top*.sdc $(PROJECT_DIR)/constraints/rrf_quad*.sdc)
-HANDOFF_FILES = $(addprefix $(HANDOFF)/,rrf_top_slow.lib rrf_top_typ.lib rrf_top_fast.lib rrf_top.lef rrf_top.gds \
-  rrf_top.v rrf_top.spef rrf_top_scan_map.txt rrf_quad.gds rrf_quad.lef rrf_quad_slow.lib rrf_quad_typ.lib \
-  rrf_quad_fast.lib rrf_quad_scan_map.txt rrf_quad.v rrf_quad.spef $(notdir $(HANDOFF_SDC)))
+HANDOFF_CORNERS = slow typ fast
+HANDOFF_FILES = $(addprefix $(HANDOFF)/,$(foreach level,rrf_top rrf_quad,$(level).lef $(level).gds $(level).v \
+  $(level)_scan_map.txt $(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner).lib $(level)_$(corner).spef)) \
+  $(notdir $(HANDOFF_SDC)))
 
-$(eval $(call top_stage,handoff,finish quad-views,$(TOP_DIR)/views.tcl $(HANDOFF_SDC) $(TOOLS_DIR)/tools.mk,, \
+$(eval $(call top_stage,handoff,finish quad-views,$(TOP_DIR)/views.tcl $(PROJECT_DIR)/scripts/spef_corners.py \
+  $(HANDOFF_SDC) $(TOOLS_DIR)/tools.mk,, \
   $(HANDOFF_FILES), \
-  mkdir -p $(HANDOFF) && cd $(PROJECT_DIR) && \
-  for corner in slow typ fast; do \
+  rm -rf $(HANDOFF) && mkdir -p $(HANDOFF) && cd $(PROJECT_DIR) && \
+  python3 scripts/spef_corners.py $(TOP_RESULTS)/6_final.spef $(HANDOFF)/rrf_top && \
+  for corner in $(HANDOFF_CORNERS); do \
     TOP_RESULTS=$(TOP_RESULTS) TOP_OUT=$(HANDOFF) QUAD_VIEWS=$(QUAD_VIEWS) TOP_CORNER=$$$$corner \
-      $(PNR) -exit $(TOP_DIR)/views.tcl > $(HANDOFF)/views_$$$$corner.log 2>&1 || exit 1; \
+      $(PNR) -exit $(TOP_DIR)/views.tcl > $(TOP_WORK)/views_$$$$corner.log 2>&1 || exit 1; \
   done && \
   cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/rrf_top.gds && \
   cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/rrf_top.v && \
-  cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/rrf_top.spef && \
   cp $(TOP_RESULTS)/rrf_top_scan_map.txt $(HANDOFF)/ && \
-  cp $(QUAD_VIEWS)/rrf_quad.gds $(QUAD_VIEWS)/rrf_quad.lef $(QUAD_VIEWS)/rrf_quad_*.lib \
+  cp $(QUAD_VIEWS)/rrf_quad.gds $(QUAD_VIEWS)/rrf_quad.lef $(QUAD_VIEWS)/rrf_quad_*.lib $(QUAD_VIEWS)/rrf_quad_*.spef \
     $(QUAD_VIEWS)/rrf_quad_scan_map.txt $(HANDOFF)/ && \
   cp $(QUAD_VIEWS)/6_final.v $(HANDOFF)/rrf_quad.v && \
-  cp $(QUAD_VIEWS)/6_final.spef $(HANDOFF)/rrf_quad.spef && \
   cp $(HANDOFF_SDC) $(HANDOFF)/))
 
 # project scripts on the sign-off runs of both levels
