@@ -1,129 +1,225 @@
 Muscatel-RRF integration notes
 ==============================
 
-Muscatel-RRF is delivered as one hard block, ``rrf_top``, which contains four
-placed instances of the hardened partition ``rrf_quad`` and the spine logic
-between them. The chip sees only the ports of ``rrf_top``, which are listed
-with their behaviour in *Muscatel-RRF interface*. These notes cover what the
-chip team needs to connect, time, test and power the block.
+Muscatel-RRF is delivered as one hard block, ``rrf_top``, which the chip
+places as a macro. It contains four placed instances of the hardened
+partition ``rrf_quad`` in a 2 x 2 array, and between their columns a spine
+that holds the distributor, the sorter, the register block and the BIST
+controller. The block has one clock, one reset and one supply. It takes hits
+on its west edge, gives ring records on its east edge and has a register port
+on its south edge, with the behaviour described in *Muscatel-RRF interface*.
+Every figure that can change with a new build is listed once under Figures
+at the end, with the run it comes from.
 
-Clock and reset
----------------
+Placement
+---------
 
-The block has one clock, ``clk``, used on its rising edge, and one reset,
-``rst_n``. Both pins are on the south edge of the spine. Every port belongs to
-the ``clk`` domain, so a source on another clock must be synchronized before
-it reaches the block.
+The notes assume the block in R0. Its outline is a rectangle of about 3:2,
+and its size follows from the partition's size. Every signal pin lies on the
+west, east or south edge, and the north edge has none.
 
-=========  ==================  ============================================================
-Mode       Clock               Settings
-=========  ==================  ============================================================
+=====  =============================================  ======  ================================
+Edge   Ports                                          Layer   Where
+=====  =============================================  ======  ================================
+west   ``hit_data``, ``hit_sop``, ``hit_eop``,        Metal3  mouth of the horizontal channel,
+       ``hit_valid``, ``hit_ready``                           at mid-height
+east   ``ring_data``, ``ring_valid``, ``ring_ready``  Metal3  mouth of the channel, at the
+                                                              height of the hit pins
+south  ``clk``, ``rst_n``, ``reg_*``, ``scan_en``,    Metal2  under the spine, near the middle
+       ``test_mode``, ``scan_in``, ``scan_out``               of the edge
+=====  =============================================  ======  ================================
+
+The Metal2 pins are 0.20 x 0.72 um and the Metal3 pins 0.72 x 0.20 um, each
+touching the outline. The 36 hit pins and the 34 ring pins each sit in a
+narrow window at the mouth of the channel (under Figures), so the chip's
+buses have to narrow down to it at the edge. The abstract gives the antenna
+areas of every signal pin, so the chip's antenna repair can count the
+block's side. The exceptions are ``reg_wdata`` [31:8], which no register
+uses and which are left unconnected inside.
+
+The abstract puts an obstruction over the whole outline on every layer from
+Metal1 to TopMetal2, so chip signals and the chip's grid never cross the
+block. Inside, signals are routed on Metal2 to TopMetal1, and TopMetal2 only
+carries the supply straps. The block's rows stop 10.08 um inside the west and
+east edges and 11.34 um inside the south and north edges, and that margin
+holds only pins and strap ends. The block needs no halo for its own sake. The
+chip's halo only has to leave room for its router to reach the pins and for
+the supply connection at the west and east edges. As a reference, the top
+places the partitions with a 2 um halo, and its router reaches their Metal2
+and Metal3 pins with it.
+
+The GDS contains no metal fill, so the chip's density fill has to treat the
+block's area as its own.
+
+Power
+-----
+
+The block has one supply, ``VDD`` at 1.2 V nominal, and ground ``VSS``. The
+SRAMs' array supply is joined to ``VDD`` inside the partitions. Both nets are
+pins made of horizontal TopMetal2 straps, 6.0 um wide at a pitch of 75.6 um,
+with a gap of 4.0 um from each ``VDD`` strap up to its ``VSS`` strap. Every
+strap runs the full width of the block and ends on the west and east edges.
+The numbers of straps and the height of the lowest one are under Figures.
+
+Because TopMetal2 is the top metal of the kit and the abstract blocks it, the
+chip cannot strap over the block. Its grid meets the straps at their ends
+instead. A ring around the block with its west and east sides on TopMetal1
+can pick up every strap end with a short TopMetal2 stub and a via to the side
+of the same net. The block's IR drop was checked with the supply applied at
+both ends of every strap and nowhere else, so the chip must feed both ends.
+
+Inside the block the TopMetal2 straps land on the partitions' TopMetal1
+straps, which are the partitions' own supply pins, and on TopMetal1 straps in
+the spine and the channels, which feed the Metal1 rails of the cell rows. In a
+partition the TopMetal1 straps stand every 50 um, ``VDD`` and ``VSS`` in turn,
+and Metal5 straps reach the SRAMs' Metal4 supply pins.
+
+The static IR-drop limit is 3% of 1.2 V (36 mV). We split it as 2% inside a
+partition and 1% in the top, counted from the strap ends. The chip's own drop
+up to the strap ends comes on top of this and is the chip's budget. The
+measured drop and the power at the workload are under Figures.
+
+Clock
+-----
+
+The block has one clock, ``clk``, used on its rising edge. Every port belongs
+to its domain, so a source on another clock must be synchronized before it
+reaches the block.
+
+=========  ==================  =========================================================
+Mode       Clock               Pins
+=========  ==================  =========================================================
 function   116 MHz (8.62 ns)   ``scan_en`` = 0, ``test_mode`` = 0
 BIST       116 MHz (8.62 ns)   as in function, started from the register port
-scan       25 MHz (40 ns)      ``test_mode`` = 1, ``scan_en`` = 1 to shift, 0 to capture
-=========  ==================  ============================================================
+scan       25 MHz (40 ns)      ``test_mode`` = 1, ``scan_en`` = 1 to shift and 0 to capture
+=========  ==================  =========================================================
 
-The insertion delay from the ``clk`` pin to every flop and SRAM clock pin is at
-most 5.1 ns, late-derated at the slow corner, so the link and decision blocks
-can balance their clocks against it. The block's own tree brings the top's
-registers and the partitions' registers to about the same arrival, and the
-port budgets below count from that mean arrival.
+The block's clock tree reaches every flop and SRAM clock pin from the ``clk``
+pin within the 5.1 ns insertion-delay limit, late-derated at the slow corner.
+It brings the top's registers and the partitions' registers to nearly the
+same arrival, and the port budgets below count from the mean arrival at the
+block's registers. The chip should therefore balance the flops that talk to
+the block against the block's registers, not against its ``clk`` pin. The
+chip's clock then reaches the ``clk`` pin earlier than those flops by the
+block's mean arrival. The maximum insertion, its split between the top and a
+partition, and the mean arrivals are under Figures.
 
-``rst_n`` is active low and may be asserted asynchronously, with or without a
-running clock. The block synchronizes its release itself, once at the top and
-once in each partition, and comes out of reset two edges after ``rst_n``
-rises. While ``rst_n`` is low every handshake output (``hit_ready``,
-``ring_valid``, ``reg_ack``) is 0. After release the block clears its vote
-memories for about 520 cycles and then raises ``hit_ready``. The register port
-serves requests from the third edge after ``rst_n`` rises, and ``STATUS`` [3]
-reads 1 once the block is ready. In scan mode ``test_mode`` = 1 bypasses the
-synchronizers, so ``rst_n`` acts on the flops directly.
+The Liberty views count every arc from the ``clk`` pin, with the block's
+insertion included, and they give the insertion as the pin's minimum and
+maximum clock-tree path. A chip timed with these views needs no extra latency
+for the block.
 
 Port timing
 -----------
 
-Every port is registered inside the block. The budgets are the delays outside
-the block, counted from the mean clock arrival at the block's registers, and
-they hold in both directions of each handshake. Hold is checked against a
-0 ns minimum outside.
+Every functional port is registered inside the block. The budgets are the
+delays outside the block for setup, counted from the mean clock arrival at
+the block's registers, and they hold in both directions of each handshake.
+Hold is checked against a 0 ns minimum outside. The inside figure is what the
+block keeps for itself, the 8.62 ns period less the outside delay and the
+0.26 ns setup uncertainty.
 
-==============================================  ===========  ===========  ===============
-Ports                                           Outside      Inside       Edge
-==============================================  ===========  ===========  ===============
-``hit_data``, ``hit_sop``, ``hit_eop``,         3.9 ns       4.46 ns      west
+==============================================  =======  =======  =====
+Ports                                           Outside  Inside   Edge
+==============================================  =======  =======  =====
+``hit_data``, ``hit_sop``, ``hit_eop``,         3.9 ns   4.46 ns  west
 ``hit_valid``, ``hit_ready``
-``ring_data``, ``ring_valid``, ``ring_ready``   3.4 ns       4.96 ns      east
-``reg_req``, ``reg_we``, ``reg_addr``,          4.3 ns       4.06 ns      south
+``ring_data``, ``ring_valid``, ``ring_ready``   3.4 ns   4.96 ns  east
+``reg_req``, ``reg_we``, ``reg_addr``,          4.3 ns   4.06 ns  south
 ``reg_wdata``, ``reg_rdata``, ``reg_ack``
-==============================================  ===========  ===========  ===============
+==============================================  =======  =======  =====
 
-The inside figure is what the block keeps for itself, the 8.62 ns period less
-the outside delay and the 0.26 ns setup uncertainty. The test pins
-(``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``) are timed in the scan
-mode at 40 ns.
+The constraints drive every input with a sg13g2_buf_4 and load every output
+with 10 fF. The hold uncertainty is 0.05 ns, and cells and wires are derated
+by 5% each way. The test pins (``scan_en``, ``test_mode``, ``scan_in``,
+``scan_out``) have the register port's 4.3 ns and are timed in the scan mode
+at 40 ns. ``test_mode`` is static within a test. ``rst_n`` has no clocked
+budget and is described under Reset.
+
+Reset
+-----
+
+``rst_n`` is active low. It may be asserted asynchronously, with the clock
+running or stopped, and it stops everything at once. ``hit_ready``,
+``ring_valid`` and ``reg_ack`` go to 0, events in flight are lost without a
+record, the counters return to 0 and ``THRESHOLD`` to 8. The block
+synchronizes the release itself, once at the top and once in each partition,
+so the chip may release ``rst_n`` asynchronously too. After ``rst_n`` rises
+the block comes up in this order:
+
+=====================================  ===============================================
+When                                   What the block does
+=====================================  ===============================================
+second edge after ``rst_n`` rises      the top and the partitions leave reset, the
+                                       levels possibly one edge apart
+third edge                             the register port serves requests
+end of the clearing pass (512 cycles)  ``hit_ready`` rises and ``STATUS`` [3] reads 1
+=====================================  ===============================================
+
+A hit word offered before ``hit_ready`` rises simply waits. Inside the block
+``rst_n`` is bounded by 6.0 ns from the pin to the synchronizers (in scan, to
+every flop's reset), with no removal or hold check against the clock.
+
+In scan, ``test_mode`` = 1 bypasses the synchronizers, and ``rst_n`` acts on
+every flop directly. The tester then changes ``rst_n`` only while the clock
+is stopped.
 
 Register port
 -------------
 
-The register port is a request and acknowledge handshake on the ``clk``
+The register port is a request and acknowledge handshake in the ``clk``
 domain. A request is taken at an edge where ``reg_req`` is 1 and ``reg_ack`` is
-0. ``reg_ack`` is then 1 for exactly one cycle, with ``reg_rdata`` valid for a
-read. The requester holds ``reg_req``, ``reg_we``, ``reg_addr`` and
-``reg_wdata`` until it sees ``reg_ack``. The full map is in *Muscatel-RRF
-interface*, and the registers the chip normally needs are these.
+0. ``reg_ack`` is then 1 for exactly the next cycle, with ``reg_rdata`` valid
+for a read. The requester holds ``reg_req``, ``reg_we``, ``reg_addr`` and
+``reg_wdata`` until it sees ``reg_ack``. An address outside the map reads 0
+and ignores writes. The full map with reset values and counter rules is in
+*Muscatel-RRF interface*, section Register port. These are the registers the
+chip normally needs.
 
-=======  ===============  ======  ===================================================
+=======  ===============  ======  ======================================================
 Address  Name             Access  Use
-=======  ===============  ======  ===================================================
+=======  ===============  ======  ======================================================
 0x00     ``ID``           R       0x52524601, a first check of the connection
-0x01     ``CONTROL``      W       write 1 to start BIST
-0x02     ``THRESHOLD``    RW      vote threshold, 8 after reset
+0x01     ``CONTROL``      W       [0] write 1 to start BIST
+0x02     ``THRESHOLD``    RW      [7:0] vote threshold, 8 after reset
 0x03     ``STATUS``       R       [0] BIST running, [1] BIST done, [2] BIST failed,
                                   [3] block ready
-0x04     ``BIST_FAIL``    R       one fail bit per macro
-0x05     ``EVENTS_IN``    R       counters from here to 0x0E, see the interface
-0x0D     ``TRIPLETS``     R       triplets taken by the four solvers
-0x0E     ``VOTE_CYCLES``  R       cycles of the partitions' voting phases
-=======  ===============  ======  ===================================================
+0x04     ``BIST_FAIL``    R       [11:0] one fail bit per macro
+0x05     ``EVENTS_IN``    R       the first of ten 32-bit counters, up to 0x0E
+=======  ===============  ======  ======================================================
 
 Memory BIST
 -----------
 
-BIST tests all twelve SRAMs at once at 116 MHz through their BIST ports. It
-runs from the register port alone:
+BIST tests all twelve SRAMs at once, on the functional clock, with
+``scan_en`` and ``test_mode`` at 0. It needs only the register port:
 
-1. Write 1 to ``CONTROL`` (0x01). A write while a run is on is ignored.
-2. Poll ``STATUS`` (0x03) until bit 1 is 1. Bit 0 is 1 while the run is on.
-3. Read ``BIST_FAIL`` (0x04). A set bit names a failing macro, and
+1. Write 1 to ``CONTROL``. A write while a run is on is ignored.
+2. Poll ``STATUS`` until bit 1 reads 1. Bit 0 is 1 while the run is on.
+3. Read ``BIST_FAIL``. A value of 0 passes all twelve macros, and
    ``STATUS`` [2] is 1 when any bit is set.
 
 The hit input does not have to be stopped first. The block stops taking hits
-at the next event boundary, finishes an event whose records are half sent, and
-closes every event still inside it with one record flagged dropped. It takes
-hits again once BIST and the clearing pass after it are over. A run without
-events in flight takes about 14,900 cycles (128 us) and never more than 25,000.
-The memory contents are undefined afterwards, which the block handles itself.
+at the next event boundary, finishes an event whose records are half sent,
+and closes every event still inside it with one record flagged dropped. It
+takes hits again once BIST and the clearing pass after it are over. A run
+without events in flight takes a fixed number of cycles (under Figures), and
+the limit is 25,000. An open event adds the time to finish it, so a test
+program should poll with a time-out of 25,000 cycles plus its own traffic. The
+memory contents are undefined afterwards, which the block handles itself.
 
-=================  =====================  ====================  ====================
-Partition          Hit store              Even vote bank        Odd vote bank
-=================  =====================  ====================  ====================
-``u_quad_sw``      bit 0                  bit 1                 bit 2
-``u_quad_se``      bit 3                  bit 4                 bit 5
-``u_quad_nw``      bit 6                  bit 7                 bit 8
-``u_quad_ne``      bit 9                  bit 10                bit 11
-=================  =====================  ====================  ====================
-
-The macros are ``u_hit_ram``, ``u_vote_even_ram`` and ``u_vote_odd_ram`` in
-each partition. The bits stay valid until the next start, and reset clears
-them.
+``BIST_FAIL`` bit 3q + m belongs to partition q (0 ``u_quad_sw``,
+1 ``u_quad_se``, 2 ``u_quad_nw``, 3 ``u_quad_ne``) and macro m (0 hit store,
+1 even vote bank, 2 odd vote bank). The bits stay valid until the next start,
+and reset clears them. *Muscatel-RRF BIST map*, section Macros and fail bits,
+ties every bit to its macro instance in the routed layout.
 
 Scan
 ----
 
-The block has full scan with 54 chains, each inside one partition or the top
-and at most 500 flops long. The scan ports are on the south edge, and bit i of
-``scan_in`` feeds the chain that bit i of ``scan_out`` ends. The clock
-gates take their test enable from ``scan_en``, so every flop shifts.
+The block has full scan with 54 chains, each inside one partition or the
+top and at most 500 flops long. Bit i of ``scan_in`` feeds the chain that bit
+i of ``scan_out`` ends.
 
 ==========  ==============
 Bits        Chains of
@@ -135,78 +231,155 @@ Bits        Chains of
 [53:43]     ``u_quad_ne``
 ==========  ==============
 
-Shift and capture run at 25 MHz with ``test_mode`` at 1. The SRAMs are not in
-the chains and are tested by BIST. The flop order of every chain is delivered
-as the scan map with the netlist.
+Chain c of partition q is on bit 10 + 11q + c. A test runs at 40 ns
+throughout:
 
-The map names each flop after its RTL register bit. A register that resets
-to 1 is held inverted, because the scan flop of the kit only resets to 0, so
-a pattern must load the complement into every flop whose name ends in
-``$_DFF_PP1_`` or ``$_DFFE_PP1P_`` (7 in each partition, 9 in the top).
+1. Set ``test_mode`` to 1 and hold ``rst_n`` at 1.
+2. Set ``scan_en`` to 1 and shift for as many edges as the longest chain.
+3. Set ``scan_en`` to 0 and give the capture edge.
+4. Set ``scan_en`` to 1 again and shift the response out while the next
+   pattern shifts in.
 
-Random capture patterns with their expected responses are generated for both
-levels, 32 a level by default, and the routed netlists pass them against the
-RTL. No ATPG has been run, and the fault coverage of the patterns has not
-been measured.
+Every clock gate takes its test enable from ``scan_en``, so all flops shift,
+and in the capture cycle the gates follow their functional enables. The
+SRAMs and the two flops of each reset synchronizer are not in the chains. The
+SRAMs are tested by BIST.
 
-Deliverables
+The chain lists give, for both levels, each chain's ports and its flops in
+order, position 0 next to ``scan_in``. Each flop is named after its RTL
+register bit, so ``u_regs.protocol_errors[23]$_DFF_PP0_`` is bit 23 of
+``u_regs.protocol_errors``. A register that resets to 1 is built from the
+kit's reset-to-0 scan flop holding its complement, so its chain carries the
+bit inverted. A pattern must load the complement into every flop whose name
+ends in ``$_DFF_PP1_`` or ``$_DFFE_PP1P_``. The counts are under Figures.
+
+The random scan patterns come with their expected responses, 32 a level by
+default, and the routed netlists of both levels pass them against the RTL.
+A pattern set is four files, the chain loads (``load.hex``), the primary
+inputs (``inputs.hex``), the SRAM output words (``macros.hex``) and the
+expected unload (``expected.hex``). No ATPG has been run, and the fault
+coverage of the patterns has not been measured.
+
+Delivered views
+---------------
+
+The chip integrates ``rrf_top``. The partition's views are delivered as well,
+because the top's netlist instantiates ``rrf_quad`` and a flat timing or
+simulation of the block needs both levels.
+
+==================  ===========================================================================
+View                Content
+==================  ===========================================================================
+GDS                 ``rrf_top`` with the four partitions and their SRAMs merged, and ``rrf_quad``
+                    alone
+LEF                 abstracts of ``rrf_top`` and ``rrf_quad``
+Liberty             both levels at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
+                    (1.32 V, -40 C) corners
+netlist             final Verilog of both levels, with the scan chains, clock trees and buffers
+SPEF                parasitics of both levels for each corner
+SDC                 function, BIST and shift constraints of both levels
+partition budgets   *Muscatel-RRF partition budgets*
+BIST map            *Muscatel-RRF BIST map*
+scan maps           the flow's scan maps and the chain lists of both levels
+scan patterns       random patterns with expected responses for both levels
+manifest            every file with its size and checksum, and the commit it was built from
+==================  ===========================================================================
+
+Each Liberty view is written from the routed layout with its extracted
+parasitics, in a session of its own so that it holds only its own corner's
+delays. The constraints for the views have no driving cells, because the
+timing model would otherwise count the driver into every arc from a port.
+
+The kit gives one set of extraction rules, so the SPEF of the typical corner
+is the extraction itself. The slow corner has its capacitance scaled by 1.12
+and the fast corner by 0.88, and the resistance stays as extracted at all
+three.
+
+The mode files (``rrf_top_func.sdc``, ``rrf_top_bist.sdc``,
+``rrf_top_shift.sdc``) set the mode and read ``rrf_top.sdc``. Read alone,
+``rrf_top.sdc`` is the layout flow's setting, which times shift and function
+paths together at 8.62 ns, and is not meant for sign-off.
+
+Rebuilding
+~~~~~~~~~~
+
+``make handoff`` writes the views into ``build/handoff`` from the last build
+of both levels (``make quad`` and ``make top``, or ``make signoff``). The
+committed folder ``views/`` holds the text views: both LEFs, the six Liberty
+files, the scan chain lists, the BIST map and the partition budgets.
+``make views`` writes it from a build, and the sign-off runs hold it equal to
+the views of their own fresh build, so a change to the layout that moves a
+view shows up as a difference in ``views/``.
+
+Known limits
 ------------
 
-Both levels are delivered, and the chip integrates ``rrf_top``.
+The README (section Closed and open) lists every open point of the release.
+These are the ones that concern the chip.
 
-=================  ====================================================================
-View               Content
-=================  ====================================================================
-GDS                ``rrf_top`` with the four partitions merged, and ``rrf_quad`` alone
-LEF                abstract of ``rrf_top`` for the chip floorplan, and of ``rrf_quad``
-Liberty            timing views of both levels at the slow (1.08 V, 125 C) and fast
-                   (1.32 V, -40 C) corners
-netlist            Verilog of both levels with the scan chains stitched
-SPEF               extracted parasitics of both levels
-SDC                constraints of both levels for the function, BIST and scan modes
-partition budgets  port budgets and insertion delay of ``rrf_quad`` (*Muscatel-RRF
-                   partition budgets*)
-BIST and scan map  macro to fail bit (*Muscatel-RRF BIST map*), and the ports and flop
-                   order of every chain, written and checked by ``make maps``
-=================  ====================================================================
+- **Thin hold margins.** Hold at the fast corner has under 0.1 ns at both
+  levels, and flat timing across both levels is thinnest at the top's output
+  ports (``reg_rdata``, ``scan_out``), because their budget counts from the
+  mean arrival over both levels' registers. The chip's side must keep its
+  hold at or above the 0 ns minimum. *Muscatel-RRF partition budgets*,
+  section Slack reached, gives the margins at the partition boundary.
+- **Throughput at its bars.** The hit rate and the triplet rate meet their
+  goals of 232 Mhits/s and 464 M triplets/s exactly. A burst into one
+  quadrant runs at the full rate up to 58 hits, because ``hit_ready`` is
+  registered.
+- **Ring detection.** The block is held to single rings of radius 8 to 12
+  with 24 to 40 hits. Large sparse rings give few votes, and near a center
+  line some weak records remain and some true smaller rings are dropped
+  (*Muscatel-RRF specification*, section Known limits).
+- **Scan patterns.** The patterns are random only, with no ATPG and no
+  measured fault coverage.
+- **Parasitic corners.** The slow and fast SPEF differ from the typical one
+  by a capacitance scale only.
+- **Constraints.** The port delays refer to the register nearest the mean
+  clock arrival through a procedure of the sign-off installation, so the
+  block's SDC files can be read only where that is installed. A chip timed
+  with the Liberty views does not need them.
+- **Surviving mutants.** The mutants of the RTL that survive the benches
+  change nothing that the ports show, which is reasoned from the RTL but not
+  proved.
 
-The repository's Makefile builds these views from its own checkout.
+Figures
+-------
 
-Power
------
+The figures come from the whole sign-off runs quad_07 and top_07 and the
+hand-off views written after them, from the scan runs scan_capture and
+maps_07 on the same layouts, and from the bench's BIST run in both sign-off
+runs. The run records give the report lines.
 
-The block's supply pins are its TopMetal2 straps, VDD and VSS, which the chip
-grid joins from above. Inside, the TopMetal2 straps reach the partitions'
-TopMetal1 straps and the spine's grid, and Metal5 straps feed the SRAMs'
-Metal4 supply pins (VDD!, VDDARRAY!, VSS!). The 3% static IR-drop limit (36 mV
-of the 1.2 V supply) is split as 2% inside a partition and 1% in the top,
-counted from the TopMetal2 pins. The chip's drop up to those pins is outside
-this budget.
-
-Measured figures
-----------------
-
-These figures come from the whole sign-off runs quad_07 and top_07, built
-from a clean clone, with the flat checks on both levels' sign-off extraction
-and the bench figures from the workload and BIST runs. The run records in
-``runs/`` give the report lines.
-
-======================================  ========================================
-Figure                                  Value
-======================================  ========================================
-``rrf_top`` die                         3691.7 x 2445.7 um
-``rrf_quad`` die                        1685.8 x 1190.7 um
-insertion delay, slow, late-derated     2.73 ns at most (0.69 ns to a
-                                        partition's clock pin, 2.05 ns inside)
-setup / hold slack, partition           +0.395 ns / +0.063 ns
-setup / hold slack, top                 +0.710 ns / +0.079 ns
-flat setup / hold slack                 +0.717 ns / +0.021 ns
-functional SRAM setup slack             +0.993 ns at worst
-BIST                                    14,878 cycles
-static IR drop                          0.128% partition, 0.154% top
-scan chains                             11 a partition (472 flops at most),
-                                        10 at the top (453 at most)
-clock gates                             352 a partition, 532 at the top
-cells                                   33,578 a partition, 19,586 at the top
-power at the workload                   20.0 mW a partition, 88.1 mW in all
-======================================  ========================================
+======================================  =====================================  ====================
+Figure                                  Value                                  Run
+======================================  =====================================  ====================
+``rrf_top`` outline                     3691.7 x 2445.7 um (9,028,600 um2)     top_07
+``rrf_quad`` outline                    1685.8 x 1190.7 um (2,007,200 um2)     quad_07
+hit and ring pins, height above         1204.3 to 1240.8 um                    top_07, hand-off LEF
+the south edge
+south pins, distance from the           1706.5 to 1985.3 um                    top_07, hand-off LEF
+west edge
+TopMetal2 straps                        32 ``VDD`` and 31 ``VSS``, the lowest  top_07, hand-off LEF
+                                        ``VDD`` strap centered 80.83 um above
+                                        the south edge
+insertion delay, slow, late-derated     2.73 ns at most                        top_07
+``clk`` pin to a partition's clock pin  0.69 ns at most (limit 2.2 ns)         top_07
+inside a partition                      2.05 ns at most (limit 2.4 ns)         top_07
+mean clock arrival at the registers,    2.57 ns at the top, 2.60 to 2.63 ns    top_07
+slow                                    in the partitions
+setup / hold slack, top                 +0.710 ns / +0.079 ns                  top_07
+setup / hold slack, partition           +0.395 ns / +0.063 ns                  quad_07
+flat setup / hold slack, both levels    +0.717 ns / +0.021 ns                  top_07
+static IR drop                          0.154% top, 0.128% partition           top_07, quad_07
+power at the workload                   88.1 mW for the block (about 73 mA     top_07, quad_07
+                                        at 1.2 V), 20.0 mW a partition
+BIST run without events in flight       14,878 cycles (128.2 us)               quad_07, top_07
+scan chains, partition                  11 of 471 or 472 flops (5,186)         quad_07, maps_07
+scan chains, top                        10 of 452 or 453 flops (4,529), and    top_07, maps_07
+                                        25,273 flops in all 54 chains
+inverted scan flops                     7 in each partition, 9 at the top,     scan_capture
+                                        37 in all
+scan capture on the routed netlists     32 of 32 patterns at each level        top_07, scan_capture
+against the RTL
+======================================  =====================================  ====================
