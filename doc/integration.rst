@@ -307,9 +307,10 @@ Rebuilding
 of both levels (``make quad`` and ``make top``, or ``make signoff``). The
 committed folder ``views/`` holds the text views: both LEFs, the six Liberty
 files, the scan chain lists, the BIST map and the partition budgets.
-``make views`` writes it from a build, and the sign-off runs hold it equal to
-the views of their own fresh build, so a change to the layout that moves a
-view shows up as a difference in ``views/``.
+``make handoff`` also writes them into ``build/views``, ``make update-views``
+copies them into ``views/``, and the sign-off runs hold the committed files
+equal to the ones of their own fresh build, so a change to the layout that
+moves a view fails sign-off until the views are renewed.
 
 Known limits
 ------------
