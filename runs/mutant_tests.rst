@@ -50,9 +50,13 @@ quad 0      ``model``       Directed event ``MOMENT_Y_NEGATIVE``: a ring in     
                             votes in the window row above and 33 in the row
                             below, so the y moment is negative and the lower
                             row's sum has bit 5 set.
+top 94      ``model``       Directed event ``FIT_WALK_LIMIT``: a ring of 28     Recount and ring fit
+                            hits in the north-east partition only, refined to
+                            radius 11, whose fit still moves in its fourth
+                            walk and must end there at radius 15.
 ==========  ==============  ==================================================  ========================
 
-The three directed events are fixed hits in ``tests/cases/gen_model_events.py``,
+The four directed events are fixed hits in ``tests/cases/gen_model_events.py``,
 found by running the reference model with the mutant's change written into a
 copy of it, and appended after the random events, so the earlier events of
 the image did not change. The generator keeps them only if their records do
@@ -72,6 +76,8 @@ mutant on, the first failing run printed::
                          r 8 count 20 where the model gives (120, 88) r 7 count 7
     quad 0    model      event 82: 1 records differ from the reference model's 1, first (82, 80)
                          r 13 count 40 last where the model gives (82, 81) r 13 count 40
+    top 94    model      event 83: 1 records differ from the reference model's 1, first (102, 110)
+                         r 16 count 24 last where the model gives (102, 110) r 15 count 21
 
 Mutant 27 fits the stale entries 1 and 2 after the only candidate, three walks
 instead of one, which shows as 18 cycles for six hits. The unmutated event
@@ -96,9 +102,22 @@ the regular testbench rather than the mutant bench. Its model run passed with
 the old image and failed with the new one as above, and the same run passed
 on the RTL.
 
+Mutant 94 of the top adds 0 instead of 1 to the north-east partition's walk
+index, so its fit runs until the ring stays. The refined radius of the new
+event is 4 pixels short, and the fit climbs (44, 53, 11) to (43, 52, 12),
+(44, 52, 13), (45, 53, 14) and (46, 54, 15) in local pixels with 7, 10, 13 and
+21 hits. The fourth walk must end the fit there, while a fifth would move it
+to radius 16 with 24 hits. Every hit lies at x and y of 72 or more, outside
+the other partitions' halos, so only the mutated recount sees the event. The
+mutant was checked as mutant 0 of the partition was, with its change written
+into a copy of the RTL for the ``u_quad_ne.u_recount`` instance only. Its
+model run passed with the old image and failed with the new one as above,
+every other run passed, and the model run passed on the RTL.
+
 The ten runs on the RTL pass and take 14.7 s together, one after the other,
 against the 40 s budget (BIST 3.8 s, model 2.5 s). With the third directed
-event they took 11.2 s (BIST 2.1 s, model 2.4 s).
+event they took 11.2 s (BIST 2.1 s, model 2.4 s). With the fourth they took
+16.5 s (BIST 3.8 s, model 2.7 s).
 
 Survivors left
 --------------
@@ -219,3 +238,7 @@ again. The partition caught 29 of 30 and 17 of 20, with survivors 10, 91, 98
 and 100. The top caught 28 of 30 and 16 of 20, with survivors 17, 32, 91, 92,
 94 and 106. The sorter's new logic moved the top's draw: 32 is the former
 31, and 94 is new (``top_07_clock_gating.rst``).
+
+The fourth directed event, added after these runs, answers top mutant 94.
+Sign-off's design and bench checks passed at both levels with the new image
+(``--only design,bench``), but no whole mutant check has run with it yet.

@@ -80,7 +80,18 @@ MOMENT_Y_NEGATIVE = [
     (75, 92), (73, 91),
 ]
 
-DIRECTED_EVENTS = (WINDOW_TOP_HEAVY, FIT_OUTER_RADIUS, MOMENT_Y_NEGATIVE)
+# A ring of 28 hits in the north-east partition only, whose refined radius
+# is 11 pixels. The fit grows the radius a pixel a walk and still moves in its
+# fourth walk, which must end it at radius 15 with 21 hits, one walk short of
+# radius 16 with 24.
+FIT_WALK_LIMIT = [
+    (94, 97), (97, 96), (100, 95), (104, 95), (107, 96), (110, 97), (113, 99), (115, 102),
+    (117, 105), (118, 108), (118, 112), (118, 115), (116, 118), (114, 121), (111, 123), (108, 125),
+    (105, 125), (101, 126), (98, 125), (95, 124), (92, 122), (90, 119), (88, 116), (87, 113),
+    (87, 109), (88, 106), (89, 102), (91, 100),
+]
+
+DIRECTED_EVENTS = (WINDOW_TOP_HEAVY, FIT_OUTER_RADIUS, MOMENT_Y_NEGATIVE, FIT_WALK_LIMIT)
 
 
 def bin_below_edge(value, origin, width, margin):
