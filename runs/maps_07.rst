@@ -75,3 +75,73 @@ all 11 chain inputs pass through such cells (buffers, 10 delay cells and
 Not checked here: the clock gates' test enable, and whether the chains
 actually shift. The scan shift bench covers both (run record
 *scan_shift*).
+
+Polarity
+--------
+
+Some flops hold the complement of their RTL register bit (run record
+*scan_capture*, section Inverted flops), so a tester must load and read them
+inverted. The chain lists now carry two more columns for that. The polarity
+is ``inv`` for a register with an asynchronous set (synthesis names
+``$_DFF_PP1_`` and ``$_DFFE_PP1P_``) and ``true`` for every other flop. The
+evidence is ``traced`` where the routed netlist shows the polarity as well,
+and ``name`` where only the name gives it.
+
+For the trace, the check follows a flop's Q forward and its D back through
+buffers and inverters alone, up to pins that the RTL and the netlist share:
+the ports, the macro pins, the partition pins at the top and the three
+instantiated clock gates of each partition. An odd number of inverters on the
+way means the flop holds the complement. Scan pins are left out, because the
+chain carries the flop's own bit, and so are the clock gates that synthesis
+inferred, whose enables are built logic. A flop whose traced polarity differs
+from its name fails the check, and so does a flop that reaches one such pin
+inverted and another one as it is.
+
+================================  ========  ======  =======  ======  ======
+Level                             Inverted  Traced  By name  True    Traced
+================================  ========  ======  =======  ======  ======
+``rrf_quad``                      7         6       1        5,179   341
+``rrf_top`` with its partitions   37        25      12       25,236  1,725
+``rrf_top``, own chains only      9         1       8        4,520   361
+================================  ========  ======  =======  ======  ======
+
+In each partition ``vote_clock_on``, ``back_clock_on`` and ``bist_clock_on``
+reach the GATE pin of their clock gate through an inverter,
+``threshold_port[3]`` takes the ``threshold[3]`` input inverted, and
+``u_bist.write_mask[1:0]`` reach the macros' ``A_BIST_BM`` and ``B_BIST_BM``
+pins inverted. At the top ``u_regs.threshold[3]`` drives the ``threshold[3]``
+pin of every partition through an inverter and takes ``reg_wdata[3]``
+inverted. ``u_vote_accum.clear_active`` and the eight bits of
+``u_regs.first_triplet`` and ``u_regs.since_triplet`` feed only logic, so
+their polarity rests on the name alone. The scan capture run backs all 37,
+because it inverts exactly these flops on the RTL side and passes every
+pattern at both levels. Note that the trace confirms few of the true flops
+(most feed only logic), and it cannot see a complement that synthesis folded
+into a gate.
+
+::
+
+    rrf_quad polarity: 7 inverted (6 traced, 1 by name alone), 5179 true (341 traced)
+    rrf_top polarity: 37 inverted (25 traced, 12 by name alone), 25236 true (1725 traced)
+    rrf_top own chains: 9 inverted (1 traced, 8 by name alone), 4520 true (361 traced)
+    PASS scan maps: 11 partition chains, 54 top chains, 25273 flops at the top, 220 scan inputs through buffers, 0 errors
+
+Each spoiled copy of the partition netlist failed, and no chain lists were
+written:
+
+===========================================================  ===============  ====
+Input                                                        Result           Exit
+===========================================================  ===============  ====
+GATE of ``u_vote_gate.u_cell`` wired to ``vote_clock_on``'s   FAIL, 1 error    1
+Q, without the inverter
+GATE of ``u_back_gate.u_cell`` wired to ``vote_clock_on``'s   FAIL, 1 error    1
+Q as well
+``u_vote_odd_ram.a_rdata[0]`` renamed as a set register, in   FAIL, 1 error    1
+the netlist and the map
+===========================================================  ===============  ====
+
+::
+
+    FAIL rrf_quad: vote_clock_on$_DFF_PP1_ is named as a set register, but the netlist shows its own bit at u_vote_gate.u_cell/GATE
+    FAIL rrf_quad: vote_clock_on$_DFF_PP1_ reaches u_vote_gate.u_cell/GATE inverted and u_back_gate.u_cell/GATE as it is
+    FAIL rrf_quad: u_vote_odd_ram.a_rdata[0]$_DFF_PP1_ is named as a set register, but the netlist shows its own bit at u_vote_odd_ram.u_macro/A_DOUT[0]

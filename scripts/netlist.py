@@ -14,6 +14,11 @@ INVERTER_CELL = re.compile(r"^sg13g2_inv_\d+$")
 
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
 
+# The kit's scan flop resets to 0 only, so synthesis builds a register with an
+# asynchronous set ($_DFF_PP1_, $_DFFE_PP1P_) from one that holds its
+# complement, and the chain carries the inverted bit.
+SET_REGISTER = re.compile(r"\$_DFFE?_[NP][NP]1")
+
 
 def plain(name):
     """Name as the reports print it: no escape, no bracket backslashes."""

@@ -7,6 +7,8 @@ import re
 import sys
 from collections import defaultdict
 
+import netlist
+
 QUADS = ["u_quad_sw", "u_quad_se", "u_quad_nw", "u_quad_ne"]
 INPUT_BITS = 128
 MACRO_PORTS = ["dr_a_r", "dr_b_r"]
@@ -40,12 +42,6 @@ def read_map(path):
 # named by its declared bit, a packed array by its flattened bit from 0, and
 # unpacked arrays and generate blocks by their own index in front of it.
 FLOP_NAME = re.compile(r"^(?P<register>.+?)(?:\[(?P<bit>\d+)\])?$")
-
-
-# The kit's scan flop resets to 0 only, so synthesis builds a register with an
-# asynchronous set ($_DFF_PP1_, $_DFFE_PP1P_) from one that holds its
-# complement, and the chain carries the inverted bit.
-INVERTED = re.compile(r"\$_DFFE?_[NP][NP]1")
 
 
 def register_bit(flop):
@@ -111,7 +107,7 @@ def main():
     registers = defaultdict(list)
     for index, flop in enumerate(flops):
         register, bit = register_bit(flop)
-        registers[register].append((bit, index, "~" if INVERTED.search(flop) else ""))
+        registers[register].append((bit, index, "~" if netlist.SET_REGISTER.search(flop) else ""))
     widest = max(bit for pairs in registers.values() for bit, _, _ in pairs) + 1
     inverted = sum(1 for pairs in registers.values() for _, _, sign in pairs if sign)
 

@@ -2,6 +2,7 @@
 """Scan chain maps of both levels, checked against the routed netlists."""
 
 import argparse
+import re
 import sys
 from collections import defaultdict
 from pathlib import Path
@@ -12,6 +13,8 @@ PARTITIONS = ["u_quad_sw", "u_quad_se", "u_quad_nw", "u_quad_ne"]
 TOP_CHAINS = 10
 QUAD_CHAINS = 11
 CHAIN_LIMIT = 500
+
+SCAN_PIN = re.compile(r"^scan_(in|out|en)\b")
 
 
 def read_map(path):
@@ -97,6 +100,88 @@ class Checker:
             self.fail(f"{label}: scan_out[{bit}] comes from {describe(driver)}, not {partition}/scan_out[{chain}]")
 
 
+# Pins that are the same in the RTL and the routed netlist: output ports,
+# macros, partitions and instantiated clock gates. A clock gate that synthesis
+# inferred is named clockgate$_N and its enable is built logic, so it is left
+# out. Scan pins are left out too, because the chain carries a flop's own bit.
+def kept(module, instance, pin):
+    if SCAN_PIN.match(pin):
+        return False
+    if instance == "":
+        return True
+    cell = module.instances[instance][0]
+    return cell.startswith("RM_") or cell == "rrf_quad" or (cell.startswith("sg13g2_slgcp") and "$" not in instance)
+
+
+def readers(module, net, inverted=False):
+    """Kept pins that net reaches through buffers and inverters alone, each
+    with True where an odd number of inverters lies on the way."""
+    found = []
+    for instance, pin in module.loads.get(net, []):
+        cell, pins = module.instances[instance] if instance else ("", {})
+        if netlist.BUFFER_CELL.match(cell):
+            found += readers(module, pins["X"], inverted)
+        elif netlist.INVERTER_CELL.match(cell):
+            found += readers(module, pins["Y"], not inverted)
+        elif kept(module, instance, pin):
+            found.append((describe((instance, pin)), inverted))
+    return found
+
+
+def writer(module, net):
+    """Kept pin that drives net through buffers and inverters alone, or None."""
+    inverted = False
+    while net in module.drivers:
+        instance, pin = module.drivers[net]
+        cell, pins = module.instances[instance] if instance else ("", {})
+        if netlist.BUFFER_CELL.match(cell):
+            net = pins["A"]
+        elif netlist.INVERTER_CELL.match(cell):
+            inverted = not inverted
+            net = pins["A"]
+        elif kept(module, instance, pin):
+            return describe((instance, pin)), inverted
+        else:
+            return None
+    return None
+
+
+def polarity(checker, module, label, flops):
+    """Polarity of each flop from its synthesis name, and from the netlist
+    where the flop's Q reaches a kept pin, or its D comes from one, through
+    buffers and inverters alone. Both must agree."""
+    found = {}
+    for flop in flops:
+        named = bool(netlist.SET_REGISTER.search(flop))
+        pins = module.instances.get(flop, ("", {}))[1]
+        if "Q" not in pins or "D" not in pins:
+            found[flop] = ("inv" if named else "true", "name")
+            continue
+        paths = readers(module, pins["Q"])
+        source = writer(module, pins["D"])
+        if source:
+            paths.append(source)
+        traced = {inverted for _, inverted in paths}
+        if len(traced) > 1:
+            through = next(pin for pin, inverted in paths if inverted)
+            direct = next(pin for pin, inverted in paths if not inverted)
+            checker.fail(f"{label}: {flop} reaches {through} inverted and {direct} as it is")
+        elif traced and traced != {named}:
+            pin = paths[0][0]
+            held = "its complement" if paths[0][1] else "its own bit"
+            checker.fail(f"{label}: {flop} is {'' if named else 'not '}named as a set register, "
+                         f"but the netlist shows {held} at {pin}")
+        found[flop] = ("inv" if named else "true", "traced" if traced else "name")
+    return found
+
+
+def polarity_counts(label, polarities):
+    inverted = [evidence for sign, evidence in polarities if sign == "inv"]
+    true = [evidence for sign, evidence in polarities if sign == "true"]
+    return (f"{label}: {len(inverted)} inverted ({inverted.count('traced')} traced, "
+            f"{inverted.count('name')} by name alone), {len(true)} true ({true.count('traced')} traced)")
+
+
 def describe(pin):
     if pin is None:
         return "no driver (or an inverted one)"
@@ -104,14 +189,16 @@ def describe(pin):
     return name if instance == "" else f"{instance}/{name}"
 
 
-def write_level(path, title, chains):
+def write_level(path, title, chains, polarities):
     with open(path, "w") as out:
         out.write(f"# {title}\n")
-        out.write("# chain  position  flop (position 0 is next to scan_in)\n")
+        out.write("# chain  position  flop  polarity  evidence (position 0 is next to scan_in)\n")
+        out.write("# polarity inv: the flop holds the complement of its RTL register bit\n")
+        out.write("# evidence traced: the routed netlist shows the polarity, name: the synthesis name alone\n")
         for number, (scan_in, scan_out, flops) in enumerate(chains):
             out.write(f"# chain {number}: {scan_in} to {scan_out}, {len(flops)} flops\n")
             for position, flop in enumerate(flops):
-                out.write(f"{number} {position} {flop}\n")
+                out.write(f"{number} {position} {flop} {' '.join(polarities[flop])}\n")
 
 
 def main():
@@ -153,6 +240,7 @@ def main():
         checker.chain(quad, f"rrf_quad chain {chain}", flops, f"scan_in[{chain}]", f"scan_out[{chain}]")
         quad_chains.append((f"scan_in[{chain}]", f"scan_out[{chain}]", flops))
     checker.coverage(quad, "rrf_quad", quad_map)
+    quad_polarity = polarity(checker, quad, "rrf_quad", [flop for flops in quad_map.values() for flop in flops])
 
     # top level: own chains, then eleven a partition in the order sw, se, nw, ne
     top_chains = []
@@ -161,6 +249,7 @@ def main():
         checker.chain(top, f"rrf_top chain {chain}", flops, f"scan_in[{chain}]", f"scan_out[{chain}]")
         top_chains.append((f"scan_in[{chain}]", f"scan_out[{chain}]", flops))
     checker.coverage(top, "rrf_top", top_map)
+    top_polarity = polarity(checker, top, "rrf_top", [flop for flops in top_map.values() for flop in flops])
     for index, partition in enumerate(PARTITIONS):
         enable, _ = netlist.source(top, top.instances[partition][1]["scan_en"])
         if enable != ("", "scan_en"):
@@ -169,6 +258,7 @@ def main():
             bit = TOP_CHAINS + QUAD_CHAINS * index + chain
             checker.partition_pins(top, partition, chain, bit)
             flops = [f"{partition}/{flop}" for flop in quad_map[chain]]
+            top_polarity.update({f"{partition}/{flop}": quad_polarity[flop] for flop in quad_map[chain]})
             top_chains.append((f"scan_in[{bit}]", f"scan_out[{bit}]", flops))
 
     # maps only from a netlist that matches them
@@ -177,14 +267,18 @@ def main():
     for name in ("rrf_quad_scan_chains.txt", "rrf_top_scan_chains.txt"):
         (out / name).unlink(missing_ok=True)
     if not checker.errors:
-        write_level(out / "rrf_quad_scan_chains.txt", f"rrf_quad scan chains, {QUAD_CHAINS}, from {args.quad_netlist}", quad_chains)
-        write_level(out / "rrf_top_scan_chains.txt", f"rrf_top scan chains, {len(top_chains)}, from {args.top_netlist} and {args.quad_netlist}", top_chains)
+        write_level(out / "rrf_quad_scan_chains.txt", f"rrf_quad scan chains, {QUAD_CHAINS}, from {args.quad_netlist}", quad_chains, quad_polarity)
+        write_level(out / "rrf_top_scan_chains.txt", f"rrf_top scan chains, {len(top_chains)}, from {args.top_netlist} and {args.quad_netlist}", top_chains, top_polarity)
 
     flops = sum(len(flops) for _, _, flops in top_chains)
     for error in checker.errors[:50]:
         print(f"FAIL {error}")
     if len(checker.errors) > 50:
         print(f"FAIL and {len(checker.errors) - 50} more")
+    own = [top_polarity[flop] for flops in top_map.values() for flop in flops if flop in top_polarity]
+    print(polarity_counts("rrf_quad polarity", quad_polarity.values()))
+    print(polarity_counts("rrf_top polarity", top_polarity.values()))
+    print(polarity_counts("rrf_top own chains", own))
     verdict = "FAIL" if checker.errors else "PASS"
     print(f"{verdict} scan maps: {len(quad_chains)} partition chains, {len(top_chains)} top chains, "
           f"{flops} flops at the top, {checker.buffered} scan inputs through buffers, {len(checker.errors)} errors")
