@@ -12,6 +12,7 @@
 #   make picture     the README's pictures, from the last builds
 #   make congestion  maps of the global route's overflow at both levels
 #   make maps        BIST map check and scan maps of the last build, in build/maps
+#   make scan-patterns  random-pattern files from the capture runs, in build/handoff/patterns
 
 SHELL := /bin/bash
 SIGNOFF ?= signoff
@@ -22,7 +23,7 @@ QUAD_MAKE = $(MAKE) --no-print-directory -f flow/quad/quad.mk
 TOP_MAKE = $(MAKE) --no-print-directory -f flow/top/top.mk
 BENCH_MAKE = $(MAKE) --no-print-directory -f tb/bench.mk
 
-.PHONY: test bench model quad quad-place quad-equiv top signoff handoff update-views picture congestion maps
+.PHONY: test bench model quad quad-place quad-equiv top signoff handoff update-views picture congestion maps scan-patterns
 
 bench:
 	$(BENCH_MAKE) all
@@ -58,6 +59,7 @@ signoff:
 	$(TOP_MAKE) top-flat-timing top-insertion top-sram-slack top-floorplan-check
 	$(MAKE) --no-print-directory -f tools/bist.mk bist-fault
 	$(MAKE) --no-print-directory maps
+	$(MAKE) --no-print-directory scan-patterns
 
 # Hand-off: the top stage writes the layouts, abstracts, timing views,
 # netlists, parasitics and constraints; the maps, the partition budgets and the
@@ -89,11 +91,41 @@ congestion:
 	$(TOP_MAKE) top-congestion
 
 # BIST map and scan maps, checked against the routed netlists
-MAP_QUAD_NETLIST = build/quad/views/rrf_quad.v
-MAP_TOP_NETLIST = build/top/results/ihp-sg13g2/top/base/6_final.v
+MAP_QUAD_NETLIST ?= build/quad/views/rrf_quad.v
+MAP_TOP_NETLIST ?= build/top/results/ihp-sg13g2/top/base/6_final.v
+MAP_QUAD_SCAN_MAP ?= build/quad/views/rrf_quad_scan_map.txt
+MAP_TOP_SCAN_MAP ?= build/top/results/ihp-sg13g2/top/base/rrf_top_scan_map.txt
+MAPS_DIR ?= build/maps
 maps:
-	mkdir -p build/maps
+	mkdir -p $(MAPS_DIR)
 	python3 scripts/bist_map.py --doc doc/bist_map.rst --quad-netlist $(MAP_QUAD_NETLIST) --top-netlist $(MAP_TOP_NETLIST) \
-	  --text build/maps/rrf_top_bist_map.txt
-	python3 scripts/scan_maps.py --quad-netlist $(MAP_QUAD_NETLIST) --quad-map build/quad/views/rrf_quad_scan_map.txt \
-	  --top-netlist $(MAP_TOP_NETLIST) --top-map build/top/results/ihp-sg13g2/top/base/rrf_top_scan_map.txt -o build/maps
+	  --text $(MAPS_DIR)/rrf_top_bist_map.txt
+	python3 scripts/scan_maps.py --quad-netlist $(MAP_QUAD_NETLIST) --quad-map $(MAP_QUAD_SCAN_MAP) \
+	  --top-netlist $(MAP_TOP_NETLIST) --top-map $(MAP_TOP_SCAN_MAP) -o $(MAPS_DIR)
+
+# random-pattern files for the test team, from the scan capture runs and the
+# chain lists of make maps, each read back and compared with its run
+CAPTURE_DIR ?= build/scancheck
+CAPTURE_SEED ?= $(or $(SCAN_SEED),1)
+PATTERN_DIR ?= build/handoff/patterns
+PATTERN_EXPORT = python3 scripts/scan_patterns_export.py
+PATTERN_INPUTS = $(MAPS_DIR)/rrf_quad_scan_chains.txt $(MAPS_DIR)/rrf_top_scan_chains.txt \
+  $(MAP_QUAD_NETLIST) $(MAP_TOP_NETLIST) \
+  $(foreach level,quad top,$(addprefix $(CAPTURE_DIR)/capture_$(level)/, \
+    capture_sizes.svh capture_rtl.svh load.hex inputs.hex macros.hex expected.hex))
+scan-patterns:
+	@for input in $(PATTERN_INPUTS); do \
+	  test -f $$input || { echo "scan-patterns: missing $$input"; exit 1; }; \
+	done
+	@mkdir -p $(PATTERN_DIR)
+	@rm -f $(PATTERN_DIR)/rrf_quad_patterns.txt $(PATTERN_DIR)/rrf_top_patterns.txt
+	$(PATTERN_EXPORT) write --level rrf_quad --chains $(MAPS_DIR)/rrf_quad_scan_chains.txt \
+	  --netlist $(MAP_QUAD_NETLIST) --capture $(CAPTURE_DIR)/capture_quad --bench tb/scan_capture_quad_tb.sv \
+	  --seed $(CAPTURE_SEED) -o $(PATTERN_DIR)/rrf_quad_patterns.txt
+	$(PATTERN_EXPORT) check --patterns $(PATTERN_DIR)/rrf_quad_patterns.txt \
+	  --capture $(CAPTURE_DIR)/capture_quad --bench tb/scan_capture_quad_tb.sv
+	$(PATTERN_EXPORT) write --level rrf_top --chains $(MAPS_DIR)/rrf_top_scan_chains.txt \
+	  --netlist $(MAP_QUAD_NETLIST) --top-netlist $(MAP_TOP_NETLIST) --capture $(CAPTURE_DIR)/capture_top \
+	  --bench tb/scan_capture_top_tb.sv --seed $(CAPTURE_SEED) -o $(PATTERN_DIR)/rrf_top_patterns.txt
+	$(PATTERN_EXPORT) check --patterns $(PATTERN_DIR)/rrf_top_patterns.txt \
+	  --capture $(CAPTURE_DIR)/capture_top --bench tb/scan_capture_top_tb.sv
