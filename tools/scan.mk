@@ -6,6 +6,8 @@
 #   make -f tools/scan.mk xcheck                   RTL from an unknown state
 #   make -f tools/scan.mk scan-capture-quad        capture on the routed partition
 #   make -f tools/scan.mk scan-capture-top         capture on the routed top
+#   make -f tools/scan.mk scan-replay-quad         exported patterns on the routed partition
+#   make -f tools/scan.mk scan-replay-top          exported patterns on the routed top
 # QUAD_NETLIST, TOP_NETLIST and the other inputs below can point at another
 # layout, and RTL_ROOT at another copy of the sources.
 
@@ -33,7 +35,8 @@ TOP_SCAN_MAP ?= $(TOP_RESULTS)/rrf_top_scan_map.txt
 RTL_ROOT ?= .
 RTL_FILES := $(addprefix $(RTL_ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
 
-.PHONY: scan-shift-quad scan-shift-quad-placed scan-shift-top xcheck scan-capture-quad scan-capture-top
+.PHONY: scan-shift-quad scan-shift-quad-placed scan-shift-top xcheck scan-capture-quad scan-capture-top \
+  scan-replay-quad scan-replay-top
 
 # $(call scan_shift,TARGET,FOLDER,BENCH,NETLISTS,LENGTH_OPTIONS)
 # A missing input stops the run as a failure, and so does any failed chain.
@@ -124,3 +127,28 @@ scan-capture-quad:
 scan-capture-top:
 	$(call scan_capture,$@,$(CAPTURE_DIR)/capture_top,scan_capture_top_tb,$(TOP_QUAD_NETLIST) $(TOP_NETLIST), \
 	  --quad-map $(TOP_QUAD_SCAN_MAP) --top-map $(TOP_SCAN_MAP))
+
+# replay of the exported pattern files
+REPLAY_PATTERNS ?= build/handoff/patterns
+
+# $(call scan_replay,TARGET,FOLDER,BENCH,NETLISTS,PATTERN_FILE)
+define scan_replay
+	@for input in $(4) $(5); do \
+	  test -f $$input || { echo "$(1): missing $$input"; exit 1; }; \
+	done
+	@mkdir -p $(2)
+	@start=$$(date +%s.%N); \
+	$(CAPTURE_RUN) -nospecify --top $(3) +patterns=$(5) $(KIT_CELLS) $(KIT_SRAMS) rtl/rrf_pkg.sv \
+	  $(4) tb/$(3).sv > $(2)/scan_replay.log 2>&1; \
+	status=$$?; end=$$(date +%s.%N); \
+	grep -E 'FAIL|expected|ERROR|FATAL|error' $(2)/scan_replay.log | head -20; \
+	printf '%-24s exit %d  %5.1f s  %s\n' $(1) $$status $$(echo "$$end - $$start" | bc) \
+	  "$$(grep -E '^[0-9]+ passed, [0-9]+ failed' $(2)/scan_replay.log | tail -1)"; \
+	exit $$status
+endef
+
+scan-replay-quad:
+	$(call scan_replay,$@,$(SCAN_DIR)/replay_quad,scan_replay_quad_tb,$(QUAD_NETLIST),$(REPLAY_PATTERNS)/rrf_quad_patterns.txt)
+
+scan-replay-top:
+	$(call scan_replay,$@,$(SCAN_DIR)/replay_top,scan_replay_top_tb,$(TOP_QUAD_NETLIST) $(TOP_NETLIST),$(REPLAY_PATTERNS)/rrf_top_patterns.txt)
