@@ -13,6 +13,7 @@
 #   make congestion  maps of the global route's overflow at both levels
 #   make maps        BIST map check and scan maps of the last build, in build/maps
 #   make scan-patterns  random-pattern files from the capture runs, in build/handoff/patterns
+#                    (make -f tools/scan.mk scan-replay-quad scan-replay-top runs them)
 
 SHELL := /bin/bash
 SIGNOFF ?= signoff
@@ -60,6 +61,7 @@ signoff:
 	$(MAKE) --no-print-directory -f tools/bist.mk bist-fault
 	$(MAKE) --no-print-directory maps
 	$(MAKE) --no-print-directory scan-patterns
+	$(MAKE) --no-print-directory -f tools/scan.mk scan-replay-quad scan-replay-top
 
 # Hand-off: the top stage writes the layouts, abstracts, timing views,
 # netlists, parasitics and constraints; the maps, the partition budgets and the

@@ -159,3 +159,129 @@ Not covered
   breaks the protocol rules they check.
 - Timing. The runs are zero-delay with timing checks off, at the 40 ns scan
   period. Capture timing is for the sign-off's scan mode.
+
+Exported patterns
+-----------------
+
+The test team gets the same patterns as tester files, one a level, in
+``build/handoff/patterns`` (``rrf_quad_patterns.txt``,
+``rrf_top_patterns.txt``). They are written from the capture run's own folder
+and the chain lists of ``make maps``::
+
+    make scan-patterns                          # both files, each read back against its run
+    make -f tools/scan.mk scan-replay-quad      # the partition's file on the routed partition
+    make -f tools/scan.mk scan-replay-top       # the top's file on the routed top
+
+``CAPTURE_DIR``, ``MAPS_DIR``, ``CAPTURE_SEED`` and the map netlists point the
+export at another build, and ``REPLAY_PATTERNS`` the replay at another folder.
+Each file begins with a header that gives its format, the shift and capture
+procedure, the seed, the inverted flops and the masked ones, and that says no
+ATPG was run. A pattern holds, for every chain, the bits driven on
+``scan_in`` in shift order (472 a chain, with 0 pads in front of the shorter
+chains), the primary inputs of the capture cycle by port name, and the bits
+expected on ``scan_out`` in shift order, with X where nothing is compared.
+The procedure is the bench's: ``test_mode`` and ``rst_n`` at 1, shift with
+``scan_en`` at 1, and one capture edge with ``scan_en`` and the inputs set
+half a cycle ahead of it, so that the clock gates take their functional
+enables from the loaded state.
+
+The polarity needed no conversion. ``load.hex`` and ``expected.hex`` already
+hold the flops' own values, because the RTL run deposits and reads the 7
+(37 at the top) inverted flops through a complement while the netlist run shifts the bits as
+they are. The export checks that the RTL run inverted exactly the flops that
+the chain lists mark ``inv``, and that the patterns were drawn from the seed
+it writes in the header.
+
+The SRAM outputs are another matter. ``macros.hex`` is not loaded into the
+arrays. The benches deposit its words on the read data registers of the
+macro models (``dr_a_r``, ``dr_b_r``) half a cycle before the capture edge.
+A tester can do nothing of the kind, and during the shift the macros are
+clocked with whatever enables and addresses the chains hold, so the read data
+at the capture edge is unknown. The export traces the routed netlists forward
+from every ``A_DOUT`` and ``B_DOUT`` pin through logic (and through clock
+gates, to the flops they clock) and masks every scan flop reached. That gives
+exactly the read capture registers, 64 flops a macro, so 192 in the partition
+and 768 at the top, and no flop of the top's own chains. Three runs back the
+mask, with the top's figures in parentheses:
+
+- with every word of ``macros.hex`` complemented, in a copy of each capture
+  folder run with the capture rules' commands, the RTL run changed exactly
+  192 (768) bits in every pattern, all of them masked, and the netlist run
+  unloaded the same responses as that RTL run in all 32 patterns;
+- the replay leaves the macro models alone, and 1,125 of the 6,144 masked
+  bits (3,686 of 24,576) came out unknown;
+- the partition's file with the masked bits filled from ``expected.hex``
+  failed all 32 patterns in the replay, with 80 to 185 wrong bits each.
+
+Note that the shift also writes random words into the arrays, so the memory
+contents are lost after a scan test.
+
+Export results
+~~~~~~~~~~~~~~
+
+Both files come from the capture runs of the Results section above (seed 1,
+32 patterns) and the chain lists of the same netlists.
+
+==========================  ======  ======  ========  ======  =================================  ============
+Run                         Chains  Shifts  Inverted  Masked  Result                             Time
+==========================  ======  ======  ========  ======  =================================  ============
+export, partition           11      472     7         192     read back, 0 errors                1.7 + 0.7 s
+export, top                 54      472     37        768     read back, 0 errors                5.4 + 3.2 s
+``scan-replay-quad``        11      472     7         192     32 passed, 0 failed (4,994 bits)   4.6 s
+``scan-replay-top``         54      472     37        768     32 passed, 0 failed (24,505 bits)  22.4 s
+==========================  ======  ======  ========  ======  =================================  ============
+
+The export's time is that of the writer and then the read-back check. The
+compared bits are those of one pattern.
+
+The read-back check parses the file again and rebuilds every load and
+response vector through the capture run's own chain offsets and the bench's
+shift order, then compares them with ``load.hex``, ``expected.hex`` and
+``inputs.hex``. It also requires X exactly at the pads and at the mask, and
+the mask to be exactly the SRAMs' read capture flops. The replay benches read
+the file alone and drive the routed netlist cycle by cycle as the header
+says, comparing every bit that is not X.
+
+::
+
+    build/handoff/patterns/rrf_quad_patterns.txt: 11 chains, 472 shifts, 32 patterns, 7 inverted flops, 192 flops masked for SRAM data
+    PASS build/handoff/patterns/rrf_quad_patterns.txt: 32 patterns of 11 chains against build/scancheck/capture_quad, 7 inverted flops, 192 masked, 0 errors
+    build/handoff/patterns/rrf_top_patterns.txt: 54 chains, 472 shifts, 32 patterns, 37 inverted flops, 768 flops masked for SRAM data
+    PASS build/handoff/patterns/rrf_top_patterns.txt: 32 patterns of 54 chains against build/scancheck/capture_top, 37 inverted flops, 768 masked, 0 errors
+    scan-replay-quad         exit 0    4.6 s  32 passed, 0 failed
+    scan-replay-top          exit 0   22.4 s  32 passed, 0 failed
+
+Bad inputs of the export
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each was run once on a spoiled copy of the partition's inputs or file, and
+each failed.
+
+===============================================  ==============================================================  ====
+Input                                            Result                                                          Exit
+===============================================  ==============================================================  ====
+capture folder without ``expected.hex``          ``scan-patterns: missing ...``, no file written                 2
+one unload bit flipped (pattern 5, chain 4,      read-back: 1 error, at chain 4 position 371;                    1
+shift 100)                                       replay: 31 passed, 1 failed
+load vectors written in reverse shift order      read-back: 162 errors                                           1
+mask line of chain 2 removed                     read-back: X outside the mask in every pattern, 64 errors       1
+one more flop masked, X in every unload          read-back: 193 flops masked, 192 read capture flops             1
+two flops swapped in the chain list              export: flop 1424 differs from the capture run                  2
+``clear_active`` marked ``true``                 export: 6 flops inverted in the chain lists, 7 in the run       2
+seed 2 given for the seed 1 run                  export: pattern 0 was not drawn with seed 2                     2
+masked bits filled from ``expected.hex``         replay: 0 passed, 32 failed, 80 to 185 wrong bits a pattern     1
+the 7 inverted flops written as their RTL bit    replay: 0 passed, 32 failed, 707 to 1,357 wrong bits            1
+===============================================  ==============================================================  ====
+
+Not covered by the export
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The tester's own format. The files are plain text in shift order, and no
+  STIL or WGL is written. Timing beyond the 40 ns cycle of the benches is
+  left to the test program.
+- The primary outputs, which are not compared, and the primary inputs
+  during the shift, which are held at 0.
+- The mask rests on the routed netlists' structure. A flop reached through
+  logic that happens not to depend on the read data would also be masked,
+  but none of the 192 is, because each takes one ``DOUT`` bit through
+  buffers alone and no other cell loads a ``DOUT`` pin.

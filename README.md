@@ -131,8 +131,10 @@ Open:
   from the mean clock arrival over both levels' registers.
 - **Scan patterns.** The scan capture test runs random patterns only; no
   ATPG was run and the fault coverage is not measured. Registers that reset
-  to 1 are held inverted in their scan flops, which the scan map does not
-  mark (`runs/scan_capture.rst`).
+  to 1 are held inverted in their scan flops (7 in each partition, 9 in the
+  top's own chains), which the chain lists mark. The pattern files mask the
+  SRAMs' read capture flops (192 in each partition), because a tester cannot
+  set the macros' outputs (`runs/scan_capture.rst`).
 - **Smaller points.** A burst into one quadrant runs at the full rate up to
   58 hits (the plan gave 64), because `hit_ready` is registered. The flow's
   own final report of the top shows -0.20 ns on `scan_en` into the
@@ -160,6 +162,7 @@ result and is never committed.
 | `make picture` | the picture above and the partition's, from the last builds |
 | `make congestion` | maps of each level's global-route overflow, from the router's report (a route that ends without overflow writes none, and the map then fails) |
 | `make maps` | the BIST map's check and the scan maps of all 54 chains, checked against the routed netlists, in `build/maps` |
+| `make scan-patterns` | the random scan patterns of both levels for the tester, from the scan capture runs and the chain lists, each read back against its run, in `build/handoff/patterns` |
 
 `make test` runs the reference model's tests, the sign-off command's lock,
 design, bench, coverage and mutants checks of the top, the partition flow
@@ -184,12 +187,12 @@ seen, so the stage's key file in `build/<level>/keys` must then be removed.
 | folder | content |
 |---|---|
 | `rtl/` | the RTL, one module per file |
-| `tb/` | the top-level testbench, the scan shift, scan capture, unknown-value and BIST fault testbenches and the faulty memory model |
+| `tb/` | the top-level testbench, the scan shift, scan capture, pattern replay, unknown-value and BIST fault testbenches and the faulty memory model |
 | `model/` | the reference model, its tests and the detection table |
 | `tests/cases/` | generated test inputs with their generator |
 | `constraints/` | SDC by level and mode |
 | `flow/quad/`, `flow/top/` | the layout scripts and settings of each level, and in `flow/stage.mk` the content keys of their stages |
-| `scripts/` | the project's own checks (flat timing, boundary slack by port group, insertion delay, SRAM slack, floorplan and scan, placed legality, the BIST and scan maps), the landing checks, the figure record and the layout pictures |
+| `scripts/` | the project's own checks (flat timing, boundary slack by port group, insertion delay, SRAM slack, floorplan and scan, placed legality, the BIST and scan maps), the scan pattern export, the landing checks, the figure record and the layout pictures |
 | `signoff/` | the sign-off configurations, the specification's limits and the list of open items (`signoff/pending`) |
 | `tools/` | everything that names a particular tool |
 | `doc/` | the specification, the interface, the design review, the integration notes, the partition budgets and the BIST map |
