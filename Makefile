@@ -62,6 +62,7 @@ signoff:
 	$(MAKE) --no-print-directory maps
 	$(MAKE) --no-print-directory scan-patterns
 	$(MAKE) --no-print-directory -f tools/scan.mk scan-replay-quad scan-replay-top
+	python3 scripts/handoff.py manifest $(HANDOFF) $(HANDOFF)/MANIFEST.txt
 
 # Hand-off: the top stage writes the layouts, abstracts, timing views,
 # netlists, parasitics and constraints; the maps, the partition budgets and the

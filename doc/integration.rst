@@ -250,15 +250,22 @@ order, position 0 next to ``scan_in``. Each flop is named after its RTL
 register bit, so ``u_regs.protocol_errors[23]$_DFF_PP0_`` is bit 23 of
 ``u_regs.protocol_errors``. A register that resets to 1 is built from the
 kit's reset-to-0 scan flop holding its complement, so its chain carries the
-bit inverted. A pattern must load the complement into every flop whose name
-ends in ``$_DFF_PP1_`` or ``$_DFFE_PP1P_``. The counts are under Figures.
+bit inverted. These flops (names ending in ``$_DFF_PP1_`` or
+``$_DFFE_PP1P_``) are marked ``inv`` in the polarity column of the chain
+lists, and a pattern must load the complement of the RTL bit into them. The
+counts are under Figures.
 
 The random scan patterns come with their expected responses, 32 a level by
 default, and the routed netlists of both levels pass them against the RTL.
-A pattern set is four files, the chain loads (``load.hex``), the primary
-inputs (``inputs.hex``), the SRAM output words (``macros.hex``) and the
-expected unload (``expected.hex``). No ATPG has been run, and the fault
-coverage of the patterns has not been measured.
+They are delivered as one text file a level, in shift order, with the bits
+driven on ``scan_in``, the primary inputs of the capture cycle and the bits
+expected on ``scan_out``. The bits are the flops' own values, so the
+inverted flops need no further handling. The read capture flops of the
+SRAMs (64 a macro) are masked in the expected responses, because the macros'
+outputs at the capture edge depend on reads made during the shift, which a
+tester cannot control. Each file's header gives the format and the
+procedure. No ATPG has been run, and the fault coverage of the patterns has
+not been measured.
 
 Delivered views
 ---------------
@@ -379,8 +386,9 @@ BIST run without events in flight       14,878 cycles (128.2 us)               q
 scan chains, partition                  11 of 471 or 472 flops (5,186)         quad_07, maps_07
 scan chains, top                        10 of 452 or 453 flops (4,529), and    top_07, maps_07
                                         25,273 flops in all 54 chains
-inverted scan flops                     7 in each partition, 9 at the top,     scan_capture
+inverted scan flops                     7 in each partition, 9 at the top,     scan_capture, maps_07
                                         37 in all
+response bits masked for SRAM data      192 in each partition, 768 at the top  scan_capture
 scan capture on the routed netlists     32 of 32 patterns at each level        top_07, scan_capture
 against the RTL
 ======================================  =====================================  ====================
