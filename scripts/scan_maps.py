@@ -100,8 +100,8 @@ class Checker:
             self.fail(f"{label}: scan_out[{bit}] comes from {describe(driver)}, not {partition}/scan_out[{chain}]")
 
 
-# Pins that are the same in the RTL and the routed netlist: output ports,
-# macros, partitions and instantiated clock gates. A clock gate that synthesis
+# Pins that are the same in the RTL and the routed netlist: the ports and the
+# pins of macros, partitions and instantiated clock gates. A clock gate that synthesis
 # inferred is named clockgate$_N and its enable is built logic, so it is left
 # out. Scan pins are left out too, because the chain carries a flop's own bit.
 def kept(module, instance, pin):
