@@ -271,6 +271,7 @@ two flops swapped in the chain list              export: flop 1424 differs from 
 seed 2 given for the seed 1 run                  export: pattern 0 was not drawn with seed 2                     2
 masked bits filled from ``expected.hex``         replay: 0 passed, 32 failed, 80 to 185 wrong bits a pattern     1
 the 7 inverted flops written as their RTL bit    replay: 0 passed, 32 failed, 707 to 1,357 wrong bits            1
+replay with no pattern file                      ``scan-replay-quad: missing ...``, no run                       2
 ===============================================  ==============================================================  ====
 
 Not covered by the export
