@@ -56,13 +56,10 @@ signoff:
 	$(MAKE) --no-print-directory handoff
 	$(SIGNOFF) run signoff/rrf_quad.toml -j $(JOBS) $(SIGNOFF_ARGS)
 	$(SIGNOFF) run signoff/rrf_top.toml -j $(JOBS) $(SIGNOFF_ARGS)
-	$(MAKE) --no-print-directory -f tools/scan.mk scan-shift-quad scan-shift-top scan-capture-quad scan-capture-top xcheck
+	$(MAKE) --no-print-directory -f tools/scan.mk scan-shift-quad scan-shift-top xcheck
 	$(TOP_MAKE) top-flat-timing top-insertion top-sram-slack top-floorplan-check
 	$(MAKE) --no-print-directory -f tools/bist.mk bist-fault
-	$(MAKE) --no-print-directory maps
-	$(MAKE) --no-print-directory scan-patterns
 	$(MAKE) --no-print-directory -f tools/scan.mk scan-replay-quad scan-replay-top
-	python3 scripts/handoff.py manifest $(HANDOFF) $(HANDOFF)/MANIFEST.txt
 
 # Hand-off: the top stage writes the layouts, abstracts, timing views,
 # netlists, parasitics and constraints; the maps, the partition budgets and the
@@ -75,6 +72,8 @@ handoff:
 	  --clock $(addprefix build/top/quad_views/rrf_quad_clock_,slow.txt typ.txt fast.txt) -o $(HANDOFF)/rrf_quad_budgets.txt
 	cp $(addprefix build/maps/,rrf_quad_scan_chains.txt rrf_top_scan_chains.txt rrf_top_bist_map.txt) $(HANDOFF)/
 	python3 scripts/handoff.py views $(HANDOFF) build/views
+	$(MAKE) --no-print-directory -f tools/scan.mk scan-capture-quad scan-capture-top
+	$(MAKE) --no-print-directory scan-patterns
 	python3 scripts/handoff.py manifest $(HANDOFF) $(HANDOFF)/MANIFEST.txt
 
 # The committed text views, views/, from the last hand-off
