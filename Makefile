@@ -14,6 +14,8 @@
 #   make maps        BIST map check and scan maps of the last build, in build/maps
 #   make scan-patterns  random-pattern files from the capture runs, in build/handoff/patterns
 #                    (make -f tools/scan.mk scan-replay-quad scan-replay-top runs them)
+#   make readback    the hand-off views read as the chip would (READBACK_DIR)
+#   make readback-faults  the same on faulty copies, each of which must fail
 
 SHELL := /bin/bash
 SIGNOFF ?= signoff
@@ -25,6 +27,7 @@ TOP_MAKE = $(MAKE) --no-print-directory -f flow/top/top.mk
 BENCH_MAKE = $(MAKE) --no-print-directory -f tb/bench.mk
 
 .PHONY: test bench model quad quad-place quad-equiv top signoff handoff update-views picture congestion maps scan-patterns
+.PHONY: readback readback-faults
 
 bench:
 	$(BENCH_MAKE) all
@@ -131,3 +134,13 @@ scan-patterns:
 	  --bench tb/scan_capture_top_tb.sv --seed $(CAPTURE_SEED) -o $(PATTERN_DIR)/rrf_top_patterns.txt
 	$(PATTERN_EXPORT) check --patterns $(PATTERN_DIR)/rrf_top_patterns.txt \
 	  --capture $(CAPTURE_DIR)/capture_top --bench tb/scan_capture_top_tb.sv
+
+# hand-off views read back as the chip would
+READBACK_DIR ?= build/handoff
+READBACK_FAULTS ?= build/readback/faults
+READBACK_PYTHON = $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+readback:
+	$(READBACK_PYTHON) scripts/views_readback.py $(READBACK_DIR)
+
+readback-faults:
+	$(READBACK_PYTHON) scripts/views_readback_faults.py $(READBACK_DIR) $(READBACK_FAULTS)
