@@ -3,6 +3,7 @@
 
 import argparse
 import bisect
+import csv
 import fnmatch
 import math
 import os
@@ -164,10 +165,10 @@ class Table:
         else:
             self.values = rows
         shape = [len(axis[1]) for axis in self.axes]
-        found = [len(self.values)] + [len(self.values[0])] if len(self.axes) == 2 else [len(self.values[0])]
-        if len(self.axes) == 2 and (len(self.values) != shape[0] or any(len(row) != shape[1] for row in self.values)):
-            raise ReadError(f"{where}: {group.kind} is {found}, its axes {shape}")
-        if len(self.axes) == 1 and len(self.values[0]) != shape[0]:
+        found = [len(row) for row in self.values]
+        if len(self.axes) == 2 and (len(self.values) != shape[0] or set(found) != {shape[1]}):
+            raise ReadError(f"{where}: {group.kind} has rows of {found} values, its axes {shape}")
+        if len(self.axes) == 1 and found[0] != shape[0]:
             raise ReadError(f"{where}: {group.kind} has {found[0]} values for {shape[0]} indices")
 
     def flat(self):
@@ -701,6 +702,7 @@ def main():
                         help="folder of the kit's standard-cell Liberty, for the input driver")
     parser.add_argument("--insertion", action="append", metavar="CORNER=NS",
                         help="mean clock insertion of a corner, where the logs give none")
+    parser.add_argument("--ports", metavar="CSV", help="write every port's arcs and slacks to this file")
     parser.add_argument("--skip-gds", action="store_true", help="leave the GDS out (then the run cannot pass)")
     args = parser.parse_args()
 
@@ -808,6 +810,7 @@ def main():
     # budgets
     summary_rows = []
     port_slack = {}
+    port_rows = []
     if budgets:
         period = budgets["period"]
         setup_margin = budgets["setup_uncertainty"]
@@ -839,6 +842,11 @@ def main():
                                 continue
                             if kind == "op":
                                 port_slack[(corner, name, check)] = slack
+                                arc = arcs[{"setup": "setup", "hold": "hold"}[check]
+                                           if record["direction"] == "input"
+                                           else {"setup": "max", "hold": "min"}[check]]
+                                port_rows.append((corner, group, name, record["direction"], check,
+                                                  f"{arc['op']:.4f}", f"{arc['worst']:.4f}", f"{slack:.4f}"))
                             key = (check, kind, record["direction"])
                             if key not in worst or slack < worst[key][0]:
                                 worst[key] = (slack, name)
@@ -905,6 +913,12 @@ def main():
             rows = attempt("GDS", lambda: check_gds(os.path.join(handoff, "rrf_top.gds"), lef, problems, notes))
             if rows:
                 print(table(("item", "LEF", "GDS"), rows))
+
+    if args.ports:
+        with open(args.ports, "w", newline="") as handle:
+            writer = csv.writer(handle)
+            writer.writerow(("corner", "group", "port", "direction", "check", "arc_op_ns", "arc_table_ns", "slack_ns"))
+            writer.writerows(port_rows)
 
     for note in notes:
         print(f"note: {note}")
