@@ -221,7 +221,7 @@ def pins_of(cell):
 
 
 def driver_slews(kit_lib, where):
-    """Output slew of the SDC's input driver (zero input slew) as a function of its load."""
+    """Output slew and added delay of the SDC's input driver (zero input slew) as functions of its load."""
     library = parse_liberty(kit_lib)
     templates = templates_of(library)
     cell = cell_of(library, DRIVER, where)
@@ -235,10 +235,20 @@ def driver_slews(kit_lib, where):
             if not groups:
                 break
             tables[kind] = Table(groups[0], templates, f"{where} {DRIVER}")
-        if len(tables) == 2:
-            return lambda load, edge: tables[f"{edge}_transition"].at(
-                input_net_transition=0.0, total_output_net_capacitance=load)
-    raise ReadError(f"{where}: {DRIVER} has no transition tables")
+        delays = timing.sub("cell_rise")
+        if len(tables) == 2 and delays:
+            rise = Table(delays[0], templates, f"{where} {DRIVER}")
+
+            def slew(load, edge):
+                return tables[f"{edge}_transition"].at(input_net_transition=0.0, total_output_net_capacitance=load)
+
+            # a timer adds only the part of the driver's delay that its load causes
+            def delay(load):
+                return (rise.at(input_net_transition=0.0, total_output_net_capacitance=load)
+                        - rise.at(input_net_transition=0.0, total_output_net_capacitance=0.0))
+
+            return slew, delay
+    raise ReadError(f"{where}: {DRIVER} has no transition or delay tables")
 
 
 def read_view(path, corner, kit_lib):
@@ -255,7 +265,7 @@ def read_view(path, corner, kit_lib):
     pins = pins_of(cell)
     if "clk" not in pins:
         raise ReadError(f"{path}: no clk pin")
-    slew = driver_slews(kit_lib, kit_lib)
+    slew, driver_delay = driver_slews(kit_lib, kit_lib)
 
     def cap(pin, name):
         if "capacitance" not in pin.attrs:
@@ -263,6 +273,7 @@ def read_view(path, corner, kit_lib):
         return float(pin.attrs["capacitance"])
 
     clock_slew = slew(cap(pins["clk"], "clk"), "rise")
+    clock_driver = driver_delay(cap(pins["clk"], "clk"))
     tree = {}
     for timing in pins["clk"].sub("timing"):
         kind = timing.attrs.get("timing_type", "")
@@ -327,7 +338,7 @@ def read_view(path, corner, kit_lib):
             else:
                 raise ReadError(f"{where}: arc type {kind} not understood")
         ports[name] = record
-    return {"corner": corner, "ports": ports, "clock_slew": clock_slew, "tree": tree}
+    return {"corner": corner, "ports": ports, "clock_slew": clock_slew, "clock_driver": clock_driver, "tree": tree}
 
 
 # constraints
@@ -347,6 +358,10 @@ def read_budgets(sdc_path):
         raise ReadError(f"{sdc_path}: clock period or uncertainty not found")
     # the shift mode has the longer period
     found["period"] = min(periods)
+    derates = dict(re.findall(r"set_timing_derate -(early|late) -cell_delay ([\d.]+)", text))
+    if set(derates) != {"early", "late"}:
+        raise ReadError(f"{sdc_path}: early and late cell derates not found")
+    found["derate"] = {bound: float(value) for bound, value in derates.items()}
     found["setup_uncertainty"] = float(setup.group(1))
     found["hold_uncertainty"] = float(hold.group(1))
 
@@ -751,6 +766,13 @@ def main():
         if view:
             views[corner] = view
 
+    # The logs count from the ideal edge ahead of the SDC's driver on clk, the
+    # views from the pin, so the driver's own delay comes off.
+    logged = dict(insertion)
+    for corner in list(insertion):
+        if origin[corner] != "given" and corner in views:
+            insertion[corner] -= views[corner]["clock_driver"]
+
     # A corner without a measured mean takes the view's latest clock tree arc,
     # scaled by the ratio that the measured corners show.
     ratios = {corner: insertion[corner] / views[corner]["tree"]["max"]
@@ -823,6 +845,10 @@ def main():
                 notes.append(f"{corner}: not judged against the budgets, no mean insertion")
                 continue
             clock = insertion[corner]
+            # The chip's timer derates the model's delay arcs as it does a cell's,
+            # and its check arcs not at all.
+            late = budgets["derate"]["late"]
+            early = budgets["derate"]["early"]
             for group, pattern, outside in GROUPS:
                 inside = period - outside - setup_margin
                 worst = {}
@@ -835,18 +861,20 @@ def main():
                             setup = inside - (arcs["setup"][kind] + clock) if "setup" in arcs else None
                             hold = clock - arcs["hold"][kind] - hold_margin if "hold" in arcs else None
                         else:
-                            setup = inside - (arcs["max"][kind] - clock) if "max" in arcs else None
-                            hold = arcs["min"][kind] - clock - hold_margin if "min" in arcs else None
+                            setup = inside - (arcs["max"][kind] * late - clock) if "max" in arcs else None
+                            hold = arcs["min"][kind] * early - clock - hold_margin if "min" in arcs else None
                         for check, slack in (("setup", setup), ("hold", hold)):
                             if slack is None:
                                 continue
                             if kind == "op":
                                 port_slack[(corner, name, check)] = slack
-                                arc = arcs[{"setup": "setup", "hold": "hold"}[check]
-                                           if record["direction"] == "input"
-                                           else {"setup": "max", "hold": "min"}[check]]
+                                if record["direction"] == "input":
+                                    arc, factor = arcs[check], 1.0
+                                else:
+                                    arc, factor = (arcs["max"], late) if check == "setup" else (arcs["min"], early)
                                 port_rows.append((corner, group, name, record["direction"], check,
-                                                  f"{arc['op']:.4f}", f"{arc['worst']:.4f}", f"{slack:.4f}"))
+                                                  f"{arc['op']:.4f}", f"{arc['worst']:.4f}", f"{factor:.2f}",
+                                                  f"{slack:.4f}"))
                             key = (check, kind, record["direction"])
                             if key not in worst or slack < worst[key][0]:
                                 worst[key] = (slack, name)
@@ -868,12 +896,16 @@ def main():
     print(f"Hand-off views read from {os.path.abspath(handoff)}")
     if budgets:
         print(f"Period {budgets['period']} ns, setup uncertainty {budgets['setup_uncertainty']} ns, "
-              f"hold uncertainty {budgets['hold_uncertainty']} ns, outside minimum 0 ns")
+              f"hold uncertainty {budgets['hold_uncertainty']} ns, outside minimum 0 ns, clock-to-output "
+              f"arcs derated by {budgets['derate']['early']} early and {budgets['derate']['late']} late")
     for corner in CORNERS:
         if corner in insertion:
             clock_slew = views[corner]["clock_slew"] if corner in views else math.nan
             tree = views[corner]["tree"] if corner in views else {"min": math.nan, "max": math.nan}
-            print(f"{corner}: mean insertion {insertion[corner]:.3f} ns ({origin[corner]}), "
+            driver = views[corner]["clock_driver"] if corner in views else math.nan
+            source = (f"{origin[corner]}, {logged[corner]:.3f} less {driver:.3f} for the driver"
+                      if corner in logged and origin[corner] != "given" else origin[corner])
+            print(f"{corner}: mean insertion {insertion[corner]:.3f} ns from the pin ({source}), "
                   f"view's clock tree {tree['min']:.3f} to {tree['max']:.3f} ns, "
                   f"clk slew {clock_slew:.3f} ns from {DRIVER}")
     print()
@@ -917,7 +949,7 @@ def main():
     if args.ports:
         with open(args.ports, "w", newline="") as handle:
             writer = csv.writer(handle)
-            writer.writerow(("corner", "group", "port", "direction", "check", "arc_op_ns", "arc_table_ns", "slack_ns"))
+            writer.writerow(("corner", "group", "port", "direction", "check", "arc_op_ns", "arc_table_ns", "derate", "slack_ns"))
             writer.writerows(port_rows)
 
     for note in notes:
