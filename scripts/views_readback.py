@@ -892,6 +892,10 @@ def main():
                     for check, (slack, name) in (("setup", setup_op), ("hold", hold_op)):
                         if slack < 0:
                             problems.append(f"{corner} {group} {direction}: {check} slack {slack:+.3f} ns at {name}")
+                    for check, (slack, name) in (("setup", setup_table), ("hold", hold_table)):
+                        if slack < 0:
+                            notes.append(f"{corner} {group} {direction}: {check} slack {slack:+.3f} ns at {name} "
+                                         f"somewhere in the table, away from the SDC's driver and load")
 
     print(f"Hand-off views read from {os.path.abspath(handoff)}")
     if budgets:
