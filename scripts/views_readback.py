@@ -309,6 +309,7 @@ def read_view(path, corner, kit_lib):
                 record["arcs"][check] = {
                     "worst": max(max(table.flat()) for table in tables),
                     "op": max(operating),
+                    "edges": dict(zip(edges, operating)),
                 }
             elif kind == "rising_edge":
                 early = "sdf_cond" in timing.attrs
@@ -332,6 +333,7 @@ def read_view(path, corner, kit_lib):
                 record["arcs"][check] = {
                     "worst": min(values) if early else max(values),
                     "op": min(operating) if early else max(operating),
+                    "edges": dict(zip(("rise", "fall"), operating)),
                 }
             elif kind in ("min_pulse_width", "minimum_period"):
                 continue
@@ -534,6 +536,17 @@ def read_lef(path):
         if not pin["rects"]:
             raise ReadError(f"{path}: pin {pin['name']} has no shape")
     return macro
+
+
+def pins_off_edge(macro):
+    """Pins that no rectangle of theirs brings to the die's edge, where the chip's router reaches them."""
+    width, height = macro["size"]
+    away = []
+    for name, pin in sorted(macro["pins"].items()):
+        if not any(left <= 0 or bottom <= 0 or right >= width or top >= height
+                   for layer, (left, bottom, right, top) in pin["rects"]):
+            away.append(name)
+    return away
 
 
 # GDS
@@ -788,6 +801,8 @@ def main():
 
     # ports of the views against the LEF
     if lef:
+        for name in pins_off_edge(lef):
+            problems.append(f"LEF pin {name} does not reach the die's edge")
         signal_pins = {name: pin for name, pin in lef["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
         for corner, view in views.items():
             names = set(view["ports"]) | {"clk"}
@@ -872,7 +887,9 @@ def main():
                                     arc, factor = arcs[check], 1.0
                                 else:
                                     arc, factor = (arcs["max"], late) if check == "setup" else (arcs["min"], early)
-                                port_rows.append((corner, group, name, record["direction"], check,
+                                edges = [f"{arc['edges'][edge]:.4f}" if edge in arc["edges"] else ""
+                                         for edge in ("rise", "fall")]
+                                port_rows.append((corner, group, name, record["direction"], check, *edges,
                                                   f"{arc['op']:.4f}", f"{arc['worst']:.4f}", f"{factor:.2f}",
                                                   f"{slack:.4f}"))
                             key = (check, kind, record["direction"])
@@ -953,7 +970,7 @@ def main():
     if args.ports:
         with open(args.ports, "w", newline="") as handle:
             writer = csv.writer(handle)
-            writer.writerow(("corner", "group", "port", "direction", "check", "arc_op_ns", "arc_table_ns", "derate", "slack_ns"))
+            writer.writerow(("corner", "group", "port", "direction", "check", "rise_op_ns", "fall_op_ns", "arc_op_ns", "arc_table_ns", "derate", "slack_ns"))
             writer.writerows(port_rows)
 
     for note in notes:
