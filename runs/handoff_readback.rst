@@ -1,0 +1,257 @@
+handoff_readback: the top's hand-off views read as the chip would
+=================================================================
+
+The chip integrates ``rrf_top`` from its hand-off views alone: a Liberty view
+at each of the slow, typical and fast corners, the abstract LEF, and the GDS
+with the four partitions merged. This record reads the hand-off of the
+layouts quad_07 and top_07 at commit ee7531e, as ``make handoff`` wrote it,
+the way the chip's timer and floorplan would see it. Every port is held
+against its budget in *Muscatel-RRF integration notes*, section Port timing,
+and the abstract against the layout.
+
+::
+
+    make readback READBACK_DIR=HANDOFF          # default build/handoff
+    make readback-faults READBACK_DIR=HANDOFF   # faulty copies, each of which must fail
+
+The readback also takes the flat timing and insertion logs from the ``top``
+folder beside the hand-off (``--flat`` names another one), and ``--ports
+FILE`` writes every port's arcs and slacks as CSV. It fails on any input it
+cannot read, a missing corner, table or arc included. On this hand-off it
+ends with::
+
+    PASS hand-off readback: 0 failures
+
+How the arcs are judged
+-----------------------
+
+The views count every arc from the ``clk`` pin, so each arc holds the block's
+own clock insertion. We take it that the chip drives ``clk`` early by the
+block's mean insertion I, so that the chip's registers and the block's see
+the same edge. Each check then reads as below, with the 8.62 ns period and
+the outside delay of the port's group. The setup side is the inside budget,
+4.46 ns for ``hit_*``, 4.96 ns for ``ring_*`` and 4.06 ns for ``reg_*`` and
+``scan_*``.
+
+=============  ======================================================
+Check          Passes when
+=============  ======================================================
+input setup    setup arc + I <= 8.62 - outside - 0.26
+input hold     hold arc - I <= 0 - 0.05
+output setup   1.05 x late clock-to-output - I <= 8.62 - outside - 0.26
+output hold    0.95 x early clock-to-output - I >= 0 + 0.05
+=============  ======================================================
+
+The views hold delays close to nominal. The chip's timer derates a model's delay arcs
+as it does a cell's and leaves its check arcs alone, so the clock-to-output
+arcs get the constraints' 5% each way and the setup and hold arcs none. We
+saw both in OpenSTA. On the routed top's own netlist and parasitics,
+``reg_rdata[17]`` at fast takes 1.142 ns early and 1.266 ns late with the
+derates and 1.202 and 1.206 ns without, against 1.215 and 1.222 ns in the
+view. The view in a wrapper netlist, derated, reaches the port at 1.176 ns,
+which is the flat run's early arrival.
+
+==========  ========  ===============================================================
+Corner      I (ns)    Source
+==========  ========  ===============================================================
+slow        2.560     mean of the insertion check's mean arrival lines over 25,307
+                      register clock pins, 2.606 ns, less 0.046 ns that the
+                      constraints' driver adds on ``clk``
+typical     1.629     estimate, 1.048 times the view's latest clock tree arc
+fast        1.100     latency of the register that the port delays count from in
+                      the flat fast run, 1.121 ns, less 0.021 ns for the driver
+==========  ========  ===============================================================
+
+I is 1.048 times the view's latest clock tree arc at slow and 1.047 times at
+fast, which is why the typical corner takes that ratio. *Muscatel-RRF
+partition budgets*, section Budgets, gives 2.57 ns at the top's registers and
+2.60 to 2.63 ns in the partitions at slow, with the driver's delay included.
+
+The operating point is the constraints' own. Each input is driven by a
+sg13g2_buf_4 from zero input slew into the pin's capacitance (0.081 ns on
+``clk`` at slow, 0.036 ns at fast), and each output drives 10 fF. Tables are
+interpolated as a timer does, linearly past their edges. The late
+clock-to-output arc is read at 10 fF plus the pin's own capacitance, which is
+the load OpenSTA puts on a model's output. The early arc is read at 10 fF
+alone, which can only lower it, to stay on the safe side for hold. On
+``hit_ready`` the pin's capacitance is 42 fF, so its early arc is read below
+the table. Only the operating point is judged. The table column below is the
+worst value anywhere in the table, at any ``clk`` slew up to 1 ns and any load
+up to the pin's limit.
+
+The readback's table lookup agrees with OpenSTA's reading of the same views,
+with the same driver and load, to 0.1 ps.
+
+=================================  ======  =========  =========
+Arc (before derating)              Corner  OpenSTA    Readback
+=================================  ======  =========  =========
+``hit_ready`` clock-to-output      slow    4.3778     4.3777
+``reg_addr[4]`` setup              slow    0.5073     0.5074
+``reg_addr[4]`` hold               slow    1.6580     1.6580
+``hit_ready`` clock-to-output      fast    1.8242     1.8242
+``reg_rdata[17]`` clock-to-output  fast    1.2218     1.2219
+``reg_addr[4]`` setup              fast    0.1743     0.1743
+``reg_addr[4]`` hold               fast    0.7148     0.7148
+=================================  ======  =========  =========
+
+Port budgets
+------------
+
+Slack in ns at the operating point, with the port that sets it, and the
+worst over the whole table.
+
+======  =====  ===  =====================  =======  =====================  =======
+Corner  Group  Dir  Setup                  Table    Hold                   Table
+======  =====  ===  =====================  =======  =====================  =======
+slow    hit    in   +2.145 hit_eop         +1.603   +0.595 hit_data[14]    +0.242
+slow    hit    out  +2.424 hit_ready       +0.967   +1.343 hit_ready       +1.369
+slow    ring   in   +2.713 ring_ready      +2.443   +0.911 ring_ready      +0.534
+slow    ring   out  +2.945 ring_data[16]   +1.411   +0.410 ring_data[10]   +0.452
+slow    reg    in   +0.992 reg_addr[4]     +0.689   +0.654 reg_wdata[4]    +0.345
+slow    reg    out  +3.434 reg_rdata[16]   +1.846   +0.133 reg_rdata[17]   +0.055
+slow    scan   in   +1.571 scan_in[53]     +1.300   +0.662 scan_in[7]      +0.349
+slow    scan   out  +1.794 scan_out[41]    +0.175   +0.141 scan_out[3]     +0.059
+fast    hit    in   +3.503 hit_eop         +3.171   +0.221 hit_data[14]    +0.032
+fast    hit    out  +3.645 hit_ready       +2.991   +0.495 hit_ready       +0.510
+fast    ring   in   +4.031 ring_ready      +3.885   +0.362 ring_ready      +0.163
+fast    ring   out  +4.152 ring_data[16]   +3.469   +0.137 ring_data[10]   +0.160
+fast    reg    in   +2.785 reg_addr[4]     +2.645   +0.251 reg_wdata[4]    +0.075
+fast    reg    out  +3.817 reg_rdata[16]   +3.117   +0.004 reg_rdata[17]   -0.024
+fast    scan   in   +3.037 scan_in[53]     +2.911   +0.263 scan_in[7]      +0.087
+fast    scan   out  +3.134 scan_out[41]    +2.423   +0.011 scan_out[3]     -0.019
+======  =====  ===  =====================  =======  =====================  =======
+
+The typical corner lies between the two, with its least setup slack
++2.142 ns (``reg_addr[4]``) and its least hold slack +0.057 ns
+(``reg_rdata[17]``). The ``reg_wdata[31:8]`` inputs have no arc at any corner,
+because no instance pin of the netlist reaches them. ``rst_n`` has a setup arc
+against ``clk`` (1.690 ns at slow, 0.683 ns at fast), which is not judged,
+because its bound is a maximum delay from the pin and not a clocked budget.
+``scan_en`` and ``test_mode`` are constant in the function mode and have no
+arcs.
+
+Where the budgets are tight
+---------------------------
+
+Output hold at the fast corner is the only thin margin. In the flat run
+``reg_rdata[17]`` leaves its flop through a single buffer to the pin, so its
+earliest clock-to-output at fast, 0.95 x 1.215 ns, is only 4 ps more than the
+insertion plus the hold uncertainty, and ``scan_out[3]`` has 11 ps. It passes at 10 fF,
+and fails by up to 24 ps with a lighter load or a sharper ``clk`` edge than
+the constraints assume. The flat run shows 0.021 ns on ``reg_rdata[17]``, but
+0.016 ns of that is credit for the clock path that the flat run shares
+between launch and capture, which a timing model cannot carry. The chip
+should therefore keep at least 10 fF on ``reg_rdata`` and ``scan_out``, or
+time them with the hold uncertainty as its only margin for skew against the
+block's mean insertion.
+
+In setup the register port's inputs are the tightest, +0.992 ns at slow on
+``reg_addr[4]`` (+0.689 ns over the table), because the address decode of the
+register block sits between the pins and the read data flops. Input hold at
+fast keeps +0.221 ns at least, and every other setup check has more than
+1.5 ns.
+
+Views against the flat timing
+-----------------------------
+
+The flat logs give per-port figures only at the fast corner, where the setup
+path from ``reg_addr[5]`` is the worst in the function mode and the output
+hold paths are the five worst hold endpoints. The slow log reports no port.
+
+======  =================  =====  ======  ======  ============
+Corner  Port               Check  Flat    Views   Views - flat
+======  =================  =====  ======  ======  ============
+fast    ``reg_addr[5]``    setup  +2.823  +2.786  -0.037
+fast    ``reg_rdata[10]``  hold   +0.03   +0.012  -0.018
+fast    ``reg_rdata[11]``  hold   +0.03   +0.011  -0.019
+fast    ``reg_rdata[12]``  hold   +0.03   +0.008  -0.022
+fast    ``reg_rdata[17]``  hold   +0.021  +0.004  -0.017
+fast    ``scan_out[3]``    hold   +0.03   +0.011  -0.019
+======  =================  =====  ======  ======  ============
+
+The views are the more pessimistic in every row. On output hold the
+arrival agrees with the flat run (1.176 ns), and the gap is the 0.016 ns of
+shared clock path credit. The rest, under 2 ps, comes from reading the early
+arc without the pin's own capacitance and from the driver's delay on ``clk``. The flat figures of ``reg_rdata[10]`` to ``[12]`` and
+``scan_out[3]`` are printed to 10 ps only. On the ``reg_addr[5]`` setup path
+the view's setup arc (0.174 ns, falling) is 0.058 ns larger than the flat
+path's data delay plus setup less its capture clock (0.116 ns). Two
+differences in the inputs can give a gap of this size, and their shares were
+not measured. The views are written from the layout's own parasitics at every
+corner (194.7 pF in all), while the flat fast run takes the sign-off
+extraction at fast (185.1 pF scaled by 0.88, 162.9 pF). The view's check arc
+is also nominal, where the flat path derates data late and clock early.
+
+The same parasitics at every corner also mean that the slow views see about
+6% less wire capacitance than the slow sign-off extraction (207.4 pF). At
+slow the setup figures above may therefore be a few picoseconds optimistic
+per path; there is no flat per-port figure at slow to measure it against.
+
+Abstract and layout
+-------------------
+
+The readback takes the layer and datatype of each metal's drawing, pin and
+text purposes, and the prBoundary, from the kit's KLayout layer properties.
+
+=========  =====================================  ========================================
+Item       LEF                                    GDS
+=========  =====================================  ========================================
+size       3691.68 x 2445.66 um                   top cell box and prBoundary the same,
+                                                  at the origin
+pins       259 pins, every one on the die's edge  259 labels, 446 pin shapes, every label
+                                                  inside its pin and every pin shape under
+                                                  a LEF pin
+Metal1     one obstruction, the whole die         no metal uncovered
+Metal2     one obstruction, the whole die         no metal uncovered
+Metal3     one obstruction, the whole die         no metal uncovered
+Metal4     one obstruction, the whole die         no metal uncovered
+Metal5     one obstruction, the whole die         no metal uncovered
+TopMetal1  one obstruction, the whole die         no metal uncovered
+TopMetal2  one obstruction, the whole die         no metal uncovered
+=========  =====================================  ========================================
+
+The signal pins are on Metal2 (187) and Metal3 (70), and VDD and VSS are
+the TopMetal2 straps, one label each. Because the obstructions cover the
+whole die on every metal, TopMetal2 included, the chip can route nothing
+across the block, and its grid can meet VDD and VSS only on the strap shapes
+themselves.
+
+Faulty inputs
+-------------
+
+Each fault is a copy of the hand-off with one file changed and the rest
+linked, and each must fail with its own message.
+
+=================  =====================================================  ====  ====================================================
+Fault              Change                                                 Exit  First matching failure
+=================  =====================================================  ====  ====================================================
+pin moved          LEF: ``hit_data[0]`` 5 um along the west edge          1     LEF pin hit_data[0]: no GDS label inside its
+                                                                                rectangles
+obstruction cut    LEF: Metal3 obstruction starts 20 um in from the west  1     LEF: Metal3 obstructions leave 1041.168 um2 of GDS
+                                                                                metal uncovered
+arc over budget    slow Liberty: 1.5 ns added to the setup arc of         1     slow reg input: setup slack -0.508 ns at
+                   ``reg_addr[4]``                                              reg_addr[4]
+table row short    typical Liberty: one value dropped from a setup row    1     typ view: ... pin hit_valid: rise_constraint has
+                   of ``hit_valid``                                             rows of [6, 7, 7, 7, 7, 7, 7] values
+corner missing     fast Liberty removed                                   1     fast view: Liberty: No such file or directory
+=================  =====================================================  ====  ====================================================
+
+The moved pin also fails twice more, on the LEF rectangle that is no longer on
+the GDS pin datatype and on the GDS pin shape that no LEF pin covers::
+
+    FAIL LEF pin hit_data[0]: Metal3 rectangle (0.0, 1245.7, 0.72, 1245.9) is not on the GDS pin datatype
+    FAIL LEF pin hit_data[0]: no GDS label inside its rectangles (labels: Metal3 (0.36, 1240.80))
+    FAIL GDS: 1 Metal3 pin shapes outside every LEF pin, first at (0,1240.7;0.72,1240.9)
+
+Not checked
+-----------
+
+- The typical corner's insertion is an estimate, because no insertion check or
+  flat run covers that corner.
+- The slow arcs have no flat per-port figure to compare with, only OpenSTA's
+  reading of the same view.
+- The views are of the function mode only. The scan pins' budget in the shift
+  mode at 40 ns, ``rst_n``'s 6.0 ns bound and the constant test pins are not
+  in them.
+- Liberty power, pin limits (maximum transition and capacitance), the LEF's
+  antenna figures and the partitions' own views are not read.

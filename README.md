@@ -163,6 +163,8 @@ result and is never committed.
 | `make congestion` | maps of each level's global-route overflow, from the router's report (a route that ends without overflow writes none, and the map then fails) |
 | `make maps` | the BIST map's check and the scan maps of all 54 chains, checked against the routed netlists, in `build/maps` |
 | `make scan-patterns` | the random scan patterns of both levels for the tester, from the scan capture runs and the chain lists, each read back against its run, in `build/handoff/patterns` |
+| `make readback` | the top's hand-off views read as the chip would, each port against its budget and the LEF against the GDS (`READBACK_DIR`, default `build/handoff`) |
+| `make readback-faults` | the same on faulty copies of a hand-off, each of which must fail |
 
 `make test` runs the reference model's tests, the sign-off command's lock,
 design, bench, coverage and mutants checks of the top, the partition flow
