@@ -27,7 +27,7 @@ GROUPS = (
     ("reg", "reg_*", 4.3),
     ("scan", "scan_*", 4.3),
 )
-# constant in the function mode, so the views carry no clocked arc for them
+# no clocked budget in the function mode
 UNTIMED = {"clk", "rst_n", "test_mode", "scan_en"}
 
 
@@ -193,10 +193,13 @@ class Table:
             lower, upper, fraction = picks[0]
             row = self.values[0]
             return row[lower] + (row[upper] - row[lower]) * fraction
-        (r0, r1, fr), (c0, c1, fc) = picks
-        top = self.values[r0][c0] + (self.values[r0][c1] - self.values[r0][c0]) * fc
-        bottom = self.values[r1][c0] + (self.values[r1][c1] - self.values[r1][c0]) * fc
-        return top + (bottom - top) * fr
+        (row_low, row_high, row_fraction), (column_low, column_high, column_fraction) = picks
+
+        def along(row):
+            low = self.values[row][column_low]
+            return low + (self.values[row][column_high] - low) * column_fraction
+
+        return along(row_low) + (along(row_high) - along(row_low)) * row_fraction
 
 
 def templates_of(library):
@@ -220,7 +223,7 @@ def pins_of(cell):
     return pins
 
 
-def driver_slews(kit_lib, where):
+def driver_model(kit_lib, where):
     """Output slew and added delay of the SDC's input driver (zero input slew) as functions of its load."""
     library = parse_liberty(kit_lib)
     templates = templates_of(library)
@@ -265,7 +268,7 @@ def read_view(path, corner, kit_lib):
     pins = pins_of(cell)
     if "clk" not in pins:
         raise ReadError(f"{path}: no clk pin")
-    slew, driver_delay = driver_slews(kit_lib, kit_lib)
+    slew, driver_delay = driver_model(kit_lib, kit_lib)
 
     def cap(pin, name):
         if "capacitance" not in pin.attrs:
@@ -313,9 +316,9 @@ def read_view(path, corner, kit_lib):
                 }
             elif kind == "rising_edge":
                 early = "sdf_cond" in timing.attrs
-                # Take the larger load reading for the late arc and the smaller for
-                # the early one, because the view does not say whether its load axis
-                # counts the pin's own capacitance.
+                # The late arc takes the pin's own capacitance on top of 10 fF, as
+                # OpenSTA loads a model's output. The early arc leaves it out, which
+                # is safe for hold whether a timer counts it or not.
                 load = LOAD_PF if early else LOAD_PF + record["cap"]
                 values = []
                 operating = []
@@ -423,15 +426,20 @@ def read_paths(path):
     with open(path) as handle:
         lines = handle.read().splitlines()
     ports = {}
+    summaries = {}
     latency = []
     block = None
+    section = None
     for line in lines:
-        if line.startswith("Startpoint:"):
+        if line.startswith(("max_delay/setup group", "min_delay/hold group")):
+            section = "setup" if line.startswith("max") else "hold"
+        elif line.startswith("Startpoint:"):
             block = {"start": line.split()[1], "start_port": "input port" in line, "clock": []}
         elif block is None:
             summary = re.match(r"(\S+) \((output|input)\)\s+[-\d.]+\s+[-\d.]+\s+([-\d.]+) \((MET|VIOLATED)\)", line)
-            if summary:
-                ports.setdefault(summary.group(1), {}).setdefault("summary", []).append(float(summary.group(3)))
+            if summary and section:
+                key = (summary.group(1), section)
+                summaries[key] = min(summaries.get(key, math.inf), float(summary.group(3)))
             continue
         elif line.startswith("Endpoint:"):
             block["end"] = line.split()[1]
@@ -443,17 +451,17 @@ def read_paths(path):
         elif line.strip().endswith(("slack (MET)", "slack (VIOLATED)")):
             slack = float(line.split()[0])
             check = "setup" if block.get("type") == "max" else "hold"
+            # The port delays' reference register is taken late where it
+            # launches a setup path and where it captures a hold path.
             if block["start_port"] and block["clock"]:
-                ports.setdefault(block["start"], {})[check] = slack
-                latency.append(block["clock"][0])
+                ports[(block["start"], check)] = slack
+                if check == "setup":
+                    latency.append(block["clock"][0])
             if block.get("end_port") and len(block["clock"]) > 1:
-                ports.setdefault(block["end"], {})[check] = slack
-                latency.append(block["clock"][1])
+                ports[(block["end"], check)] = slack
+                if check == "hold":
+                    latency.append(block["clock"][1])
             block = None
-    summaries = {}
-    for name, record in ports.items():
-        if "summary" in record:
-            summaries[name] = min(record.pop("summary"))
     return ports, latency, summaries
 
 
@@ -936,18 +944,15 @@ def main():
 
     flat_rows = []
     for corner, (ports, summaries) in sorted(flat.items()):
-        for name in sorted(set(ports) | set(summaries)):
-            for check, slack in sorted(ports.get(name, {}).items()):
-                ours = port_slack.get((corner, name, check))
-                flat_rows.append((corner, name, check, f"{slack:+.3f}",
-                                  "-" if ours is None else f"{ours:+.3f}",
-                                  "-" if ours is None else f"{ours - slack:+.3f}"))
-            if name in summaries and "hold" not in ports.get(name, {}) and "setup" not in ports.get(name, {}):
-                ours = port_slack.get((corner, name, "hold"))
-                flat_rows.append((corner, name, "hold", f"{summaries[name]:+.2f}",
-                                  "-" if ours is None else f"{ours:+.3f}",
-                                  "-" if ours is None else f"{ours - summaries[name]:+.3f}"))
-        if not ports and not summaries:
+        # a full path wins over the endpoint summary, which has two decimals
+        figures = {**{key: (slack, 2) for key, slack in summaries.items()},
+                   **{key: (slack, 3) for key, slack in ports.items()}}
+        for (name, check), (slack, digits) in sorted(figures.items()):
+            ours = port_slack.get((corner, name, check))
+            flat_rows.append((corner, name, check, f"{slack:+.{digits}f}",
+                              "-" if ours is None else f"{ours:+.3f}",
+                              "-" if ours is None else f"{ours - slack:+.3f}"))
+        if not figures:
             notes.append(f"flat {corner}: the log gives no per-port figure")
     print()
     print("Views against the flat timing (function mode, slack in ns)")
