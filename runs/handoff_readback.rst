@@ -1,13 +1,13 @@
 handoff_readback: the top's hand-off views read as the chip would
 =================================================================
 
-The chip integrates ``rrf_top`` from its hand-off views alone: a Liberty view
+The chip integrates ``rrf_top`` from the hand-off views alone: a Liberty view
 at each of the slow, typical and fast corners, the abstract LEF, and the GDS
 with the four partitions merged. This record reads the hand-off of the
 layouts quad_07 and top_07 at commit ee7531e, as ``make handoff`` wrote it,
-the way the chip's timer and floorplan would see it. Every port is held
-against its budget in *Muscatel-RRF integration notes*, section Port timing,
-and the abstract against the layout.
+the way a chip timer and floorplan would see it. Every port is held against
+its budget in *Muscatel-RRF integration notes*, section Port timing, and the
+abstract against the layout.
 
 ::
 
@@ -16,7 +16,7 @@ and the abstract against the layout.
 
 The readback also takes the flat timing and insertion logs from the ``top``
 folder beside the hand-off (``--flat`` names another one), and ``--ports
-FILE`` writes every port's arcs and slacks as CSV. It fails on any input it
+FILE`` writes the arcs and slacks of all ports as CSV. It fails on any input it
 cannot read, a missing corner, table or arc included. On this hand-off it
 ends with::
 
@@ -25,11 +25,11 @@ ends with::
 How the arcs are judged
 -----------------------
 
-The views count every arc from the ``clk`` pin, so each arc holds the block's
-own clock insertion. We take it that the chip drives ``clk`` early by the
-block's mean insertion I, so that the chip's registers and the block's see
+The views count every arc from the ``clk`` pin, so each arc holds the clock
+insertion inside the block. We take it that the chip drives ``clk`` early by
+the mean insertion I of the block, so that the registers on both sides see
 the same edge. Each check then reads as below, with the 8.62 ns period and
-the outside delay of the port's group. The setup side is the inside budget,
+the outside delay of the port group. The setup side is the inside budget,
 4.46 ns for ``hit_*``, 4.96 ns for ``ring_*`` and 4.06 ns for ``reg_*`` and
 ``scan_*``.
 
@@ -42,45 +42,48 @@ output setup   1.05 x late clock-to-output - I <= 8.62 - outside - 0.26
 output hold    0.95 x early clock-to-output - I >= 0 + 0.05
 =============  ======================================================
 
-The views hold delays close to nominal. The chip's timer derates a model's delay arcs
-as it does a cell's and leaves its check arcs alone, so the clock-to-output
-arcs get the constraints' 5% each way and the setup and hold arcs none. We
-saw both in OpenSTA. On the routed top's own netlist and parasitics,
-``reg_rdata[17]`` at fast takes 1.142 ns early and 1.266 ns late with the
-derates and 1.202 and 1.206 ns without, against 1.215 and 1.222 ns in the
-view. The view in a wrapper netlist, derated, reaches the port at 1.176 ns,
-which is the flat run's early arrival.
+The views hold delays close to nominal. A timer derates the delay arcs of a
+model as it does those of a cell and leaves the check arcs alone, so the
+clock-to-output arcs get the 5% of the constraints each way and the setup and
+hold arcs none. OpenSTA shows both. On the netlist and parasitics of the
+routed top, ``reg_rdata[17]`` at fast takes 1.142 ns early and 1.266 ns late
+with the derates and 1.202 and 1.206 ns without, against 1.215 and 1.222 ns
+in the view. The view in a wrapper netlist, derated, reaches the port at
+1.176 ns, which is the early arrival of the flat run. These figures come from
+``scripts/views_crosscheck.tcl``::
+
+    CORNER=fast HANDOFF=build/handoff OUT=build/readback sta -no_init -exit scripts/views_crosscheck.tcl
 
 ==========  ========  ===============================================================
 Corner      I (ns)    Source
 ==========  ========  ===============================================================
-slow        2.560     mean of the insertion check's mean arrival lines over 25,307
-                      register clock pins, 2.606 ns, less 0.046 ns that the
-                      constraints' driver adds on ``clk``
-typical     1.629     estimate, 1.048 times the view's latest clock tree arc
+slow        2.560     mean arrival over the 25,307 register clock pins in the
+                      insertion check, 2.606 ns, less 0.046 ns that the driver
+                      of the constraints adds on ``clk``
+typical     1.629     estimate, 1.048 times the latest clock tree arc of the view
 fast        1.100     latency of the register that the port delays count from in
                       the flat fast run, 1.121 ns, less 0.021 ns for the driver
 ==========  ========  ===============================================================
 
-I is 1.048 times the view's latest clock tree arc at slow and 1.047 times at
-fast, which is why the typical corner takes that ratio. *Muscatel-RRF
-partition budgets*, section Budgets, gives 2.57 ns at the top's registers and
-2.60 to 2.63 ns in the partitions at slow, with the driver's delay included.
+I is 1.048 times the latest clock tree arc of the view at slow and 1.047
+times at fast, which is why the typical corner takes that ratio.
+*Muscatel-RRF partition budgets*, section Budgets, gives 2.57 ns at the
+registers of the top and 2.60 to 2.63 ns in the partitions at slow, with the
+driver delay included.
 
-The operating point is the constraints' own. Each input is driven by a
-sg13g2_buf_4 from zero input slew into the pin's capacitance (0.081 ns on
+The operating point is that of the constraints. Each input is driven by a
+sg13g2_buf_4 from zero input slew into the pin capacitance (0.081 ns on
 ``clk`` at slow, 0.036 ns at fast), and each output drives 10 fF. Tables are
 interpolated as a timer does, linearly past their edges. The late
-clock-to-output arc is read at 10 fF plus the pin's own capacitance, which is
-the load OpenSTA puts on a model's output. The early arc is read at 10 fF
-alone, which can only lower it, to stay on the safe side for hold. On
-``hit_ready`` the pin's capacitance is 42 fF, so its early arc is read below
-the table. Only the operating point is judged. The table column below is the
+clock-to-output arc is read at 10 fF plus the capacitance of the pin itself,
+which is the load OpenSTA puts on a model output. The early arc is read at
+10 fF alone, which can only lower it, to stay on the safe side for hold. The
+``hit_ready`` pin has 42 fF, so its early arc is read below the table. Only the operating point is judged. The table column below is the
 worst value anywhere in the table, at any ``clk`` slew up to 1 ns and any load
 up to the pin's limit.
 
-The readback's table lookup agrees with OpenSTA's reading of the same views,
-with the same driver and load, to 0.1 ps.
+The table lookup of the readback agrees with OpenSTA on the same views, with
+the same driver and load, to 0.1 ps.
 
 =================================  ======  =========  =========
 Arc (before derating)              Corner  OpenSTA    Readback
@@ -136,18 +139,18 @@ Where the budgets are tight
 Output hold at the fast corner is the only thin margin. In the flat run
 ``reg_rdata[17]`` leaves its flop through a single buffer to the pin, so its
 earliest clock-to-output at fast, 0.95 x 1.215 ns, is only 4 ps more than the
-insertion plus the hold uncertainty, and ``scan_out[3]`` has 11 ps. It passes at 10 fF,
-and fails by up to 24 ps with a lighter load or a sharper ``clk`` edge than
-the constraints assume. The flat run shows 0.021 ns on ``reg_rdata[17]``, but
-0.016 ns of that is credit for the clock path that the flat run shares
-between launch and capture, which a timing model cannot carry. The chip
-should therefore keep at least 10 fF on ``reg_rdata`` and ``scan_out``, or
-time them with the hold uncertainty as its only margin for skew against the
-block's mean insertion.
+insertion plus the hold uncertainty, and ``scan_out[3]`` has 11 ps. Both pass
+at 10 fF and fail by up to 24 ps with a lighter load or a sharper ``clk``
+edge than the constraints assume. The flat run shows 0.021 ns on
+``reg_rdata[17]``, but 0.016 ns of that is credit for the clock path that
+launch and capture share inside the block, which a timing model cannot carry.
+The chip should therefore keep at least 10 fF on ``reg_rdata`` and
+``scan_out``, and count the hold uncertainty as the only margin for skew
+between its registers and the mean insertion of the block.
 
-In setup the register port's inputs are the tightest, +0.992 ns at slow on
-``reg_addr[4]`` (+0.689 ns over the table), because the address decode of the
-register block sits between the pins and the read data flops. Input hold at
+In setup the inputs of the register port are the tightest, +0.992 ns at slow
+on ``reg_addr[4]`` (+0.689 ns over the table), because the address decode of
+the register block sits between the pins and the read data flops. Input hold at
 fast keeps +0.221 ns at least, and every other setup check has more than
 1.5 ns.
 
@@ -169,36 +172,38 @@ fast    ``reg_rdata[17]``  hold   +0.021  +0.004  -0.017
 fast    ``scan_out[3]``    hold   +0.03   +0.011  -0.019
 ======  =================  =====  ======  ======  ============
 
-The views are the more pessimistic in every row. On output hold the
-arrival agrees with the flat run (1.176 ns), and the gap is the 0.016 ns of
-shared clock path credit. The rest, under 2 ps, comes from reading the early
-arc without the pin's own capacitance and from the driver's delay on ``clk``. The flat figures of ``reg_rdata[10]`` to ``[12]`` and
-``scan_out[3]`` are printed to 10 ps only. On the ``reg_addr[5]`` setup path
-the view's setup arc (0.174 ns, falling) is 0.058 ns larger than the flat
-path's data delay plus setup less its capture clock (0.116 ns). Two
-differences in the inputs can give a gap of this size, and their shares were
-not measured. The views are written from the layout's own parasitics at every
-corner (194.7 pF in all), while the flat fast run takes the sign-off
-extraction at fast (185.1 pF scaled by 0.88, 162.9 pF). The view's check arc
-is also nominal, where the flat path derates data late and clock early.
+The views are the more pessimistic in every row. On output hold the arrival
+agrees with the flat run (1.176 ns), and the gap is the 0.016 ns of shared
+clock path credit. The rest, under 2 ps, comes from reading the early arc
+without the pin capacitance and from the driver delay on ``clk``. The flat
+figures of ``reg_rdata[10]`` to ``[12]`` and ``scan_out[3]`` are printed to
+10 ps only. On the ``reg_addr[5]`` setup path the setup arc of the view
+(0.174 ns, falling) is 0.058 ns larger than the data delay plus setup less
+the capture clock of the flat path (0.116 ns). Two differences in the inputs
+can give a gap of this size, and their shares were not measured. The views
+are written from the parasitics of the layout itself at every corner
+(194.7 pF in all), while the flat fast run takes the sign-off extraction at
+fast (185.1 pF scaled by 0.88, 162.9 pF). The check arc of the view is also
+nominal, where the flat path derates data late and clock early.
 
 The same parasitics at every corner also mean that the slow views see about
 6% less wire capacitance than the slow sign-off extraction (207.4 pF). At
 slow the setup figures above may therefore be a few picoseconds optimistic
-per path; there is no flat per-port figure at slow to measure it against.
+per path. The flat slow log has no port figure to measure this against.
 
 Abstract and layout
 -------------------
 
-The readback takes the layer and datatype of each metal's drawing, pin and
-text purposes, and the prBoundary, from the kit's KLayout layer properties.
+The readback takes the layer and datatype of the drawing, pin and text
+purposes of each metal, and of the prBoundary, from the KLayout layer
+properties of the kit.
 
 =========  =====================================  ========================================
 Item       LEF                                    GDS
 =========  =====================================  ========================================
 size       3691.68 x 2445.66 um                   top cell box and prBoundary the same,
                                                   at the origin
-pins       259 pins, every one on the die's edge  259 labels, 446 pin shapes, every label
+pins       259 pins, all on the die edge          259 labels, 446 pin shapes, every label
                                                   inside its pin and every pin shape under
                                                   a LEF pin
 Metal1     one obstruction, the whole die         no metal uncovered
@@ -246,12 +251,12 @@ the GDS pin datatype and on the GDS pin shape that no LEF pin covers::
 Not checked
 -----------
 
-- The typical corner's insertion is an estimate, because no insertion check or
-  flat run covers that corner.
-- The slow arcs have no flat per-port figure to compare with, only OpenSTA's
-  reading of the same view.
-- The views are of the function mode only. The scan pins' budget in the shift
-  mode at 40 ns, ``rst_n``'s 6.0 ns bound and the constant test pins are not
-  in them.
-- Liberty power, pin limits (maximum transition and capacitance), the LEF's
-  antenna figures and the partitions' own views are not read.
+- The insertion at the typical corner is an estimate, because no insertion
+  check or flat run covers that corner.
+- The slow arcs have no flat per-port figure to compare with, only the
+  reading of the same view in OpenSTA.
+- The views are of the function mode only. The budget of the scan pins in the
+  shift mode at 40 ns, the 6.0 ns bound on ``rst_n`` and the constant test
+  pins are not in them.
+- Liberty power, pin limits (maximum transition and capacitance), the antenna
+  figures of the LEF and the views of the partition are not read.
