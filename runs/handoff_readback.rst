@@ -190,6 +190,8 @@ The same parasitics at every corner also mean that the slow views see about
 6% less wire capacitance than the slow sign-off extraction (207.4 pF). At
 slow the setup figures above may therefore be a few picoseconds optimistic
 per path. The flat slow log has no port figure to measure this against.
+Later hand-offs write each view from the parasitics of its own corner, which
+removes this difference.
 
 Abstract and layout
 -------------------
