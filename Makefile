@@ -61,6 +61,7 @@ signoff:
 	$(SIGNOFF) run signoff/rrf_top.toml -j $(JOBS) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory -f tools/scan.mk scan-shift-quad scan-shift-top xcheck
 	$(TOP_MAKE) top-flat-timing top-insertion top-sram-slack top-floorplan-check
+	$(MAKE) --no-print-directory readback
 	$(MAKE) --no-print-directory -f tools/bist.mk bist-fault
 	$(MAKE) --no-print-directory -f tools/scan.mk scan-replay-quad scan-replay-top
 
