@@ -45,8 +45,7 @@ export HOLD_SLACK_MARGIN = 0.1
 export TNS_END_PERCENT = 100
 export SKIP_BUFFER_REMOVAL = 1
 # Sign-off extracts slow nets with 12% more capacitance than the flow's
-# estimate, which left the test_mode wire into one partition 9% over the
-# slew limit.
+# estimate.
 export CAP_MARGIN = 20
 export SLEW_MARGIN = 20
 
