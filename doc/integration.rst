@@ -354,41 +354,44 @@ These are the ones that concern the chip.
 Figures
 -------
 
-The figures come from the whole sign-off runs quad_07 and top_07 and the
-hand-off views written after them, from the scan runs scan_capture and
-maps_07 on the same layouts, and from the bench's BIST run in both sign-off
-runs. The run records give the report lines.
+The figures come from the whole sign-off runs quad_08 and top_08 of release
+1.0 (a clean clone at 4ba628d, ``make signoff``), from the hand-off views
+written in the same build, from its scan capture, scan map and read-back
+runs, and from the bench's BIST run in both sign-off runs. The partition's
+layout is that of quad_07. The run records give the report lines.
 
 ======================================  =====================================  ====================
 Figure                                  Value                                  Run
 ======================================  =====================================  ====================
-``rrf_top`` outline                     3691.7 x 2445.7 um (9,028,600 um2)     top_07
-``rrf_quad`` outline                    1685.8 x 1190.7 um (2,007,200 um2)     quad_07
-hit and ring pins, height above         1204.3 to 1240.8 um                    top_07, hand-off LEF
+``rrf_top`` outline                     3691.7 x 2445.7 um (9,028,600 um2)     top_08
+``rrf_quad`` outline                    1685.8 x 1190.7 um (2,007,200 um2)     quad_08
+hit and ring pins, height above         1204.3 to 1240.8 um                    top_08, hand-off LEF
 the south edge
-south pins, distance from the           1706.5 to 1985.3 um                    top_07, hand-off LEF
+south pins, distance from the           1706.5 to 1985.3 um                    top_08, hand-off LEF
 west edge
-TopMetal2 straps                        32 ``VDD`` and 31 ``VSS``, the lowest  top_07, hand-off LEF
+TopMetal2 straps                        32 ``VDD`` and 31 ``VSS``, the lowest  top_08, hand-off LEF
                                         ``VDD`` strap centered 80.83 um above
                                         the south edge
-insertion delay, slow, late-derated     2.73 ns at most                        top_07
-``clk`` pin to a partition's clock pin  0.69 ns at most (limit 2.2 ns)         top_07
-inside a partition                      2.05 ns at most (limit 2.4 ns)         top_07
-mean clock arrival at the registers,    2.57 ns at the top, 2.60 to 2.63 ns    top_07
-slow                                    in the partitions
-setup / hold slack, top                 +0.710 ns / +0.079 ns                  top_07
-setup / hold slack, partition           +0.395 ns / +0.063 ns                  quad_07
-flat setup / hold slack, both levels    +0.717 ns / +0.021 ns                  top_07
-static IR drop                          0.154% top, 0.128% partition           top_07, quad_07
-power at the workload                   88.1 mW for the block (about 73 mA     top_07, quad_07
+insertion delay, slow, late-derated     2.75 ns at most                        top_08
+``clk`` pin to a partition's clock pin  0.68 ns at most (limit 2.2 ns)         top_08
+inside a partition                      2.04 ns at most (limit 2.4 ns)         top_08
+mean clock arrival at the registers,    2.68 ns at the top, 2.61 ns in the     top_08
+slow                                    partitions
+setup / hold slack, top                 +1.227 ns / +0.107 ns                  top_08
+setup / hold slack, partition           +0.395 ns / +0.063 ns                  quad_08
+flat setup / hold slack, both levels    +1.227 ns / +0.065 ns                  top_08
+output hold read through the views,     +0.097 ns at least                     top_08, read-back
+fast
+static IR drop                          0.181% top, 0.128% partition           top_08, quad_08
+power at the workload                   88.0 mW for the block (about 73 mA     top_08, quad_08
                                         at 1.2 V), 20.0 mW a partition
-BIST run without events in flight       14,878 cycles (128.2 us)               quad_07, top_07
-scan chains, partition                  11 of 471 or 472 flops (5,186)         quad_07, maps_07
-scan chains, top                        10 of 452 or 453 flops (4,529), and    top_07, maps_07
+BIST run without events in flight       14,878 cycles (128.2 us)               quad_08, top_08
+scan chains, partition                  11 of 471 or 472 flops (5,186)         quad_08, scan maps
+scan chains, top                        10 of 452 or 453 flops (4,529), and    top_08, scan maps
                                         25,273 flops in all 54 chains
-inverted scan flops                     7 in each partition, 9 at the top,     scan_capture, maps_07
+inverted scan flops                     7 in each partition, 9 at the top,     top_08, scan maps
                                         37 in all
-response bits masked for SRAM data      192 in each partition, 768 at the top  scan_capture
-scan capture on the routed netlists     32 of 32 patterns at each level        top_07, scan_capture
-against the RTL
+scan capture on the routed netlists     32 of 32 patterns at each level, and   top_08, scan capture
+against the RTL                         32 of 32 replayed from the pattern
+                                        files
 ======================================  =====================================  ====================

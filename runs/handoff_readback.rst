@@ -97,6 +97,52 @@ Arc (before derating)              Corner  OpenSTA    Readback
 ``reg_addr[4]`` hold               fast    0.7148     0.7148
 =================================  ======  =========  =========
 
+Release hand-off (top_08)
+-------------------------
+
+``make signoff`` read the hand-off of release 1.0 back in the clean clone at
+4ba628d, after the flat timing and insertion checks of the same build
+(``top_08_release.rst``). Its views come from each corner's own parasitics,
+and the top's flow keeps 0.1 ns more hold at its outputs than the budget. It
+ended with ``PASS hand-off readback: 0 failures``. The mean insertion I was
+2.602 ns at slow, 1.064 ns at fast, and 1.621 ns estimated at typical.
+
+======  =====  ===  =====================  =======  =====================  =======
+Corner  Group  Dir  Setup                  Table    Hold                   Table
+======  =====  ===  =====================  =======  =====================  =======
+slow    hit    in   +2.048 hit_valid       +1.526   +0.595 hit_data[26]    +0.050
+slow    hit    out  +2.454 hit_ready       +0.696   +1.332 hit_ready       +1.357
+slow    ring   in   +2.705 ring_ready      +2.472   +0.865 ring_ready      +0.335
+slow    ring   out  +2.744 ring_data[23]   +1.080   +0.465 ring_data[28]   +0.540
+slow    reg    in   +1.545 reg_req         +1.264   +0.413 reg_we          -0.044
+slow    reg    out  +3.011 reg_rdata[6]    +1.268   +0.467 reg_rdata[24]   +0.404
+slow    scan   in   +1.713 scan_in[49]     +1.451   +0.462 scan_in[6]      +0.022
+slow    scan   out  +1.727 scan_out[53]    -0.000   +0.479 scan_out[1]     +0.411
+fast    hit    in   +3.528 hit_valid       +3.250   +0.236 hit_data[26]    -0.001
+fast    hit    out  +3.752 hit_ready       +2.955   +0.419 hit_ready       +0.429
+fast    ring   in   +4.097 ring_ready      +3.949   +0.362 ring_ready      +0.126
+fast    ring   out  +4.248 ring_data[23]   +3.511   +0.097 ring_data[28]   +0.134
+fast    reg    in   +3.011 reg_req         +2.875   +0.205 reg_we          -0.010
+fast    reg    out  +3.720 reg_rdata[6]    +2.973   +0.098 reg_rdata[24]   +0.075
+fast    scan   in   +3.143 scan_in[49]     +2.983   +0.209 scan_in[8]      -0.002
+fast    scan   out  +3.283 scan_out[52]    +2.536   +0.103 scan_out[6]     +0.079
+======  =====  ===  =====================  =======  =====================  =======
+
+Output hold at fast, the thin margin of the earlier hand-off below, is now
++0.097 ns at least at the operating point and +0.075 ns over the whole table.
+Away from the operating point the tables of a few inputs reach slightly
+negative hold (-0.044 ns on ``reg_we`` at slow, -0.010 ns at fast), at the
+sharpest ``clk`` edge and the weakest input driver the tables hold, and the
+slow table of ``scan_out[53]`` reaches -0.000 ns of setup at its largest load.
+The check passes on the operating point only, so these are listed, not
+failed. The flat fast log now gives a per-port figure only for the setup
+path from ``reg_req`` (flat +3.023 ns, views +3.011 ns), because the worst
+hold endpoints of the flat run lie inside the partitions. The LEF matches
+the GDS as before (259 pins, no uncovered metal).
+
+The sections below describe the first reading, of the hand-off of quad_07
+and top_07.
+
 Port budgets
 ------------
 

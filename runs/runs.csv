@@ -12,3 +12,5 @@ quad_06,rrf_quad,RTL at d48b2d4 (ring fit; BIST S3 and S4; RECIP_BITS 10),sign-o
 top_06,rrf_top,RTL at d48b2d4 (sorter merge by reported center) on quad_06,sign-off PASS (30 checks),0.00,0.00,0.066,0,0,25844,470770,52.9,top_06_ring_fit.rst
 quad_07,rrf_quad,RTL at d48b2d4 with enable clock gates from synthesis; straps every 50 um,sign-off PASS (29 checks),0.00,0.00,0.063,0,0,33578,598649,51.9,quad_07_clock_gating.rst
 top_07,rrf_top,RTL with the sorter's inside test and enable clock gates on quad_07,sign-off PASS (30 checks),0.00,0.00,0.079,0,0,19586,439767,95.2,top_07_clock_gating.rst
+quad_08,rrf_quad,RTL of quad_07 (same layout); views from each corner's parasitics,sign-off PASS under the release bars,0.00,0.00,0.063,0,0,33578,598649,51.9,top_08_release.rst
+top_08,rrf_top,RTL of top_07 on quad_08's views; test_mode repair and output hold margin,sign-off PASS under the release bars,0.00,0.00,0.107,0,0,19612,443604,95.2,top_08_release.rst

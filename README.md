@@ -11,17 +11,14 @@ from its register port, full scan and clock gating throughout.
 
 ![The routed top: four partitions around the central spine, with their macros and registers](doc/images/rrf_top.png)
 
-The routed top of run top_07, with each partition drawn from its own routed
-layout (quad_07) in its placement. Registers are colored by unit and the
+The routed top of run top_08, with each partition drawn from its own routed
+layout (quad_08, the layout of quad_07) in its placement. Registers are colored by unit and the
 other cells are gray. The SRAMs are blue-gray with a dark line along their
 pin edge, and the pins outside the outline are colored by port group.
 `make picture` writes this picture and the partition's own
 ([doc/images/rrf_quad.png](doc/images/rrf_quad.png)) from the last builds.
 
-**Status: signed off.** Both levels end their whole sign-off runs with SIGNOFF PASS on the rebuilt, clock-gated layouts, the partition with 29 checks passed and the top with 30, and the project's own checks pass on the same runs. The landing checks pass in a fresh clone at a59497a with an empty HOME (10 of 10 steps in 18 minutes on 15 cores). See *Closed and open* below. The figures on this page
-come from the whole sign-off runs quad_07 and top_07 at commit ee7531e,
-built from a clean clone, and the project's own checks on those runs'
-extraction (`runs/quad_07_clock_gating.rst`, `runs/top_07_clock_gating.rst`).
+**Release 1.0.** Both levels end their whole sign-off runs with SIGNOFF PASS under the release bars (`signoff run --release`), the partition with 31 checks passed and the top with 32, and the project's own checks pass on the same runs. `make signoff` ran from a clean clone at 4ba628d and reproduced these figures, and `make handoff` delivers the views that chip integration and the test team read (*Hand-off* below). The figures on this page come from those runs, quad_08 and top_08 (`runs/top_08_release.rst`), unless a row names another.
 
 ## Targets and results
 
@@ -33,28 +30,47 @@ checks from both levels' sign-off extraction in the same runs.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, setup slack in func, bist and shift at slow, typical and fast | 116 MHz (8.62 ns), 0.26 ns uncertainty | partition +0.395 ns (shift recovery; +0.957 ns in func), top +0.710 ns | quad_07, top_07 |
-| hold slack at every corner | 0.05 ns uncertainty | partition +0.063 ns, top +0.079 ns | quad_07, top_07 |
-| flat timing across both levels on sign-off's extraction | no negative slack | setup +0.717 ns (shift, slow; +0.957 ns in func), hold +0.021 ns (fast, at the top's output ports) | top_07, `scripts/flat_timing.tcl` |
-| port budgets | hit 3.9 ns, ring 3.4 ns, reg 4.3 ns | met, both directions of each handshake | top_07 (sign-off sdc, slack) |
-| insertion delay, late-derated, slow | 5.1 ns (2.2 top + 2.4 partition) | 2.73 ns at most (0.69 ns to a partition's clock pin, 2.05 ns inside); SRAM clock pins lead their capture flops by 0.51 to 0.63 ns with 0.06 ns of slew | top_07, `scripts/insertion_delay.tcl` |
-| functional SRAM setup slack, all four partitions | at least 0.6 ns | 0.993 ns (hit RAM read) | top_07, `scripts/sram_slack.tcl` |
-| static IR drop | 2% partition, 1% top | 0.128%, 0.154% | quad_07, top_07 |
-| BIST of all twelve macros | 25,000 cycles | 14,878 cycles | bench bist, quad_07 and top_07 |
-| scan chain length | 500 flops | 472 partition (11 chains), 453 top (10 chains) | quad_07, top_07, `scripts/floorplan_check.tcl` |
-| clock gating | every bank of 8 bits or more that holds under an enable | 352 gates a partition (3 unit gates and 349 enable gates for 2,549 bits), 532 at the top (3,948 bits); no enable left late or untimed | synthesis of quad_07 and top_07, specification *Clock gating by unit* |
-| global route before detailed routing | no overflow | 0 at both levels (quad_06: 87 tracks) | quad_07, top_07, `tools/route_overflow.py` |
+| clock, setup slack in func, bist and shift at slow, typical and fast | 116 MHz (8.62 ns), 0.26 ns uncertainty | partition +0.395 ns (shift recovery; +0.957 ns in func), top +1.227 ns (shift recovery from `rst_n`; +1.423 ns in func) | quad_08, top_08 |
+| hold slack at every corner | 0.05 ns uncertainty | partition +0.063 ns, top +0.107 ns | quad_08, top_08 |
+| flat timing across both levels on sign-off's extraction | no negative slack | setup +1.227 ns (shift, slow; +0.957 ns in func), hold +0.065 ns (fast, at an SRAM data input inside a partition) | top_08, `scripts/flat_timing.tcl` |
+| port budgets | hit 3.9 ns, ring 3.4 ns, reg 4.3 ns | met, both directions of each handshake; the top's views read as a chip reads them keep +0.097 ns of hold at the outputs at fast | top_08 (sign-off sdc, slack), `make readback` |
+| insertion delay, late-derated, slow | 5.1 ns (2.2 top + 2.4 partition) | 2.75 ns at most (0.68 ns to a partition's clock pin, 2.04 ns inside); SRAM clock pins lead their capture flops by 0.51 to 0.63 ns with 0.06 ns of slew | top_08, `scripts/insertion_delay.tcl` |
+| functional SRAM setup slack, all four partitions | at least 0.6 ns | 0.993 ns (hit RAM read) | top_08, `scripts/sram_slack.tcl` |
+| static IR drop | 2% partition, 1% top | 0.128%, 0.181% | quad_08, top_08 |
+| BIST of all twelve macros | 25,000 cycles | 14,878 cycles | bench bist, quad_08 and top_08 |
+| scan chain length | 500 flops | 472 partition (11 chains), 453 top (10 chains) | quad_08, top_08, `scripts/floorplan_check.tcl` |
+| clock gating | every bank of 8 bits or more that holds under an enable | 352 gates a partition (3 unit gates and 349 enable gates for 2,549 bits), 532 at the top (3,948 bits); no enable left late or untimed | synthesis of quad_07 and top_08, specification *Clock gating by unit* |
+| global route before detailed routing | no overflow | 0 at both levels | quad_08, top_08, `tools/route_overflow.py` |
 | hit rate within events | 232 Mhits/s | 232.02 Mhits/s | bench workload |
 | triplet rate over voting phases | 464 M/s | 464.04 M/s | bench workload |
 | solver latency | 16 cycles | 11 cycles, asserted on every vote | every bench run |
-| line and branch coverage | 90% | partition 99.4% and 99.0%, top 99.6% and 99.2% | quad_07 and top_07 coverage |
-| mutants caught | 26 of 30, 14 of 20 in control logic | partition 29 of 30 and 17 of 20, top 28 of 30 and 16 of 20 | quad_07, top_07 |
-| partition utilization at the floorplan | 52% | 51.9% | quad_07, `scripts/floorplan_check.tcl` |
-| die area | at most 2,100,000 um2 a partition, 9,400,000 um2 the top | 1685.8 x 1190.7 um (2,007,200 um2), 3691.7 x 2445.7 um (9,028,600 um2) | quad_07, top_07 (sign-off goals) |
-| outline, channels | about 3:2, at most 50 um | 1.51 : 1, channel 41.6 um | top_07 |
-| cells | about 17,000 a partition and 12,000 at the top (ceilings 34,000 and 24,000) | 27,762 and 12,916 synthesized, 33,578 and 19,586 placed | quad_07, top_07 |
-| power at the workload | none | 20.0 mW a partition, 88.1 mW for the core (quad_06 and top_06: 26.0 and 132.4 mW) | quad_07, top_07 |
-| DRC, LVS, router, antennas | none | none at either level (partition DRC with the kit's extra rules, top DRC without them, as sign-off runs a die of this size at release) | quad_07, top_07 |
+| line and branch coverage | 90% | partition 99.4% and 99.0%, top 99.6% and 99.2% | quad_08 and top_08 coverage |
+| mutants caught | 26 of 30, 14 of 20 in control logic | partition 29 of 30 and 17 of 20, top 28 of 30 and 17 of 20 | quad_08, top_08 |
+| partition utilization at the floorplan | 52% | 51.9% | quad_08, `scripts/floorplan_check.tcl` |
+| die area | at most 2,100,000 um2 a partition, 9,400,000 um2 the top | 1685.8 x 1190.7 um (2,007,200 um2), 3691.7 x 2445.7 um (9,028,600 um2) | quad_08, top_08 (sign-off goals) |
+| outline, channels | about 3:2, at most 50 um | 1.51 : 1, channel 41.6 um | top_08 |
+| cells | about 17,000 a partition and 12,000 at the top (ceilings 34,000 and 24,000) | 27,762 and 12,961 synthesized, 33,578 and 19,612 placed | quad_08, top_08 |
+| power at the workload | none | 20.0 mW a partition, 88.0 mW for the core | quad_08, top_08 |
+| DRC, LVS, router, antennas | none | none at either level (partition DRC with the kit's extra rules, top DRC without them, as sign-off runs a die of this size at release); the stricter antenna deck finds nothing on the merged top GDS | quad_08, top_08, `runs/antenna_strict_08.rst` |
+| hand-off | views of both levels, checked | LEF, Liberty (3 corners), SPEF (3 corners), GDS, netlists, SDC, budgets, BIST map, scan chains and patterns, manifest; committed text views equal to the build | top_08, `make handoff` |
+
+## Hand-off
+
+`make handoff` writes `build/handoff` from the last build of both levels:
+the GDS of `rrf_top` with the partitions merged and of `rrf_quad` alone, the
+LEF of both, Liberty of both at the slow, typical and fast corners (each
+written in a session of its own from that corner's parasitics, without input
+drivers), the final netlists with the scan chains, SPEF of both levels for
+each corner, the SDC of both levels for `func`, `bist` and `shift`, the
+partition budgets, the BIST map, the scan chain lists with each flop's
+polarity, the random scan patterns with their expected responses, and
+`MANIFEST.txt` with each file's size, checksum and the commit it was built
+from. The text views (both LEFs, the six Liberty files, the budgets, the BIST
+map and the chain lists) are committed in [views/](views/), and both
+sign-off runs hold them equal to the ones just built. *Muscatel-RRF
+integration notes* ([doc/integration.rst](doc/integration.rst)) covers
+placement, supply, clock, reset, the register port, BIST and scan, the views
+and the known limits.
 
 ## Closed and open
 
@@ -64,53 +80,42 @@ constraints, exceptions and port budgets in all three modes at every corner;
 the electrical limits; placement, grid, routing, antennas, power and IR drop;
 DRC and LVS; equivalence of the final netlists with the synthesized ones and
 with the RTL; crossings and structure; both throughput goals, the BIST cycle
-count and the die area goals; the project's flat timing, insertion delay,
-SRAM slack, floorplan and scan, global-route overflow, scan shift (all 54
-chains on the routed netlists), scan capture (32 random patterns at each
-level on the routed netlists against the RTL's next state), four-state
-unknown-value and BIST fault-injection checks (thirteen cases), and the
-stricter antenna deck on the merged top GDS (`runs/antenna_strict_07.rst`).
+count and the die area goals; the committed hand-off views, which equal this
+build's; the project's flat timing, insertion delay, SRAM slack, floorplan
+and scan, global-route overflow, scan shift (all 54 chains on the routed
+netlists), scan capture (32 random patterns at each level on the routed
+netlists against the RTL's next state) and its replay from the exported
+pattern files, four-state unknown-value and BIST fault-injection checks
+(thirteen cases), the BIST map and scan chain checks against the routed
+netlists, the read-back of the top's views against the port budgets and of
+its LEF against its GDS, and the stricter antenna deck on the merged top GDS.
 
-Closed in this round (`runs/quad_07_clock_gating.rst`,
-`runs/top_07_clock_gating.rst`, `runs/weak_records.rst`,
-`runs/mutant_tests.rst`, `runs/top_content_keys.rst`):
+Closed for release 1.0 (`runs/top_08_release.rst`,
+`runs/handoff_readback.rst`, `runs/scan_capture.rst`, `runs/maps_07.rst`,
+`runs/mutant_tests.rst`):
 
-- Clock gating throughout. Synthesis took the clears behind the reset
-  synchronizers' test bypass for untimed, because of the reset pin's path
-  exception and the top's `test_mode` without an input delay, and kept every
-  enable multiplexer. With both timed for synthesis it puts in 349 gates in a
-  partition and 532 at the top, which takes a partition from 32,764 to
-  27,765 cells and the top from 21,271 to 12,920, and the core's power at
-  the workload from 132.4 to 88.1 mW (`tools/README.rst`).
-- The partition's global route ends without overflow. Its TopMetal1 straps
-  stand every 50 um with via stacks at most two cuts wide, and the placement
-  density target is 0.56. The global-route stage of both levels now stops on
-  overflow.
-- The sorter drops a weak record that a bin on a center line adds along the
-  inside of a ring, and the model's six center-line expected misses pass.
-- Six of the fifteen surviving mutants of top_06 and quad_06 have a bench
-  case that catches them, and a seventh case catches partition mutant 0,
-  which the new event image had let through. The BIST mask stuck at disabled is shown by a
-  committed random-start case of `make -f tools/bist.mk bist-fault`.
-- The top's stages rerun on the content of their inputs, as the partition's
-  do.
-
-The design review's findings R1 to R16 and the five cases of its second
-reading (S1 to S5) are fixed and covered by tests (`doc/design_review.rst`).
-The RTL changes after the freeze are listed with their reasons in the
-specification (*RTL freeze*).
+- The hand-off. The timing views of both levels are written from their own
+  corner's parasitics, each corner in a session of its own. `make handoff`
+  adds SPEF for each corner, the partition budgets, the BIST map, the scan
+  chain lists with the polarity of each flop (7 inverted flops a partition,
+  37 in all), random scan patterns with expected responses and a manifest.
+  The text views are committed in `views/`.
+- The top's outputs keep 0.1 ns more hold than their budget in the flow, so
+  the chip, which reads the block through its Liberty views without the
+  credit of a shared clock path, sees +0.097 ns at the fast corner
+  where it saw 0.004 ns.
+- The `test_mode` wires into the partitions get their slew repaired, which
+  the flow had skipped because the pin is held by case analysis.
+- Top mutant 94 (the recount's walk count never advancing) is caught by a
+  directed event whose fit still moves in its fourth walk.
 
 Open:
 
 - **Surviving mutants.** Nine survivors change nothing that the ports show,
   reasoned from the RTL and compared edge by edge on the ports in all ten
-  runs, but not proved: top 17, 32 (31 in top_06), 91, 92 and 106, partition
-  10, 91, 98 and 100 (`runs/mutant_tests.rst`). The partition's always-on
-  gate (10) costs power only, and sign-off's bench may not look inside the
-  design. The top's draw moved with the sorter's new logic and drew mutant
-  94, which lets the recount walk past its four walks; no bench event has a
-  fit that moves more than four times, so it survives until a directed event
-  is added (`runs/top_07_clock_gating.rst`).
+  runs, but not proved: top 17, 32, 91, 92 and 106, partition 10, 91, 98 and
+  100 (`runs/mutant_tests.rst`). The partition's always-on gate (10) costs
+  power only, and sign-off's bench may not look inside the design.
 - **Weak records, what is left.** With the sorter's inside test, 125 of 3,000
   single rings near a center line still give an extra record, mostly where
   the ring itself is reported more than 2 pixels off, and 103 of 2,340 true
@@ -126,20 +131,29 @@ Open:
   of radius 8 to 12 with 24 to 40 hits, and the specification gives the
   model's detection rates for the rest.
 - **Thin margins.** Both throughput goals are met exactly at their bars.
-  Hold at the fast corner has 63 ps in the partition and 79 ps in the top;
-  flat timing reads 21 ps at the top's output ports, whose budget counts
-  from the mean clock arrival over both levels' registers.
-- **Scan patterns.** The scan capture test runs random patterns only; no
-  ATPG was run and the fault coverage is not measured. Registers that reset
-  to 1 are held inverted in their scan flops (7 in each partition, 9 in the
-  top's own chains), which the chain lists mark. The pattern files mask the
-  SRAMs' read capture flops (192 in each partition), because a tester cannot
-  set the macros' outputs (`runs/scan_capture.rst`).
+  Hold at the fast corner has 63 ps in the partition and 65 ps flat, at
+  the hit RAM's data inputs, and the chip reads +0.097 ns of hold at the
+  top's outputs through the views (`runs/handoff_readback.rst`). Away from
+  the constraints' driver and load, the views' tables reach up to -0.044 ns
+  of hold at `reg_we` (slow, sharpest clock edge and weakest driver).
+- **Scan patterns.** The patterns are random only; no ATPG was run and the
+  fault coverage is not measured. The SRAMs' read data cannot be set by a
+  tester, so the 192 read-capture flops of each partition are masked in
+  every expected response (`runs/scan_capture.rst`).
+- **Parasitic corners.** The kit has one extraction rule set, so the slow
+  and fast SPEF and views differ from the typical ones by a capacitance
+  scale (1.12 and 0.88) only.
+- **Constraints.** The port delays of the SDC refer to the register nearest
+  the mean clock arrival through a procedure of the sign-off installation,
+  so the delivered SDC files can be read only where that is installed. A
+  chip timed with the Liberty views does not need them.
 - **Smaller points.** A burst into one quadrant runs at the full rate up to
   58 hits (the plan gave 64), because `hit_ready` is registered. The flow's
-  own final report of the top shows -0.20 ns on `scan_en` into the
+  own final report of the top shows -0.27 ns on `scan_en` into the
   partitions, because the flow times shift and capture together at 8.62 ns;
-  sign-off times it in shift, at 40 ns, where it meets.
+  sign-off times it in shift, at 40 ns, where it meets. A stage of the flow
+  reruns on its inputs' content, but an edit to the stage rules themselves
+  is not seen.
 
 ## Building
 
@@ -157,8 +171,9 @@ result and is never committed.
 | `make model` | the reference model's tests |
 | `make quad` | the partition from RTL to GDS and its LEF and Liberty views |
 | `make top` | the top from RTL to GDS on the partition's views |
-| `make signoff` | both levels from a clean build, the sign-off command at each level and the project's own checks |
-| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in `build/handoff` |
+| `make signoff` | both levels from a clean build, the hand-off, the sign-off command at each level (`SIGNOFF_ARGS=--release` for the release bars) and the project's own checks |
+| `make handoff` | the hand-off of both levels in `build/handoff` (GDS, LEF, Liberty and SPEF at three corners, netlists, SDC, budgets, BIST map, scan chains and patterns, manifest), and the text views in `build/views` |
+| `make update-views` | copies the text views of the last hand-off into `views/` |
 | `make picture` | the picture above and the partition's, from the last builds |
 | `make congestion` | maps of each level's global-route overflow, from the router's report (a route that ends without overflow writes none, and the map then fails) |
 | `make maps` | the BIST map's check and the scan maps of all 54 chains, checked against the routed netlists, in `build/maps` |
@@ -199,3 +214,4 @@ seen, so the stage's key file in `build/<level>/keys` must then be removed.
 | `tools/` | everything that names a particular tool |
 | `doc/` | the specification, the interface, the design review, the integration notes, the partition budgets and the BIST map |
 | `runs/` | the run table, the records of the runs that decided something, and the sign-off figures |
+| `views/` | the hand-off's text views (LEFs, Liberty, budgets, BIST map, scan chains), generated by `make handoff` and held equal to each build by sign-off |
