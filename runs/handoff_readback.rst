@@ -131,9 +131,10 @@ fast    scan   out  +3.283 scan_out[52]    +2.536   +0.103 scan_out[6]     +0.07
 Output hold at fast, the thin margin of the earlier hand-off below, is now
 +0.097 ns at least at the operating point and +0.075 ns over the whole table.
 Away from the operating point the tables of a few inputs reach slightly
-negative hold (-0.044 ns on ``reg_we`` at slow, -0.010 ns at fast), at the
-sharpest ``clk`` edge and the weakest input driver the tables hold, and the
-slow table of ``scan_out[53]`` reaches -0.000 ns of setup at its largest load.
+negative hold (-0.044 ns on ``reg_we`` at slow, -0.010 ns at fast), and the
+slow table of ``scan_out[53]`` reaches -0.000 ns of setup. The readback
+reports only that these lie somewhere in the tables, away from the driver and
+load of the constraints, and not at which point.
 The check passes on the operating point only, so these are listed, not
 failed. The flat fast log now gives a per-port figure only for the setup
 path from ``reg_req`` (flat +3.023 ns, views +3.011 ns), because the worst

@@ -134,8 +134,8 @@ Open:
   Hold at the fast corner has 63 ps in the partition and 65 ps flat, at
   the hit RAM's data inputs, and the chip reads +0.097 ns of hold at the
   top's outputs through the views (`runs/handoff_readback.rst`). Away from
-  the constraints' driver and load, the views' tables reach up to -0.044 ns
-  of hold at `reg_we` (slow, sharpest clock edge and weakest driver).
+  the constraints' driver and load, somewhere in their tables, the views
+  reach -0.044 ns of hold at `reg_we` (slow) and -0.010 ns (fast).
 - **Scan patterns.** The patterns are random only; no ATPG was run and the
   fault coverage is not measured. The SRAMs' read data cannot be set by a
   tester, so the 192 read-capture flops of each partition are masked in
