@@ -18,7 +18,7 @@ pin edge, and the pins outside the outline are colored by port group.
 `make picture` writes this picture and the partition's own
 ([doc/images/rrf_quad.png](doc/images/rrf_quad.png)) from the last builds.
 
-**Release 1.0.** Both levels end their whole sign-off runs with SIGNOFF PASS under the release bars (`signoff run --release`), the partition with 31 checks passed and the top with 32, and the project's own checks pass on the same runs. `make signoff` ran from a clean clone at 4ba628d and reproduced these figures, and `make handoff` delivers the views that chip integration and the test team read (*Hand-off* below). The figures on this page come from those runs, quad_08 and top_08 (`runs/top_08_release.rst`), unless a row names another.
+**Release 1.0.** Both levels end their whole sign-off runs with SIGNOFF PASS under the release bars (`signoff run --release`), the partition with 31 checks passed and the top with 32, and the project's own checks pass on the same runs. `make signoff` ran from a clean clone at 4ba628d and reproduced these figures, and `make handoff` delivers the views that chip integration and the test team read (*Hand-off* below). The landing checks pass in a fresh clone with an empty HOME at 43c691b (10 of 10 steps in 15 minutes); the commits after it change only documents. The figures on this page come from those runs, quad_08 and top_08 (`runs/top_08_release.rst`), unless a row names another.
 
 ## Targets and results
 
