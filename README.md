@@ -147,6 +147,8 @@ Open:
   the mean clock arrival through a procedure of the sign-off installation,
   so the delivered SDC files can be read only where that is installed. A
   chip timed with the Liberty views does not need them.
+- **Spare cells.** Neither level holds spare cells yet, so a fix after
+  tape-out would need every mask.
 - **Smaller points.** A burst into one quadrant runs at the full rate up to
   58 hits (the plan gave 64), because `hit_ready` is registered. The flow's
   own final report of the top shows -0.27 ns on `scan_en` into the
