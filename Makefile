@@ -16,6 +16,8 @@
 #                    (make -f tools/scan.mk scan-replay-quad scan-replay-top runs them)
 #   make readback    the hand-off views read as the chip would (READBACK_DIR)
 #   make readback-faults  the same on faulty copies, each of which must fail
+#   make handoff-sdc-check  the hand-off's SDC in OpenSTA alone against sign-off's timing
+#   make handoff-sdc-faults the same on faulty copies, each of which must fail
 
 SHELL := /bin/bash
 SIGNOFF ?= signoff
@@ -27,7 +29,7 @@ TOP_MAKE = $(MAKE) --no-print-directory -f flow/top/top.mk
 BENCH_MAKE = $(MAKE) --no-print-directory -f tb/bench.mk
 
 .PHONY: test bench model quad quad-place quad-equiv top signoff handoff update-views picture congestion maps scan-patterns
-.PHONY: readback readback-faults
+.PHONY: readback readback-faults handoff-sdc-check handoff-sdc-faults
 
 bench:
 	$(BENCH_MAKE) all
@@ -66,11 +68,15 @@ signoff:
 	$(MAKE) --no-print-directory -f tools/scan.mk scan-replay-quad scan-replay-top
 
 # Hand-off: the top stage writes the layouts, abstracts, timing views,
-# netlists, parasitics and constraints; the maps, the partition budgets and the
-# manifest are added here.
+# netlists and parasitics; the stand-alone SDC, the maps, the partition budgets
+# and the manifest are added here.
 HANDOFF = build/handoff
+HANDOFF_QUAD_DEF ?= build/top/quad_views/rrf_quad.def
+HANDOFF_TOP_DEF ?= build/top/results/ihp-sg13g2/top/base/6_final.def
 handoff:
 	$(TOP_MAKE) top-handoff
+	python3 scripts/handoff.py sdc $(HANDOFF) --quad-def $(HANDOFF_QUAD_DEF) --top-def $(HANDOFF_TOP_DEF) \
+	  --logs build/top/handoff_sdc
 	$(MAKE) --no-print-directory maps
 	python3 scripts/budgets_view.py --sdc $(addprefix constraints/,rrf_quad.sdc rrf_quad_drive.sdc rrf_quad_ports.sdc) \
 	  --clock $(addprefix build/top/quad_views/rrf_quad_clock_,slow.txt typ.txt fast.txt) -o $(HANDOFF)/rrf_quad_budgets.txt
@@ -145,3 +151,16 @@ readback:
 
 readback-faults:
 	$(READBACK_PYTHON) scripts/views_readback_faults.py $(READBACK_DIR) $(READBACK_FAULTS)
+
+# The hand-off's stand-alone SDC, netlists and SPEF in OpenSTA alone, against
+# the sign-off timing of the same layout (signoff run signoff/rrf_quad.toml
+# --only timing --out build/signoff/quad_timing, and the same for rrf_top)
+SDC_CHECK_DIR ?= build/handoff
+SDC_CHECK_SIGNOFF ?= quad=build/signoff/quad_timing top=build/signoff/top_timing
+SDC_CHECK_FAULTS ?= build/handoff_sdc_faults
+handoff-sdc-check:
+	python3 scripts/handoff_sdc_check.py $(SDC_CHECK_DIR) $(addprefix --signoff ,$(SDC_CHECK_SIGNOFF)) \
+	  --out build/handoff_sdc_check
+
+handoff-sdc-faults:
+	python3 scripts/handoff_sdc_faults.py $(SDC_CHECK_DIR) $(SDC_CHECK_FAULTS) $(addprefix --signoff ,$(SDC_CHECK_SIGNOFF))

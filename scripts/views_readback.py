@@ -374,8 +374,11 @@ def read_budgets(sdc_path):
     for name, ports in re.findall(r"set (\w+) \[get_ports \{([^}]*)\}\]", text):
         variables.setdefault(name, []).extend(ports.split())
     delays = []
+    # The reference is the sign-off procedure's answer in the constraints, or
+    # the register it picked in the hand-off's stand-alone SDC.
+    reference = r"(?:\{\*\}\$outside|-clock \S+ -reference_pin \[get_pins \{[^}]*\}\])"
     for direction, bound, value, target in re.findall(
-            r"set_(input|output)_delay \{\*\}\$outside -(max|min) ([\d.]+) (\$\w+|\[get_ports \{?[^\]}]*\}?\])", text):
+            r"set_(input|output)_delay " + reference + r" -(max|min) ([\d.]+) (\$\w+|\[get_ports \{?[^\]}]*\}?\])", text):
         if target.startswith("$"):
             names = variables.get(target[1:], [])
         else:
@@ -756,7 +759,12 @@ def main():
             problems.append(f"{what}: {error}")
             return None
 
-    budgets = attempt("constraints", lambda: read_budgets(os.path.join(handoff, "rrf_top.sdc")))
+    # Budgets are the same at every corner: the function mode's first file serves.
+    function_sdc = sorted(name for name in os.listdir(handoff) if re.fullmatch(r"rrf_top_func(_\w+)?\.sdc", name)) \
+        if os.path.isdir(handoff) else []
+    if not function_sdc:
+        problems.append(f"constraints: no rrf_top_func*.sdc in {handoff}")
+    budgets = function_sdc and attempt("constraints", lambda: read_budgets(os.path.join(handoff, function_sdc[0])))
 
     # mean insertion and flat figures, per corner
     flat = {}

@@ -151,31 +151,39 @@ top-congestion:
 	  $(PICTURE_LEF) --title "rrf_top, global route" > $(TOP_WORK)/congestion.log 2>&1; \
 	  status=$$?; cat $(TOP_WORK)/congestion.log; exit $$status
 
-# GDS with the partitions merged, abstract, timing views, netlist, parasitics
-# and constraints of both levels
+# GDS with the partitions merged, abstract, timing views, netlist and
+# parasitics of both levels. The timing views are written from the flow's own
+# parasitics, and the delivered SPEF of both levels is extracted again as
+# sign-off extracts it. make handoff adds the stand-alone SDC.
 HANDOFF = $(PROJECT_DIR)/build/handoff
-HANDOFF_SDC = $(wildcard $(PROJECT_DIR)/constraints/rrf_top*.sdc $(PROJECT_DIR)/constraints/rrf_quad*.sdc)
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_FILES = $(addprefix $(HANDOFF)/,$(foreach level,rrf_top rrf_quad,$(level).lef $(level).gds $(level).v \
-  $(level)_scan_map.txt $(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner).lib $(level)_$(corner).spef)) \
-  $(notdir $(HANDOFF_SDC)))
+  $(level)_scan_map.txt $(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner).lib $(level)_$(corner).spef)))
+VIEWS_SPEF = $(TOP_WORK)/views_spef
+HANDOFF_SPEF = $(TOP_WORK)/handoff_spef
 
 $(eval $(call top_stage,handoff,finish quad-views,$(TOP_DIR)/views.tcl $(PROJECT_DIR)/scripts/spef_corners.py \
-  $(HANDOFF_SDC) $(TOOLS_DIR)/tools.mk,, \
+  $(PROJECT_DIR)/scripts/extract_spef.tcl $(TOOLS_DIR)/tools.mk,, \
   $(HANDOFF_FILES), \
-  rm -rf $(HANDOFF) && mkdir -p $(HANDOFF) && cd $(PROJECT_DIR) && \
-  python3 scripts/spef_corners.py $(TOP_RESULTS)/6_final.spef $(HANDOFF)/rrf_top && \
+  rm -rf $(HANDOFF) $(VIEWS_SPEF) $(HANDOFF_SPEF) && mkdir -p $(HANDOFF) $(VIEWS_SPEF) $(HANDOFF_SPEF) && cd $(PROJECT_DIR) && \
+  python3 scripts/spef_corners.py $(TOP_RESULTS)/6_final.spef $(VIEWS_SPEF)/rrf_top && \
   for corner in $(HANDOFF_CORNERS); do \
     TOP_RESULTS=$(TOP_RESULTS) TOP_OUT=$(HANDOFF) QUAD_VIEWS=$(QUAD_VIEWS) TOP_CORNER=$$$$corner \
+      TOP_SPEF=$(VIEWS_SPEF)/rrf_top_$$$$corner.spef \
       $(PNR) -exit $(TOP_DIR)/views.tcl > $(TOP_WORK)/views_$$$$corner.log 2>&1 || exit 1; \
   done && \
+  DEF=$(TOP_RESULTS)/6_final.def MACRO_LEFS=$(QUAD_VIEWS)/rrf_quad.lef SPEF=$(HANDOFF_SPEF)/rrf_top.spef \
+    $(LAYOUT_RUNNER) scripts/extract_spef.tcl > $(HANDOFF_SPEF)/rrf_top.log 2>&1 && \
+  DEF=$(QUAD_VIEWS)/rrf_quad.def SPEF=$(HANDOFF_SPEF)/rrf_quad.spef \
+    $(LAYOUT_RUNNER) scripts/extract_spef.tcl > $(HANDOFF_SPEF)/rrf_quad.log 2>&1 && \
+  python3 scripts/spef_corners.py $(HANDOFF_SPEF)/rrf_top.spef $(HANDOFF)/rrf_top && \
+  python3 scripts/spef_corners.py $(HANDOFF_SPEF)/rrf_quad.spef $(HANDOFF)/rrf_quad && \
   cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/rrf_top.gds && \
   cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/rrf_top.v && \
   cp $(TOP_RESULTS)/rrf_top_scan_map.txt $(HANDOFF)/ && \
-  cp $(QUAD_VIEWS)/rrf_quad.gds $(QUAD_VIEWS)/rrf_quad.lef $(QUAD_VIEWS)/rrf_quad_*.lib $(QUAD_VIEWS)/rrf_quad_*.spef \
+  cp $(QUAD_VIEWS)/rrf_quad.gds $(QUAD_VIEWS)/rrf_quad.lef $(QUAD_VIEWS)/rrf_quad_*.lib \
     $(QUAD_VIEWS)/rrf_quad_scan_map.txt $(HANDOFF)/ && \
-  cp $(QUAD_VIEWS)/6_final.v $(HANDOFF)/rrf_quad.v && \
-  cp $(HANDOFF_SDC) $(HANDOFF)/))
+  cp $(QUAD_VIEWS)/6_final.v $(HANDOFF)/rrf_quad.v))
 
 # project scripts on the sign-off runs of both levels
 top-flat-timing:

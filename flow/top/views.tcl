@@ -19,7 +19,7 @@ set rrf_mode func
 set rrf_views 1
 read_sdc constraints/rrf_top.sdc
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-read_spef $out/rrf_top_$corner.spef
+read_spef $::env(TOP_SPEF)
 set_propagated_clock [all_clocks]
 
 # The chip's tree reaches the clock pin; the model counts from there.
