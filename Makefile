@@ -38,7 +38,7 @@ model:
 	python3 -m pytest -q model
 
 quad:
-	$(QUAD_MAKE) quad-views quad-picture
+	$(QUAD_MAKE) quad-views quad-report quad-picture
 
 quad-place:
 	$(QUAD_MAKE) quad-place
@@ -47,7 +47,7 @@ quad-equiv:
 	$(QUAD_MAKE) quad-equiv
 
 top: quad
-	$(TOP_MAKE) top-def
+	$(TOP_MAKE) top-def top-report
 
 # landing checks
 test:
@@ -56,8 +56,8 @@ test:
 # full rebuild and sign-off
 signoff:
 	rm -rf build/quad build/top build/signoff
-	$(QUAD_MAKE) quad-views quad-picture
-	$(TOP_MAKE) top-def
+	$(QUAD_MAKE) quad-views quad-report quad-picture
+	$(TOP_MAKE) top-def top-report
 	$(MAKE) --no-print-directory handoff
 	$(SIGNOFF) run signoff/rrf_quad.toml -j $(JOBS) $(SIGNOFF_ARGS)
 	$(SIGNOFF) run signoff/rrf_top.toml -j $(JOBS) $(SIGNOFF_ARGS)

@@ -119,3 +119,32 @@ $(eval $(call equiv_placed_rules,$(QUAD_JSON),$(QUAD_RESULTS)/3_place.odb,$(QUAD
 .PHONY: quad-equiv-placed
 quad-equiv-placed: $(QUAD_WORK)/equiv_placed/equiv.pass
 $(QUAD_RESULTS)/3_place.odb: $(QUAD_KEYS)/place.done
+
+# final report
+# One session for each mode and corner on the routed layout, with parasitics
+# extracted as sign-off extracts them, so that the flow ends on sign-off's
+# figures. Its summary and worst paths replace the finishing step's own
+# 6_finish.rpt, which times the flow's constraints with scan_en free at 8.62 ns,
+# a mode that the chip never runs.
+QUAD_FINAL = $(QUAD_WORK)/final_report
+QUAD_TIMING_RUNNER ?= openroad -no_init -exit
+FINAL_MODES = func bist shift
+FINAL_CORNERS = slow typ fast
+
+$(eval $(call quad_stage,report,final,$(addprefix $(QUAD_ROOT)/scripts/,final_report.tcl level_load.tcl \
+  extract_spef.tcl spef_corners.py) $(QUAD_SDC),, \
+  $(QUAD_REPORTS)/6_finish.rpt, \
+  rm -rf $(QUAD_FINAL) && mkdir -p $(QUAD_FINAL) && cd $(QUAD_ROOT) && \
+  DEF=$(QUAD_RESULTS)/6_final.def SPEF=$(QUAD_FINAL)/rrf_quad.spef \
+    $(QUAD_TIMING_RUNNER) scripts/extract_spef.tcl > $(QUAD_FINAL)/extract.log 2>&1 && \
+  python3 scripts/spef_corners.py $(QUAD_FINAL)/rrf_quad.spef $(QUAD_FINAL)/rrf_quad && \
+  for mode in $(FINAL_MODES); do for corner in $(FINAL_CORNERS); do \
+    LEVEL=quad MODE=$$$$mode CORNER=$$$$corner DEF=$(QUAD_RESULTS)/6_final.def \
+      SPEF=$(QUAD_FINAL)/rrf_quad_$$$$corner.spef REPORT=$(QUAD_FINAL)/$$$${mode}_$$$$corner.rpt \
+      $(QUAD_TIMING_RUNNER) scripts/final_report.tcl > $(QUAD_FINAL)/$$$${mode}_$$$$corner.log 2>&1 || exit 1; \
+    grep '^final ' $(QUAD_FINAL)/$$$${mode}_$$$$corner.log >> $(QUAD_FINAL)/summary.txt || exit 1; \
+  done; done && \
+  { echo "Final timing of rrf_quad by mode and corner (worst slack in ns)"; cat $(QUAD_FINAL)/summary.txt; echo; \
+    cat $(foreach mode,$(FINAL_MODES),$(foreach corner,$(FINAL_CORNERS),$(QUAD_FINAL)/$(mode)_$(corner).rpt)); } \
+    > $(QUAD_REPORTS)/6_finish.rpt && \
+  cat $(QUAD_FINAL)/summary.txt))

@@ -207,3 +207,31 @@ top-floorplan-check: top-place
 	$(TOP_FLOW) 3_place.odb.def
 	LEVEL=top DEF=$(TOP_RESULTS)/3_place.odb.def QUAD_LEF=$(QUAD_VIEWS)/rrf_quad.lef \
 	  $(LAYOUT_RUNNER) scripts/floorplan_check.tcl
+
+# final report
+# One session for each mode and corner on the routed layout, with parasitics
+# extracted as sign-off extracts them, so that the flow ends on sign-off's
+# figures. Its summary and worst paths replace the finishing step's own
+# 6_finish.rpt, which times the flow's constraints with scan_en free at 8.62 ns,
+# a mode that the chip never runs.
+TOP_FINAL = $(TOP_WORK)/final_report
+FINAL_MODES = func bist shift
+FINAL_CORNERS = slow typ fast
+
+$(eval $(call top_stage,report,finish quad-views,$(addprefix $(PROJECT_DIR)/scripts/,final_report.tcl level_load.tcl \
+  extract_spef.tcl spef_corners.py) $(TOP_SDC_FILES),, \
+  $(TOP_REPORTS)/6_finish.rpt, \
+  rm -rf $(TOP_FINAL) && mkdir -p $(TOP_FINAL) && cd $(PROJECT_DIR) && \
+  DEF=$(TOP_RESULTS)/6_final.def MACRO_LEFS=$(QUAD_VIEWS)/rrf_quad.lef SPEF=$(TOP_FINAL)/rrf_top.spef \
+    $(LAYOUT_RUNNER) scripts/extract_spef.tcl > $(TOP_FINAL)/extract.log 2>&1 && \
+  python3 scripts/spef_corners.py $(TOP_FINAL)/rrf_top.spef $(TOP_FINAL)/rrf_top && \
+  for mode in $(FINAL_MODES); do for corner in $(FINAL_CORNERS); do \
+    LEVEL=top MODE=$$$$mode CORNER=$$$$corner DEF=$(TOP_RESULTS)/6_final.def QUAD_VIEWS=$(QUAD_VIEWS) \
+      SPEF=$(TOP_FINAL)/rrf_top_$$$$corner.spef REPORT=$(TOP_FINAL)/$$$${mode}_$$$$corner.rpt \
+      $(LAYOUT_RUNNER) scripts/final_report.tcl > $(TOP_FINAL)/$$$${mode}_$$$$corner.log 2>&1 || exit 1; \
+    grep '^final ' $(TOP_FINAL)/$$$${mode}_$$$$corner.log >> $(TOP_FINAL)/summary.txt || exit 1; \
+  done; done && \
+  { echo "Final timing of rrf_top by mode and corner (worst slack in ns)"; cat $(TOP_FINAL)/summary.txt; echo; \
+    cat $(foreach mode,$(FINAL_MODES),$(foreach corner,$(FINAL_CORNERS),$(TOP_FINAL)/$(mode)_$(corner).rpt)); } \
+    > $(TOP_REPORTS)/6_finish.rpt && \
+  cat $(TOP_FINAL)/summary.txt))
