@@ -18,6 +18,7 @@
 #   make readback-faults  the same on faulty copies, each of which must fail
 #   make handoff-sdc-check  the hand-off's SDC in OpenSTA alone against sign-off's timing
 #   make handoff-sdc-faults the same on faulty copies, each of which must fail
+#   make port-ranges  the clock transition, input transition and load range of each port's budget
 
 SHELL := /bin/bash
 SIGNOFF ?= signoff
@@ -29,7 +30,7 @@ TOP_MAKE = $(MAKE) --no-print-directory -f flow/top/top.mk
 BENCH_MAKE = $(MAKE) --no-print-directory -f tb/bench.mk
 
 .PHONY: test bench model quad quad-place quad-equiv top signoff handoff update-views picture congestion maps scan-patterns
-.PHONY: readback readback-faults handoff-sdc-check handoff-sdc-faults
+.PHONY: readback readback-faults handoff-sdc-check handoff-sdc-faults port-ranges
 
 bench:
 	$(BENCH_MAKE) all
@@ -151,6 +152,12 @@ readback:
 
 readback-faults:
 	$(READBACK_PYTHON) scripts/views_readback_faults.py $(READBACK_DIR) $(READBACK_FAULTS)
+
+# The range within which every port of the top's views meets its budget, with
+# the mean clock arrival of the top's sign-off timing run
+PORT_RANGES_SIGNOFF ?= build/signoff/top_timing
+port-ranges:
+	python3 scripts/port_ranges.py $(READBACK_DIR) --signoff $(PORT_RANGES_SIGNOFF) -o build/port_ranges.txt
 
 # The hand-off's stand-alone SDC, netlists and SPEF in OpenSTA alone, against
 # the sign-off timing of the same layout (signoff run signoff/rrf_quad.toml
