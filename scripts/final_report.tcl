@@ -21,5 +21,6 @@ report_checks -path_delay min -group_path_count 1 -fields {slew cap fanout} -dig
 
 set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
 set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
-puts [format "final %-4s %-5s %-4s setup %+.4f hold %+.4f%s" $level $mode $corner $setup $hold \
-  [expr {$setup < 0 || $hold < 0 ? "  VIOLATED" : ""}]]
+puts [format "final %-4s %-5s %-4s setup %+.4f hold %+.4f setup_tns %+.4f hold_tns %+.4f setup_violations %d hold_violations %d" \
+  $level $mode $corner $setup $hold [expr {[sta::total_negative_slack_cmd max] * 1e9}] \
+  [expr {[sta::total_negative_slack_cmd min] * 1e9}] [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]

@@ -124,15 +124,16 @@ $(QUAD_RESULTS)/3_place.odb: $(QUAD_KEYS)/place.done
 # One session for each mode and corner on the routed layout, with parasitics
 # extracted as sign-off extracts them, so that the flow ends on sign-off's
 # figures. Its summary and worst paths replace the finishing step's own
-# 6_finish.rpt, which times the flow's constraints with scan_en free at 8.62 ns,
-# a mode that the chip never runs.
+# 6_finish.rpt, and its worst slack and TNS the timing figures of that step's
+# metrics, which time the flow's constraints with scan_en free at 8.62 ns, a
+# mode that the chip never runs.
 QUAD_FINAL = $(QUAD_WORK)/final_report
 QUAD_TIMING_RUNNER ?= openroad -no_init -exit
 FINAL_MODES = func bist shift
 FINAL_CORNERS = slow typ fast
 
-$(eval $(call quad_stage,report,final,$(addprefix $(QUAD_ROOT)/scripts/,final_report.tcl level_load.tcl \
-  extract_spef.tcl spef_corners.py) $(QUAD_SDC),, \
+$(eval $(call quad_stage,report,final,$(addprefix $(QUAD_ROOT)/scripts/,final_report.tcl final_summary.py \
+  level_load.tcl extract_spef.tcl spef_corners.py) $(QUAD_SDC),, \
   $(QUAD_REPORTS)/6_finish.rpt, \
   rm -rf $(QUAD_FINAL) && mkdir -p $(QUAD_FINAL) && cd $(QUAD_ROOT) && \
   DEF=$(QUAD_RESULTS)/6_final.def SPEF=$(QUAD_FINAL)/rrf_quad.spef \
@@ -144,7 +145,5 @@ $(eval $(call quad_stage,report,final,$(addprefix $(QUAD_ROOT)/scripts/,final_re
       $(QUAD_TIMING_RUNNER) scripts/final_report.tcl > $(QUAD_FINAL)/$$$${mode}_$$$$corner.log 2>&1 || exit 1; \
     grep '^final ' $(QUAD_FINAL)/$$$${mode}_$$$$corner.log >> $(QUAD_FINAL)/summary.txt || exit 1; \
   done; done && \
-  { echo "Final timing of rrf_quad by mode and corner (worst slack in ns)"; cat $(QUAD_FINAL)/summary.txt; echo; \
-    cat $(foreach mode,$(FINAL_MODES),$(foreach corner,$(FINAL_CORNERS),$(QUAD_FINAL)/$(mode)_$(corner).rpt)); } \
-    > $(QUAD_REPORTS)/6_finish.rpt && \
-  cat $(QUAD_FINAL)/summary.txt))
+  python3 scripts/final_summary.py $(QUAD_FINAL) --report $(QUAD_REPORTS)/6_finish.rpt \
+    --metrics $(QUAD_LOGS)/6_report.json))

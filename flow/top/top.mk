@@ -212,14 +212,15 @@ top-floorplan-check: top-place
 # One session for each mode and corner on the routed layout, with parasitics
 # extracted as sign-off extracts them, so that the flow ends on sign-off's
 # figures. Its summary and worst paths replace the finishing step's own
-# 6_finish.rpt, which times the flow's constraints with scan_en free at 8.62 ns,
-# a mode that the chip never runs.
+# 6_finish.rpt, and its worst slack and TNS the timing figures of that step's
+# metrics, which time the flow's constraints with scan_en free at 8.62 ns, a
+# mode that the chip never runs.
 TOP_FINAL = $(TOP_WORK)/final_report
 FINAL_MODES = func bist shift
 FINAL_CORNERS = slow typ fast
 
-$(eval $(call top_stage,report,finish quad-views,$(addprefix $(PROJECT_DIR)/scripts/,final_report.tcl level_load.tcl \
-  extract_spef.tcl spef_corners.py) $(TOP_SDC_FILES),, \
+$(eval $(call top_stage,report,finish quad-views,$(addprefix $(PROJECT_DIR)/scripts/,final_report.tcl final_summary.py \
+  level_load.tcl extract_spef.tcl spef_corners.py) $(TOP_SDC_FILES),, \
   $(TOP_REPORTS)/6_finish.rpt, \
   rm -rf $(TOP_FINAL) && mkdir -p $(TOP_FINAL) && cd $(PROJECT_DIR) && \
   DEF=$(TOP_RESULTS)/6_final.def MACRO_LEFS=$(QUAD_VIEWS)/rrf_quad.lef SPEF=$(TOP_FINAL)/rrf_top.spef \
@@ -231,7 +232,5 @@ $(eval $(call top_stage,report,finish quad-views,$(addprefix $(PROJECT_DIR)/scri
       $(LAYOUT_RUNNER) scripts/final_report.tcl > $(TOP_FINAL)/$$$${mode}_$$$$corner.log 2>&1 || exit 1; \
     grep '^final ' $(TOP_FINAL)/$$$${mode}_$$$$corner.log >> $(TOP_FINAL)/summary.txt || exit 1; \
   done; done && \
-  { echo "Final timing of rrf_top by mode and corner (worst slack in ns)"; cat $(TOP_FINAL)/summary.txt; echo; \
-    cat $(foreach mode,$(FINAL_MODES),$(foreach corner,$(FINAL_CORNERS),$(TOP_FINAL)/$(mode)_$(corner).rpt)); } \
-    > $(TOP_REPORTS)/6_finish.rpt && \
-  cat $(TOP_FINAL)/summary.txt))
+  python3 scripts/final_summary.py $(TOP_FINAL) --report $(TOP_REPORTS)/6_finish.rpt \
+    --metrics $(TOP_LOGS)/6_report.json))
