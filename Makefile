@@ -65,6 +65,7 @@ signoff:
 	$(MAKE) --no-print-directory -f tools/scan.mk scan-shift-quad scan-shift-top xcheck
 	$(TOP_MAKE) top-flat-timing top-insertion top-sram-slack top-floorplan-check
 	$(MAKE) --no-print-directory readback
+	$(MAKE) --no-print-directory handoff-sdc-check SDC_CHECK_SIGNOFF="quad=build/signoff/rrf_quad top=build/signoff/rrf_top"
 	$(MAKE) --no-print-directory -f tools/bist.mk bist-fault
 	$(MAKE) --no-print-directory -f tools/scan.mk scan-replay-quad scan-replay-top
 

@@ -136,6 +136,36 @@ by 5% each way. The test pins (``scan_en``, ``test_mode``, ``scan_in``,
 at 40 ns. ``test_mode`` is static within a test. ``rst_n`` has no clocked
 budget and is described under Reset.
 
+Range of the budgets
+~~~~~~~~~~~~~~~~~~~~
+
+The budgets are met at the constraints' operating point, and over a range
+around it. Read through the Liberty views, every port meets its budget at
+every corner within these bounds:
+
+================================  =================
+Quantity, at the block's pin      Range
+================================  =================
+``clk`` transition                0 to 0.5 ns
+input transition                  0 to 0.9 ns
+output load                       0 to 0.2 pF
+================================  =================
+
+The ``clk`` transition binds first, through input hold with a sharp data
+edge at ``reg_we`` and output setup at ``scan_out[53]`` at slow. The
+transitions at which they reach 0 are under Figures. At the constraints' own
+``clk`` edge, every input meets its budget over the views' whole tables and
+every output up to its pin's capacitance limit. The input and load bounds
+above are where the shortest tables end, not where a check fails.
+
+The ranges hold the block's mean clock arrival at the value that sign-off
+measures with the constraints' driver on ``clk``. A slower ``clk`` edge also
+delays the block's own registers, by several tenths of a nanosecond over the
+tables, which gives hold back, so the bounds are on the safe side.
+``make port-ranges`` computes the limits of every port from the views and
+fails where a port misses within the bounds above. The tables are bilinear,
+so it finds each crossing exactly.
+
 Reset
 -----
 
@@ -283,8 +313,9 @@ LEF                 abstracts of ``rrf_top`` and ``rrf_quad``
 Liberty             both levels at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
                     (1.32 V, -40 C) corners
 netlist             final Verilog of both levels, with the scan chains, clock trees and buffers
-SPEF                parasitics of both levels for each corner
-SDC                 function, BIST and shift constraints of both levels
+SPEF                parasitics of both levels for each corner, extracted as sign-off extracts them
+SDC                 stand-alone function, BIST and shift constraints of both levels, one file for
+                    each corner
 partition budgets   *Muscatel-RRF partition budgets*
 BIST map            *Muscatel-RRF BIST map*
 scan maps           the flow's scan maps and the chain lists of both levels
@@ -292,20 +323,30 @@ scan patterns       random patterns with expected responses for both levels
 manifest            every file with its size and checksum, and the commit it was built from
 ==================  ===========================================================================
 
-Each Liberty view is written from the routed layout with its extracted
-parasitics, in a session of its own so that it holds only its own corner's
-delays. The constraints for the views have no driving cells, because the
-timing model would otherwise count the driver into every arc from a port.
+Each Liberty view is written from the routed layout with the layout flow's
+own extracted parasitics, in a session of its own so that it holds only its
+own corner's delays. The constraints for the views have no driving cells,
+because the timing model would otherwise count the driver into every arc from
+a port.
 
-The kit gives one set of extraction rules, so the SPEF of the typical corner
-is the extraction itself. The slow corner has its capacitance scaled by 1.12
-and the fast corner by 0.88, and the resistance stays as extracted at all
-three.
+The delivered SPEF is extracted again from the routed layout with the kit's
+rule set, as sign-off extracts it, so that a flat timing of the block gives
+sign-off's figures. The layout flow's own extraction, which the Liberty views
+come from, has about 4% more wire capacitance, which leaves the views
+slightly on the pessimistic side. The kit gives one set of extraction rules,
+so the SPEF of the typical corner is the extraction itself. The slow corner
+has its capacitance scaled by 1.12 and the fast corner by 0.88, and the
+resistance stays as extracted at all three.
 
-The mode files (``rrf_top_func.sdc``, ``rrf_top_bist.sdc``,
-``rrf_top_shift.sdc``) set the mode and read ``rrf_top.sdc``. Read alone,
-``rrf_top.sdc`` is the layout flow's setting, which times shift and function
-paths together at 8.62 ns, and is not meant for sign-off.
+The SDC files stand alone and need nothing but a timer that reads SDC
+through Tcl. There is one file for each level, mode and corner, for example
+``rrf_top_func_slow.sdc``. The port delays count from the clock pin of the
+register nearest the block's mean clock arrival (``-reference_pin``), as
+sign-off picks it, and that register differs from corner to corner, so a
+timing run must read the file of its own corner. The clock is propagated in
+every file. OpenSTA, with nothing else read than these files, the netlists
+and the SPEF, gives sign-off's worst setup and hold slack in every mode at
+every corner (under Figures).
 
 Rebuilding
 ~~~~~~~~~~
@@ -343,10 +384,12 @@ These are the ones that concern the chip.
   measured fault coverage.
 - **Parasitic corners.** The slow and fast SPEF differ from the typical one
   by a capacitance scale only.
-- **Constraints.** The port delays refer to the register nearest the mean
-  clock arrival through a procedure of the sign-off installation, so the
-  block's SDC files can be read only where that is installed. A chip timed
-  with the Liberty views does not need them.
+- **Antenna diodes.** The netlists hold no antenna diodes, so a flat timing
+  with them leaves out the diodes' load, and some port paths read a few
+  picoseconds better than sign-off, though every mode's worst setup and hold
+  agree with it.
+- **Clock edge.** The port budgets hold for a ``clk`` transition of up to
+  0.5 ns at the block's pin (Port timing, Range of the budgets).
 - **Surviving mutants.** The mutants of the RTL that survive the benches
   change nothing that the ports show, which is reasoned from the RTL but not
   proved.
@@ -382,6 +425,12 @@ setup / hold slack, partition           +0.395 ns / +0.063 ns                  q
 flat setup / hold slack, both levels    +1.227 ns / +0.065 ns                  top_08
 output hold read through the views,     +0.097 ns at least                     top_08, read-back
 fast
+``clk`` transition at which a port      0.56 ns (``reg_we`` hold, typical),    top_08,
+budget first fails                      0.61 ns slow and 0.62 ns fast;         ``make port-ranges``
+                                        0.75 ns (``scan_out[53]`` setup,
+                                        slow)
+stand-alone SDC in OpenSTA against      worst setup and hold within 1 ps in    quad_08, top_08,
+sign-off                                every mode at every corner             ``make handoff-sdc-check``
 static IR drop                          0.181% top, 0.128% partition           top_08, quad_08
 power at the workload                   88.0 mW for the block (about 73 mA     top_08, quad_08
                                         at 1.2 V), 20.0 mW a partition

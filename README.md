@@ -52,17 +52,19 @@ checks from both levels' sign-off extraction in the same runs.
 | cells | about 17,000 a partition and 12,000 at the top (ceilings 34,000 and 24,000) | 27,762 and 12,961 synthesized, 33,578 and 19,612 placed | quad_08, top_08 |
 | power at the workload | none | 20.0 mW a partition, 88.0 mW for the core | quad_08, top_08 |
 | DRC, LVS, router, antennas | none | none at either level (partition DRC with the kit's extra rules, top DRC without them, as sign-off runs a die of this size at release); the stricter antenna deck finds nothing on the merged top GDS | quad_08, top_08, `runs/antenna_strict_08.rst` |
-| hand-off | views of both levels, checked | LEF, Liberty (3 corners), SPEF (3 corners), GDS, netlists, SDC, budgets, BIST map, scan chains and patterns, manifest; committed text views equal to the build | top_08, `make handoff` |
+| hand-off | views of both levels, checked | LEF, Liberty (3 corners), SPEF (3 corners), GDS, netlists, stand-alone SDC (each mode and corner), budgets, BIST map, scan chains and patterns, manifest; committed text views equal to the build; OpenSTA on the hand-off alone gives sign-off's worst setup and hold in every mode at every corner within 1 ps | top_08, `make handoff`, `make handoff-sdc-check` (`runs/handoff_sdc.rst`) |
 
 ## Hand-off
 
 `make handoff` writes `build/handoff` from the last build of both levels:
 the GDS of `rrf_top` with the partitions merged and of `rrf_quad` alone, the
 LEF of both, Liberty of both at the slow, typical and fast corners (each
-written in a session of its own from that corner's parasitics, without input
-drivers), the final netlists with the scan chains, SPEF of both levels for
-each corner, the SDC of both levels for `func`, `bist` and `shift`, the
-partition budgets, the BIST map, the scan chain lists with each flop's
+written in a session of its own from that corner's parasitics of the flow's
+own extraction, without input drivers), the final netlists with the scan chains, SPEF of both levels for
+each corner (extracted as sign-off extracts them), stand-alone SDC of both
+levels for `func`, `bist` and `shift` at each corner, with the register that
+sign-off takes as the port delays' reference written in, the partition
+budgets, the BIST map, the scan chain lists with each flop's
 polarity, the random scan patterns with their expected responses, and
 `MANIFEST.txt` with each file's size, checksum and the commit it was built
 from. The text views (both LEFs, the six Liberty files, the budgets, the BIST
@@ -109,6 +111,25 @@ Closed for release 1.0 (`runs/top_08_release.rst`,
 - Top mutant 94 (the recount's walk count never advancing) is caught by a
   directed event whose fit still moves in its fourth walk.
 
+Closed after release 1.0 on the same layouts (`runs/handoff_sdc.rst`,
+`runs/final_report_modes.rst`, `runs/port_ranges.rst`):
+
+- The hand-off's SDC stands alone. The sign-off procedure that picks the
+  port delays' reference register is resolved for each level, mode and
+  corner when the hand-off is written, and the SPEF is extracted as sign-off
+  extracts it. OpenSTA with nothing but the hand-off gives sign-off's worst
+  setup and hold in all 18 sessions within 1 ps.
+- The flow's final report times `func`, `bist` and `shift` at slow, typical
+  and fast, as sign-off does, in a stage of its own at each level. Its worst
+  figures are sign-off's: partition setup +0.395 ns (shift, slow) and hold
+  +0.063 ns (fast), top setup +1.227 ns (shift, slow) and hold +0.107 ns
+  (fast). Before, it timed the flow's own constraints and showed -0.29 ns on
+  `scan_en` at the top.
+- The integration notes state the range within which every port meets its
+  budget: a `clk` transition up to 0.5 ns, an input transition up to 0.9 ns
+  and an output load up to 0.2 pF. Input hold at `reg_we` binds, at a `clk`
+  transition of 0.56 ns (typical) with a sharp data edge.
+
 Open:
 
 - **Surviving mutants.** Nine survivors change nothing that the ports show,
@@ -133,9 +154,9 @@ Open:
 - **Thin margins.** Both throughput goals are met exactly at their bars.
   Hold at the fast corner has 63 ps in the partition and 65 ps flat, at
   the hit RAM's data inputs, and the chip reads +0.097 ns of hold at the
-  top's outputs through the views (`runs/handoff_readback.rst`). Away from
-  the constraints' driver and load, somewhere in their tables, the views
-  reach -0.044 ns of hold at `reg_we` (slow) and -0.010 ns (fast).
+  top's outputs through the views (`runs/handoff_readback.rst`). The port
+  budgets hold up to a `clk` transition of 0.5 ns at the block's pin
+  (`runs/port_ranges.rst`).
 - **Scan patterns.** The patterns are random only; no ATPG was run and the
   fault coverage is not measured. The SRAMs' read data cannot be set by a
   tester, so the 192 read-capture flops of each partition are masked in
@@ -143,19 +164,17 @@ Open:
 - **Parasitic corners.** The kit has one extraction rule set, so the slow
   and fast SPEF and views differ from the typical ones by a capacitance
   scale (1.12 and 0.88) only.
-- **Constraints.** The port delays of the SDC refer to the register nearest
-  the mean clock arrival through a procedure of the sign-off installation,
-  so the delivered SDC files can be read only where that is installed. A
-  chip timed with the Liberty views does not need them.
+- **Hand-off netlists.** They hold no antenna diodes (401 at the top), so a
+  flat timing of the hand-off reads some port paths up to 12 ps better than
+  sign-off, though every mode's worst figures agree. The Liberty views are
+  written from the flow's own extraction, about 4% heavier than the
+  delivered SPEF.
 - **Spare cells.** Neither level holds spare cells yet, so a fix after
   tape-out would need every mask.
 - **Smaller points.** A burst into one quadrant runs at the full rate up to
-  58 hits (the plan gave 64), because `hit_ready` is registered. The flow's
-  own final report of the top shows -0.27 ns on `scan_en` into the
-  partitions, because the flow times shift and capture together at 8.62 ns;
-  sign-off times it in shift, at 40 ns, where it meets. A stage of the flow
-  reruns on its inputs' content, but an edit to the stage rules themselves
-  is not seen.
+  58 hits (the plan gave 64), because `hit_ready` is registered. A stage of
+  the flow reruns on its inputs' content, but an edit to the stage rules
+  themselves is not seen.
 
 ## Building
 
@@ -171,10 +190,10 @@ result and is never committed.
 | `make test` | the landing checks, which CI runs through `.ci/run` |
 | `make bench` | every testbench run in Verilator |
 | `make model` | the reference model's tests |
-| `make quad` | the partition from RTL to GDS and its LEF and Liberty views |
-| `make top` | the top from RTL to GDS on the partition's views |
+| `make quad` | the partition from RTL to GDS, its LEF and Liberty views, and its final report by mode and corner |
+| `make top` | the top from RTL to GDS on the partition's views, and its final report by mode and corner |
 | `make signoff` | both levels from a clean build, the hand-off, the sign-off command at each level (`SIGNOFF_ARGS=--release` for the release bars) and the project's own checks |
-| `make handoff` | the hand-off of both levels in `build/handoff` (GDS, LEF, Liberty and SPEF at three corners, netlists, SDC, budgets, BIST map, scan chains and patterns, manifest), and the text views in `build/views` |
+| `make handoff` | the hand-off of both levels in `build/handoff` (GDS, LEF, Liberty and SPEF at three corners, netlists, stand-alone SDC, budgets, BIST map, scan chains and patterns, manifest), and the text views in `build/views` |
 | `make update-views` | copies the text views of the last hand-off into `views/` |
 | `make picture` | the picture above and the partition's, from the last builds |
 | `make congestion` | maps of each level's global-route overflow, from the router's report (a route that ends without overflow writes none, and the map then fails) |
@@ -182,6 +201,9 @@ result and is never committed.
 | `make scan-patterns` | the random scan patterns of both levels for the tester, from the scan capture runs and the chain lists, each read back against its run, in `build/handoff/patterns` |
 | `make readback` | the top's hand-off views read as the chip would, each port against its budget and the LEF against the GDS (`READBACK_DIR`, default `build/handoff`) |
 | `make readback-faults` | the same on faulty copies of a hand-off, each of which must fail |
+| `make handoff-sdc-check` | the hand-off's netlists, SPEF and stand-alone SDC in OpenSTA alone, against sign-off's timing of the same layout (`signoff run ... --only timing --out build/signoff/quad_timing`, and `top_timing`) |
+| `make handoff-sdc-faults` | the same on faulty copies of the SDC, each of which must fail |
+| `make port-ranges` | the `clk` transition, input transition and load within which each port of the top's views meets its budget |
 
 `make test` runs the reference model's tests, the sign-off command's lock,
 design, bench, coverage and mutants checks of the top, the partition flow
