@@ -16,6 +16,9 @@
 #                    (make -f tools/scan.mk scan-replay-quad scan-replay-top runs them)
 #   make readback    the hand-off views read as the chip would (READBACK_DIR)
 #   make readback-faults  the same on faulty copies, each of which must fail
+#   make handoff-sdc-check  the hand-off's SDC in OpenSTA alone against sign-off's timing
+#   make handoff-sdc-faults the same on faulty copies, each of which must fail
+#   make port-ranges  the clock transition, input transition and load range of each port's budget
 
 SHELL := /bin/bash
 SIGNOFF ?= signoff
@@ -27,7 +30,7 @@ TOP_MAKE = $(MAKE) --no-print-directory -f flow/top/top.mk
 BENCH_MAKE = $(MAKE) --no-print-directory -f tb/bench.mk
 
 .PHONY: test bench model quad quad-place quad-equiv top signoff handoff update-views picture congestion maps scan-patterns
-.PHONY: readback readback-faults
+.PHONY: readback readback-faults handoff-sdc-check handoff-sdc-faults port-ranges
 
 bench:
 	$(BENCH_MAKE) all
@@ -36,7 +39,7 @@ model:
 	python3 -m pytest -q model
 
 quad:
-	$(QUAD_MAKE) quad-views quad-picture
+	$(QUAD_MAKE) quad-views quad-report quad-picture
 
 quad-place:
 	$(QUAD_MAKE) quad-place
@@ -45,7 +48,7 @@ quad-equiv:
 	$(QUAD_MAKE) quad-equiv
 
 top: quad
-	$(TOP_MAKE) top-def
+	$(TOP_MAKE) top-def top-report
 
 # landing checks
 test:
@@ -54,23 +57,28 @@ test:
 # full rebuild and sign-off
 signoff:
 	rm -rf build/quad build/top build/signoff
-	$(QUAD_MAKE) quad-views quad-picture
-	$(TOP_MAKE) top-def
+	$(QUAD_MAKE) quad-views quad-report quad-picture
+	$(TOP_MAKE) top-def top-report
 	$(MAKE) --no-print-directory handoff
 	$(SIGNOFF) run signoff/rrf_quad.toml -j $(JOBS) $(SIGNOFF_ARGS)
 	$(SIGNOFF) run signoff/rrf_top.toml -j $(JOBS) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory -f tools/scan.mk scan-shift-quad scan-shift-top xcheck
 	$(TOP_MAKE) top-flat-timing top-insertion top-sram-slack top-floorplan-check
 	$(MAKE) --no-print-directory readback
+	$(MAKE) --no-print-directory handoff-sdc-check SDC_CHECK_SIGNOFF="quad=build/signoff/rrf_quad top=build/signoff/rrf_top"
 	$(MAKE) --no-print-directory -f tools/bist.mk bist-fault
 	$(MAKE) --no-print-directory -f tools/scan.mk scan-replay-quad scan-replay-top
 
 # Hand-off: the top stage writes the layouts, abstracts, timing views,
-# netlists, parasitics and constraints; the maps, the partition budgets and the
-# manifest are added here.
+# netlists and parasitics; the stand-alone SDC, the maps, the partition budgets
+# and the manifest are added here.
 HANDOFF = build/handoff
+HANDOFF_QUAD_DEF ?= build/top/quad_views/rrf_quad.def
+HANDOFF_TOP_DEF ?= build/top/results/ihp-sg13g2/top/base/6_final.def
 handoff:
 	$(TOP_MAKE) top-handoff
+	python3 scripts/handoff.py sdc $(HANDOFF) --quad-def $(HANDOFF_QUAD_DEF) --top-def $(HANDOFF_TOP_DEF) \
+	  --logs build/top/handoff_sdc
 	$(MAKE) --no-print-directory maps
 	python3 scripts/budgets_view.py --sdc $(addprefix constraints/,rrf_quad.sdc rrf_quad_drive.sdc rrf_quad_ports.sdc) \
 	  --clock $(addprefix build/top/quad_views/rrf_quad_clock_,slow.txt typ.txt fast.txt) -o $(HANDOFF)/rrf_quad_budgets.txt
@@ -145,3 +153,22 @@ readback:
 
 readback-faults:
 	$(READBACK_PYTHON) scripts/views_readback_faults.py $(READBACK_DIR) $(READBACK_FAULTS)
+
+# The range within which every port of the top's views meets its budget, with
+# the mean clock arrival of the top's sign-off timing run
+PORT_RANGES_SIGNOFF ?= build/signoff/top_timing
+port-ranges:
+	python3 scripts/port_ranges.py $(READBACK_DIR) --signoff $(PORT_RANGES_SIGNOFF) -o build/port_ranges.txt
+
+# The hand-off's stand-alone SDC, netlists and SPEF in OpenSTA alone, against
+# the sign-off timing of the same layout (signoff run signoff/rrf_quad.toml
+# --only timing --out build/signoff/quad_timing, and the same for rrf_top)
+SDC_CHECK_DIR ?= build/handoff
+SDC_CHECK_SIGNOFF ?= quad=build/signoff/quad_timing top=build/signoff/top_timing
+SDC_CHECK_FAULTS ?= build/handoff_sdc_faults
+handoff-sdc-check:
+	python3 scripts/handoff_sdc_check.py $(SDC_CHECK_DIR) $(addprefix --signoff ,$(SDC_CHECK_SIGNOFF)) \
+	  --out build/handoff_sdc_check
+
+handoff-sdc-faults:
+	python3 scripts/handoff_sdc_faults.py $(SDC_CHECK_DIR) $(SDC_CHECK_FAULTS) $(addprefix --signoff ,$(SDC_CHECK_SIGNOFF))
