@@ -53,12 +53,12 @@ CORNERS = ("slow", "typ", "fast")
 MODE_NAMES = {"func": "function", "bist": "memory BIST", "shift": "scan shift and capture"}
 SOURCE = re.compile(r"^\s*source\s+(.+?)\s*$")
 REFERENCE = re.compile(r"^\s*set outside \[at_mean_arrival clk\]\s*$")
-HELPER = "/opt/signoff/sdc.tcl"
+SIGNOFF_PROCEDURES = "/opt/signoff/sdc.tcl"
 
 
 def sourced_path(argument, current):
     """The file that a source line of the constraints names, from the project's root or beside the current file."""
-    if argument == HELPER:
+    if argument == SIGNOFF_PROCEDURES:
         return None
     beside = re.fullmatch(r"\[file join \[file dirname \[info script\]\] (\S+)\]", argument)
     if beside:

@@ -47,7 +47,7 @@ def drop_line(pattern):
     return change
 
 
-def add_helper(text):
+def add_signoff_procedures(text):
     return text.replace("\ncreate_clock ", "\nsource /opt/signoff/sdc.tcl\ncreate_clock ", 1)
 
 
@@ -57,7 +57,7 @@ FAULTS = (
     ("output hold budget missing", "rrf_quad_func_slow.sdc",
      drop_line(r"^set_output_delay .* -min 0\.0 \[get_ports \{cand_valid"), "quad/func/slow",
      "constraints as read differ"),
-    ("procedure sourced", "rrf_top_func_fast.sdc", add_helper, "top/func/fast", "not stand-alone"),
+    ("procedure sourced", "rrf_top_func_fast.sdc", add_signoff_procedures, "top/func/fast", "not stand-alone"),
     ("corner missing", "rrf_top_shift_typ.sdc", None, "top/shift/typ", "expected one of"),
 )
 
