@@ -41,6 +41,8 @@ export POST_FLOORPLAN_TCL = $(QUAD_DIR)/floorplan.tcl
 export MAKE_TRACKS = $(QUAD_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(QUAD_DIR)/fastroute.tcl
 export PDN_TCL = $(QUAD_DIR)/pdn.tcl
+# Spare cells go in once the straps are drawn, so that they keep clear of them.
+export POST_PDN_TCL = $(QUAD_DIR)/spares.tcl
 # The floorplan hook draws the macros' keep-outs itself.
 export MACRO_PLACE_HALO = 0 0
 export IO_PLACER_H = Metal3

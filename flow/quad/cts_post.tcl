@@ -255,7 +255,9 @@ global_connect
 set register_arrival [mean_clock_arrival clk slow]
 puts [format "cts: mean register clock arrival %.3f ns at the slow corner" $register_arrival]
 set latest 0.0
+# the spare flops' clock is tied off
 foreach pin [all_registers -clock_pins] {
+  if {[string match spare_* [get_full_name $pin]]} continue
   set latest [expr {max($latest, [clock_arrival [get_full_name $pin] slow late])}]
 }
 puts [format "cts: latest register clock arrival %.3f ns, late-derated at the slow corner (limit 2.4)" $latest]

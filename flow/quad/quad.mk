@@ -34,7 +34,8 @@ $(eval $(call quad_stage,synth,,$(QUAD_JSON) $(QUAD_RTL) $(QUAD_SDC) $(TOOLS_DIR
   grep -E 'FLOW-04[0-2]' $(QUAD_SYNTH)/synth.log))
 
 $(eval $(call quad_stage,floorplan,synth, \
-  $(addprefix $(QUAD_FLOW)/,floorplan_size.tcl floorplan.tcl scan_cells.tcl scan_swap.tcl tracks.tcl fastroute.tcl pdn.tcl), \
+  $(addprefix $(QUAD_FLOW)/,floorplan_size.tcl floorplan.tcl scan_cells.tcl scan_swap.tcl tracks.tcl fastroute.tcl pdn.tcl \
+    spares.tcl ../spares.tcl), \
   tools netlist_and_constraints memories corners floorplan, \
   $(QUAD_RESULTS)/2_floorplan.odb, \
   cd $(QUAD_ROOT) && $(QUAD_ORFS) do-yosys do-1_synth do-floorplan && \

@@ -7,8 +7,10 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_limit 450
 
+# Spare flops stay out of the chains, their scan pins tied low.
 set flops {}
 foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} continue
   if {[[$inst getMaster] findMTerm SCD] ne "NULL" && [[$inst findITerm SCD] getNet] eq "NULL"} {
     lassign [$inst getLocation] x y
     lappend flops [list $inst $x $y]

@@ -28,9 +28,11 @@ set_propagated_clock [all_clocks]
 
 # The top's tree reaches the clock pin; the model counts from there.
 set_clock_latency -source 0 [all_clocks]
-# clock arrival at the registers, which the port budgets count from
+# Clock arrival at the registers, which the port budgets count from. The
+# spare flops have their clock tied off and are left out.
 set arrivals {}
 foreach pin [all_registers -clock_pins] {
+  if {[string match spare_* [get_full_name $pin]]} continue
   lappend arrivals [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
 }
 set clock_file [open $out/rrf_quad_clock_$corner.txt w]

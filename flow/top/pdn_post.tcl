@@ -5,3 +5,5 @@ foreach obstruction [$block getObstructions] {
     odb::dbObstruction_destroy $obstruction
   }
 }
+
+source [file join [file dirname [info script]] spares.tcl]

@@ -9,9 +9,10 @@ if {![regexp {TOP_SCAN_CHAINS\s*=\s*(\d+)} [read [open $package]] -> chains]} {
   error "scan_stitch.tcl: no TOP_SCAN_CHAINS in $package"
 }
 
+# Spare flops stay out of the chains, their scan pins tied low.
 set flops {}
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] eq "NULL"} continue
+  if {[$inst findITerm SCD] eq "NULL" || [string match spare_* [$inst getName]]} continue
   if {[[$inst findITerm SCD] getNet] ne "NULL"} {
     error "scan_stitch.tcl: [$inst getName] is stitched already"
   }

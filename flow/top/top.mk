@@ -82,7 +82,8 @@ top-synth-netlist: top-synth
 # layout
 # The flow takes the netlist and the SDC as its synthesis result.
 $(eval $(call top_stage,floorplan,synth quad-views, \
-  $(addprefix $(TOP_DIR)/,floorplan.tcl partitions.tcl scan_swap.tcl outline.tcl pins.tcl rows.tcl pdn.tcl pdn_post.tcl) \
+  $(addprefix $(TOP_DIR)/,floorplan.tcl partitions.tcl scan_swap.tcl outline.tcl pins.tcl rows.tcl pdn.tcl pdn_post.tcl \
+    spares.tcl ../spares.tcl) \
   $(TOP_SDC) $(TOOLS_DIR)/tools.mk, \
   $(TOP_FLOORPLAN_KEY), \
   $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc, \
