@@ -52,15 +52,21 @@ set tech [ord::get_db_tech]
 # utilization: cells and macros over the core, as the floorplan tool reports it
 if {$level eq "quad"} {
   set area 0.0
+  set spare_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL}} continue
-    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    set cell_area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    set area [expr {$area + $cell_area}]
+    if {[string match spare_* [$inst getName]]} {
+      set spare_area [expr {$spare_area + $cell_area}]
+    }
   }
   set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
   set utilization [expr {100.0 * $area / $core_area}]
   result utilization [expr {abs($utilization - 52.0) <= 1.0}] \
-    [format "%.1f%% of a %.0f x %.0f um core, planned 52%% (1 point either way)" $utilization [microns [$core dx]] [microns [$core dy]]]
+    [format "%.1f%% of a %.0f x %.0f um core, %.1f%% without the spare cells, planned 52%% (1 point either way)" \
+      $utilization [microns [$core dx]] [microns [$core dy]] [expr {100.0 * ($area - $spare_area) / $core_area}]]
 }
 
 # macros: names, orientations and edges
@@ -247,9 +253,10 @@ proc scan_next {net} {
   return $found
 }
 
+# spare flops stay out of the chains
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] ne "NULL"} {
+  if {[$inst findITerm SCD] ne "NULL" && ![string match spare_* [$inst getName]]} {
     incr scan_flops
   }
 }
@@ -332,6 +339,47 @@ foreach inst [$block getInsts] {
 }
 result clock-gates [expr {[llength $stuck] == 0}] \
   [expr {[llength $stuck] == 0 ? "all $gates take SCE from scan_en" : "[llength $stuck] of $gates not on scan_en: [lrange $stuck 0 9]"}]
+
+# Spare groups: complete, fixed, and clear of the supply straps and their via
+# stacks. Metal1 rails and the top's TopMetal2 straps may pass over them.
+set groups {}
+set loose {}
+set spare_boxes {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(spare_\d+)_} [$inst getName] -> group]} continue
+  dict incr groups $group
+  if {![$inst isFixed]} {
+    lappend loose [$inst getName]
+  }
+  set box [$inst getBBox]
+  lappend spare_boxes [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set incomplete {}
+dict for {group count} $groups {
+  if {$count != 14} {
+    lappend incomplete "$group ($count cells)"
+  }
+}
+set covered {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} continue
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {![$shape isVia] && [[$shape getTechLayer] getName] in {Metal1 TopMetal2}} continue
+      foreach spare $spare_boxes {
+        lassign $spare name low_x low_y high_x high_y
+        if {[$shape xMax] > $low_x && [$shape xMin] < $high_x && [$shape yMax] > $low_y && [$shape yMin] < $high_y} {
+          lappend covered $name
+        }
+      }
+    }
+  }
+}
+set covered [lsort -unique $covered]
+result spares [expr {[dict size $groups] > 0 && [llength $incomplete] == 0 && [llength $loose] == 0 && [llength $covered] == 0}] \
+  [format "%d groups of 14 cells; incomplete: %s; not fixed: %s; under a strap or via stack: %s" [dict size $groups] \
+    [expr {[llength $incomplete] ? [lrange $incomplete 0 9] : "none"}] [expr {[llength $loose] ? [lrange $loose 0 9] : "none"}] \
+    [expr {[llength $covered] ? [lrange $covered 0 9] : "none"}]]
 
 # routing layers, from the flow's settings and the limits
 set config [expr {$level eq "quad" ? "$root/flow/quad/config.mk" : "$root/flow/top/config.mk"}]

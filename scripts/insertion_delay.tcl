@@ -40,6 +40,7 @@ set sums {}
 foreach pin [all_registers -clock_pins] {
   set cell [get_property [get_cells -of_objects $pin] ref_name]
   if {![regexp {^sg13g2_s?df|^RM_IHPSG13} $cell]} continue
+  if {[regexp {(^|/)spare_} [get_full_name $pin]]} continue
   set arrival [get_property $pin arrival_max_rise]
   set name [get_full_name $pin]
   set level [lindex [split $name /] 0]

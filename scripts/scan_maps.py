@@ -75,7 +75,7 @@ class Checker:
         if previous is not None and end != previous:
             self.fail(f"{label}: {scan_out} comes from {describe(end)}, not {describe(previous)}")
 
-    # Every scan flop of the module in exactly one chain.
+    # Every scan flop of the module in exactly one chain, the spares in none.
     def coverage(self, module, label, chains):
         seen = defaultdict(int)
         for flops in chains.values():
@@ -85,7 +85,7 @@ class Checker:
             if count > 1:
                 self.fail(f"{label}: {flop} is in {count} chain positions")
         for name, (cell, _) in module.instances.items():
-            if netlist.SCAN_FLOP.match(cell) and name not in seen:
+            if netlist.SCAN_FLOP.match(cell) and name not in seen and not name.startswith("spare_"):
                 self.fail(f"{label}: scan flop {name} is in no chain")
 
     # A partition's scan pins at the top: its bit of the top's scan ports.
