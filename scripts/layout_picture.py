@@ -35,6 +35,7 @@ UNITS = [
     (r"u_regs", "register port", 0x7570B3),
 ]
 PORT_REGISTERS = ("ports and control", 0x303030)
+SPARES = ("spare cells", 0xFF00FF)
 LOGIC = ("other cells", 0xC8C8C8)
 FAINT_CELLS = ("standard cells", 0xE0E0E0)
 MACRO = ("macro", 0xB4C3D8)
@@ -61,7 +62,7 @@ CONGESTION = [
 ]
 
 # drawing order, bottom first
-LAYERS = ([FAINT_CELLS[0], LOGIC[0]] + [label for _, label, _ in UNITS] + [PORT_REGISTERS[0], MACRO[0], MACRO_PINS[0]]
+LAYERS = ([FAINT_CELLS[0], LOGIC[0]] + [label for _, label, _ in UNITS] + [PORT_REGISTERS[0], SPARES[0], MACRO[0], MACRO_PINS[0]]
           + [label for _, label, _ in CONGESTION] + [label for _, label, _ in PIN_GROUPS] + [OTHER_PINS[0], "die", "text"])
 
 ORIENTATION = {
@@ -304,6 +305,8 @@ def draw_design(picture, cell, design, macros, contents=None, faint=False, label
             continue
         elif faint:
             picture.box(cell, *FAINT_CELLS, outline)
+        elif component["name"].startswith("spare_"):
+            picture.box(cell, *SPARES, outline)
         elif REGISTER_CELL.match(master):
             picture.box(cell, *unit_of(component["name"]), outline)
         else:
