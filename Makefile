@@ -66,15 +66,19 @@ signoff:
 	$(MAKE) --no-print-directory -f tools/scan.mk scan-replay-quad scan-replay-top
 
 # Hand-off: the top stage writes the layouts, abstracts, timing views,
-# netlists, parasitics and constraints; the maps, the partition budgets and the
-# manifest are added here.
+# netlists, parasitics and constraints; the maps, the partition budgets, the
+# spare cell lists and the manifest are added here.
 HANDOFF = build/handoff
+SPARES_QUAD_DEF ?= build/top/quad_views/rrf_quad.def
+SPARES_TOP_DEF ?= build/top/results/ihp-sg13g2/top/base/6_final.def
 handoff:
 	$(TOP_MAKE) top-handoff
 	$(MAKE) --no-print-directory maps
 	python3 scripts/budgets_view.py --sdc $(addprefix constraints/,rrf_quad.sdc rrf_quad_drive.sdc rrf_quad_ports.sdc) \
 	  --clock $(addprefix build/top/quad_views/rrf_quad_clock_,slow.txt typ.txt fast.txt) -o $(HANDOFF)/rrf_quad_budgets.txt
 	cp $(addprefix build/maps/,rrf_quad_scan_chains.txt rrf_top_scan_chains.txt rrf_top_bist_map.txt) $(HANDOFF)/
+	python3 scripts/spares_view.py $(SPARES_QUAD_DEF) -o $(HANDOFF)/rrf_quad_spares.txt
+	python3 scripts/spares_view.py $(SPARES_TOP_DEF) -o $(HANDOFF)/rrf_top_spares.txt
 	python3 scripts/handoff.py views $(HANDOFF) build/views
 	$(MAKE) --no-print-directory -f tools/scan.mk scan-capture-quad scan-capture-top
 	$(MAKE) --no-print-directory scan-patterns

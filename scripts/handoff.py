@@ -13,6 +13,7 @@ VIEWS = [
     "rrf_top.lef", "rrf_top_slow.lib", "rrf_top_typ.lib", "rrf_top_fast.lib",
     "rrf_quad_budgets.txt", "rrf_top_bist_map.txt",
     "rrf_quad_scan_chains.txt", "rrf_top_scan_chains.txt",
+    "rrf_quad_spares.txt", "rrf_top_spares.txt",
 ]
 
 
