@@ -16,6 +16,8 @@
 #                    (make -f tools/scan.mk scan-replay-quad scan-replay-top runs them)
 #   make readback    the hand-off views read as the chip would (READBACK_DIR)
 #   make readback-faults  the same on faulty copies, each of which must fail
+#   make eco-trial   a spare inverter pair wired into a copy of the routed partition
+#                    in metal only, judged by sign-off's frozen check
 
 SHELL := /bin/bash
 SIGNOFF ?= signoff
@@ -27,7 +29,7 @@ TOP_MAKE = $(MAKE) --no-print-directory -f flow/top/top.mk
 BENCH_MAKE = $(MAKE) --no-print-directory -f tb/bench.mk
 
 .PHONY: test bench model quad quad-place quad-equiv top signoff handoff update-views picture congestion maps scan-patterns
-.PHONY: readback readback-faults
+.PHONY: readback readback-faults eco-trial
 
 bench:
 	$(BENCH_MAKE) all
@@ -149,3 +151,11 @@ readback:
 
 readback-faults:
 	$(READBACK_PYTHON) scripts/views_readback_faults.py $(READBACK_DIR) $(READBACK_FAULTS)
+
+# Metal-only trial on the partition in build/quad, judged against its released
+# DEF. The frozen check must pass, or the target fails.
+eco-trial:
+	@start=$$(date +%s); \
+	$(QUAD_MAKE) quad-eco-trial && \
+	$(SIGNOFF) run signoff/rrf_quad_eco_trial.toml --only frozen --out build/signoff/eco_trial; \
+	status=$$?; echo "eco-trial: exit $$status after $$(( $$(date +%s) - start )) s"; exit $$status

@@ -120,3 +120,19 @@ $(eval $(call equiv_placed_rules,$(QUAD_JSON),$(QUAD_RESULTS)/3_place.odb,$(QUAD
 .PHONY: quad-equiv-placed
 quad-equiv-placed: $(QUAD_WORK)/equiv_placed/equiv.pass
 $(QUAD_RESULTS)/3_place.odb: $(QUAD_KEYS)/place.done
+
+# Metal-only trial on a copy of the routed partition: a spare inverter pair
+# joins one net and is routed, and the released database stays as it is.
+QUAD_ECO = $(QUAD_WORK)/eco_trial
+QUAD_ECO_INPUTS = $(addprefix $(QUAD_RESULTS)/,6_final.odb 6_final.sdc 6_final.spef) $(QUAD_OUT)/rrf_quad.def
+
+.PHONY: quad-eco-trial
+quad-eco-trial:
+	@for input in $(QUAD_ECO_INPUTS); do test -f $$input || { echo "quad-eco-trial: missing $$input"; exit 1; }; done
+	rm -rf $(QUAD_ECO) && mkdir -p $(QUAD_ECO)
+	cp $(QUAD_RESULTS)/6_final.odb $(QUAD_ECO)/rrf_quad_eco.odb
+	cd $(QUAD_ROOT) && ECO_ODB=$(QUAD_ECO)/rrf_quad_eco.odb ECO_SDC=$(QUAD_RESULTS)/6_final.sdc \
+	  ECO_SPEF=$(QUAD_RESULTS)/6_final.spef ECO_OUT=$(QUAD_ECO) \
+	  $(PNR) -exit -no_init -threads 4 $(QUAD_FLOW)/eco_trial.tcl > $(QUAD_ECO)/eco_trial.log 2>&1 \
+	  || { tail -20 $(QUAD_ECO)/eco_trial.log; exit 1; }
+	cat $(QUAD_ECO)/eco_trial.txt
