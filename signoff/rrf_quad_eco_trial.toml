@@ -18,3 +18,9 @@ sdc = ["constraints/rrf_quad_func.sdc"]
 start = "build/quad/views/rrf_quad.def"
 keep = ["base_layers"]
 reason = "a fix after tape-out may change metal and vias only"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after placement"
