@@ -686,6 +686,86 @@ die                                    2 x 1520 + 300 = 3340 um wide,
 The spine's 12,000 cells take about 0.28 mm2 of its 0.66 mm2. The channels are
 under the 50 um allowed for plain channels.
 
+Spare cells
+-----------
+
+Both levels carry groups of spare cells in the base layers, so that a
+functional fix after tape-out needs new metal and via masks only. A spare's
+inputs are held low by tie cells of its own group and its outputs are open,
+so an ECO takes a gate by moving its inputs from the tie net to the logic and
+giving its output a net, all in metal.
+
+A group holds the cells that the synthesized logic uses most, with two
+inverters for an inverter pair or a buffer, and the scan flop that every
+register becomes, so that an added register can join a chain. The counts on
+the right are those of the release 1.0 netlists from synthesis.
+
+=====================  =====  ==========================================  ===============
+Cell                   Count  Use                                         Partition / top
+=====================  =====  ==========================================  ===============
+``sg13g2_sdfrbpq_1``   2      register, scan type (``dfrbpq_1`` in        5,187 / 4,531
+                              synthesis, swapped in after the floorplan)
+``sg13g2_inv_1``       2      inversion, inverter pair                    3,435 / 611
+``sg13g2_nand2_1``     1      two-input NAND                              2,046 / 693
+``sg13g2_nor2_1``      1      two-input NOR                               1,877 / 723
+``sg13g2_a22oi_1``     1      AND-OR-invert, the commonest gate           4,550 / 2,068
+``sg13g2_o21ai_1``     1      OR-AND-invert                               1,832 / 589
+``sg13g2_mux2_1``      1      select or bypass in one cell                1 / 1
+``sg13g2_buf_2``       1      buffer, a repeater on a rerouted net        903 / 211
+``sg13g2_tielo``       4      hold the group's 27 inputs low, at most
+                              eight pins each (the kit's fanout limit)
+=====================  =====  ==========================================  ===============
+
+A group is 30.24 um wide and two rows high (228.6 um2), one flop and half of
+the gates in each row, which fits between the top's TopMetal1 straps. The
+flops are held in reset with their clock, data, scan and enable pins tied
+low. Their clocks have no tree, they take no part in a scan chain, and the
+clock arrival figures of the flow, the partition's views and the insertion
+delay check leave them out.
+
+The groups stand on a square grid with a pitch of 140 um, so that every
+point between four groups is within about 100 um of one of them. In the
+partition the grid is centered on the core, 12 columns by 9 rows, and the 30
+points on the memories and their keep-outs are skipped, which leaves 78
+groups. At the top, two columns run along the spine, 60 um west and 80 um
+east of its middle, and the rows are counted from the middle of the channel.
+Points on the partitions and in the channel, a soft keep-out for repeaters,
+are skipped, which leaves 34 groups. The channel's few repeaters are
+therefore far from any group (1.7 mm at most); a fix there would use a spare
+of the spine or of a partition.
+
+Each group is placed in the floorplan, once the power grid is drawn and
+before global placement, at the legal spot nearest its grid point (45 um at
+most) whose rows exist and that keeps 1 um clear of every supply shape above
+the Metal1 rails, that is the TopMetal1 straps and their via stacks. The
+top's TopMetal2 straps may pass over a group. The spares are fixed and named
+``spare_NN_ROLE`` (``spare_26_inv0``, say). Their tie nets and every spare
+but the flops are dont_touch, so that timing repair, buffering and the tie
+repair leave them alone. The flops cannot be dont_touch, because the clock
+tree builder then stops. Scan stitching leaves them out by name, and the fill
+cells go around them. ``make handoff`` lists every spare of each level with
+its group, master, place and orientation, and whether an ECO has used it
+(``rrf_quad_spares.txt`` and ``rrf_top_spares.txt`` in the views).
+
+==========================================  ======================  ======================
+Figure (runs quad_09, top_09)               Partition               Top
+==========================================  ======================  ======================
+groups, cells                               78, 1,092               34, 476
+spare area                                  17,832 um2              7,773 um2
+share of the standard-cell area             3.0% of 592,100 um2     1.9% of 416,200 um2
+utilization, with and without spares        52.8% and 51.9%         48.0% and 47.1%
+farthest logic cell from a group            119 um (91 of 33,722    1,763 um in the channel
+                                            beyond 100 um)          (270 of 19,252 beyond
+                                                                    100 um)
+==========================================  ======================  ======================
+
+The partition's utilization is that of the floorplan check (cells and macros
+over the core, with scan flops in, planned 52% with 1 point either way). The
+top's is that of its standard cells over the core outside the partitions.
+The partition's share lies above the usual 1 to 2%, because the two scan
+flops take 56% of a group and the grid holds the 100 um reach. The outlines
+are those of release 1.0.
+
 Power
 -----
 
