@@ -14,3 +14,5 @@ quad_07,rrf_quad,RTL at d48b2d4 with enable clock gates from synthesis; straps e
 top_07,rrf_top,RTL with the sorter's inside test and enable clock gates on quad_07,sign-off PASS (30 checks),0.00,0.00,0.079,0,0,19586,439767,95.2,top_07_clock_gating.rst
 quad_08,rrf_quad,RTL of quad_07 (same layout); views from each corner's parasitics,sign-off PASS under the release bars,0.00,0.00,0.063,0,0,33578,598649,51.9,top_08_release.rst
 top_08,rrf_top,RTL of top_07 on quad_08's views; test_mode repair and output hold margin,sign-off PASS under the release bars,0.00,0.00,0.107,0,0,19612,443604,95.2,top_08_release.rst
+quad_09,rrf_quad,RTL of quad_08 (release 1.0 synthesis); 78 spare groups,GDS and views; sign-off slack and logic checks only,0.00,0.00,0.062,0,0,34821,615174,52.8,spares_09.rst
+top_09,rrf_top,RTL of top_08 on quad_09's views; 34 spare groups in the spine,GDS and hand-off; sign-off slack and logic checks only,0.00,0.00,0.102,0,0,20125,448189,95.3,spares_09.rst

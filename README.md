@@ -147,8 +147,13 @@ Open:
   the mean clock arrival through a procedure of the sign-off installation,
   so the delivered SDC files can be read only where that is installed. A
   chip timed with the Liberty views does not need them.
-- **Spare cells.** Neither level holds spare cells yet, so a fix after
-  tape-out would need every mask.
+- **Spare cells.** Release 1.0 holds none, so a fix after its tape-out
+  would need every mask. From release 1.1 on, both levels carry spare groups
+  in the base layers (78 in a partition, 34 in the spine; specification
+  *Spare cells*, `runs/spares_09.rst`), listed in the hand-off, and
+  `make eco-trial` wires one spare pair into a copy of the routed partition
+  in metal only (`runs/eco_trial_09.rst`). The spine's channel holds none,
+  and these builds have had no whole sign-off run yet.
 - **Smaller points.** A burst into one quadrant runs at the full rate up to
   58 hits (the plan gave 64), because `hit_ready` is registered. The flow's
   own final report of the top shows -0.27 ns on `scan_en` into the
