@@ -289,6 +289,8 @@ partition budgets   *Muscatel-RRF partition budgets*
 BIST map            *Muscatel-RRF BIST map*
 scan maps           the flow's scan maps and the chain lists of both levels
 scan patterns       random patterns with expected responses for both levels
+spare cells         every spare of both levels by group, with master, place and orientation, for
+                    a metal-only fix (specification *Spare cells*)
 manifest            every file with its size and checksum, and the commit it was built from
 ==================  ===========================================================================
 
@@ -313,7 +315,8 @@ Rebuilding
 ``make handoff`` writes the views into ``build/handoff`` from the last build
 of both levels (``make quad`` and ``make top``, or ``make signoff``). The
 committed folder ``views/`` holds the text views: both LEFs, the six Liberty
-files, the scan chain lists, the BIST map and the partition budgets.
+files, the scan chain lists, the spare cell lists, the BIST map and the
+partition budgets.
 ``make handoff`` also writes them into ``build/views``, ``make update-views``
 copies them into ``views/``, and the sign-off runs hold the committed files
 equal to the ones of their own fresh build, so a change to the layout that
