@@ -76,7 +76,11 @@ structure check names nothing on the spares (their outputs are open and
 their inputs tied), so nothing was added under ``[[allow]]``. The floorplan
 checks of both levels pass, with 11 and 10 chains that hold every scan flop
 but the spares, and the new spares item finds 78 and 34 complete, fixed
-groups, none under a strap or via stack. ``make handoff`` passed its BIST
+groups, none under a strap or via stack. Of the landing checks, the
+partition's placed check, the placed netlist's equivalence with the RTL
+(``quad-equiv-placed``, spare flops included) and the early sign-off run on
+the placed DEF passed; the function steps were not run. ``make handoff``
+passed its BIST
 map, scan map, scan capture (32 patterns a level) and pattern checks, and
 ``make readback`` passed once the flat timing and insertion delay logs of
 these layouts were written. Those two scripts ran on the slack runs'
