@@ -19,6 +19,8 @@
 #   make handoff-sdc-check  the hand-off's SDC in OpenSTA alone against sign-off's timing
 #   make handoff-sdc-faults the same on faulty copies, each of which must fail
 #   make port-ranges  the clock transition, input transition and load range of each port's budget
+#   make eco-trial   a spare inverter pair wired into a copy of the routed partition
+#                    in metal only, judged by sign-off's frozen check
 
 SHELL := /bin/bash
 SIGNOFF ?= signoff
@@ -31,6 +33,7 @@ BENCH_MAKE = $(MAKE) --no-print-directory -f tb/bench.mk
 
 .PHONY: test bench model quad quad-place quad-equiv top signoff handoff update-views picture congestion maps scan-patterns
 .PHONY: readback readback-faults handoff-sdc-check handoff-sdc-faults port-ranges
+.PHONY: readback readback-faults eco-trial
 
 bench:
 	$(BENCH_MAKE) all
@@ -70,8 +73,8 @@ signoff:
 	$(MAKE) --no-print-directory -f tools/scan.mk scan-replay-quad scan-replay-top
 
 # Hand-off: the top stage writes the layouts, abstracts, timing views,
-# netlists and parasitics; the stand-alone SDC, the maps, the partition budgets
-# and the manifest are added here.
+# netlists and parasitics; the stand-alone SDC, the maps, the partition budgets,
+# the spare cell lists and the manifest are added here.
 HANDOFF = build/handoff
 HANDOFF_QUAD_DEF ?= build/top/quad_views/rrf_quad.def
 HANDOFF_TOP_DEF ?= build/top/results/ihp-sg13g2/top/base/6_final.def
@@ -83,6 +86,8 @@ handoff:
 	python3 scripts/budgets_view.py --sdc $(addprefix constraints/,rrf_quad.sdc rrf_quad_drive.sdc rrf_quad_ports.sdc) \
 	  --clock $(addprefix build/top/quad_views/rrf_quad_clock_,slow.txt typ.txt fast.txt) -o $(HANDOFF)/rrf_quad_budgets.txt
 	cp $(addprefix build/maps/,rrf_quad_scan_chains.txt rrf_top_scan_chains.txt rrf_top_bist_map.txt) $(HANDOFF)/
+	python3 scripts/spares_view.py $(HANDOFF_QUAD_DEF) -o $(HANDOFF)/rrf_quad_spares.txt
+	python3 scripts/spares_view.py $(HANDOFF_TOP_DEF) -o $(HANDOFF)/rrf_top_spares.txt
 	python3 scripts/handoff.py views $(HANDOFF) build/views
 	$(MAKE) --no-print-directory -f tools/scan.mk scan-capture-quad scan-capture-top
 	$(MAKE) --no-print-directory scan-patterns
@@ -172,3 +177,10 @@ handoff-sdc-check:
 
 handoff-sdc-faults:
 	python3 scripts/handoff_sdc_faults.py $(SDC_CHECK_DIR) $(SDC_CHECK_FAULTS) $(addprefix --signoff ,$(SDC_CHECK_SIGNOFF))
+# Metal-only trial on the partition in build/quad, judged against its released
+# DEF. The frozen check must pass, or the target fails.
+eco-trial:
+	@start=$$(date +%s); \
+	$(QUAD_MAKE) quad-eco-trial && \
+	$(SIGNOFF) run signoff/rrf_quad_eco_trial.toml --only frozen --out build/signoff/eco_trial; \
+	status=$$?; echo "eco-trial: exit $$status after $$(( $$(date +%s) - start )) s"; exit $$status

@@ -34,7 +34,8 @@ $(eval $(call quad_stage,synth,,$(QUAD_JSON) $(QUAD_RTL) $(QUAD_SDC) $(TOOLS_DIR
   grep -E 'FLOW-04[0-2]' $(QUAD_SYNTH)/synth.log))
 
 $(eval $(call quad_stage,floorplan,synth, \
-  $(addprefix $(QUAD_FLOW)/,floorplan_size.tcl floorplan.tcl scan_cells.tcl scan_swap.tcl tracks.tcl fastroute.tcl pdn.tcl), \
+  $(addprefix $(QUAD_FLOW)/,floorplan_size.tcl floorplan.tcl scan_cells.tcl scan_swap.tcl tracks.tcl fastroute.tcl pdn.tcl \
+    spares.tcl ../spares.tcl), \
   tools netlist_and_constraints memories corners floorplan, \
   $(QUAD_RESULTS)/2_floorplan.odb, \
   cd $(QUAD_ROOT) && $(QUAD_ORFS) do-yosys do-1_synth do-floorplan && \
@@ -147,3 +148,18 @@ $(eval $(call quad_stage,report,final,$(addprefix $(QUAD_ROOT)/scripts/,final_re
   done; done && \
   python3 scripts/final_summary.py $(QUAD_FINAL) --report $(QUAD_REPORTS)/6_finish.rpt \
     --metrics $(QUAD_LOGS)/6_report.json))
+# Metal-only trial on a copy of the routed partition: a spare inverter pair
+# joins one net and is routed, and the released database stays as it is.
+QUAD_ECO = $(QUAD_WORK)/eco_trial
+QUAD_ECO_INPUTS = $(addprefix $(QUAD_RESULTS)/,6_final.odb 6_final.sdc 6_final.spef) $(QUAD_OUT)/rrf_quad.def
+
+.PHONY: quad-eco-trial
+quad-eco-trial:
+	@for input in $(QUAD_ECO_INPUTS); do test -f $$input || { echo "quad-eco-trial: missing $$input"; exit 1; }; done
+	rm -rf $(QUAD_ECO) && mkdir -p $(QUAD_ECO)
+	cp $(QUAD_RESULTS)/6_final.odb $(QUAD_ECO)/rrf_quad_eco.odb
+	cd $(QUAD_ROOT) && ECO_ODB=$(QUAD_ECO)/rrf_quad_eco.odb ECO_SDC=$(QUAD_RESULTS)/6_final.sdc \
+	  ECO_SPEF=$(QUAD_RESULTS)/6_final.spef ECO_OUT=$(QUAD_ECO) \
+	  $(PNR) -exit -no_init -threads 4 $(QUAD_FLOW)/eco_trial.tcl > $(QUAD_ECO)/eco_trial.log 2>&1 \
+	  || { tail -20 $(QUAD_ECO)/eco_trial.log; exit 1; }
+	cat $(QUAD_ECO)/eco_trial.txt
