@@ -729,10 +729,11 @@ partition the grid is centered on the core, 12 columns by 9 rows, and the 30
 points on the memories and their keep-outs are skipped, which leaves 78
 groups. At the top, two columns run along the spine, 60 um west and 80 um
 east of its middle, and the rows are counted from the middle of the channel.
-Points on the partitions and in the channel, a soft keep-out for repeaters,
-are skipped, which leaves 34 groups. The channel's few repeaters are
-therefore far from any group (1.7 mm at most); a fix there would use a spare
-of the spine or of a partition.
+A third row runs along the middle of the horizontal channel at the same
+pitch. The channel is a soft keep-out for repeaters, so its blockages are
+lifted while the groups are placed and restored afterwards. Points on the
+partitions are skipped, which leaves 58 groups, 34 in the spine and 24 in
+the channel.
 
 Each group is placed in the floorplan, once the power grid is drawn and
 before global placement, at the legal spot nearest its grid point (45 um at

@@ -94,6 +94,32 @@ spares item failed on a copy of the placed partition DEF with
 ``scripts/spares_view.py`` exited 1 on a copy with ``spare_05_mux0`` set to
 PLACED.
 
+Channel groups (top_10)
+-----------------------
+
+The top's horizontal channel first held no group, because its grid points
+lie on soft blockages, so its 170 or so repeaters were up to 1.7 mm from a
+spare. The top's spares hook now lifts the four channel blockages while the
+groups are placed and restores them, so the grid row through the channel's
+middle gains 24 groups and every point of the channel is within about 75 um
+of one. Only the top was rebuilt (``make top``). The floorplan log reads::
+
+  spares: 58 groups of 14 cells on a 140 um grid, 384 grid points skipped, 13260 um2 (3.14% of 421676 um2 of cells)
+
+The figures below are from the flow's final report of top_10, not from
+sign-off, whose slack, placement, electrical and structure checks were not
+run on this build. ``tools/route_overflow.py`` passed on the global route
+log (no overflow), and the router reported 0 violations.
+
+===========================  ===========================  ===================
+Figure                       top_09 (sign-off slack)      top_10 (flow report)
+===========================  ===========================  ===================
+setup, shift, slow           +1.056 ns                    +0.992 ns
+setup, func, slow            +1.236 ns                    +1.152 ns
+hold, fast                   +0.102 ns                    +0.102 ns
+spare groups at the top      34                           58
+===========================  ===========================  ===================
+
 Not run
 -------
 
@@ -108,8 +134,9 @@ Weak points
 
 - The partition's spares take 3.0% of its standard-cell area, above the
   usual 1 to 2%, because the two scan flops are more than half of a group.
-- The top's channel is a soft keep-out, so it holds no group, and its 170
-  or so repeaters are up to 1.7 mm from the nearest spare.
+- The top_10 figures compare the flow's report with sign-off's, so they
+  are not like for like. Sign-off, ``make handoff`` and the layout picture
+  were not run on top_10.
 - The shift-mode reset path at the top moves by a nanosecond with small
   changes of placement. Its slack is positive, but the grid position was
   chosen on one build of each kind.

@@ -171,11 +171,10 @@ Open:
   delivered SPEF.
 - **Spare cells.** Release 1.0 holds none, so a fix after its tape-out
   would need every mask. From release 1.1 on, both levels carry spare groups
-  in the base layers (78 in a partition, 34 in the spine; specification
+  in the base layers (78 in a partition, 58 at the top along the spine and the channel; specification
   *Spare cells*, `runs/spares_09.rst`), listed in the hand-off, and
   `make eco-trial` wires one spare pair into a copy of the routed partition
-  in metal only (`runs/eco_trial_09.rst`). The spine's channel holds none,
-  and these builds have had no whole sign-off run yet.
+  in metal only (`runs/eco_trial_09.rst`). These builds have had no whole sign-off run yet.
 - **Smaller points.** A burst into one quadrant runs at the full rate up to
   58 hits (the plan gave 64), because `hit_ready` is registered. A stage of
   the flow reruns on its inputs' content, but an edit to the stage rules
