@@ -14,6 +14,8 @@
 #   make maps        BIST map check and scan maps of the last build, in build/maps
 #   make scan-patterns  random-pattern files from the capture runs, in build/handoff/patterns
 #                    (make -f tools/scan.mk scan-replay-quad scan-replay-top runs them)
+#   make atpg        stuck-at coverage and deterministic patterns added to the random ones
+#                    (make handoff writes both into build/handoff/patterns)
 #   make readback    the hand-off views read as the chip would (READBACK_DIR)
 #   make readback-faults  the same on faulty copies, each of which must fail
 
@@ -77,7 +79,8 @@ handoff:
 	cp $(addprefix build/maps/,rrf_quad_scan_chains.txt rrf_top_scan_chains.txt rrf_top_bist_map.txt) $(HANDOFF)/
 	python3 scripts/handoff.py views $(HANDOFF) build/views
 	$(MAKE) --no-print-directory -f tools/scan.mk scan-capture-quad scan-capture-top
-	$(MAKE) --no-print-directory scan-patterns
+	$(MAKE) --no-print-directory scan-patterns PATTERN_DIR=$(DFT_RANDOM)
+	$(MAKE) --no-print-directory atpg DFT_PATTERNS=$(HANDOFF)/patterns
 	python3 scripts/handoff.py manifest $(HANDOFF) $(HANDOFF)/MANIFEST.txt
 
 # The committed text views, views/, from the last hand-off
@@ -135,6 +138,9 @@ scan-patterns:
 	  --bench tb/scan_capture_top_tb.sv --seed $(CAPTURE_SEED) -o $(PATTERN_DIR)/rrf_top_patterns.txt
 	$(PATTERN_EXPORT) check --patterns $(PATTERN_DIR)/rrf_top_patterns.txt \
 	  --capture $(CAPTURE_DIR)/capture_top --bench tb/scan_capture_top_tb.sv
+
+# stuck-at fault simulation and ATPG
+include dft/dft.mk
 
 # hand-off views read back as the chip would
 READBACK_DIR ?= build/handoff

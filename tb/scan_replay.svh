@@ -1,7 +1,7 @@
 // Replay of an exported pattern file on a layout netlist, as a tester runs it
 
 localparam real PERIOD_NS = 40.0;
-localparam int MAX_PATTERNS = 256;
+localparam int MAX_PATTERNS = 4096;
 
 string pattern_file;
 int shifts;
