@@ -152,3 +152,44 @@ scan-replay-quad:
 
 scan-replay-top:
 	$(call scan_replay,$@,$(SCAN_DIR)/replay_top,scan_replay_top_tb,$(TOP_QUAD_NETLIST) $(TOP_NETLIST),$(REPLAY_PATTERNS)/rrf_top_patterns.txt)
+
+# Fault simulator against the simulator: sampled faults injected into copies of
+# the routed netlists, the detected ones each with its detecting pattern (the
+# replay must fail), the others a few at a time with the whole pattern file
+# (the replay must pass).
+FAULT_RESULTS ?= build/atpg
+FAULT_COMPARE_DIR ?= $(SCAN_DIR)/fault_compare
+FAULT_COMPARE_ARGS ?=
+FAULT_COMPARE_JOBS ?= 4
+COMPARE_RUN := $(POPPY) sim -DFUNCTIONAL --threads 1 --build-threads 1 -Itb
+
+.PHONY: scan-fault-compare scan-fault-compare-quad scan-fault-compare-top
+
+# $(call fault_compare,TARGET,LEVEL,BENCH,PREPARE_OPTIONS)
+define fault_compare
+	@for input in $(FAULT_RESULTS)/$(2)/final.results $(REPLAY_PATTERNS)/$(2)_patterns.txt; do \
+	  test -f $$input || { echo "$(1): missing $$input"; exit 1; }; \
+	done
+	@rm -rf $(FAULT_COMPARE_DIR)/$(2)
+	python3 dft/fault_inject.py prepare --results $(FAULT_RESULTS)/$(2)/final.results \
+	  --decisions $(FAULT_RESULTS)/$(2)/decisions.txt --patterns $(REPLAY_PATTERNS)/$(2)_patterns.txt \
+	  $(4) $(FAULT_COMPARE_ARGS) -o $(FAULT_COMPARE_DIR)/$(2)
+	@start=$$(date +%s); \
+	while read -r name expect patterns files; do \
+	  ( $(COMPARE_RUN) -nospecify --top $(3) +patterns=$$patterns $(KIT_CELLS) $(KIT_SRAMS) rtl/rrf_pkg.sv \
+	      $${files%% #*} tb/$(3).sv < /dev/null > $(FAULT_COMPARE_DIR)/$(2)/$$name.log 2>&1; \
+	    echo "$$name: expected $$expect, exit $$?" ) & \
+	  while [ $$(jobs -r | wc -l) -ge $(FAULT_COMPARE_JOBS) ]; do wait -n; done; \
+	done < $(FAULT_COMPARE_DIR)/$(2)/cases.txt; \
+	wait; \
+	echo "$(1): $$(( $$(date +%s) - start )) s in the simulator"
+	python3 dft/fault_inject.py check -o $(FAULT_COMPARE_DIR)/$(2)
+endef
+
+scan-fault-compare: scan-fault-compare-quad scan-fault-compare-top
+
+scan-fault-compare-quad:
+	$(call fault_compare,$@,rrf_quad,scan_replay_quad_tb,--netlist $(QUAD_NETLIST))
+
+scan-fault-compare-top:
+	$(call fault_compare,$@,rrf_top,scan_replay_top_tb,--netlist $(TOP_QUAD_NETLIST) --top-netlist $(TOP_NETLIST))
