@@ -384,6 +384,16 @@ class Model:
             else:
                 self.sources[net] = "x"
 
+        # The bench holds each scan_in at the last bit that it shifted in, the
+        # one that ends in the chain's first flop, through the capture cycle.
+        for number, chain in enumerate(self.chains):
+            net = self.port_net(chain["in"])
+            first = chain["cells"][0]
+            parity = self.path_net[net][2]
+            program = [("in", 0)] + ([("not",)] if parity else [])
+            self.sources.pop(net, None)
+            self.gates.append((net, [flat.cells[first][2]["Q"]], program, first))
+
         def pseudo(name):
             return flat.net(name)
 
