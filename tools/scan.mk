@@ -8,9 +8,11 @@
 #   make -f tools/scan.mk scan-capture-top         capture on the routed top
 #   make -f tools/scan.mk scan-replay-quad         exported patterns on the routed partition
 #   make -f tools/scan.mk scan-replay-top          exported patterns on the routed top
+#   make -f tools/scan.mk scan-fault-compare       fault simulator's results against the replay bench
 # QUAD_NETLIST, TOP_NETLIST and the other inputs below can point at another
 # layout, and RTL_ROOT at another copy of the sources.
 
+SHELL := /bin/bash
 POPPY ?= poppy
 PNR ?= /usr/local/bin/laypnr
 SCAN_DIR ?= build/scancheck
