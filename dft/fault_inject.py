@@ -122,7 +122,8 @@ def prepare(args):
             groups["detected in the capture cycle"].append(fault)
         elif fault["kind"] == "DI":
             groups[f"detected by the shift, {fault['detail']}"].append(fault)
-        elif fault["kind"] == "UT" and pin not in ("CLK",):
+        elif fault["kind"] == "UT" and fault["detail"] not in ("blocked_open", "spare"):
+            # an open output has nothing to drive, so it is left out
             groups[f"untestable, {fault['detail']}"].append(fault)
         elif fault["kind"] == "ND":
             state = decided.get(fault["id"], ("ND", "-"))
@@ -273,7 +274,7 @@ def main():
     preparer.add_argument("--detected", type=int, default=60)
     preparer.add_argument("--shift-sample", type=int, default=5)
     preparer.add_argument("--undetected", type=int, default=50)
-    preparer.add_argument("--group", type=int, default=5, help="undetected faults in one run")
+    preparer.add_argument("--group", type=int, default=1, help="undetected faults in one run")
     preparer.add_argument("--seed", type=int, default=1)
     preparer.add_argument("-o", "--output", required=True)
     checker = commands.add_parser("check")
