@@ -608,7 +608,8 @@ def main():
     lines = [f"{level} stuck-at faults of {args.model} under {args.output}",
              f"patterns: {random_count} random, {len(patterns)} deterministic "
              f"({generated} generated before compaction), {random_count + len(patterns)} in all",
-             f"run time {seconds:.0f} s (ATPG, compaction and fault simulation)",
+             f"run time {seconds:.0f} s " + (f"(compaction and fault simulation of the patterns in {args.resume})"
+                                            if args.resume else "(ATPG, compaction and fault simulation)"),
              f"targeted faults that the fault simulation did not confirm: {len(unconfirmed)}",
              "",
              f"{'class':40s} {'random':>10s} {'all':>10s} {'uncollapsed':>12s}"]

@@ -16,6 +16,9 @@ DFT_TOP_NETLIST ?= build/top/results/ihp-sg13g2/top/base/6_final.v
 DFT_CHAINS ?= build/maps
 DFT_SEED ?= 1
 DFT_ATPG_ARGS ?=
+# DFT_RESUME=1 takes the deterministic patterns of the files in DFT_PATTERNS
+# and the last run's decisions in place of a new generation
+DFT_RESUME ?=
 # pysat is installed for the system interpreter
 DFT_PYTHON ?= /usr/bin/python3
 DFT_CXX ?= g++
@@ -41,6 +44,7 @@ define dft_level
 	  --patterns $(DFT_RANDOM)/$(1)_patterns.txt --level $(1) -o $(DFT_DIR)/$(1).model
 	$(DFT_PYTHON) dft/atpg.py --model $(DFT_DIR)/$(1).model --patterns $(DFT_RANDOM)/$(1)_patterns.txt \
 	  --simulator $(FAULTSIM) --work $(DFT_DIR)/$(1) --seed $(DFT_SEED) $(DFT_ATPG_ARGS) \
+	  $(if $(DFT_RESUME),--resume $(DFT_PATTERNS)/$(1)_patterns.txt) \
 	  -o $(DFT_PATTERNS)/$(1)_patterns.txt --report $(DFT_DIR)/$(1)_coverage.txt
 endef
 

@@ -366,10 +366,13 @@ class Simulator {
 
   // first pattern in the block that detects the fault, or -1
   int simulate(const Fault &fault) {
+    // A cut chain unloads the stuck value ahead of the cut. That settles the
+    // fault unless a pattern ahead of the first such one may detect it otherwise.
+    uint64_t cut_seen = 0;
     if (fault.cut_chain >= 0) {
-      uint64_t seen = fault.cut_value ? prefix_lo_[fault.cut_chain][fault.cut_position]
-                                      : prefix_hi_[fault.cut_chain][fault.cut_position];
-      if (seen & mask_) return first_slot(seen & mask_);
+      cut_seen = (fault.cut_value ? prefix_lo_[fault.cut_chain][fault.cut_position]
+                                  : prefix_hi_[fault.cut_chain][fault.cut_position]) & mask_;
+      if (cut_seen & 1) return 0;
     }
     epoch_++;
     if (epoch_ == 0) {
@@ -404,6 +407,7 @@ class Simulator {
       if (value != current(gate.out)) set(gate.out, value, false);
     }
     fault_ = nullptr;
+    detected_ |= cut_seen;
     return detected_ ? first_slot(detected_) : -1;
   }
 
