@@ -165,7 +165,14 @@ class Model:
 
     def build(self):
         flat = self.flat
-        self.kinds = [self.kind(cell_type) for _, cell_type, _ in flat.cells]
+        # Spare cells have tied inputs and open outputs, so none of them is
+        # modelled and every pin of theirs is a fault of its own class.
+        self.kinds = []
+        for name, cell_type, _ in flat.cells:
+            kind = self.kind(cell_type)
+            if name.split("/")[-1].startswith(self.spare_prefix) and kind not in ("passive", "macro"):
+                kind = "spare"
+            self.kinds.append(kind)
         self.driver = {}
         self.loads = defaultdict(list)
         for index, (name, cell_type, pins) in enumerate(flat.cells):
@@ -175,6 +182,12 @@ class Model:
             for pin, net in pins.items():
                 output = bool(MACRO_OUTPUT.match(pin)) if kind == "macro" else \
                     self.cells_lib[cell_type].pins.get(pin) == "output"
+                if kind == "spare":
+                    if output and net in self.driver:
+                        raise ModelError(f"net {flat.net_names[net]} has two drivers")
+                    if output:
+                        self.driver[net] = (index, pin)
+                    continue
                 if output:
                     if net in self.driver:
                         raise ModelError(f"net {flat.net_names[net]} has two drivers")
@@ -629,6 +642,12 @@ class Faults:
                 for value in (0, 1):
                     keys.append((index, pin, value))
         self.keys = keys
+        self.spare_loads = defaultdict(int)
+        for index, (name, cell_type, pins) in enumerate(flat.cells):
+            if model.kinds[index] == "spare":
+                for pin, net in pins.items():
+                    if model.cells_lib[cell_type].pins.get(pin) == "input":
+                        self.spare_loads[net] += 1
         for key in keys:
             self.parent[key] = key
 
@@ -735,8 +754,12 @@ class Faults:
         name = flat.cells[index][0]
         pins = flat.cells[index][2]
         kind = model.kinds[index]
-        if any(flat.cells[member[0]][0].split("/")[-1].startswith(self.model.spare_prefix) for member in members):
+        if any(model.kinds[member[0]] == "spare" for member in members):
             return ("UT", "spare", key, None, value, None)
+        if kind == "logic" and not model.cells_lib[flat.cells[index][1]].inputs:
+            spare_loads = self.spare_loads.get(pins.get(pin), 0)
+            if spare_loads and not model.loads.get(pins.get(pin)):
+                return ("UT", "spare", key, None, value, None)
 
         # clock network
         clock_members = [member for member in members if (member[0], member[1]) in model.clock_pins]
