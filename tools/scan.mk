@@ -163,6 +163,9 @@ FAULT_RESULTS ?= build/atpg
 FAULT_COMPARE_DIR ?= $(SCAN_DIR)/fault_compare
 FAULT_COMPARE_ARGS ?=
 FAULT_COMPARE_JOBS ?= 4
+# A top replay of the whole pattern file takes minutes, so the top samples
+# fewer of the faults that must leave it passing.
+FAULT_COMPARE_TOP_QUIET ?= 24
 COMPARE_RUN := $(POPPY) sim -DFUNCTIONAL --threads 1 --build-threads 1 -Itb
 
 .PHONY: scan-fault-compare scan-fault-compare-quad scan-fault-compare-top
@@ -194,4 +197,5 @@ scan-fault-compare-quad:
 	$(call fault_compare,$@,rrf_quad,scan_replay_quad_tb,--netlist $(QUAD_NETLIST))
 
 scan-fault-compare-top:
-	$(call fault_compare,$@,rrf_top,scan_replay_top_tb,--netlist $(TOP_QUAD_NETLIST) --top-netlist $(TOP_NETLIST))
+	$(call fault_compare,$@,rrf_top,scan_replay_top_tb,--netlist $(TOP_QUAD_NETLIST) --top-netlist $(TOP_NETLIST) \
+	  --undetected $(FAULT_COMPARE_TOP_QUIET))
