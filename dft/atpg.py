@@ -2,6 +2,7 @@
 """Deterministic scan patterns for the faults that the random patterns leave, by SAT on each fault's cone."""
 
 import argparse
+import heapq
 import random
 import subprocess
 import sys
@@ -95,14 +96,13 @@ def parse_fault(words):
 # CNF of one fault's cone, three-valued where an unknown can reach
 
 class Cone:
-    def __init__(self, model, unknown, fault, limit, free_unknown=False):
+    def __init__(self, model, fault, limit, free_unknown=False):
         self.model = model
         self.clauses = []
         self.count = 1
         self.true = 1
         self.clauses.append([self.true])
         self.good = {}
-        self.unknown = unknown
         self.free_unknown = free_unknown
         self.source_vars = {}
         self.truncated = False
@@ -191,7 +191,6 @@ class Cone:
         cone = set()
         frontier = sorted(set(starts))
         observed = []
-        import heapq
         heap = list(frontier)
         heapq.heapify(heap)
         seen = set(heap)
@@ -323,7 +322,7 @@ class Generator:
         """(state, values): state SAT, UNSAT, ABORT; UNSAT means proved on the whole cone."""
         args = self.args
         for limit in (args.observe, args.observe_full):
-            cone = Cone(self.model, None, fault, limit)
+            cone = Cone(self.model, fault, limit)
             if not cone.observed:
                 return "UNSAT", "blocked"
             assumptions = [cone.source_vars[net] if value else -cone.source_vars[net]
@@ -337,7 +336,7 @@ class Generator:
                 return "CONFLICT", None
             if not cone.truncated:
                 # untestable: say whether the unknown SRAM data is the cause
-                free = Cone(self.model, None, fault, limit, free_unknown=True)
+                free = Cone(self.model, fault, limit, free_unknown=True)
                 answer, _ = solve(free, [], args.budget)
                 return "UNSAT", "sram" if answer else "redundant"
         return "ABORT", None
@@ -567,7 +566,7 @@ def main():
     parser.add_argument("--budget", type=int, default=20000, help="conflicts a SAT call")
     parser.add_argument("--merge", type=int, default=400, help="faults merged into a pattern")
     parser.add_argument("--merge-failures", type=int, default=40)
-    parser.add_argument("--time-limit", type=float, default=3000)
+    parser.add_argument("--time-limit", type=float, default=7200, help="seconds of generation, after which the faults left stay not detected")
     parser.add_argument("-o", "--output", required=True, help="pattern file with both sets")
     parser.add_argument("--report", required=True)
     parser.add_argument("--resume", help="take the deterministic patterns of this file instead of generating")
