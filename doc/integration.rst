@@ -255,8 +255,9 @@ bit inverted. These flops (names ending in ``$_DFF_PP1_`` or
 lists, and a pattern must load the complement of the RTL bit into them. The
 counts are under Figures.
 
-The random scan patterns come with their expected responses, 32 a level by
-default, and the routed netlists of both levels pass them against the RTL.
+The scan patterns come with their expected responses: 32 random ones a level,
+which the routed netlists of both levels pass against the RTL, followed by
+deterministic ones for the stuck-at faults that the random ones leave.
 They are delivered as one text file a level, in shift order, with the bits
 driven on ``scan_in``, the primary inputs of the capture cycle and the bits
 expected on ``scan_out``. The bits are the flops' own values, so the
@@ -264,8 +265,9 @@ inverted flops need no further handling. The read capture flops of the
 SRAMs (64 a macro) are masked in the expected responses, because the macros'
 outputs at the capture edge depend on reads made during the shift, which a
 tester cannot control. Each file's header gives the format and the
-procedure. No ATPG has been run, and the fault coverage of the patterns has
-not been measured.
+procedure. The stuck-at test coverage of the delivered files is 100 % at
+both levels (fault coverage 94.69 % for the partition and 94.74 % for the
+top), as *Muscatel-RRF specification*, section Scan test coverage, gives it.
 
 Delivered views
 ---------------
@@ -288,7 +290,7 @@ SDC                 function, BIST and shift constraints of both levels
 partition budgets   *Muscatel-RRF partition budgets*
 BIST map            *Muscatel-RRF BIST map*
 scan maps           the flow's scan maps and the chain lists of both levels
-scan patterns       random patterns with expected responses for both levels
+scan patterns       random and deterministic patterns with expected responses for both levels
 manifest            every file with its size and checksum, and the commit it was built from
 ==================  ===========================================================================
 
@@ -339,8 +341,9 @@ These are the ones that concern the chip.
   with 24 to 40 hits. Large sparse rings give few votes, and near a center
   line some weak records remain and some true smaller rings are dropped
   (*Muscatel-RRF specification*, section Known limits).
-- **Scan patterns.** The patterns are random only, with no ATPG and no
-  measured fault coverage.
+- **Scan patterns.** The files hold 935 patterns for the partition and
+  1,471 for the top, more than a compacting ATPG tool would need. The
+  faults behind the SRAMs (2,175 a partition) are untestable by scan.
 - **Parasitic corners.** The slow and fast SPEF differ from the typical one
   by a capacitance scale only.
 - **Constraints.** The port delays refer to the register nearest the mean

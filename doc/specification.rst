@@ -644,6 +644,56 @@ then eleven bits for each partition in the order sw, se, nw, ne. In the RTL the 
 0, and the chains are made in layout. The clock gates take their test enable
 from ``scan_en``.
 
+Scan test coverage
+~~~~~~~~~~~~~~~~~~
+
+The tester gets one pattern file a level: the 32 random patterns of the scan
+capture run, then deterministic patterns for the stuck-at faults that the
+random ones leave. The coverage below is that of the delivered files on the
+routed netlists of release 1.0 (run scan_atpg).
+
+========  ========  =============  ================  =============  ==============
+Level     Random    Deterministic  Collapsed faults  Test coverage  Fault coverage
+========  ========  =============  ================  =============  ==============
+rrf_quad  32        903            171,126           100.00 %       94.69 %
+rrf_top   32        1,439          787,161           100.00 %       94.74 %
+========  ========  =============  ================  =============  ==============
+
+The faults are stuck-at 0 and 1 on every pin of every standard cell, with the
+top flattened over its four partitions. Faults that are equivalent through a
+wire with one load or through a gate whose input value fixes its output (the
+inputs of a NAND at 0 and its output at 1, say) count once. Test coverage is
+the detected faults over all faults less the untestable ones, and fault
+coverage is the detected faults over all.
+
+A fault is detected when some compared flop unloads the other value than in
+the fault-free circuit, in a capture cycle applied as the replay benches
+apply it: chains loaded, the capture inputs of the pattern, one clock with
+``scan_en`` at 0, ``test_mode`` and ``rst_n`` at 1. The SRAM outputs are
+unknown in that cycle, and the SRAM inputs and primary outputs are not
+observed. Faults on the clock tree, on the scan enable held at its capture
+value and on each flop's scan enable at 0 stop or break the shift, so they
+count as detected by the shift, without a pattern of their own. Every other
+fault is either detected by a pattern, or proved untestable:
+
+- tied: the pin holds the stuck value in test mode (tie cells,
+  ``test_mode``, ``rst_n``);
+- blocked: no path to a compared flop, because the pin feeds only SRAM
+  inputs or the masked read capture flops, only primary outputs, an open
+  output, or logic that a constant closes;
+- redundant: SAT on the fault's cone finds no pattern.
+
+In each partition 2,175 faults are blocked by the SRAMs, on the address,
+data and enable logic in front of the macros and on the paths into the 192
+read capture flops. A test-mode path in the memory wrappers would make them
+testable. They cost 1.3 % of fault coverage and nothing of test coverage,
+because none of the 171,126 faults is left undecided.
+
+The pattern files are rebuilt by ``make handoff`` (``make atpg`` on the
+random files in ``build/atpg/random``), and
+``make -f tools/scan.mk scan-fault-compare`` checks a sample of the fault
+simulator's results by injecting faults into the routed netlists.
+
 Floorplan
 ---------
 

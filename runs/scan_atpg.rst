@@ -1,0 +1,172 @@
+scan_atpg: stuck-at coverage of the scan test, and deterministic patterns
+=========================================================================
+
+Release 1.0 went out with 32 random scan patterns a level and no measured
+coverage. Here we fault-simulate the capture cycle of the routed netlists
+under those patterns, generate patterns for the faults they leave, and check
+the fault simulator's verdicts on a sample of faults in the simulator's
+replay bench. All runs are on the release 1.0 build (routed partition
+netlist, the top's routed netlist with four copies of the partition, the
+chain lists of ``make maps`` and the random pattern files of
+``make scan-patterns``).
+
+How it works
+------------
+
+``dft/fault_model.py`` reads the routed netlist and the cell functions of the
+kit's typical Liberty and writes a flat model of the capture cycle. Each scan
+flop becomes a next-state gate (reset, clock-gate enables on its clock path,
+scan mux), each clock gate an enable gate (GATE or SCE, the latch being open
+when ``scan_en`` falls), the SRAM outputs and the reset synchronizer flops
+sources (the latter settle at 1 during the shift), and ``scan_in`` holds the
+last bit shifted in, as in the replay bench. The faults are stuck-at 0 and 1
+on every cell pin, collapsed through wires with one load and through gates
+whose input value fixes the output (found from each cell's truth table). The
+model writer classes the clock network, the scan enable held at its capture
+value, tied pins and pins without a path to a compared flop before any
+simulation. A fault on the scan data path cuts its chain: the cells after it
+load the stuck value and the flops ahead of it unload it, which the
+simulator applies on top of the capture.
+
+``dft/faultsim.cpp`` is the fault simulator: 64 patterns a word in three
+values, the good machine levelized and each fault propagated alone through
+its fanout, with fault dropping. It compares its good machine with every
+unload bit of the pattern file and exits 3 on a difference. ``dft/atpg.py``
+builds, for each fault left, a CNF of its fanout cone (the nearest 16
+compared flops first, then the whole cone) and of the fanin of that cone,
+three-valued where an SRAM output reaches, and solves it with Glucose in
+python-sat. The conflict core of the solution's source values gives a small
+cube, cubes are merged into a pattern until 40 targets in a row conflict,
+the rest is filled at random, and the simulator drops whatever each batch of
+64 detects. An unsatisfiable whole cone proves the fault redundant. Reverse
+fault simulation then keeps only patterns that are first to detect a fault
+(all of them were, at both levels). The expected unloads of the new patterns
+come from the simulator's good machine.
+
+::
+
+    make scan-patterns PATTERN_DIR=build/atpg/random   # as make handoff runs it
+    make atpg                                          # both levels, into build/handoff/patterns
+    make faultsim-bad-input
+    make -f tools/scan.mk scan-replay-quad scan-replay-top
+    make -f tools/scan.mk scan-fault-compare
+
+Results
+-------
+
+=========================================  ========  ========  ==========  ==========
+Class (collapsed faults)                   Partition           Top
+-----------------------------------------  ------------------  ----------------------
+\                                          random    all       random      all
+=========================================  ========  ========  ==========  ==========
+detected in the capture cycle              90,037    140,948   388,836     640,380
+detected by the shift, clock network       14,498    14,498    72,858      72,858
+detected by the shift, scan enable         6,586     6,586     32,485      32,485
+untestable, tied                           6,380     6,380     30,702      30,702
+untestable, blocked by constants           19        19        85          85
+untestable, blocked, SRAM or masked flop   2,175     2,175     8,700       8,700
+untestable, blocked, output only           102       102       134         134
+untestable, blocked, open output           17        17        111         111
+untestable, redundant                      401       401       1,706       1,706
+not detected                               50,911    0         251,544     0
+total                                      171,126   171,126   787,161     787,161
+test coverage                              68.58 %   100.00 %  66.27 %     100.00 %
+fault coverage                             64.94 %   94.69 %   62.78 %     94.74 %
+=========================================  ========  ========  ==========  ==========
+
+Uncollapsed, the partition has 244,860 faults and the top 1,121,378. No fault
+is left undecided, and every targeted fault that the SAT solver found a
+pattern for was detected by the simulator. The "all" column holds the random
+patterns followed by the deterministic ones.
+
+==========  ======  =============  =====  ==================  =================  ============
+Level       Random  Deterministic  Total  Model writer        ATPG and final     Fault sim of
+                                                              simulation         the file
+==========  ======  =============  =====  ==================  =================  ============
+rrf_quad    32      903            935    5.4 s               385 s              0.9 s
+rrf_top     32      1,439          1,471  24 s (153,503       1,490 s            6.4 s
+                                          cells)
+==========  ======  =============  =====  ==================  =================  ============
+
+``make -j2 atpg`` took 25 min 18 s of wall time with both levels side by
+side, one thread each. The pattern count is high for the coverage, because
+the cubes come from the conflict core of one solution and are not
+minimized further, and the last batches detect under two faults a
+pattern.
+
+The simulator's good machine matched every compared unload bit of both
+delivered files (4,669,390 bits at the partition, 36,046,855 at the top).
+The replay bench passed both files on the routed netlists:
+
+::
+
+    scan-replay-quad         exit 0   38.0 s  935 passed, 0 failed
+    scan-replay-top          exit 0  171.1 s  1471 passed, 0 failed
+
+The SRAMs
+---------
+
+The 2,175 blocked faults of each partition sit on logic whose only sinks are
+the three macros' inputs (address, data, write enable and mask, with the
+BIST muxes in front of them) or the 192 masked read capture flops. They are
+8,700 at the top, all inside the partitions. They cost 1.3 % of fault
+coverage, but test coverage stays at 100 %, so the coverage needs no
+test-mode path in the memory wrappers. No fault was proved untestable only
+because the read data is unknown: a second SAT run with the SRAM outputs
+free, made for every redundant fault, found a pattern for none of them.
+
+Fault simulator against the replay bench
+----------------------------------------
+
+``scan-fault-compare`` injects each sampled fault into a copy of the routed
+netlist (an input pin tied to 1'b0 or 1'b1, an output pin cut and its net
+driven by an assign, the faulty partition as a module of its own at the top)
+and replays it. A detected fault runs with its first detecting pattern alone
+and must fail, a fault detected by the shift runs with pattern 0, and an
+untestable one runs with the whole file and must pass. A clean run of the
+first case's pattern must pass too.
+
+=========================================  ===========  ===========
+Sample (seed 1)                            Partition    Top
+=========================================  ===========  ===========
+detected in the capture cycle, must fail   50 of 50     50 of 50
+detected by the shift, clock, must fail    5 of 5       5 of 5
+detected by the shift, scan enable, fail   5 of 5       5 of 5
+untestable, must pass                      49 of 50     24 of 24
+clean netlist, must pass                   1 of 1       1 of 1
+=========================================  ===========  ===========
+
+The runs took 787 s (partition, 111 replays) and 1,908 s (top, 85 replays)
+in the simulator, three at a time. The partition's miss is ``input5154/X`` stuck at 0, the buffer of
+``test_mode``, classed blocked. With ``test_mode`` at 0 the resets come from
+the reset synchronizer, which starts unknown in the simulation and is at 1
+after two clocks, so the replay unloads X at the first position of chains 0
+and 9 in pattern 0 only. The fault simulator takes the synchronizer's settled
+state, which it reaches after two shift clocks, so we leave the class as it
+is and list the case. The first comparison also found a real fault in the
+model: ``scan_in`` had been taken as unknown in the capture cycle, which
+classed the scan enable of each chain's first flop stuck at 1 as untestable
+(11 faults a partition); the bench holds the last shifted bit there, and the
+model now does too. The top samples 24 untestable faults rather than 50,
+because each replay of its whole file takes about three minutes.
+
+``make faultsim-bad-input`` passed 11 of 11 cases: a flipped unload bit
+(exit 3), a short load line, a capture line without a port, a wrong chain
+count, a truncated pattern file, a model without its end line and one with a
+bad operator (exit 2 each) fail the simulator, and a netlist with an unknown
+cell or with a scan flop of the chain list missing fails the model writer,
+while the clean files pass.
+
+What was not checked
+--------------------
+
+- Faults detected by the shift (clock network, scan enable at its capture
+  value, each flop's scan enable at 0) are classed by structure, not
+  simulated through the shift. The samples above are their only check.
+- The model takes the reset synchronizer's settled value and the clock
+  gates' latch as transparent at the capture edge, as the scan capture run
+  shows. Faults that upset the shift through the reset are simulated in the
+  capture cycle only.
+- Spare cells were tried on a copy of the partition netlist with a NAND, an
+  AOI, a scan flop and three tie cells added (34 faults classed spare, the
+  other classes unchanged), not on a release 1.1 build.

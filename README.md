@@ -63,7 +63,7 @@ written in a session of its own from that corner's parasitics, without input
 drivers), the final netlists with the scan chains, SPEF of both levels for
 each corner, the SDC of both levels for `func`, `bist` and `shift`, the
 partition budgets, the BIST map, the scan chain lists with each flop's
-polarity, the random scan patterns with their expected responses, and
+polarity, the scan patterns (random and deterministic) with their expected responses, and
 `MANIFEST.txt` with each file's size, checksum and the commit it was built
 from. The text views (both LEFs, the six Liberty files, the budgets, the BIST
 map and the chain lists) are committed in [views/](views/), and both
@@ -136,10 +136,12 @@ Open:
   top's outputs through the views (`runs/handoff_readback.rst`). Away from
   the constraints' driver and load, somewhere in their tables, the views
   reach -0.044 ns of hold at `reg_we` (slow) and -0.010 ns (fast).
-- **Scan patterns.** The patterns are random only; no ATPG was run and the
-  fault coverage is not measured. The SRAMs' read data cannot be set by a
+- **Scan patterns.** The stuck-at test coverage of the delivered patterns is
+  100 % at both levels, with 935 patterns for the partition and 1,471 for the
+  top (run record scan_atpg). The SRAMs' read data cannot be set by a
   tester, so the 192 read-capture flops of each partition are masked in
-  every expected response (`runs/scan_capture.rst`).
+  every expected response (`runs/scan_capture.rst`), and the 2,175 faults a
+  partition that reach only the macros or those flops are untestable.
 - **Parasitic corners.** The kit has one extraction rule set, so the slow
   and fast SPEF and views differ from the typical ones by a capacitance
   scale (1.12 and 0.88) only.
@@ -180,6 +182,7 @@ result and is never committed.
 | `make congestion` | maps of each level's global-route overflow, from the router's report (a route that ends without overflow writes none, and the map then fails) |
 | `make maps` | the BIST map's check and the scan maps of all 54 chains, checked against the routed netlists, in `build/maps` |
 | `make scan-patterns` | the random scan patterns of both levels for the tester, from the scan capture runs and the chain lists, each read back against its run, in `build/handoff/patterns` |
+| `make atpg` | the stuck-at fault simulation of both levels and the deterministic patterns added to the random ones (from `build/atpg/random`, as `make handoff` writes them), with a coverage report per level in `build/atpg` |
 | `make readback` | the top's hand-off views read as the chip would, each port against its budget and the LEF against the GDS (`READBACK_DIR`, default `build/handoff`) |
 | `make readback-faults` | the same on faulty copies of a hand-off, each of which must fail |
 
@@ -211,6 +214,7 @@ seen, so the stage's key file in `build/<level>/keys` must then be removed.
 | `tests/cases/` | generated test inputs with their generator |
 | `constraints/` | SDC by level and mode |
 | `flow/quad/`, `flow/top/` | the layout scripts and settings of each level, and in `flow/stage.mk` the content keys of their stages |
+| `dft/` | the stuck-at fault model writer, the fault simulator (C++), the ATPG, the faulty netlist copies for the comparison with the replay bench and its make include |
 | `scripts/` | the project's own checks (flat timing, boundary slack by port group, insertion delay, SRAM slack, floorplan and scan, placed legality, the BIST and scan maps), the scan pattern export, the landing checks, the figure record and the layout pictures |
 | `signoff/` | the sign-off configurations, the specification's limits and the list of open items (`signoff/pending`) |
 | `tools/` | everything that names a particular tool |
