@@ -40,6 +40,8 @@ define dft_level
 	  test -f $$input || { echo "atpg $(1): missing $$input"; exit 1; }; \
 	done
 	@mkdir -p $(DFT_DIR)/$(1) $(DFT_PATTERNS)
+	@$(DFT_PYTHON) -c "import pysat" 2> /dev/null || \
+	  $(DFT_PYTHON) -m pip install --quiet --break-system-packages python-sat
 	$(FAULT_MODEL) $(2) --chains $(DFT_CHAINS)/$(1)_scan_chains.txt \
 	  --patterns $(DFT_RANDOM)/$(1)_patterns.txt --level $(1) -o $(DFT_DIR)/$(1).model
 	$(DFT_PYTHON) dft/atpg.py --model $(DFT_DIR)/$(1).model --patterns $(DFT_RANDOM)/$(1)_patterns.txt \

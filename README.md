@@ -165,8 +165,10 @@ The project needs the installed `signoff` command, which is its sign-off,
 the four tools described in [tools/README.rst](tools/README.rst) (synthesis,
 place and route, simulation, equivalence), OpenROAD, OpenSTA, Verilator,
 KLayout and Magic as installed on the build machine, the IHP SG13G2 kit in
-`$PDK_ROOT` and OpenROAD-flow-scripts in `$FLOW_HOME`. `build/` holds every
-result and is never committed.
+`$PDK_ROOT` and OpenROAD-flow-scripts in `$FLOW_HOME`. The ATPG needs
+python-sat for the system's `/usr/bin/python3`, which `make atpg` installs
+with pip when it is missing, and g++ for the fault simulator. `build/` holds
+every result and is never committed.
 
 | command | what it does |
 |---|---|
