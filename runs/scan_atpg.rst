@@ -89,7 +89,9 @@ rrf_top     32      1,439          1,471  24 s (153,503       1,490 s           
 ==========  ======  =============  =====  ==================  =================  ============
 
 ``make -j2 atpg`` took 25 min 18 s of wall time with both levels side by
-side, one thread each. The pattern count is high for the coverage, because
+side, one thread each. A second run from an empty folder, with the committed
+simulator and ATPG as they stand after the fixes below, wrote both pattern
+files again byte for byte (top in 1,474 s). The pattern count is high for the coverage, because
 the cubes come from the conflict core of one solution and are not
 minimized further, and the last batches detect under two faults a
 pattern.
