@@ -799,23 +799,23 @@ its group, master, place and orientation, and whether an ECO has used it
 (``rrf_quad_spares.txt`` and ``rrf_top_spares.txt`` in the views).
 
 ==========================================  ======================  ======================
-Figure (runs quad_09, top_09)               Partition               Top
+Figure (runs quad_10, top_10)               Partition               Top
 ==========================================  ======================  ======================
-groups, cells                               78, 1,092               34, 476
-spare area                                  17,832 um2              7,773 um2
-share of the standard-cell area             3.0% of 592,100 um2     1.9% of 416,200 um2
-utilization, with and without spares        52.8% and 51.9%         48.0% and 47.1%
-farthest logic cell from a group            119 um (91 of 33,722    1,763 um in the channel
-                                            beyond 100 um)          (270 of 19,252 beyond
-                                                                    100 um)
+groups, cells                               78, 1,092               58, 812
+spare area                                  17,832 um2              13,260 um2
+share of the standard-cell area             3.0% of 592,100 um2     3.1% of 421,700 um2
+utilization, with and without spares        52.8% and 51.9%         48.6% and 47.1%
+farthest logic cell from a group            119 um (91 of 33,722    116 um (93 of 19,104
+                                            beyond 100 um)          beyond 100 um)
 ==========================================  ======================  ======================
 
 The partition's utilization is that of the floorplan check (cells and macros
 over the core, with scan flops in, planned 52% with 1 point either way). The
 top's is that of its standard cells over the core outside the partitions.
-The partition's share lies above the usual 1 to 2%, because the two scan
-flops take 56% of a group and the grid holds the 100 um reach. The outlines
-are those of release 1.0.
+Both shares lie above the usual 1 to 2%, because the two scan flops take 56%
+of a group and the grid holds the 100 um reach, which at the top also takes
+a row of groups along the channel. The outlines are those of release 1.0.
+The distances come from the spare lists of ``make handoff``.
 
 Power
 -----
