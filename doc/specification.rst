@@ -650,13 +650,14 @@ Scan test coverage
 The tester gets one pattern file a level: the 32 random patterns of the scan
 capture run, then deterministic patterns for the stuck-at faults that the
 random ones leave. The coverage below is that of the delivered files on the
-routed netlists of release 1.0 (run scan_atpg).
+routed netlists of release 1.1, runs quad_10 and top_10 (``make atpg``,
+run record scan_atpg).
 
 ========  ========  =============  ================  =============  ==============
 Level     Random    Deterministic  Collapsed faults  Test coverage  Fault coverage
 ========  ========  =============  ================  =============  ==============
-rrf_quad  32        903            171,126           100.00 %       94.69 %
-rrf_top   32        1,439          787,161           100.00 %       94.74 %
+rrf_quad  32        894            177,820           100.00 %       91.27 %
+rrf_top   32        1,476          818,492           100.00 %       91.21 %
 ========  ========  =============  ================  =============  ==============
 
 The faults are stuck-at 0 and 1 on every pin of every standard cell, with the
@@ -681,13 +682,17 @@ fault is either detected by a pattern, or proved untestable:
 - blocked: no path to a compared flop, because the pin feeds only SRAM
   inputs or the masked read capture flops, only primary outputs, an open
   output, or logic that a constant closes;
-- redundant: SAT on the fault's cone finds no pattern.
+- redundant: SAT on the fault's cone finds no pattern;
+- spare cell: the pin is on a spare cell or on a tie cell that holds only
+  spares, whose inputs are tied and whose outputs are open.
 
-In each partition 2,175 faults are blocked by the SRAMs, on the address,
+In each partition 2,186 faults are blocked by the SRAMs, on the address,
 data and enable logic in front of the macros and on the paths into the 192
 read capture flops. A test-mode path in the memory wrappers would make them
-testable. They cost 1.3 % of fault coverage and nothing of test coverage,
-because none of the 171,126 faults is left undecided.
+testable. They cost 1.2 % of fault coverage and nothing of test coverage,
+because none of the 177,820 faults is left undecided. The spare cells hold
+6,396 faults a partition and 30,340 at the top (3.6 % and 3.7 % of all), which is most
+of the gap between fault and test coverage.
 
 The pattern files are rebuilt by ``make handoff`` (``make atpg`` on the
 random files in ``build/atpg/random``), and

@@ -159,6 +159,47 @@ bad operator (exit 2 each) fail the simulator, and a netlist with an unknown
 cell or with a scan flop of the chain list missing fails the model writer,
 while the clean files pass.
 
+On the release 1.1 layouts
+--------------------------
+
+The release 1.1 layouts (runs quad_10 and top_10) add the spare cells, so
+the pattern files were made again by ``make atpg`` on that build's routed
+netlists and random patterns, with both levels side by side
+(``make -j2 atpg``, about 27 minutes of wall time). The spares' pins and the tie
+cells that hold only spares are classed apart.
+
+=========================================  ========  ========  ==========  ==========
+Class (collapsed faults)                   Partition           Top
+-----------------------------------------  ------------------  ----------------------
+\                                          random    all       random      all
+=========================================  ========  ========  ==========  ==========
+detected in the capture cycle              88,112    140,950   383,188     640,298
+detected by the shift, clock network       14,754    14,754    73,786      73,786
+detected by the shift, scan enable         6,585     6,585     32,492      32,492
+untestable, tied                           6,403     6,403     30,793      30,793
+untestable, blocked by constants           19        19        84          84
+untestable, blocked, SRAM or masked flop   2,186     2,186     8,744       8,744
+untestable, blocked, output only           102       102       134         134
+untestable, blocked, open output           16        16        108         108
+untestable, redundant                      409       409       1,713       1,713
+untestable, spare cell                     6,396     6,396     30,340      30,340
+not detected                               52,838    0         257,110     0
+total                                      177,820   177,820   818,492     818,492
+test coverage                              67.44 %   100.00 %  65.56 %     100.00 %
+fault coverage                             61.55 %   91.27 %   59.80 %     91.21 %
+=========================================  ========  ========  ==========  ==========
+
+The partition's file holds 926 patterns (32 random, 894 deterministic) and
+the top's 1,508 (32 and 1,476). ATPG took 416 s for the partition and
+1,588 s for the top, and no targeted fault went unconfirmed by the fault
+simulation. The replay bench passed both files on the routed netlists::
+
+    scan-replay-quad         exit 0   42.7 s  926 passed, 0 failed
+    scan-replay-top          exit 0  204.9 s  1508 passed, 0 failed
+
+``make faultsim-bad-input`` passed its 11 cases on this build (each
+corrupted input fails, the clean ones pass).
+
 What was not checked
 --------------------
 
@@ -169,6 +210,7 @@ What was not checked
   gates' latch as transparent at the capture edge, as the scan capture run
   shows. Faults that upset the shift through the reset are simulated in the
   capture cycle only.
-- Spare cells were tried on a copy of the partition netlist with a NAND, an
-  AOI, a scan flop and three tie cells added (34 faults classed spare, the
-  other classes unchanged), not on a release 1.1 build.
+- The spare classes rest on the cells' names (``spare_``) and on tie cells
+  that hold only spares. They were first tried on a copy of the partition
+  netlist with a few spares added by hand, and then ran on the release 1.1
+  netlists above.
