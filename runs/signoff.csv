@@ -22,16 +22,16 @@ rrf_top,bench_event_rate_khz,111.08
 rrf_top,bench_hit_rate_mhz,232.02
 rrf_top,bench_sustained_hit_rate_mhz,5.73
 rrf_top,bench_triplet_rate_mhz,464.04
-rrf_top,cell_area_um2,443604
+rrf_top,cell_area_um2,451033
 rrf_top,core_area_um2,8.89602e+06
 rrf_top,die_area_um2,9.02859e+06
 rrf_top,excepted_endpoints,1512
 rrf_top,exceptions,5
-rrf_top,hold_slack_ns,0.1067
+rrf_top,hold_slack_ns,0.101897
 rrf_top,max_delays_ns,6
 rrf_top,period_ns,8.62
-rrf_top,power_mw,88.0826
-rrf_top,setup_slack_ns,1.22738
-rrf_top,synth_cells,12961
+rrf_top,power_mw,85.6705
+rrf_top,setup_slack_ns,0.991487
+rrf_top,synth_cells,12986
 rrf_top,timed_endpoints,36837
-rrf_top,wire_length_um,1.28733e+06
+rrf_top,wire_length_um,1.28757e+06
