@@ -57,6 +57,20 @@ The frozen check was seen to fail: with ``spare_40_buf0`` given the master
 ``sg13g2_buf_4`` in a copy of the trial's DEF, it failed with two changes
 (the ``buf_2`` gone and a ``buf_4`` new at the same place).
 
+On the release 1.1 partition
+----------------------------
+
+``make eco-trial`` ran again on the partition of the release build
+(quad_10, in the clean clone's build). It took the same net and spares, and
+ended in 40 s::
+
+    nets_rewired 4 _12864_ spare_26_tie0_lo eco_trial_middle eco_trial_out
+    PASS  frozen       1 of 1 items passed, 37 s
+    eco-trial: exit 0 after 40 s
+
+Sign-off's report gives ``cells_added`` 0, ``cells_removed`` 0,
+``cells_moved`` 0 and ``nets_rerouted`` 4.
+
 Not checked
 -----------
 

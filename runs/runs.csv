@@ -16,3 +16,5 @@ quad_08,rrf_quad,RTL of quad_07 (same layout); views from each corner's parasiti
 top_08,rrf_top,RTL of top_07 on quad_08's views; test_mode repair and output hold margin,sign-off PASS under the release bars,0.00,0.00,0.107,0,0,19612,443604,95.2,top_08_release.rst
 quad_09,rrf_quad,RTL of quad_08 (release 1.0 synthesis); 78 spare groups,GDS and views; sign-off slack and logic checks only,0.00,0.00,0.062,0,0,34821,615174,52.8,spares_09.rst
 top_09,rrf_top,RTL of top_08 on quad_09's views; 34 spare groups in the spine,GDS and hand-off; sign-off slack and logic checks only,0.00,0.00,0.102,0,0,20125,448189,95.3,spares_09.rst
+quad_10,rrf_quad,RTL of quad_08 (release 1.0 synthesis); 78 spare groups (layout of quad_09),sign-off PASS under the release bars,0.00,0.00,0.062,0,0,34821,615174,52.8,top_10_release.rst
+top_10,rrf_top,RTL of top_08 on quad_10's views; 58 spare groups in the spine and the channel,sign-off PASS under the release bars,0.00,0.00,0.102,0,0,20312,451033,95.3,top_10_release.rst

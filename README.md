@@ -11,14 +11,15 @@ from its register port, full scan and clock gating throughout.
 
 ![The routed top: four partitions around the central spine, with their macros and registers](doc/images/rrf_top.png)
 
-The routed top of run top_08, with each partition drawn from its own routed
-layout (quad_08, the layout of quad_07) in its placement. Registers are colored by unit and the
-other cells are gray. The SRAMs are blue-gray with a dark line along their
-pin edge, and the pins outside the outline are colored by port group.
+The routed top of run top_10, with each partition drawn from its own routed
+layout (quad_10) in its placement. Registers are colored by unit and the
+other cells are gray. The spare cell groups are magenta. The SRAMs are
+blue-gray with a dark line along their pin edge, and the pins outside the
+outline are colored by port group.
 `make picture` writes this picture and the partition's own
 ([doc/images/rrf_quad.png](doc/images/rrf_quad.png)) from the last builds.
 
-**Release 1.0.** Both levels end their whole sign-off runs with SIGNOFF PASS under the release bars (`signoff run --release`), the partition with 31 checks passed and the top with 32, and the project's own checks pass on the same runs. `make signoff` ran from a clean clone at 4ba628d and reproduced these figures, and `make handoff` delivers the views that chip integration and the test team read (*Hand-off* below). The landing checks pass in a fresh clone with an empty HOME at 43c691b (10 of 10 steps in 15 minutes); the commits after it change only documents. The figures on this page come from those runs, quad_08 and top_08 (`runs/top_08_release.rst`), unless a row names another.
+**Release 1.1.** Both levels end their whole sign-off runs with SIGNOFF PASS under the release bars (`signoff run --release`), the partition with 31 checks passed and the top with @@TOPCHECKS@@, and the project's own checks pass on the same layouts. Release 1.1 adds spare cells to both levels, measured stuck-at coverage with deterministic scan patterns, stand-alone hand-off constraints and a final flow report that times each mode as sign-off does (*Changes since release 1.0* below). `make signoff` ran from a clean clone at a38e638 and built both levels, the hand-off and the partition's sign-off; the figures on this page come from those layouts, runs quad_10 and top_10 (`runs/top_10_release.rst`), unless a row names another. The commits after a38e638 change no input of the layouts: they add the ATPG to the hand-off, the renewed views and sign-off record, and documents. Release 1.0 is commit 2c474ba, with its figures from 4ba628d.
 
 ## Targets and results
 
@@ -53,6 +54,60 @@ checks from both levels' sign-off extraction in the same runs.
 | power at the workload | none | 20.0 mW a partition, 88.0 mW for the core | quad_08, top_08 |
 | DRC, LVS, router, antennas | none | none at either level (partition DRC with the kit's extra rules, top DRC without them, as sign-off runs a die of this size at release); the stricter antenna deck finds nothing on the merged top GDS | quad_08, top_08, `runs/antenna_strict_08.rst` |
 | hand-off | views of both levels, checked | LEF, Liberty (3 corners), SPEF (3 corners), GDS, netlists, stand-alone SDC (each mode and corner), budgets, BIST map, scan chains and patterns, manifest; committed text views equal to the build; OpenSTA on the hand-off alone gives sign-off's worst setup and hold in every mode at every corner within 1 ps | top_08, `make handoff`, `make handoff-sdc-check` (`runs/handoff_sdc.rst`) |
+
+## Changes since release 1.0
+
+- **Spare cells.** Both levels carry groups of spare cells in the base
+  layers, fixed on a 140 um grid before global placement: 78 groups in a
+  partition, and 58 at the top, 34 in the spine and 24 along the horizontal
+  channel (specification *Spare cells*, `runs/spares_09.rst`). Each group
+  holds two scan flops, two inverters, a NAND, a NOR, an AOI, an OAI, a mux
+  and a buffer, tied low by four tie cells of its own. The hand-off lists
+  every spare with its master and place (`rrf_quad_spares.txt`,
+  `rrf_top_spares.txt`), and `make eco-trial` wires a spare inverter pair
+  into a copy of the routed partition in metal only, which sign-off's
+  `frozen` check with `base_layers` passes against the released partition
+  (`runs/eco_trial_09.rst`).
+- **Stuck-at coverage.** A fault simulator of the scan capture cycle and an
+  ATPG on SAT (`dft/`, `make atpg`) measure and top up the coverage of the
+  delivered pattern files, which now hold 926 patterns for the partition and
+  1,508 for the top (specification *Scan test coverage*,
+  `runs/scan_atpg.rst`).
+- **Hand-off constraints.** The SDC of each level, mode and corner stands
+  alone, with the register that sign-off takes as the port delays'
+  reference written in, and the delivered SPEF is extracted as sign-off
+  extracts it (`runs/handoff_sdc.rst`). The integration notes give the
+  `clk` transition, input transition and load within which every port meets
+  its budget (`runs/port_ranges.rst`).
+- **The flow's final report** times `func`, `bist` and `shift` at each corner
+  with sign-off's constraints, so its worst figures are sign-off's
+  (`runs/final_report_modes.rst`).
+
+| figure | release 1.0 (quad_08, top_08) | release 1.1 (quad_10, top_10) |
+|---|---|---|
+| placed cells, partition / top | 33,578 / 19,612 | 34,821 / 20,312 |
+| synthesized cells, partition / top | 27,762 / 12,961 | 27,762 / 12,986 |
+| standard-cell area, partition / top | 598,649 / 443,604 um2 | 615,174 / 451,033 um2 |
+| partition utilization at the floorplan | 51.9% | 52.8% (51.9% without spares) |
+| top standard cells over the core outside the partitions | 47.1% | 48.6% (47.1% without spares) |
+| die area, partition / top | 2,007,200 / 9,028,600 um2 | unchanged |
+| power at the workload, partition / core | 20.0 / 88.1 mW | 19.4 / 85.7 mW |
+| worst setup slack, partition / top | +0.395 / +1.227 ns | +0.327 / +0.991 ns |
+| worst hold slack, partition / top | +0.063 / +0.107 ns | +0.062 / +0.102 ns |
+| stuck-at test coverage, partition / top | not measured (32 random patterns) | 100.0% / 100.0% (fault coverage 91.3% / 91.2%) |
+| worst slack in the flow's final report, top | -0.27 ns (`scan_en`, flow constraints) | setup +0.991 ns, hold +0.102 ns, each mode at each corner, equal to sign-off's |
+
+The worst setup slack at both levels is still the recovery of the reset
+tree in shift mode, timed against a 6 ns bound that the flow does not
+repair. At the top it follows the placement closely, and the spine's spare
+columns took 0.24 ns of it (`runs/spares_09.rst`). The partition's power reads
+0.54 mW (2.7%) lower, though its area grew. Release 1.0's power breakdown
+was not kept, so we have not traced the cause; the spares themselves hold
+still and draw leakage only.
+
+To rebuild release 1.0, check out 2c474ba in a clean clone and run
+`make signoff SIGNOFF_ARGS=--release`; its layouts and figures are those of
+4ba628d, and the commits between change only documents.
 
 ## Hand-off
 
@@ -111,20 +166,30 @@ Closed for release 1.0 (`runs/top_08_release.rst`,
 - Top mutant 94 (the recount's walk count never advancing) is caught by a
   directed event whose fit still moves in its fourth walk.
 
-Closed after release 1.0 on the same layouts (`runs/handoff_sdc.rst`,
+Closed for release 1.1 (`runs/top_10_release.rst`, `runs/spares_09.rst`,
+`runs/eco_trial_09.rst`, `runs/scan_atpg.rst`, `runs/handoff_sdc.rst`,
 `runs/final_report_modes.rst`, `runs/port_ranges.rst`):
 
+- Spare cells at both levels, listed in the hand-off, and a metal-only trial
+  that uses one, judged by sign-off's `frozen` check against the released
+  partition (*Changes since release 1.0* above).
+- The stuck-at test coverage of the delivered scan patterns is 100% at both
+  levels, measured by a fault simulator of the capture cycle and topped up
+  by deterministic patterns, which the replay bench passes on the routed
+  netlists of both levels. The fault simulator agrees with the replay bench
+  on a sample of injected faults at each level, with one listed exception
+  (`runs/scan_atpg.rst`).
 - The hand-off's SDC stands alone. The sign-off procedure that picks the
   port delays' reference register is resolved for each level, mode and
   corner when the hand-off is written, and the SPEF is extracted as sign-off
   extracts it. OpenSTA with nothing but the hand-off gives sign-off's worst
-  setup and hold in all 18 sessions within 1 ps.
+  setup and hold in all 18 sessions within @@SDCPS@@.
 - The flow's final report times `func`, `bist` and `shift` at slow, typical
-  and fast, as sign-off does, in a stage of its own at each level. Its worst
-  figures are sign-off's: partition setup +0.395 ns (shift, slow) and hold
-  +0.063 ns (fast), top setup +1.227 ns (shift, slow) and hold +0.107 ns
-  (fast). Before, it timed the flow's own constraints and showed -0.29 ns on
-  `scan_en` at the top.
+  and fast, as sign-off does, in a stage of its own at each level, and its
+  worst figures are sign-off's: partition setup +0.327 ns (shift, slow) and
+  hold +0.062 ns (fast), top setup +0.991 ns (shift, slow) and hold
+  +0.102 ns (fast). Before, it timed the flow's own constraints and showed
+  -0.29 ns on `scan_en` at the top.
 - The integration notes state the range within which every port meets its
   budget: a `clk` transition up to 0.5 ns, an input transition up to 0.9 ns
   and an output load up to 0.2 pF. Input hold at `reg_we` binds, at a `clk`
@@ -157,12 +222,16 @@ Open:
   top's outputs through the views (`runs/handoff_readback.rst`). The port
   budgets hold up to a `clk` transition of 0.5 ns at the block's pin
   (`runs/port_ranges.rst`).
-- **Scan patterns.** The stuck-at test coverage of the delivered patterns is
-  100 % at both levels, with 935 patterns for the partition and 1,471 for the
-  top (run record scan_atpg). The SRAMs' read data cannot be set by a
-  tester, so the 192 read-capture flops of each partition are masked in
-  every expected response (`runs/scan_capture.rst`), and the 2,175 faults a
-  partition that reach only the macros or those flops are untestable.
+- **Scan patterns.** The files hold 926 patterns for the partition and
+  1,508 for the top, more than a compacting ATPG would need. The SRAMs'
+  read data cannot be set by a tester, so the 192 read-capture flops of each
+  partition are masked in every expected response (`runs/scan_capture.rst`),
+  and the 2,186 faults a partition that reach only the macros or those flops
+  are untestable, as are the spare cells' faults. Fault coverage is
+  therefore 91.3% (partition) and 91.2% (top). One fault that the simulator
+  classes untestable (the `test_mode` buffer stuck at 0) makes the replay
+  bench fail in its first pattern, because the reset synchronizer starts
+  unknown in simulation (`runs/scan_atpg.rst`).
 - **Parasitic corners.** The kit has one extraction rule set, so the slow
   and fast SPEF and views differ from the typical ones by a capacitance
   scale (1.12 and 0.88) only.
@@ -171,12 +240,14 @@ Open:
   sign-off, though every mode's worst figures agree. The Liberty views are
   written from the flow's own extraction, about 4% heavier than the
   delivered SPEF.
-- **Spare cells.** Release 1.0 holds none, so a fix after its tape-out
-  would need every mask. From release 1.1 on, both levels carry spare groups
-  in the base layers (78 in a partition, 58 at the top along the spine and the channel; specification
-  *Spare cells*, `runs/spares_09.rst`), listed in the hand-off, and
-  `make eco-trial` wires one spare pair into a copy of the routed partition
-  in metal only (`runs/eco_trial_09.rst`). These builds have had no whole sign-off run yet.
+- **Spare cells.** They take 3.0% of the partition's standard-cell area and
+  3.1% of the top's, above the usual 1 to 2%, because two scan flops are
+  more than half of a group and the grid keeps every cell within about
+  100 um (119 um at most in the partition, 116 um at the top). Using a spare
+  flop moves its clock pin onto the tree by a metal change alone, without a
+  tree repair. The metal-only trial was judged by sign-off's `frozen`,
+  routing and equivalence checks (`runs/eco_trial_09.rst`), not by timing,
+  DRC or LVS.
 - **Smaller points.** A burst into one quadrant runs at the full rate up to
   58 hits (the plan gave 64), because `hit_ready` is registered. A stage of
   the flow reruns on its inputs' content, but an edit to the stage rules
