@@ -11,8 +11,7 @@ folder before the manifest was written.
 The run took 1,002 s beside two sign-off runs and ended with exit 0. It ran
 rules Ant.a to Ant.i on every layer from Metal1 to TopMetal2, and the report
 holds 31 categories and no item. No gate of the merged top breaks the limit
-under the stricter reading. The spare cells' inputs sit on short tie nets in
-Metal1 and Metal2, so they were not expected to add any.
+under the stricter reading, the spare cells' tie nets included.
 
 As before, the deck was not run on a layout with a known violation, so this
 run shows only that the merged top passes it.

@@ -200,6 +200,19 @@ simulation. The replay bench passed both files on the routed netlists::
 ``make faultsim-bad-input`` passed its 11 cases on this build (each
 corrupted input fails, the clean ones pass).
 
+``scan-fault-compare-quad`` ran on the partition of this build, four
+replays at a time, in 660 s of simulation. 110 of its 111 cases went as the
+fault simulator predicted. The miss is the one listed above, on this layout's
+buffer of ``test_mode`` (``hold10135/X`` stuck at 0, classed blocked), which
+unloads one wrong bit in pattern 0::
+
+    MISS case065: expected the replay to pass, got fail: untestable, blocked:hold10135/X sa0
+    detected in the capture cycle                        50 faults,   50 as predicted
+    untestable, blocked                                  10 faults,    9 as predicted
+    110 passed, 1 failed
+
+@@TOPCOMPARE@@
+
 What was not checked
 --------------------
 
