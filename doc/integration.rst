@@ -151,8 +151,9 @@ input transition                  0 to 0.9 ns
 output load                       0 to 0.2 pF
 ================================  =================
 
-The ``clk`` transition binds first, through input hold with a sharp data
-edge at ``reg_we`` and output setup at ``scan_out[53]`` at slow. The
+The ``clk`` transition binds first, through output setup at
+``scan_out[52]`` at slow and input hold with a sharp data edge at
+``hit_data[14]``. The
 transitions at which they reach 0 are under Figures. At the constraints' own
 ``clk`` edge, every input meets its budget over the views' whole tables and
 every output up to its pin's capacitance limit. The input and load bounds
@@ -403,50 +404,53 @@ These are the ones that concern the chip.
 Figures
 -------
 
-The figures come from the whole sign-off runs quad_08 and top_08 of release
-1.0 (a clean clone at 4ba628d, ``make signoff``), from the hand-off views
-written in the same build, from its scan capture, scan map and read-back
+The figures come from the whole sign-off runs quad_10 and top_10 of release
+1.1 (a clean clone at a38e638, ``make signoff``, then the runs of
+``runs/top_10_release.rst`` on the same build), from the hand-off views
+written in that build, from its scan capture, scan map, ATPG and read-back
 runs, and from the bench's BIST run in both sign-off runs. The partition's
-layout is that of quad_07. The run records give the report lines.
+layout is that of quad_09. The run records give the report lines.
 
 ======================================  =====================================  ====================
 Figure                                  Value                                  Run
 ======================================  =====================================  ====================
-``rrf_top`` outline                     3691.7 x 2445.7 um (9,028,600 um2)     top_08
-``rrf_quad`` outline                    1685.8 x 1190.7 um (2,007,200 um2)     quad_08
-hit and ring pins, height above         1204.3 to 1240.8 um                    top_08, hand-off LEF
+``rrf_top`` outline                     3691.7 x 2445.7 um (9,028,600 um2)     top_10
+``rrf_quad`` outline                    1685.8 x 1190.7 um (2,007,200 um2)     quad_10
+hit and ring pins, height above         1204.3 to 1240.8 um                    top_10, hand-off LEF
 the south edge
-south pins, distance from the           1706.5 to 1985.3 um                    top_08, hand-off LEF
+south pins, distance from the           1706.5 to 1985.3 um                    top_10, hand-off LEF
 west edge
-TopMetal2 straps                        32 ``VDD`` and 31 ``VSS``, the lowest  top_08, hand-off LEF
+TopMetal2 straps                        32 ``VDD`` and 31 ``VSS``, the lowest  top_10, hand-off LEF
                                         ``VDD`` strap centered 80.83 um above
                                         the south edge
-insertion delay, slow, late-derated     2.75 ns at most                        top_08
-``clk`` pin to a partition's clock pin  0.68 ns at most (limit 2.2 ns)         top_08
-inside a partition                      2.04 ns at most (limit 2.4 ns)         top_08
-mean clock arrival at the registers,    2.68 ns at the top, 2.61 ns in the     top_08
+insertion delay, slow, late-derated     2.79 ns at most                        top_10
+``clk`` pin to a partition's clock pin  0.69 ns at most (limit 2.2 ns)         top_10
+inside a partition                      2.10 ns at most (limit 2.4 ns)         top_10
+mean clock arrival at the registers,    2.69 ns at the top, 2.61 ns in the     top_10
 slow                                    partitions
-setup / hold slack, top                 +1.227 ns / +0.107 ns                  top_08
-setup / hold slack, partition           +0.395 ns / +0.063 ns                  quad_08
-flat setup / hold slack, both levels    +1.227 ns / +0.065 ns                  top_08
-output hold read through the views,     +0.097 ns at least                     top_08, read-back
+setup / hold slack, top                 +0.991 ns / +0.102 ns                  top_10
+setup / hold slack, partition           +0.327 ns / +0.062 ns                  quad_10
+flat setup / hold slack, both levels    +0.894 ns / +0.061 ns                  top_10
+output hold read through the views,     +0.102 ns at least                     top_10, read-back
 fast
-``clk`` transition at which a port      0.56 ns (``reg_we`` hold, typical),    top_08,
-budget first fails                      0.61 ns slow and 0.62 ns fast;         ``make port-ranges``
-                                        0.75 ns (``scan_out[53]`` setup,
-                                        slow)
-stand-alone SDC in OpenSTA against      worst setup and hold within 1 ps in    quad_08, top_08,
+``clk`` transition at which a port      0.52 ns (``scan_out[52]`` setup,       top_10,
+budget first fails                      slow); 0.63 ns (``hit_data[14]``       ``make port-ranges``
+                                        hold, typical), 0.69 ns fast, and
+                                        0.78 ns (``reg_we`` hold, slow)
+stand-alone SDC in OpenSTA against      worst setup and hold within 2 ps in    quad_10, top_10,
 sign-off                                every mode at every corner             ``make handoff-sdc-check``
-static IR drop                          0.181% top, 0.128% partition           top_08, quad_08
-power at the workload                   88.0 mW for the block (about 73 mA     top_08, quad_08
-                                        at 1.2 V), 20.0 mW a partition
-BIST run without events in flight       14,878 cycles (128.2 us)               quad_08, top_08
-scan chains, partition                  11 of 471 or 472 flops (5,186)         quad_08, scan maps
-scan chains, top                        10 of 452 or 453 flops (4,529), and    top_08, scan maps
+static IR drop                          0.118% top, 0.126% partition           top_10, quad_10
+power at the workload                   85.7 mW for the block (about 71 mA     top_10, quad_10
+                                        at 1.2 V), 19.4 mW a partition
+BIST run without events in flight       14,878 cycles (128.2 us)               quad_10, top_10
+scan chains, partition                  11 of 471 or 472 flops (5,186)         quad_10, scan maps
+scan chains, top                        10 of 452 or 453 flops (4,529), and    top_10, scan maps
                                         25,273 flops in all 54 chains
-inverted scan flops                     7 in each partition, 9 at the top,     top_08, scan maps
+inverted scan flops                     7 in each partition, 9 at the top,     top_10, scan maps
                                         37 in all
-scan capture on the routed netlists     32 of 32 patterns at each level, and   top_08, scan capture
-against the RTL                         32 of 32 replayed from the pattern
-                                        files
+scan capture on the routed netlists     32 of 32 patterns at each level        top_10, scan capture
+against the RTL
+scan patterns replayed on the routed    926 of 926 (partition) and 1,508 of    top_10, ``make atpg``,
+netlists                                1,508 (top); stuck-at test coverage    scan replay
+                                        100% at both levels
 ======================================  =====================================  ====================
