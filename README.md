@@ -31,29 +31,31 @@ checks from both levels' sign-off extraction in the same runs.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, setup slack in func, bist and shift at slow, typical and fast | 116 MHz (8.62 ns), 0.26 ns uncertainty | partition +0.395 ns (shift recovery; +0.957 ns in func), top +1.227 ns (shift recovery from `rst_n`; +1.423 ns in func) | quad_08, top_08 |
-| hold slack at every corner | 0.05 ns uncertainty | partition +0.063 ns, top +0.107 ns | quad_08, top_08 |
-| flat timing across both levels on sign-off's extraction | no negative slack | setup +1.227 ns (shift, slow; +0.957 ns in func), hold +0.065 ns (fast, at an SRAM data input inside a partition) | top_08, `scripts/flat_timing.tcl` |
-| port budgets | hit 3.9 ns, ring 3.4 ns, reg 4.3 ns | met, both directions of each handshake; the top's views read as a chip reads them keep +0.097 ns of hold at the outputs at fast | top_08 (sign-off sdc, slack), `make readback` |
-| insertion delay, late-derated, slow | 5.1 ns (2.2 top + 2.4 partition) | 2.75 ns at most (0.68 ns to a partition's clock pin, 2.04 ns inside); SRAM clock pins lead their capture flops by 0.51 to 0.63 ns with 0.06 ns of slew | top_08, `scripts/insertion_delay.tcl` |
-| functional SRAM setup slack, all four partitions | at least 0.6 ns | 0.993 ns (hit RAM read) | top_08, `scripts/sram_slack.tcl` |
-| static IR drop | 2% partition, 1% top | 0.128%, 0.181% | quad_08, top_08 |
-| BIST of all twelve macros | 25,000 cycles | 14,878 cycles | bench bist, quad_08 and top_08 |
-| scan chain length | 500 flops | 472 partition (11 chains), 453 top (10 chains) | quad_08, top_08, `scripts/floorplan_check.tcl` |
-| clock gating | every bank of 8 bits or more that holds under an enable | 352 gates a partition (3 unit gates and 349 enable gates for 2,549 bits), 532 at the top (3,948 bits); no enable left late or untimed | synthesis of quad_07 and top_08, specification *Clock gating by unit* |
-| global route before detailed routing | no overflow | 0 at both levels | quad_08, top_08, `tools/route_overflow.py` |
+| clock, setup slack in func, bist and shift at slow, typical and fast | 116 MHz (8.62 ns), 0.26 ns uncertainty | partition +0.327 ns (shift recovery; +0.901 ns in func), top +0.991 ns (shift recovery from `rst_n`; +1.152 ns in func) | quad_10, top_10 |
+| hold slack at every corner | 0.05 ns uncertainty | partition +0.062 ns, top +0.102 ns | quad_10, top_10 |
+| flat timing across both levels on sign-off's extraction | no negative slack | setup +0.894 ns (func, slow; +0.991 ns in shift), hold +0.061 ns (fast) | top_10, `scripts/flat_timing.tcl` |
+| port budgets | hit 3.9 ns, ring 3.4 ns, reg 4.3 ns | met, both directions of each handshake; the top's views read as a chip reads them keep +0.102 ns of hold at the outputs at fast | top_10 (sign-off sdc, slack), `make readback` |
+| insertion delay, late-derated, slow | 5.1 ns (2.2 top + 2.4 partition) | 2.79 ns at most (0.69 ns to a partition's clock pin, 2.10 ns inside); SRAM clock pins lead their capture flops by 0.52 to 0.67 ns with 0.05 ns of slew | top_10, `scripts/insertion_delay.tcl` |
+| functional SRAM setup slack, all four partitions | at least 0.6 ns | 0.894 ns (hit RAM read) | top_10, `scripts/sram_slack.tcl` |
+| static IR drop | 2% partition, 1% top | 0.126%, 0.118% | quad_10, top_10 |
+| BIST of all twelve macros | 25,000 cycles | 14,878 cycles | bench bist, quad_10 and top_10 |
+| scan chain length | 500 flops | 472 partition (11 chains), 453 top (10 chains), spare flops left out | quad_10, top_10, `scripts/floorplan_check.tcl` |
+| clock gating | every bank of 8 bits or more that holds under an enable | 352 gates a partition (3 unit gates and 349 enable gates for 2,549 bits), 532 at the top (3,948 bits); no enable left late or untimed | synthesis of quad_07 (352 and 532 gates again in quad_10 and top_10), specification *Clock gating by unit* |
+| global route before detailed routing | no overflow | 0 at both levels | quad_10, top_10, `tools/route_overflow.py` |
 | hit rate within events | 232 Mhits/s | 232.02 Mhits/s | bench workload |
 | triplet rate over voting phases | 464 M/s | 464.04 M/s | bench workload |
 | solver latency | 16 cycles | 11 cycles, asserted on every vote | every bench run |
-| line and branch coverage | 90% | partition 99.4% and 99.0%, top 99.6% and 99.2% | quad_08 and top_08 coverage |
-| mutants caught | 26 of 30, 14 of 20 in control logic | partition 29 of 30 and 17 of 20, top 28 of 30 and 17 of 20 | quad_08, top_08 |
-| partition utilization at the floorplan | 52% | 51.9% | quad_08, `scripts/floorplan_check.tcl` |
-| die area | at most 2,100,000 um2 a partition, 9,400,000 um2 the top | 1685.8 x 1190.7 um (2,007,200 um2), 3691.7 x 2445.7 um (9,028,600 um2) | quad_08, top_08 (sign-off goals) |
-| outline, channels | about 3:2, at most 50 um | 1.51 : 1, channel 41.6 um | top_08 |
-| cells | about 17,000 a partition and 12,000 at the top (ceilings 34,000 and 24,000) | 27,762 and 12,961 synthesized, 33,578 and 19,612 placed | quad_08, top_08 |
-| power at the workload | none | 20.0 mW a partition, 88.0 mW for the core | quad_08, top_08 |
-| DRC, LVS, router, antennas | none | none at either level (partition DRC with the kit's extra rules, top DRC without them, as sign-off runs a die of this size at release); the stricter antenna deck finds nothing on the merged top GDS | quad_08, top_08, `runs/antenna_strict_08.rst` |
-| hand-off | views of both levels, checked | LEF, Liberty (3 corners), SPEF (3 corners), GDS, netlists, stand-alone SDC (each mode and corner), budgets, BIST map, scan chains and patterns, manifest; committed text views equal to the build; OpenSTA on the hand-off alone gives sign-off's worst setup and hold in every mode at every corner within 1 ps | top_08, `make handoff`, `make handoff-sdc-check` (`runs/handoff_sdc.rst`) |
+| line and branch coverage | 90% | partition 99.4% and 99.0%, top 99.6% and 99.2% | quad_10 and top_10 coverage |
+| mutants caught | 26 of 30, 14 of 20 in control logic | partition 29 of 30 and 17 of 20, top 28 of 30 and 17 of 20 | quad_10, top_10 |
+| partition utilization at the floorplan | 52% | 52.8% (51.9% without the spare cells) | quad_10, `scripts/floorplan_check.tcl` |
+| die area | at most 2,100,000 um2 a partition, 9,400,000 um2 the top | 1685.8 x 1190.7 um (2,007,200 um2), 3691.7 x 2445.7 um (9,028,600 um2) | quad_10, top_10 (sign-off goals) |
+| outline, channels | about 3:2, at most 50 um | 1.51 : 1, channel 41.6 um | top_10 |
+| cells | about 17,000 a partition and 12,000 at the top (ceilings 34,000 and 24,000) | 27,762 and 12,986 synthesized, 34,821 and 20,312 placed (1,092 and 812 of them spares) | quad_10, top_10 |
+| power at the workload | none | 19.4 mW a partition, 85.7 mW for the core | quad_10, top_10 |
+| DRC, LVS, router, antennas | none | none at either level (partition DRC with the kit's extra rules, top DRC without them, as sign-off runs a die of this size at release); the stricter antenna deck finds nothing on the merged top GDS | quad_10, top_10, `runs/antenna_strict_10.rst` |
+| hand-off | views of both levels, checked | LEF, Liberty (3 corners), SPEF (3 corners), GDS, netlists, stand-alone SDC (each mode and corner), budgets, BIST map, scan chains, scan patterns, spare cell lists, manifest; committed text views equal to the build; OpenSTA on the hand-off alone gives sign-off's worst setup and hold in every mode at every corner within 2 ps | top_10, `make handoff`, `make handoff-sdc-check` (`runs/handoff_sdc.rst`) |
+| stuck-at test coverage of the scan patterns | 95% a level, or every fault left classed | 100% at both levels (926 and 1,508 patterns; fault coverage 91.3% and 91.2%) | quad_10, top_10, `make atpg` (`runs/scan_atpg.rst`) |
+| spare cells | a group within about 100 um of every logic cell | 78 groups a partition, 58 at the top; farthest logic cell 119 and 116 um from a group | quad_10, top_10, specification *Spare cells* |
 
 ## Changes since release 1.0
 
@@ -82,13 +84,17 @@ checks from both levels' sign-off extraction in the same runs.
 - **The flow's final report** times `func`, `bist` and `shift` at each corner
   with sign-off's constraints, so its worst figures are sign-off's
   (`runs/final_report_modes.rst`).
+- **The top's pins.** The south pins keep their span (1706.5 to 1985.3 um
+  from the west edge) and the hit and ring pins their height range (1204.3
+  to 1240.8 um), but the new placement ordered the pins differently within
+  them: 164 of the 259 pins moved, by up to 129 um. A chip floorplan must take the LEF of release 1.1.
 
 | figure | release 1.0 (quad_08, top_08) | release 1.1 (quad_10, top_10) |
 |---|---|---|
 | placed cells, partition / top | 33,578 / 19,612 | 34,821 / 20,312 |
 | synthesized cells, partition / top | 27,762 / 12,961 | 27,762 / 12,986 |
 | standard-cell area, partition / top | 598,649 / 443,604 um2 | 615,174 / 451,033 um2 |
-| partition utilization at the floorplan | 51.9% | 52.8% (51.9% without spares) |
+| partition utilization at the floorplan | 52% | 52.8% (51.9% without the spare cells) | quad_10, `scripts/floorplan_check.tcl` |
 | top standard cells over the core outside the partitions | 47.1% | 48.6% (47.1% without spares) |
 | die area, partition / top | 2,007,200 / 9,028,600 um2 | unchanged |
 | power at the workload, partition / core | 20.0 / 88.1 mW | 19.4 / 85.7 mW |
@@ -183,7 +189,7 @@ Closed for release 1.1 (`runs/top_10_release.rst`, `runs/spares_09.rst`,
   port delays' reference register is resolved for each level, mode and
   corner when the hand-off is written, and the SPEF is extracted as sign-off
   extracts it. OpenSTA with nothing but the hand-off gives sign-off's worst
-  setup and hold in all 18 sessions within @@SDCPS@@.
+  setup and hold in all 18 sessions within 2 ps.
 - The flow's final report times `func`, `bist` and `shift` at slow, typical
   and fast, as sign-off does, in a stage of its own at each level, and its
   worst figures are sign-off's: partition setup +0.327 ns (shift, slow) and
