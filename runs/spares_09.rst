@@ -123,7 +123,9 @@ spare groups at the top      34                           58
 Not run
 -------
 
-No whole sign-off was run. The die area goals were not run as a check
+No whole sign-off was run on these builds; the release runs quad_10 and
+top_10 (``top_10_release.rst``) later ran every check on the same layouts
+and passed. Here the die area goals were not run as a check
 (their outlines are those of release 1.0, and the placement figures give the
 same die areas), nor were the bench, coverage, mutants, gatesim, rtl,
 crossings, macros, grid, routing, antenna, power, IR drop, DRC and LVS at
@@ -134,9 +136,10 @@ Weak points
 
 - The partition's spares take 3.0% of its standard-cell area, above the
   usual 1 to 2%, because the two scan flops are more than half of a group.
-- The top_10 figures compare the flow's report with sign-off's, so they
-  are not like for like. Sign-off, ``make handoff`` and the layout picture
-  were not run on top_10.
+- The top_10 figures above compare the flow's report with sign-off's, so
+  they are not like for like. Sign-off's own figures of top_10 (setup
+  +0.991 ns, hold +0.102 ns) are in ``top_10_release.rst``, and the flow's
+  final report of that build equals them.
 - The shift-mode reset path at the top moves by a nanosecond with small
   changes of placement. Its slack is positive, but the grid position was
   chosen on one build of each kind.
