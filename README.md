@@ -289,6 +289,9 @@ every result and is never committed.
 | `make readback-faults` | the same on faulty copies of a hand-off, each of which must fail |
 | `make handoff-sdc-check` | the hand-off's netlists, SPEF and stand-alone SDC in OpenSTA alone, against sign-off's timing of the same layout (`signoff run ... --only timing --out build/signoff/quad_timing`, and `top_timing`) |
 | `make handoff-sdc-faults` | the same on faulty copies of the SDC, each of which must fail |
+| `make eco-trial` | a spare inverter pair wired into a copy of the routed partition in metal only, judged by sign-off's `frozen` check against the partition in `build/quad` |
+| `make faultsim-bad-input` | the fault simulator and its model writer on corrupted inputs, each of which must fail |
+| `make -f tools/scan.mk scan-fault-compare` | sampled faults injected into the routed netlists and replayed, against the fault simulator's classes |
 | `make port-ranges` | the `clk` transition, input transition and load within which each port of the top's views meets its budget |
 
 `make test` runs the reference model's tests, the sign-off command's lock,
