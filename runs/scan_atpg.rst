@@ -211,7 +211,16 @@ unloads one wrong bit in pattern 0::
     untestable, blocked                                  10 faults,    9 as predicted
     110 passed, 1 failed
 
-@@TOPCOMPARE@@
+``scan-fault-compare-top`` ran on the top of this build in 1,714 s of
+simulation, with 24 untestable faults sampled. 84 of its 85 cases went as
+predicted, and the miss is the same fault in one partition of the top::
+
+    MISS case071: expected the replay to pass, got fail: untestable, blocked:u_quad_se/hold10135/X sa0
+    detected in the capture cycle                        50 faults,   50 as predicted
+    84 passed, 1 failed
+
+Both comparison targets therefore end with exit 2, and the miss stays
+listed.
 
 What was not checked
 --------------------

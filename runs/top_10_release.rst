@@ -61,6 +61,9 @@ stand-alone SDC against sign-off  18 sessions within 1.9 ps
 port ranges                       1,374 checks passed up to a ``clk``
                                   transition of 0.5 ns
 ATPG and replay                   926 and 1,508 patterns replayed, 0 failed
+fault comparison with the replay  110 of 111 and 84 of 85 as predicted; the
+                                  miss is the listed ``test_mode`` buffer
+                                  (``scan_atpg.rst``), so both targets fail
 metal-only trial                  frozen passed, 4 nets rerouted, 40 s
 stricter antenna deck             nothing on the merged top
                                   (``antenna_strict_10.rst``)
