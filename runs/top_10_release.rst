@@ -110,5 +110,6 @@ Not run
 - No second clean clone was built at the final commit. The commits after
   a38e638 change no input of the layouts, so their stages would come out
   the same, but that was not run.
-- The landing checks were run at the final commit, in a fresh clone (see
-  the README).
+- The landing checks ran in a fresh clone with an empty HOME at d9b72db and
+  passed 10 of 10 steps in 11 minutes; the commits after it change only
+  documents.
