@@ -87,14 +87,15 @@ checks from both levels' sign-off extraction in the same runs.
 - **The top's pins.** The south pins keep their span (1706.5 to 1985.3 um
   from the west edge) and the hit and ring pins their height range (1204.3
   to 1240.8 um), but the new placement ordered the pins differently within
-  them: 164 of the 259 pins moved, by up to 129 um. A chip floorplan must take the LEF of release 1.1.
+  them: 164 of the 259 pins moved, by up to 129 um. A chip floorplan must
+  take the LEF of release 1.1.
 
 | figure | release 1.0 (quad_08, top_08) | release 1.1 (quad_10, top_10) |
 |---|---|---|
 | placed cells, partition / top | 33,578 / 19,612 | 34,821 / 20,312 |
 | synthesized cells, partition / top | 27,762 / 12,961 | 27,762 / 12,986 |
 | standard-cell area, partition / top | 598,649 / 443,604 um2 | 615,174 / 451,033 um2 |
-| partition utilization at the floorplan | 52% | 52.8% (51.9% without the spare cells) | quad_10, `scripts/floorplan_check.tcl` |
+| partition utilization at the floorplan | 51.9% | 52.8% (51.9% without spares) |
 | top standard cells over the core outside the partitions | 47.1% | 48.6% (47.1% without spares) |
 | die area, partition / top | 2,007,200 / 9,028,600 um2 | unchanged |
 | power at the workload, partition / core | 20.0 / 88.1 mW | 19.4 / 85.7 mW |
@@ -105,8 +106,9 @@ checks from both levels' sign-off extraction in the same runs.
 
 The worst setup slack at both levels is still the recovery of the reset
 tree in shift mode, timed against a 6 ns bound that the flow does not
-repair. At the top it follows the placement closely, and the spine's spare
-columns took 0.24 ns of it (`runs/spares_09.rst`). The partition's power reads
+repair. At the top it follows the placement closely. With the spares in place
+it reads 0.24 ns below release 1.0's, and `runs/spares_09.rst` compares
+builds of the top with and without them. The partition's power reads
 0.54 mW (2.7%) lower, though its area grew. Release 1.0's power breakdown
 was not kept, so we have not traced the cause; the spares themselves hold
 still and draw leakage only.
