@@ -123,16 +123,17 @@ To rebuild release 1.0, check out 2c474ba in a clean clone and run
 the GDS of `rrf_top` with the partitions merged and of `rrf_quad` alone, the
 LEF of both, Liberty of both at the slow, typical and fast corners (each
 written in a session of its own from that corner's parasitics of the flow's
-own extraction, without input drivers), the final netlists with the scan chains, SPEF of both levels for
-each corner (extracted as sign-off extracts them), stand-alone SDC of both
-levels for `func`, `bist` and `shift` at each corner, with the register that
-sign-off takes as the port delays' reference written in, the partition
-budgets, the BIST map, the scan chain lists with each flop's
-polarity, the scan patterns (random and deterministic) with their expected responses, and
+own extraction, without input drivers), the final netlists with the scan
+chains, SPEF of both levels for each corner (extracted as sign-off extracts
+them), stand-alone SDC of both levels for `func`, `bist` and `shift` at each
+corner, with the register that sign-off takes as the port delays' reference
+written in, the partition budgets, the BIST map, the scan chain lists with
+each flop's polarity, the scan patterns (random and deterministic) with
+their expected responses, the spare cell lists of both levels, and
 `MANIFEST.txt` with each file's size, checksum and the commit it was built
 from. The text views (both LEFs, the six Liberty files, the budgets, the BIST
-map and the chain lists) are committed in [views/](views/), and both
-sign-off runs hold them equal to the ones just built. *Muscatel-RRF
+map, the chain lists and the spare lists) are committed in [views/](views/),
+and both sign-off runs hold them equal to the ones just built. *Muscatel-RRF
 integration notes* ([doc/integration.rst](doc/integration.rst)) covers
 placement, supply, clock, reset, the register port, BIST and scan, the views
 and the known limits.
