@@ -103,13 +103,16 @@ shift mode, as in release 1.0.
 Not run
 -------
 
-- ``make signoff`` did not run to its end in one command at one commit: the
-  clean clone's run stopped at the partition's ``record`` check, as it must
-  while the record holds the figures of another layout, and the rest ran by
-  hand on that build as described above.
-- No second clean clone was built at the final commit. The commits after
-  a38e638 change no input of the layouts, so their stages would come out
-  the same, but that was not run.
+- The first clean clone's ``make signoff`` stopped at the partition's
+  ``record`` check, as it must while the record holds the figures of another
+  layout, and the rest ran by hand on that build as described above.
+- A second clean clone at 046c403 then ran
+  ``make signoff SIGNOFF_ARGS=--release JOBS=12`` in one command, in 4,250 s:
+  ``SIGNOFF PASS rrf_quad: 31 passed`` and ``SIGNOFF PASS rrf_top: 32
+  passed``, both record checks within 2%, flat timing, read-back, the
+  stand-alone SDC check, BIST faults and both replays (926 and 1,508
+  patterns) passing, and its ATPG files byte for byte equal to the first
+  build's.
 - The landing checks ran in a fresh clone with an empty HOME at d9b72db and
   passed 10 of 10 steps in 11 minutes; the commits after it change only
   documents.

@@ -19,7 +19,7 @@ outline are colored by port group.
 `make picture` writes this picture and the partition's own
 ([doc/images/rrf_quad.png](doc/images/rrf_quad.png)) from the last builds.
 
-**Release 1.1.** Both levels end their whole sign-off runs with SIGNOFF PASS under the release bars (`signoff run --release`), the partition with 31 checks passed and the top with 32, and the project's own checks pass on the same layouts. Release 1.1 adds spare cells to both levels, measured stuck-at coverage with deterministic scan patterns, stand-alone hand-off constraints and a final flow report that times each mode as sign-off does (*Changes since release 1.0* below). `make signoff` built both levels and the hand-off from a clean clone at a38e638; it stopped at the partition's `record` check while `runs/signoff.csv` still held release 1.0's figures, and with the figures renewed both levels were signed off on that build, whose record checks found every main figure within 2% (`runs/top_10_release.rst`). The figures on this page come from those layouts, runs quad_10 and top_10, unless a row names another. The commits after a38e638 change no input of the layouts: they add the ATPG to the hand-off, the renewed views and sign-off record, and documents. The landing checks pass in a fresh clone with an empty HOME at d9b72db (10 of 10 steps in 11 minutes); the commits after it change only documents. Release 1.0 is commit 2c474ba, with its figures from 4ba628d.
+**Release 1.1.** Both levels end their whole sign-off runs with SIGNOFF PASS under the release bars (`signoff run --release`), the partition with 31 checks passed and the top with 32, and the project's own checks pass on the same layouts. Release 1.1 adds spare cells to both levels, measured stuck-at coverage with deterministic scan patterns, stand-alone hand-off constraints and a final flow report that times each mode as sign-off does (*Changes since release 1.0* below). `make signoff` built both levels and the hand-off from a clean clone at a38e638; it stopped at the partition's `record` check while `runs/signoff.csv` still held release 1.0's figures, and with the figures renewed both levels were signed off on that build, whose record checks found every main figure within 2% (`runs/top_10_release.rst`). The figures on this page come from those layouts, runs quad_10 and top_10, unless a row names another. The commits after a38e638 change no input of the layouts: they add the ATPG to the hand-off, the renewed views and sign-off record, and documents. The landing checks pass in a fresh clone with an empty HOME at d9b72db (10 of 10 steps in 11 minutes); the commits after it change only documents. `make signoff SIGNOFF_ARGS=--release JOBS=12` then ran from a clean clone at 046c403 in one command, in 71 minutes: both levels ended in SIGNOFF PASS with their record checks within 2% of this page's figures, and every project check passed, with pattern files byte for byte equal to the delivered ones. Release 1.0 is commit 2c474ba, with its figures from 4ba628d.
 
 ## Targets and results
 
