@@ -4,7 +4,9 @@
 // head each round and dropping it when it is the same ring as one already
 // kept, or a weak record inside one. Up to eight kept rings leave as records
 // in plane pixels, or one empty record, and a flush closes every open event
-// with a dropped record.
+// with a dropped record. The last record of an event that was cut at eight
+// kept rings carries the more flag when a list still held a candidate that
+// had not been taken.
 module rrf_sorter (
   input  logic             clk,
   input  logic             rst_n,
@@ -449,6 +451,17 @@ module rrf_sorter (
     end
   end
 
+  // A list still holds a candidate that has not been taken. The pointers
+  // stand still from the eighth kept ring to the end of the event.
+  logic [3:0] list_left;
+  logic       candidates_left;
+
+  for (genvar q = 0; q < 4; q++) begin : g_left
+    assign list_left[q] = list_pointer[q] != list_length[q];
+  end
+
+  assign candidates_left = |list_left;
+
   ring_record_t outgoing_next;
 
   always_comb begin
@@ -466,6 +479,7 @@ module rrf_sorter (
     end else if (state == S_EMIT && record_take && kept_count == 4'd8) begin
       outgoing_next = pending;
       outgoing_next.last = 1'b1;
+      outgoing_next.more = candidates_left;
     end
   end
 

@@ -1,0 +1,79 @@
+{
+  "top": "rrf_top",
+  "files": [
+    "rtl/release_1_1/rrf_pkg.sv",
+    "rtl/rrf_sram_2p512x32.sv",
+    "rtl/rrf_clock_gate.sv",
+    "rtl/rrf_reset_sync.sv",
+    "rtl/rrf_hit_store.sv",
+    "rtl/rrf_triplet_gen.sv",
+    "rtl/rrf_circle_solver.sv",
+    "rtl/rrf_vote_accum.sv",
+    "rtl/rrf_cluster.sv",
+    "rtl/rrf_recount.sv",
+    "rtl/rrf_quad_bist.sv",
+    "rtl/rrf_quad.sv",
+    "rtl/rrf_distributor.sv",
+    "rtl/release_1_1/rrf_sorter.sv",
+    "rtl/rrf_regs.sv",
+    "rtl/rrf_bist_ctrl.sv",
+    "rtl/rrf_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.62,
+      "target_ns": 8.62
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "rrf_tb",
+    "files": [
+      "tb/rrf_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/model_events.hex"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=smoke",
+      "+test=workload",
+      "+test=center_lines",
+      "+test=identical",
+      "+test=bist",
+      "+test=resets",
+      "+test=backpressure",
+      "+test=promise",
+      "+test=model",
+      "+test=bursts"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/rrf_model.py",
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "rrf_quad"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/top/config.mk",
+    "sdc": [
+      "constraints/rrf_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
