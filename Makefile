@@ -79,7 +79,7 @@ signoff:
 # the spare cell lists and the manifest are added here.
 HANDOFF = build/handoff
 HANDOFF_QUAD_DEF ?= build/top/quad_views/rrf_quad.def
-HANDOFF_TOP_DEF ?= build/top/results/ihp-sg13g2/top/base/6_final.def
+HANDOFF_TOP_DEF ?= build/top/results/ihp-sg13g2/top/eco/6_final.def
 handoff:
 	$(TOP_MAKE) top-handoff
 	python3 scripts/handoff.py sdc $(HANDOFF) --quad-def $(HANDOFF_QUAD_DEF) --top-def $(HANDOFF_TOP_DEF) \
@@ -114,9 +114,9 @@ congestion:
 
 # BIST map and scan maps, checked against the routed netlists
 MAP_QUAD_NETLIST ?= build/quad/views/rrf_quad.v
-MAP_TOP_NETLIST ?= build/top/results/ihp-sg13g2/top/base/6_final.v
+MAP_TOP_NETLIST ?= build/top/results/ihp-sg13g2/top/eco/6_final.v
 MAP_QUAD_SCAN_MAP ?= build/quad/views/rrf_quad_scan_map.txt
-MAP_TOP_SCAN_MAP ?= build/top/results/ihp-sg13g2/top/base/rrf_top_scan_map.txt
+MAP_TOP_SCAN_MAP ?= build/top/results/ihp-sg13g2/top/eco/rrf_top_scan_map.txt
 MAPS_DIR ?= build/maps
 maps:
 	mkdir -p $(MAPS_DIR)

@@ -95,7 +95,7 @@ routed netlists of both levels:
 
    python3 scripts/bist_map.py --doc doc/bist_map.rst \
        --quad-netlist build/quad/views/rrf_quad.v \
-       --top-netlist build/top/results/ihp-sg13g2/top/base/6_final.v
+       --top-netlist build/top/results/ihp-sg13g2/top/eco/6_final.v
 
 It fails unless the table has the twelve bits once each, every path names a
 partition instance of ``rrf_top`` and a macro of the partition, and the bit
