@@ -21,6 +21,7 @@
 #   make handoff-sdc-check  the hand-off's SDC in OpenSTA alone against sign-off's timing
 #   make handoff-sdc-faults the same on faulty copies, each of which must fail
 #   make port-ranges  the clock transition, input transition and load range of each port's budget
+#   make base-check  the rebuilt base layouts against release 1.1's checksums
 #   make eco-trial   a spare inverter pair wired into a copy of the routed partition
 #                    in metal only, judged by sign-off's frozen check
 
@@ -64,15 +65,25 @@ signoff:
 	rm -rf build/quad build/top build/signoff
 	$(QUAD_MAKE) quad-views quad-report quad-picture
 	$(TOP_MAKE) top-def top-report
+	$(MAKE) --no-print-directory base-check
 	$(MAKE) --no-print-directory handoff
 	$(SIGNOFF) run signoff/rrf_quad.toml -j $(JOBS) $(SIGNOFF_ARGS)
 	$(SIGNOFF) run signoff/rrf_top.toml -j $(JOBS) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory -f tools/scan.mk scan-shift-quad scan-shift-top xcheck
-	$(TOP_MAKE) top-flat-timing top-insertion top-sram-slack top-floorplan-check
+	$(TOP_MAKE) top-flat-timing top-insertion top-sram-slack top-floorplan-check top-eco-timing
 	$(MAKE) --no-print-directory readback
 	$(MAKE) --no-print-directory handoff-sdc-check SDC_CHECK_SIGNOFF="quad=build/signoff/rrf_quad top=build/signoff/rrf_top"
 	$(MAKE) --no-print-directory -f tools/bist.mk bist-fault
 	$(MAKE) --no-print-directory -f tools/scan.mk scan-replay-quad scan-replay-top
+
+# release 1.2's base layouts against release 1.1's recorded checksums
+BASE_QUAD = build/quad/results/ihp-sg13g2/quad/base
+BASE_TOP = build/top/results/ihp-sg13g2/top/base
+.PHONY: base-check
+base-check:
+	python3 scripts/base_check.py --expect runs/release_1_1_layouts.txt \
+	  --quad-def $(BASE_QUAD)/6_final.def --quad-gds $(BASE_QUAD)/6_final.gds \
+	  --top-def $(BASE_TOP)/6_final.def --top-gds $(BASE_TOP)/6_final.gds
 
 # Hand-off: the top stage writes the layouts, abstracts, timing views,
 # netlists and parasitics; the stand-alone SDC, the maps, the partition budgets,

@@ -97,18 +97,27 @@ def main():
         f" the farthest {farthest:.0f} um.",
         "# group  instance  master  x  y  orientation  state",
     ]
-    used = 0
+    used = []
+    touched = set()
+    body = []
     for group, names in sorted(groups.items()):
         for name in sorted(names, key=lambda name: (cells[name]["y"], cells[name]["x"])):
             cell = cells[name]
             in_use = any(not TIE_NET.match(net) for net in cell["nets"])
-            used += in_use
-            lines.append(f"{group} {name} {cell['master']} {cell['x']:.2f} {cell['y']:.2f} {cell['orient']} "
-                         f"{'used' if in_use else 'free'}")
+            if in_use:
+                used.append(name)
+                touched.add(group)
+            body.append(f"{group} {name} {cell['master']} {cell['x']:.2f} {cell['y']:.2f} {cell['orient']} "
+                        f"{'used' if in_use else 'free'}")
+    whole = len(groups) - len(touched)
+    lines.insert(-1, f"# {len(used)} cells in use in {len(touched)} groups, {whole} of {len(groups)} groups whole"
+                 + (f": {' '.join(used)}" if used else ""))
+    lines.extend(body)
     with open(arguments.output, "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
-    print(f"spares: {design}: {len(groups)} groups, {len(cells)} cells, {used} in use, in {arguments.output}; "
+    print(f"spares: {design}: {len(groups)} groups, {len(cells)} cells, {len(used)} in use, {whole} groups whole, "
+          f"in {arguments.output}; "
           f"{beyond} of {len(logic)} logic cells beyond {REACH_UM:.0f} um of a group, the farthest at {farthest:.0f} um")
     for error in errors:
         print(f"spares: {error}")

@@ -38,7 +38,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
   WORK_HOME=$(TOP_WORK) QUAD_VIEWS=$(QUAD_VIEWS)
 
 .PHONY: top-synth-netlist top-synth top-floorplan top-place top-cts top-grt top-route top-finish top-def
-.PHONY: top-handoff top-flat-timing top-insertion top-sram-slack top-floorplan-check
+.PHONY: top-handoff top-flat-timing top-insertion top-sram-slack top-floorplan-check top-eco-timing
 
 # settings keys
 # A stage keys its own section of config.mk and every section above it,
@@ -229,6 +229,16 @@ top-insertion:
 top-sram-slack:
 	$(TIMING_RUNNER) scripts/sram_slack.tcl > $(TOP_WORK)/sram_slack.log 2>&1; status=$$?; \
 	grep -E '^(PASS|FAIL)' $(TOP_WORK)/sram_slack.log; exit $$status
+
+# Slack at the flops and ports that release 1.2's spare gates feed, in
+# func at slow and fast, on the parasitics of the final report.
+.PHONY: top-eco-timing
+top-eco-timing: top-report
+	status=0; for corner in slow fast; do \
+	  LEVEL=top MODE=func CORNER=$$corner DEF=$(TOP_RESULTS)/6_final.def QUAD_VIEWS=$(QUAD_VIEWS) \
+	    SPEF=$(TOP_FINAL)/rrf_top_$$corner.spef $(LAYOUT_RUNNER) scripts/eco_timing.tcl > $(TOP_ECO)/timing_$$corner.log 2>&1 || status=1; \
+	  grep '^eco ' $(TOP_ECO)/timing_$$corner.log || { echo "eco timing at $$corner did not run"; status=1; }; \
+	done; exit $$status
 
 # floorplan and scan targets of the placed top
 # The flow writes this DEF only where none exists, so an old one goes first.
