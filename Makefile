@@ -23,6 +23,9 @@
 #   make port-ranges  the clock transition, input transition and load range of each port's budget
 #   make eco-trial   a spare inverter pair wired into a copy of the routed partition
 #                    in metal only, judged by sign-off's frozen check
+#   make pin-check   the pins of both levels' last layouts against the pin files
+#   make pin-check-fault  the same on a copy with one pin moved, which must fail
+#   make pin-files   the pin files again from release 1.1's abstracts
 
 SHELL := /bin/bash
 SIGNOFF ?= signoff
@@ -35,7 +38,7 @@ BENCH_MAKE = $(MAKE) --no-print-directory -f tb/bench.mk
 
 .PHONY: test bench model quad quad-place quad-equiv top signoff handoff update-views picture congestion maps scan-patterns
 .PHONY: readback readback-faults handoff-sdc-check handoff-sdc-faults port-ranges
-.PHONY: readback readback-faults eco-trial
+.PHONY: readback readback-faults eco-trial pin-check pin-check-fault pin-files
 
 bench:
 	$(BENCH_MAKE) all
@@ -190,3 +193,33 @@ eco-trial:
 	$(QUAD_MAKE) quad-eco-trial && \
 	$(SIGNOFF) run signoff/rrf_quad_eco_trial.toml --only frozen --out build/signoff/eco_trial; \
 	status=$$?; echo "eco-trial: exit $$status after $$(( $$(date +%s) - start )) s"; exit $$status
+
+# Pin files
+# Both levels place their pins from these files (Integration notes,
+# Placement). They are written from the abstracts of release 1.1 as committed
+# at PIN_RELEASE, so a later hand-off that renews views/ leaves them alone.
+PIN_RELEASE ?= 15ceca4
+PIN_FILES = flow/quad/rrf_quad_pins.tcl flow/top/rrf_top_pins.tcl
+PIN_CHECK_QUAD ?= build/quad/results/ihp-sg13g2/quad/base/6_final.def
+PIN_CHECK_TOP ?= build/top/results/ihp-sg13g2/top/base/6_final.def
+PIN_WORK = build/pins
+pin-files:
+	mkdir -p $(PIN_WORK)
+	for level in quad top; do \
+	  git show $(PIN_RELEASE):views/rrf_$$level.lef > $(PIN_WORK)/rrf_$$level.lef && \
+	  python3 scripts/pin_placement.py write $(PIN_WORK)/rrf_$$level.lef -o flow/$$level/rrf_$${level}_pins.tcl \
+	    --source $(PIN_RELEASE):views/rrf_$$level.lef || exit 1; \
+	done
+
+pin-check:
+	python3 scripts/pin_placement.py check flow/quad/rrf_quad_pins.tcl $(PIN_CHECK_QUAD)
+	python3 scripts/pin_placement.py check flow/top/rrf_top_pins.tcl $(PIN_CHECK_TOP)
+
+# hit_data[0] one Metal3 track (0.42 um) up in a copy of the top's DEF
+pin-check-fault:
+	mkdir -p $(PIN_WORK)
+	python3 -c "import re, sys; text = open(sys.argv[1]).read(); \
+	  moved = re.sub(r'(- hit_data\[0\] .*?PLACED \( \d+ )(\d+)', lambda m: m.group(1) + str(int(m.group(2)) + 420), text, 1, re.S); \
+	  sys.exit('hit_data[0] not found') if moved == text else open(sys.argv[2], 'w').write(moved)" \
+	  $(PIN_CHECK_TOP) $(PIN_WORK)/rrf_top_moved.def
+	! python3 scripts/pin_placement.py check flow/top/rrf_top_pins.tcl $(PIN_WORK)/rrf_top_moved.def
