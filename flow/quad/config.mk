@@ -48,6 +48,10 @@ export MACRO_PLACE_HALO = 0 0
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2
 export PRE_IO_PLACEMENT_TCL = $(QUAD_DIR)/pins.tcl
+# Pins are placed from release 1.1's pin file (Integration notes, Placement).
+# An empty PIN_PLACEMENT_FILE lets the stock placer order them again.
+export PIN_PLACEMENT_FILE ?= $(QUAD_DIR)/rrf_quad_pins.tcl
+export POST_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/pins_status.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 

@@ -20,3 +20,5 @@ set ::env(PLACE_PINS_ARGS) [list \
   -exclude left:0-[format %.2f $pin_ly] \
   -exclude left:[format %.2f $pin_uy]-[format %.2f $die_uy] \
   -min_distance 2 -min_distance_in_tracks]
+
+source $::env(QUAD_DIR)/../pins_from_file.tcl

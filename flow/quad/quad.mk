@@ -41,7 +41,8 @@ $(eval $(call quad_stage,floorplan,synth, \
   cd $(QUAD_ROOT) && $(QUAD_ORFS) do-yosys do-1_synth do-floorplan && \
   mkdir -p $(QUAD_OUT) && QUAD_ODB=$(QUAD_RESULTS)/2_floorplan.odb QUAD_DEF=$(QUAD_OUT)/rrf_quad_floorplan.def $(PNR) -exit $(QUAD_FLOW)/write_def.tcl > $(QUAD_OUT)/floorplan_def.log 2>&1))
 
-$(eval $(call quad_stage,place,floorplan,$(addprefix $(QUAD_FLOW)/,pins.tcl scan_stitch.tcl), \
+$(eval $(call quad_stage,place,floorplan,$(addprefix $(QUAD_FLOW)/,pins.tcl rrf_quad_pins.tcl scan_stitch.tcl \
+    ../pins_from_file.tcl ../pins_status.tcl), \
   placement timing_repair, \
   $(QUAD_RESULTS)/3_place.odb, \
   cd $(QUAD_ROOT) && $(QUAD_ORFS) do-place && \

@@ -58,6 +58,11 @@ export POST_FLOORPLAN_TCL = $(TOP_DIR)/floorplan.tcl
 export IO_CONSTRAINTS = $(TOP_DIR)/pins.tcl
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2
+# Pins are placed from release 1.1's pin file (Integration notes, Placement).
+# An empty PIN_PLACEMENT_FILE lets the stock placer order them again.
+export PIN_PLACEMENT_FILE ?= $(TOP_DIR)/rrf_top_pins.tcl
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/pins_from_file.tcl
+export POST_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/pins_status.tcl
 export MACRO_PLACE_HALO = 2 2
 export TAPCELL_TCL = $(TOP_DIR)/rows.tcl
 export PDN_TCL = $(TOP_DIR)/pdn.tcl

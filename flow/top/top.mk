@@ -90,7 +90,8 @@ $(eval $(call top_stage,floorplan,synth quad-views, \
   mkdir -p $(TOP_RESULTS) && cp $(TOP_SYNTH_DIR)/rrf_top.v $(TOP_RESULTS)/1_2_yosys.v && \
   cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc && $(TOP_FLOW) do-1_synth do-floorplan))
 
-$(eval $(call top_stage,place,floorplan quad-views,$(TOP_DIR)/scan_stitch.tcl $(TOOLS_DIR)/tools.mk, \
+$(eval $(call top_stage,place,floorplan quad-views,$(addprefix $(TOP_DIR)/,scan_stitch.tcl rrf_top_pins.tcl \
+    ../pins_from_file.tcl ../pins_status.tcl) $(TOOLS_DIR)/tools.mk, \
   $(TOP_PLACE_KEY), \
   $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc, \
   $(TOP_FLOW) do-place))
