@@ -16,7 +16,7 @@ TOP_CONFIG = $(TOP_DIR)/config.mk
 TIMING_RUNNER ?= sta -no_init -exit
 LAYOUT_RUNNER ?= openroad -no_init -exit
 
-TOP_JSON = $(PROJECT_DIR)/design.json
+TOP_JSON ?= $(PROJECT_DIR)/design.json
 TOP_RTL = $(addprefix $(PROJECT_DIR)/,$(shell sed -n '/"files"/,/]/{p;/]/q}' $(TOP_JSON) | grep -o 'rtl/[^"]*'))
 TOP_SDC = $(PROJECT_DIR)/constraints/rrf_top.sdc
 TOP_SYNTH_SDC = $(PROJECT_DIR)/constraints/rrf_top_synth.sdc
