@@ -37,6 +37,12 @@ areas of every signal pin, so the chip's antenna repair can count the
 block's side. The exceptions are ``reg_wdata`` [31:8], which no register
 uses and which are left unconnected inside.
 
+The pins are fixed from release 1.1 on. Both the block and its partitions
+place every signal pin from a committed pin file written from release 1.1's
+abstract, and a layout whose pins differ from that file fails the flow's pin
+check, so a chip floorplan drawn on the LEF of release 1.1 holds for every
+later release.
+
 The abstract puts an obstruction over the whole outline on every layer from
 Metal1 to TopMetal2, so chip signals and the chip's grid never cross the
 block. Inside, signals are routed on Metal2 to TopMetal1, and TopMetal2 only
