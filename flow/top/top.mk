@@ -86,7 +86,7 @@ $(eval $(call top_stage,synth,$(TOP_SYNTH_VIEWS), \
   $(TOP_SYNTH_DIR)/rrf_top.v, \
   $(call top_synth,$(TOP_BASE_JSON),$(TOP_SYNTH_SDC),$(TOP_SYNTH_DIR),$(TOP_QUAD_LIB),$(TOP_QUAD_LEF))))
 
-top-synth-netlist: top-synth
+top-synth-netlist: top-synth top-resynth
 
 # release 1.2's sources, the netlist that sign-off proves the metal fix against
 $(eval $(call top_stage,resynth,$(TOP_SYNTH_VIEWS), \
