@@ -68,7 +68,7 @@ signoff:
 	rm -rf build/quad build/top build/signoff
 	$(QUAD_MAKE) quad-views quad-report quad-picture
 	$(TOP_MAKE) top-def top-report
-	$(MAKE) --no-print-directory base-check
+	$(MAKE) --no-print-directory base-check pin-check
 	$(MAKE) --no-print-directory handoff
 	$(SIGNOFF) run signoff/rrf_quad.toml -j $(JOBS) $(SIGNOFF_ARGS)
 	$(SIGNOFF) run signoff/rrf_top.toml -j $(JOBS) $(SIGNOFF_ARGS)
@@ -212,7 +212,7 @@ eco-trial:
 PIN_RELEASE ?= 15ceca4
 PIN_FILES = flow/quad/rrf_quad_pins.tcl flow/top/rrf_top_pins.tcl
 PIN_CHECK_QUAD ?= build/quad/results/ihp-sg13g2/quad/base/6_final.def
-PIN_CHECK_TOP ?= build/top/results/ihp-sg13g2/top/base/6_final.def
+PIN_CHECK_TOP ?= build/top/results/ihp-sg13g2/top/eco/6_final.def
 PIN_WORK = build/pins
 pin-files:
 	mkdir -p $(PIN_WORK)
