@@ -23,6 +23,10 @@
 #   make port-ranges  the clock transition, input transition and load range of each port's budget
 #   make eco-trial   a spare inverter pair wired into a copy of the routed partition
 #                    in metal only, judged by sign-off's frozen check
+#   make lvs-netlists  the LVS netlists of both levels in build/handoff (make handoff writes them)
+#   make lvs-cells   the cell instances of both GDS against the DEF and the LVS netlists
+#   make lvs-cells-faults  the same on faulty copies, each of which must fail
+#   make lvs-quad    the kit's device-level LVS of the partition's GDS against its LVS netlist
 
 SHELL := /bin/bash
 SIGNOFF ?= signoff
@@ -36,6 +40,7 @@ BENCH_MAKE = $(MAKE) --no-print-directory -f tb/bench.mk
 .PHONY: test bench model quad quad-place quad-equiv top signoff handoff update-views picture congestion maps scan-patterns
 .PHONY: readback readback-faults handoff-sdc-check handoff-sdc-faults port-ranges
 .PHONY: readback readback-faults eco-trial
+.PHONY: lvs-netlists lvs-cells lvs-cells-faults lvs-quad
 
 bench:
 	$(BENCH_MAKE) all
@@ -82,6 +87,7 @@ HANDOFF_QUAD_DEF ?= build/top/quad_views/rrf_quad.def
 HANDOFF_TOP_DEF ?= build/top/results/ihp-sg13g2/top/base/6_final.def
 handoff:
 	$(TOP_MAKE) top-handoff
+	$(MAKE) --no-print-directory lvs-netlists lvs-cells
 	python3 scripts/handoff.py sdc $(HANDOFF) --quad-def $(HANDOFF_QUAD_DEF) --top-def $(HANDOFF_TOP_DEF) \
 	  --logs build/top/handoff_sdc
 	$(MAKE) --no-print-directory maps
@@ -95,6 +101,33 @@ handoff:
 	$(MAKE) --no-print-directory scan-patterns PATTERN_DIR=$(DFT_RANDOM)
 	$(MAKE) --no-print-directory atpg DFT_PATTERNS=$(HANDOFF)/patterns
 	python3 scripts/handoff.py manifest $(HANDOFF) $(HANDOFF)/MANIFEST.txt
+
+# LVS netlists of both levels, written from the routed DEF with every cell
+# that holds devices and explicit supply pins, beside the logical netlists
+# rrf_quad.v and rrf_top.v. The top's files hold the partition as well.
+HANDOFF_QUAD_GDS ?= build/top/quad_views/rrf_quad.gds
+HANDOFF_QUAD_LEF ?= build/top/quad_views/rrf_quad.lef
+HANDOFF_TOP_GDS ?= build/top/results/ihp-sg13g2/top/base/6_final.gds
+LVS_DIR ?= build/lvs
+LVS_PYTHON = $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+lvs-netlists:
+	python3 scripts/lvs_netlist.py rrf_quad $(HANDOFF_QUAD_DEF) --out $(HANDOFF) --logs $(LVS_DIR)
+	python3 scripts/lvs_netlist.py rrf_top $(HANDOFF_TOP_DEF) --lef $(HANDOFF_QUAD_LEF) \
+	  --block rrf_quad=$(HANDOFF)/rrf_quad_lvs --out $(HANDOFF) --logs $(LVS_DIR)
+
+# Each GDS must be the one delivered, and its named cells must be the DEF's
+# in master and placement, and the LVS netlists' in name and master, fill
+# aside. The top's GDS is checked at both levels.
+lvs-cells:
+	$(LVS_PYTHON) scripts/lvs_cells.py rrf_quad --gds $(HANDOFF_QUAD_GDS) --copy $(HANDOFF)/rrf_quad.gds \
+	  --def $(HANDOFF_QUAD_DEF) --netlist $(HANDOFF)/rrf_quad_lvs
+	$(LVS_PYTHON) scripts/lvs_cells.py rrf_top --gds $(HANDOFF_TOP_GDS) --copy $(HANDOFF)/rrf_top.gds \
+	  --def $(HANDOFF_TOP_DEF) --netlist $(HANDOFF)/rrf_top_lvs --lef $(HANDOFF_QUAD_LEF) \
+	  --block rrf_quad=$(HANDOFF_QUAD_DEF)
+
+lvs-cells-faults:
+	$(LVS_PYTHON) scripts/lvs_cells_faults.py $(HANDOFF) $(LVS_DIR)/faults --quad-def $(HANDOFF_QUAD_DEF) \
+	  --quad-gds $(HANDOFF_QUAD_GDS) --quad-lef $(HANDOFF_QUAD_LEF) --top-def $(HANDOFF_TOP_DEF) --top-gds $(HANDOFF_TOP_GDS)
 
 # The committed text views, views/, from the last hand-off
 update-views:
