@@ -152,6 +152,14 @@ def git(*arguments):
     return subprocess.run(["git", *arguments], capture_output=True, text=True, check=True).stdout.strip()
 
 
+# what each netlist is for, written into the manifest's header
+NETLISTS = {
+    "rrf_{level}.v": "logical netlist for simulation and timing, without supply pins, diodes or fill",
+    "rrf_{level}_lvs.v": "netlist for LVS, every cell that holds devices (diodes included) with VDD and VSS",
+    "rrf_{level}_lvs.cdl": "the same netlist for LVS in CDL, for a deck that reads SPICE",
+}
+
+
 def write_manifest(folder, output):
     commit = git("rev-parse", "HEAD")
     changed = git("status", "--porcelain", "--untracked-files=no")
@@ -171,6 +179,11 @@ def write_manifest(folder, output):
     with open(output, "w") as handle:
         handle.write(f"# Muscatel-RRF hand-off, built from commit {commit}"
                      f"{' with local changes' if changed else ''}\n")
+        for level in ("top", "quad"):
+            for pattern, note in NETLISTS.items():
+                name = pattern.format(level=level)
+                if os.path.isfile(os.path.join(folder, name)):
+                    handle.write(f"# {name:20s} {note}\n")
         handle.write("# sha256  bytes  file\n")
         for path, size, digest in sorted(entries):
             handle.write(f"{digest}  {size:10d}  {path}\n")
