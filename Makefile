@@ -129,6 +129,14 @@ lvs-cells-faults:
 	$(LVS_PYTHON) scripts/lvs_cells_faults.py $(HANDOFF) $(LVS_DIR)/faults --quad-def $(HANDOFF_QUAD_DEF) \
 	  --quad-gds $(HANDOFF_QUAD_GDS) --quad-lef $(HANDOFF_QUAD_LEF) --top-def $(HANDOFF_TOP_DEF) --top-gds $(HANDOFF_TOP_GDS)
 
+# The kit's device-level LVS of the partition's GDS against its LVS netlist,
+# with the kit's CDL of the cells and the SRAM, in the deck's deep mode. The
+# top, with the four partitions merged, is left to the chip's LVS.
+LVS_TIMEOUT ?= 10800
+lvs-quad:
+	$(LVS_PYTHON) scripts/lvs_device.py rrf_quad --gds $(HANDOFF)/rrf_quad.gds --netlist $(HANDOFF)/rrf_quad_lvs.cdl \
+	  --out $(LVS_DIR)/quad_device --timeout $(LVS_TIMEOUT)
+
 # The committed text views, views/, from the last hand-off
 update-views:
 	test -d build/views || { echo "no views in build/views: run make handoff"; exit 1; }

@@ -315,7 +315,11 @@ GDS                 ``rrf_top`` with the four partitions and their SRAMs merged,
 LEF                 abstracts of ``rrf_top`` and ``rrf_quad``
 Liberty             both levels at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
                     (1.32 V, -40 C) corners
-netlist             final Verilog of both levels, with the scan chains, clock trees and buffers
+netlist             final Verilog of both levels (``rrf_top.v``, ``rrf_quad.v``), with the scan
+                    chains, clock trees and buffers, for simulation and timing
+LVS netlist         the same levels with every cell that holds devices and with supply pins, in
+                    Verilog (``rrf_top_lvs.v``, ``rrf_quad_lvs.v``) and CDL (``rrf_top_lvs.cdl``,
+                    ``rrf_quad_lvs.cdl``)
 SPEF                parasitics of both levels for each corner, extracted as sign-off extracts them
 SDC                 stand-alone function, BIST and shift constraints of both levels, one file for
                     each corner
@@ -352,6 +356,54 @@ timing run must read the file of its own corner. The clock is propagated in
 every file. OpenSTA, with nothing else read than these files, the netlists
 and the SPEF, gives sign-off's worst setup and hold slack in every mode at
 every corner (under Figures).
+
+Netlists for LVS
+~~~~~~~~~~~~~~~~
+
+The netlists ``rrf_top.v`` and ``rrf_quad.v`` are the logical ones, for
+simulation and timing. They carry no supply pins and leave out every cell
+without a logic function, the antenna diodes among them, so an LVS run
+against them finds devices in the layout that the netlist lacks. The
+hand-off therefore has a second netlist of each level for LVS, written from
+the same routed DEF: ``rrf_top_lvs.v`` and ``rrf_quad_lvs.v`` in Verilog,
+with ``VDD`` and ``VSS`` as ports and on every instance as OpenROAD's
+``write_verilog -include_pwr_gnd`` writes them, and the same netlists in CDL
+(``rrf_top_lvs.cdl``, ``rrf_quad_lvs.cdl``) for a deck that reads SPICE, such
+as the kit's KLayout LVS deck. The top's files hold the ``rrf_quad`` module
+and subcircuit as well, because the top's GDS has the partitions merged. The
+kit's cells and SRAM are not in the files, and the LVS run reads them from
+the kit's CDL.
+
+A cell goes into the LVS netlists when its subcircuit in the kit's CDL holds
+a device. The counts are those of release 1.1 (quad_10, top_10):
+
+====================================  ==================  ===========  ======  =========
+Cells                                 Devices             LVS netlist  Top     Partition
+====================================  ==================  ===========  ======  =========
+logic cells                           transistors         yes          19,916  34,814
+SRAM macros, partitions               transistors         yes          4       3
+antenna diodes (``sg13g2_antennanp``)  two diodes          yes          396     7
+decap cells (``sg13g2_decap_*``)      MOS capacitors      yes          0       0
+fill cells (``sg13g2_fill_*``)        none                no           36,940  78,072
+tap cells                             the kit has none    none         0       0
+====================================  ==================  ===========  ======  =========
+
+The kit's cells carry their own well and substrate ties, so the rows hold no
+tap cells. No decap cell is placed at either level, but note that the kit's
+LEF classes decap cells as spacers, as it does fill, so a netlist writer that
+leaves out spacers would drop them too. The writer of the hand-off keeps
+them. Every supply pin is on ``VDD`` or ``VSS``: ``VDD`` of the cells and
+``VDD!`` and ``VDDARRAY!`` of the SRAMs on ``VDD``, and ``VSS`` and ``VSS!``
+on ``VSS``.
+
+``make handoff`` checks that each delivered GDS holds exactly the LVS
+netlists' cells (``make lvs-cells``). Every named cell of the GDS must be in
+the routed DEF with the same master and placement, and every one whose
+master holds devices must be in both LVS netlists under its name with the
+same master and with its supply pins on ``VDD`` and ``VSS``. The top's GDS is
+checked at both levels. The check does not compare wiring. ``make lvs-quad``
+runs the kit's device-level LVS of the partition's GDS against
+``rrf_quad_lvs.cdl`` (*Muscatel-RRF LVS netlists*, the run record).
 
 Rebuilding
 ~~~~~~~~~~
