@@ -377,16 +377,16 @@ the kit's CDL.
 A cell goes into the LVS netlists when its subcircuit in the kit's CDL holds
 a device. The counts are those of release 1.1 (quad_10, top_10):
 
-====================================  ==================  ===========  ======  =========
-Cells                                 Devices             LVS netlist  Top     Partition
-====================================  ==================  ===========  ======  =========
-logic cells                           transistors         yes          19,916  34,814
-SRAM macros, partitions               transistors         yes          4       3
-antenna diodes (``sg13g2_antennanp``)  two diodes          yes          396     7
-decap cells (``sg13g2_decap_*``)      MOS capacitors      yes          0       0
-fill cells (``sg13g2_fill_*``)        none                no           36,940  78,072
-tap cells                             the kit has none    none         0       0
-====================================  ==================  ===========  ======  =========
+=====================================  ================  ===========  ======  =========
+Cells                                  Devices           LVS netlist  Top     Partition
+=====================================  ================  ===========  ======  =========
+logic cells                            transistors       yes          19,916  34,814
+SRAM macros, partitions                transistors       yes          4       3
+antenna diodes (``sg13g2_antennanp``)  two diodes        yes          396     7
+decap cells (``sg13g2_decap_*``)       MOS capacitors    yes          0       0
+fill cells (``sg13g2_fill_*``)         none              no           36,940  78,072
+tap cells                              the kit has none  none         0       0
+=====================================  ================  ===========  ======  =========
 
 The kit's cells carry their own well and substrate ties, so the rows hold no
 tap cells. No decap cell is placed at either level, but note that the kit's
@@ -505,4 +505,8 @@ against the RTL
 scan patterns replayed on the routed    926 of 926 (partition) and 1,508 of    top_10, ``make atpg``,
 netlists                                1,508 (top); stuck-at test coverage    scan replay
                                         100% at both levels
+antenna diodes in the LVS netlists      396 at the top, 7 in a partition       top_10, quad_10,
+                                                                               ``make lvs-cells``
+GDS cells against the LVS netlists      equal at both levels, fill aside       top_10, quad_10,
+                                                                               ``make lvs-cells``
 ======================================  =====================================  ====================
