@@ -130,8 +130,9 @@ lvs-cells-faults:
 	  --quad-gds $(HANDOFF_QUAD_GDS) --quad-lef $(HANDOFF_QUAD_LEF) --top-def $(HANDOFF_TOP_DEF) --top-gds $(HANDOFF_TOP_GDS)
 
 # The kit's device-level LVS of the partition's GDS against its LVS netlist,
-# with the kit's CDL of the cells and the SRAM, in the deck's deep mode. The
-# top, with the four partitions merged, is left to the chip's LVS.
+# with the kit's CDL of the cells and the SRAM, in the deck's deep mode. It
+# fails as long as the kit's SRAM fails this deck on its own, and takes over
+# an hour on one core. The top, with four partitions merged, is not run.
 LVS_TIMEOUT ?= 10800
 lvs-quad:
 	$(LVS_PYTHON) scripts/lvs_device.py rrf_quad --gds $(HANDOFF)/rrf_quad.gds --netlist $(HANDOFF)/rrf_quad_lvs.cdl \

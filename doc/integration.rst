@@ -401,9 +401,15 @@ netlists' cells (``make lvs-cells``). Every named cell of the GDS must be in
 the routed DEF with the same master and placement, and every one whose
 master holds devices must be in both LVS netlists under its name with the
 same master and with its supply pins on ``VDD`` and ``VSS``. The top's GDS is
-checked at both levels. The check does not compare wiring. ``make lvs-quad``
-runs the kit's device-level LVS of the partition's GDS against
-``rrf_quad_lvs.cdl`` (*Muscatel-RRF LVS netlists*, the run record).
+checked at both levels. The check does not compare wiring.
+
+``make lvs-quad`` runs the kit's KLayout LVS deck on the partition's GDS
+against ``rrf_quad_lvs.cdl``. It matches every standard cell, the diodes
+among them, but the kit's 2-port SRAM fails the same deck on its own (two of
+its inner cells do not match the kit's CDL), so the deck skips the SRAM and
+the partition and gives no verdict on the partition's wiring. A chip LVS
+with this deck must treat the SRAM as a black box or take a corrected SRAM
+netlist from the kit. The run record *lvs_netlists* gives the runs.
 
 Rebuilding
 ~~~~~~~~~~
