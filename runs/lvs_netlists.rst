@@ -116,15 +116,26 @@ and with it ``rrf_quad`` itself. The partition's own wiring was therefore
 never compared, and the run neither passes nor fails the hand-off netlist.
 The fault lies in the kit itself: the same deck on the kit's GDS of
 ``RM_IHPSG13_2P_512x32_c2_bm_bist`` alone, against the kit's CDL of it, fails
-in 1 min with exactly these two cells unmatched. We change neither. The run spends 66 of its 77 min in a netlist purge that the deck
+in 1 min with exactly these two cells unmatched. We change neither.
+``scripts/lvs_device.py`` gave that SRAM run as::
+
+    lvs_device: FAIL RM_IHPSG13_2P_512x32_c2_bm_bist: netlists don't match, 1.0 min, 0.8 GB at most
+
+and a run that KLayout stopped on an error (the SRAM's CDL read twice) as a
+failure without a verdict. The kit's own summary had read ``PASS`` for a
+first partition run that stopped on an unquoted include path. The partition
+runs above were made by hand, before the script was written, with the
+script's options and a netlist equal to ``rrf_quad_lvs.cdl`` but for its
+header line; ``make lvs-quad`` itself was not run to its end. The run spends about 65 of its 77 min in a netlist purge that the deck
 makes after its RF MOS mapping. A second run with that one line taken out
 of a run-time copy of the deck (and ``--no_simplify --combine_devices
 --top_lvl_pins``) took 11 min and stopped at the SRAM in the same way, there
 with six of its cells unmatched.
 
 The top, with four partitions merged, holds the same SRAM twelve times and
-would stop at the same cells. A run of it was stopped after 26 min, still in
-the same purge. The cell check above therefore stands in for a device-level
+would stop at the same cells. A run of it (with the options of the second
+run, on the stock deck) was in the same purge after 26 min and was stopped
+after 60 min without a result. The cell check above therefore stands in for a device-level
 LVS at both levels, and ``make lvs-quad`` stays as a target that fails until
 the kit's SRAM passes its own deck.
 
