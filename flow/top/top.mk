@@ -52,6 +52,9 @@ top_stage = $(call flow_stage,$(TOP_KEYS),$(TOP_CONFIG),$(TOP_SECTIONS),top-$(1)
 # parasitics and scan map, so that a later partition run cannot change them
 # under a top layout or its sign-off. The copy counts as one input of every
 # stage that reads it.
+# These are the flow's own views of the partition, from the router's
+# extraction. The hand-off's views, which the chip gets, are written in the
+# handoff stage below.
 QUAD_SOURCE ?= $(PROJECT_DIR)/build/quad
 QUAD_VIEWS ?= $(TOP_WORK)/quad_views
 QUAD_FILES = $(addprefix $(QUAD_SOURCE)/views/,rrf_quad.lef rrf_quad.gds rrf_quad_slow.lib rrf_quad_typ.lib \
@@ -152,38 +155,44 @@ top-congestion:
 	  $(PICTURE_LEF) --title "rrf_top, global route" > $(TOP_WORK)/congestion.log 2>&1; \
 	  status=$$?; cat $(TOP_WORK)/congestion.log; exit $$status
 
-# GDS with the partitions merged, abstract, timing views, netlist and
-# parasitics of both levels. The timing views are written from the flow's own
-# parasitics, and the delivered SPEF of both levels is extracted again as
-# sign-off extracts it. make handoff adds the stand-alone SDC.
+# GDS with the partitions merged, abstracts, timing views, netlists and
+# parasitics of both levels. The delivered SPEF of both levels is extracted
+# as sign-off extracts it, and the hand-off's timing views of both levels are
+# written from it, one session a corner, the top's reading the partition's
+# hand-off views. These partition views go to the chip only. The top's
+# layout and sign-off read the flow's own views in quad_views, from the
+# router's extraction, which must stay as they are under a released layout.
+# make handoff adds the stand-alone SDC.
 HANDOFF = $(PROJECT_DIR)/build/handoff
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_FILES = $(addprefix $(HANDOFF)/,$(foreach level,rrf_top rrf_quad,$(level).lef $(level).gds $(level).v \
   $(level)_scan_map.txt $(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner).lib $(level)_$(corner).spef)))
-VIEWS_SPEF = $(TOP_WORK)/views_spef
 HANDOFF_SPEF = $(TOP_WORK)/handoff_spef
+HANDOFF_VIEWS = $(TOP_WORK)/handoff_views
+HANDOFF_VIEWS_SDC = $(addprefix $(PROJECT_DIR)/constraints/,rrf_quad_views.sdc rrf_quad_ports.sdc rrf_top.sdc)
 
-$(eval $(call top_stage,handoff,finish quad-views,$(TOP_DIR)/views.tcl $(PROJECT_DIR)/scripts/spef_corners.py \
-  $(PROJECT_DIR)/scripts/extract_spef.tcl $(TOOLS_DIR)/tools.mk,, \
-  $(HANDOFF_FILES), \
-  rm -rf $(HANDOFF) $(VIEWS_SPEF) $(HANDOFF_SPEF) && mkdir -p $(HANDOFF) $(VIEWS_SPEF) $(HANDOFF_SPEF) && cd $(PROJECT_DIR) && \
-  python3 scripts/spef_corners.py $(TOP_RESULTS)/6_final.spef $(VIEWS_SPEF)/rrf_top && \
-  for corner in $(HANDOFF_CORNERS); do \
-    TOP_RESULTS=$(TOP_RESULTS) TOP_OUT=$(HANDOFF) QUAD_VIEWS=$(QUAD_VIEWS) TOP_CORNER=$$$$corner \
-      TOP_SPEF=$(VIEWS_SPEF)/rrf_top_$$$$corner.spef \
-      $(PNR) -exit $(TOP_DIR)/views.tcl > $(TOP_WORK)/views_$$$$corner.log 2>&1 || exit 1; \
-  done && \
+$(eval $(call top_stage,handoff,finish quad-views,$(addprefix $(TOP_DIR)/,views.tcl handoff_quad_views.tcl) \
+  $(PROJECT_DIR)/scripts/spef_corners.py $(PROJECT_DIR)/scripts/extract_spef.tcl $(HANDOFF_VIEWS_SDC) $(TOOLS_DIR)/tools.mk,, \
+  $(HANDOFF_FILES) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEWS)/rrf_quad_clock_$(corner).txt), \
+  rm -rf $(HANDOFF) $(HANDOFF_SPEF) $(HANDOFF_VIEWS) && mkdir -p $(HANDOFF) $(HANDOFF_SPEF) $(HANDOFF_VIEWS) && cd $(PROJECT_DIR) && \
   DEF=$(TOP_RESULTS)/6_final.def MACRO_LEFS=$(QUAD_VIEWS)/rrf_quad.lef SPEF=$(HANDOFF_SPEF)/rrf_top.spef \
     $(LAYOUT_RUNNER) scripts/extract_spef.tcl > $(HANDOFF_SPEF)/rrf_top.log 2>&1 && \
   DEF=$(QUAD_VIEWS)/rrf_quad.def SPEF=$(HANDOFF_SPEF)/rrf_quad.spef \
     $(LAYOUT_RUNNER) scripts/extract_spef.tcl > $(HANDOFF_SPEF)/rrf_quad.log 2>&1 && \
   python3 scripts/spef_corners.py $(HANDOFF_SPEF)/rrf_top.spef $(HANDOFF)/rrf_top && \
   python3 scripts/spef_corners.py $(HANDOFF_SPEF)/rrf_quad.spef $(HANDOFF)/rrf_quad && \
+  for corner in $(HANDOFF_CORNERS); do \
+    QUAD_CORNER=$$$$corner QUAD_DEF=$(QUAD_VIEWS)/rrf_quad.def QUAD_SPEF=$(HANDOFF)/rrf_quad_$$$$corner.spef \
+      QUAD_OUT=$(HANDOFF_VIEWS) $(PNR) -exit $(TOP_DIR)/handoff_quad_views.tcl > $(HANDOFF_VIEWS)/rrf_quad_$$$$corner.log 2>&1 || exit 1; \
+    TOP_CORNER=$$$$corner TOP_RESULTS=$(TOP_RESULTS) TOP_SPEF=$(HANDOFF)/rrf_top_$$$$corner.spef \
+      QUAD_LIB=$(HANDOFF_VIEWS)/rrf_quad_$$$$corner.lib TOP_OUT=$(HANDOFF) \
+      $(PNR) -exit $(TOP_DIR)/views.tcl > $(HANDOFF_VIEWS)/rrf_top_$$$$corner.log 2>&1 || exit 1; \
+  done && \
+  cp $(HANDOFF_VIEWS)/rrf_quad_*.lib $(HANDOFF)/ && \
   cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/rrf_top.gds && \
   cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/rrf_top.v && \
   cp $(TOP_RESULTS)/rrf_top_scan_map.txt $(HANDOFF)/ && \
-  cp $(QUAD_VIEWS)/rrf_quad.gds $(QUAD_VIEWS)/rrf_quad.lef $(QUAD_VIEWS)/rrf_quad_*.lib \
-    $(QUAD_VIEWS)/rrf_quad_scan_map.txt $(HANDOFF)/ && \
+  cp $(QUAD_VIEWS)/rrf_quad.gds $(QUAD_VIEWS)/rrf_quad.lef $(QUAD_VIEWS)/rrf_quad_scan_map.txt $(HANDOFF)/ && \
   cp $(QUAD_VIEWS)/6_final.v $(HANDOFF)/rrf_quad.v))
 
 # project scripts on the sign-off runs of both levels

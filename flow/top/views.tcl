@@ -1,17 +1,17 @@
 # Hand-off views of the routed top for one corner
-# Each corner runs in a session of its own, so that every timing view holds
-# its own corner's delays only.
+# TOP_SPEF is the delivered SPEF of the corner and QUAD_LIB the partition's
+# hand-off view of it. Each corner runs in a session of its own, so that
+# every timing view holds its own corner's delays only.
 set corner $::env(TOP_CORNER)
 set results $::env(TOP_RESULTS)
 set out $::env(TOP_OUT)
-set quad_views $::env(QUAD_VIEWS)
 set cell_lib [dict get {
   slow sg13g2_stdcell_slow_1p08V_125C
   typ sg13g2_stdcell_typ_1p20V_25C
   fast sg13g2_stdcell_fast_1p32V_m40C
 } $corner]
 read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/$cell_lib.lib
-read_liberty $quad_views/rrf_quad_$corner.lib
+read_liberty $::env(QUAD_LIB)
 
 read_db $results/6_final.odb
 set ::clock_tree_built 1
