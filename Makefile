@@ -21,6 +21,9 @@
 #   make handoff-sdc-check  the hand-off's SDC in OpenSTA alone against sign-off's timing
 #   make handoff-sdc-faults the same on faulty copies, each of which must fail
 #   make port-ranges  the clock transition, input transition and load range of each port's budget
+#   make views-arcs  the partition's hand-off Liberty against its netlist, SPEF and SDC in OpenSTA
+#   make views-arcs-faults  the same on faulty copies of the slow view, each of which must fail
+#   make handoff-views-timing  the top's sign-off timing with the partition's hand-off views
 #   make eco-trial   a spare inverter pair wired into a copy of the routed partition
 #                    in metal only, judged by sign-off's frozen check
 
@@ -35,7 +38,7 @@ BENCH_MAKE = $(MAKE) --no-print-directory -f tb/bench.mk
 
 .PHONY: test bench model quad quad-place quad-equiv top signoff handoff update-views picture congestion maps scan-patterns
 .PHONY: readback readback-faults handoff-sdc-check handoff-sdc-faults port-ranges
-.PHONY: readback readback-faults eco-trial
+.PHONY: readback readback-faults eco-trial views-arcs views-arcs-faults handoff-views-timing
 
 bench:
 	$(BENCH_MAKE) all
@@ -190,3 +193,23 @@ eco-trial:
 	$(QUAD_MAKE) quad-eco-trial && \
 	$(SIGNOFF) run signoff/rrf_quad_eco_trial.toml --only frozen --out build/signoff/eco_trial; \
 	status=$$?; echo "eco-trial: exit $$status after $$(( $$(date +%s) - start )) s"; exit $$status
+
+# The partition's hand-off Liberty views, arc by arc at each corner, against
+# OpenSTA on the delivered netlist, SPEF and stand-alone SDC (2% or 5 ps)
+VIEWS_ARCS_DIR ?= build/handoff
+VIEWS_ARCS_VIEWS ?= $(VIEWS_ARCS_DIR)
+views-arcs:
+	python3 scripts/views_arcs.py $(VIEWS_ARCS_DIR) --views $(VIEWS_ARCS_VIEWS) --out build/views_arcs
+
+views-arcs-faults:
+	python3 scripts/views_arcs.py $(VIEWS_ARCS_DIR) --views $(VIEWS_ARCS_VIEWS) --faults --out build/views_arcs_faults
+
+# The top's sign-off timing with the partition's hand-off views in place of
+# the flow's, which the released configuration reads
+HANDOFF_VIEWS_CONFIG = build/signoff/rrf_top_handoff_views.toml
+handoff-views-timing:
+	mkdir -p build/signoff
+	sed -e '1a name = "rrf_top"' -e 's|"$$quad_views/\(rrf_quad_[a-z]*\.lib\)"|"$(HANDOFF)/\1"|g' \
+	  signoff/rrf_top.toml > $(HANDOFF_VIEWS_CONFIG)
+	test $$(grep -o '"$(HANDOFF)/rrf_quad_[a-z]*\.lib"' $(HANDOFF_VIEWS_CONFIG) | wc -l) = 3
+	$(SIGNOFF) run $(HANDOFF_VIEWS_CONFIG) --only timing -j 4 --out build/signoff/top_timing_views
