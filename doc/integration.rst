@@ -328,17 +328,18 @@ spare cells         every spare of both levels by group, with master, place and 
 manifest            every file with its size and checksum, and the commit it was built from
 ==================  ===========================================================================
 
-Each Liberty view is written from the routed layout with the layout flow's
-own extracted parasitics, in a session of its own so that it holds only its
-own corner's delays. The constraints for the views have no driving cells,
-because the timing model would otherwise count the driver into every arc from
-a port.
+Each Liberty view is written from the routed layout with the delivered SPEF
+of its corner, in a session of its own so that it holds only its own
+corner's delays, and the top's views read the partition's delivered views.
+The constraints for the views have no driving cells, because the timing
+model would otherwise count the driver into every arc from a port. Read in
+OpenSTA, the partition's views give every port arc within 2% or 5 ps of a
+timing of its netlist with the delivered SPEF and the stand-alone SDC
+(``make views-arcs``, under Figures).
 
 The delivered SPEF is extracted again from the routed layout with the kit's
 rule set, as sign-off extracts it, so that a flat timing of the block gives
-sign-off's figures. The layout flow's own extraction, which the Liberty views
-come from, has about 4% more wire capacitance, which leaves the views
-slightly on the pessimistic side. The kit gives one set of extraction rules,
+sign-off's figures. The kit gives one set of extraction rules,
 so the SPEF of the typical corner is the extraction itself. The slow corner
 has its capacitance scaled by 1.12 and the fast corner by 0.88, and the
 resistance stays as extracted at all three.
@@ -439,6 +440,8 @@ budget first fails                      slow); 0.63 ns (``hit_data[14]``       `
                                         0.78 ns (``reg_we`` hold, slow)
 stand-alone SDC in OpenSTA against      worst setup and hold within 2 ps in    quad_10, top_10,
 sign-off                                every mode at every corner             ``make handoff-sdc-check``
+partition Liberty against its netlist   every arc within 3.1 ps at slow,       quad_10,
+and delivered SPEF in OpenSTA           typical and fast                       ``make views-arcs``
 static IR drop                          0.118% top, 0.126% partition           top_10, quad_10
 power at the workload                   85.7 mW for the block (about 71 mA     top_10, quad_10
                                         at 1.2 V), 19.4 mW a partition
