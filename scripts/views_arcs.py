@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""The partition's Liberty views against a timing of its netlist with the delivered SPEF."""
+"""The hand-off's Liberty views against a timing of the netlist with the delivered SPEF."""
 
 import argparse
 import os
@@ -13,6 +13,10 @@ TOLERANCE = 0.02
 FLOOR_NS = 0.005
 SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "views_arcs.tcl")
 TIMER = os.environ.get("VIEWS_ARCS_TIMER", "sta")
+# The top's views are written with the bound on rst_n in place, a maximum
+# delay from the pin that no clocked arc of a timing model can stand for, and
+# the readback does not judge that arc either.
+NOT_COMPARED = {"rrf_top": {("setup", "rst_n")}}
 KINDS = ("clock_to_output_max", "clock_to_output_min", "setup", "hold", "through_max", "through_min")
 
 
@@ -26,13 +30,13 @@ def bar(reference):
 
 # inputs
 
-def module_ports(netlist):
-    """Port declarations of the rrf_quad module, as (direction, range, name)."""
+def module_ports(netlist, design):
+    """Port declarations of the design's module, as (direction, range, name)."""
     ports = []
     inside = False
     with open(netlist) as lines:
         for line in lines:
-            if line.startswith("module rrf_quad "):
+            if line.startswith(f"module {design} "):
                 inside = True
             elif inside and line.startswith("endmodule"):
                 break
@@ -41,18 +45,18 @@ def module_ports(netlist):
                 if match:
                     ports.append((match.group(1), (match.group(2) or "").strip(), match.group(3)))
     if not ports:
-        raise CheckError(f"{netlist}: no ports of module rrf_quad")
+        raise CheckError(f"{netlist}: no ports of module {design}")
     return ports
 
 
-def write_wrapper(ports, path):
+def write_wrapper(ports, design, path):
     names = [name for _, _, name in ports]
     with open(path, "w") as wrapper:
-        wrapper.write(f"module rrf_quad_wrapper ({', '.join(names)});\n")
+        wrapper.write(f"module {design}_wrapper ({', '.join(names)});\n")
         for direction, width, name in ports:
             wrapper.write(f"  {direction} {width + ' ' if width else ''}{name};\n")
         connections = ", ".join(f".{name}({name})" for name in names)
-        wrapper.write(f"  rrf_quad u_view ({connections});\n")
+        wrapper.write(f"  {design} u_view ({connections});\n")
         wrapper.write("endmodule\n")
 
 
@@ -79,7 +83,7 @@ def run_session(side, corner, log, environment):
     with open(log) as lines:
         for number, line in enumerate(lines, 1):
             fields = line.split()
-            if not fields or fields[0] not in ("arc", "none", "slew", "done"):
+            if not fields or fields[0] not in ("arc", "none", "slew", "period", "done"):
                 continue
             if fields[0] == "done":
                 done = True
@@ -93,6 +97,8 @@ def run_session(side, corner, log, environment):
                     raise CheckError(f"{log}:{number}: unreadable arc: {line.strip()}")
             elif fields[0] == "none" and len(fields) == 4:
                 arcs[tuple(fields[1:4])] = None
+            elif fields[0] == "period" and len(fields) == 2:
+                arcs[("period", "", "")] = float(fields[1])
             elif fields[0] == "slew" and len(fields) == 4:
                 arcs[("slew", fields[1], "")] = (float(fields[2]), float(fields[3]))
             else:
@@ -102,11 +108,14 @@ def run_session(side, corner, log, environment):
     return arcs
 
 
-def compare(netlist, view):
+def compare(netlist, view, design):
     rows = []
     failures = []
     for key in sorted(set(netlist) | set(view)):
         kind, port, direction = key
+        if (kind, port) in NOT_COMPARED.get(design, ()):
+            print(f"  note: {kind} {port} {direction} not compared (view {view.get(key)}, netlist {netlist.get(key)})")
+            continue
         if kind == "clock_to_output":
             kinds = ("clock_to_output_max", "clock_to_output_min")
             if any((name, port, direction) in netlist or (name, port, direction) in view for name in kinds):
@@ -129,28 +138,35 @@ def compare(netlist, view):
     return rows, failures
 
 
-def check_corner(handoff, views, out, corner, ports):
-    sdc = os.path.join(handoff, f"rrf_quad_func_{corner}.sdc")
-    spef = os.path.join(handoff, f"rrf_quad_{corner}.spef")
-    netlist = os.path.join(handoff, "rrf_quad.v")
-    library = os.path.join(views, f"rrf_quad_{corner}.lib")
-    for path in (sdc, spef, netlist, library):
+def check_corner(handoff, views, out, corner, design, ports, netlist=None):
+    sdc = os.path.join(handoff, f"{design}_func_{corner}.sdc")
+    spef = os.path.join(handoff, f"{design}_{corner}.spef")
+    netlist = netlist or os.path.join(handoff, f"{design}.v")
+    library = os.path.join(views, f"{design}_{corner}.lib")
+    inputs = [sdc, spef, netlist, library]
+    common = {"DESIGN": design}
+    # The top's netlist holds the partition, which both sides read as its
+    # hand-off view.
+    if design == "rrf_top":
+        common["MACRO_LIB"] = os.path.join(handoff, f"rrf_quad_{corner}.lib")
+        inputs.append(common["MACRO_LIB"])
+    for path in inputs:
         if not os.path.isfile(path):
             raise CheckError(f"missing {path}")
-    period = sdc_setting(sdc, r"create_clock -name clk -period (\S+) \[get_ports clk\]", "clock period")
-    load = sdc_setting(sdc, r"set_load (\S+) \[all_outputs\]", "output load")
-    wrapper = os.path.join(out, "rrf_quad_wrapper.v")
-    write_wrapper(ports, wrapper)
+    load = sdc_setting(sdc, r"set_load ([0-9.]+) \[all_outputs\]", "output load")
+    wrapper = os.path.join(out, f"{design}_wrapper.v")
+    write_wrapper(ports, design, wrapper)
     slews = os.path.join(out, f"drive_{corner}.log")
-    common = {"NETLIST": netlist, "SPEF": spef, "SDC": sdc, "SLEWS": slews}
+    common.update({"NETLIST": netlist, "SPEF": spef, "SDC": sdc, "SLEWS": slews})
     drive = run_session("drive", corner, slews, common)
+    period = drive.pop(("period", "", ""), None)
     inputs = [name for direction, width, name in ports if direction == "input"]
-    if len(drive) < len(inputs):
-        raise CheckError(f"drive {corner}: {len(drive)} input slews for {len(inputs)} input ports")
+    if period is None or len(drive) < len(inputs):
+        raise CheckError(f"drive {corner}: no clock period, or {len(drive)} input slews for {len(inputs)} input ports")
     reference = run_session("netlist", corner, os.path.join(out, f"netlist_{corner}.log"), common)
     view = run_session("view", corner, os.path.join(out, f"view_{corner}.log"),
-                       {"LIB": library, "WRAPPER": wrapper, "PERIOD": period, "LOAD": load, "SLEWS": slews})
-    return compare(reference, view)
+                       {**common, "LIB": library, "WRAPPER": wrapper, "PERIOD": str(period), "LOAD": load})
+    return compare(reference, view, design)
 
 
 def report(corner, rows, failures, out):
@@ -173,13 +189,13 @@ def report(corner, rows, failures, out):
         print(f"  FAIL {corner} {failure}")
 
 
-def check(handoff, views, out, corners):
+def check(handoff, views, out, corners, design, netlist=None):
     os.makedirs(out, exist_ok=True)
-    ports = module_ports(os.path.join(handoff, "rrf_quad.v"))
+    ports = module_ports(netlist or os.path.join(handoff, f"{design}.v"), design)
     failed = 0
     for corner in corners:
         try:
-            rows, failures = check_corner(handoff, views, out, corner, ports)
+            rows, failures = check_corner(handoff, views, out, corner, design, ports, netlist)
         except (CheckError, OSError) as error:
             rows, failures = [], [str(error)]
         report(corner, rows, failures, out)
@@ -214,7 +230,7 @@ FAULTS = (
 
 
 def faults(handoff, views, out):
-    ports = module_ports(os.path.join(handoff, "rrf_quad.v"))
+    ports = module_ports(os.path.join(handoff, "rrf_quad.v"), "rrf_quad")
     missed = 0
     for name, pin, table, factor, expected in FAULTS:
         folder = os.path.join(out, name)
@@ -223,7 +239,7 @@ def faults(handoff, views, out):
         scale_arc(os.path.join(views, "rrf_quad_slow.lib"), os.path.join(folder, "rrf_quad_slow.lib"),
                   pin, table, factor)
         try:
-            rows, failures = check_corner(handoff, folder, folder, "slow", ports)
+            rows, failures = check_corner(handoff, folder, folder, "slow", "rrf_quad", ports)
         except CheckError as error:
             rows, failures = [], [str(error)]
         caught = [failure for failure in failures if failure.startswith(expected)]
@@ -238,8 +254,10 @@ def faults(handoff, views, out):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("handoff", help="hand-off folder with rrf_quad.v, its SPEF and stand-alone SDC")
+    parser.add_argument("handoff", help="hand-off folder with the netlists, SPEF and stand-alone SDC")
+    parser.add_argument("--design", default="rrf_quad", choices=("rrf_quad", "rrf_top"))
     parser.add_argument("--views", help="folder of the Liberty views (default: the hand-off folder)")
+    parser.add_argument("--netlist", help="another netlist of the design than the hand-off's")
     parser.add_argument("--out", default="build/views_arcs")
     parser.add_argument("--corners", nargs="+", default=list(CORNERS), choices=CORNERS)
     parser.add_argument("--faults", action="store_true",
@@ -248,10 +266,10 @@ def main():
     views = arguments.views or arguments.handoff
     if arguments.faults:
         missed = faults(arguments.handoff, views, arguments.out)
-        print(f"{'PASS' if not missed else 'FAIL'} views arcs faults: {len(FAULTS) - missed} of {len(FAULTS)} caught")
+        print(f"{'PASS' if not missed else 'FAIL'} views arcs faults rrf_quad: {len(FAULTS) - missed} of {len(FAULTS)} caught")
         return 1 if missed else 0
-    failed = check(arguments.handoff, views, arguments.out, arguments.corners)
-    print(f"{'PASS' if not failed else 'FAIL'} views arcs: {failed} failures "
+    failed = check(arguments.handoff, views, arguments.out, arguments.corners, arguments.design, arguments.netlist)
+    print(f"{'PASS' if not failed else 'FAIL'} views arcs {arguments.design}: {failed} failures "
           f"(bar {TOLERANCE * 100:.0f}% or {FLOOR_NS * 1000:.0f} ps)")
     return 1 if failed else 0
 

@@ -1,5 +1,6 @@
-# Port arcs of the partition, from its netlist or from its timing view
-# scripts/views_arcs.py runs this in OpenSTA and compares the two sides.
+# Port arcs of a level (DESIGN rrf_quad or rrf_top), from its netlist or from
+# its timing view. scripts/views_arcs.py runs this in OpenSTA and compares
+# the two sides.
 #   SIDE=drive    netlist, SPEF and SDC as delivered: the slew that the SDC's
 #                 driver gives at each input pin
 #   SIDE=netlist  the same, with those slews set at the pins in place of the
@@ -21,6 +22,11 @@ set sram_lib [dict get {
 } $corner]
 read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/$cell_lib.lib
 read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_$sram_lib.lib
+set design $::env(DESIGN)
+# the partition's view of this corner, for the top
+if {[info exists ::env(MACRO_LIB)]} {
+  read_liberty $::env(MACRO_LIB)
+}
 
 proc ns {seconds} {
   format %.5f [expr {$seconds * 1e9}]
@@ -49,28 +55,29 @@ proc set_pin_slews {} {
 if {$side eq "view"} {
   read_liberty $::env(LIB)
   read_verilog $::env(WRAPPER)
-  link_design rrf_quad_wrapper
+  link_design ${design}_wrapper
   create_clock -name clk -period $::env(PERIOD) [get_ports clk]
   set_propagated_clock [all_clocks]
   set_load $::env(LOAD) [all_outputs]
   set_pin_slews
 } else {
   read_verilog $::env(NETLIST)
-  link_design rrf_quad
+  link_design $design
   if {$side eq "netlist"} {
     # The pins get the driver's slew below, and the arcs then count from the
     # pins as the view's do. OpenSTA gives a driving cell precedence over an
     # input transition, so the SDC's drivers are set aside while it is read,
     # and so are its port delays, which count from a register's clock pin
     # (unset_input_delay on those crashes OpenSTA), and the bound on rst_n,
-    # which the views time as a recovery check. The derates are kept for the
-    # checks at the inputs, below.
-    foreach command {set_driving_cell set_input_delay set_output_delay set_max_delay set_timing_derate} {
+    # which the partition's views time as a recovery check. The derates are
+    # kept for the checks at the inputs, below.
+    set commands {set_driving_cell set_input_delay set_output_delay set_max_delay set_timing_derate}
+    foreach command $commands {
       rename $command sdc_$command
       proc $command {args} "lappend ::set_aside($command) \$args"
     }
     read_sdc $::env(SDC)
-    foreach command {set_driving_cell set_input_delay set_output_delay set_max_delay set_timing_derate} {
+    foreach command $commands {
       rename $command {}
       rename sdc_$command $command
       puts "set aside $command: [llength [lindex [array get ::set_aside $command] 1]]"
@@ -80,6 +87,7 @@ if {$side eq "view"} {
   }
   read_spef $::env(SPEF)
   if {$side eq "drive"} {
+    puts "period [get_property [get_clocks clk] period]"
     foreach port [get_ports -filter "direction == input"] {
       puts "slew [get_full_name $port] [get_property $port slew_max_rise] [get_property $port slew_max_fall]"
     }
@@ -90,7 +98,11 @@ if {$side eq "view"} {
   set_clock_uncertainty -setup 0 [get_clocks clk]
   set_clock_uncertainty -hold 0 [get_clocks clk]
   set_clock_latency -source 0 [get_clocks clk]
-  unset_case_analysis [get_ports {scan_en test_mode}]
+  # The partition's views are written without case analysis, the top's in
+  # the function mode, as the stand-alone SDC sets it.
+  if {$design eq "rrf_quad"} {
+    unset_case_analysis [get_ports {scan_en test_mode}]
+  }
   set_pin_slews
 }
 
