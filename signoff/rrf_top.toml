@@ -2,7 +2,7 @@
 include = "signoff/rrf_top.limits.toml"
 design = "design.json"
 
-# the partition's views that the layout was built with
+# the partition's abstract and GDS that the layout was built with
 [vars]
 quad_views = "build/top/quad_views"
 
@@ -29,7 +29,9 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 name = "rrf_quad"
 lef = "$quad_views/rrf_quad.lef"
 gds = "$quad_views/rrf_quad.gds"
-lib = { slow = "$quad_views/rrf_quad_slow.lib", typical = "$quad_views/rrf_quad_typ.lib", fast = "$quad_views/rrf_quad_fast.lib" }
+# Timed through the partition's delivered Liberty, which is written from the
+# same extraction as sign-off's, so the top is judged as the chip reads it.
+lib = { slow = "build/handoff/rrf_quad_slow.lib", typical = "build/handoff/rrf_quad_typ.lib", fast = "build/handoff/rrf_quad_fast.lib" }
 
 [[mode]]
 name = "func"
