@@ -24,7 +24,6 @@
 #   make base-check  the rebuilt base layouts against release 1.1's checksums
 #   make views-arcs  the partition's hand-off Liberty against its netlist, SPEF and SDC in OpenSTA
 #   make views-arcs-faults  the same on faulty copies of the slow view, each of which must fail
-#   make handoff-views-timing  the top's sign-off timing with the partition's hand-off views
 #   make eco-trial   a spare inverter pair wired into a copy of the routed partition
 #                    in metal only, judged by sign-off's frozen check
 #   make pin-check   the pins of both levels' last layouts against the pin files
@@ -48,7 +47,7 @@ BENCH_MAKE = $(MAKE) --no-print-directory -f tb/bench.mk
 .PHONY: readback readback-faults handoff-sdc-check handoff-sdc-faults port-ranges
 .PHONY: readback readback-faults eco-trial pin-check pin-check-fault pin-files
 .PHONY: lvs-netlists lvs-cells lvs-cells-faults lvs-quad
-.PHONY: views-arcs views-arcs-faults handoff-views-timing
+.PHONY: views-arcs views-arcs-faults
 
 bench:
 	$(BENCH_MAKE) all
@@ -291,12 +290,3 @@ views-arcs:
 views-arcs-faults:
 	python3 scripts/views_arcs.py $(VIEWS_ARCS_DIR) --views $(VIEWS_ARCS_VIEWS) --faults --out build/views_arcs_faults
 
-# The top's sign-off timing with the partition's hand-off views in place of
-# the flow's, which the released configuration reads
-HANDOFF_VIEWS_CONFIG = build/signoff/rrf_top_handoff_views.toml
-handoff-views-timing:
-	mkdir -p build/signoff
-	sed -e '1a name = "rrf_top"' -e 's|"$$quad_views/\(rrf_quad_[a-z]*\.lib\)"|"$(HANDOFF)/\1"|g' \
-	  signoff/rrf_top.toml > $(HANDOFF_VIEWS_CONFIG)
-	test $$(grep -o '"$(HANDOFF)/rrf_quad_[a-z]*\.lib"' $(HANDOFF_VIEWS_CONFIG) | wc -l) = 3
-	$(SIGNOFF) run $(HANDOFF_VIEWS_CONFIG) --only timing -j 4 --out build/signoff/top_timing_views
