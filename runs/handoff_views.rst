@@ -57,7 +57,9 @@ A missing view or a timer that exits non-zero also fails.
 Top sign-off with the hand-off partition views
 ----------------------------------------------
 
-``make handoff-views-timing`` gave the same worst setup and hold as the
+A copy of the top's configuration that read the hand-off views (a make
+target at the time, since replaced by the configuration itself, which now
+reads them) gave the same worst setup and hold as the
 release run in every mode at every corner (func and bist +1.152 / +0.320 at
 slow, +2.367 / +0.187 typical, +2.969 / +0.102 fast; shift +0.991 at slow),
 because the worst paths stay inside the top. At the partition pins
