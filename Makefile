@@ -109,7 +109,7 @@ handoff:
 	  --logs build/top/handoff_sdc
 	$(MAKE) --no-print-directory maps
 	python3 scripts/budgets_view.py --sdc $(addprefix constraints/,rrf_quad.sdc rrf_quad_drive.sdc rrf_quad_ports.sdc) \
-	  --clock $(addprefix build/top/quad_views/rrf_quad_clock_,slow.txt typ.txt fast.txt) -o $(HANDOFF)/rrf_quad_budgets.txt
+	  --clock $(addprefix build/top/handoff_views/rrf_quad_clock_,slow.txt typ.txt fast.txt) -o $(HANDOFF)/rrf_quad_budgets.txt
 	cp $(addprefix build/maps/,rrf_quad_scan_chains.txt rrf_top_scan_chains.txt rrf_top_bist_map.txt) $(HANDOFF)/
 	python3 scripts/spares_view.py $(HANDOFF_QUAD_DEF) -o $(HANDOFF)/rrf_quad_spares.txt
 	python3 scripts/spares_view.py $(HANDOFF_TOP_DEF) -o $(HANDOFF)/rrf_top_spares.txt
