@@ -80,15 +80,16 @@ class Record:
     empty: bool = False
     dropped: bool = False
     last: bool = False
+    more: bool = False
 
     def pack(self):
-        return (self.x | self.y << 7 | self.radius << 14 | self.count << 20
+        return (self.x | self.y << 7 | self.radius << 14 | self.count << 20 | int(self.more) << 28
                 | int(self.empty) << 29 | int(self.dropped) << 30 | int(self.last) << 31)
 
     @staticmethod
     def unpack(word):
         return Record(word & 0x7F, word >> 7 & 0x7F, word >> 14 & 0x3F, word >> 20 & 0xFF,
-                      bool(word >> 29 & 1), bool(word >> 30 & 1), bool(word >> 31 & 1))
+                      bool(word >> 29 & 1), bool(word >> 30 & 1), bool(word >> 31 & 1), bool(word >> 28 & 1))
 
 
 EMPTY_RECORD = Record(empty=True, last=True)
@@ -544,13 +545,16 @@ def runs_inside(quadrant_a, candidate_a, quadrant_b, candidate_b):
     return bounded and touching
 
 
-def merge(partition_candidates):
-    """One entry per ring, then the eight with the highest count.
+def sort_rings(partition_candidates):
+    """The kept rings, at most eight, and the more flag of the event.
 
     Candidates are taken in descending count, and one that is the same ring as
     a candidate already kept, or a weak record inside one, is dropped. On equal
     counts the model takes the lower partition index first, then the
     partition's own order, which the interface leaves free.
+
+    The sorter stops at the eighth kept ring. The flag is set when a candidate
+    is still untaken at that point, even one that would have merged.
     """
     entries = []
     for quadrant, candidates in enumerate(partition_candidates):
@@ -559,21 +563,29 @@ def merge(partition_candidates):
     entries.sort(key=lambda entry: (-entry[2].count, entry[0], entry[1]))
 
     kept = []
-    for quadrant, order, candidate in entries:
+    for taken, (quadrant, order, candidate) in enumerate(entries, start=1):
         if not any(same_ring(kept_quadrant, kept_candidate, quadrant, candidate)
                    or runs_inside(kept_quadrant, kept_candidate, quadrant, candidate)
                    for kept_quadrant, kept_candidate in kept):
             kept.append((quadrant, candidate))
-    return kept[:MAX_CANDIDATES]
+            if len(kept) == MAX_CANDIDATES:
+                return kept, taken < len(entries)
+    return kept, False
 
 
-def make_records(kept):
+def merge(partition_candidates):
+    """One entry per ring, the eight with the highest count."""
+    return sort_rings(partition_candidates)[0]
+
+
+def make_records(kept, more=False):
     if not kept:
         return [EMPTY_RECORD]
     records = []
     for index, (quadrant, candidate) in enumerate(kept):
         x, y = to_plane(quadrant, candidate.center_u, candidate.center_v)
-        records.append(Record(x, y, candidate.radius, candidate.count, last=index == len(kept) - 1))
+        last = index == len(kept) - 1
+        records.append(Record(x, y, candidate.radius, candidate.count, last=last, more=last and more))
     return records
 
 
@@ -583,8 +595,8 @@ def process_event(hits, threshold=THRESHOLD_RESET):
     present = [hit for hit in hits if hit.present]
     streams, masked = distribute(present)
     partitions = [run_partition(stream, threshold) for stream in streams]
-    kept = merge([partition.candidates for partition in partitions])
-    return EventResult(make_records(kept), partitions, len(present), masked)
+    kept, more = sort_rings([partition.candidates for partition in partitions])
+    return EventResult(make_records(kept, more), partitions, len(present), masked)
 
 
 def process_events(events, threshold=THRESHOLD_RESET):
@@ -650,7 +662,7 @@ def main(argv=None):
           f"triplets {triplet_total}")
     for record in result.records:
         print(f"record {record.pack():08x} x {record.x} y {record.y} radius {record.radius} "
-              f"count {record.count} empty {int(record.empty)} last {int(record.last)}")
+              f"count {record.count} empty {int(record.empty)} last {int(record.last)} more {int(record.more)}")
     return 0
 
 

@@ -415,3 +415,70 @@ def test_ring_inside_a_ring_kept(entries):
     empty = counts_with({})
     records = planted_records([empty, empty, empty, counts_with(entries)], 8)
     assert len(records) == 2
+
+
+# the more flag
+
+def listed(center_u, center_v, radius, count, on_line=False):
+    """A candidate of the north-east partition, its vote count standing in for its recount."""
+    return model.Candidate(center_u, center_v, radius, 0 if on_line else 1, 1, 2, count, count)
+
+
+# eight rings of the north-east partition, far enough apart that none merges
+EIGHT_RINGS = [listed(18, 42, 15, 60), listed(50, 12, 8, 58), listed(12, 12, 8, 56), listed(30, 12, 8, 54),
+               listed(60, 30, 8, 52), listed(60, 50, 8, 50), listed(45, 62, 8, 48), listed(25, 64, 8, 46)]
+
+
+def sorted_records(candidates):
+    return model.make_records(*model.sort_rings([[], [], [], sorted(candidates, key=lambda c: -c.count)]))
+
+
+def more_flags(records):
+    return [record.more for record in records]
+
+
+def test_more_on_the_last_of_nine_rings():
+    records = sorted_records(EIGHT_RINGS + [listed(40, 28, 6, 20)])
+    assert len(records) == 8
+    assert more_flags(records) == [False] * 7 + [True]
+    assert records[-1].last and records[-1].pack() >> 28 & 1
+
+
+def test_more_clear_with_exactly_eight_rings():
+    records = sorted_records(EIGHT_RINGS)
+    assert len(records) == 8
+    assert not any(more_flags(records))
+
+
+def test_more_clear_below_eight_rings():
+    assert not any(more_flags(sorted_records(EIGHT_RINGS[:3] + [listed(19, 42, 15, 30)])))
+    assert model.process_event([]).records[0].pack() == 0xA0000000
+
+
+@pytest.mark.parametrize("count, more", [(55, False), (47, False), (45, True), (20, True)],
+                         ids=["merged early", "merged just before the eighth", "left after the eighth",
+                              "left far below"])
+def test_more_with_a_merged_copy(count, more):
+    # a copy of the first ring, one pixel off, merges wherever it is taken
+    records = sorted_records(EIGHT_RINGS + [listed(19, 42, 15, count)])
+    assert len(records) == 8
+    assert more_flags(records) == [False] * 7 + [more]
+
+
+@pytest.mark.parametrize("count, more", [(40, False), (30, True)],
+                         ids=["taken before the eighth", "left after the eighth"])
+def test_more_with_a_weak_record(count, more):
+    # a line-bin record inside the first ring, as in the weak record case above
+    base = [listed(ring.center_u, ring.center_v, ring.radius, ring.count + 30) for ring in EIGHT_RINGS[:7]]
+    base.append(listed(25, 64, 8, 35))
+    weak = listed(10, 38, 7, count, on_line=True)
+    assert model.runs_inside(3, base[0], 3, weak)
+    records = sorted_records(base + [weak])
+    assert len(records) == 8
+    assert more_flags(records) == [False] * 7 + [more]
+
+
+def test_more_in_the_record_word():
+    word = model.Record(x=1, y=2, radius=9, count=33, last=True, more=True).pack()
+    assert word >> 28 & 0xF == 0x9
+    assert model.Record.unpack(word).more
