@@ -29,11 +29,11 @@
     ],
     "instance": "dut.u_quad_ne",
     "inc": [],
-    "data": ["tests/cases/model_events.hex"],
+    "data": ["tests/cases/model_events.hex", "tests/cases/more_events.hex"],
     "seconds": 40,
     "plusargs": ["+test=smoke", "+test=workload", "+test=center_lines", "+test=identical",
                  "+test=bist", "+test=resets", "+test=backpressure", "+test=promise",
-                 "+test=model", "+test=bursts"]
+                 "+test=model", "+test=bursts", "+test=more"]
   },
   "spec": "doc/specification.rst",
   "model": "model/rrf_model.py",

@@ -17,7 +17,7 @@ CELL_MODELS := tb/models/sg13g2_slgcp_1.v
 RTL_ROOT ?= .
 RTL_FILES := $(addprefix $(RTL_ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
 BENCH_FILES := tb/rrf_tb.sv
-TESTS := smoke workload center_lines identical bist resets backpressure promise model bursts
+TESTS := smoke workload center_lines identical bist resets backpressure promise model bursts more
 
 BINARY := $(BENCH_DIR)/obj/Vrrf_tb
 

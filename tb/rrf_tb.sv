@@ -19,7 +19,7 @@ module rrf_tb;
   localparam logic [7:0] ADDR_PROTOCOL_ERRORS = 8'h0C;
   localparam logic [7:0] ADDR_TRIPLETS = 8'h0D;
   localparam logic [7:0] ADDR_VOTE_CYCLES = 8'h0E;
-  localparam logic [31:0] ID_VALUE = 32'h5252_4601;
+  localparam logic [31:0] ID_VALUE = 32'h5252_4602;
   localparam int THRESHOLD_DEFAULT = 8;
   localparam int SCAN_WIDTH = rrf_pkg::SCAN_CHAINS;
 
@@ -41,6 +41,7 @@ module rrf_tb;
 
   // events and records of the reference model, made by tests/cases/gen_model_events.py
   localparam string MODEL_IMAGE = "tests/cases/model_events.hex";
+  localparam string MORE_IMAGE = "tests/cases/more_events.hex";
   localparam int MODEL_IMAGE_WORDS = 16384;
 
   // ports
@@ -177,6 +178,9 @@ module rrf_tb;
     int threshold_now = THRESHOLD_DEFAULT;
     int promised_rings = 0;
     int promised_found = 0;
+    int more_set = 0;
+    int more_checked = 0;
+    int more_open = 0;
 
     // BIST bookkeeping
     bit bist_window = 1'b0;
@@ -593,6 +597,7 @@ module rrf_tb;
     function string record_text(logic [31:0] rec);
       string flags;
       flags = "";
+      if (rec[28]) flags = {flags, " more"};
       if (rec[29]) flags = {flags, " empty"};
       if (rec[30]) flags = {flags, " dropped"};
       if (rec[31]) flags = {flags, " last"};
@@ -661,6 +666,7 @@ module rrf_tb;
       bit alone_check;
       bit single;
       bit has_expected;
+      logic expected_more;
       logic [31:0] expected[$];
       logic [31:0] got[$];
       bit order_check;
@@ -691,6 +697,7 @@ module rrf_tb;
       exact_ring = 1'b0;
       alone_check = 1'b0;
       has_expected = 1'b0;
+      expected_more = 1'b0;
       order_check = 1'b0;
       same_key = -1;
       foreach (ev.stimulus_index[i]) begin
@@ -702,7 +709,8 @@ module rrf_tb;
         if (s.alone_check) alone_check = 1'b1;
         if (s.has_expected) begin
           has_expected = 1'b1;
-          foreach (s.expected[k]) expected.push_back(s.expected[k] & 32'h7fff_ffff);
+          foreach (s.expected[k]) expected.push_back(s.expected[k]);
+          if (s.expected.size() > 0) expected_more = s.expected[$][28];
         end
         if (s.order_check) order_check = 1'b1;
         if (s.same_key >= 0) same_key = s.same_key;
@@ -727,16 +735,34 @@ module rrf_tb;
       if (count > 8) fail($sformatf("%s: %0d records, more than eight", name, count));
       foreach (records[i]) begin
         if (records[i][31] !== (i == count - 1)) fail($sformatf("%s: record %0d has last %0d", name, i, records[i][31]));
-        if (records[i][28] !== 1'b0) fail($sformatf("%s: reserved bit set in %s", name, record_text(records[i])));
         if (records[i][30]) has_dropped = 1'b1;
         if (records[i][29]) has_empty = 1'b1;
       end
 
-      // the reference model's records, in any order among equal counts
-      if (has_expected) begin
-        foreach (records[i]) got.push_back(records[i] & 32'h7fff_ffff);
+      // The more flag can only be set on the last of eight ring records.
+      // Whether it must be set there depends on the candidates, which only
+      // the reference model's events give.
+      foreach (records[i]) begin
+        if (records[i][28] === 1'b1 && !(count == 8 && i == 7 && records[i][30:29] === 2'b00)) begin
+          fail($sformatf("%s: more set in record %0d of %0d, %s", name, i, count, record_text(records[i])));
+        end else if (records[i][28] !== 1'b0 && records[i][28] !== 1'b1) begin
+          fail($sformatf("%s: more unknown in record %0d", name, i));
+        end
+      end
+      if (count == 8 && records[7][28] === 1'b1) more_set++;
+      if (count == 8 && !has_expected) more_open++;
+
+      // the reference model's records, in any order among equal counts, and its flag
+      if (has_expected && !has_dropped) begin
+        foreach (records[i]) got.push_back(records[i] & 32'h6fff_ffff);
+        foreach (expected[i]) expected[i] &= 32'h6fff_ffff;
         sort_records(got);
         sort_records(expected);
+        if (count > 0 && records[count - 1][28] !== expected_more) begin
+          fail($sformatf("%s: more %b on the last of %0d records where the model gives %b", name,
+                         records[count - 1][28], count, expected_more));
+        end
+        more_checked++;
         if (got != expected) begin
           fail($sformatf("%s: %0d records differ from the reference model's %0d, first %s where the model gives %s",
                          name, got.size(), expected.size(), record_text(records[0]),
@@ -2249,33 +2275,26 @@ module rrf_tb;
   //--------------------------------------------------------------------------
   // events with the records of the reference model
 
-  task automatic test_model();
+  // Events of a model image as stimuli with their expected records, and
+  // the vote threshold of each.
+  task automatic load_image(input string file, output tb_stimulus events[$], output int thresholds[$]);
     logic [31:0] image[MODEL_IMAGE_WORDS];
     logic [31:0] data;
-    int events;
+    int count;
     int index;
     int words;
     int records;
-    int threshold;
     tb_stimulus s;
     for (int i = 0; i < MODEL_IMAGE_WORDS; i++) image[i] = '0;
-    $readmemh(MODEL_IMAGE, image);
-    events = int'(image[0]);
-    if (events == 0) board.fail($sformatf("bench: no events in %s", MODEL_IMAGE));
-    reset_core();
+    $readmemh(file, image);
+    count = int'(image[0]);
+    if (count == 0) board.fail($sformatf("bench: no events in %s", file));
     index = 1;
-    for (int e = 0; e < events; e++) begin
+    for (int e = 0; e < count; e++) begin
       words = int'(image[index][31:16]);
-      threshold = int'(image[index][15:8]);
+      thresholds.push_back(int'(image[index][15:8]));
       records = int'(image[index][7:0]);
       index++;
-
-      // a new threshold only once the events before it have closed
-      if (threshold != board.threshold_now) begin
-        wait_idle(150000, "model");
-        reg_write(ADDR_THRESHOLD, 32'(threshold));
-      end
-
       s = board.new_stimulus();
       for (int w = 0; w < words; w++) begin
         data = image[index];
@@ -2292,13 +2311,97 @@ module rrf_tb;
         index++;
       end
       s.has_expected = 1'b1;
-      board.emit(s);
+      events.push_back(s);
+    end
+  endtask
+
+  task automatic test_model();
+    tb_stimulus events[$];
+    int thresholds[$];
+    load_image(MODEL_IMAGE, events, thresholds);
+    reset_core();
+    foreach (events[e]) begin
+      // a new threshold only once the events before it have closed
+      if (thresholds[e] != board.threshold_now) begin
+        wait_idle(150000, "model");
+        reg_write(ADDR_THRESHOLD, 32'(thresholds[e]));
+      end
+      board.emit(events[e]);
     end
     wait_idle(150000, "model");
     reg_write(ADDR_THRESHOLD, 32'(THRESHOLD_DEFAULT));
     wait_cycles(10);
     check_counters("model");
     check_triplets("model");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // more: events at the limit of eight rings, the model's flag on each, and
+  // the revision in ID
+
+  function automatic tb_stimulus copy_stimulus(tb_stimulus from);
+    tb_stimulus s;
+    s = board.new_stimulus();
+    s.hits = from.hits;
+    s.owner = from.owner;
+    s.expected = from.expected;
+    s.has_expected = 1'b1;
+    return s;
+  endfunction
+
+  task automatic test_more();
+    tb_stimulus events[$];
+    int thresholds[$];
+    int closed_before;
+    longint cycles;
+    load_image(MORE_IMAGE, events, thresholds);
+    foreach (thresholds[e]) begin
+      if (thresholds[e] != THRESHOLD_DEFAULT) board.fail($sformatf("bench: event %0d of %s at threshold %0d", e, MORE_IMAGE, thresholds[e]));
+    end
+    reset_core();
+    expect_reg(ADDR_ID, ID_VALUE, "more");
+
+    // every event back to back, then again with a random ready at the output
+    foreach (events[e]) board.emit(copy_stimulus(events[e]));
+    wait_idle(100000, "more");
+    sink_mode = 1;
+    foreach (events[e]) board.emit(copy_stimulus(events[e]));
+    wait_idle(100000, "more with a random ready");
+    sink_mode = 0;
+    if (board.more_checked != 2 * events.size()) begin
+      board.fail($sformatf("bench: %0d events checked against the model's flag, sent %0d", board.more_checked, 2 * events.size()));
+    end
+
+    // A, nine rings, holds the output after its first record and B, twelve
+    // rings, waits behind it when BIST starts. A must finish with its flag
+    // and B must be dropped with a clear one.
+    closed_before = board.closed_events.size();
+    sink_mode = 3;
+    board.emit(copy_stimulus(events[0]));
+    while (sink_mode != 2) @(posedge clk);
+    board.emit(copy_stimulus(events[1]));
+    while (board.input_words.size() > 0 || driving || board.input_open) @(posedge clk);
+    wait_cycles(400);
+    if (ring_valid !== 1'b1) board.fail("more: no record held at the output");
+    run_bist(cycles, 0, 20, 0);
+    $display("BIST during an event of nine rings: %0d cycles", cycles);
+    wait_idle(40000, "more after BIST");
+    if (board.closed_events.size() != closed_before + 2) begin
+      board.fail($sformatf("more: %0d events closed after the BIST start, expected 2", board.closed_events.size() - closed_before));
+    end else begin
+      if (board.closed_events[closed_before].outcome != OUTCOME_RINGS) board.fail("more: event A at the output did not finish");
+      if (board.closed_events[closed_before + 1].outcome != OUTCOME_DROPPED) board.fail("more: event B behind it was not dropped");
+    end
+
+    // and both again after the run
+    board.emit(copy_stimulus(events[0]));
+    board.emit(copy_stimulus(events[1]));
+    wait_idle(40000, "more after BIST");
+    $display("more: %0d events checked against the model's flag, %0d last records with more set",
+             board.more_checked, board.more_set);
+    wait_cycles(10);
+    check_counters("more");
+    expect_reg(ADDR_ID, ID_VALUE, "more after BIST");
   endtask
 
   //--------------------------------------------------------------------------
@@ -2341,6 +2444,7 @@ module rrf_tb;
       "promise": test_promise();
       "model": test_model();
       "bursts": test_bursts();
+      "more": test_more();
       default: board.fail($sformatf("unknown test %s", test_name));
     endcase
     if (board.pending_events.size() != 0) board.fail($sformatf("%0d events never closed", board.pending_events.size()));
