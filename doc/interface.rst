@@ -101,7 +101,7 @@ Bits     Field     Meaning
 [13:7]   y         ring center row, in plane pixels
 [19:14]  radius    ring radius in pixels
 [27:20]  count     hits within one pixel of the ring, 255 at most
-[28]     reserved  0
+[28]     more      the event had more rings than its eight records, see below
 [29]     empty     the event has no ring, other fields 0
 [30]     dropped   the event was discarded by a BIST start, other fields 0
 [31]     last      last record of the event
@@ -111,6 +111,17 @@ Every accepted event closes exactly once at the output, with one to eight
 records of which only the last has ``last`` at 1. Events close in the order
 in which they were accepted. The records of an event are in descending
 ``count``. The order of records with equal counts is free.
+
+An event can give more than eight rings, and only the eight strongest are
+sent. ``more`` tells the receiver that rings were left out. It is 1 only on the
+last record of an event with eight ring records, and only when the core still
+held a candidate it had not yet considered when it kept the eighth ring. Such a
+candidate sets ``more`` even when it would have turned out to be a copy of a
+kept ring. ``more`` is 0 on every other record, on empty and dropped records,
+and in an event whose candidates were all considered by the eighth ring, for
+example one with exactly eight rings. A readout that counts rings per event
+can therefore count an event with ``more`` as one of nine or more, and the
+specification, section Sorter, gives the exact rule.
 
 ``count`` is the number of hits of the event, as kept by the partition that
 found the ring, whose distance d from the reported center satisfies
@@ -150,7 +161,7 @@ accepted during reset and are first accepted at the third rising edge after
 =======  ====================  ======  ============  ===============================
 Address  Name                  Access  Reset         Content
 =======  ====================  ======  ============  ===============================
-0x00     ``ID``                R       0x52524601    core identity
+0x00     ``ID``                R       0x52524602    core identity, [7:0] the revision
 0x01     ``CONTROL``           W       0             [0] write 1 to start BIST
 0x02     ``THRESHOLD``         RW      8             [7:0] vote threshold
 0x03     ``STATUS``            R       0             see below
@@ -166,6 +177,9 @@ Address  Name                  Access  Reset         Content
 0x0D     ``TRIPLETS``          R       0             triplets taken by the solvers
 0x0E     ``VOTE_CYCLES``       R       0             cycles of voting phases
 =======  ====================  ======  ============  ===============================
+
+``ID`` [7:0] is 0x01 in releases 1.0 and 1.1, and 0x02 from release 1.2,
+which added ``more``. The upper bytes read ``RRF``.
 
 The counters are 32 bits, wrap, and are cleared only by reset.
 ``TRIPLETS`` counts the triplets entering the four solvers. ``VOTE_CYCLES`` adds

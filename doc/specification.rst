@@ -388,6 +388,20 @@ up to seven cycles more. The eight rings with the highest counts are then sent
 in descending order, with ``last`` on the final record, or one empty record
 when the event has no ring.
 
+The sorter stops taking candidates once the eighth ring is kept, so what is
+left in the lists is never compared. It sets ``more`` (``ring_data`` [28]) on
+the last record when a list pointer is still short of its list's length after
+the eighth kept ring, that is when a candidate was not yet taken. A candidate
+that merged with a kept ring or was dropped as a weak record before the eighth
+ring counts as taken. One still in a list sets the flag even if it would have
+merged. ``more`` is 0 on every other record, on empty and dropped records, and
+in an event of up to eight rings whose candidates were all taken. For example,
+eight rings and a ninth candidate that is the second half of one of them on a
+center line give ``more`` at 0 when the half has the higher count than the
+eighth ring (it merges first) and at 1 when it has a lower one. The reference
+model computes the flag by the same rule, and ``ID`` [7:0] reads 0x02 from
+release 1.2.
+
 Fixed-point formats
 ~~~~~~~~~~~~~~~~~~~
 
@@ -987,8 +1001,19 @@ bcfb49d     sorter drops a weak record that runs along the inside of a
             kept ring (spurious weak records beside rings near a center
             line, six center-line model tests and the bench's center-lines
             run)
+d07b798     ``more`` flag on ``ring_data`` [28] and ``ID`` revision 0x02
+            (an event of nine or more rings gave the same eight records as
+            one of exactly eight, so a readout that counts rings per event
+            undercounted without knowing it; the revision lets software
+            tell the metal revisions apart)
 ==========  ==============================================================
 
 The RTL at d48b2d4 is the one that both levels' layouts and sign-off runs
 were built from. The change at bcfb49d is in the sorter alone, so the
 partition's layout stands and the top's must be built again.
+
+The change at d07b798 is made for release 1.2 in metal only, on release 1.1's
+layout of the top. The partition's layout stays release 1.1's, because the
+change touches only the sorter, the register block's ``ID`` and two
+package items (the record's bit 28 and ``CORE_ID``) that no module of the
+partition uses.
