@@ -13,7 +13,7 @@ CELL_MODELS := tb/models/sg13g2_slgcp_1.v
 RTL_ROOT ?= .
 RTL_FILES := $(addprefix $(RTL_ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
 BENCH_FILES := tb/rrf_tb.sv
-SIM_TESTS := smoke workload center_lines identical bist resets backpressure promise model bursts
+SIM_TESTS := smoke workload center_lines identical bist resets backpressure promise model bursts more
 
 .PHONY: sim-all $(addprefix sim-,$(SIM_TESTS))
 
