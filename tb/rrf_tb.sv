@@ -1205,6 +1205,10 @@ module rrf_tb;
   endtask
 
   task automatic bench_done();
+    if (board.more_open > 0) begin
+      $display("more: %0d events of eight records without the model's records, checked for framing only",
+               board.more_open);
+    end
     if (board.errors == 0) begin
       $display("BENCH PASS");
     end else begin
