@@ -397,7 +397,7 @@ ring counts as taken. One still in a list sets the flag even if it would have
 merged. ``more`` is 0 on every other record, on empty and dropped records, and
 in an event of up to eight rings whose candidates were all taken. For example,
 eight rings and a ninth candidate that is the second half of one of them on a
-center line give ``more`` at 0 when the half has the higher count than the
+center line give ``more`` at 0 when the half has a higher count than the
 eighth ring (it merges first) and at 1 when it has a lower one. The reference
 model computes the flag by the same rule, and ``ID`` [7:0] reads 0x02 from
 release 1.2.
