@@ -90,7 +90,9 @@ single kind are at the top, where output setup reads up to 10.8 ps and the
 shift mode's setup up to 12.1 ps better than sign-off, on paths that are not
 the mode's worst. The hand-off netlists hold no antenna diodes (401 at the
 top, 8 in the partition), which sign-off reads from the DEF, and the warnings
-of the SPEF reader name exactly those instances.
+of the SPEF reader name exactly those instances. (Correction: the DEF, the
+GDS and those warnings give 396 at the top and 7 in the partition, as
+``runs/lvs_netlists.rst`` counts them; the first figures were miscounted.)
 
 Faulty inputs
 -------------
