@@ -55,9 +55,22 @@ expect model_bad_operator fail "$faultsim" "$folder/bad_program.model" "$pattern
 awk '/^ sg13g2_nand2_1 / && !done { sub(/sg13g2_nand2_1/, "sg13g2_nand2_9"); done = 1 } { print }' "$netlist" > "$folder/unknown_cell.v"
 awk '/^ sg13g2_sdfrbpq_1 / && ++count == 5 { skip = 1 } skip && /;$/ { skip = 0; next } !skip { print }' "$netlist" \
   > "$folder/missing_flop.v"
+# A spare inverter pair wired in behind the first delay buffer, as a metal ECO
+# would, must be modelled as logic: the model writer counts it in use.
+awk '/^ sg13g2_dlygate4sd2_1 hold/ && !found { found = 1; take = 1 }
+  take && /\.X\(/ { net = $0; sub(/.*\.X\(/, "", net); sub(/\)\);.*/, "", net); sub(/\.X\([^)]*\)/, ".X(eco_in)"); take = 0 }
+  /^ wire spare_00_tie0_lo;/ { print " wire eco_in;"; print " wire eco_mid;" }
+  /^ sg13g2_inv_1 spare_00_inv0 / { sub(/\(\.A\([^)]*\)\);/, "(.A(eco_in), .Y(eco_mid));") }
+  /^ sg13g2_inv_1 spare_00_inv1 / { sub(/\(\.A\([^)]*\)\);/, "(.A(eco_mid), .Y(" net "));") }
+  { print }' "$netlist" > "$folder/spare_pair.v"
+spares_in_use() {
+  "$@" | tee /dev/stderr | grep -q ", 2 spare cells in use$"
+}
 expect netlist_clean pass $model_command --netlist "$netlist" -o "$folder/clean.model"
 expect netlist_unknown_cell fail $model_command --netlist "$folder/unknown_cell.v" -o "$folder/unknown_cell.model"
 expect netlist_missing_flop fail $model_command --netlist "$folder/missing_flop.v" -o "$folder/missing_flop.model"
+expect spare_pair_in_use pass spares_in_use $model_command --netlist "$folder/spare_pair.v" -o "$folder/spare_pair.model"
+expect spare_pair_not_wired fail spares_in_use $model_command --netlist "$netlist" -o "$folder/clean.model"
 
 echo "$passes passed, $misses failed"
 [ $misses -eq 0 ]

@@ -120,6 +120,8 @@ def prepare(args):
         pin = fault["name"].rsplit("/", 1)[1]
         if fault["kind"] == "DT":
             groups["detected in the capture cycle"].append(fault)
+        elif fault["kind"] == "PT":
+            groups["possibly detected, first load"].append(fault)
         elif fault["kind"] == "DI":
             groups[f"detected by the shift, {fault['detail']}"].append(fault)
         elif fault["kind"] == "UT" and fault["detail"] not in ("blocked_open", "spare"):
@@ -130,12 +132,13 @@ def prepare(args):
             groups["untestable, " + state[1] if state[0] == "UT" else "not detected"].append(fault)
     wanted_detected = {"detected in the capture cycle": args.detected - 2 * args.shift_sample,
                        "detected by the shift, clock": args.shift_sample,
-                       "detected by the shift, shift": args.shift_sample}
+                       "detected by the shift, shift": args.shift_sample,
+                       "possibly detected, first load": args.possible_sample}
     sample = []
     for group, count in wanted_detected.items():
         members = groups.get(group, [])
         sample += [(group, "fail", fault) for fault in generator.sample(members, min(count, len(members)))]
-    quiet = [group for group in sorted(groups) if not group.startswith("detected")]
+    quiet = [group for group in sorted(groups) if group not in wanted_detected]
     share = max(1, args.undetected // max(1, len(quiet)))
     chosen = []
     for group in quiet:
@@ -202,7 +205,7 @@ def prepare(args):
         expect = batch[0][1]
         if expect == "fail":
             fault = batch[0][2]
-            index = int(fault["detail"]) if fault["kind"] == "DT" else 0
+            index = int(fault["detail"]) if fault["kind"] in ("DT", "PT") else 0
             pattern_file = folder / f"{name}_patterns.txt"
             block = [line if not line.startswith("pattern ") else "pattern 0" for line in patterns[index]]
             pattern_file.write_text("\n".join(header + block) + "\n")
@@ -273,6 +276,8 @@ def main():
     preparer.add_argument("--top-netlist")
     preparer.add_argument("--detected", type=int, default=60)
     preparer.add_argument("--shift-sample", type=int, default=5)
+    preparer.add_argument("--possible-sample", type=int, default=5,
+                          help="possibly detected faults, each with the pattern that shows it")
     preparer.add_argument("--undetected", type=int, default=50)
     preparer.add_argument("--group", type=int, default=1, help="undetected faults in one run")
     preparer.add_argument("--seed", type=int, default=1)

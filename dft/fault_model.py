@@ -165,14 +165,12 @@ class Model:
 
     def build(self):
         flat = self.flat
-        # Spare cells have tied inputs and open outputs, so none of them is
-        # modelled and every pin of theirs is a fault of its own class.
-        self.kinds = []
-        for name, cell_type, _ in flat.cells:
-            kind = self.kind(cell_type)
-            if name.split("/")[-1].startswith(self.spare_prefix) and kind not in ("passive", "macro"):
-                kind = "spare"
-            self.kinds.append(kind)
+        # An unused spare has tied inputs and open outputs, so it is not
+        # modelled and every pin of it is a fault of its own class. A spare
+        # that an ECO wired in keeps its name and is modelled as logic.
+        self.kinds = [self.kind(cell_type) for _, cell_type, _ in flat.cells]
+        for index in self.unused_spares():
+            self.kinds[index] = "spare"
         self.driver = {}
         self.loads = defaultdict(list)
         for index, (name, cell_type, pins) in enumerate(flat.cells):
@@ -209,6 +207,58 @@ class Model:
         self.trace_chains()
         self.trace_clocks()
         self.trace_scan_enable()
+
+    def unused_spares(self):
+        """Spare cells whose inputs are all tied or open and whose outputs drive nothing."""
+        flat = self.flat
+        named = [index for index, (name, _, _) in enumerate(flat.cells)
+                 if name.split("/")[-1].startswith(self.spare_prefix) and self.kinds[index] not in ("passive", "macro")]
+        driver = {}
+        users = defaultdict(set)
+        for index, (_, cell_type, pins) in enumerate(flat.cells):
+            kind = self.kinds[index]
+            if kind == "passive":
+                continue
+            for pin, net in pins.items():
+                if kind == "macro":
+                    output = bool(MACRO_OUTPUT.match(pin))
+                else:
+                    output = self.cells_lib[cell_type].pins.get(pin) == "output"
+                if output:
+                    driver[net] = index
+                else:
+                    users[net].add(index)
+        for direction, net in flat.ports.values():
+            if direction == "input":
+                driver[net] = -1
+            else:
+                users[net].add(-1)
+
+        def is_tie(index):
+            return index is not None and index >= 0 and not self.cells_lib[flat.cells[index][1]].inputs
+
+        def outputs(index):
+            directions = self.cells_lib[flat.cells[index][1]].pins
+            return [net for pin, net in flat.cells[index][2].items() if directions.get(pin) == "output"]
+
+        in_use = set()
+        for index in named:
+            if is_tie(index):
+                continue
+            directions = self.cells_lib[flat.cells[index][1]].pins
+            wired_input = any(directions.get(pin) == "input" and net in driver and not is_tie(driver[net])
+                              for pin, net in flat.cells[index][2].items())
+            if wired_input or any(users[net] for net in outputs(index)):
+                in_use.add(index)
+
+        # a spare tie cell is in use once it holds an input of a cell in use
+        named_set = set(named)
+        for index in named:
+            if is_tie(index) and any(user in in_use or user not in named_set
+                                     for net in outputs(index) for user in users[net]):
+                in_use.add(index)
+        self.spares_in_use = sorted(in_use)
+        return [index for index in named if index not in in_use]
 
     def is_unary(self, index):
         return self.unary.get(self.flat.cells[index][1], (False, False))
@@ -339,6 +389,33 @@ class Model:
             if kind == "scan_flop":
                 net = flat.cells[index][2]["CLK"]
                 self.mark_clocked(net)
+
+    def clock_sinks(self, net):
+        """Kinds of the cells that a clock net clocks, through buffers and gates."""
+        found = set()
+        stack = [net] if net is not None else []
+        seen = set()
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for cell, pin in self.loads[net]:
+                if cell < 0:
+                    found.add("port")
+                    continue
+                kind = self.kinds[cell]
+                pins = self.flat.cells[cell][2]
+                if kind == "logic":
+                    output = self.cells_lib[self.flat.cells[cell][1]].outputs[0]
+                    if output in pins:
+                        stack.append(pins[output])
+                elif kind == "clock_gate":
+                    if "GCLK" in pins:
+                        stack.append(pins["GCLK"])
+                else:
+                    found.add(kind)
+        return found
 
     def mark_clocked(self, net):
         # every clock net upstream of a scan flop
@@ -715,6 +792,135 @@ class Faults:
             self.decisions.append(self.decide_class(members, capture, observable_net, observable_pin,
                                                     scan_enable_sinks))
 
+    # The tester loads the first pattern straight after power-up, with the
+    # reset synchronizers unknown. A fault that hands a scan flop's reset to a
+    # synchronizer in test mode makes the bits that pass the first flops of its
+    # chain unknown until the synchronizer settles, two shift edges later.
+    def first_load(self, edges=6):
+        model = self.model
+        flat = model.flat
+        cell_of_q = {}
+        resets = {}
+        for index, kind in enumerate(model.kinds):
+            pins = flat.cells[index][2]
+            if kind == "flop":
+                cell_of_q[pins["Q"]] = index
+            elif kind == "scan_flop" and "RESET_B" in pins:
+                chain, position = model.flop_position[index]
+                if position < edges:
+                    resets[(chain, position)] = pins["RESET_B"]
+        self.unsettled = {}
+        if not resets:
+            return
+
+        # gates in the fanin of those resets, through the non-scan flops
+        producer = {model.gates[number][0]: number for number in range(len(model.gates))}
+        cone = set()
+        flop_inputs = set()
+        stack = list(resets.values())
+        seen = set()
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            if net in producer:
+                cone.add(producer[net])
+                stack.extend(model.gates[producer[net]][1])
+            elif net in cell_of_q:
+                index = cell_of_q[net]
+                cell = model.cells_lib[flat.cells[index][1]]
+                for pin in cell.inputs:
+                    if pin != cell.ff["clocked_on"] and pin in flat.cells[index][2]:
+                        flop_inputs.add(flat.cells[index][2][pin])
+                        stack.append(flat.cells[index][2][pin])
+        order = sorted(cone)
+        flops = sorted({cell_of_q[net] for net in seen if net in cell_of_q})
+        programs = {}
+        for index in flops:
+            cell = model.cells_lib[flat.cells[index][1]]
+            data = [pin for pin in cell.inputs if pin != cell.ff["clocked_on"]]
+            programs[index] = (data, liberty.compile_expression(cell.ff["next_state"], data),
+                               liberty.compile_expression(cell.ff["clear"], data) if "clear" in cell.ff else None)
+
+        # shift: scan_en 1, capture inputs 0, flops outside the chains unknown
+        start = [None] * model.net_count
+        for net, source in model.sources.items():
+            if source in ("const0", "const1"):
+                start[net] = int(source[-1])
+            elif source == "pi":
+                start[net] = 0
+        start[model.port_net("scan_en")] = 1
+        for net in cell_of_q:
+            start[net] = None
+
+        def run(forced_net=None, forced_gate=None, forced_input=None, value=None):
+            values = list(start)
+            history = []
+            for _ in range(edges):
+                if forced_net is not None:
+                    values[forced_net] = value
+                for number in order:
+                    out, inputs, program, _ = model.gates[number]
+                    known = [values[net] for net in inputs]
+                    if number == forced_gate:
+                        known[forced_input] = value
+                    if out != forced_net:
+                        values[out] = evaluate3(program, known)
+                history.append({spot: values[net] for spot, net in resets.items()})
+                state = {}
+                for index in flops:
+                    data, next_program, clear_program = programs[index]
+                    pins = flat.cells[index][2]
+                    known = [values[pins[pin]] if pin in pins else None for pin in data]
+                    next_value = evaluate3(next_program, known)
+                    clear = evaluate3(clear_program, known) if clear_program else 0
+                    state[pins["Q"]] = 0 if clear == 1 else next_value if clear == 0 else \
+                        (0 if next_value == 0 else None)
+                for net, next_value in state.items():
+                    if net != forced_net:
+                        values[net] = next_value
+            return history
+
+        good = run()
+        for spot, net in resets.items():
+            if any(step[spot] != 1 for step in good):
+                raise ModelError(f"the reset of chain {spot[0]} position {spot[1]} is not held off in the shift")
+        shifts = max(chain["length"] for chain in model.chains)
+        reach = set(seen) | flop_inputs
+        for number, (members, decision) in enumerate(zip(self.classes, self.decisions)):
+            if decision[0] not in ("UT", "SIM"):
+                continue
+            key = members[0]
+            index, pin, value = key
+            kind = model.kinds[index]
+            if kind not in ("logic", "flop") or (kind == "flop" and pin != "Q"):
+                continue
+            site = self.site(key)
+            if site is None:
+                continue
+            if site[0] == "stem":
+                if site[1] not in reach:
+                    continue
+                history = run(forced_net=site[1], value=value)
+            else:
+                if site[1] not in cone:
+                    continue
+                history = run(forced_gate=site[1], forced_input=site[2], value=value)
+            spoiled = set()
+            for edge, step in enumerate(history):
+                for (chain, position), reset in step.items():
+                    # a reset held at 0 spoils every load, which the capture cycle shows
+                    if reset is not None or position > edge:
+                        continue
+                    # bits edge - position and the one before it sit in this flop
+                    for bit in (edge - position, edge - position - 1):
+                        end = shifts - 1 - bit
+                        if bit >= 0 and end < model.chains[chain]["length"]:
+                            spoiled.add((chain, end))
+            if spoiled:
+                self.unsettled[number] = sorted(spoiled)
+
     def site(self, key):
         """Simulation site of one fault: ('stem', net), ('pin', gate, input) or None."""
         model = self.model
@@ -777,7 +983,9 @@ class Faults:
                 net = member_pins.get(model.cells_lib[flat.cells[member[0]][1]].outputs[0])
             if net is not None and model.clocked_scan[net]:
                 return ("DI", "clock", member, None, member[2], None)
-            return ("UT", "blocked", member, None, member[2], None)
+            sinks = model.clock_sinks(net)
+            reason = "blocked_clock" if "macro" in sinks else "blocked" if sinks else "blocked_open"
+            return ("UT", reason, member, None, member[2], None)
 
         # scan enable stuck at its capture value: the shift breaks
         for member in members:
@@ -837,8 +1045,8 @@ class Faults:
         observable = observable_net[net] if site[0] == "stem" else observable_pin[(site[1], site[2])]
         if not observable:
             sinks = self.sinks[net] if site[0] == "stem" else self.sinks[model.gates[site[1]][0]]
-            reason = "blocked" if sinks & 1 else "blocked_sram" if sinks & 6 else \
-                "blocked_output" if sinks & 8 else "blocked_open"
+            reason = "blocked" if sinks & 1 else "blocked_sram" if sinks & 4 else "blocked_masked" if sinks & 2 \
+                else "blocked_output" if sinks & 8 else "blocked_open"
             return ("UT", reason, key, None, value, None)
         return ("SIM", "", key, site, value, None)
 
@@ -873,7 +1081,10 @@ def write_model(model, faults, path, level):
         kind, reason, key, site, value, cut = decision
         site_text = "none" if site is None else f"stem {site[1]}" if site[0] == "stem" else f"pin {site[1]} {site[2]}"
         cut_text = f" cut {cut[0]} {cut[1]} {cut[2]}" if cut else ""
-        lines.append(f"fault {number} {kind} {reason or '-'} {len(members)} {site_text} {value}{cut_text} "
+        spoiled = faults.unsettled.get(number)
+        first_text = f" first {len(spoiled)} " + " ".join(f"{chain} {position}" for chain, position in spoiled) \
+            if spoiled else ""
+        lines.append(f"fault {number} {kind} {reason or '-'} {len(members)} {site_text} {value}{cut_text}{first_text} "
                      f"{faults.name(key)} sa{key[2]}")
     lines.append("end")
     Path(path).parent.mkdir(parents=True, exist_ok=True)
@@ -902,6 +1113,7 @@ def main():
                     model.sources[net] = f"const{steady[net]}"
         faults = Faults(model)
         faults.decide()
+        faults.first_load()
     except (OSError, ValueError, KeyError, IndexError, liberty.LibertyError, ModelError) as error:
         print(f"FAIL fault_model: {error}")
         return 2
@@ -912,7 +1124,13 @@ def main():
     uncollapsed = len(faults.keys)
     print(f"{args.output}: {len(model.flat.cells)} cells ({faults.passive} without logic), {len(model.gates)} gates, "
           f"{uncollapsed} faults, {len(faults.classes)} collapsed, "
-          + ", ".join(f"{kind}{'-' + reason if reason else ''} {count}" for (kind, reason), count in sorted(counts.items())))
+          + ", ".join(f"{kind}{'-' + reason if reason else ''} {count}" for (kind, reason), count in sorted(counts.items()))
+          + f"; {len(faults.unsettled)} spoil the first load, {len(model.spares_in_use)} spare cells in use")
+    for index in model.spares_in_use:
+        print(f"  spare in use: {model.flat.cells[index][0]}")
+    for number in sorted(faults.unsettled):
+        print(f"  spoils the first load: {faults.name(faults.classes[number][0])} sa{faults.classes[number][0][2]}, "
+              f"{len(faults.unsettled[number])} bits")
     return 0
 
 

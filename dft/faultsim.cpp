@@ -49,8 +49,9 @@ struct Fault {
   int net = -1, gate = -1, input = -1;
   int value = 0;      // 0, 1, 2 (X)
   int cut_chain = -1, cut_position = 0, cut_value = 0;
+  vector<int> first_load;  // flops that load X in the file's first pattern
   string name;
-  int detected = -1;
+  int detected = -1, possible = -1;
 };
 
 struct Pattern {
@@ -214,6 +215,19 @@ static Model read_model(const string &path) {
         fault.cut_value = to_int(words[at + 3], where);
         at += 4;
       }
+      if (words[at] == "first") {
+        need(at + 2);
+        int count = to_int(words[at + 1], where);
+        need(at + 2 + 2 * size_t(count) + 2);
+        for (int spot = 0; spot < count; spot++) {
+          int chain = to_int(words[at + 2 + 2 * spot], where), position = to_int(words[at + 3 + 2 * spot], where);
+          if (chain < 0 || chain >= int(model.chain_length.size()) || position < 0 ||
+              position >= int(model.chain_flops[chain].size()))
+            throw Fail(where + ": first-load flop out of range");
+          fault.first_load.push_back(model.chain_flops[chain][position]);
+        }
+        at += 2 + 2 * size_t(count);
+      }
       need(at + 2);
       fault.name = words[at] + " " + words[at + 1];
       if (fault.id != int(model.faults.size())) throw Fail(where + ": faults out of order");
@@ -364,7 +378,8 @@ class Simulator {
   size_t count() const { return size_t(__builtin_popcountll(mask_)); }
   const Word &good(int net) const { return good_[net]; }
 
-  // first pattern in the block that detects the fault, or -1
+  // first pattern in the block that detects the fault, or -1; possible()
+  // then gives the first where the faulty machine is X against a known bit
   int simulate(const Fault &fault) {
     // A cut chain unloads the stuck value ahead of the cut. That settles the
     // fault unless a pattern ahead of the first such one may detect it otherwise.
@@ -381,6 +396,7 @@ class Simulator {
       epoch_ = 1;
     }
     detected_ = 0;
+    possible_ = 0;
     fault_ = &fault;
     Word stuck = fault.value == 0 ? Word{0, mask_} : fault.value == 1 ? Word{mask_, 0} : Word{0, 0};
     if (fault.cut_chain >= 0) {
@@ -389,6 +405,12 @@ class Simulator {
       const auto &chain = model_.chain_flops[fault.cut_chain];
       for (size_t position = fault.cut_position; position < chain.size(); position++)
         set(model_.flops[chain[position]].q, loaded, true);
+    }
+    if (first_ == 0) {
+      for (int flop : fault.first_load) {
+        const Word &good = good_[model_.flops[flop].q];
+        set(model_.flops[flop].q, Word{good.hi & ~uint64_t(1), good.lo & ~uint64_t(1)}, true);
+      }
     }
     if (fault.site_kind == 1) {
       set(fault.net, stuck, true);
@@ -411,6 +433,8 @@ class Simulator {
     return detected_ ? first_slot(detected_) : -1;
   }
 
+  int possible() const { return possible_ ? first_slot(possible_) : -1; }
+
  private:
   static int first_slot(uint64_t bits) { return __builtin_ctzll(bits); }
 
@@ -427,6 +451,7 @@ class Simulator {
       if (observed.observed && !cut) {
         const Word &good = good_[net];
         detected_ |= ((good.hi & value.lo) | (good.lo & value.hi)) & mask_;
+        if (!fault_->first_load.empty()) possible_ |= (good.hi | good.lo) & ~(value.hi | value.lo) & mask_;
       }
     }
     for (auto &user : model_.fanout[net]) {
@@ -503,7 +528,7 @@ class Simulator {
   vector<char> queued_;
   std::priority_queue<int, vector<int>, std::greater<int>> heap_;
   uint32_t epoch_ = 0;
-  uint64_t mask_ = 0, detected_ = 0;
+  uint64_t mask_ = 0, detected_ = 0, possible_ = 0;
   size_t first_ = 0;
   const Fault *fault_ = nullptr;
   vector<vector<uint64_t>> prefix_hi_, prefix_lo_;
@@ -583,9 +608,11 @@ int main(int argc, char **argv) {
         }
       }
       for (Fault &fault : model.faults) {
-        if (fault.kind != "SIM" || !wanted[fault.id] || fault.detected >= 0) continue;
+        if (!wanted[fault.id] || fault.detected >= 0) continue;
+        if (fault.kind != "SIM" && (fault.kind != "UT" || fault.first_load.empty() || first > 0)) continue;
         int slot = simulator.simulate(fault);
         if (slot >= 0) fault.detected = int(first) + slot;
+        if (simulator.possible() >= 0 && fault.possible < 0) fault.possible = int(first) + simulator.possible();
       }
     }
     double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - start).count();
@@ -610,24 +637,25 @@ int main(int argc, char **argv) {
 
     std::map<string, long> classes;
     long detected = 0, simulated = 0;
+    auto state_of = [](const Fault &fault) {
+      if (fault.detected >= 0) return "DT " + std::to_string(fault.detected);
+      if (fault.possible >= 0) return "PT " + std::to_string(fault.possible);
+      return fault.kind != "SIM" ? fault.kind + " " + fault.reason : string("ND -");
+    };
     for (const Fault &fault : model.faults) {
       if (!wanted[fault.id]) continue;
-      if (fault.kind == "SIM") {
-        simulated++;
-        classes[fault.detected >= 0 ? "DT" : "ND"]++;
-        detected += fault.detected >= 0;
-      } else {
-        classes[fault.kind + "-" + fault.reason]++;
-      }
+      string state = state_of(fault);
+      if (fault.kind == "SIM") simulated++;
+      detected += fault.detected >= 0;
+      classes[state.substr(0, 2) == "DT" || state.substr(0, 2) == "PT" || state == "ND -"
+                  ? state.substr(0, 2) : fault.kind + "-" + fault.reason]++;
     }
     if (!results_path.empty()) {
       std::ofstream out(results_path);
       out << "# " << model.level << " " << pattern_path << " " << file.patterns.size() << " patterns\n";
       for (const Fault &fault : model.faults) {
         if (!wanted[fault.id]) continue;
-        string state = fault.kind != "SIM" ? fault.kind + " " + fault.reason
-                       : fault.detected >= 0 ? "DT " + std::to_string(fault.detected) : string("ND -");
-        out << fault.id << " " << state << " " << fault.members << " " << fault.name << "\n";
+        out << fault.id << " " << state_of(fault) << " " << fault.members << " " << fault.name << "\n";
       }
       if (!out) throw Fail("cannot write " + results_path);
     }
