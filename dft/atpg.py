@@ -89,6 +89,10 @@ def parse_fault(words):
     if words[at] == "cut":
         fault["cut"] = tuple(int(word) for word in words[at + 1:at + 4])
         at += 4
+    fault["first"] = 0
+    if words[at] == "first":
+        fault["first"] = int(words[at + 1])
+        at += 2 + 2 * fault["first"]
     fault["name"] = " ".join(words[at:at + 2])
     return fault
 
@@ -484,15 +488,20 @@ def compact(generator, random_file, patterns, work):
     return patterns
 
 
-CLASS_ORDER = [("DT", "capture"), ("DI", "clock"), ("DI", "shift"), ("UT", "tied"), ("UT", "blocked"),
-               ("UT", "blocked_sram"), ("UT", "blocked_output"), ("UT", "blocked_open"), ("UT", "sram"), ("UT", "redundant"), ("UT", "spare"), ("AB", "undecided"), ("ND", "-")]
+CLASS_ORDER = [("DT", "capture"), ("DI", "clock"), ("DI", "shift"), ("PT", "first"), ("UT", "tied"),
+               ("UT", "blocked"), ("UT", "blocked_clock"), ("UT", "blocked_sram"), ("UT", "blocked_masked"),
+               ("UT", "blocked_output"), ("UT", "blocked_open"), ("UT", "sram"), ("UT", "redundant"), ("UT", "spare"),
+               ("AB", "undecided"), ("ND", "-")]
 CLASS_TEXT = {
     ("DT", "capture"): "detected in the capture cycle",
     ("DI", "clock"): "detected by the shift, clock network",
     ("DI", "shift"): "detected by the shift, scan enable",
+    ("PT", "first"): "possibly detected, first load",
     ("UT", "tied"): "untestable, tied",
     ("UT", "blocked"): "untestable, blocked by constants",
-    ("UT", "blocked_sram"): "untestable, blocked, SRAM or masked flop",
+    ("UT", "blocked_clock"): "untestable, blocked, clock of SRAMs",
+    ("UT", "blocked_sram"): "untestable, blocked, SRAM inputs",
+    ("UT", "blocked_masked"): "untestable, blocked, masked flops",
     ("UT", "blocked_output"): "untestable, blocked, output only",
     ("UT", "blocked_open"): "untestable, blocked, open output",
     ("UT", "sram"): "untestable, SRAM read data unknown",
@@ -501,6 +510,48 @@ CLASS_TEXT = {
     ("AB", "undecided"): "undecided",
     ("ND", "-"): "not detected",
 }
+
+# The test team's classes. Faults that a memory, a masked flop, an unstrobed
+# output or the test-mode constants block are ATPG-untestable and stay in the
+# denominator of the test coverage.
+TEAM_CLASSES = [
+    ("DT", "detected, by a pattern", [("DT", "capture")]),
+    ("DT", "detected by implication, shift", [("DI", "clock"), ("DI", "shift")]),
+    ("PT", "possibly detected", [("PT", "first")]),
+    ("AU", "ATPG-untestable, SRAM inputs", [("UT", "blocked_sram")]),
+    ("AU", "ATPG-untestable, SRAM clocks", [("UT", "blocked_clock")]),
+    ("AU", "ATPG-untestable, masked read capture flops", [("UT", "blocked_masked")]),
+    ("AU", "ATPG-untestable, SRAM read data unknown", [("UT", "sram")]),
+    ("AU", "ATPG-untestable, primary outputs not strobed", [("UT", "blocked_output")]),
+    ("AU", "ATPG-untestable, reset synchronizers, test mode", [("UT", "blocked")]),
+    ("UT", "tied", [("UT", "tied")]),
+    ("UR", "redundant", [("UT", "redundant")]),
+    ("UU", "unused, spare cells", [("UT", "spare")]),
+    ("UU", "unused, open outputs", [("UT", "blocked_open")]),
+    ("ND", "not detected, aborted", [("AB", "undecided")]),
+    ("ND", "not detected", [("ND", "-")]),
+]
+POSSIBLE_CREDIT = 0.5
+
+
+def team_table(counts):
+    """Lines of the test team's class table, and its two coverages."""
+    known = {key for _, _, keys in TEAM_CLASSES for key in keys}
+    missing = set(counts) - known
+    if missing:
+        raise AtpgError(f"classes without a test team's class: {sorted(missing)}")
+    total = sum(value[0] for value in counts.values())
+    sums = defaultdict(int)
+    lines = [f"{'class':52s} {'code':>4s} {'faults':>10s} {'uncollapsed':>12s}"]
+    for code, text, keys in TEAM_CLASSES:
+        collapsed = sum(counts[key][0] for key in keys if key in counts)
+        uncollapsed = sum(counts[key][1] for key in keys if key in counts)
+        sums[code] += collapsed
+        lines.append(f"{text:52s} {code:>4s} {collapsed:10d} {uncollapsed:12d}")
+    lines.append(f"{'total':52s} {'':>4s} {total:10d} {sum(v[1] for v in counts.values()):12d}")
+    credited = sums["DT"] + POSSIBLE_CREDIT * sums["PT"]
+    testable = total - sums["UT"] - sums["UR"] - sums["UU"]
+    return lines, 100.0 * credited / testable, 100.0 * credited / total
 
 
 def header(random_file, level, random_count, deterministic_count):
@@ -538,7 +589,11 @@ def table(states, decided, faults, last_pattern):
         kind, reason = states[fault["id"]]
         if kind == "DT" and int(reason) <= last_pattern:
             key = ("DT", "capture")
-        elif kind in ("DT", "ND"):
+        elif kind == "PT" and int(reason) <= last_pattern:
+            key = ("PT", "first")
+        elif kind == "PT" and fault["kind"] == "UT":
+            key = ("UT", fault["reason"])
+        elif kind in ("DT", "ND", "PT"):
             key = decided.get(fault["id"], ("ND", "-"))
         else:
             key = (kind, reason)
@@ -620,8 +675,19 @@ def main():
                  f"{sum(v[1] for v in after.values()):12d}")
     test_before, fault_before = coverage(before)
     test_after, fault_after = coverage(after)
+    team_lines, team_test, team_fault = team_table(after)
     lines += [f"{'test coverage, %':40s} {test_before:10.2f} {test_after:10.2f}",
               f"{'fault coverage, %':40s} {fault_before:10.2f} {fault_after:10.2f}",
+              "",
+              "The test coverage above takes every untestable fault out of the denominator.",
+              "",
+              "as a test team's ATPG counts it, all patterns (codes: DT detected, PT possibly detected,",
+              "AU ATPG-untestable, UT tied, UR redundant, UU unused, ND not detected)",
+              ""] + team_lines + [
+              "",
+              f"{'test coverage, %':52s} {'':>4s} {team_test:10.2f}   (DT + PT/2) / (total - UT - UR - UU)",
+              f"{'fault coverage, %':52s} {'':>4s} {team_fault:10.2f}   (DT + PT/2) / total",
+              f"{'test coverage as above, %':52s} {'':>4s} {test_after:10.2f}   DT / (total - AU - UT - UR - UU)",
               "",
               "faults left (not detected, undecided) and untestable through the SRAM data:"]
     for fault in model.faults:
