@@ -27,12 +27,17 @@ KIT_SRAMS := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
 QUAD_RESULTS ?= build/quad/results/ihp-sg13g2/quad/base
 QUAD_NETLIST ?= build/quad/views/rrf_quad.v
 QUAD_SCAN_MAP ?= build/quad/views/rrf_quad_scan_map.txt
-TOP_RESULTS ?= build/top/results/ihp-sg13g2/top/base
+# A metal ECO of the top keeps the base layout's chains, so its variant
+# folder may lack the stitch log and scan map, which then come from base.
+TOP_VARIANT ?= $(or $(FLOW_VARIANT),base)
+TOP_BASE := build/top/results/ihp-sg13g2/top/base
+TOP_RESULTS ?= build/top/results/ihp-sg13g2/top/$(TOP_VARIANT)
 TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
 TOP_QUAD_NETLIST ?= build/top/quad_views/6_final.v
 TOP_QUAD_SCAN_MAP ?= $(firstword $(wildcard build/top/quad_views/rrf_quad_scan_map.txt) $(QUAD_SCAN_MAP))
-TOP_STITCH_LOG ?= build/top/logs/ihp-sg13g2/top/base/3_1_place_gp_skip_io.log
-TOP_SCAN_MAP ?= $(TOP_RESULTS)/rrf_top_scan_map.txt
+TOP_STITCH_LOG ?= $(firstword $(wildcard build/top/logs/ihp-sg13g2/top/$(TOP_VARIANT)/3_1_place_gp_skip_io.log) \
+  build/top/logs/ihp-sg13g2/top/base/3_1_place_gp_skip_io.log)
+TOP_SCAN_MAP ?= $(firstword $(wildcard $(TOP_RESULTS)/rrf_top_scan_map.txt) $(TOP_BASE)/rrf_top_scan_map.txt)
 
 RTL_ROOT ?= .
 RTL_FILES := $(addprefix $(RTL_ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
