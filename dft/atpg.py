@@ -698,6 +698,10 @@ def main():
             lines.append(f"  {key[0]} {key[1]} {fault['name']}")
     for fault_id in unconfirmed:
         lines.append(f"  unconfirmed {model.faults[fault_id]['name']}")
+    lines += ["", "possibly detected, with the pattern whose unload shows the unknown bit:"]
+    for fault in model.faults:
+        if states[fault["id"]][0] == "PT":
+            lines.append(f"  PT pattern {states[fault['id']][1]} {fault['name']}")
     Path(args.report).write_text("\n".join(lines) + "\n")
     print("\n".join(lines[:22]))
     return 0
