@@ -12,7 +12,10 @@ DFT_PATTERNS ?= build/handoff/patterns
 DFT_LIBERTY ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 DFT_QUAD_NETLIST ?= build/quad/views/rrf_quad.v
 DFT_TOP_QUAD_NETLIST ?= build/top/quad_views/6_final.v
-DFT_TOP_NETLIST ?= build/top/results/ihp-sg13g2/top/eco/6_final.v
+# The top's netlist follows FLOW_VARIANT, the released eco variant unless
+# another is named.
+TOP_VARIANT ?= $(or $(FLOW_VARIANT),eco)
+DFT_TOP_NETLIST ?= build/top/results/ihp-sg13g2/top/$(TOP_VARIANT)/6_final.v
 DFT_CHAINS ?= build/maps
 DFT_SEED ?= 1
 DFT_ATPG_ARGS ?=
