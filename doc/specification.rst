@@ -650,22 +650,21 @@ Scan test coverage
 The tester gets one pattern file a level: the 32 random patterns of the scan
 capture run, then deterministic patterns for the stuck-at faults that the
 random ones leave. The coverage below is that of the delivered files on the
-routed netlists of release 1.1, runs quad_10 and top_10 (``make atpg``,
-run record scan_atpg).
+routed netlists of release 1.1, runs quad_10 and top_10 (``make atpg``, run
+record scan_atpg, section Coverage as a test team counts it).
 
-========  ========  =============  ================  =============  ==============
-Level     Random    Deterministic  Collapsed faults  Test coverage  Fault coverage
-========  ========  =============  ================  =============  ==============
-rrf_quad  32        894            177,820           100.00 %       91.27 %
-rrf_top   32        1,476          818,492           100.00 %       91.21 %
-========  ========  =============  ================  =============  ==============
+========  ======  =============  ================  =============  ==============  ======================
+Level     Random  Deterministic  Collapsed faults  Test coverage  Fault coverage  Release 1.1 figure
+                                                                                  (untestable excluded)
+========  ======  =============  ================  =============  ==============  ======================
+rrf_quad  32      894            177,820           98.60 %        91.27 %         100.00 %
+rrf_top   32      1,476          818,492           98.82 %        91.21 %         100.00 %
+========  ======  =============  ================  =============  ==============  ======================
 
 The faults are stuck-at 0 and 1 on every pin of every standard cell, with the
 top flattened over its four partitions. Faults that are equivalent through a
 wire with one load or through a gate whose input value fixes its output (the
-inputs of a NAND at 0 and its output at 1, say) count once. Test coverage is
-the detected faults over all faults less the untestable ones, and fault
-coverage is the detected faults over all.
+inputs of a NAND at 0 and its output at 1, say) count once.
 
 A fault is detected when some compared flop unloads the other value than in
 the fault-free circuit, in a capture cycle applied as the replay benches
@@ -674,25 +673,72 @@ apply it: chains loaded, the capture inputs of the pattern, one clock with
 unknown in that cycle, and the SRAM inputs and primary outputs are not
 observed. Faults on the clock tree, on the scan enable held at its capture
 value and on each flop's scan enable at 0 stop or break the shift, so they
-count as detected by the shift, without a pattern of their own. Every other
-fault is either detected by a pattern, or proved untestable:
+are detected by implication, without a pattern of their own.
 
-- tied: the pin holds the stuck value in test mode (tie cells,
-  ``test_mode``, ``rst_n``);
-- blocked: no path to a compared flop, because the pin feeds only SRAM
-  inputs or the masked read capture flops, only primary outputs, an open
-  output, or logic that a constant closes;
-- redundant: SAT on the fault's cone finds no pattern;
-- spare cell: the pin is on a spare cell or on a tie cell that holds only
-  spares, whose inputs are tied and whose outputs are open.
+We class the faults as a test team's ATPG reports them:
 
-In each partition 2,186 faults are blocked by the SRAMs, on the address,
-data and enable logic in front of the macros and on the paths into the 192
-read capture flops. A test-mode path in the memory wrappers would make them
-testable. They cost 1.2 % of fault coverage and nothing of test coverage,
-because none of the 177,820 faults is left undecided. The spare cells hold
-6,396 faults a partition and 30,340 at the top (3.6 % and 3.7 % of all), which is most
-of the gap between fault and test coverage.
+==============================================  ====  ========  ========
+Class                                           Code  rrf_quad  rrf_top
+==============================================  ====  ========  ========
+detected by a pattern                           DT    140,950   640,298
+detected by implication (clock, scan enable)    DT    21,339    106,278
+possibly detected (first load)                  PT    1         7
+ATPG-untestable, SRAM inputs                    AU    1,591     6,364
+ATPG-untestable, masked read capture flops      AU    595       2,380
+ATPG-untestable, SRAM clocks                    AU    6         24
+ATPG-untestable, primary outputs not strobed    AU    102       134
+ATPG-untestable, reset synchronizers            AU    6         29
+tied                                            UT    6,403     30,793
+redundant                                       UR    409       1,713
+unused, spare cells                             UU    6,396     30,340
+unused, open outputs                            UU    22        132
+not detected                                    ND    0         0
+total                                                 177,820   818,492
+==============================================  ====  ========  ========
+
+Test coverage keeps the ATPG-untestable faults in its denominator, and a
+possibly detected fault earns half a detection, as test teams count by
+default:
+
+- test coverage = (DT + PT / 2) / (total - UT - UR - UU)
+- fault coverage = (DT + PT / 2) / total
+- release 1.1 figure = DT / (total - AU - UT - UR - UU)
+
+The release 1.1 figure, which the release stated as its test coverage, takes
+every fault without a path to a compared flop out of the denominator. It is
+99.9994 % for the partition and 99.9991 % at the top, because the possibly
+detected faults stay in it.
+
+A fault is ATPG-untestable when the test procedure, not the logic, hides it.
+Its pin then feeds only SRAM inputs or the masked read capture flops (the
+read data is unknown at the capture edge), only the SRAM clock pins, only
+primary outputs, which the patterns do not strobe, or logic of a reset
+synchronizer, which ``test_mode`` at 1 bypasses. A tied pin holds the stuck
+value in test mode (tie cells, ``test_mode``, ``rst_n``). A redundant fault
+has no pattern, because SAT on the fault's cone finds none. The unused
+faults sit on spare cells and the tie cells that hold only spares, whose
+inputs are tied and whose outputs are open, and on outputs that drive
+nothing. A spare that an ECO wires into the logic keeps its ``spare_`` name
+and counts as logic.
+
+The possibly detected faults are buffers of ``test_mode`` stuck at 0, one in
+each partition (``hold10135/X``) and at the top its port buffer and two
+buffers behind it. The tester
+starts shifting straight after power-up, with no reset. In the good circuit
+``test_mode`` bypasses the reset synchronizer, but with the buffer stuck at 0
+the scan flops take their reset from the synchronizer, which is unknown until
+its second clock edge. The first two bits loaded into a chain are then lost,
+and in pattern 0 one of them reaches a compared flop (chain 0, position 470
+in the partition). A chip with this fault fails pattern 0 only where the
+synchronizer powers up at 0.
+
+In each partition 2,186 faults are ATPG-untestable through the SRAMs, on the
+address, data and enable logic in front of the macros and on the paths into
+the 192 read capture flops. They cost 1.3 % of test coverage and 1.2 % of
+fault coverage. A test-mode bypass from each macro's inputs to its read data
+would make them testable, for about 350 cells a partition and about 0.17 ns
+of the hit RAM's 0.894 ns read slack. The run record scan_atpg, section The
+SRAMs' test path, weighs it against observe flops on the SRAM inputs.
 
 The pattern files are rebuilt by ``make handoff`` (``make atpg`` on the
 random files in ``build/atpg/random``), and

@@ -222,6 +222,190 @@ predicted, and the miss is the same fault in one partition of the top::
 Both comparison targets therefore end with exit 2, and the miss stays
 listed.
 
+Coverage as a test team counts it
+---------------------------------
+
+Release 1.1 stated 100 % test coverage at both levels, because the model
+writer classed every fault without a path to a compared flop as untestable,
+which takes it out of the denominator. A test team's ATPG counts faults that
+a memory or a masked flop blocks as ATPG-untestable (AU), and those stay in
+the denominator. The coverage report of ``make atpg`` now gives both. The
+model writer splits the blocked faults by cause (SRAM inputs, masked read
+capture flops, SRAM clocks, unstrobed outputs, reset synchronizers, and open
+outputs, which include clock leaves that drive nothing), and ``dft/atpg.py``
+maps its classes onto the test team's codes:
+
+- test coverage = (DT + PT / 2) / (total - UT - UR - UU)
+- fault coverage = (DT + PT / 2) / total
+- release 1.1 figure = DT / (total - AU - UT - UR - UU)
+
+``make -j2 atpg`` ran on a copy of the release 1.1 build (runs quad_10 and
+top_10, the random files in ``build/atpg/random``) in 24 min 24 s of wall
+time, 410 s for the partition and 1,423 s for the top. It wrote both pattern
+files again byte for byte, 926 and 1,508 patterns, and every unload bit of
+both matched the fault simulator's good machine. From its reports:
+
+==============================================  ====  ========  ========
+Class                                           Code  rrf_quad  rrf_top
+==============================================  ====  ========  ========
+detected by a pattern                           DT    140,950   640,298
+detected by implication (clock, scan enable)    DT    21,339    106,278
+possibly detected (first load)                  PT    1         7
+ATPG-untestable, SRAM inputs                    AU    1,591     6,364
+ATPG-untestable, masked read capture flops      AU    595       2,380
+ATPG-untestable, SRAM clocks                    AU    6         24
+ATPG-untestable, primary outputs not strobed    AU    102       134
+ATPG-untestable, reset synchronizers            AU    6         29
+tied                                            UT    6,403     30,793
+redundant                                       UR    409       1,713
+unused, spare cells                             UU    6,396     30,340
+unused, open outputs                            UU    22        132
+not detected                                    ND    0         0
+total                                                 177,820   818,492
+test coverage                                         98.60 %   98.82 %
+fault coverage                                        91.27 %   91.21 %
+release 1.1 figure                                    100.00 %  100.00 %
+==============================================  ====  ========  ========
+
+Unrounded, the release 1.1 figure is 99.9994 % and 99.9991 %, since the
+possibly detected faults now stay in its denominator. Half a detection for a
+possibly detected fault is the usual default of a test team's ATPG, and at
+these counts it moves no figure in the second decimal. The 19 faults
+"blocked by constants" of the earlier table are now the 6 of the reset
+synchronizers, the 6 SRAM clock faults, 6 clock leaves without loads (unused)
+and the possibly detected fault.
+
+The test_mode buffer
+--------------------
+
+With ``hold10135/X`` stuck at 0 the replay fails in pattern 0 only, on one
+bit: chain 0, the first bit unloaded, which is position 470
+(``u_recount.ring_count[25]``). That flop is loaded on the second shift edge
+(chain 0 has 471 flops and the file shifts 472, so the first bit is a pad),
+its enable is low in the capture, and it unloads what it loaded, a 1 in the
+good circuit. With the fault, the reset mux of the partition's synchronizer
+selects ``stages[1]`` in place of ``rst_n``. The procedure of the pattern
+file has no reset (``test_mode`` and ``rst_n`` at 1 from the start), so the
+synchronizer is unknown until its second clock edge, and so is the reset of
+every scan flop. The two bits that pass the first flops of each chain in
+that time are lost, and the one in chain 0 reaches a compared flop.
+
+The fault simulator had classed the fault blocked by constants, because the
+model takes the synchronizer's settled value (1, after two shift edges) for
+every capture, and with ``stages[1]`` at 1 the mux output is the same as with
+``rst_n``. That holds for every pattern but the first, so the model was
+wrong, not the bench. The bench applies the file as a tester would after
+power-up, with the unknown synchronizer in place of one that powers up at 0
+or 1, and changing it (a reset pulse, or clocks before the first load)
+would test a procedure that the file does not give.
+
+The model writer now follows the synchronizers from power-up over the first
+six shift edges in three values, for each fault whose site reaches a scan
+flop's reset, and writes the load bits of the first pattern that the fault
+makes unknown (``first`` on its line, 12 bits for the partition's fault).
+The fault simulator makes them X in pattern 0 and classes a fault possibly
+detected (PT) where an X meets a known good bit at a compared flop. Exactly
+the ``test_mode`` buffers are found: ``hold10135/X`` in each partition, and
+at the top the port buffer ``port_buffer8967/X`` and its loads
+``load_slew8969/X`` and ``load_slew8970/X``. A reset pulse before the first
+load would make them detected outright, because the faulty chip then holds
+its flops in reset for the first two edges, but that changes the hand-off's
+procedure and is left open.
+
+The fault comparison now samples up to five possibly detected faults, each
+replayed with its pattern alone, which must fail. On the same files and
+netlists, ``scan-fault-compare-quad`` first ran with two replays at a time
+(1,145 s) and passed 112 of 112 cases, among them the ``test_mode`` buffer
+(pattern 0: chain 0 shift 0 X, expected 1) and the six reset synchronizer
+faults, which must pass::
+
+    possibly detected, first load                         1 faults,    1 as predicted
+    untestable, blocked                                   6 faults,    6 as predicted
+    untestable, blocked_clock                             6 faults,    6 as predicted
+    untestable, blocked_masked                            7 faults,    7 as predicted
+    112 passed, 0 failed
+
+``make -f tools/scan.mk scan-fault-compare`` then ran on the files of the
+``make atpg`` run above, four replays at a time, in 38 min 26 s of wall time.
+The partition passed 112 of 112 cases in 745 s of simulation, the same
+sample as the first run. The top passed 90 of 90 in 1,542 s, among them five
+possibly detected faults (each failing its pattern 0, as predicted) and
+three reset synchronizer faults, which passed. Both targets exit 0, so the
+miss of release 1.1 is closed::
+
+    possibly detected, first load                         5 faults,    5 as predicted
+    untestable, blocked                                   3 faults,    3 as predicted
+    90 passed, 0 failed
+
+The SRAMs' test path
+--------------------
+
+Two test paths in the memory wrappers were weighed for the next full
+re-layout. A bypass would feed each of the 192 read capture flops of a
+partition, in test mode, from a mux on the macro's read data whose other
+input folds the port's inputs (352 distinct nets reach the three macros'
+address, data, mask, enable and BIST pins, so 160 XOR gates fold them into
+192 bits). Observe flops would fold the same 352 nets through XOR trees of
+16 into 22 new scan flops. Areas are the kit's Liberty areas, and the delay
+of the bypass is read from the slow corner's tables, with no timing run:
+
+============================  =========  ===============  =====================  ===============  ===============
+Path                          Cells a    Area a           Hit RAM read slack     Test coverage    Fault coverage
+                              partition  partition, um2   (slow, limit 0.6 ns)   quad / top       quad / top
+============================  =========  ===============  =====================  ===============  ===============
+none (release 1.1)            0          0                0.894 ns               98.60 / 98.82 %  91.27 / 91.21 %
+bypass on the read data       352        5,806 (0.94 %)   about 0.72 ns          99.93 / 99.97 %  92.50 / 92.28 %
+observe flops on the inputs   352        6,187 (1.01 %)   0.894 ns               99.57 / 99.66 %  92.16 / 91.99 %
+============================  =========  ===============  =====================  ===============  ===============
+
+The shares are of the partition's standard-cell area, 615,175 um2 (design
+area 1,067,125 um2 less three macros of 150,650 um2). The bypass mux
+(``mux2_1``, 18.1 um2, 192 of them) takes 0.28 to 0.31 ns at the slow corner
+with the 0.46 ns slew that reaches the capture flop today, and gives back
+about 0.13 ns of setup time, because the flop's D then sees a 0.06 to
+0.07 ns slew (setup 0.467 ns today). Placed at the macro, where it would
+drive the 73 fF wire, it would take about 0.49 ns and leave about 0.4 ns,
+under the limit. The vote RAMs' read paths have 1.143 and 1.517 ns. Observe
+flops cost no read-path time, load the input nets, whose write paths have
+1.71 ns or more, and lengthen each chain by two flops.
+
+The bypass makes all 2,186 faults a partition testable, the observe flops
+the 1,591 on the SRAM inputs, leaving the 595 on the masked read capture
+flops. Of those 1,591, 310 lie on logic that reaches only the BIST pins,
+which the BIST run exercises anyway, and 1,285 on the functional side. The
+added cells bring testable faults of their own, which raise either figure a
+little. We judge the bypass worth its cost at the next full re-layout if the
+mux sits at the capture flop, because it takes the untested share of the
+testable faults from 1.40 % to 0.07 % for under 1 % of the cell area and
+about 0.17 ns of read slack, while the hit RAM keeps some 0.12 ns above its
+limit. Observe flops are the choice if the read path is to stay untouched.
+A test team whose ATPG writes patterns through the macros with several
+capture cycles could cover the same faults with no hardware, but our fault
+simulator and the replay bench apply one capture cycle only, so that was
+not tried.
+
+Spare cells in use and the top's variant
+----------------------------------------
+
+The release 1.2 top is a metal ECO of release 1.1's top, which wires a few
+spine spares into the logic. The model writer now takes a ``spare_`` cell
+for an unused spare only while all its inputs are tied or open and none of
+its outputs has a load, and a spare tie cell only while it holds nothing but
+unused spares. Anything else is modelled as logic. ``make faultsim-bad-input``
+gains two cases: a copy of the partition netlist with ``spare_00_inv0`` and
+``spare_00_inv1`` wired in as an inverter pair behind the first delay buffer
+must report two spares in use (it does, and their 8 faults leave the spare
+class), and the clean netlist run through the same test must fail, which it
+does. All 13 cases passed on this build.
+
+The top's netlist in ``dft/dft.mk`` and ``tools/scan.mk`` now follows
+``FLOW_VARIANT`` (through ``TOP_VARIANT``, base when unset), so
+``make atpg FLOW_VARIANT=eco`` and ``make -f tools/scan.mk scan-fault-compare
+FLOW_VARIANT=eco`` read ``build/top/results/ihp-sg13g2/top/eco/6_final.v``.
+The stitch log and scan map fall back to base's, whose chains the ECO keeps.
+The chain lists come from ``make maps``, whose netlist variables
+(``MAP_TOP_NETLIST``) still name base and must be given for an ECO.
+
 What was not checked
 --------------------
 
@@ -231,8 +415,17 @@ What was not checked
 - The model takes the reset synchronizer's settled value and the clock
   gates' latch as transparent at the capture edge, as the scan capture run
   shows. Faults that upset the shift through the reset are simulated in the
-  capture cycle only.
+  capture cycle only, but for the first load after power-up, which the model
+  writer follows over the first six flops of each chain and the first six
+  shift edges. A synchronizer that needs more edges would go unseen.
+- A possibly detected fault fails the replay on an unknown bit. On a chip it
+  fails only where its synchronizer powers up at 0, which no run here can
+  show.
 - The spare classes rest on the cells' names (``spare_``) and on tie cells
   that hold only spares. They were first tried on a copy of the partition
   netlist with a few spares added by hand, and then ran on the release 1.1
-  netlists above.
+  netlists above. The rule for spares in use was tried on one
+  partition copy with an inverter pair wired in by hand. No ECO netlist of
+  the top existed to run it on.
+- The SRAM test path figures are estimates from the kit's Liberty areas and
+  delay tables. No RTL, synthesis or timing run was made for them.
