@@ -124,6 +124,23 @@ sign-off report names the more run as the catching run for four drawn mutants
 at the top, among them 111 (the inside test's count bound), and eight in the
 partition.
 
+A second draw at the top (``--only mutants --seed 2``, a review draw and no
+sign-off) also puts no mutant on the new logic, and it fails its bar for all
+modules with 23 of 30 caught (control 17 of 20):
+
+::
+
+  FAIL  mutants      1 of 2 items passed, 1020 s
+          fail all: 76.667 % (at least 85), 23 of 30 caught (2 others proved equivalent)
+
+The seven survivors of that draw lie in logic that this change does not
+touch: the recount's rank compare (0) and send handshake (18), the cluster's
+window sums (1, 30), the sorter's cross-partition bin merge (3, ``a.quad !=
+b.quad`` stuck at 0) and a bit of its table write address (20), and the
+BIST's element swap (29). They are listed here as misses of the bench and
+have no new test yet. The same draw on release 1.1's RTL was not finished, so we do not
+know whether these survivors are new.
+
 What was not checked
 --------------------
 
