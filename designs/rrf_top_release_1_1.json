@@ -32,48 +32,9 @@
     "active": "low",
     "sync": false
   },
-  "bench": {
-    "top": "rrf_tb",
-    "files": [
-      "tb/rrf_tb.sv"
-    ],
-    "inc": [],
-    "data": [
-      "tests/cases/model_events.hex"
-    ],
-    "seconds": 40,
-    "plusargs": [
-      "+test=smoke",
-      "+test=workload",
-      "+test=center_lines",
-      "+test=identical",
-      "+test=bist",
-      "+test=resets",
-      "+test=backpressure",
-      "+test=promise",
-      "+test=model",
-      "+test=bursts"
-    ]
-  },
-  "spec": "doc/specification.rst",
-  "model": "model/rrf_model.py",
   "macros": [
     "RM_IHPSG13_2P_512x32_c2_bm_bist",
     "rrf_quad"
   ],
-  "platform": "ihp-sg13g2",
-  "flow": {
-    "config": "flow/top/config.mk",
-    "sdc": [
-      "constraints/rrf_top.sdc"
-    ]
-  },
-  "goal": {
-    "figure": null,
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
+  "platform": "ihp-sg13g2"
 }
