@@ -11,6 +11,12 @@ on its south edge, with the behaviour described in *Muscatel-RRF interface*.
 Every figure that can change with a new build is listed once under Figures
 at the end, with the run it comes from.
 
+Release 1.2 changes the block in metal and vias only. Its abstracts are
+release 1.1's, byte for byte, and its GDS differs from release 1.1's in the
+wiring of 22 nets around six spare gates of the spine, which set the
+``more`` flag and the ``ID`` revision 0x02 (*Muscatel-RRF interface*). A chip
+floorplan and power grid built for release 1.1 take release 1.2 unchanged.
+
 Placement
 ---------
 

@@ -27,11 +27,11 @@ rrf_top,core_area_um2,8.89602e+06
 rrf_top,die_area_um2,9.02859e+06
 rrf_top,excepted_endpoints,1512
 rrf_top,exceptions,5
-rrf_top,hold_slack_ns,0.101897
+rrf_top,hold_slack_ns,0.101889
 rrf_top,max_delays_ns,6
 rrf_top,period_ns,8.62
-rrf_top,power_mw,85.6705
-rrf_top,setup_slack_ns,0.991487
-rrf_top,synth_cells,12986
+rrf_top,power_mw,85.6688
+rrf_top,setup_slack_ns,0.989042
+rrf_top,synth_cells,12890
 rrf_top,timed_endpoints,36837
-rrf_top,wire_length_um,1.28757e+06
+rrf_top,wire_length_um,1.28931e+06
