@@ -18,3 +18,4 @@ quad_09,rrf_quad,RTL of quad_08 (release 1.0 synthesis); 78 spare groups,GDS and
 top_09,rrf_top,RTL of top_08 on quad_09's views; 34 spare groups in the spine,GDS and hand-off; sign-off slack and logic checks only,0.00,0.00,0.102,0,0,20125,448189,95.3,spares_09.rst
 quad_10,rrf_quad,RTL of quad_08 (release 1.0 synthesis); 78 spare groups (layout of quad_09),sign-off PASS under the release bars,0.00,0.00,0.062,0,0,34821,615174,52.8,top_10_release.rst
 top_10,rrf_top,RTL of top_08 on quad_10's views; 58 spare groups in the spine and the channel,sign-off PASS under the release bars,0.00,0.00,0.102,0,0,20312,451033,95.3,top_10_release.rst
+top_11,rrf_top,release 1.2 sources; release 1.1 layout (top_10) with the more flag and ID revision on six spare gates in metal only,sign-off PASS under the release bars,0.00,0.00,0.102,0,0,20312,451033,95.3,top_11_eco.rst

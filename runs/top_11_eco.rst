@@ -95,4 +95,78 @@ database, on which the stock final report and GDS steps run. The script takes
 Judged by sign-off
 ------------------
 
-filled in from the release run
+``signoff/rrf_top.toml`` names the eco layout as the top's final layout,
+release 1.2's resynthesized sources as its synthesized netlist, and holds
+``base_layers``, ``pins`` and ``outline`` frozen against the rebuilt base
+DEF. The partition was signed off again first, because its sources (the
+package) changed, and its figures came out equal to release 1.1's. Both
+whole runs under the release bars::
+
+    SIGNOFF PASS rrf_quad: 31 passed; not applicable: frozen, levels, faults
+    PASS  frozen       3 of 3 items passed, 118 s
+    PASS  equiv        6 of 6 items passed, 305 s
+    PASS  rtl          6 of 6 items passed, 429 s
+    PASS  drc          3 of 3 items passed, 591 s
+    PASS  lvs          10 of 10 items passed, 544 s
+    PASS  antenna      1 of 1 items passed, 118 s
+    SIGNOFF PASS rrf_top: 33 passed; not applicable: faults
+
+==========================  ======
+frozen figure               value
+==========================  ======
+cells_added                 0
+cells_removed               0
+cells_resized               0
+cells_moved                 0
+nets_rerouted               22
+==========================  ======
+
+The 22 nets are the 21 whose pins changed and ``u_sorter.pending[3]``, a
+neighbour that the detailed router moved to clear a spacing violation of
+its first pass. The abstract of the top is release 1.1's, byte for byte.
+
+Slack at the fix
+----------------
+
+``make -f flow/top/top.mk top-eco-timing``, func mode, on the parasitics of
+the final report, which are extracted as sign-off extracts them:
+
+====================================  ================  ================
+endpoint                              slow setup/hold   fast setup/hold
+====================================  ================  ================
+``u_sorter.outgoing[28]`` D           +4.373 / +0.830   +6.932 / +0.300
+``u_sorter.skid[28]`` D               +5.956 / +0.652   +7.422 / +0.230
+``u_sorter.ring_data[28]`` D          +5.747 / +0.626   +7.354 / +0.211
+``ring_data[28]`` port                +3.143 / +1.506   +4.268 / +0.540
+``u_regs.reg_rdata[0]`` D             +1.122 / +0.857   +2.900 / +0.301
+``u_regs.reg_rdata[1]`` D             +1.113 / +0.868   +2.896 / +0.303
+``reg_rdata[0]`` port                 +3.124 / +0.767   +3.701 / +0.266
+``reg_rdata[1]`` port                 +3.139 / +0.747   +3.718 / +0.249
+====================================  ================  ================
+
+The ``ID`` read is now the worst setup path of func mode at the top
+(``reg_addr[5]`` to ``reg_rdata[1]``, +1.113 ns against +1.152 ns before),
+because the spare mux adds its delay and a wire to the nearest group. The top's
+worst setup stays the shift-mode recovery of the reset tree, +0.989 ns
+against +0.991 ns.
+
+Scan and spares
+---------------
+
+No spare flop is used, so the chains, their lengths and lists are those of
+release 1.1. The fault model treats the six wired spares as logic. On the
+eco netlist, ``make atpg`` needs 1,466 patterns for the top (1,508 before),
+and the test coverage is 98.82% counted with memory-blocked faults in the
+denominator, 100% without them, and the fault coverage 91.22%
+(``runs/scan_atpg.rst``). ``make handoff`` writes the patterns from the eco
+netlist, and the replay bench passes them on it. The spare list of the top
+names the six cells in use, and 53 of its 58 groups stay whole (29 of the
+spine's 34).
+
+Not checked
+-----------
+
+The change was not simulated at gate level on its own beyond sign-off's
+gate-level runs of the bench, which include the more run. The stricter
+antenna deck was run on release 1.1's merged GDS, not on the eco GDS, whose
+new wires sign-off's ``antenna`` check and the router's own check pass.
