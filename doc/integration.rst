@@ -309,9 +309,13 @@ inverted flops need no further handling. The read capture flops of the
 SRAMs (64 a macro) are masked in the expected responses, because the macros'
 outputs at the capture edge depend on reads made during the shift, which a
 tester cannot control. Each file's header gives the format and the
-procedure. The stuck-at test coverage of the delivered files is 100 % at
-both levels (fault coverage 94.69 % for the partition and 94.74 % for the
-top), as *Muscatel-RRF specification*, section Scan test coverage, gives it.
+procedure. Counted as a test team's ATPG counts it, with the faults that
+only an SRAM or a masked read capture flop would show left in the
+denominator as ATPG-untestable, the stuck-at test coverage of the delivered
+files is 98.60 % for the partition and 98.82 % for the top, and the fault
+coverage 91.27 % and 91.22 %, as *Muscatel-RRF specification*, section Scan
+test coverage, gives it. The ``test_mode`` buffer faults count as possibly
+detected, because the procedure has no reset ahead of the first load.
 
 Delivered views
 ---------------
@@ -476,12 +480,12 @@ These are the ones that concern the chip.
 Figures
 -------
 
-The figures come from the whole sign-off runs quad_10 and top_10 of release
-1.1 (a clean clone at a38e638, ``make signoff``, then the runs of
-``runs/top_10_release.rst`` on the same build), from the hand-off views
-written in that build, from its scan capture, scan map, ATPG and read-back
-runs, and from the bench's BIST run in both sign-off runs. The partition's
-layout is that of quad_09. The run records give the report lines.
+The figures come from the whole sign-off runs of release 1.2, quad_10 (the
+partition's layout of release 1.1, signed off again) and top_11 (release
+1.1's top with the metal fix), from the hand-off written in the same build,
+from its scan capture, scan map, ATPG and read-back runs, and from the
+bench's BIST run in both sign-off runs. Rows that name top_10 are figures of
+the base layers, which top_11 keeps. The run records give the report lines.
 
 ======================================  =====================================  ====================
 Figure                                  Value                                  Run
@@ -500,21 +504,20 @@ insertion delay, slow, late-derated     2.79 ns at most                        t
 inside a partition                      2.10 ns at most (limit 2.4 ns)         top_10
 mean clock arrival at the registers,    2.69 ns at the top, 2.61 ns in the     top_10
 slow                                    partitions
-setup / hold slack, top                 +0.991 ns / +0.102 ns                  top_10
+setup / hold slack, top                 +0.989 ns / +0.102 ns                  top_11
 setup / hold slack, partition           +0.327 ns / +0.062 ns                  quad_10
 flat setup / hold slack, both levels    +0.894 ns / +0.061 ns                  top_10
-output hold read through the views,     +0.102 ns at least                     top_10, read-back
+output hold read through the views,     +0.112 ns at least                     top_11, read-back
 fast
-``clk`` transition at which a port      0.52 ns (``scan_out[52]`` setup,       top_10,
+``clk`` transition at which a port      0.62 ns (``scan_out[52]`` setup,       top_11,
 budget first fails                      slow); 0.63 ns (``hit_data[14]``       ``make port-ranges``
-                                        hold, typical), 0.69 ns fast, and
-                                        0.78 ns (``reg_we`` hold, slow)
+                                        hold, fast), 0.95 ns typical
 stand-alone SDC in OpenSTA against      worst setup and hold within 2 ps in    quad_10, top_10,
 sign-off                                every mode at every corner             ``make handoff-sdc-check``
 partition Liberty against its netlist   every arc within 3.1 ps at slow,       quad_10,
 and delivered SPEF in OpenSTA           typical and fast                       ``make views-arcs``
-static IR drop                          0.118% top, 0.126% partition           top_10, quad_10
-power at the workload                   85.7 mW for the block (about 71 mA     top_10, quad_10
+static IR drop                          0.183% top, 0.126% partition           top_11, quad_10
+power at the workload                   85.7 mW for the block (about 71 mA     top_11, quad_10
                                         at 1.2 V), 19.4 mW a partition
 BIST run without events in flight       14,878 cycles (128.2 us)               quad_10, top_10
 scan chains, partition                  11 of 471 or 472 flops (5,186)         quad_10, scan maps
@@ -524,9 +527,10 @@ inverted scan flops                     7 in each partition, 9 at the top,     t
                                         37 in all
 scan capture on the routed netlists     32 of 32 patterns at each level        top_10, scan capture
 against the RTL
-scan patterns replayed on the routed    926 of 926 (partition) and 1,508 of    top_10, ``make atpg``,
-netlists                                1,508 (top); stuck-at test coverage    scan replay
-                                        100% at both levels
+scan patterns replayed on the routed    926 of 926 (partition) and 1,466 of    top_11, ``make atpg``,
+netlists                                1,466 (top); stuck-at test coverage    scan replay
+                                        98.60% and 98.82% with memory-blocked
+                                        faults in the denominator
 antenna diodes in the LVS netlists      396 at the top, 7 in a partition       top_10, quad_10,
                                                                                ``make lvs-cells``
 GDS cells against the LVS netlists      equal at both levels, fill aside       top_10, quad_10,
