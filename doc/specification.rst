@@ -882,6 +882,13 @@ of a group and the grid holds the 100 um reach, which at the top also takes
 a row of groups along the channel. The outlines are those of release 1.0.
 The distances come from the spare lists of ``make handoff``.
 
+Release 1.2 takes six gates of the spine for its metal fix (the ``more`` flag
+and the ``ID`` revision): the NOR and NAND of ``spare_13``, the NOR of
+``spare_29``, and the muxes of ``spare_01``, ``spare_03`` and ``spare_11``.
+No spare flop is used. 53 of the top's 58 groups, 29 of the spine's 34, and
+every group of the partition stay whole. The fix itself is described in the
+run record of top_11.
+
 Power
 -----
 

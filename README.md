@@ -6,12 +6,13 @@ the west edge two per clock, a distributor in the central spine sends them to
 four identical quadrant partitions (`rrf_quad`, three two-port 512x32 SRAMs
 each), each partition votes for circle centers and radii from triplets of
 nearby hits and fits each candidate ring to its hits, and a sorter sends up to
-eight rings per event out of the east edge. The core has memory BIST, started
+eight rings per event out of the east edge, flagging an event that had more. The core has memory BIST, started
 from its register port, full scan and clock gating throughout.
 
 ![The routed top: four partitions around the central spine, with their macros and registers](doc/images/rrf_top.png)
 
-The routed top of run top_10, with each partition drawn from its own routed
+The routed top of run top_11, release 1.1's top with release 1.2's change
+wired into six spare gates, with each partition drawn from its own routed
 layout (quad_10) in its placement. Registers are colored by unit and the
 other cells are gray. The spare cell groups are magenta. The SRAMs are
 blue-gray with a dark line along their pin edge, and the pins outside the
@@ -19,7 +20,7 @@ outline are colored by port group.
 `make picture` writes this picture and the partition's own
 ([doc/images/rrf_quad.png](doc/images/rrf_quad.png)) from the last builds.
 
-**Release 1.1.** Both levels end their whole sign-off runs with SIGNOFF PASS under the release bars (`signoff run --release`), the partition with 31 checks passed and the top with 32, and the project's own checks pass on the same layouts. Release 1.1 adds spare cells to both levels, measured stuck-at coverage with deterministic scan patterns, stand-alone hand-off constraints and a final flow report that times each mode as sign-off does (*Changes since release 1.0* below). `make signoff` built both levels and the hand-off from a clean clone at a38e638; it stopped at the partition's `record` check while `runs/signoff.csv` still held release 1.0's figures, and with the figures renewed both levels were signed off on that build, whose record checks found every main figure within 2% (`runs/top_10_release.rst`). The figures on this page come from those layouts, runs quad_10 and top_10, unless a row names another. The commits after a38e638 change no input of the layouts: they add the ATPG to the hand-off, the renewed views and sign-off record, and documents. The landing checks pass in a fresh clone with an empty HOME at d9b72db (10 of 10 steps in 11 minutes); the commits after it change only documents. `make signoff SIGNOFF_ARGS=--release JOBS=12` then ran from a clean clone at 046c403 in one command, in 71 minutes: both levels ended in SIGNOFF PASS with their record checks within 2% of this page's figures, and every project check passed, with pattern files byte for byte equal to the delivered ones. Release 1.0 is commit 2c474ba, with its figures from 4ba628d.
+@@RELEASE@@
 
 ## Targets and results
 
@@ -31,13 +32,13 @@ checks from both levels' sign-off extraction in the same runs.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, setup slack in func, bist and shift at slow, typical and fast | 116 MHz (8.62 ns), 0.26 ns uncertainty | partition +0.327 ns (shift recovery; +0.901 ns in func), top +0.991 ns (shift recovery from `rst_n`; +1.152 ns in func) | quad_10, top_10 |
-| hold slack at every corner | 0.05 ns uncertainty | partition +0.062 ns, top +0.102 ns | quad_10, top_10 |
+| clock, setup slack in func, bist and shift at slow, typical and fast | 116 MHz (8.62 ns), 0.26 ns uncertainty | partition +0.327 ns (shift recovery; +0.901 ns in func), top +0.989 ns (shift recovery from `rst_n`; +1.113 ns in func, the `ID` read through a spare mux) | quad_10, top_11 |
+| hold slack at every corner | 0.05 ns uncertainty | partition +0.062 ns, top +0.102 ns | quad_10, top_11 |
 | flat timing across both levels on sign-off's extraction | no negative slack | setup +0.894 ns (func, slow; +0.991 ns in shift), hold +0.061 ns (fast) | top_10, `scripts/flat_timing.tcl` |
 | port budgets | hit 3.9 ns, ring 3.4 ns, reg 4.3 ns | met, both directions of each handshake; the top's views read as a chip reads them keep +0.102 ns of hold at the outputs at fast | top_10 (sign-off sdc, slack), `make readback` |
 | insertion delay, late-derated, slow | 5.1 ns (2.2 top + 2.4 partition) | 2.79 ns at most (0.69 ns to a partition's clock pin, 2.10 ns inside); SRAM clock pins lead their capture flops by 0.52 to 0.67 ns with 0.05 ns of slew | top_10, `scripts/insertion_delay.tcl` |
 | functional SRAM setup slack, all four partitions | at least 0.6 ns | 0.894 ns (hit RAM read) | top_10, `scripts/sram_slack.tcl` |
-| static IR drop | 2% partition, 1% top | 0.126%, 0.118% | quad_10, top_10 |
+| static IR drop | 2% partition, 1% top | 0.126%, 0.183% (release 1.1's top reads the same; 0.118% stood here from its first run, before the partitions' power was counted) | quad_10, top_11 |
 | BIST of all twelve macros | 25,000 cycles | 14,878 cycles | bench bist, quad_10 and top_10 |
 | scan chain length | 500 flops | 472 partition (11 chains), 453 top (10 chains), spare flops left out | quad_10, top_10, `scripts/floorplan_check.tcl` |
 | clock gating | every bank of 8 bits or more that holds under an enable | 352 gates a partition (3 unit gates and 349 enable gates for 2,549 bits), 532 at the top (3,948 bits); no enable left late or untimed | synthesis of quad_07 (352 and 532 gates again in quad_10 and top_10), specification *Clock gating by unit* |
@@ -45,19 +46,106 @@ checks from both levels' sign-off extraction in the same runs.
 | hit rate within events | 232 Mhits/s | 232.02 Mhits/s | bench workload |
 | triplet rate over voting phases | 464 M/s | 464.04 M/s | bench workload |
 | solver latency | 16 cycles | 11 cycles, asserted on every vote | every bench run |
-| line and branch coverage | 90% | partition 99.4% and 99.0%, top 99.6% and 99.2% | quad_10 and top_10 coverage |
-| mutants caught | 26 of 30, 14 of 20 in control logic | partition 29 of 30 and 17 of 20, top 28 of 30 and 17 of 20 | quad_10, top_10 |
+| line and branch coverage | 90% | partition 99.4% and 99.0%, top 99.6% and 99.3% | quad_10 and top_11 coverage |
+| mutants caught | 26 of 30, 14 of 20 in control logic | partition 29 of 30 and 17 of 20, top 28 of 30 and 17 of 20; eight hand-made mutants of release 1.2's logic each fail the bench | quad_10, top_11, `runs/more_flag.rst` |
 | partition utilization at the floorplan | 52% | 52.8% (51.9% without the spare cells) | quad_10, `scripts/floorplan_check.tcl` |
-| die area | at most 2,100,000 um2 a partition, 9,400,000 um2 the top | 1685.8 x 1190.7 um (2,007,200 um2), 3691.7 x 2445.7 um (9,028,600 um2) | quad_10, top_10 (sign-off goals) |
+| die area | at most 2,100,000 um2 a partition, 9,400,000 um2 the top | 1685.8 x 1190.7 um (2,007,200 um2), 3691.7 x 2445.7 um (9,028,600 um2) | quad_10, top_11 (sign-off goals) |
 | outline, channels | about 3:2, at most 50 um | 1.51 : 1, channel 41.6 um | top_10 |
-| cells | about 17,000 a partition and 12,000 at the top (ceilings 34,000 and 24,000) | 27,762 and 12,986 synthesized, 34,821 and 20,312 placed (1,092 and 812 of them spares) | quad_10, top_10 |
-| power at the workload | none | 19.4 mW a partition, 85.7 mW for the core | quad_10, top_10 |
-| DRC, LVS, router, antennas | none | none at either level (partition DRC with the kit's extra rules, top DRC without them, as sign-off runs a die of this size at release); the stricter antenna deck finds nothing on the merged top GDS | quad_10, top_10, `runs/antenna_strict_10.rst` |
-| hand-off | views of both levels, checked | LEF, Liberty (3 corners), SPEF (3 corners), GDS, netlists, stand-alone SDC (each mode and corner), budgets, BIST map, scan chains, scan patterns, spare cell lists, manifest; committed text views equal to the build; OpenSTA on the hand-off alone gives sign-off's worst setup and hold in every mode at every corner within 2 ps | top_10, `make handoff`, `make handoff-sdc-check` (`runs/handoff_sdc.rst`) |
-| stuck-at test coverage of the scan patterns | 95% a level, or every fault left classed | 100% at both levels (926 and 1,508 patterns; fault coverage 91.3% and 91.2%) | quad_10, top_10, `make atpg` (`runs/scan_atpg.rst`) |
-| spare cells | a group within about 100 um of every logic cell | 78 groups a partition, 58 at the top; farthest logic cell 119 and 116 um from a group | quad_10, top_10, specification *Spare cells* |
+| cells | about 17,000 a partition and 12,000 at the top (ceilings 34,000 and 24,000) | 27,762 and 12,890 synthesized (12,986 in the top's layout, from release 1.1's sources), 34,821 and 20,312 placed (1,092 and 812 of them spares, 6 of the top's in use) | quad_10, top_11 |
+| power at the workload | none | 19.4 mW a partition, 85.7 mW for the core | quad_10, top_11 |
+| DRC, LVS, router, antennas | none | none at either level (partition DRC with the kit's extra rules, top DRC without them, as sign-off runs a die of this size at release); the stricter antenna deck found nothing on release 1.1's merged top GDS | quad_10, top_11, `runs/antenna_strict_10.rst` |
+| hand-off | views of both levels, checked | LEF, Liberty (3 corners, from the delivered SPEF, the partition's within 3.1 ps of OpenSTA on its netlist), SPEF (3 corners), GDS, netlists for simulation and for LVS (their cells equal the GDS's), stand-alone SDC (each mode and corner), budgets, BIST map, scan chains, scan patterns, spare cell lists, manifest; committed text views equal to the build; OpenSTA on the hand-off alone gives sign-off's worst setup and hold in every mode at every corner within 2 ps | top_11, `make handoff`, `make handoff-sdc-check`, `make views-arcs`, `make lvs-cells` (`runs/handoff_sdc.rst`, `runs/handoff_views.rst`, `runs/lvs_netlists.rst`) |
+| stuck-at test coverage of the scan patterns | 95% a level, or every fault left classed | counted as a test team counts it (faults that only an SRAM or a masked flop would show in the denominator), 98.60% and 98.82%; 100% with every untestable fault out of the denominator; fault coverage 91.27% and 91.22% (926 and 1,466 patterns) | quad_10, top_11, `make atpg` (`runs/scan_atpg.rst`) |
+| spare cells | a group within about 100 um of every logic cell | 78 groups a partition, 58 at the top; farthest logic cell 119 and 116 um from a group; release 1.2 uses 6 gates, and 53 of the top's groups stay whole | quad_10, top_11, specification *Spare cells* |
 
-## Changes since release 1.0
+## Changes since release 1.1
+
+- **The `more` flag.** `ring_data[28]`, reserved until now, is set on the
+  last record of an event that the sorter cut at eight kept rings while a
+  partition list still held a candidate that it had not taken, so a readout
+  can tell a full event from a cut one (specification *Sorter*, interface).
+  `ID` [7:0] is the revision and reads 0x02 (0x52524602), against 0x01 in
+  releases 1.0 and 1.1. The reference model gives the flag first, and the
+  bench checks it on every record, with a new run of events at the
+  eight-ring limit and a BIST start during one (`runs/more_flag.rst`).
+- **Made in metal only.** The partition is release 1.1's layout, unchanged.
+  The top's layout stages build release 1.1's top again from release 1.1's
+  package and sorter (`rtl/release_1_1`), and `make base-check` shows both
+  rebuilt layouts equal to release 1.1's clean rebuilds (DEF byte for byte,
+  GDS with the stream's dates cleared). The eco stage
+  (`flow/top/eco.tcl`) then wires six spare gates of the spine into that
+  routed top: a NOR-NOR-NAND tree of the four list comparisons and a mux
+  give `outgoing[28]` the flag, and two muxes change the ID's low bits. It
+  moves only pins of spare cells and of the flops they feed, destroys the
+  wires of the 21 nets whose pins changed, and lets an incremental global
+  route and the detailed router route them again, with no violation and no
+  antenna violation. No spare flop is used, because release 1.1's netlist
+  already holds the four registers of bit 28, so the scan chains are
+  unchanged. The stock final report and GDS steps run on the result, which
+  is the released top (`runs/top_11_eco.rst`).
+- **How it is judged.** Sign-off's `frozen` check holds `base_layers`,
+  `pins` and `outline` against the rebuilt release 1.1 top: no cell added,
+  removed, moved or resized, and 22 nets rerouted (the 21 and one neighbour
+  that the router moved). Its `equiv` check proves the eco netlist equal to
+  release 1.2's sources resynthesized (the `resynth` stage), and `rtl` to
+  the RTL, and the whole release run passes on the eco layout.
+  `make -f flow/top/top.mk top-eco-timing` times the flops and ports that
+  the spares feed.
+- **Hand-off netlists for LVS.** Each level's hand-off adds a netlist with
+  every cell of the layout that holds devices, the 396 antenna diodes of
+  the top and 7 of a partition included, with supply pins, in Verilog and
+  CDL (`rrf_top_lvs.v`, `rrf_top_lvs.cdl` and the partition's). The logical
+  netlists for simulation stay as they were. `make lvs-cells` shows each
+  GDS's cells equal to its LVS netlist's (`runs/lvs_netlists.rst`).
+- **Views from one extraction.** The Liberty views of both levels are now
+  written from the delivered SPEF, the extraction that sign-off uses, each
+  corner in a session of its own, and the top's sign-off times the partition
+  through them. `make views-arcs` holds every port arc of the partition's
+  views within 2% or 5 ps of OpenSTA on its netlist and SPEF (worst 3.1 ps;
+  release 1.1's views missed by up to 45 ps) (`runs/handoff_views.rst`).
+- **Coverage as a test team counts it.** Faults that only an SRAM or a
+  masked read-capture flop would show are now counted as ATPG-untestable in
+  the denominator of the test coverage, beside the fault coverage. The fault
+  model follows the reset synchronizers from power-up, so the `test_mode`
+  buffer faults are classed possibly detected, as the replay bench shows
+  them, and the comparison with the replay bench passes at both levels
+  (`runs/scan_atpg.rst`).
+- **Pins fixed.** Both levels place every signal pin from a committed pin
+  file written from release 1.1's abstract (`make pin-files`), so a re-layout
+  keeps every pin where release 1.1 put it, and `make pin-check` compares a
+  layout's pins with the files. The base rebuild with the files gives
+  release 1.1's layouts byte for byte (`runs/pins_release_1_1.rst`), and the
+  eco keeps them by the `frozen` check.
+
+| figure | release 1.1 (quad_10, top_10) | release 1.2 (quad_10, top_11) |
+|---|---|---|
+| placed cells, partition / top | 34,821 / 20,312 | unchanged |
+| spare cells in use, top | none, 58 of 58 groups whole | 6 gates in 5 groups, 53 of 58 groups whole (partition: none) |
+| cells, flops and nets changed at the top | | none added, removed, moved or resized; 22 nets rerouted |
+| synthesized cells, top | 12,986 | 12,890 (release 1.2's sources resynthesized, which sign-off proves the layout against; the layout keeps release 1.1's netlist) |
+| worst setup slack, partition / top | +0.327 / +0.991 ns | +0.327 / +0.989 ns (shift recovery) |
+| worst setup slack in func, top | +1.152 ns | +1.113 ns (the `ID` read, `reg_addr[5]` to `reg_rdata[1]` through a spare mux) |
+| worst hold slack, partition / top | +0.062 / +0.102 ns | +0.062 / +0.102 ns |
+| power at the workload, partition / core | 19.42 / 85.67 mW | 19.42 / 85.67 mW |
+| scan patterns, partition / top | 926 / 1,508 | 926 / 1,466 |
+| stuck-at test coverage, memory-blocked faults in the denominator, partition / top | not stated (98.60% / 98.82% counted so afterwards) | 98.60% / 98.82% |
+| stuck-at test coverage, every untestable fault out of the denominator (release 1.1's figure) | 100.0% / 100.0% | 100.0% / 100.0% |
+| stuck-at fault coverage, partition / top | 91.27% / 91.21% | 91.27% / 91.22% |
+| Liberty views | from the flow's extraction, up to 45 ps off OpenSTA on the delivered SPEF | from the delivered SPEF, within 3.1 ps |
+| hand-off netlists | logical only | logical, and for LVS with 396 diodes at the top and 7 in a partition |
+
+The next full re-layout takes the change in from the RTL: the top's layout
+stages then read `design.json` in place of
+`designs/rrf_top_release_1_1.json`, and the eco stage and `rtl/release_1_1`
+go.
+
+To rebuild release 1.1, check out 15ceca4 in a clean clone and run
+`make signoff SIGNOFF_ARGS=--release`; its layouts and figures are those of
+a38e638, and the commits between change only documents and the hand-off
+steps after the layouts. Release 1.0 is rebuilt the same way from 2c474ba,
+with its figures from 4ba628d.
+
+## Changes in release 1.1
 
 - **Spare cells.** Both levels carry groups of spare cells in the base
   layers, fixed on a 140 um grid before global placement: 78 groups in a
@@ -113,23 +201,24 @@ builds of the top with and without them. The partition's power reads
 was not kept, so we have not traced the cause; the spares themselves hold
 still and draw leakage only.
 
-To rebuild release 1.0, check out 2c474ba in a clean clone and run
-`make signoff SIGNOFF_ARGS=--release`; its layouts and figures are those of
-4ba628d, and the commits between change only documents.
 
 ## Hand-off
 
 `make handoff` writes `build/handoff` from the last build of both levels:
 the GDS of `rrf_top` with the partitions merged and of `rrf_quad` alone, the
 LEF of both, Liberty of both at the slow, typical and fast corners (each
-written in a session of its own from that corner's parasitics of the flow's
-own extraction, without input drivers), the final netlists with the scan
-chains, SPEF of both levels for each corner (extracted as sign-off extracts
+written in a session of its own from that corner's delivered SPEF, the one
+sign-off extracts, without input drivers; `make views-arcs` holds the
+partition's views to OpenSTA on its netlist within 2% or 5 ps), the final
+netlists with the scan chains for simulation, netlists for LVS with every
+cell that holds devices (antenna diodes included) and supply pins, in
+Verilog and CDL, SPEF of both levels for each corner (extracted as sign-off extracts
 them), stand-alone SDC of both levels for `func`, `bist` and `shift` at each
 corner, with the register that sign-off takes as the port delays' reference
 written in, the partition budgets, the BIST map, the scan chain lists with
 each flop's polarity, the scan patterns (random and deterministic) with
-their expected responses, the spare cell lists of both levels, and
+their expected responses, the spare cell lists of both levels with the
+spares in use, and
 `MANIFEST.txt` with each file's size, checksum and the commit it was built
 from. The text views (both LEFs, the six Liberty files, the budgets, the BIST
 map, the chain lists and the spare lists) are committed in [views/](views/),
@@ -141,7 +230,8 @@ and the known limits.
 ## Closed and open
 
 Closed, with a passing sign-off check or project check at each level: the
-bench (ten runs), gate-level runs, coverage and mutants; setup, hold, clocks,
+bench (eleven runs), gate-level runs, coverage and mutants; the top's
+`frozen` check against release 1.1's rebuilt top; setup, hold, clocks,
 constraints, exceptions and port budgets in all three modes at every corner;
 the electrical limits; placement, grid, routing, antennas, power and IR drop;
 DRC and LVS; equivalence of the final netlists with the synthesized ones and
@@ -154,7 +244,10 @@ netlists against the RTL's next state) and its replay from the exported
 pattern files, four-state unknown-value and BIST fault-injection checks
 (thirteen cases), the BIST map and scan chain checks against the routed
 netlists, the read-back of the top's views against the port budgets and of
-its LEF against its GDS, and the stricter antenna deck on the merged top GDS.
+its LEF against its GDS, the stricter antenna deck on the merged top GDS
+(release 1.1's layout), the base layouts against release 1.1's checksums,
+the pins against the pin files, the slack at the metal fix, the GDS cells
+against the LVS netlists and the partition's views against its netlist.
 
 Closed for release 1.0 (`runs/top_08_release.rst`,
 `runs/handoff_readback.rst`, `runs/scan_capture.rst`, `runs/maps_07.rst`,
@@ -204,6 +297,28 @@ Closed for release 1.1 (`runs/top_10_release.rst`, `runs/spares_09.rst`,
   and an output load up to 0.2 pF. Input hold at `reg_we` binds, at a `clk`
   transition of 0.56 ns (typical) with a sharp data edge.
 
+Closed for release 1.2 (`runs/top_11_eco.rst`, `runs/more_flag.rst`,
+`runs/lvs_netlists.rst`, `runs/handoff_views.rst`, `runs/scan_atpg.rst`,
+`runs/pins_release_1_1.rst`):
+
+- The `more` flag and the `ID` revision, in the specification, the model,
+  the bench (eleven runs) and the RTL, made in metal only on release 1.1's
+  top and judged by sign-off's `frozen`, `equiv` and `rtl` checks and the
+  whole release run on the eco layout (*Changes since release 1.1* above).
+  Eight hand-made mutants of the new logic each fail the bench.
+- The hand-off's netlists for LVS hold every cell with devices, and each
+  level's GDS holds exactly their cells (`make lvs-cells`; seven faulty
+  copies each fail it).
+- The Liberty views of both levels come from the delivered SPEF, and the
+  partition's port arcs agree with OpenSTA on its netlist within 3.1 ps at
+  every corner (`make views-arcs`, faulty copies fail it).
+- Coverage is stated as a test team counts it, and the fault model agrees
+  with the replay bench on every sampled fault at both levels, the
+  `test_mode` buffer faults included.
+- The pins of both levels are a committed input of the flow, and the base
+  rebuild with them gives release 1.1's layouts (`make base-check`,
+  `make pin-check`).
+
 Open:
 
 - **Surviving mutants.** Nine survivors change nothing that the ports show,
@@ -232,35 +347,54 @@ Open:
   budgets hold up to a `clk` transition of 0.5 ns at the block's pin
   (`runs/port_ranges.rst`).
 - **Scan patterns.** The files hold 926 patterns for the partition and
-  1,508 for the top, more than a compacting ATPG would need. The SRAMs'
+  1,466 for the top, more than a compacting ATPG would need. The SRAMs'
   read data cannot be set by a tester, so the 192 read-capture flops of each
   partition are masked in every expected response (`runs/scan_capture.rst`),
-  and the 2,186 faults a partition that reach only the macros or those flops
-  are untestable, as are the spare cells' faults. Fault coverage is
-  therefore 91.3% (partition) and 91.2% (top). One fault that the simulator
-  classes untestable (the `test_mode` buffer stuck at 0) makes the replay
-  bench fail in its first pattern, because the reset synchronizer starts
-  unknown in simulation (`runs/scan_atpg.rst`).
+  and the faults that reach only the macros or those flops are
+  ATPG-untestable. Counted as a test team counts them, the test coverage is
+  98.60% (partition) and 98.82% (top), and the fault coverage 91.27% and
+  91.22%. A bypass of each SRAM's read data to its capture flops in test
+  mode would raise the test coverage to about 99.9% for about 1% of a
+  partition's area, and is proposed for the next full re-layout
+  (`runs/scan_atpg.rst`). The `test_mode` buffer faults are detected only if
+  a reset synchronizer powers up at 0, because the pattern files' procedure
+  has no reset pulse ahead of the first load, so they count as possibly
+  detected (half credit).
 - **Parasitic corners.** The kit has one extraction rule set, so the slow
   and fast SPEF and views differ from the typical ones by a capacitance
   scale (1.12 and 0.88) only.
-- **Hand-off netlists.** They hold no antenna diodes (401 at the top), so a
-  flat timing of the hand-off reads some port paths up to 12 ps better than
-  sign-off, though every mode's worst figures agree. The Liberty views are
-  written from the flow's own extraction, about 4% heavier than the
-  delivered SPEF.
+- **Device-level LVS of the hand-off.** The kit's own KLayout LVS deck
+  cannot give a verdict on either level: two cells inside the kit's SRAM
+  (`RSC_IHPSG13_CDLYX1_DUMMY`, `RSC_IHPSG13_DFPQD_MSAFFX2P`) fail it against
+  the kit's CDL, even on the SRAM's GDS alone, and the deck then skips every
+  circuit that holds the SRAM. The cell check of `make lvs-cells` stands in:
+  it compares cells, not wires, and the Verilog LVS netlists were read by it
+  alone. Sign-off's own `lvs` check passes at both levels. A chip LVS with
+  this deck must black-box the SRAM or take a corrected SRAM netlist from
+  the kit (`runs/lvs_netlists.rst`).
+- **The top's own views.** Checked like the partition's, the top's Liberty
+  keeps clock-to-output within 22 ps of OpenSTA on its netlist, but the rise
+  setup of `reg_addr[4..7]` reads 5 to 9 ps high at slow and typical, above
+  the 5 ps floor, and we have not found why (`runs/handoff_views.rst`).
 - **Spare cells.** They take 3.0% of the partition's standard-cell area and
   3.1% of the top's, above the usual 1 to 2%, because two scan flops are
   more than half of a group and the grid keeps every cell within about
-  100 um (119 um at most in the partition, 116 um at the top). Using a spare
-  flop moves its clock pin onto the tree by a metal change alone, without a
-  tree repair. The metal-only trial was judged by sign-off's `frozen`,
-  routing and equivalence checks (`runs/eco_trial_09.rst`), not by timing,
-  DRC or LVS.
+  100 um (119 um at most in the partition, 116 um at the top). Release 1.2
+  uses six spare gates in five of the spine's 34 groups, so 53 of the top's
+  58 groups remain whole, and no spare flop. Using a spare flop would move
+  its clock pin onto the tree by a metal change alone, without a tree
+  repair, which no change has tried yet.
+- **The more flag outside the directed runs.** Where the bench does not
+  know an event's candidates (the identical and bursts runs), an event of
+  eight records has its flag checked only for where it may appear. A second
+  mutant draw at the top (seed 2, not sign-off's) caught 23 of 30, below the
+  bar, with seven survivors in logic older than release 1.2; they are
+  listed in `runs/more_flag.rst` without new tests.
 - **Smaller points.** A burst into one quadrant runs at the full rate up to
   58 hits (the plan gave 64), because `hit_ready` is registered. A stage of
   the flow reruns on its inputs' content, but an edit to the stage rules
-  themselves is not seen.
+  themselves is not seen, nor a pin file named on make's command line in
+  place of the settings' `PIN_PLACEMENT_FILE`.
 
 ## Building
 
@@ -279,7 +413,7 @@ every result and is never committed.
 | `make bench` | every testbench run in Verilator |
 | `make model` | the reference model's tests |
 | `make quad` | the partition from RTL to GDS, its LEF and Liberty views, and its final report by mode and corner |
-| `make top` | the top from RTL to GDS on the partition's views, and its final report by mode and corner |
+| `make top` | release 1.1's top from its sources to GDS on the partition's views, release 1.2's change on it in metal only (the eco stage), release 1.2's sources resynthesized, and the final report of the eco layout by mode and corner |
 | `make signoff` | both levels from a clean build, the hand-off, the sign-off command at each level (`SIGNOFF_ARGS=--release` for the release bars) and the project's own checks |
 | `make handoff` | the hand-off of both levels in `build/handoff` (GDS, LEF, Liberty and SPEF at three corners, netlists, stand-alone SDC, budgets, BIST map, scan chains and patterns, manifest), and the text views in `build/views` |
 | `make update-views` | copies the text views of the last hand-off into `views/` |
@@ -292,6 +426,11 @@ every result and is never committed.
 | `make readback-faults` | the same on faulty copies of a hand-off, each of which must fail |
 | `make handoff-sdc-check` | the hand-off's netlists, SPEF and stand-alone SDC in OpenSTA alone, against sign-off's timing of the same layout (`signoff run ... --only timing --out build/signoff/quad_timing`, and `top_timing`) |
 | `make handoff-sdc-faults` | the same on faulty copies of the SDC, each of which must fail |
+| `make base-check` | the rebuilt base layouts of both levels against release 1.1's checksums (`runs/release_1_1_layouts.txt`) |
+| `make pin-check` | the pins of the partition and of the released top against the pin files (`make pin-files` writes the files from release 1.1's abstracts) |
+| `make -f flow/top/top.mk top-eco-timing` | setup and hold at the flops and ports that release 1.2's spare gates feed, in func at slow and fast |
+| `make lvs-cells` | the cells of both GDS against the DEF and the LVS netlists (`make lvs-cells-faults` on faulty copies; `make lvs-quad` runs the kit's device-level LVS of the partition, which stops at the kit's SRAM) |
+| `make views-arcs` | the partition's hand-off Liberty, arc by arc at each corner, against OpenSTA on its netlist, SPEF and SDC (`make views-arcs-faults` on faulty copies) |
 | `make eco-trial` | a spare inverter pair wired into a copy of the routed partition in metal only, judged by sign-off's `frozen` check against the partition in `build/quad` |
 | `make faultsim-bad-input` | the fault simulator and its model writer on corrupted inputs, each of which must fail |
 | `make -f tools/scan.mk scan-fault-compare` | sampled faults injected into the routed netlists and replayed, against the fault simulator's classes |
@@ -319,12 +458,13 @@ seen, so the stage's key file in `build/<level>/keys` must then be removed.
 
 | folder | content |
 |---|---|
-| `rtl/` | the RTL, one module per file |
+| `rtl/` | the RTL, one module per file, and in `rtl/release_1_1` release 1.1's package and sorter, which the top's base layout is built from |
+| `designs/` | the partition's design file and the list of release 1.1's top sources |
 | `tb/` | the top-level testbench, the scan shift, scan capture, pattern replay, unknown-value and BIST fault testbenches and the faulty memory model |
 | `model/` | the reference model, its tests and the detection table |
 | `tests/cases/` | generated test inputs with their generator |
 | `constraints/` | SDC by level and mode |
-| `flow/quad/`, `flow/top/` | the layout scripts and settings of each level, and in `flow/stage.mk` the content keys of their stages |
+| `flow/quad/`, `flow/top/` | the layout scripts and settings of each level with their pin files, the top's metal-fix stage (`flow/top/eco.tcl`), and in `flow/stage.mk` the content keys of their stages |
 | `dft/` | the stuck-at fault model writer, the fault simulator (C++), the ATPG, the faulty netlist copies for the comparison with the replay bench and its make include |
 | `scripts/` | the project's own checks (flat timing, boundary slack by port group, insertion delay, SRAM slack, floorplan and scan, placed legality, the BIST and scan maps), the scan pattern export, the landing checks, the figure record and the layout pictures |
 | `signoff/` | the sign-off configurations, the specification's limits and the list of open items (`signoff/pending`) |
