@@ -398,13 +398,36 @@ must report two spares in use (it does, and their 8 faults leave the spare
 class), and the clean netlist run through the same test must fail, which it
 does. All 13 cases passed on this build.
 
-The top's netlist in ``dft/dft.mk`` and ``tools/scan.mk`` now follows
-``FLOW_VARIANT`` (through ``TOP_VARIANT``, base when unset), so
-``make atpg FLOW_VARIANT=eco`` and ``make -f tools/scan.mk scan-fault-compare
-FLOW_VARIANT=eco`` read ``build/top/results/ihp-sg13g2/top/eco/6_final.v``.
-The stitch log and scan map fall back to base's, whose chains the ECO keeps.
-The chain lists come from ``make maps``, whose netlist variables
-(``MAP_TOP_NETLIST``) still name base and must be given for an ECO.
+The top's netlist in ``dft/dft.mk`` and ``tools/scan.mk`` follows
+``FLOW_VARIANT`` (through ``TOP_VARIANT``), which defaults to the released
+eco variant, ``build/top/results/ihp-sg13g2/top/eco/6_final.v``. The stitch
+log and scan map fall back to base's, whose chains the ECO keeps, and
+``make maps`` reads the eco netlist too.
+
+Release 1.2's top
+-----------------
+
+On the eco netlist of top_11 the model writer finds the six wired spares in
+use and models them as logic, so 44 faults leave the spare class (30,296
+left of 30,340). ``make atpg`` in the hand-off of the release build:
+
+========================================  ===========  ===========
+figure, top                               top_10       top_11
+========================================  ===========  ===========
+patterns (32 random)                      1,508        1,466
+test coverage, blocked faults counted     98.82%       98.82%
+test coverage, release 1.1's definition   100.00%      100.00%
+fault coverage                            91.21%       91.22%
+========================================  ===========  ===========
+
+The partition's netlist is unchanged, and its 926 patterns came out byte for
+byte equal to release 1.1's. Both pattern files came out the same in the
+release build and in the working build. The replay bench passes every
+pattern of both files on the routed netlists, and
+``make -f tools/scan.mk scan-fault-compare`` on the working build of release
+1.2 passed 112 of 112 cases in the partition and 90 of 90 at the top, where
+the sample holds 65 faults that must fail the replay, the possibly detected
+``test_mode`` buffer faults among them, and 24 that must leave it passing.
 
 What was not checked
 --------------------
@@ -426,6 +449,6 @@ What was not checked
   netlist with a few spares added by hand, and then ran on the release 1.1
   netlists above. The rule for spares in use was tried on one
   partition copy with an inverter pair wired in by hand. No ECO netlist of
-  the top existed to run it on.
+  the top existed to run it on at first; the eco top above is the second.
 - The SRAM test path figures are estimates from the kit's Liberty areas and
   delay tables. No RTL, synthesis or timing run was made for them.
