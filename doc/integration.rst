@@ -499,20 +499,20 @@ west edge
 TopMetal2 straps                        32 ``VDD`` and 31 ``VSS``, the lowest  top_10, hand-off LEF
                                         ``VDD`` strap centered 80.83 um above
                                         the south edge
-insertion delay, slow, late-derated     2.79 ns at most                        top_10
+insertion delay, slow, late-derated     2.79 ns at most                        top_11
 ``clk`` pin to a partition's clock pin  0.69 ns at most (limit 2.2 ns)         top_10
 inside a partition                      2.10 ns at most (limit 2.4 ns)         top_10
 mean clock arrival at the registers,    2.69 ns at the top, 2.61 ns in the     top_10
 slow                                    partitions
 setup / hold slack, top                 +0.989 ns / +0.102 ns                  top_11
 setup / hold slack, partition           +0.327 ns / +0.062 ns                  quad_10
-flat setup / hold slack, both levels    +0.894 ns / +0.061 ns                  top_10
+flat setup / hold slack, both levels    +0.894 ns / +0.061 ns                  top_11
 output hold read through the views,     +0.112 ns at least                     top_11, read-back
 fast
 ``clk`` transition at which a port      0.62 ns (``scan_out[52]`` setup,       top_11,
 budget first fails                      slow); 0.63 ns (``hit_data[14]``       ``make port-ranges``
                                         hold, fast), 0.95 ns typical
-stand-alone SDC in OpenSTA against      worst setup and hold within 2 ps in    quad_10, top_10,
+stand-alone SDC in OpenSTA against      worst setup and hold within 5 ps in    quad_10, top_11,
 sign-off                                every mode at every corner             ``make handoff-sdc-check``
 partition Liberty against its netlist   every arc within 3.1 ps at slow,       quad_10,
 and delivered SPEF in OpenSTA           typical and fast                       ``make views-arcs``
@@ -531,8 +531,8 @@ scan patterns replayed on the routed    926 of 926 (partition) and 1,466 of    t
 netlists                                1,466 (top); stuck-at test coverage    scan replay
                                         98.60% and 98.82% with memory-blocked
                                         faults in the denominator
-antenna diodes in the LVS netlists      396 at the top, 7 in a partition       top_10, quad_10,
+antenna diodes in the LVS netlists      396 at the top, 7 in a partition       top_11, quad_10,
                                                                                ``make lvs-cells``
-GDS cells against the LVS netlists      equal at both levels, fill aside       top_10, quad_10,
+GDS cells against the LVS netlists      equal at both levels, fill aside       top_11, quad_10,
                                                                                ``make lvs-cells``
 ======================================  =====================================  ====================

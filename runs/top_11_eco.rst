@@ -125,6 +125,51 @@ The 22 nets are the 21 whose pins changed and ``u_sorter.pending[3]``, a
 neighbour that the detailed router moved to clear a spacing violation of
 its first pass. The abstract of the top is release 1.1's, byte for byte.
 
+Release run from a clean clone
+------------------------------
+
+``make signoff SIGNOFF_ARGS=--release JOBS=8`` ran in a clean clone at
+a92585c and ended with exit 0 after 6,194 s. It rebuilt both levels from
+scratch (release 1.1's layouts, then the eco stage), and ``make base-check``
+found them equal to release 1.1's::
+
+    pass  quad_def a73b9794ccc1c15ff5f111e71947c202 (release 1.1 a73b9794ccc1c15ff5f111e71947c202)
+    pass  quad_gds b71680314207a7d6d2a0cb05313b08c3 (release 1.1 b71680314207a7d6d2a0cb05313b08c3)
+    pass  top_def c8a150cc3180579fa3f18feaf81b9043 (release 1.1 c8a150cc3180579fa3f18feaf81b9043)
+    pass  top_gds b1f870f8bfc55695f52c1258d53cf209 (release 1.1 b1f870f8bfc55695f52c1258d53cf209)
+    base-check: 4 of 4 equal to release 1.1
+    SIGNOFF PASS rrf_quad: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS rrf_top: 33 passed; not applicable: faults
+
+The eco layout came out the same as in the working build (DEF md5
+29f2e49a8e618b8f5122535f1fcb7deb, GDS 09cc78e06b0eed3144d27207f3eff6c8 with
+its dates cleared), and so did the hand-off's views, pattern files and LVS
+netlists. Both record checks passed, and the figures of both runs equal
+``runs/signoff.csv`` to 0.1%. The project's checks in the same command:
+
+================================  ==============================================
+check                             result
+================================  ==============================================
+base layouts, pins                4 of 4 checksums equal; 103 and 257 pins as
+                                  in the pin files
+GDS cells against LVS netlists    equal at both levels
+scan shift                        11 and 54 chains passed
+unknown values (xcheck)           6 of 6 passed
+flat timing, both levels          setup +0.894 ns (func, slow), hold +0.061 ns
+                                  (fast), no negative slack in any mode
+insertion delay                   2.79 ns at most (limit 5.1)
+SRAM setup slack                  0.894 ns at least (limit 0.6)
+slack at the fix                  the table below
+hand-off read-back                0 failures
+stand-alone SDC against sign-off  18 sessions, 0 failures
+BIST fault injection              every case passed
+scan replay                       926 and 1,466 patterns passed
+================================  ==============================================
+
+``make views-arcs`` (worst 2.5 ps), ``make port-ranges`` (0 failures, the
+first at a ``clk`` transition of 0.62 ns) and the fault comparison ran by
+hand on the working build, whose layouts and hand-off are the same.
+
 Slack at the fix
 ----------------
 

@@ -20,7 +20,7 @@ outline are colored by port group.
 `make picture` writes this picture and the partition's own
 ([doc/images/rrf_quad.png](doc/images/rrf_quad.png)) from the last builds.
 
-@@RELEASE@@
+**Release 1.2.** Release 1.2 sets the `more` flag (`ring_data[28]`) on the last record of an event cut at eight rings and reads 0x02 as the `ID` revision, made in metal only on release 1.1's top: six spare gates of the spine are wired in, no cell is added, removed or moved, and the partition is release 1.1's layout, unchanged. It also corrects the hand-off: netlists for LVS with every cell that holds devices, Liberty views from the delivered SPEF, coverage as a test team counts it, and pins fixed from release 1.1 on (*Changes since release 1.1* below). Both levels end their whole sign-off runs with SIGNOFF PASS under the release bars (`signoff run --release`), the partition with 31 checks passed and the top with 33, its `frozen` check against release 1.1's rebuilt top among them, and the project's own checks pass on the same layouts. `make signoff SIGNOFF_ARGS=--release` ran in one command from a clean clone at a92585c, in 103 minutes on eight sign-off threads: it rebuilt release 1.1's layouts (`make base-check` found both equal to release 1.1's clean rebuilds), applied the eco stage, wrote the hand-off, and both levels ended in SIGNOFF PASS with their record checks within 2% of `runs/signoff.csv`, whose figures equal that run's to 0.1%; every project check passed (`runs/top_11_eco.rst`). The landing checks pass in a fresh clone with an empty HOME at 8045958 (10 of 10 steps in 13 minutes). The commits after a92585c change no input of the layouts or the hand-off: they hold the sign-off record, documents and run records. The figures on this page come from runs quad_10 (release 1.1's partition, signed off again on release 1.2's sources) and top_11 (the eco layout), unless a row names another. Release 1.1 is commit 15ceca4 and release 1.0 commit 2c474ba; *Changes since release 1.1* says how to rebuild them.
 
 ## Targets and results
 
@@ -34,10 +34,10 @@ checks from both levels' sign-off extraction in the same runs.
 |---|---|---|---|
 | clock, setup slack in func, bist and shift at slow, typical and fast | 116 MHz (8.62 ns), 0.26 ns uncertainty | partition +0.327 ns (shift recovery; +0.901 ns in func), top +0.989 ns (shift recovery from `rst_n`; +1.113 ns in func, the `ID` read through a spare mux) | quad_10, top_11 |
 | hold slack at every corner | 0.05 ns uncertainty | partition +0.062 ns, top +0.102 ns | quad_10, top_11 |
-| flat timing across both levels on sign-off's extraction | no negative slack | setup +0.894 ns (func, slow; +0.991 ns in shift), hold +0.061 ns (fast) | top_10, `scripts/flat_timing.tcl` |
-| port budgets | hit 3.9 ns, ring 3.4 ns, reg 4.3 ns | met, both directions of each handshake; the top's views read as a chip reads them keep +0.102 ns of hold at the outputs at fast | top_10 (sign-off sdc, slack), `make readback` |
-| insertion delay, late-derated, slow | 5.1 ns (2.2 top + 2.4 partition) | 2.79 ns at most (0.69 ns to a partition's clock pin, 2.10 ns inside); SRAM clock pins lead their capture flops by 0.52 to 0.67 ns with 0.05 ns of slew | top_10, `scripts/insertion_delay.tcl` |
-| functional SRAM setup slack, all four partitions | at least 0.6 ns | 0.894 ns (hit RAM read) | top_10, `scripts/sram_slack.tcl` |
+| flat timing across both levels on sign-off's extraction | no negative slack | setup +0.894 ns (func, slow; +0.988 ns in shift), hold +0.061 ns (fast) | top_11, `scripts/flat_timing.tcl` |
+| port budgets | hit 3.9 ns, ring 3.4 ns, reg 4.3 ns | met, both directions of each handshake; the top's views read as a chip reads them keep +0.112 ns of hold at the outputs at fast | top_11 (sign-off sdc, slack), `make readback` |
+| insertion delay, late-derated, slow | 5.1 ns (2.2 top + 2.4 partition) | 2.79 ns at most (0.69 ns to a partition's clock pin, 2.10 ns inside); SRAM clock pins lead their capture flops by 0.52 to 0.67 ns with 0.05 ns of slew | top_11, `scripts/insertion_delay.tcl` |
+| functional SRAM setup slack, all four partitions | at least 0.6 ns | 0.894 ns (hit RAM read) | top_11, `scripts/sram_slack.tcl` |
 | static IR drop | 2% partition, 1% top | 0.126%, 0.183% (release 1.1's top reads the same; 0.118% stood here from its first run, before the partitions' power was counted) | quad_10, top_11 |
 | BIST of all twelve macros | 25,000 cycles | 14,878 cycles | bench bist, quad_10 and top_10 |
 | scan chain length | 500 flops | 472 partition (11 chains), 453 top (10 chains), spare flops left out | quad_10, top_10, `scripts/floorplan_check.tcl` |
@@ -342,10 +342,10 @@ Open:
   model's detection rates for the rest.
 - **Thin margins.** Both throughput goals are met exactly at their bars.
   Hold at the fast corner has 63 ps in the partition and 65 ps flat, at
-  the hit RAM's data inputs, and the chip reads +0.097 ns of hold at the
-  top's outputs through the views (`runs/handoff_readback.rst`). The port
-  budgets hold up to a `clk` transition of 0.5 ns at the block's pin
-  (`runs/port_ranges.rst`).
+  the hit RAM's data inputs, and the chip reads +0.112 ns of hold at the
+  top's outputs through the views (`make readback`). The port budgets hold
+  up to a `clk` transition of 0.5 ns at the block's pin, and the first fails
+  at 0.62 ns (`make port-ranges`, `runs/port_ranges.rst`).
 - **Scan patterns.** The files hold 926 patterns for the partition and
   1,466 for the top, more than a compacting ATPG would need. The SRAMs'
   read data cannot be set by a tester, so the 192 read-capture flops of each
