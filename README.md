@@ -121,7 +121,7 @@ checks from both levels' sign-off extraction in the same runs.
 |---|---|---|
 | placed cells, partition / top | 34,821 / 20,312 | unchanged |
 | spare cells in use, top | none, 58 of 58 groups whole | 6 gates in 5 groups, 53 of 58 groups whole (partition: none) |
-| cells, flops and nets changed at the top | | none added, removed, moved or resized; 22 nets rerouted |
+| cells, flops and nets changed at the top against release 1.1 | (the reference) | none added, removed, moved or resized; 22 nets rerouted |
 | synthesized cells, top | 12,986 | 12,890 (release 1.2's sources resynthesized, which sign-off proves the layout against; the layout keeps release 1.1's netlist) |
 | worst setup slack, partition / top | +0.327 / +0.991 ns | +0.327 / +0.989 ns (shift recovery) |
 | worst setup slack in func, top | +1.152 ns | +1.113 ns (the `ID` read, `reg_addr[5]` to `reg_rdata[1]` through a spare mux) |
