@@ -25,12 +25,12 @@
   "bench": {
     "top": "rrf_tb",
     "files": ["tb/rrf_tb.sv"],
-    "inc": [],
+    "inc": ["tb"],
     "data": ["tests/cases/model_events.hex", "tests/cases/more_events.hex"],
     "seconds": 40,
     "plusargs": ["+test=smoke", "+test=workload", "+test=center_lines", "+test=identical",
                  "+test=bist", "+test=resets", "+test=backpressure", "+test=promise",
-                 "+test=model", "+test=bursts", "+test=more"]
+                 "+test=model", "+test=bursts", "+test=more", "+test=directed"]
   },
   "spec": "doc/specification.rst",
   "model": "model/rrf_model.py",

@@ -17,7 +17,8 @@ CELL_MODELS := tb/models/sg13g2_slgcp_1.v
 RTL_ROOT ?= .
 RTL_FILES := $(addprefix $(RTL_ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
 BENCH_FILES := tb/rrf_tb.sv
-TESTS := smoke workload center_lines identical bist resets backpressure promise model bursts more
+BENCH_INCLUDES := $(wildcard tb/directed_*.svh)
+TESTS := smoke workload center_lines identical bist resets backpressure promise model bursts more directed
 
 BINARY := $(BENCH_DIR)/obj/Vrrf_tb
 
@@ -27,10 +28,10 @@ all: $(TESTS)
 
 build: $(BINARY)
 
-$(BINARY): $(RTL_FILES) $(BENCH_FILES) $(CELL_MODELS) design.json
+$(BINARY): $(RTL_FILES) $(BENCH_FILES) $(BENCH_INCLUDES) $(CELL_MODELS) design.json
 	mkdir -p $(BENCH_DIR)
 	$(VERILATOR) --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	  -DFUNCTIONAL --top-module rrf_tb -Mdir $(BENCH_DIR)/obj -j $(BUILD_JOBS) -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+	  -DFUNCTIONAL -Itb --top-module rrf_tb -Mdir $(BENCH_DIR)/obj -j $(BUILD_JOBS) -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
 	  $(SRAM_MODELS) $(CELL_MODELS) $(RTL_FILES) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
 	  || (tail -40 $(BENCH_DIR)/build.log; exit 1)
 

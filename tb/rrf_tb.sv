@@ -2409,6 +2409,25 @@ module rrf_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // directed: short events aimed at logic that the other runs leave weakly
+  // checked, one group of tasks a file
+
+`include "directed_partition.svh"
+`include "directed_control.svh"
+`include "directed_top.svh"
+
+  task automatic test_directed();
+    reset_core();
+    directed_partition();
+    reset_core();
+    directed_control();
+    reset_core();
+    directed_top();
+    wait_idle(40000, "directed");
+    check_counters("directed");
+  endtask
+
+  //--------------------------------------------------------------------------
   // run control
 
   initial begin
@@ -2449,6 +2468,7 @@ module rrf_tb;
       "model": test_model();
       "bursts": test_bursts();
       "more": test_more();
+      "directed": test_directed();
       default: board.fail($sformatf("unknown test %s", test_name));
     endcase
     if (board.pending_events.size() != 0) board.fail($sformatf("%0d events never closed", board.pending_events.size()));
