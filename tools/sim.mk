@@ -13,7 +13,7 @@ CELL_MODELS := tb/models/sg13g2_slgcp_1.v
 RTL_ROOT ?= .
 RTL_FILES := $(addprefix $(RTL_ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
 BENCH_FILES := tb/rrf_tb.sv
-SIM_TESTS := smoke workload center_lines identical bist resets backpressure promise model bursts more
+SIM_TESTS := smoke workload center_lines identical bist resets backpressure promise model bursts more directed
 
 .PHONY: sim-all $(addprefix sim-,$(SIM_TESTS))
 
@@ -21,7 +21,7 @@ sim-all: $(addprefix sim-,$(SIM_TESTS))
 
 $(addprefix sim-,$(SIM_TESTS)):
 	@mkdir -p $(SIM_DIR)
-	@$(POPPY) sim -DFUNCTIONAL --top rrf_tb --seed $(SIM_SEED) \
+	@$(POPPY) sim -DFUNCTIONAL -I tb --top rrf_tb --seed $(SIM_SEED) \
 	  $(SRAM_MODELS) $(CELL_MODELS) $(RTL_FILES) $(BENCH_FILES) \
 	  +test=$(patsubst sim-%,%,$@) +period_ns=$(PERIOD_NS) > $(SIM_DIR)/$(patsubst sim-%,%,$@).log 2>&1; \
 	printf '%-18s exit %d  %s\n' $@ $$? "$$(grep "^BENCH" $(SIM_DIR)/$(patsubst sim-%,%,$@).log | tail -1)"; \
