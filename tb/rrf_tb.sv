@@ -2412,15 +2412,18 @@ module rrf_tb;
   // directed: short events aimed at logic that the other runs leave weakly
   // checked, one group of tasks a file
 
-`include "directed_partition.svh"
 `include "directed_control.svh"
+`include "directed_recount.svh"
+`include "directed_cluster.svh"
 `include "directed_top.svh"
 
   task automatic test_directed();
     reset_core();
-    directed_partition();
-    reset_core();
     directed_control();
+    reset_core();
+    directed_recount();
+    reset_core();
+    directed_cluster();
     reset_core();
     directed_top();
     wait_idle(40000, "directed");

@@ -1,0 +1,2 @@
+  task automatic directed_cluster();
+  endtask

@@ -1,2 +1,0 @@
-  task automatic directed_partition();
-  endtask

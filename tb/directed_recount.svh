@@ -1,0 +1,2 @@
+  task automatic directed_recount();
+  endtask
