@@ -3,6 +3,8 @@
 #
 #   make test        the landing checks (what CI runs)
 #   make bench       every testbench run in Verilator
+#   make mutant-draws  sign-off's mutant check at both levels with the draws of MUTANT_SEEDS
+#   make mutant-proofs  the equivalence proofs of mutants that no test can catch, tests/proofs
 #   make model       the reference model's tests
 #   make quad        the partition to GDS and its views
 #   make top         the top level to GDS
@@ -290,3 +292,25 @@ views-arcs:
 views-arcs-faults:
 	python3 scripts/views_arcs.py $(VIEWS_ARCS_DIR) --views $(VIEWS_ARCS_VIEWS) --faults --out build/views_arcs_faults
 
+# Mutant draws beside sign-off's own: the same check with other seeds, each
+# in a folder of its own, since a run empties its folder.
+MUTANT_SEEDS ?= 2 3 4
+MUTANT_JOBS ?= 4
+MUTANT_DRAWS := $(foreach level,quad top,$(foreach seed,$(MUTANT_SEEDS),mutants-$(level)-$(seed)))
+.PHONY: mutant-draws mutant-proofs $(MUTANT_DRAWS)
+mutant-draws: $(MUTANT_DRAWS)
+$(MUTANT_DRAWS):
+	mkdir -p build/signoff
+	$(SIGNOFF) run signoff/rrf_$(word 2,$(subst -, ,$@)).toml --only mutants --seed $(word 3,$(subst -, ,$@)) \
+	  -j $(MUTANT_JOBS) --out build/signoff/rrf_$(word 2,$(subst -, ,$@))_mutants_$(word 3,$(subst -, ,$@)) \
+	  > build/signoff/rrf_$(word 2,$(subst -, ,$@))_mutants_$(word 3,$(subst -, ,$@)).log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL) +mutants|fail (all|control)' build/signoff/rrf_$(word 2,$(subst -, ,$@))_mutants_$(word 3,$(subst -, ,$@)).log \
+	  | sed 's/^/$@: /'; exit $$status
+
+PROOF_DIR ?= build/proofs
+mutant-proofs:
+	@status=0; for script in tests/proofs/*/run.sh; do \
+	  test -f "$$script" || { echo "no proof scripts in tests/proofs"; exit 1; }; \
+	  group=$$(basename $$(dirname $$script)); mkdir -p $(PROOF_DIR)/$$group; \
+	  bash $$script $(PROOF_DIR)/$$group || status=1; \
+	done; exit $$status
