@@ -33,6 +33,7 @@
 #   make lvs-cells   the cell instances of both GDS against the DEF and the LVS netlists
 #   make lvs-cells-faults  the same on faulty copies, each of which must fail
 #   make lvs-quad    the kit's device-level LVS of the partition's GDS against its LVS netlist
+#   make power-breakdown  power, area and flops by unit and by class from both sign-off power runs
 
 SHELL := /bin/bash
 SIGNOFF ?= signoff
@@ -47,7 +48,7 @@ BENCH_MAKE = $(MAKE) --no-print-directory -f tb/bench.mk
 .PHONY: readback readback-faults handoff-sdc-check handoff-sdc-faults port-ranges
 .PHONY: readback readback-faults eco-trial pin-check pin-check-fault pin-files
 .PHONY: lvs-netlists lvs-cells lvs-cells-faults lvs-quad
-.PHONY: views-arcs views-arcs-faults
+.PHONY: views-arcs views-arcs-faults power-breakdown
 
 bench:
 	$(BENCH_MAKE) all
@@ -290,3 +291,9 @@ views-arcs:
 views-arcs-faults:
 	python3 scripts/views_arcs.py $(VIEWS_ARCS_DIR) --views $(VIEWS_ARCS_VIEWS) --faults --out build/views_arcs_faults
 
+# Power, area and flops of both levels by unit and by class, from the sign-off
+# runs' power tables, activity and routed netlists (POWER_SIGNOFF/rrf_quad and
+# POWER_SIGNOFF/rrf_top); every sum must equal sign-off's figure
+POWER_SIGNOFF ?= build/signoff
+power-breakdown:
+	python3 scripts/power_breakdown.py --quad $(POWER_SIGNOFF)/rrf_quad --top $(POWER_SIGNOFF)/rrf_top -o build/power_breakdown
