@@ -932,7 +932,8 @@ BIST                                  under 25,000 cycles
 scan chains                           450 flops planned, 500 limit (built: 472 in a
                                       partition, 453 at the top)
 cells                                 17,000 a partition, 12,000 at the top, planned
-                                      (synthesized: 27,765 and 12,920)
+                                      (synthesized for release 1.2: 27,765 and 12,894,
+                                      macros and partitions included)
 ====================================  ===================================================
 
 The SRAM read path sets the tightest margin. From the 8.62 ns period we take
@@ -941,9 +942,86 @@ the derated clock-to-output of 6.95 ns, a scan flop's 0.3 ns setup and the
 before any skew. The 0.5 ns lead of the macro clock adds to that. Inside a
 partition a port path has 8.62 - 4.3 - 0.26 = 4.06 ns, far more than the flop
 at the port needs, and the 4.3 ns outside covers the top's flop and the
-channel wire. The cell count is set mostly by ``RECIP_BITS``,
-which moves the solver's table and multiplier widths, and the throughput does
-not depend on it.
+channel wire. ``RECIP_BITS`` moves the solver's table and multiplier widths,
+but only by a few hundred cells, and the throughput does not depend on it.
+The cell count follows from the registers and the logic around them, unit by
+unit, as the next section shows.
+
+Power and area by unit
+~~~~~~~~~~~~~~~~~~~~~~
+
+At the workload a partition draws 19.42 mW and the core 85.67 mW (sign-off's
+power check of quad_10 and top_11, at the typical corner, on the activity of
+the bench's ``workload`` run simulated on the routed netlists). The tables
+split these figures by unit, with the standard-cell area and the flops of
+each. A cell without a unit name counts in the units of the register inputs
+that its output reaches through logic, in proportion to the pins reached, or,
+where it reaches none, in the units that feed it. The clock network is a row
+of its own, and the last column adds to each unit the share of the clock
+network that drives its clock pins. The SRAMs' power comes from their
+Liberty alone, so every figure that holds it is an estimate (est.).
+``make power-breakdown`` writes the tables from sign-off's files and checks
+that every sum equals sign-off's figure. The run record *Power and area by unit
+and by class, release 1.2* gives the rule in full and the trials of what a
+re-layout can recover.
+
+===========================  =====  ==========  ==========  ==========
+Partition unit               Flops  Area (um2)  Power (mW)  With clock
+                                                            (mW)
+===========================  =====  ==========  ==========  ==========
+hit store                      586      62,153       2.614       3.525
+triplet generator            1,197     133,637       0.572       0.886
+circle solver                  719      95,457       1.313       1.560
+vote accumulator               168      16,898       0.829       1.117
+cluster                        995      94,145       1.432       2.479
+recount                      1,128     127,911       0.869       1.734
+memory wrappers                192      15,358       0.939       1.320
+BIST engine                     54       9,968       0.003       0.008
+reset synchronizer               2         120       0.015       0.019
+ports, queue and sequencing    147      14,444       0.484       0.729
+SRAMs (est.)                     0     451,950       5.892       6.032
+clock network                    0      27,214       4.455       0.007
+spare cells and diodes           0      17,870       0.000       0.000
+partition (est.)             5,188     615,174      19.417      19.417
+===========================  =====  ==========  ==========  ==========
+
+======================  =====  ==========  ==========  ==========
+Top unit                Flops  Area (um2)  Power (mW)  With clock
+                                                       (mW)
+======================  =====  ==========  ==========  ==========
+distributor             2,100     177,575       0.911       2.769
+sorter                  1,865     164,775       0.586       2.261
+register port             527      54,213       1.921       2.751
+BIST controller            37       3,008       0.115       0.181
+reset synchronizer          2         113       0.015       0.019
+ports and test buffers      0       2,353       0.000       0.000
+four partitions (est.)      0                  77.666      77.689
+clock network               0      33,579       4.456       0.000
+spare cells and diodes      0      15,416       0.000       0.000
+total (est.)            4,531     451,033      85.669      85.669
+======================  =====  ==========  ==========  ==========
+
+The SRAMs' row gives their macro area, which the level's standard-cell area
+leaves out, and the top's total area is that of its own standard cells. The
+clock network's last column holds the three leaf buffers of the partition
+that drive no clock pin. By class the core's power is:
+
+==================================  ==============  =========  =========
+Class                               Partition (mW)  Top (mW)   Core (mW)
+==================================  ==============  =========  =========
+registers                                    8.460      3.469     37.310
+clock network with its gates                 4.455      4.456     22.274
+combinational logic                          0.609      0.078      2.515
+SRAMs (est.)                                 5.892                23.569
+leakage, included above                      0.008      0.006      0.039
+total (est.)                                19.417      8.003     85.669
+==================================  ==============  =========  =========
+
+Registers dominate, and most of their power is the clock pins of flops that
+no gate holds: 951 flops of a partition (4.59 mW, the hit store's 486 count
+flops among them with 2.36 mW) and 583 of the top (2.83 mW, mostly the
+register port's counters). The plan gave no count by unit, so these tables
+are the reference for the next one.
 
 Throughput
 ----------
