@@ -139,10 +139,13 @@ def liberty_paths(run):
     found = re.search(r"set ::so::libs \[list (.*)\]", script)
     if not found:
         raise Failure(f"{run}/power/power.tcl: no library list")
+    # The run's own copies of the macro views sit beside the script, wherever
+    # the run folder has moved to since; the kit's library stays where it is.
     paths = []
     for path in re.findall(r'"([^"]+)"', found.group(1)):
-        local = os.path.join(run, "power", os.path.basename(path))
-        paths.append(local if os.path.isfile(local) else path)
+        if os.path.basename(os.path.dirname(path)) == "power":
+            path = os.path.join(run, "power", os.path.basename(path))
+        paths.append(need(path))
     return paths
 
 
