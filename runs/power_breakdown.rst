@@ -280,8 +280,11 @@ The measures, with what the trials give and what they cost:
   fewer bits than 8. Not worth it.
 - **Synthesis settings.** The highest effort takes 529 cells and 2,064 um2
   (0.4% of the standard cells) off and improves the margin, for 70 s of
-  synthesis instead of 21 s. Synthesis for area gives the release's netlist.
-  Registers free to merge save 160 flops and 4,120 um2, about 0.17 mW a
+  synthesis instead of 21 s. Synthesis for area gives the release's netlist,
+  and synthesis has no mapping script of its own to change beyond these.
+  Registers free to merge save 160 flops (92 in the triplet generator, 43 in
+  the recount, 20 in the hit store, 4 in the solver and 1 in the cluster) and
+  4,120 um2, about 0.17 mW a
   partition at the units' mean flop power (estimate), but sign-off's ``rtl``
   check cannot follow merged registers, each of which would then need a proof
   and a listed module, and the scan and BIST maps change.
