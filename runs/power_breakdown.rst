@@ -41,8 +41,8 @@ How the activity was made
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Sign-off's power check runs the bench's ``workload`` test (seed 1) in
-Verilator on the routed netlists with the kit's functional cell models and
-zero delay, and counts the transitions and the high time of every pin over the
+Verilator on each level's routed netlist, with the kit's functional cell
+models and zero delay and the rest of the core as RTL, and counts the transitions and the high time of every pin over the
 whole run: 329 us, 37,597 cycles at 8.62 ns, 36 events, 1,858 hits and 26,046
 triplets. The power itself is OpenSTA's at the typical corner (1.2 V, 25 C)
 with the typical SPEF, and every pin has its simulated activity (the check's
