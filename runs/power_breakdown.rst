@@ -206,8 +206,8 @@ Each measure keeps the function, the throughput and every target. Each was
 tried in a scratch folder of the build: synthesis of the partition or the top
 with the project's synthesis script and 4 threads, the partition's placement
 through ``make -f flow/quad/quad.mk quad-place quad-cts`` with a work folder
-of its own, and the spare grid placed again in OpenROAD on a copy of the
-routed partition with ``flow/spares.tcl`` at another pitch. RTL changes were
+of its own, and the spare grid placed again in OpenROAD on copies of the
+routed partition and top with ``flow/spares.tcl`` at another pitch. RTL changes were
 made in a scratch copy of the RTL in the build folder, never in ``rtl/``. The
 release's own synthesis, run the same way, gave its netlist byte for byte
 (27,765 cells with the three macros, 921,855 um2 of cell and macro area,
@@ -246,16 +246,20 @@ release, after the clock tree                      34,206     612,229           
 synthesis buffers taken out, after the clock tree  33,604     607,690              +0.228
 =================================================  ======  ==========  ==================
 
-===============================  ======  ==========  ==================  ==============
-Spare grid on the partition      Groups  Area (um2)  Farthest logic      Logic cells
-                                                     cell (um)           beyond 100 um
-===============================  ======  ==========  ==================  ==============
-140 um, as released                  78      17,832               112.7              97
-185 um                               46      10,516               202.0           7,436
-190 um                               36       8,230               248.0           9,253
-140 um, one flop a group             78      12,879               113.2             131
-140 um, no flop                      78       7,925               106.9              52
-===============================  ======  ==========  ==================  ==============
+===================================  ======  ==========  ==================  ==============
+Spare grid (partition unless named)  Groups  Area (um2)  Farthest logic      Logic cells
+                                                         cell (um)           beyond 100 um
+===================================  ======  ==========  ==================  ==============
+140 um, as released                      78      17,832               112.7              97
+185 um                                   46      10,516               202.0           7,436
+190 um                                   36       8,230               248.0           9,253
+140 um, one flop a group                 78      12,879               113.2             131
+140 um, no flop                          78       7,925               106.9              52
+top, 140 um, as released                 58      13,260               121.3             122
+top, 200 um                              42       9,602               137.8           2,980
+top, 140 um, one flop a group            58       9,576               121.3             122
+top, 140 um, no flop                     58       5,893               123.4             140
+===================================  ======  ==========  ==================  ==============
 
 The measures, with what the trials give and what they cost:
 
@@ -299,9 +303,11 @@ The measures, with what the trials give and what they cost:
   area). A 1.5% set of about 9,100 um2 saves 8,700 um2 a partition (1.4% of
   its standard cells) and, at the same share, 6,600 um2 at the top, but no
   power, because the spares draw 0.1 uW. Sparser grids lose the
-  100 um reach (7,436 logic cells beyond it at 185 um). Groups without flops
-  keep the grid and the reach for 7,925 um2 (1.3%), but then no ECO can add a
-  register, and one flop a group gives 2.1%.
+  100 um reach (7,436 logic cells of the partition beyond it at 185 um), and
+  at the top, whose columns and channel row stay, a 200 um grid still takes
+  2.1%. Groups without flops keep the grid and the reach for 1.3% at both
+  levels (7,925 and 5,893 um2, saving 9,900 and 7,400 um2), but then no ECO
+  can add a register. One flop a group gives 2.1% at both levels.
 - **SRAM read data bypass.** ``rdata <= test_mode ? din : dout`` at each
   capture flop adds 2,021 um2 (0.4% of the standard cells) and takes 0.244 ns
   off the read capture paths at synthesis (1.004 ns against 1.248 ns). Taken
@@ -322,8 +328,9 @@ the enable's share of cycles in the workload where the measure gates flops
 (the hit store's write strobe ``ram_a`` is high in 1.23% of cycles). They are
 estimates until a layout with the measure is signed off. The spare trials
 measure the reach from every placed logic cell of the routed partition to the
-middle of the nearest group, which reads 112.7 um where the specification's
-spare lists give 119 um, because those lists take another point of each cell.
+middle of the nearest group, which reads 112.7 um and 121.3 um where the
+specification's spare lists give 119 um and 116 um, because those lists take
+another point of each cell and group.
 
 The two clock gates together would take about 10 mW off the 85.7 mW core at
 this workload, and the highest synthesis effort and the buffer removal at the
@@ -336,8 +343,7 @@ Not done
 
 No layout with any measure was routed or signed off, so no gain here is
 sign-off's. Power was not computed again for any trial: the power column
-comes from the released layouts. The top's spare grid and the top's buffer
-removal were not tried. The partitions at the top all carry ``u_quad_ne``'s
+comes from the released layouts. The top's buffer removal was not tried. The partitions at the top all carry ``u_quad_ne``'s
 power, so the breakdown cannot tell one quadrant from another.
 
 Weaknesses found on the way, none of which a check fails:
