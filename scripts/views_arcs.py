@@ -138,7 +138,7 @@ def compare(netlist, view, design):
     return rows, failures
 
 
-def check_corner(handoff, views, out, corner, design, ports, netlist=None):
+def check_corner(handoff, views, out, corner, design, ports, netlist=None, held=False):
     sdc = os.path.join(handoff, f"{design}_func_{corner}.sdc")
     spef = os.path.join(handoff, f"{design}_{corner}.spef")
     netlist = netlist or os.path.join(handoff, f"{design}.v")
@@ -163,7 +163,10 @@ def check_corner(handoff, views, out, corner, design, ports, netlist=None):
     inputs = [name for direction, width, name in ports if direction == "input"]
     if period is None or len(drive) < len(inputs):
         raise CheckError(f"drive {corner}: no clock period, or {len(drive)} input slews for {len(inputs)} input ports")
-    reference = run_session("netlist", corner, os.path.join(out, f"netlist_{corner}.log"), common)
+    netlist_side = dict(common)
+    if held:
+        netlist_side["HELD_SLEW"] = sdc_setting(sdc, r"set_max_transition ([0-9.]+) \[current_design\]", "slew limit")
+    reference = run_session("netlist", corner, os.path.join(out, f"netlist_{corner}.log"), netlist_side)
     view = run_session("view", corner, os.path.join(out, f"view_{corner}.log"),
                        {**common, "LIB": library, "WRAPPER": wrapper, "PERIOD": str(period), "LOAD": load})
     return compare(reference, view, design)
@@ -189,13 +192,13 @@ def report(corner, rows, failures, out):
         print(f"  FAIL {corner} {failure}")
 
 
-def check(handoff, views, out, corners, design, netlist=None):
+def check(handoff, views, out, corners, design, netlist=None, held=False):
     os.makedirs(out, exist_ok=True)
     ports = module_ports(netlist or os.path.join(handoff, f"{design}.v"), design)
     failed = 0
     for corner in corners:
         try:
-            rows, failures = check_corner(handoff, views, out, corner, design, ports, netlist)
+            rows, failures = check_corner(handoff, views, out, corner, design, ports, netlist, held)
         except (CheckError, OSError) as error:
             rows, failures = [], [str(error)]
         report(corner, rows, failures, out)
@@ -229,7 +232,7 @@ FAULTS = (
 )
 
 
-def faults(handoff, views, out):
+def faults(handoff, views, out, held=False):
     ports = module_ports(os.path.join(handoff, "rrf_quad.v"), "rrf_quad")
     missed = 0
     for name, pin, table, factor, expected in FAULTS:
@@ -239,7 +242,7 @@ def faults(handoff, views, out):
         scale_arc(os.path.join(views, "rrf_quad_slow.lib"), os.path.join(folder, "rrf_quad_slow.lib"),
                   pin, table, factor)
         try:
-            rows, failures = check_corner(handoff, folder, folder, "slow", "rrf_quad", ports)
+            rows, failures = check_corner(handoff, folder, folder, "slow", "rrf_quad", ports, held=held)
         except CheckError as error:
             rows, failures = [], [str(error)]
         caught = [failure for failure in failures if failure.startswith(expected)]
@@ -262,14 +265,20 @@ def main():
     parser.add_argument("--corners", nargs="+", default=list(CORNERS), choices=CORNERS)
     parser.add_argument("--faults", action="store_true",
                         help="check faulty copies of the slow view, each of which must fail")
+    parser.add_argument("--others-at-limit", action="store_true",
+                        help="time the netlist with every other data input at the SDC's slew limit, "
+                             "as the view writer does, in place of the driver's slew")
     arguments = parser.parse_args()
     views = arguments.views or arguments.handoff
+    held = arguments.others_at_limit
+    reading = ", other inputs at the slew limit" if held else ""
     if arguments.faults:
-        missed = faults(arguments.handoff, views, arguments.out)
-        print(f"{'PASS' if not missed else 'FAIL'} views arcs faults rrf_quad: {len(FAULTS) - missed} of {len(FAULTS)} caught")
+        missed = faults(arguments.handoff, views, arguments.out, held)
+        print(f"{'PASS' if not missed else 'FAIL'} views arcs faults rrf_quad{reading}: "
+              f"{len(FAULTS) - missed} of {len(FAULTS)} caught")
         return 1 if missed else 0
-    failed = check(arguments.handoff, views, arguments.out, arguments.corners, arguments.design, arguments.netlist)
-    print(f"{'PASS' if not failed else 'FAIL'} views arcs {arguments.design}: {failed} failures "
+    failed = check(arguments.handoff, views, arguments.out, arguments.corners, arguments.design, arguments.netlist, held)
+    print(f"{'PASS' if not failed else 'FAIL'} views arcs {arguments.design}{reading}: {failed} failures "
           f"(bar {TOLERANCE * 100:.0f}% or {FLOOR_NS * 1000:.0f} ps)")
     return 1 if failed else 0
 

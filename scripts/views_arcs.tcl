@@ -6,6 +6,8 @@
 #   SIDE=netlist  the same, with those slews set at the pins in place of the
 #                 driver, and the arcs measured from the pins
 #   SIDE=view     the Liberty view in a wrapper with the same pin slews and load
+# With HELD_SLEW set, the netlist side holds every data input but the one
+# being timed at that slew, as the view writer does.
 # Every arc counts from the clk pin with the clock edge at 0, without
 # uncertainty or source latency, as write_timing_model counts it.
 set side $::env(SIDE)
@@ -109,6 +111,15 @@ if {$side eq "view"} {
 set period [expr {[get_property [get_clocks clk] period]}]
 set_output_delay 0 -clock clk [all_outputs]
 
+# The view writer holds every other input at the slew limit, and a gate that
+# several inputs share passes on the slowest of their slews.
+set data_inputs [get_ports -filter "direction == input && name != clk"]
+set held [expr {$side eq "netlist" && [info exists ::env(HELD_SLEW)]}]
+if {$held} {
+  set pin_slews [read_slews]
+  set_input_transition $::env(HELD_SLEW) $data_inputs
+}
+
 # Slack of the worst path, or "" where there is none. A path end lives only
 # until the next search, so only its slack leaves this proc.
 proc worst_slack {args} {
@@ -154,7 +165,6 @@ proc through_path {direction port path_delay} {
   return ""
 }
 
-set data_inputs [get_ports -filter "direction == input && name != clk"]
 set_input_delay 0 -clock clk $data_inputs
 
 # The views carry the constraints' derates in their setup and hold arcs,
@@ -167,6 +177,11 @@ if {$side eq "netlist"} {
 }
 foreach port $data_inputs {
   set name [get_full_name $port]
+  if {$held} {
+    lassign [dict get $pin_slews $name] rise fall
+    set_input_transition -rise $rise $port
+    set_input_transition -fall $fall $port
+  }
   foreach direction {rise fall} {
     set setup [check_slack $direction $port max]
     if {$setup eq ""} {
@@ -188,6 +203,9 @@ foreach port $data_inputs {
         puts "arc through_$path_delay $name>$output $direction [ns $arrival]"
       }
     }
+  }
+  if {$held} {
+    set_input_transition $::env(HELD_SLEW) $port
   }
 }
 puts "done $side $corner"
