@@ -266,7 +266,7 @@ def main():
     parser.add_argument("--faults", action="store_true",
                         help="check faulty copies of the slow view, each of which must fail")
     parser.add_argument("--others-at-limit", action="store_true",
-                        help="time the netlist with every other data input at the SDC's slew limit, "
+                        help="time the netlist for setup with every other data input at the SDC's slew limit, "
                              "as the view writer does, in place of the driver's slew")
     arguments = parser.parse_args()
     views = arguments.views or arguments.handoff

@@ -7,7 +7,7 @@
 #                 driver, and the arcs measured from the pins
 #   SIDE=view     the Liberty view in a wrapper with the same pin slews and load
 # With HELD_SLEW set, the netlist side holds every data input but the one
-# being timed at that slew, as the view writer does.
+# being timed at that slew in late timing, as the view writer does.
 # Every arc counts from the clk pin with the clock edge at 0, without
 # uncertainty or source latency, as write_timing_model counts it.
 set side $::env(SIDE)
@@ -111,13 +111,14 @@ if {$side eq "view"} {
 set period [expr {[get_property [get_clocks clk] period]}]
 set_output_delay 0 -clock clk [all_outputs]
 
-# The view writer holds every other input at the slew limit, and a gate that
-# several inputs share passes on the slowest of their slews.
+# For setup the view writer holds every other input at the slew limit, and a
+# gate that several inputs share passes on the slowest of their slews. Its
+# hold arcs follow the inputs' own slews, so early timing keeps them.
 set data_inputs [get_ports -filter "direction == input && name != clk"]
 set held [expr {$side eq "netlist" && [info exists ::env(HELD_SLEW)]}]
 if {$held} {
   set pin_slews [read_slews]
-  set_input_transition $::env(HELD_SLEW) $data_inputs
+  set_input_transition -max $::env(HELD_SLEW) $data_inputs
 }
 
 # Slack of the worst path, or "" where there is none. A path end lives only
@@ -179,8 +180,8 @@ foreach port $data_inputs {
   set name [get_full_name $port]
   if {$held} {
     lassign [dict get $pin_slews $name] rise fall
-    set_input_transition -rise $rise $port
-    set_input_transition -fall $fall $port
+    set_input_transition -max -rise $rise $port
+    set_input_transition -max -fall $fall $port
   }
   foreach direction {rise fall} {
     set setup [check_slack $direction $port max]
@@ -205,7 +206,7 @@ foreach port $data_inputs {
     }
   }
   if {$held} {
-    set_input_transition $::env(HELD_SLEW) $port
+    set_input_transition -max $::env(HELD_SLEW) $port
   }
 }
 puts "done $side $corner"
