@@ -374,8 +374,12 @@ Open:
   the kit (`runs/lvs_netlists.rst`).
 - **The top's own views.** Checked like the partition's, the top's Liberty
   keeps clock-to-output within 22 ps of OpenSTA on its netlist, but the rise
-  setup of `reg_addr[4..7]` reads 5 to 9 ps high at slow and typical, above
-  the 5 ps floor, and we have not found why (`runs/handoff_views.rst`).
+  setup of `reg_addr[4]` and `reg_addr[6]` reads 5.9 and 6.2 ps high at
+  slow in top_11, above the 5 ps floor. The view writer times each input
+  with the others at the 1.0 ns slew limit, and the address decode passes
+  their slew on. Timed the same way, the netlist agrees within 0.6 ps. No
+  Liberty arc can follow a neighbour's slew, so the views stay a bound and
+  the check keeps the two failures (`runs/handoff_views.rst`).
 - **Spare cells.** They take 3.0% of the partition's standard-cell area and
   3.1% of the top's, above the usual 1 to 2%, because two scan flops are
   more than half of a group and the grid keeps every cell within about
