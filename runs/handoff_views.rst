@@ -89,8 +89,8 @@ bits share (``remap8474`` is a NOR of ``reg_addr[7]`` and ``reg_addr[4]``,
 gives 2.2410 ns of arrival, 11.0513 ns at the flop's clock pin and a setup
 time of 0.3538 ns, so 0.1635 ns. The view's table, interpolated at the
 check's 0.0455 ns on ``clk`` and 0.0350 ns on the pin, gives 0.1694 ns. At
-the table's own breakpoints the gap is the same 5.9 ps throughout, so the
-interpolation is not at fault. We then tested the candidates one at a time:
+the table's 16 breakpoints from 0 to 0.174 ns on either pin the gap is the
+same 5.9 ps, so the interpolation is not at fault. We then tested the candidates one at a time:
 
 - The path ends at a flop of the top, not at a partition pin. No partition
   pin is among its 15 worst endpoints.

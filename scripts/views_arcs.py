@@ -73,8 +73,10 @@ def sdc_setting(sdc, pattern, what):
 
 def run_session(side, corner, log, environment):
     command = [TIMER, "-no_init", "-exit", SCRIPT]
+    # HELD_SLEW comes only from --others-at-limit, never from the caller's shell
+    inherited = {name: value for name, value in os.environ.items() if name != "HELD_SLEW"}
     with open(log, "w") as output:
-        status = subprocess.run(command, env={**os.environ, "SIDE": side, "CORNER": corner, **environment},
+        status = subprocess.run(command, env={**inherited, "SIDE": side, "CORNER": corner, **environment},
                                 stdout=output, stderr=subprocess.STDOUT).returncode
     if status != 0:
         raise CheckError(f"{side} {corner}: the timer exited with {status} (see {log})")
