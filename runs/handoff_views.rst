@@ -82,7 +82,8 @@ The 5 to 9 ps recorded before came from release 1.1's top.
 
 The worst setup path from ``reg_addr[4]`` rising ends at
 ``u_regs.reg_rdata[1]`` through ``spare_01_mux0``, the ``ID`` read of
-release 1.2, and is the same in the netlist and in the view session. It
+release 1.2, as does the worst path of every bit from 3 to 7 in either
+direction, and it is the same in the netlist and in the view session. It
 runs through the decode of ``reg_addr[7:4]``, whose first gates all four
 bits share (``remap8474`` is a NOR of ``reg_addr[7]`` and ``reg_addr[4]``,
 ``_08929_`` joins the nibble to ``reg_addr[1]``). OpenSTA on the netlist
