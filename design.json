@@ -26,7 +26,8 @@
     "top": "rrf_tb",
     "files": ["tb/rrf_tb.sv"],
     "inc": [],
-    "data": ["tests/cases/model_events.hex", "tests/cases/more_events.hex"],
+    "data": ["tests/cases/model_events.hex", "tests/cases/more_events.hex", "tests/cases/bursts_events.hex",
+             "tests/cases/window_events.hex"],
     "seconds": 40,
     "plusargs": ["+test=smoke", "+test=workload", "+test=center_lines", "+test=identical",
                  "+test=bist", "+test=resets", "+test=backpressure", "+test=promise",

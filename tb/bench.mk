@@ -2,7 +2,7 @@
 #   make -k -f tb/bench.mk         build and run every test; a run that does not pass fails its target
 #   make -f tb/bench.mk smoke      one test (also workload, bist, ...)
 #   make -f tb/bench.mk build      build only
-#   make -f tb/bench.mk cases      write the model run's events again
+#   make -f tb/bench.mk cases      write the model's event images again
 # RTL_ROOT points the build at another copy of the sources, for example a
 # snapshot of the last commit made with git archive.
 

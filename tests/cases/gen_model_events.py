@@ -2,8 +2,9 @@
 """Write the events of the testbench's model run and the records that the
 reference model gives for them, as a memory image that the bench reads.
 
-The events of the more run, at the sorter's limit of eight rings, go to an
-image of their own with the same layout.
+The events of the more run, at the sorter's limit of eight rings, the events
+of the bursts run and the full window of the identical run go to images of
+their own with the same layout.
 
 Layout of the image, one 32-bit word a line in hex: the number of events,
 then for each event a word with the number of input words in [31:16], the
@@ -139,6 +140,21 @@ MORE_EVENTS = {
 }
 
 
+# Events of the bursts run: a ring of radius 16 and random hits in the
+# north-east quadrant clear of the halo, then the blocked south-west quadrant
+# (two rings that fill its hit buffers, three lone hits, and 40 random hits at
+# most four a cell).
+BURST_SIZES = (40, 58, 60, 64, 120)
+BLOCKED_RINGS = ((31.0, 31.0, 12.0, 26), (27.0, 35.0, 10.0, 24))
+BLOCKED_LONE_HITS = ((47, 7), (7, 47), (27, 27))
+BLOCKED_HITS = 40
+
+# The identical run's full window: four hits in each of six north-east cells,
+# sent at threshold 1.
+WINDOW_OFFSETS = ((1, 1), (5, 2), (2, 5), (6, 6))
+WINDOW_THRESHOLD = 1
+
+
 def more_event_hits(seed, rings):
     rng = random.Random(seed)
     hits = []
@@ -241,11 +257,71 @@ def small_hits(rng):
     return [model.Hit(column + pixel % 16, row + pixel // 16) for pixel in pixels]
 
 
+def random_hits(hits, count, low, high, rng, cell_limit=None):
+    """Hits at distinct random pixels in [low, high] on both axes, up to count."""
+    taken = {(hit.x, hit.y) for hit in hits}
+    cells = {}
+    while len(hits) < count:
+        pixel = (rng.randint(low, high), rng.randint(low, high))
+        cell = (pixel[0] // 8, pixel[1] // 8)
+        if pixel in taken or (cell_limit is not None and cells.get(cell, 0) >= cell_limit):
+            continue
+        taken.add(pixel)
+        cells[cell] = cells.get(cell, 0) + 1
+        hits.append(model.Hit(*pixel))
+    return hits
+
+
+def burst_hits(index, rng):
+    hits = []
+    if index == 0:
+        radius = rng.uniform(16.0, 16.5)
+        x = rng.uniform(72.5 + radius, 127.0 - radius)
+        y = rng.uniform(72.5 + radius, 127.0 - radius)
+        hits = model.ring_hits(x, y, radius, 40, rng)
+    return random_hits(hits, BURST_SIZES[index], 73, 127, rng)
+
+
+def blocked_ring_hits(x, y, radius, count, rng):
+    # the bench holds the ring to the interface's promise, so it needs all its hits
+    while True:
+        hits = model.ring_hits(x, y, radius, count, rng)
+        if len(hits) == count:
+            rng.shuffle(hits)
+            return hits
+
+
+def bursts_events(rng):
+    """The events of the bursts run in the order sent, and the number of draws left out."""
+    makers = [lambda index=index: burst_hits(index, rng) for index in range(len(BURST_SIZES))]
+    makers += [lambda ring=ring: blocked_ring_hits(*ring, rng) for ring in BLOCKED_RINGS]
+    makers.append(lambda: [model.Hit(x, y) for x, y in BLOCKED_LONE_HITS])
+    makers.append(lambda: random_hits([], BLOCKED_HITS, 0, 54, rng, cell_limit=model.CELL_HITS))
+    events = []
+    skipped = 0
+    for make in makers:
+        while True:
+            hits = make()
+            records = robust_records(hits, model.THRESHOLD_RESET)
+            if records is not None:
+                break
+            skipped += 1
+        events.append((hits, model.THRESHOLD_RESET, records))
+    return events, skipped
+
+
+def window_hits():
+    return [model.Hit(8 * column + dx, 8 * row + dy)
+            for row in range(10, 12) for column in range(10, 13) for dx, dy in WINDOW_OFFSETS]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--output", type=pathlib.Path, default=ROOT / "tests" / "cases" / "model_events.hex")
     parser.add_argument("--more-output", type=pathlib.Path, default=ROOT / "tests" / "cases" / "more_events.hex")
+    parser.add_argument("--bursts-output", type=pathlib.Path, default=ROOT / "tests" / "cases" / "bursts_events.hex")
+    parser.add_argument("--window-output", type=pathlib.Path, default=ROOT / "tests" / "cases" / "window_events.hex")
     arguments = parser.parse_args()
 
     rng = random.Random(arguments.seed)
@@ -285,6 +361,22 @@ def main():
     header = (f"// {len(more_events)} events at the limit of eight rings at threshold {model.THRESHOLD_RESET}: "
               + ", ".join(MORE_EVENTS) + ".")
     arguments.more_output.write_text(image_lines(header, more_events))
+
+    # random draws of their own, so that the model run's events stay as they are
+    events, skipped = bursts_events(random.Random(f"bursts {arguments.seed}"))
+    header = (f"// Seed {arguments.seed}: bursts of {', '.join(map(str, BURST_SIZES))} hits into the north-east"
+              f" quadrant, {len(BLOCKED_RINGS)} rings, {len(BLOCKED_LONE_HITS)} lone hits and {BLOCKED_HITS}"
+              f" random hits into the south-west quadrant, at threshold {model.THRESHOLD_RESET},"
+              f" {skipped} events drawn and left out.")
+    arguments.bursts_output.write_text(image_lines(header, events))
+
+    hits = window_hits()
+    records = robust_records(hits, WINDOW_THRESHOLD)
+    if records is None:
+        sys.exit("the full window's records depend on the solver's rounding")
+    header = f"// The full window of {len(hits)} hits in six north-east cells at threshold {WINDOW_THRESHOLD}."
+    arguments.window_output.write_text(image_lines(header, [(hits, WINDOW_THRESHOLD, records)]))
+
 
 if __name__ == "__main__":
     main()
