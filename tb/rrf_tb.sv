@@ -42,6 +42,8 @@ module rrf_tb;
   // events and records of the reference model, made by tests/cases/gen_model_events.py
   localparam string MODEL_IMAGE = "tests/cases/model_events.hex";
   localparam string MORE_IMAGE = "tests/cases/more_events.hex";
+  localparam string BURSTS_IMAGE = "tests/cases/bursts_events.hex";
+  localparam string WINDOW_IMAGE = "tests/cases/window_events.hex";
   localparam int MODEL_IMAGE_WORDS = 16384;
 
   // ports
@@ -740,8 +742,8 @@ module rrf_tb;
       end
 
       // The more flag can only be set on the last of eight ring records.
-      // Whether it must be set there depends on the candidates, which only
-      // the reference model's events give.
+      // Whether it must be set there depends on the candidates, so every
+      // event that can reach eight records is sent with the model's records.
       foreach (records[i]) begin
         if (records[i][28] === 1'b1 && !(count == 8 && i == 7 && records[i][30:29] === 2'b00)) begin
           fail($sformatf("%s: more set in record %0d of %0d, %s", name, i, count, record_text(records[i])));
@@ -1566,8 +1568,8 @@ module rrf_tb;
   endtask
 
   // four hits in each of six cells of the north-east quadrant, half of them
-  // in the lower half of their cell's rows
-  task automatic dense_events(int key, int count);
+  // in the lower half of their cell's rows, with the model's records
+  task automatic dense_events(tb_stimulus window, int key, int count);
     tb_stimulus s;
     int offsets[4][2];
     offsets = '{'{1, 1}, '{5, 2}, '{2, 5}, '{6, 6}};
@@ -1578,6 +1580,9 @@ module rrf_tb;
           foreach (offsets[h]) board.add_hit(s, 8 * cx + offsets[h][0], 8 * cy + offsets[h][1], 1'b0, -1);
         end
       end
+      if (s.hits != window.hits) board.fail($sformatf("bench: the full window of %s differs from the planned one", WINDOW_IMAGE));
+      s.expected = window.expected;
+      s.has_expected = 1'b1;
       s.same_key = key;
       board.emit(s);
     end
@@ -1631,6 +1636,12 @@ module rrf_tb;
 
   task automatic test_identical();
     int first;
+    tb_stimulus windows[$];
+    int thresholds[$];
+    load_image(WINDOW_IMAGE, windows, thresholds);
+    if (windows.size() != 1 || thresholds[0] != 1) begin
+      board.fail($sformatf("bench: %s holds %0d events, planned one at threshold 1", WINDOW_IMAGE, windows.size()));
+    end
     reset_core();
 
     // at the reset threshold a single vote gives no ring
@@ -1663,11 +1674,11 @@ module rrf_tb;
     // each window is fetched into different prefetch slots. At threshold 1
     // every voted bin is a candidate, so a slot that holds a wrong hit shows.
     reg_write(ADDR_THRESHOLD, 32'h1);
-    dense_events(3, 2);
+    dense_events(windows[0], 3, 2);
     identical_events(1, 1);
-    dense_events(3, 1);
+    dense_events(windows[0], 3, 1);
     identical_events(1, 2);
-    dense_events(3, 1);
+    dense_events(windows[0], 3, 1);
     wait_idle(60000, "full windows, threshold 1");
     reg_write(ADDR_THRESHOLD, 32'(THRESHOLD_DEFAULT));
     wait_cycles(10);
@@ -2151,37 +2162,40 @@ module rrf_tb;
   // hit buffers, and a three-hit event fills its input queue and leaves its
   // port register empty. The next event brings one south-west hit a word, and
   // the port register and the quadrant queue take 31 of them before hit_ready
-  // falls.
-  task automatic blocked_quadrant();
+  // falls. Every event of the run comes from the bursts image, with the
+  // model's records.
+  task automatic blocked_quadrant(tb_stimulus events[$]);
     tb_stimulus s;
     tb_event ev;
     int cell_hits[256];
     int x;
     int y;
     int d_id;
+    int misplaced;
     sink_mode = 2;
-    board.single_ring_event(31.0, 31.0, 12.0, 0, 1'b0);
-    board.single_ring_event(27.0, 35.0, 10.0, 0, 1'b0);
+    board.emit(image_ring(events[5], 31.0, 31.0, 12.0));
+    board.emit(image_ring(events[6], 27.0, 35.0, 10.0));
     while (board.input_words.size() > 0 || driving) @(posedge clk);
     wait_cycles(400);
-    s = board.new_stimulus();
-    board.add_hit(s, 47, 7, 1'b0, -1);
-    board.add_hit(s, 7, 47, 1'b0, -1);
-    board.add_hit(s, 27, 27, 1'b0, -1);
+    s = copy_stimulus(events[7]);
+    if (s.hits.size() != 3) board.fail($sformatf("bench: %0d lone hits in %s, planned 3", s.hits.size(), BURSTS_IMAGE));
     board.emit(s);
     while (board.input_words.size() > 0 || driving) @(posedge clk);
     wait_cycles(50);
 
     d_id = board.next_event_id;
-    s = board.new_stimulus();
+    s = copy_stimulus(events[8]);
     for (int c = 0; c < 256; c++) cell_hits[c] = 0;
-    while (s.hits.size() < 40) begin
-      x = board.random_range(0, 54);
-      y = board.random_range(0, 54);
-      if (!board.hit_taken(s, x, y) && cell_hits[board.cell_of(x, y)] < 4) begin
-        board.add_hit(s, x, y, 1'b0, -1);
-        cell_hits[board.cell_of(x, y)]++;
-      end
+    misplaced = 0;
+    foreach (s.hits[i]) begin
+      x = int'(s.hits[i][6:0]);
+      y = int'(s.hits[i][13:7]);
+      cell_hits[board.cell_of(x, y)]++;
+      if (x > 54 || y > 54 || cell_hits[board.cell_of(x, y)] > 4) misplaced++;
+    end
+    if (s.hits.size() != 40 || misplaced > 0) begin
+      board.fail($sformatf("bench: %0d south-west hits in %s, %0d outside the quadrant or past four a cell, planned 40",
+                           s.hits.size(), BURSTS_IMAGE, misplaced));
     end
     emit_one_a_word(s);
     wait_cycles(200);
@@ -2198,25 +2212,48 @@ module rrf_tb;
     end
   endtask
 
+  // a ring event of an image, held to the promise like the bench's own rings
+  function automatic tb_stimulus image_ring(tb_stimulus from, real x, real y, real r);
+    tb_stimulus s;
+    tb_ring ring;
+    s = copy_stimulus(from);
+    ring = new;
+    ring.x = x;
+    ring.y = y;
+    ring.r = r;
+    ring.hits = s.hits.size();
+    board.update_promise(ring);
+    if (!ring.promised) board.fail($sformatf("bench: ring (%0.1f, %0.1f) r %0.1f of %0d hits outside the promise", x, y, r, ring.hits));
+    s.rings.push_back(ring);
+    return s;
+  endfunction
+
   task automatic test_bursts();
+    tb_stimulus events[$];
+    int thresholds[$];
     tb_stimulus s;
     int sizes[5];
     int first;
     int stalls;
-    int x;
-    int y;
+    int outside;
     sizes = '{40, 58, 60, 64, 120};
+    load_image(BURSTS_IMAGE, events, thresholds);
+    if (events.size() != 9) board.fail($sformatf("bench: %0d events in %s, planned 9", events.size(), BURSTS_IMAGE));
+    foreach (thresholds[e]) begin
+      if (thresholds[e] != THRESHOLD_DEFAULT) board.fail($sformatf("bench: event %0d of %s at threshold %0d", e, BURSTS_IMAGE, thresholds[e]));
+    end
     reset_core();
     foreach (sizes[k]) begin
       first = board.next_event_id;
-      s = board.new_stimulus();
-      if (k == 0) void'(board.clear_ring(s, 3, 16.0, 16.5, 40));
-      while (s.hits.size() < sizes[k]) begin
-        x = board.random_range(73, 127);
-        y = board.random_range(73, 127);
-        if (!board.hit_taken(s, x, y)) board.add_hit(s, x, y, 1'b0, -1);
+      s = copy_stimulus(events[k]);
+      outside = 0;
+      foreach (s.hits[i]) begin
+        if (s.hits[i][6:0] < 73 || s.hits[i][13:7] < 73) outside++;
       end
-      board.make_even(s);
+      if (s.hits.size() != sizes[k] || outside > 0) begin
+        board.fail($sformatf("bench: burst %0d of %s has %0d hits, %0d of them outside the north-east quadrant, planned %0d",
+                             k, BURSTS_IMAGE, s.hits.size(), outside, sizes[k]));
+      end
       board.emit(s);
       wait_idle(20000, "burst into one quadrant");
       foreach (board.closed_events[i]) begin
@@ -2235,7 +2272,7 @@ module rrf_tb;
     end
 
     // one quadrant blocked
-    blocked_quadrant();
+    blocked_quadrant(events);
     wait_cycles(10);
     check_counters("bursts");
     check_triplets("bursts");
