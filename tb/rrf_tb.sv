@@ -182,7 +182,7 @@ module rrf_tb;
     int promised_found = 0;
     int more_set = 0;
     int more_checked = 0;
-    int more_open = 0;
+    int more_checked_eight = 0;
 
     // BIST bookkeeping
     bit bist_window = 1'b0;
@@ -752,7 +752,7 @@ module rrf_tb;
         end
       end
       if (count == 8 && records[7][28] === 1'b1) more_set++;
-      if (count == 8 && !has_expected) more_open++;
+      if (count == 8 && !has_expected) fail($sformatf("bench: %s: eight records and no expected flag", name));
 
       // the reference model's records, in any order among equal counts, and its flag
       if (has_expected && !has_dropped) begin
@@ -765,6 +765,7 @@ module rrf_tb;
                          records[count - 1][28], count, expected_more));
         end
         more_checked++;
+        if (count == 8) more_checked_eight++;
         if (got != expected) begin
           fail($sformatf("%s: %0d records differ from the reference model's %0d, first %s where the model gives %s",
                          name, got.size(), expected.size(), record_text(records[0]),
@@ -1207,10 +1208,8 @@ module rrf_tb;
   endtask
 
   task automatic bench_done();
-    if (board.more_open > 0) begin
-      $display("more: %0d events of eight records without the model's records, checked for framing only",
-               board.more_open);
-    end
+    $display("more: flag compared with the model's in %0d events, %0d of them of eight records",
+             board.more_checked, board.more_checked_eight);
     if (board.errors == 0) begin
       $display("BENCH PASS");
     end else begin
