@@ -299,13 +299,15 @@ def bursts_events(rng):
     makers.append(lambda: random_hits([], BLOCKED_HITS, 0, 54, rng, cell_limit=model.CELL_HITS))
     events = []
     skipped = 0
-    for make in makers:
-        while True:
+    for index, make in enumerate(makers):
+        for _ in range(100):
             hits = make()
             records = robust_records(hits, model.THRESHOLD_RESET)
             if records is not None:
                 break
             skipped += 1
+        else:
+            sys.exit(f"the records of bursts event {index} depend on the solver's rounding in 100 draws")
         events.append((hits, model.THRESHOLD_RESET, records))
     return events, skipped
 
