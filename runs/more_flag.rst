@@ -147,3 +147,120 @@ What was not checked
 The gate-level runs, the other sign-off checks and the release 1.2 layout were
 not run here. The more run holds only the eight events above, and a bench event
 of eight records with unknown candidates is checked for framing only.
+
+The flag compared in every run
+------------------------------
+
+Until now the identical and bursts runs sent events of eight records whose
+candidates the bench did not know, so their flag was checked only for where
+it may appear. With the release 1.2 bench these were the four full windows
+of the identical run (24 hits in six north-east cells at threshold 1) and
+the 120-hit burst of the bursts run.
+
+The generator now also writes ``tests/cases/bursts_events.hex`` and
+``tests/cases/window_events.hex`` with the model's records, kept like the
+other images only when moving the triplets just below a bin edge one bin up
+leaves the records as they are. The bursts image holds every event of the
+bursts run in the order sent: the five bursts of 40, 58, 60, 64 and 120 hits
+into the north-east quadrant (the first with a ring of radius 16 and 40
+hits), the two south-west rings that fill the partition's hit buffers, the
+three lone hits and the 40 south-west hits at most four a cell that meet
+the stalled quadrant. Two draws were left out for their rounding. The
+window image holds the full window, which the bench still builds itself and
+compares with the image's hits before it takes the records. The bench
+checks each event's size and quadrant against the plan and holds the two
+rings to the promise as before. The stall counts are those of release 1.2
+(0, 0, 1, 3 and 31 cycles, and 31 words of one hit before ``hit_ready``
+falls), as are the counter and triplet checks.
+
+What is lost is the bench's own draw of the bursts. Their hits now come from
+the generator's fixed seed and are the same in every simulation, and the
+rounding filter leans slightly towards events whose votes lie clear of bin
+edges. The hits of the two south-west rings also differ from the bench's
+own drawing (rounded half up and shuffled, no angular jitter).
+
+An event of eight records without an expected flag is now a bench failure
+(``bench: event N: eight records and no expected flag``). Every run prints
+how many events had their flag compared with the model's:
+
+=============  ======================  ===========================
+Run            Events of eight         Flag compared (of eight
+               records, framing only   records), this branch
+               in release 1.2
+=============  ======================  ===========================
+identical      4                       4 (4)
+bursts         1                       9 (1)
+model          0                       84 (2)
+more           0                       19 (19)
+other seven    0                       0 (0)
+=============  ======================  ===========================
+
+Each of the eleven runs was repeated with ``+verilator+seed+N`` for N from
+1 to 8 and ``+verilator+rand+reset`` at 0, 1 and 2 (264 runs), first with
+the note in place and again with the failure. No run printed the note, all
+264 passed, and the counts above did not change. The gate-level runs of
+sign-off were not run here.
+
+The new check was seen to fail on bad inputs. A scratch copy of the bench
+whose full windows carry no model records fails the identical run with four
+errors (``bench: event 28: eight records and no expected flag``). Copies of
+the images with one window hit moved a pixel, or one hit of the 58-hit
+burst moved to x = 10, fail with ``the full window ... differs from the
+planned one`` and ``burst 1 ... 1 of them outside the north-east quadrant``.
+
+Mutants against the stronger check
+----------------------------------
+
+The hand-made mutants above were built again from scratch copies of
+``rtl/`` and run through all eleven runs, with the release 1.2 bench and with
+this branch's. Two new ones were added that the release 1.2 bench does not
+catch. Errors per failing run:
+
+===============  ==========================================  =====================  ==========================
+Mutant           Change                                      Release 1.2 bench      This branch
+===============  ==========================================  =====================  ==========================
+never            flag held at 0                              model (2), more (13)   the same
+always           flag at 1 on every eighth-ring record       more (6)               identical (4), bursts (1),
+                                                                                    more (6)
+total            more than eight candidates in all           more (4)               the same
+early            lists compared before the eighth ring's     more (6)               identical (4), bursts (1),
+                 pointer step                                                       more (6)
+wrong list       pointer compared with the length of list    more (4)               identical (4), bursts (1),
+                 ``q ^ 1``                                                          more (4)
+no north-east    north-east list left out                    model (1), more (10)   the same
+every record     flag also on the records before the last    ten runs of eleven     ten runs of eleven
+ID 0x01          ``CORE_ID`` left at 0x52524601              smoke (2), more (2)    the same
+full list        a partition's list of eight counts as a     none                   identical (4), bursts (1)
+                 candidate left (``|| list_length[q][3]``)
+pointer wrap     list pointer stepped in three bits, so a    none                   identical (4), bursts (1)
+                 list of eight taken in full reads as left
+===============  ==========================================  =====================  ==========================
+
+The two new mutants differ from the design only when one partition sends
+eight candidates and all of them are kept, which no event of the model or
+more runs does. Both changed runs fail on the flag itself (``event 28: more
+1 on the last of 8 records where the model gives 0`` in the identical run,
+event 4 in the bursts run).
+
+The eight-record events of the identical and bursts runs all come from one
+partition's list of eight and all carry the flag at 0, so these runs cannot
+catch a mutant that loses a flag (never, no north-east) or one that counts
+candidates in all (total). Those are still caught only by the model and
+more runs.
+
+``signoff run signoff/rrf_top.toml --only bench,coverage`` and the same for
+``signoff/rrf_quad.toml`` (``-j 4``), on commit 8cd5f82, both pass. The
+eleven runs took 9.2 s in the top's run and 7.8 s in the partition's
+(``rtl_simulation_s``, against 11.8 s and 9.9 s in release 1.2's sign-off
+runs on another load), under the 40 s of the bench's budget:
+
+=========  ===========  =====================  =====================
+Level      Bench        Lines                  Branches
+=========  ===========  =====================  =====================
+top        14 of 14     99.6% (1973/1981)      99.3% (733/738)
+partition  14 of 14     99.4% (1436/1444)      99.0% (518/523)
+=========  ===========  =====================  =====================
+
+Coverage is that of release 1.2. The mutants check and the gate-level runs
+were not run here, and neither were the hand-made mutants in the four-state
+simulator.
