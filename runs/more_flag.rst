@@ -261,6 +261,7 @@ top        14 of 14     99.6% (1973/1981)      99.3% (733/738)
 partition  14 of 14     99.4% (1436/1444)      99.0% (518/523)
 =========  ===========  =====================  =====================
 
-Coverage is that of release 1.2. The mutants check and the gate-level runs
-were not run here, and neither were the hand-made mutants in the four-state
-simulator.
+Coverage is that of release 1.2. The four-state runs ``sim-bursts`` and
+``sim-identical`` of ``tools/sim.mk`` also pass, with the same counts of
+compared flags. The mutants check and the gate-level runs were not run here,
+and neither were the hand-made mutants in the four-state simulator.
