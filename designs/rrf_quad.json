@@ -28,12 +28,13 @@
       "tb/rrf_tb.sv"
     ],
     "instance": "dut.u_quad_ne",
-    "inc": [],
-    "data": ["tests/cases/model_events.hex", "tests/cases/more_events.hex"],
+    "inc": ["tb"],
+    "data": ["tests/cases/model_events.hex", "tests/cases/more_events.hex", "tests/cases/bursts_events.hex",
+             "tests/cases/window_events.hex"],
     "seconds": 40,
     "plusargs": ["+test=smoke", "+test=workload", "+test=center_lines", "+test=identical",
                  "+test=bist", "+test=resets", "+test=backpressure", "+test=promise",
-                 "+test=model", "+test=bursts", "+test=more"]
+                 "+test=model", "+test=bursts", "+test=more", "+test=directed"]
   },
   "spec": "doc/specification.rst",
   "model": "model/rrf_model.py",
