@@ -34,7 +34,9 @@
 #   make lvs-netlists  the LVS netlists of both levels in build/handoff (make handoff writes them)
 #   make lvs-cells   the cell instances of both GDS against the DEF and the LVS netlists
 #   make lvs-cells-faults  the same on faulty copies, each of which must fail
-#   make lvs-quad    the kit's device-level LVS of the partition's GDS against its LVS netlist
+#   make lvs         the kit's device-level LVS of both levels, the SRAM and at the top the partition as black boxes
+#   make lvs-faults  the same on faulty copies of the partition's LVS netlist, each of which must fail
+#   make lvs-quad    the kit's device-level LVS of the partition with the kit's SRAM in full
 #   make power-breakdown  power, area and flops by unit and by class from both sign-off power runs
 
 SHELL := /bin/bash
@@ -49,7 +51,7 @@ BENCH_MAKE = $(MAKE) --no-print-directory -f tb/bench.mk
 .PHONY: test bench model quad quad-place quad-equiv top signoff handoff update-views picture congestion maps scan-patterns
 .PHONY: readback readback-faults handoff-sdc-check handoff-sdc-faults port-ranges
 .PHONY: readback readback-faults eco-trial pin-check pin-check-fault pin-files
-.PHONY: lvs-netlists lvs-cells lvs-cells-faults lvs-quad
+.PHONY: lvs-netlists lvs-cells lvs-cells-faults lvs lvs-faults lvs-quad
 .PHONY: views-arcs views-arcs-faults power-breakdown
 
 bench:
@@ -89,6 +91,7 @@ signoff:
 	$(MAKE) --no-print-directory handoff-sdc-check SDC_CHECK_SIGNOFF="quad=build/signoff/rrf_quad top=build/signoff/rrf_top"
 	$(MAKE) --no-print-directory -f tools/bist.mk bist-fault
 	$(MAKE) --no-print-directory -f tools/scan.mk scan-replay-quad scan-replay-top
+	$(MAKE) --no-print-directory -j2 lvs lvs-faults
 
 # release 1.2's base layouts against release 1.1's recorded checksums
 BASE_QUAD = build/quad/results/ihp-sg13g2/quad/base
@@ -149,13 +152,30 @@ lvs-cells-faults:
 	$(LVS_PYTHON) scripts/lvs_cells_faults.py $(HANDOFF) $(LVS_DIR)/faults --quad-def $(HANDOFF_QUAD_DEF) \
 	  --quad-gds $(HANDOFF_QUAD_GDS) --quad-lef $(HANDOFF_QUAD_LEF) --top-def $(HANDOFF_TOP_DEF) --top-gds $(HANDOFF_TOP_GDS)
 
-# The kit's device-level LVS of the partition's GDS against its LVS netlist,
-# with the kit's CDL of the cells and the SRAM, in the deck's deep mode. It
-# fails as long as the kit's SRAM fails this deck on its own, and takes over
-# an hour on one core. The top, with four partitions merged, is not run.
+# The kit's device-level LVS of each level's hand-off GDS against its LVS
+# netlist, in the deck's deep mode. The SRAM is a black box, compared at its
+# pins only, because the kit's SRAM fails this deck on its own. The top runs
+# only once the partition has matched, with the partition as a black box.
+# The deck runs on copies of the inputs (see lvs_device.py).
 LVS_TIMEOUT ?= 10800
+LVS_BLACK_BOX ?= RM_IHPSG13_2P_512x32_c2_bm_bist
+LVS_DEVICE = $(LVS_PYTHON) scripts/lvs_device.py
+lvs:
+	$(LVS_DEVICE) rrf_quad --gds $(HANDOFF)/rrf_quad.gds --netlist $(HANDOFF)/rrf_quad_lvs.cdl \
+	  --black-box $(LVS_BLACK_BOX) --out $(LVS_DIR)/quad --timeout $(LVS_TIMEOUT)
+	$(LVS_DEVICE) rrf_top --gds $(HANDOFF)/rrf_top.gds --netlist $(HANDOFF)/rrf_top_lvs.cdl \
+	  --black-box rrf_quad=$(HANDOFF)/rrf_quad.gds --out $(LVS_DIR)/top --timeout $(LVS_TIMEOUT)
+
+# Each faulty copy runs on one core, LVS_FAULT_JOBS at once.
+LVS_FAULT_JOBS ?= 3
+lvs-faults:
+	$(LVS_PYTHON) scripts/lvs_device_faults.py $(HANDOFF) $(LVS_DIR)/device_faults --jobs $(LVS_FAULT_JOBS) \
+	  --timeout $(LVS_TIMEOUT)
+
+# The same deck with the kit's SRAM in full. It fails as long as the kit's
+# SRAM fails this deck on its own.
 lvs-quad:
-	$(LVS_PYTHON) scripts/lvs_device.py rrf_quad --gds $(HANDOFF)/rrf_quad.gds --netlist $(HANDOFF)/rrf_quad_lvs.cdl \
+	$(LVS_DEVICE) rrf_quad --gds $(HANDOFF)/rrf_quad.gds --netlist $(HANDOFF)/rrf_quad_lvs.cdl \
 	  --out $(LVS_DIR)/quad_device --timeout $(LVS_TIMEOUT)
 
 # The committed text views, views/, from the last hand-off

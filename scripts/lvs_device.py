@@ -32,6 +32,33 @@ def subcircuit_pins(paths, name):
     raise SystemExit(f"lvs_device: no subcircuit {name} in {', '.join(paths)}")
 
 
+def dangling_pins(path, name, pins):
+    """The pins of name whose net has no other connection in any circuit that places it.
+
+    The extractor makes no pin of such a net in the layout, so these are the
+    only pins of a black box that may stay unpaired."""
+    nets, uses = collections.defaultdict(collections.Counter), []
+    parent = None
+    for line in joined_lines(path):
+        words = [word for word in line.split() if "=" not in word]
+        keyword = words[0].upper() if words else ""
+        if keyword == ".SUBCKT":
+            parent = words[1]
+            nets[parent].update(words[2:])
+        elif keyword == ".ENDS":
+            parent = None
+        elif parent is not None and words and not line.startswith("*"):
+            nets[parent].update(words[1:-1] if keyword.startswith("X") else words[1:])
+            if keyword.startswith("X") and words[-1] == name:
+                uses.append((parent, words[1:-1]))
+    if not uses:
+        return set()
+    dangling = set(pins)
+    for parent, connected in uses:
+        dangling &= {pin for pin, net in zip(pins, connected) if nets[parent][net] == 1}
+    return dangling
+
+
 def resistor_lines(resistors):
     return "".join(f"Rstub{number} {label} stub{number} {model} l={length:g}u w={width:g}u\n"
                    for number, (label, model, length, width) in enumerate(resistors, 1))
@@ -381,10 +408,14 @@ def main():
             pairs = black_box_pairs(report, black_boxes)
             for name in black_boxes:
                 matched, paired, schematic_pins = pairs.get(name, (False, set(), set()))
-                notes.append(f"black box {name}: {'matched' if matched else 'not matched'}, "
-                             f"{len(paired)} of {len(pins[name])} pins paired")
+                unused = {pin.upper() for pin in dangling_pins(arguments.netlist, name, subcircuit_pins(
+                    KIT_CDL + [arguments.netlist], name))}
                 expected = {pin.upper() for pin in pins[name]}
-                if verdict == "PASS" and not (matched and paired == expected == schematic_pins):
+                notes.append(f"black box {name}: {'matched' if matched else 'not matched'}, "
+                             f"{len(paired)} of {len(pins[name])} pins paired"
+                             + (f", unconnected in every parent: {' '.join(sorted(unused))}" if unused else ""))
+                if verdict == "PASS" and not (matched and expected == schematic_pins
+                                              and paired <= expected and expected - paired <= unused):
                     verdict, reason = "FAIL", f"black box {name} not matched at every pin"
     if memory is None:
         verdict, reason = "FAIL", f"{reason}, and no resource figures in {timing}"

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Run the device-level LVS on faulty copies of the LVS netlists, each of which must end without a match."""
+"""The device-level LVS on faulty copies of the LVS netlists, each of which must end without a match."""
 
 import argparse
 import os
@@ -74,6 +74,8 @@ FAULTS = (
      lambda text, masters: swap_nets(text, ("u_hit_ram.u_macro", "A_ADDR<0>"),
                                      ("u_hit_ram.u_macro", "A_ADDR<1>"), masters)),
     ("diode removed", "quad", lambda text, masters: drop_instance(text, "ANTENNA_1")),
+    ("two pin nets of a partition swapped", "top",
+     lambda text, masters: swap_nets(text, ("u_quad_ne", "in_data[0]"), ("u_quad_ne", "in_data[1]"), masters)),
 )
 
 
@@ -88,11 +90,12 @@ def run_fault(number, title, level, change, arguments):
     if changed == text:
         raise SystemExit(f"lvs_device_faults: {title} left {name} unchanged")
     netlist = os.path.join(folder, name)
+    black_box = SRAM if level == "quad" else "rrf_quad=" + os.path.join(arguments.handoff, "rrf_quad.gds")
     with open(netlist, "w") as handle:
         handle.write(changed)
     command = [sys.executable, os.path.join(HERE, "lvs_device.py"), f"rrf_{level}",
                "--gds", os.path.join(arguments.handoff, f"rrf_{level}.gds"), "--netlist", netlist,
-               "--out", os.path.join(folder, "lvs"), "--black-box", SRAM, "--timeout", str(arguments.timeout)]
+               "--out", os.path.join(folder, "lvs"), "--black-box", black_box, "--timeout", str(arguments.timeout)]
     run = subprocess.run(command, capture_output=True, text=True)
     output = (run.stdout + run.stderr).strip()
     with open(os.path.join(folder, "check.log"), "w") as handle:
