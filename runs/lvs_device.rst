@@ -47,14 +47,14 @@ exit status, which is 0 even where KLayout stopped on an error.
 Results
 -------
 
-=========  ===========================================  ===============================  ========  ======
-Level      Black boxes                                  Devices extracted                Time      Memory
-=========  ===========================================  ===============================  ========  ======
-rrf_quad   three SRAMs, 379 of 379 pins paired each      389,278 MOS, 14 antenna diodes,  8.0 min   1.7 GB
-                                                        1,137 pin stubs
-rrf_top    four partitions, 101 of 105 pins paired       279,158 MOS, 792 antenna         13.6 min  1.5 GB
-           (the four unconnected ``cand_data`` bits)    diodes, 420 pin stubs
-=========  ===========================================  ===============================  ========  ======
+========  ==================================  ==================================  ========  ======
+Level     Black boxes, pins paired            Devices extracted                   Time      Memory
+========  ==================================  ==================================  ========  ======
+rrf_quad  three SRAMs, 379 of 379 each        389,278 MOS, 14 antenna diodes,     8.0 min   1.7 GB
+                                              1,137 pin stubs
+rrf_top   four partitions, 101 of 105 each    279,158 MOS, 792 antenna diodes,    13.6 min  1.5 GB
+          (four unconnected ``cand_data``)    420 pin stubs
+========  ==================================  ==================================  ========  ======
 
 From the partition's log::
 
@@ -78,17 +78,14 @@ Bad inputs
 ``make lvs-faults`` runs the same deck on faulty copies of the LVS netlists,
 each of which must end with the deck's mismatch line. All four did:
 
-==========================================================  =======  =======================  =========
-Fault                                                       Level    Verdict                  Time
-==========================================================  =======  =======================  =========
-the nets on the A inputs of two cells swapped               rrf_quad netlists don't match     7.9 min
-(``_23373_`` and ``_23374_``)
-``A_ADDR<0>`` and ``A_ADDR<1>`` swapped at the hit RAM       rrf_quad netlists don't match     7.7 min
-(a black box's pins)
-antenna diode ``ANTENNA_1`` removed                          rrf_quad netlists don't match     7.7 min
-``in_data[0]`` and ``in_data[1]`` of the north-east          rrf_top  netlists don't match     13.4 min
-partition swapped (the partition's pins at the top)
-==========================================================  =======  =======================  =========
+==========================================================  ========  ====================  ========
+Fault                                                       Level     Verdict               Time
+==========================================================  ========  ====================  ========
+A inputs of cells ``_23373_`` and ``_23374_`` swapped       rrf_quad  netlists don't match  7.9 min
+``A_ADDR<0>`` and ``A_ADDR<1>`` of the hit RAM swapped      rrf_quad  netlists don't match  7.7 min
+antenna diode ``ANTENNA_1`` removed                         rrf_quad  netlists don't match  7.7 min
+``in_data[0]`` and ``in_data[1]`` of ``u_quad_ne`` swapped  rrf_top   netlists don't match  13.4 min
+==========================================================  ========  ====================  ========
 
 Run time and make targets
 -------------------------
@@ -106,6 +103,7 @@ Not covered
 The SRAM's contents are not compared, which is the kit's part. The top's run
 does not look inside the partitions, and checks only that the cell it places
 carries the partition GDS's pins and labels. That the placed cell is the
-partition's hand-off GDS in full was compared once, by hand and not in a make
+partition's hand-off GDS in full was compared once, outside any make
 target: the XOR of the two cells' flattened shapes was empty on each of the
 partition GDS's 34 layers (KLayout's Python module, 2.8 minutes).
+
