@@ -3,7 +3,7 @@
 #
 #   make test        the landing checks (what CI runs)
 #   make bench       every testbench run in Verilator
-#   make mutant-draws  sign-off's mutant check at both levels with the draws of MUTANT_SEEDS
+#   make -k mutant-draws  sign-off's mutant check at both levels, its own draw and those of MUTANT_SEEDS
 #   make mutant-proofs  the equivalence proofs of mutants that no test can catch, tests/proofs
 #   make model       the reference model's tests
 #   make quad        the partition to GDS and its views
@@ -320,20 +320,21 @@ POWER_SIGNOFF ?= build/signoff
 power-breakdown:
 	python3 scripts/power_breakdown.py --quad $(POWER_SIGNOFF)/rrf_quad --top $(POWER_SIGNOFF)/rrf_top -o build/power_breakdown
 
-# Mutant draws beside sign-off's own: the same check with other seeds, each
-# in a folder of its own, since a run empties its folder.
-MUTANT_SEEDS ?= 2 3 4
+# Mutant draws: sign-off's own draw ("own", no seed) and those of other
+# seeds, each in a folder of its own, since a run empties its folder. Run it
+# with -k, so that a draw that misses its bar does not stop the others.
+MUTANT_SEEDS ?= own 2 3 4
 MUTANT_JOBS ?= 4
 MUTANT_DRAWS := $(foreach level,quad top,$(foreach seed,$(MUTANT_SEEDS),mutants-$(level)-$(seed)))
 .PHONY: mutant-draws mutant-proofs $(MUTANT_DRAWS)
 mutant-draws: $(MUTANT_DRAWS)
-$(MUTANT_DRAWS):
+$(MUTANT_DRAWS): mutants-%:
 	mkdir -p build/signoff
-	$(SIGNOFF) run signoff/rrf_$(word 2,$(subst -, ,$@)).toml --only mutants --seed $(word 3,$(subst -, ,$@)) \
-	  -j $(MUTANT_JOBS) --out build/signoff/rrf_$(word 2,$(subst -, ,$@))_mutants_$(word 3,$(subst -, ,$@)) \
-	  > build/signoff/rrf_$(word 2,$(subst -, ,$@))_mutants_$(word 3,$(subst -, ,$@)).log 2>&1; \
-	  status=$$?; grep -E '^(PASS|FAIL) +mutants|fail (all|control)' build/signoff/rrf_$(word 2,$(subst -, ,$@))_mutants_$(word 3,$(subst -, ,$@)).log \
-	  | sed 's/^/$@: /'; exit $$status
+	level=$(word 1,$(subst -, ,$*)); seed=$(word 2,$(subst -, ,$*)); name=rrf_$${level}_mutants_$$seed; \
+	  $(SIGNOFF) run signoff/rrf_$$level.toml --only mutants $$([ $$seed = own ] || echo --seed $$seed) \
+	  -j $(MUTANT_JOBS) --out build/signoff/$$name > build/signoff/$$name.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL) +mutants|fail (all|control)' build/signoff/$$name.log | sed 's/^/$@: /'; \
+	  exit $$status
 
 PROOF_DIR ?= build/proofs
 mutant-proofs:
