@@ -1898,6 +1898,7 @@ module rrf_tb;
     board.single_ring_event(90.0, 90.0, 12.0, 0, 1'b0);
     run_bist(cycles, 0, 0, 0);
     $display("FIGURE bist_cycles %0d", cycles);
+    check_bist_figure(cycles);
     if (cycles > 25000) board.fail($sformatf("BIST took %0d cycles", cycles));
     wait_idle(20000, "event after an idle BIST");
     wait_cycles(10);
