@@ -3,6 +3,8 @@
 #
 #   make test        the landing checks (what CI runs)
 #   make bench       every testbench run in Verilator
+#   make mutant-draws  sign-off's mutant check at both levels with the draws of MUTANT_SEEDS
+#   make mutant-proofs  the equivalence proofs of mutants that no test can catch, tests/proofs
 #   make model       the reference model's tests
 #   make quad        the partition to GDS and its views
 #   make top         the top level to GDS
@@ -33,6 +35,7 @@
 #   make lvs-cells   the cell instances of both GDS against the DEF and the LVS netlists
 #   make lvs-cells-faults  the same on faulty copies, each of which must fail
 #   make lvs-quad    the kit's device-level LVS of the partition's GDS against its LVS netlist
+#   make power-breakdown  power, area and flops by unit and by class from both sign-off power runs
 
 SHELL := /bin/bash
 SIGNOFF ?= signoff
@@ -47,7 +50,7 @@ BENCH_MAKE = $(MAKE) --no-print-directory -f tb/bench.mk
 .PHONY: readback readback-faults handoff-sdc-check handoff-sdc-faults port-ranges
 .PHONY: readback readback-faults eco-trial pin-check pin-check-fault pin-files
 .PHONY: lvs-netlists lvs-cells lvs-cells-faults lvs-quad
-.PHONY: views-arcs views-arcs-faults
+.PHONY: views-arcs views-arcs-faults power-breakdown
 
 bench:
 	$(BENCH_MAKE) all
@@ -290,3 +293,32 @@ views-arcs:
 views-arcs-faults:
 	python3 scripts/views_arcs.py $(VIEWS_ARCS_DIR) --views $(VIEWS_ARCS_VIEWS) --faults --out build/views_arcs_faults
 
+# Power, area and flops of both levels by unit and by class, from the sign-off
+# runs' power tables, activity and routed netlists (POWER_SIGNOFF/rrf_quad and
+# POWER_SIGNOFF/rrf_top); every sum must equal sign-off's figure
+POWER_SIGNOFF ?= build/signoff
+power-breakdown:
+	python3 scripts/power_breakdown.py --quad $(POWER_SIGNOFF)/rrf_quad --top $(POWER_SIGNOFF)/rrf_top -o build/power_breakdown
+
+# Mutant draws beside sign-off's own: the same check with other seeds, each
+# in a folder of its own, since a run empties its folder.
+MUTANT_SEEDS ?= 2 3 4
+MUTANT_JOBS ?= 4
+MUTANT_DRAWS := $(foreach level,quad top,$(foreach seed,$(MUTANT_SEEDS),mutants-$(level)-$(seed)))
+.PHONY: mutant-draws mutant-proofs $(MUTANT_DRAWS)
+mutant-draws: $(MUTANT_DRAWS)
+$(MUTANT_DRAWS):
+	mkdir -p build/signoff
+	$(SIGNOFF) run signoff/rrf_$(word 2,$(subst -, ,$@)).toml --only mutants --seed $(word 3,$(subst -, ,$@)) \
+	  -j $(MUTANT_JOBS) --out build/signoff/rrf_$(word 2,$(subst -, ,$@))_mutants_$(word 3,$(subst -, ,$@)) \
+	  > build/signoff/rrf_$(word 2,$(subst -, ,$@))_mutants_$(word 3,$(subst -, ,$@)).log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL) +mutants|fail (all|control)' build/signoff/rrf_$(word 2,$(subst -, ,$@))_mutants_$(word 3,$(subst -, ,$@)).log \
+	  | sed 's/^/$@: /'; exit $$status
+
+PROOF_DIR ?= build/proofs
+mutant-proofs:
+	@status=0; for script in tests/proofs/*/run.sh; do \
+	  test -f "$$script" || { echo "no proof scripts in tests/proofs"; exit 1; }; \
+	  group=$$(basename $$(dirname $$script)); mkdir -p $(PROOF_DIR)/$$group; \
+	  bash $$script $(PROOF_DIR)/$$group || status=1; \
+	done; exit $$status
