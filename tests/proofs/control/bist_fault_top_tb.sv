@@ -1,6 +1,6 @@
 `timescale 1ns/1ps
 
-// Core BIST runs with a stuck bit put into one macro of the kit's model, judged at the ports
+// Core BIST runs with a stuck bit or mask bit put into one macro of the kit's model, judged at the ports
 module bist_fault_top_tb;
 
   localparam real PERIOD_NS = 8.62;
@@ -61,12 +61,12 @@ module bist_fault_top_tb;
 `ifdef FAULT_PATHS
   `include "fault_paths.svh"
 `else
-  `define FAULT_ARRAY_0_0 dut.u_quad_sw.u_hit_ram.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr
-  `define FAULT_ARRAY_0_2 dut.u_quad_sw.u_vote_odd_ram.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr
-  `define FAULT_ARRAY_1_0 dut.u_quad_se.u_hit_ram.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr
-  `define FAULT_ARRAY_2_0 dut.u_quad_nw.u_hit_ram.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr
-  `define FAULT_ARRAY_3_0 dut.u_quad_ne.u_hit_ram.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr
-  `define FAULT_ARRAY_3_1 dut.u_quad_ne.u_vote_even_ram.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr
+  `define FAULT_MODEL_0_0 dut.u_quad_sw.u_hit_ram.u_macro.i_SRAM_2P_behavioral_bm_bist
+  `define FAULT_MODEL_0_2 dut.u_quad_sw.u_vote_odd_ram.u_macro.i_SRAM_2P_behavioral_bm_bist
+  `define FAULT_MODEL_1_0 dut.u_quad_se.u_hit_ram.u_macro.i_SRAM_2P_behavioral_bm_bist
+  `define FAULT_MODEL_2_0 dut.u_quad_nw.u_hit_ram.u_macro.i_SRAM_2P_behavioral_bm_bist
+  `define FAULT_MODEL_3_0 dut.u_quad_ne.u_hit_ram.u_macro.i_SRAM_2P_behavioral_bm_bist
+  `define FAULT_MODEL_3_1 dut.u_quad_ne.u_vote_even_ram.u_macro.i_SRAM_2P_behavioral_bm_bist
 `endif
 
   bit fault_on = 1'b0;
@@ -78,12 +78,12 @@ module bist_fault_top_tb;
   always @(negedge clk) begin
     if (fault_on) begin
       case ({fault_quad[1:0], fault_macro[1:0]})
-        4'b00_00: `FAULT_ARRAY_0_0[FAULT_WORD][FAULT_BIT] = fault_value;
-        4'b00_10: `FAULT_ARRAY_0_2[FAULT_WORD][FAULT_BIT] = fault_value;
-        4'b01_00: `FAULT_ARRAY_1_0[FAULT_WORD][FAULT_BIT] = fault_value;
-        4'b10_00: `FAULT_ARRAY_2_0[FAULT_WORD][FAULT_BIT] = fault_value;
-        4'b11_00: `FAULT_ARRAY_3_0[FAULT_WORD][FAULT_BIT] = fault_value;
-        4'b11_01: `FAULT_ARRAY_3_1[FAULT_WORD][FAULT_BIT] = fault_value;
+        4'b00_00: `FAULT_MODEL_0_0.mem_arr[FAULT_WORD][FAULT_BIT] = fault_value;
+        4'b00_10: `FAULT_MODEL_0_2.mem_arr[FAULT_WORD][FAULT_BIT] = fault_value;
+        4'b01_00: `FAULT_MODEL_1_0.mem_arr[FAULT_WORD][FAULT_BIT] = fault_value;
+        4'b10_00: `FAULT_MODEL_2_0.mem_arr[FAULT_WORD][FAULT_BIT] = fault_value;
+        4'b11_00: `FAULT_MODEL_3_0.mem_arr[FAULT_WORD][FAULT_BIT] = fault_value;
+        4'b11_01: `FAULT_MODEL_3_1.mem_arr[FAULT_WORD][FAULT_BIT] = fault_value;
         default: $fatal(1, "no fault path for partition %0d, macro %0d", fault_quad, fault_macro);
       endcase
     end
@@ -186,10 +186,33 @@ module bist_fault_top_tb;
     fault_on = 1'b0;
   endtask
 
+  // A write mask bit of the south-west hit store stuck at enabled on one
+  // port, forced on the mask that the array sees. Each pass writes the
+  // masked elements on one port, so only the pass of that port finds it.
+  // Bit 21 is in the high half and bit 8 in the low one.
+  task automatic mask_case(input bit port_b, input bit high);
+    string name;
+    name = $sformatf("sw hit store mask bit %0d stuck at enabled on port %s", high ? 21 : 8, port_b ? "B" : "A");
+    case ({port_b, high})
+      2'b00: force `FAULT_MODEL_0_0.A_BM_MUX[8] = 1'b1;
+      2'b01: force `FAULT_MODEL_0_0.A_BM_MUX[21] = 1'b1;
+      2'b10: force `FAULT_MODEL_0_0.B_BM_MUX[8] = 1'b1;
+      2'b11: force `FAULT_MODEL_0_0.B_BM_MUX[21] = 1'b1;
+    endcase
+    bist_run(12'h001, name);
+    case ({port_b, high})
+      2'b00: release `FAULT_MODEL_0_0.A_BM_MUX[8];
+      2'b01: release `FAULT_MODEL_0_0.A_BM_MUX[21];
+      2'b10: release `FAULT_MODEL_0_0.B_BM_MUX[8];
+      2'b11: release `FAULT_MODEL_0_0.B_BM_MUX[21];
+    endcase
+    bist_run(12'h000, {name, ", fault gone"});
+  endtask
+
   initial begin
     fork
       begin
-        #(PERIOD_NS * 400000);
+        #(PERIOD_NS * 600000);
         fail("watchdog");
         $finish;
       end
@@ -202,6 +225,10 @@ module bist_fault_top_tb;
     fault_case(3, 0, 1'b0);
     fault_case(3, 1, 1'b1);
     fault_case(0, 2, 1'b0);
+    mask_case(1'b0, 1'b1);
+    mask_case(1'b1, 1'b1);
+    mask_case(1'b0, 1'b0);
+    mask_case(1'b1, 1'b0);
 
     // a reset leaves the arrays as they are, and the next run finds the fault
     fault_on = 1'b1;
