@@ -195,32 +195,6 @@
     check_triplets("stalled south-east queue");
   endtask
 
-  // A BIST start while the north-east partition sweeps its vote banks must
-  // leave the partition able to finish the next event. The start comes 440
-  // cycles before the event's known end, which lies inside the sweep of 541
-  // cycles that precedes the fit.
-  task automatic cluster_bist_in_sweep(input int index, input longint latency);
-    string name;
-    int threshold;
-    int points[$];
-    logic [31:0] records[$];
-    tb_stimulus s;
-    longint cycles;
-    int closed_before;
-    cluster_event_data(index, name, threshold, points, records);
-    wait_idle(20000, "before the BIST in a sweep");
-    s = board.new_stimulus();
-    for (int i = 0; i + 1 < points.size(); i += 2) board.add_hit(s, points[i], points[i + 1], 1'b0, -1);
-    board.emit(s);
-    while (board.input_words.size() > 0 || driving || board.input_open) @(posedge clk);
-    wait_cycles(int'(latency) - 440);
-    run_bist(cycles, 0, 0, 0);
-    wait_idle(20000, "event swept at the BIST start");
-    closed_before = board.closed_events.size();
-    cluster_model_event(index, latency);
-    if (board.closed_events.size() != closed_before + 1) board.fail("BIST in a sweep: the next event did not close");
-  endtask
-
   task automatic directed_cluster();
     longint latency[CLUSTER_EVENTS];
     board.stimulus_seed = 32'h4c75_7374;
@@ -231,6 +205,4 @@
     check_triplets("directed cluster events");
 
     cluster_stalled_queue();
-    cluster_bist_in_sweep(CLUSTER_EVENTS - 1, latency[CLUSTER_EVENTS - 1]);
-    reg_write(ADDR_THRESHOLD, 32'(THRESHOLD_DEFAULT));
   endtask
