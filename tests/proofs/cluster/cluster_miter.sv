@@ -1,6 +1,6 @@
 // The original cluster finder against a copy with one change, from one common
-// start state and a reset. Start comes only while the original is in IDLE,
-// which the partition gives and quad_start_order.sv proves there.
+// start state and a reset. Sweep data comes only while the original is in
+// SWEEP, which the partition gives and quad_sweep_order.sv proves there.
 module cluster_miter (
   input logic        clk,
   input logic        rst_n,
@@ -93,9 +93,9 @@ module cluster_miter (
     end
   end
 
-  // start only in IDLE, as in the partition
+  // sweep data only in SWEEP, as in the partition
   always_comb begin
-    if (rst_n) assume (!start || gold.state == 2'd0);
+    if (rst_n) assume (!sweep_data_valid || gold.state == 2'd1);
   end
 
   always_comb assert (gold_out == gate_out);
@@ -149,8 +149,30 @@ module cluster_miter (
     assert (gold.cand_center_x_bin == gate.cand_center_x_bin);
     assert (gold.cand_center_y_bin == gate.cand_center_y_bin);
     assert (gold.cand_radius_bin == gate.cand_radius_bin);
-    assert (gold.threshold_full == gate.threshold_full);
-    assert (gold.threshold_half == gate.threshold_half);
+    if (gold.state != 2'd0) begin
+      assert (gold.threshold_full == gate.threshold_full);
+      assert (gold.threshold_half == gate.threshold_half);
+    end
+  end
+
+  // The thresholds may differ only in IDLE, where the window tests nothing.
+  // The pipeline has drained a few centers into FINISH, and FINISH lasts at
+  // least 16 cycles.
+  logic pipeline_empty;
+  assign pipeline_empty = !gold.local_valid && !gold.pair_valid && !gold.center_valid && !gold.odd_waiting &&
+                          !gold.found_valid && !gold.ready_valid;
+
+  always_comb begin
+    if (rst_n) begin
+      if (gold.state == 2'd0 || gold.state == 2'd3) assert (pipeline_empty);
+      if (gold.state == 2'd2) begin
+        if (gold.shift_count >= 9'd258) assert (!gold.local_valid);
+        if (gold.shift_count >= 9'd259) assert (!gold.pair_valid);
+        if (gold.shift_count >= 9'd260) assert (!gold.odd_waiting);
+        if (gold.shift_count >= 9'd261) assert (!gold.center_valid);
+        assert (gold.shift_count >= 9'd256);
+      end
+    end
   end
 
 endmodule

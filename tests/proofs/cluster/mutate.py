@@ -9,19 +9,23 @@ Usage: mutate.py RTL_DIR CHANGE GOLD_OUTPUT MUTANT_OUTPUT
 import pathlib
 import sys
 
-CASE_START = """      cand_valid <= 1'b0;
-      done <= 1'b0;
-      case (state)
+IDLE_START = """        IDLE: begin
+          if (start) begin
+            state <= SWEEP;
+            threshold_full <= threshold;
+            threshold_half <= 8'((9'(threshold) + 9'd1) >> 1);
 """
 
 CHANGES = {
-    # threshold_full loads with start in every state, not only in IDLE
-    "threshold_full_start": (CASE_START, CASE_START.replace(
-        "      case (state)\n", "      if (start) begin\n        threshold_full <= threshold;\n      end\n      case (state)\n")),
+    # in IDLE, threshold_full follows the input whether or not start is high
+    "threshold_full_idle": (IDLE_START, IDLE_START.replace(
+        "          if (start) begin\n", "          threshold_full <= threshold;\n          if (start) begin\n").replace(
+        "            threshold_full <= threshold;\n", "")),
     # the same for threshold_half
-    "threshold_half_start": (CASE_START, CASE_START.replace(
-        "      case (state)\n",
-        "      if (start) begin\n        threshold_half <= 8'((9'(threshold) + 9'd1) >> 1);\n      end\n      case (state)\n")),
+    "threshold_half_idle": (IDLE_START, IDLE_START.replace(
+        "          if (start) begin\n",
+        "          threshold_half <= 8'((9'(threshold) + 9'd1) >> 1);\n          if (start) begin\n").replace(
+        "            threshold_half <= 8'((9'(threshold) + 9'd1) >> 1);\n", "")),
     # the flush no longer clears sweep_addr
     "sweep_addr_flush": ("""    end else if (flush) begin
       sweep_read <= 1'b0;

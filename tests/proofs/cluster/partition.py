@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Write the partition's sources for the proof that the cluster finder is
-started only in IDLE.
+"""Write the partition's sources for the proof that sweep data reaches the
+cluster finder only in SWEEP.
 
 The concurrent assertions, which the formal reader does not take, are left
 out of every copy, as is the recount's immediate one, and the property goes
@@ -21,17 +21,17 @@ FILES = ["rrf_pkg.sv", "rrf_sram_2p512x32.sv", "rrf_clock_gate.sv", "rrf_reset_s
 BLACK_BOXES = ["rrf_hit_store.sv", "rrf_triplet_gen.sv", "rrf_circle_solver.sv", "rrf_quad_bist.sv"]
 CONCURRENT = re.compile(r"^[ \t]*\w+[ \t]*:[ \t]*assert property[ \t]*\(.*?\);[ \t]*\n", re.S | re.M)
 RECOUNT_ASSERT = "        assert (!(ring_flags[i] && ring_count[i] == 8'd255));\n"
-START_ORDER = """  always_ff @(posedge clk) begin
-    if (rst_n) start_in_idle : assert (!start || state == IDLE);
+SWEEP_ORDER = """  always_ff @(posedge clk) begin
+    if (rst_n) sweep_in_order : assert (!sweep_data_valid || state == SWEEP);
   end
 
 endmodule
 """
 
 CHANGES = {
-    # observable: the finder's start is held high
-    "start_held": ("rrf_quad.sv", "      cluster_start <= (back_state == DRAIN) & (back_next == BACK);\n",
-                   "      cluster_start <= 1'b1;\n"),
+    # observable: the finder's sweep_read comes out of reset high
+    "sweep_after_reset": ("rrf_cluster.sv", "    if (!rst_n) begin\n      sweep_read <= 1'b0;\n",
+                          "    if (!rst_n) begin\n      sweep_read <= 1'b1;\n"),
 }
 
 
@@ -72,7 +72,7 @@ def main():
         if name == "rrf_recount.sv":
             text = replace_once(text, RECOUNT_ASSERT, "", "recount assertion")
         if name == "rrf_cluster.sv":
-            text = replace_once(text, "\nendmodule\n", "\n" + START_ORDER, "end of the finder")
+            text = replace_once(text, "\nendmodule\n", "\n" + SWEEP_ORDER, "end of the finder")
         if change and change[0] == name:
             text = replace_once(text, change[1], change[2], sys.argv[4])
         (output / name).write_text(text)

@@ -40,7 +40,7 @@ run_sby() {
   echo $(( $(date +%s) - start ))
 }
 
-# finder against its copy, started only in IDLE
+# finder against its copy, with sweep data only in SWEEP
 finder_proof() {
   local name=$1 change=$2 dir=$out/$1 seconds
   mkdir -p "$dir"
@@ -104,12 +104,12 @@ EOF
   report "$name" "$dir" "$seconds"
 }
 
-# the finder started only in IDLE, in the partition
+# sweep data only in SWEEP, in the partition
 order_proof() {
   local name=$1 change=${2:-} dir=$out/$1 seconds
   mkdir -p "$dir"
   python3 "$here/partition.py" "$root/rtl" "$sram_model" "$dir" $change || { failed=1; return; }
-  cp "$root/tb/models/sg13g2_slgcp_1.v" "$here/quad_start_order.sv" "$dir/"
+  cp "$root/tb/models/sg13g2_slgcp_1.v" "$here/quad_sweep_order.sv" "$dir/"
   cat > "$dir/proof.sby" <<EOF
 [options]
 mode prove
@@ -121,9 +121,9 @@ timeout 900
 smtbmc yices
 
 [script]
-read_slang sg13g2_slgcp_1.v sram_stub.sv rrf_pkg.sv rrf_sram_2p512x32.sv rrf_clock_gate.sv rrf_reset_sync.sv rrf_hit_store.sv rrf_triplet_gen.sv rrf_circle_solver.sv rrf_vote_accum.sv rrf_cluster.sv rrf_recount.sv rrf_quad_bist.sv rrf_quad.sv quad_start_order.sv --top quad_start_order
-hierarchy -top quad_start_order
-prep -top quad_start_order
+read_slang sg13g2_slgcp_1.v sram_stub.sv rrf_pkg.sv rrf_sram_2p512x32.sv rrf_clock_gate.sv rrf_reset_sync.sv rrf_hit_store.sv rrf_triplet_gen.sv rrf_circle_solver.sv rrf_vote_accum.sv rrf_cluster.sv rrf_recount.sv rrf_quad_bist.sv rrf_quad.sv quad_sweep_order.sv --top quad_sweep_order
+hierarchy -top quad_sweep_order
+prep -top quad_sweep_order
 flatten
 delete t:rrf_hit_store t:rrf_triplet_gen t:rrf_circle_solver t:rrf_quad_bist t:RM_IHPSG13_2P_512x32_c2_bm_bist
 setundef -undriven -anyseq
@@ -144,7 +144,7 @@ rrf_cluster.sv
 rrf_recount.sv
 rrf_quad_bist.sv
 rrf_quad.sv
-quad_start_order.sv
+quad_sweep_order.sv
 EOF
   seconds=$(run_sby "$dir" 900)
   report "$name" "$dir" "$seconds"
@@ -153,15 +153,13 @@ EOF
 if [ "$mode" = "bad" ]; then
   finder_proof bad_threshold_full_always threshold_full_always
   sweep_proof bad_sweep_addr_skip sweep_addr_skip
-  order_proof bad_start_held start_held
+  order_proof bad_sweep_after_reset sweep_after_reset
 else
-  # top, sign-off's own draw, mutant 92, and top, seed 3, mutant 102
-  finder_proof threshold_full_start threshold_full_start
-  finder_proof threshold_half_start threshold_half_start
-  # partition, seed 2, mutant 29
+  finder_proof threshold_full_idle threshold_full_idle
+  finder_proof threshold_half_idle threshold_half_idle
   sweep_proof sweep_addr_flush sweep_addr_flush
   # the assumption of the first two
-  order_proof start_in_idle
+  order_proof sweep_in_order
 fi
 
 exit $failed

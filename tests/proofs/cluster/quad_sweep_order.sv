@@ -1,9 +1,9 @@
-// The partition around the cluster finder, for the property that the finder
-// is started only while it is in IDLE. The
+// The partition around the cluster finder, for the property that sweep data
+// reaches the finder only while it is in SWEEP. The
 // memories, the hit store, the triplet generator, the solver and the BIST
 // engine are left out, so their outputs are free, which covers every way they
 // can behave. The run starts in reset and keeps scan_en low.
-module quad_start_order (
+module quad_sweep_order (
   input logic                                  clk,
   input logic                                  rst_n,
   input logic                                  scan_en,
@@ -50,6 +50,40 @@ module quad_start_order (
       if (finder_busy) assert (!recount_busy && !dut.u_cluster.done && !dut.u_recount.done);
       if (dut.u_cluster.done) assert (!recount_busy && !dut.u_recount.done);
       if (recount_busy) assert (!dut.u_recount.done);
+    end
+  end
+
+  // Sweep words in SWEEP. The centers shifted and on their way equal two for
+  // every four words that the finder has taken, so the finder leaves SWEEP
+  // only after the last of the 512 words.
+  logic [9:0] issued;
+  logic [9:0] in_flight;
+  logic [9:0] received;
+  logic [9:0] decided;
+  logic [9:0] centers;
+  assign issued = dut.u_cluster.sweep_read ? {1'b0, dut.u_cluster.sweep_addr} : 10'd512;
+  assign in_flight = 10'(dut.u_vote_accum.sweep_request) + 10'(dut.u_vote_accum.sweep_clear) +
+                     10'(dut.u_vote_accum.sweep_return);
+  assign received = issued - in_flight;
+  assign decided = received - 10'(dut.u_cluster.local_valid);
+  assign centers = 10'(dut.u_cluster.shift_count) + 10'(dut.u_cluster.center_valid) +
+                   10'(dut.u_cluster.odd_waiting) + 10'({dut.u_cluster.pair_valid, 1'b0});
+
+  always_comb begin
+    if (dut.rst_sync_n) begin
+      if (dut.u_cluster.state == 2'd1) begin
+        assert (issued >= in_flight);
+        assert (received >= 10'(dut.u_cluster.local_valid));
+        assert (dut.u_cluster.word_index == received[1:0]);
+        if (dut.u_cluster.local_valid) assert (dut.u_cluster.local_index == 2'(received - 10'd1));
+        if (dut.u_cluster.pair_valid) assert (decided[1:0] == 2'd0);
+        if (dut.u_cluster.odd_waiting) assert (dut.u_cluster.center_valid && !dut.u_cluster.pair_valid);
+        assert (centers == {decided[9:2], 1'b0});
+      end else begin
+        assert (!dut.u_cluster.sweep_read && in_flight == 10'd0);
+        assert (!dut.u_cluster.local_valid && !dut.u_cluster.pair_valid && !dut.u_cluster.center_valid &&
+                !dut.u_cluster.odd_waiting);
+      end
     end
   end
 
