@@ -1,0 +1,203 @@
+#!/bin/bash
+# Proofs that a survivor of the top's mutant draws changes no output.
+# usage: tests/proofs/top/run.sh BUILD_DIR [bad]
+# PROOF_ONLY=REGEX runs only the proofs whose names match.
+# With "bad", every script runs on an observable change instead, and each
+# proof must then fail.
+set -u
+
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+[ $# -ge 1 ] || { echo "usage: $0 BUILD_DIR [bad]"; exit 2; }
+mkdir -p "$1" || exit 2
+out=$(cd "$1" && pwd)/proofs_top
+mode=${2:-good}
+seconds=${PROOF_SECONDS:-600}
+rtl=$root/rtl
+failed=0
+
+command -v sby > /dev/null && command -v yosys > /dev/null || { echo "FAILED: sby or yosys not found"; exit 2; }
+
+report() {
+  local name=$1 log=$2 start=$3
+  local elapsed=$(( $(date +%s) - start ))
+  if grep -q "DONE (PASS" "$log" 2> /dev/null || grep -q "^equiv: PASS" "$log" 2> /dev/null; then
+    echo "PROVED  $name  ${elapsed} s"
+  else
+    echo "FAILED  $name  ${elapsed} s  ($log)"
+    failed=1
+  fi
+}
+
+# An assumption on the generator's counts input, from the hit store proof.
+cell_limit="  always_comb for (int c = 0; c < CELLS; c++) assume (counts[c] <= 3'd4);\n\n  // anchor scan\n  logic                  running;"
+
+# generator: copy with the change and an assertion that the changed logic
+# takes the original value in every reachable state
+generator() {
+  local name=$1
+  [[ -z ${PROOF_ONLY:-} || $name =~ $PROOF_ONLY ]] || return 0
+  local edits=$2
+  local dir=$out/$name start=$(date +%s)
+  rm -rf "$dir"
+  mkdir -p "$dir"
+  cp "$rtl/rrf_pkg.sv" "$dir/"
+  if ! python3 "$here/apply.py" "$rtl/rrf_triplet_gen.sv" "$dir/rrf_triplet_gen.sv" "$edits" > "$dir/apply.log" 2>&1; then
+    report "$name" "$dir/apply.log" "$start"
+    return
+  fi
+  cat > "$dir/proof.sby" << EOF
+[options]
+mode prove
+
+[engines]
+abc pdr
+
+[script]
+read_slang --top rrf_triplet_gen rrf_pkg.sv rrf_triplet_gen.sv
+prep -top rrf_triplet_gen
+async2sync
+setundef -zero -init
+
+[files]
+rrf_pkg.sv
+rrf_triplet_gen.sv
+EOF
+  (cd "$dir" && timeout "$seconds" sby -f proof.sby > sby.log 2>&1)
+  report "$name" "$dir/sby.log" "$start"
+}
+
+# hit store: every count of the buffer being read is at most 4
+hit_store() {
+  local name=$1
+  [[ -z ${PROOF_ONLY:-} || $name =~ $PROOF_ONLY ]] || return 0
+  local edits=$2
+  local dir=$out/$name start=$(date +%s)
+  rm -rf "$dir"
+  mkdir -p "$dir"
+  cp "$rtl/rrf_pkg.sv" "$dir/"
+  if ! python3 "$here/apply.py" "$rtl/rrf_hit_store.sv" "$dir/rrf_hit_store.sv" "$edits" > "$dir/apply.log" 2>&1; then
+    report "$name" "$dir/apply.log" "$start"
+    return
+  fi
+  cat > "$dir/proof.sby" << EOF
+[options]
+mode prove
+
+[engines]
+abc pdr
+
+[script]
+read_slang --top rrf_hit_store rrf_pkg.sv rrf_hit_store.sv
+prep -top rrf_hit_store
+async2sync
+setundef -zero -init
+
+[files]
+rrf_pkg.sv
+rrf_hit_store.sv
+EOF
+  (cd "$dir" && timeout "$seconds" sby -f proof.sby > sby.log 2>&1)
+  report "$name" "$dir/sby.log" "$start"
+}
+
+# sorter: the view that the mutant draw reads, against a copy with one pin
+# bit tied, matched by name and proved by induction
+sorter() {
+  local name=$1
+  [[ -z ${PROOF_ONLY:-} || $name =~ $PROOF_ONLY ]] || return 0
+  local kind=$2 index=$3
+  local dir=$out/$name start=$(date +%s)
+  rm -rf "$dir"
+  mkdir -p "$dir"
+  cat > "$dir/view.ys" << EOF
+read_slang --top rrf_sorter --ignore-timing --ignore-assertions $rtl/rrf_pkg.sv $rtl/rrf_sorter.sv
+proc
+flatten
+opt_expr -mux_undef -mux_bool
+opt_clean
+opt_reduce -fine
+wreduce
+opt_expr -mux_undef -mux_bool
+opt_clean
+wreduce
+opt_clean
+write_rtlil view.il
+EOF
+  if ! (cd "$dir" && yosys -ql view.log view.ys && python3 "$here/sorter_pin.py" view.il mutant.il "$kind" "$index") > "$dir/equiv.log" 2>&1; then
+    report "$name" "$dir/equiv.log" "$start"
+    return
+  fi
+  cat > "$dir/equiv.ys" << EOF
+read_rtlil view.il
+read_rtlil mutant.il
+memory
+async2sync
+equiv_make rrf_sorter rrf_sorter_mutant equiv
+hierarchy -top equiv
+equiv_simple -seq 4
+equiv_induct -seq 4
+equiv_status -assert
+EOF
+  if (cd "$dir" && timeout "$seconds" yosys -ql equiv_run.log equiv.ys) >> "$dir/equiv.log" 2>&1; then
+    echo "equiv: PASS" >> "$dir/equiv.log"
+  fi
+  report "$name" "$dir/equiv.log" "$start"
+}
+
+if [ "$mode" = good ]; then
+  hit_store hit_store_counts '[["  hit_in_grid : assert property (@(posedge clk) disable iff (!rst_n)\n    (beat_valid && beat_ready && !beat.last) |-> (beat.hit.u < 7'"'"'d72) && (beat.hit.v < 7'"'"'d72));\n", "  always_comb for (int c = 0; c < CELLS; c++) assert (read_counts[c] <= 3'"'"'d4);\n"]]'
+
+  generator top_default_17 '[["!pick_valid && !fetch_active && slots_used == '"'"'0\n            && !current_active) begin", "!pick_valid && !1'"'"'b0 && slots_used == '"'"'0\n            && !current_active) begin"],
+    ["  // anchor scan, pick and fetch\n", "  always_comb assert ((running && !(|remaining) && !scan_valid && !pick_valid && !fetch_active && slots_used == '"'"'0 && !current_active)\n                      == (running && !(|remaining) && !scan_valid && !pick_valid && !1'"'"'b0 && slots_used == '"'"'0 && !current_active));\n\n  // anchor scan, pick and fetch\n"]]'
+
+  for index in 0 1 2 3; do
+    sorter top_seed2_20_compare$index ge $index
+  done
+
+  generator top_seed3_99 '[["  // anchor scan\n  logic                  running;", "'"$cell_limit"'"],
+    ["        if (tag2_valid && tag2_slot == SLOT_BITS'"'"'(s) && tag2_first[p]) begin", "        if ((s == 2 && p == 19) ? 1'"'"'b0 : (tag2_valid && tag2_slot == SLOT_BITS'"'"'(s) && tag2_first[p])) begin"],
+    ["  // masks of the head slot, ready for the swap\n", "  always_comb assert (!(tag2_valid && tag2_slot == 2'"'"'d2 && tag2_first[19]));\n\n  // masks of the head slot, ready for the swap\n"]]'
+
+  generator quad_seed3_18 '[["  // anchor scan\n  logic                  running;", "'"$cell_limit"'"],
+    ["    head_below_e = below(head_base[CELL_E + 1]);\n", "    head_below_e = below(head_base[CELL_E + 1]);\n    head_below_e[17] = 5'"'"'d21 < head_base[CELL_E + 1];\n    assert (head_below_e[17] == (5'"'"'d17 < head_base[CELL_E + 1]));\n"]]'
+
+  generator quad_seed4_15 '[["  // anchor scan\n  logic                  running;", "'"$cell_limit"'"],
+    ["        j_in_sw <= i_j_next_in_sw;\n      end\n    end\n  end\n", "        j_in_sw <= i_j_next_in_sw;\n      end\n    end\n    if (!swap) right_mask[16] <= 1'"'"'b1;\n  end\n\n  logic right_original;\n  always_ff @(posedge clk) if (swap) right_original <= head_full[16] & ~head_below_s[16];\n  always_comb assert (!(index_j[16] | index_k[16]) || right_mask[16] == right_original);\n"]]'
+
+  # The index registers of the mutant step while no window is current. The
+  # original's registers run beside them, and the two must agree whenever a
+  # window is current, so the triplets differ only where triplet_valid is low.
+  generator top_seed4_105_valid '[["    end else if (current_active) begin\n      if (k_more) begin", "    end else if (1'"'"'b1) begin\n      if (k_more) begin"],
+    ["  // triplet register\n", "  logic [3:0] index_i_original;\n  position_mask_t index_j_original;\n  position_mask_t index_k_original;\n  logic j_in_sw_original;\n\n  always_ff @(posedge clk) begin\n    if (swap) begin\n      index_i_original <= 4'"'"'b0001;\n      index_j_original <= head_j;\n      index_k_original <= head_j << 1;\n      j_in_sw_original <= head_j_in_sw;\n    end else if (current_active) begin\n      if (k_more) begin\n        index_k_original <= k_step;\n      end else if (j_more) begin\n        index_j_original <= j_next;\n        index_k_original <= j_next << 1;\n        j_in_sw_original <= j_next_in_sw;\n      end else if (i_more) begin\n        index_i_original <= i_step;\n        index_j_original <= i_j_next;\n        index_k_original <= i_j_next << 1;\n        j_in_sw_original <= i_j_next_in_sw;\n      end\n    end\n  end\n\n  always_comb assert (!current_active || (index_i == index_i_original && index_j == index_j_original\n                                          && index_k == index_k_original && j_in_sw == j_in_sw_original));\n\n  // triplet register\n"]]'
+  generator top_seed1_25 '[["        if (tag2_valid && tag2_slot == SLOT_BITS'"'"'(s) && tag2_second[p]) begin", "        if ((s == 2 && p == 0) ? 1'"'"'b0 : (tag2_valid && tag2_slot == SLOT_BITS'"'"'(s) && tag2_second[p])) begin"],
+    ["  // masks of the head slot, ready for the swap\n", "  always_comb assert (!(tag2_valid && tag2_slot == 2'"'"'d2 && tag2_second[0]));\n\n  // masks of the head slot, ready for the swap\n"]]'
+
+else
+  # observable changes of the same forms, each of which every proof must reject
+  hit_store bad_hit_store_counts '[["  hit_in_grid : assert property (@(posedge clk) disable iff (!rst_n)\n    (beat_valid && beat_ready && !beat.last) |-> (beat.hit.u < 7'"'"'d72) && (beat.hit.v < 7'"'"'d72));\n", "  always_comb for (int c = 0; c < CELLS; c++) assert (read_counts[c] <= 3'"'"'d4);\n"],
+    ["  assign keep = ~cell_count[2];", "  assign keep = 1'"'"'b1;"]]'
+
+  generator bad_default_17 '[["!pick_valid && !fetch_active && slots_used == '"'"'0\n            && !current_active) begin", "!1'"'"'b0 && !fetch_active && slots_used == '"'"'0\n            && !current_active) begin"],
+    ["  // anchor scan, pick and fetch\n", "  always_comb assert ((running && !(|remaining) && !scan_valid && !pick_valid && !fetch_active && slots_used == '"'"'0 && !current_active)\n                      == (running && !(|remaining) && !scan_valid && !1'"'"'b0 && !fetch_active && slots_used == '"'"'0 && !current_active));\n\n  // anchor scan, pick and fetch\n"]]'
+
+  sorter bad_seed2_20_range lt 0
+
+  generator bad_seed3_99 '[["  // anchor scan\n  logic                  running;", "'"$cell_limit"'"],
+    ["        if (tag2_valid && tag2_slot == SLOT_BITS'"'"'(s) && tag2_first[p]) begin", "        if ((s == 2 && p == 17) ? 1'"'"'b0 : (tag2_valid && tag2_slot == SLOT_BITS'"'"'(s) && tag2_first[p])) begin"],
+    ["  // masks of the head slot, ready for the swap\n", "  always_comb assert (!(tag2_valid && tag2_slot == 2'"'"'d2 && tag2_first[17]));\n\n  // masks of the head slot, ready for the swap\n"]]'
+
+  generator bad_quad_seed3_18 '[["  // anchor scan\n  logic                  running;", "'"$cell_limit"'"],
+    ["    head_below_e = below(head_base[CELL_E + 1]);\n", "    head_below_e = below(head_base[CELL_E + 1]);\n    head_below_e[3] = 5'"'"'d7 < head_base[CELL_E + 1];\n    assert (head_below_e[3] == (5'"'"'d3 < head_base[CELL_E + 1]));\n"]]'
+
+  generator bad_quad_seed4_15 '[["  // anchor scan\n  logic                  running;", "'"$cell_limit"'"],
+    ["        j_in_sw <= i_j_next_in_sw;\n      end\n    end\n  end\n", "        j_in_sw <= i_j_next_in_sw;\n      end\n    end\n    if (!swap) right_mask[3] <= 1'"'"'b1;\n  end\n\n  logic right_original;\n  always_ff @(posedge clk) if (swap) right_original <= head_full[3] & ~head_below_s[3];\n  always_comb assert (!(index_j[3] | index_k[3]) || right_mask[3] == right_original);\n"]]'
+
+  generator bad_seed4_105_valid '[["    end else if (current_active) begin\n      if (k_more) begin", "    end else if (current_active) begin\n      if (k_more && !j_more) begin"],
+    ["  // triplet register\n", "  logic [3:0] index_i_original;\n  position_mask_t index_j_original;\n  position_mask_t index_k_original;\n  logic j_in_sw_original;\n\n  always_ff @(posedge clk) begin\n    if (swap) begin\n      index_i_original <= 4'"'"'b0001;\n      index_j_original <= head_j;\n      index_k_original <= head_j << 1;\n      j_in_sw_original <= head_j_in_sw;\n    end else if (current_active) begin\n      if (k_more) begin\n        index_k_original <= k_step;\n      end else if (j_more) begin\n        index_j_original <= j_next;\n        index_k_original <= j_next << 1;\n        j_in_sw_original <= j_next_in_sw;\n      end else if (i_more) begin\n        index_i_original <= i_step;\n        index_j_original <= i_j_next;\n        index_k_original <= i_j_next << 1;\n        j_in_sw_original <= i_j_next_in_sw;\n      end\n    end\n  end\n\n  always_comb assert (!current_active || (index_i == index_i_original && index_j == index_j_original\n                                          && index_k == index_k_original && j_in_sw == j_in_sw_original));\n\n  // triplet register\n"]]'
+  generator bad_top_seed1_25 '[["        if (tag2_valid && tag2_slot == SLOT_BITS'"'"'(s) && tag2_second[p]) begin", "        if ((s == 2 && p == 1) ? 1'"'"'b0 : (tag2_valid && tag2_slot == SLOT_BITS'"'"'(s) && tag2_second[p])) begin"],
+    ["  // masks of the head slot, ready for the swap\n", "  always_comb assert (!(tag2_valid && tag2_slot == 2'"'"'d2 && tag2_second[1]));\n\n  // masks of the head slot, ready for the swap\n"]]'
+
+fi
+
+exit $failed
