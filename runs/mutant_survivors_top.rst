@@ -69,15 +69,25 @@ top    seed 2  20   rrf_sorter         bit of the table write address           
 top    seed 2  3    rrf_sorter         ``a.quad != b.quad`` stuck at 0             directed check of rings on either side of a
                                                                                    center line, not rerun on the draw
 top    seed 3  99   rrf_triplet_gen    first hit at position 19, slot 2, lost      proof ``top_seed3_99``, PROVED, 12 s
+top    seed 3  20   rrf_triplet_gen    ``tag1_position + 1 == p`` inverted in      open
+                                       ``tag2_second``
+top    seed 3  90   rrf_vote_accum     ``last_write_valid`` not reset              open
+top    seed 4  9    rrf_regs           ``vote_done_q[2]`` stuck at 1               open
+top    seed 4  15   rrf_top            ``sorter_hold`` stuck at 0                  open, the change of top seed 1 mutant 15
+top    seed 4  25   rrf_sorter         ``hold`` inverted in the ``flushed`` clear  open
+top    seed 4  31   rrf_triplet_gen    ``|n_sw`` stuck at 0 in ``anchor_cells``    open
 top    seed 4  105  rrf_triplet_gen    ``current_active`` stuck at 1 before        open: ``top_seed4_105_valid`` PROVED in 5 s
                                        ``k_more``                                  that the indices agree while a window is
                                                                                    current, which leaves the hits while
                                                                                    ``triplet_valid`` is low
 =====  ======  ===  =================  ==========================================  ==============================================
 
-The top draws of seeds 2, 3 and 4 had not finished when this record was
-closed, so their survivors are the ones named by the earlier work and their
-numbers were not checked against ``mutants.csv``.
+The top draws of seeds 2, 3 and 4 finished only as this record was closed.
+The numbers of the earlier survivors (seed 2 mutants 3 and 20, seed 3 mutant
+99, seed 4 mutant 105) were checked against their ``mutants.csv``. Their new
+survivors are listed as open and no bench was built for them. Those draws ran
+the main branch's testbench, so mutant 3 of seed 2 has not yet met the new
+bin-merge check.
 
 What was run
 ------------
