@@ -1,0 +1,88 @@
+"""Original and mutant copies of rrf_recount.sv for the recount's proofs.
+
+python3 cases.py list
+python3 cases.py write CASE RTL_DIR OUT_DIR [bad]
+
+write puts the original into OUT_DIR/gold.sv as module gold and the mutant
+into OUT_DIR/gate.sv as module gate. With bad, the gate gets an observable
+change at the same place instead, so that its proof must fail.
+"""
+import sys
+
+
+def swap(text, old, new):
+    count = text.count(old)
+    if count != 1:
+        raise SystemExit(f"cases.py: expected one match, found {count}: {old[:70]!r}")
+    return text.replace(old, new)
+
+
+GAP_HIGH = "        gap[k] <= 9'd255;\n"
+GAP_LOW = "      end else if ($signed(gap_full[k]) < -13'sd256) begin\n"
+FIT_CLEAR = "          if (cluster_done) begin\n            fit_candidate <= 3'd0;\n"
+RADIUS_OK = "    if (state == SETUP && step == 4'd1) begin\n      for (int d = 0; d < 3; d++) begin\n"
+WALK_LOAD = ("    if (state == SETUP && step == 4'd0) begin\n      walk_u <= center_u[fit_candidate];\n"
+             "      walk_v <= center_v[fit_candidate];\n      walk_r <= radius[fit_candidate];\n    end\n")
+BEAT_CLEAR = "    end else if (state == SEND && beat_taken && send_end) begin\n"
+
+
+def walk_load(name, condition):
+    load = {"walk_u": "walk_u <= center_u[fit_candidate];", "walk_v": "walk_v <= center_v[fit_candidate];",
+            "walk_r": "walk_r <= radius[fit_candidate];"}
+    lines = ["    if (state == SETUP && step == 4'd0) begin\n"]
+    lines += [f"      {text}\n" for key, text in load.items() if key != name]
+    lines += ["    end\n", f"    if ({condition}) begin\n", f"      {load[name]}\n", "    end\n"]
+    return "".join(lines)
+
+
+# name: (place and change, observable change for bad, substitutions of the mutant, of the bad copy)
+CASES = {
+    "quad_seed2_5": (
+        "rrf_recount.sv:504, gap 0 saturates at 239 instead of 255",
+        [(GAP_HIGH, "        gap[k] <= (k == 0) ? 9'd239 : 9'd255;\n")],
+        [(GAP_HIGH, "        gap[k] <= (k == 0) ? 9'd60 : 9'd255;\n")]),
+    "quad_own_100": (
+        "rrf_recount.sv:193, fit_candidate cleared in every cycle of COLLECT",
+        [(FIT_CLEAR, "          fit_candidate <= 3'd0;\n          if (cluster_done) begin\n")],
+        [(FIT_CLEAR, "          fit_candidate <= 3'd1;\n          if (cluster_done) begin\n")]),
+    "top_seed1_98": (
+        "rrf_recount.sv:354, radius_ok loaded in every cycle but SETUP step 1",
+        [(RADIUS_OK, "    if (!(state == SETUP && step == 4'd1)) begin\n      for (int d = 0; d < 3; d++) begin\n")],
+        [(RADIUS_OK, "    if (state == SETUP && step == 4'd0) begin\n      for (int d = 0; d < 3; d++) begin\n")]),
+    "top_seed1_99": (
+        "rrf_recount.sv:345, walk_u loaded in every cycle but SETUP step 0",
+        [(WALK_LOAD, walk_load("walk_u", "!(state == SETUP && step == 4'd0)"))],
+        [(WALK_LOAD, walk_load("walk_u", "state == DECIDE"))]),
+    "top_own_32": (
+        "rrf_recount.sv:345, walk_v loaded in every cycle but SETUP step 0",
+        [(WALK_LOAD, walk_load("walk_v", "!(state == SETUP && step == 4'd0)"))],
+        [(WALK_LOAD, walk_load("walk_v", "state == DECIDE"))]),
+    "top_seed3_2": (
+        "rrf_recount.sv:505, gap 3 saturates below -255 instead of -256",
+        [(GAP_LOW, "      end else if ($signed(gap_full[k]) < ((k == 3) ? -13'sd255 : -13'sd256)) begin\n")],
+        [(GAP_LOW, "      end else if ($signed(gap_full[k]) < ((k == 3) ? -13'sd20 : -13'sd256)) begin\n")]),
+    "top_seed2_18": (
+        "rrf_recount.sv:659, the beat cleared on the last beat taken in any state",
+        [(BEAT_CLEAR, "    end else if (beat_taken && send_end) begin\n")],
+        [(BEAT_CLEAR, "    end else if (beat_taken) begin\n")]),
+}
+
+
+def main():
+    if sys.argv[1] == "list":
+        for name, (what, _, _) in CASES.items():
+            print(f"{name}\t{what}")
+        return
+    name, rtl, out = sys.argv[2:5]
+    bad = len(sys.argv) > 5 and sys.argv[5] == "bad"
+    _, mutant, observable = CASES[name]
+    text = open(f"{rtl}/rrf_recount.sv").read()
+    gate = text
+    for old, new in (observable if bad else mutant):
+        gate = swap(gate, old, new)
+    open(f"{out}/gold.sv", "w").write(swap(text, "module rrf_recount (", "module gold ("))
+    open(f"{out}/gate.sv", "w").write(swap(gate, "module rrf_recount (", "module gate ("))
+
+
+if __name__ == "__main__":
+    main()
