@@ -4,7 +4,8 @@
 #   make test        the landing checks (what CI runs)
 #   make bench       every testbench run in Verilator
 #   make -k mutant-draws  sign-off's mutant check at both levels, its own draw and those of MUTANT_SEEDS
-#   make mutant-proofs  the equivalence proofs of mutants that no test can catch, tests/proofs
+#   make mutant-proofs  the equivalence proofs of mutants that no test can catch, tests/proofs,
+#                    and the core BIST with a stuck bit in one macro at a time
 #   make model       the reference model's tests
 #   make quad        the partition to GDS and its views
 #   make top         the top level to GDS
@@ -342,4 +343,6 @@ mutant-proofs:
 	  test -f "$$script" || { echo "no proof scripts in tests/proofs"; exit 1; }; \
 	  group=$$(basename $$(dirname $$script)); mkdir -p $(PROOF_DIR)/$$group; \
 	  bash $$script $(PROOF_DIR)/$$group || status=1; \
-	done; exit $$status
+	done; \
+	bash tests/proofs/control/faults.sh $(PROOF_DIR)/faults || status=1; \
+	exit $$status
