@@ -66,28 +66,59 @@ top    seed 1  27   rrf_triplet_gen    ``|n_e`` inverted in ``pair``, cell 42   
                                                                                    went up by 1, the kept hits give 0``
 top    seed 2  20   rrf_sorter         bit of the table write address              proof ``top_seed2_20_compare0`` to ``3``,
                                                                                    PROVED, 3 to 4 s each
-top    seed 2  3    rrf_sorter         ``a.quad != b.quad`` stuck at 0             directed check of rings on either side of a
-                                                                                   center line, not rerun on the draw
 top    seed 3  99   rrf_triplet_gen    first hit at position 19, slot 2, lost      proof ``top_seed3_99``, PROVED, 12 s
-top    seed 3  20   rrf_triplet_gen    ``tag1_position + 1 == p`` inverted in      open
-                                       ``tag2_second``
-top    seed 3  90   rrf_vote_accum     ``last_write_valid`` not reset              open
-top    seed 4  9    rrf_regs           ``vote_done_q[2]`` stuck at 1               open
-top    seed 4  15   rrf_top            ``sorter_hold`` stuck at 0                  open, the change of top seed 1 mutant 15
-top    seed 4  25   rrf_sorter         ``hold`` inverted in the ``flushed`` clear  open
-top    seed 4  31   rrf_triplet_gen    ``|n_sw`` stuck at 0 in ``anchor_cells``    open
+top    seed 2  3    rrf_sorter         ``a.quad != b.quad`` stuck at 0 in          open: rerun on the draw, the rings on either
+                                       ``kept_match``                              side of a center line give the same records
+                                                                                   with the mutant on, (58, y) r 5 count 12 and
+                                                                                   (61, y + 14 or y - 14) r 10 count 5, so the
+                                                                                   event never reaches the bin rule
+top    seed 3  20   rrf_triplet_gen    ``tag1_position + 1 == p`` inverted in      test, ``test=directed``: ``event 13: 8 records
+                                       ``tag2_second``, ``u_quad_sw``              differ from the reference model's 8, first
+                                                                                   (37, 38) r 8 count 9 where the model gives
+                                                                                   (14, 62) r 28 count 4``
+top    seed 3  90   rrf_vote_accum     ``last_write_valid`` not reset,             open: every run of the twelve passes with the
+                                       ``u_quad_se``                               mutant on the draw's bench, ``test=resets``
+                                                                                   included, and no proof was run
+top    seed 4  9    rrf_regs           ``vote_done_q[2]`` stuck at 1               test, ``test=directed``: ``three one-triplet
+                                                                                   windows in partition 2: VOTE_CYCLES went up by
+                                                                                   3, partition 3 took 7 for the same triplets``
+top    seed 4  15   rrf_top            ``hold`` stuck at 0 in ``hold & drained``,  open: ``test=directed`` and ``test=bist`` pass
+                                       the sorter's hold                           with the mutant on, and the miter at the top
+                                                                                   with the partition units cut out was undecided
+top    seed 4  25   rrf_sorter         ``hold`` inverted in the ``flushed`` clear  open: ``test=directed`` and ``test=bist`` pass
+                                                                                   with the mutant on, no proof was run
+top    seed 4  31   rrf_triplet_gen    ``|n_sw`` stuck at 0 in ``anchor_cells``,   test, ``test=directed``: ``two hits and one in
+                                       ``u_quad_nw``                               the SW cell in partition 2: TRIPLETS went up
+                                                                                   by 0, the kept hits give 1``
 top    seed 4  105  rrf_triplet_gen    ``current_active`` stuck at 1 before        open: ``top_seed4_105_valid`` PROVED in 5 s
                                        ``k_more``                                  that the indices agree while a window is
                                                                                    current, which leaves the hits while
                                                                                    ``triplet_valid`` is low
 =====  ======  ===  =================  ==========================================  ==============================================
 
-The top draws of seeds 2, 3 and 4 finished only as this record was closed.
-The numbers of the earlier survivors (seed 2 mutants 3 and 20, seed 3 mutant
-99, seed 4 mutant 105) were checked against their ``mutants.csv``. Their new
-survivors are listed as open and no bench was built for them. Those draws ran
-the main branch's testbench, so mutant 3 of seed 2 has not yet met the new
-bin-merge check.
+The top draws of seeds 2, 3 and 4 ran the main branch's testbench. Their
+survivors in our modules were rerun on benches built from each draw's
+``mutated.v`` with this branch's ``tb/`` after the merge of main. Mutants 9
+and 31 of seed 4 and mutant 20 of seed 3 are caught by the directed run as it
+stands, by the events of the first round (the one-triplet windows with gaps
+and the SW-cell anchor in every partition) and by event 13 of the directed
+run, so no new event was needed for them. The seed 4 draw gains two catches
+at the ports.
+
+Mutant 3 of seed 2 is not caught. We printed the records of the bin-merge
+events on the draw's bench, and they are the same with and without the
+mutant. The ring at (66, y) never reaches the sorter as a separate radius 5
+candidate, so the event does not exercise the bin rule at all, and the
+record's earlier claim for it was wrong.
+
+Mutants 15 and 25 of seed 4 change only when the sorter's ``flushed`` flag
+clears and whether the sorter may leave ``S_COLLECT`` in the cycle before the
+BIST flush. A partition clears its candidate output two cycles after the
+flush and shows nothing until BIST ends, so no beat should be taken in the
+window the mutants open. That is an argument from the RTL and not an answer.
+A miter of the top with the units inside the partitions cut out was started
+for mutant 15 with yosys-abc ``dprove`` and had not decided when the record
+was closed.
 
 What was run
 ------------
