@@ -82,14 +82,15 @@ top    seed 3  90   rrf_vote_accum     ``last_write_valid`` not reset,          
 top    seed 4  9    rrf_regs           ``vote_done_q[2]`` stuck at 1               test, ``test=directed``: ``three one-triplet
                                                                                    windows in partition 2: VOTE_CYCLES went up by
                                                                                    3, partition 3 took 7 for the same triplets``
-top    seed 4  15   rrf_top            ``hold`` stuck at 0 in ``hold & drained``,  open: ``test=directed`` and ``test=bist`` pass
-                                       the sorter's hold                           with the mutant on, and the miter at the top
-                                                                                   with the partition units cut out was undecided
-top    seed 4  25   rrf_sorter         ``hold`` inverted in the ``flushed`` clear  open: ``test=directed`` and ``test=bist`` pass
-                                                                                   with the mutant on, no proof was run
 top    seed 4  31   rrf_triplet_gen    ``|n_sw`` stuck at 0 in ``anchor_cells``,   test, ``test=directed``: ``two hits and one in
                                        ``u_quad_nw``                               the SW cell in partition 2: TRIPLETS went up
                                                                                    by 0, the kept hits give 1``
+top    seed 4  15   rrf_top            ``hold`` stuck at 0 in ``hold & drained``,  open: every run of the twelve passes with the
+                                       the sorter's hold                           mutant on, and the miter at the top with the
+                                                                                   partition units cut out failed in frame 14,
+                                                                                   trace not examined
+top    seed 4  25   rrf_sorter         ``hold`` inverted in the ``flushed`` clear  open: every run of the twelve passes with the
+                                                                                   mutant on, no proof was run
 top    seed 4  105  rrf_triplet_gen    ``current_active`` stuck at 1 before        open: ``top_seed4_105_valid`` PROVED in 5 s
                                        ``k_more``                                  that the indices agree while a window is
                                                                                    current, which leaves the hits while
@@ -116,33 +117,63 @@ clears and whether the sorter may leave ``S_COLLECT`` in the cycle before the
 BIST flush. A partition clears its candidate output two cycles after the
 flush and shows nothing until BIST ends, so no beat should be taken in the
 window the mutants open. That is an argument from the RTL and not an answer.
-A miter of the top with the units inside the partitions cut out was started
-for mutant 15 with yosys-abc ``dprove`` and had not decided when the record
-was closed.
+A miter of the top with the units inside the partitions cut out failed for
+mutant 15 (see below), so neither a proof nor a test answers it.
 
 What was run
 ------------
 
 Each test was checked on mutant benches built as the draw builds them
 (``mutated.v`` with this branch's ``tb/``) for the partition draws seed 1 to
-seed 4 and the top draw seed 1, once with the mutant on and once without.
-Every run passed on all four partition benches with no mutant on. The proofs
-run with ``tests/proofs/top/run.sh BUILD_DIR``::
+seed 4 and the top draws seed 1 to seed 4, once with the mutant on and once
+without. The directed run passes on the top benches of seeds 2, 3 and 4 with
+no mutant on. Every run of the twelve was tried on mutant 90 of seed 3 and
+mutants 15 and 25 of seed 4, and all passed with the mutant on.
 
-    PROVED  hit_store_counts  22 s
-    PROVED  top_default_17  453 s
-    PROVED  top_seed2_20_compare0  4 s
-    PROVED  top_seed3_99  12 s
-    PROVED  quad_seed3_18  8 s
+The proofs run with ``tests/proofs/top/run.sh BUILD_DIR``, after the merge of
+main::
+
+    PROVED  hit_store_counts  19 s
+    PROVED  top_default_17  233 s
+    PROVED  top_seed2_20_compare0  3 s
+    PROVED  top_seed2_20_compare1  4 s
+    PROVED  top_seed2_20_compare2  3 s
+    PROVED  top_seed2_20_compare3  4 s
+    PROVED  top_seed3_99  9 s
+    PROVED  quad_seed3_18  7 s
     PROVED  quad_seed4_15  12 s
-    PROVED  top_seed4_105_valid  5 s
-    PROVED  top_seed1_25  2 s
+    PROVED  top_seed4_105_valid  4 s
+    PROVED  top_seed1_25  3 s
 
-``make bench`` passed every run on this branch after the merge, 7.7 s
-together (BIST 1.2 s, directed 1.2 s, model 1.1 s).
+In bad mode ``bad_top_seed1_25`` was run again and failed as it must (5 s),
+so the script exits non-zero. The other bad-mode proofs were not rerun.
 
-In bad mode only ``bad_top_seed1_25`` was run this time, and it failed as it
-must (4 s). The other bad-mode proofs were not rerun.
+The miter for mutant 15 of the top's seed 4 (the top with the hit store,
+generator, solver, accumulator, cluster, recount, BIST engine, clock gates and
+RAMs cut out, 260,866 cells before AIG mapping) ran in a scratch folder and
+is not part of ``run.sh``. It failed::
+
+    Networks are NOT EQUIVALENT.  Time =   893.43 sec
+    Output 0 of miter "miter" was asserted in frame 14.
+
+The cut units' outputs are free on that miter, so a partition may show a
+candidate during BIST there, which the real units may never do. The trace
+was not examined, so it is not known whether the difference is reachable in
+the design.
+
+``make bench`` passed every run on this branch after the merge, 8.0 s
+together:
+
+==============  ======  ==============  ======
+Run             Time    Run             Time
+==============  ======  ==============  ======
+smoke           0.1 s   backpressure    0.2 s
+workload        0.6 s   promise         0.6 s
+center_lines    0.7 s   model           1.1 s
+identical       0.5 s   bursts          0.3 s
+bist            1.2 s   more            1.0 s
+resets          0.2 s   directed        1.5 s
+==============  ======  ==============  ======
 
 Weaknesses
 ----------
@@ -154,3 +185,8 @@ the copy, so they hold for the generator alone and not beyond it. Mutants
 17 of the partition's seed 1 and 105 of the top's seed 4 still rest on the
 solver and accumulator ignoring hits while ``triplet_valid`` is low, which is
 not proved. Mutant 97 is answered by a reason from the RTL.
+
+Mutant 3 of the top's seed 2 shows that a directed event written for one rule
+can pass for another reason, and the bin-merge event has to be redesigned so
+that two separate candidates reach the sorter. Mutants 15 and 25 of seed 4
+and 90 of seed 3 rest on arguments from the RTL only, and they stay open.
