@@ -1,5 +1,5 @@
 mutant_survivors_top: survivors of the triplet path and the top in release 1.3's draws
-=====================================================================================
+======================================================================================
 
 The triplet generator, the circle solver and the vote accumulator of every
 partition, and the distributor, sorter, registers and top glue, are answered
