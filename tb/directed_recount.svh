@@ -1,7 +1,7 @@
   // Recount and ring fit, the event table written by tests/proofs/recount/directed_events.py
 
   // begin of the events written by tests/proofs/recount/directed_events.py
-  localparam int RECOUNT_EVENTS = 12;
+  localparam int RECOUNT_EVENTS = 13;
 
   function automatic void recount_event_data(input int index, output string name, output int threshold,
                                              output int points[$], output logic [31:0] records[$]);
@@ -184,8 +184,31 @@
         };
         records = '{32'h01d5269d, 32'h0101e235, 32'h00c87019, 32'h00b1f334, 32'h00b23b1f, 32'h009714bb, 32'h00719eaf, 32'h907398ae};
       end
-      // the outer radius of a row beats the inner one
+      // seven candidates, the seventh ranks ahead of earlier ones
       10: begin
+        name = "SEVENTH_RANK_Y";
+        threshold = 1;
+        points = '{
+          49, 53, 49, 49, 48, 45, 47, 42, 45, 39, 43, 36, 40, 34, 37, 33,
+          33, 32, 30, 30, 26, 31, 23, 32, 19, 34, 16, 36, 13, 38, 12, 41,
+          10, 45, 10, 48, 10, 52, 11, 56, 12, 59, 14, 62, 16, 65, 19, 67,
+          22, 69, 25, 70, 29, 70, 33, 70, 36, 69, 39, 67, 42, 65, 44, 62,
+          47, 60, 48, 56, 59, 49, 55, 44, 49, 42, 44, 45, 42, 51, 43, 57,
+          49, 60, 54, 59, 59, 55, 54, 66, 56, 65, 57, 63, 58, 61, 59, 59,
+          59, 58, 58, 56, 57, 54, 55, 53, 54, 52, 52, 52, 50, 52, 48, 53,
+          47, 55, 46, 57, 46, 59, 46, 61, 47, 62, 48, 64, 50, 65, 52, 65,
+          57, 21, 55, 19, 52, 17, 49, 18, 47, 20, 45, 22, 45, 26, 47, 28,
+          49, 30, 52, 31, 56, 30, 58, 27, 58, 24, 51, 63, 53, 64, 55, 65,
+          57, 64, 60, 63, 61, 60, 62, 58, 62, 56, 61, 54, 60, 52, 58, 50,
+          56, 49, 54, 50, 51, 50, 49, 51, 47, 57, 48, 60, 49, 62, 38, 4,
+          35, 1, 31, 0, 26, 1, 24, 5, 23, 9, 24, 13, 27, 16, 31, 16,
+          36, 16, 39, 12, 39, 8, 58, 3, 7, 13, 45, 4, 53, 14, 18, 20,
+          3, 18, 34, 24
+        };
+        records = '{32'h01d5191d, 32'h0101ddb5, 32'h00c84f99, 32'h00b1ccb4, 32'h00b2049f, 32'h00972b3b, 32'h0071a12f, 32'h9073a72e};
+      end
+      // the outer radius of a row beats the inner one
+      11: begin
         name = "OUTER_RADIUS";
         threshold = 1;
         points = '{
@@ -204,7 +227,7 @@
         records = '{32'h0182f08c, 32'h0152359a, 32'h00b22f91, 32'h00a42ba5, 32'h00722b9b, 32'h0061f125, 32'h0061f90f, 32'h8063e38a};
       end
       // the seventh candidate ranks ahead of the sixth
-      11: begin
+      12: begin
         name = "SEVENTH_AHEAD";
         threshold = 1;
         points = '{

@@ -114,7 +114,7 @@ EVENTS = [
 
     # Seven candidates in the north-west partition at threshold 1, and the
     # seventh recounts more hits than earlier ones.
-    ("SEVENTH_RANK", "seven candidates, the seventh ranks ahead of earlier ones", 1, [0], [
+    ("SEVENTH_RANK", "seven candidates, the seventh ranks ahead of earlier ones", 1, [0, 2], [
         (49, 74), (49, 78), (48, 82), (47, 85), (45, 88), (43, 91), (40, 93), (37, 94),
         (33, 95), (30, 97), (26, 96), (23, 95), (19, 93), (16, 91), (13, 89), (12, 86),
         (10, 82), (10, 79), (10, 75), (11, 71), (12, 68), (14, 65), (16, 62), (19, 60),
