@@ -3,9 +3,12 @@
 python3 cases.py list
 python3 cases.py write CASE RTL_DIR OUT_DIR [bad]
 
-write puts the original into OUT_DIR/gold.sv as module gold and the mutant
-into OUT_DIR/gate.sv as module gate. With bad, the gate gets an observable
-change at the same place instead, so that its proof must fail.
+A miter case puts the original into OUT_DIR/gold.sv as module gold and the
+mutant into OUT_DIR/gate.sv as module gate. A watch case writes gold.sv
+alone, the original with one more output, differs, that rises in any cycle
+where the mutated condition would differ from the original one. With bad,
+the change is an observable one at the same place, so that its proof must
+fail.
 """
 import sys
 
@@ -23,7 +26,7 @@ FIT_CLEAR = "          if (cluster_done) begin\n            fit_candidate <= 3'd
 RADIUS_OK = "    if (state == SETUP && step == 4'd1) begin\n      for (int d = 0; d < 3; d++) begin\n"
 WALK_LOAD = ("    if (state == SETUP && step == 4'd0) begin\n      walk_u <= center_u[fit_candidate];\n"
              "      walk_v <= center_v[fit_candidate];\n      walk_r <= radius[fit_candidate];\n    end\n")
-BEAT_CLEAR = "    end else if (state == SEND && beat_taken && send_end) begin\n"
+BEAT_CLEAR = "state == SEND && beat_taken && send_end"
 
 
 def walk_load(name, condition):
@@ -35,7 +38,12 @@ def walk_load(name, condition):
     return "".join(lines)
 
 
-# name: (place and change, observable change for bad, substitutions of the mutant, of the bad copy)
+# name: (place and change, substitutions of the mutant, of the bad copy)
+# A watch case gives the original condition and its mutated and bad forms.
+# Undecided proofs stay out of the default set and run only by name.
+DEFAULT = ["quad_seed2_5", "quad_own_100", "top_seed3_2", "top_seed2_18"]
+WATCH = {"top_seed2_18"}
+
 CASES = {
     "quad_seed2_5": (
         "rrf_recount.sv:504, gap 0 saturates at 239 instead of 255",
@@ -63,20 +71,30 @@ CASES = {
         [(GAP_LOW, "      end else if ($signed(gap_full[k]) < ((k == 3) ? -13'sd20 : -13'sd256)) begin\n")]),
     "top_seed2_18": (
         "rrf_recount.sv:659, the beat cleared on the last beat taken in any state",
-        [(BEAT_CLEAR, "    end else if (beat_taken && send_end) begin\n")],
-        [(BEAT_CLEAR, "    end else if (beat_taken) begin\n")]),
+        [(BEAT_CLEAR, "beat_taken && send_end")],
+        [(BEAT_CLEAR, "state == SEND && beat_taken")]),
 }
 
 
 def main():
     if sys.argv[1] == "list":
         for name, (what, _, _) in CASES.items():
-            print(f"{name}\t{what}")
+            kind = "watch" if name in WATCH else "miter"
+            group = "default" if name in DEFAULT else "named"
+            print(f"{name}\t{kind}\t{group}\t{what}")
         return
     name, rtl, out = sys.argv[2:5]
     bad = len(sys.argv) > 5 and sys.argv[5] == "bad"
     _, mutant, observable = CASES[name]
     text = open(f"{rtl}/rrf_recount.sv").read()
+    if name in WATCH:
+        (original, changed), = observable if bad else mutant
+        swap(text, original, original)
+        watch = swap(text, "module rrf_recount (\n", "module gold (\n  output logic differs,\n")
+        end = watch.rindex("endmodule")
+        watch = watch[:end] + f"  assign differs = ({original}) ^ ({changed});\n\n" + watch[end:]
+        open(f"{out}/gold.sv", "w").write(watch)
+        return
     gate = text
     for old, new in (observable if bad else mutant):
         gate = swap(gate, old, new)

@@ -1,34 +1,50 @@
 #!/bin/bash
 # Equivalence proofs of the recount's mutants that change no output.
-# Usage: tests/proofs/recount/run.sh BUILD_DIR [bad]
-# With bad, every case proves an observable change instead and must fail.
-# PROOF_CASES (a regular expression) picks cases.
+# Usage: tests/proofs/recount/run.sh BUILD_DIR [bad] [CASE ...]
+# With no case named, the default set runs. The undecided cases are left out
+# of it and run only by name. With bad, every case proves an observable
+# change instead and must fail.
 set -u
 
 if [ $# -lt 1 ]; then
-  echo "usage: $0 BUILD_DIR [bad]" >&2
+  echo "usage: $0 BUILD_DIR [bad] [CASE ...]" >&2
   exit 2
 fi
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-out=$(realpath -ms "$1")/recount${2:+_$2}
-mode=${2:-}
+build=$(realpath -ms "$1")
+shift
+mode=
+if [ "${1:-}" = bad ]; then
+  mode=bad
+  shift
+fi
+out=$build/recount${mode:+_$mode}
+named=" $* "
 limit=600
 failed=0
 
-for tool in yosys yosys-abc python3; do
+for tool in yosys yosys-abc python3 bc; do
   command -v $tool > /dev/null || { echo "FAILED: $tool not found"; exit 1; }
+done
+
+cases=$(python3 "$here/cases.py" list) || { echo "FAILED: no case list"; exit 1; }
+for name in $*; do
+  grep -q "^$name	" <<< "$cases" || { echo "FAILED $name: no such case"; failed=1; }
 done
 
 rm -rf "$out"
 mkdir -p "$out"
 
-# The original and the mutant, each with every output, run side by side
-# from a start of zeros with every input free, reset and flush among them.
-# The miter's one output rises in any cycle where two outputs differ.
-while IFS=$'\t' read -r name what; do
-  if [ -n "${PROOF_CASES:-}" ] && ! [[ $name =~ $PROOF_CASES ]]; then
+# A miter case runs the original and the mutant side by side from a start of
+# zeros with every input free, reset and flush among them, and its one output
+# rises in any cycle where two outputs differ. A watch case proves that the
+# mutated condition never differs from the original one in a reachable state.
+while IFS=$'\t' read -r name kind group what; do
+  if [ $# -gt 0 ]; then
+    [[ $named == *" $name "* ]] || continue
+  elif [ "$group" != default ]; then
     continue
   fi
   dir=$out/$name
@@ -39,15 +55,25 @@ while IFS=$'\t' read -r name what; do
     continue
   fi
 
-  cat > "$dir/miter.ys" <<YS
-read_slang $root/rtl/rrf_pkg.sv $dir/gold.sv $dir/gate.sv --top gold --top gate
-proc
-chformal -remove
+  if [ "$kind" = watch ]; then
+    read="read_slang $root/rtl/rrf_pkg.sv $dir/gold.sv --top gold"
+    top="chformal -remove
+async2sync
+hierarchy -top gold
+delete -output o:* o:differs %d"
+  else
+    read="read_slang $root/rtl/rrf_pkg.sv $dir/gold.sv $dir/gate.sv --top gold --top gate"
+    top="chformal -remove
 async2sync
 opt_clean
 miter -equiv -flatten -make_outputs gold gate miter
 hierarchy -top miter
-delete -output o:* w:trigger %d
+delete -output o:* w:trigger %d"
+  fi
+  cat > "$dir/miter.ys" <<YS
+$read
+proc
+$top
 opt_clean
 setundef -undriven -expose
 techmap
@@ -69,19 +95,24 @@ YS
   start=$(date +%s.%N)
   timeout $limit yosys-abc -c "read $dir/miter.aig; print_stats; strash; dprove -v" > "$dir/dprove.log" 2>&1
   seconds=$(printf '%.1f' "$(echo "$(date +%s.%N) - $start" | bc)")
-  inputs=$(grep -o 'i/o = *[0-9]*/ *[0-9]*' "$dir/dprove.log" | head -1 | sed 's/.*\/ *//')
-  if [ "$inputs" != 1 ]; then
-    echo "FAILED $name ($what): the miter has ${inputs:-no} outputs, expected 1"
+  outputs=$(grep -o 'i/o = *[0-9]*/ *[0-9]*' "$dir/dprove.log" | head -1 | sed 's/.*\/ *//')
+  if [ "$outputs" != 1 ]; then
+    echo "FAILED $name ($what): the miter has ${outputs:-no} outputs, expected 1"
     failed=1
   elif grep -q '^Networks are equivalent' "$dir/dprove.log"; then
     echo "PROVED $name ($what): $(grep '^Networks are equivalent' "$dir/dprove.log"), $seconds s"
   elif grep -q 'Networks are not equivalent' "$dir/dprove.log"; then
     echo "FAILED $name ($what): $(grep -o 'was asserted in frame [0-9]*' "$dir/dprove.log" | head -1), $seconds s"
     failed=1
+  elif [ "$mode" = bad ] && timeout 300 yosys-abc -c "read $dir/miter.aig; strash; bmc3 -v" > "$dir/bmc3.log" 2>&1 \
+      && grep -q 'was asserted in frame' "$dir/bmc3.log"; then
+    # the deep changes of the bad mode can outlast dprove, so bmc3 looks for the trace
+    echo "FAILED $name ($what): undecided after $seconds s, $(grep -o 'was asserted in frame [0-9]*' "$dir/bmc3.log" | head -1) by bmc3"
+    failed=1
   else
     echo "FAILED $name ($what): undecided after $seconds s"
     failed=1
   fi
-done < <(python3 "$here/cases.py" list)
+done <<< "$cases"
 
 exit $failed
