@@ -72,7 +72,7 @@ CASES = {
     "top_seed2_18": (
         "rrf_recount.sv:659, the beat cleared on the last beat taken in any state",
         [(BEAT_CLEAR, "beat_taken && send_end")],
-        [(BEAT_CLEAR, "state == SEND && beat_taken")]),
+        [(BEAT_CLEAR, "beat_taken")]),
 }
 
 
