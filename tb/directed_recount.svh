@@ -1,7 +1,7 @@
   // Recount and ring fit, the event table written by tests/proofs/recount/directed_events.py
 
   // begin of the events written by tests/proofs/recount/directed_events.py
-  localparam int RECOUNT_EVENTS = 13;
+  localparam int RECOUNT_EVENTS = 14;
 
   function automatic void recount_event_data(input int index, output string name, output int threshold,
                                              output int points[$], output logic [31:0] records[$]);
@@ -131,8 +131,25 @@
         };
         records = '{32'h025388ee, 32'h00a18d6c, 32'h00a210e0, 32'h00928857, 32'h00818b76, 32'h00718e76, 32'h806190ed};
       end
-      // hits 64 to 66 pixels off a corner ring
+      // seven candidates, the seventh starts its walk on an odd row
       7: begin
+        name = "SEVENTH_ODD_ROW_XY";
+        threshold = 8;
+        points = '{
+          53, 79, 39, 97, 37, 98, 37, 95, 36, 101, 36, 92, 35, 89, 34, 104,
+          33, 87, 32, 106, 31, 113, 31, 111, 31, 109, 31, 107, 31, 85, 30, 115,
+          30, 107, 30, 104, 29, 118, 29, 102, 28, 84, 27, 119, 27, 108, 27, 101,
+          26, 121, 26, 99, 25, 83, 24, 122, 24, 108, 24, 98, 23, 96, 22, 123,
+          22, 97, 22, 84, 21, 108, 20, 124, 20, 104, 20, 96, 19, 84, 18, 107,
+          17, 124, 17, 96, 17, 86, 16, 120, 16, 105, 15, 124, 15, 96, 15, 88,
+          14, 102, 13, 124, 13, 100, 13, 96, 13, 91, 12, 97, 12, 94, 11, 123,
+          11, 97, 9, 122, 9, 98, 7, 120, 7, 100, 5, 119, 5, 102, 5, 77,
+          4, 117, 4, 103, 4, 96, 3, 115, 3, 112, 3, 110, 3, 108, 3, 106
+        };
+        records = '{32'h0253b711, 32'h00a1b293, 32'h00a22f1f, 32'h0092b7a8, 32'h0081b489, 32'h0071b189, 32'h8061af12};
+      end
+      // hits 64 to 66 pixels off a corner ring
+      8: begin
         name = "FAR_CORNERS";
         threshold = 8;
         points = '{
@@ -153,7 +170,7 @@
         records = '{32'h00e28286, 32'h00e24378, 32'h00e27c87, 32'h00e2bd79, 32'h00624abf, 32'h0062753f, 32'h00529f97, 32'h90525f89};
       end
       // one triplet, a walk shorter than the hit pipeline
-      8: begin
+      9: begin
         name = "SHORT_WALK";
         threshold = 1;
         points = '{
@@ -162,7 +179,7 @@
         records = '{32'h80327264};
       end
       // seven candidates, the seventh ranks ahead of earlier ones
-      9: begin
+      10: begin
         name = "SEVENTH_RANK";
         threshold = 1;
         points = '{
@@ -185,7 +202,7 @@
         records = '{32'h01d5269d, 32'h0101e235, 32'h00c87019, 32'h00b1f334, 32'h00b23b1f, 32'h009714bb, 32'h00719eaf, 32'h907398ae};
       end
       // seven candidates, the seventh ranks ahead of earlier ones
-      10: begin
+      11: begin
         name = "SEVENTH_RANK_Y";
         threshold = 1;
         points = '{
@@ -208,7 +225,7 @@
         records = '{32'h01d5191d, 32'h0101ddb5, 32'h00c84f99, 32'h00b1ccb4, 32'h00b2049f, 32'h00972b3b, 32'h0071a12f, 32'h9073a72e};
       end
       // the outer radius of a row beats the inner one
-      11: begin
+      12: begin
         name = "OUTER_RADIUS";
         threshold = 1;
         points = '{
@@ -227,7 +244,7 @@
         records = '{32'h0182f08c, 32'h0152359a, 32'h00b22f91, 32'h00a42ba5, 32'h00722b9b, 32'h0061f125, 32'h0061f90f, 32'h8063e38a};
       end
       // the seventh candidate ranks ahead of the sixth
-      12: begin
+      13: begin
         name = "SEVENTH_AHEAD";
         threshold = 1;
         points = '{

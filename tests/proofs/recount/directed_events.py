@@ -74,7 +74,7 @@ EVENTS = [
         (114, 100), (114, 102), (120, 85), (124, 99),
     ]),
 
-    ("SEVENTH_ODD_ROW", "seven candidates, the seventh starts its walk on an odd row", 8, [0], [
+    ("SEVENTH_ODD_ROW", "seven candidates, the seventh starts its walk on an odd row", 8, [0, 3], [
         (74, 48), (88, 30), (90, 29), (90, 32), (91, 26), (91, 35), (92, 38), (93, 23),
         (94, 40), (95, 21), (96, 14), (96, 16), (96, 18), (96, 20), (96, 42), (97, 12),
         (97, 20), (97, 23), (98, 9), (98, 25), (99, 43), (100, 8), (100, 19), (100, 26),
