@@ -93,7 +93,8 @@ YS
 
   # an answer other than equivalent, a time-out among them, fails the case
   start=$(date +%s.%N)
-  timeout $limit yosys-abc -c "read $dir/miter.aig; print_stats; strash; dprove -v" > "$dir/dprove.log" 2>&1
+  # ABC can leave files such as sm01.aig in its working folder
+  (cd "$dir" && timeout $limit yosys-abc -c "read miter.aig; print_stats; strash; dprove -v" > dprove.log 2>&1)
   seconds=$(printf '%.1f' "$(echo "$(date +%s.%N) - $start" | bc)")
   outputs=$(grep -o 'i/o = *[0-9]*/ *[0-9]*' "$dir/dprove.log" | head -1 | sed 's/.*\/ *//')
   if [ "$outputs" != 1 ]; then
@@ -104,7 +105,7 @@ YS
   elif grep -q 'Networks are not equivalent' "$dir/dprove.log"; then
     echo "FAILED $name ($what): $(grep -o 'was asserted in frame [0-9]*' "$dir/dprove.log" | head -1), $seconds s"
     failed=1
-  elif [ "$mode" = bad ] && timeout 300 yosys-abc -c "read $dir/miter.aig; strash; bmc3 -v" > "$dir/bmc3.log" 2>&1 \
+  elif [ "$mode" = bad ] && (cd "$dir" && timeout 300 yosys-abc -c "read miter.aig; strash; bmc3 -v" > bmc3.log 2>&1) \
       && grep -q 'was asserted in frame' "$dir/bmc3.log"; then
     # the deep changes of the bad mode can outlast dprove, so bmc3 looks for the trace
     echo "FAILED $name ($what): undecided after $seconds s, $(grep -o 'was asserted in frame [0-9]*' "$dir/bmc3.log" | head -1) by bmc3"
