@@ -74,7 +74,7 @@ EVENTS = [
         (114, 100), (114, 102), (120, 85), (124, 99),
     ]),
 
-    ("SEVENTH_ODD_ROW", "seven candidates, the seventh starts its walk on an odd row", 8, [0], [
+    ("SEVENTH_ODD_ROW", "seven candidates, the seventh starts its walk on an odd row", 8, [0, 3], [
         (74, 48), (88, 30), (90, 29), (90, 32), (91, 26), (91, 35), (92, 38), (93, 23),
         (94, 40), (95, 21), (96, 14), (96, 16), (96, 18), (96, 20), (96, 42), (97, 12),
         (97, 20), (97, 23), (98, 9), (98, 25), (99, 43), (100, 8), (100, 19), (100, 26),
@@ -114,7 +114,7 @@ EVENTS = [
 
     # Seven candidates in the north-west partition at threshold 1, and the
     # seventh recounts more hits than earlier ones.
-    ("SEVENTH_RANK", "seven candidates, the seventh ranks ahead of earlier ones", 1, [0], [
+    ("SEVENTH_RANK", "seven candidates, the seventh ranks ahead of earlier ones", 1, [0, 2], [
         (49, 74), (49, 78), (48, 82), (47, 85), (45, 88), (43, 91), (40, 93), (37, 94),
         (33, 95), (30, 97), (26, 96), (23, 95), (19, 93), (16, 91), (13, 89), (12, 86),
         (10, 82), (10, 79), (10, 75), (11, 71), (12, 68), (14, 65), (16, 62), (19, 60),
