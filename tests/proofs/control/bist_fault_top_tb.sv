@@ -89,6 +89,40 @@ module bist_fault_top_tb;
     end
   end
 
+  // Disturb coupling fault in word 0 of a hit store: a write of 0 into bit
+  // 21 also clears bit 5 of the word. Full-word writes clear bit 5 anyway, so
+  // only the high-half write of the mask elements leaves a wrong bit, which
+  // only the read-only last element finds, and in word 0 only its first read.
+  // The write is seen at the edge, before the pins move, and the bit is
+  // cleared at the falling edge after it.
+`define DISTURBING_WRITE(model) \
+  ((model.A_MEN_MUX && model.A_WEN_MUX && model.A_ADDR_MUX == 9'd0 && model.A_BM_MUX[21] && !model.A_DIN_MUX[21]) || \
+   (model.B_MEN_MUX && model.B_WEN_MUX && model.B_ADDR_MUX == 9'd0 && model.B_BM_MUX[21] && !model.B_DIN_MUX[21]))
+
+  bit coupling_on = 1'b0;
+  int coupling_quad = 0;
+  bit coupling_due = 1'b0;
+
+  always @(posedge clk) begin
+    case (coupling_quad)
+      0: coupling_due <= coupling_on && `DISTURBING_WRITE(`FAULT_MODEL_0_0);
+      1: coupling_due <= coupling_on && `DISTURBING_WRITE(`FAULT_MODEL_1_0);
+      2: coupling_due <= coupling_on && `DISTURBING_WRITE(`FAULT_MODEL_2_0);
+      default: coupling_due <= coupling_on && `DISTURBING_WRITE(`FAULT_MODEL_3_0);
+    endcase
+  end
+
+  always @(negedge clk) begin
+    if (coupling_due) begin
+      case (coupling_quad)
+        0: `FAULT_MODEL_0_0.mem_arr[0][5] = 1'b0;
+        1: `FAULT_MODEL_1_0.mem_arr[0][5] = 1'b0;
+        2: `FAULT_MODEL_2_0.mem_arr[0][5] = 1'b0;
+        default: `FAULT_MODEL_3_0.mem_arr[0][5] = 1'b0;
+      endcase
+    end
+  end
+
   function automatic void fail(string message);
     $display("BENCH FAIL: [cycle %0d] %s", cycle, message);
     errors++;
@@ -209,6 +243,16 @@ module bist_fault_top_tb;
     bist_run(12'h000, {name, ", fault gone"});
   endtask
 
+  task automatic coupling_case(input int quad);
+    string name;
+    name = $sformatf("%s hit store word 0 bit 5 cleared by a write of 0 into bit 21", QUADS[quad]);
+    coupling_quad = quad;
+    coupling_on = 1'b1;
+    bist_run(12'(1) << (3 * quad), name);
+    coupling_on = 1'b0;
+    bist_run(12'h000, {name, ", fault gone"});
+  endtask
+
   initial begin
     fork
       begin
@@ -229,6 +273,7 @@ module bist_fault_top_tb;
     mask_case(1'b1, 1'b1);
     mask_case(1'b0, 1'b0);
     mask_case(1'b1, 1'b0);
+    for (int quad = 0; quad < 4; quad++) coupling_case(quad);
 
     // a reset leaves the arrays as they are, and the next run finds the fault
     fault_on = 1'b1;
