@@ -37,10 +37,11 @@ stubs() {
 # become compared outputs. RESET is async2sync, which takes reset at the
 # edges, or clk2fflogic, which also models latches and pulses between edges.
 miter() {
-  local gold=$1 gate=$2 reset=$3
+  local gold=$1 gate=$2 reset=$3 formal=--ignore-assertions
   shift 3
+  [ -n "${CONSTRAINTS:-}" ] && formal=""
   cat > miter.ys <<EOF
-read_slang --ignore-assertions --empty-blackboxes --top $gold --top $gate $*
+read_slang $formal --empty-blackboxes --top $gold --top $gate $*
 proc
 expose -evert $gold/t:rrf_* $gold/t:macro_access $gate/t:rrf_* $gate/t:macro_access
 miter -equiv -flatten $gold $gate miter
@@ -58,6 +59,21 @@ read_slang --empty-blackboxes --top $top $*
 proc
 flatten
 hierarchy -top $top
+EOF
+  model "$reset"
+}
+
+# TOP with only its output OUTPUT left, which must stay low
+watch() {
+  local top=$1 output=$2 reset=$3
+  shift 3
+  cat > miter.ys <<EOF
+read_slang --ignore-assertions --empty-blackboxes --top $top $*
+proc
+flatten
+hierarchy -top $top
+expose -evert $top/t:rrf_*
+delete -port $top/o:* $top/o:$output %d
 EOF
   model "$reset"
 }
@@ -84,7 +100,10 @@ EOF
 # one line per mutant, PROVED only on abc's own verdict
 prove() {
   local name=$1 what=$2 start=$SECONDS verdict
-  timeout "$LIMIT" yosys-abc -c "read_aiger miter.aig; print_stats; dprove -v -T $PDR_LIMIT" > dprove.log 2>&1
+  local fold=""
+  # assumptions come in as AIGER constraints, which fold makes part of the output
+  [ -n "${CONSTRAINTS:-}" ] && fold="fold; print_stats;"
+  timeout "$LIMIT" yosys-abc -c "read_aiger miter.aig; print_stats; $fold dprove -v -T $PDR_LIMIT" > dprove.log 2>&1
   if grep -q "^Networks are equivalent" dprove.log; then
     verdict=PROVED
   elif grep -q "^Networks are NOT EQUIVALENT\|not equivalent" dprove.log; then
@@ -232,6 +251,174 @@ proof_quiet_early() {
   prove quad_seed4_m91 "rrf_quad.sv:597 ram_quiet released at the first BIST_SETTLE cycle, partition"
 }
 
+# The same mutant in parts. ram_quiet only masks the functional MEN of the
+# six macro ports, so it does no harm if those MEN are low and the engine is
+# idle through BIST_SETTLE. The quiet_* watches prove that on the RTL, one
+# unit at a time with the others cut out, and quiet_split proves the mutant
+# equal with every unit cut out and those results assumed on the RTL's side.
+# The assumptions hold on every trace of the real partition, so the miter
+# loses none of them.
+
+# rrf_quad with the output quiet_broken, high when $1 holds while $2 has
+# held in every cycle so far
+quiet_watch() {
+  local inputs="1'b1"
+  [ -n "${2:-}" ] && inputs=$2
+  mutant "$RTL/rrf_quad.sv" watch_quad.sv --rename rrf_quad=rrf_quad_watch \
+    7 "input  logic" "output logic quiet_broken, input logic" \
+    676 "endmodule" "  logic settle;
+  logic window;
+  logic inputs_broken = 1'b0;
+  assign settle = bist_state == BIST_SETTLE;
+  assign window = (bist_state == BIST_FLUSH | bist_state == BIST_RUN | settle) & ~flush;
+  always_ff @(posedge clk) if (!($inputs)) inputs_broken <= 1'b1;
+  assign quiet_broken = ($1) & ($inputs) & ~inputs_broken;
+endmodule"
+}
+
+WATCH_FILES=("$RTL/rrf_pkg.sv" stubs.sv "$RTL/rrf_reset_sync.sv" "$RTL/rrf_clock_gate.sv" "$CELL")
+QUIET_INPUTS="~(window & (vote_valid | sweep_read))"
+
+# the engine, with the units cut out
+proof_quiet_engine() {
+  quiet_watch "settle & engine_active"
+  stubs $UNITS rrf_sram_2p512x32
+  watch rrf_quad_watch quiet_broken clk2fflogic "${WATCH_FILES[@]}" "$RTL/rrf_quad_bist.sv" watch_quad.sv
+  prove quad_seed4_m91_engine "rrf_quad.sv:597 engine idle in BIST_SETTLE, partition"
+}
+
+# The units, each with the others and the engine cut out. A cut engine only
+# shortens BIST_RUN. The accumulator's proof assumes what the generator,
+# solver and cluster proofs show about its inputs.
+proof_quiet_hit_store() {
+  quiet_watch "settle & hit_a.men"
+  stubs rrf_triplet_gen rrf_circle_solver rrf_vote_accum rrf_cluster rrf_recount rrf_quad_bist rrf_clock_gate rrf_sram_2p512x32
+  watch rrf_quad_watch quiet_broken async2sync "$RTL/rrf_pkg.sv" stubs.sv "$RTL/rrf_reset_sync.sv" "$RTL/rrf_hit_store.sv" watch_quad.sv
+  prove quad_seed4_m91_hit_store "rrf_quad.sv:375 hit store port A idle in BIST_SETTLE, partition"
+}
+
+proof_quiet_vote() {
+  quiet_watch "window & (hit_b.men | vote_valid)"
+  stubs rrf_hit_store rrf_vote_accum rrf_cluster rrf_recount rrf_quad_bist rrf_sram_2p512x32
+  watch rrf_quad_watch quiet_broken clk2fflogic "${WATCH_FILES[@]}" "$RTL/rrf_triplet_gen.sv" "$RTL/rrf_circle_solver.sv" watch_quad.sv
+  prove quad_seed4_m91_vote "rrf_quad.sv:382 generator and solver idle from the flush to BIST_CLEAR, partition"
+}
+
+proof_quiet_generator() {
+  quiet_watch "window & (hit_b.men | triplet_valid)"
+  stubs rrf_hit_store rrf_circle_solver rrf_vote_accum rrf_cluster rrf_recount rrf_quad_bist rrf_sram_2p512x32
+  watch rrf_quad_watch quiet_broken clk2fflogic "${WATCH_FILES[@]}" "$RTL/rrf_triplet_gen.sv" watch_quad.sv
+  prove quad_seed4_m91_generator "rrf_quad.sv:382 generator idle from the flush to BIST_CLEAR, partition"
+}
+
+proof_quiet_solver() {
+  quiet_watch "window & (vote_valid | solver_busy)" "~(window & triplet_valid)"
+  stubs rrf_hit_store rrf_triplet_gen rrf_vote_accum rrf_cluster rrf_recount rrf_quad_bist rrf_sram_2p512x32
+  watch rrf_quad_watch quiet_broken clk2fflogic "${WATCH_FILES[@]}" "$RTL/rrf_circle_solver.sv" watch_quad.sv
+  prove quad_seed4_m91_solver "rrf_quad.sv:225 solver idle from the flush to BIST_CLEAR, partition"
+}
+
+proof_quiet_sweep() {
+  quiet_watch "window & sweep_read"
+  stubs rrf_hit_store rrf_triplet_gen rrf_circle_solver rrf_vote_accum rrf_recount rrf_quad_bist rrf_sram_2p512x32
+  watch rrf_quad_watch quiet_broken clk2fflogic "${WATCH_FILES[@]}" "$RTL/rrf_cluster.sv" watch_quad.sv
+  prove quad_seed4_m91_sweep "rrf_quad.sv:295 cluster sweep idle from the flush to BIST_CLEAR, partition"
+}
+
+proof_quiet_accum() {
+  quiet_watch "settle & (even_a.men | even_b.men | odd_a.men | odd_b.men)" "$QUIET_INPUTS"
+  stubs rrf_hit_store rrf_triplet_gen rrf_circle_solver rrf_cluster rrf_recount rrf_quad_bist rrf_clock_gate rrf_sram_2p512x32
+  watch rrf_quad_watch quiet_broken async2sync "$RTL/rrf_pkg.sv" stubs.sv "$RTL/rrf_reset_sync.sv" "$RTL/rrf_vote_accum.sv" watch_quad.sv
+  prove quad_seed4_m91_accum "rrf_quad.sv:407 accumulator ports idle in BIST_SETTLE, partition"
+}
+
+# the hit store's watch one state early, where a write issued at the start still lands
+proof_bad_quiet_flush() {
+  quiet_watch "bist_state == BIST_FLUSH & hit_a.men"
+  stubs rrf_triplet_gen rrf_circle_solver rrf_vote_accum rrf_cluster rrf_recount rrf_quad_bist rrf_clock_gate rrf_sram_2p512x32
+  watch rrf_quad_watch quiet_broken async2sync "$RTL/rrf_pkg.sv" stubs.sv "$RTL/rrf_reset_sync.sv" "$RTL/rrf_hit_store.sv" watch_quad.sv
+  prove bad_quiet_flush "rrf_quad.sv:375 hit store port A in BIST_FLUSH (observable)"
+}
+
+# the engine's watch on BIST_RUN
+proof_bad_quiet_engine_run() {
+  quiet_watch "bist_state == BIST_RUN & engine_active"
+  stubs $UNITS rrf_sram_2p512x32
+  watch rrf_quad_watch quiet_broken clk2fflogic "${WATCH_FILES[@]}" "$RTL/rrf_quad_bist.sv" watch_quad.sv
+  prove bad_quiet_engine_run "rrf_quad.sv:597 engine active in BIST_RUN (observable)"
+}
+
+# the generator's and the cluster's watches in BIST_IDLE, where they run
+proof_bad_quiet_generator_idle() {
+  quiet_watch "bist_state == BIST_IDLE & (hit_b.men | triplet_valid)"
+  stubs rrf_hit_store rrf_circle_solver rrf_vote_accum rrf_cluster rrf_recount rrf_quad_bist rrf_sram_2p512x32
+  watch rrf_quad_watch quiet_broken clk2fflogic "${WATCH_FILES[@]}" "$RTL/rrf_triplet_gen.sv" watch_quad.sv
+  prove bad_quiet_generator_idle "rrf_quad.sv:382 generator in BIST_IDLE (observable)"
+}
+
+proof_bad_quiet_sweep_idle() {
+  quiet_watch "bist_state == BIST_IDLE & sweep_read"
+  stubs rrf_hit_store rrf_triplet_gen rrf_circle_solver rrf_vote_accum rrf_recount rrf_quad_bist rrf_sram_2p512x32
+  watch rrf_quad_watch quiet_broken clk2fflogic "${WATCH_FILES[@]}" "$RTL/rrf_cluster.sv" watch_quad.sv
+  prove bad_quiet_sweep_idle "rrf_quad.sv:295 cluster sweep in BIST_IDLE (observable)"
+}
+
+# the solver's watch without its assumption: free triplets give votes
+proof_bad_quiet_solver_free() {
+  quiet_watch "window & (vote_valid | solver_busy)"
+  stubs rrf_hit_store rrf_triplet_gen rrf_vote_accum rrf_cluster rrf_recount rrf_quad_bist rrf_sram_2p512x32
+  watch rrf_quad_watch quiet_broken clk2fflogic "${WATCH_FILES[@]}" "$RTL/rrf_circle_solver.sv" watch_quad.sv
+  prove bad_quiet_solver_free "rrf_quad.sv:225 solver with free triplets (observable)"
+}
+
+# the accumulator's watch in BIST_CLEAR, with its assumption, where the clearing pass writes
+proof_bad_quiet_accum_clear() {
+  quiet_watch "bist_state == BIST_CLEAR & (even_a.men | even_b.men | odd_a.men | odd_b.men)" "$QUIET_INPUTS"
+  stubs rrf_hit_store rrf_triplet_gen rrf_circle_solver rrf_cluster rrf_recount rrf_quad_bist rrf_clock_gate rrf_sram_2p512x32
+  watch rrf_quad_watch quiet_broken async2sync "$RTL/rrf_pkg.sv" stubs.sv "$RTL/rrf_reset_sync.sv" "$RTL/rrf_vote_accum.sv" watch_quad.sv
+  prove bad_quiet_accum_clear "rrf_quad.sv:407 accumulator ports in BIST_CLEAR (observable)"
+}
+
+# the accumulator's watch without its assumption: free votes reach the banks
+proof_bad_quiet_accum_free() {
+  quiet_watch "settle & (even_a.men | even_b.men | odd_a.men | odd_b.men)"
+  stubs rrf_hit_store rrf_triplet_gen rrf_circle_solver rrf_cluster rrf_recount rrf_quad_bist rrf_clock_gate rrf_sram_2p512x32
+  watch rrf_quad_watch quiet_broken async2sync "$RTL/rrf_pkg.sv" stubs.sv "$RTL/rrf_reset_sync.sv" "$RTL/rrf_vote_accum.sv" watch_quad.sv
+  prove bad_quiet_accum_free "rrf_quad.sv:407 accumulator with free votes (observable)"
+}
+
+quiet_split() {
+  mutant "$RTL/rrf_quad.sv" assumed_quad.sv \
+    676 "endmodule" "  always_comb assume (!((bist_state == BIST_SETTLE) & (hit_a.men | hit_b.men | even_a.men | even_b.men | odd_a.men | odd_b.men | engine_active)));
+endmodule"
+  stubs $UNITS rrf_quad_bist rrf_clock_gate rrf_sram_2p512x32
+  CONSTRAINTS=1
+  miter rrf_quad rrf_quad_mutant async2sync "$RTL/rrf_pkg.sv" stubs.sv "$RTL/rrf_reset_sync.sv" \
+    assumed_quad.sv mutant_quad.sv
+}
+
+proof_quiet_split() {
+  mutant "$RTL/rrf_quad.sv" mutant_quad.sv --rename rrf_quad=rrf_quad_mutant \
+    596 "if (bist_wait != 3'd0) begin" "if (bist_wait != 3'd0 && !engine_active) ram_quiet <= 1'b0; if (bist_wait != 3'd0) begin" \
+    600 "ram_quiet <= 1'b0;" ""
+  quiet_split
+  prove quad_seed4_m91_split "rrf_quad.sv:597 ram_quiet released at the first BIST_SETTLE cycle, units cut, partition"
+}
+
+# ram_quiet never set: a write still on its way at the BIST start reaches a macro
+proof_bad_quiet_never() {
+  mutant "$RTL/rrf_quad.sv" mutant_quad.sv --rename rrf_quad=rrf_quad_mutant 568 "ram_quiet <= 1'b1;" ""
+  quiet_split
+  prove bad_quiet_never "rrf_quad.sv:568 ram_quiet never set (observable)"
+}
+
+# ram_quiet never released: the clearing pass cannot write the banks
+proof_bad_quiet_kept() {
+  mutant "$RTL/rrf_quad.sv" mutant_quad.sv --rename rrf_quad=rrf_quad_mutant 600 "ram_quiet <= 1'b0;" ""
+  quiet_split
+  prove bad_quiet_kept "rrf_quad.sv:600 ram_quiet never released (observable)"
+}
+
 # cleared of one partition without the BIST state term (top, seed 1, mutant 8).
 # It can only rise early inside a BIST run, where the distributor's stop
 # holds hit_ready low and the controller's busy holds core_ready low.
@@ -308,7 +495,8 @@ proof_vote_gate() {
 
 # Undecided within the limits, so they run only by name: accept_enable,
 # cleared_term, quiet_early and vote_gate. hit_men fails on its own miter.
-PROOFS="bist_element_reset flush_south_west flush_all fail_kept clear_wait bist_enable_early vote_done_reset"
+PROOFS="bist_element_reset flush_south_west flush_all fail_kept clear_wait bist_enable_early vote_done_reset
+  quiet_engine quiet_hit_store quiet_generator quiet_solver quiet_sweep quiet_accum quiet_split"
 wanted=${*:-$PROOFS}
 for name in $wanted; do
   if ! declare -F "proof_$name" > /dev/null; then
