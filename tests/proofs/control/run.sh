@@ -432,6 +432,38 @@ proof_cleared_term() {
   prove top_seed1_m8 "rrf_quad.sv:669 cleared without the BIST state term, u_quad_nw, at the top"
 }
 
+# The same mutant with the accumulator's cleared assumed low from the flush
+# to the end of the clearing pass, which quiet_cleared proves on rrf_quad for
+# any partition inputs. That leaves the two cycles around the start.
+proof_quiet_cleared() {
+  quiet_watch "(bist_state != BIST_IDLE) & ~flush & accum_cleared & ~bist_finish"
+  stubs rrf_hit_store rrf_triplet_gen rrf_circle_solver rrf_cluster rrf_recount rrf_quad_bist rrf_clock_gate rrf_sram_2p512x32
+  watch rrf_quad_watch quiet_broken async2sync "$RTL/rrf_pkg.sv" stubs.sv "$RTL/rrf_reset_sync.sv" "$RTL/rrf_vote_accum.sv" watch_quad.sv
+  prove top_seed1_m8_cleared "rrf_quad.sv:669 accum_cleared low from the flush to bist_finish, partition"
+}
+
+# the same watch in BIST_IDLE, where the clearing pass has ended
+proof_bad_quiet_cleared_idle() {
+  quiet_watch "(bist_state == BIST_IDLE) & accum_cleared"
+  stubs rrf_hit_store rrf_triplet_gen rrf_circle_solver rrf_cluster rrf_recount rrf_quad_bist rrf_clock_gate rrf_sram_2p512x32
+  watch rrf_quad_watch quiet_broken async2sync "$RTL/rrf_pkg.sv" stubs.sv "$RTL/rrf_reset_sync.sv" "$RTL/rrf_vote_accum.sv" watch_quad.sv
+  prove bad_quiet_cleared_idle "rrf_quad.sv:669 accum_cleared in BIST_IDLE (observable)"
+}
+
+proof_cleared_split() {
+  mutant "$RTL/rrf_quad.sv" assumed_quad.sv \
+    676 "endmodule" "  always_comb assume (!((bist_state != BIST_IDLE) & ~flush & accum_cleared & ~bist_finish));
+endmodule"
+  mutant "$RTL/rrf_quad.sv" mutant_quad.sv --rename rrf_quad=rrf_quad_mutant \
+    669 "(((bist_state == BIST_IDLE) & ~bist_start_port) | bist_finish)" "(1'b1 | bist_finish)"
+  mutant "$RTL/rrf_top.sv" mutant_top.sv --rename rrf_top=rrf_top_mutant 227 "rrf_quad u_quad_nw" "rrf_quad_mutant u_quad_nw"
+  stubs $UNITS rrf_quad_bist rrf_clock_gate rrf_sram_2p512x32 rrf_sorter rrf_regs
+  CONSTRAINTS=1
+  miter rrf_top rrf_top_mutant async2sync "$RTL/rrf_pkg.sv" stubs.sv "$RTL/rrf_reset_sync.sv" "$RTL/rrf_bist_ctrl.sv" \
+    "$RTL/rrf_distributor.sv" assumed_quad.sv mutant_quad.sv "$RTL/rrf_top.sv" mutant_top.sv
+  prove top_seed1_m8_split "rrf_quad.sv:669 cleared without the BIST state term, u_quad_nw, accum_cleared assumed, at the top"
+}
+
 # vote_done of every partition without its reset (partition, own draw,
 # mutant 98, and seed 1, mutant 4), at the top. Pulses of rst_n between edges in test
 # mode are free, which clk2fflogic models.
@@ -494,7 +526,8 @@ proof_vote_gate() {
 #--------------------------------------------------------------------------
 
 # Undecided within the limits, so they run only by name: accept_enable,
-# cleared_term, quiet_early and vote_gate. hit_men fails on its own miter.
+# cleared_term, cleared_split, quiet_early and vote_gate. quiet_cleared only
+# serves cleared_split, and hit_men fails on its own miter.
 PROOFS="bist_element_reset flush_south_west flush_all fail_kept clear_wait bist_enable_early vote_done_reset
   quiet_engine quiet_hit_store quiet_generator quiet_solver quiet_sweep quiet_accum quiet_split"
 wanted=${*:-$PROOFS}
