@@ -259,6 +259,18 @@ proof_quiet_early() {
 # The assumptions hold on every trace of the real partition, so the miter
 # loses none of them.
 
+QUIET_DEFINE="  logic settle;
+  logic window;
+  assign settle = bist_state == BIST_SETTLE;
+  assign window = (bist_state == BIST_FLUSH | bist_state == BIST_RUN | settle) & ~flush;"
+QUIET_ENGINE="settle & engine_active"
+QUIET_HIT_STORE="settle & hit_a.men"
+QUIET_GENERATOR="window & (hit_b.men | triplet_valid)"
+QUIET_SOLVER="window & (vote_valid | solver_busy)"
+QUIET_SWEEP="window & sweep_read"
+QUIET_ACCUM="settle & (even_a.men | even_b.men | odd_a.men | odd_b.men)"
+QUIET_INPUTS="~(window & (vote_valid | sweep_read))"
+
 # rrf_quad with the output quiet_broken, high when $1 holds while $2 has
 # held in every cycle so far
 quiet_watch() {
@@ -266,22 +278,18 @@ quiet_watch() {
   [ -n "${2:-}" ] && inputs=$2
   mutant "$RTL/rrf_quad.sv" watch_quad.sv --rename rrf_quad=rrf_quad_watch \
     7 "input  logic" "output logic quiet_broken, input logic" \
-    676 "endmodule" "  logic settle;
-  logic window;
+    676 "endmodule" "$QUIET_DEFINE
   logic inputs_broken = 1'b0;
-  assign settle = bist_state == BIST_SETTLE;
-  assign window = (bist_state == BIST_FLUSH | bist_state == BIST_RUN | settle) & ~flush;
   always_ff @(posedge clk) if (!($inputs)) inputs_broken <= 1'b1;
   assign quiet_broken = ($1) & ($inputs) & ~inputs_broken;
 endmodule"
 }
 
 WATCH_FILES=("$RTL/rrf_pkg.sv" stubs.sv "$RTL/rrf_reset_sync.sv" "$RTL/rrf_clock_gate.sv" "$CELL")
-QUIET_INPUTS="~(window & (vote_valid | sweep_read))"
 
 # the engine, with the units cut out
 proof_quiet_engine() {
-  quiet_watch "settle & engine_active"
+  quiet_watch "$QUIET_ENGINE"
   stubs $UNITS rrf_sram_2p512x32
   watch rrf_quad_watch quiet_broken clk2fflogic "${WATCH_FILES[@]}" "$RTL/rrf_quad_bist.sv" watch_quad.sv
   prove quad_seed4_m91_engine "rrf_quad.sv:597 engine idle in BIST_SETTLE, partition"
@@ -291,42 +299,35 @@ proof_quiet_engine() {
 # shortens BIST_RUN. The accumulator's proof assumes what the generator,
 # solver and cluster proofs show about its inputs.
 proof_quiet_hit_store() {
-  quiet_watch "settle & hit_a.men"
+  quiet_watch "$QUIET_HIT_STORE"
   stubs rrf_triplet_gen rrf_circle_solver rrf_vote_accum rrf_cluster rrf_recount rrf_quad_bist rrf_clock_gate rrf_sram_2p512x32
   watch rrf_quad_watch quiet_broken async2sync "$RTL/rrf_pkg.sv" stubs.sv "$RTL/rrf_reset_sync.sv" "$RTL/rrf_hit_store.sv" watch_quad.sv
   prove quad_seed4_m91_hit_store "rrf_quad.sv:375 hit store port A idle in BIST_SETTLE, partition"
 }
 
-proof_quiet_vote() {
-  quiet_watch "window & (hit_b.men | vote_valid)"
-  stubs rrf_hit_store rrf_vote_accum rrf_cluster rrf_recount rrf_quad_bist rrf_sram_2p512x32
-  watch rrf_quad_watch quiet_broken clk2fflogic "${WATCH_FILES[@]}" "$RTL/rrf_triplet_gen.sv" "$RTL/rrf_circle_solver.sv" watch_quad.sv
-  prove quad_seed4_m91_vote "rrf_quad.sv:382 generator and solver idle from the flush to BIST_CLEAR, partition"
-}
-
 proof_quiet_generator() {
-  quiet_watch "window & (hit_b.men | triplet_valid)"
+  quiet_watch "$QUIET_GENERATOR"
   stubs rrf_hit_store rrf_circle_solver rrf_vote_accum rrf_cluster rrf_recount rrf_quad_bist rrf_sram_2p512x32
   watch rrf_quad_watch quiet_broken clk2fflogic "${WATCH_FILES[@]}" "$RTL/rrf_triplet_gen.sv" watch_quad.sv
   prove quad_seed4_m91_generator "rrf_quad.sv:382 generator idle from the flush to BIST_CLEAR, partition"
 }
 
 proof_quiet_solver() {
-  quiet_watch "window & (vote_valid | solver_busy)" "~(window & triplet_valid)"
+  quiet_watch "$QUIET_SOLVER" "~(window & triplet_valid)"
   stubs rrf_hit_store rrf_triplet_gen rrf_vote_accum rrf_cluster rrf_recount rrf_quad_bist rrf_sram_2p512x32
   watch rrf_quad_watch quiet_broken clk2fflogic "${WATCH_FILES[@]}" "$RTL/rrf_circle_solver.sv" watch_quad.sv
   prove quad_seed4_m91_solver "rrf_quad.sv:225 solver idle from the flush to BIST_CLEAR, partition"
 }
 
 proof_quiet_sweep() {
-  quiet_watch "window & sweep_read"
+  quiet_watch "$QUIET_SWEEP"
   stubs rrf_hit_store rrf_triplet_gen rrf_circle_solver rrf_vote_accum rrf_recount rrf_quad_bist rrf_sram_2p512x32
   watch rrf_quad_watch quiet_broken clk2fflogic "${WATCH_FILES[@]}" "$RTL/rrf_cluster.sv" watch_quad.sv
   prove quad_seed4_m91_sweep "rrf_quad.sv:295 cluster sweep idle from the flush to BIST_CLEAR, partition"
 }
 
 proof_quiet_accum() {
-  quiet_watch "settle & (even_a.men | even_b.men | odd_a.men | odd_b.men)" "$QUIET_INPUTS"
+  quiet_watch "$QUIET_ACCUM" "$QUIET_INPUTS"
   stubs rrf_hit_store rrf_triplet_gen rrf_circle_solver rrf_cluster rrf_recount rrf_quad_bist rrf_clock_gate rrf_sram_2p512x32
   watch rrf_quad_watch quiet_broken async2sync "$RTL/rrf_pkg.sv" stubs.sv "$RTL/rrf_reset_sync.sv" "$RTL/rrf_vote_accum.sv" watch_quad.sv
   prove quad_seed4_m91_accum "rrf_quad.sv:407 accumulator ports idle in BIST_SETTLE, partition"
@@ -365,7 +366,7 @@ proof_bad_quiet_sweep_idle() {
 
 # the solver's watch without its assumption: free triplets give votes
 proof_bad_quiet_solver_free() {
-  quiet_watch "window & (vote_valid | solver_busy)"
+  quiet_watch "$QUIET_SOLVER"
   stubs rrf_hit_store rrf_triplet_gen rrf_vote_accum rrf_cluster rrf_recount rrf_quad_bist rrf_sram_2p512x32
   watch rrf_quad_watch quiet_broken clk2fflogic "${WATCH_FILES[@]}" "$RTL/rrf_circle_solver.sv" watch_quad.sv
   prove bad_quiet_solver_free "rrf_quad.sv:225 solver with free triplets (observable)"
@@ -381,7 +382,7 @@ proof_bad_quiet_accum_clear() {
 
 # the accumulator's watch without its assumption: free votes reach the banks
 proof_bad_quiet_accum_free() {
-  quiet_watch "settle & (even_a.men | even_b.men | odd_a.men | odd_b.men)"
+  quiet_watch "$QUIET_ACCUM"
   stubs rrf_hit_store rrf_triplet_gen rrf_circle_solver rrf_cluster rrf_recount rrf_quad_bist rrf_clock_gate rrf_sram_2p512x32
   watch rrf_quad_watch quiet_broken async2sync "$RTL/rrf_pkg.sv" stubs.sv "$RTL/rrf_reset_sync.sv" "$RTL/rrf_vote_accum.sv" watch_quad.sv
   prove bad_quiet_accum_free "rrf_quad.sv:407 accumulator with free votes (observable)"
@@ -389,7 +390,13 @@ proof_bad_quiet_accum_free() {
 
 quiet_split() {
   mutant "$RTL/rrf_quad.sv" assumed_quad.sv \
-    676 "endmodule" "  always_comb assume (!((bist_state == BIST_SETTLE) & (hit_a.men | hit_b.men | even_a.men | even_b.men | odd_a.men | odd_b.men | engine_active)));
+    676 "endmodule" "$QUIET_DEFINE
+  always_comb assume (!($QUIET_ENGINE));
+  always_comb assume (!($QUIET_HIT_STORE));
+  always_comb assume (!($QUIET_GENERATOR));
+  always_comb assume (!($QUIET_SOLVER));
+  always_comb assume (!($QUIET_SWEEP));
+  always_comb assume (!($QUIET_ACCUM));
 endmodule"
   stubs $UNITS rrf_quad_bist rrf_clock_gate rrf_sram_2p512x32
   CONSTRAINTS=1
