@@ -32,9 +32,12 @@ partition  own     10      ``rrf_clock_gate``      vote gate enable tied high  L
                                                                                solver's stage data with the valid bits low. Proof
                                                                                ``vote_gate``: ``FAILED (undecided)``, 600 s.
 partition  own     91      ``rrf_quad``            ``accept_enable`` without   Listed, redundant in the core. ``in_ready`` can
-                                                   ``bist_state ==             rise inside a BIST run, where the distributor has
-                                                   BIST_IDLE``                 no beat to send. Proof ``accept_enable`` at the
-                                                                               top: ``FAILED (undecided)``, 600 s.
+                                                   ``bist_state ==             rise one cycle early at the end of a BIST run,
+                                                   BIST_IDLE``                 where the distributor has no beat to send. Proof
+                                                                               ``accept_enable`` at the top: ``FAILED
+                                                                               (undecided)``, 600 s. With the accumulator's
+                                                                               cleared assumed (``accept_split``): ``FAILED
+                                                                               (undecided)``, 600 s.
 partition  own     98      ``rrf_quad``            ``vote_done`` never reset   Listed, redundant in the core. ``vote_done`` stays
                                                                                high from an asserted reset to the next edge.
                                                                                Proof ``vote_done_reset`` at the top: ``PROVED
@@ -287,11 +290,18 @@ failed with a counterexample, as they must::
     FAILED   bad_quiet_accum_free      0 s  rrf_quad.sv:407 accumulator with free votes (observable)
     FAILED   bad_quiet_cleared_idle   34 s  rrf_quad.sv:669 accum_cleared in BIST_IDLE (observable)
 
-Five proofs ran by name and stayed undecided at their limits, which counts as
+Six proofs ran by name and stayed undecided at their limits, which counts as
 failed: ``quiet_early`` (701 s), ``accept_enable``, ``cleared_term`` and
-``vote_gate`` (600 s each) in the round before, and ``cleared_split`` (600 s)
-in this one. ``quiet_cleared``, which only serves ``cleared_split``, was
-proved in 27 s. The proof ``hit_men`` was not run again, since its miter fails
+``vote_gate`` (600 s each) in the round before, and ``cleared_split`` and
+``accept_split`` (600 s each) in this one. ``quiet_cleared``, which only
+serves the two split miters, was proved in 27 s::
+
+    PROVED   top_seed1_m8_cleared     27 s  rrf_quad.sv:669 accum_cleared low from the flush to bist_finish, partition
+    FAILED (undecided) top_seed1_m8_split      600 s  rrf_quad.sv:669 cleared without the BIST state term, u_quad_nw, accum_cleared assumed, at the top
+    FAILED (undecided) quad_own_m91_split      600 s  rrf_quad.sv:114 accept_enable without bist_state == BIST_IDLE, accum_cleared assumed, at the top
+
+The split miters were run from this round's script before
+``accept_split`` was added to it; the function is the same. The proof ``hit_men`` was not run again, since its miter fails
 on the flush-cycle write by construction.
 
 The fault runs (``tests/proofs/control/faults.sh``) passed on the RTL in 6 s,
@@ -329,11 +339,11 @@ coupling fault.
 Six partition survivors are redundant in the core and stay survivors of the
 partition draws, because sign-off's proof is made at the partition's ports.
 One of them (own 91) has no decided proof, and neither has top seed 1 mutant
-8. The miters that hold the distributor (``accept_enable``, ``cleared_term``,
-``cleared_split``) have over 5,000 latches. Signal correspondence merges
-almost none of the two sides' flops, because the two cycles in which
-``cleared`` differs are masked only by the controller's state, and PDR did
-not close that within the limit.
+8. The miters that hold the distributor (``accept_enable``, ``accept_split``,
+``cleared_term``, ``cleared_split``) have over 5,000 latches. Signal correspondence merges
+almost none of the two sides' flops, because the cycles in which the
+mutant's output differs are masked only by the controller's and the
+distributor's state, and PDR did not close that within the limit.
 
 Partition seed 4 mutant 91 is proved in parts, so its result rests on the
 assumptions of ``quiet_split`` being exactly what the six watches prove. The

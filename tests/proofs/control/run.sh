@@ -471,6 +471,23 @@ endmodule"
   prove top_seed1_m8_split "rrf_quad.sv:669 cleared without the BIST state term, u_quad_nw, accum_cleared assumed, at the top"
 }
 
+# in_ready without the BIST state term (partition, own draw, mutant 91), at
+# the top with the accumulator's cleared assumed as in cleared_split. The
+# mutant partition's own accumulator is the same cut input, so it needs no
+# assumption of its own.
+proof_accept_split() {
+  mutant "$RTL/rrf_quad.sv" assumed_quad.sv \
+    676 "endmodule" "  always_comb assume (!((bist_state != BIST_IDLE) & ~flush & accum_cleared & ~bist_finish));
+endmodule"
+  mutant "$RTL/rrf_quad.sv" mutant_quad.sv --rename rrf_quad=rrf_quad_mutant 114 " & (bist_state == BIST_IDLE)" ""
+  mutant "$RTL/rrf_top.sv" mutant_top.sv --rename rrf_top=rrf_top_mutant --rename rrf_quad=rrf_quad_mutant
+  stubs $UNITS rrf_quad_bist rrf_clock_gate rrf_sram_2p512x32 rrf_sorter rrf_regs
+  CONSTRAINTS=1
+  miter rrf_top rrf_top_mutant async2sync "$RTL/rrf_pkg.sv" stubs.sv "$RTL/rrf_reset_sync.sv" "$RTL/rrf_bist_ctrl.sv" \
+    "$RTL/rrf_distributor.sv" assumed_quad.sv mutant_quad.sv "$RTL/rrf_top.sv" mutant_top.sv
+  prove quad_own_m91_split "rrf_quad.sv:114 accept_enable without bist_state == BIST_IDLE, accum_cleared assumed, at the top"
+}
+
 # vote_done of every partition without its reset (partition, own draw,
 # mutant 98, and seed 1, mutant 4), at the top. Pulses of rst_n between edges in test
 # mode are free, which clk2fflogic models.
@@ -533,8 +550,9 @@ proof_vote_gate() {
 #--------------------------------------------------------------------------
 
 # Undecided within the limits, so they run only by name: accept_enable,
-# cleared_term, cleared_split, quiet_early and vote_gate. quiet_cleared only
-# serves cleared_split, and hit_men fails on its own miter.
+# accept_split, cleared_term, cleared_split, quiet_early and vote_gate.
+# quiet_cleared only serves the two split miters, and hit_men fails on its
+# own miter.
 PROOFS="bist_element_reset flush_south_west flush_all fail_kept clear_wait bist_enable_early vote_done_reset
   quiet_engine quiet_hit_store quiet_generator quiet_solver quiet_sweep quiet_accum quiet_split"
 wanted=${*:-$PROOFS}
