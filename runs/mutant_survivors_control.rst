@@ -218,12 +218,12 @@ full-word writes of the March elements clear bit 5 themselves, so a wrong bit
 is left only by the high-half write of ``UP_RLOW_W0_HIGH``, and only the
 read-only last element (``UP_RLOW``) finds it, with its first read.
 
-This is what top seed 3 mutants 0 and 14 lose. Mutant 0 moves the reads of
-the nw engine into the write cycle of each word, where the kit's model still
-returns the old word, so every read-write element compares as before, but the
-last element has no write cycle and so no read at all. Mutant 14 inverts the
-clock of the ne engine's gate, so the engine runs on the falling edge, half a
-cycle ahead of the macros. A read-write element still compares the right
+This is what top seed 3 mutants 0 and 14 lose, as we read the RTL. Mutant 0
+moves the reads of the nw engine into the write cycle of each word, where the
+kit's model still returns the old word, so every read-write element compares
+as before, but the last element has no write cycle and so no read at all.
+Mutant 14 inverts the clock of the ne engine's gate, so the engine runs on the
+falling edge, half a cycle ahead of the macros. A read-write element still compares the right
 word, because the capture register holds it through the following write
 cycle. In the last element, which reads every cycle, each compare takes the
 next word's data, so word 0 is never compared. With either mutant every
