@@ -6,11 +6,15 @@ python3 cases.py write CASE RTL_DIR OUT_DIR [bad]
 A miter case puts the original into OUT_DIR/gold.sv as module gold and the
 mutant into OUT_DIR/gate.sv as module gate. A watch case writes gold.sv
 alone, the original with one more output, differs, that rises in any cycle
-where the mutated condition would differ from the original one. With bad,
+where the mutated condition would differ from the original one. An induction
+case writes both copies without the ring counters' assertion, and the miter
+of induction.py beside them. With bad,
 the change is an observable one at the same place, so that its proof must
 fail.
 """
 import sys
+
+import induction
 
 
 def swap(text, old, new):
@@ -27,6 +31,7 @@ RADIUS_OK = "    if (state == SETUP && step == 4'd1) begin\n      for (int d = 0
 WALK_LOAD = ("    if (state == SETUP && step == 4'd0) begin\n      walk_u <= center_u[fit_candidate];\n"
              "      walk_v <= center_v[fit_candidate];\n      walk_r <= radius[fit_candidate];\n    end\n")
 BEAT_CLEAR = "state == SEND && beat_taken && send_end"
+RING_ASSERT = "        assert (!(ring_flags[i] && ring_count[i] == 8'd255));\n"
 
 
 def walk_load(name, condition):
@@ -40,9 +45,11 @@ def walk_load(name, condition):
 
 # name: (place and change, substitutions of the mutant, of the bad copy)
 # A watch case gives the original condition and its mutated and bad forms.
-# Undecided proofs stay out of the default set and run only by name.
-DEFAULT = ["quad_seed2_5", "quad_own_100", "top_seed3_2", "top_seed2_18"]
+# Undecided proofs would stay out of the default set and run only by name.
+DEFAULT = ["quad_seed2_5", "quad_own_100", "top_seed3_2", "top_seed2_18", "top_own_32", "top_seed1_99",
+           "top_seed1_98"]
 WATCH = {"top_seed2_18"}
+INDUCTION = set(induction.CASES)
 
 CASES = {
     "quad_seed2_5": (
@@ -79,7 +86,7 @@ CASES = {
 def main():
     if sys.argv[1] == "list":
         for name, (what, _, _) in CASES.items():
-            kind = "watch" if name in WATCH else "miter"
+            kind = "watch" if name in WATCH else "induction" if name in INDUCTION else "miter"
             group = "default" if name in DEFAULT else "named"
             print(f"{name}\t{kind}\t{group}\t{what}")
         return
@@ -95,12 +102,14 @@ def main():
         watch = watch[:end] + f"  assign differs = ({original}) ^ ({changed});\n\n" + watch[end:]
         open(f"{out}/gold.sv", "w").write(watch)
         return
+    if name in INDUCTION:
+        text = swap(text, RING_ASSERT, "")
+        open(f"{out}/miter.sv", "w").write(induction.miter(name))
     gate = text
     for old, new in (observable if bad else mutant):
         gate = swap(gate, old, new)
     open(f"{out}/gold.sv", "w").write(swap(text, "module rrf_recount (", "module gold ("))
     open(f"{out}/gate.sv", "w").write(swap(gate, "module rrf_recount (", "module gate ("))
-
 
 if __name__ == "__main__":
     main()

@@ -23,9 +23,11 @@ fi
 out=$build/recount${mode:+_$mode}
 named=" $* "
 limit=600
+depth=3
+[ "$mode" = bad ] && depth=16
 failed=0
 
-for tool in yosys yosys-abc python3 bc; do
+for tool in yosys yosys-abc sby python3 bc; do
   command -v $tool > /dev/null || { echo "FAILED: $tool not found"; exit 1; }
 done
 
@@ -52,6 +54,44 @@ while IFS=$'\t' read -r name kind group what; do
   if ! python3 "$here/cases.py" write "$name" "$root/rtl" "$dir" $mode > "$dir/cases.log" 2>&1; then
     echo "FAILED $name: no copies, see $dir/cases.log"
     failed=1
+    continue
+  fi
+
+  # An induction case proves its miter with sby, every register compared and
+  # helper invariants asserted. The bad run needs depth 16 for the base case
+  # to reach the third cycle of the first SETUP.
+  if [ "$kind" = induction ]; then
+    cp "$root/rtl/rrf_pkg.sv" "$dir/"
+    cat > "$dir/proof.sby" <<SBY
+[options]
+mode prove
+depth $depth
+timeout $limit
+
+[engines]
+smtbmc yices
+
+[script]
+read_slang rrf_pkg.sv gold.sv gate.sv miter.sv --top miter
+prep -top miter
+
+[files]
+rrf_pkg.sv
+gold.sv
+gate.sv
+miter.sv
+SBY
+    start=$(date +%s.%N)
+    (cd "$dir" && timeout $((limit + 60)) sby -f proof.sby > sby.log 2>&1)
+    seconds=$(printf '%.1f' "$(echo "$(date +%s.%N) - $start" | bc)")
+    status=$(grep -o 'DONE ([A-Z]*' "$dir/sby.log" | tail -1 | sed 's/DONE (//')
+    if [ "$status" = PASS ]; then
+      echo "PROVED $name ($what): $(grep -o 'successful proof by k-induction' "$dir/sby.log"), $seconds s"
+    else
+      echo "FAILED $name ($what): ${status:-no result}, $seconds s"
+      grep -o 'failed assertion .*' "$dir/sby.log" | sed 's/^/  /'
+      failed=1
+    fi
     continue
   fi
 
