@@ -46,6 +46,12 @@ def walk_load(name, condition):
 # name: (place and change, substitutions of the mutant, of the bad copy)
 # A watch case gives the original condition and its mutated and bad forms.
 # Undecided proofs would stay out of the default set and run only by name.
+# The bad copy of a miter case also brings the changed register out, because
+# its change reaches the real outputs only after a whole fit, some 40 cycles,
+# deeper than dprove and bmc3 go. Gap 4 rather than gap 0 saturates in the
+# bad copy of quad_seed2_5, because its limit is squared four cycles sooner.
+PROBES = {"quad_seed2_5": "gap", "quad_own_100": "fit_candidate", "top_seed3_2": "gap"}
+
 DEFAULT = ["quad_seed2_5", "quad_own_100", "top_seed3_2", "top_seed2_18", "top_own_32", "top_seed1_99",
            "top_seed1_98"]
 WATCH = {"top_seed2_18"}
@@ -55,7 +61,7 @@ CASES = {
     "quad_seed2_5": (
         "rrf_recount.sv:504, gap 0 saturates at 239 instead of 255",
         [(GAP_HIGH, "        gap[k] <= (k == 0) ? 9'd239 : 9'd255;\n")],
-        [(GAP_HIGH, "        gap[k] <= (k == 0) ? 9'd60 : 9'd255;\n")]),
+        [(GAP_HIGH, "        gap[k] <= (k == 4) ? 9'd60 : 9'd255;\n")]),
     "quad_own_100": (
         "rrf_recount.sv:193, fit_candidate cleared in every cycle of COLLECT",
         [(FIT_CLEAR, "          fit_candidate <= 3'd0;\n          if (cluster_done) begin\n")],
@@ -108,8 +114,14 @@ def main():
     gate = text
     for old, new in (observable if bad else mutant):
         gate = swap(gate, old, new)
-    open(f"{out}/gold.sv", "w").write(swap(text, "module rrf_recount (", "module gold ("))
-    open(f"{out}/gate.sv", "w").write(swap(gate, "module rrf_recount (", "module gate ("))
+    for module, copy in (("gold", text), ("gate", gate)):
+        copy = swap(copy, "module rrf_recount (", f"module {module} (")
+        if bad and name in PROBES:
+            copy = swap(copy, f"module {module} (\n", f"module {module} (\n  output logic [44:0] probe,\n")
+            end = copy.rindex("endmodule")
+            copy = copy[:end] + f"  assign probe = 45'({PROBES[name]});\n\n" + copy[end:]
+        open(f"{out}/{module}.sv", "w").write(copy)
+
 
 if __name__ == "__main__":
     main()

@@ -89,7 +89,7 @@ SBY
       echo "PROVED $name ($what): $(grep -o 'successful proof by k-induction' "$dir/sby.log"), $seconds s"
     else
       echo "FAILED $name ($what): ${status:-no result}, $seconds s"
-      grep -o 'failed assertion .*' "$dir/sby.log" | sed 's/^/  /'
+      grep -o 'failed assertion .* step [0-9]*' "$dir/sby.log" | sed 's/^/  /'
       failed=1
     fi
     continue
