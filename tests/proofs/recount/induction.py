@@ -2,7 +2,8 @@
 
 python3 induction.py CASE OUT_DIR
 
-Both copies start from one common state with reset asserted. Every register
+Both copies start from one common state, with reset asserted or with every
+register at zero, as sign-off starts its proofs. Every register
 of the two copies must stay equal, but a register that the change touches is
 compared only where it is read. The helper invariants of the original bound
 the step counter and keep the hit pipeline empty outside WALK and DRAIN.
@@ -94,10 +95,11 @@ def miter(name):
              "  gold original (", CONNECT, "  );", "",
              "  gate mutant (", CONNECT, "  );", "",
              "  logic [3:0] s;", "  assign s = original.state;", "",
-             "  // one common start, reset asserted",
+             "  // one common start, reset asserted or every register zero",
              "  logic first = 1'b1;", "  always_ff @(posedge clk) first <= 1'b0;", "",
-             "  always_comb begin", "    if (first) begin", "      assume (!rst_n);"]
+             "  always_comb begin", "    if (first) begin"]
     lines += [f"      assume (original.{r} == mutant.{r});" for r in REGISTERS]
+    lines += [f"      if (rst_n) assume (original.{r} == '0);" for r in REGISTERS]
     lines += ["    end", "  end", "", "  // registers equal, the changed ones where read", "  always_comb begin"]
     for r in REGISTERS:
         if r in compared:

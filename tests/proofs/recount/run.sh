@@ -1,8 +1,8 @@
 #!/bin/bash
 # Equivalence proofs of the recount's mutants that change no output.
 # Usage: tests/proofs/recount/run.sh BUILD_DIR [bad] [CASE ...]
-# With no case named, the default set runs. The undecided cases are left out
-# of it and run only by name. With bad, every case proves an observable
+# With no case named, the default set runs. A case still undecided is left
+# out of it and runs only by name. With bad, every case proves an observable
 # change instead and must fail.
 set -u
 
