@@ -31,6 +31,8 @@ RADIUS_OK = "    if (state == SETUP && step == 4'd1) begin\n      for (int d = 0
 WALK_LOAD = ("    if (state == SETUP && step == 4'd0) begin\n      walk_u <= center_u[fit_candidate];\n"
              "      walk_v <= center_v[fit_candidate];\n      walk_r <= radius[fit_candidate];\n    end\n")
 BEAT_CLEAR = "state == SEND && beat_taken && send_end"
+NEAR_LOAD = ("    if (tag2_valid) begin\n      near_hit0 <= ram_b_rdata[13:0];\n"
+             "      near_hit1 <= ram_b_rdata[29:16];\n      near_two <= tag2_two;\n    end\n")
 RING_ASSERT = "        assert (!(ring_flags[i] && ring_count[i] == 8'd255));\n"
 
 
@@ -78,6 +80,12 @@ CASES = {
         "rrf_recount.sv:345, walk_v loaded in every cycle but SETUP step 0",
         [(WALK_LOAD, walk_load("walk_v", "!(state == SETUP && step == 4'd0)"))],
         [(WALK_LOAD, walk_load("walk_v", "state == DECIDE"))]),
+    "top_own_106": (
+        "rrf_recount.sv:400, near_hit1 loaded in every cycle, port B reduced",
+        [(NEAR_LOAD, "    if (tag2_valid) begin\n      near_hit0 <= ram_b_rdata[13:0];\n      near_two <= tag2_two;\n"
+                     "    end\n    near_hit1 <= ram_b_rdata[29:16];\n")],
+        [(NEAR_LOAD, "    if (tag2_valid) begin\n      near_hit0 <= ram_b_rdata[13:0];\n      near_two <= tag2_two;\n"
+                     "    end\n    if (tag1_valid) begin\n      near_hit1 <= ram_b_rdata[29:16];\n    end\n")]),
     "top_seed3_2": (
         "rrf_recount.sv:505, gap 3 saturates below -255 instead of -256",
         [(GAP_LOW, "      end else if ($signed(gap_full[k]) < ((k == 3) ? -13'sd255 : -13'sd256)) begin\n")],

@@ -64,7 +64,44 @@ def radius_case():
     return compared, invariants
 
 
-CASES = {"top_own_32": walk_case("v"), "top_seed1_99": walk_case("u"), "top_seed1_98": radius_case()}
+def near_case():
+    compared = {"near_hit1": "original.second_valid", **{r: "original.offset_valid" for r in OFFSET},
+                **{r: "original.square_valid" for r in SQUARE}, "gap": "original.gap_valid",
+                "step_u": "original.gap_valid", "step_v": "original.gap_valid", "ring_flags": "original.ring_valid"}
+    invariants = [
+        "assert (original.ram_b.men == original.tag0_valid && original.ram_b.ren == original.tag0_valid);",
+        "if (original.tag0_valid && original.tag0_two) assert (original.word_second);",
+        "if (original.tag1_valid && original.tag1_two) assert (!original.tag0_valid);",
+        "if (original.tag2_valid && original.tag2_two) assert (!original.tag1_valid && dout == rdata);",
+        "if (original.near_valid && original.near_two) assert (!original.tag2_valid && rdata[29:16] == original.near_hit1);",
+    ]
+    return compared, invariants
+
+
+OFFSET = ["offset_negative_u", "offset_negative_v", "offset_size_u", "offset_size_v", "offset_far"]
+SQUARE = ["square_sum", "square_negative_u", "square_negative_v", "square_size_u", "square_size_v"]
+
+CASES = {"top_own_32": walk_case("v"), "top_seed1_99": walk_case("u"), "top_seed1_98": radius_case(),
+         "top_own_106": near_case()}
+
+# The read word of top_own_106 comes from port B of a macro that changes its
+# output only on a read, through the wrapper's capture register, with the
+# recount alone on port B.
+PORT_B = {"top_own_106"}
+
+MACRO = """\
+  // port B of the macro and the wrapper's capture
+  logic [31:0] dout;
+  logic [31:0] rdata;
+  logic [31:0] ram_b_rdata;
+
+  always_ff @(posedge clk) begin
+    if (original.ram_b.men && original.ram_b.ren) dout <= read_word;
+    rdata <= dout;
+  end
+
+  assign ram_b_rdata = rdata;
+"""
 
 PORTS = """\
   input logic                           clk,
@@ -91,8 +128,11 @@ CONNECT = ("    .clk, .rst_n, .flush, .cand_valid, .cand_center_u, .cand_center_
 
 def miter(name):
     compared, invariants = CASES[name]
-    lines = ["module miter (", PORTS, ");", "",
-             "  gold original (", CONNECT, "  );", "",
+    ports = PORTS.replace("ram_b_rdata,", "read_word,") if name in PORT_B else PORTS
+    lines = ["module miter (", ports, ");", ""]
+    if name in PORT_B:
+        lines += [MACRO]
+    lines += ["  gold original (", CONNECT, "  );", "",
              "  gate mutant (", CONNECT, "  );", "",
              "  logic [3:0] s;", "  assign s = original.state;", "",
              "  // one common start, reset asserted or every register zero",

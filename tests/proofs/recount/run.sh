@@ -24,7 +24,7 @@ out=$build/recount${mode:+_$mode}
 named=" $* "
 limit=600
 depth=3
-[ "$mode" = bad ] && depth=16
+[ "$mode" = bad ] && depth=26
 failed=0
 
 for tool in yosys yosys-abc sby python3 bc; do
@@ -58,8 +58,8 @@ while IFS=$'\t' read -r name kind group what; do
   fi
 
   # An induction case proves its miter with sby, every register compared and
-  # helper invariants asserted. The bad run needs depth 16 for the base case
-  # to reach the third cycle of the first SETUP.
+  # helper invariants asserted. The bad run needs depth 26 for the base case
+  # to reach the second hit of the first walk.
   if [ "$kind" = induction ]; then
     cp "$root/rtl/rrf_pkg.sv" "$dir/"
     cat > "$dir/proof.sby" <<SBY
