@@ -17,26 +17,27 @@ partition  own    100  rrf_recount.sv:193, fit_candidate cleared   proof: quad_o
                        in every cycle of COLLECT                   11.1 s
 partition  seed1  6    rrf_recount.sv:641, count bit 4 of the      test: directed, FIFTH_COUNT, "count 3 in (99, 76)
                        fifth candidate's beat stuck at 0           r 8 count 3, the kept hits give 19"
-partition  seed1  102  rrf_recount.sv:327, radius bin bit 1 of     open: changes only the radius bin of ``cand_data``,
-                       the first candidate written on every store  and no run at the partition ports sees it
+partition  seed1  102  rrf_recount.sv:327, radius bin bit 1 of     open: seen only in the radius bin of ``cand_data``,
+                       the first candidate written on every store  which the top never reads (see Weaknesses)
 partition  seed2  5    rrf_recount.sv:504, gap 0 saturates at 239  proof: quad_seed2_5, "Networks are equivalent",
                                                                    25.5 s
 partition  seed2  102  rrf_recount.sv:535, ring counter 4 bit 5    test: directed, WEST_STEP, "2 records differ from
                        cleared on a hit off its ring               the reference model's 2"
 partition  seed4  107  rrf_recount.sv:609, recount bit 5 of the    test: directed, EIGHT_CANDIDATES, "count 41 in
                        sixth candidate written on every fit end    (108, 91) r 5 count 41, the kept hits give 9"
-top        own    32   rrf_recount.sv:345, walk_v loaded outside   open: proof top_own_32 undecided after 168.8 s
-                       SETUP step 0
+top        own    32   rrf_recount.sv:345, walk_v loaded outside   proof: top_own_32, "successful proof by
+                       SETUP step 0                                k-induction", 24.2 s
 top        own    106  rrf_recount.sv:400, near_hit1 loaded in     open: the read capture holds the word, so no test
-                       every cycle                                 at the ports sees it; not proved
+                       every cycle                                 at the ports sees it; proved only with a reduced
+                                                                   port B (see Weaknesses)
 top        seed1  3    rrf_recount.sv:620, rank of candidate 4     test: directed, SEVENTH_ODD_ROW_XY, "event 8: 7
                        ignores candidate 6 with seven stored       records differ from the reference model's 7"
 top        seed1  91   rrf_recount.sv:163, send_index never reset  proved equivalent by sign-off (verdict
                                                                    "equivalent"), not a survivor
-top        seed1  98   rrf_recount.sv:354, radius_ok loaded        open: proof top_seed1_98 undecided after 161.9 s
-                       outside SETUP step 1
-top        seed1  99   rrf_recount.sv:345, walk_u loaded outside   open: proof top_seed1_99 undecided after 161.0 s
-                       SETUP step 0
+top        seed1  98   rrf_recount.sv:354, radius_ok loaded        proof: top_seed1_98, "successful proof by
+                       outside SETUP step 1                        k-induction", 26.7 s
+top        seed1  99   rrf_recount.sv:345, walk_u loaded outside   proof: top_seed1_99, "successful proof by
+                       SETUP step 0                                k-induction", 26.0 s
 top        seed1  106  rrf_recount.sv:494, v far test stuck at 0   test: directed, FAR_CORNERS, "event 9: 8 records
                                                                    differ from the reference model's 8"
 top        seed2  0    rrf_recount.sv:620, rank of candidate 1     test: directed, SEVENTH_RANK_Y, "event 11: 8
@@ -88,42 +89,91 @@ still make the eight records sent. The expected records are the model's.
 Proofs
 ------
 
-tests/proofs/recount/run.sh BUILD_DIR proves the default set with ABC's
-``dprove`` and exits non-zero on any case that is not proved. A miter case
-compares the original module with the mutant, every output in every cycle,
-from a start of zeros with every input free. The watch case top_seed2_18
-proves instead that the mutated condition (``beat_taken && send_end``) never
-differs from the original one in a reachable state of the original module,
-for any inputs. That holds because ``beat.last`` is set only in SEND. The
-module then behaves the same with the mutant in every cycle.
+tests/proofs/recount/run.sh BUILD_DIR proves the default set and exits
+non-zero on any case that is not proved. A miter case compares the original
+module with the mutant, every output in every cycle, from a start of zeros
+with every input free, and is proved with ABC's ``dprove``. The watch case
+top_seed2_18 proves instead that the mutated condition (``beat_taken &&
+send_end``) never differs from the original one in a reachable state of the
+original module, for any inputs. That holds because ``beat.last`` is set only
+in SEND. The module then behaves the same with the mutant in every cycle.
 
-The undecided cases top_seed1_98, top_seed1_99 and top_own_32 are left out
-of the default set and run by name (``run.sh BUILD_DIR top_seed1_98``).
+The loads of ``walk_u``, ``walk_v`` and ``radius_ok`` stayed undecided as
+miters, because the mutant's register really differs from the original's in
+the cycles where nothing reads it. No pair of registers is then equal in
+every state, and ``dprove`` finds no conditional invariant. These three are
+now induction cases (tests/proofs/recount/induction.py), proved by sby with
+k-induction (smtbmc and yices, depth 3). Both copies start from one common
+state, either with reset asserted or with every register at zero, and every
+input is free in every cycle. Every
+register of the two copies is asserted equal, which covers the outputs,
+because every output of the recount is a register. The changed register is
+compared only where it is read, and the pipeline data that it feeds only
+while the stage's valid is set:
 
-==============  ===========================  ======================================
-Case            Default run                  Bad run (``run.sh BUILD_DIR bad``)
-==============  ===========================  ======================================
-quad_seed2_5    proved, 25.5 s               failed, undecided after 164.8 s
-quad_own_100    proved, 11.1 s               failed, undecided after 175.7 s
-top_seed3_2     proved, 1.4 s                failed, undecided after 161.5 s
-top_seed2_18    proved, 11.8 s               failed, "was asserted in frame 0", 0.1 s
-==============  ===========================  ======================================
+============  ===============================  ===================================
+Case          Changed register compared        Invariant of each copy
+============  ===============================  ===================================
+top_own_32    ``walk_v``, SETUP step 2 to      ``walk_v`` equals
+              DECIDE                           ``center_v[fit_candidate]``
+top_seed1_99  ``walk_u``, SETUP step 2 to      ``walk_u`` equals
+              DECIDE                           ``center_u[fit_candidate]``
+top_seed1_98  ``radius_ok``, SETUP step 3 to   ``radius_ok`` equals the limits of
+              DECIDE                           ``walk_r`` (6 to 36)
+============  ===============================  ===================================
 
-The bad run exits with 1, as it must, but only the watch case failed with a
-trace. The three miter cases gave no answer: their observable changes (gap 0
-saturating at 60, ``fit_candidate`` set to 1, gap 3 saturating below -20)
-show only after a candidate has been stored, cleared, walked and sent, and
-``dprove`` does not reach that depth. A ``bmc3`` search of the first of them
-passed frame 20 after 94 s with no trace and was stopped. So the miters of
-these three cases have not been seen to rise on a real difference, and their
-proofs rest on the miter flow alone. The bad run now tries ``bmc3`` for up
-to 300 s after an undecided ``dprove``; that path has not been run to the
-end.
+The original holds the invariant from one step earlier than the mutant (step
+1 for the walk centers, step 2 for ``radius_ok``). The helper invariants of
+the original bound ``step`` in SETUP, CLEAR and SELECT, keep it at 0 in
+WALK, DRAIN and DECIDE, and keep ``remaining``, the scan and word registers
+and the whole hit pipeline empty outside WALK and DRAIN. The ring counters'
+assertion is taken out of both copies, as ``chformal -remove`` does for the
+miter cases.
+
+In the bad run (``run.sh BUILD_DIR bad``) every case proves an observable
+change at the same place instead and must fail. The changes of the miter
+cases reach the outputs only after a whole fit, some 40 cycles, which
+neither ``dprove`` nor ``bmc3`` reaches. Their bad copies therefore also
+bring the changed register out as one more output (``gap`` or
+``fit_candidate``), and the bad copy of quad_seed2_5 saturates gap 4 at 60
+rather than gap 0, because the limit of gap 4 is squared four cycles sooner.
+An induction case is run with depth 26 in the bad run, so that the base case
+can reach the second hit of the first walk, which the bad copy of
+top_own_106 (``near_hit1`` loaded with ``tag1_valid``, a cycle early)
+needs.
+
+==============  ===============================  ===========================================
+Case            Default run                      Bad run
+==============  ===============================  ===========================================
+quad_seed2_5    proved, 25.4 s                   failed, undecided after 157.0 s, "was
+                                                 asserted in frame 13" by ``bmc3``
+quad_own_100    proved, 11.7 s                   failed, "was asserted in frame 1", 0.1 s
+top_seed3_2     proved, 1.4 s                    failed, undecided after 172.3 s, "was
+                                                 asserted in frame 14" by ``bmc3``
+top_seed2_18    proved, 11.7 s                   failed, "was asserted in frame 0", 0.1 s
+top_own_32      proved, 24.2 s                   failed, base case, ``walk_v`` compared in
+                                                 step 12, 156.0 s
+top_seed1_99    proved, 26.0 s                   failed, base case, ``walk_u`` compared in
+                                                 step 12, 167.4 s
+top_seed1_98    proved, 26.7 s                   failed, base case, ``radius_ok`` compared
+                                                 in step 13, 269.2 s
+top_own_106     proved by name, 25.6 s           TOP_OWN_106_BAD
+==============  ===============================  ===========================================
+
+The default set of seven cases passes in 167 s, builds included (``real
+2m47.166s``), and run.sh exits with 0. The bad run of the same seven exits
+with 1, every case failed. An induction case's bad run fails on the comparison of the
+changed register where it is read and on its own invariant in the same
+step, for example::
+
+    FAILED top_own_32 (rrf_recount.sv:345, walk_v loaded in every cycle but SETUP step 0): FAIL, 156.0 s
+      failed assertion miter._witness_.check_3506 at miter.sv:190.101-190.143 step 12
+      failed assertion miter._witness_.check_3727 at miter.sv:258.99-258.163 step 12
 
 Runs
 ----
 
-Every run below was made on this branch after the merge with main.
+Every run below was made on this branch after the previous merge with main.
 
 ============  ======  ==========
 Run           Time    Result
@@ -144,20 +194,46 @@ directed      2.0 s   BENCH PASS
 
 The twelve runs of ``make bench`` take 8.5 s together. The directed run
 holds every group's events, so the recount's share of its 2.0 s was not
-measured apart. tests/proofs/recount/run.sh build/proofs exits with 0 and
-proves the four default cases in 90 s, builds included.
+measured apart.
 
 Weaknesses
 ----------
 
-Three proofs stay undecided and their survivors stay open. Partition seed 1
-mutant 102 and top own mutant 106 have no test at the ports and no proof.
+Two survivors stay open. Partition seed 1 mutant 102 writes bit 1 of every
+stored candidate's radius bin into candidate 0 as well, so candidate 0 leaves
+with the bit of the last candidate stored. That shows only in the radius bin
+of ``cand_data``. The sorter copies the field into its capture registers and
+candidate lists but never reads it, so no output of the top changes, and the testbench checks
+only the top's ports. No proof can answer it at the partition, where
+``cand_data`` is an output. It needs a check of the north-east partition's
+``cand_data`` against the model's candidates, radius bin included, in an
+event where two candidates' radius bins differ in bit 1.
+
+Top own mutant 106 loads ``near_hit1`` in every cycle, where the original
+loads it only with ``tag2_valid``. It is read in the cycle after a word with
+two hits, and that word's second cycle issues no read, so the wrapper's
+capture register still holds the same word. The named case top_own_106
+(``run.sh BUILD_DIR top_own_106``) proves this for the recount with a reduced
+port B: the read word comes through a capture register from a macro output
+that changes only on a read of port B, and only the recount drives port B.
+Its tag invariants tie ``ram_b.men`` to ``tag0_valid`` and keep the cycle
+after a two-hit word free of reads. The survivor stays open, because the
+proof does not cover the partition's port B multiplexer (the recount owns
+port B only in the back-end phase), the BIST port or the kit's macro model
+itself. A proof at the top would have to take them in. The case is left out
+of the default set for that reason.
+
+The bad runs of the miter cases show that a changed register reaches the
+miter and that ``dprove`` or ``bmc3`` then fails, but through the extra
+output. None of them has been seen to fail on a difference at the real
+outputs, which lies some 40 cycles deep. The induction cases fail in their
+bad runs on the changed register where it is read, also ahead of the
+outputs.
+
 The partition benches were not rebuilt with this branch's final testbench,
 so the partition lines above are those of the first round. The partition
 seed 4 mutant 107 fails in EIGHT_CANDIDATES and not in SEVENTH_ODD_ROW: the
 record it spoils is the sixth candidate of the north-east partition at local
 (52, 35) r 5, whose 9 hits become 41 with the stale bit 5, and SEVENTH_ODD_ROW
-has no such candidate.
-
-The miter proofs have not been seen to fail on an observable change, as the
-Proofs section describes, and the ``bmc3`` step of the bad run is untried.
+has no such candidate. The bench runs above were not repeated after this
+round's merge with main, which changed neither tb/ nor rtl/.
