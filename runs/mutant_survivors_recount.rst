@@ -14,13 +14,13 @@ Survivors
 Level      Draw   No.  Change                                      Answer
 =========  =====  ===  ==========================================  ==================================================
 partition  own    100  rrf_recount.sv:193, fit_candidate cleared   proof: quad_own_100, "Networks are equivalent",
-                       in every cycle of COLLECT                   11.1 s
+                       in every cycle of COLLECT                   11.7 s
 partition  seed1  6    rrf_recount.sv:641, count bit 4 of the      test: directed, FIFTH_COUNT, "count 3 in (99, 76)
                        fifth candidate's beat stuck at 0           r 8 count 3, the kept hits give 19"
 partition  seed1  102  rrf_recount.sv:327, radius bin bit 1 of     open: seen only in the radius bin of ``cand_data``,
                        the first candidate written on every store  which the top never reads (see Weaknesses)
 partition  seed2  5    rrf_recount.sv:504, gap 0 saturates at 239  proof: quad_seed2_5, "Networks are equivalent",
-                                                                   25.5 s
+                                                                   25.4 s
 partition  seed2  102  rrf_recount.sv:535, ring counter 4 bit 5    test: directed, WEST_STEP, "2 records differ from
                        cleared on a hit off its ring               the reference model's 2"
 partition  seed4  107  rrf_recount.sv:609, recount bit 5 of the    test: directed, EIGHT_CANDIDATES, "count 41 in
@@ -43,7 +43,7 @@ top        seed1  106  rrf_recount.sv:494, v far test stuck at 0   test: directe
 top        seed2  0    rrf_recount.sv:620, rank of candidate 1     test: directed, SEVENTH_RANK_Y, "event 11: 8
                        ignores candidate 6 with seven stored       records differ from the reference model's 8"
 top        seed2  18   rrf_recount.sv:659, beat cleared on the     proof: top_seed2_18, "Networks are equivalent",
-                       last beat taken in any state                11.8 s
+                       last beat taken in any state                11.7 s
 top        seed2  106  rrf_recount.sv:156, pipe_busy ignores the   test: directed, the top's windows of 18 hits behind
                        tag to second stages                        one of 15, "event 44: 1 records differ from the
                                                                    reference model's 1"
@@ -105,9 +105,9 @@ every state, and ``dprove`` finds no conditional invariant. These three are
 now induction cases (tests/proofs/recount/induction.py), proved by sby with
 k-induction (smtbmc and yices, depth 3). Both copies start from one common
 state, either with reset asserted or with every register at zero, and every
-input is free in every cycle. Every
-register of the two copies is asserted equal, which covers the outputs,
-because every output of the recount is a register. The changed register is
+input is free in every cycle. Every register of the two copies is asserted
+equal, which covers the outputs, because every output of the recount is a
+register. The changed register is
 compared only where it is read, and the pipeline data that it feeds only
 while the stage's valid is set:
 
