@@ -157,8 +157,14 @@ top_seed1_99    proved, 26.0 s                   failed, base case, ``walk_u`` c
                                                  step 12, 167.4 s
 top_seed1_98    proved, 26.7 s                   failed, base case, ``radius_ok`` compared
                                                  in step 13, 269.2 s
-top_own_106     proved by name, 25.6 s           TOP_OWN_106_BAD
+top_own_106     proved by name, 25.6 s           not seen to fail, time-out after 601.7 s
+                                                 with the base case in step 22
 ==============  ===============================  ===========================================
+
+The bad runs of the three walk and radius cases were made with depth 16,
+before the depth was raised to 26, and fail in the same steps either way.
+The bad copy of top_own_106 shows first in step 23, one step beyond what the
+base case reached in its 10 minutes.
 
 The default set of seven cases passes in 167 s, builds included (``real
 2m47.166s``), and run.sh exits with 0. The bad run of the same seven exits
@@ -221,7 +227,8 @@ after a two-hit word free of reads. The survivor stays open, because the
 proof does not cover the partition's port B multiplexer (the recount owns
 port B only in the back-end phase), the BIST port or the kit's macro model
 itself. A proof at the top would have to take them in. The case is left out
-of the default set for that reason.
+of the default set for that reason, and because its bad run has not been
+seen to fail.
 
 The bad runs of the miter cases show that a changed register reaches the
 miter and that ``dprove`` or ``bmc3`` then fails, but through the extra
