@@ -162,7 +162,8 @@ top_own_106     proved by name, 25.6 s           not seen to fail, time-out afte
 ==============  ===============================  ===========================================
 
 The bad runs of the three walk and radius cases were made with depth 16,
-before the depth was raised to 26, and fail in the same steps either way.
+before the depth was raised to 26. Their base cases failed in steps 12 and
+13, below both depths.
 The bad copy of top_own_106 shows first in step 23, one step beyond what the
 base case reached in its 10 minutes.
 
