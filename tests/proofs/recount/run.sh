@@ -23,8 +23,14 @@ fi
 out=$build/recount${mode:+_$mode}
 named=" $* "
 limit=600
-depth=3
-[ "$mode" = bad ] && depth=26
+sby_mode=prove
+sby_depth=3
+sby_engine="smtbmc yices"
+if [ "$mode" = bad ]; then
+  sby_mode=bmc
+  sby_depth=26
+  sby_engine="abc bmc3"
+fi
 failed=0
 
 for tool in yosys yosys-abc sby python3 bc; do
@@ -58,18 +64,19 @@ while IFS=$'\t' read -r name kind group what; do
   fi
 
   # An induction case proves its miter with sby, every register compared and
-  # helper invariants asserted. The bad run needs depth 26 for the base case
-  # to reach the second hit of the first walk.
+  # helper invariants asserted. The bad run only searches for a trace, with
+  # ABC's bmc3, which reaches the second hit of the first walk (step 23)
+  # where yices stops near step 22 in ten minutes.
   if [ "$kind" = induction ]; then
     cp "$root/rtl/rrf_pkg.sv" "$dir/"
     cat > "$dir/proof.sby" <<SBY
 [options]
-mode prove
-depth $depth
+mode $sby_mode
+depth $sby_depth
 timeout $limit
 
 [engines]
-smtbmc yices
+$sby_engine
 
 [script]
 read_slang rrf_pkg.sv gold.sv gate.sv miter.sv --top miter
@@ -85,7 +92,9 @@ SBY
     (cd "$dir" && timeout $((limit + 60)) sby -f proof.sby > sby.log 2>&1)
     seconds=$(printf '%.1f' "$(echo "$(date +%s.%N) - $start" | bc)")
     status=$(grep -o 'DONE ([A-Z]*' "$dir/sby.log" | tail -1 | sed 's/DONE (//')
-    if [ "$status" = PASS ]; then
+    if [ "$status" = PASS ] && [ "$mode" = bad ]; then
+      echo "PASSED $name ($what): no trace in $sby_depth steps, $seconds s"
+    elif [ "$status" = PASS ]; then
       echo "PROVED $name ($what): $(grep -o 'successful proof by k-induction' "$dir/sby.log"), $seconds s"
     else
       echo "FAILED $name ($what): ${status:-no result}, $seconds s"
