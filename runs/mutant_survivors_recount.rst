@@ -14,19 +14,19 @@ Survivors
 Level      Draw   No.  Change                                      Answer
 =========  =====  ===  ==========================================  ==================================================
 partition  own    100  rrf_recount.sv:193, fit_candidate cleared   proof: quad_own_100, "Networks are equivalent",
-                       in every cycle of COLLECT                   11.7 s
+                       in every cycle of COLLECT                   12.2 s
 partition  seed1  6    rrf_recount.sv:641, count bit 4 of the      test: directed, FIFTH_COUNT, "count 3 in (99, 76)
                        fifth candidate's beat stuck at 0           r 8 count 3, the kept hits give 19"
 partition  seed1  102  rrf_recount.sv:327, radius bin bit 1 of     open: seen only in the radius bin of ``cand_data``,
                        the first candidate written on every store  which the top never reads (see Weaknesses)
 partition  seed2  5    rrf_recount.sv:504, gap 0 saturates at 239  proof: quad_seed2_5, "Networks are equivalent",
-                                                                   25.4 s
+                                                                   26.4 s
 partition  seed2  102  rrf_recount.sv:535, ring counter 4 bit 5    test: directed, WEST_STEP, "2 records differ from
                        cleared on a hit off its ring               the reference model's 2"
 partition  seed4  107  rrf_recount.sv:609, recount bit 5 of the    test: directed, EIGHT_CANDIDATES, "count 41 in
                        sixth candidate written on every fit end    (108, 91) r 5 count 41, the kept hits give 9"
 top        own    32   rrf_recount.sv:345, walk_v loaded outside   proof: top_own_32, "successful proof by
-                       SETUP step 0                                k-induction", 24.2 s
+                       SETUP step 0                                k-induction", 24.1 s
 top        own    106  rrf_recount.sv:400, near_hit1 loaded in     open: the read capture holds the word, so no test
                        every cycle                                 at the ports sees it; proved only with a reduced
                                                                    port B (see Weaknesses)
@@ -35,20 +35,20 @@ top        seed1  3    rrf_recount.sv:620, rank of candidate 4     test: directe
 top        seed1  91   rrf_recount.sv:163, send_index never reset  proved equivalent by sign-off (verdict
                                                                    "equivalent"), not a survivor
 top        seed1  98   rrf_recount.sv:354, radius_ok loaded        proof: top_seed1_98, "successful proof by
-                       outside SETUP step 1                        k-induction", 26.7 s
+                       outside SETUP step 1                        k-induction", 28.5 s
 top        seed1  99   rrf_recount.sv:345, walk_u loaded outside   proof: top_seed1_99, "successful proof by
-                       SETUP step 0                                k-induction", 26.0 s
+                       SETUP step 0                                k-induction", 24.5 s
 top        seed1  106  rrf_recount.sv:494, v far test stuck at 0   test: directed, FAR_CORNERS, "event 9: 8 records
                                                                    differ from the reference model's 8"
 top        seed2  0    rrf_recount.sv:620, rank of candidate 1     test: directed, SEVENTH_RANK_Y, "event 11: 8
                        ignores candidate 6 with seven stored       records differ from the reference model's 8"
 top        seed2  18   rrf_recount.sv:659, beat cleared on the     proof: top_seed2_18, "Networks are equivalent",
-                       last beat taken in any state                11.7 s
+                       last beat taken in any state                12.5 s
 top        seed2  106  rrf_recount.sv:156, pipe_busy ignores the   test: directed, the top's windows of 18 hits behind
                        tag to second stages                        one of 15, "event 44: 1 records differ from the
                                                                    reference model's 1"
 top        seed3  2    rrf_recount.sv:505, gap 3 saturates below   proof: top_seed3_2, "Networks are equivalent",
-                       -255                                        1.4 s
+                       -255                                        1.3 s
 top        seed4  28   rrf_recount.sv:374, ram_b enables ignore    set aside by sign-off (RAM pins only)
                        flush
 top        seed4  97   rrf_recount.sv:325, center_v of candidate   test: directed, the top's full windows in
@@ -137,43 +137,39 @@ neither ``dprove`` nor ``bmc3`` reaches. Their bad copies therefore also
 bring the changed register out as one more output (``gap`` or
 ``fit_candidate``), and the bad copy of quad_seed2_5 saturates gap 4 at 60
 rather than gap 0, because the limit of gap 4 is squared four cycles sooner.
-An induction case is run with depth 26 in the bad run, so that the base case
-can reach the second hit of the first walk, which the bad copy of
-top_own_106 (``near_hit1`` loaded with ``tag1_valid``, a cycle early)
-needs.
+In the bad run an induction case only searches for a trace, with sby's
+``abc bmc3`` engine to depth 26. The bad copy of top_own_106 (``near_hit1``
+loaded with ``tag1_valid``, a cycle early) shows first at the second hit of
+the first walk, in step 23, and yices had reached only step 22 after ten
+minutes.
 
 ==============  ===============================  ===========================================
 Case            Default run                      Bad run
 ==============  ===============================  ===========================================
-quad_seed2_5    proved, 25.4 s                   failed, undecided after 157.0 s, "was
+quad_seed2_5    proved, 26.4 s                   failed, undecided after 157.0 s, "was
                                                  asserted in frame 13" by ``bmc3``
-quad_own_100    proved, 11.7 s                   failed, "was asserted in frame 1", 0.1 s
-top_seed3_2     proved, 1.4 s                    failed, undecided after 172.3 s, "was
+quad_own_100    proved, 12.2 s                   failed, "was asserted in frame 1", 0.1 s
+top_seed3_2     proved, 1.3 s                    failed, undecided after 172.3 s, "was
                                                  asserted in frame 14" by ``bmc3``
-top_seed2_18    proved, 11.7 s                   failed, "was asserted in frame 0", 0.1 s
-top_own_32      proved, 24.2 s                   failed, base case, ``walk_v`` compared in
-                                                 step 12, 156.0 s
-top_seed1_99    proved, 26.0 s                   failed, base case, ``walk_u`` compared in
-                                                 step 12, 167.4 s
-top_seed1_98    proved, 26.7 s                   failed, base case, ``radius_ok`` compared
-                                                 in step 13, 269.2 s
-top_own_106     proved by name, 25.6 s           not seen to fail, time-out after 601.7 s
-                                                 with the base case in step 22
+top_seed2_18    proved, 12.5 s                   failed, "was asserted in frame 0", 0.1 s
+top_own_32      proved, 24.1 s                   failed, ``walk_v`` compared in step 12,
+                                                 58.7 s
+top_seed1_99    proved, 24.5 s                   failed, ``walk_u`` compared in step 12,
+                                                 48.9 s
+top_seed1_98    proved, 28.5 s                   failed, ``radius_ok`` compared in step 13,
+                                                 119.7 s
+top_own_106     proved by name, 25.6 s           failed, ``near_hit1`` compared in step 23,
+                                                 193.7 s
 ==============  ===============================  ===========================================
 
-The bad runs of the three walk and radius cases were made with depth 16,
-before the depth was raised to 26. Their base cases failed in steps 12 and
-13, below both depths.
-The bad copy of top_own_106 shows first in step 23, one step beyond what the
-base case reached in its 10 minutes.
+The default set of seven cases passes in 175 s, builds included (``real
+2m54.615s``), and run.sh exits with 0. The bad runs of the same seven failed
+on every case, in two runs that both exit with 1. The miter cases' bad run
+was made before the induction cases' bad runs moved to ``abc bmc3``, a
+change that does not touch the miter cases. An induction case's bad run fails on the comparison of the changed
+register where it is read, and on its own invariant in the same step::
 
-The default set of seven cases passes in 167 s, builds included (``real
-2m47.166s``), and run.sh exits with 0. The bad run of the same seven exits
-with 1, every case failed. An induction case's bad run fails on the comparison of the
-changed register where it is read and on its own invariant in the same
-step, for example::
-
-    FAILED top_own_32 (rrf_recount.sv:345, walk_v loaded in every cycle but SETUP step 0): FAIL, 156.0 s
+    FAILED top_own_32 (rrf_recount.sv:345, walk_v loaded in every cycle but SETUP step 0): FAIL, 58.7 s
       failed assertion miter._witness_.check_3506 at miter.sv:190.101-190.143 step 12
       failed assertion miter._witness_.check_3727 at miter.sv:258.99-258.163 step 12
 
@@ -228,8 +224,7 @@ after a two-hit word free of reads. The survivor stays open, because the
 proof does not cover the partition's port B multiplexer (the recount owns
 port B only in the back-end phase), the BIST port or the kit's macro model
 itself. A proof at the top would have to take them in. The case is left out
-of the default set for that reason, and because its bad run has not been
-seen to fail.
+of the default set for that reason.
 
 The bad runs of the miter cases show that a changed register reaches the
 miter and that ``dprove`` or ``bmc3`` then fails, but through the extra
