@@ -123,7 +123,7 @@ top_seed1_98  ``radius_ok``, SETUP step 3 to   ``radius_ok`` equals the limits o
 ============  ===============================  ===================================
 
 The original holds the invariant from one step earlier than the mutant (step
-1 for the walk centers, step 2 for ``radius_ok``). The helper invariants of
+1 for the walk centers, step 2 for ``radius_ok``). The supporting invariants of
 the original bound ``step`` in SETUP, CLEAR and SELECT, keep it at 0 in
 WALK, DRAIN and DECIDE, and keep ``remaining``, the scan and word registers
 and the whole hit pipeline empty outside WALK and DRAIN. The ring counters'

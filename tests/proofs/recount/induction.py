@@ -5,7 +5,7 @@ python3 induction.py CASE OUT_DIR
 Both copies start from one common state, with reset asserted or with every
 register at zero, as sign-off starts its proofs. Every register
 of the two copies must stay equal, but a register that the change touches is
-compared only where it is read. The helper invariants of the original bound
+compared only where it is read. The supporting invariants of the original bound
 the step counter and keep the hit pipeline empty outside WALK and DRAIN.
 """
 import sys

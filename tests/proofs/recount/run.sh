@@ -64,7 +64,7 @@ while IFS=$'\t' read -r name kind group what; do
   fi
 
   # An induction case proves its miter with sby, every register compared and
-  # helper invariants asserted. The bad run only searches for a trace, with
+  # supporting invariants asserted. The bad run only searches for a trace, with
   # ABC's bmc3, which reaches the second hit of the first walk (step 23)
   # where yices stops near step 22 in ten minutes.
   if [ "$kind" = induction ]; then
