@@ -205,9 +205,9 @@ Weaknesses
 Two survivors stay open. Partition seed 1 mutant 102 writes bit 1 of every
 stored candidate's radius bin into candidate 0 as well, so candidate 0 leaves
 with the bit of the last candidate stored. That shows only in the radius bin
-of ``cand_data``. The sorter copies the field into its capture registers and
-candidate lists but never reads it, so no output of the top changes, and the testbench checks
-only the top's ports. No proof can answer it at the partition, where
+of ``cand_data``. The sorter copies the field into its capture registers
+and candidate lists but never reads it, so no output of the top changes,
+and the testbench checks only the top's ports. No proof can answer it at the partition, where
 ``cand_data`` is an output. It needs a check of the north-east partition's
 ``cand_data`` against the model's candidates, radius bin included, in an
 event where two candidates' radius bins differ in bit 1.
