@@ -6,11 +6,15 @@ python3 cases.py write CASE RTL_DIR OUT_DIR [bad]
 A miter case puts the original into OUT_DIR/gold.sv as module gold and the
 mutant into OUT_DIR/gate.sv as module gate. A watch case writes gold.sv
 alone, the original with one more output, differs, that rises in any cycle
-where the mutated condition would differ from the original one. With bad,
+where the mutated condition would differ from the original one. An induction
+case writes both copies without the ring counters' assertion, and the miter
+of induction.py beside them. With bad,
 the change is an observable one at the same place, so that its proof must
 fail.
 """
 import sys
+
+import induction
 
 
 def swap(text, old, new):
@@ -27,6 +31,9 @@ RADIUS_OK = "    if (state == SETUP && step == 4'd1) begin\n      for (int d = 0
 WALK_LOAD = ("    if (state == SETUP && step == 4'd0) begin\n      walk_u <= center_u[fit_candidate];\n"
              "      walk_v <= center_v[fit_candidate];\n      walk_r <= radius[fit_candidate];\n    end\n")
 BEAT_CLEAR = "state == SEND && beat_taken && send_end"
+NEAR_LOAD = ("    if (tag2_valid) begin\n      near_hit0 <= ram_b_rdata[13:0];\n"
+             "      near_hit1 <= ram_b_rdata[29:16];\n      near_two <= tag2_two;\n    end\n")
+RING_ASSERT = "        assert (!(ring_flags[i] && ring_count[i] == 8'd255));\n"
 
 
 def walk_load(name, condition):
@@ -40,15 +47,23 @@ def walk_load(name, condition):
 
 # name: (place and change, substitutions of the mutant, of the bad copy)
 # A watch case gives the original condition and its mutated and bad forms.
-# Undecided proofs stay out of the default set and run only by name.
-DEFAULT = ["quad_seed2_5", "quad_own_100", "top_seed3_2", "top_seed2_18"]
+# Undecided proofs would stay out of the default set and run only by name.
+# The bad copy of a miter case also brings the changed register out, because
+# its change reaches the real outputs only after a whole fit, some 40 cycles,
+# deeper than dprove and bmc3 go. Gap 4 rather than gap 0 saturates in the
+# bad copy of quad_seed2_5, because its limit is squared four cycles sooner.
+PROBES = {"quad_seed2_5": "gap", "quad_own_100": "fit_candidate", "top_seed3_2": "gap"}
+
+DEFAULT = ["quad_seed2_5", "quad_own_100", "top_seed3_2", "top_seed2_18", "top_own_32", "top_seed1_99",
+           "top_seed1_98"]
 WATCH = {"top_seed2_18"}
+INDUCTION = set(induction.CASES)
 
 CASES = {
     "quad_seed2_5": (
         "rrf_recount.sv:504, gap 0 saturates at 239 instead of 255",
         [(GAP_HIGH, "        gap[k] <= (k == 0) ? 9'd239 : 9'd255;\n")],
-        [(GAP_HIGH, "        gap[k] <= (k == 0) ? 9'd60 : 9'd255;\n")]),
+        [(GAP_HIGH, "        gap[k] <= (k == 4) ? 9'd60 : 9'd255;\n")]),
     "quad_own_100": (
         "rrf_recount.sv:193, fit_candidate cleared in every cycle of COLLECT",
         [(FIT_CLEAR, "          fit_candidate <= 3'd0;\n          if (cluster_done) begin\n")],
@@ -65,6 +80,12 @@ CASES = {
         "rrf_recount.sv:345, walk_v loaded in every cycle but SETUP step 0",
         [(WALK_LOAD, walk_load("walk_v", "!(state == SETUP && step == 4'd0)"))],
         [(WALK_LOAD, walk_load("walk_v", "state == DECIDE"))]),
+    "top_own_106": (
+        "rrf_recount.sv:400, near_hit1 loaded in every cycle, port B reduced",
+        [(NEAR_LOAD, "    if (tag2_valid) begin\n      near_hit0 <= ram_b_rdata[13:0];\n      near_two <= tag2_two;\n"
+                     "    end\n    near_hit1 <= ram_b_rdata[29:16];\n")],
+        [(NEAR_LOAD, "    if (tag2_valid) begin\n      near_hit0 <= ram_b_rdata[13:0];\n      near_two <= tag2_two;\n"
+                     "    end\n    if (tag1_valid) begin\n      near_hit1 <= ram_b_rdata[29:16];\n    end\n")]),
     "top_seed3_2": (
         "rrf_recount.sv:505, gap 3 saturates below -255 instead of -256",
         [(GAP_LOW, "      end else if ($signed(gap_full[k]) < ((k == 3) ? -13'sd255 : -13'sd256)) begin\n")],
@@ -79,7 +100,7 @@ CASES = {
 def main():
     if sys.argv[1] == "list":
         for name, (what, _, _) in CASES.items():
-            kind = "watch" if name in WATCH else "miter"
+            kind = "watch" if name in WATCH else "induction" if name in INDUCTION else "miter"
             group = "default" if name in DEFAULT else "named"
             print(f"{name}\t{kind}\t{group}\t{what}")
         return
@@ -95,11 +116,19 @@ def main():
         watch = watch[:end] + f"  assign differs = ({original}) ^ ({changed});\n\n" + watch[end:]
         open(f"{out}/gold.sv", "w").write(watch)
         return
+    if name in INDUCTION:
+        text = swap(text, RING_ASSERT, "")
+        open(f"{out}/miter.sv", "w").write(induction.miter(name))
     gate = text
     for old, new in (observable if bad else mutant):
         gate = swap(gate, old, new)
-    open(f"{out}/gold.sv", "w").write(swap(text, "module rrf_recount (", "module gold ("))
-    open(f"{out}/gate.sv", "w").write(swap(gate, "module rrf_recount (", "module gate ("))
+    for module, copy in (("gold", text), ("gate", gate)):
+        copy = swap(copy, "module rrf_recount (", f"module {module} (")
+        if bad and name in PROBES:
+            copy = swap(copy, f"module {module} (\n", f"module {module} (\n  output logic [44:0] probe,\n")
+            end = copy.rindex("endmodule")
+            copy = copy[:end] + f"  assign probe = 45'({PROBES[name]});\n\n" + copy[end:]
+        open(f"{out}/{module}.sv", "w").write(copy)
 
 
 if __name__ == "__main__":

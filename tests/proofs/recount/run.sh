@@ -1,8 +1,8 @@
 #!/bin/bash
 # Equivalence proofs of the recount's mutants that change no output.
 # Usage: tests/proofs/recount/run.sh BUILD_DIR [bad] [CASE ...]
-# With no case named, the default set runs. The undecided cases are left out
-# of it and run only by name. With bad, every case proves an observable
+# With no case named, the default set runs. A case still undecided is left
+# out of it and runs only by name. With bad, every case proves an observable
 # change instead and must fail.
 set -u
 
@@ -23,9 +23,17 @@ fi
 out=$build/recount${mode:+_$mode}
 named=" $* "
 limit=600
+sby_mode=prove
+sby_depth=3
+sby_engine="smtbmc yices"
+if [ "$mode" = bad ]; then
+  sby_mode=bmc
+  sby_depth=26
+  sby_engine="abc bmc3"
+fi
 failed=0
 
-for tool in yosys yosys-abc python3 bc; do
+for tool in yosys yosys-abc sby python3 bc; do
   command -v $tool > /dev/null || { echo "FAILED: $tool not found"; exit 1; }
 done
 
@@ -52,6 +60,47 @@ while IFS=$'\t' read -r name kind group what; do
   if ! python3 "$here/cases.py" write "$name" "$root/rtl" "$dir" $mode > "$dir/cases.log" 2>&1; then
     echo "FAILED $name: no copies, see $dir/cases.log"
     failed=1
+    continue
+  fi
+
+  # An induction case proves its miter with sby, every register compared and
+  # supporting invariants asserted. The bad run only searches for a trace, with
+  # ABC's bmc3, which reaches the second hit of the first walk (step 23)
+  # where yices stops near step 22 in ten minutes.
+  if [ "$kind" = induction ]; then
+    cp "$root/rtl/rrf_pkg.sv" "$dir/"
+    cat > "$dir/proof.sby" <<SBY
+[options]
+mode $sby_mode
+depth $sby_depth
+timeout $limit
+
+[engines]
+$sby_engine
+
+[script]
+read_slang rrf_pkg.sv gold.sv gate.sv miter.sv --top miter
+prep -top miter
+
+[files]
+rrf_pkg.sv
+gold.sv
+gate.sv
+miter.sv
+SBY
+    start=$(date +%s.%N)
+    (cd "$dir" && timeout $((limit + 60)) sby -f proof.sby > sby.log 2>&1)
+    seconds=$(printf '%.1f' "$(echo "$(date +%s.%N) - $start" | bc)")
+    status=$(grep -o 'DONE ([A-Z]*' "$dir/sby.log" | tail -1 | sed 's/DONE (//')
+    if [ "$status" = PASS ] && [ "$mode" = bad ]; then
+      echo "PASSED $name ($what): no trace in $sby_depth steps, $seconds s"
+    elif [ "$status" = PASS ]; then
+      echo "PROVED $name ($what): $(grep -o 'successful proof by k-induction' "$dir/sby.log"), $seconds s"
+    else
+      echo "FAILED $name ($what): ${status:-no result}, $seconds s"
+      grep -o 'failed assertion .* step [0-9]*' "$dir/sby.log" | sed 's/^/  /'
+      failed=1
+    fi
     continue
   fi
 
