@@ -1,9 +1,10 @@
 #!/bin/bash
 # Proofs that a survivor of the top's mutant draws changes no output.
-# usage: tests/proofs/top/run.sh BUILD_DIR [bad]
+# usage: tests/proofs/top/run.sh BUILD_DIR [bad|extra]
 # PROOF_ONLY=REGEX runs only the proofs whose names match.
 # With "bad", every script runs on an observable change instead, and each
-# proof must then fail.
+# proof must then fail. "extra" runs the proofs that are not yet decided
+# within the limit.
 set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
@@ -145,6 +146,162 @@ EOF
   report "$name" "$dir/equiv.log" "$start"
 }
 
+# miter: the original and a mutant copy that the given command writes, with
+# the units it lists in stubs.sv cut out as in the control proofs (their
+# outputs shared by both sides, their inputs compared), proved by dprove
+miter() {
+  local name=$1 top=$2 reset=$3 files=$4
+  [[ -z ${PROOF_ONLY:-} || $name =~ $PROOF_ONLY ]] || return 0
+  shift 4
+  local dir=$out/$name start=$(date +%s)
+  rm -rf "$dir"
+  mkdir -p "$dir"
+  if ! (cd "$dir" && "$@") > "$dir/equiv.log" 2>&1; then
+    report "$name" "$dir/equiv.log" "$start"
+    return
+  fi
+  local cut=""
+  [ -f "$dir/stubs.sv" ] && cut="stubs.sv"
+  cat > "$dir/miter.ys" << EOF
+read_slang --ignore-assertions --empty-blackboxes --top $top --top ${top}_mutant $cut $files
+proc
+expose -evert $top/t:rrf_* ${top}_mutant/t:rrf_*
+miter -equiv -flatten $top ${top}_mutant miter
+hierarchy -top miter
+memory_map
+$reset
+dffunmap
+techmap
+opt -fast -nodffe -nosdff
+dffunmap
+aigmap
+setundef -undriven -expose
+setundef -zero -init
+setundef -zero
+opt_clean
+stat
+write_aiger -zinit -map miter.aim miter.aig
+EOF
+  if ! (cd "$dir" && yosys -q -l miter.log miter.ys) >> "$dir/equiv.log" 2>&1; then
+    report "$name" "$dir/equiv.log" "$start"
+    return
+  fi
+  (cd "$dir" && timeout "$seconds" yosys-abc -c "read_aiger miter.aig; print_stats; dprove -v -T $((seconds - 30))") > "$dir/dprove.log" 2>&1
+  cat "$dir/dprove.log" >> "$dir/equiv.log"
+  grep -q "^Networks are equivalent" "$dir/dprove.log" && echo "equiv: PASS" >> "$dir/equiv.log"
+  report "$name" "$dir/equiv.log" "$start"
+}
+
+# mutant copies and port stubs, with the control proofs' scripts
+mutate() {
+  python3 "$here/../control/mutate.py" "$@"
+}
+
+stubs() {
+  local files=()
+  for module in "$@"; do files+=("$rtl/$module.sv"); done
+  python3 "$here/../control/stubs.py" stubs.sv "${files[@]}"
+}
+
+# accumulator registers without their reset, as the draws take them: the
+# flop keeps its clock and flush, and only the reset pin is gone
+last_write_unreset() {
+  mutate "$rtl/rrf_vote_accum.sv" mutant.sv --rename rrf_vote_accum=rrf_vote_accum_mutant \
+    181 "last_write_valid <= 1'b0;" "" 184 "last_write_valid <= 1'b0;" "" \
+    187 "last_write_valid <= write_stage_valid;" "" 190 "end" "end
+
+  always_ff @(posedge clk) last_write_valid <= flush ? 1'b0 : write_stage_valid;"
+}
+
+wait_stage_unreset() {
+  mutate "$rtl/rrf_vote_accum.sv" mutant.sv --rename rrf_vote_accum=rrf_vote_accum_mutant \
+    90 "wait_stage_valid <= 1'b0;" "" 94 "wait_stage_valid <= 1'b0;" "" \
+    98 "wait_stage_valid <= read_stage_valid;" "" 101 "end" "end
+
+  always_ff @(posedge clk) wait_stage_valid <= flush ? 1'b0 : read_stage_valid;"
+}
+
+# observable: a vote skips the wait stage and takes the word of the read before
+wait_stage_skipped() {
+  mutate "$rtl/rrf_vote_accum.sv" mutant.sv --rename rrf_vote_accum=rrf_vote_accum_mutant \
+    99 "write_stage_valid <= wait_stage_valid;" "write_stage_valid <= read_stage_valid;"
+}
+
+# observable: the older forward lost
+older_unforwarded() {
+  mutate "$rtl/rrf_vote_accum.sv" mutant.sv --rename rrf_vote_accum=rrf_vote_accum_mutant \
+    188 "older_write_valid <= last_write_valid;" "older_write_valid <= 1'b0;"
+}
+
+# the partition with every unit but the accumulator cut out
+partition_cut() {
+  "$@" || return 1
+  mutate "$rtl/rrf_quad.sv" mutant_quad.sv --rename rrf_quad=rrf_quad_mutant \
+    --rename rrf_vote_accum=rrf_vote_accum_mutant || return 1
+  stubs rrf_hit_store rrf_triplet_gen rrf_circle_solver rrf_cluster rrf_recount rrf_quad_bist \
+    rrf_clock_gate rrf_sram_2p512x32
+}
+
+accum_files="$rtl/rrf_pkg.sv $rtl/rrf_vote_accum.sv mutant.sv"
+partition_files="$rtl/rrf_pkg.sv $rtl/rrf_reset_sync.sv $rtl/rrf_vote_accum.sv mutant.sv $rtl/rrf_quad.sv mutant_quad.sv"
+
+# index registers that step while no window is current (partition seed 1
+# mutant 17, top seed 4 mutant 105)
+indices_free() {
+  mutate "$rtl/rrf_triplet_gen.sv" mutant.sv --rename rrf_triplet_gen=rrf_triplet_gen_mutant \
+    558 "end else if (current_active) begin" "end else if (1'b1) begin"
+}
+
+# observable: k steps past the window
+indices_overrun() {
+  mutate "$rtl/rrf_triplet_gen.sv" mutant.sv --rename rrf_triplet_gen=rrf_triplet_gen_mutant \
+    559 "if (k_more) begin" "if (k_more || j_in_sw) begin"
+}
+
+# The solver takes arbitrary hits while triplet_valid is low. The generator
+# is cut out, so this holds for any generator whose hits are right while
+# triplet_valid is high.
+hits_ignored() {
+  mutate "$rtl/rrf_quad.sv" mutant_quad.sv --rename rrf_quad=rrf_quad_mutant \
+    224 "logic       solver_busy;" "logic       solver_busy;
+  local_hit_t junk_hit0;
+  local_hit_t junk_hit1;
+  local_hit_t junk_hit2;" \
+    231 ".triplet_hit0(triplet_hit0)" ".triplet_hit0(triplet_valid ? triplet_hit0 : junk_hit0)" \
+    232 ".triplet_hit1(triplet_hit1)" ".triplet_hit1(triplet_valid ? triplet_hit1 : junk_hit1)" \
+    233 ".triplet_hit2(triplet_hit2)" ".triplet_hit2(triplet_valid ? triplet_hit2 : junk_hit2)" || return 1
+  stubs rrf_hit_store rrf_triplet_gen rrf_cluster rrf_recount rrf_quad_bist rrf_clock_gate rrf_sram_2p512x32
+}
+
+# observable: the solver also takes arbitrary hits in the first valid cycle
+hits_ignored_bad() {
+  mutate "$rtl/rrf_quad.sv" mutant_quad.sv --rename rrf_quad=rrf_quad_mutant \
+    224 "logic       solver_busy;" "logic       solver_busy;
+  local_hit_t junk_hit0;
+  logic valid_before;
+  always_ff @(posedge clk) valid_before <= triplet_valid;" \
+    231 ".triplet_hit0(triplet_hit0)" ".triplet_hit0((triplet_valid && valid_before) ? triplet_hit0 : junk_hit0)" || return 1
+  stubs rrf_hit_store rrf_triplet_gen rrf_cluster rrf_recount rrf_quad_bist rrf_clock_gate rrf_sram_2p512x32
+}
+
+generator_files="$rtl/rrf_pkg.sv $rtl/rrf_triplet_gen.sv mutant.sv $here/generator_view.sv"
+solver_files="$rtl/rrf_pkg.sv $rtl/rrf_reset_sync.sv $rtl/rrf_circle_solver.sv $rtl/rrf_vote_accum.sv $rtl/rrf_quad.sv mutant_quad.sv"
+
+# sticky_y9 stuck at 1 (partition seed 4 mutant 28): an exact negative y
+# quotient loses its carry
+sticky_stuck() {
+  mutate "$rtl/rrf_circle_solver.sv" mutant.sv 7 "rrf_circle_solver" "rrf_circle_solver_mutant" \
+    392 "negative_y9 & ~sticky_y9" "negative_y9 & ~1'b1"
+}
+
+# observable: the sticky bit inverted (partition seed 1 mutant 0, caught by a test)
+sticky_inverted() {
+  mutate "$rtl/rrf_circle_solver.sv" mutant.sv 7 "rrf_circle_solver" "rrf_circle_solver_mutant" \
+    392 "negative_y9 & ~sticky_y9" "negative_y9 & sticky_y9"
+}
+
+solver_alone_files="$rtl/rrf_pkg.sv $rtl/rrf_circle_solver.sv mutant.sv"
+
 if [ "$mode" = good ]; then
   hit_store hit_store_counts '[["  hit_in_grid : assert property (@(posedge clk) disable iff (!rst_n)\n    (beat_valid && beat_ready && !beat.last) |-> (beat.hit.u < 7'"'"'d72) && (beat.hit.v < 7'"'"'d72));\n", "  always_comb for (int c = 0; c < CELLS; c++) assert (read_counts[c] <= 3'"'"'d4);\n"]]'
 
@@ -172,6 +329,14 @@ if [ "$mode" = good ]; then
     ["  // triplet register\n", "  logic [3:0] index_i_original;\n  position_mask_t index_j_original;\n  position_mask_t index_k_original;\n  logic j_in_sw_original;\n\n  always_ff @(posedge clk) begin\n    if (swap) begin\n      index_i_original <= 4'"'"'b0001;\n      index_j_original <= head_j;\n      index_k_original <= head_j << 1;\n      j_in_sw_original <= head_j_in_sw;\n    end else if (current_active) begin\n      if (k_more) begin\n        index_k_original <= k_step;\n      end else if (j_more) begin\n        index_j_original <= j_next;\n        index_k_original <= j_next << 1;\n        j_in_sw_original <= j_next_in_sw;\n      end else if (i_more) begin\n        index_i_original <= i_step;\n        index_j_original <= i_j_next;\n        index_k_original <= i_j_next << 1;\n        j_in_sw_original <= i_j_next_in_sw;\n      end\n    end\n  end\n\n  always_comb assert (!current_active || (index_i == index_i_original && index_j == index_j_original\n                                          && index_k == index_k_original && j_in_sw == j_in_sw_original));\n\n  // triplet register\n"]]'
   generator top_seed1_25 '[["        if (tag2_valid && tag2_slot == SLOT_BITS'"'"'(s) && tag2_second[p]) begin", "        if ((s == 2 && p == 0) ? 1'"'"'b0 : (tag2_valid && tag2_slot == SLOT_BITS'"'"'(s) && tag2_second[p])) begin"],
     ["  // masks of the head slot, ready for the swap\n", "  always_comb assert (!(tag2_valid && tag2_slot == 2'"'"'d2 && tag2_second[0]));\n\n  // masks of the head slot, ready for the swap\n"]]'
+  miter top_seed3_90 rrf_vote_accum async2sync "$accum_files" last_write_unreset
+  miter quad_seed4_98 rrf_quad async2sync "$partition_files" partition_cut wait_stage_unreset
+
+elif [ "$mode" = extra ]; then
+  # left out of the default set until they decide within the limit
+  miter seed1_17_generator generator_view async2sync "$generator_files" indices_free
+  miter seed1_17_solver rrf_quad clk2fflogic "$solver_files" hits_ignored
+  miter quad_seed4_28 rrf_circle_solver async2sync "$solver_alone_files" sticky_stuck
 
 else
   # observable changes of the same forms, each of which every proof must reject
@@ -197,6 +362,11 @@ else
     ["  // triplet register\n", "  logic [3:0] index_i_original;\n  position_mask_t index_j_original;\n  position_mask_t index_k_original;\n  logic j_in_sw_original;\n\n  always_ff @(posedge clk) begin\n    if (swap) begin\n      index_i_original <= 4'"'"'b0001;\n      index_j_original <= head_j;\n      index_k_original <= head_j << 1;\n      j_in_sw_original <= head_j_in_sw;\n    end else if (current_active) begin\n      if (k_more) begin\n        index_k_original <= k_step;\n      end else if (j_more) begin\n        index_j_original <= j_next;\n        index_k_original <= j_next << 1;\n        j_in_sw_original <= j_next_in_sw;\n      end else if (i_more) begin\n        index_i_original <= i_step;\n        index_j_original <= i_j_next;\n        index_k_original <= i_j_next << 1;\n        j_in_sw_original <= i_j_next_in_sw;\n      end\n    end\n  end\n\n  always_comb assert (!current_active || (index_i == index_i_original && index_j == index_j_original\n                                          && index_k == index_k_original && j_in_sw == j_in_sw_original));\n\n  // triplet register\n"]]'
   generator bad_top_seed1_25 '[["        if (tag2_valid && tag2_slot == SLOT_BITS'"'"'(s) && tag2_second[p]) begin", "        if ((s == 2 && p == 1) ? 1'"'"'b0 : (tag2_valid && tag2_slot == SLOT_BITS'"'"'(s) && tag2_second[p])) begin"],
     ["  // masks of the head slot, ready for the swap\n", "  always_comb assert (!(tag2_valid && tag2_slot == 2'"'"'d2 && tag2_second[1]));\n\n  // masks of the head slot, ready for the swap\n"]]'
+  miter bad_seed3_90 rrf_vote_accum async2sync "$accum_files" older_unforwarded
+  miter bad_quad_seed4_98 rrf_quad async2sync "$partition_files" partition_cut wait_stage_skipped
+  miter bad_seed1_17_generator generator_view async2sync "$generator_files" indices_overrun
+  miter bad_seed1_17_solver rrf_quad clk2fflogic "$solver_files" hits_ignored_bad
+  miter bad_quad_seed4_28 rrf_circle_solver async2sync "$solver_alone_files" sticky_inverted
 
 fi
 
