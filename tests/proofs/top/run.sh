@@ -114,7 +114,7 @@ sorter() {
   cat > "$dir/view.ys" << EOF
 read_slang --top rrf_sorter --ignore-timing --ignore-assertions $rtl/rrf_pkg.sv $rtl/rrf_sorter.sv
 proc
-flatten
+flatten -nocleanup
 opt_expr -mux_undef -mux_bool
 opt_clean
 opt_reduce -fine
@@ -165,7 +165,8 @@ miter() {
   cat > "$dir/miter.ys" << EOF
 read_slang --ignore-assertions --empty-blackboxes --top $top --top ${top}_mutant $cut $files
 proc
-expose -evert $top/t:rrf_* ${top}_mutant/t:rrf_*
+flatten -nocleanup
+expose -evert $top/t:rrf_* $top/t:macro_access ${top}_mutant/t:rrf_* ${top}_mutant/t:macro_access
 miter -equiv -flatten $top ${top}_mutant miter
 hierarchy -top miter
 memory_map
@@ -270,7 +271,7 @@ hits_ignored() {
     231 ".triplet_hit0(triplet_hit0)" ".triplet_hit0(triplet_valid ? triplet_hit0 : junk_hit0)" \
     232 ".triplet_hit1(triplet_hit1)" ".triplet_hit1(triplet_valid ? triplet_hit1 : junk_hit1)" \
     233 ".triplet_hit2(triplet_hit2)" ".triplet_hit2(triplet_valid ? triplet_hit2 : junk_hit2)" || return 1
-  stubs rrf_hit_store rrf_triplet_gen rrf_cluster rrf_recount rrf_quad_bist rrf_clock_gate rrf_sram_2p512x32
+  stubs rrf_hit_store rrf_triplet_gen rrf_cluster rrf_recount rrf_quad_bist rrf_clock_gate
 }
 
 # observable: the solver also takes arbitrary hits in the first valid cycle
@@ -281,11 +282,11 @@ hits_ignored_bad() {
   logic valid_before;
   always_ff @(posedge clk) valid_before <= triplet_valid;" \
     231 ".triplet_hit0(triplet_hit0)" ".triplet_hit0((triplet_valid && valid_before) ? triplet_hit0 : junk_hit0)" || return 1
-  stubs rrf_hit_store rrf_triplet_gen rrf_cluster rrf_recount rrf_quad_bist rrf_clock_gate rrf_sram_2p512x32
+  stubs rrf_hit_store rrf_triplet_gen rrf_cluster rrf_recount rrf_quad_bist rrf_clock_gate
 }
 
 generator_files="$rtl/rrf_pkg.sv $rtl/rrf_triplet_gen.sv mutant.sv $here/generator_view.sv"
-solver_files="$rtl/rrf_pkg.sv $rtl/rrf_reset_sync.sv $rtl/rrf_circle_solver.sv $rtl/rrf_vote_accum.sv $rtl/rrf_quad.sv mutant_quad.sv"
+solver_files="$rtl/rrf_pkg.sv $rtl/rrf_reset_sync.sv $rtl/rrf_circle_solver.sv $rtl/rrf_vote_accum.sv $rtl/rrf_sram_2p512x32.sv $root/tests/proofs/control/macro_cut.sv $rtl/rrf_quad.sv mutant_quad.sv"
 
 # sticky_y9 stuck at 1 (partition seed 4 mutant 28): an exact negative y
 # quotient loses its carry
@@ -300,7 +301,7 @@ sticky_inverted() {
     392 "negative_y9 & ~sticky_y9" "negative_y9 & sticky_y9"
 }
 
-solver_alone_files="$rtl/rrf_pkg.sv $rtl/rrf_circle_solver.sv mutant.sv"
+solver_alone_files="$rtl/rrf_pkg.sv $rtl/rrf_circle_solver.sv mutant.sv $here/solver_view.sv"
 
 if [ "$mode" = good ]; then
   hit_store hit_store_counts '[["  hit_in_grid : assert property (@(posedge clk) disable iff (!rst_n)\n    (beat_valid && beat_ready && !beat.last) |-> (beat.hit.u < 7'"'"'d72) && (beat.hit.v < 7'"'"'d72));\n", "  always_comb for (int c = 0; c < CELLS; c++) assert (read_counts[c] <= 3'"'"'d4);\n"]]'
@@ -329,6 +330,9 @@ if [ "$mode" = good ]; then
     ["  // triplet register\n", "  logic [3:0] index_i_original;\n  position_mask_t index_j_original;\n  position_mask_t index_k_original;\n  logic j_in_sw_original;\n\n  always_ff @(posedge clk) begin\n    if (swap) begin\n      index_i_original <= 4'"'"'b0001;\n      index_j_original <= head_j;\n      index_k_original <= head_j << 1;\n      j_in_sw_original <= head_j_in_sw;\n    end else if (current_active) begin\n      if (k_more) begin\n        index_k_original <= k_step;\n      end else if (j_more) begin\n        index_j_original <= j_next;\n        index_k_original <= j_next << 1;\n        j_in_sw_original <= j_next_in_sw;\n      end else if (i_more) begin\n        index_i_original <= i_step;\n        index_j_original <= i_j_next;\n        index_k_original <= i_j_next << 1;\n        j_in_sw_original <= i_j_next_in_sw;\n      end\n    end\n  end\n\n  always_comb assert (!current_active || (index_i == index_i_original && index_j == index_j_original\n                                          && index_k == index_k_original && j_in_sw == j_in_sw_original));\n\n  // triplet register\n"]]'
   generator top_seed1_25 '[["        if (tag2_valid && tag2_slot == SLOT_BITS'"'"'(s) && tag2_second[p]) begin", "        if ((s == 2 && p == 0) ? 1'"'"'b0 : (tag2_valid && tag2_slot == SLOT_BITS'"'"'(s) && tag2_second[p])) begin"],
     ["  // masks of the head slot, ready for the swap\n", "  always_comb assert (!(tag2_valid && tag2_slot == 2'"'"'d2 && tag2_second[0]));\n\n  // masks of the head slot, ready for the swap\n"]]'
+  # The mutant's indices against the original's, run beside them: the end of
+  # the window always agrees, and the triplet while triplet_valid is high.
+  generator top_seed4_105_outputs "$(cat "$here/seed4_105_outputs.json")"
   miter top_seed3_90 rrf_vote_accum async2sync "$accum_files" last_write_unreset
   miter quad_seed4_98 rrf_quad async2sync "$partition_files" partition_cut wait_stage_unreset
 
@@ -336,7 +340,7 @@ elif [ "$mode" = extra ]; then
   # left out of the default set until they decide within the limit
   miter seed1_17_generator generator_view async2sync "$generator_files" indices_free
   miter seed1_17_solver rrf_quad clk2fflogic "$solver_files" hits_ignored
-  miter quad_seed4_28 rrf_circle_solver async2sync "$solver_alone_files" sticky_stuck
+  miter quad_seed4_28 solver_view async2sync "$solver_alone_files" sticky_stuck
 
 else
   # observable changes of the same forms, each of which every proof must reject
@@ -362,11 +366,12 @@ else
     ["  // triplet register\n", "  logic [3:0] index_i_original;\n  position_mask_t index_j_original;\n  position_mask_t index_k_original;\n  logic j_in_sw_original;\n\n  always_ff @(posedge clk) begin\n    if (swap) begin\n      index_i_original <= 4'"'"'b0001;\n      index_j_original <= head_j;\n      index_k_original <= head_j << 1;\n      j_in_sw_original <= head_j_in_sw;\n    end else if (current_active) begin\n      if (k_more) begin\n        index_k_original <= k_step;\n      end else if (j_more) begin\n        index_j_original <= j_next;\n        index_k_original <= j_next << 1;\n        j_in_sw_original <= j_next_in_sw;\n      end else if (i_more) begin\n        index_i_original <= i_step;\n        index_j_original <= i_j_next;\n        index_k_original <= i_j_next << 1;\n        j_in_sw_original <= i_j_next_in_sw;\n      end\n    end\n  end\n\n  always_comb assert (!current_active || (index_i == index_i_original && index_j == index_j_original\n                                          && index_k == index_k_original && j_in_sw == j_in_sw_original));\n\n  // triplet register\n"]]'
   generator bad_top_seed1_25 '[["        if (tag2_valid && tag2_slot == SLOT_BITS'"'"'(s) && tag2_second[p]) begin", "        if ((s == 2 && p == 1) ? 1'"'"'b0 : (tag2_valid && tag2_slot == SLOT_BITS'"'"'(s) && tag2_second[p])) begin"],
     ["  // masks of the head slot, ready for the swap\n", "  always_comb assert (!(tag2_valid && tag2_slot == 2'"'"'d2 && tag2_second[1]));\n\n  // masks of the head slot, ready for the swap\n"]]'
+  generator bad_seed4_105_outputs "$(cat "$here/seed4_105_outputs_bad.json")"
   miter bad_seed3_90 rrf_vote_accum async2sync "$accum_files" older_unforwarded
   miter bad_quad_seed4_98 rrf_quad async2sync "$partition_files" partition_cut wait_stage_skipped
   miter bad_seed1_17_generator generator_view async2sync "$generator_files" indices_overrun
   miter bad_seed1_17_solver rrf_quad clk2fflogic "$solver_files" hits_ignored_bad
-  miter bad_quad_seed4_28 rrf_circle_solver async2sync "$solver_alone_files" sticky_inverted
+  miter bad_quad_seed4_28 solver_view async2sync "$solver_alone_files" sticky_inverted
 
 fi
 
