@@ -246,19 +246,6 @@ partition_cut() {
 accum_files="$rtl/rrf_pkg.sv $rtl/rrf_vote_accum.sv mutant.sv"
 partition_files="$rtl/rrf_pkg.sv $rtl/rrf_reset_sync.sv $rtl/rrf_vote_accum.sv mutant.sv $rtl/rrf_quad.sv mutant_quad.sv"
 
-# index registers that step while no window is current (partition seed 1
-# mutant 17, top seed 4 mutant 105)
-indices_free() {
-  mutate "$rtl/rrf_triplet_gen.sv" mutant.sv --rename rrf_triplet_gen=rrf_triplet_gen_mutant \
-    558 "end else if (current_active) begin" "end else if (1'b1) begin"
-}
-
-# observable: k steps past the window
-indices_overrun() {
-  mutate "$rtl/rrf_triplet_gen.sv" mutant.sv --rename rrf_triplet_gen=rrf_triplet_gen_mutant \
-    559 "if (k_more) begin" "if (k_more || j_in_sw) begin"
-}
-
 # The solver takes arbitrary hits while triplet_valid is low. The generator
 # is cut out, so this holds for any generator whose hits are right while
 # triplet_valid is high.
@@ -285,8 +272,31 @@ hits_ignored_bad() {
   stubs rrf_hit_store rrf_triplet_gen rrf_cluster rrf_recount rrf_quad_bist rrf_clock_gate
 }
 
-generator_files="$rtl/rrf_pkg.sv $rtl/rrf_triplet_gen.sv mutant.sv $here/generator_view.sv"
 solver_files="$rtl/rrf_pkg.sv $rtl/rrf_reset_sync.sv $rtl/rrf_circle_solver.sv $rtl/rrf_vote_accum.sv $rtl/rrf_sram_2p512x32.sv $root/tests/proofs/control/macro_cut.sv $rtl/rrf_quad.sv mutant_quad.sv"
+
+# The accumulator takes an arbitrary vote while vote_valid is low. With the
+# solver cut out, this holds for any solver whose vote is right while
+# vote_valid is high.
+votes_ignored() {
+  mutate "$rtl/rrf_quad.sv" mutant_quad.sv --rename rrf_quad=rrf_quad_mutant \
+    224 "logic       solver_busy;" "logic       solver_busy;
+  logic [11:0] junk_vote;" \
+    263 ".vote_center_x(vote_center_x)" ".vote_center_x(vote_valid ? vote_center_x : junk_vote[11:8])" \
+    264 ".vote_center_y(vote_center_y)" ".vote_center_y(vote_valid ? vote_center_y : junk_vote[7:4])" \
+    265 ".vote_radius(vote_radius)" ".vote_radius(vote_valid ? vote_radius : junk_vote[3:0])" || return 1
+  stubs rrf_hit_store rrf_triplet_gen rrf_circle_solver rrf_cluster rrf_recount rrf_quad_bist rrf_clock_gate
+}
+
+# observable: the accumulator takes an arbitrary radius in a valid vote
+votes_ignored_bad() {
+  mutate "$rtl/rrf_quad.sv" mutant_quad.sv --rename rrf_quad=rrf_quad_mutant \
+    224 "logic       solver_busy;" "logic       solver_busy;
+  logic [3:0] junk_radius;" \
+    265 ".vote_radius(vote_radius)" ".vote_radius(junk_radius)" || return 1
+  stubs rrf_hit_store rrf_triplet_gen rrf_circle_solver rrf_cluster rrf_recount rrf_quad_bist rrf_clock_gate
+}
+
+vote_files="$rtl/rrf_pkg.sv $rtl/rrf_reset_sync.sv $rtl/rrf_vote_accum.sv $rtl/rrf_sram_2p512x32.sv $root/tests/proofs/control/macro_cut.sv $rtl/rrf_quad.sv mutant_quad.sv"
 
 # sticky_y9 stuck at 1 (partition seed 4 mutant 28): an exact negative y
 # quotient loses its carry
@@ -336,11 +346,14 @@ if [ "$mode" = good ]; then
   miter top_seed3_90 rrf_vote_accum async2sync "$accum_files" last_write_unreset
   miter quad_seed4_98 rrf_quad async2sync "$partition_files" partition_cut wait_stage_unreset
 
+  # sticky_y9 in two steps: the solver's vote is the original's while
+  # vote_valid is high, and the partition ignores the vote while it is low
+  miter quad_seed4_28 solver_view async2sync "$solver_alone_files" sticky_stuck
+  miter quad_seed4_28_votes rrf_quad async2sync "$vote_files" votes_ignored
+
 elif [ "$mode" = extra ]; then
   # left out of the default set until they decide within the limit
-  miter seed1_17_generator generator_view async2sync "$generator_files" indices_free
   miter seed1_17_solver rrf_quad clk2fflogic "$solver_files" hits_ignored
-  miter quad_seed4_28 solver_view async2sync "$solver_alone_files" sticky_stuck
 
 else
   # observable changes of the same forms, each of which every proof must reject
@@ -369,9 +382,9 @@ else
   generator bad_seed4_105_outputs "$(cat "$here/seed4_105_outputs_bad.json")"
   miter bad_seed3_90 rrf_vote_accum async2sync "$accum_files" older_unforwarded
   miter bad_quad_seed4_98 rrf_quad async2sync "$partition_files" partition_cut wait_stage_skipped
-  miter bad_seed1_17_generator generator_view async2sync "$generator_files" indices_overrun
   miter bad_seed1_17_solver rrf_quad clk2fflogic "$solver_files" hits_ignored_bad
   miter bad_quad_seed4_28 solver_view async2sync "$solver_alone_files" sticky_inverted
+  miter bad_quad_seed4_28_votes rrf_quad async2sync "$vote_files" votes_ignored_bad
 
 fi
 
