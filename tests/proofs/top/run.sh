@@ -298,6 +298,16 @@ votes_ignored_bad() {
 
 vote_files="$rtl/rrf_pkg.sv $rtl/rrf_reset_sync.sv $rtl/rrf_vote_accum.sv $rtl/rrf_sram_2p512x32.sv $root/tests/proofs/control/macro_cut.sv $rtl/rrf_quad.sv mutant_quad.sv"
 
+# the solver's own junk wrapper needs no mutant copy
+no_copy() {
+  true
+}
+
+# observable: junk hits in every cycle
+junk_always() {
+  sed 's/triplet_valid ? triplet_hit\([0-2]\) : junk_hit/1'"'"'b0 ? triplet_hit\1 : junk_hit/' "$here/solver_junk.sv" > solver_junk.sv
+}
+
 # sticky_y9 stuck at 1 (partition seed 4 mutant 28): an exact negative y
 # quotient loses its carry
 sticky_stuck() {
@@ -312,6 +322,8 @@ sticky_inverted() {
 }
 
 solver_alone_files="$rtl/rrf_pkg.sv $rtl/rrf_circle_solver.sv mutant.sv $here/solver_view.sv"
+junk_files="$rtl/rrf_pkg.sv $rtl/rrf_circle_solver.sv $here/solver_junk.sv $here/solver_view.sv"
+bad_junk_files="$rtl/rrf_pkg.sv $rtl/rrf_circle_solver.sv solver_junk.sv $here/solver_view.sv"
 
 if [ "$mode" = good ]; then
   hit_store hit_store_counts '[["  hit_in_grid : assert property (@(posedge clk) disable iff (!rst_n)\n    (beat_valid && beat_ready && !beat.last) |-> (beat.hit.u < 7'"'"'d72) && (beat.hit.v < 7'"'"'d72));\n", "  always_comb for (int c = 0; c < CELLS; c++) assert (read_counts[c] <= 3'"'"'d4);\n"]]'
@@ -354,6 +366,7 @@ if [ "$mode" = good ]; then
 elif [ "$mode" = extra ]; then
   # left out of the default set until they decide within the limit
   miter seed1_17_solver rrf_quad clk2fflogic "$solver_files" hits_ignored
+  miter seed1_17_solver_votes solver_view async2sync "$junk_files" no_copy
 
 else
   # observable changes of the same forms, each of which every proof must reject
@@ -383,6 +396,7 @@ else
   miter bad_seed3_90 rrf_vote_accum async2sync "$accum_files" older_unforwarded
   miter bad_quad_seed4_98 rrf_quad async2sync "$partition_files" partition_cut wait_stage_skipped
   miter bad_seed1_17_solver rrf_quad clk2fflogic "$solver_files" hits_ignored_bad
+  miter bad_seed1_17_solver_votes solver_view async2sync "$bad_junk_files" junk_always
   miter bad_quad_seed4_28 solver_view async2sync "$solver_alone_files" sticky_inverted
   miter bad_quad_seed4_28_votes rrf_quad async2sync "$vote_files" votes_ignored_bad
 
