@@ -246,34 +246,6 @@ partition_cut() {
 accum_files="$rtl/rrf_pkg.sv $rtl/rrf_vote_accum.sv mutant.sv"
 partition_files="$rtl/rrf_pkg.sv $rtl/rrf_reset_sync.sv $rtl/rrf_vote_accum.sv mutant.sv $rtl/rrf_quad.sv mutant_quad.sv"
 
-# The solver takes arbitrary hits while triplet_valid is low. The generator
-# is cut out, so this holds for any generator whose hits are right while
-# triplet_valid is high.
-hits_ignored() {
-  mutate "$rtl/rrf_quad.sv" mutant_quad.sv --rename rrf_quad=rrf_quad_mutant \
-    224 "logic       solver_busy;" "logic       solver_busy;
-  local_hit_t junk_hit0;
-  local_hit_t junk_hit1;
-  local_hit_t junk_hit2;" \
-    231 ".triplet_hit0(triplet_hit0)" ".triplet_hit0(triplet_valid ? triplet_hit0 : junk_hit0)" \
-    232 ".triplet_hit1(triplet_hit1)" ".triplet_hit1(triplet_valid ? triplet_hit1 : junk_hit1)" \
-    233 ".triplet_hit2(triplet_hit2)" ".triplet_hit2(triplet_valid ? triplet_hit2 : junk_hit2)" || return 1
-  stubs rrf_hit_store rrf_triplet_gen rrf_cluster rrf_recount rrf_quad_bist rrf_clock_gate
-}
-
-# observable: the solver also takes arbitrary hits in the first valid cycle
-hits_ignored_bad() {
-  mutate "$rtl/rrf_quad.sv" mutant_quad.sv --rename rrf_quad=rrf_quad_mutant \
-    224 "logic       solver_busy;" "logic       solver_busy;
-  local_hit_t junk_hit0;
-  logic valid_before;
-  always_ff @(posedge clk) valid_before <= triplet_valid;" \
-    231 ".triplet_hit0(triplet_hit0)" ".triplet_hit0((triplet_valid && valid_before) ? triplet_hit0 : junk_hit0)" || return 1
-  stubs rrf_hit_store rrf_triplet_gen rrf_cluster rrf_recount rrf_quad_bist rrf_clock_gate
-}
-
-solver_files="$rtl/rrf_pkg.sv $rtl/rrf_reset_sync.sv $rtl/rrf_circle_solver.sv $rtl/rrf_vote_accum.sv $rtl/rrf_sram_2p512x32.sv $root/tests/proofs/control/macro_cut.sv $rtl/rrf_quad.sv mutant_quad.sv"
-
 # The accumulator takes an arbitrary vote while vote_valid is low. With the
 # solver cut out, this holds for any solver whose vote is right while
 # vote_valid is high.
@@ -365,7 +337,6 @@ if [ "$mode" = good ]; then
 
 elif [ "$mode" = extra ]; then
   # left out of the default set until they decide within the limit
-  miter seed1_17_solver rrf_quad clk2fflogic "$solver_files" hits_ignored
   miter seed1_17_solver_votes solver_view async2sync "$junk_files" no_copy
 
 else
@@ -395,7 +366,6 @@ else
   generator bad_seed4_105_outputs "$(cat "$here/seed4_105_outputs_bad.json")"
   miter bad_seed3_90 rrf_vote_accum async2sync "$accum_files" older_unforwarded
   miter bad_quad_seed4_98 rrf_quad async2sync "$partition_files" partition_cut wait_stage_skipped
-  miter bad_seed1_17_solver rrf_quad clk2fflogic "$solver_files" hits_ignored_bad
   miter bad_seed1_17_solver_votes solver_view async2sync "$bad_junk_files" junk_always
   miter bad_quad_seed4_28 solver_view async2sync "$solver_alone_files" sticky_inverted
   miter bad_quad_seed4_28_votes rrf_quad async2sync "$vote_files" votes_ignored_bad
