@@ -41,25 +41,30 @@ quad   seed 1  0    rrf_circle_solver  ``~sticky_y9`` inverted in ``exact_y``   
                                                                                    differ from the reference model's 1, first
                                                                                    (89, 84) r 6 count 3 last where the model gives
                                                                                    (89, 83)``
-quad   seed 1  17   rrf_triplet_gen    ``current_active`` stuck at 1 before        open, see top seed 4 mutant 105
-                                       ``k_more``
-quad   seed 1  25   rrf_triplet_gen    head bypass of position 0 lost              open: the proof that no swap takes that word
-                                                                                   failed (counterexample at step 7), not yet
-                                                                                   turned into a test
+quad   seed 1  17   rrf_triplet_gen    ``current_active`` stuck at 1 before        open: ``top_seed4_105_outputs`` PROVED in
+                                       ``k_more``                                  4 s for the generator, the solver step
+                                                                                   ``seed1_17_solver_votes`` undecided, see
+                                                                                   below
+quad   seed 1  25   rrf_triplet_gen    head bypass of position 0 lost              open: the counterexample needs the counts to
+                                                                                   change after ``start`` or a restart while the
+                                                                                   generator runs, see below
 quad   seed 3  3    rrf_triplet_gen    bit 2 of the SE count lost in ``|n_se``     test, ``test=directed``: ``two hits and a full
                                                                                    SE cell in partition 3: TRIPLETS went up by 4,
                                                                                    the kept hits give 20``
 quad   seed 3  18   rrf_triplet_gen    constant bit in ``head_below_e``            proof ``quad_seed3_18``, PROVED, 8 s
 quad   seed 4  15   rrf_triplet_gen    ``right_mask[16]`` stuck at 1               proof ``quad_seed4_15``, PROVED, 12 s
-quad   seed 4  28   rrf_circle_solver  ``sticky_y9`` stuck at 1                    open: no difference in 278,256 triplets through
-                                                                                   the solver alone, no proof
+quad   seed 4  28   rrf_circle_solver  ``sticky_y9`` stuck at 1                    proofs ``quad_seed4_28`` (100 s) and
+                                                                                   ``quad_seed4_28_votes`` (7 s), PROVED
 quad   seed 4  97   rrf_vote_accum     flush sets ``write_stage_valid``            reason: the flush rises only with
                                                                                    ``ram_quiet``, which masks the extra write at
                                                                                    MEN, and BIST and the clearing pass follow
-quad   seed 4  98   rrf_vote_accum     ``wait_stage_valid`` not reset              open: the miter from zeros did not run
+quad   seed 4  98   rrf_vote_accum     ``wait_stage_valid`` not reset              proof ``quad_seed4_98``, PROVED, 1 s, with
+                                                                                   reset taken at the clock edges
 top    own     17   rrf_triplet_gen    ``!fetch_active`` lost in ``done``          proof ``top_default_17``, PROVED, 453 s
-top    own     91   rrf_vote_accum     ``port_b_even`` stuck at 1                  open
-top    seed 1  15   rrf_top            ``sorter_hold`` stuck at 0                  open
+top    own     91   rrf_vote_accum     ``port_b_even`` stuck at 1                  open: extra reads of the even bank, which
+                                                                                   need a model of the array to prove, see below
+top    seed 1  15   rrf_top            ``sorter_hold`` stuck at 0                  open: needs a BIST start while a partition
+                                                                                   holds a candidate, see below
 top    seed 1  25   rrf_triplet_gen    second hit at position 0, slot 2, lost      proof ``top_seed1_25``, PROVED, 2 s
 top    seed 1  27   rrf_triplet_gen    ``|n_e`` inverted in ``pair``, cell 42      test, ``test=directed``: ``one hit in an anchor
                                                                                    and one in its S cell in partition 0: TRIPLETS
@@ -67,34 +72,26 @@ top    seed 1  27   rrf_triplet_gen    ``|n_e`` inverted in ``pair``, cell 42   
 top    seed 2  20   rrf_sorter         bit of the table write address              proof ``top_seed2_20_compare0`` to ``3``,
                                                                                    PROVED, 3 to 4 s each
 top    seed 3  99   rrf_triplet_gen    first hit at position 19, slot 2, lost      proof ``top_seed3_99``, PROVED, 12 s
-top    seed 2  3    rrf_sorter         ``a.quad != b.quad`` stuck at 0 in          open: rerun on the draw, the rings on either
-                                       ``kept_match``                              side of a center line give the same records
-                                                                                   with the mutant on, (58, y) r 5 count 12 and
-                                                                                   (61, y + 14 or y - 14) r 10 count 5, so the
-                                                                                   event never reaches the bin rule
+top    seed 2  3    rrf_sorter         ``a.quad != b.quad`` stuck at 0 in          open: needs one ring reported by two
+                                       ``kept_match``                              partitions with centers more than 4 pixels
+                                                                                   apart, see below
 top    seed 3  20   rrf_triplet_gen    ``tag1_position + 1 == p`` inverted in      test, ``test=directed``: ``event 13: 8 records
                                        ``tag2_second``, ``u_quad_sw``              differ from the reference model's 8, first
                                                                                    (37, 38) r 8 count 9 where the model gives
                                                                                    (14, 62) r 28 count 4``
-top    seed 3  90   rrf_vote_accum     ``last_write_valid`` not reset,             open: every run of the twelve passes with the
-                                       ``u_quad_se``                               mutant on the draw's bench, ``test=resets``
-                                                                                   included, and no proof was run
+top    seed 3  90   rrf_vote_accum     ``last_write_valid`` not reset,             proof ``top_seed3_90``, PROVED, 2 s, with
+                                       ``u_quad_se``                               reset taken at the clock edges
 top    seed 4  9    rrf_regs           ``vote_done_q[2]`` stuck at 1               test, ``test=directed``: ``three one-triplet
                                                                                    windows in partition 2: VOTE_CYCLES went up by
                                                                                    3, partition 3 took 7 for the same triplets``
 top    seed 4  31   rrf_triplet_gen    ``|n_sw`` stuck at 0 in ``anchor_cells``,   test, ``test=directed``: ``two hits and one in
                                        ``u_quad_nw``                               the SW cell in partition 2: TRIPLETS went up
                                                                                    by 0, the kept hits give 1``
-top    seed 4  15   rrf_top            ``hold`` stuck at 0 in ``hold & drained``,  open: every run of the twelve passes with the
-                                       the sorter's hold                           mutant on, and the miter at the top with the
-                                                                                   partition units cut out failed in frame 14,
-                                                                                   trace not examined
-top    seed 4  25   rrf_sorter         ``hold`` inverted in the ``flushed`` clear  open: every run of the twelve passes with the
-                                                                                   mutant on, no proof was run
-top    seed 4  105  rrf_triplet_gen    ``current_active`` stuck at 1 before        open: ``top_seed4_105_valid`` PROVED in 5 s
-                                       ``k_more``                                  that the indices agree while a window is
-                                                                                   current, which leaves the hits while
-                                                                                   ``triplet_valid`` is low
+top    seed 4  15   rrf_top            ``hold`` stuck at 0 in ``hold & drained``,  open: the same event as seed 1 mutant 15
+                                       the sorter's hold
+top    seed 4  25   rrf_sorter         ``hold`` inverted in the ``flushed`` clear  open: the same event as seed 1 mutant 15
+top    seed 4  105  rrf_triplet_gen    ``current_active`` stuck at 1 before        open: as partition seed 1 mutant 17
+                                       ``k_more``
 =====  ======  ===  =================  ==========================================  ==============================================
 
 The top draws of seeds 2, 3 and 4 ran the main branch's testbench. Their
@@ -106,19 +103,110 @@ and the SW-cell anchor in every partition) and by event 13 of the directed
 run, so no new event was needed for them. The seed 4 draw gains two catches
 at the ports.
 
-Mutant 3 of seed 2 is not caught. We printed the records of the bin-merge
-events on the draw's bench, and they are the same with and without the
-mutant. The ring at (66, y) never reaches the sorter as a separate radius 5
-candidate, so the event does not exercise the bin rule at all, and the
-record's earlier claim for it was wrong.
+Proofs of this round
+--------------------
 
-Mutants 15 and 25 of seed 4 change only when the sorter's ``flushed`` flag
-clears and whether the sorter may leave ``S_COLLECT`` in the cycle before the
-BIST flush. A partition clears its candidate output two cycles after the
-flush and shows nothing until BIST ends, so no beat should be taken in the
-window the mutants open. That is an argument from the RTL and not an answer.
-A miter of the top with the units inside the partitions cut out failed for
-mutant 15 (see below), so neither a proof nor a test answers it.
+The testbench is frozen for the release run, so this round answers survivors
+with proofs only. Most new proofs are miters built by
+``tests/proofs/top/run.sh``. Each one reads the original and a mutant copy of
+the RTL, cuts out the units it does not need (their outputs are shared by
+both sides and their inputs are compared, as in the control proofs), and
+proves the miter with ABC's ``dprove``. Where a proof is split, the first
+step shows that the mutated unit's outputs differ only while a valid bit is
+low, and the next shows that the partition gives the same outputs when that
+unit's data is arbitrary while the valid bit is low.
+
+The two reset mutants of the vote accumulator are equivalent when reset is
+taken at the clock edges (``async2sync``). ``last_write_valid`` (top seed 3
+mutant 90) is proved on the accumulator alone. ``wait_stage_valid``
+(partition seed 4 mutant 98) shows in ``idle`` during the reset cycle, so it
+is proved on the partition with every other unit and the RAMs cut out. The
+reset synchronizer keeps the partition reset low over at least one clock
+edge, so this model holds outside test mode. In test mode ``rst_n`` reaches
+the units directly, and a pulse between two edges is only modelled by
+``clk2fflogic``. That form was tried as well and is not a proof: mutant 90
+stayed undecided at the limit (574 s), and mutant 98 failed in frame 5 on a
+partition whose solver is cut out. That trace was not examined, so it is not
+known whether a real solver can produce it.
+
+The index mutant (partition seed 1 mutant 17, top seed 4 mutant 105 in
+``u_quad_se``) is split into three steps, and two of them are proved.
+``top_seed4_105_outputs`` runs the original's index registers beside the
+mutant's and proves that the end of the window (``current_final``) is the
+same in every cycle and that the triplet is the same whenever
+``triplet_valid`` is high. The indices reach nothing else in the generator.
+The second step feeds the solver alone arbitrary hits while ``triplet_valid``
+is low and compares its vote while ``vote_valid`` is high
+(``seed1_17_solver_votes``). It timed out undecided at 605 s, so the mutant
+stays open. The third step is ``quad_seed4_28_votes`` below, which shows that
+the partition ignores the vote fields while ``vote_valid`` is low. A miter of
+the whole partition for the last two steps together (with ``clk2fflogic``,
+because the solver runs on the gated vote clock) stayed undecided at 606 s,
+and its bad change did not fail within the limit either, so it is not in the
+script.
+
+``sticky_y9`` stuck at 1 (partition seed 4 mutant 28) drops the carry of an
+exact negative y quotient. ``quad_seed4_28`` proves that the solver's vote
+is still the same whenever ``vote_valid`` is high, so the lost carry never
+moves a center across a bin edge. ``quad_seed4_28_votes`` proves that the
+partition ignores the vote fields while ``vote_valid`` is low. The RAM
+wrappers stay in this miter and only the array is cut, so a port address is
+compared only when the port is accessed.
+
+Partition seed 1 mutant 25
+--------------------------
+
+The mutant drops the bypass of position 0 when the head slot's last word
+lands at the swap. The earlier proof failed at step 7, and its trace runs
+as follows. At ``start`` the counts make cell 79 an anchor (2 hits there and
+2 in its E cell). One cycle later every count is zero, so the pick takes a
+window with no words, the fetch issues one read at position 0 with
+``tag2_last`` set, and that word lands on the head slot in the swap cycle.
+With the counts limited to 4 and held at their value from ``start`` while
+the generator runs, the next trace restarts the generator while it runs.
+With no ``start`` while running as well, the proof did not finish in 5
+minutes and was stopped.
+
+In the partition the counts come from the hit store's ``read_counts`` of the
+full buffer, which does not change while the generator runs, and a window
+with an anchor always begins with the anchor's own word. We therefore expect
+the trace not to reach the ports, but that rests on the RTL and on
+assumptions that were not proved, so the mutant stays open.
+
+Open survivors and the tests they need
+--------------------------------------
+
+``port_b_even`` stuck at 1 (top own draw mutant 91) makes the even vote bank
+read on port B in every cycle. No stored word changes, and a word that an
+extra read returns is never used, or the forwarding path replaces it. The
+wrapper's ``no_write_a_read_b`` assertion would flag the collisions, but the
+draw reads the RTL without assertions. This is the class that sign-off sets
+aside (reads that no output uses), but its analysis does not finish at the
+top, and our miters compare every access, so a proof needs a model of the
+array.
+
+The sorter's hold (top seed 1 mutant 15 and seed 4 mutant 15) and its
+inverted use in the ``flushed`` clear (seed 4 mutant 25) both let
+``flushed`` fall one cycle after the BIST flush. From then on the sorter
+takes candidate beats, and with mutant 15 it may also leave ``S_COLLECT``
+during the run. The sorter comment says that a partition sees the flush a
+few cycles late and may still show a beat of the dropped event. A miter of
+the top with the partition units cut out failed in frame 14 (893 s, longer
+than the limit, not part of ``run.sh``), and its free partition outputs may
+show a candidate during BIST that the real units never show. The test these
+mutants need starts BIST while a partition holds a candidate that the
+sorter has not taken (its lists busy with an earlier event), then checks
+that the next event's records hold none of the dropped event's candidates.
+
+``a.quad != b.quad`` stuck at 0 in ``kept_match`` (top seed 2 mutant 3) turns
+off the plane-bin merge across partitions. Our bin-merge event never reaches
+that rule. On the draw's bench its records are the same with and without the
+mutant, (58, y) r 5 count 12 and (61, y + 14 or y - 14) r 10 count 5, because
+the ring at (66, y) never reaches the sorter as a separate radius 5
+candidate. The event this mutant needs is one ring seen by two partitions on
+either side of a center line, with radii within 2 pixels, centers more than 4
+pixels apart and plane bins that are near across the line. The original keeps
+one record for it and the mutant keeps two.
 
 What was run
 ------------
@@ -133,46 +221,61 @@ mutants 15 and 25 of seed 4, and all passed with the mutant on.
 The proofs run with ``tests/proofs/top/run.sh BUILD_DIR``, after the merge of
 main::
 
-    PROVED  hit_store_counts  19 s
-    PROVED  top_default_17  233 s
+    PROVED  hit_store_counts  21 s
+    PROVED  top_default_17  177 s
     PROVED  top_seed2_20_compare0  3 s
-    PROVED  top_seed2_20_compare1  4 s
+    PROVED  top_seed2_20_compare1  2 s
     PROVED  top_seed2_20_compare2  3 s
-    PROVED  top_seed2_20_compare3  4 s
+    PROVED  top_seed2_20_compare3  3 s
     PROVED  top_seed3_99  9 s
-    PROVED  quad_seed3_18  7 s
-    PROVED  quad_seed4_15  12 s
-    PROVED  top_seed4_105_valid  4 s
-    PROVED  top_seed1_25  3 s
+    PROVED  quad_seed3_18  8 s
+    PROVED  quad_seed4_15  11 s
+    PROVED  top_seed4_105_valid  3 s
+    PROVED  top_seed1_25  2 s
+    PROVED  top_seed4_105_outputs  4 s
+    PROVED  top_seed3_90  2 s
+    PROVED  quad_seed4_98  1 s
+    PROVED  quad_seed4_28  100 s
+    PROVED  quad_seed4_28_votes  7 s
 
-In bad mode ``bad_top_seed1_25`` was run again and failed as it must (5 s),
-so the script exits non-zero. The other bad-mode proofs were not rerun.
+``tests/proofs/top/run.sh BUILD_DIR extra`` runs the proof that is left out
+of the default set. It timed out undecided, which counts as a failure::
 
-The miter for mutant 15 of the top's seed 4 (the top with the hit store,
-generator, solver, accumulator, cluster, recount, BIST engine, clock gates and
-RAMs cut out, 260,866 cells before AIG mapping) ran in a scratch folder and
-is not part of ``run.sh``. It failed::
+    FAILED  seed1_17_solver_votes  605 s
 
-    Networks are NOT EQUIVALENT.  Time =   893.43 sec
-    Output 0 of miter "miter" was asserted in frame 14.
+In bad mode (``tests/proofs/top/run.sh BUILD_DIR bad``) every proof runs on
+an observable change of the same form. Every one fails on a counterexample
+(a failed assertion, unproven equivalence cells or a miter output asserted)
+as it must, so the script exits non-zero::
 
-The cut units' outputs are free on that miter, so a partition may show a
-candidate during BIST there, which the real units may never do. The trace
-was not examined, so it is not known whether the difference is reachable in
-the design.
+    FAILED  bad_hit_store_counts  31 s
+    FAILED  bad_default_17  3 s
+    FAILED  bad_seed2_20_range  48 s
+    FAILED  bad_seed3_99  9 s
+    FAILED  bad_quad_seed3_18  4 s
+    FAILED  bad_quad_seed4_15  4 s
+    FAILED  bad_seed4_105_valid  4 s
+    FAILED  bad_top_seed1_25  4 s
+    FAILED  bad_seed4_105_outputs  7 s
+    FAILED  bad_seed3_90  0 s
+    FAILED  bad_quad_seed4_98  1 s
+    FAILED  bad_seed1_17_solver_votes  8 s
+    FAILED  bad_quad_seed4_28  21 s
+    FAILED  bad_quad_seed4_28_votes  2 s
 
-``make bench`` passed every run on this branch after the merge, 8.0 s
+The merge of main brought the recount group's directed events into ``tb/``.
+``make bench`` passed every run on this branch after the merge, 8.7 s
 together:
 
 ==============  ======  ==============  ======
 Run             Time    Run             Time
 ==============  ======  ==============  ======
 smoke           0.1 s   backpressure    0.2 s
-workload        0.6 s   promise         0.6 s
-center_lines    0.7 s   model           1.1 s
-identical       0.5 s   bursts          0.3 s
+workload        0.6 s   promise         0.7 s
+center_lines    0.8 s   model           1.2 s
+identical       0.5 s   bursts          0.2 s
 bist            1.2 s   more            1.0 s
-resets          0.2 s   directed        1.5 s
+resets          0.2 s   directed        2.0 s
 ==============  ======  ==============  ======
 
 Weaknesses
@@ -181,12 +284,17 @@ Weaknesses
 The generator proofs assume that every cell count is at most 4, which the
 hit store proof shows for ``read_counts``, the port that drives ``counts``.
 The proofs of a changed node check it against the original expression in
-the copy, so they hold for the generator alone and not beyond it. Mutants
-17 of the partition's seed 1 and 105 of the top's seed 4 still rest on the
-solver and accumulator ignoring hits while ``triplet_valid`` is low, which is
-not proved. Mutant 97 is answered by a reason from the RTL.
+the copy, so they hold for the generator alone and not beyond it. The split
+proofs join their results, and the link between them (that the indices reach
+only ``current_final`` and the triplet register, and that the vote fields
+reach only the accumulator) was read from the RTL. Mutant 97 is answered by
+a reason from the RTL.
 
-Mutant 3 of the top's seed 2 shows that a directed event written for one rule
-can pass for another reason, and the bin-merge event has to be redesigned so
-that two separate candidates reach the sorter. Mutants 15 and 25 of seed 4
-and 90 of seed 3 rest on arguments from the RTL only, and they stay open.
+The reset proofs take reset at the clock edges. A reset pulse between edges
+in test mode is not covered, and the ``clk2fflogic`` miters did not prove it.
+The solver step of partition seed 1 mutant 17 and top seed 4 mutant 105 times
+out, so both stay open. Partition seed 1 mutant 25 rests on the counts
+staying fixed while the generator runs, which is not proved. Top own mutant
+91 needs a model of the array. Mutants 15 and 25 of seed 4, 15 of seed 1 and
+3 of seed 2 need new directed events, which the frozen testbench cannot take
+in this release.
