@@ -42,7 +42,7 @@ quad   seed 1  0    rrf_circle_solver  ``~sticky_y9`` inverted in ``exact_y``   
                                                                                    (89, 84) r 6 count 3 last where the model gives
                                                                                    (89, 83)``
 quad   seed 1  17   rrf_triplet_gen    ``current_active`` stuck at 1 before        open: ``top_seed4_105_outputs`` PROVED in
-                                       ``k_more``                                  4 s for the generator, the solver step
+                                       ``k_more``                                  5 s for the generator, the solver step
                                                                                    ``seed1_17_solver_votes`` undecided, see
                                                                                    below
 quad   seed 1  25   rrf_triplet_gen    head bypass of position 0 lost              open: the counterexample needs the counts to
@@ -58,7 +58,7 @@ quad   seed 4  28   rrf_circle_solver  ``sticky_y9`` stuck at 1                 
 quad   seed 4  97   rrf_vote_accum     flush sets ``write_stage_valid``            reason: the flush rises only with
                                                                                    ``ram_quiet``, which masks the extra write at
                                                                                    MEN, and BIST and the clearing pass follow
-quad   seed 4  98   rrf_vote_accum     ``wait_stage_valid`` not reset              proof ``quad_seed4_98``, PROVED, 1 s, with
+quad   seed 4  98   rrf_vote_accum     ``wait_stage_valid`` not reset              proof ``quad_seed4_98``, PROVED, 2 s, with
                                                                                    reset taken at the clock edges
 top    own     17   rrf_triplet_gen    ``!fetch_active`` lost in ``done``          proof ``top_default_17``, PROVED, 453 s
 top    own     91   rrf_vote_accum     ``port_b_even`` stuck at 1                  open: extra reads of the even bank, which
@@ -164,8 +164,8 @@ window with no words, the fetch issues one read at position 0 with
 ``tag2_last`` set, and that word lands on the head slot in the swap cycle.
 With the counts limited to 4 and held at their value from ``start`` while
 the generator runs, the next trace restarts the generator while it runs.
-With no ``start`` while running as well, the proof did not finish in 5
-minutes and was stopped.
+With no ``start`` while running as well, the proof stayed undecided at
+the limit (600 s).
 
 In the partition the counts come from the hit store's ``read_counts`` of the
 full buffer, which does not change while the generator runs, and a window
@@ -218,23 +218,23 @@ without. The directed run passes on the top benches of seeds 2, 3 and 4 with
 no mutant on. Every run of the twelve was tried on mutant 90 of seed 3 and
 mutants 15 and 25 of seed 4, and all passed with the mutant on.
 
-The proofs run with ``tests/proofs/top/run.sh BUILD_DIR``, after the merge of
-main::
+The proofs run with ``tests/proofs/top/run.sh BUILD_DIR`` as committed, and
+the script exits 0::
 
-    PROVED  hit_store_counts  21 s
-    PROVED  top_default_17  177 s
+    PROVED  hit_store_counts  23 s
+    PROVED  top_default_17  416 s
     PROVED  top_seed2_20_compare0  3 s
-    PROVED  top_seed2_20_compare1  2 s
-    PROVED  top_seed2_20_compare2  3 s
+    PROVED  top_seed2_20_compare1  3 s
+    PROVED  top_seed2_20_compare2  2 s
     PROVED  top_seed2_20_compare3  3 s
-    PROVED  top_seed3_99  9 s
-    PROVED  quad_seed3_18  8 s
-    PROVED  quad_seed4_15  11 s
+    PROVED  top_seed3_99  10 s
+    PROVED  quad_seed3_18  6 s
+    PROVED  quad_seed4_15  16 s
     PROVED  top_seed4_105_valid  3 s
-    PROVED  top_seed1_25  2 s
-    PROVED  top_seed4_105_outputs  4 s
+    PROVED  top_seed1_25  4 s
+    PROVED  top_seed4_105_outputs  5 s
     PROVED  top_seed3_90  2 s
-    PROVED  quad_seed4_98  1 s
+    PROVED  quad_seed4_98  2 s
     PROVED  quad_seed4_28  100 s
     PROVED  quad_seed4_28_votes  7 s
 
@@ -248,20 +248,20 @@ an observable change of the same form. Every one fails on a counterexample
 (a failed assertion, unproven equivalence cells or a miter output asserted)
 as it must, so the script exits non-zero::
 
-    FAILED  bad_hit_store_counts  31 s
+    FAILED  bad_hit_store_counts  34 s
     FAILED  bad_default_17  3 s
-    FAILED  bad_seed2_20_range  48 s
-    FAILED  bad_seed3_99  9 s
+    FAILED  bad_seed2_20_range  45 s
+    FAILED  bad_seed3_99  10 s
     FAILED  bad_quad_seed3_18  4 s
-    FAILED  bad_quad_seed4_15  4 s
-    FAILED  bad_seed4_105_valid  4 s
-    FAILED  bad_top_seed1_25  4 s
-    FAILED  bad_seed4_105_outputs  7 s
+    FAILED  bad_quad_seed4_15  7 s
+    FAILED  bad_seed4_105_valid  5 s
+    FAILED  bad_top_seed1_25  5 s
+    FAILED  bad_seed4_105_outputs  5 s
     FAILED  bad_seed3_90  0 s
     FAILED  bad_quad_seed4_98  1 s
-    FAILED  bad_seed1_17_solver_votes  8 s
-    FAILED  bad_quad_seed4_28  21 s
-    FAILED  bad_quad_seed4_28_votes  2 s
+    FAILED  bad_seed1_17_solver_votes  9 s
+    FAILED  bad_quad_seed4_28  23 s
+    FAILED  bad_quad_seed4_28_votes  1 s
 
 The merge of main brought the recount group's directed events into ``tb/``.
 ``make bench`` passed every run on this branch after the merge, 8.7 s
