@@ -145,6 +145,12 @@ because the solver runs on the gated vote clock) stayed undecided at 606 s,
 and its bad change did not fail within the limit either, so it is not in the
 script.
 
+The solver's data stages load in every cycle and feed only forward, so the
+second step should also close by k-induction. A scratch run of the solver
+beside its junk-fed copy (SymbiYosys, ``smtbmc`` with Yices, depth 14) was
+still in the base case at step 10 and the induction step when it was stopped
+at 540 s. It is not part of the script and decides nothing.
+
 ``sticky_y9`` stuck at 1 (partition seed 4 mutant 28) drops the carry of an
 exact negative y quotient. ``quad_seed4_28`` proves that the solver's vote
 is still the same whenever ``vote_valid`` is high, so the lost carry never
