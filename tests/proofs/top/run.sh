@@ -1,9 +1,10 @@
 #!/bin/bash
 # Proofs that a survivor of the top's mutant draws changes no output.
-# usage: tests/proofs/top/run.sh BUILD_DIR [bad]
+# usage: tests/proofs/top/run.sh BUILD_DIR [bad|extra]
 # PROOF_ONLY=REGEX runs only the proofs whose names match.
 # With "bad", every script runs on an observable change instead, and each
-# proof must then fail.
+# proof must then fail. "extra" runs the proofs that are not yet decided
+# within the limit.
 set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
@@ -113,7 +114,7 @@ sorter() {
   cat > "$dir/view.ys" << EOF
 read_slang --top rrf_sorter --ignore-timing --ignore-assertions $rtl/rrf_pkg.sv $rtl/rrf_sorter.sv
 proc
-flatten
+flatten -nocleanup
 opt_expr -mux_undef -mux_bool
 opt_clean
 opt_reduce -fine
@@ -145,6 +146,157 @@ EOF
   report "$name" "$dir/equiv.log" "$start"
 }
 
+# miter: the original and a mutant copy that the given command writes, with
+# the units it lists in stubs.sv cut out as in the control proofs (their
+# outputs shared by both sides, their inputs compared), proved by dprove
+miter() {
+  local name=$1 top=$2 reset=$3 files=$4
+  [[ -z ${PROOF_ONLY:-} || $name =~ $PROOF_ONLY ]] || return 0
+  shift 4
+  local dir=$out/$name start=$(date +%s)
+  rm -rf "$dir"
+  mkdir -p "$dir"
+  if ! (cd "$dir" && "$@") > "$dir/equiv.log" 2>&1; then
+    report "$name" "$dir/equiv.log" "$start"
+    return
+  fi
+  local cut=""
+  [ -f "$dir/stubs.sv" ] && cut="stubs.sv"
+  cat > "$dir/miter.ys" << EOF
+read_slang --ignore-assertions --empty-blackboxes --top $top --top ${top}_mutant $cut $files
+proc
+flatten -nocleanup
+expose -evert $top/t:rrf_* $top/t:macro_access ${top}_mutant/t:rrf_* ${top}_mutant/t:macro_access
+miter -equiv -flatten $top ${top}_mutant miter
+hierarchy -top miter
+memory_map
+$reset
+dffunmap
+techmap
+opt -fast -nodffe -nosdff
+dffunmap
+aigmap
+setundef -undriven -expose
+setundef -zero -init
+setundef -zero
+opt_clean
+stat
+write_aiger -zinit -map miter.aim miter.aig
+EOF
+  if ! (cd "$dir" && yosys -q -l miter.log miter.ys) >> "$dir/equiv.log" 2>&1; then
+    report "$name" "$dir/equiv.log" "$start"
+    return
+  fi
+  (cd "$dir" && timeout "$seconds" yosys-abc -c "read_aiger miter.aig; print_stats; dprove -v -T $((seconds - 30))") > "$dir/dprove.log" 2>&1
+  cat "$dir/dprove.log" >> "$dir/equiv.log"
+  grep -q "^Networks are equivalent" "$dir/dprove.log" && echo "equiv: PASS" >> "$dir/equiv.log"
+  report "$name" "$dir/equiv.log" "$start"
+}
+
+# mutant copies and port stubs, with the control proofs' scripts
+mutate() {
+  python3 "$here/../control/mutate.py" "$@"
+}
+
+stubs() {
+  local files=()
+  for module in "$@"; do files+=("$rtl/$module.sv"); done
+  python3 "$here/../control/stubs.py" stubs.sv "${files[@]}"
+}
+
+# accumulator registers without their reset, as the draws take them: the
+# flop keeps its clock and flush, and only the reset pin is gone
+last_write_unreset() {
+  mutate "$rtl/rrf_vote_accum.sv" mutant.sv --rename rrf_vote_accum=rrf_vote_accum_mutant \
+    181 "last_write_valid <= 1'b0;" "" 184 "last_write_valid <= 1'b0;" "" \
+    187 "last_write_valid <= write_stage_valid;" "" 190 "end" "end
+
+  always_ff @(posedge clk) last_write_valid <= flush ? 1'b0 : write_stage_valid;"
+}
+
+wait_stage_unreset() {
+  mutate "$rtl/rrf_vote_accum.sv" mutant.sv --rename rrf_vote_accum=rrf_vote_accum_mutant \
+    90 "wait_stage_valid <= 1'b0;" "" 94 "wait_stage_valid <= 1'b0;" "" \
+    98 "wait_stage_valid <= read_stage_valid;" "" 101 "end" "end
+
+  always_ff @(posedge clk) wait_stage_valid <= flush ? 1'b0 : read_stage_valid;"
+}
+
+# observable: a vote skips the wait stage and takes the word of the read before
+wait_stage_skipped() {
+  mutate "$rtl/rrf_vote_accum.sv" mutant.sv --rename rrf_vote_accum=rrf_vote_accum_mutant \
+    99 "write_stage_valid <= wait_stage_valid;" "write_stage_valid <= read_stage_valid;"
+}
+
+# observable: the older forward lost
+older_unforwarded() {
+  mutate "$rtl/rrf_vote_accum.sv" mutant.sv --rename rrf_vote_accum=rrf_vote_accum_mutant \
+    188 "older_write_valid <= last_write_valid;" "older_write_valid <= 1'b0;"
+}
+
+# the partition with every unit but the accumulator cut out
+partition_cut() {
+  "$@" || return 1
+  mutate "$rtl/rrf_quad.sv" mutant_quad.sv --rename rrf_quad=rrf_quad_mutant \
+    --rename rrf_vote_accum=rrf_vote_accum_mutant || return 1
+  stubs rrf_hit_store rrf_triplet_gen rrf_circle_solver rrf_cluster rrf_recount rrf_quad_bist \
+    rrf_clock_gate rrf_sram_2p512x32
+}
+
+accum_files="$rtl/rrf_pkg.sv $rtl/rrf_vote_accum.sv mutant.sv"
+partition_files="$rtl/rrf_pkg.sv $rtl/rrf_reset_sync.sv $rtl/rrf_vote_accum.sv mutant.sv $rtl/rrf_quad.sv mutant_quad.sv"
+
+# The accumulator takes an arbitrary vote while vote_valid is low. With the
+# solver cut out, this holds for any solver whose vote is right while
+# vote_valid is high.
+votes_ignored() {
+  mutate "$rtl/rrf_quad.sv" mutant_quad.sv --rename rrf_quad=rrf_quad_mutant \
+    224 "logic       solver_busy;" "logic       solver_busy;
+  logic [11:0] junk_vote;" \
+    263 ".vote_center_x(vote_center_x)" ".vote_center_x(vote_valid ? vote_center_x : junk_vote[11:8])" \
+    264 ".vote_center_y(vote_center_y)" ".vote_center_y(vote_valid ? vote_center_y : junk_vote[7:4])" \
+    265 ".vote_radius(vote_radius)" ".vote_radius(vote_valid ? vote_radius : junk_vote[3:0])" || return 1
+  stubs rrf_hit_store rrf_triplet_gen rrf_circle_solver rrf_cluster rrf_recount rrf_quad_bist rrf_clock_gate
+}
+
+# observable: the accumulator takes an arbitrary radius in a valid vote
+votes_ignored_bad() {
+  mutate "$rtl/rrf_quad.sv" mutant_quad.sv --rename rrf_quad=rrf_quad_mutant \
+    224 "logic       solver_busy;" "logic       solver_busy;
+  logic [3:0] junk_radius;" \
+    265 ".vote_radius(vote_radius)" ".vote_radius(junk_radius)" || return 1
+  stubs rrf_hit_store rrf_triplet_gen rrf_circle_solver rrf_cluster rrf_recount rrf_quad_bist rrf_clock_gate
+}
+
+vote_files="$rtl/rrf_pkg.sv $rtl/rrf_reset_sync.sv $rtl/rrf_vote_accum.sv $rtl/rrf_sram_2p512x32.sv $root/tests/proofs/control/macro_cut.sv $rtl/rrf_quad.sv mutant_quad.sv"
+
+# the solver's own junk wrapper needs no mutant copy
+no_copy() {
+  true
+}
+
+# observable: junk hits in every cycle
+junk_always() {
+  sed 's/triplet_valid ? triplet_hit\([0-2]\) : junk_hit/1'"'"'b0 ? triplet_hit\1 : junk_hit/' "$here/solver_junk.sv" > solver_junk.sv
+}
+
+# sticky_y9 stuck at 1 (partition seed 4 mutant 28): an exact negative y
+# quotient loses its carry
+sticky_stuck() {
+  mutate "$rtl/rrf_circle_solver.sv" mutant.sv 7 "rrf_circle_solver" "rrf_circle_solver_mutant" \
+    392 "negative_y9 & ~sticky_y9" "negative_y9 & ~1'b1"
+}
+
+# observable: the sticky bit inverted (partition seed 1 mutant 0, caught by a test)
+sticky_inverted() {
+  mutate "$rtl/rrf_circle_solver.sv" mutant.sv 7 "rrf_circle_solver" "rrf_circle_solver_mutant" \
+    392 "negative_y9 & ~sticky_y9" "negative_y9 & sticky_y9"
+}
+
+solver_alone_files="$rtl/rrf_pkg.sv $rtl/rrf_circle_solver.sv mutant.sv $here/solver_view.sv"
+junk_files="$rtl/rrf_pkg.sv $rtl/rrf_circle_solver.sv $here/solver_junk.sv $here/solver_view.sv"
+bad_junk_files="$rtl/rrf_pkg.sv $rtl/rrf_circle_solver.sv solver_junk.sv $here/solver_view.sv"
+
 if [ "$mode" = good ]; then
   hit_store hit_store_counts '[["  hit_in_grid : assert property (@(posedge clk) disable iff (!rst_n)\n    (beat_valid && beat_ready && !beat.last) |-> (beat.hit.u < 7'"'"'d72) && (beat.hit.v < 7'"'"'d72));\n", "  always_comb for (int c = 0; c < CELLS; c++) assert (read_counts[c] <= 3'"'"'d4);\n"]]'
 
@@ -172,6 +324,20 @@ if [ "$mode" = good ]; then
     ["  // triplet register\n", "  logic [3:0] index_i_original;\n  position_mask_t index_j_original;\n  position_mask_t index_k_original;\n  logic j_in_sw_original;\n\n  always_ff @(posedge clk) begin\n    if (swap) begin\n      index_i_original <= 4'"'"'b0001;\n      index_j_original <= head_j;\n      index_k_original <= head_j << 1;\n      j_in_sw_original <= head_j_in_sw;\n    end else if (current_active) begin\n      if (k_more) begin\n        index_k_original <= k_step;\n      end else if (j_more) begin\n        index_j_original <= j_next;\n        index_k_original <= j_next << 1;\n        j_in_sw_original <= j_next_in_sw;\n      end else if (i_more) begin\n        index_i_original <= i_step;\n        index_j_original <= i_j_next;\n        index_k_original <= i_j_next << 1;\n        j_in_sw_original <= i_j_next_in_sw;\n      end\n    end\n  end\n\n  always_comb assert (!current_active || (index_i == index_i_original && index_j == index_j_original\n                                          && index_k == index_k_original && j_in_sw == j_in_sw_original));\n\n  // triplet register\n"]]'
   generator top_seed1_25 '[["        if (tag2_valid && tag2_slot == SLOT_BITS'"'"'(s) && tag2_second[p]) begin", "        if ((s == 2 && p == 0) ? 1'"'"'b0 : (tag2_valid && tag2_slot == SLOT_BITS'"'"'(s) && tag2_second[p])) begin"],
     ["  // masks of the head slot, ready for the swap\n", "  always_comb assert (!(tag2_valid && tag2_slot == 2'"'"'d2 && tag2_second[0]));\n\n  // masks of the head slot, ready for the swap\n"]]'
+  # The mutant's indices against the original's, run beside them: the end of
+  # the window always agrees, and the triplet while triplet_valid is high.
+  generator top_seed4_105_outputs "$(cat "$here/seed4_105_outputs.json")"
+  miter top_seed3_90 rrf_vote_accum async2sync "$accum_files" last_write_unreset
+  miter quad_seed4_98 rrf_quad async2sync "$partition_files" partition_cut wait_stage_unreset
+
+  # sticky_y9 in two steps: the solver's vote is the original's while
+  # vote_valid is high, and the partition ignores the vote while it is low
+  miter quad_seed4_28 solver_view async2sync "$solver_alone_files" sticky_stuck
+  miter quad_seed4_28_votes rrf_quad async2sync "$vote_files" votes_ignored
+
+elif [ "$mode" = extra ]; then
+  # left out of the default set until they decide within the limit
+  miter seed1_17_solver_votes solver_view async2sync "$junk_files" no_copy
 
 else
   # observable changes of the same forms, each of which every proof must reject
@@ -197,6 +363,12 @@ else
     ["  // triplet register\n", "  logic [3:0] index_i_original;\n  position_mask_t index_j_original;\n  position_mask_t index_k_original;\n  logic j_in_sw_original;\n\n  always_ff @(posedge clk) begin\n    if (swap) begin\n      index_i_original <= 4'"'"'b0001;\n      index_j_original <= head_j;\n      index_k_original <= head_j << 1;\n      j_in_sw_original <= head_j_in_sw;\n    end else if (current_active) begin\n      if (k_more) begin\n        index_k_original <= k_step;\n      end else if (j_more) begin\n        index_j_original <= j_next;\n        index_k_original <= j_next << 1;\n        j_in_sw_original <= j_next_in_sw;\n      end else if (i_more) begin\n        index_i_original <= i_step;\n        index_j_original <= i_j_next;\n        index_k_original <= i_j_next << 1;\n        j_in_sw_original <= i_j_next_in_sw;\n      end\n    end\n  end\n\n  always_comb assert (!current_active || (index_i == index_i_original && index_j == index_j_original\n                                          && index_k == index_k_original && j_in_sw == j_in_sw_original));\n\n  // triplet register\n"]]'
   generator bad_top_seed1_25 '[["        if (tag2_valid && tag2_slot == SLOT_BITS'"'"'(s) && tag2_second[p]) begin", "        if ((s == 2 && p == 1) ? 1'"'"'b0 : (tag2_valid && tag2_slot == SLOT_BITS'"'"'(s) && tag2_second[p])) begin"],
     ["  // masks of the head slot, ready for the swap\n", "  always_comb assert (!(tag2_valid && tag2_slot == 2'"'"'d2 && tag2_second[1]));\n\n  // masks of the head slot, ready for the swap\n"]]'
+  generator bad_seed4_105_outputs "$(cat "$here/seed4_105_outputs_bad.json")"
+  miter bad_seed3_90 rrf_vote_accum async2sync "$accum_files" older_unforwarded
+  miter bad_quad_seed4_98 rrf_quad async2sync "$partition_files" partition_cut wait_stage_skipped
+  miter bad_seed1_17_solver_votes solver_view async2sync "$bad_junk_files" junk_always
+  miter bad_quad_seed4_28 solver_view async2sync "$solver_alone_files" sticky_inverted
+  miter bad_quad_seed4_28_votes rrf_quad async2sync "$vote_files" votes_ignored_bad
 
 fi
 
