@@ -20,7 +20,7 @@ outline are colored by port group.
 `make picture` writes this picture and the partition's own
 ([doc/images/rrf_quad.png](doc/images/rrf_quad.png)) from the last builds.
 
-**Release 1.2.** Release 1.2 sets the `more` flag (`ring_data[28]`) on the last record of an event cut at eight rings and reads 0x02 as the `ID` revision, made in metal only on release 1.1's top: six spare gates of the spine are wired in, no cell is added, removed or moved, and the partition is release 1.1's layout, unchanged. It also corrects the hand-off: netlists for LVS with every cell that holds devices, Liberty views from the delivered SPEF, coverage as a test team counts it, and pins fixed from release 1.1 on (*Changes since release 1.1* below). Both levels end their whole sign-off runs with SIGNOFF PASS under the release bars (`signoff run --release`), the partition with 31 checks passed and the top with 33, its `frozen` check against release 1.1's rebuilt top among them, and the project's own checks pass on the same layouts. `make signoff SIGNOFF_ARGS=--release` ran in one command from a clean clone at a92585c, in 103 minutes on eight sign-off threads: it rebuilt release 1.1's layouts (`make base-check` found both equal to release 1.1's clean rebuilds), applied the eco stage, wrote the hand-off, and both levels ended in SIGNOFF PASS with their record checks within 2% of `runs/signoff.csv`, whose figures equal that run's to 0.1%; every project check passed (`runs/top_11_eco.rst`). The landing checks pass in a fresh clone with an empty HOME at 8045958 (10 of 10 steps in 13 minutes). The commits after a92585c change no input of the layouts or the hand-off: they hold the sign-off record, documents and run records. The figures on this page come from runs quad_10 (release 1.1's partition, signed off again on release 1.2's sources) and top_11 (the eco layout), unless a row names another. Release 1.1 is commit 15ceca4 and release 1.0 commit 2c474ba; *Changes since release 1.1* says how to rebuild them.
+**Release 1.3.** Release 1.3 keeps release 1.2's layouts at both levels, with no change to the RTL of the layouts, the flow or the silicon revision (`ID` still reads 0x02). It hardens the bench against other mutant draws, adds a device-level LVS verdict of both levels with the SRAM as a black box, explains the top's high `reg_addr` setup arcs, and records where the power and area go (*Changes since release 1.2* below). Both levels end their whole sign-off runs with SIGNOFF PASS under the release bars, and `make signoff SIGNOFF_ARGS=--release` ran in one command from a clean clone at 7a399ed, in 106 minutes on eight sign-off threads, with the mutant draws (sign-off's own and seeds 1 to 4) beside it in the same clone: it rebuilt release 1.1's layouts (`make base-check` found both equal to release 1.1's clean rebuilds), applied release 1.2's eco stage, wrote the hand-off, both levels ended in SIGNOFF PASS with their record checks within 2% of `runs/signoff.csv`, and every project check passed, the device-level LVS of both levels among them. The figures on this page come from that run (release run 1.3, `runs/release_1_3.rst`), whose layouts are runs quad_10 and top_11, unless a row names another. The commits after 7a399ed add only proofs and records, and the landing checks pass in a fresh clone with an empty HOME at 0d09175 (10 of 10 steps in 18 minutes). Release 1.2 is commit baa7d53 (figures from a92585c), release 1.1 commit 15ceca4 and release 1.0 commit 2c474ba; *Changes since release 1.2* says how to rebuild them. Release 1.3 is rebuilt by the same command in a clean clone of 7a399ed or of any later commit of this release.
 
 ## Targets and results
 
@@ -47,18 +47,86 @@ checks from both levels' sign-off extraction in the same runs.
 | triplet rate over voting phases | 464 M/s | 464.04 M/s | bench workload |
 | solver latency | 16 cycles | 11 cycles, asserted on every vote | every bench run |
 | line and branch coverage | 90% | partition 99.4% and 99.0%, top 99.6% and 99.3% | quad_10 and top_11 coverage |
-| mutants caught | 26 of 30, 14 of 20 in control logic | partition 29 of 30 and 17 of 20, top 28 of 30 and 17 of 20; eight hand-made mutants of release 1.2's logic each fail the bench | quad_10, top_11, `runs/more_flag.rst` |
+| mutants caught | 26 of 30, 14 of 20 in control logic | sign-off's own draw: partition 29 of 30 and 17 of 20, top 28 of 30 and 17 of 20; seeds 2, 3 and 4: partition 27, 29 and 27 of 30 and 20, 19 and 16 of 20, top 26, 27 and 27 of 30 and 19, 17 and 18 of 20; 11 of 76 survivors of release 1.2's bench still without an answer (`runs/mutant_draws.rst`) | release run 1.3, `make -k mutant-draws` in the same clone |
 | partition utilization at the floorplan | 52% | 52.8% (51.9% without the spare cells) | quad_10, `scripts/floorplan_check.tcl` |
 | die area | at most 2,100,000 um2 a partition, 9,400,000 um2 the top | 1685.8 x 1190.7 um (2,007,200 um2), 3691.7 x 2445.7 um (9,028,600 um2) | quad_10, top_11 (sign-off goals) |
 | outline, channels | about 3:2, at most 50 um | 1.51 : 1, channel 41.6 um | top_10 |
 | cells | about 17,000 a partition and 12,000 at the top (ceilings 34,000 and 24,000) | 27,762 and 12,890 synthesized (12,986 in the top's layout, from release 1.1's sources), 34,821 and 20,312 placed (1,092 and 812 of them spares, 6 of the top's in use) | quad_10, top_11 |
-| power at the workload | none | 19.4 mW a partition, 85.7 mW for the core | quad_10, top_11 |
+| power at the workload | none | 19.4 mW a partition, 85.7 mW for the core: registers 44%, SRAMs 28% (an estimate from their Liberty), clock network 26%, logic 3%, by unit and class in the specification's *Power and area by unit* | quad_10, top_11, `make power-breakdown` (`runs/power_breakdown.rst`) |
 | DRC, LVS, router, antennas | none | none at either level (partition DRC with the kit's extra rules, top DRC without them, as sign-off runs a die of this size at release); the stricter antenna deck found nothing on release 1.1's merged top GDS | quad_10, top_11, `runs/antenna_strict_10.rst` |
+| device-level LVS of the hand-off | the kit's deck matches | both levels match with the SRAM as a black box (its pins compared), the top with the partition as a black box as well; four faulty netlists each fail | release run 1.3, `make lvs`, `make lvs-faults` (`runs/lvs_device.rst`, `runs/release_1_3.rst`) |
 | hand-off | views of both levels, checked | LEF, Liberty (3 corners, from the delivered SPEF, the partition's within 3.1 ps of OpenSTA on its netlist), SPEF (3 corners), GDS, netlists for simulation and for LVS (their cells equal the GDS's), stand-alone SDC (each mode and corner), budgets, BIST map, scan chains, scan patterns, spare cell lists, manifest; committed text views equal to the build; OpenSTA on the hand-off alone gives sign-off's worst setup and hold in every mode at every corner within 2 ps | top_11, `make handoff`, `make handoff-sdc-check`, `make views-arcs`, `make lvs-cells` (`runs/handoff_sdc.rst`, `runs/handoff_views.rst`, `runs/lvs_netlists.rst`) |
 | stuck-at test coverage of the scan patterns | 95% a level, or every fault left classed | counted as a test team counts it (faults that only an SRAM or a masked flop would show in the denominator), 98.60% and 98.82%; 100% with every untestable fault out of the denominator; fault coverage 91.27% and 91.22% (926 and 1,466 patterns) | quad_10, top_11, `make atpg` (`runs/scan_atpg.rst`) |
 | spare cells | a group within about 100 um of every logic cell | 78 groups a partition, 58 at the top; farthest logic cell 119 and 116 um from a group; release 1.2 uses 6 gates, and 53 of the top's groups stay whole | quad_10, top_11, specification *Spare cells* |
 
-## Changes since release 1.1
+## Changes since release 1.2
+
+The layouts, their RTL and the flow are release 1.2's, so every figure of
+the layouts, the hand-off and the power stays as it was. What changed:
+
+- **The bench across mutant draws.** Sign-off draws 30 mutants over all
+  modules and 20 more in control logic from a seed. Its own draw passed in
+  release 1.2, but the draw with seed 2 caught 23 of 30 at the top. We drew
+  again with seeds 1 to 4 at both levels and took every survivor of each
+  draw, and of sign-off's own draw, to a test at the ports, a proof that it
+  changes no output or a stated reason, leaving 11 open. The bench's twelfth run,
+  `directed`, now holds fixed events with the reference model's records and
+  cycle counts pinned for the control and BIST, recount, cluster and top
+  units, and the partition's bench runs it too. `make -k mutant-draws` runs
+  the draws, and `make mutant-proofs` the proofs (`tests/proofs`). The
+  record is `runs/mutant_draws.rst`, with one record a group of units.
+
+  | draw | partition, release 1.2's bench | partition, release 1.3 | top, release 1.2's bench | top, release 1.3 |
+  |---|---|---|---|---|
+  | sign-off's own | 29 and 17 | 29 and 17 | 28 and 17 | 28 and 17 |
+  | seed 1 | 25 and 17 | 27 and 18 | 25 and 16 | 27 and 17 |
+  | seed 2 | 26 and 18 | 27 and 20 | 23 and 17 | 26 and 19 |
+  | seed 3 | 28 and 17 | 29 and 19 | 24 and 16 | 27 and 17 |
+  | seed 4 | 27 and 15 | 27 and 16 | 23 and 16 | 27 and 18 |
+
+  Each cell gives the mutants caught of 30 over all modules and of 20 in
+  control logic, against bars of 26 and 14. Of the 76 survivors on release
+  1.2's bench, 27 are now caught by the bench, 29 are proved to change no
+  output (5 of them only at the top, as the partition's ports do change), 5 are
+  caught by BIST runs with a faulty macro outside sign-off's bench, 4 are
+  listed with a reason, and 11 stay open.
+
+- **The `more` flag in every run.** The bursts and identical runs now take
+  their events from generated images with the model's records, so the flag
+  of every event's last record is compared exactly in every run, not only
+  where it may appear (`runs/more_flag.rst`).
+- **Device-level LVS.** `make lvs` runs the kit's KLayout LVS deck on each
+  level's hand-off GDS against its LVS netlist, with the kit's SRAM as a
+  black box whose pins and nets are compared, and at the top the partition
+  as a black box once the partition has matched. Both levels match, in 8
+  and 14 minutes and under 2 GB, and `make lvs-faults` shows four faulty
+  netlists (two cell inputs swapped, two SRAM address pins swapped, an
+  antenna diode removed, two partition pins swapped at the top) each failing.
+  The deck takes no black box of its own, so it runs on copies of the GDS
+  and the schematic in `build/lvs` (`runs/lvs_device.rst`). `make signoff`
+  runs both.
+- **The top's `reg_addr` setup arcs.** The view writer times each input
+  with every other input at the 1.0 ns slew limit, and the register
+  address decode passes the neighbours' slew on. Timed the same way, the
+  netlist agrees within 0.6 ps, so the views stay as they are and the item
+  stays open (`runs/handoff_views.rst`).
+- **Power and area by unit.** `make power-breakdown` splits each level's
+  sign-off power at the workload by unit and by class, with the standard-cell
+  area and flops by unit, and the specification's *Power and area by unit*
+  gives the tables. `runs/power_breakdown.rst` lists what the next full
+  re-layout can recover, each measure tried in synthesis or placement: one
+  clock gate over a partition's hit store counts (about 2.3 mW a partition,
+  9.3 mW for the core), spare groups without their two scan flops (the spares
+  from 3.0% to 1.3% of the cell area), and the SRAM read-data test path
+  (2,021 um2 a partition, read-capture slack from 1.248 to 1.004 ns).
+
+To rebuild an earlier release, check out its commit in a clean clone and run
+`make signoff SIGNOFF_ARGS=--release`. Release 1.2 is baa7d53, with its
+figures from a92585c (the commits between hold only documents). Release 1.1
+is 15ceca4, with its layouts and figures from a38e638, and release 1.0 is
+2c474ba, with its figures from 4ba628d.
+
+## Changes in release 1.2
 
 - **The `more` flag.** `ring_data[28]`, reserved until now, is set on the
   last record of an event that the sorter cut at eight kept rings while a
@@ -139,11 +207,6 @@ stages then read `design.json` in place of
 `designs/rrf_top_release_1_1.json`, and the eco stage and `rtl/release_1_1`
 go.
 
-To rebuild release 1.1, check out 15ceca4 in a clean clone and run
-`make signoff SIGNOFF_ARGS=--release`; its layouts and figures are those of
-a38e638, and the commits between change only documents and the hand-off
-steps after the layouts. Release 1.0 is rebuilt the same way from 2c474ba,
-with its figures from 4ba628d.
 
 ## Changes in release 1.1
 
@@ -230,7 +293,7 @@ and the known limits.
 ## Closed and open
 
 Closed, with a passing sign-off check or project check at each level: the
-bench (eleven runs), gate-level runs, coverage and mutants; the top's
+bench (twelve runs), gate-level runs, coverage and mutants; the top's
 `frozen` check against release 1.1's rebuilt top; setup, hold, clocks,
 constraints, exceptions and port budgets in all three modes at every corner;
 the electrical limits; placement, grid, routing, antennas, power and IR drop;
@@ -247,7 +310,8 @@ netlists, the read-back of the top's views against the port budgets and of
 its LEF against its GDS, the stricter antenna deck on the merged top GDS
 (release 1.1's layout), the base layouts against release 1.1's checksums,
 the pins against the pin files, the slack at the metal fix, the GDS cells
-against the LVS netlists and the partition's views against its netlist.
+against the LVS netlists, the device-level LVS of both levels with the SRAM
+as a black box, and the partition's views against its netlist.
 
 Closed for release 1.0 (`runs/top_08_release.rst`,
 `runs/handoff_readback.rst`, `runs/scan_capture.rst`, `runs/maps_07.rst`,
@@ -319,13 +383,36 @@ Closed for release 1.2 (`runs/top_11_eco.rst`, `runs/more_flag.rst`,
   rebuild with them gives release 1.1's layouts (`make base-check`,
   `make pin-check`).
 
+Closed for release 1.3 (`runs/mutant_draws.rst`, `runs/lvs_device.rst`,
+`runs/more_flag.rst`, `runs/power_breakdown.rst`, `runs/handoff_views.rst`):
+
+- Sign-off's mutant check meets both bars in its own draw and in the draws
+  with seeds 1 to 4 at both levels, and every survivor of those draws on
+  release 1.2's bench is listed with its answer or as open.
+- The `more` flag is compared exactly on every event's last record in every
+  run of the bench.
+- Each level's hand-off GDS matches its LVS netlist at device level in the
+  kit's deck, with the SRAM, and at the top the partition, as black boxes,
+  and faulty netlists fail (`make lvs`, `make lvs-faults`).
+- The power and area of both levels by unit and by class, and the list of
+  what the next full re-layout can recover, each measure from a trial.
+- The cause of the top's high `reg_addr[4..7]` setup arcs is found (the views
+  stay a bound, see *Open*).
+
 Open:
 
-- **Surviving mutants.** Nine survivors change nothing that the ports show,
-  reasoned from the RTL and compared edge by edge on the ports in all ten
-  runs, but not proved: top 17, 32, 91, 92 and 106, partition 10, 91, 98 and
-  100 (`runs/mutant_tests.rst`). The partition's always-on gate (10) costs
-  power only, and sign-off's bench may not look inside the design.
+- **Surviving mutants.** Every draw meets both bars, but 11 of the 76
+  survivors of the five draws on release 1.2's bench have no answer yet. Five
+  need a new test that came too late for this release's bench: the sorter's
+  hold at a BIST start (top seed 1 15, seed 4 15 and 25), the
+  cross-partition bin rule (top seed 2 3) and the partition's radius bin
+  (partition seed 1 102). Six have proofs that stayed undecided within ten
+  minutes or cover only part of the logic (partition seed 1 17 and 25, top
+  seed 1 8, seed 4 105, own 91 and 106). Four more are listed with a reason
+  but no decided proof (partition own 10 and 91, seed 2 8, seed 4 97). The
+  reset proofs take reset at clock edges only, and five BIST survivors of
+  the top are caught only by BIST runs with a faulty macro, which are not
+  part of sign-off's bench (`runs/mutant_draws.rst` and its group records).
 - **Weak records, what is left.** With the sorter's inside test, 125 of 3,000
   single rings near a center line still give an extra record, mostly where
   the ring itself is reported more than 2 pixels off, and 103 of 2,340 true
@@ -363,15 +450,14 @@ Open:
 - **Parasitic corners.** The kit has one extraction rule set, so the slow
   and fast SPEF and views differ from the typical ones by a capacitance
   scale (1.12 and 0.88) only.
-- **Device-level LVS of the hand-off.** The kit's own KLayout LVS deck
-  cannot give a verdict on either level: two cells inside the kit's SRAM
-  (`RSC_IHPSG13_CDLYX1_DUMMY`, `RSC_IHPSG13_DFPQD_MSAFFX2P`) fail it against
-  the kit's CDL, even on the SRAM's GDS alone, and the deck then skips every
-  circuit that holds the SRAM. The cell check of `make lvs-cells` stands in:
-  it compares cells, not wires, and the Verilog LVS netlists were read by it
-  alone. Sign-off's own `lvs` check passes at both levels. A chip LVS with
-  this deck must black-box the SRAM or take a corrected SRAM netlist from
-  the kit (`runs/lvs_netlists.rst`).
+- **The kit's SRAM in the kit's LVS deck.** Two cells inside the kit's SRAM
+  (`RSC_IHPSG13_CDLYX1_DUMMY` and `RSC_IHPSG13_DFPQD_MSAFFX2P`) fail the kit's
+  own KLayout LVS deck against the kit's CDL, even on the SRAM's GDS alone,
+  and the deck then skips every circuit that holds the SRAM. This is the
+  kit's fault. Our device-level verdict of both levels therefore takes the
+  SRAM as a black box and compares only its pins (`make lvs`), and
+  `make lvs-quad`, with the SRAM in full, fails until the kit is corrected
+  (`runs/lvs_netlists.rst`, `runs/lvs_device.rst`).
 - **The top's own views.** Checked like the partition's, the top's Liberty
   keeps clock-to-output within 22 ps of OpenSTA on its netlist, but the rise
   setup of `reg_addr[4]` and `reg_addr[6]` reads 5.9 and 6.2 ps high at
@@ -388,12 +474,6 @@ Open:
   58 groups remain whole, and no spare flop. Using a spare flop would move
   its clock pin onto the tree by a metal change alone, without a tree
   repair, which no change has tried yet.
-- **The more flag outside the directed runs.** Where the bench does not
-  know an event's candidates (the identical and bursts runs), an event of
-  eight records has its flag checked only for where it may appear. A second
-  mutant draw at the top (seed 2, not sign-off's) caught 23 of 30, below the
-  bar, with seven survivors in logic older than release 1.2; they are
-  listed in `runs/more_flag.rst` without new tests.
 - **Smaller points.** A burst into one quadrant runs at the full rate up to
   58 hits (the plan gave 64), because `hit_ready` is registered. A stage of
   the flow reruns on its inputs' content, but an edit to the stage rules
@@ -433,7 +513,11 @@ every result and is never committed.
 | `make base-check` | the rebuilt base layouts of both levels against release 1.1's checksums (`runs/release_1_1_layouts.txt`) |
 | `make pin-check` | the pins of the partition and of the released top against the pin files (`make pin-files` writes the files from release 1.1's abstracts) |
 | `make -f flow/top/top.mk top-eco-timing` | setup and hold at the flops and ports that release 1.2's spare gates feed, in func at slow and fast |
-| `make lvs-cells` | the cells of both GDS against the DEF and the LVS netlists (`make lvs-cells-faults` on faulty copies; `make lvs-quad` runs the kit's device-level LVS of the partition, which stops at the kit's SRAM) |
+| `make lvs-cells` | the cells of both GDS against the DEF and the LVS netlists (`make lvs-cells-faults` on faulty copies) |
+| `make lvs` | the kit's device-level LVS of both levels' hand-off GDS against their LVS netlists, the SRAM and at the top the partition as black boxes (`make lvs-faults` on faulty netlists; `make lvs-quad` runs the partition with the kit's SRAM in full, which stops at the kit's SRAM) |
+| `make -k mutant-draws` | sign-off's mutant check at both levels in the draws of `MUTANT_SEEDS` (sign-off's own, 2, 3 and 4), each in `build/signoff/rrf_<level>_mutants_<seed>` |
+| `make mutant-proofs` | the proofs that the answered mutants change no output (`tests/proofs/*/run.sh`, in `build/proofs`), and the core BIST with a stuck bit in one macro at a time (`tests/proofs/control/faults.sh`) |
+| `make power-breakdown` | power, area and flops by unit and by class from both levels' sign-off power runs (`POWER_SIGNOFF`, default `build/signoff`) |
 | `make views-arcs` | the partition's hand-off Liberty, arc by arc at each corner, against OpenSTA on its netlist, SPEF and SDC (`make views-arcs-faults` on faulty copies) |
 | `make eco-trial` | a spare inverter pair wired into a copy of the routed partition in metal only, judged by sign-off's `frozen` check against the partition in `build/quad` |
 | `make faultsim-bad-input` | the fault simulator and its model writer on corrupted inputs, each of which must fail |
@@ -464,9 +548,10 @@ seen, so the stage's key file in `build/<level>/keys` must then be removed.
 |---|---|
 | `rtl/` | the RTL, one module per file, and in `rtl/release_1_1` release 1.1's package and sorter, which the top's base layout is built from |
 | `designs/` | the partition's design file and the list of release 1.1's top sources |
-| `tb/` | the top-level testbench, the scan shift, scan capture, pattern replay, unknown-value and BIST fault testbenches and the faulty memory model |
+| `tb/` | the top-level testbench with its directed events, the scan shift, scan capture, pattern replay, unknown-value and BIST fault testbenches and the faulty memory model |
 | `model/` | the reference model, its tests and the detection table |
 | `tests/cases/` | generated test inputs with their generator |
+| `tests/proofs/` | the mutant proofs of each group of units, with their scripts |
 | `constraints/` | SDC by level and mode |
 | `flow/quad/`, `flow/top/` | the layout scripts and settings of each level with their pin files, the top's metal-fix stage (`flow/top/eco.tcl`), and in `flow/stage.mk` the content keys of their stages |
 | `dft/` | the stuck-at fault model writer, the fault simulator (C++), the ATPG, the faulty netlist copies for the comparison with the replay bench and its make include |
