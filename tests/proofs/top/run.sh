@@ -193,6 +193,47 @@ EOF
   report "$name" "$dir/equiv.log" "$start"
 }
 
+# solver window: the solver and its junk-fed copy unrolled over 13 cycles
+# from any state, one case per value of triplet_valid in cycles 0 to 3, with
+# and without reset in cycle 0, each case decided by ABC's dsat
+window() {
+  local name=$1 harness=$2
+  [[ -z ${PROOF_ONLY:-} || $name =~ $PROOF_ONLY ]] || return 0
+  local dir=$out/$name start=$(date +%s)
+  rm -rf "$dir"
+  mkdir -p "$dir"
+  cp "$harness" "$dir/solver_window.sv"
+  for reset in 0 1; do
+    for valid in $(seq 0 15); do
+      local case=case_${reset}_$valid
+      cat > "$dir/$case.ys" << EOF
+read_slang --ignore-assertions -G FIXED_VALID=$valid -G RESET_FIRST=$reset --top solver_window $rtl/rrf_pkg.sv $rtl/rrf_circle_solver.sv solver_window.sv
+prep -top solver_window
+async2sync
+flatten
+dffunmap
+techmap
+opt -fast -nodffe -nosdff
+dffunmap
+aigmap
+opt_clean
+write_aiger -zinit $case.aig
+EOF
+      cat > "$dir/$case.sh" << EOF
+yosys -ql $case.log $case.ys && yosys-abc -c "read_aiger $case.aig; frames -F 13 -i; strash; orpos; strash; print_stats; dsat" > $case.abc 2>&1
+EOF
+    done
+  done
+  (cd "$dir" && ls case_*.sh | timeout "$seconds" xargs -P "${PROOF_JOBS:-4}" -n 1 bash) > "$dir/equiv.log" 2>&1
+  local decided=0
+  for log in "$dir"/case_*.abc; do
+    grep -q "^UNSATISFIABLE" "$log" && decided=$((decided + 1))
+    echo "$(basename "$log" .abc): $(grep -E "SATISFIABLE|UNDECIDED" "$log" | head -1)" >> "$dir/equiv.log"
+  done
+  [ "$decided" -eq 32 ] && echo "equiv: PASS" >> "$dir/equiv.log"
+  report "$name" "$dir/equiv.log" "$start"
+}
+
 # mutant copies and port stubs, with the control proofs' scripts
 mutate() {
   python3 "$here/../control/mutate.py" "$@"
@@ -270,15 +311,6 @@ votes_ignored_bad() {
 
 vote_files="$rtl/rrf_pkg.sv $rtl/rrf_reset_sync.sv $rtl/rrf_vote_accum.sv $rtl/rrf_sram_2p512x32.sv $root/tests/proofs/control/macro_cut.sv $rtl/rrf_quad.sv mutant_quad.sv"
 
-# the solver's own junk wrapper needs no mutant copy
-no_copy() {
-  true
-}
-
-# observable: junk hits in every cycle
-junk_always() {
-  sed 's/triplet_valid ? triplet_hit\([0-2]\) : junk_hit/1'"'"'b0 ? triplet_hit\1 : junk_hit/' "$here/solver_junk.sv" > solver_junk.sv
-}
 
 # sticky_y9 stuck at 1 (partition seed 4 mutant 28): an exact negative y
 # quotient loses its carry
@@ -294,8 +326,6 @@ sticky_inverted() {
 }
 
 solver_alone_files="$rtl/rrf_pkg.sv $rtl/rrf_circle_solver.sv mutant.sv $here/solver_view.sv"
-junk_files="$rtl/rrf_pkg.sv $rtl/rrf_circle_solver.sv $here/solver_junk.sv $here/solver_view.sv"
-bad_junk_files="$rtl/rrf_pkg.sv $rtl/rrf_circle_solver.sv solver_junk.sv $here/solver_view.sv"
 
 if [ "$mode" = good ]; then
   hit_store hit_store_counts '[["  hit_in_grid : assert property (@(posedge clk) disable iff (!rst_n)\n    (beat_valid && beat_ready && !beat.last) |-> (beat.hit.u < 7'"'"'d72) && (beat.hit.v < 7'"'"'d72));\n", "  always_comb for (int c = 0; c < CELLS; c++) assert (read_counts[c] <= 3'"'"'d4);\n"]]'
@@ -330,14 +360,18 @@ if [ "$mode" = good ]; then
   miter top_seed3_90 rrf_vote_accum async2sync "$accum_files" last_write_unreset
   miter quad_seed4_98 rrf_quad async2sync "$partition_files" partition_cut wait_stage_unreset
 
+  # The solver step of the index mutant: the vote and busy are the same
+  # when the hits are arbitrary while triplet_valid is low.
+  window seed1_17_solver_votes "$here/solver_window.sv"
+
   # sticky_y9 in two steps: the solver's vote is the original's while
   # vote_valid is high, and the partition ignores the vote while it is low
   miter quad_seed4_28 solver_view async2sync "$solver_alone_files" sticky_stuck
   miter quad_seed4_28_votes rrf_quad async2sync "$vote_files" votes_ignored
 
 elif [ "$mode" = extra ]; then
-  # left out of the default set until they decide within the limit
-  miter seed1_17_solver_votes solver_view async2sync "$junk_files" no_copy
+  # left out of the default set until they decide within the limit, none at present
+  true
 
 else
   # observable changes of the same forms, each of which every proof must reject
@@ -366,7 +400,10 @@ else
   generator bad_seed4_105_outputs "$(cat "$here/seed4_105_outputs_bad.json")"
   miter bad_seed3_90 rrf_vote_accum async2sync "$accum_files" older_unforwarded
   miter bad_quad_seed4_98 rrf_quad async2sync "$partition_files" partition_cut wait_stage_skipped
-  miter bad_seed1_17_solver_votes solver_view async2sync "$bad_junk_files" junk_always
+  mkdir -p "$out"
+  sed 's/triplet_valid ? triplet_hit\([0-2]\) : junk_hit/1'"'"'b0 ? triplet_hit\1 : junk_hit/' "$here/solver_window.sv" \
+    > "$out/solver_window_bad.sv"
+  window bad_seed1_17_solver_votes "$out/solver_window_bad.sv"
   miter bad_quad_seed4_28 solver_view async2sync "$solver_alone_files" sticky_inverted
   miter bad_quad_seed4_28_votes rrf_quad async2sync "$vote_files" votes_ignored_bad
 
