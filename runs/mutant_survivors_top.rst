@@ -41,13 +41,13 @@ quad   seed 1  0    rrf_circle_solver  ``~sticky_y9`` inverted in ``exact_y``   
                                                                                    differ from the reference model's 1, first
                                                                                    (89, 84) r 6 count 3 last where the model gives
                                                                                    (89, 83)``
-quad   seed 1  17   rrf_triplet_gen    ``current_active`` stuck at 1 before        open: ``top_seed4_105_outputs`` PROVED in
-                                       ``k_more``                                  5 s for the generator, the solver step
-                                                                                   ``seed1_17_solver_votes`` undecided, see
-                                                                                   below
-quad   seed 1  25   rrf_triplet_gen    head bypass of position 0 lost              open: the counterexample needs the counts to
-                                                                                   change after ``start`` or a restart while the
-                                                                                   generator runs, see below
+quad   seed 1  17   rrf_triplet_gen    ``current_active`` stuck at 1 before        proofs ``top_seed4_105_outputs`` (7 s),
+                                       ``k_more``                                  ``seed1_17_solver_votes`` (467 s) and
+                                                                                   ``quad_seed4_28_votes`` (10 s), PROVED,
+                                                                                   see below
+quad   seed 1  25   rrf_triplet_gen    head bypass of position 0 lost              open: the generator proof needs the counts
+                                                                                   held and no restart while the generator runs,
+                                                                                   which is not proved, see below
 quad   seed 3  3    rrf_triplet_gen    bit 2 of the SE count lost in ``|n_se``     test, ``test=directed``: ``two hits and a full
                                                                                    SE cell in partition 3: TRIPLETS went up by 4,
                                                                                    the kept hits give 20``
@@ -90,8 +90,8 @@ top    seed 4  31   rrf_triplet_gen    ``|n_sw`` stuck at 0 in ``anchor_cells``,
 top    seed 4  15   rrf_top            ``hold`` stuck at 0 in ``hold & drained``,  open: the same event as seed 1 mutant 15
                                        the sorter's hold
 top    seed 4  25   rrf_sorter         ``hold`` inverted in the ``flushed`` clear  open: the same event as seed 1 mutant 15
-top    seed 4  105  rrf_triplet_gen    ``current_active`` stuck at 1 before        open: as partition seed 1 mutant 17
-                                       ``k_more``
+top    seed 4  105  rrf_triplet_gen    ``current_active`` stuck at 1 before        proofs as partition seed 1 mutant 17,
+                                       ``k_more``                                  PROVED
 =====  ======  ===  =================  ==========================================  ==============================================
 
 The top draws of seeds 2, 3 and 4 ran the main branch's testbench. Their
@@ -130,26 +130,52 @@ partition whose solver is cut out. That trace was not examined, so it is not
 known whether a real solver can produce it.
 
 The index mutant (partition seed 1 mutant 17, top seed 4 mutant 105 in
-``u_quad_se``) is split into three steps, and two of them are proved.
-``top_seed4_105_outputs`` runs the original's index registers beside the
-mutant's and proves that the end of the window (``current_final``) is the
-same in every cycle and that the triplet is the same whenever
-``triplet_valid`` is high. The indices reach nothing else in the generator.
-The second step feeds the solver alone arbitrary hits while ``triplet_valid``
-is low and compares its vote while ``vote_valid`` is high
-(``seed1_17_solver_votes``). It timed out undecided at 605 s, so the mutant
-stays open. The third step is ``quad_seed4_28_votes`` below, which shows that
-the partition ignores the vote fields while ``vote_valid`` is low. A miter of
-the whole partition for the last two steps together (with ``clk2fflogic``,
-because the solver runs on the gated vote clock) stayed undecided at 606 s,
-and its bad change did not fail within the limit either, so it is not in the
-script.
+``u_quad_se``) is proved in three steps. ``top_seed4_105_outputs`` runs the
+original's index registers beside the mutant's and proves that the end of
+the window (``current_final``) is the same in every cycle and that the
+triplet is the same whenever ``triplet_valid`` is high. The indices reach
+nothing else in the generator. ``seed1_17_solver_votes`` proves that the
+solver gives the same ``vote_valid`` and ``busy`` in every cycle, and the
+same vote whenever ``vote_valid`` is high, when its hits are arbitrary while
+``triplet_valid`` is low. ``quad_seed4_28_votes`` below proves that the
+partition ignores the vote fields while ``vote_valid`` is low, with the
+solver cut out and its ``vote_valid`` and ``busy`` shared by both sides. The
+mutant's triplets differ from the original's only while ``triplet_valid`` is
+low, so by the second step its solver outputs are the original's, and by the
+third the partition outputs are too. The solver and the generator both run
+on the vote clock, so the steps count the same edges.
 
-The solver's data stages load in every cycle and feed only forward, so the
-second step should also close by k-induction. A scratch run of the solver
-beside its junk-fed copy (SymbiYosys, ``smtbmc`` with Yices, depth 14) was
-still in the base case at step 10 and the induction step when it was stopped
-at 540 s. It is not part of the script and decides nothing.
+The solver step compares the real ``rrf_circle_solver`` with a second
+instance whose hits are free inputs while ``triplet_valid`` is low. On this
+pair ``dprove`` stayed undecided at 605 s, and k-induction with Yices was
+stopped at 540 s. Scratch runs this round asserted the stage registers of
+the two copies equal wherever the stage valid bit is set. ``abc pdr`` proved
+a few of these assertions and kept timing out on the rest, and k-induction
+with Yices at depth 2 did not finish within 15 minutes. The obstacle is that
+the SAT solver must show two copies of a wide product equal when their operands
+are equal only under a valid bit. One 14 x 10 product under that condition
+took ABC's ``sat`` 824 s on its own.
+
+The script therefore unrolls the pair over 13 cycles (ABC's ``frames``) from
+an arbitrary state, with every register of the two copies free and
+independent, and compares them in cycle 12. The data path has 12 stages and
+no feedback. If the last cycle depended on the state before the window, the
+independent start states would give a counterexample. The wide products
+that reach cycle 12 take the hits of cycles 0 to 3, so ``triplet_valid`` is
+fixed in those four cycles, one case for each of the 16 values. Where it is
+1 both copies see the same hits and structural hashing merges their
+products, and where it is 0 the stage is not valid in either copy. The other
+cycles stay free and ``dsat`` decides what remains. The 16 cases run again
+with reset in cycle 0, comparing every cycle of the window, which covers
+the first 12 cycles after reset. Every later cycle is the last one of a
+window that starts 12 cycles before it. All 32 cases are unsatisfiable, at 20
+to 70 s each with four running at a time. Reset is taken at the clock edges
+(``async2sync``), as in the other proofs.
+
+A miter of the whole partition for the last two steps together (with
+``clk2fflogic``, because the solver runs on the gated vote clock) stayed
+undecided at 606 s, and its bad change did not fail within the limit
+either, so it is not in the script.
 
 ``sticky_y9`` stuck at 1 (partition seed 4 mutant 28) drops the carry of an
 exact negative y quotient. ``quad_seed4_28`` proves that the solver's vote
@@ -177,7 +203,11 @@ In the partition the counts come from the hit store's ``read_counts`` of the
 full buffer, which does not change while the generator runs, and a window
 with an anchor always begins with the anchor's own word. We therefore expect
 the trace not to reach the ports, but that rests on the RTL and on
-assumptions that were not proved, so the mutant stays open.
+assumptions that were not proved, so the mutant stays open. It needs two
+proofs, one of the partition's controller and hit store showing the counts
+held and no ``start`` while the generator runs, and one of the generator
+under those assumptions that decides within the limit. Neither was run in
+this round, because the time went to the solver step above.
 
 Open survivors and the tests they need
 --------------------------------------
@@ -227,47 +257,46 @@ mutants 15 and 25 of seed 4, and all passed with the mutant on.
 The proofs run with ``tests/proofs/top/run.sh BUILD_DIR`` as committed, and
 the script exits 0::
 
-    PROVED  hit_store_counts  23 s
-    PROVED  top_default_17  416 s
-    PROVED  top_seed2_20_compare0  3 s
-    PROVED  top_seed2_20_compare1  3 s
-    PROVED  top_seed2_20_compare2  2 s
-    PROVED  top_seed2_20_compare3  3 s
-    PROVED  top_seed3_99  10 s
-    PROVED  quad_seed3_18  6 s
-    PROVED  quad_seed4_15  16 s
-    PROVED  top_seed4_105_valid  3 s
+    PROVED  hit_store_counts  34 s
+    PROVED  top_default_17  491 s
+    PROVED  top_seed2_20_compare0  5 s
+    PROVED  top_seed2_20_compare1  5 s
+    PROVED  top_seed2_20_compare2  4 s
+    PROVED  top_seed2_20_compare3  4 s
+    PROVED  top_seed3_99  11 s
+    PROVED  quad_seed3_18  8 s
+    PROVED  quad_seed4_15  15 s
+    PROVED  top_seed4_105_valid  4 s
     PROVED  top_seed1_25  4 s
-    PROVED  top_seed4_105_outputs  5 s
-    PROVED  top_seed3_90  2 s
+    PROVED  top_seed4_105_outputs  7 s
+    PROVED  top_seed3_90  3 s
     PROVED  quad_seed4_98  2 s
-    PROVED  quad_seed4_28  100 s
-    PROVED  quad_seed4_28_votes  7 s
+    PROVED  seed1_17_solver_votes  467 s
+    PROVED  quad_seed4_28  121 s
+    PROVED  quad_seed4_28_votes  10 s
 
-``tests/proofs/top/run.sh BUILD_DIR extra`` runs the proof that is left out
-of the default set. It timed out undecided, which counts as a failure::
-
-    FAILED  seed1_17_solver_votes  605 s
+No proof is left out of the default set, so ``tests/proofs/top/run.sh
+BUILD_DIR extra`` runs nothing.
 
 In bad mode (``tests/proofs/top/run.sh BUILD_DIR bad``) every proof runs on
 an observable change of the same form. Every one fails on a counterexample
 (a failed assertion, unproven equivalence cells or a miter output asserted)
 as it must, so the script exits non-zero::
 
-    FAILED  bad_hit_store_counts  34 s
-    FAILED  bad_default_17  3 s
-    FAILED  bad_seed2_20_range  45 s
-    FAILED  bad_seed3_99  10 s
-    FAILED  bad_quad_seed3_18  4 s
-    FAILED  bad_quad_seed4_15  7 s
-    FAILED  bad_seed4_105_valid  5 s
-    FAILED  bad_top_seed1_25  5 s
-    FAILED  bad_seed4_105_outputs  5 s
-    FAILED  bad_seed3_90  0 s
-    FAILED  bad_quad_seed4_98  1 s
-    FAILED  bad_seed1_17_solver_votes  9 s
-    FAILED  bad_quad_seed4_28  23 s
-    FAILED  bad_quad_seed4_28_votes  1 s
+    FAILED  bad_hit_store_counts  55 s
+    FAILED  bad_default_17  5 s
+    FAILED  bad_seed2_20_range  71 s
+    FAILED  bad_seed3_99  16 s
+    FAILED  bad_quad_seed3_18  7 s
+    FAILED  bad_quad_seed4_15  8 s
+    FAILED  bad_seed4_105_valid  6 s
+    FAILED  bad_top_seed1_25  7 s
+    FAILED  bad_seed4_105_outputs  9 s
+    FAILED  bad_seed3_90  1 s
+    FAILED  bad_quad_seed4_98  2 s
+    FAILED  bad_seed1_17_solver_votes  58 s
+    FAILED  bad_quad_seed4_28  25 s
+    FAILED  bad_quad_seed4_28_votes  2 s
 
 The merge of main brought the recount group's directed events into ``tb/``.
 ``make bench`` passed every run on this branch after the merge, 8.7 s
@@ -298,9 +327,16 @@ a reason from the RTL.
 
 The reset proofs take reset at the clock edges. A reset pulse between edges
 in test mode is not covered, and the ``clk2fflogic`` miters did not prove it.
-The solver step of partition seed 1 mutant 17 and top seed 4 mutant 105 times
-out, so both stay open. Partition seed 1 mutant 25 rests on the counts
-staying fixed while the generator runs, which is not proved. Top own mutant
+The solver step of partition seed 1 mutant 17 and top seed 4 mutant 105 is
+decided case by case, and the two facts that make the cases complete were
+argued by us and not checked by a tool. The first is that fixing
+``triplet_valid`` in cycles 0 to 3 over all 16 values covers every input.
+The second is that the window from an arbitrary state and the window from
+reset together cover every cycle. The proof takes about 500 s of the 600 s
+limit with four cases at a time, so a slower machine or fewer parallel
+cases can push it over the limit. Partition seed 1 mutant 25 rests on the
+counts staying fixed while the generator runs, which is not proved, and no
+proof of it was run in this round. Top own mutant
 91 needs a model of the array. Mutants 15 and 25 of seed 4, 15 of seed 1 and
 3 of seed 2 need new directed events, which the frozen testbench cannot take
 in this release.

@@ -311,7 +311,6 @@ votes_ignored_bad() {
 
 vote_files="$rtl/rrf_pkg.sv $rtl/rrf_reset_sync.sv $rtl/rrf_vote_accum.sv $rtl/rrf_sram_2p512x32.sv $root/tests/proofs/control/macro_cut.sv $rtl/rrf_quad.sv mutant_quad.sv"
 
-
 # sticky_y9 stuck at 1 (partition seed 4 mutant 28): an exact negative y
 # quotient loses its carry
 sticky_stuck() {
