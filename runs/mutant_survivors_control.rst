@@ -30,14 +30,15 @@ partition  own     10      ``rrf_clock_gate``      vote gate enable tied high  L
                                                                                clock while idle, which changes only the
                                                                                generator's port B address with MEN low and the
                                                                                solver's stage data with the valid bits low. Proof
-                                                                               ``vote_gate``: ``FAILED (undecided)``, 600 s.
+                                                                               ``vote_gate``: ``FAILED (undecided)``, 600 s (see
+                                                                               *Still undecided*).
 partition  own     91      ``rrf_quad``            ``accept_enable`` without   Listed, redundant in the core. ``in_ready`` can
                                                    ``bist_state ==             rise one cycle early at the end of a BIST run,
                                                    BIST_IDLE``                 where the distributor has no beat to send. Proof
-                                                                               ``accept_enable`` at the top: ``FAILED
-                                                                               (undecided)``, 600 s. With the accumulator's
-                                                                               cleared assumed (``accept_split``): ``FAILED
-                                                                               (undecided)``, 600 s.
+                                                                               ``accept_merged`` at the top: ``PROVED
+                                                                               quad_own_m91_merged``, 15 s, under
+                                                                               ``accept_masked`` (``PROVED quad_own_m91_masked``,
+                                                                               143 s), see *Mask and merge*.
 partition  own     98      ``rrf_quad``            ``vote_done`` never reset   Listed, redundant in the core. ``vote_done`` stays
                                                                                high from an asserted reset to the next edge.
                                                                                Proof ``vote_done_reset`` at the top: ``PROVED
@@ -47,10 +48,12 @@ partition  seed 1  95      ``rrf_quad_bist``       case match of CLOSE         T
                                                    inverted in ``done``        cycles after the BIST write, expected 14878.
 partition  seed 1  103     ``rrf_quad``            flush on every              Listed, redundant in the core, as seed 4, mutant
                                                    ``bist_start_port``         100.
-partition  seed 2  8       ``rrf_sram_2p512x32``   A_MEN of the hit store      Listed, redundant. The only extra access is a hit
-                                                   macro tied high             write in the flush cycle, and the BIST's first
-                                                                               element overwrites every word before any read.
-                                                                               Proof ``hit_men`` fails on that write.
+partition  seed 2  8       ``rrf_sram_2p512x32``   A_MEN of the hit store      Listed. The only extra access is a hit write in
+                                                   macro tied high             the flush cycle, which the BIST's first element
+                                                                               overwrites before any read unless a reset ends the
+                                                                               run first. Proof ``hit_men`` fails on that write,
+                                                                               and the one-word watch ``hit_overwrite`` stayed
+                                                                               undecided (see *The extra hit word*).
 partition  seed 2  9       ``rrf_reset_sync``      ``stages[0]`` stuck at 1    Test ``directed``: control: hit_ready rose at edge
                                                                                516 after the reset release, expected 517.
 partition  seed 2  91      ``rrf_quad_bist``       ``wait_count`` not set at   Test ``bist``: BIST: done seen 14880 cycles after
@@ -74,12 +77,10 @@ partition  seed 4  100     ``rrf_quad``            flush on every              L
                                                    ``bist_start_port``         never starts a partition inside a run. Proof
                                                                                ``flush_all`` at the top: ``PROVED
                                                                                quad_seed4_m100_seed1_m103``, 12 s.
-top        seed 1  8       ``rrf_quad``            ``cleared`` without the     Open. ``cleared`` can only rise early in the
-                                                   BIST state term (nw)        start cycle and the flush cycle, where the
-                                                                               controller is busy and the distributor's stop
-                                                                               holds hit_ready low. Proof ``cleared_split``
-                                                                               (that assumed, proved by ``quiet_cleared``):
-                                                                               ``FAILED (undecided)``, 600 s.
+top        seed 1  8       ``rrf_quad``            ``cleared`` without the     Proof ``cleared_merged``: ``PROVED
+                                                   BIST state term (nw)        top_seed1_m8_merged``, 18 s, under
+                                                                               ``cleared_masked`` (``PROVED
+                                                                               top_seed1_m8_masked``, 3 s), see *Mask and merge*.
 top        seed 1  109     ``rrf_quad_bist``       case match of FINISH stuck  Test, fault runs: se hit store word 100 bit 5
                                                    at 0 in ``done`` (se)       stuck at 0, first run, STATUS: register 0x03 reads
                                                                                0x0000000a, expected 0x0000000e.
@@ -154,6 +155,111 @@ every one of them failed with a counterexample.
 12, after BIST_SETTLE, so neither assumption empties the traces that pass
 through it.
 
+Mask and merge
+--------------
+
+Top seed 1 mutant 8 and partition own mutant 91 each change one register of a
+partition. The two sides of the whole-top miter then differ in that register
+and in the spine's registered copies of it, but only in cycles where every
+reader ignores the difference. Signal correspondence merges only registers
+that are equal in every reachable cycle, so it merged almost nothing, and PDR
+was left to find the equalities of over 2,500 register pairs on its own.
+
+We now prove each of them in two steps. The RTL's side carries a copy of the
+mutant's register, built from the mutant's expression, which drives nothing
+else. For mutant 8 this is ``mutant_cleared`` in ``u_quad_nw`` (the
+registered ``accum_cleared``), and for mutant 91 it is the mutant's
+``in_ready`` and ``in_ready_before`` in every partition. A watch on the top
+then proves that wherever a copy differs from the RTL's register, its readers
+ignore it:
+
+- ``cleared`` is taken only into registers of the distributor and of the
+  controller, so one edge later the distributor's ``stop`` must be high and
+  the controller busy outside DRAIN. These mask ``hit_ready``, ``core_ready``
+  and the DRAIN exit.
+- ``in_ready`` is read by its own feedback, by ``in_ready_before`` and by the
+  distributor's load, and ``in_ready_before`` only by the push. The partition's
+  ``in_valid`` must be low where ``in_ready`` differs, and ``in_valid_port``
+  where ``in_ready_before`` differs. The feedback is in the copy itself.
+
+The miter of the whole top assumes that mask on the RTL's side. ABC's signal
+correspondence runs first with the assumption in every frame of its induction
+(``scorr -c``). It merges each mutant register with its copy, and then every
+other register with its twin on the RTL's side, which leaves a miter output
+that is constant. The CEC that follows answers ``UNSATISFIABLE``, which the
+script counts as proved. Without ``-c``, ``fold`` hides the assumption inside
+the output, and the sweep cannot use it.
+
+The copies drive nothing, so the RTL's side is still the RTL. Each watch holds
+on every trace of the top with the units cut out, which includes every trace
+of the real top, so the assumption drops none of them. The mask holds even
+with a free accumulator, because a partition reports ``accum_cleared`` early
+only inside its run, where the controller is in WAIT_LOW or WAIT_DONE. So
+``quiet_cleared`` is not needed here.
+
+======================  ==========================================================  ======
+Proof                   Shown                                                        Time
+======================  ==========================================================  ======
+``cleared_masked``      registered copy of the mutant's ``cleared`` equal to the     3 s
+                        spine's copy of ``cleared``, or ``stop`` high and the
+                        controller busy outside DRAIN
+``cleared_merged``      the top with the mutant ``u_quad_nw`` equal to the RTL,      18 s
+                        with the mask assumed
+``accept_masked``       in every partition, the copy of the mutant's ``in_ready``    143 s
+                        equal or ``in_valid`` low, and the copy of its
+                        ``in_ready_before`` equal or ``in_valid_port`` low
+``accept_merged``       the top with every partition mutant equal to the RTL, with   15 s
+                        the mask assumed
+======================  ==========================================================  ======
+
+Each has an observable twin that fails: the watch on a copy of a mutant
+without the ``accum_cleared`` term (``bad_cleared_masked_early``,
+``bad_accept_masked_early``), and the miter with that mutant
+(``bad_cleared_merged_early``, ``bad_accept_merged_early``). The miters' twins
+take 47 s and 40 s, because the sweep with the constraint runs before BMC finds
+the counterexample.
+
+The extra hit word
+------------------
+
+Partition seed 2 mutant 8 ties A_MEN of the hit store macro high, so port A
+writes wherever the hit store's WEN is high and BIST_EN is low, under
+``ram_quiet`` too. ``hit_quiet`` proves on the partition that port A writes
+with MEN and WEN equal, never reads, and writes under ``ram_quiet`` only in the
+flush cycle, with a write issued in the start cycle (12 s, twin
+``bad_hit_quiet_flush``). The mutant's one extra write lands there.
+
+``hit_overwrite`` then follows one word of the array, at an address that is a
+free input held constant, with the engine and the BIST clock gate in and every
+unit cut out under ``hit_quiet``'s result. A half of the word turns dirty at
+the mutant's extra write and clean at any write that covers it, and a read of
+the word while it is dirty breaks the watch. A reset while the word is dirty
+ends the watch for that word. PDR stopped undecided at 500 s, after 671
+frames. We take that to mean it was stepping the engine's address counter
+through the first element instead of relating it to the watched address.
+
+The reset case is real. ``hit_outlived`` looks for a dirty half when the
+partition is back in BIST_IDLE and fails in frame 11, which is half cycles
+under clk2fflogic. There a reset follows the flush cycle before the engine
+starts, and the array keeps its data through reset. The extra half word then
+differs from the RTL's until the hit store writes that half again. Whether the
+generator or the recount can read it first depends on how they use the hit
+counts, and no proof here covers that. The mutant stays listed.
+
+Still undecided
+---------------
+
+The vote gate miter (``vote_gate``) has 9,485 latches under clk2fflogic. We
+ran the old miter once more with ``scorr -F 2``, which kept 7,449 of them,
+and then with ``ind -F 24``, which stopped undecided after 56 s. We did not
+list the latches that stay apart. As we read the RTL, they are mostly the
+generator's tag pipeline and port B address and the solver's stage data,
+which move on every edge of the free-running clock while the vote phase is
+idle and are masked only by the valid and MEN bits, the same kind of masking
+as above. Copies of those registers on the RTL's side would be the next step,
+but they take most of the data path of both units, and we did not start them
+in this round.
+
 Sign-off's figures
 ------------------
 
@@ -179,8 +285,8 @@ top        seed 4  23                  16
 The bars are 26 and 14. Partition seed 1 stays one short of the overall bar,
 and its only survivor of this group in that pool (mutant 4) is redundant in
 the core. The top's draws with seeds 1 to 4 stay short by one to three, and
-this group's survivors there are caught only by the fault runs or are open.
-The seed 3 row of the top is the draw's own count, because its mutant bench
+this group's survivors there are caught only by the fault runs or answered
+by a proof. The seed 3 row of the top is the draw's own count, because its mutant bench
 was not rebuilt with this branch's testbench (only the fault runs were).
 
 New checks
@@ -253,56 +359,69 @@ bist            1.2      more            1.0
 resets          0.2      directed        0.2
 ==============  =======  ==============  =======
 
-``tests/proofs/control/run.sh build/proofs/control`` passed its fourteen
-proofs (exit 0)::
+``tests/proofs/control/run.sh build/proofs/control`` passed its 19
+proofs (exit 0) in 814 s, while the bad mode ran beside it::
 
-    PROVED   top_seed4_m6             34 s  rrf_quad_bist.sv:115 element never reset, engine pins as the macros take them
+    PROVED   top_seed4_m6             41 s  rrf_quad_bist.sv:115 element never reset, engine pins as the macros take them
     PROVED   top_seed2_m93             5 s  rrf_quad.sv:564 flush on any bist_start_port, u_quad_sw, at the top
-    PROVED   quad_seed4_m100_seed1_m103   13 s  rrf_quad.sv:564 flush on any bist_start_port, every partition, at the top
-    PROVED   quad_seed3_m106          11 s  rrf_quad.sv:564 bist_fail not cleared at the start, every partition, at the top
-    PROVED   quad_seed3_m102          59 s  rrf_quad.sv:598 bist_wait 7 instead of 3 into the clearing pass, partition
-    PROVED   quad_seed4_m7            15 s  rrf_quad_bist.sv:142 BIST_EN three cycles early, partition
-    PROVED   quad_own_m98_seed1_m4   114 s  rrf_quad.sv:667 vote_done never reset, every partition, at the top
-    PROVED   quad_seed4_m91_engine    10 s  rrf_quad.sv:597 engine idle in BIST_SETTLE, partition
+    PROVED   quad_seed4_m100_seed1_m103   14 s  rrf_quad.sv:564 flush on any bist_start_port, every partition, at the top
+    PROVED   quad_seed3_m106          13 s  rrf_quad.sv:564 bist_fail not cleared at the start, every partition, at the top
+    PROVED   quad_seed3_m102          69 s  rrf_quad.sv:598 bist_wait 7 instead of 3 into the clearing pass, partition
+    PROVED   quad_seed4_m7            20 s  rrf_quad_bist.sv:142 BIST_EN three cycles early, partition
+    PROVED   quad_own_m98_seed1_m4   157 s  rrf_quad.sv:667 vote_done never reset, every partition, at the top
+    PROVED   quad_seed4_m91_engine    12 s  rrf_quad.sv:597 engine idle in BIST_SETTLE, partition
     PROVED   quad_seed4_m91_hit_store   10 s  rrf_quad.sv:375 hit store port A idle in BIST_SETTLE, partition
-    PROVED   quad_seed4_m91_generator   41 s  rrf_quad.sv:382 generator idle from the flush to BIST_CLEAR, partition
-    PROVED   quad_seed4_m91_solver    28 s  rrf_quad.sv:225 solver idle from the flush to BIST_CLEAR, partition
-    PROVED   quad_seed4_m91_sweep      5 s  rrf_quad.sv:295 cluster sweep idle from the flush to BIST_CLEAR, partition
+    PROVED   quad_seed4_m91_generator   69 s  rrf_quad.sv:382 generator idle from the flush to BIST_CLEAR, partition
+    PROVED   quad_seed4_m91_solver    48 s  rrf_quad.sv:225 solver idle from the flush to BIST_CLEAR, partition
+    PROVED   quad_seed4_m91_sweep      7 s  rrf_quad.sv:295 cluster sweep idle from the flush to BIST_CLEAR, partition
     PROVED   quad_seed4_m91_accum      0 s  rrf_quad.sv:407 accumulator ports idle in BIST_SETTLE, partition
     PROVED   quad_seed4_m91_split      0 s  rrf_quad.sv:597 ram_quiet released at the first BIST_SETTLE cycle, units cut, partition
+    PROVED   top_seed1_m8_masked       3 s  rrf_quad.sv:669 cleared of u_quad_nw masked in the spine wherever it differs, at the top
+    PROVED   top_seed1_m8_merged      18 s  rrf_quad.sv:669 cleared without the BIST state term, u_quad_nw, mask assumed, at the top
+    PROVED   quad_own_m91_masked     143 s  rrf_quad.sv:114 in_ready of the mutant masked wherever it differs, every partition, at the top
+    PROVED   quad_own_m91_merged      15 s  rrf_quad.sv:114 accept_enable without bist_state == BIST_IDLE, mask assumed, at the top
+    PROVED   quad_seed2_m8_quiet      12 s  rrf_quad.sv:375 hit store port A writes with MEN, never reads, and under ram_quiet only in the flush cycle, partition
 
 The observable twins (``make -f tests/proofs/control/proofs.mk bad``) all
-failed with a counterexample, as they must::
+failed with a counterexample, as they must (20 of 20, exit 0,
+249 s)::
 
     FAILED   bad_bist_en_reset         0 s  rrf_quad_bist.sv:121 bist_en never reset (observable)
     FAILED   bad_flush_missing         0 s  rrf_quad.sv:567 no flush at the BIST start (observable)
     FAILED   bad_settle_short          0 s  rrf_quad.sv:588 no settle cycles (observable)
     FAILED   bad_bist_en_idle          0 s  rrf_quad_bist.sv:121 BIST_EN high from reset (observable)
-    FAILED   bad_vote_done_high        0 s  rrf_quad.sv:672 vote_done stuck at 1 (observable)
+    FAILED   bad_vote_done_high        1 s  rrf_quad.sv:672 vote_done stuck at 1 (observable)
     FAILED   bad_quiet_never           0 s  rrf_quad.sv:568 ram_quiet never set (observable)
     FAILED   bad_quiet_kept            0 s  rrf_quad.sv:600 ram_quiet never released (observable)
     FAILED   bad_quiet_flush           0 s  rrf_quad.sv:375 hit store port A in BIST_FLUSH (observable)
     FAILED   bad_quiet_engine_run      0 s  rrf_quad.sv:597 engine active in BIST_RUN (observable)
     FAILED   bad_quiet_generator_idle    1 s  rrf_quad.sv:382 generator in BIST_IDLE (observable)
-    FAILED   bad_quiet_solver_free     0 s  rrf_quad.sv:225 solver with free triplets (observable)
+    FAILED   bad_quiet_solver_free     1 s  rrf_quad.sv:225 solver with free triplets (observable)
     FAILED   bad_quiet_sweep_idle      0 s  rrf_quad.sv:295 cluster sweep in BIST_IDLE (observable)
     FAILED   bad_quiet_accum_clear     0 s  rrf_quad.sv:407 accumulator ports in BIST_CLEAR (observable)
     FAILED   bad_quiet_accum_free      0 s  rrf_quad.sv:407 accumulator with free votes (observable)
-    FAILED   bad_quiet_cleared_idle   34 s  rrf_quad.sv:669 accum_cleared in BIST_IDLE (observable)
+    FAILED   bad_quiet_cleared_idle   39 s  rrf_quad.sv:669 accum_cleared in BIST_IDLE (observable)
+    FAILED   bad_cleared_masked_early    0 s  rrf_quad.sv:669 cleared mask on cleared without accum_cleared (observable)
+    FAILED   bad_cleared_merged_early   47 s  rrf_quad.sv:669 cleared of u_quad_nw without accum_cleared (observable)
+    FAILED   bad_accept_masked_early    0 s  rrf_quad.sv:114 in_ready mask on in_ready without accum_cleared (observable)
+    FAILED   bad_accept_merged_early   40 s  rrf_quad.sv:114 accept_enable without accum_cleared (observable)
+    FAILED   bad_hit_quiet_flush       1 s  rrf_quad.sv:375 hit store port A writes under ram_quiet (observable)
 
-Six proofs ran by name and stayed undecided at their limits, which counts as
-failed: ``quiet_early`` (701 s), ``accept_enable``, ``cleared_term`` and
-``vote_gate`` (600 s each) in the round before, and ``cleared_split`` and
-``accept_split`` (600 s each) in this one. ``quiet_cleared``, which only
-serves the two split miters, was proved in 27 s::
+Three proofs ran by name in this round. ``hit_outlived`` fails as described
+above, and ``hit_overwrite`` stopped undecided with PDR limited to 500 s::
 
-    PROVED   top_seed1_m8_cleared     27 s  rrf_quad.sv:669 accum_cleared low from the flush to bist_finish, partition
-    FAILED (undecided) top_seed1_m8_split      600 s  rrf_quad.sv:669 cleared without the BIST state term, u_quad_nw, accum_cleared assumed, at the top
-    FAILED (undecided) quad_own_m91_split      600 s  rrf_quad.sv:114 accept_enable without bist_state == BIST_IDLE, accum_cleared assumed, at the top
+    FAILED   quad_seed2_m8_outlived    2 s  rrf_sram_2p512x32.sv:50 the mutant's extra hit word left after the run, partition
+    FAILED (undecided) quad_seed2_m8_overwrite  527 s  rrf_sram_2p512x32.sv:50 no read of the mutant's extra hit word before the BIST overwrites it, no reset, partition
 
-The split miters were run from this round's script before
-``accept_split`` was added to it; the function is the same. The proof ``hit_men`` was not run again, since its miter fails
-on the flush-cycle write by construction.
+The vote gate miter was built once more from the unchanged script and given
+to ABC by hand (``scorr -v -F 2`` and then ``ind -v -F 24 -T 500``), with the
+results under *Still undecided*. The whole-top miters without a mask
+(``accept_enable``, ``accept_split``, ``cleared_term``, ``cleared_split``) and
+``quiet_early`` were not run again. They stayed undecided at 600 s (701 s for
+``quiet_early``) in the rounds before. ``quiet_cleared``, which served the
+split miters, passed in 27 s then and was not run again. The proof
+``hit_men`` was not run again either, since its miter fails on the
+flush-cycle write by construction.
 
 The fault runs (``tests/proofs/control/faults.sh``) passed on the RTL in 6 s,
 36 BIST runs. The top's seed 3 draw was built with them from its own view of
@@ -338,12 +457,18 @@ coupling fault.
 
 Six partition survivors are redundant in the core and stay survivors of the
 partition draws, because sign-off's proof is made at the partition's ports.
-One of them (own 91) has no decided proof, and neither has top seed 1 mutant
-8. The miters that hold the distributor (``accept_enable``, ``accept_split``,
-``cleared_term``, ``cleared_split``) have over 5,000 latches. Signal correspondence merges
-almost none of the two sides' flops, because the cycles in which the
-mutant's output differs are masked only by the controller's and the
-distributor's state, and PDR did not close that within the limit.
+Every one of them now has a decided proof at the top. The whole-top miters
+without a mask (``accept_enable``, ``accept_split``, ``cleared_term``,
+``cleared_split``) are still undecided and stay in the extra set.
+
+The mask and merge proofs rest on the watch proving exactly the expression
+that the miter assumes. The script builds both from one copy module and one
+expression. The copies are written by hand from the mutant's line, but a
+wrong copy cannot give a wrong pass, because the watch then holds of the RTL
+all the same and the miter still compares the real mutant with the RTL. It
+would only leave the miter undecided. The verdict of those two miters comes
+from the CEC line ``UNSATISFIABLE``, which the script now counts as proved
+for a miter that the sweep leaves without latches.
 
 Partition seed 4 mutant 91 is proved in parts, so its result rests on the
 assumptions of ``quiet_split`` being exactly what the six watches prove. The
@@ -352,5 +477,10 @@ assumption is implied by the generator, solver and sweep results. Sign-off's
 own proof of that mutant runs on the whole partition and will still leave it a
 survivor.
 
-The own draw's partition mutant 10 (the vote gate) and seed 2 mutant 8 (hit
-store A_MEN) are listed as redundant from the RTL, without a proof.
+The own draw's partition mutant 10 (the vote gate) stays listed as redundant
+from the RTL, without a decided proof. Seed 2 mutant 8 (hit store A_MEN) is
+not shown to be redundant. A reset inside a run leaves its extra half word in
+the array (``hit_outlived``), and ``hit_overwrite``, which covers only runs
+without such a reset, is undecided. Even a decided ``hit_overwrite`` would not
+answer the mutant without a proof that the generator and the recount never
+use a stale half word after a reset.

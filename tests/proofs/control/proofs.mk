@@ -6,7 +6,9 @@
 PROOF_DIR ?= build/proofs/control
 BAD := bad_bist_enable_reset bad_flush_missing bad_settle_short bad_bist_enable_idle bad_vote_done_high \
   bad_quiet_never bad_quiet_kept bad_quiet_flush bad_quiet_engine_run bad_quiet_generator_idle \
-  bad_quiet_solver_free bad_quiet_sweep_idle bad_quiet_accum_clear bad_quiet_accum_free bad_quiet_cleared_idle
+  bad_quiet_solver_free bad_quiet_sweep_idle bad_quiet_accum_clear bad_quiet_accum_free bad_quiet_cleared_idle \
+  bad_cleared_masked_early bad_cleared_merged_early bad_accept_masked_early bad_accept_merged_early \
+  bad_hit_quiet_flush
 
 .PHONY: all bad faults
 

@@ -100,13 +100,17 @@ EOF
 # one line per mutant, PROVED only on abc's own verdict
 prove() {
   local name=$1 what=$2 start=$SECONDS verdict
-  local fold=""
+  local fold="" sweep=""
   # assumptions come in as AIGER constraints, which fold makes part of the output
   [ -n "${CONSTRAINTS:-}" ] && fold="fold; print_stats;"
-  timeout "$LIMIT" yosys-abc -c "read_aiger miter.aig; print_stats; $fold dprove -v -T $PDR_LIMIT" > dprove.log 2>&1
-  if grep -q "^Networks are equivalent" dprove.log; then
+  # With SWEEP set, signal correspondence runs first with the constraints
+  # assumed in every frame of its induction, which fold would hide from it.
+  [ -n "${SWEEP:-}" ] && sweep="scorr -c $SWEEP; print_stats;"
+  timeout "$LIMIT" yosys-abc -c "read_aiger miter.aig; print_stats; $sweep $fold dprove -v -T $PDR_LIMIT" > dprove.log 2>&1
+  # a miter that the sweep leaves without latches goes to CEC, which answers with SAT or UNSAT
+  if grep -q "^Networks are equivalent\|^UNSATISFIABLE" dprove.log; then
     verdict=PROVED
-  elif grep -q "^Networks are NOT EQUIVALENT\|not equivalent" dprove.log; then
+  elif grep -q "^Networks are NOT EQUIVALENT\|not equivalent\|^SATISFIABLE" dprove.log; then
     verdict=FAILED
   else
     verdict="FAILED (undecided)"
@@ -223,6 +227,126 @@ proof_hit_men() {
   miter rrf_quad rrf_quad_mutant async2sync "$RTL/rrf_pkg.sv" stubs.sv "$RTL/rrf_reset_sync.sv" "$RTL/rrf_hit_store.sv" \
     "$RTL/rrf_sram_2p512x32.sv" mutant_sram.sv "$HERE/macro_cut.sv" "$RTL/rrf_quad.sv" mutant_quad.sv
   prove quad_seed2_m8 "rrf_sram_2p512x32.sv:48 A_MEN of u_hit_ram's macro tied high, partition"
+}
+
+# Partition seed 2 mutant 8, A_MEN of the hit store macro tied high. The
+# mutant then writes wherever hit_a.wen is high with BIST_EN low, also under
+# ram_quiet. The watch follows one word address (watched, a free input held
+# constant) in the array and marks each half dirty when the mutant alone
+# writes it, and clean again when a write of the RTL, which the mutant makes
+# too, covers it. The generator and the recount are cut out, so port B reads
+# are free, and so are the macro's read data. The watch gives up on a word
+# when a reset comes while it is dirty, because the array keeps its data
+# through reset; hit_outlived shows that case.
+HIT_WATCH="  logic       bist_on;
+  logic       write_a;
+  logic       write_b;
+  logic       read_a;
+  logic       read_b;
+  logic [8:0] addr_a;
+  logic [8:0] addr_b;
+  logic [1:0] mask_a;
+  logic [1:0] mask_b;
+  logic       extra_write;
+  logic       extra_read;
+  logic [8:0] watched_before;
+  logic       started = 1'b0;
+  logic       moved = 1'b0;
+  logic [1:0] dirty = 2'b00;
+  logic       armed;
+
+  // port pins as the hit store macro takes them
+  assign bist_on = ram_bist[0].en;
+  assign write_a = bist_on ? ram_bist[0].a_men & ram_bist[0].a_wen : hit_a.men & ~ram_quiet & hit_a.wen;
+  assign read_a = bist_on ? ram_bist[0].a_men & ram_bist[0].a_ren : hit_a.men & ~ram_quiet & hit_a.ren;
+  assign addr_a = bist_on ? ram_bist[0].a_addr : hit_a.addr;
+  assign mask_a = bist_on ? ram_bist[0].a_half_mask : hit_a.half_mask;
+  assign write_b = bist_on ? ram_bist[0].b_men & ram_bist[0].b_wen : hit_b.men & ~ram_quiet & hit_b.wen;
+  assign read_b = bist_on ? ram_bist[0].b_men & ram_bist[0].b_ren : hit_b.men & ~ram_quiet & hit_b.ren;
+  assign addr_b = bist_on ? ram_bist[0].b_addr : hit_b.addr;
+  assign mask_b = bist_on ? ram_bist[0].b_half_mask : hit_b.half_mask;
+
+  // accesses of the mutant alone
+  assign extra_write = ~bist_on & hit_a.wen & ~(hit_a.men & ~ram_quiet);
+  assign extra_read = ~bist_on & hit_a.ren & ~(hit_a.men & ~ram_quiet);
+
+  // The array keeps its data through reset, so dirty has none.
+  always_ff @(posedge clk) begin
+    watched_before <= watched;
+    started <= 1'b1;
+    if (started && watched != watched_before) moved <= 1'b1;
+    for (int h = 0; h < 2; h++) begin
+      if (extra_write && addr_a == watched && mask_a[h]) begin
+        dirty[h] <= 1'b1;
+      end else if ((write_a && addr_a == watched && mask_a[h]) || (write_b && addr_b == watched && mask_b[h])) begin
+        dirty[h] <= 1'b0;
+      end
+    end
+  end
+
+  // low from a reset until the watched word is clean again
+  always_ff @(posedge clk or negedge rst_sync_n) begin
+    if (!rst_sync_n) armed <= 1'b0;
+    else if (dirty == 2'b00) armed <= 1'b1;
+  end
+"
+
+# rrf_quad with the output hit_broken, high after an edge at which $1 held
+# while watched had stayed put and $2 had held at every edge so far
+hit_watch() {
+  local inputs="1'b1"
+  [ -n "${2:-}" ] && inputs=$2
+  mutant "$RTL/rrf_quad.sv" watch_quad.sv --rename rrf_quad=rrf_quad_watch \
+    7 "input  logic" "output logic hit_broken, input logic [8:0] watched, input logic" \
+    676 "endmodule" "$HIT_WATCH
+  logic inputs_broken = 1'b0;
+  logic broken_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!($inputs)) inputs_broken <= 1'b1;
+    broken_seen <= ($1) & ($inputs) & ~inputs_broken & ~moved;
+  end
+
+  assign hit_broken = broken_seen;
+endmodule"
+}
+
+HIT_STUBS="rrf_triplet_gen rrf_circle_solver rrf_vote_accum rrf_cluster rrf_recount rrf_sram_2p512x32"
+
+# Port A of the hit store writes with MEN and WEN equal and never reads, and
+# under ram_quiet only in the flush cycle, with a write issued in the start cycle.
+HIT_QUIET="(hit_a.men == hit_a.wen) & ~hit_a.ren & ~(hit_a.wen & ram_quiet & ~flush)"
+
+proof_hit_quiet() {
+  quiet_watch "~($HIT_QUIET)"
+  stubs rrf_triplet_gen rrf_circle_solver rrf_vote_accum rrf_cluster rrf_recount rrf_quad_bist rrf_clock_gate rrf_sram_2p512x32
+  watch rrf_quad_watch quiet_broken async2sync "$RTL/rrf_pkg.sv" stubs.sv "$RTL/rrf_reset_sync.sv" "$RTL/rrf_hit_store.sv" watch_quad.sv
+  prove quad_seed2_m8_quiet "rrf_quad.sv:375 hit store port A writes with MEN, never reads, and under ram_quiet only in the flush cycle, partition"
+}
+
+# the same watch with the flush cycle in, where a write issued at the start lands
+proof_bad_hit_quiet_flush() {
+  quiet_watch "hit_a.wen & ram_quiet"
+  stubs rrf_triplet_gen rrf_circle_solver rrf_vote_accum rrf_cluster rrf_recount rrf_quad_bist rrf_clock_gate rrf_sram_2p512x32
+  watch rrf_quad_watch quiet_broken async2sync "$RTL/rrf_pkg.sv" stubs.sv "$RTL/rrf_reset_sync.sv" "$RTL/rrf_hit_store.sv" watch_quad.sv
+  prove bad_hit_quiet_flush "rrf_quad.sv:375 hit store port A writes under ram_quiet (observable)"
+}
+
+# no read of a dirty half, unless a reset has come since it was last clean,
+# with the hit store cut out and the result above assumed
+proof_hit_overwrite() {
+  hit_watch "armed & (dirty != 2'b00) & ((read_a & addr_a == watched) | (read_b & addr_b == watched) | extra_read)" "$HIT_QUIET"
+  stubs rrf_hit_store $HIT_STUBS
+  watch rrf_quad_watch hit_broken clk2fflogic "${WATCH_FILES[@]}" "$RTL/rrf_quad_bist.sv" watch_quad.sv
+  prove quad_seed2_m8_overwrite "rrf_sram_2p512x32.sv:50 no read of the mutant's extra hit word before the BIST overwrites it, no reset, partition"
+}
+
+# a dirty half left when the functional ports take over again
+proof_hit_outlived() {
+  hit_watch "(dirty != 2'b00) & (bist_state == BIST_IDLE)"
+  stubs $HIT_STUBS
+  watch rrf_quad_watch hit_broken clk2fflogic "${WATCH_FILES[@]}" "$RTL/rrf_hit_store.sv" "$RTL/rrf_quad_bist.sv" watch_quad.sv
+  prove quad_seed2_m8_outlived "rrf_sram_2p512x32.sv:50 the mutant's extra hit word left after the run, partition"
 }
 
 # BIST_EN raised at the first PREPARE cycle instead of the last (partition
@@ -488,6 +612,240 @@ endmodule"
   prove quad_own_m91_split "rrf_quad.sv:114 accept_enable without bist_state == BIST_IDLE, accum_cleared assumed, at the top"
 }
 
+# Top seed 1 mutant 8 in two steps. The mutant's cleared of u_quad_nw is
+# accum_cleared one edge later, so the RTL's side carries a copy of it
+# (mutant_cleared). The spine takes cleared only into registers, which feed
+# hit_ready in the distributor and core_ready and the DRAIN exit in the
+# controller. cleared_masked proves on the top that the registered copy and
+# cleared differ only where the distributor's stop is high and the controller
+# is busy outside DRAIN. cleared_merged assumes that on the RTL's side of the
+# top miter. Its signal correspondence takes the constraint into every
+# induction frame, so the mutant's registers merge with the copies and the
+# rest with the RTL.
+
+# rrf_quad with the output mutant_cleared, registered from $1
+copy_quad() {
+  mutant "$RTL/rrf_quad.sv" copy_quad.sv --rename rrf_quad=rrf_quad_copy \
+    7 "input  logic" "output logic mutant_cleared, input logic" \
+    676 "endmodule" "  always_ff @(posedge clk or negedge rst_sync_n) begin
+    if (!rst_sync_n) mutant_cleared <= 1'b0;
+    else mutant_cleared <= ${1:-accum_cleared};
+  end
+endmodule"
+}
+
+# the spine with stop and the DRAIN state brought out
+copy_spine() {
+  mutant "$RTL/rrf_distributor.sv" copy_distributor.sv --rename rrf_distributor=rrf_distributor_copy \
+    9 "input  logic" "output logic stop_copy, input logic" \
+    327 "endmodule" "  assign stop_copy = stop;
+endmodule"
+  mutant "$RTL/rrf_bist_ctrl.sv" copy_bist_ctrl.sv --rename rrf_bist_ctrl=rrf_bist_ctrl_copy \
+    7 "input  logic" "output logic draining, input logic" \
+    117 "endmodule" "  assign draining = state == DRAIN;
+endmodule"
+}
+
+# rrf_top as module $1 with the copies in. With $2 = watch the output
+# mask_broken shows a cycle that breaks the mask, otherwise the mask is assumed.
+cleared_top() {
+  local name=$1 port=() check="  always_comb assume (masked);"
+  if [ "$2" = watch ]; then
+    port=(4 "input  logic" "output logic mask_broken, input logic")
+    check="  assign mask_broken = ~masked;"
+  fi
+  mutant "$RTL/rrf_top.sv" cleared_top.sv --rename rrf_top="$name" "${port[@]}" \
+    33 "import rrf_pkg::*;" "import rrf_pkg::*;
+
+  logic stop_copy;
+  logic draining;
+  logic nw_mutant_cleared;" \
+    88 "rrf_distributor u_distributor (" "rrf_distributor_copy u_distributor (
+    .stop_copy(stop_copy)," \
+    161 "rrf_bist_ctrl u_bist_ctrl (" "rrf_bist_ctrl_copy u_bist_ctrl (
+    .draining(draining)," \
+    227 "rrf_quad u_quad_nw (" "rrf_quad_copy u_quad_nw (
+    .mutant_cleared(nw_mutant_cleared)," \
+    273 "endmodule" "  logic mutant_cleared_seen;
+  logic cleared_seen;
+  logic masked;
+
+  always_ff @(posedge clk or negedge rst_sync_n) begin
+    if (!rst_sync_n) begin
+      mutant_cleared_seen <= 1'b0;
+      cleared_seen <= 1'b0;
+    end else begin
+      mutant_cleared_seen <= nw_mutant_cleared;
+      cleared_seen <= quad_cleared[2];
+    end
+  end
+
+  assign masked = (mutant_cleared_seen == cleared_seen) | (stop_copy & bist_busy & ~draining);
+$check
+endmodule"
+}
+
+CLEARED_STUBS="$UNITS rrf_quad_bist rrf_clock_gate rrf_sram_2p512x32 rrf_sorter rrf_regs"
+
+proof_cleared_masked() {
+  copy_quad
+  copy_spine
+  cleared_top rrf_top_watch watch
+  stubs $CLEARED_STUBS
+  watch rrf_top_watch mask_broken async2sync "$RTL/rrf_pkg.sv" stubs.sv "$RTL/rrf_reset_sync.sv" \
+    "$RTL/rrf_bist_ctrl.sv" copy_bist_ctrl.sv "$RTL/rrf_distributor.sv" copy_distributor.sv \
+    "$RTL/rrf_quad.sv" copy_quad.sv cleared_top.sv
+  prove top_seed1_m8_masked "rrf_quad.sv:669 cleared of u_quad_nw masked in the spine wherever it differs, at the top"
+}
+
+proof_cleared_merged() {
+  copy_quad
+  copy_spine
+  cleared_top rrf_top assume
+  mutant "$RTL/rrf_quad.sv" mutant_quad.sv --rename rrf_quad=rrf_quad_mutant \
+    669 "(((bist_state == BIST_IDLE) & ~bist_start_port) | bist_finish)" "(1'b1 | bist_finish)"
+  mutant "$RTL/rrf_top.sv" mutant_top.sv --rename rrf_top=rrf_top_mutant 227 "rrf_quad u_quad_nw" "rrf_quad_mutant u_quad_nw"
+  stubs $CLEARED_STUBS
+  CONSTRAINTS=1
+  SWEEP="-F 1"
+  miter rrf_top rrf_top_mutant async2sync "$RTL/rrf_pkg.sv" stubs.sv "$RTL/rrf_reset_sync.sv" \
+    "$RTL/rrf_bist_ctrl.sv" copy_bist_ctrl.sv "$RTL/rrf_distributor.sv" copy_distributor.sv \
+    "$RTL/rrf_quad.sv" copy_quad.sv mutant_quad.sv cleared_top.sv mutant_top.sv
+  prove top_seed1_m8_merged "rrf_quad.sv:669 cleared without the BIST state term, u_quad_nw, mask assumed, at the top"
+}
+
+# the watch on the copy of an observable mutant, cleared of u_quad_nw
+# without the accumulator term
+proof_bad_cleared_masked_early() {
+  copy_quad "(bist_state == BIST_IDLE) & ~bist_start_port | bist_finish"
+  copy_spine
+  cleared_top rrf_top_watch watch
+  stubs $CLEARED_STUBS
+  watch rrf_top_watch mask_broken async2sync "$RTL/rrf_pkg.sv" stubs.sv "$RTL/rrf_reset_sync.sv" \
+    "$RTL/rrf_bist_ctrl.sv" copy_bist_ctrl.sv "$RTL/rrf_distributor.sv" copy_distributor.sv \
+    "$RTL/rrf_quad.sv" copy_quad.sv cleared_top.sv
+  prove bad_cleared_masked_early "rrf_quad.sv:669 cleared mask on cleared without accum_cleared (observable)"
+}
+
+# cleared of u_quad_nw without the accumulator term, high before the
+# clearing pass after reset has ended
+proof_bad_cleared_merged_early() {
+  copy_quad
+  copy_spine
+  cleared_top rrf_top assume
+  mutant "$RTL/rrf_quad.sv" mutant_quad.sv --rename rrf_quad=rrf_quad_mutant \
+    669 "accum_cleared & (" "("
+  mutant "$RTL/rrf_top.sv" mutant_top.sv --rename rrf_top=rrf_top_mutant 227 "rrf_quad u_quad_nw" "rrf_quad_mutant u_quad_nw"
+  stubs $CLEARED_STUBS
+  CONSTRAINTS=1
+  SWEEP="-F 1"
+  miter rrf_top rrf_top_mutant async2sync "$RTL/rrf_pkg.sv" stubs.sv "$RTL/rrf_reset_sync.sv" \
+    "$RTL/rrf_bist_ctrl.sv" copy_bist_ctrl.sv "$RTL/rrf_distributor.sv" copy_distributor.sv \
+    "$RTL/rrf_quad.sv" copy_quad.sv mutant_quad.sv cleared_top.sv mutant_top.sv
+  prove bad_cleared_merged_early "rrf_quad.sv:669 cleared of u_quad_nw without accum_cleared (observable)"
+}
+
+# Partition own mutant 91 the same way at the top. Every partition of the
+# RTL's side carries a copy of the mutant's in_ready and of its registered
+# in_ready_before. A partition's in_ready is taken only by its own feedback,
+# by in_ready_before and by the distributor's load, and in_ready_before only
+# by push, so the copies are masked wherever in_valid or in_valid_port is low.
+# accept_masked proves that on the top, accept_merged assumes it.
+
+# rrf_quad with the output in_ready_masked, where the mutant's accept term is $1
+accept_copy_quad() {
+  mutant "$RTL/rrf_quad.sv" copy_quad.sv --rename rrf_quad=rrf_quad_copy \
+    7 "input  logic" "output logic in_ready_masked, input logic" \
+    676 "endmodule" "  logic copy_in_ready;
+  logic copy_in_ready_before;
+
+  always_ff @(posedge clk or negedge rst_sync_n) begin
+    if (!rst_sync_n) begin
+      copy_in_ready <= 1'b0;
+      copy_in_ready_before <= 1'b0;
+    end else begin
+      copy_in_ready_before <= copy_in_ready;
+      if (flush) copy_in_ready <= 1'b0;
+      else copy_in_ready <= ($1) & (3'(queue_next) + 3'(copy_in_ready) <= 3'(QUEUE_DEPTH - 1));
+    end
+  end
+
+  assign in_ready_masked = ((copy_in_ready == in_ready) | ~in_valid) &
+    ((copy_in_ready_before == in_ready_before) | ~in_valid_port);
+endmodule"
+}
+
+ACCEPT_MUTANT="accum_cleared & ~bist_start_port & ~flush"
+
+# rrf_top as module $1 with the copies in every partition, checked as in cleared_top
+accept_top() {
+  local name=$1 port=() check="  always_comb assume (&in_ready_masked);"
+  if [ "$2" = watch ]; then
+    port=(4 "input  logic" "output logic mask_broken, input logic")
+    check="  assign mask_broken = ~&in_ready_masked;"
+  fi
+  mutant "$RTL/rrf_top.sv" accept_top.sv --rename rrf_top="$name" "${port[@]}" \
+    33 "import rrf_pkg::*;" "import rrf_pkg::*;
+
+  logic [3:0] in_ready_masked;" \
+    181 "rrf_quad u_quad_sw (" "rrf_quad_copy u_quad_sw (
+    .in_ready_masked(in_ready_masked[0])," \
+    204 "rrf_quad u_quad_se (" "rrf_quad_copy u_quad_se (
+    .in_ready_masked(in_ready_masked[1])," \
+    227 "rrf_quad u_quad_nw (" "rrf_quad_copy u_quad_nw (
+    .in_ready_masked(in_ready_masked[2])," \
+    250 "rrf_quad u_quad_ne (" "rrf_quad_copy u_quad_ne (
+    .in_ready_masked(in_ready_masked[3])," \
+    273 "endmodule" "$check
+endmodule"
+}
+
+proof_accept_masked() {
+  accept_copy_quad "$ACCEPT_MUTANT"
+  accept_top rrf_top_watch watch
+  stubs $CLEARED_STUBS
+  watch rrf_top_watch mask_broken async2sync "$RTL/rrf_pkg.sv" stubs.sv "$RTL/rrf_reset_sync.sv" \
+    "$RTL/rrf_bist_ctrl.sv" "$RTL/rrf_distributor.sv" copy_quad.sv accept_top.sv
+  prove quad_own_m91_masked "rrf_quad.sv:114 in_ready of the mutant masked wherever it differs, every partition, at the top"
+}
+
+proof_accept_merged() {
+  accept_copy_quad "$ACCEPT_MUTANT"
+  accept_top rrf_top assume
+  mutant "$RTL/rrf_quad.sv" mutant_quad.sv --rename rrf_quad=rrf_quad_mutant 114 " & (bist_state == BIST_IDLE)" ""
+  mutant "$RTL/rrf_top.sv" mutant_top.sv --rename rrf_top=rrf_top_mutant --rename rrf_quad=rrf_quad_mutant
+  stubs $CLEARED_STUBS
+  CONSTRAINTS=1
+  SWEEP="-F 1"
+  miter rrf_top rrf_top_mutant async2sync "$RTL/rrf_pkg.sv" stubs.sv "$RTL/rrf_reset_sync.sv" \
+    "$RTL/rrf_bist_ctrl.sv" "$RTL/rrf_distributor.sv" copy_quad.sv mutant_quad.sv accept_top.sv mutant_top.sv
+  prove quad_own_m91_merged "rrf_quad.sv:114 accept_enable without bist_state == BIST_IDLE, mask assumed, at the top"
+}
+
+# the same watch on the copy of an observable mutant, in_ready without the
+# accumulator term, high before the clearing pass after reset has ended
+proof_bad_accept_masked_early() {
+  accept_copy_quad "(bist_state == BIST_IDLE) & ~bist_start_port & ~flush"
+  accept_top rrf_top_watch watch
+  stubs $CLEARED_STUBS
+  watch rrf_top_watch mask_broken async2sync "$RTL/rrf_pkg.sv" stubs.sv "$RTL/rrf_reset_sync.sv" \
+    "$RTL/rrf_bist_ctrl.sv" "$RTL/rrf_distributor.sv" copy_quad.sv accept_top.sv
+  prove bad_accept_masked_early "rrf_quad.sv:114 in_ready mask on in_ready without accum_cleared (observable)"
+}
+
+proof_bad_accept_merged_early() {
+  accept_copy_quad "$ACCEPT_MUTANT"
+  accept_top rrf_top assume
+  mutant "$RTL/rrf_quad.sv" mutant_quad.sv --rename rrf_quad=rrf_quad_mutant 114 "accum_cleared & " ""
+  mutant "$RTL/rrf_top.sv" mutant_top.sv --rename rrf_top=rrf_top_mutant --rename rrf_quad=rrf_quad_mutant
+  stubs $CLEARED_STUBS
+  CONSTRAINTS=1
+  SWEEP="-F 1"
+  miter rrf_top rrf_top_mutant async2sync "$RTL/rrf_pkg.sv" stubs.sv "$RTL/rrf_reset_sync.sv" \
+    "$RTL/rrf_bist_ctrl.sv" "$RTL/rrf_distributor.sv" copy_quad.sv mutant_quad.sv accept_top.sv mutant_top.sv
+  prove bad_accept_merged_early "rrf_quad.sv:114 accept_enable without accum_cleared (observable)"
+}
+
 # vote_done of every partition without its reset (partition, own draw,
 # mutant 98, and seed 1, mutant 4), at the top. Pulses of rst_n between edges in test
 # mode are free, which clk2fflogic models.
@@ -550,11 +908,12 @@ proof_vote_gate() {
 #--------------------------------------------------------------------------
 
 # Undecided within the limits, so they run only by name: accept_enable,
-# accept_split, cleared_term, cleared_split, quiet_early and vote_gate.
-# quiet_cleared only serves the two split miters, and hit_men fails on its
-# own miter.
+# accept_split, cleared_term, cleared_split, quiet_early, vote_gate and
+# hit_overwrite. quiet_cleared only serves the two split miters. hit_men fails
+# on its own miter, and hit_outlived fails on a reset inside the run.
 PROOFS="bist_element_reset flush_south_west flush_all fail_kept clear_wait bist_enable_early vote_done_reset
-  quiet_engine quiet_hit_store quiet_generator quiet_solver quiet_sweep quiet_accum quiet_split"
+  quiet_engine quiet_hit_store quiet_generator quiet_solver quiet_sweep quiet_accum quiet_split
+  cleared_masked cleared_merged accept_masked accept_merged hit_quiet"
 wanted=${*:-$PROOFS}
 for name in $wanted; do
   if ! declare -F "proof_$name" > /dev/null; then
