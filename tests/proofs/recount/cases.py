@@ -4,7 +4,11 @@ python3 cases.py list
 python3 cases.py write CASE RTL_DIR OUT_DIR [bad]
 
 A miter case puts the original into OUT_DIR/gold.sv as module gold and the
-mutant into OUT_DIR/gate.sv as module gate. A watch case writes gold.sv
+mutant into OUT_DIR/gate.sv as module gate. A partition case writes the mutant
+alone, as module rrf_recount_mutant in OUT_DIR/mutant.sv, for a miter of the
+partition. A top case writes OUT_DIR/mutant_top.sv from RTL_DIR/rrf_top.sv,
+the top with the sorter reading one field of the north-east partition's
+cand_data from a black box (free_field) instead. A watch case writes gold.sv
 alone, the original with one more output, differs, that rises in any cycle
 where the mutated condition would differ from the original one. An induction
 case writes both copies without the ring counters' assertion, and the miter
@@ -33,6 +37,9 @@ WALK_LOAD = ("    if (state == SETUP && step == 4'd0) begin\n      walk_u <= cen
 BEAT_CLEAR = "state == SEND && beat_taken && send_end"
 NEAR_LOAD = ("    if (tag2_valid) begin\n      near_hit0 <= ram_b_rdata[13:0];\n"
              "      near_hit1 <= ram_b_rdata[29:16];\n      near_two <= tag2_two;\n    end\n")
+SORTER = "  rrf_sorter u_sorter (\n"
+SORTER_DATA = "    .cand_data(quad_cand_data),\n"
+FREE_FIELD = "\nmodule free_field (\n  output logic [3:0] field\n);\nendmodule\n"
 RING_ASSERT = "        assert (!(ring_flags[i] && ring_count[i] == 8'd255));\n"
 
 
@@ -54,10 +61,19 @@ def walk_load(name, condition):
 # bad copy of quad_seed2_5, because its limit is squared four cycles sooner.
 PROBES = {"quad_seed2_5": "gap", "quad_own_100": "fit_candidate", "top_seed3_2": "gap"}
 
-DEFAULT = ["quad_seed2_5", "quad_own_100", "top_seed3_2", "top_seed2_18", "top_own_32", "top_seed1_99",
+DEFAULT = ["quad_seed1_102", "quad_seed2_5", "quad_own_100", "top_seed3_2", "top_seed2_18", "top_own_32", "top_seed1_99",
            "top_seed1_98"]
 WATCH = {"top_seed2_18"}
 INDUCTION = set(induction.CASES)
+PARTITION = {"top_own_106_quad"}
+TOP = {"quad_seed1_102"}
+
+
+# the sorter's copy of cand_data, with one field of the north-east partition free
+def free_field(bits):
+    return ("  logic [3:0][40:0] sorter_cand_data;\n  logic [3:0]       free_bits;\n\n"
+            "  free_field u_free_field (.field(free_bits));\n\n  always_comb begin\n"
+            f"    sorter_cand_data = quad_cand_data;\n    sorter_cand_data[3][{bits};\n  end\n\n" + SORTER)
 
 CASES = {
     "quad_seed2_5": (
@@ -86,6 +102,16 @@ CASES = {
                      "    end\n    near_hit1 <= ram_b_rdata[29:16];\n")],
         [(NEAR_LOAD, "    if (tag2_valid) begin\n      near_hit0 <= ram_b_rdata[13:0];\n      near_two <= tag2_two;\n"
                      "    end\n    if (tag1_valid) begin\n      near_hit1 <= ram_b_rdata[29:16];\n    end\n")]),
+    "top_own_106_quad": (
+        "rrf_recount.sv:400, near_hit1 loaded in every cycle, in the partition",
+        [(NEAR_LOAD, "    if (tag2_valid) begin\n      near_hit0 <= ram_b_rdata[13:0];\n      near_two <= tag2_two;\n"
+                     "    end\n    near_hit1 <= ram_b_rdata[29:16];\n")],
+        [(NEAR_LOAD, "    if (tag2_valid) begin\n      near_hit0 <= ram_b_rdata[13:0];\n      near_two <= tag2_two;\n"
+                     "    end\n    if (tag1_valid) begin\n      near_hit1 <= ram_b_rdata[29:16];\n    end\n")]),
+    "quad_seed1_102": (
+        "rrf_recount.sv:327, radius bin of cand_data, free in the top",
+        [(SORTER, free_field("31:28] = free_bits")), (SORTER_DATA, "    .cand_data(sorter_cand_data),\n")],
+        [(SORTER, free_field("40] = free_bits[0]")), (SORTER_DATA, "    .cand_data(sorter_cand_data),\n")]),
     "top_seed3_2": (
         "rrf_recount.sv:505, gap 3 saturates below -255 instead of -256",
         [(GAP_LOW, "      end else if ($signed(gap_full[k]) < ((k == 3) ? -13'sd255 : -13'sd256)) begin\n")],
@@ -100,14 +126,27 @@ CASES = {
 def main():
     if sys.argv[1] == "list":
         for name, (what, _, _) in CASES.items():
-            kind = "watch" if name in WATCH else "induction" if name in INDUCTION else "miter"
+            kind = ("watch" if name in WATCH else "induction" if name in INDUCTION else "partition"
+                    if name in PARTITION else "top" if name in TOP else "miter")
             group = "default" if name in DEFAULT else "named"
             print(f"{name}\t{kind}\t{group}\t{what}")
         return
     name, rtl, out = sys.argv[2:5]
     bad = len(sys.argv) > 5 and sys.argv[5] == "bad"
     _, mutant, observable = CASES[name]
+    if name in TOP:
+        top = open(f"{rtl}/rrf_top.sv").read()
+        for old, new in (observable if bad else mutant):
+            top = swap(top, old, new)
+        top = swap(top, "module rrf_top (", "module rrf_top_mutant (")
+        open(f"{out}/mutant_top.sv", "w").write(top + FREE_FIELD)
+        return
     text = open(f"{rtl}/rrf_recount.sv").read()
+    if name in PARTITION:
+        for old, new in (observable if bad else mutant):
+            text = swap(text, old, new)
+        open(f"{out}/mutant.sv", "w").write(swap(text, "module rrf_recount (", "module rrf_recount_mutant ("))
+        return
     if name in WATCH:
         (original, changed), = observable if bad else mutant
         swap(text, original, original)

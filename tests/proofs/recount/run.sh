@@ -104,7 +104,51 @@ SBY
     continue
   fi
 
-  if [ "$kind" = watch ]; then
+  # A partition case is a miter of the partition with the macro model of the
+  # vote proofs, the recount and the BIST engine kept. A top case is a miter
+  # of the top with the partitions cut out, in which the mutant's sorter reads
+  # one field of the north-east partition's cand_data free.
+  if [ "$kind" = partition ] || [ "$kind" = top ]; then
+    vote=$root/tests/proofs/vote
+    if [ "$kind" = partition ]; then
+      module=rrf_quad
+      kept="rrf_reset_sync rrf_recount rrf_quad_bist rrf_sram_2p512x32 rrf_quad"
+      files="rrf_pkg.sv rrf_reset_sync.sv rrf_recount.sv mutant.sv rrf_quad_bist.sv rrf_sram_2p512x32.sv macro_model.sv clock_gate_model.sv stubs.sv rrf_quad.sv mutant_quad.sv miter.sv"
+      cut="rrf_hit_store rrf_triplet_gen rrf_circle_solver rrf_vote_accum rrf_cluster"
+      macros=u_hit_ram,u_vote_even_ram,u_vote_odd_ram
+    else
+      module=rrf_top
+      kept="rrf_reset_sync rrf_distributor rrf_sorter rrf_regs rrf_bist_ctrl rrf_top"
+      files="rrf_pkg.sv rrf_reset_sync.sv rrf_distributor.sv rrf_sorter.sv rrf_regs.sv rrf_bist_ctrl.sv stubs.sv rrf_top.sv mutant_top.sv miter.sv"
+      cut=rrf_quad
+      macros=
+    fi
+    sources=()
+    for unit in $kept; do sources+=("$root/rtl/$unit.sv"); done
+    stubs=()
+    for unit in $cut; do stubs+=("$root/rtl/$unit.sv"); done
+    if ! (cd "$dir" && cp "$root/rtl/rrf_pkg.sv" "$vote/macro_model.sv" "$vote/clock_gate_model.sv" . \
+          && python3 "$vote/miter.py" --copy "${sources[@]}" . \
+          && if [ "$kind" = partition ]; then
+               python3 "$vote/miter.py" --copy mutant.sv . \
+               && python3 "$root/tests/proofs/control/mutate.py" rrf_quad.sv mutant_quad.sv \
+                    --rename rrf_quad=rrf_quad_mutant --rename rrf_recount=rrf_recount_mutant
+             fi \
+          && python3 "$root/tests/proofs/control/stubs.py" stubs.sv "${stubs[@]}" \
+          && python3 "$vote/miter.py" --top $module --macros "$macros" --package rrf_pkg.sv $module.sv \
+               stubs.sv miter.sv share.ys) >> "$dir/cases.log" 2>&1; then
+      echo "FAILED $name: no copies, see $dir/cases.log"
+      failed=1
+      continue
+    fi
+    read="read_slang --empty-blackboxes --top ${module}_miter $files"
+    top="chformal -remove
+flatten
+delete t:rrf_* t:macro_word t:free_field
+script share.ys
+memory_map
+async2sync"
+  elif [ "$kind" = watch ]; then
     read="read_slang $root/rtl/rrf_pkg.sv $dir/gold.sv --top gold"
     top="chformal -remove
 async2sync
@@ -121,7 +165,7 @@ delete -output o:* w:trigger %d"
   fi
   cat > "$dir/miter.ys" <<YS
 $read
-proc
+$([ "$kind" = partition ] || [ "$kind" = top ] && echo "prep -top ${module}_miter" || echo proc)
 $top
 opt_clean
 setundef -undriven -expose
@@ -134,7 +178,7 @@ aigmap
 opt_clean
 write_aiger -zinit $dir/miter.aig
 YS
-  if ! yosys -q -l "$dir/miter.log" "$dir/miter.ys" > /dev/null 2>&1 || [ ! -s "$dir/miter.aig" ]; then
+  if ! (cd "$dir" && yosys -q -l miter.log miter.ys > /dev/null 2>&1) || [ ! -s "$dir/miter.aig" ]; then
     echo "FAILED $name: no miter, see $dir/miter.log"
     failed=1
     continue
@@ -143,7 +187,13 @@ YS
   # an answer other than equivalent, a time-out among them, fails the case
   start=$(date +%s.%N)
   # ABC can leave files such as sm01.aig in its working folder
-  (cd "$dir" && timeout $limit yosys-abc -c "read miter.aig; print_stats; strash; dprove -v" > dprove.log 2>&1)
+  # dprove gives its last engine 60 s unless told, which the larger miters of
+  # the partition and top cases outlast
+  pdr=
+  if [ "$mode" != bad ] && { [ "$kind" = partition ] || [ "$kind" = top ]; }; then
+    pdr="-T $((limit - 60))"
+  fi
+  (cd "$dir" && timeout $limit yosys-abc -c "read miter.aig; print_stats; strash; dprove -v $pdr" > dprove.log 2>&1)
   seconds=$(printf '%.1f' "$(echo "$(date +%s.%N) - $start" | bc)")
   outputs=$(grep -o 'i/o = *[0-9]*/ *[0-9]*' "$dir/dprove.log" | head -1 | sed 's/.*\/ *//')
   if [ "$outputs" != 1 ]; then
