@@ -17,8 +17,9 @@ partition  own    100  rrf_recount.sv:193, fit_candidate cleared   proof: quad_o
                        in every cycle of COLLECT                   12.2 s
 partition  seed1  6    rrf_recount.sv:641, count bit 4 of the      test: directed, FIFTH_COUNT, "count 3 in (99, 76)
                        fifth candidate's beat stuck at 0           r 8 count 3, the kept hits give 19"
-partition  seed1  102  rrf_recount.sv:327, radius bin bit 1 of     open: seen only in the radius bin of ``cand_data``,
-                       the first candidate written on every store  which the top never reads (see Weaknesses)
+partition  seed1  102  rrf_recount.sv:327, radius bin bit 1 of     proof at the top: quad_seed1_102, "Networks are
+                       the first candidate written on every store  equivalent", 3.6 s, but a survivor of the
+                                                                   partition's draw (see Weaknesses)
 partition  seed2  5    rrf_recount.sv:504, gap 0 saturates at 239  proof: quad_seed2_5, "Networks are equivalent",
                                                                    26.4 s
 partition  seed2  102  rrf_recount.sv:535, ring counter 4 bit 5    test: directed, WEST_STEP, "2 records differ from
@@ -27,9 +28,9 @@ partition  seed4  107  rrf_recount.sv:609, recount bit 5 of the    test: directe
                        sixth candidate written on every fit end    (108, 91) r 5 count 41, the kept hits give 9"
 top        own    32   rrf_recount.sv:345, walk_v loaded outside   proof: top_own_32, "successful proof by
                        SETUP step 0                                k-induction", 24.1 s
-top        own    106  rrf_recount.sv:400, near_hit1 loaded in     open: the read capture holds the word, so no test
-                       every cycle                                 at the ports sees it; proved only with a reduced
-                                                                   port B (see Weaknesses)
+top        own    106  rrf_recount.sv:400, near_hit1 loaded in     open: proved only with a reduced port B; the
+                       every cycle                                 partition case top_own_106_quad is undecided at
+                                                                   600 s (see Weaknesses)
 top        seed1  3    rrf_recount.sv:620, rank of candidate 4     test: directed, SEVENTH_ODD_ROW_XY, "event 8: 7
                        ignores candidate 6 with seven stored       records differ from the reference model's 7"
 top        seed1  91   rrf_recount.sv:163, send_index never reset  proved equivalent by sign-off (verdict
@@ -130,6 +131,29 @@ and the whole hit pipeline empty outside WALK and DRAIN. The ring counters'
 assertion is taken out of both copies, as ``chformal -remove`` does for the
 miter cases.
 
+Two cases are miters of a larger level, built with the miter script of the
+vote proofs (tests/proofs/vote/miter.py). Their copies share every input,
+and a unit cut out gives both copies the same outputs and has its inputs
+compared, as in the control proofs. The top case quad_seed1_102 runs the top
+with the four partitions cut out. In the mutant copy the sorter reads the
+radius bin of the north-east partition's ``cand_data`` (bits 31 to 28) from a
+free input of its own, and every other bit from the shared partition
+outputs. The proof shows that no output of ``rrf_top`` depends on that
+field, whatever the partition sends in it. The sorter is the only reader of
+``cand_data`` in the top, and it stays whole in the miter.
+
+The partition case top_own_106_quad runs the partition with the macro model
+of the vote proofs. The recount, the BIST engine, the RAM wrappers and the
+partition's own logic stay, and the hit store, generator, solver,
+accumulator and cluster finder are cut out. The model holds DOUT between
+reads and gives each read a free word that both copies share, so it covers
+the port B multiplexer, the BIST port and the capture register that the
+reduced port B of top_own_106 left out. Its soundness argument and
+assumptions are those given in the run record of the triplet path and the
+top (section Open survivors and the tests they need). The miter compares
+every output, and fails where the two copies' writes differ or where the
+original reads and the mutant does not read the same address.
+
 In the bad run (``run.sh BUILD_DIR bad``) every case proves an observable
 change at the same place instead and must fail. The changes of the miter
 cases reach the outputs only after a whole fit, some 40 cycles, which
@@ -141,35 +165,43 @@ In the bad run an induction case only searches for a trace, with sby's
 ``abc bmc3`` engine to depth 26. The bad copy of top_own_106 (``near_hit1``
 loaded with ``tag1_valid``, a cycle early) shows first at the second hit of
 the first walk, in step 23, and yices had reached only step 22 after ten
-minutes.
+minutes. top_own_106_quad has the same bad copy. The bad copy of
+quad_seed1_102 frees the ``last`` flag of the north-east partition's
+``cand_data`` (bit 40), which the sorter reads, in place of the radius bin.
 
-==============  ===============================  ===========================================
-Case            Default run                      Bad run
-==============  ===============================  ===========================================
-quad_seed2_5    proved, 26.4 s                   failed, undecided after 157.0 s, "was
-                                                 asserted in frame 13" by ``bmc3``
-quad_own_100    proved, 12.2 s                   failed, "was asserted in frame 1", 0.1 s
-top_seed3_2     proved, 1.3 s                    failed, undecided after 172.3 s, "was
-                                                 asserted in frame 14" by ``bmc3``
-top_seed2_18    proved, 12.5 s                   failed, "was asserted in frame 0", 0.1 s
-top_own_32      proved, 24.1 s                   failed, ``walk_v`` compared in step 12,
-                                                 58.7 s
-top_seed1_99    proved, 24.5 s                   failed, ``walk_u`` compared in step 12,
-                                                 48.9 s
-top_seed1_98    proved, 28.5 s                   failed, ``radius_ok`` compared in step 13,
-                                                 119.7 s
-top_own_106     proved by name, 25.6 s           failed, ``near_hit1`` compared in step 23,
-                                                 193.7 s
-==============  ===============================  ===========================================
+==================  ===============================  ===========================================
+Case                Default run                      Bad run
+==================  ===============================  ===========================================
+quad_seed2_5        proved, 38.3 s                   failed, undecided after 250.4 s, "was
+                                                     asserted in frame 13" by ``bmc3``
+quad_own_100        proved, 16.1 s                   failed, "was asserted in frame 1", 0.1 s
+top_seed3_2         proved, 2.7 s                    failed, undecided after 267.2 s, "was
+                                                     asserted in frame 14" by ``bmc3``
+top_seed2_18        proved, 15.5 s                   failed, "was asserted in frame 0", 0.1 s
+top_own_32          proved, 42.9 s                   failed, ``walk_v`` compared in step 12,
+                                                     95.9 s
+top_seed1_99        proved, 30.3 s                   failed, ``walk_u`` compared in step 12,
+                                                     83.7 s
+top_seed1_98        proved, 41.6 s                   failed, ``radius_ok`` compared in step 13,
+                                                     184.8 s
+quad_seed1_102      proved, 3.6 s                    failed, "was asserted in frame 3", 0.5 s
+top_own_106         proved by name, 25.6 s           failed, ``near_hit1`` compared in step 23,
+                                                     193.7 s
+top_own_106_quad    undecided by name, 600.0 s       undecided, 269.0 s, and ``bmc3`` reached
+                                                     frame 21 in its 300 s
+==================  ===============================  ===========================================
 
-The default set of seven cases passes in 175 s, builds included (``real
-2m54.615s``), and run.sh exits with 0. The bad runs of the same seven failed
-on every case, in two runs that both exit with 1. The miter cases' bad run
-was made before the induction cases' bad runs moved to ``abc bmc3``, a
-change that does not touch the miter cases. An induction case's bad run fails on the comparison of the changed
-register where it is read, and on its own invariant in the same step::
+The default set of eight cases passes in 280 s, builds included (``real
+4m40.339s``), and run.sh exits with 0. The bad run of the same eight failed
+on every case in 16 min 31 s. The lines of top_own_106 are those of the
+earlier round, and that case was not run again. top_own_106_quad was run by
+name in both modes, about ten minutes each, and neither run decided. Its bad
+copy shows first some 23 steps deep, as for top_own_106, so the undecided
+bad run does not show that this miter can fail. An induction case's bad run
+fails on the comparison of the changed register where it is read, and on
+its own invariant in the same step::
 
-    FAILED top_own_32 (rrf_recount.sv:345, walk_v loaded in every cycle but SETUP step 0): FAIL, 58.7 s
+    FAILED top_own_32 (rrf_recount.sv:345, walk_v loaded in every cycle but SETUP step 0): FAIL, 95.9 s
       failed assertion miter._witness_.check_3506 at miter.sv:190.101-190.143 step 12
       failed assertion miter._witness_.check_3727 at miter.sv:258.99-258.163 step 12
 
@@ -202,15 +234,15 @@ measured apart.
 Weaknesses
 ----------
 
-Two survivors stay open. Partition seed 1 mutant 102 writes bit 1 of every
-stored candidate's radius bin into candidate 0 as well, so candidate 0 leaves
-with the bit of the last candidate stored. That shows only in the radius bin
-of ``cand_data``. The sorter copies the field into its capture registers
-and candidate lists but never reads it, so no output of the top changes,
-and the testbench checks only the top's ports. No proof can answer it at the partition, where
-``cand_data`` is an output. It needs a check of the north-east partition's
-``cand_data`` against the model's candidates, radius bin included, in an
-event where two candidates' radius bins differ in bit 1.
+Partition seed 1 mutant 102 writes bit 1 of every stored candidate's radius
+bin into candidate 0 as well, so candidate 0 leaves with the bit of the last
+candidate stored. That shows only in the radius bin of ``cand_data``, and
+quad_seed1_102 proves that no output of the top depends on that field of the
+north-east partition, so no test at the top's ports can catch it. It stays a
+survivor of the partition's draw all the same, because sign-off proves at
+the partition, where ``cand_data`` is an output, as it does for the other
+proofs at the top. Because the partitions are cut out, the top proof holds
+whatever the partitions send in the field.
 
 Top own mutant 106 loads ``near_hit1`` in every cycle, where the original
 loads it only with ``tag2_valid``. It is read in the cycle after a word with
@@ -220,11 +252,14 @@ capture register still holds the same word. The named case top_own_106
 port B: the read word comes through a capture register from a macro output
 that changes only on a read of port B, and only the recount drives port B.
 Its tag invariants tie ``ram_b.men`` to ``tag0_valid`` and keep the cycle
-after a two-hit word free of reads. The survivor stays open, because the
-proof does not cover the partition's port B multiplexer (the recount owns
-port B only in the back-end phase), the BIST port or the kit's macro model
-itself. A proof at the top would have to take them in. The case is left out
-of the default set for that reason.
+after a two-hit word free of reads. That proof leaves out the partition's
+port B multiplexer (the recount owns port B only in the back-end phase), the
+BIST port and the macro's hold of DOUT. The partition case top_own_106_quad
+takes them in and stayed undecided at the limit (600 s). The survivor stays
+open, and both cases run only by name. In the partition case the gated recount and BIST engine are
+clocked at every edge, and its ``near_hit1`` differs between the copies in
+every cycle where it is not read, so ABC finds no register correspondence
+for the recount and the proof is left to property directed reachability.
 
 The bad runs of the miter cases show that a changed register reaches the
 miter and that ``dprove`` or ``bmc3`` then fails, but through the extra

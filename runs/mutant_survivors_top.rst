@@ -55,14 +55,13 @@ quad   seed 3  18   rrf_triplet_gen    constant bit in ``head_below_e``         
 quad   seed 4  15   rrf_triplet_gen    ``right_mask[16]`` stuck at 1               proof ``quad_seed4_15``, PROVED, 12 s
 quad   seed 4  28   rrf_circle_solver  ``sticky_y9`` stuck at 1                    proofs ``quad_seed4_28`` (100 s) and
                                                                                    ``quad_seed4_28_votes`` (7 s), PROVED
-quad   seed 4  97   rrf_vote_accum     flush sets ``write_stage_valid``            reason: the flush rises only with
-                                                                                   ``ram_quiet``, which masks the extra write at
-                                                                                   MEN, and BIST and the clearing pass follow
+quad   seed 4  97   rrf_vote_accum     flush sets ``write_stage_valid``            proof ``quad_seed4_97``, PROVED, 46 s, on the
+                                                                                   partition with the macro model, see below
 quad   seed 4  98   rrf_vote_accum     ``wait_stage_valid`` not reset              proof ``quad_seed4_98``, PROVED, 2 s, with
                                                                                    reset taken at the clock edges
 top    own     17   rrf_triplet_gen    ``!fetch_active`` lost in ``done``          proof ``top_default_17``, PROVED, 453 s
-top    own     91   rrf_vote_accum     ``port_b_even`` stuck at 1                  open: extra reads of the even bank, which
-                                                                                   need a model of the array to prove, see below
+top    own     91   rrf_vote_accum     ``port_b_even`` stuck at 1                  open: proof ``top_own_91`` with the macro
+                                                                                   model undecided at 610 s, see below
 top    seed 1  15   rrf_top            ``sorter_hold`` stuck at 0                  open: needs a BIST start while a partition
                                                                                    holds a candidate, see below
 top    seed 1  25   rrf_triplet_gen    second hit at position 0, slot 2, lost      proof ``top_seed1_25``, PROVED, 2 s
@@ -186,10 +185,69 @@ Open survivors and the tests they need
 read on port B in every cycle. No stored word changes, and a word that an
 extra read returns is never used, or the forwarding path replaces it. The
 wrapper's ``no_write_a_read_b`` assertion would flag the collisions, but the
-draw reads the RTL without assertions. This is the class that sign-off sets
-aside (reads that no output uses), but its analysis does not finish at the
-top, and our miters compare every access, so a proof needs a model of the
-array.
+draw reads the RTL without assertions. Sign-off sets this class aside (reads
+that no output uses), but its analysis does not finish at the top, and the
+miters above compare every access.
+
+The vote proofs (``tests/proofs/vote/run.sh BUILD_DIR``) therefore replace
+the macro by a model in which the two copies may read differently. A port
+writes under its mask with MEN and WEN, and DOUT takes a word on a read and
+holds it otherwise, as in the kit's model. The array itself is left out. The
+word that a read returns is one free input per port and cycle, shared by the
+original and the mutant, and the wrapper with its capture register is kept.
+The miter of the partition fails in any cycle where an output differs, where
+either copy writes and the two writes differ in enable, address, data or
+mask, or where the original reads and the mutant does not read the same
+address. The hit store, generator, solver and recount are cut out as in the
+control proofs (outputs shared, inputs compared). The accumulator, cluster
+finder, BIST engine, RAM wrappers and the partition's own logic stay.
+
+A pass holds for the real macro. Take the first cycle of a real run in which
+the outputs or the writes of the two copies differ. Up to that cycle both
+copies wrote the same words, so both arrays hold the same content, and a read
+that both make at one address returns the same word. A read that only the
+mutant makes returns some word, which the model leaves free. The run up to
+that cycle is then also a run of the model, which the proof rules out. Free
+read data only adds behaviours, so the argument needs the write check to be
+part of the same proof, as it is here.
+
+The proofs assume reset taken at the clock edges (``async2sync``) and a start
+of zeros in both copies, the model's DOUT included. They also assume that a
+read on one port does not disturb a write on the other port in the same
+cycle, as in the kit's model. The proof engines take one clock, so the gated
+units (cluster finder and BIST engine) are clocked at every edge, and the
+enables of the clock gates are not modelled. That is the same treatment as
+in the earlier partition miters, where the gates are cut out.
+
+==================  ==============================  =========================================
+Proof               Default or extra run            Bad run
+==================  ==============================  =========================================
+quad_seed4_97       PROVED, 46 s                    FAILED, 203 s, "was asserted in frame
+                                                    522"
+top_own_91          FAILED, undecided at 610 s      FAILED, 9 s, "was asserted in frame 5"
+==================  ==============================  =========================================
+
+In ``quad_seed4_97`` both copies make the same accesses in every cycle,
+because the write stage that the flush sets is masked at MEN by
+``ram_quiet``. Its bad copy lets the first read of a sweep set
+``write_stage_valid`` while ``ram_quiet`` is low, so the stale write stage
+writes its word. ``top_own_91`` runs with ``extra``. In its miter the even
+bank's DOUT and capture register, and the accumulator's forwarding data,
+differ between the copies in cycles where nothing reads them, so ABC finds
+no register correspondence and the proof is left to property directed
+reachability, which did not close it. A scratch run with the cluster finder
+also cut out (its sweep words compared only while ``sweep_data_valid``)
+failed in frame 6, because a free cluster finder can sweep while
+``ram_quiet`` masks the reads, which the real one does not. The bad copy of
+``top_own_91`` adds a lost older forward, so a collision takes the word of
+the extra read. The mutant stays open, and ``top_own_91`` stays out of the default set.
+
+``tests/proofs/vote/run.sh BUILD_DIR`` proves the default set in 46 s and
+exits 0. The bad run took 3 min 32 s and the extra run 10 min 10 s, and both
+exit 1. The counterexample of ``bad_quad_seed4_97`` was found by property
+directed reachability at frame 522, past the clearing pass of 512 words
+that follows reset (the trace was not examined), and that of
+``bad_top_own_91`` by ``dprove``'s first bounded check.
 
 The sorter's hold (top seed 1 mutant 15 and seed 4 mutant 15) and its
 inverted use in the ``flushed`` clear (seed 4 mutant 25) both let
@@ -293,14 +351,15 @@ The proofs of a changed node check it against the original expression in
 the copy, so they hold for the generator alone and not beyond it. The split
 proofs join their results, and the link between them (that the indices reach
 only ``current_final`` and the triplet register, and that the vote fields
-reach only the accumulator) was read from the RTL. Mutant 97 is answered by
-a reason from the RTL.
+reach only the accumulator) was read from the RTL. Mutant 97 is proved with
+the macro model of the vote proofs, in which the gated units are clocked at
+every edge.
 
 The reset proofs take reset at the clock edges. A reset pulse between edges
 in test mode is not covered, and the ``clk2fflogic`` miters did not prove it.
 The solver step of partition seed 1 mutant 17 and top seed 4 mutant 105 times
 out, so both stay open. Partition seed 1 mutant 25 rests on the counts
 staying fixed while the generator runs, which is not proved. Top own mutant
-91 needs a model of the array. Mutants 15 and 25 of seed 4, 15 of seed 1 and
-3 of seed 2 need new directed events, which the frozen testbench cannot take
-in this release.
+91 stays undecided with the macro model. Mutants 15 and 25 of seed 4, 15 of
+seed 1 and 3 of seed 2 need new directed events, which the frozen testbench
+cannot take in this release.
