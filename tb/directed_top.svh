@@ -258,6 +258,101 @@
     end
   endtask
 
+  // Pattern 10 goes into every partition, mirrored. The sorter must keep one
+  // record for the ring across the line, as the model does, and not also the
+  // weak half that the neighbour reports 7 pixels away. The three rings ahead
+  // of it make it the fourth kept ring, so the weak half is compared with
+  // kept slots 0 to 3 and merges only in slot 3.
+  task automatic top_ring_across_line();
+    int order[4];
+    int u[$];
+    int v[$];
+    logic [31:0] expected[$];
+    string what;
+    order = '{3, 0, 1, 2};
+    top_pattern_hits(10, u, v);
+    foreach (order[k]) begin
+      what = $sformatf("a ring across the vertical center line in partition %0d", order[k]);
+      top_model_records(10, order[k], expected);
+      top_records.delete();
+      top_capture = 1'b1;
+      top_emit_local(10, order[k], u, v);
+      wait_idle(20000, what);
+      top_capture = 1'b0;
+      if (top_records.size() != expected.size()) begin
+        board.fail($sformatf("%s: %0d records, first %s, last %s, where the model keeps %0d", what, top_records.size(),
+                             top_records.size() > 0 ? board.record_text(top_records[0]) : "none",
+                             top_records.size() > 0 ? board.record_text(top_records[$]) : "none", expected.size()));
+      end
+    end
+  endtask
+
+  // The eight records of event A wait behind the held output, six of them
+  // still in the sorter. Partition 3, which finishes event B long before
+  // partition 0 finishes A, then has the first candidate of B in the sorter's
+  // capture register and offers the second, which the sorter may not take
+  // while A's lists are open. The BIST write comes with both waiting, and the
+  // output takes records again delay cycles later, so the flush follows the
+  // end of A by one cycle with the candidate still offered. B is dropped, and
+  // event C, sent to partition 3 after the run, must give the model's records
+  // and none of B's. Each run starts from reset, so delays 1 and 2 put the
+  // flush in both phases of the partition's two-cycle offer.
+  localparam int TOP_CANDIDATE_WAIT = 1000;
+
+  task automatic top_flush_held_candidate(input int delay);
+    int u[$];
+    int v[$];
+    logic [31:0] dropped[$];
+    logic [31:0] rec;
+    longint cycles;
+    int closed_before;
+    string what;
+    what = $sformatf("BIST with a candidate held in partition 3, output released after %0d cycles", delay);
+    closed_before = board.closed_events.size();
+    sink_mode = 2;
+    top_pattern_hits(11, u, v);
+    top_emit_local(11, 0, u, v);
+    top_pattern_hits(12, u, v);
+    top_emit_local(12, 3, u, v);
+    for (int waited = 0; ring_valid !== 1'b1 && waited < 40000; waited++) @(posedge clk);
+    if (ring_valid !== 1'b1) board.fail($sformatf("%s: no record held at the output", what));
+    wait_cycles(TOP_CANDIDATE_WAIT);
+
+    // the sink reads sink_mode at the edge, so it changes just after one
+    fork
+      begin
+        wait_cycles(delay);
+        #(DRIVE_DELAY);
+        sink_mode = 0;
+      end
+    join_none
+    run_bist(cycles, 0, 0, 0);
+
+    top_pattern_hits(13, u, v);
+    top_records.delete();
+    top_capture = 1'b1;
+    top_emit_local(13, 3, u, v);
+    wait_idle(20000, what);
+    top_capture = 1'b0;
+    $display("directed top: %s, %0d cycles to done", what, cycles);
+
+    if (board.closed_events.size() != closed_before + 3) begin
+      board.fail($sformatf("%s: %0d events closed, sent 3", what, board.closed_events.size() - closed_before));
+      return;
+    end
+    if (board.closed_events[closed_before].outcome != OUTCOME_RINGS) board.fail($sformatf("%s: event A at the output did not finish", what));
+    if (board.closed_events[closed_before + 1].outcome != OUTCOME_DROPPED) board.fail($sformatf("%s: event B was not dropped", what));
+    top_model_records(12, 3, dropped);
+    foreach (top_records[i]) begin
+      rec = top_records[i];
+      foreach (dropped[k]) begin
+        if (rec[30:29] == 2'b00 && rec[19:0] == dropped[k][19:0]) begin
+          board.fail($sformatf("%s: the event after the run reports %s, a ring of the dropped event", what, board.record_text(rec)));
+        end
+      end
+    end
+  endtask
+
   task automatic directed_top();
     int u[$];
     int v[$];
@@ -339,5 +434,15 @@
 
     reg_write(ADDR_THRESHOLD, 32'(THRESHOLD_DEFAULT));
     top_bin_merge();
+
+    // the plane-bin merge of one ring's halves across a center line
+    top_ring_across_line();
     check_triplets("directed top");
+
+    // a BIST flush while a partition offers a candidate that the sorter has not taken
+    for (int delay = 1; delay < 3; delay++) begin
+      reset_core();
+      top_flush_held_candidate(delay);
+      check_triplets("directed top after a flush");
+    end
   endtask

@@ -2484,6 +2484,7 @@ module rrf_tb;
       "workload": limit = 500000;
       "bist": limit = 200000;
       "promise": limit = 200000;
+      "directed": limit = 250000;
       default: limit = 150000;
     endcase
     fork
