@@ -17,7 +17,9 @@ which writes ``tb/directed_top_records.svh`` and keeps an event only when
 moving a rounding-sensitive triplet one bin up leaves its records as they are.
 The one event exempt from that rule is the center just below a row edge. Its
 triplet was run through the solver alone and lands in the model's bin
-(measured on the design).
+(measured on the design). The generator also writes the hits of the four
+longer patterns of the sorter events into the same file, so the bench and the
+model read one list.
 
 =============================================  ============  ===========================================
 Event                                          Threshold     Expected values
@@ -29,6 +31,13 @@ anchors with SW, S and full SE cells           8             as above
 center 0.015 pixels below a row edge, y        1             reference model records (measured on the
 quotient negative                                            design)
 one hit in an anchor and one in its S cell     8             TRIPLETS unchanged, empty record
+ring of radius 8 across the vertical center    8             reference model records in every partition,
+line behind three stronger rings, its weak                   one record for the ring and none for the
+half 7 pixels away across the line                           weak half
+BIST start while partition 3 offers a          8             held event: model records, next event
+candidate behind an event held at the                        dropped, event after the run: model records
+output, after a reset, output released 1 or                  and none of the dropped event's rings,
+2 cycles after the write                                     TRIPLETS from the bench's own count
 =============================================  ============  ===========================================
 
 Survivors
@@ -63,8 +72,10 @@ quad   seed 4  98   rrf_vote_accum     ``wait_stage_valid`` not reset           
 top    own     17   rrf_triplet_gen    ``!fetch_active`` lost in ``done``          proof ``top_default_17``, PROVED, 453 s
 top    own     91   rrf_vote_accum     ``port_b_even`` stuck at 1                  open: extra reads of the even bank, which
                                                                                    need a model of the array to prove, see below
-top    seed 1  15   rrf_top            ``sorter_hold`` stuck at 0                  open: needs a BIST start while a partition
-                                                                                   holds a candidate, see below
+top    seed 1  15   rrf_top            ``sorter_hold`` stuck at 0                  open: passes the BIST event with a held
+                                                                                   candidate, because no partition offers a
+                                                                                   beat once the sorter's ready can rise, see
+                                                                                   below
 top    seed 1  25   rrf_triplet_gen    second hit at position 0, slot 2, lost      proof ``top_seed1_25``, PROVED, 2 s
 top    seed 1  27   rrf_triplet_gen    ``|n_e`` inverted in ``pair``, cell 42      test, ``test=directed``: ``one hit in an anchor
                                                                                    and one in its S cell in partition 0: TRIPLETS
@@ -72,9 +83,10 @@ top    seed 1  27   rrf_triplet_gen    ``|n_e`` inverted in ``pair``, cell 42   
 top    seed 2  20   rrf_sorter         bit of the table write address              proof ``top_seed2_20_compare0`` to ``3``,
                                                                                    PROVED, 3 to 4 s each
 top    seed 3  99   rrf_triplet_gen    first hit at position 19, slot 2, lost      proof ``top_seed3_99``, PROVED, 12 s
-top    seed 2  3    rrf_sorter         ``a.quad != b.quad`` stuck at 0 in          open: needs one ring reported by two
-                                       ``kept_match``                              partitions with centers more than 4 pixels
-                                                                                   apart, see below
+top    seed 2  3    rrf_sorter         ``a.quad != b.quad`` stuck at 0 in          test, ``test=directed``: ``event 84: 7
+                                       ``kept_match[3]``                           records differ from the reference model's
+                                                                                   6, first (94, 72) r 10 count 37 where the
+                                                                                   model gives (104, 59) r 8 count 9``
 top    seed 3  20   rrf_triplet_gen    ``tag1_position + 1 == p`` inverted in      test, ``test=directed``: ``event 13: 8 records
                                        ``tag2_second``, ``u_quad_sw``              differ from the reference model's 8, first
                                                                                    (37, 38) r 8 count 9 where the model gives
@@ -87,9 +99,10 @@ top    seed 4  9    rrf_regs           ``vote_done_q[2]`` stuck at 1            
 top    seed 4  31   rrf_triplet_gen    ``|n_sw`` stuck at 0 in ``anchor_cells``,   test, ``test=directed``: ``two hits and one in
                                        ``u_quad_nw``                               the SW cell in partition 2: TRIPLETS went up
                                                                                    by 0, the kept hits give 1``
-top    seed 4  15   rrf_top            ``hold`` stuck at 0 in ``hold & drained``,  open: the same event as seed 1 mutant 15
-                                       the sorter's hold
-top    seed 4  25   rrf_sorter         ``hold`` inverted in the ``flushed`` clear  open: the same event as seed 1 mutant 15
+top    seed 4  15   rrf_top            ``hold`` stuck at 0 in ``hold & drained``,  open: as seed 1 mutant 15, passes the BIST
+                                       the sorter's hold                           event with a held candidate
+top    seed 4  25   rrf_sorter         ``hold`` inverted in the ``flushed`` clear  open: as seed 1 mutant 15, passes the BIST
+                                                                                   event with a held candidate
 top    seed 4  105  rrf_triplet_gen    ``current_active`` stuck at 1 before        open: as partition seed 1 mutant 17
                                        ``k_more``
 =====  ======  ===  =================  ==========================================  ==============================================
@@ -191,28 +204,66 @@ aside (reads that no output uses), but its analysis does not finish at the
 top, and our miters compare every access, so a proof needs a model of the
 array.
 
+``a.quad != b.quad`` stuck at 0 in ``kept_match`` (top seed 2 mutant 3) turns
+off the plane-bin merge across partitions for the fourth kept ring. The draw
+mutates one copy of the merge test, and the draw's ``mutated.v`` shows that it
+is the copy for ``kept[3]``. The new event sends a ring of radius 8 across
+the vertical center line, behind three stronger rings in the same partition.
+In partition 3 the ring is kept fourth as (69, 113) r 8 count 26, and
+partition 2 reports a weak half at (62, 113) r 6 count 5 from its bin on the
+line. The centers are 7 pixels apart, and the plane bins 17 and 15 are near
+across the line, so the original merges the half and keeps six records. The
+mutant keeps the half as a seventh record in all four copies. Our first form
+of the event, with the ring kept first, passed with the mutant on, because
+the merge against ``kept[0]`` is not mutated.
+
 The sorter's hold (top seed 1 mutant 15 and seed 4 mutant 15) and its
 inverted use in the ``flushed`` clear (seed 4 mutant 25) both let
-``flushed`` fall one cycle after the BIST flush. From then on the sorter
-takes candidate beats, and with mutant 15 it may also leave ``S_COLLECT``
-during the run. The sorter comment says that a partition sees the flush a
-few cycles late and may still show a beat of the dropped event. A miter of
-the top with the partition units cut out failed in frame 14 (893 s, longer
-than the limit, not part of ``run.sh``), and its free partition outputs may
-show a candidate during BIST that the real units never show. The test these
-mutants need starts BIST while a partition holds a candidate that the
-sorter has not taken (its lists busy with an earlier event), then checks
-that the next event's records hold none of the dropped event's candidates.
+``flushed`` fall one cycle after the BIST flush, and mutant 15 also lets the
+sorter leave ``S_COLLECT`` once the distributor has drained. The new flush
+event builds the case that the sorter comment guards against. Event A waits
+behind the held output with six of its records still in the sorter, partition
+3 has the first candidate of event B in the capture register and offers the
+second, and the BIST write comes with both waiting. The event passes with
+each of the three mutants on, as it does with none. A run of the event on the
+RTL with the partition port in view shows why:
 
-``a.quad != b.quad`` stuck at 0 in ``kept_match`` (top seed 2 mutant 3) turns
-off the plane-bin merge across partitions. Our bin-merge event never reaches
-that rule. On the draw's bench its records are the same with and without the
-mutant, (58, y) r 5 count 12 and (61, y + 14 or y - 14) r 10 count 5, because
-the ring at (66, y) never reaches the sorter as a separate radius 5
-candidate. The event this mutant needs is one ring seen by two partitions on
-either side of a center line, with radii within 2 pixels, centers more than 4
-pixels apart and plane bins that are near across the line. The original keeps
-one record for it and the mutant keeps two.
+===========  ==============  ==============  ==============  ==============  =============
+Cycle after  ``cand_valid``  ``cand_valid``  ``cand_ready``  ``cand_ready``  flush in
+the flush    [3], offer at   [3], offer one  [3]             [3], mutant 25  ``u_quad_ne``
+             the flush       cycle later
+===========  ==============  ==============  ==============  ==============  =============
+0            1               0               1               1               0
+1            0               1               0               0               0
+2            0               0               0               0               1
+3 and later  0               0               0               1               0
+===========  ==============  ==============  ==============  ==============  =============
+
+The partition registers ``bist_start`` at its port and raises its own flush
+in the second cycle after the top's, which clears ``cand_valid``. The
+mutants' ``cand_ready`` is registered from ``flushed`` and rises first in the
+third cycle. A beat offered in the flush cycle is taken by both designs and
+then cleared from the capture register by the flush, and a beat offered one
+cycle later meets a low ready in both and is not offered again. After its
+flush the partition is idle and the distributor is held, so no beat comes
+before the run ends. Releasing the output 1 or 2 cycles after the write puts
+the flush in each of the two phases of the offer (measured on the RTL), and
+neither shows a difference. The hold that mutant 15 drops in ``S_COLLECT``
+acts only in a cycle where the distributor is drained and the sorter is at the
+boundary. The controller then flushes in the next cycle, and the sorter
+leaves ``S_HEADS`` before a record is formed. A longer hold needs a partition
+whose ``cleared`` is low, which happens only after reset and during BIST,
+when no event can be complete.
+
+We therefore expect none of the three mutants to change an output, but that
+is an argument from the RTL and not a proof, so they stay open. An earlier
+miter of the top with the partition units cut out failed in frame 14 (893 s,
+not part of ``run.sh``), because its free partition outputs can offer a
+candidate during BIST that the real units never offer. A proof would take two
+steps: the partition offers no candidate from the third cycle after
+``bist_start`` until new input arrives, and the top with the partitions cut
+out and their ``cand_valid`` so constrained gives the same outputs as the
+mutant.
 
 What was run
 ------------
@@ -269,19 +320,42 @@ as it must, so the script exits non-zero::
     FAILED  bad_quad_seed4_28  23 s
     FAILED  bad_quad_seed4_28_votes  1 s
 
-The merge of main brought the recount group's directed events into ``tb/``.
-``make bench`` passed every run on this branch after the merge, 8.7 s
-together:
+The two sorter events were checked on benches built as the draw builds them,
+from the ``mutated.v`` of today's top draws of seeds 1, 2 and 4 on main with
+this branch's ``tb/``, in the directed run with the draw's random start
+(``+verilator+rand+reset+1``):
+
+======  ==========  ======================================================
+Draw    Mutant      Directed run
+======  ==========  ======================================================
+seed 2  none        BENCH PASS
+seed 2  3           BENCH FAIL, 8 errors, first ``event 84: 7 records
+                    differ from the reference model's 6``
+seed 4  none        BENCH PASS
+seed 4  15          BENCH PASS
+seed 4  25          BENCH PASS
+seed 1  none        BENCH PASS
+seed 1  15          BENCH PASS
+======  ==========  ======================================================
+
+The directed run now ends at about 215,000 cycles instead of 140,000, so its
+watchdog went from 150,000 to 250,000 cycles. The bench of both levels was
+run through sign-off with ``--only design,bench`` (``build/signoff/bench_top``
+and ``build/signoff/bench_quad``), and every run passed at both levels. The
+sign-off figure ``rtl_simulation_s`` is 14.4 s for the twelve runs at the top
+and 13.6 s for the partition, against the 40 s limit. Before these events
+``make bench`` took 8.7 s for the twelve runs, 2.0 s of it in the directed
+run. The runs of the top's sign-off bench, one after another:
 
 ==============  ======  ==============  ======
 Run             Time    Run             Time
 ==============  ======  ==============  ======
 smoke           0.1 s   backpressure    0.2 s
-workload        0.6 s   promise         0.7 s
-center_lines    0.8 s   model           1.2 s
-identical       0.5 s   bursts          0.2 s
-bist            1.2 s   more            1.0 s
-resets          0.2 s   directed        2.0 s
+workload        0.7 s   promise         1.1 s
+center_lines    1.0 s   model           1.8 s
+identical       0.6 s   bursts          0.5 s
+bist            1.4 s   more            1.6 s
+resets          0.2 s   directed        3.9 s
 ==============  ======  ==============  ======
 
 Weaknesses
@@ -301,6 +375,10 @@ in test mode is not covered, and the ``clk2fflogic`` miters did not prove it.
 The solver step of partition seed 1 mutant 17 and top seed 4 mutant 105 times
 out, so both stay open. Partition seed 1 mutant 25 rests on the counts
 staying fixed while the generator runs, which is not proved. Top own mutant
-91 needs a model of the array. Mutants 15 and 25 of seed 4, 15 of seed 1 and
-3 of seed 2 need new directed events, which the frozen testbench cannot take
-in this release.
+91 needs a model of the array. Mutants 15 and 25 of seed 4 and 15 of seed 1
+pass the new flush event, and the reason they stay open rests on the RTL and
+on one run with the partition port in view. The bench cannot see that port,
+so the two phases of the offer at the flush are measured, not checked. The
+event that catches mutant 3 of seed 2 tests the merge across partitions
+against ``kept[3]`` alone, and the same change in another slot would pass
+it.
