@@ -358,6 +358,9 @@ bist            1.4 s   more            1.6 s
 resets          0.2 s   directed        3.9 s
 ==============  ======  ==============  ======
 
+The top's coverage check (``--only coverage``) passed with the new bench: lines
+99.6 % (1973 of 1981) and branches 99.3 % (733 of 738), against 90 % for both.
+
 Weaknesses
 ----------
 
