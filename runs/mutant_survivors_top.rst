@@ -71,10 +71,12 @@ quad   seed 4  98   rrf_vote_accum     ``wait_stage_valid`` not reset           
 top    own     17   rrf_triplet_gen    ``!fetch_active`` lost in ``done``          proof ``top_default_17``, PROVED, 453 s
 top    own     91   rrf_vote_accum     ``port_b_even`` stuck at 1                  open: proof ``top_own_91`` with the macro
                                                                                    model undecided at 610 s, see below
-top    seed 1  15   rrf_top            ``sorter_hold`` stuck at 0                  open: passes the BIST event with a held
-                                                                                   candidate, because no partition offers a
-                                                                                   beat once the sorter's ready can rise, see
-                                                                                   below
+top    seed 1  15   rrf_top            ``sorter_hold`` stuck at 0                  proofs ``quad_offer_window`` (22 s),
+                                                                                   ``quad_offer_cleared`` (2 s),
+                                                                                   ``quad_ready_masked`` (1 s),
+                                                                                   ``top_seed1_15_masked`` (204 s) and
+                                                                                   ``top_seed1_15_merged`` (134 s), PROVED,
+                                                                                   see "Sorter hold proofs"
 top    seed 1  25   rrf_triplet_gen    second hit at position 0, slot 2, lost      proof ``top_seed1_25``, PROVED, 2 s
 top    seed 1  27   rrf_triplet_gen    ``|n_e`` inverted in ``pair``, cell 42      test, ``test=directed``: ``one hit in an anchor
                                                                                    and one in its S cell in partition 0: TRIPLETS
@@ -98,10 +100,13 @@ top    seed 4  9    rrf_regs           ``vote_done_q[2]`` stuck at 1            
 top    seed 4  31   rrf_triplet_gen    ``|n_sw`` stuck at 0 in ``anchor_cells``,   test, ``test=directed``: ``two hits and one in
                                        ``u_quad_nw``                               the SW cell in partition 2: TRIPLETS went up
                                                                                    by 0, the kept hits give 1``
-top    seed 4  15   rrf_top            ``hold`` stuck at 0 in ``hold & drained``,  open: as seed 1 mutant 15, passes the BIST
-                                       the sorter's hold                           event with a held candidate
-top    seed 4  25   rrf_sorter         ``hold`` inverted in the ``flushed`` clear  open: as seed 1 mutant 15, passes the BIST
-                                                                                   event with a held candidate
+top    seed 4  15   rrf_top            ``hold`` stuck at 0 in ``hold & drained``,  proofs as seed 1 mutant 15, the same change,
+                                       the sorter's hold                           PROVED
+top    seed 4  25   rrf_sorter         ``hold`` inverted in the ``flushed`` clear  proofs ``quad_offer_window``,
+                                                                                   ``quad_offer_cleared``, ``quad_ready_masked``,
+                                                                                   ``top_seed4_25_masked`` (47 s) and
+                                                                                   ``top_seed4_25_merged`` (86 s), PROVED,
+                                                                                   see "Sorter hold proofs"
 top    seed 4  105  rrf_triplet_gen    ``current_active`` stuck at 1 before        proofs as partition seed 1 mutant 17,
                                        ``k_more``                                  PROVED
 =====  ======  ===  =================  ==========================================  ==============================================
@@ -343,15 +348,128 @@ leaves ``S_HEADS`` before a record is formed. A longer hold needs a partition
 whose ``cleared`` is low, which happens only after reset and during BIST,
 when no event can be complete.
 
-We therefore expect none of the three mutants to change an output, but that
-is an argument from the RTL and not a proof, so they stay open. An earlier
-miter of the top with the partition units cut out failed in frame 14 (893 s,
-not part of ``run.sh``), because its free partition outputs can offer a
-candidate during BIST that the real units never offer. A proof would take two
-steps: the partition offers no candidate from the third cycle after
-``bist_start`` until new input arrives, and the top with the partitions cut
-out and their ``cand_valid`` so constrained gives the same outputs as the
-mutant.
+That much is an argument from the RTL. An earlier miter of the top with the
+partition units cut out failed in frame 14 (893 s, not part of ``run.sh``),
+because its free partition outputs can offer a candidate during BIST that the
+real units never offer. The three mutants are now proved in two steps, with
+the cut partitions held to properties proved on ``rrf_quad`` first, see
+"Sorter hold proofs".
+
+Sorter hold proofs
+------------------
+
+Top seed 1 mutant 15 and seed 4 mutant 15 tie the sorter's hold to 0. Seed 4
+mutant 25 clears ``flushed`` while the hold is high instead of low (the draw
+names line 127, and the condition sits on line 126). In all three mutants
+``flushed`` falls in the second cycle after the BIST flush, so the sorter's
+``cand_ready`` rises in the third cycle and stays high through the run. The
+RTL's ready rises again in the second cycle after the hold falls. Mutant 15
+also lets the sorter leave ``S_COLLECT`` while the hold is high.
+``tests/proofs/sorter/run.sh BUILD_DIR`` proves the three mutants in two
+steps.
+
+The first step is on the partition. ``offer_watch.sv`` reads the pins of one
+``rrf_quad`` and nothing inside it, and the proofs put it on the real
+partition with every input free:
+
+======================  ===================================================  ==================
+Proof                   Property of ``rrf_quad``                             Units kept
+======================  ===================================================  ==================
+``quad_offer_window``   ``cand_valid`` is low from the third cycle after     hit store
+                        ``bist_start`` until ``in_valid`` next rises
+``quad_offer_cleared``  ``cleared`` is high once a candidate has been        vote accumulator
+                        offered outside the three cycles that begin with
+                        ``bist_start``, until the next ``bist_start``
+``quad_ready_masked``   the partition gives the same outputs and unit        none
+                        inputs when it takes ``cand_ready & cand_valid``
+                        in place of ``cand_ready``
+======================  ===================================================  ==================
+
+The other units, the BIST engine, the clock gates and the RAMs are cut out,
+which only adds behaviours. A low ``rst_n`` ends both windows of the watch,
+and the watch checks nothing while it is low.
+
+The top needs the window from the third cycle after its flush, where the
+mutants' ready first rises, to the first cycle after the hold falls. The
+distributor is flushed with the partitions and keeps ``hit_ready`` low while
+the controller is busy, so ``in_valid`` cannot rise before the fourth cycle
+after the hold falls. That is read from the RTL, but the proofs do not rely on
+it, because the window ends at ``in_valid`` and the top proofs below would
+fail if it came earlier. The cleared property serves mutant 15. The RTL's
+sorter waits in ``S_COLLECT`` with every list closed only after each partition
+has offered its last candidate since the flush, so every ``cleared`` is high
+and the controller flushes in the next cycle. The mutant's extra ``S_HEADS``
+cycle then ends in that flush, and its list heads are loaded again before the
+next ``S_PICK``.
+
+The second step is a miter of the top, the RTL against the mutant, with the
+four partitions cut out (their outputs shared by both sides and their inputs
+compared) and the spine kept. Each partition takes ``cand_ready & cand_valid``
+on both sides, which ``quad_ready_masked`` allows, and the offer watch is
+assumed on the pins of every partition. A plain miter of this form for mutant
+15 (not part of ``run.sh``) was stopped undecided after 7 minutes, both with
+``dprove`` alone and with ``scorr -c`` first, because the mutant's ``flushed``
+and ready differ from the RTL's through every BIST run. The method of the
+control proofs decides it. The RTL's side carries copies of the mutant's
+``flushed``, ready, state and list heads, run from the RTL's own signals. The
+masked watch proves on the RTL's top that a copied ready differs from the
+RTL's only while that partition's ``cand_valid`` is low, the copied state only
+in a cycle with the flush and outside ``DRAIN``, and the copied heads only
+outside ``S_PICK``. The merged miter assumes this, signal correspondence
+(``scorr -c -F 1``) merges every register of the mutant with the RTL's or a
+copy, and the CEC that follows answers UNSATISFIABLE.
+
+The steps join as follows. By ``quad_ready_masked`` the real top gives the
+same outputs with the ready masked, for the RTL and the mutant alike. By the
+two watch proofs every real partition keeps the offer watch under any inputs,
+so every run of the real top is a run of the cut model that meets the
+assumption. The masked watch then holds on that run, which is the assumption
+of the merged miter. The merged miter shows that no cycle comes in which an
+output or a partition input differs, and while the partition inputs agree the
+real partitions give both sides the same outputs, as the shared inputs of the
+model do. All proofs take reset at the clock edges (``async2sync``) and start
+from zeros, registers without reset included. The partition's own reset
+synchronizer stays in step 1, with ``rst_n`` and ``test_mode`` free.
+
+``tests/proofs/sorter/run.sh BUILD_DIR`` proves the default set in 8 min 16 s
+and exits 0::
+
+    PROVED  quad_offer_window  22 s
+    PROVED  quad_offer_cleared  2 s
+    PROVED  quad_ready_masked  1 s
+    PROVED  top_seed1_15_masked  204 s
+    PROVED  top_seed1_15_merged  134 s
+    PROVED  top_seed4_25_masked  47 s
+    PROVED  top_seed4_25_merged  86 s
+
+No proof is left out of the default set, so ``extra`` runs nothing and exits
+0. In bad mode every proof runs on an observable change of the same form and
+fails on a counterexample, so the script exits 1 (10 min 10 s)::
+
+    FAILED  bad_quad_offer_window_early  6 s  (was asserted in frame 12)
+    FAILED  bad_quad_offer_cleared_short  54 s  (was asserted in frame 521)
+    FAILED  bad_quad_ready_unmasked  2 s  (was asserted in frame 8)
+    FAILED  bad_seed1_15_masked_inverted  9 s  (was asserted in frame 4)
+    FAILED  bad_seed1_15_merged_inverted  301 s  (was asserted in frame 5)
+    FAILED  bad_seed4_25_masked_unset  10 s  (was asserted in frame 6)
+    FAILED  bad_seed4_25_merged_unset  228 s  (was asserted in frame 6)
+
+=================================  ==========================================
+Bad proof                          Change
+=================================  ==========================================
+``bad_quad_offer_window_early``    the window from the second cycle after
+                                   ``bist_start``
+``bad_quad_offer_cleared_short``   an offer in the second cycle after
+                                   ``bist_start`` counted, found after the
+                                   clearing pass of 512 words
+``bad_quad_ready_unmasked``        ``cand_ready & ~cand_valid``
+``bad_seed1_15_masked_inverted``   copies of a sorter whose ``S_COLLECT``
+                                   waits for the hold instead of its fall
+``bad_seed1_15_merged_inverted``   that sorter against the copies of mutant 15
+``bad_seed4_25_masked_unset``      copies of a sorter whose ``flushed`` is
+                                   never set
+``bad_seed4_25_merged_unset``      that sorter against the copies of mutant 25
+=================================  ==========================================
 
 What was run
 ------------
@@ -473,9 +591,12 @@ limit with four cases at a time, so a slower machine or fewer parallel
 cases can push it over the limit. Partition seed 1 mutant 25 rests on the
 counts staying fixed while the generator runs, which is not proved, and no
 proof of it was run in this round. Top own mutant 91 stays undecided with
-the macro model. Mutants 15 and 25 of seed 4 and 15 of seed 1 pass the new
-flush event, and the reason they stay open rests on the RTL and on one run
-with the partition port in view. The bench cannot see that port, so the two
-phases of the offer at the flush are measured, not checked. The event that
+the macro model. Mutants 15 and 25 of seed 4 and 15 of seed 1 are proved in
+two steps, and the link between them (the masked ready, the offer watch, the
+masked watch and the merged miter) was argued by us and not checked by a
+tool. The copies of the mutant's registers were written by hand, which can
+make a proof fail but not pass wrongly, and these proofs also take reset at
+the clock edges. The bad runs of the two merged miters need about 300 s of
+the 600 s limit, most of it in signal correspondence. The event that
 catches mutant 3 of seed 2 tests the merge across partitions against
 ``kept[3]`` alone, and the same change in another slot would pass it.
