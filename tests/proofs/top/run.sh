@@ -34,12 +34,15 @@ report() {
 cell_limit="  always_comb for (int c = 0; c < CELLS; c++) assume (counts[c] <= 3'd4);\n\n  // anchor scan\n  logic                  running;"
 
 # generator: copy with the change and an assertion that the changed logic
-# takes the original value in every reachable state
+# takes the original value in every reachable state, by PDR, or by
+# k-induction to DEPTH with ENGINE="smtbmc yices"
 generator() {
   local name=$1
   [[ -z ${PROOF_ONLY:-} || $name =~ $PROOF_ONLY ]] || return 0
   local edits=$2
   local dir=$out/$name start=$(date +%s)
+  local engine=${ENGINE:-abc pdr} depth=""
+  [ -n "${DEPTH:-}" ] && depth="depth $DEPTH"
   rm -rf "$dir"
   mkdir -p "$dir"
   cp "$rtl/rrf_pkg.sv" "$dir/"
@@ -50,9 +53,10 @@ generator() {
   cat > "$dir/proof.sby" << EOF
 [options]
 mode prove
+$depth
 
 [engines]
-abc pdr
+$engine
 
 [script]
 read_slang --top rrf_triplet_gen rrf_pkg.sv rrf_triplet_gen.sv
@@ -187,7 +191,63 @@ EOF
     report "$name" "$dir/equiv.log" "$start"
     return
   fi
+
+  # ports of FREE_PORTS must reach the AIGER map as inputs
+  local port
+  for port in ${FREE_PORTS:-}; do
+    if ! grep -Eq "^input [0-9]+ [0-9]+ in_$port$" "$dir/miter.aim"; then
+      echo "$port is not a free input of the miter" >> "$dir/equiv.log"
+      report "$name" "$dir/equiv.log" "$start"
+      return
+    fi
+  done
+
   (cd "$dir" && timeout "$seconds" yosys-abc -c "read_aiger miter.aig; print_stats; dprove -v -T $((seconds - 30))") > "$dir/dprove.log" 2>&1
+  cat "$dir/dprove.log" >> "$dir/equiv.log"
+  grep -q "^Networks are equivalent" "$dir/dprove.log" && echo "equiv: PASS" >> "$dir/equiv.log"
+  report "$name" "$dir/equiv.log" "$start"
+}
+
+# watch: a copy of the partition that the given command writes, with the units
+# it lists in stubs.sv cut out (their outputs free), and one output that must
+# stay low in every cycle, proved by dprove
+watch() {
+  local name=$1 top=$2 output=$3 files=$4
+  [[ -z ${PROOF_ONLY:-} || $name =~ $PROOF_ONLY ]] || return 0
+  shift 4
+  local dir=$out/$name start=$(date +%s)
+  rm -rf "$dir"
+  mkdir -p "$dir"
+  if ! (cd "$dir" && "$@") > "$dir/equiv.log" 2>&1; then
+    report "$name" "$dir/equiv.log" "$start"
+    return
+  fi
+  cat > "$dir/watch.ys" << EOF
+read_slang --ignore-assertions --empty-blackboxes --top $top stubs.sv $files
+proc
+flatten
+hierarchy -top $top
+expose -evert $top/t:rrf_*
+delete -port $top/o:* $top/o:$output %d
+memory_map
+async2sync
+dffunmap
+techmap
+opt -fast -nodffe -nosdff
+dffunmap
+aigmap
+setundef -undriven -expose
+setundef -zero -init
+setundef -zero
+opt_clean
+stat
+write_aiger -zinit -map watch.aim watch.aig
+EOF
+  if ! (cd "$dir" && yosys -q -l watch.log watch.ys) >> "$dir/equiv.log" 2>&1; then
+    report "$name" "$dir/equiv.log" "$start"
+    return
+  fi
+  (cd "$dir" && timeout "$seconds" yosys-abc -c "read_aiger watch.aig; print_stats; dprove -v -T $((seconds - 30))") > "$dir/dprove.log" 2>&1
   cat "$dir/dprove.log" >> "$dir/equiv.log"
   grep -q "^Networks are equivalent" "$dir/dprove.log" && echo "equiv: PASS" >> "$dir/equiv.log"
   report "$name" "$dir/equiv.log" "$start"
@@ -289,27 +349,33 @@ partition_files="$rtl/rrf_pkg.sv $rtl/rrf_reset_sync.sv $rtl/rrf_vote_accum.sv m
 
 # The accumulator takes an arbitrary vote while vote_valid is low. With the
 # solver cut out, this holds for any solver whose vote is right while
-# vote_valid is high.
-votes_ignored() {
+# vote_valid is high. The junk comes in at a port of both copies, which only
+# the mutant reads, so the miter leaves it free in every cycle. An undriven
+# signal would not do, because the reader and the miter make it a constant.
+junk_quad() {
+  local radius=$1
+  mutate "$rtl/rrf_quad.sv" original_quad.sv 7 "input  logic" "input  logic [11:0] junk_vote,
+  input  logic" || return 1
   mutate "$rtl/rrf_quad.sv" mutant_quad.sv --rename rrf_quad=rrf_quad_mutant \
-    224 "logic       solver_busy;" "logic       solver_busy;
-  logic [11:0] junk_vote;" \
+    7 "input  logic" "input  logic [11:0] junk_vote,
+  input  logic" \
     263 ".vote_center_x(vote_center_x)" ".vote_center_x(vote_valid ? vote_center_x : junk_vote[11:8])" \
     264 ".vote_center_y(vote_center_y)" ".vote_center_y(vote_valid ? vote_center_y : junk_vote[7:4])" \
-    265 ".vote_radius(vote_radius)" ".vote_radius(vote_valid ? vote_radius : junk_vote[3:0])" || return 1
+    265 ".vote_radius(vote_radius)" ".vote_radius($radius)" || return 1
   stubs rrf_hit_store rrf_triplet_gen rrf_circle_solver rrf_cluster rrf_recount rrf_quad_bist rrf_clock_gate
 }
 
-# observable: the accumulator takes an arbitrary radius in a valid vote
+votes_ignored() {
+  junk_quad "vote_valid ? vote_radius : junk_vote[3:0]"
+}
+
+# observable: the junk also reaches the radius of a valid vote, which a junk
+# of zeros would hide
 votes_ignored_bad() {
-  mutate "$rtl/rrf_quad.sv" mutant_quad.sv --rename rrf_quad=rrf_quad_mutant \
-    224 "logic       solver_busy;" "logic       solver_busy;
-  logic [3:0] junk_radius;" \
-    265 ".vote_radius(vote_radius)" ".vote_radius(junk_radius)" || return 1
-  stubs rrf_hit_store rrf_triplet_gen rrf_circle_solver rrf_cluster rrf_recount rrf_quad_bist rrf_clock_gate
+  junk_quad "vote_valid ? vote_radius ^ junk_vote[3:0] : junk_vote[3:0]"
 }
 
-vote_files="$rtl/rrf_pkg.sv $rtl/rrf_reset_sync.sv $rtl/rrf_vote_accum.sv $rtl/rrf_sram_2p512x32.sv $root/tests/proofs/control/macro_cut.sv $rtl/rrf_quad.sv mutant_quad.sv"
+vote_files="$rtl/rrf_pkg.sv $rtl/rrf_reset_sync.sv $rtl/rrf_vote_accum.sv $rtl/rrf_sram_2p512x32.sv $root/tests/proofs/control/macro_cut.sv original_quad.sv mutant_quad.sv"
 
 # sticky_y9 stuck at 1 (partition seed 4 mutant 28): an exact negative y
 # quotient loses its carry
@@ -323,6 +389,62 @@ sticky_inverted() {
   mutate "$rtl/rrf_circle_solver.sv" mutant.sv 7 "rrf_circle_solver" "rrf_circle_solver_mutant" \
     392 "negative_y9 & ~sticky_y9" "negative_y9 & sticky_y9"
 }
+
+# The generator's counts and start as its gated clock sees them. The copy of
+# the partition runs the generator's running and done as its RTL does, at the
+# edges that the clock gate passes (enable or scan_en high in the cycle
+# before), with the end of the anchor walk left free (the cut generator's
+# done). The controller takes that done. hold_broken rises at such an edge
+# when the generator runs and a start comes or the counts differ from those
+# taken at its start. $1 is the partition's free.
+counts_held() {
+  mutate "$rtl/rrf_quad.sv" held_quad.sv --rename rrf_quad=rrf_quad_held \
+    7 "input  logic" "output logic hold_broken,
+  input  logic" \
+    201 "logic        generator_done;" "logic        generator_done;
+  logic        generator_finish;" \
+    216 ".done(generator_done)" ".done(generator_finish)" \
+    476 "(back_state == BACK) & recount_done" "$1" \
+    676 "endmodule" "  logic                  generator_edge;
+  logic                  generator_running;
+  logic [CELLS-1:0][2:0] start_counts;
+
+  assign generator_edge = vote_clock_on | scan_en;
+
+  always_ff @(posedge clk or negedge rst_sync_n) begin
+    if (!rst_sync_n) begin
+      generator_running <= 1'b0;
+      generator_done <= 1'b0;
+    end else if (generator_edge) begin
+      if (flush) begin
+        generator_running <= 1'b0;
+        generator_done <= 1'b0;
+      end else begin
+        generator_done <= 1'b0;
+        if (vote_start) begin
+          generator_running <= 1'b1;
+        end else if (generator_running && generator_finish) begin
+          generator_running <= 1'b0;
+          generator_done <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (generator_edge && vote_start && !flush) begin
+      start_counts <= process_counts;
+    end
+  end
+
+  assign hold_broken = generator_edge & generator_running & (vote_start | (process_counts != start_counts));
+
+endmodule" || return 1
+  stubs rrf_triplet_gen rrf_circle_solver rrf_vote_accum rrf_cluster rrf_recount rrf_quad_bist rrf_clock_gate \
+    rrf_sram_2p512x32
+}
+
+held_files="$rtl/rrf_pkg.sv $rtl/rrf_reset_sync.sv $rtl/rrf_hit_store.sv held_quad.sv"
 
 solver_alone_files="$rtl/rrf_pkg.sv $rtl/rrf_circle_solver.sv mutant.sv $here/solver_view.sv"
 
@@ -366,7 +488,14 @@ if [ "$mode" = good ]; then
   # sticky_y9 in two steps: the solver's vote is the original's while
   # vote_valid is high, and the partition ignores the vote while it is low
   miter quad_seed4_28 solver_view async2sync "$solver_alone_files" sticky_stuck
-  miter quad_seed4_28_votes rrf_quad async2sync "$vote_files" votes_ignored
+  FREE_PORTS=junk_vote miter quad_seed4_28_votes rrf_quad async2sync "$vote_files" votes_ignored
+
+  # Head bypass of position 0 lost (partition seed 1 mutant 25). The partition
+  # holds the counts and gives no start while the generator runs, and under
+  # that the last word of a window never lands at position 0. The generator
+  # step is proved by k-induction with its supporting invariants.
+  watch quad_seed1_25_held rrf_quad_held hold_broken "$held_files" counts_held "(back_state == BACK) & recount_done"
+  ENGINE="smtbmc yices" DEPTH=4 generator quad_seed1_25_generator "$(cat "$here/seed1_25_generator.json")"
 
 elif [ "$mode" = extra ]; then
   # left out of the default set until they decide within the limit, none at present
@@ -404,7 +533,11 @@ else
     > "$out/solver_window_bad.sv"
   window bad_seed1_17_solver_votes "$out/solver_window_bad.sv"
   miter bad_quad_seed4_28 solver_view async2sync "$solver_alone_files" sticky_inverted
-  miter bad_quad_seed4_28_votes rrf_quad async2sync "$vote_files" votes_ignored_bad
+  FREE_PORTS=junk_vote miter bad_quad_seed4_28_votes rrf_quad async2sync "$vote_files" votes_ignored_bad
+  watch bad_quad_seed1_25_held rrf_quad_held hold_broken "$held_files" counts_held "recount_done"
+  # the bypass of position 1, which a window of two words can end on; the
+  # base case goes deep enough to reach that swap in step 8
+  ENGINE="smtbmc yices" DEPTH=14 generator bad_quad_seed1_25_generator "$(cat "$here/seed1_25_generator_bad.json")"
 
 fi
 
