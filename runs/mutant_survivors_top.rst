@@ -52,18 +52,18 @@ quad   seed 1  0    rrf_circle_solver  ``~sticky_y9`` inverted in ``exact_y``   
                                                                                    (89, 83)``
 quad   seed 1  17   rrf_triplet_gen    ``current_active`` stuck at 1 before        proofs ``top_seed4_105_outputs`` (7 s),
                                        ``k_more``                                  ``seed1_17_solver_votes`` (467 s) and
-                                                                                   ``quad_seed4_28_votes`` (10 s), PROVED,
+                                                                                   ``quad_seed4_28_votes`` (3 s), PROVED,
                                                                                    see below
-quad   seed 1  25   rrf_triplet_gen    head bypass of position 0 lost              open: the generator proof needs the counts
-                                                                                   held and no restart while the generator runs,
-                                                                                   which is not proved, see below
+quad   seed 1  25   rrf_triplet_gen    head bypass of position 0 lost              proofs ``quad_seed1_25_held`` (74 s) and
+                                                                                   ``quad_seed1_25_generator`` (4 s), PROVED,
+                                                                                   see below
 quad   seed 3  3    rrf_triplet_gen    bit 2 of the SE count lost in ``|n_se``     test, ``test=directed``: ``two hits and a full
                                                                                    SE cell in partition 3: TRIPLETS went up by 4,
                                                                                    the kept hits give 20``
 quad   seed 3  18   rrf_triplet_gen    constant bit in ``head_below_e``            proof ``quad_seed3_18``, PROVED, 8 s
 quad   seed 4  15   rrf_triplet_gen    ``right_mask[16]`` stuck at 1               proof ``quad_seed4_15``, PROVED, 12 s
 quad   seed 4  28   rrf_circle_solver  ``sticky_y9`` stuck at 1                    proofs ``quad_seed4_28`` (100 s) and
-                                                                                   ``quad_seed4_28_votes`` (7 s), PROVED
+                                                                                   ``quad_seed4_28_votes`` (3 s), PROVED
 quad   seed 4  97   rrf_vote_accum     flush sets ``write_stage_valid``            proof ``quad_seed4_97``, PROVED, 46 s, on the
                                                                                    partition with the macro model, see below
 quad   seed 4  98   rrf_vote_accum     ``wait_stage_valid`` not reset              proof ``quad_seed4_98``, PROVED, 2 s, with
@@ -201,25 +201,71 @@ Partition seed 1 mutant 25
 --------------------------
 
 The mutant drops the bypass of position 0 when the head slot's last word
-lands at the swap. The earlier proof failed at step 7, and its trace runs
-as follows. At ``start`` the counts make cell 79 an anchor (2 hits there and
-2 in its E cell). One cycle later every count is zero, so the pick takes a
-window with no words, the fetch issues one read at position 0 with
+lands at the swap. The generator proof on its own failed at step 7, and its
+trace runs as follows. At ``start`` the counts make cell 79 an anchor (2 hits
+there and 2 in its E cell). One cycle later every count is zero, so the pick
+takes a window with no words, the fetch issues one read at position 0 with
 ``tag2_last`` set, and that word lands on the head slot in the swap cycle.
 With the counts limited to 4 and held at their value from ``start`` while
 the generator runs, the next trace restarts the generator while it runs.
-With no ``start`` while running as well, the proof stayed undecided at
-the limit (600 s).
+With no ``start`` while running as well, PDR stayed undecided. This round
+it was stopped at 636 s, past the limit.
 
 In the partition the counts come from the hit store's ``read_counts`` of the
-full buffer, which does not change while the generator runs, and a window
-with an anchor always begins with the anchor's own word. We therefore expect
-the trace not to reach the ports, but that rests on the RTL and on
-assumptions that were not proved, so the mutant stays open. It needs two
-proofs, one of the partition's controller and hit store showing the counts
-held and no ``start`` while the generator runs, and one of the generator
-under those assumptions that decides within the limit. Neither was run in
-this round, because the time went to the solver step above.
+full buffer, which does not change while the generator runs. The mutant is
+now proved in two steps:
+
+===========================  ================================================  ======
+Proof                        Shown                                             Time
+===========================  ================================================  ======
+``quad_seed1_25_held``       on the partition, at every edge of the            74 s
+                             generator's clock while it runs, no ``start``
+                             and the counts equal to those taken at
+                             ``start``
+``quad_seed1_25_generator``  the mutant generator under those assumptions      4 s
+                             and counts of at most 4 never takes the landing
+                             word at position 0 into a swap
+===========================  ================================================  ======
+
+``quad_seed1_25_held`` is a watch on a copy of ``rrf_quad``. The generator,
+solver, accumulator, cluster finder, recount, BIST engine, clock gates and
+RAMs are cut out with their outputs free, and the hit store, the reset
+synchronizer and the partition's own logic stay. The generator runs on the
+gated vote clock, so the copy steps the generator's ``running`` and ``done``
+as the generator's RTL does, but only at the edges that the gate passes, and
+the controller takes that ``done``. An edge passes when ``vote_clock_on`` or
+``scan_en`` is high in the cycle before, because the kit's gate latches both
+while the clock is low. The end of the anchor walk is left free, so the
+watch covers every way the generator can finish. Its output rises at a
+passed edge when the generator runs and ``start`` is high or the counts
+differ from those taken at ``start``, and ``dprove`` shows that it stays low.
+
+``quad_seed1_25_generator`` applies the mutant to a copy of the generator
+and asserts that no swap takes a landing word at position 0. Only there do
+the mutant's ``head_hits`` differ from the original's, and ``head_hits``
+reaches nothing but ``current_hits`` at the swap. The copy assumes the counts
+at most 4 (``hit_store_counts``), and while ``running`` no ``start`` and the
+counts taken at ``start``, with the same definitions as the watch. Its
+plain form is the PDR run above, which did not decide, so the copy now
+carries supporting invariants that are proved together with the property:
+
+- every anchor that is walked, scanned, picked or fetched has a word after
+  its first, because ``remaining`` and ``scan_cell`` stay within
+  ``anchor_cells`` while the counts are held
+- while a fetch runs, the bases of the cells after the anchor lie between 1
+  and 28, so no read that ends a window carries position 0 in any tag stage
+- the slots in use run from the head, the fetch fills the newest, and no tag
+  follows the last one of its slot, so no word lands on a head slot that is
+  already complete
+
+The set is inductive, and SymbiYosys's k-induction with Yices at depth 4
+proves it in 4 s. The watch and merge method was not needed.
+
+The bad case ``bad_quad_seed1_25_held`` frees the buffer whenever the
+recount's ``done`` is high, and ``dprove`` finds changed counts in frame 7.
+``bad_quad_seed1_25_generator`` drops the bypass of position 1, on which a
+window of two words ends (one hit in the anchor and two in its S cell). Its
+base case runs to depth 14 and fails at step 8 on the swap assertion.
 
 Open survivors and the tests they need
 --------------------------------------
@@ -363,49 +409,74 @@ without. The directed run passes on the top benches of seeds 2, 3 and 4 with
 no mutant on. Every run of the twelve was tried on mutant 90 of seed 3 and
 mutants 15 and 25 of seed 4, and all passed with the mutant on.
 
-The proofs run with ``tests/proofs/top/run.sh BUILD_DIR`` as committed, and
-the script exits 0::
+The proofs run with ``tests/proofs/top/run.sh BUILD_DIR``. With the
+two-thread limit of this round, the default set was run on this branch as
+committed with ``PROOF_ONLY`` naming every proof but
+``seed1_17_solver_votes``, one proof at a time, and the script exits 0::
 
-    PROVED  hit_store_counts  34 s
-    PROVED  top_default_17  491 s
-    PROVED  top_seed2_20_compare0  5 s
-    PROVED  top_seed2_20_compare1  5 s
-    PROVED  top_seed2_20_compare2  4 s
-    PROVED  top_seed2_20_compare3  4 s
+    PROVED  hit_store_counts  28 s
+    PROVED  top_default_17  261 s
+    PROVED  top_seed2_20_compare0  4 s
+    PROVED  top_seed2_20_compare1  4 s
+    PROVED  top_seed2_20_compare2  3 s
+    PROVED  top_seed2_20_compare3  3 s
     PROVED  top_seed3_99  11 s
-    PROVED  quad_seed3_18  8 s
-    PROVED  quad_seed4_15  15 s
-    PROVED  top_seed4_105_valid  4 s
+    PROVED  quad_seed3_18  7 s
+    PROVED  quad_seed4_15  13 s
+    PROVED  top_seed4_105_valid  3 s
     PROVED  top_seed1_25  4 s
-    PROVED  top_seed4_105_outputs  7 s
-    PROVED  top_seed3_90  3 s
+    PROVED  top_seed4_105_outputs  5 s
+    PROVED  top_seed3_90  2 s
     PROVED  quad_seed4_98  2 s
-    PROVED  seed1_17_solver_votes  467 s
-    PROVED  quad_seed4_28  121 s
-    PROVED  quad_seed4_28_votes  10 s
+    PROVED  quad_seed4_28  104 s
+    PROVED  quad_seed4_28_votes  3 s
+    PROVED  quad_seed1_25_held  74 s
+    PROVED  quad_seed1_25_generator  4 s
+
+``seed1_17_solver_votes`` needs four cases at a time to stay within its
+600 s limit (467 s in the last full run before this round). It was run alone
+with two cases at a time (``PROOF_JOBS=2``) and a limit of 1200 s
+(``PROOF_SECONDS=1200``)::
+
+    PROVED  seed1_17_solver_votes  775 s
+
+The runs before this round fed ``quad_seed4_28_votes`` zeros. Its
+``junk_vote`` was an undriven variable, which ``read_slang`` reads as the
+constant x and ``setundef -zero`` then makes 0, so the proof only showed that
+zero vote fields are ignored. The junk now comes in at a port of both copies
+that only the mutant reads, the 12 bits ``in_junk_vote`` are inputs of the
+AIGER map, and the script stops if they are not. The proof still decides.
 
 No proof is left out of the default set, so ``tests/proofs/top/run.sh
 BUILD_DIR extra`` runs nothing.
 
 In bad mode (``tests/proofs/top/run.sh BUILD_DIR bad``) every proof runs on
-an observable change of the same form. Every one fails on a counterexample
-(a failed assertion, unproven equivalence cells or a miter output asserted)
-as it must, so the script exits non-zero::
+an observable change of the same form. This round's bad run was made in the
+same way, with ``bad_seed1_17_solver_votes`` alone and one case at a time.
+Every case fails on a counterexample (a failed assertion, unproven
+equivalence cells, a miter output asserted or, for the solver window, 32
+satisfiable cases) as it must, so the script exits 1::
 
-    FAILED  bad_hit_store_counts  55 s
+    FAILED  bad_hit_store_counts  46 s
     FAILED  bad_default_17  5 s
-    FAILED  bad_seed2_20_range  71 s
-    FAILED  bad_seed3_99  16 s
-    FAILED  bad_quad_seed3_18  7 s
-    FAILED  bad_quad_seed4_15  8 s
-    FAILED  bad_seed4_105_valid  6 s
-    FAILED  bad_top_seed1_25  7 s
-    FAILED  bad_seed4_105_outputs  9 s
-    FAILED  bad_seed3_90  1 s
+    FAILED  bad_seed2_20_range  63 s
+    FAILED  bad_seed3_99  19 s
+    FAILED  bad_quad_seed3_18  5 s
+    FAILED  bad_quad_seed4_15  15 s
+    FAILED  bad_seed4_105_valid  7 s
+    FAILED  bad_top_seed1_25  10 s
+    FAILED  bad_seed4_105_outputs  8 s
+    FAILED  bad_seed3_90  0 s
     FAILED  bad_quad_seed4_98  2 s
-    FAILED  bad_seed1_17_solver_votes  58 s
-    FAILED  bad_quad_seed4_28  25 s
+    FAILED  bad_quad_seed4_28  31 s
     FAILED  bad_quad_seed4_28_votes  2 s
+    FAILED  bad_quad_seed1_25_held  26 s
+    FAILED  bad_quad_seed1_25_generator  9 s
+    FAILED  bad_seed1_17_solver_votes  167 s
+
+``bad_quad_seed4_28_votes`` now lets the junk reach the radius of a valid
+vote as well, a change that a junk of zeros would hide, and ``dprove``
+answers ``Output 0 of miter "miter" was asserted in frame 1``.
 
 The two sorter events were checked on benches built as the draw builds them,
 from the ``mutated.v`` of today's top draws of seeds 1, 2 and 4 on main with
@@ -470,12 +541,25 @@ argued by us and not checked by a tool. The first is that fixing
 The second is that the window from an arbitrary state and the window from
 reset together cover every cycle. The proof takes about 500 s of the 600 s
 limit with four cases at a time, so a slower machine or fewer parallel
-cases can push it over the limit. Partition seed 1 mutant 25 rests on the
-counts staying fixed while the generator runs, which is not proved, and no
-proof of it was run in this round. Top own mutant 91 stays undecided with
-the macro model. Mutants 15 and 25 of seed 4 and 15 of seed 1 pass the new
-flush event, and the reason they stay open rests on the RTL and on one run
-with the partition port in view. The bench cannot see that port, so the two
-phases of the offer at the flush are measured, not checked. The event that
-catches mutant 3 of seed 2 tests the merge across partitions against
-``kept[3]`` alone, and the same change in another slot would pass it.
+cases can push it over the limit.
+
+The two proofs of partition seed 1 mutant 25 are joined by us. The watch
+steps a copy of the generator's ``running`` and ``done`` at the edges that
+the gate passes, and the generator proof assumes the same terms at its own
+edges. That the copy matches the generator's RTL, and that the gate passes
+an edge exactly when ``vote_clock_on`` or ``scan_en`` is high in the cycle
+before, were read from the RTL and the gate's model and not checked by a
+tool. The watch also takes ``scan_en`` as one value per cycle. Until this
+round ``quad_seed4_28_votes`` fed zeros, so partition seed 4 mutant 28,
+partition seed 1 mutant 17 and top seed 4 mutant 105 rested on a proof that
+covered only zero vote fields. This round's default run took its proofs one
+at a time and the solver step with two cases at a time and twice the limit,
+so the script was not run as it runs by default, with four cases.
+
+Top own mutant 91 stays undecided with the macro model. Mutants 15 and 25 of
+seed 4 and 15 of seed 1 pass the new flush event, and the reason they stay
+open rests on the RTL and on one run with the partition port in view. The
+bench cannot see that port, so the two phases of the offer at the flush are
+measured, not checked. The event that catches mutant 3 of seed 2 tests the
+merge across partitions against ``kept[3]`` alone, and the same change in
+another slot would pass it.
