@@ -69,8 +69,9 @@ quad   seed 4  97   rrf_vote_accum     flush sets ``write_stage_valid``         
 quad   seed 4  98   rrf_vote_accum     ``wait_stage_valid`` not reset              proof ``quad_seed4_98``, PROVED, 2 s, with
                                                                                    reset taken at the clock edges
 top    own     17   rrf_triplet_gen    ``!fetch_active`` lost in ``done``          proof ``top_default_17``, PROVED, 453 s
-top    own     91   rrf_vote_accum     ``port_b_even`` stuck at 1                  open: proof ``top_own_91`` with the macro
-                                                                                   model undecided at 610 s, see below
+top    own     91   rrf_vote_accum     ``port_b_even`` stuck at 1                  proofs ``top_own_91_masked`` (146 s) and
+                                                                                   ``top_own_91_merged`` (15 s), PROVED, with
+                                                                                   the macro model, see below
 top    seed 1  15   rrf_top            ``sorter_hold`` stuck at 0                  open: passes the BIST event with a held
                                                                                    candidate, because no partition offers a
                                                                                    beat once the sorter's ready can rise, see
@@ -267,6 +268,8 @@ Proof               Default or extra run            Bad run
 ==================  ==============================  =========================================
 quad_seed4_97       PROVED, 46 s                    FAILED, 203 s, "was asserted in frame
                                                     522"
+top_own_91_masked   PROVED, 146 s                   FAILED, 5 s, "was asserted in frame 5"
+top_own_91_merged   PROVED, 15 s                    FAILED, 17 s, "was asserted in frame 5"
 top_own_91          FAILED, undecided at 610 s      FAILED, 9 s, "was asserted in frame 5"
 ==================  ==============================  =========================================
 
@@ -274,23 +277,67 @@ In ``quad_seed4_97`` both copies make the same accesses in every cycle,
 because the write stage that the flush sets is masked at MEN by
 ``ram_quiet``. Its bad copy lets the first read of a sweep set
 ``write_stage_valid`` while ``ram_quiet`` is low, so the stale write stage
-writes its word. ``top_own_91`` runs with ``extra``. In its miter the even
-bank's DOUT and capture register, and the accumulator's forwarding data,
-differ between the copies in cycles where nothing reads them, so ABC finds
-no register correspondence and the proof is left to property directed
-reachability, which did not close it. A scratch run with the cluster finder
-also cut out (its sweep words compared only while ``sweep_data_valid``)
-failed in frame 6, because a free cluster finder can sweep while
-``ram_quiet`` masks the reads, which the real one does not. The bad copy of
-``top_own_91`` adds a lost older forward, so a collision takes the word of
-the extra read. The mutant stays open, and ``top_own_91`` stays out of the default set.
+writes its word. ``top_own_91`` compares the mutant with the RTL in one
+miter and runs with ``extra``. There the even bank's DOUT and capture
+register, and the accumulator's forwarding data, differ between the copies
+in cycles where nothing reads them, so ABC finds no register correspondence
+and property directed reachability did not close the proof. A scratch run
+with the cluster finder also cut out (its sweep words compared only while
+``sweep_data_valid``) failed in frame 6, because a free cluster finder can
+sweep while ``ram_quiet`` masks the reads, which the real one does not. The
+bad copy of ``top_own_91`` adds a lost older forward, so a collision takes
+the word of the extra read.
+
+We now prove the mutant in two steps, with the watch and merge of the
+control proofs. The RTL's side of the partition carries copies of the
+mutant's accumulator, of the even bank's wrapper and of the BIST engine,
+which drive nothing. The copied bank takes the copied accumulator's port B
+and the RTL's BIST pins, and its read word is tied to the RTL bank's word,
+so each copy follows its counterpart in the mutant register for register.
+As in ``top_own_91``, the mutant ties ``even_b.men`` and ``even_b.ren``
+high, which are the only readers of ``port_b_even``.
+
+``top_own_91_masked`` proves on the RTL's partition that no reader takes a
+copy where it differs. The copied write ports equal the RTL's wherever MEN
+reaches the bank, the copied sweep word equals the RTL's while
+``sweep_data_valid`` is high, and the copied fail bits always equal the
+RTL's. The mask alone is not inductive, so the watch proves it together
+with four facts: a vote that writes without a forward sees equal read
+words, the two forwarded words agree while they are valid, the bank's
+BIST_EN is high only under ``ram_quiet``, and ``ram_quiet`` only in
+BIST_FLUSH, BIST_RUN and BIST_SETTLE. Without the BIST_EN fact the same
+watch stayed undecided at 580 s. The solver is cut out, so the watch counts
+only while no vote and no sweep read comes from the flush to BIST_CLEAR.
+The control proofs ``quiet_solver`` (under ``quiet_generator``) and
+``quiet_sweep`` show that for the real units.
+
+``top_own_91_merged`` is the partition miter above with the mask assumed on
+the RTL's side, which reaches ABC as an AIGER constraint. Signal
+correspondence with the constraint in every frame (``scorr -c -F 1``) pairs
+each mutant register with its copy and every other register with its twin,
+and leaves a constant output, which the CEC answers with
+``UNSATISFIABLE``. The copies drive nothing, so the RTL's side is still the
+RTL, and the watch holds on every trace of the real partition under the
+assumptions above, so the assumed mask drops none of them. The bad twins
+take the observable copy with the lost older forward. Its watch fails in
+frame 5, and so does the merged miter with it on the mutant's side.
 
 ``tests/proofs/vote/run.sh BUILD_DIR`` proves the default set in 46 s and
 exits 0. The bad run took 3 min 32 s and the extra run 10 min 10 s, and both
 exit 1. The counterexample of ``bad_quad_seed4_97`` was found by property
 directed reachability at frame 522, past the clearing pass of 512 words
 that follows reset (the trace was not examined), and that of
-``bad_top_own_91`` by ``dprove``'s first bounded check.
+``bad_top_own_91`` by ``dprove``'s first bounded check. For the two new
+cases only, ``PROOF_ONLY='^top_own_91_(masked|merged)$' run.sh BUILD_DIR``
+proved both and exits 0, and the bad run of their twins failed both and
+exits 1::
+
+    PROVED  top_own_91_masked  146 s
+    PROVED  top_own_91_merged  15 s
+    FAILED  bad_top_own_91_masked  5 s  (was asserted in frame 5)
+    FAILED  bad_top_own_91_merged  17 s  (was asserted in frame 5)
+
+The rest of the default and bad sets was not run again after this change.
 
 ``a.quad != b.quad`` stuck at 0 in ``kept_match`` (top seed 2 mutant 3) turns
 off the plane-bin merge across partitions for the fourth kept ring. The draw
@@ -472,8 +519,10 @@ reset together cover every cycle. The proof takes about 500 s of the 600 s
 limit with four cases at a time, so a slower machine or fewer parallel
 cases can push it over the limit. Partition seed 1 mutant 25 rests on the
 counts staying fixed while the generator runs, which is not proved, and no
-proof of it was run in this round. Top own mutant 91 stays undecided with
-the macro model. Mutants 15 and 25 of seed 4 and 15 of seed 1 pass the new
+proof of it was run in this round. Top own mutant 91 is proved with the
+macro model, and its watch needs no vote and no sweep read from the flush
+to BIST_CLEAR, which the control proofs show under ``clk2fflogic`` with the
+gates, while the vote proofs clock the gated units at every edge. Mutants 15 and 25 of seed 4 and 15 of seed 1 pass the new
 flush event, and the reason they stay open rests on the RTL and on one run
 with the partition port in view. The bench cannot see that port, so the two
 phases of the offer at the flush are measured, not checked. The event that
