@@ -28,9 +28,10 @@ partition  seed4  107  rrf_recount.sv:609, recount bit 5 of the    test: directe
                        sixth candidate written on every fit end    (108, 91) r 5 count 41, the kept hits give 9"
 top        own    32   rrf_recount.sv:345, walk_v loaded outside   proof: top_own_32, "successful proof by
                        SETUP step 0                                k-induction", 24.1 s
-top        own    106  rrf_recount.sv:400, near_hit1 loaded in     open: proved only with a reduced port B; the
-                       every cycle                                 partition case top_own_106_quad is undecided at
-                                                                   600 s (see Weaknesses)
+top        own    106  rrf_recount.sv:400, near_hit1 loaded in     open: the merged miter top_own_106_merged,
+                       every cycle                                 "UNSATISFIABLE", 21.5 s, holds under a mask
+                                                                   that the watch top_own_106_masked has not
+                                                                   shown (undecided at 553.1 s, see Weaknesses)
 top        seed1  3    rrf_recount.sv:620, rank of candidate 4     test: directed, SEVENTH_ODD_ROW_XY, "event 8: 7
                        ignores candidate 6 with seven stored       records differ from the reference model's 7"
 top        seed1  91   rrf_recount.sv:163, send_index never reset  proved equivalent by sign-off (verdict
@@ -154,6 +155,28 @@ top (section Open survivors and the tests they need). The miter compares
 every output, and fails where the two copies' writes differ or where the
 original reads and the mutant does not read the same address.
 
+The cases top_own_106_masked and top_own_106_merged take the same mutant in
+two steps, with the watch and merge of the control proofs. The original
+recount carries a copy of the mutant's ``near_hit1``, loaded from
+``ram_b_rdata`` in every cycle, which drives nothing. The merged case is the
+partition case with the mask ``~second_valid | (copy == near_hit1)`` assumed
+in the original recount. The assumption reaches ABC as an AIGER constraint,
+and signal correspondence with it in every frame (``scorr -c -F 1``) pairs
+the mutant's ``near_hit1`` with the copy and every other register with its
+twin, which leaves a constant output. The watch proves the mask on the
+original partition, with the cluster finder kept as well, because its done
+starts every walk, and the hit store, generator, solver and accumulator cut
+out. The mask alone is not inductive, so the watch proves it together with
+the facts that should keep it so. In the recount these are: the held word is
+the one captured a cycle earlier, the capture register holds still after a
+word with two hits, the three tag stages after such a word carry no read,
+and ``ram_b.men`` equals ``tag0_valid``. In the partition, the recount and the
+cluster finder are busy only in the back-end phase and never at once, BIST_EN
+of the hit RAM is high only under ``ram_quiet``, and ``ram_quiet`` only in
+BIST_FLUSH, BIST_RUN and BIST_SETTLE. The watch goes to PDR straight after
+signal correspondence, because ``dprove`` spent its 600 s in its own
+reductions of the first version without reaching PDR.
+
 In the bad run (``run.sh BUILD_DIR bad``) every case proves an observable
 change at the same place instead and must fail. The changes of the miter
 cases reach the outputs only after a whole fit, some 40 cycles, which
@@ -189,6 +212,10 @@ top_own_106         proved by name, 25.6 s           failed, ``near_hit1`` compa
                                                      193.7 s
 top_own_106_quad    undecided by name, 600.0 s       undecided, 269.0 s, and ``bmc3`` reached
                                                      frame 21 in its 300 s
+top_own_106_merged  proved by name, 21.5 s           undecided, 265.1 s, and ``bmc3`` found no
+                                                     trace in its 300 s
+top_own_106_masked  undecided by name, 553.1 s       undecided, 553.1 s, and ``bmc3`` reached
+                                                     frame 184 in its 300 s
 ==================  ===============================  ===========================================
 
 The default set of eight cases passes in 280 s, builds included (``real
@@ -197,7 +224,21 @@ on every case in 16 min 31 s. The lines of top_own_106 are those of the
 earlier round, and that case was not run again. top_own_106_quad was run by
 name in both modes, about ten minutes each, and neither run decided. Its bad
 copy shows first some 23 steps deep, as for top_own_106, so the undecided
-bad run does not show that this miter can fail. An induction case's bad run
+bad run does not show that this miter can fail.
+
+The two new cases were run by name. The merged case ran before the last
+changes to ``tests/proofs/recount/run.sh``, which touch only the watch's
+engine and the reading of a PDR result, and the watch ran after them. The
+bad run of the watch ran with the first set of facts::
+
+    PROVED top_own_106_merged (rrf_recount.sv:400, near_hit1 loaded in every cycle, mask assumed, in the partition): UNSATISFIABLE  Time =     0.00 sec, 21.5 s
+    FAILED top_own_106_masked (rrf_recount.sv:400, copy of the mutant's near_hit1 equal wherever second_valid reads it): undecided after 553.1 s
+
+and in the bad mode ``FAILED top_own_106_merged (...): undecided after
+265.1 s`` and ``FAILED top_own_106_masked (...): undecided after 553.1 s``,
+with the case's description cut here.
+
+An induction case's bad run
 fails on the comparison of the changed register where it is read, and on
 its own invariant in the same step::
 
@@ -255,8 +296,21 @@ Its tag invariants tie ``ram_b.men`` to ``tag0_valid`` and keep the cycle
 after a two-hit word free of reads. That proof leaves out the partition's
 port B multiplexer (the recount owns port B only in the back-end phase), the
 BIST port and the macro's hold of DOUT. The partition case top_own_106_quad
-takes them in and stayed undecided at the limit (600 s). The survivor stays
-open, and both cases run only by name. In the partition case the gated recount and BIST engine are
+takes them in and stayed undecided at the limit (600 s). The merged case
+top_own_106_merged proves the partition under the mask in 21.5 s, but the
+watch top_own_106_masked that must show the mask on the real partition
+stayed undecided, at 555.2 s with the first set of facts and at 553.1 s
+with the two on the phases of the hit pipeline added. Its bad copy (the copy
+loaded with ``tag1_valid``) was run with the first set and did not fail
+either. The kept cluster finder sweeps all of its centers before its done
+starts the first walk, so the first read of a walk lies hundreds of cycles
+deep, beyond ``bmc3``'s frame 184, and PDR has to cover the same depth. We
+expect a decided watch to need the cluster finder cut out under proved facts
+about its done, which were not written in this round. The survivor stays
+open, and all four cases run only by name.
+The bad copy of the merged case, like that of top_own_106_quad, shows first
+some 23 steps deep and reaches the outputs only after a whole fit, so its
+undecided bad run does not show that the merged miter can fail. In the partition case the gated recount and BIST engine are
 clocked at every edge, and its ``near_hit1`` differs between the copies in
 every cycle where it is not read, so ABC finds no register correspondence
 for the recount and the proof is left to property directed reachability.

@@ -68,6 +68,49 @@ INDUCTION = set(induction.CASES)
 PARTITION = {"top_own_106_quad"}
 TOP = {"quad_seed1_102"}
 
+# Watch and merge of top own mutant 106. The original recount carries a copy
+# of the mutant's near_hit1, loaded under the condition given (the mutant's,
+# or for the bad run an observable one), which drives nothing. The watch
+# brings out near_masked, and the merged miter assumes it.
+COPY_LOAD = {"top_own_106_masked": ("1'b1", "tag1_valid"), "top_own_106_merged": ("1'b1", "1'b1")}
+NEAR_MASKED = "  assign near_masked = ~second_valid | (copy_near_hit1 == near_hit1);\n"
+
+# The watch proves the mask together with facts that should keep it
+# inductive: the held word is the one captured a cycle earlier, the capture
+# register holds still after a word with two hits, the cycle after such a word
+# issues no read, and the hit pipeline runs only in WALK and DRAIN. The
+# partition's part (port B owned by the recount and no BIST access while the
+# tags run) comes out as watch_tag1 and watch_busy.
+WATCH_FACTS = """  logic [31:0] rdata_before;
+
+  always_ff @(posedge clk) begin
+    rdata_before <= ram_b_rdata;
+  end
+
+  assign near_masked = (~second_valid | (copy_near_hit1 == near_hit1))
+                     & (~near_valid | (near_hit1 == rdata_before[29:16]))
+                     & (~(near_valid & near_two) | (ram_b_rdata == rdata_before))
+                     & (~(near_valid & near_two) | ~tag2_valid)
+                     & (~(tag2_valid & tag2_two) | ~tag1_valid)
+                     & (~(tag1_valid & tag1_two) | ~tag0_valid)
+                     & (~(tag0_valid & tag0_two) | word_second)
+                     & (ram_b.men == tag0_valid)
+                     & ((state == WALK) | (state == DRAIN) | ~(pipe_busy | scan_valid | word_valid))
+                     & (~done | (state == COLLECT));
+  assign watch_tag1 = tag1_valid;
+  assign watch_busy = (state != COLLECT) | pipe_busy | scan_valid | word_valid;
+"""
+MASKED = {"top_own_106_masked"}
+MERGED = {"top_own_106_merged"}
+
+
+def copy_recount(text, condition, ending):
+    copy = (NEAR_LOAD + "  end\n\n  local_hit_t copy_near_hit1;\n\n  always_ff @(posedge clk) begin\n"
+            f"    if ({condition}) copy_near_hit1 <= ram_b_rdata[29:16];\n  end\n")
+    text = swap(text, NEAR_LOAD + "  end\n", copy)
+    end = text.rindex("endmodule")
+    return text[:end] + ending + "\n" + text[end:]
+
 
 # the sorter's copy of cand_data, with one field of the north-east partition free
 def free_field(bits):
@@ -108,6 +151,15 @@ CASES = {
                      "    end\n    near_hit1 <= ram_b_rdata[29:16];\n")],
         [(NEAR_LOAD, "    if (tag2_valid) begin\n      near_hit0 <= ram_b_rdata[13:0];\n      near_two <= tag2_two;\n"
                      "    end\n    if (tag1_valid) begin\n      near_hit1 <= ram_b_rdata[29:16];\n    end\n")]),
+    "top_own_106_masked": (
+        "rrf_recount.sv:400, copy of the mutant's near_hit1 equal wherever second_valid reads it",
+        [], []),
+    "top_own_106_merged": (
+        "rrf_recount.sv:400, near_hit1 loaded in every cycle, mask assumed, in the partition",
+        [(NEAR_LOAD, "    if (tag2_valid) begin\n      near_hit0 <= ram_b_rdata[13:0];\n      near_two <= tag2_two;\n"
+                     "    end\n    near_hit1 <= ram_b_rdata[29:16];\n")],
+        [(NEAR_LOAD, "    if (tag2_valid) begin\n      near_hit0 <= ram_b_rdata[13:0];\n      near_two <= tag2_two;\n"
+                     "    end\n    if (tag1_valid) begin\n      near_hit1 <= ram_b_rdata[29:16];\n    end\n")]),
     "quad_seed1_102": (
         "rrf_recount.sv:327, radius bin of cand_data, free in the top",
         [(SORTER, free_field("31:28] = free_bits")), (SORTER_DATA, "    .cand_data(sorter_cand_data),\n")],
@@ -126,8 +178,9 @@ CASES = {
 def main():
     if sys.argv[1] == "list":
         for name, (what, _, _) in CASES.items():
-            kind = ("watch" if name in WATCH else "induction" if name in INDUCTION else "partition"
-                    if name in PARTITION else "top" if name in TOP else "miter")
+            kind = ("masked" if name in MASKED else "merged" if name in MERGED else "watch" if name in WATCH
+                    else "induction" if name in INDUCTION else "partition" if name in PARTITION
+                    else "top" if name in TOP else "miter")
             group = "default" if name in DEFAULT else "named"
             print(f"{name}\t{kind}\t{group}\t{what}")
         return
@@ -142,7 +195,17 @@ def main():
         open(f"{out}/mutant_top.sv", "w").write(top + FREE_FIELD)
         return
     text = open(f"{rtl}/rrf_recount.sv").read()
-    if name in PARTITION:
+    if name in MASKED:
+        condition = COPY_LOAD[name][bad]
+        watch = copy_recount(text, condition, WATCH_FACTS)
+        watch = swap(watch, "module rrf_recount (\n", "module rrf_recount (\n  output logic near_masked,\n"
+                     "  output logic watch_tag1,\n  output logic watch_busy,\n")
+        open(f"{out}/gold.sv", "w").write(watch)
+        return
+    if name in MERGED:
+        open(f"{out}/gold.sv", "w").write(copy_recount(text, COPY_LOAD[name][0], "  logic near_masked;\n" + NEAR_MASKED
+                                                       + "  always_comb assume (near_masked);\n"))
+    if name in PARTITION or name in MERGED:
         for old, new in (observable if bad else mutant):
             text = swap(text, old, new)
         open(f"{out}/mutant.sv", "w").write(swap(text, "module rrf_recount (", "module rrf_recount_mutant ("))

@@ -107,10 +107,64 @@ SBY
   # A partition case is a miter of the partition with the macro model of the
   # vote proofs, the recount and the BIST engine kept. A top case is a miter
   # of the top with the partitions cut out, in which the mutant's sorter reads
-  # one field of the north-east partition's cand_data free.
-  if [ "$kind" = partition ] || [ "$kind" = top ]; then
+  # one field of the north-east partition's cand_data free. A merged case is a
+  # partition case whose original recount carries the copy and assumes the
+  # mask. A masked case is the watch of that mask on the original partition,
+  # with the cluster finder kept too, because its done starts every walk. The
+  # watch also proves that the recount and the cluster finder are busy only in
+  # the back-end phase, one at a time, and that no BIST access comes then, so
+  # that port B is the recount's while its tags run.
+  if [ "$kind" = masked ]; then
     vote=$root/tests/proofs/vote
-    if [ "$kind" = partition ]; then
+    sources=()
+    for unit in rrf_reset_sync rrf_cluster rrf_quad_bist rrf_sram_2p512x32; do sources+=("$root/rtl/$unit.sv"); done
+    stubs=()
+    for unit in rrf_hit_store rrf_triplet_gen rrf_circle_solver rrf_vote_accum; do stubs+=("$root/rtl/$unit.sv"); done
+    if ! (cd "$dir" && cp "$root/rtl/rrf_pkg.sv" "$vote/macro_model.sv" "$vote/clock_gate_model.sv" . \
+          && python3 "$vote/miter.py" --copy "${sources[@]}" gold.sv . \
+          && python3 "$root/tests/proofs/control/mutate.py" rrf_cluster.sv rrf_cluster.sv \
+               6 "(" "(
+  output logic watch_busy," \
+               "$(grep -c '' rrf_cluster.sv)" endmodule "  assign watch_busy = (state != IDLE) | cand_valid | done;
+endmodule" \
+          && python3 "$root/tests/proofs/control/mutate.py" "$root/rtl/rrf_quad.sv" rrf_quad.sv \
+               7 "input  logic" "output logic mask_broken, input logic" \
+               285 "logic       cluster_start;" "logic       cluster_start;
+  logic       cluster_busy;" \
+               295 "rrf_cluster u_cluster (" "rrf_cluster u_cluster (
+    .watch_busy(cluster_busy)," \
+               316 "// recount" "// recount
+  logic near_masked;
+  logic watch_tag1;
+  logic watch_busy;" \
+               323 "rrf_recount u_recount (" "rrf_recount u_recount (
+    .near_masked(near_masked),
+    .watch_tag1(watch_tag1),
+    .watch_busy(watch_busy)," \
+               676 endmodule "  assign mask_broken = ~(near_masked
+                       & (~watch_tag1 | ((back_state == BACK) & ~ram_bist[0].en))
+                       & (~watch_busy | (back_state == BACK) | flush)
+                       & (~cluster_busy | ((back_state == BACK) & ~watch_busy & ~recount_done))
+                       & (~cluster_start | (back_state == BACK))
+                       & (~ram_bist[0].en | ram_quiet)
+                       & (~ram_quiet | bist_state == BIST_FLUSH | bist_state == BIST_RUN | bist_state == BIST_SETTLE));
+endmodule" \
+          && python3 "$root/tests/proofs/control/stubs.py" stubs.sv "${stubs[@]}") >> "$dir/cases.log" 2>&1; then
+      echo "FAILED $name: no copies, see $dir/cases.log"
+      failed=1
+      continue
+    fi
+    read="read_slang --empty-blackboxes --top rrf_quad rrf_pkg.sv rrf_reset_sync.sv rrf_cluster.sv rrf_quad_bist.sv rrf_sram_2p512x32.sv macro_model.sv clock_gate_model.sv stubs.sv gold.sv rrf_quad.sv"
+    top="chformal -remove
+flatten
+delete t:rrf_* t:macro_word
+delete -port rrf_quad/o:* rrf_quad/o:mask_broken %d
+memory_map
+async2sync"
+    module=rrf_quad
+  elif [ "$kind" = partition ] || [ "$kind" = top ] || [ "$kind" = merged ]; then
+    vote=$root/tests/proofs/vote
+    if [ "$kind" != top ]; then
       module=rrf_quad
       kept="rrf_reset_sync rrf_recount rrf_quad_bist rrf_sram_2p512x32 rrf_quad"
       files="rrf_pkg.sv rrf_reset_sync.sv rrf_recount.sv mutant.sv rrf_quad_bist.sv rrf_sram_2p512x32.sv macro_model.sv clock_gate_model.sv stubs.sv rrf_quad.sv mutant_quad.sv miter.sv"
@@ -129,20 +183,23 @@ SBY
     for unit in $cut; do stubs+=("$root/rtl/$unit.sv"); done
     if ! (cd "$dir" && cp "$root/rtl/rrf_pkg.sv" "$vote/macro_model.sv" "$vote/clock_gate_model.sv" . \
           && python3 "$vote/miter.py" --copy "${sources[@]}" . \
-          && if [ "$kind" = partition ]; then
+          && if [ "$kind" != top ]; then
                python3 "$vote/miter.py" --copy mutant.sv . \
                && python3 "$root/tests/proofs/control/mutate.py" rrf_quad.sv mutant_quad.sv \
                     --rename rrf_quad=rrf_quad_mutant --rename rrf_recount=rrf_recount_mutant
              fi \
           && python3 "$root/tests/proofs/control/stubs.py" stubs.sv "${stubs[@]}" \
           && python3 "$vote/miter.py" --top $module --macros "$macros" --package rrf_pkg.sv $module.sv \
-               stubs.sv miter.sv share.ys) >> "$dir/cases.log" 2>&1; then
+               stubs.sv miter.sv share.ys \
+          && if [ "$kind" = merged ]; then python3 "$vote/miter.py" --copy gold.sv . && mv gold.sv rrf_recount.sv; fi) \
+          >> "$dir/cases.log" 2>&1; then
       echo "FAILED $name: no copies, see $dir/cases.log"
       failed=1
       continue
     fi
     read="read_slang --empty-blackboxes --top ${module}_miter $files"
-    top="chformal -remove
+    # the merged case keeps its assumption, which reaches ABC as a constraint
+    top="chformal $([ "$kind" = merged ] && echo "-assert -cover ")-remove
 flatten
 delete t:rrf_* t:macro_word t:free_field
 script share.ys
@@ -165,7 +222,7 @@ delete -output o:* w:trigger %d"
   fi
   cat > "$dir/miter.ys" <<YS
 $read
-$([ "$kind" = partition ] || [ "$kind" = top ] && echo "prep -top ${module}_miter" || echo proc)
+$(case $kind in partition|top|merged) echo "prep -top ${module}_miter" ;; masked) echo "prep -top $module" ;; *) echo proc ;; esac)
 $top
 opt_clean
 setundef -undriven -expose
@@ -190,18 +247,29 @@ YS
   # dprove gives its last engine 60 s unless told, which the larger miters of
   # the partition and top cases outlast
   pdr=
-  if [ "$mode" != bad ] && { [ "$kind" = partition ] || [ "$kind" = top ]; }; then
+  if [ "$mode" != bad ] && [[ $kind =~ ^(partition|top|masked|merged)$ ]]; then
     pdr="-T $((limit - 60))"
   fi
-  (cd "$dir" && timeout $limit yosys-abc -c "read miter.aig; print_stats; strash; dprove -v $pdr" > dprove.log 2>&1)
+  # signal correspondence of the merged case runs first, with the constraint
+  # assumed in every frame of its induction, and fold then puts it into the output
+  sweep=
+  [ "$kind" = merged ] && sweep="scorr -c -F 1; print_stats; fold; print_stats;"
+  engine="dprove -v $pdr"
+  # dprove's own reductions did not end within the limit on the watch, so it
+  # goes to PDR straight after signal correspondence
+  [ "$kind" = masked ] && engine="scorr; print_stats; pdr -v -T $((limit - 60))"
+  (cd "$dir" && timeout $limit yosys-abc -c "read miter.aig; print_stats; strash; $sweep $engine" > dprove.log 2>&1)
   seconds=$(printf '%.1f' "$(echo "$(date +%s.%N) - $start" | bc)")
   outputs=$(grep -o 'i/o = *[0-9]*/ *[0-9]*' "$dir/dprove.log" | head -1 | sed 's/.*\/ *//')
-  if [ "$outputs" != 1 ]; then
-    echo "FAILED $name ($what): the miter has ${outputs:-no} outputs, expected 1"
+  # the constraint of a merged case is one more output
+  expected=1
+  [ "$kind" = merged ] && expected=2
+  if [ "$outputs" != "$expected" ]; then
+    echo "FAILED $name ($what): the miter has ${outputs:-no} outputs, expected $expected"
     failed=1
-  elif grep -q '^Networks are equivalent' "$dir/dprove.log"; then
-    echo "PROVED $name ($what): $(grep '^Networks are equivalent' "$dir/dprove.log"), $seconds s"
-  elif grep -q 'Networks are not equivalent' "$dir/dprove.log"; then
+  elif grep -q '^Networks are equivalent\|^UNSATISFIABLE\|^Property proved' "$dir/dprove.log"; then
+    echo "PROVED $name ($what): $(grep '^Networks are equivalent\|^UNSATISFIABLE\|^Property proved' "$dir/dprove.log" | head -1), $seconds s"
+  elif grep -q 'Networks are not equivalent\|was asserted in frame' "$dir/dprove.log"; then
     echo "FAILED $name ($what): $(grep -o 'was asserted in frame [0-9]*' "$dir/dprove.log" | head -1), $seconds s"
     failed=1
   elif [ "$mode" = bad ] && (cd "$dir" && timeout 300 yosys-abc -c "read miter.aig; strash; bmc3 -v" > bmc3.log 2>&1) \
