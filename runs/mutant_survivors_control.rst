@@ -31,7 +31,11 @@ partition  own     10      ``rrf_clock_gate``      vote gate enable tied high  L
                                                                                generator's port B address with MEN low and the
                                                                                solver's stage data with the valid bits low. Proof
                                                                                ``vote_gate``: ``FAILED (undecided)``, 600 s (see
-                                                                               *Still undecided*).
+                                                                               *Still undecided*). The vote proofs
+                                                                               (``tests/proofs/vote/run.sh``) now hold this
+                                                                               survivor, but have no proof of it yet, because
+                                                                               their one-clock model does not gate the vote
+                                                                               clock.
 partition  own     91      ``rrf_quad``            ``accept_enable`` without   Listed, redundant in the core. ``in_ready`` can
                                                    ``bist_state ==             rise one cycle early at the end of a BIST run,
                                                    BIST_IDLE``                 where the distributor has no beat to send. Proof
