@@ -64,9 +64,10 @@ Figures
 
 The caught counts of each draw, on release 1.2's bench (the partition's bench
 already running every run of the top's, the directed run with its groups
-still empty) and on release 1.3's, from the clean-clone release run. Sign-off
-replaces a mutant that it proves equivalent, or sets aside by its own rule, by
-another, so each count is of 30 and 20.
+still empty) and on release 1.3's, from the clean-clone release run at
+bed0fbe (``runs/release_1_3.rst``). Sign-off replaces a mutant that it proves
+equivalent, or sets aside by its own rule, by another, so each count is of 30
+and 20.
 
 =========  =======  ==============  ==============  ==============  ==============  ========
 Level      Draw     1.2, all        1.2, control    1.3, all        1.3, control    Bars
@@ -74,18 +75,23 @@ Level      Draw     1.2, all        1.2, control    1.3, all        1.3, control
 partition  own      29              17              29              17              met
 partition  seed 1   25              17              27              18              met
 partition  seed 2   26              18              27              20              met
-partition  seed 3   28              17              29              19              met
+partition  seed 3   28              17              29              18              met
 partition  seed 4   27              15              27              16              met
 top        own      28              17              28              17              met
 top        seed 1   25              16              27              17              met
-top        seed 2   23              17              26              19              met
+top        seed 2   23              17              27              19              met
 top        seed 3   24              16              27              17              met
 top        seed 4   23              16              27              18              met
 =========  =======  ==============  ==============  ==============  ==============  ========
 
-Every draw now meets both bars at both levels. Proofs move no count, since
+Every draw meets both bars at both levels. Proofs move no count, since
 sign-off proves only what it can within its own limit, and neither do the
-fault runs.
+fault runs. Every survivor of the release run's draws is a survivor of the
+same draw on release 1.2's bench, so the table below holds them all. An
+earlier run on an earlier state of release 1.3's bench (at 7a399ed) gave 19
+for the partition's seed 3 control count, where this run gives 18 with
+mutants 102 and 106 surviving, both answered by proofs. The survivor lists
+of that run were not kept, so the cause of the difference was not found.
 
 Survivors
 ---------
@@ -101,8 +107,8 @@ Level  Draw  No.  Module and line           Change                              
 =====  ====  ===  ========================  ============================================  ========  ====================================
 quad   own   10   rrf_clock_gate:9          vote_clock_on stuck at 1 at pin GATE of       control   listed, redundant (clocks idle
                                             u_cell                                                  logic); proof undecided
-quad   own   91   rrf_quad:114              'bist_state == BIST_IDLE' stuck at 1          control   listed, redundant in the core; proof
-                                                                                                    at the top undecided
+quad   own   91   rrf_quad:114              'bist_state == BIST_IDLE' stuck at 1          control   proof at the top, in two steps
+                                                                                                    (watch and merged miter)
 quad   own   98   rrf_quad:662              vote_done is never reset                      control   proof at the top
 quad   own   100  rrf_recount:193           cluster_done stuck at 1 as the condition of   recount   proof
                                             'if (cluster_done) begin'
@@ -110,14 +116,14 @@ quad   1     0    rrf_circle_solver:392     '~sticky_y9' inverted               
 quad   1     4    rrf_quad:662              vote_done is never reset                      control   proof at the top
 quad   1     6    rrf_recount:641           recount[36] stuck at 0 in 'if (4'(c) <        recount   test, directed
                                             stored && 4'(rank[c]) == next_index) begin'
-quad   1     17   rrf_triplet_gen:559       current_active stuck at 1 as the condition    top       open, two of three proof steps
+quad   1     17   rrf_triplet_gen:559       current_active stuck at 1 as the condition    top       proof in three steps
                                             of 'if (k_more) begin'
-quad   1     25   rrf_triplet_gen:519       'head_landing && tag2_first[p]' stuck at 0    top       open, proof undecided
-                                            as the condition of 'head_hits[p] =
+quad   1     25   rrf_triplet_gen:519       'head_landing && tag2_first[p]' stuck at 0    top       proof in two steps (counts held,
+                                            as the condition of 'head_hits[p] =                     then the generator)
                                             {ram_b_rdata[9:7], ram_b_rdata[2:0]};'
 quad   1     95   rrf_quad_bist:179         the case match for 'CLOSE: begin' inverted    control   test, directed
-quad   1     102  rrf_recount:327           bit 0 of 'bin_fields[stored[2:0]] <=          recount   open, needs a check of cand_data
-                                            {cand_center_x_bin, cand_center_y_bin,
+quad   1     102  rrf_recount:327           bit 0 of 'bin_fields[stored[2:0]] <=          recount   proof at the top (the sorter never
+                                            {cand_center_x_bin, cand_center_y_bin,                  reads the radius bin)
                                             cand_radius_bin}' stuck at 1 as the
                                             condition of 'bin_fields[stored[2:0]] <=
                                             {cand_center_x_bin, cand_center_y_bin,
@@ -126,8 +132,9 @@ quad   1     103  rrf_quad:564              the case match for 'if (bist_start_p
                                             begin' stuck at 1
 quad   2     5    rrf_recount:504           bit 4 of a constant inverted in 'gap[k] <=    recount   proof
                                             9'd255;'
-quad   2     8    rrf_sram_2p512x32:48      a_men stuck at 1 at pin A_MEN of u_macro      control   listed, redundant (a write that BIST
-                                                                                                    overwrites)
+quad   2     8    rrf_sram_2p512x32:48      a_men stuck at 1 at pin A_MEN of u_macro      control   listed, a write in the flush cycle
+                                                                                                    that BIST overwrites; proof
+                                                                                                    undecided
 quad   2     9    rrf_reset_sync:12         stages[0] stuck at 1                          control   test, directed
 quad   2     29   rrf_cluster:77            flush stuck at 0 as the condition of 'end     cluster   proof
                                             else if (flush) begin'
@@ -151,7 +158,7 @@ quad   4     28   rrf_circle_solver:359     sticky_y9 stuck at 1                
 quad   4     91   rrf_quad:597              'bist_wait != 3'd0' inverted as the           control   proof in seven parts
                                             condition of 'bist_wait <= bist_wait -
                                             3'd1;'
-quad   4     97   rrf_vote_accum:92         bit 0 of a constant inverted in 'end else if  top       listed, the extra write is masked
+quad   4     97   rrf_vote_accum:92         bit 0 of a constant inverted in 'end else if  top       proof with the macro model
                                             (flush) begin'
 quad   4     98   rrf_vote_accum:87         wait_stage_valid is never reset               top       proof, reset at clock edges
 quad   4     100  rrf_quad:564              the case match for 'if (bist_start_port)      control   proof at the top
@@ -159,20 +166,23 @@ quad   4     100  rrf_quad:564              the case match for 'if (bist_start_p
 quad   4     107  rrf_recount:609           bit 5 of 'recount[fit_candidate] <=           recount   test, directed
                                             best_count' stuck at 1 as the condition of
                                             'recount[fit_candidate] <= best_count'
-top    own   17   rrf_triplet_gen:275       se fetch_active stuck at 0 in                 top       proof
-                                            '!fetch_active'
+top    own   17   rrf_triplet_gen:275       se fetch_active stuck at 0 in                 top       open, proof undecided at 600 s in
+                                            '!fetch_active'                                         the last two runs (proved in 416 to
+                                                                                                    491 s before)
 top    own   32   rrf_recount:345           'state == SETUP && step == 4'd0' inverted as  recount   proof, k-induction
                                             the condition of 'if (state == SETUP && step
                                             == 4'd0) begin'
-top    own   91   rrf_vote_accum:136        nw port_b_even stuck at 1                     top       open, needs a RAM model
+top    own   91   rrf_vote_accum:136        nw port_b_even stuck at 1                     top       proof with the macro model, in two
+                                                                                                    steps (watch and merged miter)
 top    own   92   rrf_cluster:519           the case match for 'if (start) begin' stuck   cluster   proof
                                             at 1
-top    own   106  rrf_recount:400           ne tag2_valid stuck at 1 as the condition of  recount   open, proved with a simplified port
-                                            'if (tag2_valid) begin'                                 B only
+top    own   106  rrf_recount:400           ne tag2_valid stuck at 1 as the condition of  recount   open, merged miter proved, its watch
+                                            'if (tag2_valid) begin'                                 undecided
 top    1     3    rrf_recount:620           nw stored[2] stuck at 0 in '4'(d) < stored'   recount   test, directed
-top    1     8    rrf_quad:669              '(bist_state == BIST_IDLE) &                  control   open, proof undecided
-                                            ~bist_start_port' stuck at 1
-top    1     15   rrf_top:114               hold stuck at 0 in 'hold & drained'           top       open, needs a test
+top    1     8    rrf_quad:669              '(bist_state == BIST_IDLE) &                  control   proof, in two steps (watch and
+                                            ~bist_start_port' stuck at 1                            merged miter)
+top    1     15   rrf_top:114               hold stuck at 0 in 'hold & drained'           top       proof, partition offer window and
+                                                                                                    merged miter
 top    1     25   rrf_triplet_gen:414       'tag2_valid && tag2_slot == SLOT_BITS'(s)'    top       proof
                                             stuck at 0 in 'tag2_valid && tag2_slot ==
                                             SLOT_BITS'(s) && tag2_second[p]'
@@ -189,7 +199,7 @@ top    1     109  rrf_quad_bist:185         the case match for 'FINISH: begin' s
 top    2     0    rrf_recount:620           '4'(d) < stored' inverted                     recount   test, directed
 top    2     1    rrf_cluster:216           sw best[37] inverted in '12'(profile_sum) +   cluster   test, directed
                                             {2'b00, best[bank].below, 2'b00}'
-top    2     3    rrf_sorter:245            'a.quad != b.quad' stuck at 0                 top       open, needs an event
+top    2     3    rrf_sorter:245            'a.quad != b.quad' stuck at 0                 top       test, directed
 top    2     18   rrf_recount:659           'state == SEND' stuck at 1 in 'state == SEND  recount   proof
                                             && beat_taken'
 top    2     20   rrf_sorter:139            bit 3 of 'candidates[q][list_length[q][2:0]]  top       proof
@@ -229,10 +239,11 @@ top    3     102  rrf_cluster:519           the case match for 'if (start) begin
 top    3     103  rrf_cluster:187           'lane == 2'd3' stuck at 0                     cluster   test, directed
 top    4     6    rrf_quad_bist:115         nw element is never reset                     control   proof
 top    4     9    rrf_regs:144              vote_done_q[2] stuck at 1                     top       test, directed
-top    4     15   rrf_top:114               hold stuck at 0 in 'hold & drained'           top       open, needs a test
+top    4     15   rrf_top:114               hold stuck at 0 in 'hold & drained'           top       proof, as seed 1 mutant 15
 top    4     20   rrf_cluster:197           se g_bank[0].counts[6] stuck at 1 in 'end     cluster   test, directed
                                             else if (best_pending[bank]) begin'
-top    4     25   rrf_sorter:127            hold inverted in 'flushed <= 1'b0;'           top       open, needs a test
+top    4     25   rrf_sorter:127            hold inverted in 'flushed <= 1'b0;'           top       proof, partition offer window and
+                                                                                                    merged miter
 top    4     30   rrf_cluster:488           ne slot[124] stuck at 0 in 'slot[index] <=    cluster   test, directed
                                             slot[(index + SLOTS - 1) % SLOTS];'
 top    4     31   rrf_triplet_gen:85        '|n_sw' stuck at 0                            top       test, directed
@@ -240,31 +251,41 @@ top    4     97   rrf_recount:325           bit 6 of 'center_v[stored[2:0]] <=  
                                             cand_center_v' stuck at 0 as the condition
                                             of 'center_v[stored[2:0]] <= cand_center_v'
 top    4     98   rrf_quad_bist:179         the case match for 'CLOSE: begin' inverted    control   fault runs (outside the bench)
-top    4     105  rrf_triplet_gen:559       se current_active stuck at 1 as the           top       open, two of three proof steps
-                                            condition of 'if (k_more) begin'
+top    4     105  rrf_triplet_gen:559       se current_active stuck at 1 as the           top       proof in three steps, as partition
+                                            condition of 'if (k_more) begin'                        seed 1 mutant 17
 top    4     108  rrf_recount:570           nw third_over_first stuck at 0                recount   test, directed
 =====  ====  ===  ========================  ============================================  ========  ====================================
 
 What stays open
 ---------------
 
-Eleven survivors have no answer yet, and four are listed with a reason but no
-decided proof.
+Of the 76 survivors, 28 are caught by a test, 39 are proved to change no
+output (7 of them only at the top, as the partition's ports do change), 5 are
+caught by BIST runs with a faulty macro outside sign-off's bench, 2 are
+listed with a reason, and 2 stay open.
 
-- Five need a new test, which came too late for this release's bench: the
-  sorter's hold at a BIST start (top seed 1 15, seed 4 15 and 25) needs a BIST
-  start while a partition holds a candidate that the sorter has not taken, the
-  cross-partition bin rule (top seed 2 3) needs one ring seen by two
-  partitions across a center line, and the partition's radius bin (partition
-  seed 1 102) needs a check of the partition's candidate output against the
-  model, which the top's ports do not show.
-- Six have proofs that stayed undecided within ten minutes or cover only a
-  part: partition seed 1 17 and top seed 4 105 (two of three steps proved),
-  partition seed 1 25, top seed 1 8, top own 106 (proved only with a
-  simplified RAM port) and top own 91 (needs a model of the RAM array).
-- Listed without a decided proof: partition own 10 (the vote gate always on,
-  which clocks idle logic), partition own 91 and seed 2 8 (changes only under
-  partition inputs that the top never gives, or a write that BIST overwrites),
-  and partition seed 4 97 (an extra write masked at the macro).
+- Open: top own mutant 17 (``!fetch_active`` lost in the generator's
+  ``done``). Its proof ``top_default_17`` was decided in 416 to 491 s in
+  earlier runs, but stayed undecided at its 600 s limit in both runs of the
+  final scripts, in the full run and alone, so it is not counted as proved.
+- Open: top own mutant 106 (``near_hit1`` loaded in every cycle). The merged
+  miter is proved under a mask on ``near_hit1``, but the watch that must show
+  that mask on the real partition stayed undecided within ten minutes, and
+  its bad case was not seen to fail. The older proof holds only with a
+  simplified port B.
+- Listed: partition own mutant 10 (the vote gate always on, which clocks
+  idle logic) and partition seed 2 mutant 8 (an extra hit write in the flush
+  cycle, which the BIST's first element overwrites before any read). Their
+  proofs stay undecided, and for mutant 8 a reset right after the flush ends
+  the run before the BIST reaches the word, so a proof also needs the
+  generator and recount never to read a stale word after a reset.
 
-The group records give each one's attempts, traces and times.
+Most proofs take reset at the clock edges, and several are split into steps
+whose link was argued from the RTL and not checked by a tool. The group
+records give each proof's steps, assumptions, times and bad cases.
+
+The proofs were run by group as each was written, mostly with only the
+changed cases and with other runs on the machine. One run of ``make
+mutant-proofs`` over every group on the final scripts proved 59 of 60, and
+``top_default_17`` stayed undecided at its 600 s limit, in that run and again
+alone (``runs/release_1_3.rst``).

@@ -151,7 +151,7 @@ reads and gives each read a free word that both copies share, so it covers
 the port B multiplexer, the BIST port and the capture register that the
 reduced port B of top_own_106 left out. Its soundness argument and
 assumptions are those given in the run record of the triplet path and the
-top (section Open survivors and the tests they need). The miter compares
+top (section Survivors that needed more than a miter). The miter compares
 every output, and fails where the two copies' writes differ or where the
 original reads and the mutant does not read the same address.
 

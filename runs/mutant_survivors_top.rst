@@ -68,7 +68,9 @@ quad   seed 4  97   rrf_vote_accum     flush sets ``write_stage_valid``         
                                                                                    partition with the macro model, see below
 quad   seed 4  98   rrf_vote_accum     ``wait_stage_valid`` not reset              proof ``quad_seed4_98``, PROVED, 2 s, with
                                                                                    reset taken at the clock edges
-top    own     17   rrf_triplet_gen    ``!fetch_active`` lost in ``done``          proof ``top_default_17``, PROVED, 453 s
+top    own     17   rrf_triplet_gen    ``!fetch_active`` lost in ``done``          open: proof ``top_default_17`` PROVED in 416
+                                                                                   to 491 s before, undecided at 600 s in both
+                                                                                   runs of the final scripts
 top    own     91   rrf_vote_accum     ``port_b_even`` stuck at 1                  proofs ``top_own_91_masked`` (146 s) and
                                                                                    ``top_own_91_merged`` (15 s), PROVED, with
                                                                                    the macro model, see below
@@ -124,8 +126,8 @@ at the ports.
 Proofs of this round
 --------------------
 
-The testbench is frozen for the release run, so this round answers survivors
-with proofs only. Most new proofs are miters built by
+Besides the two new events, survivors are answered with proofs. Most of
+them are miters built by
 ``tests/proofs/top/run.sh``. Each one reads the original and a mutant copy of
 the RTL, cuts out the units it does not need (their outputs are shared by
 both sides and their inputs are compared, as in the control proofs), and
@@ -273,8 +275,8 @@ recount's ``done`` is high, and ``dprove`` finds changed counts in frame 7.
 window of two words ends (one hit in the anchor and two in its S cell). Its
 base case runs to depth 14 and fails at step 8 on the swap assertion.
 
-Open survivors and the tests they need
---------------------------------------
+Survivors that needed more than a miter
+---------------------------------------
 
 ``port_b_even`` stuck at 1 (top own draw mutant 91) makes the even vote bank
 read on port B in every cycle. No stored word changes, and a word that an

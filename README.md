@@ -20,7 +20,7 @@ outline are colored by port group.
 `make picture` writes this picture and the partition's own
 ([doc/images/rrf_quad.png](doc/images/rrf_quad.png)) from the last builds.
 
-**Release 1.3.** Release 1.3 keeps release 1.2's layouts at both levels, with no change to the RTL of the layouts, the flow or the silicon revision (`ID` still reads 0x02). It hardens the bench against other mutant draws, adds a device-level LVS verdict of both levels with the SRAM as a black box, explains the top's high `reg_addr` setup arcs, and records where the power and area go (*Changes since release 1.2* below). Both levels end their whole sign-off runs with SIGNOFF PASS under the release bars, and `make signoff SIGNOFF_ARGS=--release` ran in one command from a clean clone at 7a399ed, in 106 minutes on eight sign-off threads, with the mutant draws (sign-off's own and seeds 1 to 4) beside it in the same clone: it rebuilt release 1.1's layouts (`make base-check` found both equal to release 1.1's clean rebuilds), applied release 1.2's eco stage, wrote the hand-off, both levels ended in SIGNOFF PASS with their record checks within 2% of `runs/signoff.csv`, and every project check passed, the device-level LVS of both levels among them. The figures on this page come from that run (release run 1.3, `runs/release_1_3.rst`), whose layouts are runs quad_10 and top_11, unless a row names another. The commits after 7a399ed add only proofs and records, and the landing checks pass in a fresh clone with an empty HOME at 0d09175 (10 of 10 steps in 18 minutes). Release 1.2 is commit baa7d53 (figures from a92585c), release 1.1 commit 15ceca4 and release 1.0 commit 2c474ba; *Changes since release 1.2* says how to rebuild them. Release 1.3 is rebuilt by the same command in a clean clone of 7a399ed or of any later commit of this release.
+**Release 1.3.** Release 1.3 keeps release 1.2's layouts at both levels, with no change to the RTL of the layouts, the flow or the silicon revision (`ID` still reads 0x02). It hardens the bench against other mutant draws, adds a device-level LVS verdict of both levels with the SRAM as a black box, explains the top's high `reg_addr` setup arcs, and records where the power and area go (*Changes since release 1.2* below). Both levels end their whole sign-off runs with SIGNOFF PASS under the release bars, and `make signoff SIGNOFF_ARGS=--release` ran in one command from a clean clone at bed0fbe, in 148 minutes on eight sign-off threads, with the mutant draws (sign-off's own and seeds 1 to 4) beside it in the same clone: it rebuilt release 1.1's layouts (`make base-check` found both equal to release 1.1's clean rebuilds), applied release 1.2's eco stage, wrote the hand-off, both levels ended in SIGNOFF PASS with their record checks within 2% of `runs/signoff.csv`, and every project check passed, the device-level LVS of both levels among them. The figures on this page come from that run (release run 1.3, `runs/release_1_3.rst`), whose layouts are runs quad_10 and top_11, unless a row names another. The commits after bed0fbe add only proofs and records, and the landing checks pass in a fresh clone with an empty HOME at e5817eb (10 of 10 steps in 17 minutes). Release 1.2 is commit baa7d53 (figures from a92585c), release 1.1 commit 15ceca4 and release 1.0 commit 2c474ba; *Changes since release 1.2* says how to rebuild them. Release 1.3 is rebuilt by the same command in a clean clone of bed0fbe or of any later commit of this release.
 
 ## Targets and results
 
@@ -47,7 +47,7 @@ checks from both levels' sign-off extraction in the same runs.
 | triplet rate over voting phases | 464 M/s | 464.04 M/s | bench workload |
 | solver latency | 16 cycles | 11 cycles, asserted on every vote | every bench run |
 | line and branch coverage | 90% | partition 99.4% and 99.0%, top 99.6% and 99.3% | quad_10 and top_11 coverage |
-| mutants caught | 26 of 30, 14 of 20 in control logic | sign-off's own draw: partition 29 of 30 and 17 of 20, top 28 of 30 and 17 of 20; seeds 2, 3 and 4: partition 27, 29 and 27 of 30 and 20, 19 and 16 of 20, top 26, 27 and 27 of 30 and 19, 17 and 18 of 20; 11 of 76 survivors of release 1.2's bench still without an answer (`runs/mutant_draws.rst`) | release run 1.3, `make -k mutant-draws` in the same clone |
+| mutants caught | 26 of 30, 14 of 20 in control logic | sign-off's own draw: partition 29 of 30 and 17 of 20, top 28 of 30 and 17 of 20; seeds 2, 3 and 4: partition 27, 29 and 27 of 30 and 20, 18 and 16 of 20, top 27, 27 and 27 of 30 and 19, 17 and 18 of 20; of 76 survivors of release 1.2's bench, 2 still without an answer and 2 listed with a reason (`runs/mutant_draws.rst`) | release run 1.3, `make -k mutant-draws` in the same clone |
 | partition utilization at the floorplan | 52% | 52.8% (51.9% without the spare cells) | quad_10, `scripts/floorplan_check.tcl` |
 | die area | at most 2,100,000 um2 a partition, 9,400,000 um2 the top | 1685.8 x 1190.7 um (2,007,200 um2), 3691.7 x 2445.7 um (9,028,600 um2) | quad_10, top_11 (sign-off goals) |
 | outline, channels | about 3:2, at most 50 um | 1.51 : 1, channel 41.6 um | top_10 |
@@ -69,7 +69,7 @@ the layouts, the hand-off and the power stays as it was. What changed:
   release 1.2, but the draw with seed 2 caught 23 of 30 at the top. We drew
   again with seeds 1 to 4 at both levels and took every survivor of each
   draw, and of sign-off's own draw, to a test at the ports, a proof that it
-  changes no output or a stated reason, leaving 11 open. The bench's twelfth run,
+  changes no output or a stated reason, leaving 2 open. The bench's twelfth run,
   `directed`, now holds fixed events with the reference model's records and
   cycle counts pinned for the control and BIST, recount, cluster and top
   units, and the partition's bench runs it too. `make -k mutant-draws` runs
@@ -80,16 +80,18 @@ the layouts, the hand-off and the power stays as it was. What changed:
   |---|---|---|---|---|
   | sign-off's own | 29 and 17 | 29 and 17 | 28 and 17 | 28 and 17 |
   | seed 1 | 25 and 17 | 27 and 18 | 25 and 16 | 27 and 17 |
-  | seed 2 | 26 and 18 | 27 and 20 | 23 and 17 | 26 and 19 |
-  | seed 3 | 28 and 17 | 29 and 19 | 24 and 16 | 27 and 17 |
+  | seed 2 | 26 and 18 | 27 and 20 | 23 and 17 | 27 and 19 |
+  | seed 3 | 28 and 17 | 29 and 18 | 24 and 16 | 27 and 17 |
   | seed 4 | 27 and 15 | 27 and 16 | 23 and 16 | 27 and 18 |
 
   Each cell gives the mutants caught of 30 over all modules and of 20 in
   control logic, against bars of 26 and 14. Of the 76 survivors on release
-  1.2's bench, 27 are now caught by the bench, 29 are proved to change no
-  output (5 of them only at the top, as the partition's ports do change), 5 are
-  caught by BIST runs with a faulty macro outside sign-off's bench, 4 are
-  listed with a reason, and 11 stay open.
+  1.2's bench, 28 are now caught by the bench, 39 are proved to change no
+  output (7 of them only at the top, as the partition's ports do change), 5 are
+  caught by BIST runs with a faulty macro outside sign-off's bench, 2 are
+  listed with a reason, and 2 stay open. Many proofs are split into steps
+  (a watch that shows that a mutant's register differs only where nothing
+  reads it, then a miter that assumes it), and the group records state each step's assumptions.
 
 - **The `more` flag in every run.** The bursts and identical runs now take
   their events from generated images with the model's records, so the flag
@@ -388,7 +390,7 @@ Closed for release 1.3 (`runs/mutant_draws.rst`, `runs/lvs_device.rst`,
 
 - Sign-off's mutant check meets both bars in its own draw and in the draws
   with seeds 1 to 4 at both levels, and every survivor of those draws on
-  release 1.2's bench is listed with its answer or as open.
+  release 1.2's bench but two have a test, a proof or a stated reason.
 - The `more` flag is compared exactly on every event's last record in every
   run of the bench.
 - Each level's hand-off GDS matches its LVS netlist at device level in the
@@ -401,18 +403,20 @@ Closed for release 1.3 (`runs/mutant_draws.rst`, `runs/lvs_device.rst`,
 
 Open:
 
-- **Surviving mutants.** Every draw meets both bars, but 11 of the 76
-  survivors of the five draws on release 1.2's bench have no answer yet. Five
-  need a new test that came too late for this release's bench: the sorter's
-  hold at a BIST start (top seed 1 15, seed 4 15 and 25), the
-  cross-partition bin rule (top seed 2 3) and the partition's radius bin
-  (partition seed 1 102). Six have proofs that stayed undecided within ten
-  minutes or cover only part of the logic (partition seed 1 17 and 25, top
-  seed 1 8, seed 4 105, own 91 and 106). Four more are listed with a reason
-  but no decided proof (partition own 10 and 91, seed 2 8, seed 4 97). The
-  reset proofs take reset at clock edges only, and five BIST survivors of
-  the top are caught only by BIST runs with a faulty macro, which are not
-  part of sign-off's bench (`runs/mutant_draws.rst` and its group records).
+- **Surviving mutants.** Every draw meets both bars. Of the 76 survivors
+  of the five draws on release 1.2's bench, two have no answer. Top own
+  mutant 106 has its merged miter proved, but the watch it rests on stayed
+  undecided. The proof of top own mutant 17 (`top_default_17`), decided in
+  416 to 491 s before, stayed undecided at its 600 s limit in both runs of
+  the final scripts. Partition own 10 (the vote gate always on) and seed 2 8 (an
+  extra hit write that the BIST overwrites) are listed with a reason, their
+  proofs undecided. Most proofs take reset at clock edges only, the split
+  proofs join their steps by an argument from the RTL, and five BIST
+  survivors of the top are caught only by BIST runs with a faulty macro,
+  which are not part of sign-off's bench (`runs/mutant_draws.rst` and its
+  group records). One run of `make mutant-proofs` over every group proved
+  59 of 60 proofs, `top_default_17` being the one left undecided
+  (`runs/release_1_3.rst`).
 - **Weak records, what is left.** With the sorter's inside test, 125 of 3,000
   single rings near a center line still give an extra record, mostly where
   the ring itself is reported more than 2 pixels off, and 103 of 2,340 true
