@@ -416,7 +416,8 @@ Open:
   which are not part of sign-off's bench (`runs/mutant_draws.rst` and its
   group records). One run of `make mutant-proofs` over every group proved
   59 of 60 proofs, `top_default_17` being the one left undecided
-  (`runs/release_1_3.rst`).
+  (`runs/release_1_3.rst`). The miss stands in `signoff/pending` under the
+  project's own key `mutant-proofs`, added after the release run.
 - **Weak records, what is left.** With the sorter's inside test, 125 of 3,000
   single rings near a center line still give an extra record, mostly where
   the ring itself is reported more than 2 pixels off, and 103 of 2,340 true
