@@ -49,13 +49,16 @@ input_ns = [0.0, 4.3]
 output_ns = [0.0, 4.3]
 against = "mean"
 
-# Throughput, from the workload run's FIGURE lines.
+# Throughput, from the workload run's FIGURE lines. The requirements state
+# 232 Mhits/s and 464 M triplets/s and have a sustained workload measure them,
+# so both are taken over the whole run with events offered back to back:
+# present hits accepted, and triplets entering the four solvers, per second.
 [[goal]]
-figure = "bench_hit_rate_mhz"
+figure = "bench_sustained_hit_rate_mhz"
 min = 232
 
 [[goal]]
-figure = "bench_triplet_rate_mhz"
+figure = "bench_sustained_triplet_rate_mhz"
 min = 464
 
 # The outline that the partitions' 52% starting utilization gives, with the
