@@ -954,7 +954,6 @@ module rrf_tb;
   bit random_gaps = 1'b0;
   bit offer_in_reset = 1'b0;
   bit hold_input = 1'b0;
-  bit pace_events = 1'b0;
   word_t current_word;
 
   // output sink settings: 0 always ready, 1 random, 2 held low, 3 ready until
@@ -997,8 +996,7 @@ module rrf_tb;
     if (!driving) begin
       if (gap_left > 0) begin
         gap_left--;
-      end else if (board.input_words.size() > 0 && !hold_input && (rst_n === 1'b1 || offer_in_reset) &&
-                   !(pace_events && !board.input_open && board.pending_events.size() > 1)) begin
+      end else if (board.input_words.size() > 0 && !hold_input && (rst_n === 1'b1 || offer_in_reset)) begin
         current_word = board.input_words[0];
         driving = 1'b1;
       end
@@ -1344,7 +1342,7 @@ module rrf_tb;
   endtask
 
   //--------------------------------------------------------------------------
-  // workload: events paced at the rate the core sustains
+  // workload: events back to back
 
   // triplets of the kept hits since reset
   function automatic longint bench_triplets();
@@ -1362,9 +1360,9 @@ module rrf_tb;
     expect_reg(ADDR_TRIPLETS, 32'(bench_triplets()), {what, " TRIPLETS"});
   endtask
 
-  // A new event starts only while at most one accepted event has not yet
-  // closed at the output, so no partition holds two unfinished events when
-  // it arrives and the event goes in at the input's own rate.
+  // The events are offered back to back, as a link delivers them, so the
+  // sustained rates are set by the core's per-event work. The rates span the
+  // first measured word to the last record.
   task automatic test_workload();
     tb_stimulus s;
     tb_event ev;
@@ -1380,7 +1378,6 @@ module rrf_tb;
     int load[4];
     real frequency_mhz;
     reset_core();
-    pace_events = 1'b1;
     for (int e = 0; e < 36; e++) begin
       s = board.new_stimulus();
       case (e % 3)
@@ -1396,9 +1393,8 @@ module rrf_tb;
       board.emit(s);
     end
     board.measuring = 1'b1;
-    wait_idle(400000, "workload");
+    wait_idle(100000, "workload");
     board.measuring = 1'b0;
-    pace_events = 1'b0;
 
     hits = 0;
     window = 0;
@@ -1432,16 +1428,16 @@ module rrf_tb;
     frequency_mhz = 1000.0 / period_ns;
     $display("workload: %0d events, %0d hits, %0d triplets, %0d input cycles within events with %0d stall cycles in %0d events, %0d cycles in all",
              events, hits, triplets, window, stalls, stalled, span);
-    if (window > 0) $display("FIGURE hit_rate_mhz %0.2f", real'(hits) / real'(window) * frequency_mhz);
     if (span > 0) begin
       $display("FIGURE event_rate_khz %0.2f", real'(events) * 1.0e6 / (real'(span) * period_ns));
       $display("FIGURE sustained_hit_rate_mhz %0.2f", real'(hits) * 1.0e3 / (real'(span) * period_ns));
+      $display("FIGURE sustained_triplet_rate_mhz %0.2f", real'(triplets) * 1.0e3 / (real'(span) * period_ns));
     end
 
     wait_cycles(10);
     check_counters("workload");
 
-    // solver rate from the partitions' own counters
+    // solver rate within the voting phases, from the partitions' own counters
     reg_read(ADDR_TRIPLETS, triplets_read);
     reg_read(ADDR_VOTE_CYCLES, vote_cycles);
     $display("workload: TRIPLETS %0d, VOTE_CYCLES %0d", triplets_read, vote_cycles);
@@ -2481,7 +2477,6 @@ module rrf_tb;
       forever #(half_period) clk = ~clk;
     join_none
     case (test_name)
-      "workload": limit = 500000;
       "bist": limit = 200000;
       "promise": limit = 200000;
       "directed": limit = 250000;
