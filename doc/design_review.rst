@@ -67,12 +67,12 @@ named by their test name in the testbench, flow runs by the report they give.
        rate is about 7% of 232, and the 512-cycle sweep alone caps it near
        27 Mhits/s.
      - serious
-     - 232 Mhits/s and 464 M triplets/s are defined as capacities. The hit
-       rate counts present hits within events, from the first accepted word
-       to the last, and the triplet rate counts over the voting phases. The
-       sustained event and hit rates are reported without a goal.
-     - bench workload (four figures, events confined to one quadrant among
-       them)
+     - The goals of 232 Mhits/s and 464 M triplets/s are set on the sustained
+       hit and triplet rates, over the whole run with events offered back to
+       back. The core reaches 6.07 Mhits/s and 85.02 M triplets/s, so neither
+       goal is met, and both are listed as misses in sign-off.
+     - bench workload (sustained hit, triplet and event rates, events
+       confined to one quadrant among them), sign-off goals
    * - R6
      - A 40-hit ring centered at plane (100, 100) sends every hit to the
        north-east partition at two per cycle, while its hit store takes one.

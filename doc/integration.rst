@@ -454,10 +454,12 @@ These are the ones that concern the chip.
   mean arrival over both levels' registers. The chip's side must keep its
   hold at or above the 0 ns minimum. *Muscatel-RRF partition budgets*,
   section Slack reached, gives the margins at the partition boundary.
-- **Throughput at its bars.** The hit rate and the triplet rate meet their
-  goals of 232 Mhits/s and 464 M triplets/s exactly. A burst into one
-  quadrant runs at the full rate up to 58 hits, because ``hit_ready`` is
-  registered.
+- **Throughput.** With events offered back to back the core sustains
+  6.07 Mhits/s and 85.02 M triplets/s in the testbench's workload run, against
+  goals of 232 Mhits/s and 464 M triplets/s. Neither is met, and the link
+  must hold its events while ``hit_ready`` is low. Into an idle core the input
+  takes two hits per cycle, and a burst into one quadrant runs at that rate
+  up to 58 hits, because ``hit_ready`` is registered.
 - **Ring detection.** The block is held to single rings of radius 8 to 12
   with 24 to 40 hits. Large sparse rings give few votes, and near a center
   line some weak records remain and some true smaller rings are dropped

@@ -242,10 +242,14 @@ waits until then. A register request is served from the third edge after
 Throughput
 ----------
 
-The input takes 232 Mhits/s (two hits per cycle) within an event while the
-queues have room, and each partition's solver takes one triplet per cycle,
-464 M triplets/s for the four. A partition needs, per event, one cycle per
-triplet, about 545 cycles for the cluster scan and one more per candidate, and
-for the fit of each candidate one to four walks of one cycle per kept hit and
-about 25 cycles each. The sustained event rate is set by that per-event work,
-not by the input.
+The input takes two hits per cycle (232 Mhits/s) into an idle core while the
+queues have room, up to a burst of 58 hits into one quadrant. The sustained
+rate is far lower and is set by the work that each event needs in its busiest
+partition: one cycle per triplet, about 545 cycles for the cluster scan and
+one more per candidate, and for the fit of each candidate one to four walks of
+one cycle per kept hit and about 25 cycles each. With events offered back to
+back the core sustains about 6 Mhits/s and 85 M triplets/s (the testbench's
+workload run), against the 232 Mhits/s and 464 M triplets/s that the
+requirements ask for, which are not met. A link that delivers events faster
+sees ``hit_ready`` low until a partition has room, and must hold its words
+until then.

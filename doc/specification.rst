@@ -1026,21 +1026,28 @@ are the reference for the next one.
 Throughput
 ----------
 
-The input takes two hits per cycle, 232 Mhits/s, and each of the four solvers
-takes one triplet per cycle, 464 M triplets/s. These are capacities. A
-partition writes one hit per cycle into its hit store. Evenly spread hits load
-each quadrant with 2 x (1 + 1/8 + 1/8 + 1/64) / 4 = 0.63 hits per cycle, halo
-copies included. A quadrant queue of 32 hits fills at a net one hit per cycle
-when every hit goes to one quadrant, so it could absorb a burst of 64 hits into
-one quadrant at the full rate. Because ``hit_ready`` is a register, the
-distributor lowers it while the hits still in flight could fill a queue, which
-brings the burst taken at the full rate down to 58 hits. That still covers any
+The requirements ask for 232 Mhits/s and 464 M triplets/s, sustained. The
+core meets neither. With the workload's events offered back to back it
+sustains 6.07 Mhits/s and 85.02 M triplets/s, 117.5 k events per second,
+because each event holds its busiest partition for its triplets, the cluster
+sweep, the recount and the fit. Both goals stay in sign-off and are listed as
+misses. Meeting them needs a different architecture.
+
+The input takes two hits per cycle (232 Mhits/s) into an idle core, and
+within its voting phase each of the four solvers takes one triplet per cycle.
+These are capacities. A partition writes one hit per cycle into its hit
+store. Evenly spread hits load each quadrant with
+2 x (1 + 1/8 + 1/8 + 1/64) / 4 = 0.63 hits per cycle, halo copies included. A
+quadrant queue of 32 hits fills at a net one hit per cycle when every hit goes
+to one quadrant, so it could absorb a burst of 64 hits into one quadrant at
+the full rate. Because ``hit_ready`` is a register, the distributor lowers it
+while the hits still in flight could fill a queue, which brings the burst
+taken at the full rate down to 58 hits (bench bursts). That still covers any
 single ring. For the same reason a quadrant whose partition takes no beat
 takes 31 words of one hit each into an empty queue before ``hit_ready`` falls,
 because the queue and the partition's port register hold 33 hits and two words
-can still be on their way. A larger burst into
-one quadrant, or an event that arrives while both buffers of a partition are
-taken, meets backpressure.
+can still be on their way. A larger burst into one quadrant, or an event that
+arrives while both buffers of a partition are taken, meets backpressure.
 
 Per event a partition needs one cycle per triplet, about 545 cycles for the
 cluster sweep, and for each candidate one to four walks of the fit, each one
@@ -1052,22 +1059,26 @@ candidates of about 45 kept hits and two walks each, that is about 2,500
 cycles, 46,000 events per second and 6.5 Mhits/s sustained. The sweep alone
 caps the rate at about 210,000 events per second.
 
-The testbench reports the rates at its clock as follows.
+The testbench reports the figures below at its clock, the rates from the
+workload run. That run offers 36 events back to back, two thirds of them with
+every hit in one quadrant, and its sustained figures count from the first
+measured word to the last record.
 
-==============================  ==================================================================
-Figure                          Definition
-==============================  ==================================================================
-``hit_rate_mhz``                present hits accepted, over the cycles from each event's first
-                                accepted word to its last, summed over events (goal 232)
-``triplet_rate_mhz``            four times the triplets entering the solvers, over the cycles of
-                                the partitions' voting phases, summed over partitions (goal 464)
-``event_rate_khz``              events closed over the whole run, no goal
-``sustained_hit_rate_mhz``      present hits accepted over the whole run, no goal
-``bist_cycles``                 cycles from the register write that starts BIST to the done flag
-==============================  ==================================================================
+================================  ================================================================
+Figure                            Definition
+================================  ================================================================
+``sustained_hit_rate_mhz``        present hits accepted over the whole run (goal 232, not met)
+``sustained_triplet_rate_mhz``    triplets entering the four solvers over the whole run (goal 464,
+                                  not met)
+``event_rate_khz``                events closed over the whole run, no goal
+``triplet_rate_mhz``              four times the triplets entering the solvers, over the cycles of
+                                  the partitions' voting phases summed over partitions, no goal
+``bist_cycles``                   cycles from the register write that starts BIST to the done flag
+================================  ================================================================
 
-The workload includes events whose hits all fall in one quadrant and paces the
-events at the sustained rate above.
+In the workload run ``triplet_rate_mhz`` reads 464.04, one triplet in every
+voting cycle. The partitions vote in 18% of their cycles there, which is why
+the sustained triplet rate is so much lower.
 
 Known limits
 ------------

@@ -43,8 +43,8 @@ checks from both levels' sign-off extraction in the same runs.
 | scan chain length | 500 flops | 472 partition (11 chains), 453 top (10 chains), spare flops left out | quad_10, top_10, `scripts/floorplan_check.tcl` |
 | clock gating | every bank of 8 bits or more that holds under an enable | 352 gates a partition (3 unit gates and 349 enable gates for 2,549 bits), 532 at the top (3,948 bits); no enable left late or untimed | synthesis of quad_07 (352 and 532 gates again in quad_10 and top_10), specification *Clock gating by unit* |
 | global route before detailed routing | no overflow | 0 at both levels | quad_10, top_10, `tools/route_overflow.py` |
-| hit rate within events | 232 Mhits/s | 232.02 Mhits/s | bench workload |
-| triplet rate over voting phases | 464 M/s | 464.04 M/s | bench workload |
+| sustained hit rate, events back to back | 232 Mhits/s | 6.07 Mhits/s, not met (listed in `signoff/pending`) | bench workload (`runs/throughput_sustained.rst`) |
+| sustained triplet rate, events back to back | 464 M/s | 85.02 M/s, not met (listed in `signoff/pending`) | bench workload (`runs/throughput_sustained.rst`) |
 | solver latency | 16 cycles | 11 cycles, asserted on every vote | every bench run |
 | line and branch coverage | 90% | partition 99.4% and 99.0%, top 99.6% and 99.3% | quad_10 and top_11 coverage |
 | mutants caught | 26 of 30, 14 of 20 in control logic | sign-off's own draw: partition 29 of 30 and 17 of 20, top 28 of 30 and 17 of 20; seeds 2, 3 and 4: partition 27, 29 and 27 of 30 and 20, 18 and 16 of 20, top 27, 27 and 27 of 30 and 19, 17 and 18 of 20; of 76 survivors of release 1.2's bench, 2 still without an answer and 2 listed with a reason (`runs/mutant_draws.rst`) | release run 1.3, `make -k mutant-draws` in the same clone |
@@ -300,11 +300,10 @@ bench (twelve runs), gate-level runs, coverage and mutants; the top's
 constraints, exceptions and port budgets in all three modes at every corner;
 the electrical limits; placement, grid, routing, antennas, power and IR drop;
 DRC and LVS; equivalence of the final netlists with the synthesized ones and
-with the RTL; crossings and structure; both throughput goals, the BIST cycle
-count and the die area goals; the committed hand-off views, which equal this
-build's; the project's flat timing, insertion delay, SRAM slack, floorplan
-and scan, global-route overflow, scan shift (all 54 chains on the routed
-netlists), scan capture (32 random patterns at each level on the routed
+with the RTL; crossings and structure; the BIST cycle count and the die area
+goals; the committed hand-off views, which equal this build's; the project's
+flat timing, insertion delay, SRAM slack, floorplan and scan, global-route
+overflow, scan shift (all 54 chains on the routed netlists), scan capture (32 random patterns at each level on the routed
 netlists against the RTL's next state) and its replay from the exported
 pattern files, four-state unknown-value and BIST fault-injection checks
 (thirteen cases), the BIST map and scan chain checks against the routed
@@ -432,12 +431,20 @@ Open:
   sparse rings give few votes. The interface holds the core to single rings
   of radius 8 to 12 with 24 to 40 hits, and the specification gives the
   model's detection rates for the rest.
-- **Thin margins.** Both throughput goals are met exactly at their bars.
-  Hold at the fast corner has 63 ps in the partition and 65 ps flat, at
-  the hit RAM's data inputs, and the chip reads +0.112 ns of hold at the
-  top's outputs through the views (`make readback`). The port budgets hold
-  up to a `clk` transition of 0.5 ns at the block's pin, and the first fails
-  at 0.62 ns (`make port-ranges`, `runs/port_ranges.rst`).
+- **Throughput.** Neither throughput goal is met. With the workload's events
+  offered back to back the core sustains 6.07 Mhits/s against 232 and
+  85.02 M triplets/s against 464, because each event needs its triplets, a
+  cluster scan of about 545 cycles, the recount and the fit in its busiest
+  partition. Meeting the goals needs an architecture change. Both stand in
+  `signoff/pending`, and the top's sign-off lists them as open items
+  (`runs/throughput_sustained.rst`). The input takes two hits per cycle
+  into an idle core, up to a burst of 58 hits into one quadrant (bench
+  bursts).
+- **Thin margins.** Hold at the fast corner has 63 ps in the partition and
+  65 ps flat, at the hit RAM's data inputs, and the chip reads +0.112 ns of
+  hold at the top's outputs through the views (`make readback`). The port
+  budgets hold up to a `clk` transition of 0.5 ns at the block's pin, and
+  the first fails at 0.62 ns (`make port-ranges`, `runs/port_ranges.rst`).
 - **Scan patterns.** The files hold 926 patterns for the partition and
   1,466 for the top, more than a compacting ATPG would need. The SRAMs'
   read data cannot be set by a tester, so the 192 read-capture flops of each
