@@ -437,9 +437,7 @@ Open:
   cluster scan of about 545 cycles, the recount and the fit in its busiest
   partition. Meeting the goals needs an architecture change. Both stand in
   `signoff/pending`, and the top's sign-off lists them as open items
-  (`runs/throughput_sustained.rst`). The input takes two hits per cycle
-  into an idle core, up to a burst of 58 hits into one quadrant (bench
-  bursts).
+  (`runs/throughput_sustained.rst`).
 - **Thin margins.** Hold at the fast corner has 63 ps in the partition and
   65 ps flat, at the hit RAM's data inputs, and the chip reads +0.112 ns of
   hold at the top's outputs through the views (`make readback`). The port
