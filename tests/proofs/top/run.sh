@@ -451,8 +451,10 @@ solver_alone_files="$rtl/rrf_pkg.sv $rtl/rrf_circle_solver.sv mutant.sv $here/so
 if [ "$mode" = good ]; then
   hit_store hit_store_counts '[["  hit_in_grid : assert property (@(posedge clk) disable iff (!rst_n)\n    (beat_valid && beat_ready && !beat.last) |-> (beat.hit.u < 7'"'"'d72) && (beat.hit.v < 7'"'"'d72));\n", "  always_comb for (int c = 0; c < CELLS; c++) assert (read_counts[c] <= 3'"'"'d4);\n"]]'
 
-  generator top_default_17 '[["!pick_valid && !fetch_active && slots_used == '"'"'0\n            && !current_active) begin", "!pick_valid && !1'"'"'b0 && slots_used == '"'"'0\n            && !current_active) begin"],
-    ["  // anchor scan, pick and fetch\n", "  always_comb assert ((running && !(|remaining) && !scan_valid && !pick_valid && !fetch_active && slots_used == '"'"'0 && !current_active)\n                      == (running && !(|remaining) && !scan_valid && !pick_valid && !1'"'"'b0 && slots_used == '"'"'0 && !current_active));\n\n  // anchor scan, pick and fetch\n"]]'
+  # Done without fetch_active (top own mutant 17). A fetch always holds a slot
+  # in use, so slots_used is never zero while it runs. The slot ring's
+  # invariants make that inductive, where PDR alone took most of its limit.
+  ENGINE="smtbmc yices" DEPTH=4 generator top_default_17 "$(cat "$here/default_17_generator.json")"
 
   for index in 0 1 2 3; do
     sorter top_seed2_20_compare$index ge $index
@@ -506,8 +508,8 @@ else
   hit_store bad_hit_store_counts '[["  hit_in_grid : assert property (@(posedge clk) disable iff (!rst_n)\n    (beat_valid && beat_ready && !beat.last) |-> (beat.hit.u < 7'"'"'d72) && (beat.hit.v < 7'"'"'d72));\n", "  always_comb for (int c = 0; c < CELLS; c++) assert (read_counts[c] <= 3'"'"'d4);\n"],
     ["  assign keep = ~cell_count[2];", "  assign keep = 1'"'"'b1;"]]'
 
-  generator bad_default_17 '[["!pick_valid && !fetch_active && slots_used == '"'"'0\n            && !current_active) begin", "!1'"'"'b0 && !fetch_active && slots_used == '"'"'0\n            && !current_active) begin"],
-    ["  // anchor scan, pick and fetch\n", "  always_comb assert ((running && !(|remaining) && !scan_valid && !pick_valid && !fetch_active && slots_used == '"'"'0 && !current_active)\n                      == (running && !(|remaining) && !scan_valid && !1'"'"'b0 && !fetch_active && slots_used == '"'"'0 && !current_active));\n\n  // anchor scan, pick and fetch\n"]]'
+  # observable: done without pick_valid, which the slots do not cover
+  ENGINE="smtbmc yices" DEPTH=4 generator bad_default_17 "$(cat "$here/default_17_generator_bad.json")"
 
   sorter bad_seed2_20_range lt 0
 
