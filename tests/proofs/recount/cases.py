@@ -12,13 +12,14 @@ cand_data from a black box (free_field) instead. A watch case writes gold.sv
 alone, the original with one more output, differs, that rises in any cycle
 where the mutated condition would differ from the original one. An induction
 case writes both copies without the ring counters' assertion, and the miter
-of induction.py beside them. With bad,
-the change is an observable one at the same place, so that its proof must
-fail.
+of induction.py beside them. A phases or masked case writes the partition
+copies of watch.py. With bad, the change is an observable one at the same
+place, so that its proof must fail.
 """
 import sys
 
 import induction
+import watch as partition_watch
 
 
 def swap(text, old, new):
@@ -62,7 +63,7 @@ def walk_load(name, condition):
 PROBES = {"quad_seed2_5": "gap", "quad_own_100": "fit_candidate", "top_seed3_2": "gap"}
 
 DEFAULT = ["quad_seed1_102", "quad_seed2_5", "quad_own_100", "top_seed3_2", "top_seed2_18", "top_own_32", "top_seed1_99",
-           "top_seed1_98"]
+           "top_seed1_98", "top_own_106_phases", "top_own_106_masked", "top_own_106_merged"]
 WATCH = {"top_seed2_18"}
 INDUCTION = set(induction.CASES)
 PARTITION = {"top_own_106_quad"}
@@ -70,17 +71,18 @@ TOP = {"quad_seed1_102"}
 
 # Watch and merge of top own mutant 106. The original recount carries a copy
 # of the mutant's near_hit1, loaded under the condition given (the mutant's,
-# or for the bad run an observable one), which drives nothing. The watch
-# brings out near_masked, and the merged miter assumes it.
+# or for the bad run an observable one), which drives nothing. The masked
+# watch brings out near_masked, and the merged miter assumes it. The phases
+# watch proves what the masked one assumes about the cluster finder's done.
 COPY_LOAD = {"top_own_106_masked": ("1'b1", "tag1_valid"), "top_own_106_merged": ("1'b1", "1'b1")}
 NEAR_MASKED = "  assign near_masked = ~second_valid | (copy_near_hit1 == near_hit1);\n"
 
-# The watch proves the mask together with facts that should keep it
-# inductive: the held word is the one captured a cycle earlier, the capture
-# register holds still after a word with two hits, the cycle after such a word
-# issues no read, and the hit pipeline runs only in WALK and DRAIN. The
-# partition's part (port B owned by the recount and no BIST access while the
-# tags run) comes out as watch_tag1 and watch_busy.
+# The watch proves the mask together with the facts that make it inductive:
+# the held word is the one captured a cycle earlier, the capture register
+# holds still after a word with two hits, the cycle after such a word issues
+# no read, and the hit pipeline runs only in WALK and DRAIN, with the walk
+# itself over in DRAIN. The partition's part (port B owned by the recount and
+# no BIST access while the tags run) comes out as watch_tag1 and watch_busy.
 WATCH_FACTS = """  logic [31:0] rdata_before;
 
   always_ff @(posedge clk) begin
@@ -96,11 +98,13 @@ WATCH_FACTS = """  logic [31:0] rdata_before;
                      & (~(tag0_valid & tag0_two) | word_second)
                      & (ram_b.men == tag0_valid)
                      & ((state == WALK) | (state == DRAIN) | ~(pipe_busy | scan_valid | word_valid))
+                     & ((state != DRAIN) | ~(scan_valid | word_valid))
                      & (~done | (state == COLLECT));
   assign watch_tag1 = tag1_valid;
   assign watch_busy = (state != COLLECT) | pipe_busy | scan_valid | word_valid;
 """
 MASKED = {"top_own_106_masked"}
+PHASES = {"top_own_106_phases"}
 MERGED = {"top_own_106_merged"}
 
 
@@ -151,6 +155,9 @@ CASES = {
                      "    end\n    near_hit1 <= ram_b_rdata[29:16];\n")],
         [(NEAR_LOAD, "    if (tag2_valid) begin\n      near_hit0 <= ram_b_rdata[13:0];\n      near_two <= tag2_two;\n"
                      "    end\n    if (tag1_valid) begin\n      near_hit1 <= ram_b_rdata[29:16];\n    end\n")]),
+    "top_own_106_phases": (
+        "rrf_recount.sv:400, the cluster finder's done only in the back-end phase, never with the recount's",
+        [], []),
     "top_own_106_masked": (
         "rrf_recount.sv:400, copy of the mutant's near_hit1 equal wherever second_valid reads it",
         [], []),
@@ -178,8 +185,8 @@ CASES = {
 def main():
     if sys.argv[1] == "list":
         for name, (what, _, _) in CASES.items():
-            kind = ("masked" if name in MASKED else "merged" if name in MERGED else "watch" if name in WATCH
-                    else "induction" if name in INDUCTION else "partition" if name in PARTITION
+            kind = ("masked" if name in MASKED else "phases" if name in PHASES else "merged" if name in MERGED
+                    else "watch" if name in WATCH else "induction" if name in INDUCTION else "partition" if name in PARTITION
                     else "top" if name in TOP else "miter")
             group = "default" if name in DEFAULT else "named"
             print(f"{name}\t{kind}\t{group}\t{what}")
@@ -195,12 +202,8 @@ def main():
         open(f"{out}/mutant_top.sv", "w").write(top + FREE_FIELD)
         return
     text = open(f"{rtl}/rrf_recount.sv").read()
-    if name in MASKED:
-        condition = COPY_LOAD[name][bad]
-        watch = copy_recount(text, condition, WATCH_FACTS)
-        watch = swap(watch, "module rrf_recount (\n", "module rrf_recount (\n  output logic near_masked,\n"
-                     "  output logic watch_tag1,\n  output logic watch_busy,\n")
-        open(f"{out}/gold.sv", "w").write(watch)
+    if name in MASKED or name in PHASES:
+        (partition_watch.masked if name in MASKED else partition_watch.phases)(rtl, out, bad)
         return
     if name in MERGED:
         open(f"{out}/gold.sv", "w").write(copy_recount(text, COPY_LOAD[name][0], "  logic near_masked;\n" + NEAR_MASKED

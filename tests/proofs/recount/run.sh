@@ -31,6 +31,9 @@ if [ "$mode" = bad ]; then
   sby_depth=26
   sby_engine="abc bmc3"
 fi
+# the watches' induction depth, and how deep bmc3 looks for their bad traces
+watch_induction=4
+watch_trace=60
 failed=0
 
 for tool in yosys yosys-abc sby python3 bc; do
@@ -104,65 +107,92 @@ SBY
     continue
   fi
 
-  # A partition case is a miter of the partition with the macro model of the
-  # vote proofs, the recount and the BIST engine kept. A top case is a miter
-  # of the top with the partitions cut out, in which the mutant's sorter reads
-  # one field of the north-east partition's cand_data free. A merged case is a
-  # partition case whose original recount carries the copy and assumes the
-  # mask. A masked case is the watch of that mask on the original partition,
-  # with the cluster finder kept too, because its done starts every walk. The
-  # watch also proves that the recount and the cluster finder are busy only in
-  # the back-end phase, one at a time, and that no BIST access comes then, so
-  # that port B is the recount's while its tags run.
-  if [ "$kind" = masked ]; then
+  # A phases or masked case is a watch of the partition with the macro model,
+  # the recount, the BIST engine and the RAM wrappers kept, and the hit store,
+  # generator, solver and accumulator cut out. The phases case keeps the
+  # cluster finder as well, and the masked case cuts it out too and assumes
+  # what the phases case proves about its done. Both are proved by sby with
+  # k-induction, and in the bad run bmc3 must find a trace.
+  if [ "$kind" = phases ] || [ "$kind" = masked ]; then
     vote=$root/tests/proofs/vote
+    kept="rrf_reset_sync rrf_sram_2p512x32"
+    cut="rrf_hit_store rrf_triplet_gen rrf_circle_solver rrf_vote_accum"
+    files="rrf_pkg.sv rrf_reset_sync.sv rrf_sram_2p512x32.sv rrf_quad_bist.sv rrf_recount.sv"
+    if [ "$kind" = phases ]; then
+      kept="$kept rrf_quad_bist"
+      files="$files rrf_cluster.sv"
+    else
+      cut="$cut rrf_cluster"
+    fi
+    files="$files macro_model.sv clock_gate_model.sv stubs.sv rrf_quad.sv watch.sv"
     sources=()
-    for unit in rrf_reset_sync rrf_cluster rrf_quad_bist rrf_sram_2p512x32; do sources+=("$root/rtl/$unit.sv"); done
+    for unit in $kept; do sources+=("$root/rtl/$unit.sv"); done
     stubs=()
-    for unit in rrf_hit_store rrf_triplet_gen rrf_circle_solver rrf_vote_accum; do stubs+=("$root/rtl/$unit.sv"); done
+    for unit in $cut; do stubs+=("$root/rtl/$unit.sv"); done
     if ! (cd "$dir" && cp "$root/rtl/rrf_pkg.sv" "$vote/macro_model.sv" "$vote/clock_gate_model.sv" . \
-          && python3 "$vote/miter.py" --copy "${sources[@]}" gold.sv . \
-          && python3 "$root/tests/proofs/control/mutate.py" rrf_cluster.sv rrf_cluster.sv \
-               6 "(" "(
-  output logic watch_busy," \
-               "$(grep -c '' rrf_cluster.sv)" endmodule "  assign watch_busy = (state != IDLE) | cand_valid | done;
-endmodule" \
-          && python3 "$root/tests/proofs/control/mutate.py" "$root/rtl/rrf_quad.sv" rrf_quad.sv \
-               7 "input  logic" "output logic mask_broken, input logic" \
-               285 "logic       cluster_start;" "logic       cluster_start;
-  logic       cluster_busy;" \
-               295 "rrf_cluster u_cluster (" "rrf_cluster u_cluster (
-    .watch_busy(cluster_busy)," \
-               316 "// recount" "// recount
-  logic near_masked;
-  logic watch_tag1;
-  logic watch_busy;" \
-               323 "rrf_recount u_recount (" "rrf_recount u_recount (
-    .near_masked(near_masked),
-    .watch_tag1(watch_tag1),
-    .watch_busy(watch_busy)," \
-               676 endmodule "  assign mask_broken = ~(near_masked
-                       & (~watch_tag1 | ((back_state == BACK) & ~ram_bist[0].en))
-                       & (~watch_busy | (back_state == BACK) | flush)
-                       & (~cluster_busy | ((back_state == BACK) & ~watch_busy & ~recount_done))
-                       & (~cluster_start | (back_state == BACK))
-                       & (~ram_bist[0].en | ram_quiet)
-                       & (~ram_quiet | bist_state == BIST_FLUSH | bist_state == BIST_RUN | bist_state == BIST_SETTLE));
-endmodule" \
+          && python3 "$vote/miter.py" --copy "${sources[@]}" . \
           && python3 "$root/tests/proofs/control/stubs.py" stubs.sv "${stubs[@]}") >> "$dir/cases.log" 2>&1; then
       echo "FAILED $name: no copies, see $dir/cases.log"
       failed=1
       continue
     fi
-    read="read_slang --empty-blackboxes --top rrf_quad rrf_pkg.sv rrf_reset_sync.sv rrf_cluster.sv rrf_quad_bist.sv rrf_sram_2p512x32.sv macro_model.sv clock_gate_model.sv stubs.sv gold.sv rrf_quad.sv"
-    top="chformal -remove
+    watch_mode=prove
+    watch_depth=$watch_induction
+    watch_engine="smtbmc yices"
+    if [ "$mode" = bad ]; then
+      watch_mode=bmc
+      watch_depth=$watch_trace
+      watch_engine="abc bmc3"
+    fi
+    # read_slang flattens, so the RTL's own assertions are told apart by their
+    # source, and the cut units' outputs are free in every cycle
+    cat > "$dir/proof.sby" <<SBY
+[options]
+mode $watch_mode
+depth $watch_depth
+timeout $limit
+
+[engines]
+$watch_engine
+
+[script]
+read_slang --empty-blackboxes --top watch_top $files
+prep -top watch_top
+chformal -remove */* */a:src=watch.sv:* %d
 flatten
 delete t:rrf_* t:macro_word
-delete -port rrf_quad/o:* rrf_quad/o:mask_broken %d
 memory_map
-async2sync"
-    module=rrf_quad
-  elif [ "$kind" = partition ] || [ "$kind" = top ] || [ "$kind" = merged ]; then
+async2sync
+setundef -undriven -anyseq
+setundef -zero -init
+opt_clean
+
+[files]
+$(tr ' ' '\n' <<< "$files")
+SBY
+    start=$(date +%s.%N)
+    (cd "$dir" && timeout $((limit + 60)) sby -f proof.sby > sby.log 2>&1)
+    seconds=$(printf '%.1f' "$(echo "$(date +%s.%N) - $start" | bc)")
+    status=$(grep -o 'DONE ([A-Z]*' "$dir/sby.log" | tail -1 | sed 's/DONE (//')
+    if [ "$status" = PASS ] && [ "$mode" = bad ]; then
+      echo "PASSED $name ($what): no trace in $watch_depth steps, $seconds s"
+    elif [ "$status" = PASS ]; then
+      echo "PROVED $name ($what): $(grep -o 'successful proof by k-induction' "$dir/sby.log"), $seconds s"
+    else
+      echo "FAILED $name ($what): ${status:-no result}, $seconds s"
+      grep -o 'failed assertion .* step [0-9]*' "$dir/sby.log" | sed 's/^/  /'
+      failed=1
+    fi
+    continue
+  fi
+
+  # A partition case is a miter of the partition with the macro model of the
+  # vote proofs, the recount and the BIST engine kept. A top case is a miter
+  # of the top with the partitions cut out, in which the mutant's sorter reads
+  # one field of the north-east partition's cand_data free. A merged case is a
+  # partition case whose original recount carries the copy and assumes the
+  # mask.
+  if [ "$kind" = partition ] || [ "$kind" = top ] || [ "$kind" = merged ]; then
     vote=$root/tests/proofs/vote
     if [ "$kind" != top ]; then
       module=rrf_quad
@@ -222,7 +252,7 @@ delete -output o:* w:trigger %d"
   fi
   cat > "$dir/miter.ys" <<YS
 $read
-$(case $kind in partition|top|merged) echo "prep -top ${module}_miter" ;; masked) echo "prep -top $module" ;; *) echo proc ;; esac)
+$(case $kind in partition|top|merged) echo "prep -top ${module}_miter" ;; *) echo proc ;; esac)
 $top
 opt_clean
 setundef -undriven -expose
@@ -247,7 +277,7 @@ YS
   # dprove gives its last engine 60 s unless told, which the larger miters of
   # the partition and top cases outlast
   pdr=
-  if [ "$mode" != bad ] && [[ $kind =~ ^(partition|top|masked|merged)$ ]]; then
+  if [ "$mode" != bad ] && [[ $kind =~ ^(partition|top|merged)$ ]]; then
     pdr="-T $((limit - 60))"
   fi
   # signal correspondence of the merged case runs first, with the constraint
@@ -255,9 +285,6 @@ YS
   sweep=
   [ "$kind" = merged ] && sweep="scorr -c -F 1; print_stats; fold; print_stats;"
   engine="dprove -v $pdr"
-  # dprove's own reductions did not end within the limit on the watch, so it
-  # goes to PDR straight after signal correspondence
-  [ "$kind" = masked ] && engine="scorr; print_stats; pdr -v -T $((limit - 60))"
   (cd "$dir" && timeout $limit yosys-abc -c "read miter.aig; print_stats; strash; $sweep $engine" > dprove.log 2>&1)
   seconds=$(printf '%.1f' "$(echo "$(date +%s.%N) - $start" | bc)")
   outputs=$(grep -o 'i/o = *[0-9]*/ *[0-9]*' "$dir/dprove.log" | head -1 | sed 's/.*\/ *//')
