@@ -283,7 +283,11 @@ YS
   # signal correspondence of the merged case runs first, with the constraint
   # assumed in every frame of its induction, and fold then puts it into the output
   sweep=
-  [ "$kind" = merged ] && sweep="scorr -c -F 1; print_stats; fold; print_stats;"
+  fold=
+  if [ "$kind" = merged ]; then
+    sweep="scorr -c -F 1; print_stats; fold; print_stats;"
+    fold="fold;"
+  fi
   engine="dprove -v $pdr"
   (cd "$dir" && timeout $limit yosys-abc -c "read miter.aig; print_stats; strash; $sweep $engine" > dprove.log 2>&1)
   seconds=$(printf '%.1f' "$(echo "$(date +%s.%N) - $start" | bc)")
@@ -299,9 +303,10 @@ YS
   elif grep -q 'Networks are not equivalent\|was asserted in frame' "$dir/dprove.log"; then
     echo "FAILED $name ($what): $(grep -o 'was asserted in frame [0-9]*' "$dir/dprove.log" | head -1), $seconds s"
     failed=1
-  elif [ "$mode" = bad ] && (cd "$dir" && timeout 300 yosys-abc -c "read miter.aig; strash; bmc3 -v" > bmc3.log 2>&1) \
+  elif [ "$mode" = bad ] && (cd "$dir" && timeout 300 yosys-abc -c "read miter.aig; strash; $fold bmc3 -v" > bmc3.log 2>&1) \
       && grep -q 'was asserted in frame' "$dir/bmc3.log"; then
-    # the deep changes of the bad mode can outlast dprove, so bmc3 looks for the trace
+    # the deep changes of the bad mode can outlast dprove, so bmc3 looks for the
+    # trace, with the merged case's constraint folded in because bmc3 takes none
     echo "FAILED $name ($what): undecided after $seconds s, $(grep -o 'was asserted in frame [0-9]*' "$dir/bmc3.log" | head -1) by bmc3"
     failed=1
   else
