@@ -166,9 +166,8 @@ quad   4     100  rrf_quad:564              the case match for 'if (bist_start_p
 quad   4     107  rrf_recount:609           bit 5 of 'recount[fit_candidate] <=           recount   test, directed
                                             best_count' stuck at 1 as the condition of
                                             'recount[fit_candidate] <= best_count'
-top    own   17   rrf_triplet_gen:275       se fetch_active stuck at 0 in                 top       open, proof undecided at 600 s in
-                                            '!fetch_active'                                         the last two runs (proved in 416 to
-                                                                                                    491 s before)
+top    own   17   rrf_triplet_gen:275       se fetch_active stuck at 0 in                 top       proof, k-induction with the slot
+                                            '!fetch_active'                                         ring's invariants
 top    own   32   rrf_recount:345           'state == SETUP && step == 4'd0' inverted as  recount   proof, k-induction
                                             the condition of 'if (state == SETUP && step
                                             == 4'd0) begin'
@@ -176,8 +175,8 @@ top    own   91   rrf_vote_accum:136        nw port_b_even stuck at 1           
                                                                                                     steps (watch and merged miter)
 top    own   92   rrf_cluster:519           the case match for 'if (start) begin' stuck   cluster   proof
                                             at 1
-top    own   106  rrf_recount:400           ne tag2_valid stuck at 1 as the condition of  recount   open, merged miter proved, its watch
-                                            'if (tag2_valid) begin'                                 undecided
+top    own   106  rrf_recount:400           ne tag2_valid stuck at 1 as the condition of  recount   proof in three steps (two watches
+                                            'if (tag2_valid) begin'                                 and merged miter)
 top    1     3    rrf_recount:620           nw stored[2] stuck at 0 in '4'(d) < stored'   recount   test, directed
 top    1     8    rrf_quad:669              '(bist_state == BIST_IDLE) &                  control   proof, in two steps (watch and
                                             ~bist_start_port' stuck at 1                            merged miter)
@@ -259,20 +258,22 @@ top    4     108  rrf_recount:570           nw third_over_first stuck at 0      
 What stays open
 ---------------
 
-Of the 76 survivors, 28 are caught by a test, 39 are proved to change no
+Of the 76 survivors, 28 are caught by a test, 41 are proved to change no
 output (7 of them only at the top, as the partition's ports do change), 5 are
-caught by BIST runs with a faulty macro outside sign-off's bench, 2 are
-listed with a reason, and 2 stay open.
+caught by BIST runs with a faulty macro outside sign-off's bench, and 2 are
+listed with a reason. None stays open.
 
-- Open: top own mutant 17 (``!fetch_active`` lost in the generator's
-  ``done``). Its proof ``top_default_17`` was decided in 416 to 491 s in
-  earlier runs, but stayed undecided at its 600 s limit in both runs of the
-  final scripts, in the full run and alone, so it is not counted as proved.
-- Open: top own mutant 106 (``near_hit1`` loaded in every cycle). The merged
-  miter is proved under a mask on ``near_hit1``, but the watch that must show
-  that mask on the real partition stayed undecided within ten minutes, and
-  its bad case was not seen to fail. The older proof holds only with a
-  simplified port B.
+The last two to be proved were top own mutants 17 and 106. The proof of
+mutant 17 (``!fetch_active`` lost in the generator's ``done``) had been left
+to PDR, which took 416 to 491 s of its 600 s limit and then ran out of it.
+It is now a k-induction with the invariants of the prefetch slots, which
+decides in seconds. Mutant 106 (``near_hit1`` loaded in every cycle) was
+proved by a merged miter under a mask whose watch stayed undecided, because
+the kept cluster finder put the first walk hundreds of cycles deep. A third
+step now proves on the partition that the cluster finder's done comes only
+in the back-end phase, the watch cuts the cluster finder out under that
+fact, and both watches decide by k-induction in seconds.
+
 - Listed: partition own mutant 10 (the vote gate always on, which clocks
   idle logic) and partition seed 2 mutant 8 (an extra hit write in the flush
   cycle, which the BIST's first element overwrites before any read). Their
@@ -285,7 +286,10 @@ whose link was argued from the RTL and not checked by a tool. The group
 records give each proof's steps, assumptions, times and bad cases.
 
 The proofs were run by group as each was written, mostly with only the
-changed cases and with other runs on the machine. One run of ``make
-mutant-proofs`` over every group on the final scripts proved 59 of 60, and
-``top_default_17`` stayed undecided at its 600 s limit, in that run and again
-alone (``runs/release_1_3.rst``).
+changed cases and with other runs on the machine. The last run of ``make
+mutant-proofs`` over every group, on 0d063f6 with the solver window at three
+cases at a time (``PROOF_JOBS=3``), proved all 63 proofs of the default sets
+and passed the BIST fault runs, and the target exited with 0 in 46 min 20 s.
+The group records list its lines. The solver window of partition seed 1
+mutant 17 took 585 s of its 600 s limit there, the slowest proof of the run
+and the one nearest its limit.

@@ -226,6 +226,16 @@ builds its bench. Neither sign-off's mutants check nor the gate-level runs
 were repeated with the new events, so the catch figures of the draws above
 still count these survivors until the next draw.
 
+One run of ``make mutant-proofs`` over every group on 0d063f6 (03:58 to
+04:44 UTC, with ``PROOF_JOBS=3`` and other proofs beside it) proved all 63
+proofs of the default sets, the BIST fault runs passed, and the target
+exited with 0 in 46 min 20 s. The cluster group's lines::
+
+    PROVED threshold_full_idle (16 s)
+    PROVED threshold_half_idle (21 s)
+    PROVED sweep_addr_flush (78 s)
+    PROVED sweep_in_order (5 s)
+
 Weaknesses
 ----------
 

@@ -417,6 +417,32 @@ above, and ``hit_overwrite`` stopped undecided with PDR limited to 500 s::
     FAILED   quad_seed2_m8_outlived    2 s  rrf_sram_2p512x32.sv:50 the mutant's extra hit word left after the run, partition
     FAILED (undecided) quad_seed2_m8_overwrite  527 s  rrf_sram_2p512x32.sv:50 no read of the mutant's extra hit word before the BIST overwrites it, no reset, partition
 
+One run of ``make mutant-proofs`` over every group on 0d063f6 (03:58 to
+04:44 UTC, with ``PROOF_JOBS=3`` and other proofs beside it) proved all 63
+proofs of the default sets, the BIST fault runs passed, and the target
+exited with 0 in 46 min 20 s. The control group's lines, and the fault runs' last line::
+
+    PROVED   top_seed4_m6             43 s  rrf_quad_bist.sv:115 element never reset, engine pins as the macros take them
+    PROVED   top_seed2_m93             6 s  rrf_quad.sv:564 flush on any bist_start_port, u_quad_sw, at the top
+    PROVED   quad_seed4_m100_seed1_m103   17 s  rrf_quad.sv:564 flush on any bist_start_port, every partition, at the top
+    PROVED   quad_seed3_m106          14 s  rrf_quad.sv:564 bist_fail not cleared at the start, every partition, at the top
+    PROVED   quad_seed3_m102          79 s  rrf_quad.sv:598 bist_wait 7 instead of 3 into the clearing pass, partition
+    PROVED   quad_seed4_m7            23 s  rrf_quad_bist.sv:142 BIST_EN three cycles early, partition
+    PROVED   quad_own_m98_seed1_m4   168 s  rrf_quad.sv:667 vote_done never reset, every partition, at the top
+    PROVED   quad_seed4_m91_engine    14 s  rrf_quad.sv:597 engine idle in BIST_SETTLE, partition
+    PROVED   quad_seed4_m91_hit_store   10 s  rrf_quad.sv:375 hit store port A idle in BIST_SETTLE, partition
+    PROVED   quad_seed4_m91_generator   56 s  rrf_quad.sv:382 generator idle from the flush to BIST_CLEAR, partition
+    PROVED   quad_seed4_m91_solver    30 s  rrf_quad.sv:225 solver idle from the flush to BIST_CLEAR, partition
+    PROVED   quad_seed4_m91_sweep      7 s  rrf_quad.sv:295 cluster sweep idle from the flush to BIST_CLEAR, partition
+    PROVED   quad_seed4_m91_accum      1 s  rrf_quad.sv:407 accumulator ports idle in BIST_SETTLE, partition
+    PROVED   quad_seed4_m91_split      0 s  rrf_quad.sv:597 ram_quiet released at the first BIST_SETTLE cycle, units cut, partition
+    PROVED   top_seed1_m8_masked       2 s  rrf_quad.sv:669 cleared of u_quad_nw masked in the spine wherever it differs, at the top
+    PROVED   top_seed1_m8_merged      15 s  rrf_quad.sv:669 cleared without the BIST state term, u_quad_nw, mask assumed, at the top
+    PROVED   quad_own_m91_masked     101 s  rrf_quad.sv:114 in_ready of the mutant masked wherever it differs, every partition, at the top
+    PROVED   quad_own_m91_merged      15 s  rrf_quad.sv:114 accept_enable without bist_state == BIST_IDLE, mask assumed, at the top
+    PROVED   quad_seed2_m8_quiet      11 s  rrf_quad.sv:375 hit store port A writes with MEN, never reads, and under ram_quiet only in the flush cycle, partition
+    faults  7 s  BENCH PASS
+
 The vote gate miter was built once more from the unchanged script and given
 to ABC by hand (``scorr -v -F 2`` and then ``ind -v -F 24 -T 500``), with the
 results under *Still undecided*. The whole-top miters without a mask

@@ -28,10 +28,10 @@ partition  seed4  107  rrf_recount.sv:609, recount bit 5 of the    test: directe
                        sixth candidate written on every fit end    (108, 91) r 5 count 41, the kept hits give 9"
 top        own    32   rrf_recount.sv:345, walk_v loaded outside   proof: top_own_32, "successful proof by
                        SETUP step 0                                k-induction", 24.1 s
-top        own    106  rrf_recount.sv:400, near_hit1 loaded in     open: the merged miter top_own_106_merged,
-                       every cycle                                 "UNSATISFIABLE", 21.5 s, holds under a mask
-                                                                   that the watch top_own_106_masked has not
-                                                                   shown (undecided at 553.1 s, see Weaknesses)
+top        own    106  rrf_recount.sv:400, near_hit1 loaded in     proof in three steps: top_own_106_phases and
+                       every cycle                                 top_own_106_masked, "successful proof by
+                                                                   k-induction", 2.4 s and 1.9 s, then
+                                                                   top_own_106_merged, "UNSATISFIABLE", 22.1 s
 top        seed1  3    rrf_recount.sv:620, rank of candidate 4     test: directed, SEVENTH_ODD_ROW_XY, "event 8: 7
                        ignores candidate 6 with seven stored       records differ from the reference model's 7"
 top        seed1  91   rrf_recount.sv:163, send_index never reset  proved equivalent by sign-off (verdict
@@ -155,27 +155,68 @@ top (section Survivors that needed more than a miter). The miter compares
 every output, and fails where the two copies' writes differ or where the
 original reads and the mutant does not read the same address.
 
-The cases top_own_106_masked and top_own_106_merged take the same mutant in
-two steps, with the watch and merge of the control proofs. The original
-recount carries a copy of the mutant's ``near_hit1``, loaded from
-``ram_b_rdata`` in every cycle, which drives nothing. The merged case is the
-partition case with the mask ``~second_valid | (copy == near_hit1)`` assumed
-in the original recount. The assumption reaches ABC as an AIGER constraint,
-and signal correspondence with it in every frame (``scorr -c -F 1``) pairs
-the mutant's ``near_hit1`` with the copy and every other register with its
-twin, which leaves a constant output. The watch proves the mask on the
-original partition, with the cluster finder kept as well, because its done
-starts every walk, and the hit store, generator, solver and accumulator cut
-out. The mask alone is not inductive, so the watch proves it together with
-the facts that should keep it so. In the recount these are: the held word is
-the one captured a cycle earlier, the capture register holds still after a
-word with two hits, the three tag stages after such a word carry no read,
-and ``ram_b.men`` equals ``tag0_valid``. In the partition, the recount and the
-cluster finder are busy only in the back-end phase and never at once, BIST_EN
-of the hit RAM is high only under ``ram_quiet``, and ``ram_quiet`` only in
-BIST_FLUSH, BIST_RUN and BIST_SETTLE. The watch goes to PDR straight after
-signal correspondence, because ``dprove`` spent its 600 s in its own
-reductions of the first version without reaching PDR.
+Top own mutant 106 is proved in three steps, with the watch and merge of the
+control proofs. The original recount carries a copy of the mutant's
+``near_hit1``, loaded from ``ram_b_rdata`` in every cycle, which drives
+nothing. The merged case top_own_106_merged is the partition case with the
+mask ``~second_valid | (copy == near_hit1)`` assumed in the original
+recount. The assumption reaches ABC as an AIGER constraint, and signal
+correspondence with it in every frame (``scorr -c -F 1``) pairs the mutant's
+``near_hit1`` with the copy and every other register with its twin, which
+leaves a constant output.
+
+The two watches run on the partition with the macro model, the recount, the
+BIST engine, the RAM wrappers and the partition's own logic kept, and the
+hit store, generator, solver and accumulator cut out with their outputs free
+in every cycle. tests/proofs/recount/watch.py writes a copy of ``rrf_quad``
+that brings out the facts of each watch, and a wrapper that asserts each of
+them. sby proves them together by k-induction (Yices, depth 4), from a start
+of zeros with every input free, as in the other cases.
+
+============================  ===============================================  ===================
+Watch                         Facts                                            Cluster finder
+============================  ===============================================  ===================
+top_own_106_phases            ``cluster_done`` only in BACK and never with     kept
+                              ``recount_done``. The cluster finder busy
+                              (not IDLE, or ``cand_valid`` or ``done`` high)
+                              only in BACK with the recount in COLLECT and
+                              its done low. ``cluster_start`` only in BACK
+                              with the finder idle. Outside BACK the recount
+                              in COLLECT with its done low.
+top_own_106_masked            The mask. In the recount, the held word is the   cut out, its done
+                              one captured a cycle earlier, the capture        assumed as the
+                              register holds still after a word with two       phases watch proves
+                              hits, the three tag stages after such a word
+                              carry no read, ``ram_b.men`` equals
+                              ``tag0_valid``, the hit pipeline runs only in
+                              WALK and DRAIN, and the walk is over in DRAIN.
+                              In the partition, ``tag1_valid`` only in BACK
+                              with BIST_EN low, the recount busy only in BACK
+                              or a flush, the BIST engine's flags as its
+                              state gives them and the engine running only
+                              in BIST_RUN, ``ram_quiet`` exactly in
+                              BIST_FLUSH, BIST_RUN and BIST_SETTLE, and the
+                              back-end sequence out of BACK_IDLE only while
+                              the BIST sequence is idle or in its flush
+                              cycle.
+============================  ===============================================  ===================
+
+The steps join as follows. Every run of the real partition meets the fact of
+the phases watch, so it is a run of the masked watch's model that meets its
+assumption, and the mask holds on it. The merged miter cuts the cluster
+finder out with its outputs free, which covers the real one, and assumes the
+mask. The assumed expression of the masked watch is the asserted one of the
+phases watch, taken from one constant in watch.py.
+
+An earlier form of the masked watch kept the cluster finder and went to PDR
+after signal correspondence. It stayed undecided at 553 s. The kept finder
+sweeps all of its centers before its done starts the first walk, so PDR had
+to reach hundreds of cycles deep, and the bad case lay beyond ``bmc3``'s
+frame 184. Cut out under the proved fact about its done, the finder no
+longer sets the depth, and k-induction decides both watches in seconds. The
+masked watch also needed the fact that the walk is over in DRAIN, without
+which a state in DRAIN with ``scan_valid`` set passes ten steps of induction
+and fails in SELECT.
 
 In the bad run (``run.sh BUILD_DIR bad``) every case proves an observable
 change at the same place instead and must fail. The changes of the miter
@@ -188,55 +229,75 @@ In the bad run an induction case only searches for a trace, with sby's
 ``abc bmc3`` engine to depth 26. The bad copy of top_own_106 (``near_hit1``
 loaded with ``tag1_valid``, a cycle early) shows first at the second hit of
 the first walk, in step 23, and yices had reached only step 22 after ten
-minutes. top_own_106_quad has the same bad copy. The bad copy of
+minutes. top_own_106_quad and top_own_106_merged have the same bad copy. A
+watch case's bad run also only searches for a trace, with ``abc bmc3`` to
+depth 60. The bad copy of top_own_106_phases starts the cluster finder a
+cycle early, on the last drain cycle, and that of top_own_106_masked loads
+the recount's copy of ``near_hit1`` with ``tag1_valid``. The bad copy of
 quad_seed1_102 frees the ``last`` flag of the north-east partition's
 ``cand_data`` (bit 40), which the sorter reads, in place of the radius bin.
 
 ==================  ===============================  ===========================================
 Case                Default run                      Bad run
 ==================  ===============================  ===========================================
-quad_seed2_5        proved, 38.3 s                   failed, undecided after 250.4 s, "was
+quad_seed2_5        proved, 30.1 s                   failed, undecided after 250.4 s, "was
                                                      asserted in frame 13" by ``bmc3``
-quad_own_100        proved, 16.1 s                   failed, "was asserted in frame 1", 0.1 s
-top_seed3_2         proved, 2.7 s                    failed, undecided after 267.2 s, "was
+quad_own_100        proved, 18.2 s                   failed, "was asserted in frame 1", 0.1 s
+top_seed3_2         proved, 1.5 s                    failed, undecided after 267.2 s, "was
                                                      asserted in frame 14" by ``bmc3``
-top_seed2_18        proved, 15.5 s                   failed, "was asserted in frame 0", 0.1 s
-top_own_32          proved, 42.9 s                   failed, ``walk_v`` compared in step 12,
+top_seed2_18        proved, 14.5 s                   failed, "was asserted in frame 0", 0.1 s
+top_own_32          proved, 35.5 s                   failed, ``walk_v`` compared in step 12,
                                                      95.9 s
-top_seed1_99        proved, 30.3 s                   failed, ``walk_u`` compared in step 12,
+top_seed1_99        proved, 31.1 s                   failed, ``walk_u`` compared in step 12,
                                                      83.7 s
-top_seed1_98        proved, 41.6 s                   failed, ``radius_ok`` compared in step 13,
+top_seed1_98        proved, 45.8 s                   failed, ``radius_ok`` compared in step 13,
                                                      184.8 s
-quad_seed1_102      proved, 3.6 s                    failed, "was asserted in frame 3", 0.5 s
+quad_seed1_102      proved, 2.5 s                    failed, "was asserted in frame 3", 0.5 s
 top_own_106         proved by name, 25.6 s           failed, ``near_hit1`` compared in step 23,
                                                      193.7 s
 top_own_106_quad    undecided by name, 600.0 s       undecided, 269.0 s, and ``bmc3`` reached
                                                      frame 21 in its 300 s
-top_own_106_merged  proved by name, 21.5 s           undecided, 265.1 s, and ``bmc3`` found no
-                                                     trace in its 300 s
-top_own_106_masked  undecided by name, 553.1 s       undecided, 553.1 s, and ``bmc3`` reached
-                                                     frame 184 in its 300 s
+top_own_106_phases  proved, 2.5 s                    failed, "cluster start" fact in step 5,
+                                                     8.0 s
+top_own_106_masked  proved, 1.7 s                    failed, the mask in step 29, 9.4 s
+top_own_106_merged  proved, 24.3 s                   undecided, 327.5 s, and ``bmc3`` reached
+                                                     frame 21 in its 300 s
 ==================  ===============================  ===========================================
 
-The default set of eight cases passes in 280 s, builds included (``real
-4m40.339s``), and run.sh exits with 0. The bad run of the same eight failed
-on every case in 16 min 31 s. The lines of top_own_106 are those of the
-earlier round, and that case was not run again. top_own_106_quad was run by
-name in both modes, about ten minutes each, and neither run decided. Its bad
-copy shows first some 23 steps deep, as for top_own_106, so the undecided
-bad run does not show that this miter can fail.
+The default column is this round's run of ``make mutant-proofs`` (see the
+run record of the triplet path and the top, section What was run), in which
+every case of the default set, now eleven, was proved and run.sh exited with
+0. That run took the scripts of 0d063f6 with two changes of the bad mode
+already in the working copy, the fold before ``bmc3`` and a probe of
+``near_hit1`` tried on the merged case's bad copy and then dropped, and the
+default cases reach neither. The bad column of the first eight cases is the
+earlier round's, in which the bad run of the eight failed on every case in
+16 min 31 s, and their scripts have not changed since. top_own_106 and
+top_own_106_quad run only by name, and their lines are those of the earlier
+rounds. The bad copy of top_own_106_quad shows first some 23 steps deep, as
+for top_own_106, so its undecided bad run does not show that this miter can
+fail.
 
-The two new cases were run by name. The merged case ran before the last
-changes to ``tests/proofs/recount/run.sh``, which touch only the watch's
-engine and the reading of a PDR result, and the watch ran after them. The
-bad run of the watch ran with the first set of facts::
+The three cases of mutant 106 were run by name twice more, once alone and
+once beside the full run. The run beside it gave::
 
-    PROVED top_own_106_merged (rrf_recount.sv:400, near_hit1 loaded in every cycle, mask assumed, in the partition): UNSATISFIABLE  Time =     0.00 sec, 21.5 s
-    FAILED top_own_106_masked (rrf_recount.sv:400, copy of the mutant's near_hit1 equal wherever second_valid reads it): undecided after 553.1 s
+    PROVED top_own_106_phases (rrf_recount.sv:400, the cluster finder's done only in the back-end phase, never with the recount's): successful proof by k-induction, 3.3 s
+    PROVED top_own_106_masked (rrf_recount.sv:400, copy of the mutant's near_hit1 equal wherever second_valid reads it): successful proof by k-induction, 2.3 s
+    PROVED top_own_106_merged (rrf_recount.sv:400, near_hit1 loaded in every cycle, mask assumed, in the partition): UNSATISFIABLE  Time =     0.00 sec, 22.1 s
 
-and in the bad mode ``FAILED top_own_106_merged (...): undecided after
-265.1 s`` and ``FAILED top_own_106_masked (...): undecided after 553.1 s``,
-with the case's description cut here.
+and the run alone 2.4 s, 1.9 s and 35.0 s. In the bad mode both watches
+fail on a trace::
+
+    FAILED top_own_106_phases (rrf_recount.sv:400, the cluster finder's done only in the back-end phase, never with the recount's): FAIL, 8.0 s
+      failed assertion watch_top._witness_.assert_2992 at watch.sv:32.5-32.29 step 5
+    FAILED top_own_106_masked (rrf_recount.sv:400, copy of the mutant's near_hit1 equal wherever second_valid reads it): FAIL, 9.4 s
+      failed assertion watch_top._witness_.assert_2547 at watch.sv:33.5-33.29 step 29
+
+Line 32 of the phases watch is its ``cluster_start`` fact, which fails where
+the early start comes while the partition is still in DRAIN. Line 33 of the
+masked watch is the mask. In the trace of its first bad run,
+``second_valid`` reads ``near_hit1`` (0x200) in step 29 while the copy holds
+the word before it (0x008).
 
 An induction case's bad run
 fails on the comparison of the changed register where it is read, and on
@@ -292,28 +353,25 @@ capture register still holds the same word. The named case top_own_106
 (``run.sh BUILD_DIR top_own_106``) proves this for the recount with a reduced
 port B: the read word comes through a capture register from a macro output
 that changes only on a read of port B, and only the recount drives port B.
-Its tag invariants tie ``ram_b.men`` to ``tag0_valid`` and keep the cycle
-after a two-hit word free of reads. That proof leaves out the partition's
-port B multiplexer (the recount owns port B only in the back-end phase), the
-BIST port and the macro's hold of DOUT. The partition case top_own_106_quad
-takes them in and stayed undecided at the limit (600 s). The merged case
-top_own_106_merged proves the partition under the mask in 21.5 s, but the
-watch top_own_106_masked that must show the mask on the real partition
-stayed undecided, at 555.2 s with the first set of facts and at 553.1 s
-with the two on the phases of the hit pipeline added. Its bad copy (the copy
-loaded with ``tag1_valid``) was run with the first set and did not fail
-either. The kept cluster finder sweeps all of its centers before its done
-starts the first walk, so the first read of a walk lies hundreds of cycles
-deep, beyond ``bmc3``'s frame 184, and PDR has to cover the same depth. We
-expect a decided watch to need the cluster finder cut out under proved facts
-about its done, which were not written in this round. The survivor stays
-open, and all four cases run only by name.
-The bad copy of the merged case, like that of top_own_106_quad, shows first
-some 23 steps deep and reaches the outputs only after a whole fit, so its
-undecided bad run does not show that the merged miter can fail. In the partition case the gated recount and BIST engine are
-clocked at every edge, and its ``near_hit1`` differs between the copies in
-every cycle where it is not read, so ABC finds no register correspondence
-for the recount and the proof is left to property directed reachability.
+That proof leaves out the partition's port B multiplexer (the recount owns
+port B only in the back-end phase), the BIST port and the macro's hold of
+DOUT, which the three default cases take in. The partition case
+top_own_106_quad, a plain miter of the same, stayed undecided at the limit
+(600 s), because its ``near_hit1`` differs between the copies in every cycle
+where it is not read, so ABC finds no register correspondence for the
+recount.
+
+The three cases of mutant 106 use the macro model of the vote proofs, in
+which the gated recount, cluster finder and BIST engine are clocked at every
+edge, and its soundness argument is that of the run record of the triplet
+path and the top. The join of the three steps is our argument, though the
+expression assumed in the masked watch is the one proved in the phases
+watch by construction. The bad copy of the merged case, like that of
+top_own_106_quad, shows first some 23 steps deep and reaches the outputs
+only after a whole fit. Its bad run stays undecided (327.5 s), and
+``bmc3``, which had stopped on the case's constraint before it was folded,
+now runs but reaches only frame 21 in its 300 s, so the merged miter has not
+been seen to fail. The two watches have.
 
 The bad runs of the miter cases show that a changed register reaches the
 miter and that ``dprove`` or ``bmc3`` then fails, but through the extra

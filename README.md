@@ -69,7 +69,7 @@ the layouts, the hand-off and the power stays as it was. What changed:
   release 1.2, but the draw with seed 2 caught 23 of 30 at the top. We drew
   again with seeds 1 to 4 at both levels and took every survivor of each
   draw, and of sign-off's own draw, to a test at the ports, a proof that it
-  changes no output or a stated reason, leaving 2 open. The bench's twelfth run,
+  changes no output or a stated reason, leaving none open. The bench's twelfth run,
   `directed`, now holds fixed events with the reference model's records and
   cycle counts pinned for the control and BIST, recount, cluster and top
   units, and the partition's bench runs it too. `make -k mutant-draws` runs
@@ -390,7 +390,7 @@ Closed for release 1.3 (`runs/mutant_draws.rst`, `runs/lvs_device.rst`,
 
 - Sign-off's mutant check meets both bars in its own draw and in the draws
   with seeds 1 to 4 at both levels, and every survivor of those draws on
-  release 1.2's bench but two have a test, a proof or a stated reason.
+  release 1.2's bench has a test, a proof or a stated reason.
 - The `more` flag is compared exactly on every event's last record in every
   run of the bench.
 - Each level's hand-off GDS matches its LVS netlist at device level in the
@@ -403,21 +403,19 @@ Closed for release 1.3 (`runs/mutant_draws.rst`, `runs/lvs_device.rst`,
 
 Open:
 
-- **Surviving mutants.** Every draw meets both bars. Of the 76 survivors
-  of the five draws on release 1.2's bench, two have no answer. Top own
-  mutant 106 has its merged miter proved, but the watch it rests on stayed
-  undecided. The proof of top own mutant 17 (`top_default_17`), decided in
-  416 to 491 s before, stayed undecided at its 600 s limit in both runs of
-  the final scripts. Partition own 10 (the vote gate always on) and seed 2 8 (an
-  extra hit write that the BIST overwrites) are listed with a reason, their
-  proofs undecided. Most proofs take reset at clock edges only, the split
-  proofs join their steps by an argument from the RTL, and five BIST
-  survivors of the top are caught only by BIST runs with a faulty macro,
-  which are not part of sign-off's bench (`runs/mutant_draws.rst` and its
-  group records). One run of `make mutant-proofs` over every group proved
-  59 of 60 proofs, `top_default_17` being the one left undecided
-  (`runs/release_1_3.rst`). The miss stands in `signoff/pending` under the
-  project's own key `mutant-proofs`, added after the release run.
+- **Surviving mutants.** Every draw meets both bars, and every one of the
+  76 survivors of the five draws on release 1.2's bench is answered.
+  Partition own 10 (the vote gate always on) and seed 2 8 (an extra hit
+  write that the BIST overwrites) are listed with a reason, their proofs
+  undecided. Most proofs take reset at clock edges only, the split proofs
+  join their steps by an argument from the RTL, and five BIST survivors of
+  the top are caught only by BIST runs with a faulty macro, which are not
+  part of sign-off's bench (`runs/mutant_draws.rst` and its group records).
+  The last run of `make mutant-proofs` over every group proved all 63
+  proofs, but the solver window of partition seed 1 mutant 17 took 585 s of
+  its 600 s limit with three cases at a time. The merged miter of top own
+  mutant 106 has not been seen to fail on its bad copy, whose change shows
+  only after a whole fit.
 - **Weak records, what is left.** With the sorter's inside test, 125 of 3,000
   single rings near a center line still give an extra record, mostly where
   the ring itself is reported more than 2 pixels off, and 103 of 2,340 true
