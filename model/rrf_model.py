@@ -491,8 +491,10 @@ def plane_center_bins(quadrant, candidate):
 
 
 def plane_center(quadrant, candidate):
+    """The center in plane pixels. The fit can carry it up to four pixels past
+    the plane's edge, and such a center is taken at the edge pixel."""
     x, y = to_plane(quadrant, candidate.center_u, candidate.center_v)
-    return x & 0x7F, y & 0x7F
+    return min(max(x, 0), PLANE_SIZE - 1), min(max(y, 0), PLANE_SIZE - 1)
 
 
 def same_ring(quadrant_a, candidate_a, quadrant_b, candidate_b):
@@ -583,7 +585,7 @@ def make_records(kept, more=False):
         return [EMPTY_RECORD]
     records = []
     for index, (quadrant, candidate) in enumerate(kept):
-        x, y = to_plane(quadrant, candidate.center_u, candidate.center_v)
+        x, y = plane_center(quadrant, candidate)
         last = index == len(kept) - 1
         records.append(Record(x, y, candidate.radius, candidate.count, last=last, more=last and more))
     return records

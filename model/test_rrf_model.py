@@ -281,6 +281,34 @@ def test_ring_inside_a_quadrant():
         assert abs(records[0].radius - 12) <= 2
 
 
+# A ring just past the north edge, whose fit carries the center to plane
+# y 128 to 130. Mirrored and transposed, it reaches the other three edges.
+EDGE_RING = [
+    (21, 126), (21, 125), (21, 123), (22, 122), (22, 120), (23, 119), (23, 118), (24, 116), (25, 115), (26, 114),
+    (27, 113), (28, 112), (29, 111), (30, 110), (32, 109), (33, 108), (34, 108), (36, 107), (37, 107), (39, 106),
+    (40, 106), (42, 106), (43, 106), (45, 106), (46, 106), (48, 106), (49, 107), (51, 107), (52, 108), (53, 108),
+    (55, 109), (56, 110), (57, 111), (58, 112), (59, 113), (60, 114), (61, 115), (62, 116), (63, 118), (64, 119),
+    (64, 120), (65, 122), (65, 123), (65, 125), (65, 126),
+]
+
+EDGE_CASES = {
+    "north": (lambda x, y: (x, y), (43, 127)),
+    "south": (lambda x, y: (x, 127 - y), (43, 0)),
+    "east": (lambda x, y: (y, x), (127, 43)),
+    "west": (lambda x, y: (127 - y, x), (0, 43)),
+}
+
+
+@pytest.mark.parametrize("edge", EDGE_CASES)
+def test_center_past_the_edge_stays_on_its_side(edge):
+    place, center = EDGE_CASES[edge]
+    hits = [model.Hit(*place(x, y)) for x, y in EDGE_RING]
+    records = model.process_event(hits).records
+    assert (records[0].x, records[0].y, records[0].radius, records[0].count) == (*center, 22, 35)
+    for record in records:
+        assert 0 <= record.x < model.PLANE_SIZE and 0 <= record.y < model.PLANE_SIZE
+
+
 # plan review cases
 
 CENTER_LINE_CASES = {
