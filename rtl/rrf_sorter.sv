@@ -280,21 +280,27 @@ module rrf_sorter (
     return count_low && bounded && touching;
   endfunction
 
+  // Local pixel u lies at plane u + 56 in an east or north partition and at
+  // 71 - u in the others. The fit can carry a center up to four pixels past
+  // the plane's edge (local 72 and up), and we report it at the edge pixel on
+  // its own side, so that neither the record nor the merge tests wrap.
+  function automatic logic [6:0] plane_pixel(input logic high_side, input logic [6:0] local_pixel);
+    if (local_pixel[6] && local_pixel[5:3] != 3'd0) begin
+      return high_side ? 7'd127 : 7'd0;
+    end
+    if (high_side) begin
+      return {local_pixel[6:3] + 4'd7, local_pixel[2:0]};
+    end
+    return {~local_pixel[6:3] + 4'd9, ~local_pixel[2:0]};
+  endfunction
+
   // winner in plane pixels
   ring_record_t ring;
 
   always_comb begin
     ring = '0;
-    if (winner_quad[0]) begin
-      ring.center_x = {winner.center_u[6:3] + 4'd7, winner.center_u[2:0]};
-    end else begin
-      ring.center_x = {~winner.center_u[6:3] + 4'd9, ~winner.center_u[2:0]};
-    end
-    if (winner_quad[1]) begin
-      ring.center_y = {winner.center_v[6:3] + 4'd7, winner.center_v[2:0]};
-    end else begin
-      ring.center_y = {~winner.center_v[6:3] + 4'd9, ~winner.center_v[2:0]};
-    end
+    ring.center_x = plane_pixel(winner_quad[0], winner.center_u);
+    ring.center_y = plane_pixel(winner_quad[1], winner.center_v);
     ring.radius = winner.radius;
     ring.count = winner.count;
   end

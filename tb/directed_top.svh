@@ -287,6 +287,43 @@
     end
   endtask
 
+  // Patterns 14 and 15 hold the part inside the plane of a ring whose center
+  // lies 0.2 pixels past an edge, which the fit carries further out. Mirrored
+  // into every partition they reach all four edges twice. The center must be
+  // reported at the edge pixel on its own side, as the model gives it, never
+  // wrapped to the opposite edge.
+  task automatic top_edge_rings();
+    int order[4];
+    int u[$];
+    int v[$];
+    logic [31:0] expected[$];
+    string what;
+    string edge_names[2];
+    order = '{3, 0, 1, 2};
+    edge_names = '{"north", "east"};
+    for (int pattern = 14; pattern < 16; pattern++) begin
+      top_pattern_hits(pattern, u, v);
+      foreach (order[k]) begin
+        what = $sformatf("a ring fitted past the %s edge in partition %0d", edge_names[pattern - 14], order[k]);
+        top_model_records(pattern, order[k], expected);
+        top_records.delete();
+        top_capture = 1'b1;
+        top_emit_local(pattern, order[k], u, v);
+        wait_idle(20000, what);
+        top_capture = 1'b0;
+        if (top_records.size() != expected.size()) begin
+          board.fail($sformatf("%s: %0d records where the model gives %0d", what, top_records.size(), expected.size()));
+        end
+        foreach (top_records[i]) begin
+          if (i < expected.size() && top_records[i][27:0] !== expected[i][27:0]) begin
+            board.fail($sformatf("%s: record %0d is %s, the model gives %s", what, i, board.record_text(top_records[i]),
+                                 board.record_text(expected[i])));
+          end
+        end
+      end
+    end
+  endtask
+
   // The eight records of event A wait behind the held output, six of them
   // still in the sorter. Partition 3, which finishes event B long before
   // partition 0 finishes A, then has the first candidate of B in the sorter's
@@ -437,6 +474,9 @@
 
     // the plane-bin merge of one ring's halves across a center line
     top_ring_across_line();
+
+    // ring centers fitted past the plane's edges
+    top_edge_rings();
     check_triplets("directed top");
 
     // a BIST flush while a partition offers a candidate that the sorter has not taken

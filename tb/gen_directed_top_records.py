@@ -101,6 +101,21 @@ FLUSH_AFTER = [
     (45, 29), (44, 28),
 ]
 
+# The part inside the plane of a ring of radius 22.4 around (43.0, 128.2),
+# in the local pixels of the north-west partition, in which the fit carries
+# the center past the north edge. Its transpose, taken in the south-east
+# partition's local pixels, puts the center past the east edge. Mirrored into
+# the four partitions the two patterns reach every edge twice.
+EDGE_RING_PLANE = [
+    (21, 126), (21, 125), (21, 123), (22, 122), (22, 120), (23, 119), (23, 118), (24, 116), (25, 115), (26, 114),
+    (27, 113), (28, 112), (29, 111), (30, 110), (32, 109), (33, 108), (34, 108), (36, 107), (37, 107), (39, 106),
+    (40, 106), (42, 106), (43, 106), (45, 106), (46, 106), (48, 106), (49, 107), (51, 107), (52, 108), (53, 108),
+    (55, 109), (56, 110), (57, 111), (58, 112), (59, 113), (60, 114), (61, 115), (62, 116), (63, 118), (64, 119),
+    (64, 120), (65, 122), (65, 123), (65, 125), (65, 126),
+]
+RING_PAST_NORTH = [(71 - x, y - 56) for x, y in EDGE_RING_PLANE]
+RING_PAST_EAST = [(v, u) for u, v in RING_PAST_NORTH]
+
 PATTERNS = [
     ("full windows", full_windows(), 1),
     ("windows of 18 hits", windows_of_eighteen(), 1),
@@ -116,11 +131,14 @@ PATTERNS = [
     ("eight rings ahead of a BIST flush", FLUSH_AHEAD, THRESHOLD_DEFAULT),
     ("two rings dropped by the flush", FLUSH_DROPPED, THRESHOLD_DEFAULT),
     ("two rings after the flush", FLUSH_AFTER, THRESHOLD_DEFAULT),
+    ("a ring fitted past the north edge", RING_PAST_NORTH, THRESHOLD_DEFAULT),
+    ("a ring fitted past the east edge", RING_PAST_EAST, THRESHOLD_DEFAULT),
 ]
 
 # patterns whose hits the bench takes from the generated file
 WRITTEN_HITS = {"a ring across the vertical center line", "eight rings ahead of a BIST flush",
-                "two rings dropped by the flush", "two rings after the flush"}
+                "two rings dropped by the flush", "two rings after the flush",
+                "a ring fitted past the north edge", "a ring fitted past the east edge"}
 
 # The solver's fixed point may round a center just below a bin edge up, so the
 # generator takes the model's exact records only for events whose triplets the

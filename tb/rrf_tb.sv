@@ -819,11 +819,17 @@ module rrf_tb;
         if (r < 5 || r > 35) fail($sformatf("%s: radius out of range in %s", name, record_text(records[i])));
         counted = 1'b0;
         text = "";
+        // A center at an edge pixel may have been fitted up to four pixels
+        // past it, and its count is that of the fitted ring.
         for (int p = 0; p < 4; p++) begin
           if (!may_report(p, x, y)) continue;
-          want = recount(ev, p, x, y, r);
-          if (c == want) counted = 1'b1;
-          text = {text, text == "" ? "" : " or ", $sformatf("%0d", want)};
+          for (int dx = 0; dx <= ((x == 0 || x == 127) ? 4 : 0); dx++) begin
+            for (int dy = 0; dy <= ((y == 0 || y == 127) ? 4 : 0); dy++) begin
+              want = recount(ev, p, x == 127 ? x + dx : x - dx, y == 127 ? y + dy : y - dy, r);
+              if (c == want) counted = 1'b1;
+              text = {text, text == "" ? "" : " or ", $sformatf("%0d", want)};
+            end
+          end
         end
         if (!counted) fail($sformatf("%s: count %0d in %s, the kept hits give %s", name, c, record_text(records[i]), text));
         if (i > 0 && c > int'(records[i - 1][27:20])) fail($sformatf("%s: record %0d has a higher count than the one before", name, i));
