@@ -9,6 +9,7 @@ module rrf_bist_ctrl (
 
   // register side
   input  logic        start,
+  input  logic        request,
   output logic        busy,
   output logic        done,
   output logic [11:0] fail,
@@ -108,8 +109,9 @@ module rrf_bist_ctrl (
     end
   end
 
-  // drain and hold span the whole run, as busy does
-  assign drain = busy;
+  // The input stops from the edge that accepts the start, two edges ahead of
+  // busy, so no word is taken after it. Hold spans the run, as busy does.
+  assign drain = busy | start | request;
   assign hold = busy;
   assign quad_bist_start = flush;
   assign core_ready = (&cleared_q) & ~busy;

@@ -16,6 +16,7 @@ module rrf_regs (
   // control
   output logic [7:0]  threshold,
   output logic        bist_start,
+  output logic        bist_request,
 
   // status from the BIST controller
   input  logic        bist_busy,
@@ -116,6 +117,8 @@ module rrf_regs (
   end
 
   // control and threshold
+  assign bist_request = write & (reg_addr == REG_CONTROL) & reg_wdata[0] & ~bist_busy;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       threshold <= THRESHOLD_RESET;
@@ -124,7 +127,7 @@ module rrf_regs (
       if (write && reg_addr == REG_THRESHOLD) begin
         threshold <= reg_wdata[7:0];
       end
-      bist_start <= write & (reg_addr == REG_CONTROL) & reg_wdata[0] & ~bist_busy;
+      bist_start <= bist_request;
     end
   end
 

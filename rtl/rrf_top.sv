@@ -72,6 +72,7 @@ module rrf_top (
   logic       at_boundary;
   logic       flush;
   logic       bist_start;
+  logic       bist_request;
   logic       bist_busy;
   logic       bist_done;
   logic [11:0] bist_fail;
@@ -142,6 +143,7 @@ module rrf_top (
     .reg_ack(reg_ack),
     .threshold(threshold),
     .bist_start(bist_start),
+    .bist_request(bist_request),
     .bist_busy(bist_busy),
     .bist_done(bist_done),
     .bist_fail(bist_fail),
@@ -162,6 +164,7 @@ module rrf_top (
     .clk(clk),
     .rst_n(rst_sync_n),
     .start(bist_start),
+    .request(bist_request),
     .busy(bist_busy),
     .done(bist_done),
     .fail(bist_fail),

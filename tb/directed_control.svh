@@ -1,13 +1,13 @@
   // Control paths, with exact cycle counts at the ports. The specification
   // fixes the two-edge reset release, the 512-cycle clearing pass and the
-  // 14,878 cycles from the BIST write to the done flag. The edge at which
+  // 14,876 cycles from the BIST write to the done flag. The edge at which
   // hit_ready rises after a reset or a BIST run, and the voting phase of a
   // fixed event, it leaves open. Those are the bench's own expectations,
   // measured on the design, which follow from the state machines because no
   // random input reaches them.
-  localparam int CONTROL_BIST_DONE_CYCLES = 14878;
+  localparam int CONTROL_BIST_DONE_CYCLES = 14876;
   localparam int CONTROL_RESET_READY_EDGES = 517;
-  localparam int CONTROL_BIST_READY_CYCLES = 14878;
+  localparam int CONTROL_BIST_READY_CYCLES = 14876;
   localparam int CONTROL_VOTE_CYCLES = 3;
 
   // the figure of the idle run in test_bist

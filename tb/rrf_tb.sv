@@ -31,9 +31,9 @@ module rrf_tb;
 
   localparam real PI = 3.14159265358979;
 
-  // With no event open, an event may still start this many cycles after the
-  // edge that accepts the BIST write, for the register and input pipeline.
-  localparam int BIST_STOP_CYCLES = 4;
+  // Once the input has stopped for BIST, the output may still begin an event
+  // this many cycles later, while the hold passes the controller.
+  localparam int BIST_OUTPUT_STOP_CYCLES = 4;
 
   // The sequences drive the register port this long after an edge, so that
   // no simulator can order the drive against the flops sampling that edge.
@@ -186,6 +186,7 @@ module rrf_tb;
 
     // BIST bookkeeping
     bit bist_window = 1'b0;
+    bit bist_requested = 1'b0;
     bit drain_seen = 1'b0;
     longint drain_cycle = 0;
     bit output_head_at_drain = 1'b0;
@@ -551,7 +552,7 @@ module rrf_tb;
         input_event.id = next_event_id++;
         input_event.first_cycle = now;
         input_event.threshold_low = threshold_now;
-        input_event.may_drop = bist_window && (now <= bist_write_cycle + BIST_STOP_CYCLES);
+        input_event.may_drop = bist_window && (now <= bist_write_cycle);
         input_event.measured = measuring;
         input_event.outcome = OUTCOME_OPEN;
         input_event.dropped_hits = 0;
@@ -564,7 +565,7 @@ module rrf_tb;
         pending_events.push_back(input_event);
         input_open = 1'b1;
         expect_events_in++;
-        if (bist_window) bist_event_starts.push_back(now);
+        if (bist_requested) bist_event_starts.push_back(now);
         if (measuring && first_measured_cycle < 0) first_measured_cycle = now;
       end else if (sop) begin
         expect_protocol_errors++;
@@ -921,7 +922,7 @@ module rrf_tb;
       output_records.push_back(rec);
 
       // once the input has stopped for BIST, the output finishes the event it has begun and starts no other
-      if (bist_window && drain_seen && output_records.size() == 1 && !rec[30] && now > drain_cycle + BIST_STOP_CYCLES &&
+      if (bist_window && drain_seen && output_records.size() == 1 && !rec[30] && now > drain_cycle + BIST_OUTPUT_STOP_CYCLES &&
           !(output_head_at_drain && pending_events.size() > 0 && pending_events[0].id == output_head_id)) begin
         fail($sformatf("the output started event %0d after the input stopped for BIST",
                        pending_events.size() > 0 ? pending_events[0].id : -1));
@@ -1160,6 +1161,7 @@ module rrf_tb;
     board.expect_protocol_errors = 0;
     board.threshold_now = THRESHOLD_DEFAULT;
     board.bist_window = 1'b0;
+    board.bist_requested = 1'b0;
     board.reset_event_id = board.next_event_id;
   endfunction
 
@@ -1723,14 +1725,30 @@ module rrf_tb;
     longint read_edge;
     longint last_running;
     int polls;
+
+    // With input_poll below 0 the source offers from the edge that accepts
+    // the write, with 0 from the edge after the acknowledge.
+    if (input_poll < 0) begin
+      fork
+        begin
+          #(DRIVE_DELAY);
+          hold_input = 1'b0;
+        end
+      join_none
+    end
+    board.bist_event_starts.delete();
+    board.bist_requested = 1'b1;
     reg_access(1'b1, ADDR_CONTROL, 32'h1, rdata, write_edge);
     if (input_poll == 0) hold_input = 1'b0;
     board.bist_write_cycle = write_edge;
     board.bist_window = 1'b1;
     board.drain_seen = 1'b0;
     if (!board.input_open) board.mark_drain(ring_valid === 1'b1);
-    board.bist_event_starts.delete();
-    foreach (board.pending_events[i]) board.pending_events[i].may_drop = 1'b1;
+
+    // only the events begun by the edge that accepts the write may be dropped
+    foreach (board.pending_events[i]) begin
+      if (board.pending_events[i].first_cycle <= write_edge) board.pending_events[i].may_drop = 1'b1;
+    end
     last_running = write_edge;
     polls = 0;
     cycles = -1;
@@ -1757,13 +1775,15 @@ module rrf_tb;
     expect_reg(ADDR_STATUS, 32'hA, "STATUS after BIST");
     expect_reg(ADDR_BIST_FAIL, 32'h0, "BIST_FAIL");
 
-    // no event starts from the drain to the end of the run
+    // no event starts after the edge that accepts the write until the run is over
     foreach (board.bist_event_starts[i]) begin
-      if (board.bist_event_starts[i] > write_edge + BIST_STOP_CYCLES && board.bist_event_starts[i] <= last_running) begin
-        board.fail($sformatf("BIST: event started at cycle %0d while the run was on", board.bist_event_starts[i]));
+      if (board.bist_event_starts[i] > write_edge && board.bist_event_starts[i] <= last_running) begin
+        board.fail($sformatf("BIST: event started at cycle %0d, %0d cycles after the edge that accepted the write",
+                             board.bist_event_starts[i], board.bist_event_starts[i] - write_edge));
       end
     end
     board.bist_window = 1'b0;
+    board.bist_requested = 1'b0;
   endtask
 
   // A with two rings at the output, its first record taken and ring_ready
@@ -1909,10 +1929,12 @@ module rrf_tb;
     longint cycles;
     reset_core();
 
-    // idle run, which gives the figure, with an event offered from the write on
+    // Idle run, which gives the figure, with an event offered from the edge
+    // that accepts the write. No word of it may be taken until the run is
+    // over, and it is then processed.
     hold_input = 1'b1;
     board.single_ring_event(90.0, 90.0, 12.0, 0, 1'b0);
-    run_bist(cycles, 0, 0, 0);
+    run_bist(cycles, 0, 0, -1);
     $display("FIGURE bist_cycles %0d", cycles);
     check_bist_figure(cycles);
     if (cycles > 25000) board.fail($sformatf("BIST took %0d cycles", cycles));

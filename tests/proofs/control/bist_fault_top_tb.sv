@@ -7,7 +7,7 @@ module bist_fault_top_tb;
   localparam logic [7:0] ADDR_CONTROL = 8'h01;
   localparam logic [7:0] ADDR_STATUS = 8'h03;
   localparam logic [7:0] ADDR_BIST_FAIL = 8'h04;
-  localparam int BIST_READY_CYCLES = 14878;
+  localparam int BIST_READY_CYCLES = 14876;
   localparam int FAULT_WORD = 100;
   localparam int FAULT_BIT = 5;
   localparam string QUADS [4] = '{"sw", "se", "nw", "ne"};
