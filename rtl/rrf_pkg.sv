@@ -99,8 +99,8 @@ package rrf_pkg;
   localparam logic [7:0] REG_TRIPLETS = 8'h0D;
   localparam logic [7:0] REG_VOTE_CYCLES = 8'h0E;
 
-  // ID [7:0] is the revision: 0x01 for releases 1.0 and 1.1, 0x02 from
-  // release 1.2, whose change (the more flag) is made in metal only.
-  localparam logic [31:0] CORE_ID = 32'h5252_4602;
+  // ID [7:0] is the revision: 0x01 for releases 1.0 and 1.1, 0x02 for
+  // releases 1.2 and 1.3, 0x03 from release 1.4.
+  localparam logic [31:0] CORE_ID = 32'h5252_4603;
 
 endpackage

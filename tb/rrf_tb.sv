@@ -19,7 +19,7 @@ module rrf_tb;
   localparam logic [7:0] ADDR_PROTOCOL_ERRORS = 8'h0C;
   localparam logic [7:0] ADDR_TRIPLETS = 8'h0D;
   localparam logic [7:0] ADDR_VOTE_CYCLES = 8'h0E;
-  localparam logic [31:0] ID_VALUE = 32'h5252_4602;
+  localparam logic [31:0] ID_VALUE = 32'h5252_4603;
   localparam int THRESHOLD_DEFAULT = 8;
   localparam int SCAN_WIDTH = rrf_pkg::SCAN_CHAINS;
 

@@ -269,7 +269,7 @@ module xcheck_tb;
 
     // register accesses
     register_access(1'b0, rrf_pkg::REG_ID, '0, value);
-    if (value !== 32'h5252_4602) begin
+    if (value !== 32'h5252_4603) begin
       $error("ID reads %h", value);
     end
     register_access(1'b1, rrf_pkg::REG_THRESHOLD, 32'd6, value);
