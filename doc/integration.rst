@@ -222,8 +222,9 @@ chip normally needs.
 =======  ===============  ======  ======================================================
 Address  Name             Access  Use
 =======  ===============  ======  ======================================================
-0x00     ``ID``           R       0x52524602 (revision 0x02 in [7:0]), a first check of
-                                  the connection; releases 1.0 and 1.1 read 0x52524601
+0x00     ``ID``           R       0x52524603 (revision 0x03 in [7:0]), a first check of
+                                  the connection; releases 1.0 and 1.1 read 0x52524601,
+                                  releases 1.2 and 1.3 0x52524602
 0x01     ``CONTROL``      W       [0] write 1 to start BIST
 0x02     ``THRESHOLD``    RW      [7:0] vote threshold, 8 after reset
 0x03     ``STATUS``       R       [0] BIST running, [1] BIST done, [2] BIST failed,

@@ -97,8 +97,8 @@ and ``ring_ready`` is 0.
 =======  ========  =======================================================
 Bits     Field     Meaning
 =======  ========  =======================================================
-[6:0]    x         ring center column, in plane pixels
-[13:7]   y         ring center row, in plane pixels
+[6:0]    x         ring center column, in plane pixels (1)
+[13:7]   y         ring center row, in plane pixels (1)
 [19:14]  radius    ring radius in pixels
 [27:20]  count     hits within one pixel of the ring, 255 at most
 [28]     more      the event had more rings than its eight records, see below
@@ -106,6 +106,9 @@ Bits     Field     Meaning
 [30]     dropped   the event was discarded by a BIST start, other fields 0
 [31]     last      last record of the event
 =======  ========  =======================================================
+
+(1) A center that the fit carried past the plane's edge is reported at 0 or
+127, the edge pixel on its own side.
 
 Every accepted event closes exactly once at the output, with one to eight
 records of which only the last has ``last`` at 1. Events close in the order
@@ -161,7 +164,7 @@ accepted during reset and are first accepted at the third rising edge after
 =======  ====================  ======  ============  ===============================
 Address  Name                  Access  Reset         Content
 =======  ====================  ======  ============  ===============================
-0x00     ``ID``                R       0x52524602    core identity, [7:0] the revision
+0x00     ``ID``                R       0x52524603    core identity, [7:0] the revision
 0x01     ``CONTROL``           W       0             [0] write 1 to start BIST
 0x02     ``THRESHOLD``         RW      8             [7:0] vote threshold
 0x03     ``STATUS``            R       0             see below
@@ -178,8 +181,10 @@ Address  Name                  Access  Reset         Content
 0x0E     ``VOTE_CYCLES``       R       0             cycles of voting phases
 =======  ====================  ======  ============  ===============================
 
-``ID`` [7:0] is 0x01 in releases 1.0 and 1.1, and 0x02 from release 1.2,
-which added ``more``. The upper bytes read ``RRF``.
+``ID`` [7:0] is 0x01 in releases 1.0 and 1.1, 0x02 in releases 1.2 and 1.3,
+which added ``more``, and 0x03 from release 1.4, whose centers stop at the
+plane's edge and whose BIST start stops the input at once. The upper bytes
+read ``RRF``.
 
 The counters are 32 bits, wrap, and are cleared only by reset.
 ``TRIPLETS`` counts the triplets entering the four solvers. ``VOTE_CYCLES`` adds
@@ -210,7 +215,8 @@ ignored. The run first brings the core to a clean state:
 
 1. The input stops at the next event boundary. If an event is open, words are
    still accepted up to and including its ``hit_eop`` word, then ``hit_ready``
-   falls. If no event is open, ``hit_ready`` falls at once.
+   falls. If no event is open, ``hit_ready`` falls at the edge that accepts
+   the write, and no word is taken until the run is over.
 2. If the output is in the middle of an event's records, it finishes that
    event.
 3. All events still inside the core are discarded. Each gives one record with

@@ -102,7 +102,8 @@ A partition votes only for centers with u and v of at least 7.5. Each center
 in the plane thus belongs to one partition, and no strip between quadrants is
 lost.
 The sorter reflects back with x = u + 56 (east) or 71 - u (west), and y the
-same way.
+same way, and takes a center of u or v 72 and above, which the fit can reach
+past the plane's edge, at x or y 127 (east, north) or 0 (west, south).
 
 Partition interface
 -------------------
@@ -399,8 +400,7 @@ in an event of up to eight rings whose candidates were all taken. For example,
 eight rings and a ninth candidate that is the second half of one of them on a
 center line give ``more`` at 0 when the half has a higher count than the
 eighth ring (it merges first) and at 1 when it has a lower one. The reference
-model computes the flag by the same rule, and ``ID`` [7:0] reads 0x02 from
-release 1.2.
+model computes the flag by the same rule.
 
 Fixed-point formats
 ~~~~~~~~~~~~~~~~~~~
@@ -636,7 +636,7 @@ access in the cycle before and after a change of BIST_EN, and MEN and BIST_MEN
 are low on both ports around each change. The wrapper asserts both rules and
 the ban on a read and a write of one word at one edge. The data background
 comes from two pattern nets per port. After the test the accumulator clears
-the vote banks (512 cycles). Without events in flight the run takes 14,878
+the vote banks (512 cycles). Without events in flight the run takes 14,876
 cycles from the register write to the done flag (bench run bist), well under
 the 25,000-cycle limit. Events in flight add the time to finish the open input
 event and a half-sent record event. The controller collects the twelve fail
@@ -1148,6 +1148,13 @@ d07b798     ``more`` flag on ``ring_data`` [28] and ``ID`` revision 0x02
             one of exactly eight, so a readout that counts rings per event
             undercounted without knowing it; the revision lets software
             tell the metal revisions apart)
+0a2baa6     sorter clamps a center fitted past the plane's edge to 0 or
+            127 (a ring just past an edge was reported at the opposite
+            edge, directed top events at all four edges)
+d1b5685     the input stops at the edge that accepts the BIST write
+            (``hit_ready`` stayed high three more edges and an event
+            offered then was dropped, bench run bist)
+5fb2267     ``ID`` revision 0x03 for the two changes above
 ==========  ==============================================================
 
 The RTL at d48b2d4 is the one that both levels' layouts and sign-off runs
@@ -1159,3 +1166,8 @@ layout of the top. The partition's layout stays release 1.1's, because the
 change touches only the sorter, the register block's ``ID`` and two
 package items (the record's bit 28 and ``CORE_ID``) that no module of the
 partition uses.
+
+The changes from 0a2baa6 to 5fb2267 are in the sorter, the register block,
+the BIST controller and the package's ``CORE_ID``, all at the top, and are
+too many for spare gates. Release 1.4 therefore lays the top out again from
+the RTL, and the partition's layout stays release 1.1's.
