@@ -46,7 +46,7 @@ reason = "raw pin reset, released through the partition's own synchronizer"
 scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
-reason = "test_mode hands the reset to the pin, which the tester drives in step with the shift clock"
+reason = "test_mode bypasses the synchronizer in scan, and the tester changes rst_n only while the clock is stopped"
 
 # The hand-off's text views, committed in views/ (make handoff, then make
 # update-views), equal the ones that this build writes.
