@@ -74,7 +74,8 @@ next event boundary and closes every event still inside it with one record
 flagged dropped.
 
 With no event in flight a run takes 14,876 cycles from the edge that accepts
-the write to the edge at which ``STATUS`` [1] first reads 1, which is 128.2 us
+the write to the edge that accepts the first read of ``STATUS`` that returns
+[1] at 1, which is 128.2 us
 at 116 MHz. Of these, the two March C- passes take 2 x 7,168 = 14,336 cycles
 and the clearing pass of the vote banks after them 512 cycles. The other 28
 cycles go to the steps around them, from the flush and start to the done

@@ -196,7 +196,9 @@ When                                   What the block does
 second edge after ``rst_n`` rises      the top and the partitions leave reset, the
                                        levels possibly one edge apart
 third edge                             the register port serves requests
-end of the clearing pass (512 cycles)  ``hit_ready`` rises and ``STATUS`` [3] reads 1
+517th edge (518th with the levels      ``hit_ready`` rises after the clearing pass (512
+one edge apart)                        cycles) and ``STATUS`` [3] reads 1, so a word
+                                       offered from the start is taken at the next edge
 =====================================  ===============================================
 
 A hit word offered before ``hit_ready`` rises simply waits. Inside the block

@@ -83,16 +83,17 @@ The input takes two hits per cycle as long as each quadrant's queue (32 hits)
 has room. A partition writes one hit per cycle, so a burst of more than 58 hits
 into one quadrant, or an event that arrives while a partition still holds two
 unfinished events, lowers ``hit_ready``. ``hit_ready`` is also 0 during reset,
-during the clearing pass that follows reset and every BIST run (about 520
-cycles), and during a BIST run from the end of the open event to the end of
-the run.
+during the clearing pass that follows reset and every BIST run, and during a
+BIST run from the end of the open event to the end of the run. After reset a
+word offered from the start is first taken at the 518th rising edge after
+``rst_n`` rises, or at the 519th when the levels leave reset one edge apart.
 
 Ring output
 -----------
 
 A record is transferred at a rising edge where ``ring_valid`` and
-``ring_ready`` are both 1. ``ring_data`` is stable while ``ring_valid`` is 1
-and ``ring_ready`` is 0.
+``ring_ready`` are both 1. ``ring_valid`` stays 1 until the record is taken,
+and ``ring_data`` is stable while ``ring_valid`` is 1 and ``ring_ready`` is 0.
 
 =======  ========  =======================================================
 Bits     Field     Meaning
@@ -142,9 +143,15 @@ radius bin. A triplet takes its three hits from one 16 x 16-pixel block, so
 detection depends on how densely the ring's hits lie along it, and large
 sparse rings give few votes. The core is held to this: a single ring per event
 with radius 8 to 12 pixels and 24 to 40 hits spread evenly along it, lying
-wholly inside one quadrant and at least 12 pixels from both center lines, is
-reported as exactly one record with its center and radius within 2 pixels of
-the true ones. Other rings are reported as the algorithm finds them. The
+wholly inside one quadrant with the whole ring at least 12 pixels from both
+center lines, is reported with a record whose center lies within 2 pixels of
+the true one (as a distance) and whose radius is within 2 pixels of the true
+one. Most such events give that record alone, but triplets of neighbouring
+hits on one arc can pass the threshold in another bin and add a second
+record. The reference model gives one for 18 of 20,000 such rings, and for 19
+of 12,000 when only the center keeps 12 pixels from both lines
+(``model/promise_rate.py``). Other rings are reported as the algorithm finds
+them. The
 specification gives the detection rates of the reference model over radius and
 hit count, and the known effects near the center lines. Reported radii lie
 between 5 and 35 pixels. A center bin without votes is never reported, so a
@@ -172,7 +179,8 @@ Address  Name                  Access  Reset         Content
 0x05     ``EVENTS_IN``         R       0             events accepted
 0x06     ``EVENTS_OUT``        R       0             events closed at the output
 0x07     ``RINGS_OUT``         R       0             records with a ring
-0x08     ``HITS_IN``           R       0             present hits accepted
+0x08     ``HITS_IN``           R       0             present hits accepted, masked ones
+                                                         included
 0x09     ``HITS_MASKED``       R       0             present hits with ``masked``
 0x0A     ``HITS_DROPPED``      R       0             hits over four in a cell
 0x0B     ``EVENTS_FLUSHED``    R       0             records flagged dropped
@@ -186,8 +194,12 @@ which added ``more``, and 0x03 from release 1.4, whose centers stop at the
 plane's edge and whose BIST start stops the input at once. The upper bytes
 read ``RRF``.
 
-The counters are 32 bits, wrap, and are cleared only by reset.
-``TRIPLETS`` counts the triplets entering the four solvers. ``VOTE_CYCLES`` adds
+The counters are 32 bits, wrap, and are cleared only by reset. ``EVENTS_IN``,
+``HITS_IN``, ``HITS_MASKED`` and ``PROTOCOL_ERRORS`` count at the second edge
+after the word's transfer, ``EVENTS_OUT``, ``RINGS_OUT`` and ``EVENTS_FLUSHED``
+at the edge after the record's transfer, and ``HITS_DROPPED``, ``TRIPLETS``
+and ``VOTE_CYCLES`` a few edges after the partition's hit or triplet, before
+the event's first record. ``TRIPLETS`` counts the triplets entering the four solvers. ``VOTE_CYCLES`` adds
 up, over the four partitions, the cycles of each voting phase, counted from a
 partition's first triplet of an event to its last, both included. So
 4 x ``TRIPLETS`` / ``VOTE_CYCLES`` is the solvers' triplet rate in triplets per
@@ -218,7 +230,7 @@ ignored. The run first brings the core to a clean state:
    falls. If no event is open, ``hit_ready`` falls at the edge that accepts
    the write, and no word is taken until the run is over.
 2. If the output is in the middle of an event's records, it finishes that
-   event.
+   event. An event whose first record is on the port counts as begun.
 3. All events still inside the core are discarded. Each gives one record with
    ``dropped`` and ``last`` at 1, in acceptance order, and is counted in
    ``EVENTS_FLUSHED`` and ``EVENTS_OUT``.
@@ -228,8 +240,15 @@ ignored. The run first brings the core to a clean state:
 5. The vote banks are cleared, ``STATUS`` [1] rises with the results in
    ``BIST_FAIL``, and ``hit_ready`` rises again.
 
-The whole run, from the edge that accepts the write to the edge at which
-``STATUS`` [1] is first read as 1, takes under 25,000 cycles. The testbench
+Without events in flight the whole run takes under 25,000 cycles, counted
+from the edge that accepts the write to the edge that accepts the first read
+of ``STATUS`` that returns [1] at 1 (its data comes with ``reg_ack`` one edge
+later). An open input event is finished only as the receiver takes the
+records of the events ahead of it, and a record already on the port is
+finished, so receiver stalls add to the run. For example, a start with three
+events inside the core and ``ring_ready`` held at 0 for a while took 36,282
+cycles. A start written during the clearing pass after reset waits for its
+end. The testbench
 prints it as ``FIGURE bist_cycles``. A BIST run leaves every memory content
 undefined, which is why the clearing pass follows it.
 
@@ -241,7 +260,9 @@ There is one clock and one reset. Asserting ``rst_n`` stops everything at once:
 lost without a record, counters return to 0 and ``THRESHOLD`` to 8. The top and
 each partition release two edges after ``rst_n`` rises, possibly one edge
 apart. Then the vote banks are cleared (512 cycles), and ``hit_ready`` rises
-once every partition is ready. A word offered in the first cycle after reset
+once every partition is ready, at the 517th rising edge after ``rst_n`` rises
+(the 518th when the levels release one edge apart), so that a word offered
+from the start is taken at the next edge. A word offered in the first cycle after reset
 waits until then. A register request is served from the third edge after
 ``rst_n`` rises.
 

@@ -213,8 +213,10 @@ The hit store takes one beat per cycle and writes the hit into its cell's next
 free slot. A cell keeps its first four hits in arrival order. A fifth or later
 hit is dropped and pulses ``hit_dropped``. The ``last`` beat marks the buffer
 full and hands it to the generator. A buffer is freed when the recount of its
-event ends, and while both buffers are taken ``in_ready`` is low and the
-distributor's queue fills.
+event ends. While both buffers are taken the next beat waits in the hit
+store, and the partition's input stages (the port register, the three-entry
+beat queue and the hit store's held beat) take 4 beats before ``in_ready``
+falls and the distributor's queue fills.
 
 Triplets
 ~~~~~~~~
@@ -242,7 +244,9 @@ Circle solver
 The solver takes one triplet per cycle and needs at most 16 cycles from its
 input register to ``vote_valid``, because the trigger's latency budget is sized
 to that. It works on coordinates relative to the first hit, a = p1 - p0 and
-b = p2 - p0. All three hits lie in a 16 x 16-pixel block, which bounds each
+b = p2 - p0. p0 is the triplet's earliest kept hit of the anchor cell, and p1
+and p2 follow in the generator's order (anchor, SW, S, E, SE, each cell in
+arrival order). All three hits lie in a 16 x 16-pixel block, which bounds each
 delta to 15 in magnitude and gives::
 
   D = 2 (a_u b_v - a_v b_u),                       |D| <= 900
@@ -250,7 +254,8 @@ delta to 15 in magnitude and gives::
 
 The center is ``p0 + (N_u, N_v) / D`` and the radius is ``|N| / |D|``. The division
 uses a reciprocal of D from a table refined by one Newton step to
-``RECIP_BITS`` bits (planned 12, accepted 10 to 14). A triplet is dropped when
+``RECIP_BITS`` bits, 10 in this design (the plan's 12 and any width from 10 to
+14 are accepted). A triplet is dropped when
 D = 0 (collinear), when its center falls outside the bins, or when its radius
 is out of range.
 
@@ -299,7 +304,8 @@ arrive in consecutive reads.
    the line leaves about half its votes on each side. The corner bin on both
    lines (cx = cy = 0) needs ceil(threshold / 4), because a ring centered where
    the lines cross leaves about a quarter of its votes in each partition.
-5. Of the maxima the eight with the highest counts are kept.
+5. Of the maxima the eight with the highest counts are kept, and on equal
+   counts the earlier in scan order.
 6. Each candidate's center is refined to the count-weighted centroid of the
    best counts in its 3 x 3 window, taken at the bin middles, and rounded to a
    whole local pixel, half up. Its radius is the count-weighted mean of the
@@ -406,7 +412,7 @@ Fixed-point formats
 ~~~~~~~~~~~~~~~~~~~
 
 With R for ``RECIP_BITS``, the solver carries F = R - 4 fraction bits in its
-quotients, 8 at the planned 12 bits. It keeps half the determinant,
+quotients, 6 at the design's 10 bits. It keeps half the determinant,
 det = a_u b_v - a_v b_u, and divides by 2 det through the shift that scales the
 quotient. The table
 below gives each value at the stage that registers it, counting from the
@@ -424,7 +430,7 @@ Stage  Value                            Format
 4      N_u, N_v, ``|det|``              15 bits signed (at most 13,500), 9 bits
 5      ``|det|`` normalized, seed y0    exponent e of 0 to 8, mantissa m = ``|det|``/2^e
        of 1/m                           in [1, 2) with 8 fraction bits. The seed table
-                                        has 2^ceil(R/2) entries (64 at R = 12), indexed
+                                        has 2^ceil(R/2) entries (32 at R = 10), indexed
                                         by the top mantissa fraction bits, each
                                         2 / (m_low + m_high) of its interval with
                                         ceil(R/2) + 3 bits, leading one implied
@@ -455,9 +461,11 @@ come out one lower when the exact radius lies just above an edge. In a run of
 one million random triplets within 2 x 2 blocks of cells, the solver's bins
 matched the reference model's exact bins for 99.84%, 99.977% and 99.9993% of
 the triplets at ``RECIP_BITS`` of 10, 12 and 14. At 12 bits every difference
-was in the radius bin, 207 one bin up and 22 one bin down. A comparison of
-vote counts against the model therefore allows for about one vote in 4,000
-moving to a neighbouring radius bin.
+was in the radius bin, 207 one bin up and 22 one bin down. At the design's 10
+bits 0.16% of the triplets bin differently, so a comparison of vote counts
+against the model allows for about one vote in 600 moving one bin over, to
+the center bin one higher or the radius bin one higher or lower, as the
+rounding above allows.
 
 The cluster unit needs no divider. It keeps for each center an 8-bit best
 count, a 4-bit best bin and the 8-bit counts of the bins below and above it,
@@ -1043,10 +1051,11 @@ to one quadrant, so it could absorb a burst of 64 hits into one quadrant at
 the full rate. Because ``hit_ready`` is a register, the distributor lowers it
 while the hits still in flight could fill a queue, which brings the burst
 taken at the full rate down to 58 hits (bench bursts). That still covers any
-single ring. For the same reason a quadrant whose partition takes no beat
-takes 31 words of one hit each into an empty queue before ``hit_ready`` falls,
-because the queue and the partition's port register hold 33 hits and two words
-can still be on their way. A larger burst into one quadrant, or an event that
+single ring. For the same reason a quadrant whose partition has both hit
+buffers taken takes 35 words of one hit each into an empty queue before
+``hit_ready`` falls, and no hit is lost: the partition's input stages take 4
+beats before ``in_ready`` falls (Hit store), the queue then holds 33 hits with
+the distributor's port register, and two words can still be on their way. A larger burst into one quadrant, or an event that
 arrives while both buffers of a partition are taken, meets backpressure.
 
 Per event a partition needs one cycle per triplet, about 545 cycles for the
