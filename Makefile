@@ -87,7 +87,7 @@ signoff:
 	$(SIGNOFF) run signoff/rrf_quad.toml -j $(JOBS) $(SIGNOFF_ARGS)
 	$(SIGNOFF) run signoff/rrf_top.toml -j $(JOBS) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory -f tools/scan.mk scan-shift-quad scan-shift-top xcheck
-	$(TOP_MAKE) top-flat-timing top-insertion top-sram-slack top-floorplan-check top-eco-timing
+	$(TOP_MAKE) top-flat-timing top-insertion top-sram-slack top-floorplan-check
 	$(MAKE) --no-print-directory readback
 	$(MAKE) --no-print-directory handoff-sdc-check SDC_CHECK_SIGNOFF="quad=build/signoff/rrf_quad top=build/signoff/rrf_top"
 	$(MAKE) --no-print-directory -f tools/bist.mk bist-fault
@@ -108,7 +108,7 @@ base-check:
 # the spare cell lists and the manifest are added here.
 HANDOFF = build/handoff
 HANDOFF_QUAD_DEF ?= build/top/quad_views/rrf_quad.def
-HANDOFF_TOP_DEF ?= build/top/results/ihp-sg13g2/top/eco/6_final.def
+HANDOFF_TOP_DEF ?= build/top/results/ihp-sg13g2/top/base/6_final.def
 handoff:
 	$(TOP_MAKE) top-handoff
 	$(MAKE) --no-print-directory lvs-netlists lvs-cells
@@ -131,7 +131,7 @@ handoff:
 # rrf_quad.v and rrf_top.v. The top's files hold the partition as well.
 HANDOFF_QUAD_GDS ?= build/top/quad_views/rrf_quad.gds
 HANDOFF_QUAD_LEF ?= build/top/quad_views/rrf_quad.lef
-HANDOFF_TOP_GDS ?= build/top/results/ihp-sg13g2/top/eco/6_final.gds
+HANDOFF_TOP_GDS ?= build/top/results/ihp-sg13g2/top/base/6_final.gds
 LVS_DIR ?= build/lvs
 LVS_PYTHON = $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 lvs-netlists:
@@ -197,9 +197,9 @@ congestion:
 
 # BIST map and scan maps, checked against the routed netlists
 MAP_QUAD_NETLIST ?= build/quad/views/rrf_quad.v
-MAP_TOP_NETLIST ?= build/top/results/ihp-sg13g2/top/eco/6_final.v
+MAP_TOP_NETLIST ?= build/top/results/ihp-sg13g2/top/base/6_final.v
 MAP_QUAD_SCAN_MAP ?= build/quad/views/rrf_quad_scan_map.txt
-MAP_TOP_SCAN_MAP ?= build/top/results/ihp-sg13g2/top/eco/rrf_top_scan_map.txt
+MAP_TOP_SCAN_MAP ?= build/top/results/ihp-sg13g2/top/base/rrf_top_scan_map.txt
 MAPS_DIR ?= build/maps
 maps:
 	mkdir -p $(MAPS_DIR)
@@ -281,7 +281,7 @@ eco-trial:
 PIN_RELEASE ?= 15ceca4
 PIN_FILES = flow/quad/rrf_quad_pins.tcl flow/top/rrf_top_pins.tcl
 PIN_CHECK_QUAD ?= build/quad/results/ihp-sg13g2/quad/base/6_final.def
-PIN_CHECK_TOP ?= build/top/results/ihp-sg13g2/top/eco/6_final.def
+PIN_CHECK_TOP ?= build/top/results/ihp-sg13g2/top/base/6_final.def
 PIN_WORK = build/pins
 pin-files:
 	mkdir -p $(PIN_WORK)

@@ -12,9 +12,9 @@ DFT_PATTERNS ?= build/handoff/patterns
 DFT_LIBERTY ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 DFT_QUAD_NETLIST ?= build/quad/views/rrf_quad.v
 DFT_TOP_QUAD_NETLIST ?= build/top/quad_views/6_final.v
-# The top's netlist follows FLOW_VARIANT, the released eco variant unless
+# The top's netlist follows FLOW_VARIANT, the stock base variant unless
 # another is named.
-TOP_VARIANT ?= $(or $(FLOW_VARIANT),eco)
+TOP_VARIANT ?= $(or $(FLOW_VARIANT),base)
 DFT_TOP_NETLIST ?= build/top/results/ihp-sg13g2/top/$(TOP_VARIANT)/6_final.v
 DFT_CHAINS ?= build/maps
 DFT_SEED ?= 1

@@ -33,8 +33,8 @@ step quad-legality env DEF=build/quad/views/rrf_quad_placed.def openroad -no_ini
 step quad-equivalence make --no-print-directory -f flow/quad/quad.mk quad-equiv-placed
 step quad-floorplan env LEVEL=quad DEF=build/quad/views/rrf_quad_placed.def openroad -no_init -exit scripts/floorplan_check.tcl
 step signoff-quad-early signoff run signoff/rrf_quad.toml --early build/quad/views/rrf_quad_placed.def --out build/signoff/ci-quad-early
-step top-synthesis make --no-print-directory -f flow/top/top.mk top-synth-netlist
-step signoff-top-early signoff run signoff/rrf_top.toml --early build/top/resynth/rrf_top.v --out build/signoff/ci-top-early
+step top-synthesis make --no-print-directory -f flow/top/top.mk top-synth
+step signoff-top-early signoff run signoff/rrf_top.toml --early build/top/synth/rrf_top.v --out build/signoff/ci-top-early
 
 echo
 if [ "$failed" -gt 0 ]; then

@@ -1,5 +1,5 @@
 # Feed points at both ends of the top's TopMetal2 straps, as sign-off's [power] table
-#   DEF=build/top/results/ihp-sg13g2/top/eco/6_final.def QUAD_LEF=build/top/quad_views/rrf_quad.lef \
+#   DEF=build/top/results/ihp-sg13g2/top/base/6_final.def QUAD_LEF=build/top/quad_views/rrf_quad.lef \
 #     openroad -no_init -exit scripts/power_sources.tcl
 # The chip's ring meets the straps at the west and east die edges. The points
 # move with the outline, so they are written again when the partition's size

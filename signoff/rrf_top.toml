@@ -6,20 +6,11 @@ design = "design.json"
 [vars]
 quad_views = "build/top/quad_views"
 
-# Release 1.2 is release 1.1's layout with its change in metal only, so the
-# final layout is the eco variant's, and it is proved against release 1.2's
-# sources resynthesized.
+# synthesized netlist and final layout
 [files]
-synth = "build/top/resynth/rrf_top.v"
-def = "build/top/results/ihp-sg13g2/top/eco/6_final.def"
-gds = "build/top/results/ihp-sg13g2/top/eco/6_final.gds"
-
-# The base layers of release 1.1's top, rebuilt from its sources, stay as they
-# were: only wires, vias and the pins of spare cells change.
-[frozen]
-start = "build/top/results/ihp-sg13g2/top/base/6_final.def"
-keep = ["base_layers", "pins", "outline"]
-reason = "release 1.2 changes metal and vias only, on release 1.1's top"
+synth = "build/top/synth/rrf_top.v"
+def = "build/top/results/ihp-sg13g2/top/base/6_final.def"
+gds = "build/top/results/ihp-sg13g2/top/base/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"

@@ -1,3 +1,4 @@
+# Release 1.2's metal fix on release 1.1's top, no longer part of the build
 # Release 1.2 in metal only: the more flag and the ID revision on spare gates
 # ECO_BASE is release 1.1's routed top, ECO_ODB the database written for the
 # final report, ECO_OUT the folder for the summary.

@@ -9,36 +9,27 @@ include $(PROJECT_DIR)/tools/top.mk
 include $(PROJECT_DIR)/flow/stage.mk
 
 TOP_WORK ?= $(PROJECT_DIR)/build/top
-TOP_BASE_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/top/base
-TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/top/eco
+TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/top/base
 TOP_KEYS = $(TOP_WORK)/keys
 TOP_SYNTH_DIR = $(TOP_WORK)/synth
 TOP_CONFIG = $(TOP_DIR)/config.mk
 TIMING_RUNNER ?= sta -no_init -exit
 LAYOUT_RUNNER ?= openroad -no_init -exit
 
-# The layout is release 1.1's, built from release 1.1's sources, and release
-# 1.2's change is made on it in metal only (the eco stage). design.json lists
-# release 1.2's sources, which the resynthesis and sign-off read.
 TOP_JSON = $(PROJECT_DIR)/design.json
 TOP_RTL = $(addprefix $(PROJECT_DIR)/,$(shell sed -n '/"files"/,/]/{p;/]/q}' $(TOP_JSON) | grep -o 'rtl/[^"]*'))
-TOP_BASE_JSON = $(PROJECT_DIR)/designs/rrf_top_release_1_1.json
-TOP_BASE_RTL = $(addprefix $(PROJECT_DIR)/,$(shell sed -n '/"files"/,/]/{p;/]/q}' $(TOP_BASE_JSON) | grep -o 'rtl/[^"]*'))
 TOP_SDC = $(PROJECT_DIR)/constraints/rrf_top.sdc
 TOP_SYNTH_SDC = $(PROJECT_DIR)/constraints/rrf_top_synth.sdc
-TOP_BASE_REPORTS = $(TOP_WORK)/reports/ihp-sg13g2/top/base
-TOP_BASE_LOGS = $(TOP_WORK)/logs/ihp-sg13g2/top/base
-TOP_REPORTS = $(TOP_WORK)/reports/ihp-sg13g2/top/eco
-TOP_LOGS = $(TOP_WORK)/logs/ihp-sg13g2/top/eco
-TOP_RESYNTH_DIR = $(TOP_WORK)/resynth
+TOP_REPORTS = $(TOP_WORK)/reports/ihp-sg13g2/top/base
+TOP_LOGS = $(TOP_WORK)/logs/ihp-sg13g2/top/base
 comma := ,
 TOP_SDC_FILES = $(wildcard $(PROJECT_DIR)/constraints/rrf_top*.sdc)
 
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) \
   WORK_HOME=$(TOP_WORK) QUAD_VIEWS=$(QUAD_VIEWS)
 
-.PHONY: top-synth-netlist top-synth top-floorplan top-place top-cts top-grt top-route top-finish top-def
-.PHONY: top-handoff top-flat-timing top-insertion top-sram-slack top-floorplan-check top-eco-timing
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-finish top-def
+.PHONY: top-handoff top-flat-timing top-insertion top-sram-slack top-floorplan-check
 
 # settings keys
 # A stage keys its own section of config.mk and every section above it,
@@ -85,17 +76,9 @@ TOP_QUAD_LEF = $(QUAD_VIEWS)/rrf_quad.lef
 endif
 
 $(eval $(call top_stage,synth,$(TOP_SYNTH_VIEWS), \
-  $(TOP_BASE_JSON) $(TOP_BASE_RTL) $(TOP_SDC_FILES) $(addprefix $(TOOLS_DIR)/,synth_top.tcl top.mk tools.mk),, \
-  $(TOP_SYNTH_DIR)/rrf_top.v, \
-  $(call top_synth,$(TOP_BASE_JSON),$(TOP_SYNTH_SDC),$(TOP_SYNTH_DIR),$(TOP_QUAD_LIB),$(TOP_QUAD_LEF))))
-
-top-synth-netlist: top-synth top-resynth
-
-# release 1.2's sources, the netlist that sign-off proves the metal fix against
-$(eval $(call top_stage,resynth,$(TOP_SYNTH_VIEWS), \
   $(TOP_JSON) $(TOP_RTL) $(TOP_SDC_FILES) $(addprefix $(TOOLS_DIR)/,synth_top.tcl top.mk tools.mk),, \
-  $(TOP_RESYNTH_DIR)/rrf_top.v, \
-  $(call top_synth,$(TOP_JSON),$(TOP_SYNTH_SDC),$(TOP_RESYNTH_DIR),$(TOP_QUAD_LIB),$(TOP_QUAD_LEF))))
+  $(TOP_SYNTH_DIR)/rrf_top.v, \
+  $(call top_synth,$(TOP_JSON),$(TOP_SYNTH_SDC),$(TOP_SYNTH_DIR),$(TOP_QUAD_LIB),$(TOP_QUAD_LEF))))
 
 # layout
 # The flow takes the netlist and the SDC as its synthesis result.
@@ -104,59 +87,45 @@ $(eval $(call top_stage,floorplan,synth quad-views, \
     spares.tcl ../spares.tcl) \
   $(TOP_SDC) $(TOOLS_DIR)/tools.mk, \
   $(TOP_FLOORPLAN_KEY), \
-  $(TOP_BASE_RESULTS)/2_floorplan.odb $(TOP_BASE_RESULTS)/2_floorplan.sdc, \
-  mkdir -p $(TOP_BASE_RESULTS) && cp $(TOP_SYNTH_DIR)/rrf_top.v $(TOP_BASE_RESULTS)/1_2_yosys.v && \
-  cp $(TOP_SDC) $(TOP_BASE_RESULTS)/1_2_yosys.sdc && $(TOP_FLOW) do-1_synth do-floorplan))
+  $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc, \
+  mkdir -p $(TOP_RESULTS) && cp $(TOP_SYNTH_DIR)/rrf_top.v $(TOP_RESULTS)/1_2_yosys.v && \
+  cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc && $(TOP_FLOW) do-1_synth do-floorplan))
 
 $(eval $(call top_stage,place,floorplan quad-views,$(addprefix $(TOP_DIR)/,scan_stitch.tcl rrf_top_pins.tcl \
     ../pins_from_file.tcl ../pins_status.tcl) $(TOOLS_DIR)/tools.mk, \
   $(TOP_PLACE_KEY), \
-  $(TOP_BASE_RESULTS)/3_place.odb $(TOP_BASE_RESULTS)/3_place.sdc, \
+  $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc, \
   $(TOP_FLOW) do-place))
 
 # The hook after the tree reads the SDC again.
 $(eval $(call top_stage,cts,place quad-views,$(TOP_DIR)/cts_post.tcl $(TOP_SDC) $(TOOLS_DIR)/tools.mk, \
   $(TOP_CTS_KEY), \
-  $(TOP_BASE_RESULTS)/4_cts.odb $(TOP_BASE_RESULTS)/4_cts.sdc, \
+  $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc, \
   $(TOP_FLOW) do-cts))
 
 # The router writes its congestion reports only when overflow is left, so
 # the old ones go first, and the stage stops on overflow.
 $(eval $(call top_stage,grt,cts quad-views,$(TOP_DIR)/antennas.tcl $(TOOLS_DIR)/tools.mk, \
   $(TOP_ROUTE_KEY), \
-  $(TOP_BASE_RESULTS)/5_1_grt.odb $(TOP_BASE_RESULTS)/5_1_grt.sdc, \
-  rm -f $(TOP_BASE_REPORTS)/congestion*.rpt && $(TOP_FLOW) do-5_1_grt && \
-  python3 $(TOOLS_DIR)/route_overflow.py $(TOP_BASE_LOGS)/5_1_grt.log))
+  $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc, \
+  rm -f $(TOP_REPORTS)/congestion*.rpt && $(TOP_FLOW) do-5_1_grt && \
+  python3 $(TOOLS_DIR)/route_overflow.py $(TOP_LOGS)/5_1_grt.log))
 
 $(eval $(call top_stage,route,grt quad-views,$(TOOLS_DIR)/tools.mk, \
   $(TOP_ROUTE_KEY), \
-  $(TOP_BASE_RESULTS)/5_route.odb $(TOP_BASE_RESULTS)/5_route.sdc, \
+  $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc, \
   $(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
 
 $(eval $(call top_stage,finish,route quad-views,$(TOOLS_DIR)/tools.mk, \
   $(TOP_FINISH_KEY), \
-  $(addprefix $(TOP_BASE_RESULTS)/6_final.,odb def v sdc spef gds), \
+  $(addprefix $(TOP_RESULTS)/6_final.,odb def v sdc spef gds), \
   $(TOP_FLOW) do-finish do-gds))
 
-# Release 1.2: the change on spare gates of release 1.1's routed top, in
-# metal and vias only, written as the eco variant's filled database, which
-# the stock final report and GDS steps take on.
-TOP_ECO = $(TOP_WORK)/eco
-$(eval $(call top_stage,eco,finish quad-views,$(TOP_DIR)/eco.tcl $(TOOLS_DIR)/tools.mk, \
-  $(TOP_FINISH_KEY), \
-  $(addprefix $(TOP_RESULTS)/6_final.,odb def v sdc spef gds) $(TOP_RESULTS)/rrf_top_scan_map.txt, \
-  rm -rf $(TOP_RESULTS) $(TOP_REPORTS) $(TOP_LOGS) $(TOP_ECO) && mkdir -p $(TOP_RESULTS) $(TOP_ECO) && \
-  cp $(TOP_BASE_RESULTS)/5_route.sdc $(TOP_BASE_RESULTS)/rrf_top_scan_map.txt $(TOP_RESULTS)/ && \
-  cp $(TOP_BASE_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_1_fill.sdc && \
-  ECO_BASE=$(TOP_BASE_RESULTS)/6_final.odb ECO_ODB=$(TOP_RESULTS)/6_1_fill.odb ECO_OUT=$(TOP_ECO) \
-    $(PNR) -exit -no_init -threads 4 $(TOP_DIR)/eco.tcl > $(TOP_ECO)/eco.log 2>&1 && \
-  $(TOP_FLOW) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds))
-
-top-def: top-eco top-resynth
+top-def: top-finish
 
 # feed points of the grid for sign-off's [power] table
 .PHONY: top-power-sources
-top-power-sources: top-eco
+top-power-sources: top-finish
 	DEF=$(TOP_RESULTS)/6_final.def QUAD_LEF=$(QUAD_VIEWS)/rrf_quad.lef \
 	  $(LAYOUT_RUNNER) scripts/power_sources.tcl | grep -E '^(sources|  \[|\])'
 
@@ -167,7 +136,7 @@ PICTURE_LEF = --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
   --lef $(QUAD_VIEWS)/rrf_quad.lef
 
 # routed top, each partition drawn from its own routed DEF in its placement
-$(eval $(call top_stage,picture,eco quad-views,$(PROJECT_DIR)/scripts/layout_picture.py,, \
+$(eval $(call top_stage,picture,finish quad-views,$(PROJECT_DIR)/scripts/layout_picture.py,, \
   $(TOP_WORK)/rrf_top.png, \
   $(PICTURE) cells $(TOP_RESULTS)/6_final.def $(TOP_WORK)/rrf_top.png $(PICTURE_LEF) --macro-def rrf_quad=$(QUAD_VIEWS)/rrf_quad.def \
     --title "rrf_top$(comma) routed: registers colored by unit" > $(TOP_WORK)/picture.log 2>&1 || { cat $(TOP_WORK)/picture.log; exit 1; }))
@@ -177,11 +146,11 @@ $(eval $(call top_stage,picture,eco quad-views,$(PROJECT_DIR)/scripts/layout_pic
 # database is refused.
 .PHONY: top-congestion
 top-congestion:
-	test $(TOP_BASE_REPORTS)/congestion.rpt -nt $(TOP_BASE_RESULTS)/4_cts.odb \
-	  || { echo "no congestion report of the last global route in $(TOP_BASE_REPORTS)"; exit 1; }
-	rm -f $(TOP_BASE_RESULTS)/5_1_grt.odb.def
+	test $(TOP_REPORTS)/congestion.rpt -nt $(TOP_RESULTS)/4_cts.odb \
+	  || { echo "no congestion report of the last global route in $(TOP_REPORTS)"; exit 1; }
+	rm -f $(TOP_RESULTS)/5_1_grt.odb.def
 	$(TOP_FLOW) 5_1_grt.odb.def
-	$(PICTURE) congestion $(TOP_BASE_REPORTS)/congestion.rpt $(TOP_BASE_RESULTS)/5_1_grt.odb.def $(TOP_WORK)/rrf_top_congestion.png \
+	$(PICTURE) congestion $(TOP_REPORTS)/congestion.rpt $(TOP_RESULTS)/5_1_grt.odb.def $(TOP_WORK)/rrf_top_congestion.png \
 	  $(PICTURE_LEF) --title "rrf_top, global route" > $(TOP_WORK)/congestion.log 2>&1; \
 	  status=$$?; cat $(TOP_WORK)/congestion.log; exit $$status
 
@@ -201,7 +170,7 @@ HANDOFF_SPEF = $(TOP_WORK)/handoff_spef
 HANDOFF_VIEWS = $(TOP_WORK)/handoff_views
 HANDOFF_VIEWS_SDC = $(addprefix $(PROJECT_DIR)/constraints/,rrf_quad_views.sdc rrf_quad_ports.sdc rrf_top.sdc)
 
-$(eval $(call top_stage,handoff,eco quad-views,$(addprefix $(TOP_DIR)/,views.tcl handoff_quad_views.tcl) \
+$(eval $(call top_stage,handoff,finish quad-views,$(addprefix $(TOP_DIR)/,views.tcl handoff_quad_views.tcl) \
   $(PROJECT_DIR)/scripts/spef_corners.py $(PROJECT_DIR)/scripts/extract_spef.tcl $(HANDOFF_VIEWS_SDC) $(TOOLS_DIR)/tools.mk,, \
   $(HANDOFF_FILES) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEWS)/rrf_quad_clock_$(corner).txt), \
   rm -rf $(HANDOFF) $(HANDOFF_SPEF) $(HANDOFF_VIEWS) && mkdir -p $(HANDOFF) $(HANDOFF_SPEF) $(HANDOFF_VIEWS) && cd $(PROJECT_DIR) && \
@@ -240,22 +209,12 @@ top-sram-slack:
 	$(TIMING_RUNNER) scripts/sram_slack.tcl > $(TOP_WORK)/sram_slack.log 2>&1; status=$$?; \
 	grep -E '^(PASS|FAIL)' $(TOP_WORK)/sram_slack.log; exit $$status
 
-# Slack at the flops and ports that release 1.2's spare gates feed, in
-# func at slow and fast, on the parasitics of the final report.
-.PHONY: top-eco-timing
-top-eco-timing: top-report
-	status=0; for corner in slow fast; do \
-	  LEVEL=top MODE=func CORNER=$$corner DEF=$(TOP_RESULTS)/6_final.def QUAD_VIEWS=$(QUAD_VIEWS) \
-	    SPEF=$(TOP_FINAL)/rrf_top_$$corner.spef $(LAYOUT_RUNNER) scripts/eco_timing.tcl > $(TOP_ECO)/timing_$$corner.log 2>&1 || status=1; \
-	  grep '^eco ' $(TOP_ECO)/timing_$$corner.log || { echo "eco timing at $$corner did not run"; status=1; }; \
-	done; exit $$status
-
 # floorplan and scan targets of the placed top
 # The flow writes this DEF only where none exists, so an old one goes first.
 top-floorplan-check: top-place
-	rm -f $(TOP_BASE_RESULTS)/3_place.odb.def
+	rm -f $(TOP_RESULTS)/3_place.odb.def
 	$(TOP_FLOW) 3_place.odb.def
-	LEVEL=top DEF=$(TOP_BASE_RESULTS)/3_place.odb.def QUAD_LEF=$(QUAD_VIEWS)/rrf_quad.lef \
+	LEVEL=top DEF=$(TOP_RESULTS)/3_place.odb.def QUAD_LEF=$(QUAD_VIEWS)/rrf_quad.lef \
 	  $(LAYOUT_RUNNER) scripts/floorplan_check.tcl
 
 # final report
@@ -269,7 +228,7 @@ TOP_FINAL = $(TOP_WORK)/final_report
 FINAL_MODES = func bist shift
 FINAL_CORNERS = slow typ fast
 
-$(eval $(call top_stage,report,eco quad-views,$(addprefix $(PROJECT_DIR)/scripts/,final_report.tcl final_summary.py \
+$(eval $(call top_stage,report,finish quad-views,$(addprefix $(PROJECT_DIR)/scripts/,final_report.tcl final_summary.py \
   level_load.tcl extract_spef.tcl spef_corners.py) $(TOP_SDC_FILES),, \
   $(TOP_REPORTS)/6_finish.rpt, \
   rm -rf $(TOP_FINAL) && mkdir -p $(TOP_FINAL) && cd $(PROJECT_DIR) && \
