@@ -24,7 +24,7 @@
 #   make handoff-sdc-check  the hand-off's SDC in OpenSTA alone against sign-off's timing
 #   make handoff-sdc-faults the same on faulty copies, each of which must fail
 #   make port-ranges  the clock transition, input transition and load range of each port's budget
-#   make base-check  the rebuilt base layouts against release 1.1's checksums
+#   make base-check  the partition's layout against release 1.1's checksums
 #   make views-arcs  the partition's hand-off Liberty against its netlist, SPEF and SDC in OpenSTA
 #   make views-arcs-faults  the same on faulty copies of the slow view, each of which must fail
 #   make eco-trial   a spare inverter pair wired into a copy of the routed partition
@@ -94,14 +94,13 @@ signoff:
 	$(MAKE) --no-print-directory -f tools/scan.mk scan-replay-quad scan-replay-top
 	$(MAKE) --no-print-directory -j2 lvs lvs-faults
 
-# release 1.2's base layouts against release 1.1's recorded checksums
+# The partition keeps release 1.1's layout, so its rebuild must match release
+# 1.1's recorded checksums. The top is laid out anew and is not compared.
 BASE_QUAD = build/quad/results/ihp-sg13g2/quad/base
-BASE_TOP = build/top/results/ihp-sg13g2/top/base
 .PHONY: base-check
 base-check:
 	python3 scripts/base_check.py --expect runs/release_1_1_layouts.txt \
-	  --quad-def $(BASE_QUAD)/6_final.def --quad-gds $(BASE_QUAD)/6_final.gds \
-	  --top-def $(BASE_TOP)/6_final.def --top-gds $(BASE_TOP)/6_final.gds
+	  --quad-def $(BASE_QUAD)/6_final.def --quad-gds $(BASE_QUAD)/6_final.gds
 
 # Hand-off: the top stage writes the layouts, abstracts, timing views,
 # netlists and parasitics; the stand-alone SDC, the maps, the partition budgets,

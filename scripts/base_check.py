@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
-"""Compares rebuilt base layouts with release 1.1's recorded checksums."""
+"""Compares rebuilt layouts with release 1.1's recorded checksums."""
 import argparse
 import hashlib
 import sys
 
 from gds_digest import digest
+
+LEVELS = ('quad', 'top')
 
 
 def file_md5(path):
@@ -18,10 +20,17 @@ def file_md5(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('--expect', required=True)
-    for level in ('quad', 'top'):
-        parser.add_argument(f'--{level}-def', required=True)
-        parser.add_argument(f'--{level}-gds', required=True)
+    for level in LEVELS:
+        parser.add_argument(f'--{level}-def')
+        parser.add_argument(f'--{level}-gds')
     args = parser.parse_args()
+
+    levels = [level for level in LEVELS if getattr(args, f'{level}_def') or getattr(args, f'{level}_gds')]
+    if not levels:
+        parser.error('no level to compare')
+    for level in levels:
+        if not (getattr(args, f'{level}_def') and getattr(args, f'{level}_gds')):
+            parser.error(f'{level} needs both --{level}-def and --{level}-gds')
 
     expected = {}
     with open(args.expect) as stream:
@@ -33,7 +42,7 @@ def main():
             expected[key] = value
 
     failures = 0
-    for level in ('quad', 'top'):
+    for level in levels:
         for kind in ('def', 'gds'):
             key = f'{level}_{kind}'
             path = getattr(args, key)
@@ -50,7 +59,8 @@ def main():
             verdict = 'pass' if value == expected[key] else 'FAIL'
             failures += verdict == 'FAIL'
             print(f'{verdict}  {key} {value} (release 1.1 {expected[key]})  {path}')
-    print(f'base-check: {4 - failures} of 4 equal to release 1.1')
+    total = 2 * len(levels)
+    print(f'base-check: {total - failures} of {total} equal to release 1.1')
     return 1 if failures else 0
 
 
