@@ -27,9 +27,9 @@ KIT_SRAMS := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
 QUAD_RESULTS ?= build/quad/results/ihp-sg13g2/quad/base
 QUAD_NETLIST ?= build/quad/views/rrf_quad.v
 QUAD_SCAN_MAP ?= build/quad/views/rrf_quad_scan_map.txt
-# The released top is the metal ECO (eco variant), which keeps the base
-# layout's chains, so a variant folder may lack the stitch log and scan map, which then come from base.
-TOP_VARIANT ?= $(or $(FLOW_VARIANT),eco)
+# A variant folder other than base may lack the stitch log and scan map,
+# which then come from base.
+TOP_VARIANT ?= $(or $(FLOW_VARIANT),base)
 TOP_BASE := build/top/results/ihp-sg13g2/top/base
 TOP_RESULTS ?= build/top/results/ihp-sg13g2/top/$(TOP_VARIANT)
 TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
