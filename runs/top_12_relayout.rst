@@ -49,29 +49,76 @@ clock gates on ``scan_en``, 58 spare groups whole and fixed), and
 ``make pin-check`` found all 257 pins where the pin file puts them. The
 partial sign-off run passed all 21 of its checks.
 
-Figures are sign-off's, from the partial run (``report.json``), unless the
-row names the flow's final report or the router.
+Final on the fixed RTL
+----------------------
 
-==========================================  ===================  ===================
-figure                                      top_11 (release 1.2) top_12 trial
-==========================================  ===================  ===================
-synthesized cells                           12,890               12,890
-placed cells (812 spares, antenna diodes)   20,312               20,681 (401 diodes)
-standard-cell area                          451,033 um2          456,635 um2
-utilization, macros included                95.3%                95.4%
-worst setup, func / bist / shift (slow)     +1.113 / - / +0.989  +1.556 / +1.556 / +1.621 ns
-worst hold, every mode (fast)               +0.102 ns            +0.092 ns
-global route overflow                       0                    0
-router violations, antenna nets             0, 0                 0, 0
-die area                                    9,028,600 um2        9,028,594 um2
-==========================================  ===================  ===================
+The RTL fixes came in at 5fb2267 and were merged without conflict. They
+change ``rrf_pkg.sv`` as well, so the partition's synthesis ran again and
+wrote the same netlist (its result hash did not change), and no later
+partition stage ran. ``make top`` took 271 s from the top's synthesis to the
+final report, ``make handoff`` 2,206 s, and the partial sign-off run 619 s
+with ``-j 4``. All 21 checks passed, the equivalence with the synthesized
+netlist and with the RTL among them (67 of 67 outputs, 4,531 of 4,531
+registers). The global route again ended without overflow::
 
-The worst setup path in func and bist now runs from ``scan_in[49]`` into
-``u_quad_ne``, and in shift it is the recovery from ``rst_n`` at
-``u_distributor.g_queue[3].read_pointer[2]``, 0.63 ns better than top_11's.
+    Total          1225904        219000           17.86%             0 /  0 /  0
+    [INFO GRT-9011] Tightest area (1990.8, 1247.4) (2016.0, 1272.6) um: 96% of what detailed routing can fill; 0.0% of the die is above 100%.
+
+The detailed router reached no violation in its fourth iteration (434, 30,
+6, 0), with no antenna violation, and the floorplan and scan check, the pin
+check and the hand-off's own checks (LVS cells, BIST map, scan maps, scan
+capture and the pattern files) passed.
+
+The worst setup path is the reset recovery in shift from ``rst_n`` to
+``u_distributor.g_queue[3].write_pointer[1]``, timed against a 6 ns bound.
+It meets it by 0.741 ns, 0.25 ns less than in top_11 and 0.88 ns less than
+in the trial. The flow does not repair this bound, so its slack moves with
+each placement of the reset tree's buffers::
+
+    4.9478   data arrival time
+    5.6888   data required time (6.0 ns max_delay, 0.3112 ns recovery)
+    0.7410   slack (MET)
+
+No timing missed, so the flow's settings stay as they were.
+
+Figures
+-------
+
+Figures are sign-off's, from the partial runs (``report.json``). Placed
+cells hold the 812 spare cells and the antenna diodes.
+
+============================================  ============  ============  ============
+figure                                        top_11        top_12 trial  top_12
+============================================  ============  ============  ============
+synthesized cells                             12,890        12,890        12,994
+placed cells                                  20,312        20,681        20,679
+standard-cell area, um2                       451,033       456,635       457,383
+utilization, macros included                  95.3%         95.4%         95.4%
+worst setup, ns                               +0.989        +1.556        +0.741
+worst setup in func (and bist), ns            +1.113        +1.556        +1.520
+worst setup in shift, ns                      +0.989        +1.621        +0.741
+worst hold (fast corner), ns                  +0.102        +0.092        +0.098
+global route overflow                         0             0             0
+router violations, antenna nets               0, 0          0, 0          0, 0
+spare cells in use                            6             not read      0
+scan patterns, fault coverage                 1,466, 91.22% 1,461, 91.22% 1,519, 91.22%
+die area, um2                                 9,028,600     9,028,594     9,028,594
+============================================  ============  ============  ============
+
 The worst hold path is ``reg_wdata[3]`` into ``u_regs.threshold[3]`` at the
-fast corner. Power reads 8.09 mW, which is the top's own cells only: no
-partition sign-off run lay in ``build/signoff/rrf_quad``, from which the
-top takes each partition's power, so it is not comparable with top_11's
-85.67 mW for the core. The static IR drop (0.095%) is left out of the table
-for the same reason.
+fast corner in both top_12 builds.
+
+Not checked
+-----------
+
+Power reads 8.09 mW in the trial and 8.01 mW in the final, which is the
+top's own cells only. The top takes each partition's power from the
+partition's sign-off run in ``build/signoff/rrf_quad``, and none lay there,
+so the figure is not comparable with top_11's 85.67 mW for the core. The
+static IR drop (0.098%) is low for the same reason. The partial run left out
+lock, bench, coverage, mutants, gatesim, drc, lvs, rebuilt, levels, goals,
+faults and record, so the kit's DRC deck and the device-level LVS did not
+run on this layout. Six of the seven committed top views in ``views/``
+(the LEF, the three Liberty files, the scan chains and the spare list)
+differ from the ones this hand-off wrote in ``build/views``, so sign-off's
+``rebuilt`` check will fail until ``make update-views`` is run on it.
