@@ -77,22 +77,29 @@ top: quad
 test:
 	bash scripts/landing_checks.sh
 
-# full rebuild and sign-off
+# Full rebuild and sign-off. Once the layouts and the hand-off are built,
+# every sign-off run and project check runs even when one before it fails,
+# and the target fails at the end, naming them.
+SIGNOFF_FAILED = build/signoff/failed.txt
 signoff:
 	rm -rf build/quad build/top build/signoff
 	$(QUAD_MAKE) quad-views quad-report quad-picture
 	$(TOP_MAKE) top-def top-report
 	$(MAKE) --no-print-directory base-check pin-check
 	$(MAKE) --no-print-directory handoff
-	$(SIGNOFF) run signoff/rrf_quad.toml -j $(JOBS) $(SIGNOFF_ARGS)
-	$(SIGNOFF) run signoff/rrf_top.toml -j $(JOBS) $(SIGNOFF_ARGS)
-	$(MAKE) --no-print-directory -f tools/scan.mk scan-shift-quad scan-shift-top xcheck
-	$(TOP_MAKE) top-flat-timing top-insertion top-sram-slack top-floorplan-check
-	$(MAKE) --no-print-directory readback
-	$(MAKE) --no-print-directory handoff-sdc-check SDC_CHECK_SIGNOFF="quad=build/signoff/rrf_quad top=build/signoff/rrf_top"
-	$(MAKE) --no-print-directory -f tools/bist.mk bist-fault
-	$(MAKE) --no-print-directory -f tools/scan.mk scan-replay-quad scan-replay-top
-	$(MAKE) --no-print-directory -j2 lvs lvs-faults
+	@mkdir -p build/signoff && rm -f $(SIGNOFF_FAILED)
+	$(SIGNOFF) run signoff/rrf_quad.toml -j $(JOBS) $(SIGNOFF_ARGS) || echo "sign-off rrf_quad" >> $(SIGNOFF_FAILED)
+	$(SIGNOFF) run signoff/rrf_top.toml -j $(JOBS) $(SIGNOFF_ARGS) || echo "sign-off rrf_top" >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory -f tools/scan.mk scan-shift-quad scan-shift-top xcheck || echo "scan shift, xcheck" >> $(SIGNOFF_FAILED)
+	$(TOP_MAKE) top-flat-timing top-insertion top-sram-slack top-floorplan-check || echo "flat timing, insertion, SRAM slack, floorplan" >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory readback || echo "readback" >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory handoff-sdc-check SDC_CHECK_SIGNOFF="quad=build/signoff/rrf_quad top=build/signoff/rrf_top" \
+	  || echo "handoff-sdc-check" >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory -f tools/bist.mk bist-fault || echo "bist-fault" >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory -f tools/scan.mk scan-replay-quad scan-replay-top || echo "scan replay" >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory -j2 lvs lvs-faults || echo "lvs, lvs-faults" >> $(SIGNOFF_FAILED)
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed: $$(paste -sd ';' $(SIGNOFF_FAILED))"; exit 1; fi
+	@echo "signoff: both levels and every project check passed"
 
 # The partition keeps release 1.1's layout, so its rebuild must match release
 # 1.1's recorded checksums. The top is laid out anew and is not compared.
