@@ -11,9 +11,9 @@ from its register port, full scan and clock gating throughout.
 
 ![The routed top: four partitions around the central spine, with their macros and registers](doc/images/rrf_top.png)
 
-The routed top of run top_11, release 1.1's top with release 1.2's change
-wired into six spare gates, with each partition drawn from its own routed
-layout (quad_10) in its placement. Registers are colored by unit and the
+The routed top of run top_12, release 1.4's top laid out from its RTL, with
+each partition drawn from its own routed layout (quad_10, release 1.1's) in
+its placement. Registers are colored by unit and the
 other cells are gray. The spare cell groups are magenta. The SRAMs are
 blue-gray with a dark line along their pin edge, and the pins outside the
 outline are colored by port group.
@@ -59,7 +59,61 @@ checks from both levels' sign-off extraction in the same runs.
 | stuck-at test coverage of the scan patterns | 95% a level, or every fault left classed | counted as a test team counts it (faults that only an SRAM or a masked flop would show in the denominator), 98.60% and 98.82%; 100% with every untestable fault out of the denominator; fault coverage 91.27% and 91.22% (926 and 1,466 patterns) | quad_10, top_11, `make atpg` (`runs/scan_atpg.rst`) |
 | spare cells | a group within about 100 um of every logic cell | 78 groups a partition, 58 at the top; farthest logic cell 119 and 116 um from a group; release 1.2 uses 6 gates, and 53 of the top's groups stay whole | quad_10, top_11, specification *Spare cells* |
 
-## Changes since release 1.2
+## Changes since release 1.3
+
+Release 1.4 mends two faults of the top, lays the top out again from its
+RTL, sets the throughput goals on sustained figures and corrects the
+documents. The partition is release 1.1's layout, unchanged.
+
+- **Ring centers at the plane's edge.** The fit can carry a center up to 4
+  pixels past the plane, and the sorter formed plane pixels in 7 bits, so a
+  ring just past an edge was reported at the opposite edge and escaped the
+  merge with its other half. The sorter and the reference model now report
+  such a center at 0 or 127 on its own side, and the merge and the inside
+  test compare values that do not wrap (interface, *Ring output*). The
+  directed run sends a ring around (43.0, 128.2) into every partition,
+  mirrored and transposed, which gave the opposite edge on release 1.3's RTL
+  (`runs/top_faults_1_4.rst`).
+- **hit_ready at a BIST start.** With no event open, `hit_ready` stayed high
+  for three edges after the edge that accepted the start, and a word offered
+  then opened an event that the flush dropped. The input now stops at that
+  edge, and the event waits for the end of the run. A run without events in
+  flight takes 14,876 cycles, two fewer than before.
+- **ID revision 0x03.** `ID` reads 0x52524603, so a readout can tell release
+  1.4's behaviour from release 1.3's (0x02).
+- **The top laid out again.** The changes are too many for spare gates, so
+  the top's layout stages read `design.json` and their own finished layout
+  is the released one (run top_12). The pins come from release 1.1's pin
+  file, and the LEF's pins, shapes and outline equal release 1.1's; only its
+  antenna figures changed. No spare gate is in use, so all 58 of the top's
+  spare groups are whole again. Sign-off's `frozen` check no longer applies
+  to the top, and `make base-check` holds only the partition to release
+  1.1's checksums. Release 1.2's metal fix (`flow/top/eco.tcl`), release
+  1.1's top sources (`rtl/release_1_1`, `designs/rrf_top_release_1_1.json`)
+  and `scripts/eco_timing.tcl` stay in the tree outside the build, and run
+  at release 1.3's commit bed0fbe.
+- **Throughput goals on sustained figures.** The requirements' 232 Mhits/s
+  and 464 M triplets/s are now judged over the whole workload run with its
+  events offered back to back. The core sustains about 6 Mhits/s and 85 M
+  triplets/s, so both goals are listed misses in `signoff/pending`, and the
+  top's sign-off cannot end in SIGNOFF PASS until an architecture change
+  meets them (`runs/throughput_sustained.rst`, *Open* below).
+- **Documents.** The interface's single-ring promise now says what the
+  reference model measures (`model/promise_rate.py`), and the specification
+  gives 35 words for a blocked quadrant, the solver at its 10 bits, the
+  cluster's tie order and the solver's first hit. The interface gives the
+  counters' timing, the BIST figure's end edge and bound, the first word after
+  reset (the 518th rising edge) and `ring_valid` held until taken.
+- **`make signoff`** runs both sign-off runs and every project check once the
+  hand-off is built, and fails at the end with the list of what failed.
+
+To rebuild an earlier release, check out its commit in a clean clone and run
+`make signoff SIGNOFF_ARGS=--release`. Release 1.3 is bed0fbe (its records
+and proofs went on to 2cc664f), release 1.2 baa7d53, with its figures from
+a92585c, release 1.1 15ceca4, with its layouts and figures from a38e638, and
+release 1.0 2c474ba, with its figures from 4ba628d.
+
+## Changes in release 1.3
 
 The layouts, their RTL and the flow are release 1.2's, so every figure of
 the layouts, the hand-off and the power stays as it was. What changed:
@@ -121,12 +175,6 @@ the layouts, the hand-off and the power stays as it was. What changed:
   9.3 mW for the core), spare groups without their two scan flops (the spares
   from 3.0% to 1.3% of the cell area), and the SRAM read-data test path
   (2,021 um2 a partition, read-capture slack from 1.248 to 1.004 ns).
-
-To rebuild an earlier release, check out its commit in a clean clone and run
-`make signoff SIGNOFF_ARGS=--release`. Release 1.2 is baa7d53, with its
-figures from a92585c (the commits between hold only documents). Release 1.1
-is 15ceca4, with its layouts and figures from a38e638, and release 1.0 is
-2c474ba, with its figures from 4ba628d.
 
 ## Changes in release 1.2
 
@@ -295,8 +343,7 @@ and the known limits.
 ## Closed and open
 
 Closed, with a passing sign-off check or project check at each level: the
-bench (twelve runs), gate-level runs, coverage and mutants; the top's
-`frozen` check against release 1.1's rebuilt top; setup, hold, clocks,
+bench (twelve runs), gate-level runs, coverage and mutants; setup, hold, clocks,
 constraints, exceptions and port budgets in all three modes at every corner;
 the electrical limits; placement, grid, routing, antennas, power and IR drop;
 DRC and LVS; equivalence of the final netlists with the synthesized ones and
@@ -309,8 +356,8 @@ pattern files, four-state unknown-value and BIST fault-injection checks
 (thirteen cases), the BIST map and scan chain checks against the routed
 netlists, the read-back of the top's views against the port budgets and of
 its LEF against its GDS, the stricter antenna deck on the merged top GDS
-(release 1.1's layout), the base layouts against release 1.1's checksums,
-the pins against the pin files, the slack at the metal fix, the GDS cells
+(release 1.1's layout), the partition's layout against release 1.1's
+checksums, the pins against the pin files, the GDS cells
 against the LVS netlists, the device-level LVS of both levels with the SRAM
 as a black box, and the partition's views against its netlist.
 
@@ -505,7 +552,7 @@ every result and is never committed.
 | `make bench` | every testbench run in Verilator |
 | `make model` | the reference model's tests |
 | `make quad` | the partition from RTL to GDS, its LEF and Liberty views, and its final report by mode and corner |
-| `make top` | release 1.1's top from its sources to GDS on the partition's views, release 1.2's change on it in metal only (the eco stage), release 1.2's sources resynthesized, and the final report of the eco layout by mode and corner |
+| `make top` | the top from its sources to GDS on the partition's views, and its final report by mode and corner |
 | `make signoff` | both levels from a clean build, the hand-off, the sign-off command at each level (`SIGNOFF_ARGS=--release` for the release bars) and the project's own checks |
 | `make handoff` | the hand-off of both levels in `build/handoff` (GDS, LEF, Liberty and SPEF at three corners, netlists, stand-alone SDC, budgets, BIST map, scan chains and patterns, manifest), and the text views in `build/views` |
 | `make update-views` | copies the text views of the last hand-off into `views/` |
@@ -518,9 +565,8 @@ every result and is never committed.
 | `make readback-faults` | the same on faulty copies of a hand-off, each of which must fail |
 | `make handoff-sdc-check` | the hand-off's netlists, SPEF and stand-alone SDC in OpenSTA alone, against sign-off's timing of the same layout (`signoff run ... --only timing --out build/signoff/quad_timing`, and `top_timing`) |
 | `make handoff-sdc-faults` | the same on faulty copies of the SDC, each of which must fail |
-| `make base-check` | the rebuilt base layouts of both levels against release 1.1's checksums (`runs/release_1_1_layouts.txt`) |
+| `make base-check` | the rebuilt partition layout against release 1.1's checksums (`runs/release_1_1_layouts.txt`) |
 | `make pin-check` | the pins of the partition and of the released top against the pin files (`make pin-files` writes the files from release 1.1's abstracts) |
-| `make -f flow/top/top.mk top-eco-timing` | setup and hold at the flops and ports that release 1.2's spare gates feed, in func at slow and fast |
 | `make lvs-cells` | the cells of both GDS against the DEF and the LVS netlists (`make lvs-cells-faults` on faulty copies) |
 | `make lvs` | the kit's device-level LVS of both levels' hand-off GDS against their LVS netlists, the SRAM and at the top the partition as black boxes (`make lvs-faults` on faulty netlists; `make lvs-quad` runs the partition with the kit's SRAM in full, which stops at the kit's SRAM) |
 | `make -k mutant-draws` | sign-off's mutant check at both levels in the draws of `MUTANT_SEEDS` (sign-off's own, 2, 3 and 4), each in `build/signoff/rrf_<level>_mutants_<seed>` |
@@ -554,14 +600,14 @@ seen, so the stage's key file in `build/<level>/keys` must then be removed.
 
 | folder | content |
 |---|---|
-| `rtl/` | the RTL, one module per file, and in `rtl/release_1_1` release 1.1's package and sorter, which the top's base layout is built from |
-| `designs/` | the partition's design file and the list of release 1.1's top sources |
+| `rtl/` | the RTL, one module per file, and in `rtl/release_1_1` release 1.1's package and sorter, which releases 1.2 and 1.3 built the top's base layout from (no longer part of the build) |
+| `designs/` | the partition's design file and the list of release 1.1's top sources (no longer part of the build) |
 | `tb/` | the top-level testbench with its directed events, the scan shift, scan capture, pattern replay, unknown-value and BIST fault testbenches and the faulty memory model |
 | `model/` | the reference model, its tests and the detection table |
 | `tests/cases/` | generated test inputs with their generator |
 | `tests/proofs/` | the mutant proofs of each group of units, with their scripts |
 | `constraints/` | SDC by level and mode |
-| `flow/quad/`, `flow/top/` | the layout scripts and settings of each level with their pin files, the top's metal-fix stage (`flow/top/eco.tcl`), and in `flow/stage.mk` the content keys of their stages |
+| `flow/quad/`, `flow/top/` | the layout scripts and settings of each level with their pin files, release 1.2's metal fix of the top (`flow/top/eco.tcl`, no longer part of the build), and in `flow/stage.mk` the content keys of their stages |
 | `dft/` | the stuck-at fault model writer, the fault simulator (C++), the ATPG, the faulty netlist copies for the comparison with the replay bench and its make include |
 | `scripts/` | the project's own checks (flat timing, boundary slack by port group, insertion delay, SRAM slack, floorplan and scan, placed legality, the BIST and scan maps), the scan pattern export, the landing checks, the figure record and the layout pictures |
 | `signoff/` | the sign-off configurations, the specification's limits and the list of open items (`signoff/pending`) |
