@@ -356,7 +356,7 @@ pattern files, four-state unknown-value and BIST fault-injection checks
 (thirteen cases), the BIST map and scan chain checks against the routed
 netlists, the read-back of the top's views against the port budgets and of
 its LEF against its GDS, the stricter antenna deck on the merged top GDS
-(release 1.1's layout), the partition's layout against release 1.1's
+(top_12, `runs/antenna_strict_12.rst`), the partition's layout against release 1.1's
 checksums, the pins against the pin files, the GDS cells
 against the LVS netlists, the device-level LVS of both levels with the SRAM
 as a black box, and the partition's views against its netlist.
