@@ -22,6 +22,11 @@ report_checks -path_delay min -group_path_count 5 -format end
 report_checks -path_delay max -fields {slew capacitance fanout} -digits 3
 report_checks -path_delay min -digits 3
 
+# The worst setup path from an input port to a register is always listed,
+# because its launch latency is the port delays' reference that the views'
+# read-back takes at each corner.
+report_checks -path_delay max -from [all_inputs -no_clocks] -to [all_registers -data_pins] -digits 3
+
 set missed 0
 foreach {name value} [list setup $setup hold $hold] {
   if {$value ne "INF" && $value < 0} {

@@ -437,7 +437,8 @@ def read_paths(path):
         if line.startswith(("max_delay/setup group", "min_delay/hold group")):
             section = "setup" if line.startswith("max") else "hold"
         elif line.startswith("Startpoint:"):
-            block = {"start": line.split()[1], "start_port": "input port" in line, "clock": []}
+            block = {"start": line.split()[1], "start_port": "input port" in line,
+                     "start_clocked": "clocked by" in line, "clock": []}
         elif block is None:
             summary = re.match(r"(\S+) \((output|input)\)\s+[-\d.]+\s+[-\d.]+\s+([-\d.]+) \((MET|VIOLATED)\)", line)
             if summary and section:
@@ -447,6 +448,7 @@ def read_paths(path):
         elif line.startswith("Endpoint:"):
             block["end"] = line.split()[1]
             block["end_port"] = "output port" in line
+            block["end_clocked"] = "clocked by" in line
         elif line.startswith("Path Type:"):
             block["type"] = line.split()[2]
         elif "clock network delay" in line:
@@ -456,13 +458,15 @@ def read_paths(path):
             check = "setup" if block.get("type") == "max" else "hold"
             # The port delays' reference register is taken late where it
             # launches a setup path and where it captures a hold path.
+            # An unclocked input such as rst_n lists only the capture clock,
+            # which is no reference latency.
             if block["start_port"] and block["clock"]:
                 ports[(block["start"], check)] = slack
-                if check == "setup":
+                if check == "setup" and block["start_clocked"]:
                     latency.append(block["clock"][0])
             if block.get("end_port") and len(block["clock"]) > 1:
                 ports[(block["end"], check)] = slack
-                if check == "hold":
+                if check == "hold" and block.get("end_clocked"):
                     latency.append(block["clock"][1])
             block = None
     return ports, latency, summaries

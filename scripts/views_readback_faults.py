@@ -38,14 +38,14 @@ def pin_block(text, name):
 
 
 def widen_setup(text):
-    # add 1.5 ns to every setup value of reg_addr[4], more than its slack
+    # add 4.5 ns to every setup value of reg_addr[4], more than its whole 4.3 ns budget
     start, end = pin_block(text, "reg_addr[4]")
     block = text[start:end]
     setup = block.index("timing_type : setup_rising")
     close = block.index("\n      }", setup)
 
     def shift(match):
-        return f"{float(match.group(0)) + 1.5:.5f}"
+        return f"{float(match.group(0)) + 4.5:.5f}"
 
     body = re.sub(r"-?\d+\.\d+", shift, block[setup:close])
     return text[:start] + block[:setup] + body + block[close:] + text[end:]
