@@ -32,32 +32,32 @@ checks from both levels' sign-off extraction in the same runs.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, setup slack in func, bist and shift at slow, typical and fast | 116 MHz (8.62 ns), 0.26 ns uncertainty | partition +0.327 ns (shift recovery; +0.901 ns in func), top +0.989 ns (shift recovery from `rst_n`; +1.113 ns in func, the `ID` read through a spare mux) | quad_10, top_11 |
-| hold slack at every corner | 0.05 ns uncertainty | partition +0.062 ns, top +0.102 ns | quad_10, top_11 |
-| flat timing across both levels on sign-off's extraction | no negative slack | setup +0.894 ns (func, slow; +0.988 ns in shift), hold +0.061 ns (fast) | top_11, `scripts/flat_timing.tcl` |
-| port budgets | hit 3.9 ns, ring 3.4 ns, reg 4.3 ns | met, both directions of each handshake; the top's views read as a chip reads them keep +0.112 ns of hold at the outputs at fast | top_11 (sign-off sdc, slack), `make readback` |
-| insertion delay, late-derated, slow | 5.1 ns (2.2 top + 2.4 partition) | 2.79 ns at most (0.69 ns to a partition's clock pin, 2.10 ns inside); SRAM clock pins lead their capture flops by 0.52 to 0.67 ns with 0.05 ns of slew | top_11, `scripts/insertion_delay.tcl` |
-| functional SRAM setup slack, all four partitions | at least 0.6 ns | 0.894 ns (hit RAM read) | top_11, `scripts/sram_slack.tcl` |
-| static IR drop | 2% partition, 1% top | 0.126%, 0.183% (release 1.1's top reads the same; 0.118% stood here from its first run, before the partitions' power was counted) | quad_10, top_11 |
-| BIST of all twelve macros | 25,000 cycles | 14,878 cycles | bench bist, quad_10 and top_10 |
-| scan chain length | 500 flops | 472 partition (11 chains), 453 top (10 chains), spare flops left out | quad_10, top_10, `scripts/floorplan_check.tcl` |
-| clock gating | every bank of 8 bits or more that holds under an enable | 352 gates a partition (3 unit gates and 349 enable gates for 2,549 bits), 532 at the top (3,948 bits); no enable left late or untimed | synthesis of quad_07 (352 and 532 gates again in quad_10 and top_10), specification *Clock gating by unit* |
-| global route before detailed routing | no overflow | 0 at both levels | quad_10, top_10, `tools/route_overflow.py` |
+| clock, setup slack in func, bist and shift at slow, typical and fast | 116 MHz (8.62 ns), 0.26 ns uncertainty | partition +0.327 ns (shift recovery; +0.901 ns in func), top +0.741 ns (shift recovery from `rst_n`; +1.520 ns in func, `reg_addr` into the read data register) | quad_10, top_12 (release 1.4 sign-off) |
+| hold slack at every corner | 0.05 ns uncertainty | partition +0.062 ns, top +0.098 ns (`reg_wdata[0]` into `u_regs.bist_start`, fast) | quad_10, top_12 (release 1.4 sign-off) |
+| flat timing across both levels on sign-off's extraction | no negative slack | setup +0.894 ns (func, slow, hit RAM read; +0.738 ns in shift), hold +0.043 ns (fast, `reg_wdata[0]` into `u_regs.bist_start`) | top_12, `make -f flow/top/top.mk top-flat-timing` (`scripts/flat_timing.tcl`) |
+| port budgets | hit 3.9 ns, ring 3.4 ns, reg 4.3 ns | met, both directions of each handshake; the top's views read as a chip reads them keep +0.175 ns of hold at the outputs at fast, but `make readback` fails on top_12 because the flat timing at fast reports no port path to take the mean insertion from, so that corner rests on the reader's estimate | top_12 (sign-off sdc, slack), `make readback` |
+| insertion delay, late-derated, slow | 5.1 ns (2.2 top + 2.4 partition) | 2.96 ns at most, at the top's own registers (0.77 ns to a partition's clock pin, 2.10 ns inside); SRAM clock pins lead their capture flops by 0.52 to 0.67 ns with 0.05 ns of slew | top_12, `scripts/insertion_delay.tcl` |
+| functional SRAM setup slack, all four partitions | at least 0.6 ns | 0.894 ns (hit RAM read) | top_12, `scripts/sram_slack.tcl` |
+| static IR drop | 2% partition, 1% top | 0.126%, 0.156% | quad_10, top_12 (release 1.4 sign-off) |
+| BIST of all twelve macros | 25,000 cycles | 14,876 cycles | bench bist, quad_10 and top_12 (release 1.4 sign-off) |
+| scan chain length | 500 flops | 472 partition (11 chains), 453 top (10 chains), spare flops left out | quad_10, top_12, `scripts/floorplan_check.tcl` |
+| clock gating | every bank of 8 bits or more that holds under an enable | 352 gates a partition (3 unit gates and 349 enable gates for 2,549 bits), 532 at the top (3,948 bits); no enable left late or untimed | synthesis of quad_07 (352 and 532 gates again in quad_10 and top_12), specification *Clock gating by unit* |
+| global route before detailed routing | no overflow | 0 at both levels | quad_10, top_12, `tools/route_overflow.py` |
 | sustained hit rate, events back to back | 232 Mhits/s | 6.07 Mhits/s, not met (listed in `signoff/pending`) | bench workload (`runs/throughput_sustained.rst`) |
 | sustained triplet rate, events back to back | 464 M/s | 85.02 M/s, not met (listed in `signoff/pending`) | bench workload (`runs/throughput_sustained.rst`) |
 | solver latency | 16 cycles | 11 cycles, asserted on every vote | every bench run |
-| line and branch coverage | 90% | partition 99.4% and 99.0%, top 99.6% and 99.3% | quad_10 and top_11 coverage |
+| line and branch coverage | 90% | partition 99.4% and 99.0%, top 99.6% and 99.3% | quad_10 and top_12 coverage (release 1.4 sign-off) |
 | mutants caught | 26 of 30, 14 of 20 in control logic | sign-off's own draw: partition 29 of 30 and 17 of 20, top 28 of 30 and 17 of 20; seeds 2, 3 and 4: partition 27, 29 and 27 of 30 and 20, 18 and 16 of 20, top 27, 27 and 27 of 30 and 19, 17 and 18 of 20; of 76 survivors of release 1.2's bench, 2 still without an answer and 2 listed with a reason (`runs/mutant_draws.rst`) | release run 1.3, `make -k mutant-draws` in the same clone |
 | partition utilization at the floorplan | 52% | 52.8% (51.9% without the spare cells) | quad_10, `scripts/floorplan_check.tcl` |
-| die area | at most 2,100,000 um2 a partition, 9,400,000 um2 the top | 1685.8 x 1190.7 um (2,007,200 um2), 3691.7 x 2445.7 um (9,028,600 um2) | quad_10, top_11 (sign-off goals) |
-| outline, channels | about 3:2, at most 50 um | 1.51 : 1, channel 41.6 um | top_10 |
-| cells | about 17,000 a partition and 12,000 at the top (ceilings 34,000 and 24,000) | 27,762 and 12,890 synthesized (12,986 in the top's layout, from release 1.1's sources), 34,821 and 20,312 placed (1,092 and 812 of them spares, 6 of the top's in use) | quad_10, top_11 |
-| power at the workload | none | 19.4 mW a partition, 85.7 mW for the core: registers 44%, SRAMs 28% (an estimate from their Liberty), clock network 26%, logic 3%, by unit and class in the specification's *Power and area by unit* | quad_10, top_11, `make power-breakdown` (`runs/power_breakdown.rst`) |
-| DRC, LVS, router, antennas | none | none at either level (partition DRC with the kit's extra rules, top DRC without them, as sign-off runs a die of this size at release); the stricter antenna deck found nothing on release 1.1's merged top GDS | quad_10, top_11, `runs/antenna_strict_10.rst` |
-| device-level LVS of the hand-off | the kit's deck matches | both levels match with the SRAM as a black box (its pins compared), the top with the partition as a black box as well; four faulty netlists each fail | release run 1.3, `make lvs`, `make lvs-faults` (`runs/lvs_device.rst`, `runs/release_1_3.rst`) |
-| hand-off | views of both levels, checked | LEF, Liberty (3 corners, from the delivered SPEF, the partition's within 3.1 ps of OpenSTA on its netlist), SPEF (3 corners), GDS, netlists for simulation and for LVS (their cells equal the GDS's), stand-alone SDC (each mode and corner), budgets, BIST map, scan chains, scan patterns, spare cell lists, manifest; committed text views equal to the build; OpenSTA on the hand-off alone gives sign-off's worst setup and hold in every mode at every corner within 2 ps | top_11, `make handoff`, `make handoff-sdc-check`, `make views-arcs`, `make lvs-cells` (`runs/handoff_sdc.rst`, `runs/handoff_views.rst`, `runs/lvs_netlists.rst`) |
-| stuck-at test coverage of the scan patterns | 95% a level, or every fault left classed | counted as a test team counts it (faults that only an SRAM or a masked flop would show in the denominator), 98.60% and 98.82%; 100% with every untestable fault out of the denominator; fault coverage 91.27% and 91.22% (926 and 1,466 patterns) | quad_10, top_11, `make atpg` (`runs/scan_atpg.rst`) |
-| spare cells | a group within about 100 um of every logic cell | 78 groups a partition, 58 at the top; farthest logic cell 119 and 116 um from a group; release 1.2 uses 6 gates, and 53 of the top's groups stay whole | quad_10, top_11, specification *Spare cells* |
+| die area | at most 2,100,000 um2 a partition, 9,400,000 um2 the top | 1685.8 x 1190.7 um (2,007,200 um2), 3691.7 x 2445.7 um (9,028,600 um2) | quad_10, top_12 (sign-off goals) |
+| outline, channels | about 3:2, at most 50 um | 1.51 : 1, channel 41.6 um | top_12, `scripts/floorplan_check.tcl` |
+| cells | about 17,000 a partition and 12,000 at the top (ceilings 34,000 and 24,000) | 27,762 and 12,994 synthesized, 34,821 and 20,679 placed (1,092 and 812 of them spares, none in use) | quad_10, top_12 |
+| power at the workload | none | 20.4 mW a partition, 89.4 mW for the core: registers 42%, SRAMs 29% (an estimate from their Liberty), clock network 25%, logic 3%, by unit and class in the specification's *Power and area by unit* | quad_10, top_12 (release 1.4 sign-off), `make power-breakdown` (`runs/power_breakdown.rst`) |
+| DRC, LVS, router, antennas | none | none at either level (partition DRC with the kit's extra rules, top DRC without them, as sign-off runs a die of this size at release); the stricter antenna deck found nothing on release 1.1's merged top GDS and has not been run on top_12 | quad_10, top_12 (release 1.4 sign-off), `runs/antenna_strict_10.rst` |
+| device-level LVS of the hand-off | the kit's deck matches | release 1.3's layouts (top_11): both levels match with the SRAM as a black box (its pins compared), the top with the partition as a black box as well; four faulty netlists each fail. Not run on top_12 | release run 1.3, `make lvs`, `make lvs-faults` (`runs/lvs_device.rst`, `runs/release_1_3.rst`) |
+| hand-off | views of both levels, checked | LEF, Liberty (3 corners, from the delivered SPEF, the partition's within 3.1 ps of OpenSTA on its netlist), SPEF (3 corners), GDS, netlists for simulation and for LVS (their cells equal the GDS's), stand-alone SDC (each mode and corner), budgets, BIST map, scan chains, scan patterns, spare cell lists, manifest; committed text views equal to the build. OpenSTA on the hand-off alone gave sign-off's worst setup and hold in every mode at every corner within 2 ps on top_11, and was not run on top_12 | top_12, `make handoff`, `make views-arcs`, `make lvs-cells`; top_11, `make handoff-sdc-check` (`runs/handoff_sdc.rst`, `runs/handoff_views.rst`, `runs/lvs_netlists.rst`) |
+| stuck-at test coverage of the scan patterns | 95% a level, or every fault left classed | counted as a test team counts it (faults that only an SRAM or a masked flop would show in the denominator), 98.60% and 98.82%; 100% with every untestable fault out of the denominator; fault coverage 91.27% and 91.22% (926 and 1,519 patterns) | quad_10, top_12, `make atpg` in `make handoff` (`runs/scan_atpg.rst`) |
+| spare cells | a group within about 100 um of every logic cell | 78 groups a partition, 58 at the top; farthest logic cell 119 and 117 um from a group; no spare is in use, so every group of both levels is whole | quad_10, top_12, spare lists of `make handoff`, specification *Spare cells* |
 
 ## Changes since release 1.3
 
