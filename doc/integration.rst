@@ -11,11 +11,11 @@ on its south edge, with the behaviour described in *Muscatel-RRF interface*.
 Every figure that can change with a new build is listed once under Figures
 at the end, with the run it comes from.
 
-Release 1.2 changes the block in metal and vias only. Its abstracts are
-release 1.1's, byte for byte, and its GDS differs from release 1.1's in the
-wiring of 22 nets around six spare gates of the spine, which set the
-``more`` flag and the ``ID`` revision 0x02 (*Muscatel-RRF interface*). A chip
-floorplan and power grid built for release 1.1 take release 1.2 unchanged.
+Release 1.4 lays the top out again from its RTL, with ``ID`` revision 0x03
+(*Muscatel-RRF interface*), and keeps release 1.1's partition. The abstract's
+outline, pins and shapes are release 1.1's, and only its antenna figures
+changed, so a chip floorplan and power grid built for release 1.1 take
+release 1.4 unchanged. The chip's antenna repair must read the new abstract.
 
 Placement
 ---------
@@ -163,13 +163,15 @@ input transition                  0 to 0.9 ns
 output load                       0 to 0.2 pF
 ================================  =================
 
-The ``clk`` transition binds first, through output setup at
-``scan_out[52]`` at slow and input hold with a sharp data edge at
-``hit_data[14]``. The
-transitions at which they reach 0 are under Figures. At the constraints' own
-``clk`` edge, every input meets its budget over the views' whole tables and
-every output up to its pin's capacitance limit. The input and load bounds
-above are where the shortest tables end, not where a check fails.
+In release 1.4's views no port fails before its ``clk`` table ends
+(under Figures), so the 0.5 ns bound keeps a wide margin. At the
+constraints' own ``clk`` edge, every input meets its budget over the views'
+whole tables and every output up to its pin's capacitance limit. The input
+and load bounds above are where the shortest tables end, not where a check
+fails. Note that the input transition tables of ``scan_in[40]`` and
+``scan_in[41]`` end at 0.865 ns in release 1.4's slow view, below the
+0.9 ns above, so ``make port-ranges`` fails these two ports until the views
+are written with longer tables.
 
 The ranges hold the block's mean clock arrival at the value that sign-off
 measures with the constraints' driver on ``clk``. A slower ``clk`` edge also
@@ -396,16 +398,16 @@ kit's cells and SRAM are not in the files, and the LVS run reads them from
 the kit's CDL.
 
 A cell goes into the LVS netlists when its subcircuit in the kit's CDL holds
-a device. The counts are those of release 1.1 (quad_10, top_10):
+a device. The counts are those of release 1.4 (quad_10, top_12):
 
 =====================================  ================  ===========  ======  =========
 Cells                                  Devices           LVS netlist  Top     Partition
 =====================================  ================  ===========  ======  =========
-logic cells                            transistors       yes          19,916  34,814
+logic cells                            transistors       yes          20,279  34,814
 SRAM macros, partitions                transistors       yes          4       3
-antenna diodes (``sg13g2_antennanp``)  two diodes        yes          396     7
+antenna diodes (``sg13g2_antennanp``)  two diodes        yes          400     7
 decap cells (``sg13g2_decap_*``)       MOS capacitors    yes          0       0
-fill cells (``sg13g2_fill_*``)         none              no           36,940  78,072
+fill cells (``sg13g2_fill_*``)         none              no           36,133  78,072
 tap cells                              the kit has none  none         0       0
 =====================================  ================  ===========  ======  =========
 
@@ -452,9 +454,10 @@ The README (section Closed and open) lists every open point of the release.
 These are the ones that concern the chip.
 
 - **Thin hold margins.** Hold at the fast corner has under 0.1 ns at both
-  levels, and flat timing across both levels is thinnest at the top's output
-  ports (``reg_rdata``, ``scan_out``), because their budget counts from the
-  mean arrival over both levels' registers. The chip's side must keep its
+  levels, and flat timing across both levels is thinnest at the register
+  port's input ``reg_wdata[0]`` (+0.043 ns into ``u_regs.bist_start``),
+  because the port budgets count from the mean arrival over both levels'
+  registers. The chip's side must keep its
   hold at or above the 0 ns minimum. *Muscatel-RRF partition budgets*,
   section Slack reached, gives the margins at the partition boundary.
 - **Throughput.** With events offered back to back the core sustains
@@ -467,8 +470,8 @@ These are the ones that concern the chip.
   with 24 to 40 hits. Large sparse rings give few votes, and near a center
   line some weak records remain and some true smaller rings are dropped
   (*Muscatel-RRF specification*, section Known limits).
-- **Scan patterns.** The files hold 935 patterns for the partition and
-  1,471 for the top, more than a compacting ATPG tool would need. The
+- **Scan patterns.** The files hold 926 patterns for the partition and
+  1,519 for the top, more than a compacting ATPG tool would need. The
   faults behind the SRAMs (2,175 a partition) are untestable by scan.
 - **Parasitic corners.** The slow and fast SPEF differ from the typical one
   by a capacitance scale only.
@@ -485,59 +488,71 @@ These are the ones that concern the chip.
 Figures
 -------
 
-The figures come from the whole sign-off runs of release 1.2, quad_10 (the
-partition's layout of release 1.1, signed off again) and top_11 (release
-1.1's top with the metal fix), from the hand-off written in the same build,
-from its scan capture, scan map, ATPG and read-back runs, and from the
-bench's BIST run in both sign-off runs. Rows that name top_10 are figures of
-the base layers, which top_11 keeps. The run records give the report lines.
+The figures come from the whole sign-off runs of release 1.4, quad_10 (the
+partition's layout of release 1.1, signed off again) and top_12 (the top laid
+out again from release 1.4's RTL), from the hand-off written in the same
+build with its scan capture, scan map and ATPG runs, from the project's timing
+checks and read-back on that build, and from the bench's BIST run in both
+sign-off runs. Rows that name top_11 were not measured again on top_12. The
+run records give the report lines.
 
-======================================  =====================================  ====================
+======================================  =====================================  ============================
 Figure                                  Value                                  Run
-======================================  =====================================  ====================
-``rrf_top`` outline                     3691.7 x 2445.7 um (9,028,600 um2)     top_10
+======================================  =====================================  ============================
+``rrf_top`` outline                     3691.7 x 2445.7 um (9,028,600 um2)     top_12
 ``rrf_quad`` outline                    1685.8 x 1190.7 um (2,007,200 um2)     quad_10
-hit and ring pins, height above         1204.3 to 1240.8 um                    top_10, hand-off LEF
+hit and ring pins, height above         1204.3 to 1240.8 um                    top_12, hand-off LEF
 the south edge
-south pins, distance from the           1706.5 to 1985.3 um                    top_10, hand-off LEF
+south pins, distance from the           1706.5 to 1985.3 um                    top_12, hand-off LEF
 west edge
-TopMetal2 straps                        32 ``VDD`` and 31 ``VSS``, the lowest  top_10, hand-off LEF
+TopMetal2 straps                        32 ``VDD`` and 31 ``VSS``, the lowest  top_12, hand-off LEF
                                         ``VDD`` strap centered 80.83 um above
                                         the south edge
-insertion delay, slow, late-derated     2.79 ns at most                        top_11
-``clk`` pin to a partition's clock pin  0.69 ns at most (limit 2.2 ns)         top_10
-inside a partition                      2.10 ns at most (limit 2.4 ns)         top_10
-mean clock arrival at the registers,    2.69 ns at the top, 2.61 ns in the     top_10
-slow                                    partitions
-setup / hold slack, top                 +0.989 ns / +0.102 ns                  top_11
+insertion delay, slow, late-derated     2.96 ns at most, at the top's own      top_12
+                                        registers
+``clk`` pin to a partition's clock pin  0.77 ns at most (limit 2.2 ns)         top_12
+inside a partition                      2.10 ns at most (limit 2.4 ns)         top_12
+mean clock arrival at the registers,    2.86 ns at the top, 2.66 to 2.68 ns    top_12
+slow                                    in the partitions
+setup / hold slack, top                 +0.741 ns / +0.098 ns                  top_12
 setup / hold slack, partition           +0.327 ns / +0.062 ns                  quad_10
-flat setup / hold slack, both levels    +0.894 ns / +0.061 ns                  top_11
-output hold read through the views,     +0.112 ns at least                     top_11, read-back
-fast
-``clk`` transition at which a port      0.62 ns (``scan_out[52]`` setup,       top_11,
-budget first fails                      slow); 0.63 ns (``hit_data[14]``       ``make port-ranges``
-                                        hold, fast), 0.95 ns typical
+flat setup / hold slack, both levels    +0.894 ns / +0.043 ns                  top_12
+output hold read through the views,     +0.175 ns at least, on the reader's    top_12, ``make readback``
+fast                                    estimate of the mean insertion
+                                        (``make readback`` fails, see below)
+``clk`` transition at which a port      none up to the tables' end (0.995 ns   top_12, ``make port-ranges``
+budget first fails                      at every corner)
 stand-alone SDC in OpenSTA against      worst setup and hold within 5 ps in    quad_10, top_11,
 sign-off                                every mode at every corner             ``make handoff-sdc-check``
 partition Liberty against its netlist   every arc within 3.1 ps at slow,       quad_10,
 and delivered SPEF in OpenSTA           typical and fast                       ``make views-arcs``
-static IR drop                          0.183% top, 0.126% partition           top_11, quad_10
-power at the workload                   85.7 mW for the block (about 71 mA     top_11, quad_10
-                                        at 1.2 V), 19.4 mW a partition
-BIST run without events in flight       14,878 cycles (128.2 us)               quad_10, top_10
+static IR drop                          0.156% top, 0.126% partition           top_12, quad_10
+power at the workload                   89.4 mW for the block (about 74 mA     top_12, quad_10
+                                        at 1.2 V), 20.4 mW a partition
+BIST run without events in flight       14,876 cycles (128.2 us)               quad_10, top_12
 scan chains, partition                  11 of 471 or 472 flops (5,186)         quad_10, scan maps
-scan chains, top                        10 of 452 or 453 flops (4,529), and    top_10, scan maps
+scan chains, top                        10 of 452 or 453 flops (4,529), and    top_12, scan maps
                                         25,273 flops in all 54 chains
-inverted scan flops                     7 in each partition, 9 at the top,     top_10, scan maps
+inverted scan flops                     7 in each partition, 9 at the top,     top_12, scan maps
                                         37 in all
-scan capture on the routed netlists     32 of 32 patterns at each level        top_10, scan capture
+scan capture on the routed netlists     32 of 32 patterns at each level        top_12, scan capture
 against the RTL
-scan patterns replayed on the routed    926 of 926 (partition) and 1,466 of    top_11, ``make atpg``,
-netlists                                1,466 (top); stuck-at test coverage    scan replay
-                                        98.60% and 98.82% with memory-blocked
-                                        faults in the denominator
-antenna diodes in the LVS netlists      396 at the top, 7 in a partition       top_11, quad_10,
+scan patterns and their coverage        926 (partition) and 1,519 (top),       quad_10, top_12,
+                                        stuck-at test coverage 98.60% and      ``make atpg``
+                                        98.82% with memory-blocked faults in
+                                        the denominator
+scan patterns replayed on the routed    926 of 926 (partition) and 1,466 of    top_11, scan replay
+netlists                                1,466 (top)
+antenna diodes in the LVS netlists      400 at the top, 7 in a partition       top_12, quad_10,
                                                                                ``make lvs-cells``
-GDS cells against the LVS netlists      equal at both levels, fill aside       top_11, quad_10,
+GDS cells against the LVS netlists      equal at both levels, fill aside       top_12, quad_10,
                                                                                ``make lvs-cells``
-======================================  =====================================  ====================
+======================================  =====================================  ============================
+
+The pins and straps of top_12's abstract are release 1.1's, shape for shape.
+On top_12 ``make readback`` judges every port within its budget at all three
+corners but fails, because the flat timing at fast no longer reports a port
+path whose clock latency it can take as the mean insertion (the thinnest
+paths there end at ``scan_out[51]`` for setup and start at ``reg_wdata[0]``
+for hold), so the fast corner rests on the reader's estimate. The replay of
+top_12's patterns and the stand-alone SDC check were not run for release 1.4.
