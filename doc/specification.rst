@@ -672,7 +672,7 @@ Scan test coverage
 The tester gets one pattern file a level: the 32 random patterns of the scan
 capture run, then deterministic patterns for the stuck-at faults that the
 random ones leave. The coverage below is that of the delivered files on the
-routed netlists of release 1.1, runs quad_10 and top_10 (``make atpg``, run
+routed netlists of release 1.4, runs quad_10 and top_12 (``make atpg``, run
 record scan_atpg, section Coverage as a test team counts it).
 
 ========  ======  =============  ================  =============  ==============  ======================
@@ -680,7 +680,7 @@ Level     Random  Deterministic  Collapsed faults  Test coverage  Fault coverage
                                                                                   (untestable excluded)
 ========  ======  =============  ================  =============  ==============  ======================
 rrf_quad  32      894            177,820           98.60 %        91.27 %         100.00 %
-rrf_top   32      1,476          818,492           98.82 %        91.21 %         100.00 %
+rrf_top   32      1,487          819,005           98.82 %        91.22 %         100.00 %
 ========  ======  =============  ================  =============  ==============  ======================
 
 The faults are stuck-at 0 and 1 on every pin of every standard cell, with the
@@ -702,20 +702,20 @@ We class the faults as a test team's ATPG reports them:
 ==============================================  ====  ========  ========
 Class                                           Code  rrf_quad  rrf_top
 ==============================================  ====  ========  ========
-detected by a pattern                           DT    140,950   640,298
-detected by implication (clock, scan enable)    DT    21,339    106,278
+detected by a pattern                           DT    140,950   640,520
+detected by implication (clock, scan enable)    DT    21,339    106,560
 possibly detected (first load)                  PT    1         7
 ATPG-untestable, SRAM inputs                    AU    1,591     6,364
 ATPG-untestable, masked read capture flops      AU    595       2,380
 ATPG-untestable, SRAM clocks                    AU    6         24
 ATPG-untestable, primary outputs not strobed    AU    102       134
 ATPG-untestable, reset synchronizers            AU    6         29
-tied                                            UT    6,403     30,793
-redundant                                       UR    409       1,713
+tied                                            UT    6,403     30,786
+redundant                                       UR    409       1,729
 unused, spare cells                             UU    6,396     30,340
 unused, open outputs                            UU    22        132
 not detected                                    ND    0         0
-total                                                 177,820   818,492
+total                                                 177,820   819,005
 ==============================================  ====  ========  ========
 
 Test coverage keeps the ATPG-untestable faults in its denominator, and a
@@ -872,30 +872,29 @@ its group, master, place and orientation, and whether an ECO has used it
 (``rrf_quad_spares.txt`` and ``rrf_top_spares.txt`` in the views).
 
 ==========================================  ======================  ======================
-Figure (runs quad_10, top_10)               Partition               Top
+Figure (runs quad_10, top_12)               Partition               Top
 ==========================================  ======================  ======================
 groups, cells                               78, 1,092               58, 812
 spare area                                  17,832 um2              13,260 um2
-share of the standard-cell area             3.0% of 592,100 um2     3.1% of 421,700 um2
-utilization, with and without spares        52.8% and 51.9%         48.6% and 47.1%
-farthest logic cell from a group            119 um (91 of 33,722    116 um (93 of 19,104
+share of the standard-cell area             3.0% of 592,100 um2     3.2% of 419,000 um2
+utilization, with and without spares        52.8% and 51.9%         48.3% and 46.8%
+farthest logic cell from a group            119 um (91 of 33,722    117 um (94 of 19,467
                                             beyond 100 um)          beyond 100 um)
 ==========================================  ======================  ======================
 
 The partition's utilization is that of the floorplan check (cells and macros
 over the core, with scan flops in, planned 52% with 1 point either way). The
-top's is that of its standard cells over the core outside the partitions.
+top's is that of its standard cells after placement over the core outside
+the partitions.
 Both shares lie above the usual 1 to 2%, because the two scan flops take 56%
 of a group and the grid holds the 100 um reach, which at the top also takes
 a row of groups along the channel. The outlines are those of release 1.0.
 The distances come from the spare lists of ``make handoff``.
 
-Release 1.2 takes six gates of the spine for its metal fix (the ``more`` flag
-and the ``ID`` revision): the NOR and NAND of ``spare_13``, the NOR of
-``spare_29``, and the muxes of ``spare_01``, ``spare_03`` and ``spare_11``.
-No spare flop is used. 53 of the top's 58 groups, 29 of the spine's 34, and
-every group of the partition stay whole. The fix itself is described in the
-run record of top_11.
+Release 1.2 took six gates of the spine for its metal fix (the ``more`` flag
+and the ``ID`` revision), which the run record of top_11 describes. Release
+1.4 lays the top out again with that change in its RTL, so no spare is in
+use at either level and every group is whole.
 
 Power
 -----
@@ -940,7 +939,7 @@ BIST                                  under 25,000 cycles
 scan chains                           450 flops planned, 500 limit (built: 472 in a
                                       partition, 453 at the top)
 cells                                 17,000 a partition, 12,000 at the top, planned
-                                      (synthesized for release 1.2: 27,765 and 12,894,
+                                      (synthesized for release 1.4: 27,765 and 12,998,
                                       macros and partitions included)
 ====================================  ===================================================
 
@@ -958,55 +957,56 @@ unit, as the next section shows.
 Power and area by unit
 ~~~~~~~~~~~~~~~~~~~~~~
 
-At the workload a partition draws 19.42 mW and the core 85.67 mW (sign-off's
-power check of quad_10 and top_11, at the typical corner, on the activity of
-the bench's ``workload`` run simulated on the routed netlists). The tables
-split these figures by unit, with the standard-cell area and the flops of
-each. A cell without a unit name counts in the units of the register inputs
-that its output reaches through logic, in proportion to the pins reached, or,
-where it reaches none, in the units that feed it. The clock network is a row
-of its own, and the last column adds to each unit the share of the clock
-network that drives its clock pins. The SRAMs' power comes from their
-Liberty alone, so every figure that holds it is an estimate (est.).
+At the workload a partition draws 20.43 mW and the core 89.38 mW (sign-off's
+power check of quad_10 and top_12 in release 1.4's sign-off runs, at the
+typical corner, on the activity of the bench's ``workload`` run, its events
+back to back, simulated on the routed netlists). The tables split these
+figures by unit, with the standard-cell area and the flops of each. A cell
+without a unit name counts in the units of the register inputs that its
+output reaches through logic, in proportion to the pins reached, or, where it
+reaches none, in the units that feed it. The clock network is a row of its
+own, and the last column adds to each unit the share of the clock network
+that drives its clock pins. The SRAMs' power comes from their Liberty alone,
+so every figure that holds it is an estimate (est.).
 ``make power-breakdown`` writes the tables from sign-off's files and checks
 that every sum equals sign-off's figure. The run record *Power and area by unit
-and by class, release 1.2* gives the rule in full and the trials of what a
-re-layout can recover.
+and by class* gives the rule in full and the trials of what a re-layout can
+recover.
 
 ===========================  =====  ==========  ==========  ==========
 Partition unit               Flops  Area (um2)  Power (mW)  With clock
                                                             (mW)
 ===========================  =====  ==========  ==========  ==========
-hit store                      586      62,153       2.614       3.525
-triplet generator            1,197     133,637       0.572       0.886
-circle solver                  719      95,457       1.313       1.560
-vote accumulator               168      16,898       0.829       1.117
-cluster                        995      94,145       1.432       2.479
-recount                      1,128     127,911       0.869       1.734
+hit store                      586      62,153       2.580       3.491
+triplet generator            1,197     133,637       0.605       0.936
+circle solver                  719      95,457       1.386       1.647
+vote accumulator               168      16,898       0.836       1.124
+cluster                        995      94,145       1.509       2.612
+recount                      1,128     127,911       0.914       1.824
 memory wrappers                192      15,358       0.939       1.320
 BIST engine                     54       9,968       0.003       0.008
 reset synchronizer               2         120       0.015       0.019
-ports, queue and sequencing    147      14,444       0.484       0.729
-SRAMs (est.)                     0     451,950       5.892       6.032
-clock network                    0      27,214       4.455       0.007
+ports, queue and sequencing    147      14,444       0.478       0.723
+SRAMs (est.)                     0     451,950       6.575       6.715
+clock network                    0      27,214       4.587       0.007
 spare cells and diodes           0      17,870       0.000       0.000
-partition (est.)             5,188     615,174      19.417      19.417
+partition (est.)             5,188     615,174      20.427      20.427
 ===========================  =====  ==========  ==========  ==========
 
 ======================  =====  ==========  ==========  ==========
 Top unit                Flops  Area (um2)  Power (mW)  With clock
                                                        (mW)
 ======================  =====  ==========  ==========  ==========
-distributor             2,100     177,575       0.911       2.769
-sorter                  1,865     164,775       0.586       2.261
-register port             527      54,213       1.921       2.751
-BIST controller            37       3,008       0.115       0.181
+distributor             2,100     178,635       0.661       2.451
+sorter                  1,865     167,219       0.576       2.167
+register port             527      54,779       1.926       2.788
+BIST controller            37       3,033       0.115       0.182
 reset synchronizer          2         113       0.015       0.019
-ports and test buffers      0       2,353       0.000       0.000
-four partitions (est.)      0                  77.666      77.689
-clock network               0      33,579       4.456       0.000
-spare cells and diodes      0      15,416       0.000       0.000
-total (est.)            4,531     451,033      85.669      85.669
+ports and test buffers      0       2,546       0.000       0.000
+four partitions (est.)      0                  81.709      81.771
+clock network               0      35,622       4.376       0.000
+spare cells and diodes      0      15,437       0.000       0.000
+total (est.)            4,531     457,383      89.377      89.377
 ======================  =====  ==========  ==========  ==========
 
 The SRAMs' row gives their macro area, which the level's standard-cell area
@@ -1017,17 +1017,17 @@ that drive no clock pin. By class the core's power is:
 ==================================  ==============  =========  =========
 Class                               Partition (mW)  Top (mW)   Core (mW)
 ==================================  ==============  =========  =========
-registers                                    8.460      3.469     37.310
-clock network with its gates                 4.455      4.456     22.274
-combinational logic                          0.609      0.078      2.515
-SRAMs (est.)                                 5.892                23.569
+registers                                    8.622      3.217     37.706
+clock network with its gates                 4.587      4.376     22.725
+combinational logic                          0.643      0.076      2.649
+SRAMs (est.)                                 6.575                26.298
 leakage, included above                      0.008      0.006      0.039
-total (est.)                                19.417      8.003     85.669
+total (est.)                                20.427      7.669     89.377
 ==================================  ==============  =========  =========
 
 Registers dominate, and most of their power is the clock pins of flops that
-no gate holds: 951 flops of a partition (4.59 mW, the hit store's 486 count
-flops among them with 2.36 mW) and 583 of the top (2.83 mW, mostly the
+no gate holds: 951 flops of a partition (4.55 mW, the hit store's 486 count
+flops among them with 2.34 mW) and 583 of the top (2.80 mW, mostly the
 register port's counters). The plan gave no count by unit, so these tables
 are the reference for the next one.
 
