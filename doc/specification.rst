@@ -970,8 +970,8 @@ that drives its clock pins. The SRAMs' power comes from their Liberty alone,
 so every figure that holds it is an estimate (est.).
 ``make power-breakdown`` writes the tables from sign-off's files and checks
 that every sum equals sign-off's figure. The run record *Power and area by unit
-and by class* gives the rule in full and the trials of what a re-layout can
-recover.
+and by class, release 1.4* gives the rule in full and the trials of what a
+re-layout can recover.
 
 ===========================  =====  ==========  ==========  ==========
 Partition unit               Flops  Area (um2)  Power (mW)  With clock

@@ -1,19 +1,26 @@
-Power and area by unit and by class, release 1.2 (quad_10, top_11)
-=====================================================================
+Power and area by unit and by class, release 1.4 (quad_10, top_12)
+==================================================================
 
-Sign-off gives one power figure a level, 19.42 mW for a partition and
-85.67 mW for the core, and no record said where it goes. This
+Sign-off gives one power figure a level, 20.43 mW for a partition and
+89.38 mW for the core in release 1.4, and no record said where it goes. This
 record splits both figures, with the standard-cell area and the flops, by unit
 and by class, and lists what the next full re-layout can win back without
 touching the function, the throughput or any target.
 
+The record was first written on release 1.2's layouts (quad_10 and top_11,
+19.42 and 85.67 mW). Its tables now hold release 1.4's figures, with the
+partition's layout unchanged, the top laid out again (top_12) and the
+workload's events offered back to back. The trials of what a re-layout can
+recover were made on release 1.2 and were not repeated.
+
 Source of the figures
 ---------------------
 
-The figures are sign-off's own. We took the power checks of the release 1.2
-clean build (runs quad_10 and top_11, ``signoff run --release`` from a clean
-clone at a92585c) and read, for each level, the table of every instance that
-the check writes (``power/instances.tsv``), the activity it annotated
+The figures are sign-off's own. We took the power checks of release 1.4's
+sign-off runs (quad_10, the partition's release 1.1 layout signed off again,
+and top_12, the top laid out again from release 1.4's RTL) and read, for each
+level, the table of every instance that the check writes
+(``power/instances.tsv``), the activity it annotated
 (``activity/activity.tcl``), the routed netlist it powered (``layout/final.v``)
 and its figures (``report.json``). No power was computed again.
 ``make power-breakdown`` does the split with ``scripts/power_breakdown.py``
@@ -21,20 +28,29 @@ and fails unless every sum equals sign-off's figure. It read:
 
 .. code-block:: text
 
-   ok   rrf_quad units against sign-off power_mw: 19.416552 against 19.416552 mW, difference +0.000000
+   ok   rrf_quad units against sign-off power_mw: 20.427144 against 20.427144 mW, difference +0.000000
+   ok   rrf_quad classes against sign-off power_mw: 20.427144 against 20.427144 mW, difference +0.000000
    ok   rrf_quad standard-cell area against sign-off cell_area_um2: 615174.134400 against 615174.134400 um2, difference -0.000000
-   ok   rrf_quad clock network against sign-off clock_power_mw: 4.454682 against 4.454682 mW, difference +0.000000
-   ok   rrf_quad sequential cells against sign-off sequential_power_mw: 8.460215 against 8.460215 mW, difference +0.000000
-   ok   rrf_quad SRAMs and partitions against sign-off macro_power_mw: 5.892362 against 5.892362 mW, difference +0.000000
-   ok   rrf_top units against sign-off power_mw: 85.668785 against 85.668785 mW, difference -0.000000
-   ok   rrf_top standard-cell area against sign-off cell_area_um2: 451032.624000 against 451032.624000 um2, difference -0.000000
-   ok   rrf_top partitions, 4 x the partition run: 77.666209 against 77.666209 mW, difference +0.000000
+   ok   rrf_quad SRAM area against sign-off macro_area_um2: 451950.411900 against 451950.411900 um2, difference +0.000000
+   ok   rrf_quad clock network against sign-off clock_power_mw: 4.587269 against 4.587269 mW, difference +0.000000
+   ok   rrf_quad sequential cells against sign-off sequential_power_mw: 8.622174 against 8.622174 mW, difference +0.000000
+   ok   rrf_quad combinational cells against sign-off combinational_power_mw: 0.643142 against 0.643142 mW, difference +0.000000
+   ok   rrf_quad SRAMs and partitions against sign-off macro_power_mw: 6.574559 against 6.574559 mW, difference +0.000000
+   ok   rrf_quad leakage against sign-off leakage_power_mw: 0.008406 against 0.008406 mW, difference +0.000000
+   ok   rrf_top units against sign-off power_mw: 89.377369 against 89.377369 mW, difference -0.000000
+   ok   rrf_top classes against sign-off power_mw: 89.377369 against 89.377369 mW, difference -0.000000
+   ok   rrf_top standard-cell area against sign-off cell_area_um2: 457383.024000 against 457383.024000 um2, difference -0.000000
+   ok   rrf_top clock network against sign-off clock_power_mw: 4.375704 against 4.375704 mW, difference +0.000000
+   ok   rrf_top sequential cells against sign-off sequential_power_mw: 3.217128 against 3.217128 mW, difference +0.000000
+   ok   rrf_top combinational cells against sign-off combinational_power_mw: 0.075960 against 0.075960 mW, difference +0.000000
+   ok   rrf_top SRAMs and partitions against sign-off macro_power_mw: 81.708576 against 81.708576 mW, difference +0.000000
+   ok   rrf_top leakage against sign-off leakage_power_mw: 0.005795 against 0.005795 mW, difference +0.000000
+   ok   rrf_top partitions, 4 x the partition run: 81.708576 against 81.708576 mW, difference +0.000000
    power_breakdown: PASS, tables in build/power_breakdown/power_breakdown.rst
 
-The combinational, leakage and macro area checks read the same, so every
-table below sums to its level's total with no difference at the printed
-precision. Cell areas are the LEF's, as the layout and sign-off count them
-(the kit's Liberty gives other areas for ``sg13g2_a22oi_1`` and
+Every table below therefore sums to its level's total with no difference at
+the printed precision. Cell areas are the LEF's, as the layout and sign-off
+count them (the kit's Liberty gives other areas for ``sg13g2_a22oi_1`` and
 ``sg13g2_sdfrbpq_2``).
 
 How the activity was made
@@ -43,18 +59,19 @@ How the activity was made
 Sign-off's power check runs the bench's ``workload`` test (seed 1) in
 Verilator on each level's routed netlist, with the kit's functional cell
 models and zero delay and the rest of the core as RTL, and counts the transitions and the high time of every pin over the
-whole run: 329 us, 37,597 cycles at 8.62 ns, 36 events, 1,858 hits and 26,046
+whole run: 311 us, 36,097 cycles at 8.62 ns, 36 events, 1,858 hits and 26,046
 triplets. The power itself is OpenSTA's at the typical corner (1.2 V, 25 C)
 with the typical SPEF, and every pin has its simulated activity (the check's
-list of pins without one is empty, of 126,296 and 73,363 pins). It leaves out:
+list of pins without one is empty, of 126,296 and 74,121 pins). It leaves out:
 
 - glitches, because the simulation has no delays;
 - BIST and scan, because ``bist_start``, ``scan_en`` and ``test_mode`` never
   toggle in the workload, so the BIST engine, its gate and the scan paths
   show clock and leakage only;
-- other workloads and seeds. The workload paces events at the sustained
-  rate (111 kHz, 5.7 Mhits/s against the 232 Mhits/s capacity), so the core
-  idles most of the time and the clocks dominate;
+- other workloads and seeds. The workload offers its events back to back,
+  which the core takes at 117.5 kHz (6.07 Mhits/s against the 232 Mhits/s
+  capacity), and the partitions vote in only 18% of their cycles, so the
+  clocks dominate;
 - the other three partitions' own activity. Sign-off runs the partition on
   ``u_quad_ne`` and the top counts each partition with that run's power;
 - the SRAMs' real current. Their power is the macro's Liberty alone, so every
@@ -83,7 +100,7 @@ macros and input ports that reach it, split the same way, and a macro's pins
 count for its wrapper. A cell with neither (a tie cell on a macro pin) goes to
 the unit in its name. The reset and scan enable trees reach every unit and
 are split by their loads. In the partition 1,926 cells (16,957 um2,
-0.023 mW) are split over several units, at the top 295 (3,649 um2). Spare
+0.024 mW) are split over several units, at the top 303 (3,828 um2). Spare
 cells and antenna diodes are lines of their own. Fill cells draw nothing and
 are left out of the standard-cell area, as sign-off leaves them out.
 
@@ -94,21 +111,21 @@ Partition
 Unit                         Flops  Gated  Area (um2)  Own (mW)  Clock   With clock
                                                                  (mW)    (mW)
 ===========================  =====  =====  ==========  ========  ======  =============
-hit store                      586     49      62,153     2.614   0.911          3.525
-triplet generator            1,197  1,197     133,637     0.572   0.314          0.886
-circle solver                  719    719      95,457     1.313   0.247          1.560
-vote accumulator               168      9      16,898     0.829   0.288          1.117
-cluster                        995    995      94,145     1.432   1.047          2.479
-recount                      1,128  1,128     127,911     0.869   0.865          1.734
+hit store                      586     49      62,153     2.580   0.911          3.491
+triplet generator            1,197  1,197     133,637     0.605   0.331          0.936
+circle solver                  719    719      95,457     1.386   0.261          1.647
+vote accumulator               168      9      16,898     0.836   0.288          1.124
+cluster                        995    995      94,145     1.509   1.103          2.612
+recount                      1,128  1,128     127,911     0.914   0.910          1.824
 memory wrappers                192      0      15,358     0.939   0.381          1.320
 BIST engine                     54     54       9,968     0.003   0.005          0.008
 reset synchronizer               2      0         120     0.015   0.004          0.019
-ports, queue and sequencing    147     86      14,444     0.484   0.245          0.729
-SRAMs (3, est.)                  0      0     451,950     5.892   0.140          6.032
-clock network                    0      0      27,214     4.455                  0.007
+ports, queue and sequencing    147     86      14,444     0.478   0.245          0.723
+SRAMs (3, est.)                  0      0     451,950     6.575   0.140          6.715
+clock network                    0      0      27,214     4.587                  0.007
 spare cells                      0      0      17,832     0.000                  0.000
 antenna diodes                   0      0          38     0.000                  0.000
-total                        5,188  4,237     615,174    19.417                 19.417
+total                        5,188  4,237     615,174    20.427                 20.427
 ===========================  =====  =====  ==========  ========  ======  =============
 
 The area column is standard-cell area, and the SRAMs' row gives their macro
@@ -121,35 +138,35 @@ share to its own power. Three leaf buffers of the tree drive no clock pin
 Class                                 Cells   Area (um2)  Internal  Switching  Leakage  Total
                                                           (mW)      (mW)       (mW)     (mW)
 ====================================  ======  ==========  ========  =========  =======  ==========
-clock network with its 352 gates       1,954      27,214     2.136      2.318    0.001       4.455
-registers                              5,188     329,466     8.361      0.096    0.004       8.460
-combinational logic from synthesis    22,094     203,211     0.172      0.314    0.003       0.488
-cells added in layout                  4,486      37,413     0.026      0.094    0.001       0.121
-SRAMs (est.)                               3                 5.890      0.001    0.001       5.892
+clock network with its 352 gates       1,954      27,214     2.208      2.379    0.001       4.587
+registers                              5,188     329,466     8.517      0.101    0.004       8.622
+combinational logic from synthesis    22,094     203,211     0.181      0.332    0.003       0.516
+cells added in layout                  4,486      37,413     0.027      0.099    0.001       0.127
+SRAMs (est.)                               3                 6.572      0.001    0.001       6.575
 spare cells                            1,092      17,832     0.000      0.000    0.000       0.000
 antenna diodes                             7          38     0.000      0.000    0.000       0.000
-total                                 34,824     615,174    16.585      2.824    0.008      19.417
+total                                 34,824     615,174    17.506      2.913    0.008      20.427
 ====================================  ======  ==========  ========  =========  =======  ==========
 
 The cells added in layout are the router's repair, hold and port buffers.
-Registers take 44% of the partition's power and the clock network 23%, while
+Registers take 42% of the partition's power and the clock network 22%, while
 the logic between them takes 3%. Most of a register's power is its clock pin,
 so the registers that no gate holds dominate:
 
 ===========================  =====  ============  =================
 Unit                         Flops  Power (mW)    Q changes a cycle
 ===========================  =====  ============  =================
-hit store                      537         2.604              0.000
-vote accumulator               159         0.752              0.051
-memory wrappers                192         0.931              0.005
+hit store                      537         2.570              0.000
+vote accumulator               159         0.755              0.054
+memory wrappers                192         0.931              0.006
 reset synchronizer               2         0.015              0.000
-ports, queue and sequencing     61         0.288              0.012
+ports, queue and sequencing     61         0.283              0.010
 ===========================  =====  ============  =================
 
-These 951 flops draw 4.59 mW, 54% of the registers' power, while their
-outputs change in at most one cycle in twenty. A gated flop with its gate
-closed draws almost nothing (the BIST engine's 54 flops take 3 uW). The hit
-store's 486 count flops alone draw 2.36 mW. Each cell's 3-bit count loads
+These 951 flops draw 4.55 mW, 53% of the registers' power, while their
+outputs change in at most one cycle in eighteen. A gated flop with its gate
+closed draws almost nothing (the BIST engine, 54 flops and their logic, takes
+3 uW). The hit store's 486 count flops alone draw 2.34 mW. Each cell's 3-bit count loads
 only on a kept hit into that cell, a clear or a flush, but synthesis gives
 these flops no gate, not even at a 2-bit threshold (see the trials below), and
 we have not found why.
@@ -161,35 +178,35 @@ Top
 Unit                    Flops  Gated  Area (um2)  Own (mW)  Clock   With clock
                                                             (mW)    (mW)
 ======================  =====  =====  ==========  ========  ======  ==========
-distributor             2,100  2,014     177,575     0.911   1.858       2.769
-sorter                  1,865  1,784     164,775     0.586   1.675       2.261
-register port             527    136      54,213     1.921   0.830       2.751
-BIST controller            37     14       3,008     0.115   0.066       0.181
+distributor             2,100  2,014     178,635     0.661   1.790       2.451
+sorter                  1,865  1,784     167,219     0.576   1.591       2.167
+register port             527    136      54,779     1.926   0.862       2.788
+BIST controller            37     14       3,033     0.115   0.067       0.182
 reset synchronizer          2      0         113     0.015   0.004       0.019
-ports and test buffers      0      0       2,353     0.000   0.000       0.000
-partitions (4, est.)        0      0                77.666   0.023      77.689
-clock network               0      0      33,579     4.456               0.000
+ports and test buffers      0      0       2,546     0.000   0.000       0.000
+partitions (4, est.)        0      0                81.709   0.062      81.771
+clock network               0      0      35,622     4.376               0.000
 spare cells                 0      0      13,260     0.000               0.000
-antenna diodes              0      0       2,156     0.000               0.000
-total                   4,531  3,948     451,033    85.669              85.669
+antenna diodes              0      0       2,177     0.000               0.000
+total                   4,531  3,948     457,383    89.377              89.377
 ======================  =====  =====  ==========  ========  ======  ==========
 
 ========================================  ======  ==========  ========  =========  =======  ==========
 Class                                     Cells   Area (um2)  Internal  Switching  Leakage  Total
                                                               (mW)      (mW)       (mW)     (mW)
 ========================================  ======  ==========  ========  =========  =======  ==========
-clock network with its 532 gates           2,654      33,579     2.550      1.905    0.001       4.456
-registers                                  4,531     287,798     3.434      0.031    0.003       3.469
-combinational logic from synthesis         7,990      77,373     0.016      0.024    0.001       0.041
-cells added in layout                      3,929      36,867     0.005      0.031    0.001       0.037
-partitions, 4 x 19.417 mW (est.)               4                                               77.666
+clock network with its 532 gates           2,804      35,622     2.491      1.884    0.001       4.376
+registers                                  4,531     287,807     3.184      0.030    0.003       3.217
+combinational logic from synthesis         8,056      78,014     0.017      0.026    0.001       0.044
+cells added in layout                      4,076      40,503     0.005      0.027    0.001       0.032
+partitions, 4 x 20.427 mW (est.)               4                                               81.709
 spare cells                                  812      13,260     0.000      0.000    0.000       0.000
-antenna diodes                               396       2,156     0.000      0.000    0.000       0.000
-total                                     20,316     451,033     6.005      1.992    0.006      85.669
+antenna diodes                               400       2,177     0.000      0.000    0.000       0.000
+total                                     20,683     457,383     5.697      1.966    0.006      89.377
 ========================================  ======  ==========  ========  =========  =======  ==========
 
-Over the whole core, registers take 37.3 mW (44%), the SRAMs 23.6 mW (28%,
-estimate), the clock networks 22.3 mW (26%), combinational logic 2.5 mW (3%)
+Over the whole core, registers take 37.7 mW (42%), the SRAMs 26.3 mW (29%,
+estimate), the clock networks 22.7 mW (25%), combinational logic 2.6 mW (3%)
 and leakage 0.04 mW. The top's register port holds 391 flops that no gate
 holds, for 1.90 mW: its ten 32-bit counters are written
 ``count <= count + increment`` in every cycle, which gives synthesis no enable
@@ -202,8 +219,10 @@ one. The flop counts above are the figures for the next plan to start from.
 What the next re-layout can recover
 -----------------------------------
 
-Each measure keeps the function, the throughput and every target. Each was
-tried in a scratch folder of the build: synthesis of the partition or the top
+Each measure keeps the function, the throughput and every target. The
+trials ran on release 1.2's sources and layouts (quad_10, top_11), and their
+gains are estimated from release 1.2's power tables, at the workload as it
+then paced its events. Each was tried in a scratch folder of the build: synthesis of the partition or the top
 with the project's synthesis script and 4 threads, the partition's placement
 through ``make -f flow/quad/quad.mk quad-place quad-cts`` with a work folder
 of its own, and the spare grid placed again in OpenROAD on copies of the
