@@ -19,3 +19,4 @@ top_09,rrf_top,RTL of top_08 on quad_09's views; 34 spare groups in the spine,GD
 quad_10,rrf_quad,RTL of quad_08 (release 1.0 synthesis); 78 spare groups (layout of quad_09),sign-off PASS under the release bars,0.00,0.00,0.062,0,0,34821,615174,52.8,top_10_release.rst
 top_10,rrf_top,RTL of top_08 on quad_10's views; 58 spare groups in the spine and the channel,sign-off PASS under the release bars,0.00,0.00,0.102,0,0,20312,451033,95.3,top_10_release.rst
 top_11,rrf_top,release 1.2 sources; release 1.1 layout (top_10) with the more flag and ID revision on six spare gates in metal only,sign-off PASS under the release bars,0.00,0.00,0.102,0,0,20312,451033,95.3,top_11_eco.rst
+top_12,rrf_top,release 1.4 sources (design.json); top laid out again from the RTL on quad_10's views; 58 spare groups with none in use,sign-off FAIL under the release bars: 29 checks passed; goals failed on the sustained throughput (listed in signoff/pending) and levels and record after it,0.00,0.00,0.098,0,0,20679,457383,95.4,top_12_relayout.rst
