@@ -169,9 +169,9 @@ constraints' own ``clk`` edge, every input meets its budget over the views'
 whole tables and every output up to its pin's capacitance limit. The input
 and load bounds above are where the shortest tables end, not where a check
 fails. Note that the input transition tables of ``scan_in[40]`` and
-``scan_in[41]`` end at 0.865 ns in release 1.4's slow view, below the
-0.9 ns above, so ``make port-ranges`` fails these two ports until the views
-are written with longer tables.
+``scan_in[41]`` in release 1.4's views end below the 0.9 ns above (0.865 to
+0.893 ns, depending on the corner), so ``make port-ranges`` fails these two
+ports until the views are written with longer tables.
 
 The ranges hold the block's mean clock arrival at the value that sign-off
 measures with the constraints' driver on ``clk``. A slower ``clk`` edge also
@@ -520,8 +520,8 @@ flat setup / hold slack, both levels    +0.894 ns / +0.043 ns                  t
 output hold read through the views,     +0.175 ns at least, on the reader's    top_12, ``make readback``
 fast                                    estimate of the mean insertion
                                         (``make readback`` fails, see below)
-``clk`` transition at which a port      none up to the tables' end (0.995 ns   top_12, ``make port-ranges``
-budget first fails                      at every corner)
+``clk`` transition at which a port      none up to the tables' end (0.995      top_12, ``make port-ranges``
+budget first fails                      or 0.996 ns)
 stand-alone SDC in OpenSTA against      worst setup and hold within 5 ps in    quad_10, top_11,
 sign-off                                every mode at every corner             ``make handoff-sdc-check``
 partition Liberty against its netlist   every arc within 3.1 ps at slow,       quad_10,
