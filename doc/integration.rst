@@ -517,9 +517,8 @@ slow                                    in the partitions
 setup / hold slack, top                 +0.741 ns / +0.098 ns                  top_12
 setup / hold slack, partition           +0.327 ns / +0.062 ns                  quad_10
 flat setup / hold slack, both levels    +0.894 ns / +0.043 ns                  top_12
-output hold read through the views,     +0.175 ns at least, on the reader's    top_12, ``make readback``
-fast                                    estimate of the mean insertion
-                                        (``make readback`` fails, see below)
+output hold read through the views,     +0.179 ns at least                     top_12, ``make readback``
+fast
 ``clk`` transition at which a port      none up to the tables' end (0.995      top_12, ``make port-ranges``
 budget first fails                      or 0.996 ns)
 stand-alone SDC in OpenSTA against      worst setup and hold within 5 ps in    quad_10, top_11,
@@ -551,8 +550,5 @@ GDS cells against the LVS netlists      equal at both levels, fill aside       t
 
 The pins and straps of top_12's abstract are release 1.1's, shape for shape.
 On top_12 ``make readback`` judges every port within its budget at all three
-corners but fails, because the flat timing at fast no longer reports a port
-path whose clock latency it can take as the mean insertion (the thinnest
-paths there end at ``scan_out[51]`` for setup and start at ``reg_wdata[0]``
-for hold), so the fast corner rests on the reader's estimate. The replay of
+corners. The replay of
 top_12's patterns and the stand-alone SDC check were not run for release 1.4.

@@ -35,7 +35,7 @@ checks from both levels' sign-off extraction in the same runs.
 | clock, setup slack in func, bist and shift at slow, typical and fast | 116 MHz (8.62 ns), 0.26 ns uncertainty | partition +0.327 ns (shift recovery; +0.901 ns in func), top +0.741 ns (shift recovery from `rst_n`; +1.520 ns in func, `reg_addr` into the read data register) | quad_10, top_12 (release 1.4 sign-off) |
 | hold slack at every corner | 0.05 ns uncertainty | partition +0.062 ns, top +0.098 ns (`reg_wdata[0]` into `u_regs.bist_start`, fast) | quad_10, top_12 (release 1.4 sign-off) |
 | flat timing across both levels on sign-off's extraction | no negative slack | setup +0.894 ns (func, slow, hit RAM read; +0.738 ns in shift), hold +0.043 ns (fast, `reg_wdata[0]` into `u_regs.bist_start`) | top_12, `make -f flow/top/top.mk top-flat-timing` (`scripts/flat_timing.tcl`) |
-| port budgets | hit 3.9 ns, ring 3.4 ns, reg 4.3 ns | met, both directions of each handshake; the top's views read as a chip reads them keep +0.175 ns of hold at the outputs at fast, but `make readback` fails on top_12 because the flat timing at fast reports no port path to take the mean insertion from, so that corner rests on the reader's estimate | top_12 (sign-off sdc, slack), `make readback` |
+| port budgets | hit 3.9 ns, ring 3.4 ns, reg 4.3 ns | met, both directions of each handshake; the top's views read as a chip reads them keep +0.179 ns of hold at the outputs at fast | top_12 (sign-off sdc, slack), `make readback` |
 | insertion delay, late-derated, slow | 5.1 ns (2.2 top + 2.4 partition) | 2.96 ns at most, at the top's own registers (0.77 ns to a partition's clock pin, 2.10 ns inside); SRAM clock pins lead their capture flops by 0.52 to 0.67 ns with 0.05 ns of slew | top_12, `scripts/insertion_delay.tcl` |
 | functional SRAM setup slack, all four partitions | at least 0.6 ns | 0.894 ns (hit RAM read) | top_12, `scripts/sram_slack.tcl` |
 | static IR drop | 2% partition, 1% top | 0.126%, 0.156% | quad_10, top_12 (release 1.4 sign-off) |
