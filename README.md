@@ -20,7 +20,7 @@ outline are colored by port group.
 `make picture` writes this picture and the partition's own
 ([doc/images/rrf_quad.png](doc/images/rrf_quad.png)) from the last builds.
 
-**Release 1.3.** Release 1.3 keeps release 1.2's layouts at both levels, with no change to the RTL of the layouts, the flow or the silicon revision (`ID` still reads 0x02). It hardens the bench against other mutant draws, adds a device-level LVS verdict of both levels with the SRAM as a black box, explains the top's high `reg_addr` setup arcs, and records where the power and area go (*Changes since release 1.2* below). Both levels end their whole sign-off runs with SIGNOFF PASS under the release bars, and `make signoff SIGNOFF_ARGS=--release` ran in one command from a clean clone at bed0fbe, in 148 minutes on eight sign-off threads, with the mutant draws (sign-off's own and seeds 1 to 4) beside it in the same clone: it rebuilt release 1.1's layouts (`make base-check` found both equal to release 1.1's clean rebuilds), applied release 1.2's eco stage, wrote the hand-off, both levels ended in SIGNOFF PASS with their record checks within 2% of `runs/signoff.csv`, and every project check passed, the device-level LVS of both levels among them. The figures on this page come from that run (release run 1.3, `runs/release_1_3.rst`), whose layouts are runs quad_10 and top_11, unless a row names another. The commits after bed0fbe add only proofs and records, and the landing checks pass in a fresh clone with an empty HOME at e5817eb (10 of 10 steps in 17 minutes). Release 1.2 is commit baa7d53 (figures from a92585c), release 1.1 commit 15ceca4 and release 1.0 commit 2c474ba; *Changes since release 1.2* says how to rebuild them. Release 1.3 is rebuilt by the same command in a clean clone of bed0fbe or of any later commit of this release.
+**Release 1.4.** Release 1.4 mends two faults of the top (a ring center fitted past the plane's edge was reported at the opposite edge, and `hit_ready` stayed high for three edges after a BIST start), lays the top out again from its RTL (run top_12) on release 1.1's partition (quad_10), reads `ID` 0x52524603, sets the throughput goals on the workload's sustained figures and corrects the documents (*Changes since release 1.3* below). RELEASE_RESULT Release 1.3 is commit bed0fbe, release 1.2 baa7d53 (figures from a92585c), release 1.1 15ceca4 and release 1.0 2c474ba; *Changes since release 1.3* says how to rebuild them.
 
 ## Targets and results
 
@@ -47,7 +47,7 @@ checks from both levels' sign-off extraction in the same runs.
 | sustained triplet rate, events back to back | 464 M/s | 85.02 M/s, not met (listed in `signoff/pending`) | bench workload (`runs/throughput_sustained.rst`) |
 | solver latency | 16 cycles | 11 cycles, asserted on every vote | every bench run |
 | line and branch coverage | 90% | partition 99.4% and 99.0%, top 99.6% and 99.3% | quad_10 and top_12 coverage (release 1.4 sign-off) |
-| mutants caught | 26 of 30, 14 of 20 in control logic | sign-off's own draw: partition 29 of 30 and 17 of 20, top 28 of 30 and 17 of 20; seeds 2, 3 and 4: partition 27, 29 and 27 of 30 and 20, 18 and 16 of 20, top 27, 27 and 27 of 30 and 19, 17 and 18 of 20; of 76 survivors of release 1.2's bench, 2 still without an answer and 2 listed with a reason (`runs/mutant_draws.rst`) | release run 1.3, `make -k mutant-draws` in the same clone |
+| mutants caught | 26 of 30, 14 of 20 in control logic | sign-off's own draw on release 1.4's sources: partition 29 of 30 and 17 of 20, top 28 of 30 and 17 of 20, with the same survivors as release 1.3, each answered by a proof; seeds 1 to 4 on release 1.3's sources: partition 27, 27, 29 and 27 of 30 and 18, 20, 18 and 16 of 20, top 27 of 30 in each and 17, 19, 17 and 18 of 20, and all 76 survivors of release 1.2's bench answered, 2 of them listed with a reason (`runs/mutant_draws.rst`) | own draw: release 1.4's sign-off runs; seeds: release run 1.3 |
 | partition utilization at the floorplan | 52% | 52.8% (51.9% without the spare cells) | quad_10, `scripts/floorplan_check.tcl` |
 | die area | at most 2,100,000 um2 a partition, 9,400,000 um2 the top | 1685.8 x 1190.7 um (2,007,200 um2), 3691.7 x 2445.7 um (9,028,600 um2) | quad_10, top_12 (sign-off goals) |
 | outline, channels | about 3:2, at most 50 um | 1.51 : 1, channel 41.6 um | top_12, `scripts/floorplan_check.tcl` |
@@ -483,13 +483,17 @@ Open:
   partition. Meeting the goals needs an architecture change. Both stand in
   `signoff/pending`, and the top's sign-off lists them as open items
   (`runs/throughput_sustained.rst`).
-- **Thin margins.** Hold at the fast corner has 63 ps in the partition and
-  65 ps flat, at the hit RAM's data inputs, and the chip reads +0.112 ns of
-  hold at the top's outputs through the views (`make readback`). The port
-  budgets hold up to a `clk` transition of 0.5 ns at the block's pin, and
-  the first fails at 0.62 ns (`make port-ranges`, `runs/port_ranges.rst`).
+- **Thin margins.** Hold at the fast corner has 62 ps in the partition, at
+  the hit RAM's data inputs, and 43 ps flat, from `reg_wdata[0]` into the
+  new BIST start decode, and the chip reads +0.179 ns of hold at the top's
+  outputs through the views (`make readback`). On top_12 no port budget
+  fails before the views' `clk` transition tables end (0.995 ns), but the
+  input transition tables of `scan_in[40]` and `scan_in[41]` end at 0.865
+  to 0.893 ns, short of the 0.9 ns that the integration notes state, so
+  `make port-ranges` fails on those two pins (`runs/port_ranges.rst` holds release
+  1.1's run).
 - **Scan patterns.** The files hold 926 patterns for the partition and
-  1,466 for the top, more than a compacting ATPG would need. The SRAMs'
+  1,519 for the top, more than a compacting ATPG would need. The SRAMs'
   read data cannot be set by a tester, so the 192 read-capture flops of each
   partition are masked in every expected response (`runs/scan_capture.rst`),
   and the faults that reach only the macros or those flops are
@@ -516,17 +520,16 @@ Open:
 - **The top's own views.** Checked like the partition's, the top's Liberty
   keeps clock-to-output within 22 ps of OpenSTA on its netlist, but the rise
   setup of `reg_addr[4]` and `reg_addr[6]` reads 5.9 and 6.2 ps high at
-  slow in top_11, above the 5 ps floor. The view writer times each input
+  slow in top_11, above the 5 ps floor (not checked again on top_12). The view writer times each input
   with the others at the 1.0 ns slew limit, and the address decode passes
   their slew on. Timed the same way, the netlist agrees within 0.6 ps. No
   Liberty arc can follow a neighbour's slew, so the views stay a bound and
   the check keeps the two failures (`runs/handoff_views.rst`).
 - **Spare cells.** They take 3.0% of the partition's standard-cell area and
-  3.1% of the top's, above the usual 1 to 2%, because two scan flops are
+  3.2% of the top's, above the usual 1 to 2%, because two scan flops are
   more than half of a group and the grid keeps every cell within about
-  100 um (119 um at most in the partition, 116 um at the top). Release 1.2
-  uses six spare gates in five of the spine's 34 groups, so 53 of the top's
-  58 groups remain whole, and no spare flop. Using a spare flop would move
+  100 um (119 um at most in the partition, 117 um at the top). Release 1.4's
+  top uses none, so all 58 of its groups are whole. Using a spare flop would move
   its clock pin onto the tree by a metal change alone, without a tree
   repair, which no change has tried yet.
 - **Smaller points.** A burst into one quadrant runs at the full rate up to
