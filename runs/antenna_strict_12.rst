@@ -16,5 +16,6 @@ stricter reading, the 400 antenna diodes of the new layout included.
 
 As before, the deck was not run on a layout with a known violation, so this
 run shows only that the merged top passes it. The release run's clean build
-writes the same GDS from the same sources, but the deck was not run on that
-copy.
+wrote the same merged GDS: ``scripts/gds_digest.py`` gives
+dda818c3b26392e537b74c63d880b817 for both (7,685,326 records, dates
+cleared), and the top's final DEF is equal byte for byte.
