@@ -493,7 +493,7 @@ partition's layout of release 1.1, signed off again) and top_12 (the top laid
 out again from release 1.4's RTL), from the hand-off written in the same
 build with its scan capture, scan map and ATPG runs, from the project's timing
 checks and read-back on that build, and from the bench's BIST run in both
-sign-off runs. Rows that name top_11 were not measured again on top_12. The
+sign-off runs. The
 run records give the report lines.
 
 ======================================  =====================================  ============================
@@ -521,7 +521,7 @@ output hold read through the views,     +0.179 ns at least                     t
 fast
 ``clk`` transition at which a port      none up to the tables' end (0.995      top_12, ``make port-ranges``
 budget first fails                      or 0.996 ns)
-stand-alone SDC in OpenSTA against      worst setup and hold within 5 ps in    quad_10, top_11,
+stand-alone SDC in OpenSTA against      worst setup and hold within 5 ps in    quad_10, top_12,
 sign-off                                every mode at every corner             ``make handoff-sdc-check``
 partition Liberty against its netlist   every arc within 3.1 ps at slow,       quad_10,
 and delivered SPEF in OpenSTA           typical and fast                       ``make views-arcs``
@@ -540,8 +540,8 @@ scan patterns and their coverage        926 (partition) and 1,519 (top),       q
                                         stuck-at test coverage 98.60% and      ``make atpg``
                                         98.82% with memory-blocked faults in
                                         the denominator
-scan patterns replayed on the routed    926 of 926 (partition) and 1,466 of    top_11, scan replay
-netlists                                1,466 (top)
+scan patterns replayed on the routed    926 of 926 (partition) and 1,519 of    top_12, scan replay
+netlists                                1,519 (top)
 antenna diodes in the LVS netlists      400 at the top, 7 in a partition       top_12, quad_10,
                                                                                ``make lvs-cells``
 GDS cells against the LVS netlists      equal at both levels, fill aside       top_12, quad_10,
@@ -550,5 +550,4 @@ GDS cells against the LVS netlists      equal at both levels, fill aside       t
 
 The pins and straps of top_12's abstract are release 1.1's, shape for shape.
 On top_12 ``make readback`` judges every port within its budget at all three
-corners. The replay of
-top_12's patterns and the stand-alone SDC check were not run for release 1.4.
+corners.

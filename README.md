@@ -20,7 +20,7 @@ outline are colored by port group.
 `make picture` writes this picture and the partition's own
 ([doc/images/rrf_quad.png](doc/images/rrf_quad.png)) from the last builds.
 
-**Release 1.4.** Release 1.4 mends two faults of the top (a ring center fitted past the plane's edge was reported at the opposite edge, and `hit_ready` stayed high for three edges after a BIST start), lays the top out again from its RTL (run top_12) on release 1.1's partition (quad_10), reads `ID` 0x52524603, sets the throughput goals on the workload's sustained figures and corrects the documents (*Changes since release 1.3* below). RELEASE_RESULT Release 1.3 is commit bed0fbe, release 1.2 baa7d53 (figures from a92585c), release 1.1 15ceca4 and release 1.0 2c474ba; *Changes since release 1.3* says how to rebuild them.
+**Release 1.4.** Release 1.4 mends two faults of the top (a ring center fitted past the plane's edge was reported at the opposite edge, and `hit_ready` stayed high for three edges after a BIST start), lays the top out again from its RTL (run top_12) on release 1.1's partition (quad_10), reads `ID` 0x52524603, sets the throughput goals on the workload's sustained figures and corrects the documents (*Changes since release 1.3* below). `make signoff SIGNOFF_ARGS=--release` ran in one command from a clean clone at 5b0f60a (release run 1.4, `runs/release_1_4.rst`): it rebuilt both layouts (`make base-check` found the partition equal to release 1.1's), wrote the hand-off and ran both levels' sign-off and every project check. The partition ends in SIGNOFF PASS under the release bars. The top passes 31 of its checks, its record check within 2% of `runs/signoff.csv` among them, and fails only `goals`, on the two throughput goals that `signoff/pending` lists as misses, so under the release bars, which admit no open item, it ends SIGNOFF FAIL and is not signed off. Of the project checks only the views' read-back failed in that run, for want of a fast-corner insertion figure in the flat timing; commit e346208 mends the check, and it passes on the release run's build (0 failures). The device-level LVS of both levels matched, and its four faulty netlists failed. The run took 129 minutes on eight sign-off threads. The figures on this page come from that run or, where a row names them, from the build of the same sources whose sign-off runs gave `runs/signoff.csv` (layouts quad_10 and top_12; the release run's top DEF is equal to it byte for byte). The landing checks passed in a fresh clone with an empty HOME at 6df227f (10 of 10 steps in 19 minutes), and the commits after 5b0f60a change only checks of the project's own, proof scripts, records and documents. Release 1.4 is rebuilt by the same command in a clean clone of 5b0f60a or of any later commit of this release. Release 1.3 is commit bed0fbe, release 1.2 baa7d53 (figures from a92585c), release 1.1 15ceca4 and release 1.0 2c474ba; *Changes since release 1.3* says how to rebuild them.
 
 ## Targets and results
 
@@ -54,8 +54,8 @@ checks from both levels' sign-off extraction in the same runs.
 | cells | about 17,000 a partition and 12,000 at the top (ceilings 34,000 and 24,000) | 27,762 and 12,994 synthesized, 34,821 and 20,679 placed (1,092 and 812 of them spares, none in use) | quad_10, top_12 |
 | power at the workload | none | 20.4 mW a partition, 89.4 mW for the core: registers 42%, SRAMs 29% (an estimate from their Liberty), clock network 25%, logic 3%, by unit and class in the specification's *Power and area by unit* | quad_10, top_12 (release 1.4 sign-off), `make power-breakdown` (`runs/power_breakdown.rst`) |
 | DRC, LVS, router, antennas | none | none at either level (partition DRC with the kit's extra rules, top DRC without them, as sign-off runs a die of this size at release); the stricter antenna deck found nothing on release 1.1's merged top GDS and has not been run on top_12 | quad_10, top_12 (release 1.4 sign-off), `runs/antenna_strict_10.rst` |
-| device-level LVS of the hand-off | the kit's deck matches | release 1.3's layouts (top_11): both levels match with the SRAM as a black box (its pins compared), the top with the partition as a black box as well; four faulty netlists each fail. Not run on top_12 | release run 1.3, `make lvs`, `make lvs-faults` (`runs/lvs_device.rst`, `runs/release_1_3.rst`) |
-| hand-off | views of both levels, checked | LEF, Liberty (3 corners, from the delivered SPEF, the partition's within 3.1 ps of OpenSTA on its netlist), SPEF (3 corners), GDS, netlists for simulation and for LVS (their cells equal the GDS's), stand-alone SDC (each mode and corner), budgets, BIST map, scan chains, scan patterns, spare cell lists, manifest; committed text views equal to the build. OpenSTA on the hand-off alone gave sign-off's worst setup and hold in every mode at every corner within 2 ps on top_11, and was not run on top_12 | top_12, `make handoff`, `make views-arcs`, `make lvs-cells`; top_11, `make handoff-sdc-check` (`runs/handoff_sdc.rst`, `runs/handoff_views.rst`, `runs/lvs_netlists.rst`) |
+| device-level LVS of the hand-off | the kit's deck matches | both levels match with the SRAM as a black box (its pins compared), the top with the partition as a black box as well, in 7.6 and 13.9 minutes; four faulty netlists each fail | release run 1.4, `make lvs`, `make lvs-faults` (`runs/lvs_device.rst`, `runs/release_1_4.rst`) |
+| hand-off | views of both levels, checked | LEF, Liberty (3 corners, from the delivered SPEF, the partition's within 3.1 ps of OpenSTA on its netlist), SPEF (3 corners), GDS, netlists for simulation and for LVS (their cells equal the GDS's), stand-alone SDC (each mode and corner), budgets, BIST map, scan chains, scan patterns, spare cell lists, manifest; committed text views equal to the build. OpenSTA on the hand-off alone gives sign-off's worst setup and hold in all 18 sessions within 5 ps | top_12, `make handoff`, `make views-arcs`, `make lvs-cells`; release run 1.4, `make handoff-sdc-check` (`runs/handoff_sdc.rst`, `runs/handoff_views.rst`, `runs/lvs_netlists.rst`) |
 | stuck-at test coverage of the scan patterns | 95% a level, or every fault left classed | counted as a test team counts it (faults that only an SRAM or a masked flop would show in the denominator), 98.60% and 98.82%; 100% with every untestable fault out of the denominator; fault coverage 91.27% and 91.22% (926 and 1,519 patterns) | quad_10, top_12, `make atpg` in `make handoff` (`runs/scan_atpg.rst`) |
 | spare cells | a group within about 100 um of every logic cell | 78 groups a partition, 58 at the top; farthest logic cell 119 and 117 um from a group; no spare is in use, so every group of both levels is whole | quad_10, top_12, spare lists of `make handoff`, specification *Spare cells* |
 
@@ -447,6 +447,25 @@ Closed for release 1.3 (`runs/mutant_draws.rst`, `runs/lvs_device.rst`,
 - The cause of the top's high `reg_addr[4..7]` setup arcs is found (the views
   stay a bound, see *Open*).
 
+Closed for release 1.4 (`runs/top_faults_1_4.rst`, `runs/top_12_relayout.rst`,
+`runs/release_1_4.rst`, `runs/antenna_strict_12.rst`,
+`runs/throughput_sustained.rst`):
+
+- A ring center fitted past the plane's edge is reported at the edge on its
+  own side, and `hit_ready` falls at the edge that accepts a BIST start when
+  no event is open. Each has a test that failed on release 1.3's RTL.
+- The top is laid out again from its RTL, with release 1.1's pins, and
+  passes every sign-off check but the throughput goals, with the device-level
+  LVS, the stricter antenna deck and every project check.
+- The two surviving mutants that release 1.3 left without an answer (top own
+  17 and 106) are proved, and all 63 proofs pass on release 1.4's sources.
+- The throughput goals are judged on the workload's sustained figures, and
+  their misses are listed.
+- The documents' corrections: the single-ring promise as the model measures
+  it, the blocked-quadrant figure, the solver's width, the waiver reason of
+  the partition's reset crossing in scan, and the counters', BIST and reset
+  timing at the ports.
+
 Open:
 
 - **Surviving mutants.** Every draw meets both bars, and every one of the
@@ -457,8 +476,12 @@ Open:
   join their steps by an argument from the RTL, and five BIST survivors of
   the top are caught only by BIST runs with a faulty macro, which are not
   part of sign-off's bench (`runs/mutant_draws.rst` and its group records).
-  The last run of `make mutant-proofs` over every group proved all 63
-  proofs, but the solver window of partition seed 1 mutant 17 took 585 s of
+  On release 1.4's sources sign-off's own draws keep the same survivors,
+  and `make mutant-proofs` proved all 63 proofs (`runs/release_1_4.rst`),
+  its edits mapped from release 1.3's lines through a diff where the new
+  top moved them. The seeded draws were not run again on release 1.4's
+  top, whose sorter, register block and BIST controller changed. In an
+  earlier run the solver window of partition seed 1 mutant 17 took 585 s of
   its 600 s limit with three cases at a time. The merged miter of top own
   mutant 106 has not been seen to fail on its bad copy, whose change shows
   only after a whole fit.
