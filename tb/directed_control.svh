@@ -1,6 +1,8 @@
   // Control paths, with exact cycle counts at the ports. The specification
   // fixes the two-edge reset release, the 512-cycle clearing pass and the
-  // 14,876 cycles from the BIST write to the done flag. The edge at which
+  // BIST figure of 14,876 cycles, counted as the interface's Memory BIST
+  // counts it: from the edge that accepts the write to the edge at which
+  // reg_ack returns the earliest read of STATUS with [1] at 1. The edge at which
   // hit_ready rises after a reset or a BIST run, and the voting phase of a
   // fixed event, it leaves open. Those are the bench's own expectations,
   // measured on the design, which follow from the state machines because no
@@ -13,7 +15,7 @@
   // the figure of the idle run in test_bist
   function automatic void check_bist_figure(longint cycles);
     if (cycles != CONTROL_BIST_DONE_CYCLES) begin
-      board.fail($sformatf("BIST: done seen %0d cycles after the write, the specification gives %0d",
+      board.fail($sformatf("BIST: the earliest read returning done returned %0d cycles after the write, the specification gives %0d",
                            cycles, CONTROL_BIST_DONE_CYCLES));
     end
   endfunction

@@ -1710,11 +1710,14 @@ module rrf_tb;
   //--------------------------------------------------------------------------
   // BIST with events in every stage
 
-  // The polls are STATUS reads about two cycles apart. At ignored_write_poll
-  // a second start is written, at release_poll the output sink takes records
-  // again, and at input_poll the held input words go on.
+  // The polls are STATUS reads accepted at every second edge, the first at
+  // the second edge after the one that accepts the write, or first_poll_delay
+  // edges later. At ignored_write_poll a second start is written, at
+  // release_poll the output sink takes records again, and at input_poll the
+  // held input words go on. cycles counts from the edge that accepts the
+  // write to the edge that accepts the first read returning STATUS [1] at 1.
   task automatic run_bist(output longint cycles, input int ignored_write_poll, input int release_poll,
-                          input int input_poll);
+                          input int input_poll, input int first_poll_delay = 0);
     logic [31:0] status;
     logic [31:0] rdata;
     longint write_edge;
@@ -1748,6 +1751,7 @@ module rrf_tb;
     last_running = write_edge;
     polls = 0;
     cycles = -1;
+    repeat (first_poll_delay) @(posedge clk);
     forever begin
       reg_access(1'b0, ADDR_STATUS, 32'h0, status, read_edge);
       polls++;
@@ -1923,20 +1927,38 @@ module rrf_tb;
   task automatic test_bist();
     tb_stimulus s;
     longint cycles;
+    longint cycles_other_phase;
     reset_core();
 
-    // Idle run, which gives the figure, with an event offered from the edge
-    // that accepts the write. No word of it may be taken until the run is
-    // over, and it is then processed.
+    // Idle run, with an event offered from the edge that accepts the write.
+    // No word of it may be taken until the run is over, and it is then
+    // processed.
     hold_input = 1'b1;
     board.single_ring_event(90.0, 90.0, 12.0, 0, 1'b0);
     run_bist(cycles, 0, 0, -1);
-    $display("FIGURE bist_cycles %0d", cycles);
-    check_bist_figure(cycles);
-    if (cycles > 25000) board.fail($sformatf("BIST took %0d cycles", cycles));
     wait_idle(20000, "event after an idle BIST");
     wait_cycles(10);
     check_counters("after an idle BIST");
+
+    // A second idle run reads STATUS in the other phase, one edge later. The
+    // two runs between them read at every edge near the end, so the earlier
+    // of their first reads returning [1] at 1 is the earliest edge that
+    // accepts such a read whatever a program's poll phase, and the figure
+    // ends one edge after it, where reg_ack returns that read.
+    run_bist(cycles_other_phase, 0, 0, 0, 1);
+    $display("BIST: first read returning done accepted %0d and %0d cycles after the write in the two poll phases",
+             cycles, cycles_other_phase);
+    if (cycles - cycles_other_phase != 1 && cycles_other_phase - cycles != 1) begin
+      board.fail($sformatf("BIST: the two poll phases saw done %0d and %0d cycles after the write, not one edge apart",
+                           cycles, cycles_other_phase));
+    end
+    if (cycles_other_phase < cycles) cycles = cycles_other_phase;
+    cycles = cycles + 1;
+    $display("FIGURE bist_cycles %0d", cycles);
+    check_bist_figure(cycles);
+    if (cycles > 25000) board.fail($sformatf("BIST took %0d cycles", cycles));
+    wait_cycles(10);
+    check_counters("after the second idle BIST");
 
     // events in every stage, the open event ending at once and then after a pause
     loaded_bist(1'b0);
