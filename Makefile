@@ -7,6 +7,8 @@
 #   make mutant-proofs  the equivalence proofs of mutants that no test can catch, tests/proofs,
 #                    and the core BIST with a stuck bit in one macro at a time
 #   make model       the reference model's tests
+#   make solver-bins the circle solver's votes at RECIP_BITS 10, 12 and 14 on one million
+#                    random triplets against the model's exact bins, and faulty copies
 #   make quad        the partition to GDS and its views
 #   make top         the top level to GDS
 #   make signoff     both levels from a clean build, sign-off and own checks
@@ -53,10 +55,13 @@ BENCH_MAKE = $(MAKE) --no-print-directory -f tb/bench.mk
 .PHONY: readback readback-faults handoff-sdc-check handoff-sdc-faults port-ranges
 .PHONY: readback readback-faults eco-trial pin-check pin-check-fault pin-files
 .PHONY: lvs-netlists lvs-cells lvs-cells-faults lvs lvs-faults lvs-quad
-.PHONY: views-arcs views-arcs-faults power-breakdown
+.PHONY: views-arcs views-arcs-faults power-breakdown solver-bins
 
 bench:
 	$(BENCH_MAKE) all
+
+solver-bins:
+	$(MAKE) --no-print-directory -f tools/sim.mk solver-bins
 
 model:
 	python3 -m pytest -q model

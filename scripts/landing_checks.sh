@@ -25,6 +25,7 @@ step() {
 }
 
 step model python3 -m pytest -q model
+step solver-bins make --no-print-directory -f tools/sim.mk solver-bins
 jobs=$(nproc)
 step signoff-top-function signoff run signoff/rrf_top.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/signoff/ci-top
 step signoff-quad-function signoff run signoff/rrf_quad.toml --only lock,design --out build/signoff/ci-quad
