@@ -73,15 +73,16 @@ The hit input need not be stopped first. The core stops taking hits at the
 next event boundary and closes every event still inside it with one record
 flagged dropped.
 
-With no event in flight a run takes 14,876 cycles from the edge that accepts
-the write to the edge that accepts the first read of ``STATUS`` that returns
-[1] at 1, which is 128.2 us
-at 116 MHz. Of these, the two March C- passes take 2 x 7,168 = 14,336 cycles
-and the clearing pass of the vote banks after them 512 cycles. The other 28
-cycles go to the steps around them, from the flush and start to the done
-flag's way back to ``STATUS``. The limit is 25,000 cycles. An open input event or a half-sent record event adds the time
-to finish it. A test program should therefore poll with a time-out of 25,000
-cycles plus its own traffic, not wait a fixed count.
+With no event in flight a run takes 14,876 cycles (128.2 us at 116 MHz) from
+the edge that accepts the write to the edge at which ``reg_ack`` returns the
+earliest read of ``STATUS`` with [1] at 1, as *Muscatel-RRF interface*,
+section Memory BIST, counts it. Of these, the two March C- passes take
+2 x 7,168 = 14,336 cycles and the clearing pass of the vote banks after them
+512 cycles. The other 28 cycles go to the steps around them, from the flush
+and start to the done flag's way back to ``STATUS`` and the read that returns
+it. The limit is 25,000 cycles. An open input event or a half-sent record
+event adds the time to finish it. A test program should therefore poll with a
+time-out of 25,000 cycles plus its own traffic, not wait a fixed count.
 
 The macro contents are undefined after a run, and the core clears the vote
 banks itself. Reset clears ``BIST_FAIL``.

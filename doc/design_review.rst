@@ -240,7 +240,8 @@ column and then fixed.
      - serious
      - Fixed. Each port's BIST mask comes from one net per half word, and
        three masked elements with readback follow the March test. The run
-       takes 14,876 cycles.
+       takes 14,876 cycles, to the edge at which ``reg_ack`` returns the
+       earliest read of ``STATUS`` with [1] at 1.
      - ``make -f tools/bist.mk bist-fault``, cases mask, mask_high and
        mask_b (the old engine gave 000)
    * - S5

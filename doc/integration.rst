@@ -528,7 +528,10 @@ and delivered SPEF in OpenSTA           typical and fast                       `
 static IR drop                          0.156% top, 0.126% partition           top_12, quad_10
 power at the workload                   89.4 mW for the block (about 74 mA     top_12, quad_10
                                         at 1.2 V), 20.4 mW a partition
-BIST run without events in flight       14,876 cycles (128.2 us)               quad_10, top_12
+BIST run without events in flight       14,876 cycles (128.2 us) to the edge   bench run bist (both
+                                        at which ``reg_ack`` returns the       poll phases)
+                                        earliest ``STATUS`` read with [1]
+                                        at 1
 scan chains, partition                  11 of 471 or 472 flops (5,186)         quad_10, scan maps
 scan chains, top                        10 of 452 or 453 flops (4,529), and    top_12, scan maps
                                         25,273 flops in all 54 chains

@@ -240,17 +240,24 @@ ignored. The run first brings the core to a clean state:
 5. The vote banks are cleared, ``STATUS`` [1] rises with the results in
    ``BIST_FAIL``, and ``hit_ready`` rises again.
 
-Without events in flight the whole run takes under 25,000 cycles, counted
-from the edge that accepts the write to the edge that accepts the first read
-of ``STATUS`` that returns [1] at 1 (its data comes with ``reg_ack`` one edge
-later). An open input event is finished only as the receiver takes the
-records of the events ahead of it, and a record already on the port is
-finished, so receiver stalls add to the run. For example, a start with three
-events inside the core and ``ring_ready`` held at 0 for a while took 36,282
-cycles. A start written during the clearing pass after reset waits for its
-end. The testbench
-prints it as ``FIGURE bist_cycles``. A BIST run leaves every memory content
-undefined, which is why the clearing pass follows it.
+Without events in flight a run takes 14,876 cycles, counted from the edge
+that accepts the write to the edge at which ``reg_ack`` returns the earliest
+read of ``STATUS`` with [1] at 1. That read is accepted one edge earlier, the
+14,875th edge after the write. A program that reads ``STATUS`` at every
+second edge has its first read returning [1] at 1 accepted 14,875 or 14,876
+edges after the write, by the phase of its reads, and returned one edge
+later. The limit is 25,000 cycles, counted the same way. The testbench reads
+``STATUS`` in both phases in two runs and prints the figure as
+``FIGURE bist_cycles``.
+
+An open input event is finished only as the receiver takes the records of the
+events ahead of it, and a record already on the port is finished, so
+receiver stalls add to the run. For example, in the testbench's BIST run a
+start with ``ring_ready`` at 0 up to the 20th read of ``STATUS``, one event
+waiting at the output, three more inside the core and the open one stalled
+behind them took about 16,590 cycles, counted as above. A start written during the clearing pass after
+reset waits for its end. A BIST run leaves every memory content undefined, which is why
+the clearing pass follows it.
 
 Reset
 -----

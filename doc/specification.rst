@@ -457,15 +457,26 @@ truncated, and a negative one is the floor of the negated truncated magnitude.
 A center exactly on a bin edge therefore bins as the floor rule says, and a
 center bin can only come out one higher than in exact arithmetic. The radius
 is squared from components truncated to F fraction bits, so its bin can also
-come out one lower when the exact radius lies just above an edge. In a run of
-one million random triplets within 2 x 2 blocks of cells, the solver's bins
-matched the reference model's exact bins for 99.84%, 99.977% and 99.9993% of
-the triplets at ``RECIP_BITS`` of 10, 12 and 14. At 12 bits every difference
-was in the radius bin, 207 one bin up and 22 one bin down. At the design's 10
-bits 0.16% of the triplets bin differently, so a comparison of vote counts
-against the model allows for about one vote in 600 moving one bin over, to
-the center bin one higher or the radius bin one higher or lower, as the
-rounding above allows.
+come out one lower when the exact radius lies just above an edge. A move
+that crosses the edge of the vote space keeps or drops a triplet where exact
+arithmetic does the opposite.
+
+``make solver-bins`` runs the solver alone in the simulator on one million
+random triplets within 2 x 2 blocks of cells and compares its votes with the
+reference model's exact bins (``model/solver_bins.py``). The bins matched for
+99.833%, 99.975% and 99.9994% of the triplets at ``RECIP_BITS`` of 10, 12 and
+14. At 12 and 14 bits every difference was in the radius bin: 229 one bin up
+and 19 one bin down at 12 bits, 6 one bin down at 14. At the design's 10 bits
+0.17% of the triplets bin differently. Of the model's 691,482 votes, 1,583
+move one bin over, to the center bin one higher or the radius bin one higher
+or lower, as the rounding above allows (three of them in two bins at once).
+In the edge bins (center bin 0 or 15, radius bin 0 or 15) 87 triplets, about
+one in 11,500, are kept or dropped where exact arithmetic does the opposite:
+68 of the model's votes are lost, 54 at radius bin 0 (two of them also at
+center bin 15) and 14 at radius bin 15, and 19 votes are gained, all at
+center bin 0. A comparison of vote counts against the model therefore
+allows for about one vote in 440 moving one bin over and, in the edge bins,
+about one in 8,000 lost or gained.
 
 The cluster unit needs no divider. It keeps for each center an 8-bit best
 count, a 4-bit best bin and the 8-bit counts of the bins below and above it,
@@ -645,7 +656,9 @@ are low on both ports around each change. The wrapper asserts both rules and
 the ban on a read and a write of one word at one edge. The data background
 comes from two pattern nets per port. After the test the accumulator clears
 the vote banks (512 cycles). Without events in flight the run takes 14,876
-cycles from the register write to the done flag (bench run bist), well under
+cycles from the edge that accepts the register write to the edge at which
+``reg_ack`` returns the earliest read of ``STATUS`` with the done flag at 1
+(*Muscatel-RRF interface*, section Memory BIST; bench run bist), well under
 the 25,000-cycle limit. Events in flight add the time to finish the open input
 event and a half-sent record event. The controller collects the twelve fail
 bits as bit 3q + m and raises done.
@@ -1082,7 +1095,9 @@ Figure                            Definition
 ``event_rate_khz``                events closed over the whole run, no goal
 ``triplet_rate_mhz``              four times the triplets entering the solvers, over the cycles of
                                   the partitions' voting phases summed over partitions, no goal
-``bist_cycles``                   cycles from the register write that starts BIST to the done flag
+``bist_cycles``                   cycles from the edge that accepts the write that starts BIST to the
+                                  edge at which ``reg_ack`` returns the earliest read of ``STATUS``
+                                  with [1] at 1
 ================================  ================================================================
 
 In the workload run ``triplet_rate_mhz`` reads 464.04, one triplet in every

@@ -2,9 +2,12 @@
 """Reference model of the Muscatel-RRF ring finder, one event at a time.
 
 The model solves each circumcircle in exact arithmetic, while the RTL works in
-fixed point with a RECIP_BITS reciprocal and can put a triplet whose radius
-lies within a reciprocal step of a bin edge one bin over. Comparisons against
-the RTL therefore allow a small tolerance on counts, centers and radii. The
+fixed point with a RECIP_BITS reciprocal. It can put a triplet whose center
+or radius lies within a reciprocal step of a bin edge one bin over, and in
+the edge bins of the vote space keep or drop a triplet where exact arithmetic
+does the opposite (specification, Fixed-point formats; model/solver_bins.py
+measures both). Comparisons against the RTL therefore allow a small
+tolerance on counts, centers and radii. The
 refinement of center and radius rounds half up in integer arithmetic, as the
 RTL does. Like the core, the model recounts a ring only over its partition's
 own quadrant and one-cell halo, so a ring that reaches more than 8 pixels past

@@ -20,7 +20,7 @@ outline are colored by port group.
 `make picture` writes this picture and the partition's own
 ([doc/images/rrf_quad.png](doc/images/rrf_quad.png)) from the last builds.
 
-**Release 1.4.** Release 1.4 mends two faults of the top (a ring center fitted past the plane's edge was reported at the opposite edge, and `hit_ready` stayed high for three edges after a BIST start), lays the top out again from its RTL (run top_12) on release 1.1's partition (quad_10), reads `ID` 0x52524603, sets the throughput goals on the workload's sustained figures and corrects the documents (*Changes since release 1.3* below). `make signoff SIGNOFF_ARGS=--release` ran in one command from a clean clone at 5b0f60a (release run 1.4, `runs/release_1_4.rst`): it rebuilt both layouts (`make base-check` found the partition equal to release 1.1's), wrote the hand-off and ran both levels' sign-off and every project check. The partition ends in SIGNOFF PASS under the release bars. The top passes 31 of its checks, its record check within 2% of `runs/signoff.csv` among them, and fails only `goals`, on the two throughput goals that `signoff/pending` lists as misses, so under the release bars, which admit no open item, it ends SIGNOFF FAIL and is not signed off. Of the project checks only the views' read-back failed in that run, for want of a fast-corner insertion figure in the flat timing; commit e346208 mends the check, and it passes on the release run's build (0 failures). The device-level LVS of both levels matched, and its four faulty netlists failed. The run took 129 minutes on eight sign-off threads. The figures on this page come from that run or, where a row names them, from the build of the same sources whose sign-off runs gave `runs/signoff.csv` (layouts quad_10 and top_12; the release run's top DEF is equal to it byte for byte). The landing checks passed in a fresh clone with an empty HOME at 6df227f and again at 5bff786 (10 of 10 steps in about 19 minutes), and the commits after 5b0f60a change only checks of the project's own, proof scripts, records and documents. Release 1.4 is rebuilt by the same command in a clean clone of 5b0f60a or of any later commit of this release. Release 1.3 is commit bed0fbe, release 1.2 baa7d53 (figures from a92585c), release 1.1 15ceca4 and release 1.0 2c474ba; *Changes since release 1.3* says how to rebuild them.
+**Release 1.4.** Release 1.4 mends two faults of the top (a ring center fitted past the plane's edge was reported at the opposite edge, and `hit_ready` stayed high for three edges after a BIST start), lays the top out again from its RTL (run top_12) on release 1.1's partition (quad_10), reads `ID` 0x52524603, sets the throughput goals on the workload's sustained figures and corrects the documents (*Changes since release 1.3* below). `make signoff SIGNOFF_ARGS=--release` ran in one command from a clean clone at 5b0f60a (release run 1.4, `runs/release_1_4.rst`): it rebuilt both layouts (`make base-check` found the partition equal to release 1.1's), wrote the hand-off and ran both levels' sign-off and every project check. The partition ends in SIGNOFF PASS under the release bars. The top passes 31 of its checks, its record check within 2% of `runs/signoff.csv` among them, and fails only `goals`, on the two throughput goals that `signoff/pending` lists as misses, so under the release bars, which admit no open item, it ends SIGNOFF FAIL and is not signed off. Of the project checks only the views' read-back failed in that run, for want of a fast-corner insertion figure in the flat timing; commit e346208 mends the check, and it passes on the release run's build (0 failures). The device-level LVS of both levels matched, and its four faulty netlists failed. The run took 129 minutes on eight sign-off threads. The figures on this page come from that run or, where a row names them, from the build of the same sources whose sign-off runs gave `runs/signoff.csv` (layouts quad_10 and top_12; the release run's top DEF is equal to it byte for byte). The landing checks passed in a fresh clone with an empty HOME at 6df227f and again at 5bff786 (10 of 10 steps in about 19 minutes), and the commits after 5b0f60a change only checks of the project's own, proof scripts, records, documents and the testbench's BIST test, which now reads `STATUS` in both poll phases (*After release 1.4* below). Release 1.4 is rebuilt by the same command in a clean clone of 5b0f60a or of any later commit of this release. Release 1.3 is commit bed0fbe, release 1.2 baa7d53 (figures from a92585c), release 1.1 15ceca4 and release 1.0 2c474ba; *Changes since release 1.3* says how to rebuild them.
 
 ## Targets and results
 
@@ -39,7 +39,7 @@ checks from both levels' sign-off extraction in the same runs.
 | insertion delay, late-derated, slow | 5.1 ns (2.2 top + 2.4 partition) | 2.96 ns at most, at the top's own registers (0.77 ns to a partition's clock pin, 2.10 ns inside); SRAM clock pins lead their capture flops by 0.52 to 0.67 ns with 0.05 ns of slew | top_12, `scripts/insertion_delay.tcl` |
 | functional SRAM setup slack, all four partitions | at least 0.6 ns | 0.894 ns (hit RAM read) | top_12, `scripts/sram_slack.tcl` |
 | static IR drop | 2% partition, 1% top | 0.126%, 0.156% | quad_10, top_12 (release 1.4 sign-off) |
-| BIST of all twelve macros | 25,000 cycles | 14,876 cycles | bench bist, quad_10 and top_12 (release 1.4 sign-off) |
+| BIST of all twelve macros | 25,000 cycles, to the edge at which `reg_ack` returns the earliest `STATUS` read with [1] at 1 (interface, *Memory BIST*) | 14,876 cycles | bench bist, which reads `STATUS` in both poll phases (`runs/bist_figure_phases.rst`); the release 1.4 sign-off's bench read one phase and printed 14,876 as well |
 | scan chain length | 500 flops | 472 partition (11 chains), 453 top (10 chains), spare flops left out | quad_10, top_12, `scripts/floorplan_check.tcl` |
 | clock gating | every bank of 8 bits or more that holds under an enable | 352 gates a partition (3 unit gates and 349 enable gates for 2,549 bits), 532 at the top (3,948 bits); no enable left late or untimed | synthesis of quad_07 (352 and 532 gates again in quad_10 and top_12), specification *Clock gating by unit* |
 | global route before detailed routing | no overflow | 0 at both levels | quad_10, top_12, `tools/route_overflow.py` |
@@ -58,6 +58,23 @@ checks from both levels' sign-off extraction in the same runs.
 | hand-off | views of both levels, checked | LEF, Liberty (3 corners, from the delivered SPEF, the partition's within 3.1 ps of OpenSTA on its netlist), SPEF (3 corners), GDS, netlists for simulation and for LVS (their cells equal the GDS's), stand-alone SDC (each mode and corner), budgets, BIST map, scan chains, scan patterns, spare cell lists, manifest; committed text views equal to the build. OpenSTA on the hand-off alone gives sign-off's worst setup and hold in all 18 sessions within 5 ps | top_12, `make handoff`, `make views-arcs`, `make lvs-cells`; release run 1.4, `make handoff-sdc-check` (`runs/handoff_sdc.rst`, `runs/handoff_views.rst`, `runs/lvs_netlists.rst`) |
 | stuck-at test coverage of the scan patterns | 95% a level, or every fault left classed | counted as a test team counts it (faults that only an SRAM or a masked flop would show in the denominator), 98.60% and 98.82%; 100% with every untestable fault out of the denominator; fault coverage 91.27% and 91.22% (926 and 1,519 patterns) | quad_10, top_12, `make atpg` in `make handoff` (`runs/scan_atpg.rst`) |
 | spare cells | a group within about 100 um of every logic cell | 78 groups a partition, 58 at the top; farthest logic cell 119 and 117 um from a group; no spare is in use, so every group of both levels is whole | quad_10, top_12, spare lists of `make handoff`, specification *Spare cells* |
+
+## After release 1.4
+
+These commits change no RTL and no layout; release 1.4's figures stand.
+
+- **The BIST figure's end edge.** The 14,876 cycles are counted to the edge
+  at which `reg_ack` returns the earliest read of `STATUS` with [1] at 1,
+  given once with its edges in the interface (*Memory BIST*). Counted to the
+  accepting edge, a program that reads `STATUS` at every second edge sees
+  14,875 or 14,876 by the phase of its reads. The bench's BIST test now reads
+  in both phases (`runs/bist_figure_phases.rst`).
+- **The vote allowance at 10 bits.** The specification (*Fixed-point
+  formats*) now says that besides about one vote in 440 moving one bin over,
+  about one triplet in 11,500 is kept or dropped in the edge bins where exact
+  arithmetic does the opposite. `make solver-bins` measures both on one
+  million triplets with the solver alone against the model, and is a landing
+  check step (`runs/solver_bins.rst`).
 
 ## Changes since release 1.3
 
@@ -78,7 +95,8 @@ documents. The partition is release 1.1's layout, unchanged.
   for three edges after the edge that accepted the start, and a word offered
   then opened an event that the flush dropped. The input now stops at that
   edge, and the event waits for the end of the run. A run without events in
-  flight takes 14,876 cycles, two fewer than before.
+  flight takes 14,876 cycles to the edge at which `reg_ack` returns the
+  earliest `STATUS` read with [1] at 1, two fewer than before.
 - **ID revision 0x03.** `ID` reads 0x52524603, so a readout can tell release
   1.4's behaviour from release 1.3's (0x02).
 - **The top laid out again.** The changes are too many for spare gates, so
@@ -353,7 +371,8 @@ flat timing, insertion delay, SRAM slack, floorplan and scan, global-route
 overflow, scan shift (all 54 chains on the routed netlists), scan capture (32 random patterns at each level on the routed
 netlists against the RTL's next state) and its replay from the exported
 pattern files, four-state unknown-value and BIST fault-injection checks
-(thirteen cases), the BIST map and scan chain checks against the routed
+(thirteen cases), the solver's bins against the model's exact bins at
+`RECIP_BITS` 10, 12 and 14 (`make solver-bins`), the BIST map and scan chain checks against the routed
 netlists, the read-back of the top's views against the port budgets and of
 its LEF against its GDS, the stricter antenna deck on the merged top GDS
 (top_12, `runs/antenna_strict_12.rst`), the partition's layout against release 1.1's
@@ -577,6 +596,7 @@ every result and is never committed.
 | `make test` | the landing checks, which CI runs through `.ci/run` |
 | `make bench` | every testbench run in Verilator |
 | `make model` | the reference model's tests |
+| `make solver-bins` | the circle solver alone in the simulator at `RECIP_BITS` 10, 12 and 14 on one million random triplets, its votes against the reference model's exact bins (`model/solver_bins.py`), and six faulty vote files, each of which the comparison must fail |
 | `make quad` | the partition from RTL to GDS, its LEF and Liberty views, and its final report by mode and corner |
 | `make top` | the top from its sources to GDS on the partition's views, and its final report by mode and corner |
 | `make signoff` | both levels from a clean build, the hand-off, the sign-off command at each level (`SIGNOFF_ARGS=--release` for the release bars) and the project's own checks |
@@ -604,7 +624,8 @@ every result and is never committed.
 | `make -f tools/scan.mk scan-fault-compare` | sampled faults injected into the routed netlists and replayed, against the fault simulator's classes |
 | `make port-ranges` | the `clk` transition, input transition and load within which each port of the top's views meets its budget |
 
-`make test` runs the reference model's tests, the sign-off command's lock,
+`make test` runs the reference model's tests, the solver's bins against the
+model's (`make solver-bins`, with its faulty vote files), the sign-off command's lock,
 design, bench, coverage and mutants checks of the top, the partition flow
 through global placement with a legality and supply check of the placed DEF,
 the equivalence proof of that placed netlist (scan chains stitched, `scan_en`
