@@ -20,7 +20,7 @@ outline are colored by port group.
 `make picture` writes this picture and the partition's own
 ([doc/images/rrf_quad.png](doc/images/rrf_quad.png)) from the last builds.
 
-**Release 1.4.** Release 1.4 mends two faults of the top (a ring center fitted past the plane's edge was reported at the opposite edge, and `hit_ready` stayed high for three edges after a BIST start), lays the top out again from its RTL (run top_12) on release 1.1's partition (quad_10), reads `ID` 0x52524603, sets the throughput goals on the workload's sustained figures and corrects the documents (*Changes since release 1.3* below). `make signoff SIGNOFF_ARGS=--release` ran in one command from a clean clone at 5b0f60a (release run 1.4, `runs/release_1_4.rst`): it rebuilt both layouts (`make base-check` found the partition equal to release 1.1's), wrote the hand-off and ran both levels' sign-off and every project check. The partition ends in SIGNOFF PASS under the release bars. The top passes 31 of its checks, its record check within 2% of `runs/signoff.csv` among them, and fails only `goals`, on the two throughput goals that `signoff/pending` lists as misses, so under the release bars, which admit no open item, it ends SIGNOFF FAIL and is not signed off. Of the project checks only the views' read-back failed in that run, for want of a fast-corner insertion figure in the flat timing; commit e346208 mends the check, and it passes on the release run's build (0 failures). The device-level LVS of both levels matched, and its four faulty netlists failed. The run took 129 minutes on eight sign-off threads. The figures on this page come from that run or, where a row names them, from the build of the same sources whose sign-off runs gave `runs/signoff.csv` (layouts quad_10 and top_12; the release run's top DEF is equal to it byte for byte). The landing checks passed in a fresh clone with an empty HOME at 6df227f and again at 5bff786 (10 of 10 steps in about 19 minutes), and the commits after 5b0f60a change only checks of the project's own, proof scripts, records, documents and the testbench's BIST test, which now reads `STATUS` in both poll phases (*After release 1.4* below). Release 1.4 is rebuilt by the same command in a clean clone of 5b0f60a or of any later commit of this release. Release 1.3 is commit bed0fbe, release 1.2 baa7d53 (figures from a92585c), release 1.1 15ceca4 and release 1.0 2c474ba; *Changes since release 1.3* says how to rebuild them.
+**Release 1.4.** Release 1.4 mends two faults of the top (a ring center fitted past the plane's edge was reported at the opposite edge, and `hit_ready` stayed high for three edges after a BIST start), lays the top out again from its RTL (run top_12) on release 1.1's partition (quad_10), reads `ID` 0x52524603, sets the throughput goals on the workload's sustained figures and corrects the documents (*Changes since release 1.3* below). `make signoff SIGNOFF_ARGS=--release` ran in one command from a clean clone at 5b0f60a (release run 1.4, `runs/release_1_4.rst`): it rebuilt both layouts (`make base-check` found the partition equal to release 1.1's), wrote the hand-off and ran both levels' sign-off and every project check. The partition ends in SIGNOFF PASS under the release bars. The top passes 31 of its checks, its record check within 2% of `runs/signoff.csv` among them, and fails only `goals`, on the two throughput goals that `signoff/pending` lists as misses, so under the release bars, which admit no open item, it ends SIGNOFF FAIL and is not signed off. Of the project checks only the views' read-back failed in that run, for want of a fast-corner insertion figure in the flat timing; commit e346208 mends the check, and it passes on the release run's build (0 failures). The device-level LVS of both levels matched, and its four faulty netlists failed. The run took 129 minutes on eight sign-off threads. The figures on this page come from that run or, where a row names them, from the build of the same sources whose sign-off runs gave `runs/signoff.csv` (layouts quad_10 and top_12; the release run's top DEF is equal to it byte for byte). The landing checks passed in a fresh clone with an empty HOME at 6df227f and again at 5bff786 (10 of 10 steps in about 19 minutes) and at 90c9396 with the solver's bins added (11 of 11 in 17 minutes). The commits after 5b0f60a change only checks of the project's own, proof scripts, records, documents and the testbench's BIST test, which now reads `STATUS` in both poll phases (*After release 1.4* below). Release 1.4 is rebuilt by the same command in a clean clone of 5b0f60a or of any later commit of this release. Release 1.3 is commit bed0fbe, release 1.2 baa7d53 (figures from a92585c), release 1.1 15ceca4 and release 1.0 2c474ba; *Changes since release 1.3* says how to rebuild them.
 
 ## Targets and results
 
